@@ -1,0 +1,527 @@
+Carrier datapath
+================
+
+Each carrier closes one Cartesian loop at 43.2 MS/s. The reference arrives at
+2.7 MS/s and is interpolated by 16. The 12-bit real feedback is down-converted
+at 86.4 MS/s by the feedback NCO and decimated by two. The loop filter compares
+the two and drives a pair of half-band interpolators and the up-converter,
+which produce the 16-bit real IF sample at 172.8 MS/s. The top sums the four
+carriers into the 14-bit DAC word. This section fixes the arithmetic of every
+unit to the bit and the clock edge at which every result is registered. The
+Python model in ``model/cll_model.py`` implements exactly these rules and is
+the reference for the RTL and the testbench.
+
+Conventions
+-----------
+
+Every sample is a two's complement integer and every complex sample is a pair
+``{I, Q}`` held as ``{I[15:0], Q[15:0]}`` when it is packed into a 32-bit word.
+Two operators are used throughout:
+
+- ``rnd(x, s)`` is ``(x + 2^(s-1)) >>> s`` for ``s >= 1`` and ``x`` for
+  ``s = 0``. It rounds half up, and ``>>>`` is the arithmetic right shift
+  (floor). Every right shift in the datapath uses ``rnd``, except the CORDIC
+  iterations.
+- ``satN(x)`` clamps ``x`` to ``-2^(N-1) .. 2^(N-1)-1``, and ``clamp(x, L)``
+  clamps it to ``-L .. L``.
+
+We number clk_dsp edges ``t``. After reset the divider places clk_half edges
+on even ``t`` and clk_qtr edges on ``t`` divisible by 4, so one loop sample
+``n`` lasts from edge ``4n`` to edge ``4n + 4``. "The register after edge
+``t``" means its value from edge ``t`` until the next edge of its clock.
+
+NCO
+---
+
+Both NCOs are the same unit on different clocks. The transmit NCO runs on
+clk_dsp with ``FCW_TX`` and no phase offset. The feedback NCO runs on clk_half
+with ``FCW_FB`` and adds the ``PHASE`` register, which carries the adaptive
+rotation.
+
+- The accumulator is a 32-bit register. The clk_qtr edge ``t_L`` at which a
+  LOAD takes effect clears both accumulators and makes the pending words
+  active. After ``k`` further edges of its own clock the accumulator holds
+  ``k * FCW mod 2^32``.
+- ``phase = acc[31:16] + PHASE mod 2^16`` (``PHASE`` is 0 for the transmit
+  NCO). ``index = phase[15:6]``, ``quadrant = index[9:8]`` and
+  ``r = index[7:0]``.
+- The quarter-wave table ``T[i] = round(32767 * sin(2*pi*(i + 0.5)/1024))``,
+  ``i = 0..255``, is the generated module ``cll_sine_rom`` (8-bit ``index``,
+  15-bit ``magnitude``). Its entries run from 101 to 32767. Because the table
+  is sampled half a step off zero, the four quadrants are exact mirrors and no
+  entry is ever shared between sine and cosine of one phase.
+- The sine and cosine are 16-bit signed, built from ``T[r]`` and
+  ``T[255 - r]`` (``T[~r]``):
+
+  ======== ============ ============
+  quadrant sin          cos
+  ======== ============ ============
+  0        ``+T[r]``    ``+T[~r]``
+  1        ``+T[~r]``   ``-T[r]``
+  2        ``-T[r]``    ``-T[~r]``
+  3        ``-T[~r]``   ``+T[r]``
+  ======== ============ ============
+
+- The NCO is pipelined over four edges of its clock: the upper accumulator
+  half (one edge behind the lower half, with the carry), the phase register
+  with ``PHASE`` added, the table outputs, and the signed sine and cosine.
+  The sine and cosine after edge ``e`` therefore belong to the accumulator
+  value after edge ``e - 4`` clock periods.
+
+Seen at the carrier ports, the pairing is as follows. The ``tx_data`` sample
+after clk_dsp edge ``t`` is formed with the transmit accumulator value
+``(t - 7 - t_L) * FCW_TX``. The down-converter result after clk_half edge
+``t`` is formed from the ``fb_data`` port register after edge ``t - 2`` and
+the feedback accumulator value ``((t - 10 - t_L)/2) * FCW_FB``. Because
+``FCW_FB = 2 * FCW_TX`` (or its negative when the feedback spectrum is
+inverted) and both accumulators clear on one edge, the two NCOs keep a fixed
+phase relation for as long as the channel stays loaded.
+
+Reference interpolator
+----------------------
+
+The reference interpolator raises the 2.7 MS/s reference to the 43.2 MS/s
+loop rate with a 16-phase, 4-tap polyphase filter (a 64-tap prototype).
+
+- The ``ref_valid`` and ``ref_iq`` port registers are loaded at clk_qtr edge
+  ``R``. At edge ``R + 4`` a valid sample is shifted into the four stored
+  samples ``s0`` (newest) to ``s3`` (oldest) and the phase counter is cleared.
+  On every other clk_qtr edge the phase counter counts up and stops at 15.
+  The scheduler sends ``ref_valid`` every 16 clk_qtr cycles, also on
+  underflow, so the counter reaches 15 and restarts in operation.
+- The output register is loaded on every clk_qtr edge from the stored samples
+  and the phase ``p`` held before that edge, separately for I and Q::
+
+      z = sat16(rnd(coeff0[p]*s0 + coeff1[p]*s1 + coeff2[p]*s2 + coeff3[p]*s3, 17))
+
+  Phase 0 of a new sample is therefore in the output register after edge
+  ``R + 8``, and phase ``p`` after edge ``R + 8 + 4p``.
+- ``coeff0`` always multiplies the newest sample ``s0`` and ``coeff3`` the
+  oldest ``s3``. The coefficients are 18-bit signed and come from the
+  generated module ``cll_ref_coeffs`` (4-bit ``phase`` input, outputs
+  ``coeff0`` to ``coeff3``). Each phase sums to exactly ``2^17``, so a
+  constant input passes unchanged.
+- The products are 34 bits and their sum fits 36 bits. The largest sum of
+  magnitudes in one phase is 163,774 (1.2495 times ``2^17``), so a full-scale
+  step can overshoot and the output saturation is needed.
+
+Phase ``p`` interpolates between ``s2`` and ``s1``, at ``(p + 0.5)/16`` of a
+reference period after ``s2``. The prototype has a group delay of 31.5 loop
+samples. The table below is written by ``model/gen_tables.py``, which also
+writes the RTL module.
+
+===== ======== ======== ======== ========
+phase coeff0   coeff1   coeff2   coeff3
+===== ======== ======== ======== ========
+0     -679     4146     128913   -1308
+1     -2030    12800    123849   -3547
+2     -3333    21824    117903   -5322
+3     -4556    31119    111173   -6664
+4     -5667    40591    103754   -7606
+5     -6633    50144    95739    -8178
+6     -7423    59680    87229    -8414
+7     -8005    69104    78319    -8346
+8     -8346    78319    69104    -8005
+9     -8414    87229    59680    -7423
+10    -8178    95739    50144    -6633
+11    -7606    103754   40591    -5667
+12    -6664    111173   31119    -4556
+13    -5322    117903   21824    -3333
+14    -3547    123849   12800    -2030
+15    -1308    128913   4146     -679
+===== ======== ======== ======== ========
+
+The prototype is a least-squares design with numpy. It minimizes the response
+over the passband (0 to 50 kHz) error and over every image band (k times
+2.7 MHz, plus and minus 50 kHz, k = 1 to 8), with the constraint that every
+polyphase branch sums to one, and it is even-symmetric
+(``coeff_k[p] = coeff_(3-k)[15-p]``). The rounding residue of each phase is
+added to its largest coefficient to keep the exact sum. The quantized response
+is:
+
+========================================== ============
+quantity                                   value
+========================================== ============
+passband ripple, 0 to 25 kHz               below 0.00001 dB
+response at 100 kHz / 500 kHz / 1 MHz      -0.0003 / -0.21 / -2.6 dB
+images, k x 2.7 MHz +/- 12.5 kHz           below -139 dB
+images, k x 2.7 MHz +/- 25 kHz             below -132 dB
+images, k x 2.7 MHz +/- 100 kHz            below -97 dB
+images at k x 2.7 MHz exactly              zero (sum rule)
+========================================== ============
+
+A 25 kHz channel occupies plus and minus 12.5 kHz, so its images are far below
+the 16-bit noise floor. A windowed sinc with 4 taps per phase reaches only
+about -70 dB in the same bands, and its centre tap would be exactly
+``2^17``, which does not fit an 18-bit signed coefficient.
+
+Down-converter
+--------------
+
+The down-converter runs on clk_half. Its result register after edge ``t``
+holds, from the ``fb_data`` port register ``fb`` (12 bits) and the feedback
+NCO's ``cos`` and ``sin`` after edge ``t - 2``::
+
+    I = rnd(fb * cos, 11)
+    Q = rnd(-(fb * sin), 11)
+
+The products are at most ``2048 * 32767`` in magnitude, so ``I`` and ``Q``
+stay within plus and minus 32767 and need no saturation. Rounding instead
+of truncation avoids a DC bias of half an LSB, which the loop would transmit
+as a carrier leak. The result is
+``fb * exp(-j*phase)``, so a larger ``PHASE`` rotates the feedback clockwise.
+A real IF sample of amplitude ``A`` gives a baseband amplitude of ``8A`` plus a
+mixing image of the same size at twice the IF. The shift of 11 keeps the
+instantaneous sum of the two within 16 bits at a full-scale ADC input, which
+the four carriers share.
+
+Decimator
+---------
+
+The decimator is the 7-tap half-band ``h = [-1, 0, 9, 16, 9, 0, -1]/32``. It
+keeps the down-converter results ``x`` of the last seven clk_half edges and
+loads its output register only on clk_qtr edges. Its output after clk_qtr
+edge ``T`` is::
+
+    y = sat16(rnd(-x(T-2) + 9*x(T-6) + 16*x(T-8) + 9*x(T-10) - x(T-14), 5))
+
+where ``x(e)`` is the down-converter result loaded at edge ``e``. The centre
+tap takes the result loaded on a clk_qtr edge, eight cycles before the output,
+which is the earliest possible phasing. The sum fits 22 bits. The saturation is
+reached only by a full-scale input at the band edge (gain 36/32), never by the
+loop's own signals.
+
+The decimator's zero at 43.2 MHz is of fourth order. The mixing image of an IF
+near 21.6 MHz (a quarter of the ADC rate) falls close to it: an IF 2 MHz away
+from 21.6 MHz leaves the image at -81 dB, 6.4 MHz away at -41 dB. Carrier
+frequencies should therefore be planned around 21.6 MHz.
+
+Loop filter
+-----------
+
+The loop filter runs on clk_qtr and works on I and Q separately with the same
+rules. It reads the reference interpolator output ``ref`` and the decimator
+output ``fb`` registered on one clk_qtr edge and loads ``u`` and the integrator
+``I`` on the next, so the error and the update complete in one clk_qtr cycle.
+
+======================== ======================================================= ========
+quantity                 rule                                                    width
+======================== ======================================================= ========
+error                    ``e = ref - fb``                                        17
+scaled error             ``eg = rnd(e * GAIN, 8)``, GAIN unsigned 0 to 1023      19
+proportional term        ``P = rnd(eg, kp_shift)``                               19
+integrator step          ``S = eg << (8 - ki_shift)`` for ``ki_shift <= 8``,     27
+                         else ``S = rnd(eg, ki_shift - 8)``
+integrator               ``I = clamp(I + S, 23170 * 256)``                       24
+closed-loop output       ``u = clamp(P + rnd(I_old, 8), 23170)``                 16
+open-loop output         ``u = clamp(rnd(ref * GAIN, 8), 23170)``                16
+======================== ======================================================= ========
+
+The integrator holds eight fraction bits, so its 24 bits are 16 integer bits
+and 8 fraction bits. Without them an integrator step below one LSB would be
+lost, and the residual error of the loop would be a few LSBs at large
+``ki_shift``. It is clamped to the same limit as the output (in its own
+units), so it can't wind up while the output is limited, for example by a
+plant gain drop or by the PA's compression at an envelope peak. ``u`` uses the
+integrator value from before the edge (``I_old``), which keeps the integrator
+adder off the output path.
+
+The limit 23170 is ``32767/sqrt(2)``. With both components at the limit, the
+up-converter's rotation gives at most 32767, so the up-converter saturates only
+on the half-band overshoot of a full-scale step.
+
+The MODE register selects what happens on each clk_qtr edge:
+
+===== ============ ============================================================
+MODE  name         update
+===== ============ ============================================================
+0     idle         ``u = 0``, ``I = 0``
+1     open loop    ``u`` is the open-loop output, ``I = 0``
+2     closed loop  ``u`` is the closed-loop output, ``I`` integrates
+3     hold         ``u`` and ``I`` keep their values
+===== ============ ============================================================
+
+- The first closed-loop edge after any other mode preloads the integrator so
+  the output does not step. On that edge ``u`` keeps its previous value
+  ``u_prev`` and ``I = clamp((u_prev - P) * 256, 23170 * 256)``. From the next
+  edge the normal closed-loop rule applies, so ``u`` continues from
+  ``u_prev`` and follows the change of ``P``.
+- While the registered ``sum_clip`` input is high, the integrator keeps its
+  value in closed loop, while ``P`` and ``u`` are updated as usual.
+- The limited flag (``car_status[1]``) is set when the clamp of ``u`` acts on
+  I or Q.
+
+Interpolator by four
+--------------------
+
+Two interpolate-by-2 stages with the half-band taps raise ``u`` to 172.8 MS/s.
+Each stage passes every input sample through its centre tap and computes the
+midpoint between two inputs from four of them. For an input stream ``a[n]`` the
+output stream is::
+
+    b[2n]     = a[n]
+    b[2n + 1] = rnd(9*(a[n] + a[n+1]) - (a[n-1] + a[n+2]), 4)
+
+- Stage 1 runs on clk_half with ``a = u``. If ``u[n]`` is loaded at edge
+  ``U``, then ``b[2n]`` is loaded at ``U + 8`` and ``b[2n+1]`` at ``U + 10``,
+  the first edge at which ``u[n+2]`` is available.
+- Stage 2 runs on clk_dsp with ``a`` = the stage-1 output. If ``a[k]`` is
+  loaded at edge ``V``, then ``b[2k]`` is loaded at ``V + 4`` and ``b[2k+1]``
+  at ``V + 5``.
+- Widths follow from the limit of ``u``. The sum ``9(a+b) - (c+d)`` is at
+  most 20 times the input's magnitude: stage 1 sums fit 20 bits and its output
+  (at most 28,963) 16 bits, stage 2 sums fit 21 bits and its output (at most
+  36,204) 17 bits. Nothing saturates inside the interpolator.
+
+Both stages have unity gain at DC, and the overshoot of 1.25 per stage is the
+largest possible for any input.
+
+Up-converter
+------------
+
+The up-converter runs on clk_dsp with a two-register pipeline. The first
+register holds the products ``yI * cos`` and ``yQ * sin`` (17 by 16 bits,
+within 32 bits), the second the result::
+
+    tx = sat16(rnd(yI * cos - yQ * sin, 15))
+
+The saturation may sit on either side of the result register. The
+``tx_data`` port register follows, so ``tx_data`` after edge ``t`` holds the
+stage-2 output after edge ``t - 3`` combined with the transmit NCO output
+after edge ``t - 3``, that is, the accumulator value
+``(t - 7 - t_L) * FCW_TX``. The result is ``Re{(yI + j yQ) exp(j*phase)}``.
+
+Summer
+------
+
+The summer sits at the east end of the top on clk_dsp. The pair-sum registers
+load ``s01 = tx0 + tx1`` and ``s23 = tx2 + tx3`` (17 bits each) from the four
+``tx_data`` ports, and on the next edge the DAC register loads::
+
+    dac = sat14(rnd(s01 + s23, 4))
+
+The clip flag is registered with the DAC word and is high when the saturation
+acted. Four carriers at full scale sum to at most 131,068, which gives 8,192
+and clips by one LSB only when all four sit at the positive limit together.
+The clip flag is stretched over the clk_qtr cycle and drives every carrier's
+``sum_clip`` input.
+
+Word widths
+-----------
+
+================================= ======== =====================================================
+signal                            width    reason
+================================= ======== =====================================================
+reference, each of I and Q        16       modem word
+reference interpolator output     16       saturated, overshoot of a full-scale step
+sine and cosine                   16       magnitude at most 32767
+down-converter output             16       ``(2048 * 32767) >>> 11`` is 32767
+decimator output                  16       saturated, reached only at full-scale band edge
+error                             17       difference of two 16-bit samples
+scaled error, P                   19       65,535 times 1023/256
+integrator                        24       16 integer and 8 fraction bits, clamped at the limit
+loop output u                     16       clamped to plus and minus 23170
+interpolator stage 1 output       16       at most 1.25 times 23170
+interpolator stage 2 output       17       at most 1.5625 times 23170
+up-converter products             32       17 by 16 bits, at most 36,204 times 32767
+tx_data                           16       saturated
+pair sums                         17       sum of two 16-bit samples
+dac_data                          14       saturated, guard only
+================================= ======== =====================================================
+
+Loop latency
+------------
+
+The loop latency runs from the top's ADC register edge that captures a sample
+to the DAC register edge that launches the transmit sample carrying it through
+the centre tap of every filter (the peak of the impulse response). For an ADC
+sample captured at clk_qtr-coincident edge ``t_a``:
+
+============================================= =========== ========
+register                                      edge        cycles
+============================================= =========== ========
+top ADC register                              ``t_a``
+carrier ``fb_data`` port register             ``t_a+2``   2
+down-converter result                         ``t_a+4``   2
+decimator output (centre tap)                 ``t_a+12``  8
+loop filter output ``u``                      ``t_a+16``  4
+interpolator stage 1 (centre tap)             ``t_a+24``  8
+interpolator stage 2 (centre tap)             ``t_a+28``  4
+up-converter products and result              ``t_a+30``  2
+``tx_data`` port register                     ``t_a+31``  1
+pair-sum register                             ``t_a+32``  1
+DAC register                                  ``t_a+33``  1
+total                                                     33
+============================================= =========== ========
+
+An ADC sample captured on the other clk_half phase (``t_a + 2``) enters two
+decimator outputs through the two taps of 9/32, one clk_qtr apart. Stage 1
+places its midpoint between them, so its impulse response peaks at the same
+DAC edge, ``t_a + 2 + 31``, and the worst phase is also 33 cycles. The model
+measures both phases (see below). The bound is 40, which leaves 7 cycles.
+
+Filter choices
+--------------
+
+The carriers are 25 kHz channels, so the signal occupies plus and minus
+12.5 kHz around DC at every rate. The images of each rate change then fall
+within 12.5 kHz of the rate that the next filter rejects:
+
+- Reference interpolator. Images sit at multiples of 2.7 MHz, where the
+  prototype has exact zeros and wide stopbands (table above).
+- Interpolator stages. Images sit at 43.2 MHz and 86.4 MHz, which are the
+  half-bands' Nyquist zeros. The zero is of fourth order, so an image
+  12.5 kHz off it is below -150 dB.
+- Decimator. The alias band sits at 43.2 MHz, again on the fourth-order zero.
+
+The 7-tap half-band has a group delay of 3 samples at its higher rate, which is
+what the latency table allows.
+
+Loop settings and plant gain
+----------------------------
+
+The forward gain from ``u`` to the decimated feedback is ``K = G/2``, where
+``G`` is the plant's amplitude gain from DAC LSBs to ADC LSBs. ``u`` reaches
+``tx_data`` at unity gain, the summer divides by 16, and the down-converter
+multiplies by 8. We take ``G = 0.25`` as the nominal plant, which maps a
+full-scale DAC sine to a full-scale ADC sine, so ``K = 1/8``.
+
+In closed loop the feedback follows the reference, so ``u`` settles at
+``ref/K``. The output limit then bounds the reference: at the nominal plant a
+reference magnitude of 2,896 (23170/8) drives one carrier to the limit, and a
+weaker plant lowers that bound in proportion. The ADC carries all four
+carriers, so this is also the level that keeps four carriers inside the ADC.
+
+The defaults are ``GAIN = 256`` (unity), ``kp_shift = 1`` and
+``ki_shift = 2``. In a linear model of the loop at the nominal plant they give
+a crossover of 216 kHz, a phase margin of about 75 degrees and a gain margin
+of about 15 dB for a loop of 41 cycles. The loop gain at 12.5 kHz is about
+25 dB.
+
+The model's check closes one carrier's loop through the plant model after 200
+open-loop samples, with the rotation already cancelled, and runs 1,500 loop
+samples:
+
+==================================== ============================ ==============================
+case                                 plant                        result
+==================================== ============================ ==============================
+2 kHz tone, magnitude 2000           gain 0.25, delay 1 to 23     error -40.5 dB, no step at the
+                                                                  close
+constant reference (250, -150)       delay 7 (loop 40 cycles)     settles for gains 1/32 to 1.25
+constant reference (250, -150)       delay 23 (loop 56 cycles)    settles for gains 1/32 to 0.5
+==================================== ============================ ==============================
+
+The error of the tone case is the expected tracking error of a 216 kHz loop
+at 2 kHz. Below a gain of 1/32 this reference needs more than the output
+limit, so the lower end is set by headroom and not by stability. At a loop of
+40 cycles the loop becomes unstable between gains 1.25 and 1.5 (five to six
+times nominal), which matches the gain margin. The plant delay of the model
+counts clk_dsp cycles from the DAC register edge to the ADC register edge.
+
+Capture and search
+------------------
+
+Each capture SRAM word is ``{I[15:0], Q[15:0]}``. The reference SRAM takes the
+reference interpolator output and the feedback SRAM takes the decimator
+output, one word per clk_qtr edge (43.2 MS/s), 512 words each. The feedback
+capture starts ``L0`` clk_qtr samples after the reference capture, so word
+``n`` of the feedback SRAM is the feedback sample ``L0 + n`` samples after
+reference word 0.
+
+For each lag ``j = -32 .. 31`` the search forms::
+
+    acc(j) = sum over n = 32..479 of ref[n] * conj(fb[n + j])
+    re += refI*fbI + refQ*fbQ
+    im += refQ*fbI - refI*fbQ
+
+Each product is exact, and the 42-bit accumulators can't overflow
+(448 times 2 times ``2^30`` is below ``2^41``).
+
+If the feedback is the reference rotated by ``alpha``, ``acc`` has the angle
+``-alpha``. Adding ``alpha`` to ``PHASE`` cancels the rotation, because the
+down-converter multiplies by ``exp(-j*PHASE)``. The CORDIC therefore measures
+the angle of ``conj(acc)``:
+
+- Input ``X = re``, ``Y = -im``, both 42 bits, then ``x = X >>> 12`` and
+  ``y = Y >>> 12`` (30 bits).
+- If ``x < 0``: ``x = -x``, ``y = -y``, ``z = 2^19``, otherwise ``z = 0``.
+  The angle ``z`` is 20 bits with ``2^20`` as the full circle, and x and y
+  are 32-bit registers.
+- Sixteen iterations ``i = 0..15``: if ``y >= 0`` then
+  ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``, else
+  ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``, with
+  ``A[i] = round(2^20 * atan(2^-i) / (2*pi))``. The shifts truncate.
+- ``theta = rnd(z, 4) mod 2^16``, in the units of ``PHASE``, and the
+  magnitude is the final ``x`` (1.647 times the scaled magnitude, within
+  32 bits).
+
+The fixed input shift keeps the CORDIC at 32 bits. The angle error is below
+2 LSB for accumulator magnitudes from ``2^26`` to ``2^40``, and a training
+capture at the nominal plant gives about ``2^33``.
+
+The best lag ``j*`` is the one with the largest magnitude; on a tie the lower
+lag wins. The sequencer writes ``PHASE = phi0 + theta`` and
+``L0 + j*`` (clamped to 0 to 63).
+
+The lag is only resolved when the reference fills a good part of the 2.7 MS/s
+band. A 25 kHz channel signal has a correlation that changes by less than one
+part in a million over the 64 lags, so ``j*`` then lands on an arbitrary lag.
+The angle stays usable because the correlation of a narrowband signal turns
+by at most ``2*pi*f*j/43.2 MHz`` over the lags (3.3 degrees at 12.5 kHz and
+32 lags). In the model a pseudo-random training reference recovers the lag
+exactly and the angle within 32 LSB, while a 3.1 kHz tone gives the angle
+within 19 LSB but a lag four samples off.
+
+Model
+-----
+
+``model/cll_model.py`` follows the carrier register by register on clk_dsp
+edges, with the summer, a plant and the search. The plant takes the DAC word
+of ``delay`` edges before, rotates the IF by ``rotation`` (using the
+quadrature IF that the model forms beside the real one), scales it by
+``gain`` and rounds it to 12 bits. ``python3 model/cll_model.py --check``
+compares the generated RTL tables with the model, and checks the reference
+interpolator, the loop latency on both clk_half phases, the CORDIC, the
+search against the plant's known phase and lag, and the closed loop over the
+plant delays and gains above. It prints one PASS or FAIL line per check and
+exits non-zero on any failure. ``--selftest-bad`` applies ``theta`` with the
+wrong sign and expects a latency of 32, so it must end in failure.
+
+Model vectors
+-------------
+
+``model/gen_cases.py`` writes the vectors into ``tests/cases``. Every file is
+plain hexadecimal for ``$readmemh``, one word per line.
+
+========================= ======= ===== ==================================================================
+file                      words   width contents
+========================= ======= ===== ==================================================================
+model_ref_in.hex          40      32    reference samples ``{I, Q}`` at 2.7 MS/s: eight full-scale
+                                        corners and steps, then a 20 kHz tone of magnitude 10,362
+model_ref_interp.hex      688     32    reference interpolator output ``{I, Q}`` from phase 0 of the first
+                                        sample, one word per clk_qtr edge, preceded in hardware by zeros
+model_tx_open.hex         2775    16    ``tx_data`` in open loop, one word per clk_dsp edge, starting with
+                                        the first word that the first reference sample reaches
+model_dac_open.hex        2775    14    ``dac_data`` for the same run with the other three carriers idle,
+                                        starting two edges after the first ``tx_data`` word
+model_search_ref.hex      512     32    reference capture SRAM contents, address 0 to 511
+model_search_fb.hex       512     32    feedback capture SRAM contents for the same run
+model_search_lags.hex     64      32    CORDIC magnitude for lags -32 to 31
+model_search_result.hex   1       32    result in the RESULT register layout: ``[15:0]`` theta,
+                                        ``[21:16]`` ``j*``, ``[31]`` valid
+========================= ======= ===== ==================================================================
+
+The open-loop run loads ``FCW_TX = 0x40000000`` (43.2 MHz), ``GAIN = 384``
+and ``MODE = 1`` before the first reference sample, with zeros ahead of it.
+That word repeats the NCO phase on every clk_qtr edge, so the vectors don't
+depend on the edge at which LOAD took effect, and the transmit NCO steps
+through 0, 90, 180 and 270 degrees (plus the table's half step). A bench
+aligns on the first non-zero ``dac_data`` word and compares from there. The
+reference samples must arrive in consecutive scheduler frames (no underflow
+between them).
+
+The search vectors come from an open-loop run with a pseudo-random training
+reference (magnitude up to 4000 per component), ``GAIN = 1023``,
+``FCW_TX`` at 21.6 MHz minus 1.0125 MHz, ``PHASE = 5000``, ``L0 = 4`` and a
+plant with delay 11, gain 0.25 and rotation 0.4 rad. The expected result is
+``j* = +7`` (true delay 11 loop samples) and ``theta = 20941``.

@@ -1,0 +1,696 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+
+import numpy as np
+
+import gen_tables
+
+SINE = gen_tables.sine_table()
+COEFFS = gen_tables.ref_coefficients()
+
+LIMIT = 23170
+INTEGRATOR_LIMIT = LIMIT * 256
+PHASE_CIRCLE = 1 << 16
+NCO_DEPTH = 4  # edges of the NCO clock from accumulator to sine and cosine
+
+MODE_IDLE = 0
+MODE_OPEN = 1
+MODE_CLOSED = 2
+MODE_HOLD = 3
+
+DEFAULT_GAIN = 256
+DEFAULT_KP_SHIFT = 1
+DEFAULT_KI_SHIFT = 2
+
+LAG_FIRST = -32
+LAG_COUNT = 64
+TERM_FIRST = 32
+TERM_LAST = 479
+CAPTURE_WORDS = 512
+
+CORDIC_ITERATIONS = 16
+CORDIC_INPUT_SHIFT = 12
+CORDIC_ANGLES = [int(round((1 << 20) * math.atan(2.0 ** -i) / (2 * math.pi)))
+                 for i in range(CORDIC_ITERATIONS)]
+
+
+# ARITHMETIC
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return low if value < low else high if value > high else value
+
+
+def clamp(value, limit):
+    return -limit if value < -limit else limit if value > limit else value
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def pack_iq(i_value, q_value):
+    return (to_unsigned(i_value, 16) << 16) | to_unsigned(q_value, 16)
+
+
+# NCO TABLE
+
+def sine_cosine(phase):
+    """Return (cos, sin) for a 16-bit phase through the quarter-wave table."""
+    index = (phase >> 6) & 0x3FF
+    quadrant = index >> 8
+    r = index & 0xFF
+    direct = SINE[r]
+    mirror = SINE[255 - r]
+    if quadrant == 0:
+        return mirror, direct
+    if quadrant == 1:
+        return -direct, mirror
+    if quadrant == 2:
+        return -mirror, -direct
+    return direct, -mirror
+
+
+def halfband_midpoint(older, first, second, newer):
+    return rnd(9 * (first + second) - (older + newer), 4)
+
+
+def interpolate_reference(stored, phase):
+    row = COEFFS[phase]
+    out_i = sum(row[k] * stored[k][0] for k in range(4))
+    out_q = sum(row[k] * stored[k][1] for k in range(4))
+    return sat(rnd(out_i, 17), 16), sat(rnd(out_q, 17), 16)
+
+
+# CARRIER
+
+class Carrier:
+    """One carrier, register by register; edge() advances one clk_dsp edge."""
+
+    def __init__(self):
+        self.fcw_tx = 0
+        self.fcw_fb = 0
+        self.pending_tx = 0
+        self.pending_fb = 0
+        self.load_edge = None
+        self.phase_offset = 0
+        self.gain = DEFAULT_GAIN
+        self.kp_shift = DEFAULT_KP_SHIFT
+        self.ki_shift = DEFAULT_KI_SHIFT
+        self.mode = MODE_IDLE
+        self.last_mode = MODE_IDLE
+        self.limited = False
+        self.frozen = False
+
+        # feedback path
+        self.fb_port = 0
+        self.acc_fb = 0
+        self.cs_fb = (0, 0)
+        self.cs_fb_line = [(0, 0)] * (NCO_DEPTH - 1)
+        self.downconv = (0, 0)
+        self.decim_line = [(0, 0)] * 7
+        self.decim = (0, 0)
+
+        # reference path
+        self.ref_port = (False, (0, 0))
+        self.stored = [(0, 0)] * 4
+        self.ref_phase = 15
+        self.ref = (0, 0)
+        self.sum_clip_port = False
+
+        # loop filter and transmit path
+        self.u = (0, 0)
+        self.integ = [0, 0]
+        self.u_line = [(0, 0)] * 4
+        self.stage1 = (0, 0)
+        self.stage1_line = [(0, 0)] * 4
+        self.stage2 = (0, 0)
+        self.acc_tx = 0
+        self.cs_tx = (0, 0)
+        self.cs_tx_line = [(0, 0)] * (NCO_DEPTH - 1)
+        self.products = (0, 0, 0, 0)
+        self.tx_result = (0, 0)
+        self.tx_port = 0
+        self.txq_port = 0
+
+        # traces at clk_qtr edges
+        self.trace_ref = []
+        self.trace_fb = []
+        self.trace_u = []
+
+    def load(self, edge, fcw_tx, fcw_fb):
+        self.pending_tx = fcw_tx & 0xFFFFFFFF
+        self.pending_fb = fcw_fb & 0xFFFFFFFF
+        self.load_edge = edge
+
+    def loop_filter(self, component, ref, fb, closing):
+        """Return (u, integrator, clamped) for one of I and Q."""
+        error = ref - fb
+        scaled = rnd(error * self.gain, 8)
+        proportional = rnd(scaled, self.kp_shift)
+        integ = self.integ[component]
+        previous_u = self.u[component]
+
+        if self.mode == MODE_IDLE:
+            return 0, 0, False
+        if self.mode == MODE_HOLD:
+            return previous_u, integ, False
+        if self.mode == MODE_OPEN:
+            raw = rnd(ref * self.gain, 8)
+            return clamp(raw, LIMIT), 0, abs(raw) > LIMIT
+        if closing:
+            preload = clamp((previous_u - proportional) * 256, INTEGRATOR_LIMIT)
+            return previous_u, preload, False
+
+        raw = proportional + rnd(integ, 8)
+        if self.ki_shift <= 8:
+            step = scaled << (8 - self.ki_shift)
+        else:
+            step = rnd(scaled, self.ki_shift - 8)
+        if not self.sum_clip_port:
+            integ = clamp(integ + step, INTEGRATOR_LIMIT)
+        return clamp(raw, LIMIT), integ, abs(raw) > LIMIT
+
+    def edge(self, t, fb_in, ref_valid_in, ref_in, sum_clip_in):
+        half = t % 2 == 0
+        quarter = t % 4 == 0
+        loading = quarter and t == self.load_edge
+
+        # UP-CONVERTER AND TRANSMIT NCO (clk_dsp)
+        self.tx_port, self.txq_port = self.tx_result
+        prod_ic, prod_qs, prod_is, prod_qc = self.products
+        self.tx_result = (sat(rnd(prod_ic - prod_qs, 15), 16), sat(rnd(prod_is + prod_qc, 15), 16))
+        cos_tx, sin_tx = self.cs_tx
+        y_i, y_q = self.stage2
+        self.products = (y_i * cos_tx, y_q * sin_tx, y_i * sin_tx, y_q * cos_tx)
+        self.cs_tx = self.cs_tx_line[-1]
+        self.cs_tx_line = [sine_cosine(self.acc_tx >> 16)] + self.cs_tx_line[:-1]
+        if loading:
+            self.fcw_tx = self.pending_tx
+            self.acc_tx = 0
+        else:
+            self.acc_tx = (self.acc_tx + self.fcw_tx) & 0xFFFFFFFF
+
+        # INTERPOLATOR STAGE 2 (clk_dsp)
+        line = self.stage1_line
+        if half:
+            self.stage2 = line[1]
+        else:
+            self.stage2 = tuple(halfband_midpoint(line[3][c], line[2][c], line[1][c], line[0][c])
+                                for c in range(2))
+
+        # INTERPOLATOR STAGE 1 (clk_half)
+        if half:
+            line = self.u_line
+            if quarter:
+                self.stage1 = line[1]
+            else:
+                self.stage1 = tuple(halfband_midpoint(line[3][c], line[2][c], line[1][c], line[0][c])
+                                    for c in range(2))
+            self.stage1_line = [self.stage1] + self.stage1_line[:3]
+
+        # LOOP FILTER, REFERENCE INTERPOLATOR, DECIMATOR (clk_qtr)
+        if quarter:
+            closing = self.mode == MODE_CLOSED and self.last_mode != MODE_CLOSED
+            u_i, integ_i, limit_i = self.loop_filter(0, self.ref[0], self.decim[0], closing)
+            u_q, integ_q, limit_q = self.loop_filter(1, self.ref[1], self.decim[1], closing)
+            if self.mode == MODE_CLOSED and self.sum_clip_port:
+                self.frozen = True
+            self.limited = self.limited or limit_i or limit_q
+            self.u = (u_i, u_q)
+            self.integ = [integ_i, integ_q]
+            self.last_mode = self.mode
+            self.u_line = [self.u] + self.u_line[:3]
+            self.trace_u.append(self.u)
+
+            self.ref = interpolate_reference(self.stored, self.ref_phase)
+            valid, sample = self.ref_port
+            if valid:
+                self.stored = [sample] + self.stored[:3]
+                self.ref_phase = 0
+            else:
+                self.ref_phase = min(self.ref_phase + 1, 15)
+            self.ref_port = (ref_valid_in, ref_in)
+
+            d = self.decim_line
+            self.decim = tuple(sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5), 16)
+                               for c in range(2))
+            self.sum_clip_port = sum_clip_in
+            self.trace_ref.append(self.ref)
+            self.trace_fb.append(self.decim)
+
+        # DOWN-CONVERTER AND FEEDBACK NCO (clk_half)
+        if half:
+            cos_fb, sin_fb = self.cs_fb
+            self.downconv = (rnd(self.fb_port * cos_fb, 11), rnd(-(self.fb_port * sin_fb), 11))
+            self.decim_line = [self.downconv] + self.decim_line[:6]
+            self.cs_fb = self.cs_fb_line[-1]
+            self.cs_fb_line = [sine_cosine(((self.acc_fb >> 16) + self.phase_offset) & 0xFFFF)] + self.cs_fb_line[:-1]
+            if loading:
+                self.fcw_fb = self.pending_fb
+                self.acc_fb = 0
+            else:
+                self.acc_fb = (self.acc_fb + self.fcw_fb) & 0xFFFFFFFF
+            self.fb_port = fb_in
+
+
+# TOP: SUMMER, ADC REGISTER, PLANT
+
+class Plant:
+    """DAC to ADC: integer delay in clk_dsp cycles, amplitude gain, rotation, 12-bit ADC."""
+
+    def __init__(self, delay=7, gain=0.25, rotation=0.0):
+        self.delay = delay
+        self.gain = gain
+        self.rotation = rotation
+
+    def adc(self, dac_history, dacq_history, t):
+        source = t - self.delay
+        if source < 0:
+            return 0
+        analog = self.gain * (dac_history[source] * math.cos(self.rotation)
+                              - dacq_history[source] * math.sin(self.rotation))
+        return sat(int(math.floor(analog + 0.5)), 12)
+
+
+class System:
+    def __init__(self, carriers, plant=None):
+        self.carriers = carriers
+        self.plant = plant
+        self.adc_reg = 0
+        self.pair = (0, 0)
+        self.pairq = (0, 0)
+        self.dac = 0
+        self.dacq = 0
+        self.clip = False
+        self.clip_seen = False
+        self.sum_clip = False
+        self.dac_history = []
+        self.dacq_history = []
+        self.adc_override = None
+        self.t = 0
+        self.references = [None] * len(carriers)
+
+    def set_reference(self, carrier, samples, first_edge, period=64):
+        self.references[carrier] = (samples, first_edge, period)
+
+    def reference_input(self, carrier, t):
+        entry = self.references[carrier]
+        if entry is None or t % 4:
+            return False, (0, 0)
+        samples, first_edge, period = entry
+        offset = t - first_edge
+        if offset < 0 or offset % period:
+            return False, (0, 0)
+        index = offset // period
+        if index < len(samples):
+            return True, samples[index]
+        return True, (0, 0)
+
+    def edge(self):
+        t = self.t
+        tx = [c.tx_port for c in self.carriers] + [0] * (4 - len(self.carriers))
+        txq = [c.txq_port for c in self.carriers] + [0] * (4 - len(self.carriers))
+
+        # DAC REGISTER AND PAIR SUMS
+        total = rnd(self.pair[0] + self.pair[1], 4)
+        self.dac = sat(total, 14)
+        self.clip = self.dac != total
+        self.dacq = sat(rnd(self.pairq[0] + self.pairq[1], 4), 14)
+        self.pair = (tx[0] + tx[1], tx[2] + tx[3])
+        self.pairq = (txq[0] + txq[1], txq[2] + txq[3])
+
+        # CARRIERS
+        for index, carrier in enumerate(self.carriers):
+            valid, sample = self.reference_input(index, t)
+            carrier.edge(t, self.adc_reg, valid, sample, self.sum_clip)
+
+        # CLIP STRETCH
+        self.clip_seen = self.clip_seen or self.clip
+        if t % 4 == 0:
+            self.sum_clip = self.clip_seen
+            self.clip_seen = False
+
+        self.dac_history.append(self.dac)
+        self.dacq_history.append(self.dacq)
+
+        # ADC REGISTER
+        if t % 2 == 0:
+            if self.adc_override is not None:
+                self.adc_reg = self.adc_override(t)
+            elif self.plant is not None:
+                self.adc_reg = self.plant.adc(self.dac_history, self.dacq_history, t)
+            else:
+                self.adc_reg = 0
+        self.t += 1
+
+    def run(self, edges):
+        for _ in range(edges):
+            self.edge()
+
+
+# SEARCH AND CORDIC
+
+def search_lag(ref_words, fb_words, lag):
+    acc_re = 0
+    acc_im = 0
+    for n in range(TERM_FIRST, TERM_LAST + 1):
+        r_i, r_q = ref_words[n]
+        f_i, f_q = fb_words[n + lag]
+        acc_re += r_i * f_i + r_q * f_q
+        acc_im += r_q * f_i - r_i * f_q
+    return acc_re, acc_im
+
+
+def cordic(acc_re, acc_im):
+    """Vectoring CORDIC on conj(acc): returns (theta, magnitude)."""
+    x = acc_re >> CORDIC_INPUT_SHIFT
+    y = (-acc_im) >> CORDIC_INPUT_SHIFT
+    z = 0
+    if x < 0:
+        x = -x
+        y = -y
+        z = 1 << 19
+    for i in range(CORDIC_ITERATIONS):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ANGLES[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ANGLES[i]
+    theta = rnd(z, 4) & 0xFFFF
+    return theta, x
+
+
+def search(ref_words, fb_words):
+    """Return (best lag, theta, per-lag list of (re, im, theta, magnitude))."""
+    results = []
+    best = None
+    for lag in range(LAG_FIRST, LAG_FIRST + LAG_COUNT):
+        acc_re, acc_im = search_lag(ref_words, fb_words, lag)
+        theta, magnitude = cordic(acc_re, acc_im)
+        results.append((acc_re, acc_im, theta, magnitude))
+        if best is None or magnitude > results[best - LAG_FIRST][3]:
+            best = lag
+    return best, results[best - LAG_FIRST][2], results
+
+
+# STIMULUS
+
+def training_reference(count, amplitude, seed):
+    """Pseudo-random complex samples over the whole 2.7 MS/s band."""
+    generator = np.random.default_rng(seed)
+    values = generator.integers(-amplitude, amplitude + 1, size=(count, 2))
+    return [(int(i), int(q)) for i, q in values]
+
+
+def tone_reference(count, amplitude, frequency, phase=0.0):
+    samples = []
+    for m in range(count):
+        angle = 2 * math.pi * frequency * m / 2.7e6 + phase
+        samples.append((int(round(amplitude * math.cos(angle))), int(round(amplitude * math.sin(angle)))))
+    return samples
+
+
+def channel_fcw(offset_hz):
+    """Transmit word for an IF of 21.6 MHz plus an offset, at 172.8 MHz."""
+    return int(round((21.6e6 + offset_hz) / 172.8e6 * 2 ** 32)) & 0xFFFFFFFF
+
+
+# SCENARIOS
+
+FIRST_REFERENCE_EDGE = 64
+LOAD_EDGE = 32
+
+
+def new_system(plant, fcw_tx, gain=DEFAULT_GAIN):
+    carrier = Carrier()
+    carrier.load(LOAD_EDGE, fcw_tx, 2 * fcw_tx)
+    carrier.gain = gain
+    system = System([carrier], plant)
+    return system, carrier
+
+
+def expected_rotation(plant, fcw_tx, phase_offset):
+    """Residual baseband rotation of the open loop in PHASE units."""
+    plant_units = plant.rotation / (2 * math.pi) * PHASE_CIRCLE
+    nco_units = fcw_tx * (plant.delay + 2 * NCO_DEPTH - 5) / 2 ** 16
+    return (plant_units - nco_units - phase_offset) % PHASE_CIRCLE
+
+
+def phase_error(measured, expected):
+    difference = (measured - expected) % PHASE_CIRCLE
+    return difference - PHASE_CIRCLE if difference >= PHASE_CIRCLE / 2 else difference
+
+
+def capture(carrier, start, lag):
+    ref_words = carrier.trace_ref[start:start + CAPTURE_WORDS]
+    fb_words = carrier.trace_fb[start + lag:start + lag + CAPTURE_WORDS]
+    return ref_words, fb_words
+
+
+def open_loop_training(plant, fcw_tx, phase0, lag0, reference, gain=1023, settle=64):
+    """Open the loop, capture, search; returns (system, carrier, j*, theta, capture words)."""
+    system, carrier = new_system(plant, fcw_tx, gain)
+    carrier.phase_offset = phase0
+    carrier.mode = MODE_OPEN
+    system.set_reference(0, reference, FIRST_REFERENCE_EDGE)
+    start = (FIRST_REFERENCE_EDGE + 64 * 8) // 4 + settle
+    edges = 4 * (start + lag0 + CAPTURE_WORDS + 2)
+    system.run(edges)
+    ref_words, fb_words = capture(carrier, start, lag0)
+    best, theta, _ = search(ref_words, fb_words)
+    return system, carrier, best, theta, ref_words, fb_words
+
+
+def closed_loop(plant, fcw_tx, reference, samples, phase_offset, gain=DEFAULT_GAIN,
+                kp_shift=DEFAULT_KP_SHIFT, ki_shift=DEFAULT_KI_SHIFT, open_samples=200):
+    """Open loop for a while, then close it; returns the carrier's traces from the close."""
+    system, carrier = new_system(plant, fcw_tx, gain)
+    carrier.phase_offset = phase_offset
+    carrier.kp_shift = kp_shift
+    carrier.ki_shift = ki_shift
+    carrier.mode = MODE_OPEN
+    system.set_reference(0, reference, FIRST_REFERENCE_EDGE)
+    system.run(4 * open_samples)
+    carrier.mode = MODE_CLOSED
+    close_index = len(carrier.trace_u)
+    system.run(4 * samples)
+    return carrier, close_index
+
+
+def settle_metrics(carrier, close_index, window=256):
+    """Error power over the last window relative to the reference, and the output step at closing."""
+    ref = np.array(carrier.trace_ref[-window:], dtype=float)
+    fb = np.array(carrier.trace_fb[-window:], dtype=float)
+    u = np.array(carrier.trace_u, dtype=float)
+    error = ref - fb
+    relative = math.sqrt(np.mean(np.sum(error ** 2, axis=1)) / max(np.mean(np.sum(ref ** 2, axis=1)), 1.0))
+    step = np.max(np.abs(u[close_index] - u[close_index - 1]))
+    following = np.max(np.abs(np.diff(u[close_index:close_index + 16], axis=0)))
+    return relative, step, following
+
+
+def latency(phase_offset):
+    """ADC impulse to DAC peak in clk_dsp cycles, for an ADC edge at 4k + phase_offset."""
+    carrier = Carrier()
+    carrier.load(LOAD_EDGE, 0, 0)
+    carrier.mode = MODE_CLOSED
+    carrier.kp_shift = 0
+    carrier.ki_shift = 15
+    system = System([carrier])
+    impulse_edge = 400 + phase_offset
+    system.adc_override = lambda t: 1024 if t == impulse_edge else 0
+    system.run(impulse_edge + 120)
+    response = [abs(v) for v in system.dac_history[impulse_edge:]]
+    return response.index(max(response))
+
+
+# CHECKS
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def expect(self, condition, text):
+        print(("PASS " if condition else "FAIL ") + text)
+        if not condition:
+            self.failures += 1
+
+
+def parse_case_table(path, value_pattern):
+    text = open(path).read()
+    return [int(v) for v in re.findall(value_pattern, text)]
+
+
+def check_tables(checker, root):
+    sine_rtl = parse_case_table(os.path.join(root, "rtl", "cll_sine_rom.sv"), r"magnitude = 15'd(\d+);")
+    checker.expect(sine_rtl == SINE, "cll_sine_rom.sv holds the 256 table entries of the model")
+
+    coeff_rtl = [int(v.replace("'sd", "").replace("18", "", 1)) for v in
+                 re.findall(r"coeff\d = (-?18'sd\d+);", open(os.path.join(root, "rtl", "cll_ref_coeffs.sv")).read())]
+    flat = [c for row in COEFFS for c in row]
+    checker.expect(coeff_rtl == flat, "cll_ref_coeffs.sv holds the 64 coefficients of the model")
+    checker.expect(all(sum(row) == 1 << 17 for row in COEFFS), "every reference phase sums to exactly 2^17")
+    checker.expect(max(max(row) for row in COEFFS) < 1 << 17 and min(min(row) for row in COEFFS) >= -(1 << 17),
+                   "every coefficient fits 18 bits signed")
+
+    worst = 0.0
+    for index in range(1024):
+        cos_value, sin_value = sine_cosine(index << 6)
+        angle = 2 * math.pi * (index + 0.5) / 1024
+        worst = max(worst, abs(cos_value - 32767 * math.cos(angle)), abs(sin_value - 32767 * math.sin(angle)))
+    checker.expect(worst <= 0.5, f"NCO quadrant decoding within {worst:.3f} LSB of 32767*cos/sin at all 1024 indices")
+
+
+def check_reference_interpolator(checker):
+    carrier = Carrier()
+    system = System([carrier])
+    constant = [(12345, -23456)] * 8
+    system.set_reference(0, constant, FIRST_REFERENCE_EDGE)
+    system.run(FIRST_REFERENCE_EDGE + 64 * 8)
+    steady = carrier.trace_ref[(FIRST_REFERENCE_EDGE + 64 * 4) // 4:(FIRST_REFERENCE_EDGE + 64 * 7) // 4]
+    checker.expect(all(v == (12345, -23456) for v in steady), "constant reference passes the interpolator unchanged")
+
+    edge_first = FIRST_REFERENCE_EDGE + 8
+    carrier = Carrier()
+    system = System([carrier])
+    system.set_reference(0, [(0, 0)] * 3 + [(32767, -32768)] + [(0, 0)] * 4, FIRST_REFERENCE_EDGE)
+    system.run(FIRST_REFERENCE_EDGE + 64 * 9)
+    response = [v[0] for v in carrier.trace_ref]
+    peak = response.index(max(response))
+    checker.expect(peak * 4 == edge_first + 3 * 64 + 4 * 31 or peak * 4 == edge_first + 3 * 64 + 4 * 32,
+                   f"reference impulse peaks {peak * 4 - edge_first - 3 * 64} clk_dsp after the sample's phase 0 edge "
+                   "(group delay 31.5 loop samples)")
+
+
+def check_latency(checker, bad):
+    limit = 32 if bad else 33
+    values = [latency(offset) for offset in (0, 2)]
+    checker.expect(max(values) == limit and max(values) <= 40,
+                   f"loop latency ADC register to DAC register: {values[0]} and {values[1]} cycles on the two "
+                   f"clk_half phases, worst {max(values)} (plan 33, bound 40)")
+    return max(values)
+
+
+def check_cordic(checker):
+    generator = np.random.default_rng(7)
+    worst = 0.0
+    for _ in range(2000):
+        magnitude = 2.0 ** generator.uniform(26, 40)
+        angle = generator.uniform(0, 2 * math.pi)
+        re_value = int(magnitude * math.cos(angle))
+        im_value = int(magnitude * math.sin(angle))
+        theta, _ = cordic(re_value, im_value)
+        expected = (-math.atan2(im_value, re_value)) / (2 * math.pi) * PHASE_CIRCLE
+        worst = max(worst, abs(phase_error(theta, expected % PHASE_CIRCLE)))
+    checker.expect(worst <= 2.0, f"CORDIC angle of conj(acc) within {worst:.2f} LSB over 2000 random vectors, |acc| 2^26 to 2^40")
+
+
+def check_search(checker, bad):
+    reference = training_reference(200, 4000, 11)
+    fcw_tx = channel_fcw(-1.0125e6)
+    cases = [(3, 1.0, 0, 9), (7, -2.3, 12000, 10), (19, 2.9, 40000, 13), (11, 0.4, 5000, 4)]
+    for delay, rotation, phase0, lag0 in cases:
+        plant = Plant(delay=delay, gain=0.25, rotation=rotation)
+        _, _, best, theta, _, _ = open_loop_training(plant, fcw_tx, phase0, lag0, reference)
+        true_lag = (33 + delay) / 4
+        expected = expected_rotation(plant, fcw_tx, phase0)
+        error = phase_error(theta, expected)
+        lag_ok = abs(lag0 + best - true_lag) <= 0.5
+        checker.expect(lag_ok and abs(error) <= 64,
+                       f"search, plant delay {delay} rotation {rotation:+.1f} rad, phi0 {phase0}, L0 {lag0}: "
+                       f"j* {best:+d} (L0 + j* = {lag0 + best}, true {true_lag:g}), theta {theta} "
+                       f"(expected {expected:.0f}, error {error:+.1f} LSB)")
+
+    # narrowband channel signal: theta still right, lag not resolved
+    plant = Plant(delay=7, gain=0.25, rotation=-1.1)
+    tone = tone_reference(200, 4000, 3.1e3)
+    _, _, best, theta, _, _ = open_loop_training(plant, fcw_tx, 0, 10, tone)
+    error = phase_error(theta, expected_rotation(plant, fcw_tx, 0))
+    lag_miss = abs(10 + best - (33 + 7) / 4)
+    bound = 64 + 3.1e3 * (lag_miss + 1) / 43.2e6 * PHASE_CIRCLE
+    checker.expect(abs(error) <= bound,
+                   f"search on a 3.1 kHz tone: theta error {error:+.1f} LSB, bound {bound:.0f} for a lag miss of "
+                   f"{lag_miss:g} (j* {best:+d}; a 25 kHz channel signal does not resolve the lag)")
+
+    # closing after the search cancels the rotation
+    plant = Plant(delay=7, gain=0.25, rotation=2.0)
+    _, _, best, theta, _, _ = open_loop_training(plant, fcw_tx, 0, 10, reference)
+    applied = (-theta if bad else theta) % PHASE_CIRCLE
+    residual = phase_error(0, expected_rotation(plant, fcw_tx, applied))
+    checker.expect(abs(residual) <= 64, f"PHASE += theta leaves a residual rotation of {residual:+.1f} LSB")
+    return applied
+
+
+def check_closed_loop(checker, bad):
+    fcw_tx = channel_fcw(-1.0125e6)
+    tone = tone_reference(400, 2000, 2.0e3, 0.3)
+    for delay in (1, 3, 7, 11, 15, 23):
+        plant = Plant(delay=delay, gain=0.25, rotation=0.7)
+        phase = round(expected_rotation(plant, fcw_tx, 0)) % PHASE_CIRCLE
+        if bad:
+            phase = (-phase) % PHASE_CIRCLE
+        carrier, close_index = closed_loop(plant, fcw_tx, tone, 1500, phase)
+        relative, step, following = settle_metrics(carrier, close_index)
+        checker.expect(relative < 0.02 and step <= following,
+                       f"closed loop, plant delay {delay} (loop {33 + delay} cycles), plant gain 0.25, 2 kHz tone: "
+                       f"error {20 * math.log10(max(relative, 1e-9)):.1f} dB of the reference after 1500 samples, "
+                       f"output step at closing {step:.0f}, largest step of the next 16 samples {following:.0f}")
+
+    constant = [(250, -150)] * 400
+    for delay, highest in ((7, 1.0), (23, 0.5)):
+        settled = []
+        for gain in (0.015625, 0.03125, 0.0625, 0.125, 0.25, 0.5, 1.0, 1.25, 1.5, 2.0):
+            plant = Plant(delay=delay, gain=gain, rotation=0.7)
+            phase = round(expected_rotation(plant, fcw_tx, 0)) % PHASE_CIRCLE
+            carrier, close_index = closed_loop(plant, fcw_tx, constant, 1500, phase)
+            relative, _, _ = settle_metrics(carrier, close_index)
+            if relative < 0.03:
+                settled.append(gain)
+            print(f"INFO plant delay {delay}, plant gain {gain:g}: error "
+                  f"{20 * math.log10(max(relative, 1e-9)):.1f} dB, {'settled' if relative < 0.03 else 'not settled'}")
+        checker.expect(0.03125 in settled and highest in settled,
+                       f"closed loop with a constant reference, plant delay {delay}: settles within 1500 samples "
+                       f"at plant gains {settled[0] if settled else '-'} to {settled[-1] if settled else '-'} "
+                       "(nominal 0.25)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--selftest-bad", action="store_true",
+                        help="apply theta with the wrong sign and expect a latency of 32; the check must fail")
+    args = parser.parse_args()
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+    if not (args.check or args.selftest_bad):
+        parser.print_help()
+        return 2
+
+    checker = Checker()
+    check_tables(checker, root)
+    check_reference_interpolator(checker)
+    check_latency(checker, args.selftest_bad)
+    check_cordic(checker)
+    check_search(checker, args.selftest_bad)
+    check_closed_loop(checker, args.selftest_bad)
+
+    if checker.failures:
+        print(f"MODEL CHECK FAILED: {checker.failures} failures")
+        return 1
+    print("MODEL CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+
+import cll_model as model
+
+REFERENCE_COUNT = 40
+OPEN_FCW_TX = 0x40000000
+OPEN_GAIN = 384
+
+SEARCH_PLANT = model.Plant(delay=11, gain=0.25, rotation=0.4)
+SEARCH_FCW_TX = model.channel_fcw(-1.0125e6)
+SEARCH_PHASE0 = 5000
+SEARCH_LAG0 = 4
+
+
+def write_words(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def open_loop_reference():
+    """Full-scale corners and steps first, then a 20 kHz tone at -10 dB."""
+    corners = [(32767, 32767), (-32768, -32768), (32767, -32768), (-32768, 32767),
+               (32767, 0), (0, -32768), (20000, -12000), (-5, 7)]
+    tone = model.tone_reference(REFERENCE_COUNT - len(corners), 10362, 20e3, 0.5)
+    return corners + tone
+
+
+def open_loop_case():
+    reference = open_loop_reference()
+    carrier = model.Carrier()
+    carrier.load(model.LOAD_EDGE, OPEN_FCW_TX, 2 * OPEN_FCW_TX)
+    carrier.gain = OPEN_GAIN
+    carrier.mode = model.MODE_OPEN
+    system = model.System([carrier])
+    system.set_reference(0, reference, model.FIRST_REFERENCE_EDGE)
+
+    # tx_data first depends on sample 0 eighteen edges after its port register
+    first_tx_edge = model.FIRST_REFERENCE_EDGE + 18
+    last_edge = model.FIRST_REFERENCE_EDGE + 64 * (REFERENCE_COUNT + 3) + 40
+    tx_words = []
+    dac_words = []
+    while system.t <= last_edge + 2:
+        system.edge()
+        t = system.t - 1
+        if first_tx_edge <= t <= last_edge:
+            tx_words.append(model.to_unsigned(carrier.tx_port, 16))
+        if first_tx_edge + 2 <= t <= last_edge + 2:
+            dac_words.append(model.to_unsigned(system.dac, 14))
+        if t < first_tx_edge:
+            assert carrier.tx_port == 0
+
+    first_ref_edge = model.FIRST_REFERENCE_EDGE + 8
+    ref_samples = carrier.trace_ref[first_ref_edge // 4:first_ref_edge // 4 + 16 * (REFERENCE_COUNT + 3)]
+    ref_words = [model.pack_iq(i, q) for i, q in ref_samples]
+    return reference, ref_words, tx_words, dac_words
+
+
+def search_case():
+    reference = model.training_reference(200, 4000, 11)
+    _, _, best, theta, ref_words, fb_words = model.open_loop_training(
+        SEARCH_PLANT, SEARCH_FCW_TX, SEARCH_PHASE0, SEARCH_LAG0, reference)
+    _, _, results = model.search(ref_words, fb_words)
+    result = (1 << 31) | (model.to_unsigned(best, 6) << 16) | theta
+    magnitudes = [r[3] for r in results]
+    return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
+            result, magnitudes, best, theta)
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    reference, ref_words, tx_words, dac_words = open_loop_case()
+    write_words(os.path.join(args.out, "model_ref_in.hex"), [model.pack_iq(i, q) for i, q in reference], 8)
+    write_words(os.path.join(args.out, "model_ref_interp.hex"), ref_words, 8)
+    write_words(os.path.join(args.out, "model_tx_open.hex"), tx_words, 4)
+    write_words(os.path.join(args.out, "model_dac_open.hex"), dac_words, 4)
+
+    search_ref, search_fb, result, magnitudes, best, theta = search_case()
+    write_words(os.path.join(args.out, "model_search_ref.hex"), search_ref, 8)
+    write_words(os.path.join(args.out, "model_search_fb.hex"), search_fb, 8)
+    write_words(os.path.join(args.out, "model_search_lags.hex"), magnitudes, 8)
+    write_words(os.path.join(args.out, "model_search_result.hex"), [result], 8)
+
+    print(f"reference {len(reference)} samples, interpolated {len(ref_words)}, tx {len(tx_words)}, "
+          f"dac {len(dac_words)}")
+    print(f"search j* {best:+d} theta {theta} result word {result:08x}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,34 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["clk_dsp"]
+modes = ["func"]
+period_ns = 5.787
+uncertainty_ns = [0.05, 0.174]
+
+[[timing.clock]]
+name = ["clk_half"]
+modes = ["func"]
+period_ns = 11.574
+uncertainty_ns = [0.05, 0.348]
+
+[[timing.clock]]
+name = ["clk_qtr"]
+modes = ["func"]
+period_ns = 23.148
+uncertainty_ns = [0.05, 0.695]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
