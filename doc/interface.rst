@@ -1,0 +1,946 @@
+Ports and registers
+===================
+
+Odihamo-CLL is one block, cll_top, with four cll_carrier partitions inside it.
+The modem writes reference samples for the four carriers through the modem
+port (west edge), the host programs and watches the block through the control
+port (north edge), and the converters sit on the east edge. This chapter gives
+everything that can be seen at these ports and in the register map, and the
+ports of cll_carrier, at which the partition is verified on its own.
+
+All logic uses rising edges. A count of cycles always names its clock. Where
+two clocks are asynchronous, a count is given as a range, and the low end
+assumes that the first synchronizer stage catches the signal at the first edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - clock
+     - period
+     - source
+     - logic at the ports
+   * - clk_dsp
+     - 5.787 ns
+     - pin, 172.8 MHz
+     - dac_data, adc_phase
+   * - clk_half
+     - 11.574 ns
+     - clk_dsp divided by 2
+     - adc_data
+   * - clk_qtr
+     - 23.148 ns
+     - clk_dsp divided by 4
+     - register bank, channel sequencer, FIFO read sides
+   * - clk_bb
+     - 10 ns
+     - pin, asynchronous
+     - modem port
+   * - clk_cfg
+     - 20 ns
+     - pin, asynchronous
+     - control port
+
+The divided clocks are pulse-swallowed copies of clk_dsp, so every clk_half
+and clk_qtr edge is a clk_dsp edge. After reset, clk_half rises on every
+second clk_dsp edge and clk_qtr on every fourth, and every clk_qtr edge is also
+a clk_half edge. The phase is fixed by the release of rst_dsp_n (see Resets).
+clk_half and clk_qtr are not top ports, but they are carrier ports.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - notes
+   * - clk_dsp, clk_bb, clk_cfg
+     - in
+     - 1
+     -
+     - must run during every reset and its release
+   * - rst_dsp_n, rst_bb_n, rst_cfg_n
+     - in
+     - 1
+     -
+     - active low, asynchronous assertion
+   * - bb_valid
+     - in
+     - 1
+     - clk_bb
+     - input delay 4.5 ns
+   * - bb_iq
+     - in
+     - 32
+     - clk_bb
+     - {I[15:0], Q[15:0]}, two's complement
+   * - bb_carrier
+     - in
+     - 2
+     - clk_bb
+     - carrier number 0 to 3
+   * - bb_ready
+     - out
+     - 1
+     - clk_bb
+     - registered, output delay 4.5 ns
+   * - adc_data
+     - in
+     - 12
+     - clk_half
+     - two's complement, input delay 7.52 ns
+   * - dac_data
+     - out
+     - 14
+     - clk_dsp
+     - registered, two's complement, output delay 3.76 ns
+   * - adc_phase
+     - out
+     - 1
+     - clk_dsp
+     - registered, output delay 3.76 ns
+   * - cfg_req, cfg_write
+     - in
+     - 1
+     - clk_cfg
+     - input delay 9 ns
+   * - cfg_addr
+     - in
+     - 12
+     - clk_cfg
+     - word address, one 32-bit register per address
+   * - cfg_wdata
+     - in
+     - 32
+     - clk_cfg
+     -
+   * - cfg_ack
+     - out
+     - 1
+     - clk_cfg
+     - registered, output delay 9 ns
+   * - cfg_rdata
+     - out
+     - 32
+     - clk_cfg
+     - registered, valid while cfg_ack is high after a read
+   * - cfg_irq
+     - out
+     - 1
+     - clk_cfg
+     - registered, interrupt level synchronized from clk_qtr
+   * - test_mode, scan_en
+     - in
+     - 1
+     -
+     - static in functional mode (both low)
+   * - scan_in
+     - in
+     - 4
+     - clk_dsp
+     - scan shift only
+   * - scan_out
+     - out
+     - 4
+     - clk_dsp
+     - scan shift only, low in the RTL until the chains are stitched
+
+Converter port
+--------------
+
+The ADC register samples adc_data on every clk_half edge, and the DAC register
+launches a new dac_data word on every clk_dsp edge. Input and output delays are
+65% of the respective period, which leaves 4.05 ns (ADC) and 2.03 ns (DAC)
+inside the block.
+
+adc_phase tells the converter side where the clk_half edges are. It is high
+during the clk_dsp cycle that ends on a clk_half edge, so it toggles on every
+clk_dsp edge once the divider runs. The ADC side samples adc_phase on each
+clk_dsp edge and launches a new adc_data word on every edge at which it sees
+adc_phase high. That edge is a clk_half edge of the block, and the word is
+captured on the next one, two clk_dsp cycles later.
+
+dac_data is the saturated sum of the four carriers' tx_data, registered twice
+at the east end (pair sums, then the DAC register). Its exact value is given in
+the datapath chapter. While every carrier is idle (MODE 0), dac_data is 0.
+
+Modem port
+----------
+
+A word moves at a clk_bb edge at which bb_valid and bb_ready are both high.
+bb_iq and bb_carrier are stored in a holding register at that edge. bb_ready is
+a register output that is high exactly when the holding register is empty and
+no reset holds the port. After a transfer, bb_ready is low for at least one
+cycle. At the next edge the word moves into the FIFO of its carrier, unless
+that FIFO is full, and bb_ready rises after that edge. The port therefore takes
+at most one word every two clk_bb cycles (50 Mwords/s, against the 10.8
+Mwords/s that four carriers at 2.7 MS/s need). Only the values of bb_iq and
+bb_carrier at the transfer edge count, so the modem may change them at any
+other time.
+
+Each carrier has its own asynchronous FIFO of 8 words. The clk_bb side sees a
+FIFO as full when it holds 8 words whose reads it has not yet seen, and its
+copy of the read pointer lags by two to three clk_bb cycles.
+
+A reference scheduler on clk_qtr runs a 16-cycle frame and serves carrier c at
+frame count 4c. At its slot, carrier c gets one ref_valid pulse with the oldest
+word of its FIFO, or with zero when the FIFO is empty. Each carrier thus
+receives exactly one sample every 16 clk_qtr cycles (2.7 MS/s). A word written
+into a FIFO can be read from the third clk_qtr edge after the write at the
+earliest. The FIFOs sit ahead of the loop, so their fill never changes the loop
+delay.
+
+Each carrier receives the accepted words for it in the order of acceptance,
+each exactly once. A word is never dropped, repeated or delivered to another
+carrier. Zeros are inserted only at underflows. Words still in the holding
+register or a FIFO when a reset asserts are discarded (see Resets).
+
+The modem may send the carriers' words in any order, but never more than four
+words in a row with the same bb_carrier, and on average one word per carrier
+per 2.7 MS/s sample period. A modem that keeps this rule and offers a word
+whenever bb_ready is high never causes an underflow on a carrier that has
+already received a word. In that case the port paces the modem, and the stall
+counters count that pacing. A longer run to one carrier fills its FIFO, the
+held word blocks the port, and the other carriers underflow. This shows as
+counted stalls and underflows only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - counter
+     - counts
+   * - UNDERFLOW_c
+     - scheduler slots of carrier c that found FIFO c empty, from the first
+       word that FIFO c delivered after its last reset (a carrier without a
+       stream is not counted)
+   * - STALL_c
+     - clk_bb edges at which the holding register keeps a word for carrier c
+       because FIFO c is full
+
+Control port
+------------
+
+The control port is a four-phase request/acknowledge handshake on clk_cfg:
+
+1. The host drives cfg_addr, cfg_write and, for a write, cfg_wdata, and raises
+   cfg_req. These stay stable while cfg_req is high.
+2. The block performs the access in clk_qtr and raises cfg_ack. For a read,
+   cfg_rdata is valid from the edge at which cfg_ack rises until cfg_ack falls.
+3. The host drops cfg_req after it has seen cfg_ack high.
+4. cfg_ack falls at the first clk_cfg edge that samples cfg_req low. The host
+   may raise cfg_req again in the next cycle.
+
+cfg_req must not fall before cfg_ack rises. cfg_rdata is not defined after a
+write.
+
+The access runs through the following edges. The request edge is the clk_cfg
+edge that samples cfg_req high while the port is idle. The port stores the
+address, data and write flag at that edge and holds them until the access is
+acknowledged. The request flag is synchronized into clk_qtr by two stages, and
+the access edge is the clk_qtr edge after the second stage shows it. A register
+write takes effect at the access edge, and a register read returns the value
+that the register held just before it. The acknowledge is raised at the access
+edge, synchronized into clk_cfg by two stages, and cfg_ack and cfg_rdata are
+loaded at the clk_cfg edge after the second stage shows it. A channel-table
+access completes two clk_qtr edges after its access edge, or three when the
+sequencer takes the table on the access edge (see Shared resources).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - interval (nominal periods, no reset)
+     - register
+     - channel table
+   * - request edge to cfg_ack high
+     - 5 to 8 clk_cfg cycles
+     - 7 to 12 clk_cfg cycles
+   * - cfg_ack high to the next request edge, with cfg_req already high again
+     - 8 clk_cfg cycles at most
+     - 8 clk_cfg cycles at most
+
+The port becomes idle again once the acknowledge has been dropped in clk_qtr
+and seen low in clk_cfg, and a request raised before that waits.
+
+A write to a carrier register (0x040 to 0x07F) waits at its access edge for a
+cycle in which the sequencer doesn't drive the configuration bus, up to 8
+clk_qtr cycles, which adds up to 10 clk_cfg cycles to the figures above. A
+SWITCH_c write can wait one clk_qtr cycle (see Second switch on one carrier).
+
+cfg_irq is the interrupt level of the register bank, synchronized into clk_cfg
+by two stages, and follows it two to three clk_cfg edges late. Because the
+acknowledge takes three to four edges, a write that clears the interrupt is
+seen on cfg_irq no later than the cycle in which cfg_ack rises.
+
+Register map
+------------
+
+Addresses are word addresses on cfg_addr, and c is the carrier number 0 to 3
+(u_carrier0 to u_carrier3), as on bb_carrier. A read of an address that is not
+listed returns 0, and a write to it, or to a read-only register, is ignored.
+Every access is acknowledged. The reset column gives the value after rst_dsp_n.
+rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 12 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x434C4C01
+     -
+   * - 0x001
+     - CAPABILITY
+     - RO
+     - build value
+     - [3:0] SEARCH_LAGS (build value, 1 or 2), [7:4] 4 carriers,
+       [15:8] 64 lags
+   * - 0x002
+     - CONTROL
+     - RW
+     - 0
+     - [0] fb_invert, feedback spectrum inverted
+   * - 0x003
+     - STATUS
+     - RO
+     - 0
+     - [3:0] switch busy per carrier, [4] search engine busy, [5] search
+       queue not empty
+   * - 0x004
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [3:0] switch done per carrier, [4] DAC clip, [5] underflow on any
+       carrier, [6] stall on any carrier
+   * - 0x005
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [6:0], one bit per IRQ_STATUS bit
+   * - 0x006
+     - CHAN_BASE
+     - RW
+     - 0
+     - [31:0] FCW_TX of channel 0
+   * - 0x007
+     - CHAN_STEP
+     - RW
+     - 621378
+     - [31:0] FCW_TX step per channel (25 kHz at 172.8 MHz)
+   * - 0x008
+     - LOOP
+     - RW
+     - 0
+     - [3:0] kp_shift, [7:4] ki_shift, copied to the carrier on every switch
+   * - 0x009
+     - RETRAIN
+     - RO
+     - 0
+     - [15:0] clk_half cycles of the last completed search, from its start
+       to its phase write
+   * - 0x010 + c
+     - SWITCH_c
+     - RW
+     - 0
+     - write: [8:0] channel, starts a switch on carrier c. Read: [8:0]
+       channel of the last switch, [12:9] state
+   * - 0x014 + c
+     - RESULT_c
+     - RO
+     - 0
+     - [15:0] θ, [21:16] j* (signed), [31] valid
+   * - 0x018 + c
+     - UNDERFLOW_c
+     - RO, write clears
+     - 0
+     - [15:0] underflow count, saturates at 65535
+   * - 0x01C + c
+     - STALL_c
+     - RO, write clears
+     - 0
+     - [15:0] stall count, wraps modulo 65536
+   * - 0x020 + c
+     - CAR_STATUS_c
+     - RO
+     - 0
+     - [7:0] car_status of carrier c
+   * - 0x040 + 16c + r
+     - carrier c register r
+     - RW
+     - 0
+     - write: forwarded to carrier c (r = 0 to 15). Read: the top's copy of
+       the last value written by the host or the sequencer
+   * - 0x200 + ch
+     - CHAN_TABLE[ch]
+     - RW
+     - kept
+     - [15:0] φ0, [21:16] L0, [31:22] gain, for channel ch = 0 to 511
+
+CAPABILITY reads 0x00004041 with SEARCH_LAGS = 1 and 0x00004042 with 2.
+
+Writing 1 to an IRQ_STATUS bit clears it. An event on the same clk_qtr edge
+as the clear sets the bit again. A write to a counter clears it, and an
+underflow on the same edge counts as the first after the clear. STALL_c counts
+in clk_bb and is read through a Gray-coded copy, so it lags by up to three
+clk_qtr cycles and stalls within that time of a clear may fall on either side.
+UNDERFLOW_c and STALL_c are cleared by rst_bb_n as well as rst_dsp_n.
+
+θ is in units of 2^-16 of a turn, like PHASE. j* is the best relative lag,
+-32 to 31. The channel table has no reset value, and the host must write every
+entry it will switch to. LOOP resets to 0, and the host sets it before the
+first switch (the datapath chapter gives the settings for the nominal plant).
+
+The SWITCH_c state field reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - state
+     - name
+     - meaning
+   * - 0
+     - IDLE
+     - no switch since reset
+   * - 1
+     - READ
+     - waiting for the table read
+   * - 2
+     - LOAD
+     - writing the carrier's registers
+   * - 3
+     - SETTLE
+     - open loop, waiting 64 clk_qtr cycles
+   * - 4
+     - CAPTURE
+     - capture running
+   * - 5
+     - QUEUED
+     - capture done, waiting for the search engine
+   * - 6
+     - SEARCH
+     - search and CORDIC running for this carrier
+   * - 7
+     - APPLY
+     - writing the result
+   * - 8
+     - CLOSED
+     - loop closed on the channel
+
+Carrier registers
+-----------------
+
+Each carrier has 16 write-only register addresses on its configuration bus.
+The host reaches them at 0x040 + 16c + r, and the top keeps a copy of each for
+read-back. Reset values are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - r
+     - name
+     - fields
+   * - 0
+     - FCW_TX
+     - [31:0] transmit NCO phase increment per clk_dsp cycle, held pending
+       until LOAD
+   * - 1
+     - FCW_FB
+     - [31:0] feedback NCO phase increment per clk_half cycle, held pending
+       until LOAD
+   * - 2
+     - PHASE
+     - [15:0] feedback NCO phase offset (the adaptive rotation), applied on
+       write
+   * - 3
+     - GAIN
+     - [9:0] unsigned, value/256 (0 to 3.996)
+   * - 4
+     - MODE
+     - [1:0] 0 idle (output 0, integrator cleared), 1 open loop
+       (u = sat(GAIN × ref)), 2 closed loop, 3 hold (output and integrator
+       frozen). Entering 2 from 1 preloads the integrator so the output does
+       not step
+   * - 5
+     - LOOP
+     - [3:0] kp_shift, [7:4] ki_shift
+   * - 6
+     - CAP_LAG
+     - [5:0] L0, the feedback capture starts L0 clk_qtr samples after the
+       reference capture
+   * - 7
+     - LOAD
+     - [0] 1 loads both pending NCO words and clears both NCO accumulators on
+       the same clk_qtr edge
+   * - 8 to 15
+     - reserved
+     - writes ignored, the top's copy reads 0
+
+car_status (read as CAR_STATUS_c):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - bit
+     - meaning
+   * - 0
+     - loop closed (MODE is 2)
+   * - 1
+     - loop filter output limited, sticky until the next MODE write
+   * - 2
+     - capture busy, from cap_start until cap_done
+   * - 3
+     - integrator frozen by sum_clip, sticky until the next MODE write
+   * - 7:4
+     - 0
+
+Channel switch
+--------------
+
+A write of channel ch to SWITCH_c retunes carrier c and retrains its loop.
+Each carrier has its own state machine on clk_qtr. They share one setup and
+apply engine, which serves one carrier at a time (the lowest carrier number
+first among those waiting in READ or APPLY), and one search engine. W is the
+access edge of the SWITCH_c write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - state
+     - action
+     - duration (clk_qtr cycles)
+   * - at W
+     - SWITCH_c channel field ← ch, STATUS busy[c] ← 1, RESULT_c valid ← 0
+     - 1 edge
+   * - READ
+     - read CHAN_TABLE[ch] giving φ0, L0 and gain, and form FCW_TX and
+       FCW_FB
+     - 11 once the engine takes the carrier. Each setup ahead of it adds
+       19 and each apply 3
+   * - LOAD
+     - carrier writes on consecutive edges: MODE = 1, FCW_TX, FCW_FB,
+       LOAD = 1, PHASE = φ0, GAIN = gain, LOOP, CAP_LAG = L0
+     - 8
+   * - SETTLE
+     - open loop on the new channel
+     - 64
+   * - CAPTURE
+     - cap_start once the search engine is not reading carrier c, then
+       wait for cap_done
+     - about 512 + L0, at most 512 + L0 + 8
+   * - QUEUED
+     - wait for the search engine
+     - 0 to 3 searches
+   * - SEARCH
+     - 64 lags j = -32 to 31, then CORDIC and peak, giving θ and j*
+     - 32768/SEARCH_LAGS + at most 128 clk_half cycles, to edge A
+   * - APPLY
+     - edge A: PHASE = (φ0 + θ) mod 2^16, and CHAN_TABLE[ch] ←
+       {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
+       MODE = 2, RESULT_c ← {1, j*, θ}, STATUS busy[c] ← 0,
+       IRQ_STATUS[c] ← 1, state CLOSED
+     - 2 edges
+
+FCW_TX = (CHAN_BASE + ch × CHAN_STEP) mod 2^32. FCW_FB = (2 × FCW_TX) mod
+2^32, or its two's complement when CONTROL.fb_invert is set. Both load on the
+same clk_qtr edge, so the two NCOs never drift apart. The write-back stores
+absolute values, so a second switch to the same channel starts from the phase
+and lag that the last search found. The gain is written back unchanged.
+
+CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
+LOAD. The host must not write them while any SWITCH_c state reads 1 or 2,
+because that switch would then get an undefined NCO word or loop setting.
+
+Retraining runs from the clk_half edge at which the search engine starts on the
+carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
+cycles plus at most 128. RETRAIN holds this count for the last completed
+search.
+
+The search engine serves carriers in the order in which their captures end.
+Captures that end on the same clk_qtr edge are served in carrier order. Each
+carrier captures into its own SRAMs, so captures run in parallel and only the
+searches queue. With four switches written together, the last carrier waits
+for three searches of at most 32768 + 128 = 32896 clk_half cycles each:
+
+* queue wait 3 × 32896 × 11.574 ns = 1.142 ms (SEARCH_LAGS = 1), or
+  3 × 16512 × 11.574 ns = 0.573 ms (SEARCH_LAGS = 2)
+* SWITCH_c write to loop closed for that carrier, at most
+  11 + 57 + 8 + 64 + 583 + 2 = 725 clk_qtr cycles (16.8 µs) plus four
+  searches (1.523 ms), about 1.54 ms in all with SEARCH_LAGS = 1
+
+While a carrier waits in QUEUED, it stays in open loop on its new channel.
+
+Second switch on one carrier
+----------------------------
+
+A SWITCH_c write cancels whatever earlier switch of carrier c has not reached
+edge A before the write's access edge. A queued search is removed from the
+queue. A running search stops, and the engine goes on to the next queued
+carrier. A running capture is restarted by the new cap_start. The cancelled
+switch applies nothing, writes nothing back, leaves RESULT_c invalid and raises
+no interrupt. If edge A and the new write's access edge coincide, the new write
+wins and edge A does nothing. A SWITCH_c write that would reach its access
+edge at edge A + 1 is held for one clk_qtr cycle, so the old switch closes
+(with its interrupt) before the new one starts. The new switch then runs from
+READ as usual. cap_start is issued only when the search engine is not reading
+carrier c's SRAMs.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 38 20
+
+   * - resource
+     - requesters
+     - rule
+     - maximum wait
+   * - channel-table SRAM (clk_qtr, one access per edge)
+     - sequencer (table read of a setup, write-back at edge A), host access
+     - the sequencer first, and the host access moves to the next edge.
+       Accesses take effect in edge order, so a host write to an entry between
+       the sequencer's read and its write-back is overwritten, and a host
+       write that waited behind the write-back stays
+     - host: 1 clk_qtr cycle, because the sequencer's table accesses are
+       single edges at least three edges apart
+   * - carrier configuration bus (one bus, a write strobe per carrier)
+     - sequencer, host writes to 0x040 + 16c + r
+     - the sequencer first. While STATUS busy[c] is set (from W to edge
+       A + 1), host writes to carrier c are acknowledged and dropped, and
+       its copy is not changed. A host write to another carrier waits for a
+       cycle without a sequencer write
+     - host: 8 clk_qtr cycles (one LOAD burst)
+   * - setup and apply engine
+     - carriers in READ and APPLY
+     - lowest carrier number first
+     - 3 setups and 1 apply (60 cycles)
+   * - search engine
+     - carriers in QUEUED
+     - order in which their captures end, carrier order on one edge
+     - 3 searches (see Channel switch)
+   * - a carrier's capture SRAMs
+     - capture, search engine
+     - a capture starts only when the engine is not reading them
+     - none after a cancel, because the engine stops at once
+   * - IRQ_STATUS bit, modem counter
+     - event, host write
+     - the event is kept (see Register map)
+     - none
+
+Interrupt
+---------
+
+An IRQ_STATUS bit is set by its event and stays set until the host writes 1 to
+it. The events are:
+
+* bit c: switch on carrier c reached CLOSED (edge A + 1)
+* bit 4: the DAC summer saturated in at least one clk_dsp cycle
+* bit 5: an UNDERFLOW counter counted
+* bit 6: a STALL counter changed, as seen through its Gray-coded copy
+
+The interrupt level is the OR of IRQ_STATUS AND IRQ_ENABLE, registered on
+clk_qtr, and cfg_irq is its synchronized copy.
+
+Resets
+------
+
+Each reset pin asserts asynchronously in every domain it reaches, including
+the domains that get a synchronized copy, and is released synchronously in
+each of them. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - reset
+     - clears
+     - keeps
+   * - rst_dsp_n
+     - every register and state machine in clk_dsp, clk_half and clk_qtr at
+       the top and in the four carriers (all carriers to MODE 0, dac_data and
+       adc_phase low, SWITCH_c to IDLE, queue and search cleared). Through
+       its copy on clk_bb, the holding register and both sides of every FIFO.
+       It withholds cfg_ack
+     - channel-table contents, the control port's stored access
+   * - rst_bb_n
+     - modem port, holding register, FIFO write sides, and through its copy
+       on clk_qtr the FIFO read sides, UNDERFLOW_c and STALL_c
+     - the loops, which get zero reference samples while the FIFOs are empty
+   * - rst_cfg_n
+     - control port front end, cfg_ack, cfg_rdata, cfg_irq
+     - every register, the channel table, and a running switch
+
+An access whose request has reached the clk_qtr side when rst_cfg_n asserts
+is completed there, but its cfg_ack is never given. Otherwise the access is
+not performed. An access interrupted by rst_cfg_n is thus performed exactly
+once or not at all, and never becomes a different access, because the stored
+address, data and write flag have no reset and load only while the port is
+idle. The host must not count on either outcome and should read back.
+
+An access pending when rst_dsp_n asserts, or requested while it holds, is
+performed after the DSP logic leaves reset and is then acknowledged. Any
+effect it had before the reset has been cleared by the reset, except a
+channel-table write, which is simply written again.
+
+A channel-table write in progress when rst_dsp_n asserts is completed with
+its own address and data or not performed at all, and no other entry changes.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+The clearing itself needs no clock edge. The minimum length covers the
+synchronizers that carry a cleared signal into a domain the reset does not
+clear, and the control handshake. We round each length to at least three
+cycles of the slowest clock the reset must clear (two synchronizer stages plus
+one for the asynchronous phase). The testbench uses these lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - reset
+     - what sets the length
+     - minimum low time
+   * - rst_dsp_n
+     - the control port's acknowledge synchronizer on clk_cfg must show the
+       cleared acknowledge before cfg_ack is released (3 clk_cfg cycles,
+       60 ns). Rounded to three clk_qtr periods
+     - 12 clk_dsp cycles (69.4 ns)
+   * - rst_bb_n
+     - the FIFO read sides on clk_qtr (three clk_qtr periods, 69.4 ns). Their
+       copy asserts asynchronously, so this is margin, not a clocked path
+     - 7 clk_bb cycles (70 ns)
+   * - rst_cfg_n
+     - an access in flight must finish on the clk_qtr side and drop its
+       acknowledge. The worst case is a write to a carrier register whose
+       request reaches the second synchronizer stage at the first clk_qtr
+       edge after the assertion. Up to 8 cycles of waiting for the
+       configuration bus, the access edge and the acknowledge drop follow,
+       so the acknowledge is low after the eleventh clk_qtr edge (254.6 ns).
+       A channel-table access ends after the sixth
+     - 13 clk_cfg cycles (260 ns)
+
+Release
+~~~~~~~
+
+Below, e0 is the first clk_dsp edge at which the first stage of the DSP reset
+synchronizer samples rst_dsp_n high, and en is the n-th clk_dsp edge after e0.
+b0 and c0 are the same for rst_bb_n on clk_bb and rst_cfg_n on clk_cfg.
+
+While the first DSP synchronizer stage is low, the divider counter is held at
+0, and clk_half and clk_qtr rise on every clk_dsp edge. The counter starts at
+e0. The DSP logic is released at the first clk_qtr edge after the synchronizer
+output goes high, which is e5. So the release is always six clk_dsp edges
+after e0, and every release leaves the divider in the same phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - event
+   * - e1
+     - last clk_half and clk_qtr edge of the reset pattern, and first of the
+       normal one. clk_qtr then rises at e5, e9, e13 and so on, clk_half at
+       e3, e5, e7 and so on
+   * - e5
+     - top DSP logic released
+   * - e6
+     - carriers released (one register near each carrier port). First
+       active clk_dsp edge of the top. dac_data starts to follow the carriers
+   * - e7
+     - first clk_dsp edge in the carriers, first clk_half edge (first
+       adc_data sample). adc_phase is high in the cycle from e6 to e7 for
+       the first time, and then in every second cycle
+   * - e9
+     - first active clk_qtr edge, top and carriers
+   * - e17
+     - earliest access edge of a control access that was requested before e9
+
+adc_phase is low from the assertion of rst_dsp_n until e6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - after
+     - first transfer
+   * - rst_cfg_n
+     - the request edge is c4 at the earliest, for a reset of minimum length
+       or longer. A cfg_req still high at the release is taken at c4 as a
+       new access. After a shorter reset the port waits until the old
+       acknowledge is seen low
+   * - rst_dsp_n
+     - the control port takes a request at once, but the access edge is e17
+       at the earliest, and cfg_ack rises at the third or fourth clk_cfg
+       edge after the access edge
+   * - rst_bb_n
+     - bb_ready rises after an edge between b6 and b11, so the first
+       transfer is at b7 to b12. The chain is write side 2 clk_bb edges, read
+       side 2 to 3 clk_qtr edges, back to clk_bb 2 to 3 edges, and 1 edge
+       for the bb_ready register
+   * - rst_dsp_n, modem port
+     - bb_ready rises after the chain e5, then 2 to 3 clk_bb edges (write
+       side), 2 to 3 clk_qtr edges (read side), 2 to 3 clk_bb edges and 1
+       edge for bb_ready, between about 95 ns and 165 ns after e0
+
+Several resets together release independently, and each port waits for the
+last of the resets behind it.
+
+Test ports
+----------
+
+test_mode high selects the scan configuration: the three divider clock gates
+pass every clk_dsp edge, clk_bb and clk_cfg are replaced by clk_dsp through
+clock multiplexers, and the reset synchronizers are bypassed. Every flop then
+shifts from the clk_dsp pin at 50 MHz. The reset pins must be held high while
+test_mode is high. scan_en high selects the scan path of every flop.
+scan_in[k] and scan_out[k] are the ends of chain k (k = 0 to 3). In functional
+mode test_mode and scan_en are tied low.
+
+Carrier ports
+-------------
+
+Every carrier port is registered at the boundary inside the carrier. All ports
+lie on the carrier's north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 12 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - notes
+   * - clk_dsp, clk_half, clk_qtr
+     - in
+     - 1
+     -
+     - from the top's divider, one pin each
+   * - rst_n
+     - in
+     - 1
+     - clk_dsp
+     - asynchronous assertion, released at e6
+   * - fb_data
+     - in
+     - 12
+     - clk_half
+     - ADC sample, every clk_half edge
+   * - ref_valid
+     - in
+     - 1
+     - clk_qtr
+     - one-cycle pulse every 16 clk_qtr cycles
+   * - ref_iq
+     - in
+     - 32
+     - clk_qtr
+     - {I, Q}, valid with ref_valid
+   * - tx_data
+     - out
+     - 16
+     - clk_dsp
+     - transmit sample, every clk_dsp edge
+   * - reg_wr
+     - in
+     - 1
+     - clk_qtr
+     - one-cycle write strobe, one write per cycle
+   * - reg_addr
+     - in
+     - 4
+     - clk_qtr
+     - carrier register r
+   * - reg_wdata
+     - in
+     - 32
+     - clk_qtr
+     -
+   * - car_status
+     - out
+     - 8
+     - clk_qtr
+     - see Carrier registers
+   * - sum_clip
+     - in
+     - 1
+     - clk_qtr
+     - summer clip flag, freezes the integrator while high
+   * - cap_start
+     - in
+     - 1
+     - clk_qtr
+     - one-cycle pulse, starts or restarts the capture
+   * - cap_done
+     - out
+     - 1
+     - clk_qtr
+     - high from the end of a capture until the next cap_start
+   * - srch_rd
+     - in
+     - 1
+     - clk_half
+     - search read strobe
+   * - srch_ref_addr, srch_fb_addr
+     - in
+     - 9 each
+     - clk_half
+     - reference and feedback SRAM addresses
+   * - srch_data
+     - out
+     - 64
+     - clk_half
+     - {reference word, feedback word}, each {I[15:0], Q[15:0]}
+   * - test_mode, scan_en
+     - in
+     - 1
+     -
+     -
+   * - scan_in
+     - in
+     - 4
+     - clk_dsp
+     -
+   * - scan_out
+     - out
+     - 4
+     - clk_dsp
+     - low in the RTL
+
+A carrier register write driven on reg_wr, reg_addr and reg_wdata before
+clk_qtr edge k is registered at edge k and takes effect at edge k + 1. A
+search read driven before clk_half edge k is registered at edge k, reads the
+SRAMs at edge k + 1, and its data is on srch_data after edge k + 2.
+srch_data holds its value while srch_rd is low. The top never reads a carrier
+whose capture is running.
+
+A capture starts with the cap_start pulse. The reference capture writes
+samples 0 to 511 on the 512 clk_qtr edges after the registered cap_start, and
+the feedback capture writes its samples 0 to 511 starting L0 edges later.
+cap_done rises at most 512 + L0 + 4 clk_qtr edges after cap_start. The sample
+points of both captures are given in the datapath chapter.
+
+sum_clip is high for the clk_qtr cycle after any clk_qtr cycle in which the
+summer saturated in at least one clk_dsp cycle.

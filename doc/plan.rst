@@ -1,0 +1,619 @@
+=========================
+Odihamo-CLL specification
+=========================
+
+Odihamo-CLL linearizes the four transmit carriers of one transmit path in the
+radio unit's front-end ASIC. Each carrier closes its own Cartesian loop. The
+reference from the modem is interpolated from 2.7 to 43.2 MS/s, the 12-bit
+real feedback from the ADC is down-converted at 86.4 MS/s with the carrier's
+own NCO and decimated by two, and a high-gain proportional-integral filter
+drives an interpolator by four and an up-converter to real IF at 172.8 MS/s.
+The four carriers are summed into the 14-bit DAC word. After a channel switch,
+a phase search correlates a captured reference against the captured feedback
+at 64 lags and sets the rotation of the feedback NCO.
+
+We build the block in IHP SG13G2 from SystemVerilog, synthesize it with
+OpenROAD-flow-scripts and lay it out with our own Tcl stages. It closes at
+172.8 MHz at the slow corner (1.08 V, 125 C). The block has two levels, about
+82,000 cells and nine 512x32 SRAMs (RM_IHPSG13_1P_512x32_c2_bm_bist).
+
+Everything seen at the ports and in the registers is specified in the chapter
+Ports and registers, and the bit-exact arithmetic of a carrier in the chapter
+Carrier datapath below. These notes cover the structure, the clocks and
+resets, the floorplans and the timing budgets.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - level
+     - placed
+     - planned cells
+     - SRAMs
+   * - cll_carrier
+     - 4 times, u_carrier0 to u_carrier3
+     - 17,000
+     - 2, reference and feedback capture (u_sram_ref, u_sram_fb)
+   * - cll_top
+     - once
+     - 14,000 at SEARCH_LAGS = 1
+     - 1, channel table (u_chan_table)
+
+SEARCH_LAGS, the number of lags scored in parallel, is the one sizing
+parameter (1 or 2, in cll_pkg). We plan 1. The first synthesis settles it,
+and CAPABILITY reports the build value. Both levels have the modes func and
+shift.
+
+Units
+=====
+
+Carrier, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 42 14
+
+   * - unit
+     - clock
+     - function
+     - planned cells
+   * - cll_ref_interp
+     - clk_qtr
+     - reference I/Q 16+16 bits, 2.7 to 43.2 MS/s, 16-phase polyphase with
+       time-shared multipliers
+     - 4,000
+   * - cll_nco (feedback)
+     - clk_half
+     - 32-bit accumulator, phase offset (the adaptive rotation), sine and
+       cosine
+     - 1,200
+   * - cll_downconv
+     - clk_half
+     - 12-bit real feedback times cosine and sine, to I/Q
+     - 1,000
+   * - cll_decim2
+     - clk_half to clk_qtr
+     - 7-tap half-band, 86.4 to 43.2 MS/s
+     - 1,500
+   * - cll_loop_filter
+     - clk_qtr
+     - error, PI with channel gain, output limit, open-loop mode, freeze on
+       sum_clip, all in one clk_qtr cycle
+     - 2,500
+   * - cll_interp4
+     - clk_half, clk_dsp
+     - two 7-tap half-band stages, 43.2 to 86.4 to 172.8 MS/s
+     - 3,000
+   * - cll_nco (transmit), cll_upconv
+     - clk_dsp
+     - I cos minus Q sin to real IF, 16-bit tx_data
+     - 2,600
+   * - cll_capture
+     - clk_qtr, clk_half
+     - 512 reference and 512 feedback samples into the two SRAMs, read port
+       for the search
+     - 1,200
+
+Top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 42 14
+
+   * - unit
+     - clock
+     - function
+     - planned cells
+   * - cll_clkgen, cll_rstgen
+     - all
+     - divider gates, scan clock multiplexers, adc_phase, reset
+       synchronizers
+     - 150
+   * - cll_modem_if, cll_async_fifo
+     - clk_bb, clk_qtr
+     - registered bb_ready, holding register, four 8-word FIFOs, reference
+       scheduler, underflow and stall counters
+     - 3,100
+   * - cll_ctrl_if
+     - clk_cfg, clk_qtr
+     - request/acknowledge front end and its crossing
+     - 400
+   * - cll_regs
+     - clk_qtr
+     - register bank, carrier register copies, interrupt, carrier
+       configuration bus
+     - 2,500
+   * - cll_chan_seq, cll_chan_table
+     - clk_qtr
+     - channel switch sequence, table port
+     - 1,000
+   * - cll_search
+     - clk_half
+     - 64 lags over a 448-term window, SEARCH_LAGS lags in parallel
+     - 4,500
+   * - cll_cordic
+     - clk_half
+     - iterative vectoring CORDIC, angle and magnitude
+     - 700
+   * - cll_adc_if, cll_dac_sum
+     - clk_half, clk_dsp
+     - ADC register and fan-out, pair sums, four-carrier sum with
+       saturation, DAC register
+     - 500
+
+The top's units add up to 12,850 cells against the 14,000 planned. The
+difference is reserve for the first synthesis and for SEARCH_LAGS = 2.
+
+The carrier ports follow the plan with one addition, sum_clip. The summer's
+clip flag has to freeze all four integrators so that they can't wind up while
+the DAC word saturates, and the summer sits at the top, so each carrier needs
+an input for it. It is a clk_qtr input, registered at the port like every
+other.
+
+Every SRAM, clock gate, clock multiplexer and synchronizer sits behind a
+wrapper (cll_sram_512x32, cll_clock_gate, cll_clock_mux, cll_sync2,
+cll_reset_sync), and kit cells appear only inside these.
+
+Pipeline and loop latency
+=========================
+
+We count the loop latency in clk_dsp cycles from the edge of the top's ADC
+register that captures a sample to the edge of the DAC register that launches
+the transmit sample carrying it through the centre tap of every filter. This
+is the peak of the ADC-to-DAC impulse response, worst over the clk_half and
+clk_qtr phases, and the bound is 40 cycles. The 25 kHz channels leave every
+rate-change image next to a half-band zero, so 7-tap half-bands with a group
+delay of 3 samples are enough. The stage-by-stage count in the datapath
+chapter gives 33 cycles on both clk_half phases, which leaves 7. If filters
+grow, the first cycles we give back are the top's ADC register (the ADC bus
+would then drive the carriers' port registers directly inside the ADC budget)
+and the pair-sum register.
+
+The error and the filter update complete in one clk_qtr cycle, from the
+registered error inputs to the registered loop output, so pipelining can't
+absorb the converter budgets. The modem FIFOs sit ahead of the reference
+interpolator and never enter this path.
+
+The testbench's workload run measures the latency to the impulse-response
+peak on both phases and reports it as loop_latency_cycles.
+
+.. include:: datapath.rst
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 54
+
+   * - clock
+     - period
+     - source
+     - logic
+   * - clk_dsp
+     - 5.787 ns
+     - pin
+     - second interpolator stage, transmit NCO, up-converter, summer, DAC
+       register
+   * - clk_half
+     - 11.574 ns
+     - clk_dsp / 2
+     - ADC register, feedback NCO, down-converter, decimator, first
+       interpolator stage, capture SRAMs, search, CORDIC
+   * - clk_qtr
+     - 23.148 ns
+     - clk_dsp / 4
+     - reference interpolator, loop filter, capture control, register bank,
+       sequencer, channel table, FIFO read side
+   * - clk_bb
+     - 10 ns
+     - pin, asynchronous
+     - modem port, FIFO write side
+   * - clk_cfg
+     - 20 ns
+     - pin, asynchronous
+     - control port front end
+
+Divider
+-------
+
+The divider sits in cll_clkgen at the centre of the top. Three identical
+scan clock gates (sg13g2_slgcp_1) hang on the clk_dsp root. The first is
+always enabled and gives the distributed clk_dsp. The second and third are
+enabled one cycle in two and one in four by a 2-bit counter on clk_dsp, so
+clk_half and clk_qtr are pulse-swallowed copies of clk_dsp with 25% and 12.5%
+duty cycle. Every divided edge is a clk_dsp edge, and the three clocks leave
+the generator through the same cell type, so the divided clocks carry no
+latency of their own and only the trees below the gates need balancing. Each
+divided clock is high for half a clk_dsp period (2.89 ns), well above the
+SRAM's 0.4 ns minimum pulse.
+
+The gates latch their enable while clk_dsp is low, so the counter value after
+one edge decides whether the next edge passes: clk_half passes when the
+counter reads 0 or 2 and clk_qtr when it reads 0. The counter is held at 0
+from the first stage of the DSP reset synchronizer, which makes it known from
+the first edge and makes both divided clocks pulse on every clk_dsp edge
+during reset. adc_phase is a clk_dsp register loaded with the counter's low
+bit.
+
+The SDC puts create_generated_clock -edges {1 2 5} (clk_half) and
+-edges {1 2 9} (clk_qtr) on the gate outputs. Every path among clk_dsp,
+clk_half and clk_qtr is timed single-cycle, with no false path or multicycle.
+
+Carrier clock pins
+------------------
+
+Each carrier receives clk_dsp, clk_half and clk_qtr on three pins, so every
+port on a divided clock has its own clock at the boundary. The three clocks
+part at the generator, so the carrier sees them with an arrival spread that
+ideal clock pins would hide. We close the carrier with an inter-clock
+uncertainty among its three clocks on top of the limits' own (3% of the
+capture period for setup, 50 ps for hold):
+
+* setup 0.31 ns, a 0.15 ns window between the three pin arrivals plus 5% OCV
+  on both sides of the top's unshared path (generator 0.3 ns and top
+  distribution 1.3 ns), 0.15 + 2 × 0.05 × 1.6 = 0.31 ns
+* hold 0.36 ns, the same sum plus 50 ps of reserve, because a hold failure
+  can't be cured by a slower clock
+
+The top must hold each carrier's three pin arrivals within 0.15 ns at every
+corner, which our skew script and the flat timing are there to check. If the window
+can't be held, the fallback is to move the swallowing gates into each
+carrier, behind one clk_dsp pin and a phase input. We don't start there
+because the carrier's timing view would then have to model clocks generated
+inside it.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - budget
+     - limit
+     - split
+   * - insertion, pin to any flop or SRAM
+     - 4.6 ns
+     - pin to generator 0.4, generator 0.3, top distribution 1.3, carrier
+       tree 1.5, reserve 1.1
+   * - skew within each clock
+     - 0.6 ns
+     - spread inside one tree 0.2, carrier pins 0.15, top flops against
+       carrier flops 0.1, reserve 0.15
+   * - skew at the clk_dsp, clk_half and clk_qtr crossing flops
+     - 0.6 ns
+     - the same split, measured flat by our skew script
+
+Scan mode
+---------
+
+In shift, test_mode holds the SCE input of the three gates high and switches
+clk_bb and clk_cfg to clk_dsp through clock multiplexers, so every flop shifts
+from the clk_dsp pin at 50 MHz. Each multiplexer sits beside its own domain's
+logic (clk_bb at the west end, clk_cfg under the control pins), so the
+functional trees stay short. The carrier's three clock pins then carry the
+same clock. The reset synchronizers are bypassed by test_mode and the reset
+pins are held inactive.
+
+Resets
+======
+
+Each reset asserts asynchronously and is released synchronously in every
+domain it reaches. We use these synchronizers:
+
+* rst_dsp_n: two stages on clk_dsp, then a release register that loads the
+  synchronizer output only on clk_qtr edges. The DSP logic therefore leaves
+  reset on a clk_qtr edge, six clk_dsp edges after the first stage samples
+  the pin high, and always in the same divider phase. Each carrier gets its
+  rst_n from one more clk_dsp register near its port.
+* rst_bb_n: two stages on clk_bb. Its input is the pin ANDed with the
+  released DSP reset, so a reset on either side resets the FIFO write sides
+  and the holding register.
+* FIFO read sides: two stages on clk_qtr whose input is the write side's
+  reset. The read side thus follows every reset of the write side, and is
+  released after it.
+* bb_ready: a two-stage copy of the read side's reset on clk_bb. bb_ready
+  stays low until the read side is out of reset.
+* rst_cfg_n: two stages on clk_cfg. A two-stage copy of the released DSP
+  reset on clk_cfg withholds cfg_ack while the DSP logic is in reset.
+
+The control front end's stored address, data and write flag have no reset and
+load only while the port is idle. Its acknowledge synchronizer resets to 1, so
+after rst_cfg_n the port raises no request until the clk_qtr side has dropped
+the acknowledge of an old access. An access whose request reached clk_qtr
+completes there, and a reset on the control side alone never turns it into a
+different access.
+
+The channel table keeps its contents through every reset. Its SRAM inputs are
+registered without reset, and a copy of the reset sampled on the table's own
+edge blocks an access that the registers set up when the reset arrived. The
+macro's controls thus never move between clock edges, and an entry is written
+completely or not at all.
+
+What each reset clears, its minimum length and the first transfer after it
+are given in the chapter Ports and registers.
+
+Modem crossing
+==============
+
+The modem writes the four carriers' words through one port and one holding
+register into four asynchronous FIFOs, one per carrier, of 8 words of 32 bits.
+We follow "FIFO (computing and electronics)": the two pointers are counters
+that roll over (section "Memory address registers"), each carries one bit
+beyond the address so that full and empty differ (section "Calculation via
+pointer arithmetic"), and each crosses to the other clock in Gray code
+(section "Gray code encoding") through two registers (sections "Asynchronous
+FIFO" and "Address synchronization"). With 8 words the pointers are 4 bits.
+
+A reference scheduler on clk_qtr serves carrier c at count 4c of a 16-cycle
+frame, so each carrier takes one word every 16 clk_qtr cycles (2.7 MS/s).
+
+The depth follows from the run rule, at most four words in a row to one
+carrier. A modem that keeps its data ready is paced by bb_ready, so the FIFOs
+run near full. A run of R words to carrier c then blocks the holding register
+for up to R of c's slots, and during that time every other carrier pops R
+words. To avoid an underflow, each other FIFO must hold R words plus one word
+for the refill after the run (holding register, then the write pointer's two
+clk_qtr stages, less than one 16-cycle slot), plus one word that the write
+side can't yet see as read (its copy of the read pointer lags by two to three
+clk_bb cycles, again less than one slot). So the depth must be at least
+R + 2 = 6 words. We take 8, the next power of two, which leaves two words of
+margin. A longer run shows as counted stalls and underflows and never as
+reordered or repeated samples.
+
+The FIFOs sit ahead of the loop, so their fill never changes the loop delay.
+
+Channel switch and search
+=========================
+
+A channel-table word holds the starting phase offset φ0 (16 bits), the lag L0
+(6 bits, the expected loop delay in 43.2 MS/s samples) and the gain
+(10 bits). On a switch, the sequencer loads the NCO words, φ0 and the gain,
+opens the loop so that the carrier transmits its scaled reference, and starts
+the feedback capture L0 samples after the reference capture. The search
+scores the relative lags j = -32 to 31 over n = 32 to 479, reading the
+reference SRAM at n and the feedback SRAM at n + j in the same cycle
+(srch_ref_addr and srch_fb_addr). The CORDIC gives the residual angle θ at the
+best lag j*. The sequencer applies and writes back absolute values, φ0 + θ
+(mod 2^16) and L0 + j* clamped to 0 to 63, and closes the loop with the
+integrator preloaded so that the output doesn't step.
+
+Timing:
+
+* one lag per 512 clk_half cycles, 448 of them reading the window and the
+  rest for the pipeline and the lag's magnitude
+* retraining, from the search start to the new phase applied,
+  64 × 512 / SEARCH_LAGS = 32,768/SEARCH_LAGS clk_half cycles plus at most
+  128 for the CORDIC, the peak and the apply
+* one search engine serves the four carriers in the order in which their
+  captures end, so with four switches at once the last one waits
+  3 × 32,896 clk_half cycles, 1.142 ms at SEARCH_LAGS = 1
+
+The feedback NCO word is derived exactly from the transmit word (twice it,
+negated when the feedback spectrum is inverted), and both load on the same
+clk_qtr edge, so the two NCOs never drift apart.
+
+The other three carriers stay live while one carrier captures. Their signals
+reach the same ADC, are uncorrelated with the captured reference and add an
+error to θ that falls as the 448-term window grows. The datapath chapter
+gives the CORDIC's precision. The size of this error has not been measured
+yet, and the model is where it will be measured.
+
+A second switch on a carrier cancels its capture, its queued search or its
+running search, which then applies and writes back nothing. A capture starts
+only when no search is reading that carrier's SRAMs. The register-level
+sequence, its collisions and their outcomes are in the chapter Ports and
+registers.
+
+Floorplan
+=========
+
+Utilization is the area of the standard cells and SRAMs over the core area
+available to them. Area figures below rest on an estimated mean cell area and
+are replaced by the synthesized area, from which our floorplan scripts size
+both levels.
+
+Carrier
+-------
+
+We assume a mean cell of 20 um² (estimate). A fifth of the cells being scan
+flops (sg13g2_sdfrbpq_1, 63.5 um²) and the rest averaging 9 um² gives that
+figure.
+
+* cells 17,000 × 20 = 340,000 um² (estimate)
+* SRAMs 2 × 416.64 × 191.34 = 159,440 um²
+* core at 54%, 499,440 / 0.54 = 924,900 um²
+* core at 1.6:1, width √(924,900 / 1.6) = 760.3 um, so 760.32 um (1,584
+  sites of 0.48 um), height 321 rows of 3.78 um = 1,213.38 um
+* die, with margins of 4.80 um (10 sites) east and west and 7.56 um (2 rows)
+  north and south, 769.92 × 1,228.50 um (estimate)
+
+The two capture SRAMs stand back to back at the south-west corner in R0 or MX
+only, because their signal pins lie along one long edge on Metal2. u_sram_ref
+is in R0 with its pins facing a strip of 11 rows (41.6 um) along the south
+edge, and u_sram_fb sits above it in MX with its pins facing the loop logic.
+Each pin edge thus faces at least 40 um of rows. Rows stop 10 um from every
+SRAM edge, and the gap between the two SRAMs holds no rows. The stack rises
+41.6 + 10 + 191.34 + 4 + 191.34 + 10 = 448.3 um from the core's south edge
+and is 416.64 + 10 = 426.6 um wide, which leaves 333.7 um of rows east of it
+and about 765 um of full-width rows above it.
+
+The ports lie on the north edge within 330 um of the west corner (in R0), on
+Metal2 and Metal4 alternately. There are 206 of them. At one pin every three
+tracks (1.44 um) they span 205 × 1.44 = 295.2 um, from 9.6 um to 304.8 um,
+and pins on one layer stand 2.88 um apart. The pin order is kept in one file,
+flow/cll_carrier.pins, which the carrier's pin script reads and the top uses
+for its routing plan.
+
+The datapath runs from the ports south and back. The feedback and reference
+paths lie next to the ports, the loop filter in the middle, and the
+interpolators and up-converter return toward the tx_data pins. The capture
+logic sits between the loop filter and the SRAM stack, and the srch_data port
+registers beside the ports.
+
+Top
+---
+
+The top is a rectangle with the converter edge east, the modem west and the
+control port north. The four carriers stand in a row along the south with
+plain 20 um channels, u_carrier0 and u_carrier1 in R0 and u_carrier2 and
+u_carrier3 mirrored (MY). Mirroring brings the port spans of u_carrier2 and
+u_carrier3 to their east corners, so the centre of the band above them is
+free of ports. Along the north edge the top's logic fills a band in
+data-flow order: the modem interface and FIFOs at the west end beside the
+modem pins, the control front end under its pins on the north edge, the
+register bank, sequencer, clock generator, search and CORDIC at the centre,
+and the ADC register, summer and DAC register at the east end beside the
+converter pins.
+
+::
+
+   north: control pins, clk_dsp, rst_dsp_n, test pins
+   +--------------------------------------------------------------------+
+   | modem if   ctrl  regs  seq [table SRAM] clkgen  search   adc  dac  |
+   | FIFOs                      [MX, pins N]                  summer    |
+   +--------------+--+--------------+--+--------------+--+--------------+
+   | u_carrier0   |  | u_carrier1   |  | u_carrier2   |  | u_carrier3   |
+   | R0           |  | R0           |  | MY           |  | MY           |
+   | ports NW     |  | ports NW     |  | ports NE     |  | ports NE     |
+   | SRAMs SW     |  | SRAMs SW     |  | SRAMs SE     |  | SRAMs SE     |
+   +--------------+  +--------------+  +--------------+  +--------------+
+   west: modem pins                                east: converter pins
+
+* core width 4 × 769.92 + 3 × 20 = 3,139.68 um, die width 3,159.68 um with
+  10 um margins
+* carrier port spans (core coordinates) 9.6 to 304.8, 799.5 to 1,094.7,
+  2,045.0 to 2,340.2 and 2,834.9 to 3,130.1 um, which leaves 950 um free of
+  ports at the centre
+
+Top utilization is the top's cells and SRAM over the core less the carrier
+outlines and channels. The carriers and channels span the full core width, so
+that area is the band, and the band height h follows from the measured area:
+
+   h = (A_cells + A_table) / (0.52 × 3,139.68 um)
+
+With 14,000 cells of 21 um² (an estimate a little above the carrier's,
+because the FIFO words and register copies make the top richer in flops),
+h = (294,000 + 79,720) / 1,632.6 = 228.9 um. We round down to whole rows,
+60 rows or 226.80 um, to keep the utilization at or above 52%
+(373,720 / (3,139.68 × 226.80) = 52.5%). The die is then
+3,159.68 × (1,228.50 + 226.80 + 20) = 3,159.68 × 1,475.30 um, a 2.1:1
+rectangle (estimate).
+
+The channel-table SRAM sits at the centre of the band in MX, its back on the
+port-free north edges of u_carrier1 and u_carrier2 and its pins facing north.
+It spans 1,361.5 to 1,778.2 um, 266.8 um clear of both neighbouring port
+spans. Its pin edge must face at least 30 um of rows, so the band must be at
+least 191.34 + 5 (halo on the pin side) + 30 = 226.34 um high. At the estimate
+the band is 226.80 um and leaves 30.46 um, eight rows. This is a close fit
+that the top floorplan run decides. If the band at 52% can't hold the SRAM,
+we redesign the floorplan and don't lower the utilization.
+
+Top pins: the modem port (36 signals, clk_bb, rst_bb_n) on the west edge at
+the band's height, the converter port (27 signals) on the east edge at the
+band's height, and the control port (80 signals, clk_cfg, rst_cfg_n), clk_dsp,
+rst_dsp_n and the test pins on the north edge over their logic.
+
+Power grid
+----------
+
+* carrier: Metal1 rails on the rows, Metal5 straps and TopMetal1 straps,
+  supply pins on TopMetal1. The Metal5 straps repeat every 37.8 um (10 rows),
+  less than the 38.8 um height of the SRAMs' Metal4 supply pins, so each SRAM
+  supply pin is crossed by its own net at least once.
+* top: TopMetal2 straps that cross and join the carriers' TopMetal1 pins, and
+  its own TopMetal1 and Metal5 straps over the band.
+
+The static IR-drop limit of 3% (32.4 mV at 1.08 V) is split 1.5% (16.2 mV)
+in the carrier and 1.5% at the top, because the drops of the two levels add.
+The carrier's own check feeds its TopMetal1 pins along their whole length, so
+the drop along those pins between two TopMetal2 crossings is counted at
+neither level, and our IR script adds it.
+
+Signals use Metal1 to Metal5 in the carrier and up to TopMetal1 at the top,
+with TopMetal2 for power only.
+
+Timing
+======
+
+Converter budgets
+-----------------
+
+The converters sit across the die, so their delays take 65% of each period.
+Inside the block this leaves 11.574 − 7.52 = 4.05 ns (ADC) and
+5.787 − 3.76 = 2.03 ns (DAC). Uncertainty (0.35 and 0.17 ns), OCV on the
+clock latency (5% of 4.6 ns, 0.23 ns), the register spread (0.3 ns) and a
+flop setup or output load of about 0.1 ns (estimate) take the rest down to
+about 3.1 ns (ADC) and 1.2 ns (DAC). So the ADC and DAC registers sit at the
+east edge, with a clock arrival within 0.3 ns of the mean, and nothing but the
+register lies between them and their pins.
+
+The ADC register drives every carrier's fb_data port register directly. The
+carriers' tx_data cross up to about 3.1 mm (from u_carrier0's ports) to the
+pair-sum registers at the east end, and the four-carrier sum and saturation
+take the next clk_dsp cycle into the DAC register.
+
+Carrier port budgets
+--------------------
+
+Every carrier port is registered at the boundary, so inside the carrier an
+input needs only the wire from the pin to its register and the setup, and an
+output the clock-to-output and the pin driver. The long wires are the top's.
+We give the outside 60% of the period for inputs and 70% for outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - clock
+     - ports
+     - input, outside / inside
+     - output, outside / inside
+   * - clk_dsp
+     - rst_n, tx_data, scan
+     - 3.47 / 2.31 ns
+     - 4.05 / 1.74 ns
+   * - clk_half
+     - fb_data, srch_rd, srch addresses, srch_data
+     - 6.94 / 4.63 ns
+     - 8.10 / 3.47 ns
+   * - clk_qtr
+     - ref, configuration, sum_clip, capture
+     - 13.89 / 9.26 ns
+     - 16.20 / 6.94 ns
+
+The tightest is tx_data from u_carrier0. Its 4.05 ns outside cover about
+3.1 mm of repeated wire, the pair-sum register's setup, the clk_dsp
+uncertainty (0.17 ns), the inter-clock allowance (0.31 ns) and OCV. At a
+planning figure of 0.4 ns per mm for a repeated route at the slow corner
+(estimate), the wire takes about 1.2 ns. The fb_data fan-out from the east
+end to u_carrier0 has 6.94 ns for the same distance. The top's placed timing
+replaces these estimates.
+
+Exceptions
+----------
+
+Crossings between clk_bb or clk_cfg and the DSP clocks get
+set_max_delay -ignore_clock_latency of the source clock's period and
+set_false_path -hold. Behind each crossing there is either a Gray-coded
+pointer or counter, a synchronized single bit, or data held stable by the
+protocol until a synchronized flag has crossed (the FIFO words, the control
+port's stored access and its read data). The maximum delay keeps the bits of
+one Gray word, or one held word, within a source period of each other. There
+is no other exception: every path among clk_dsp, clk_half and clk_qtr is
+timed single-cycle, and there is no false path or multicycle inside a clock.
+
+Verification
+============
+
+The datapath chapter and the Python reference model come before the RTL. The
+self-checking top-level testbench is written from these chapters, drives the
+four carriers through a plant model that closes the loops, and runs as
+separate named runs (workload, switch, regs, resets, cfg_reset, modem,
+fullscale, switch_cancel). The workload run drives all four carriers at
+2.7 MS/s and reports loop_latency_cycles, retrain_cycles and search_lags. The
+carrier's sign-off uses the same testbench, observed at u_carrier0.
