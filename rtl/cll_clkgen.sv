@@ -1,0 +1,61 @@
+// Divided DSP clocks by pulse swallowing on the clk_dsp root.
+module cll_clkgen (
+  input  logic       clk_dsp_root,
+  input  logic       test_mode,
+  input  logic       rst_first_n,  // first stage of the DSP reset synchronizer
+  input  logic       rst_n,
+  output logic       clk_dsp,
+  output logic       clk_half,
+  output logic       clk_qtr,
+  output logic [1:0] phase,
+  output logic       adc_phase
+);
+
+  logic enable_half;
+  logic enable_qtr;
+
+  // GATES
+  cll_clock_gate u_gate_dsp (
+    .clk         (clk_dsp_root),
+    .enable      (1'b1),
+    .test_enable (test_mode),
+    .gated_clk   (clk_dsp)
+  );
+
+  cll_clock_gate u_gate_half (
+    .clk         (clk_dsp_root),
+    .enable      (enable_half),
+    .test_enable (test_mode),
+    .gated_clk   (clk_half)
+  );
+
+  cll_clock_gate u_gate_qtr (
+    .clk         (clk_dsp_root),
+    .enable      (enable_qtr),
+    .test_enable (test_mode),
+    .gated_clk   (clk_qtr)
+  );
+
+  // PHASE COUNTER
+  // The counter sits at zero through reset, so both divided clocks pulse on every clk_dsp edge until release.
+  always_ff @(posedge clk_dsp or negedge rst_first_n) begin
+    if (!rst_first_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  assign enable_half = ~phase[0];
+  assign enable_qtr = (phase == 2'd0);
+
+  // CONVERTER PHASE
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_phase <= 1'b0;
+    end else begin
+      adc_phase <= phase[0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,130 @@
+// Control port front end and its request/acknowledge crossing into clk_qtr.
+module cll_ctrl_if
+  import cll_pkg::*;
+(
+  input  logic                      clk_cfg_pin,
+  input  logic                      clk_dsp,
+  input  logic                      clk_qtr,
+  input  logic                      test_mode,
+  input  logic                      rst_cfg_n,
+  input  logic                      rst_dsp_n,
+  output logic                      clk_cfg,
+
+  input  logic                      cfg_req,
+  input  logic                      cfg_write,
+  input  logic [CFG_ADDR_WIDTH-1:0] cfg_addr,
+  input  logic [CFG_DATA_WIDTH-1:0] cfg_wdata,
+  output logic                      cfg_ack,
+  output logic [CFG_DATA_WIDTH-1:0] cfg_rdata,
+  output logic                      cfg_irq,
+
+  output logic                      bus_valid,
+  output logic                      bus_write,
+  output logic [CFG_ADDR_WIDTH-1:0] bus_addr,
+  output logic [CFG_DATA_WIDTH-1:0] bus_wdata,
+  input  logic                      bus_done,
+  input  logic [CFG_DATA_WIDTH-1:0] bus_rdata,
+  input  logic                      irq
+);
+
+  logic                      dsp_alive;
+  logic                      request;
+  logic                      ack_seen;
+  logic                      request_seen;
+  logic                      done;
+  logic [CFG_DATA_WIDTH-1:0] read_data;
+
+  // SCAN CLOCK MUX
+  cll_clock_mux u_cfg_clock_mux (
+    .clk0    (clk_cfg_pin),
+    .clk1    (clk_dsp),
+    .select  (test_mode),
+    .clk_out (clk_cfg)
+  );
+
+  // DSP RESET SEEN ON CLK_CFG
+  cll_reset_sync u_dsp_alive (
+    .clk       (clk_cfg),
+    .rst_in_n  (rst_dsp_n),
+    .test_mode (test_mode),
+    .rst_out_n (dsp_alive)
+  );
+
+  // HELD ACCESS
+  // No reset here: a control reset alone must not turn a request already seen on clk_qtr
+  // into a different access, so these load only while the request and the returned
+  // acknowledge are both low.
+  always_ff @(posedge clk_cfg) begin
+    if (!request && !ack_seen) begin
+      bus_write <= cfg_write;
+      bus_addr <= cfg_addr;
+      bus_wdata <= cfg_wdata;
+    end
+  end
+
+  // HANDSHAKE ON CLK_CFG
+  // The acknowledge synchronizer resets high, so after a control reset no request is
+  // raised until the clk_qtr side has seen the old one drop.
+  cll_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk   (clk_cfg),
+    .rst_n (rst_cfg_n),
+    .d     (done),
+    .q     (ack_seen)
+  );
+
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      request <= 1'b0;
+      cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      if (cfg_req && !request && !ack_seen && !cfg_ack) begin
+        request <= 1'b1;
+      end else if (ack_seen) begin
+        request <= 1'b0;
+      end
+
+      if (request && ack_seen && dsp_alive) begin
+        cfg_ack <= 1'b1;
+        cfg_rdata <= read_data;
+      end else if (!cfg_req) begin
+        cfg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // HANDSHAKE ON CLK_QTR
+  cll_sync2 u_request_sync (
+    .clk   (clk_qtr),
+    .rst_n (rst_dsp_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign bus_valid = request_seen & ~done;
+
+  always_ff @(posedge clk_qtr or negedge rst_dsp_n) begin
+    if (!rst_dsp_n) begin
+      done <= 1'b0;
+      read_data <= '0;
+    end else begin
+      if (bus_valid && bus_done) begin
+        done <= 1'b1;
+        read_data <= bus_rdata;
+      end else if (!request_seen) begin
+        done <= 1'b0;
+      end
+    end
+  end
+
+  // INTERRUPT
+  cll_sync2 u_irq_sync (
+    .clk   (clk_cfg),
+    .rst_n (rst_cfg_n),
+    .d     (irq),
+    .q     (cfg_irq)
+  );
+
+endmodule
