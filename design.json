@@ -107,8 +107,7 @@
   "flow": {
     "config": "flow/cll_top/config.mk",
     "sdc": [
-      "flow/cll_top.func.sdc",
-      "flow/cll_top.shift.sdc"
+      "flow/cll_top.func.sdc"
     ]
   },
   "goal": {

@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/cll_carrier/config.mk",
     "sdc": [
-      "flow/cll_carrier.func.sdc",
-      "flow/cll_carrier.shift.sdc"
+      "flow/cll_carrier.func.sdc"
     ]
   },
   "goal": {

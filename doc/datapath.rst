@@ -66,7 +66,8 @@ rotation.
   half (one edge behind the lower half, with the carry), the phase register
   with ``PHASE`` added, the table outputs, and the signed sine and cosine.
   The sine and cosine after edge ``e`` therefore belong to the accumulator
-  value after edge ``e - 4`` clock periods.
+  value after edge ``e - 4`` clock periods. The last register holds them as
+  radix-4 Booth digits, because both users only multiply by them.
 
 Seen at the carrier ports, the pairing is as follows. The ``tx_data`` sample
 after clk_dsp edge ``t`` is formed with the transmit accumulator value

@@ -475,8 +475,8 @@ read-back. Reset values are 0.
      - MODE
      - [1:0] 0 idle (output 0, integrator cleared), 1 open loop
        (u = sat(GAIN × ref)), 2 closed loop, 3 hold (output and integrator
-       frozen). Entering 2 from 1 preloads the integrator so the output does
-       not step
+       frozen). Entering 2 from any other mode preloads the integrator so
+       the output does not step
    * - 5
      - LOOP
      - [3:0] kp_shift, [7:4] ki_shift
@@ -564,6 +564,18 @@ FCW_TX = (CHAN_BASE + ch × CHAN_STEP) mod 2^32. FCW_FB = (2 × FCW_TX) mod
 same clk_qtr edge, so the two NCOs never drift apart. The write-back stores
 absolute values, so a second switch to the same channel starts from the phase
 and lag that the last search found. The gain is written back unchanged.
+
+Carriers that are closed or switching at the same time must be at least 128
+channels (3.2 MHz) apart when LOOP, GAIN and the plant are at their nominal
+values. Each loop sees the other carriers in its own feedback, and closer
+carriers keep each other from settling (see Carrier spacing in the
+specification).
+
+The search finds the lag only from a wideband reference. The modem should
+therefore send a training reference that fills much of the 2.7 MS/s band
+(a pseudo-random sequence, for example) to carrier c while it is in SETTLE
+and CAPTURE. With a narrowband channel signal θ is still usable, but j* is
+arbitrary and the lag written back to CHAN_TABLE[ch] is wrong.
 
 CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
 LOAD. The host must not write them while any SWITCH_c state reads 1 or 2,
@@ -936,11 +948,30 @@ SRAMs at edge k + 1, and its data is on srch_data after edge k + 2.
 srch_data holds its value while srch_rd is low. The top never reads a carrier
 whose capture is running.
 
-A capture starts with the cap_start pulse. The reference capture writes
-samples 0 to 511 on the 512 clk_qtr edges after the registered cap_start, and
-the feedback capture writes its samples 0 to 511 starting L0 edges later.
-cap_done rises at most 512 + L0 + 4 clk_qtr edges after cap_start. The sample
-points of both captures are given in the datapath chapter.
+A capture starts with the cap_start pulse and restarts on every new one. Below,
+C is the clk_dsp edge, numbered as in the datapath chapter, of the clk_qtr edge
+that registers cap_start, and L0 is the CAP_LAG value after that edge. Each SRAM
+takes one word per clk_qtr cycle, written at the clk_half edge halfway through
+the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - clk_dsp edge
+   * - reference word n (n = 0 to 511) is the reference interpolator output
+       after edge
+     - C + 4(n + 1)
+   * - feedback word n (n = 0 to 511) is the decimator output after edge
+     - C + 4(L0 + n + 1)
+   * - car_status[2] rises, cap_done is low
+     - C + 8
+   * - car_status[2] falls, cap_done rises
+     - C + 4(L0 + 514)
+
+cap_done thus rises L0 + 514 clk_qtr edges after C, and feedback
+word n is the loop sample L0 + n samples after reference word 0.
 
 sum_clip is high for the clk_qtr cycle after any clk_qtr cycle in which the
 summer saturated in at least one clk_dsp cycle.

@@ -403,11 +403,66 @@ error to θ that falls as the 448-term window grows. The datapath chapter
 gives the CORDIC's precision. The size of this error has not been measured
 yet, and the model is where it will be measured.
 
+The lag is found only when the captured reference is wideband. A 25 kHz
+channel signal correlates almost equally at all 64 lags, so j* would be
+arbitrary, while θ stays usable (datapath chapter, Capture and search). A
+switch therefore needs a training reference from the modem, such as a
+pseudo-random sequence that fills much of the 2.7 MS/s band, during its
+settle time and capture.
+
 A second switch on a carrier cancels its capture, its queued search or its
 running search, which then applies and writes back nothing. A capture starts
 only when no search is reading that carrier's SRAMs. The register-level
 sequence, its collisions and their outcomes are in the chapter Ports and
 registers.
+
+Carrier spacing
+===============
+
+There is no channel filter between the down-converter and the error. The
+decimator's half-band passes the whole 43.2 MS/s band, so each carrier's loop
+filter sees the other three carriers in its feedback and drives its own output
+against them at their frequency offset. With the default settings (GAIN 256,
+kp_shift 1, ki_shift 2, nominal plant) the linear loop model still gives a loop
+gain of about 0.4 at 0.6 MHz from the carrier, with an uncalibrated phase at
+that offset. Closely spaced carriers then push each other's outputs into the
+limit and none of the loops settles.
+
+We measured this with the testbench's plant model on the workload set-up
+(plant delay 31 clk_dsp, gain 0.25, rotation 0.7 rad, constant references of
+magnitude 3,000):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - channels
+     - spacing
+     - feedback amplitude (375 when settled)
+   * - 216, 240, 272, 296
+     - 0.6 to 0.8 MHz
+     - 332, 263, 279, 295, still drifting, car_status[1] set on all four
+   * - 0, 170, 340, 510
+     - 4.25 MHz
+     - 368, 375, 351, 349
+   * - 60, 188, 316, 444
+     - 3.2 MHz
+     - 375.0 on all four
+   * - one carrier alone
+     -
+     - 374.9
+
+The first two rows come from a probe run that is not kept in the testbench.
+The last two channels of the second row lie 6.4 MHz from 21.6 MHz, where the
+down-converter's mixing image also reaches the loop (datapath chapter,
+Decimator).
+
+So we require at least 128 channels (3.2 MHz) between any two carriers that
+are closed or switching at the same time, with the default settings, and the
+workload run uses that spacing. Four carriers then span at least 9.6 MHz, and
+the outer ones should stay within about 4.8 MHz of 21.6 MHz. Closer spacing
+needs a channel filter in the feedback path ahead of the error. The design
+has no such filter, and this remains an open limitation.
 
 Floorplan
 =========

@@ -22,3 +22,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+[[timing.port]]
+name = ["clk_dsp", "clk_half", "clk_qtr", "test_mode", "scan_en"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["fb_data*", "srch_rd", "srch_ref_addr*", "srch_fb_addr*"]
+modes = ["func"]
+input_ns = [0.0, 6.944]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["ref_valid", "ref_iq*", "reg_wr", "reg_addr*", "reg_wdata*", "sum_clip", "cap_start"]
+modes = ["func"]
+input_ns = [0.0, 13.889]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.472]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["tx_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.051]
+load_ff = 55
+
+[[timing.port]]
+name = ["srch_data*"]
+modes = ["func"]
+output_ns = [0.0, 8.102]
+load_ff = 55
+
+[[timing.port]]
+name = ["car_status*", "cap_done"]
+modes = ["func"]
+output_ns = [0.0, 16.204]
+load_ff = 55
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 14.0]
+driver = "sg13g2_buf_4"
+load_ff = 55

@@ -29,3 +29,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+[[timing.port]]
+name = ["clk_dsp", "clk_bb", "clk_cfg", "rst_dsp_n", "rst_bb_n", "rst_cfg_n", "test_mode", "scan_en"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["adc_data*", "bb_valid", "bb_iq*", "bb_carrier*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["dac_data*", "adc_phase", "bb_ready", "cfg_ack", "cfg_rdata*", "cfg_irq"]
+modes = ["func"]
+load_ff = 55
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.472]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.051]
+load_ff = 55
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 14.0]
+driver = "sg13g2_buf_4"
+load_ff = 55

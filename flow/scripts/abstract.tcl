@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] open_level.tcl]
+
+# One corner per session: with several loaded, every view takes the slow clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
+set libraries [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib] \
+    typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]]
+foreach library [dict get $libraries $corner] {
+    read_liberty $library
+}
+read_db $build_dir/$stage.odb
+source $platform_dir/setRC.tcl
+set ::timing_view 1
+read_sdc $project_dir/flow/$level.func.sdc
+
+# PLANNED TREE
+# Before the tree is built, the clocks carry the 1.5 ns that the insertion budget gives the carrier.
+set built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
+if {!$built} {
+    set_clock_latency 1.5 [all_clocks]
+}
+estimate_parasitics -placement
+
+file mkdir $abstract_dir
+write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+}

@@ -1,0 +1,83 @@
+set level $::env(FLOW_LEVEL)
+set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
+set build_dir $project_dir/build/$level
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set abstract_dir $project_dir/build/cll_carrier/views
+file mkdir $build_dir
+
+# LIBRARY VIEWS
+proc read_libraries {} {
+    global level platform_dir sram_dir sram_master abstract_dir
+
+    define_corners slow fast
+    read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner slow $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner fast $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
+    if {$level eq "cll_top"} {
+        read_liberty -corner slow $abstract_dir/cll_carrier_slow.lib
+        read_liberty -corner fast $abstract_dir/cll_carrier_fast.lib
+    }
+}
+
+proc read_physical {} {
+    global level platform_dir sram_dir sram_master abstract_dir
+
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    read_lef $sram_dir/lef/$sram_master.lef
+    if {$level eq "cll_top"} {
+        read_lef $abstract_dir/cll_carrier.lef
+    }
+}
+
+# STAGE INPUT
+# A netlist is linked flat, so instance names keep their unit as a prefix (u_loop_filter/...).
+proc open_stage {input} {
+    global level platform_dir
+
+    read_libraries
+    if {[file extension $input] eq ".v"} {
+        read_physical
+        read_verilog $input
+        link_design $level
+    } else {
+        read_db $input
+    }
+    source $platform_dir/setRC.tcl
+    read_flow_sdc
+}
+
+# FLOW CONSTRAINTS
+# The flow reads the functional SDC and then frees scan_en, so that the shift paths are timed and
+# repaired too. Sign-off holds scan_en by case analysis in each mode.
+proc read_flow_sdc {} {
+    global level project_dir
+
+    read_sdc $project_dir/flow/$level.func.sdc
+    unset_case_analysis [get_ports scan_en]
+
+    # scan_en then needs a clock of its own: a whole clk_dsp cycle for its tree to every scan flop.
+    set_input_delay 0.0 -clock [get_clocks clk_dsp] [get_ports scan_en]
+
+    # With functional clocks, a chain link between asynchronous clocks would be timed against an
+    # edge pair that never occurs: in shift every register runs on clk_dsp, and sign-off times
+    # those links in shift mode. The flow leaves them out.
+    if {$level eq "cll_top"} {
+        set scan_data [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SCD"]
+        set dsp [get_clocks {clk_dsp clk_half clk_qtr}]
+        set bb [get_clocks clk_bb]
+        set cfg [get_clocks clk_cfg]
+        foreach {launch capture} [list $bb $dsp $cfg $dsp $dsp $bb $dsp $cfg $bb $cfg $cfg $bb] {
+            set_false_path -from $launch -through $scan_data -to $capture
+        }
+    }
+}
+
+proc save_stage {name} {
+    global build_dir
+
+    write_db $build_dir/$name.odb
+}

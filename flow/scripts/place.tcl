@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] open_level.tcl]
+source [file join [file dirname [info script]] stitch_scan.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+open_stage $build_dir/2_4_pdn.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PLACEMENT DENSITY
+# The target density is the cells' share of the rows plus ten points, so the placer spreads
+# the logic over the free rows instead of packing it against the ports.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set density [expr {min(0.85, $cell_area / $row_area + 0.10)}]
+puts [format "cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
+
+# SRAM OUTPUT BUFFERS
+# An SRAM data output may drive only 0.06 pF and its loads lie beyond the SRAMs, so each output gets
+# a buffer in the first row facing its pin, held there. Left to repair_design, these buffers were
+# legalized up to 200 um away, on the far side of the SRAM stack.
+set halo 10.0
+foreach sram [$block getInsts] {
+    if {![string match RM_IHPSG13* [[$sram getMaster] getName]]} continue
+    set box [$sram getBBox]
+    set pins_south [expr {[$sram getOrient] eq "R0"}]
+    set row_y ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set below [expr {[$row_box yMax] <= [$box yMin] - $halo * $dbu}]
+        set above [expr {[$row_box yMin] >= [$box yMax] + $halo * $dbu}]
+        if {($pins_south && $below && ($row_y eq "" || [$row_box yMin] > $row_y))
+            || (!$pins_south && $above && ($row_y eq "" || [$row_box yMin] < $row_y))} {
+            set row_y [$row_box yMin]
+            set row_orient [$row getOrient]
+        }
+    }
+    foreach pin [$sram getITerms] {
+        if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        set site [expr {round(0.48 * $dbu)}]
+        set x [expr {([[$pin getBBox] xCenter] / $site - 4) * $site}]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [[$pin getNet] getName] -buffer_name dout_buffer]
+        set buffer [sta::sta_to_db_inst $buffer]
+        $buffer setOrient $row_orient
+        $buffer setLocation $x $row_y
+        $buffer setPlacementStatus FIRM
+    }
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $density
+
+# SCAN STITCHING
+# First stages of the two-flop and reset synchronizers (meta, stage[0]) never end a chain.
+stitch_scan_chains {[./](meta|stage(\[0\])?)\$}
+
+# PORT BUFFERS AND DESIGN RULES
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_level_timing $build_dir/reports/place_legal slow
+
+# SETUP REPAIR
+# As in the stock flow's last placement step, so that the figures read here are those the tree starts from.
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+
+# FLOW CHECKS
+# run_stage.sh fails the stage on any warning here: an unconstrained endpoint, an unclocked
+# register or an input without a delay.
+check_setup -verbose
+
+save_stage 3_place
+write_def $build_dir/3_place.def
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_level_timing $build_dir/reports/place slow

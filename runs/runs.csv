@@ -1,0 +1,11 @@
+run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2
+cll_carrier_place_1,placed and legalized,-0.903,-552.3,-0.687,not routed,not routed,404726
+cll_carrier_place_2,placed and legalized,-1.185,-406.5,-0.661,not routed,not routed,401668
+cll_carrier_place_3,placed and legalized,-2.759,-2181.3,-0.690,not routed,not routed,398326
+cll_carrier_place_3,placed and setup repaired,-0.586,-511.5,-0.695,not routed,not routed,403425
+cll_top_place_1,placed and setup repaired,-5.438,-122.4,-0.849,not routed,not routed,438339
+cll_top_place_2,placed and setup repaired,-5.232,-7.1,-0.849,not routed,not routed,437546
+cll_top_place_3,placed and legalized,-0.579,-5.1,-0.849,not routed,not routed,437154
+cll_top_place_3,placed and setup repaired,-0.291,-1.9,-0.849,not routed,not routed,437477
+cll_carrier_place_4,placed and legalized,-3.058,-2478.7,-0.676,not routed,not routed,360665
+cll_carrier_place_4,placed and setup repaired,-0.425,-255.0,-0.681,not routed,not routed,363606

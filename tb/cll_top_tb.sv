@@ -1,0 +1,2158 @@
+`timescale 1ns / 1ps
+
+module cll_top_tb;
+  import cll_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CAPABILITY = 12'h001;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h002;
+  localparam logic [11:0] ADDR_STATUS     = 12'h003;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h005;
+  localparam logic [11:0] ADDR_CHAN_BASE  = 12'h006;
+  localparam logic [11:0] ADDR_CHAN_STEP  = 12'h007;
+  localparam logic [11:0] ADDR_LOOP       = 12'h008;
+  localparam logic [11:0] ADDR_RETRAIN    = 12'h009;
+  localparam logic [11:0] ADDR_SWITCH     = 12'h010;
+  localparam logic [11:0] ADDR_RESULT     = 12'h014;
+  localparam logic [11:0] ADDR_UNDERFLOW  = 12'h018;
+  localparam logic [11:0] ADDR_STALL      = 12'h01C;
+  localparam logic [11:0] ADDR_CAR_STATUS = 12'h020;
+  localparam logic [11:0] ADDR_CARRIER    = 12'h040;
+  localparam logic [11:0] ADDR_TABLE      = 12'h200;
+
+  localparam logic [31:0] BLOCK_ID        = 32'h434C_4C01;
+  localparam logic [31:0] CHAN_STEP_RESET = 32'd621378;
+
+  // carrier registers
+  localparam int REG_FCW_TX  = 0;
+  localparam int REG_FCW_FB  = 1;
+  localparam int REG_PHASE   = 2;
+  localparam int REG_GAIN    = 3;
+  localparam int REG_MODE    = 4;
+  localparam int REG_LOOP    = 5;
+  localparam int REG_CAP_LAG = 6;
+  localparam int REG_LOAD    = 7;
+
+  localparam int MODE_IDLE   = 0;
+  localparam int MODE_OPEN   = 1;
+  localparam int MODE_CLOSED = 2;
+  localparam int MODE_HOLD   = 3;
+
+  // interrupt bits
+  localparam int IRQ_SWITCH    = 0;
+  localparam int IRQ_CLIP      = 4;
+  localparam int IRQ_UNDERFLOW = 5;
+  localparam int IRQ_STALL     = 6;
+
+  // TIMING
+  localparam int SLOT_CYCLES = 64;        // clk_dsp cycles per reference sample of one carrier
+  localparam int LATENCY_BOUND = 40;
+  localparam int RESET_DSP_CYCLES = 12;   // minimum low time of each reset, in its own clock
+  localparam int RESET_BB_CYCLES = 7;
+  localparam int RESET_CFG_CYCLES = 7;
+
+  // CLOCKS
+  real  dsp_period = 5.787;
+  real  bb_period  = 10.0;
+  real  cfg_period = 20.0;
+  logic clk_dsp = 1'b0;
+  logic clk_bb  = 1'b0;
+  logic clk_cfg = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", dsp_period)) dsp_period = 5.787;
+    forever #(dsp_period / 2.0) clk_dsp = ~clk_dsp;
+  end
+
+  // The bench clocks start off the clk_dsp grid, so edges of the three domains never coincide.
+  initial begin
+    #1.3;
+    forever #(bb_period / 2.0) clk_bb = ~clk_bb;
+  end
+
+  initial begin
+    #3.1;
+    forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
+  end
+
+  // DESIGN
+  logic        rst_dsp_n = 1'b0;
+  logic        rst_bb_n  = 1'b0;
+  logic        rst_cfg_n = 1'b0;
+  logic        bb_valid;
+  logic [31:0] bb_iq;
+  logic [1:0]  bb_carrier;
+  logic        bb_ready;
+  logic signed [11:0] adc_data;
+  logic signed [13:0] dac_data;
+  logic        adc_phase;
+  logic        cfg_req;
+  logic        cfg_write;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic        cfg_irq;
+  logic [3:0]  scan_out;
+
+  cll_top dut (
+    .clk_dsp    (clk_dsp),
+    .clk_bb     (clk_bb),
+    .clk_cfg    (clk_cfg),
+    .rst_dsp_n  (rst_dsp_n),
+    .rst_bb_n   (rst_bb_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .bb_valid   (bb_valid),
+    .bb_iq      (bb_iq),
+    .bb_carrier (bb_carrier),
+    .bb_ready   (bb_ready),
+    .adc_data   (adc_data),
+    .dac_data   (dac_data),
+    .adc_phase  (adc_phase),
+    .cfg_req    (cfg_req),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .cfg_irq    (cfg_irq),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (4'b0000),
+    .scan_out   (scan_out)
+  );
+
+  // BENCH UNITS
+  longint dsp_cycle = 0;
+
+  always @(posedge clk_dsp) dsp_cycle <= dsp_cycle + 1;
+
+  cll_tb_host host (
+    .clk_cfg   (clk_cfg),
+    .rst_cfg_n (rst_cfg_n),
+    .rst_dsp_n (rst_dsp_n),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  cll_tb_modem modem (
+    .clk_bb     (clk_bb),
+    .rst_bb_n   (rst_bb_n),
+    .bb_ready   (bb_ready),
+    .dsp_cycle  (dsp_cycle),
+    .bb_valid   (bb_valid),
+    .bb_iq      (bb_iq),
+    .bb_carrier (bb_carrier)
+  );
+
+  cll_tb_plant plant (
+    .clk_dsp   (clk_dsp),
+    .dac_data  (dac_data),
+    .adc_phase (adc_phase),
+    .adc_data  (adc_data)
+  );
+
+  // RESULTS
+  int    failures = 0;
+  string test = "";
+
+  task automatic fail(input string text);
+    failures++;
+    $display("BENCH FAIL: %0t %s", $time, text);
+  endtask
+
+  task automatic expect_equal(input string what, input logic [31:0] seen, input logic [31:0] wanted);
+    if (seen !== wanted) fail($sformatf("%s read 0x%08h, expected 0x%08h", what, seen, wanted));
+  endtask
+
+  function automatic string pick(input bit condition, input string yes, input string no);
+    return condition ? yes : no;
+  endfunction
+
+  task automatic figure(input string name, input longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  // CONTROL PORT ACCESS
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    host.write(address, data);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    host.read(address, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] wanted, input string what);
+    logic [31:0] data;
+    host.read(address, data);
+    expect_equal($sformatf("%s (0x%03h)", what, address), data, wanted);
+  endtask
+
+  task automatic carrier_write(input int carrier, input int register, input logic [31:0] data);
+    host.write(ADDR_CARRIER + 12'(16 * carrier + register), data);
+  endtask
+
+  // TIME
+  task automatic wait_dsp(input int cycles);
+    repeat (cycles) @(negedge clk_dsp);
+  endtask
+
+  task automatic wait_cfg(input int cycles);
+    repeat (cycles) @(negedge clk_cfg);
+  endtask
+
+  task automatic wait_bb(input int cycles);
+    repeat (cycles) @(negedge clk_bb);
+  endtask
+
+  // Waits for the negedge before a clk_half edge; the next rising edge captures adc_data.
+  task automatic wait_adc_slot();
+    do @(negedge clk_dsp); while (!adc_phase);
+  endtask
+
+  // RESET RULES
+  // Each reset clears its outputs without a clock edge, and no port takes a transfer
+  // while the logic behind it is in reset.
+  int   rule_failures = 0;
+  logic ack_before = 1'b0;
+
+  task automatic rule_fail(input string text);
+    if (rule_failures < 8) fail(text);
+    else failures++;
+    rule_failures++;
+  endtask
+
+  // The checks run just after the falling edge, so a reset that the bench asserts on
+  // that edge has already acted.
+  always @(negedge clk_dsp) begin
+    #0.2;
+    if (!rst_dsp_n && (dac_data !== 14'h0 || adc_phase !== 1'b0))
+      rule_fail($sformatf("dac_data %0d, adc_phase %b while rst_dsp_n is low", dac_data, adc_phase));
+  end
+
+  always @(posedge clk_bb)
+    if ((!rst_bb_n || !rst_dsp_n) && bb_ready !== 1'b0) rule_fail("bb_ready high while a reset holds the modem port");
+
+  always @(negedge clk_cfg) begin
+    #0.2;
+    if (!rst_cfg_n && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || cfg_irq !== 1'b0))
+      rule_fail($sformatf("cfg_ack %b, cfg_rdata 0x%08h, cfg_irq %b while rst_cfg_n is low", cfg_ack, cfg_rdata, cfg_irq));
+    if (!rst_dsp_n && cfg_ack === 1'b1 && ack_before !== 1'b1) rule_fail("cfg_ack rose while rst_dsp_n is low");
+    ack_before = cfg_ack;
+  end
+
+  // RESETS
+  task automatic reset_all();
+    rst_dsp_n = 1'b0;
+    rst_bb_n  = 1'b0;
+    rst_cfg_n = 1'b0;
+    wait_cfg(RESET_CFG_CYCLES + 4);
+    @(negedge clk_dsp) rst_dsp_n = 1'b1;
+    @(negedge clk_bb) rst_bb_n = 1'b1;
+    @(negedge clk_cfg) rst_cfg_n = 1'b1;
+    wait_cfg(4);
+  endtask
+
+  // Pulses rst_bb_n low for the given number of clk_bb cycles, from a falling edge.
+  task automatic pulse_bb_reset(input int cycles);
+    @(negedge clk_bb);
+    rst_bb_n = 1'b0;
+    modem.holding = 1'b0;
+    wait_bb(cycles);
+    rst_bb_n = 1'b1;
+  endtask
+
+  // DAC TRACE
+  localparam int TRACE_DEPTH = 65536;
+  int     trace[TRACE_DEPTH];
+  longint trace_start = 0;
+  int     trace_length = 0;
+  bit     tracing = 0;
+
+  always @(negedge clk_dsp) begin
+    if (tracing && trace_length < TRACE_DEPTH) begin
+      trace[trace_length] = int'(dac_data);
+      trace_length++;
+    end
+  end
+
+  task automatic start_trace();
+    @(negedge clk_dsp);
+    trace_length = 0;
+    trace_start  = dsp_cycle;
+    tracing      = 1;
+  endtask
+
+  task automatic stop_trace();
+    @(negedge clk_dsp);
+    tracing = 0;
+  endtask
+
+  // ================================================================
+  // OPEN-LOOP DECODER
+  // ================================================================
+  // One carrier transmits its reference in open loop while the others are idle. The
+  // DAC trace is rebuilt with the bit-exact chain, one reference slot at a time: a
+  // slot holds the next accepted word of that carrier or, on an underflow, zero.
+  // A word that fits neither, or a word out of order, fails the decode.
+  int          decode_carrier = 0;
+  int          decode_gain = 256;
+  logic [31:0] decode_fcw = 32'h4000_0000;
+  int          decode_first_word = 0;
+  longint      flush_time[$];              // clk_dsp cycle of a reset that flushes the FIFOs
+  int          flush_next[$];              // first word accepted after that reset
+  longint      flush_window = 512;         // clk_dsp cycles in which older words may still come out
+
+  int          decoded_words = 0;
+  int          decoded_underflows = 0;
+  int          decoded_gaps = 0;               // underflows between words
+  int          gaps_at_last_word = 0;
+  int          decode_reached = 0;
+  int          decoded_next = 0;               // index of the next word after the last one decoded
+  string       decode_error = "";
+  int          decoded_last = 0;
+
+  function automatic bit window_matches(tx_chain chain, int d, int n, bit valid, logic [31:0] word,
+                                        bit report);
+    bit clip;
+    for (int step = 0; step < 16; step++) begin
+      int index;
+      chain.step(valid && step == 0, word);
+      index = d + 4 * (n + step);
+      for (int k = 0; k < 4; k++) begin
+        int expected;
+        expected = dac_word(chain.out[k], 0, 0, 0, clip);
+        if (index + k >= trace_length) return 1;
+        if (trace[index + k] != expected) begin
+          if (report)
+            decode_error = $sformatf("DAC sample at clk_dsp cycle %0d is %0d, the model gives %0d",
+                                     trace_start + index + k, trace[index + k], expected);
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit word_allowed(int w, longint slot_time);
+    for (int e = 0; e < flush_time.size(); e++)
+      if (w < flush_next[e] && slot_time >= flush_time[e] + flush_window) return 0;
+    return 1;
+  endfunction
+
+  // The contents a slot may hold: an underflow, the next word, or after a reset the
+  // first word accepted after it.
+  function automatic void slot_choices(input int w, input longint slot_time, output logic [31:0] word[4],
+                                       output int next[4], output int count);
+    int words;
+    words = modem.accepted[decode_carrier];
+    count = 0;
+    word[count] = '0;
+    next[count] = w;
+    count++;
+    if (w < words && word_allowed(w, slot_time)) begin
+      word[count] = modem.accepted_iq[decode_carrier][w];
+      next[count] = w + 1;
+      count++;
+    end
+    for (int e = 0; e < flush_time.size() && count < 4; e++) begin
+      if (w < flush_next[e] && flush_next[e] < words && slot_time >= flush_time[e]) begin
+        word[count] = modem.accepted_iq[decode_carrier][flush_next[e]];
+        next[count] = flush_next[e] + 1;
+        count++;
+      end
+    end
+  endfunction
+
+  // Returns 1 when the whole trace decodes with this alignment: d is the DAC sample
+  // offset of the loop-sample grid, s the slot phase in loop samples and nco the
+  // starting phase of the transmit NCO in steps of the word.
+  function automatic bit decode_run(int d, int s, int nco, bit report);
+    tx_chain chain;
+    int      words;
+    int      w;
+    int      n;
+    int      steps;
+    chain = new();
+    chain.gain = decode_gain;
+    chain.fcw = decode_fcw;
+    chain.acc = decode_fcw * nco;
+    words = modem.accepted[decode_carrier];
+    w = decode_first_word;
+    steps = (trace_length - d) / 4;
+    decoded_words = 0;
+    decoded_underflows = 0;
+    decoded_gaps = 0;
+    gaps_at_last_word = 0;
+    decode_reached = 0;
+    decoded_next = w;
+
+    // loop samples ahead of the first slot
+    for (n = 0; n < s; n++) begin
+      if (!window_matches(chain.copy(), d, n, 1'b0, '0, report)) return 0;
+      chain.step(1'b0, '0);
+    end
+
+    while (n + 32 <= steps) begin
+      logic [31:0] choice_word[4];
+      int          choice_next[4];
+      bit          choice_valid[4];
+      int          choices;
+      int          viable;
+      int          pick;
+      longint      slot_time;
+
+      slot_time = trace_start + d + 4 * n;
+      slot_choices(w, slot_time, choice_word, choice_next, choices);
+
+      // A choice must match its own slot and leave some choice for the next one.
+      viable = 0;
+      pick = 0;
+      for (int h = 0; h < choices; h++) begin
+        tx_chain trial;
+        trial = chain.copy();
+        choice_valid[h] = window_matches(trial, d, n, 1'b1, choice_word[h], 1'b0);
+        if (choice_valid[h]) begin
+          logic [31:0] later_word[4];
+          int          later_next[4];
+          int          later_choices;
+          bit          continues;
+          slot_choices(choice_next[h], slot_time + SLOT_CYCLES, later_word, later_next, later_choices);
+          continues = 0;
+          for (int g = 0; g < later_choices && !continues; g++)
+            continues = window_matches(trial.copy(), d, n + 16, 1'b1, later_word[g], 1'b0);
+          choice_valid[h] = continues;
+        end
+        if (choice_valid[h]) begin
+          viable++;
+          pick = h;
+        end
+      end
+
+      if (viable == 0) begin
+        if (report) begin
+          void'(window_matches(chain.copy(), d, n, 1'b1,
+                               (choices > 1) ? choice_word[1] : 32'h0, 1'b1));
+          decode_error = $sformatf("carrier %0d slot at clk_dsp cycle %0d fits neither an underflow nor word %0d (0x%08h): %s",
+                                   decode_carrier, slot_time, w,
+                                   (w < words) ? modem.accepted_iq[decode_carrier][w] : 32'h0, decode_error);
+        end
+        return 0;
+      end
+      if (viable > 1) begin
+        if (report)
+          decode_error = $sformatf("carrier %0d slot at clk_dsp cycle %0d is ambiguous", decode_carrier, slot_time);
+        return 0;
+      end
+
+      void'(window_matches(chain, d, n, 1'b1, choice_word[pick], 1'b0));
+      if (pick == 0) decoded_underflows++;
+      else           decoded_words++;
+      if (pick == 0 && decoded_words > 0) decoded_gaps++;
+      if (pick != 0) gaps_at_last_word = decoded_gaps;
+      w = choice_next[pick];
+      n += 16;
+      decode_reached = n;
+      decoded_next = w;
+    end
+    return 1;
+  endfunction
+
+  // Finds the one alignment under which the trace decodes, and reports the words and
+  // underflows seen. Fails when no alignment or more than one fits.
+  task automatic decode_trace(input string what, output int words, output int underflows, output int gaps);
+    int fits;
+    int best_reach;
+    int best[3];
+    int found[3];
+    fits = 0;
+    best_reach = -1;
+    words = 0;
+    underflows = 0;
+    gaps = 0;
+    for (int d = 0; d < 4; d++)
+      for (int s = 0; s < 16; s++)
+        for (int nco = 0; nco < 4; nco++) begin
+          if (decode_run(d, s, nco, 1'b0)) begin
+            fits++;
+            found = '{d, s, nco};
+            words = decoded_words;
+            underflows = decoded_underflows;
+            gaps = gaps_at_last_word;
+            decoded_last = decoded_next;
+          end else if (decode_reached > best_reach) begin
+            best_reach = decode_reached;
+            best = '{d, s, nco};
+          end
+        end
+    if (fits == 1) begin
+      $display("%s: carrier %0d decoded %0d words, %0d underflows, %0d of them between words",
+               what, decode_carrier, words, underflows, gaps);
+      return;
+    end
+    if (fits > 1) begin
+      fail($sformatf("%s: carrier %0d trace decodes under %0d alignments", what, decode_carrier, fits));
+      return;
+    end
+    void'(decode_run(best[0], best[1], best[2], 1'b1));
+    fail($sformatf("%s: %s", what, decode_error));
+    if ($test$plusargs("dump")) begin
+      $display("best alignment %0d %0d %0d reached %0d, trace start %0d", best[0], best[1], best[2], best_reach, trace_start);
+      for (int nco = 0; nco < 4; nco++) begin
+        bit ok;
+        ok = decode_run(2, 8, nco, 1'b1);
+        $display("probe 2 8 %0d: %0d reached %0d %s", nco, ok, decode_reached, decode_error);
+      end
+      for (int k = 0; k < trace_length; k++) if (trace[k] != 0) $display("trace %0d %0d", trace_start + k, trace[k]);
+      for (int k = decode_first_word; k < modem.accepted[decode_carrier]; k++)
+        $display("word %0d %08h at %0d", k, modem.accepted_iq[decode_carrier][k], modem.accepted_at[decode_carrier][k]);
+    end
+  endtask
+
+  // MODEM TRAFFIC
+  prng random = new(32'h0C11_0001);
+
+  // Words are large, distinct and of random sign, so every slot shows in the DAC trace.
+  function automatic logic [31:0] next_word();
+    logic [31:0] r;
+    int          i_value;
+    int          q_value;
+    r = random.next();
+    i_value = 4096 + 3 * int'(r[11:0]);
+    q_value = 4096 + 3 * int'(r[23:12]);
+    if (r[24]) i_value = -i_value;
+    if (r[25]) q_value = -q_value;
+    return {i_value[15:0], q_value[15:0]};
+  endfunction
+
+  // Feeds every carrier one word per slot on average, in runs of the given length:
+  // each period of run slots starts with run words for carrier 0, then carrier 1 and
+  // so on. The pace follows clk_dsp, as a modem locked to the same reference would.
+  task automatic feed_runs(input int run, input int periods, input int prefill);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < prefill; k++) modem.push(c, next_word());
+    for (int p = 0; p < periods; p++) begin
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < run; k++) modem.push(c, next_word());
+      wait_dsp(run * SLOT_CYCLES);
+    end
+  endtask
+
+  // Waits until the modem port has passed on its last word, then for the Gray-coded
+  // copy of the stall counters to catch up.
+  task automatic wait_held_word();
+    int waited;
+    waited = 0;
+    while (modem.holding && waited < 200) begin
+      wait_bb(1);
+      waited++;
+    end
+    if (modem.holding) fail("the modem port held a word for 200 clk_bb cycles");
+    wait_dsp(16);
+  endtask
+
+  task automatic wait_modem_idle(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (modem.pending() > 0 && waited < limit_cycles) begin
+      wait_dsp(16);
+      waited += 16;
+    end
+    if (modem.pending() > 0) fail($sformatf("modem still holds %0d words after %0d clk_dsp cycles",
+                                            modem.pending(), limit_cycles));
+  endtask
+
+  // CARRIER SETUP
+  task automatic carrier_idle(input int carrier);
+    carrier_write(carrier, REG_MODE, MODE_IDLE);
+  endtask
+
+  task automatic carrier_load(input int carrier, input logic [31:0] fcw_tx, input logic [31:0] fcw_fb);
+    carrier_write(carrier, REG_FCW_TX, fcw_tx);
+    carrier_write(carrier, REG_FCW_FB, fcw_fb);
+    carrier_write(carrier, REG_LOAD, 32'd1);
+  endtask
+
+  // ================================================================
+  // REGISTER TEST
+  // ================================================================
+  localparam int CARRIER_MASK[8] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_03FF,
+                                     32'h0000_0003, 32'h0000_00FF, 32'h0000_003F, 32'h0000_0001};
+
+  task automatic expect_irq(input logic level, input string when);
+    wait_cfg(2);
+    if (cfg_irq !== level) fail($sformatf("cfg_irq is %b %s, %b expected", cfg_irq, when, level));
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] patterns[4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+    logic [11:0] unmapped[10] = '{12'h00A, 12'h00F, 12'h024, 12'h03F, 12'h100, 12'h1FF,
+                                  12'h406, 12'h440, 12'h802, 12'hFFF};
+    logic [31:0] table_data[11];
+    int          lags;
+    longint      accepted_at;
+    longint      read_at;
+    int          low;
+    int          high;
+
+    // RESET VALUES
+    if (cfg_irq !== 1'b0) fail("cfg_irq high after reset");
+    reg_expect(ADDR_ID, BLOCK_ID, "ID");
+    reg_read(ADDR_CAPABILITY, data);
+    lags = int'(data[3:0]);
+    if (lags < 1 || lags > 2) fail($sformatf("CAPABILITY gives %0d search lags, 1 or 2 expected", lags));
+    expect_equal("CAPABILITY", data, {16'h0, 8'd64, 4'd4, 4'(lags)});
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after reset");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
+    reg_expect(ADDR_CHAN_BASE, 32'h0, "CHAN_BASE after reset");
+    reg_expect(ADDR_CHAN_STEP, CHAN_STEP_RESET, "CHAN_STEP after reset");
+    reg_expect(ADDR_LOOP, 32'h0, "LOOP after reset");
+    reg_expect(ADDR_RETRAIN, 32'h0, "RETRAIN after reset");
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(ADDR_SWITCH + 12'(c), 32'h0, $sformatf("SWITCH_%0d after reset", c));
+      reg_expect(ADDR_RESULT + 12'(c), 32'h0, $sformatf("RESULT_%0d after reset", c));
+      reg_expect(ADDR_UNDERFLOW + 12'(c), 32'h0, $sformatf("UNDERFLOW_%0d after reset", c));
+      reg_expect(ADDR_STALL + 12'(c), 32'h0, $sformatf("STALL_%0d after reset", c));
+      reg_expect(ADDR_CAR_STATUS + 12'(c), 32'h0, $sformatf("CAR_STATUS_%0d after reset", c));
+      for (int r = 0; r < 16; r++)
+        reg_expect(ADDR_CARRIER + 12'(16 * c + r), 32'h0, $sformatf("carrier %0d register %0d after reset", c, r));
+    end
+
+    // READ-ONLY REGISTERS
+    reg_write(ADDR_ID, ~BLOCK_ID);
+    reg_expect(ADDR_ID, BLOCK_ID, "ID after a write");
+    reg_write(ADDR_CAPABILITY, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CAPABILITY, {16'h0, 8'd64, 4'd4, 4'(lags)}, "CAPABILITY after a write");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after a write");
+    reg_write(ADDR_RETRAIN, 32'hFFFF_FFFF);
+    reg_expect(ADDR_RETRAIN, 32'h0, "RETRAIN after a write");
+    for (int c = 0; c < 4; c++) begin
+      reg_write(ADDR_RESULT + 12'(c), 32'hFFFF_FFFF);
+      reg_expect(ADDR_RESULT + 12'(c), 32'h0, $sformatf("RESULT_%0d after a write", c));
+      reg_write(ADDR_CAR_STATUS + 12'(c), 32'hFFFF_FFFF);
+      reg_expect(ADDR_CAR_STATUS + 12'(c), 32'h0, $sformatf("CAR_STATUS_%0d after a write", c));
+    end
+
+    // READ-WRITE REGISTERS
+    foreach (patterns[i]) begin
+      reg_write(ADDR_CONTROL, patterns[i]);
+      reg_write(ADDR_CHAN_BASE, patterns[i]);
+      reg_write(ADDR_CHAN_STEP, ~patterns[i]);
+      reg_write(ADDR_LOOP, patterns[i] ^ 32'h0000_0F00);
+      reg_write(ADDR_IRQ_ENABLE, 32'h0);
+      reg_expect(ADDR_CONTROL, patterns[i] & 32'h1, "CONTROL");
+      reg_expect(ADDR_CHAN_BASE, patterns[i], "CHAN_BASE");
+      reg_expect(ADDR_CHAN_STEP, ~patterns[i], "CHAN_STEP");
+      reg_expect(ADDR_LOOP, (patterns[i] ^ 32'h0000_0F00) & 32'hFF, "LOOP");
+    end
+    for (int b = 0; b < 7; b++) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'h1 << b);
+      reg_expect(ADDR_IRQ_ENABLE, 32'h1 << b, "IRQ_ENABLE");
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h7F, "IRQ_ENABLE");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_write(ADDR_CHAN_STEP, CHAN_STEP_RESET);
+
+    // CARRIER REGISTER COPIES
+    foreach (patterns[i]) begin
+      for (int c = 0; c < 4; c++)
+        for (int r = 0; r < 16; r++)
+          carrier_write(c, r, patterns[i] ^ {8'(c), 8'(r), 16'h0});
+      for (int c = 0; c < 4; c++)
+        for (int r = 0; r < 16; r++)
+          reg_expect(ADDR_CARRIER + 12'(16 * c + r),
+                     (r < 8) ? (patterns[i] ^ {8'(c), 8'(r), 16'h0}) & CARRIER_MASK[r] : 32'h0,
+                     $sformatf("carrier %0d register %0d copy", c, r));
+    end
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+
+    // CHANNEL TABLE
+    for (int b = 0; b < 9; b++) begin
+      table_data[b] = (32'h1000_0001 * (b + 1)) ^ (32'h0001_0203 << b);
+      reg_write(ADDR_TABLE + 12'(1 << b), table_data[b]);
+    end
+    table_data[9] = 32'hFFFF_FFFF;
+    reg_write(ADDR_TABLE, table_data[9]);
+    table_data[10] = 32'h0BAD_F00D;
+    reg_write(ADDR_TABLE + 12'h1FF, table_data[10]);
+    for (int b = 0; b < 9; b++)
+      reg_expect(ADDR_TABLE + 12'(1 << b), table_data[b], $sformatf("CHAN_TABLE[%0d]", 1 << b));
+    reg_expect(ADDR_TABLE, table_data[9], "CHAN_TABLE[0]");
+    reg_expect(ADDR_TABLE + 12'h1FF, table_data[10], "CHAN_TABLE[511]");
+    reg_write(ADDR_TABLE + 12'h0AA, 32'h0);
+    reg_write(ADDR_TABLE + 12'h155, 32'hFFFF_FFFF);
+    reg_expect(ADDR_TABLE + 12'h0AA, 32'h0, "CHAN_TABLE[170]");
+    reg_expect(ADDR_TABLE + 12'h155, 32'hFFFF_FFFF, "CHAN_TABLE[341]");
+
+    // UNLISTED ADDRESSES
+    reg_write(ADDR_CHAN_BASE, 32'h1357_9BDF);
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hDEAD_BEEF);
+      reg_expect(unmapped[i], 32'h0, "unlisted address");
+    end
+    reg_expect(ADDR_CHAN_BASE, 32'h1357_9BDF, "CHAN_BASE after writes to unlisted addresses");
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after writes to unlisted addresses");
+    reg_expect(ADDR_CARRIER, patterns[3], "carrier 0 FCW_TX after writes to unlisted addresses");
+    reg_expect(ADDR_TABLE + 12'h1FF, table_data[10], "CHAN_TABLE[511] after writes to unlisted addresses");
+
+    // UNDERFLOW COUNTER AND INTERRUPT
+    // Carrier 1 gets two words and then runs dry; carrier 0 has no stream and is never counted.
+    reg_write(ADDR_IRQ_ENABLE, 32'h7F);
+    expect_irq(1'b0, "with every source enabled and no event");
+    modem.push(1, next_word());
+    modem.push(1, next_word());
+    wait_modem_idle(2000);
+    accepted_at = modem.accepted_at[1][modem.accepted[1] - 1];
+    wait_dsp(20 * SLOT_CYCLES);
+    reg_read(ADDR_UNDERFLOW + 12'd1, data);
+    read_at = dsp_cycle;
+    low  = int'((read_at - accepted_at - 200) / SLOT_CYCLES) - 3;
+    high = int'((read_at - accepted_at) / SLOT_CYCLES);
+    if (int'(data) < low || int'(data) > high)
+      fail($sformatf("UNDERFLOW_1 reads %0d, %0d to %0d expected from the time since the last word", data, low, high));
+    reg_expect(ADDR_UNDERFLOW, 32'h0, "UNDERFLOW_0 of a carrier without a stream");
+    reg_read(ADDR_IRQ_STATUS, data);
+    expect_equal("IRQ_STATUS after underflows", data, 32'h1 << IRQ_UNDERFLOW);
+    expect_irq(1'b1, "after an underflow");
+    reg_write(ADDR_UNDERFLOW + 12'd1, 32'h0);
+    reg_read(ADDR_UNDERFLOW + 12'd1, data);
+    if (data > 2) fail($sformatf("UNDERFLOW_1 reads %0d just after a clear", data));
+    reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_STALL);
+    expect_irq(1'b0, "with the underflow source masked");
+    reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_UNDERFLOW);
+    expect_irq(1'b1, "with the underflow source enabled again");
+
+    // Underflows keep coming until rst_bb_n ends the stream; the status bit survives that reset.
+    reg_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW);
+    reg_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, "IRQ_STATUS set again by the next underflow");
+    pulse_bb_reset(RESET_BB_CYCLES);
+    wait_dsp(4 * SLOT_CYCLES);
+    reg_expect(ADDR_UNDERFLOW + 12'd1, 32'h0, "UNDERFLOW_1 after rst_bb_n");
+    reg_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, "IRQ_STATUS after rst_bb_n");
+    wait_dsp(4 * SLOT_CYCLES);
+    reg_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW);
+    if (cfg_irq !== 1'b0) fail("cfg_irq still high when the acknowledge of its clearing write rose");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a clear with no new underflow");
+    reg_expect(ADDR_UNDERFLOW + 12'd1, 32'h0, "UNDERFLOW_1 with no stream after rst_bb_n");
+
+    // STALL COUNTER
+    // Twelve words in a row for carrier 2 fill its FIFO, so the held word waits.
+    modem.clear_stalls(2);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_STALL);
+    for (int k = 0; k < 12; k++) modem.push(2, next_word());
+    wait_modem_idle(40 * SLOT_CYCLES);
+    wait_held_word();
+    reg_read(ADDR_STALL + 12'd2, data);
+    if (modem.stalls[2] == 0) fail("a run of 12 words to one carrier caused no stall at the modem port");
+    expect_equal("STALL_2 against the stalls seen at the modem port", data, modem.stalls[2]);
+    reg_expect(ADDR_STALL + 12'd0, 32'h0, "STALL_0 without a stall");
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (!data[IRQ_STALL]) fail($sformatf("IRQ_STATUS 0x%02h misses the stall bit", data));
+    expect_irq(1'b1, "after a stall");
+    reg_write(ADDR_STALL + 12'd2, 32'h0);
+    reg_expect(ADDR_STALL + 12'd2, 32'h0, "STALL_2 after a clear");
+    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    wait_dsp(24 * SLOT_CYCLES);
+    reg_write(ADDR_UNDERFLOW + 12'd2, 32'h0);
+    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_STALL] || data[3:0] != 0 || data[IRQ_CLIP])
+      fail($sformatf("IRQ_STATUS reads 0x%02h after clearing every bit", data));
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, "with every source masked");
+  endtask
+
+  // ================================================================
+  // MODEM CROSSING
+  // ================================================================
+  task automatic open_loop_carrier(input int carrier, input int gain);
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    carrier_load(carrier, 32'h4000_0000, 32'h8000_0000);
+    carrier_write(carrier, REG_PHASE, 32'h0);
+    carrier_write(carrier, REG_GAIN, gain);
+    carrier_write(carrier, REG_MODE, MODE_OPEN);
+  endtask
+
+  task automatic prepare_decode(input int carrier);
+    decode_carrier = carrier;
+    decode_gain = 256;
+    decode_fcw = 32'h4000_0000;
+    decode_first_word = modem.accepted[carrier];
+    flush_time.delete();
+    flush_next.delete();
+  endtask
+
+  // Queues every carrier's words at once in runs of the given length, so the modem
+  // offers a word whenever bb_ready is high and the port sets the pace.
+  task automatic feed_ahead(input int run, input int runs_per_carrier);
+    for (int k = 0; k < runs_per_carrier; k++)
+      for (int c = 0; c < 4; c++)
+        for (int m = 0; m < run; m++) modem.push(c, next_word());
+  endtask
+
+  // One carrier transmits while all four are fed; its words must come out once each
+  // and in order, and the counters must agree with the trace and the modem port.
+  task automatic modem_runs(input int carrier, input int run, input int count, input bit ahead,
+                            input bit allowed);
+    logic [31:0] underflow_count;
+    logic [31:0] stall_count[4];
+    int          words;
+    int          underflows;
+    int          gaps;
+    int          stall_total;
+    string       what;
+
+    what = $sformatf("runs of %0d%s, carrier %0d", run, pick(ahead, " queued ahead", " paced"), carrier);
+    open_loop_carrier(carrier, 256);
+    wait_dsp(8 * SLOT_CYCLES);
+    prepare_decode(carrier);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(ADDR_STALL + 12'(c), 32'h0);
+      modem.clear_stalls(c);
+    end
+    start_trace();
+    reg_write(ADDR_UNDERFLOW + 12'(carrier), 32'h0);
+    if (ahead) feed_ahead(run, count);
+    else       feed_runs(run, count, 0);
+    wait_modem_idle(400 * SLOT_CYCLES);
+    wait_held_word();
+    wait_dsp(10 * SLOT_CYCLES);
+    reg_read(ADDR_UNDERFLOW + 12'(carrier), underflow_count);
+    for (int c = 0; c < 4; c++) reg_read(ADDR_STALL + 12'(c), stall_count[c]);
+    wait_dsp(3 * SLOT_CYCLES);
+    stop_trace();
+
+    decode_trace(what, words, underflows, gaps);
+    if (words != modem.accepted[carrier] - decode_first_word)
+      fail($sformatf("%s: %0d words accepted at the modem port, %0d reached the carrier",
+                     what, modem.accepted[carrier] - decode_first_word, words));
+    if (underflow_count > underflows || underflow_count < gaps)
+      fail($sformatf("%s: UNDERFLOW reads %0d, the trace shows %0d underflows, %0d between words",
+                     what, underflow_count, underflows, gaps));
+    if (allowed && gaps != 0)
+      fail($sformatf("%s: %0d underflows between words within the modem rule", what, gaps));
+    stall_total = 0;
+    for (int c = 0; c < 4; c++) begin
+      stall_total += modem.stalls[c];
+      if (stall_count[c] != modem.stalls[c])
+        fail($sformatf("%s: STALL_%0d reads %0d, the modem port saw %0d", what, c, stall_count[c], modem.stalls[c]));
+    end
+    if (!allowed && stall_total == 0 && underflows == 0)
+      fail($sformatf("%s: a run beyond the rule showed neither stalls nor underflows", what));
+    $display("%s: UNDERFLOW %0d, stalls %0d %0d %0d %0d", what, underflow_count,
+             stall_count[0], stall_count[1], stall_count[2], stall_count[3]);
+  endtask
+
+  task automatic test_modem();
+    int experiment;
+    if ($value$plusargs("experiment=%d", experiment)) begin
+      for (int r = 0; r < 7; r++) if (r != REG_MODE && (experiment >> r) & 1) carrier_write(0, r, 32'hFFFF_FFFF & CARRIER_MASK[r] & 32'h5A5A_A5A5);
+      if (experiment >> 8) carrier_write(1, REG_LOAD, 1);
+      modem_runs(0, 4, 2, 1'b1, 1'b1);
+      return;
+    end
+    for (int c = 0; c < 4; c++) modem_runs(c, 4, 6, 1'b1, 1'b1);
+    modem_runs(1, 1, 24, 1'b0, 1'b1);
+    modem_runs(2, 4, 6, 1'b0, 1'b1);
+    modem_runs(0, 8, 3, 1'b1, 1'b0);
+    modem_runs(3, 16, 2, 1'b1, 1'b0);
+  endtask
+
+  // ================================================================
+  // MODEL VECTORS
+  // ================================================================
+  localparam int MODEL_REF_WORDS = 40;
+  localparam int MODEL_DAC_WORDS = 2775;
+
+  logic [31:0] model_ref_in[MODEL_REF_WORDS];
+  logic [13:0] model_dac_open[MODEL_DAC_WORDS];
+  int          model_dac_lead = 0;  // zero words ahead of the first non-zero one
+
+  task automatic read_model_vectors();
+    $readmemh("tests/cases/model_ref_in.hex", model_ref_in);
+    $readmemh("tests/cases/model_dac_open.hex", model_dac_open);
+    model_dac_lead = -1;
+    for (int k = 0; k < MODEL_DAC_WORDS && model_dac_lead < 0; k++)
+      if (model_dac_open[k] != 0) model_dac_lead = k;
+    if (model_dac_lead < 0) fail("model_dac_open.hex holds no non-zero word");
+  endtask
+
+  // The decoder's chain must reproduce the model's open-loop vectors before it judges
+  // the design.
+  task automatic check_bench_chain();
+    tx_chain chain;
+    int      produced[$];
+    int      first;
+    int      mismatches;
+    bit      clip;
+    read_model_vectors();
+    chain = new();
+    chain.gain = 384;
+    chain.fcw = 32'h4000_0000;
+    for (int nco = 0; nco < 4; nco++) begin
+      chain.reset();
+      chain.acc = 32'h4000_0000 * nco;
+      produced.delete();
+      for (int n = 0; n < 16 * (MODEL_REF_WORDS + 8); n++) begin
+        bit valid;
+        valid = (n % 16 == 0);
+        chain.step(valid, (n / 16 < MODEL_REF_WORDS) ? model_ref_in[n / 16] : 32'h0);
+        for (int k = 0; k < 4; k++) produced.push_back(dac_word(chain.out[k], 0, 0, 0, clip));
+      end
+      first = -1;
+      foreach (produced[k]) if (first < 0 && produced[k] != 0) first = k;
+      first -= model_dac_lead;
+      mismatches = 0;
+      for (int k = 0; k < MODEL_DAC_WORDS; k++)
+        if (first < 0 || first + k >= produced.size() || produced[first + k] != int'($signed(model_dac_open[k])))
+          mismatches++;
+      if (mismatches == 0) begin
+        $display("bench chain reproduces the model's open-loop DAC vectors (NCO start %0d)", nco);
+        return;
+      end
+    end
+    fail("bench chain does not reproduce the model's open-loop DAC vectors at any NCO start");
+  endtask
+
+  // The open-loop vectors: one carrier at 43.2 MHz with GAIN 384, the others idle,
+  // compared from the first non-zero DAC word.
+  task automatic open_loop_vectors(input int carrier);
+    int first;
+    int mismatches;
+    read_model_vectors();
+
+    open_loop_carrier(carrier, 384);
+    wait_dsp(8 * SLOT_CYCLES);
+    start_trace();
+    for (int k = 0; k < MODEL_REF_WORDS; k++) modem.push(carrier, model_ref_in[k]);
+    wait_dsp((MODEL_REF_WORDS + 8) * SLOT_CYCLES + 400);
+    stop_trace();
+
+    first = -1;
+    for (int k = 0; k < trace_length && first < 0; k++)
+      if (trace[k] != 0) first = k;
+    if (first < 0) begin
+      fail($sformatf("open-loop vectors, carrier %0d: the DAC stayed at zero", carrier));
+      return;
+    end
+    first -= model_dac_lead;
+    if (first < 0) begin
+      fail($sformatf("open-loop vectors, carrier %0d: DAC moved at trace index %0d, before the trace had room",
+                     carrier, first + model_dac_lead));
+      return;
+    end
+    if (first + MODEL_DAC_WORDS > trace_length) begin
+      fail($sformatf("open-loop vectors, carrier %0d: first non-zero DAC word too late (trace index %0d)",
+                     carrier, first));
+      return;
+    end
+    mismatches = 0;
+    for (int k = 0; k < MODEL_DAC_WORDS; k++) begin
+      if (trace[first + k] != int'($signed(model_dac_open[k]))) begin
+        if (mismatches < 4)
+          fail($sformatf("open-loop vectors, carrier %0d: DAC word %0d is %0d, the model gives %0d",
+                         carrier, k, trace[first + k], $signed(model_dac_open[k])));
+        mismatches++;
+      end
+    end
+    for (int k = first + MODEL_DAC_WORDS; k < trace_length; k++)
+      if (trace[k] != 0) begin
+        fail($sformatf("open-loop vectors, carrier %0d: DAC word %0d after the vectors is %0d, not zero",
+                       carrier, k - first, trace[k]));
+        break;
+      end
+    if (mismatches > 0)
+      fail($sformatf("open-loop vectors, carrier %0d: %0d of %0d DAC words differ from the model",
+                     carrier, mismatches, MODEL_DAC_WORDS));
+    else
+      $display("open-loop vectors, carrier %0d: %0d DAC words match the model", carrier, MODEL_DAC_WORDS);
+    carrier_idle(carrier);
+  endtask
+
+  // ================================================================
+  // FULL SCALE
+  // ================================================================
+  localparam logic [31:0] CORNER[6] = '{32'h7FFF_7FFF, 32'h7FFF_8000, 32'h8000_7FFF, 32'h8000_8000,
+                                        32'h7FFF_0000, 32'h0000_8000};
+
+  task automatic all_open_loop(input logic [31:0] fcw, input int gain, input int mode);
+    for (int c = 0; c < 4; c++) begin
+      carrier_idle(c);
+      carrier_write(c, REG_FCW_TX, fcw);
+      carrier_write(c, REG_FCW_FB, fcw << 1);
+      carrier_write(c, REG_PHASE, 32'h0);
+      carrier_write(c, REG_GAIN, gain);
+      carrier_write(c, REG_LOOP, 32'h0);
+    end
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_LOAD, 32'h1);
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, mode);
+  endtask
+
+  // Four carriers on one constant corner word settle to one tx value per NCO phase,
+  // so the DAC repeats four words that the bench chain gives exactly.
+  task automatic corners_together();
+    tx_chain chain;
+    int      expected[4];
+    int      matched;
+    bit      clip;
+    logic [31:0] data;
+
+    all_open_loop(32'h4000_0000, 256, MODE_OPEN);
+    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    for (int c = 0; c < 4; c++) reference_word[c] = 32'h0;
+    training = 0;
+    start_feeding(2);
+    foreach (CORNER[k]) begin
+      for (int c = 0; c < 4; c++) reference_word[c] = CORNER[k];
+      wait_dsp(12 * SLOT_CYCLES);
+      chain = new();
+      chain.fcw = 32'h4000_0000;
+      for (int n = 0; n < 16 * 8; n++) chain.step(n % 16 == 0, CORNER[k]);
+      for (int m = 0; m < 4; m++) expected[m] = dac_word(chain.out[m], chain.out[m], chain.out[m], chain.out[m], clip);
+      start_trace();
+      wait_dsp(64);
+      stop_trace();
+      matched = -1;
+      for (int r = 0; r < 4 && matched < 0; r++) begin
+        bit good;
+        good = 1;
+        for (int i = 0; i < 64; i++) if (trace[i] != expected[(i + r) % 4]) good = 0;
+        if (good) matched = r;
+      end
+      if (matched < 0)
+        fail($sformatf("corner 0x%08h on four carriers: DAC %0d %0d %0d %0d, the chain gives %0d %0d %0d %0d",
+                       CORNER[k], trace[0], trace[1], trace[2], trace[3],
+                       expected[0], expected[1], expected[2], expected[3]));
+      else
+        $display("corner 0x%08h on four carriers: DAC repeats %0d %0d %0d %0d", CORNER[k],
+                 expected[matched], expected[(matched + 1) % 4], expected[(matched + 2) % 4], expected[(matched + 3) % 4]);
+    end
+    stop_feeding();
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_CLIP]) fail("DAC clip flag set by four carriers at the I/Q corners, which stay below the DAC limit");
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    wait_dsp(8 * SLOT_CYCLES);
+  endtask
+
+  // All four carriers held at u = (23170, -23170) while a slow transmit NCO passes
+  // 45 degrees, where each tx reaches 32767 and the sum reaches the DAC limit. The
+  // negated word reaches -32767 on every carrier, which fits without a clip.
+  task automatic clip_run(input int mode, input logic [31:0] word, input bit clip_expected);
+    logic [31:0] data;
+    int          previous;
+    int          highest;
+    int          lowest;
+    int          jumps;
+    string       what;
+
+    what = $sformatf("slow NCO, word 0x%08h, MODE %0d", word, mode);
+    plant.enable = 1'b0;
+    for (int c = 0; c < 4; c++) reference_word[c] = word;
+    training = 0;
+    start_feeding(2);
+    wait_dsp(8 * SLOT_CYCLES);
+    all_open_loop(32'h0001_0000, 256, mode);
+    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_CLIP]) fail($sformatf("%s: clip flag set before the NCO neared 45 degrees", what));
+    for (int c = 0; c < 4; c++) begin
+      reg_read(ADDR_CAR_STATUS + 12'(c), data);
+      if (data[3]) fail($sformatf("%s: carrier %0d integrator frozen before any clip", what, c));
+    end
+
+    previous = int'(dac_data);
+    highest = previous;
+    lowest = previous;
+    jumps = 0;
+    for (int k = 0; k < 150 * 64; k++) begin
+      @(negedge clk_dsp);
+      if (int'(dac_data) - previous > 64 || previous - int'(dac_data) > 64) jumps++;
+      previous = int'(dac_data);
+      if (previous > highest) highest = previous;
+      if (previous < lowest) lowest = previous;
+    end
+    stop_feeding();
+    if (jumps > 0) fail($sformatf("%s: DAC jumped by more than 64 LSB %0d times", what, jumps));
+    reg_read(ADDR_IRQ_STATUS, data);
+    $display("%s: DAC from %0d to %0d, clip flag %0d", what, lowest, highest, data[IRQ_CLIP]);
+    if (clip_expected) begin
+      if (highest != 8191) fail($sformatf("%s: DAC peaked at %0d, the limit 8191 expected", what, highest));
+      if (!data[IRQ_CLIP]) fail($sformatf("%s: no DAC clip flag", what));
+    end else begin
+      if (lowest != -8192) fail($sformatf("%s: DAC bottomed at %0d, -8192 expected", what, lowest));
+      if (data[IRQ_CLIP]) fail($sformatf("%s: DAC clip flag set, the sum fits", what));
+    end
+    for (int c = 0; c < 4; c++) begin
+      reg_read(ADDR_CAR_STATUS + 12'(c), data);
+      if (mode == MODE_CLOSED && clip_expected && !data[3])
+        fail($sformatf("%s: carrier %0d integrator not frozen by the clip (CAR_STATUS 0x%02h)", what, c, data));
+      if ((mode != MODE_CLOSED || !clip_expected) && data[3])
+        fail($sformatf("%s: carrier %0d integrator marked frozen (CAR_STATUS 0x%02h)", what, c, data));
+      if (!data[1])
+        fail($sformatf("%s: carrier %0d loop output not marked limited (CAR_STATUS 0x%02h)", what, c, data));
+    end
+
+    // The sticky flags clear on a MODE write once the reference has run out.
+    wait_dsp(8 * SLOT_CYCLES);
+    for (int c = 0; c < 4; c++) begin
+      carrier_write(c, REG_MODE, mode);
+      reg_read(ADDR_CAR_STATUS + 12'(c), data);
+      if (data[3:1] != 0)
+        fail($sformatf("%s: carrier %0d sticky flags not cleared by a MODE write (CAR_STATUS 0x%02h)", what, c, data));
+    end
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    wait_dsp(8 * SLOT_CYCLES);
+  endtask
+
+  task automatic test_fullscale();
+    for (int c = 0; c < 4; c++) open_loop_vectors(c);
+    corners_together();
+    clip_run(MODE_OPEN, 32'h7FFF_8000, 1'b1);
+    clip_run(MODE_OPEN, 32'h8000_7FFF, 1'b0);
+    clip_run(MODE_CLOSED, 32'h7FFF_8000, 1'b1);
+  endtask
+
+  // ================================================================
+  // REGISTER BANK
+  // ================================================================
+  // Writable addresses with the value the bench last wrote, for comparing the whole
+  // bank after a disturbed access.
+  logic [31:0] bank[logic [11:0]];
+  logic [31:0] bank_mask[logic [11:0]];
+
+  task automatic bank_fill(input logic [31:0] seed);
+    logic [11:0] address;
+    bank.delete();
+    bank_mask.delete();
+    bank_mask[ADDR_CONTROL] = 32'h1;
+    bank_mask[ADDR_IRQ_ENABLE] = 32'h7F;
+    bank_mask[ADDR_CHAN_BASE] = 32'hFFFF_FFFF;
+    bank_mask[ADDR_CHAN_STEP] = 32'hFFFF_FFFF;
+    bank_mask[ADDR_LOOP] = 32'hFF;
+    for (int c = 0; c < 4; c++)
+      for (int r = 0; r < 7; r++)
+        if (r != REG_MODE) bank_mask[ADDR_CARRIER + 12'(16 * c + r)] = CARRIER_MASK[r];
+    for (int b = 0; b < 9; b++) bank_mask[ADDR_TABLE + 12'(1 << b)] = 32'hFFFF_FFFF;
+    bank_mask[ADDR_TABLE] = 32'hFFFF_FFFF;
+    bank_mask[ADDR_TABLE + 12'h1FF] = 32'hFFFF_FFFF;
+    bank_mask[ADDR_TABLE + 12'h0FF] = 32'hFFFF_FFFF;
+    foreach (bank_mask[address]) begin
+      bank[address] = (seed ^ (32'h9E37_79B9 * address)) & bank_mask[address];
+      if (address == ADDR_IRQ_ENABLE) bank[address] = 32'h0;
+      reg_write(address, bank[address]);
+    end
+  endtask
+
+  task automatic bank_compare(input string what, input logic [11:0] changed, input logic [31:0] new_value);
+    logic [11:0] address;
+    logic [31:0] data;
+    foreach (bank[address]) begin
+      reg_read(address, data);
+      if (address == changed && data == (new_value & bank_mask[address])) begin
+        bank[address] = data;
+      end else if (data != bank[address]) begin
+        if (address == changed)
+          fail($sformatf("%s: 0x%03h reads 0x%08h, neither its old value 0x%08h nor the written 0x%08h",
+                         what, address, data, bank[address], new_value & bank_mask[address]));
+        else
+          fail($sformatf("%s: 0x%03h changed from 0x%08h to 0x%08h", what, address, bank[address], data));
+        bank[address] = data;
+      end
+    end
+  endtask
+
+  // ================================================================
+  // CONTROL PORT RESET
+  // ================================================================
+  // rst_cfg_n is asserted for its minimum length at each clk_cfg cycle of one access.
+  // The access must take place once or not at all, no other register may change, and
+  // the front end must come back for an access raised at the release.
+  task automatic cfg_reset_sweep(input bit write, input logic [11:0] target, input int offset, input bit keep_request);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    string       what;
+    bit          acked;
+    int          waited;
+
+    value = 32'hC0DE_0000 ^ (offset << 8) ^ {31'h0, write} ^ (32'h1111_0000 * target);
+    old_value = bank.exists(target) ? bank[target] : 32'h0;
+    what = $sformatf("rst_cfg_n at cycle %0d of a %s of 0x%03h%s", offset, pick(write, "write", "read"), target,
+                     pick(keep_request, " with cfg_req held", ""));
+    acked = 0;
+    @(negedge clk_cfg);
+    host.raise(write, target, value);
+    for (int k = 0; k <= offset + RESET_CFG_CYCLES; k++) begin
+      if (k == offset) rst_cfg_n = 1'b0;
+      if (k == offset + RESET_CFG_CYCLES) rst_cfg_n = 1'b1;
+      if (cfg_req && cfg_ack && rst_cfg_n) begin
+        acked = 1;
+        host.drop();
+      end
+      if (!rst_cfg_n && !keep_request) host.drop();
+      if (k < offset + RESET_CFG_CYCLES) begin
+        @(negedge clk_cfg);
+        if (!rst_cfg_n && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || cfg_irq !== 1'b0))
+          fail($sformatf("%s: control outputs not cleared in reset (ack %b, rdata 0x%08h, irq %b)",
+                         what, cfg_ack, cfg_rdata, cfg_irq));
+      end
+    end
+
+    // A request still high at the release is a new access.
+    if (cfg_req) begin
+      waited = 0;
+      while (!cfg_ack && waited < 40) begin
+        @(negedge clk_cfg);
+        waited++;
+      end
+      if (!cfg_ack) fail($sformatf("%s: request held through the reset never acknowledged", what));
+      if (waited < 9) fail($sformatf("%s: held request acknowledged %0d cycles after the release", what, waited));
+      host.drop();
+      while (cfg_ack) @(negedge clk_cfg);
+    end else begin
+      // first-cycle access after the release
+      host.read(ADDR_ID, data);
+      expect_equal({what, ": ID read raised at the release"}, data, BLOCK_ID);
+    end
+    wait_cfg(4);
+    if (write) bank_compare(what, target, value);
+    else       bank_compare(what, 12'hFFF, 32'h0);
+    $display("%s: %s", what, (write && bank.exists(target) && bank[target] != old_value) ? string'("written") : string'("not written"));
+  endtask
+
+  task automatic test_cfg_reset();
+    bank_fill(32'h5EED_0001);
+    for (int k = 0; k < 18; k++) cfg_reset_sweep(1'b1, ADDR_CHAN_STEP, k, 1'b0);
+    for (int k = 0; k < 18; k++) cfg_reset_sweep(1'b1, ADDR_TABLE + 12'h1FF, k, 1'b0);
+    for (int k = 0; k < 18; k++) cfg_reset_sweep(1'b0, ADDR_CHAN_STEP, k, 1'b0);
+    cfg_reset_sweep(1'b1, ADDR_CHAN_BASE, 1, 1'b1);
+    cfg_reset_sweep(1'b1, ADDR_CHAN_BASE, 6, 1'b1);
+  endtask
+
+  // ================================================================
+  // RESETS
+  // ================================================================
+  task automatic bank_refresh();
+    logic [11:0] address;
+    logic [31:0] data;
+    foreach (bank[address]) begin
+      reg_read(address, data);
+      bank[address] = data;
+    end
+  endtask
+
+  // Registers after rst_dsp_n; the table entries of the bank are kept.
+  task automatic check_dsp_reset_values(input string what, input logic [31:0] chan_base_value,
+                                        input logic [31:0] loop_value, input logic [31:0] irq_ignored);
+    logic [31:0] data;
+    logic [11:0] address;
+    reg_expect(ADDR_CONTROL, 32'h0, {what, ": CONTROL"});
+    reg_expect(ADDR_STATUS, 32'h0, {what, ": STATUS"});
+    reg_read(ADDR_IRQ_STATUS, data);
+    expect_equal({what, ": IRQ_STATUS"}, data & ~irq_ignored, 32'h0);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, {what, ": IRQ_ENABLE"});
+    reg_expect(ADDR_CHAN_BASE, chan_base_value, {what, ": CHAN_BASE"});
+    reg_expect(ADDR_CHAN_STEP, CHAN_STEP_RESET, {what, ": CHAN_STEP"});
+    reg_expect(ADDR_LOOP, loop_value, {what, ": LOOP"});
+    reg_expect(ADDR_RETRAIN, 32'h0, {what, ": RETRAIN"});
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(ADDR_SWITCH + 12'(c), 32'h0, $sformatf("%s: SWITCH_%0d", what, c));
+      reg_expect(ADDR_RESULT + 12'(c), 32'h0, $sformatf("%s: RESULT_%0d", what, c));
+      reg_expect(ADDR_STALL + 12'(c), 32'h0, $sformatf("%s: STALL_%0d", what, c));
+      reg_expect(ADDR_CAR_STATUS + 12'(c), 32'h0, $sformatf("%s: CAR_STATUS_%0d", what, c));
+      for (int r = 0; r < 8; r++)
+        reg_expect(ADDR_CARRIER + 12'(16 * c + r), 32'h0, $sformatf("%s: carrier %0d register %0d", what, c, r));
+    end
+    foreach (bank[address]) begin
+      if (address >= ADDR_TABLE) reg_expect(address, bank[address], {what, ": channel table kept"});
+      else if (address == ADDR_CHAN_BASE) bank[address] = chan_base_value;
+      else if (address == ADDR_CHAN_STEP) bank[address] = CHAN_STEP_RESET;
+      else if (address == ADDR_LOOP) bank[address] = loop_value;
+      else bank[address] = 32'h0;
+    end
+  endtask
+
+  // After a release of rst_dsp_n on a falling clk_dsp edge: adc_phase first rises for
+  // the cycle from e6 to e7 and then toggles, and dac_data stays 0 with every carrier idle.
+  task automatic watch_dsp_release(input string what);
+    for (int e = 0; e <= 14; e++) begin
+      bit wanted;
+      @(negedge clk_dsp);
+      wanted = (e >= 6) && (e % 2 == 0);
+      if (adc_phase !== wanted)
+        fail($sformatf("%s: adc_phase %b after e%0d, %b expected", what, adc_phase, e, wanted));
+      if (dac_data !== 14'h0) fail($sformatf("%s: dac_data %0d after e%0d", what, dac_data, e));
+    end
+  endtask
+
+  // Time of the first rising clk_bb edge at which bb_ready is seen high.
+  task automatic watch_bb_ready(input realtime limit, output realtime seen);
+    seen = 0;
+    while ($realtime < limit) begin
+      @(posedge clk_bb);
+      if (bb_ready === 1'b1) begin
+        seen = $realtime;
+        return;
+      end
+    end
+  endtask
+
+  // Counts rising clk_bb edges from b0, the first after the release. bb_ready must
+  // rise after b6 to b11, so that the first transfer can fall on b7 to b12.
+  task automatic watch_first_transfer(input string what);
+    for (int b = 0; b < 40; b++) begin
+      @(posedge clk_bb);
+      if (bb_ready === 1'b1) begin
+        if (b < 7 || b > 12) fail($sformatf("%s: bb_ready first seen high at b%0d, b7 to b12 expected", what, b));
+        else if (!bb_valid) fail($sformatf("%s: bench offered no word at b%0d", what, b));
+        else $display("%s: first transfer at b%0d", what, b);
+        return;
+      end
+    end
+    fail($sformatf("%s: bb_ready low for 40 clk_bb cycles after the release", what));
+  endtask
+
+  task automatic random_delay(input real span_ns);
+    #(span_ns * real'(random.below(1000)) / 1000.0);
+  endtask
+
+  // MODEM RESET ALONE
+  task automatic bb_reset_alone();
+    logic [31:0] data;
+    int          words;
+    int          underflows;
+    int          gaps;
+    string       what;
+
+    what = "rst_bb_n alone in traffic";
+    open_loop_carrier(0, 256);
+    bank_refresh();
+    distinct = 1;
+    wait_dsp(8 * SLOT_CYCLES);
+    prepare_decode(0);
+    flush_window = 8 * SLOT_CYCLES;
+    start_trace();
+    start_feeding(2);
+    wait_dsp(8 * SLOT_CYCLES);
+
+    // a gap in the stream, so the counters hold something to clear, and a backlog
+    // so that the modem offers a word at the release
+    modem.paused = 1;
+    wait_dsp(8 * SLOT_CYCLES);
+    modem.paused = 0;
+    wait_dsp((12 + random.below(12)) * SLOT_CYCLES);
+    reg_read(ADDR_UNDERFLOW, data);
+    if (data == 0) fail({what, ": no underflow counted before the reset"});
+
+    random_delay(bb_period);
+    flush_time.push_back(dsp_cycle);
+    flush_next.push_back(modem.accepted[0]);
+    rst_bb_n = 1'b0;
+    modem.holding = 1'b0;
+    #(RESET_BB_CYCLES * bb_period);
+    rst_bb_n = 1'b1;
+    fork
+      watch_first_transfer(what);
+      begin
+        for (int c = 0; c < 4; c++) begin
+          reg_read(ADDR_UNDERFLOW + 12'(c), data);
+          if (data > 1) fail($sformatf("%s: UNDERFLOW_%0d reads %0d just after the reset", what, c, data));
+        end
+      end
+    join
+
+    wait_dsp(16 * SLOT_CYCLES);
+    stop_feeding();
+    wait_modem_idle(64 * SLOT_CYCLES);
+    wait_dsp(10 * SLOT_CYCLES);
+    stop_trace();
+    decode_trace(what, words, underflows, gaps);
+    if (decoded_last != modem.accepted[0])
+      fail($sformatf("%s: decode ended at word %0d of %0d", what, decoded_last, modem.accepted[0]));
+    bank_compare(what, 12'hFFF, 32'h0);
+    reg_expect(ADDR_CAR_STATUS, 32'h0, {what, ": carrier 0 status"});
+    reg_expect(ADDR_CARRIER + REG_MODE, MODE_OPEN, {what, ": carrier 0 MODE"});
+    flush_time.delete();
+    flush_next.delete();
+  endtask
+
+  // CONTROL RESET ALONE
+  // A switch is running and an interrupt is pending when rst_cfg_n hits.
+  task automatic cfg_reset_alone();
+    logic [31:0] data;
+    realtime     unused_early;
+    realtime     unused_late;
+    string       what;
+
+    what = "rst_cfg_n alone in traffic";
+    setup_channels();
+    reg_write(ADDR_TABLE + 12'd300, table_entry(256, 12, 1234));
+    reg_write(ADDR_SWITCH + 12'd2, 32'd300);
+    wait_state(2, 4, 50, unused_early, unused_late);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_UNDERFLOW);
+    bank_refresh();
+    wait_cfg(4);
+    if (cfg_irq !== 1'b1) fail({what, ": cfg_irq low with the underflow bit set and enabled"});
+
+    random_delay(cfg_period);
+    rst_cfg_n = 1'b0;
+    #(RESET_CFG_CYCLES * cfg_period);
+    random_delay(cfg_period);
+    rst_cfg_n = 1'b1;
+    reg_read(ADDR_SWITCH + 12'd2, data);
+    if (data[8:0] != 300 || data[12:9] < 4 || data[12:9] > 6)
+      fail($sformatf("%s: SWITCH_2 reads 0x%04h after the reset, the switch must go on", what, data));
+    if (cfg_irq !== 1'b1) fail({what, ": cfg_irq not back when the first access after the reset was acknowledged"});
+    bank_compare(what, 12'hFFF, 32'h0);
+  endtask
+
+  // DSP RESET ALONE
+  // The modem stops offering at the assertion, so a word that outlived the reset would
+  // start an UNDERFLOW count. A write raised during the reset completes after it.
+  task automatic dsp_reset_alone();
+    logic [31:0] data;
+    realtime     e0;
+    realtime     ready_seen;
+    int          words;
+    int          underflows;
+    int          gaps;
+    string       what;
+
+    what = "rst_dsp_n alone in traffic";
+    wait_dsp((4 + random.below(16)) * SLOT_CYCLES);
+    random_delay(dsp_period);
+    modem.paused = 1;
+    rst_dsp_n = 1'b0;
+    fork
+      begin
+        wait_cfg(1);
+        reg_write(ADDR_CHAN_BASE, 32'h2468_ACE0);
+      end
+      begin
+        #(RESET_DSP_CYCLES * dsp_period);
+        @(negedge clk_dsp);
+        rst_dsp_n = 1'b1;
+        @(posedge clk_dsp);
+        e0 = $realtime;
+        fork
+          watch_dsp_release(what);
+          watch_bb_ready(e0 + 400.0, ready_seen);
+        join
+      end
+    join
+    if (host.acked_at < e0 + 16.0 * dsp_period + 2.0 * cfg_period)
+      fail($sformatf("%s: write raised in reset acknowledged %0.1f ns after e0, before e17 and two clk_cfg edges",
+                     what, host.acked_at - e0));
+    if (ready_seen == 0 || ready_seen < e0 + 85.0 || ready_seen > e0 + 175.0)
+      fail($sformatf("%s: bb_ready rose %0.1f ns after e0, about 95 to 165 ns expected", what, ready_seen - e0));
+
+    wait_dsp(20 * SLOT_CYCLES);
+    for (int c = 0; c < 4; c++) begin
+      reg_read(ADDR_UNDERFLOW + 12'(c), data);
+      if (data != 0) fail($sformatf("%s: UNDERFLOW_%0d reads %0d, a word from before the reset came out", what, c, data));
+    end
+    check_dsp_reset_values(what, 32'h2468_ACE0, 32'h0, 32'h0);
+
+    // traffic after the reset
+    stop_feeding();
+    modem.flush_queue();
+    modem.paused = 0;
+    open_loop_carrier(0, 256);
+    wait_dsp(4 * SLOT_CYCLES);
+    prepare_decode(0);
+    start_trace();
+    start_feeding(2);
+    wait_dsp(20 * SLOT_CYCLES);
+    stop_feeding();
+    wait_modem_idle(64 * SLOT_CYCLES);
+    wait_dsp(10 * SLOT_CYCLES);
+    stop_trace();
+    decode_trace({what, ", traffic after it"}, words, underflows, gaps);
+    if (decoded_last != modem.accepted[0] || gaps != 0)
+      fail($sformatf("%s: after the reset %0d of %0d words decoded, %0d gaps", what,
+                     decoded_last - decode_first_word, modem.accepted[0] - decode_first_word, gaps));
+  endtask
+
+  // EVERY RESET TOGETHER
+  task automatic all_resets_together();
+    logic [31:0] data;
+    realtime     e0;
+    string       what;
+
+    what = "all resets together";
+    bank_fill(32'h5EED_0003);
+    open_loop_carrier(1, 256);
+    setup_channels();
+    reg_write(ADDR_TABLE + 12'd301, table_entry(256, 20, 777));
+    reg_write(ADDR_SWITCH + 12'd1, 32'd301);
+    bank_refresh();
+    distinct = 1;
+    start_feeding(2);
+    wait_dsp((2 + random.below(300)) * 4);
+    random_delay(dsp_period);
+    rst_dsp_n = 1'b0;
+    rst_bb_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    modem.holding = 1'b0;
+    fork
+      begin
+        #(RESET_DSP_CYCLES * dsp_period);
+        @(negedge clk_dsp);
+        rst_dsp_n = 1'b1;
+        @(posedge clk_dsp);
+        e0 = $realtime;
+        watch_dsp_release(what);
+      end
+      begin
+        #(RESET_BB_CYCLES * bb_period);
+        @(negedge clk_bb);
+        rst_bb_n = 1'b1;
+        watch_first_transfer(what);
+      end
+      begin
+        #(RESET_CFG_CYCLES * cfg_period);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+        reg_write(ADDR_LOOP, 32'h0000_0035);
+      end
+    join
+    // Modem events after the release may set their interrupt bits.
+    check_dsp_reset_values(what, 32'h0, 32'h35, (32'h1 << IRQ_UNDERFLOW) | (32'h1 << IRQ_STALL));
+    stop_feeding();
+    wait_modem_idle(64 * SLOT_CYCLES);
+    bank_compare(what, 12'hFFF, 32'h0);
+  endtask
+
+  // CROSSING SWEEPS
+  // A reset at each cycle after a word enters the modem port: the word may be lost,
+  // but it never comes out after the reset, and later words come out in order.
+  task automatic bb_reset_sweep();
+    logic [31:0] data;
+    int          words;
+    int          underflows;
+    int          gaps;
+    int          taken;
+    string       what;
+
+    open_loop_carrier(0, 256);
+    distinct = 1;
+    for (int k = 0; k <= 12; k++) begin
+      what = $sformatf("rst_bb_n %0d clk_bb cycles after a transfer", k);
+      wait_dsp(6 * SLOT_CYCLES);
+      prepare_decode(0);
+      flush_window = 8 * SLOT_CYCLES;
+      start_trace();
+      taken = modem.accepted[0];
+      modem.push(0, next_word());
+      while (modem.accepted[0] == taken) @(negedge clk_bb);
+      repeat (k) @(negedge clk_bb);
+      flush_time.push_back(dsp_cycle);
+      flush_next.push_back(modem.accepted[0]);
+      modem.paused = 1;
+      rst_bb_n = 1'b0;
+      modem.holding = 1'b0;
+      wait_bb(RESET_BB_CYCLES);
+      rst_bb_n = 1'b1;
+      wait_dsp(16 * SLOT_CYCLES);
+      reg_read(ADDR_UNDERFLOW, data);
+      if (data != 0) fail($sformatf("%s: UNDERFLOW_0 reads %0d, the word came out after the reset", what, data));
+      modem.paused = 0;
+      modem.push(0, next_word());
+      modem.push(0, next_word());
+      wait_dsp(10 * SLOT_CYCLES);
+      stop_trace();
+      decode_trace(what, words, underflows, gaps);
+      if (decoded_last != modem.accepted[0])
+        fail($sformatf("%s: decode ended at word %0d of %0d", what, decoded_last, modem.accepted[0]));
+      flush_time.delete();
+      flush_next.delete();
+    end
+  endtask
+
+  task automatic dsp_reset_sweep();
+    logic [31:0] data;
+    int          taken;
+    longint      accepted_at;
+    string       what;
+
+    for (int k = 0; k < 8; k++) begin
+      what = $sformatf("rst_dsp_n %0d clk_qtr cycles after a transfer", k);
+      taken = modem.accepted[1];
+      modem.push(1, next_word());
+      while (modem.accepted[1] == taken) @(negedge clk_dsp);
+      accepted_at = modem.accepted_at[1][taken];
+      while (dsp_cycle < accepted_at + 4 * k) @(negedge clk_dsp);
+      modem.paused = 1;
+      rst_dsp_n = 1'b0;
+      #(RESET_DSP_CYCLES * dsp_period);
+      rst_dsp_n = 1'b1;
+      wait_dsp(20 * SLOT_CYCLES);
+      reg_read(ADDR_UNDERFLOW + 12'd1, data);
+      if (data != 0) fail($sformatf("%s: UNDERFLOW_1 reads %0d, the word came out after the reset", what, data));
+      modem.paused = 0;
+    end
+  endtask
+
+  task automatic test_resets();
+    int part;
+    if (!$value$plusargs("part=%d", part)) part = -1;
+    bank_fill(32'h5EED_0002);
+    if (part < 0 || part == 0) bb_reset_alone();
+    if (part < 0 || part == 1) cfg_reset_alone();
+    if (part < 0 || part == 2) dsp_reset_alone();
+    if (part < 0 || part == 3) all_resets_together();
+    if (part < 0 || part == 4) bb_reset_sweep();
+    if (part < 0 || part == 5) dsp_reset_sweep();
+  endtask
+
+  // ================================================================
+  // LOOP LATENCY
+  // ================================================================
+  // One carrier closed at zero frequency with the proportional path alone, and an
+  // impulse on adc_data. The DAC sample of largest magnitude marks the centre taps.
+  // The second impulse is an odd number of clk_half cycles after the first, so the
+  // two fall on both clk_qtr phases.
+  task automatic measure_latency(input int carrier, output int worst);
+    longint capture_edge;
+    longint first_capture;
+    int     best;
+    int     best_value;
+    int     baseline;
+
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    carrier_load(carrier, 32'h0, 32'h0);
+    carrier_write(carrier, REG_PHASE, 32'h0);
+    carrier_write(carrier, REG_GAIN, 32'd256);
+    carrier_write(carrier, REG_LOOP, 32'h0000_00F0);
+    carrier_write(carrier, REG_MODE, MODE_CLOSED);
+    wait_dsp(200);
+
+    worst = -1;
+    first_capture = 0;
+    for (int shot = 0; shot < 2; shot++) begin
+      baseline = int'(dac_data);
+      do wait_adc_slot();
+      while (shot == 1 && ((dsp_cycle + 1 - first_capture) / 2) % 2 == 0);
+      plant.override_value = 12'sd1024;
+      capture_edge = dsp_cycle + 1;
+      if (shot == 0) first_capture = capture_edge;
+      @(negedge clk_dsp);
+      plant.override_value = '0;
+
+      best = -1;
+      best_value = 0;
+      for (int k = 0; k < 80; k++) begin
+        int magnitude;
+        @(negedge clk_dsp);
+        magnitude = int'(dac_data) - baseline;
+        if (magnitude < 0) magnitude = -magnitude;
+        if (magnitude > best_value) begin
+          best_value = magnitude;
+          best = int'(dsp_cycle - capture_edge);
+        end
+      end
+      $display("latency carrier %0d, impulse %0d: %0d clk_dsp cycles to a peak of %0d LSB",
+               carrier, shot, best, best_value);
+      if (best_value < 64) begin
+        fail($sformatf("carrier %0d: impulse response peak only %0d LSB", carrier, best_value));
+        worst = -1;
+        break;
+      end
+      if (best > worst) worst = best;
+    end
+    carrier_idle(carrier);
+    plant.override = 1'b0;
+  endtask
+
+  task automatic test_latency(output int worst);
+    int latency;
+    bit valid;
+    worst = 0;
+    valid = 1;
+    for (int c = 0; c < 4; c++) begin
+      measure_latency(c, latency);
+      if (latency < 0) valid = 0;
+      if (latency > worst) worst = latency;
+    end
+    if (!valid) return;
+    figure("loop_latency_cycles", worst);
+    if (worst > LATENCY_BOUND) fail($sformatf("loop latency %0d exceeds %0d clk_dsp cycles", worst, LATENCY_BOUND));
+  endtask
+
+  // ================================================================
+  // REFERENCE STREAMS
+  // ================================================================
+  // A paced stream gives each carrier one word per slot, either a pseudo-random
+  // training word or the carrier's constant reference word.
+  bit          feeding = 0;
+  bit          training = 0;
+  bit          distinct = 0;              // large distinct words that the decoder can tell apart
+  logic [31:0] reference_word[4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+
+  function automatic logic [31:0] training_word();
+    logic [31:0] r;
+    int          i_value;
+    int          q_value;
+    r = random.next();
+    i_value = int'(r[12:0]) - 4096;
+    q_value = int'(r[28:16]) - 4096;
+    if (i_value > 3000 || i_value < -3000) i_value = i_value / 2;
+    if (q_value > 3000 || q_value < -3000) q_value = q_value / 2;
+    return {i_value[15:0], q_value[15:0]};
+  endfunction
+
+  function automatic logic [31:0] stream_word(input int carrier);
+    if (distinct) return next_word();
+    return training ? training_word() : reference_word[carrier];
+  endfunction
+
+  task automatic start_feeding(input int prefill);
+    feeding = 1;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < prefill; k++) modem.push(c, stream_word(c));
+    fork
+      while (feeding) begin
+        for (int c = 0; c < 4; c++) modem.push(c, stream_word(c));
+        wait_dsp(SLOT_CYCLES);
+      end
+    join_none
+  endtask
+
+  task automatic stop_feeding();
+    feeding = 0;
+    wait_dsp(SLOT_CYCLES);
+  endtask
+
+  function automatic logic [31:0] phasor(input real magnitude, input real degrees);
+    int i_value;
+    int q_value;
+    i_value = $rtoi(magnitude * $cos(degrees * 3.14159265358979 / 180.0));
+    q_value = $rtoi(magnitude * $sin(degrees * 3.14159265358979 / 180.0));
+    return {i_value[15:0], q_value[15:0]};
+  endfunction
+
+  // ================================================================
+  // CARRIER AMPLITUDES
+  // ================================================================
+  // Hann-windowed correlation of dac_data and adc_data with each carrier's IF, which
+  // gives the complex amplitude of every carrier apart from the others.
+  bit          measuring = 0;
+  logic [31:0] measure_fcw[4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+  longint      measure_start = 0;
+  int          measure_length = 4096;
+  real         dac_re[4];
+  real         dac_im[4];
+  real         adc_re[4];
+  real         adc_im[4];
+  real         dac_weight = 0.0;
+  real         adc_weight = 0.0;
+
+  function automatic real carrier_angle(input logic [31:0] fcw, input longint cycle);
+    logic [63:0] product;
+    product = 64'(fcw) * 64'(cycle);
+    return 2.0 * 3.14159265358979 * real'(product[31:0]) / 4294967296.0;
+  endfunction
+
+  always @(posedge clk_dsp) begin
+    if (measuring && dsp_cycle - measure_start < measure_length) begin
+      real window;
+      window = 0.5 - 0.5 * $cos(2.0 * 3.14159265358979 * real'(dsp_cycle - measure_start) / measure_length);
+      dac_weight += window;
+      if (adc_phase) adc_weight += window;
+      for (int c = 0; c < 4; c++) begin
+        real angle;
+        angle = carrier_angle(measure_fcw[c], dsp_cycle);
+        dac_re[c] += window * real'(dac_data) * $cos(angle);
+        dac_im[c] -= window * real'(dac_data) * $sin(angle);
+        if (adc_phase) begin
+          angle = carrier_angle(measure_fcw[c], dsp_cycle + 1);
+          adc_re[c] += window * real'(adc_data) * $cos(angle);
+          adc_im[c] -= window * real'(adc_data) * $sin(angle);
+        end
+      end
+    end
+  end
+
+  task automatic measure_carriers(input int length);
+    for (int c = 0; c < 4; c++) begin
+      dac_re[c] = 0.0;
+      dac_im[c] = 0.0;
+      adc_re[c] = 0.0;
+      adc_im[c] = 0.0;
+    end
+    dac_weight = 0.0;
+    adc_weight = 0.0;
+    @(negedge clk_dsp);
+    measure_length = length;
+    measure_start = dsp_cycle + 1;
+    measuring = 1;
+    wait_dsp(length + 2);
+    measuring = 0;
+    for (int c = 0; c < 4; c++) begin
+      dac_re[c] = 2.0 * dac_re[c] / dac_weight;
+      dac_im[c] = 2.0 * dac_im[c] / dac_weight;
+      adc_re[c] = 2.0 * adc_re[c] / adc_weight;
+      adc_im[c] = 2.0 * adc_im[c] / adc_weight;
+    end
+  endtask
+
+  function automatic real magnitude(input real re, input real im);
+    return $sqrt(re * re + im * im);
+  endfunction
+
+  // Angle of b relative to a, in degrees from -180 to 180.
+  function automatic real relative_angle(input real a_re, input real a_im, input real b_re, input real b_im);
+    return $atan2(b_im * a_re - b_re * a_im, b_re * a_re + b_im * a_im) * 180.0 / 3.14159265358979;
+  endfunction
+
+  function automatic real word_magnitude(input logic [31:0] word);
+    return magnitude(real'(signed16(word[31:16])), real'(signed16(word[15:0])));
+  endfunction
+
+  function automatic real word_angle(input logic [31:0] word);
+    return $atan2(real'(signed16(word[15:0])), real'(signed16(word[31:16]))) * 180.0 / 3.14159265358979;
+  endfunction
+
+  // ================================================================
+  // CHANNEL SWITCH
+  // ================================================================
+  localparam logic [31:0] WORKLOAD_BASE = 32'd377795034;  // 15.2 MHz, so channel 256 sits at 21.6 MHz
+  localparam int          STATE_SEARCH = 6;
+  localparam int          STATE_CLOSED = 8;
+
+  logic [31:0] chan_base = WORKLOAD_BASE;
+  logic [31:0] chan_step = CHAN_STEP_RESET;
+  logic [7:0]  loop_setting = 8'h21;
+
+  function automatic logic [31:0] channel_fcw(input int channel);
+    return chan_base + chan_step * channel;
+  endfunction
+
+  function automatic logic [31:0] table_entry(input int gain, input int lag, input int phase);
+    return {gain[9:0], lag[5:0], phase[15:0]};
+  endfunction
+
+  // After a switch has closed: RESULT, the write-back, the state and the carrier
+  // registers that the sequencer wrote. A true lag of -1 skips the lag check.
+  task automatic check_switch_result(input int carrier, input int channel, input logic [31:0] entry,
+                                     input int true_lag, output logic [15:0] theta, output int lag);
+    logic [31:0] result;
+    logic [31:0] fcw_tx;
+    int          offset;
+    logic [15:0] phase;
+    string       what;
+
+    what = $sformatf("switch of carrier %0d to channel %0d", carrier, channel);
+    reg_read(ADDR_RESULT + 12'(carrier), result);
+    theta = result[15:0];
+    offset = int'($signed(result[21:16]));
+    lag = int'(entry[21:16]) + offset;
+    if (lag < 0) lag = 0;
+    if (lag > 63) lag = 63;
+    phase = entry[15:0] + theta;
+    if (!result[31]) fail($sformatf("%s: RESULT_%0d not valid (0x%08h)", what, carrier, result));
+    if (result[30:22] != 0) fail($sformatf("%s: RESULT_%0d has stray bits (0x%08h)", what, carrier, result));
+    reg_expect(ADDR_TABLE + 12'(channel), {entry[31:22], 6'(lag), phase}, $sformatf("%s: table write-back", what));
+    reg_expect(ADDR_SWITCH + 12'(carrier), (STATE_CLOSED << 9) | channel, $sformatf("%s: SWITCH_%0d", what, carrier));
+
+    fcw_tx = channel_fcw(channel);
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_FCW_TX), fcw_tx, $sformatf("%s: FCW_TX", what));
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_FCW_FB), fcw_tx << 1, $sformatf("%s: FCW_FB", what));
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_PHASE), {16'h0, phase}, $sformatf("%s: PHASE", what));
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_GAIN), {22'h0, entry[31:22]}, $sformatf("%s: GAIN", what));
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_MODE), MODE_CLOSED, $sformatf("%s: MODE", what));
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_LOOP), {24'h0, loop_setting}, $sformatf("%s: LOOP", what));
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_CAP_LAG), {26'h0, entry[21:16]}, $sformatf("%s: CAP_LAG", what));
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_LOAD), 32'h1, $sformatf("%s: LOAD", what));
+    // The limited flag may stay from the closing transient.
+    reg_read(ADDR_CAR_STATUS + 12'(carrier), result);
+    expect_equal($sformatf("%s: CAR_STATUS without the limited flag", what), result & ~32'h2, 32'h1);
+
+    $display("%s: theta %0d, j* %0d, lag %0d", what, theta, offset, lag);
+    if (true_lag >= 0 && (lag - true_lag > 1 || true_lag - lag > 1))
+      fail($sformatf("%s: trained lag %0d, the plant gives %0d", what, lag, true_lag));
+  endtask
+
+  task automatic setup_channels();
+    reg_write(ADDR_CHAN_BASE, chan_base);
+    reg_write(ADDR_CHAN_STEP, chan_step);
+    reg_write(ADDR_LOOP, {24'h0, loop_setting});
+    reg_write(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // Waits for the state of one carrier's switch to reach at least the given value,
+  // and returns the window in which it changed: after the request of the last read
+  // below the state and before the acknowledge of the first read at it.
+  task automatic wait_state(input int carrier, input int state, input int limit_us,
+                            output realtime earliest, output realtime latest);
+    logic [31:0] data;
+    realtime     deadline;
+    earliest = $realtime;
+    deadline = $realtime + limit_us * 1000.0;
+    do begin
+      earliest = host.raised_at;
+      reg_read(ADDR_SWITCH + 12'(carrier), data);
+    end while (int'(data[12:9]) < state && $realtime < deadline);
+    latest = host.acked_at;
+    if (int'(data[12:9]) < state)
+      fail($sformatf("carrier %0d switch state %0d after %0d us, %0d expected", carrier, data[12:9], limit_us, state));
+  endtask
+
+  // ================================================================
+  // WORKLOAD
+  // ================================================================
+  localparam int WORKLOAD_DELAY = 31;       // plant delay in clk_dsp cycles, 16 loop samples in all
+  localparam int WORKLOAD_LAG = 12;         // L0 in the table, four samples short
+
+  task automatic test_workload();
+    int          latency;
+    logic [31:0] data;
+    int          lags;
+    int          channel[4] = '{60, 188, 316, 444};
+    logic [31:0] entry[4];
+    logic [15:0] theta;
+    int          lag;
+    realtime     start_after;
+    realtime     start_before;
+    realtime     end_after;
+    realtime     end_before;
+    real         half_period;
+    int          retrain;
+    int          longest;
+    int          accepted_from[4];
+    longint      rate_from;
+    real         first_re[4];
+    real         first_im[4];
+    real         first_dac_re[4];
+    real         first_dac_im[4];
+
+    test_latency(latency);
+    reg_read(ADDR_CAPABILITY, data);
+    lags = int'(data[3:0]);
+    figure("search_lags", lags);
+    half_period = 2.0 * dsp_period;
+    longest = 32768 / lags + 128;
+
+    // plant and channels
+    plant.delay = WORKLOAD_DELAY;
+    plant.gain = 0.25;
+    plant.rotation = 0.7;
+    plant.enable = 1'b1;
+    setup_channels();
+    for (int c = 0; c < 4; c++) begin
+      entry[c] = table_entry(256, WORKLOAD_LAG, 4000 + 9000 * c);
+      reg_write(ADDR_TABLE + 12'(channel[c]), entry[c]);
+      measure_fcw[c] = channel_fcw(channel[c]);
+      reference_word[c] = phasor(3000.0, 30.0 + 80.0 * c);
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+
+    // four switches together, trained on a wideband reference
+    training = 1;
+    start_feeding(3);
+    wait_dsp(8 * SLOT_CYCLES);
+    rate_from = dsp_cycle;
+    for (int c = 0; c < 4; c++) accepted_from[c] = modem.accepted[c];
+    for (int c = 0; c < 4; c++) reg_write(ADDR_SWITCH + 12'(c), channel[c]);
+    reg_read(ADDR_STATUS, data);
+    if (data[3:0] != 4'hF) fail($sformatf("STATUS 0x%02h right after four switches, busy bits 0xF expected", data));
+
+    wait_state(0, STATE_SEARCH, 100, start_after, start_before);
+    wait_dsp(400);
+    reg_read(ADDR_STATUS, data);
+    if (data[5:4] != 2'b11) fail($sformatf("STATUS 0x%02h during the first of four searches", data));
+    training = 0;
+    wait_dsp(int'((32768 / lags - 400) * 2));
+    wait_state(0, STATE_SEARCH + 1, 100, end_after, end_before);
+    reg_read(ADDR_RETRAIN, data);
+    retrain = int'(data[15:0]);
+    begin
+      int shortest_seen;
+      int longest_seen;
+      shortest_seen = int'((end_after - start_before) / half_period) - 2;
+      longest_seen = int'((end_before - start_after) / half_period) + 2;
+      $display("retrain: RETRAIN reads %0d clk_half cycles, the ports bound it to %0d .. %0d",
+               retrain, shortest_seen, longest_seen);
+      if (retrain < shortest_seen || retrain > longest_seen)
+        fail($sformatf("RETRAIN %0d lies outside %0d .. %0d seen at the ports", retrain, shortest_seen, longest_seen));
+      else
+        figure("retrain_cycles", retrain);
+      figure("retrain_cycles_port_bound", longest_seen);
+      if (retrain > longest)
+        fail($sformatf("retraining took %0d clk_half cycles, at most %0d allowed", retrain, longest));
+    end
+
+    // every loop closes in write order
+    for (int c = 0; c < 4; c++) begin
+      realtime unused_after;
+      realtime unused_before;
+      wait_state(c, STATE_CLOSED, 2 * longest * half_period / 1000.0 + 50, unused_after, unused_before);
+      reg_read(ADDR_IRQ_STATUS, data);
+      if (data[3:0] != 4'((1 << (c + 1)) - 1))
+        fail($sformatf("IRQ_STATUS 0x%02h when carrier %0d closed, switches must finish in order", data, c));
+    end
+    if (cfg_irq !== 1'b1) fail("cfg_irq low with four switch-done bits set and enabled");
+    for (int c = 0; c < 4; c++) check_switch_result(c, channel[c], entry[c], (33 + WORKLOAD_DELAY) / 4, theta, lag);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after every switch closed");
+    for (int c = 0; c < 4; c++) reg_write(ADDR_UNDERFLOW + 12'(c), 32'h0);
+
+    // settled loops: the feedback amplitude is the reference over 8, the DAC that
+    // over the plant gain, and a change of reference turns both by its own angle
+    wait_dsp(8000);
+    measure_carriers(4096);
+    for (int c = 0; c < 4; c++) begin
+      first_re[c] = adc_re[c];
+      first_im[c] = adc_im[c];
+      first_dac_re[c] = dac_re[c];
+      first_dac_im[c] = dac_im[c];
+      check_amplitude(c, reference_word[c], "first reference");
+    end
+    for (int c = 0; c < 4; c++) reference_word[c] = phasor(2000.0, 30.0 + 80.0 * c - 100.0 + 45.0 * c);
+    wait_dsp(8000);
+    measure_carriers(4096);
+    for (int c = 0; c < 4; c++) begin
+      real turn;
+      real wanted;
+      check_amplitude(c, reference_word[c], "second reference");
+      wanted = word_angle(reference_word[c]) - (30.0 + 80.0 * c);
+      turn = relative_angle(first_re[c], first_im[c], adc_re[c], adc_im[c]) - wanted;
+      while (turn > 180.0) turn -= 360.0;
+      while (turn < -180.0) turn += 360.0;
+      if (turn > 2.0 || turn < -2.0)
+        fail($sformatf("carrier %0d: feedback turned %0.2f degrees away from the reference change", c, turn));
+      turn = relative_angle(first_dac_re[c], first_dac_im[c], dac_re[c], dac_im[c]) - wanted;
+      while (turn > 180.0) turn -= 360.0;
+      while (turn < -180.0) turn += 360.0;
+      if (turn > 2.0 || turn < -2.0)
+        fail($sformatf("carrier %0d: DAC output turned %0.2f degrees away from the reference change", c, turn));
+    end
+
+    // throughput from the switches on, and underflows over the closed-loop part
+    for (int c = 0; c < 4; c++) begin
+      real rate;
+      rate = real'(modem.accepted[c] - accepted_from[c]) / (real'(dsp_cycle - rate_from) * dsp_period * 1.0e-9);
+      figure($sformatf("modem_words_per_second_carrier%0d", c), longint'(rate));
+      if (rate < 2.695e6 || rate > 2.705e6)
+        fail($sformatf("carrier %0d took %0.0f words per second, 2.7 MS/s expected", c, rate));
+      reg_expect(ADDR_UNDERFLOW + 12'(c), 32'h0, $sformatf("UNDERFLOW_%0d of a paced stream", c));
+    end
+    if (modem.pending() > 8) fail($sformatf("modem queue grew to %0d words", modem.pending()));
+    stop_feeding();
+  endtask
+
+  task automatic test_probe();
+    int          channel[4] = '{216, 240, 272, 296};
+    logic [31:0] entry;
+    logic [15:0] theta;
+    int          lag;
+    int          active;
+    realtime     a;
+    realtime     b;
+    logic [31:0] data;
+    if (!$value$plusargs("active=%d", active)) active = 1;
+    begin
+      int spacing; int first; int loopv;
+      if ($value$plusargs("spacing=%d", spacing) && $value$plusargs("first=%d", first))
+        for (int c = 0; c < 4; c++) channel[c] = first + spacing * c;
+      if ($value$plusargs("loop=%h", loopv)) loop_setting = loopv[7:0];
+    end
+    plant.delay = WORKLOAD_DELAY;
+    plant.gain = 0.25;
+    plant.rotation = 0.7;
+    plant.enable = 1'b1;
+    setup_channels();
+    for (int c = 0; c < 4; c++) begin
+      entry = table_entry(256, WORKLOAD_LAG, 4000 + 9000 * c);
+      reg_write(ADDR_TABLE + 12'(channel[c]), entry);
+      measure_fcw[c] = channel_fcw(channel[c]);
+      reference_word[c] = phasor(3000.0, 30.0 + 80.0 * c);
+    end
+    training = 1;
+    start_feeding(3);
+    wait_dsp(8 * SLOT_CYCLES);
+    for (int c = 0; c < active; c++) reg_write(ADDR_SWITCH + 12'(c), channel[c]);
+    wait_state(0, STATE_SEARCH, 100, a, b);
+    wait_dsp(200);
+    training = 0;
+    for (int c = 0; c < active; c++) begin
+      wait_state(c, STATE_CLOSED, 2000, a, b);
+      check_switch_result(c, channel[c], table_entry(256, WORKLOAD_LAG, 4000 + 9000 * c), -1, theta, lag);
+    end
+    for (int k = 0; k < 8; k++) begin
+      measure_carriers(4096);
+      for (int c = 0; c < active; c++) begin
+        reg_read(ADDR_CAR_STATUS + 12'(c), data);
+        $display("window %0d carrier %0d: fb %0.1f /%0.1f angle %0.1f, dac %0.1f car_status %h", k, c,
+                 magnitude(adc_re[c], adc_im[c]), word_magnitude(reference_word[c]) / 8.0,
+                 $atan2(adc_im[c], adc_re[c]) * 57.29578, magnitude(dac_re[c], dac_im[c]), data);
+      end
+    end
+  endtask
+
+  task automatic check_amplitude(input int carrier, input logic [31:0] word, input string what);
+    real wanted;
+    real seen;
+    wanted = word_magnitude(word) / 8.0;
+    seen = magnitude(adc_re[carrier], adc_im[carrier]);
+    $display("carrier %0d, %s: feedback amplitude %0.1f (expected %0.1f), DAC amplitude %0.1f (expected %0.1f)",
+             carrier, what, seen, wanted, magnitude(dac_re[carrier], dac_im[carrier]), wanted / plant.gain);
+    if (seen < 0.97 * wanted || seen > 1.03 * wanted)
+      fail($sformatf("carrier %0d, %s: feedback amplitude %0.1f, %0.1f expected", carrier, what, seen, wanted));
+    seen = magnitude(dac_re[carrier], dac_im[carrier]);
+    if (seen < 0.95 * wanted / plant.gain || seen > 1.05 * wanted / plant.gain)
+      fail($sformatf("carrier %0d, %s: DAC amplitude %0.1f, %0.1f expected", carrier, what, seen, wanted / plant.gain));
+  endtask
+
+  // ================================================================
+  // RUN CONTROL
+  // ================================================================
+  real watchdog_us = 3000.0;
+
+  initial begin
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test, watchdog_us));
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    $timeformat(-9, 1, " ns", 0);
+    $display("test %s, clk_dsp period %0.3f ns", test, dsp_period);
+    reset_all();
+
+    case (test)
+      "regs":     test_regs();
+      "modem":    test_modem();
+      "selfcheck": check_bench_chain();
+      "probe":    test_probe();
+      "fullscale": test_fullscale();
+      "cfg_reset": test_cfg_reset();
+      "resets":   test_resets();
+      "workload": test_workload();
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_cfg(2);
+    failures += host.failures;
+    if (failures == 0) $display("BENCH PASS");
+    else               $display("BENCH FAIL: %0d checks failed in test %s", failures, test);
+    $finish;
+  end
+
+endmodule
