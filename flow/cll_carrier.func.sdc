@@ -58,7 +58,8 @@ set half [at_mean_arrival clk_half]
 set qtr [at_mean_arrival clk_qtr]
 
 # reset, a clk_dsp register at the top
-set_input_delay {*}$dsp -max [expr {0.6 * $dsp_period}] [get_ports rst_n]
+# The top's carrier reset flop sits beside this pin, so only its clock-to-output and a short wire lie outside.
+set_input_delay {*}$dsp -max [expr {0.3 * $dsp_period}] [get_ports rst_n]
 set_input_delay {*}$dsp -min 0.0 [get_ports rst_n]
 
 # transmit

@@ -48,3 +48,20 @@ core fill, cells and SRAMs      57.5%           56.4%
 ==============================  ==============  ================
 
 The floorplan and scan check passes (0 misses). No clock tree, routing, overflow or DRC figures exist.
+
+Placement 5
+-----------
+
+The flow then gave scan_en (left free in the flow's own timing) a whole clk_dsp cycle, so that
+check_setup reports no unconstrained endpoint and the stage can fail on any such warning. The
+carrier was placed again from the same netlist. After setup repair: clk_dsp +0.031 ns,
+clk_half -0.061 ns (the scan_in link), clk_qtr +0.634 ns, recovery -0.482 ns at 1,141 flops,
+hold -0.687 ns, cell area 365,293 um2, 0 misses in the floorplan and scan check.
+
+Placement 6
+-----------
+
+Placement 5 timed scan_en against clk_dsp, which at the top failed on every modem and control
+flop (see the top's record). The flow now bounds scan_en by the 20 ns shift period instead. Placed
+again with that setting, the carrier came out exactly as placement 4 (same cell count, area and
+slack to the picosecond), and the views for the top's final placement were written from it.

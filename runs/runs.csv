@@ -9,3 +9,9 @@ cll_top_place_3,placed and legalized,-0.579,-5.1,-0.849,not routed,not routed,43
 cll_top_place_3,placed and setup repaired,-0.291,-1.9,-0.849,not routed,not routed,437477
 cll_carrier_place_4,placed and legalized,-3.058,-2478.7,-0.676,not routed,not routed,360665
 cll_carrier_place_4,placed and setup repaired,-0.425,-255.0,-0.681,not routed,not routed,363606
+cll_carrier_place_5,placed and legalized,-3.084,-2586.3,-0.681,not routed,not routed,360699
+cll_carrier_place_5,placed and setup repaired,-0.482,-271.7,-0.687,not routed,not routed,365293
+cll_top_place_4,placed and setup repaired,-1.956,-2343.0,-0.823,not routed,not routed,443113
+cll_carrier_place_6,placed and setup repaired,-0.425,-255.0,-0.681,not routed,not routed,363606
+cll_top_place_5,placed and legalized,-0.991,-11.2,-0.844,not routed,not routed,436020
+cll_top_place_5,placed and setup repaired,-0.316,-3.0,-0.841,not routed,not routed,436494

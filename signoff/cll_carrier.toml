@@ -39,7 +39,13 @@ input_ns = [0.0, 13.889]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["rst_n", "scan_in*"]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.736]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.472]
 driver = "sg13g2_buf_4"

@@ -59,8 +59,11 @@ proc read_flow_sdc {} {
     read_sdc $project_dir/flow/$level.func.sdc
     unset_case_analysis [get_ports scan_en]
 
-    # scan_en then needs a clock of its own: a whole clk_dsp cycle for its tree to every scan flop.
+    # scan_en then needs a bound of its own: it must settle at every scan flop within a shift period,
+    # whatever the flop's functional clock.
     set_input_delay 0.0 -clock [get_clocks clk_dsp] [get_ports scan_en]
+    set_max_delay 20.0 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 
     # With functional clocks, a chain link between asynchronous clocks would be timed against an
     # edge pair that never occurs: in shift every register runs on clk_dsp, and sign-off times

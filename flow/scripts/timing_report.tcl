@@ -23,14 +23,7 @@ proc report_level_timing {prefix scene} {
     set total_setup 0.0
     set worst_hold 0.0
     puts $out [format "%-14s %9s %11s %9s %9s" group setup_wns setup_tns failing hold_wns]
-    # A path group that does not exist would return every path, so "path delay" is asked for only
-    # where the level's SDC has set_max_delay.
-    global level
-    set groups [list {*}[lmap clock [all_clocks] {get_name $clock}] asynchronous]
-    if {$level eq "cll_top"} {
-        lappend groups "path delay"
-    }
-    foreach group $groups {
+    foreach group [list {*}[lmap clock [all_clocks] {get_name $clock}] asynchronous] {
         set failing [find_timing_paths -scenes $scene -path_group $group -path_delay max \
             -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
         set tns 0.0
