@@ -568,6 +568,10 @@ the band is 226.80 um and leaves 30.46 um, eight rows. This is a close fit
 that the top floorplan run decides. If the band at 52% can't hold the SRAM,
 we redesign the floorplan and don't lower the utilization.
 
+Each carrier's reset register (u_carrier_reset0 to u_carrier_reset3) is
+placed by script within about 50 um of that carrier's rst_n pin, because the
+carrier's rst_n budget counts on it (see Carrier port budgets).
+
 Top pins: the modem port (36 signals, clk_bb, rst_bb_n) on the west edge at
 the band's height, the converter port (27 signals) on the east edge at the
 band's height, and the control port (80 signals, clk_cfg, rst_cfg_n), clk_dsp,
@@ -629,9 +633,13 @@ We give the outside 60% of the period for inputs and 70% for outputs:
      - input, outside / inside
      - output, outside / inside
    * - clk_dsp
-     - rst_n, tx_data, scan
+     - tx_data, scan
      - 3.47 / 2.31 ns
      - 4.05 / 1.74 ns
+   * - clk_dsp
+     - rst_n
+     - 1.74 / 4.05 ns
+     -
    * - clk_half
      - fb_data, srch_rd, srch addresses, srch_data
      - 6.94 / 4.63 ns
@@ -640,6 +648,17 @@ We give the outside 60% of the period for inputs and 70% for outputs:
      - ref, configuration, sum_clip, capture
      - 13.89 / 9.26 ns
      - 16.20 / 6.94 ns
+
+rst_n is the exception to the 60% rule. It comes from the top's reset
+register for that carrier (u_carrier_reset0 to u_carrier_reset3), which the
+top floorplan places within about 50 um of the carrier's rst_n pin, so the
+outside part is that register's clock-to-output and a short wire. We give it
+30% of the period outside, and the carrier keeps 4.05 ns for a reset tree of
+about 2,000 flops. Its release is a recovery check into all three clocks,
+with the inter-clock allowance on the clk_half and clk_qtr flops. A reset
+register inside the carrier would also give the tree a full cycle, but it
+would move the carrier's release one clk_dsp edge later than the release
+table in the chapter Ports and registers, so we don't add one.
 
 The tightest is tx_data from u_carrier0. Its 4.05 ns outside cover about
 3.1 mm of repeated wire, the pair-sum register's setup, the clk_dsp

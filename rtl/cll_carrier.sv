@@ -201,8 +201,8 @@ module cll_carrier (
   // FEEDBACK PATH
   // A load clears both accumulators on the clk_qtr edge that takes the new
   // words, so each NCO sees the clear in its own cycle that ends there.
-  logic signed [15:0] feedback_cosine;
-  logic signed [15:0] feedback_minus_sine;
+  logic [23:0]        feedback_cosine;
+  logic [23:0]        feedback_minus_sine;
   logic signed [15:0] baseband_i;
   logic signed [15:0] baseband_q;
   logic signed [15:0] decimated_i;
@@ -214,8 +214,8 @@ module cll_carrier (
     .frequency    (feedback_frequency),
     .phase_offset (phase_offset),
     .clear        (load && half_phase),
-    .cosine       (feedback_cosine),
-    .minus_sine   (feedback_minus_sine)
+    .cosine_digits     (feedback_cosine),
+    .minus_sine_digits (feedback_minus_sine)
   );
 
   cll_downconv u_downconv (
@@ -282,8 +282,8 @@ module cll_carrier (
   // TRANSMIT PATH
   logic signed [17:0] interpolated_i;
   logic signed [17:0] interpolated_q;
-  logic signed [15:0] transmit_cosine;
-  logic signed [15:0] transmit_minus_sine;
+  logic [23:0]        transmit_cosine;
+  logic [23:0]        transmit_minus_sine;
   logic signed [15:0] transmit;
 
   cll_interp4 u_interp4 (
@@ -307,8 +307,8 @@ module cll_carrier (
     .frequency    (transmit_frequency),
     .phase_offset (16'd0),
     .clear        (load && (dsp_phase == 2'd3)),
-    .cosine       (transmit_cosine),
-    .minus_sine   (transmit_minus_sine)
+    .cosine_digits     (transmit_cosine),
+    .minus_sine_digits (transmit_minus_sine)
   );
 
   cll_upconv u_upconv (

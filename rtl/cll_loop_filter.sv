@@ -34,11 +34,87 @@ module cll_loop_filter (
   assign open_loop = (mode == MODE_OPEN);
   assign preload = (mode == MODE_CLOSED) && (previous_mode != MODE_CLOSED);
 
+  // GAIN PRODUCT
+  // e x GAIN is summed from six radix-4 Booth rows of the unsigned gain, whose
+  // digits are shared by both rails. Each row's sign bit is inverted, and the
+  // offsets that this costs, with the rounding constant 128 of the following
+  // shift by 8, sit in the row of negate bits.
+  localparam logic [27:0] GAIN_OFFSETS = 28'((64'd1 << 28) - (64'h555 << 18) + 64'd128);
+
+  function automatic logic [2:0] gain_digit(input logic [9:0] scale, input int k);
+    logic [11:0] wide;
+    logic        high;
+    logic        middle;
+    logic        low;
+    wide = {2'b00, scale};
+    high = wide[2 * k + 1];
+    middle = wide[2 * k];
+    low = (k == 0) ? 1'b0 : wide[2 * k - 1];
+    return {high, middle ^ low, (high & !middle & !low) | (!high & middle & low)};
+  endfunction
+
+  function automatic logic [27:0] booth_row(
+    input logic signed [16:0] multiplicand,
+    input logic [2:0]         code,
+    input int                 k
+  );
+    logic [18:0] wide;
+    logic [18:0] selected;
+    logic [27:0] bits;
+    wide = 19'(multiplicand);
+    selected = ({19{code[1]}} & wide) | ({19{code[0]}} & {wide[17:0], 1'b0});
+    selected = selected ^ {19{code[2]}};
+    selected[18] = !selected[18];
+    bits = '0;
+    for (int i = 0; i < 19; i++) begin
+      if (2 * k + i < 28) begin
+        bits[2 * k + i] = selected[i];
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [27:0] sum_rows(input logic [27:0] rows [0:6]);
+    logic [27:0] sum_a;
+    logic [27:0] carry_a;
+    logic [27:0] sum_b;
+    logic [27:0] carry_b;
+    logic [27:0] sum_c;
+    logic [27:0] carry_c;
+    logic [27:0] sum_d;
+    logic [27:0] carry_d;
+    logic [27:0] sum_e;
+    logic [27:0] carry_e;
+    sum_a = rows[0] ^ rows[1] ^ rows[2];
+    carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    sum_b = rows[3] ^ rows[4] ^ rows[5];
+    carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    sum_c = sum_a ^ carry_a ^ sum_b;
+    carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+    sum_d = carry_b ^ rows[6] ^ sum_c;
+    carry_d = ((carry_b & rows[6]) | (carry_b & sum_c) | (rows[6] & sum_c)) << 1;
+    sum_e = carry_c ^ sum_d ^ carry_d;
+    carry_e = ((carry_c & sum_d) | (carry_c & carry_d) | (sum_d & carry_d)) << 1;
+    return sum_e + carry_e;
+  endfunction
+
+  logic [17:0] gain_code;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      gain_code[3 * k +: 3] = gain_digit(gain, k);
+    end
+  end
+
   // ONE RAIL
   // Returns {integrator, output, clamp flag} for one of I and Q. The output
   // uses the integrator from before the edge, so the integrator adder is off
   // the output path. Every input is an argument, because a continuous
   // assignment re-evaluates a function call only when its arguments change.
+  // Each rounding shift keeps one bit below the result and adds it back, which
+  // gives (x + 2^(s-1)) >>> s without a variable rounding constant. The
+  // integrator step is rnd(eg << 8, ki_shift), which equals eg << (8 - ki_shift)
+  // up to 8 and rnd(eg, ki_shift - 8) above, so one shifter serves both ranges.
   function automatic logic [40:0] rail(
     input logic signed [15:0] reference,
     input logic signed [15:0] feedback,
@@ -47,20 +123,20 @@ module cll_loop_filter (
     input logic               open,
     input logic               closing,
     input logic               frozen,
-    input logic [9:0]         scale,
+    input logic [17:0]        digits,
     input logic [3:0]         proportional_shift,
     input logic [3:0]         integral_shift
   );
     logic signed [16:0] error;
-    logic signed [27:0] weighted;
+    logic [27:0]        rows [0:6];
+    logic [27:0]        weighted;
     logic signed [18:0] scaled;
-    logic signed [19:0] proportional_sum;
+    logic signed [19:0] proportional_wide;
     logic signed [18:0] proportional;
+    logic signed [27:0] step_wide;
     logic signed [26:0] step;
-    logic signed [19:0] step_sum;
-    logic [3:0]         step_shift;
     logic signed [27:0] integrated;
-    logic signed [28:0] preloaded;
+    logic signed [20:0] difference;
     logic signed [23:0] integrator_next;
     logic signed [20:0] target;
     logic signed [15:0] output_next;
@@ -68,32 +144,44 @@ module cll_loop_filter (
 
     // error and gain
     error = open ? 17'(reference) : 17'(reference) - 17'(feedback);
-    weighted = error * signed'({1'b0, scale});
-    scaled = 19'((weighted + 28'sd128) >>> 8);
+    rows[6] = GAIN_OFFSETS;
+    for (int k = 0; k < 6; k++) begin
+      rows[k] = booth_row(error, digits[3 * k +: 3], k);
+      rows[6][2 * k] = digits[3 * k + 2];
+    end
+    weighted = sum_rows(rows);
+    scaled = 19'(signed'(weighted) >>> 8);
 
-    // proportional term, rounded by proportional_shift
-    proportional_sum = 20'(scaled) + 20'(signed'((20'd1 << proportional_shift) >> 1));
-    proportional = 19'(proportional_sum >>> proportional_shift);
+    // proportional term
+    proportional_wide = signed'({scaled, 1'b0}) >>> proportional_shift;
+    proportional = 19'(proportional_wide >>> 1) + 19'(proportional_wide[0]);
 
     // integrator step with eight fraction bits
-    step_shift = integral_shift - 4'd8;
-    step_sum = 20'(scaled) + 20'(signed'((20'd1 << step_shift) >> 1));
-    if (integral_shift <= 4'd8) begin
-      step = 27'(scaled) <<< (4'd8 - integral_shift);
-    end else begin
-      step = 27'(step_sum >>> step_shift);
-    end
+    step_wide = signed'({scaled, 9'd0}) >>> integral_shift;
+    step = 27'(step_wide >>> 1) + 27'(step_wide[0]);
     if (frozen) begin
       step = '0;
     end
 
-    // integrator
+    // integrator, or the preload that keeps the output where it was
     if (closing) begin
-      preloaded = (29'(previous) - 29'(proportional)) <<< 8;
-      integrator_next = 24'(clamp(preloaded));
+      difference = 21'(previous) - 21'(proportional);
+      if (difference > 21'(OUTPUT_LIMIT)) begin
+        integrator_next = 24'(INTEGRATOR_LIMIT);
+      end else if (difference < -21'(OUTPUT_LIMIT)) begin
+        integrator_next = -24'(INTEGRATOR_LIMIT);
+      end else begin
+        integrator_next = {difference[15:0], 8'd0};
+      end
     end else begin
       integrated = 28'(integrator) + 28'(step);
-      integrator_next = 24'(clamp(29'(integrated)));
+      if (integrated > 28'(INTEGRATOR_LIMIT)) begin
+        integrator_next = 24'(INTEGRATOR_LIMIT);
+      end else if (integrated < -28'(INTEGRATOR_LIMIT)) begin
+        integrator_next = -24'(INTEGRATOR_LIMIT);
+      end else begin
+        integrator_next = integrated[23:0];
+      end
     end
 
     // output
@@ -102,7 +190,7 @@ module cll_loop_filter (
     end else if (closing) begin
       target = 21'(previous);
     end else begin
-      target = 21'(proportional) + 21'((25'(integrator) + 25'sd128) >>> 8);
+      target = 21'(proportional) + 21'(integrator >>> 8) + 21'(integrator[7]);
     end
     clamped = 1'b1;
     if (target > 21'(OUTPUT_LIMIT)) begin
@@ -117,23 +205,14 @@ module cll_loop_filter (
     return {integrator_next, output_next, clamped};
   endfunction
 
-  function automatic logic signed [28:0] clamp(input logic signed [28:0] value);
-    if (value > 29'(INTEGRATOR_LIMIT)) begin
-      return 29'(INTEGRATOR_LIMIT);
-    end else if (value < -29'(INTEGRATOR_LIMIT)) begin
-      return -29'(INTEGRATOR_LIMIT);
-    end
-    return value;
-  endfunction
-
   // UPDATE
   logic signed [23:0] integrator_i;
   logic signed [23:0] integrator_q;
   logic [40:0]        rail_i;
   logic [40:0]        rail_q;
 
-  assign rail_i = rail(reference_i, feedback_i, integrator_i, loop_i, open_loop, preload, freeze, gain, kp_shift, ki_shift);
-  assign rail_q = rail(reference_q, feedback_q, integrator_q, loop_q, open_loop, preload, freeze, gain, kp_shift, ki_shift);
+  assign rail_i = rail(reference_i, feedback_i, integrator_i, loop_i, open_loop, preload, freeze, gain_code, kp_shift, ki_shift);
+  assign rail_q = rail(reference_q, feedback_q, integrator_q, loop_q, open_loop, preload, freeze, gain_code, kp_shift, ki_shift);
 
   logic signed [23:0] integrator_next_i;
   logic signed [23:0] integrator_next_q;

@@ -5,8 +5,8 @@ module cll_nco (
   input  logic [31:0]        frequency,       // phase increment per clock
   input  logic [15:0]        phase_offset,
   input  logic               clear,           // accumulator reads zero after this edge
-  output logic signed [15:0] cosine,
-  output logic signed [15:0] minus_sine       // both users subtract the sine product
+  output logic [23:0]        cosine_digits,     // radix-4 Booth digits {negate, one, two}, digit k at 3k
+  output logic [23:0]        minus_sine_digits  // both users subtract the sine product
 );
 
   // ACCUMULATOR
@@ -98,19 +98,34 @@ module cll_nco (
   end
 
   // QUADRANT FOLDING
-  logic signed [15:0] sine_magnitude;
-  logic signed [15:0] cosine_magnitude;
+  // Both users multiply by these words, so they leave as radix-4 Booth digits.
+  // The digits of a table magnitude are formed directly, and a negative value
+  // only flips every negate bit, which needs no adder.
+  function automatic logic [23:0] digits(input logic [14:0] magnitude, input logic negative);
+    logic [16:0] bits;
+    logic [23:0] code;
+    bits = {1'b0, magnitude, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      code[3 * k + 2] = bits[2 * k + 2] ^ negative;
+      code[3 * k + 1] = bits[2 * k + 1] ^ bits[2 * k];
+      code[3 * k] = (bits[2 * k + 2] & !bits[2 * k + 1] & !bits[2 * k]) | (!bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+    end
+    return code;
+  endfunction
 
-  assign sine_magnitude = quadrant[0] ? {1'b0, mirror} : {1'b0, direct};
-  assign cosine_magnitude = quadrant[0] ? {1'b0, direct} : {1'b0, mirror};
+  logic [14:0] sine_magnitude;
+  logic [14:0] cosine_magnitude;
+
+  assign sine_magnitude = quadrant[0] ? mirror : direct;
+  assign cosine_magnitude = quadrant[0] ? direct : mirror;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      minus_sine <= '0;
-      cosine <= '0;
+      minus_sine_digits <= '0;
+      cosine_digits <= '0;
     end else begin
-      minus_sine <= quadrant[1] ? sine_magnitude : -sine_magnitude;
-      cosine <= (quadrant[1] ^ quadrant[0]) ? -cosine_magnitude : cosine_magnitude;
+      minus_sine_digits <= digits(sine_magnitude, !quadrant[1]);
+      cosine_digits <= digits(cosine_magnitude, quadrant[1] ^ quadrant[0]);
     end
   end
 

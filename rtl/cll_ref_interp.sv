@@ -43,23 +43,16 @@ module cll_ref_interp (
   end
 
   // COEFFICIENTS
+  // A new sample restarts at phase 0, so the table is addressed with the phase
+  // that the next clk_qtr edge loads.
   logic signed [17:0] coefficients [0:3];
-  logic signed [17:0] first_coefficients [0:3];
 
   cll_ref_coeffs u_coeffs (
-    .phase  (phase_after),
+    .phase  (next_phase),
     .coeff0 (coefficients[0]),
     .coeff1 (coefficients[1]),
     .coeff2 (coefficients[2]),
     .coeff3 (coefficients[3])
-  );
-
-  cll_ref_coeffs u_first_coeffs (
-    .phase  (4'd0),
-    .coeff0 (first_coefficients[0]),
-    .coeff1 (first_coefficients[1]),
-    .coeff2 (first_coefficients[2]),
-    .coeff3 (first_coefficients[3])
   );
 
   // OPERAND SELECT
@@ -83,18 +76,19 @@ module cll_ref_interp (
           operand[rail] <= history[rail][dsp_phase - 2'd1];
         end
       end
-      coefficient <= sample_valid ? first_coefficients[dsp_phase] : coefficients[dsp_phase];
+      coefficient <= coefficients[dsp_phase];
     end
   end
 
   // PRODUCT TREES
   // A library multiplier ends in a carry-propagate add that does not fit a
-  // clk_dsp cycle after its array. Each product is therefore formed as
-  // Baugh-Wooley rows, one per sample bit, reduced by 3:2 compressors to a sum
-  // and a carry word, and kept in that form.
-  localparam int ROWS = 17;
-  localparam int LEVELS = 6;
-  localparam logic [35:0] BAUGH_WOOLEY = 36'((64'd1 << 17) + (64'd1 << 15) - (64'd1 << 33));
+  // clk_dsp cycle after its array. Each product is therefore formed as eight
+  // radix-4 Booth rows of the sample, reduced by 3:2 compressors to a sum and
+  // a carry word, and kept in that form. Each row's sign bit is inverted, and
+  // the offsets that this costs are a constant in the row of negate bits.
+  localparam int ROWS = 9;
+  localparam int LEVELS = 4;
+  localparam logic [35:0] SIGN_OFFSETS = 36'((64'd1 << 36) - (64'h5555 << 19));
 
   function automatic int rows_at(input int level);
     int count;
@@ -105,16 +99,35 @@ module cll_ref_interp (
     return count;
   endfunction
 
+  // Digit k of the multiplier is -2 b[2k+1] + b[2k] + b[2k-1], returned as
+  // {negate, one, two}.
+  function automatic logic [2:0] digit(
+    input logic signed [15:0] multiplier,
+    input int                 k
+  );
+    logic high;
+    logic middle;
+    logic low;
+    high = multiplier[2 * k + 1];
+    middle = multiplier[2 * k];
+    low = (k == 0) ? 1'b0 : multiplier[2 * k - 1];
+    return {high, middle ^ low, (high & !middle & !low) | (!high & middle & low)};
+  endfunction
+
   function automatic logic [35:0] row(
     input logic signed [17:0] multiplicand,
-    input logic signed [15:0] multiplier,
-    input int                 position
+    input logic [2:0]         code,
+    input int                 k
   );
+    logic [19:0] wide;
+    logic [19:0] selected;
     logic [35:0] bits;
+    wide = 20'(multiplicand);
+    selected = ({20{code[1]}} & wide) | ({20{code[0]}} & {wide[18:0], 1'b0});
+    selected = selected ^ {20{code[2]}};
+    selected[19] = !selected[19];
     bits = '0;
-    for (int i = 0; i < 18; i++) begin
-      bits[i + position] = (multiplicand[i] & multiplier[position]) ^ ((i == 17) != (position == 15));
-    end
+    bits[2 * k +: 20] = selected;
     return bits;
   endfunction
 
@@ -132,12 +145,22 @@ module cll_ref_interp (
   logic [35:0] product_carry [0:1];
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
+    logic [2:0]  code [0:7];
+    logic [35:0] negate;
     logic [35:0] rows [0:ROWS-1];
 
-    for (genvar position = 0; position < 16; position++) begin : g_row
-      assign rows[position] = row(coefficient, operand[rail], position);
+    always_comb begin
+      negate = SIGN_OFFSETS;
+      for (int k = 0; k < 8; k++) begin
+        code[k] = digit(operand[rail], k);
+        negate[2 * k] = code[k][2];
+      end
     end
-    assign rows[16] = BAUGH_WOOLEY;
+
+    for (genvar k = 0; k < 8; k++) begin : g_row
+      assign rows[k] = row(coefficient, code[k], k);
+    end
+    assign rows[8] = negate;
 
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
       localparam int COUNT = rows_at(level);

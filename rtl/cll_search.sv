@@ -129,24 +129,114 @@ module cll_search
   end
 
   // PRODUCTS AND ACCUMULATORS
-  // The imaginary sum is kept negated, which is the CORDIC's input without another adder.
+  // Each lag's real sum refI fbI + refQ fbQ and negated imaginary sum
+  // refI fbQ - refQ fbI are formed as one carry-save tree each, from radix-4
+  // Booth rows of the reference word over the digits of the feedback word, and
+  // registered as two resolved words. The imaginary sum is kept negated, which
+  // is the CORDIC's input without another adder. Each row's sign bit is
+  // inverted, and the offsets that this costs sit in the first negate row.
+  localparam int PRODUCT_WIDTH = 34;
+  localparam logic [PRODUCT_WIDTH-1:0] SIGN_OFFSETS = PRODUCT_WIDTH'((64'd1 << PRODUCT_WIDTH) - (64'h5555 << 18));
+
+  function automatic logic [23:0] digits(input logic signed [SAMPLE_WIDTH-1:0] value, input logic negative);
+    logic [16:0] bits;
+    logic [23:0] code;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      code[3 * k + 2] = bits[2 * k + 2] ^ negative;
+      code[3 * k + 1] = bits[2 * k + 1] ^ bits[2 * k];
+      code[3 * k] = (bits[2 * k + 2] & !bits[2 * k + 1] & !bits[2 * k]) | (!bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+    end
+    return code;
+  endfunction
+
+  function automatic logic [PRODUCT_WIDTH-1:0] row(
+    input logic signed [SAMPLE_WIDTH-1:0] multiplicand,
+    input logic [2:0]                     code,
+    input int                             k
+  );
+    logic [17:0]              wide;
+    logic [17:0]              selected;
+    logic [PRODUCT_WIDTH-1:0] bits;
+    wide = 18'(multiplicand);
+    selected = ({18{code[1]}} & wide) | ({18{code[0]}} & {wide[16:0], 1'b0});
+    selected = selected ^ {18{code[2]}};
+    selected[17] = !selected[17];
+    bits = '0;
+    bits[2 * k +: 18] = selected;
+    return bits;
+  endfunction
+
+  function automatic logic [2 * PRODUCT_WIDTH-1:0] compress(
+    input logic [PRODUCT_WIDTH-1:0] first,
+    input logic [PRODUCT_WIDTH-1:0] second,
+    input logic [PRODUCT_WIDTH-1:0] third
+  );
+    logic [PRODUCT_WIDTH-1:0] carry;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {first ^ second ^ third, carry};
+  endfunction
+
+  // Returns a x digits(b) + c x digits(d) for two words and their digit codes.
+  function automatic logic signed [PRODUCT_WIDTH-1:0] dot(
+    input logic signed [SAMPLE_WIDTH-1:0] first,
+    input logic [23:0]                    first_code,
+    input logic signed [SAMPLE_WIDTH-1:0] second,
+    input logic [23:0]                    second_code
+  );
+    logic [PRODUCT_WIDTH-1:0] words [0:17];
+    logic [PRODUCT_WIDTH-1:0] first_level [0:11];
+    logic [PRODUCT_WIDTH-1:0] second_level [0:7];
+    logic [PRODUCT_WIDTH-1:0] third_level [0:5];
+    logic [PRODUCT_WIDTH-1:0] fourth_level [0:3];
+    logic [PRODUCT_WIDTH-1:0] fifth_level [0:2];
+    logic [PRODUCT_WIDTH-1:0] sum;
+    logic [PRODUCT_WIDTH-1:0] carry;
+    words[16] = SIGN_OFFSETS;
+    words[17] = '0;
+    for (int k = 0; k < 8; k++) begin
+      words[k] = row(first, first_code[3 * k +: 3], k);
+      words[8 + k] = row(second, second_code[3 * k +: 3], k);
+      words[16][2 * k] = first_code[3 * k + 2];
+      words[17][2 * k] = second_code[3 * k + 2];
+    end
+    for (int g = 0; g < 6; g++) begin
+      {first_level[2 * g], first_level[2 * g + 1]} = compress(words[3 * g], words[3 * g + 1], words[3 * g + 2]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      {second_level[2 * g], second_level[2 * g + 1]} = compress(first_level[3 * g], first_level[3 * g + 1], first_level[3 * g + 2]);
+    end
+    {third_level[0], third_level[1]} = compress(second_level[0], second_level[1], second_level[2]);
+    {third_level[2], third_level[3]} = compress(second_level[3], second_level[4], second_level[5]);
+    third_level[4] = second_level[6];
+    third_level[5] = second_level[7];
+    {fourth_level[0], fourth_level[1]} = compress(third_level[0], third_level[1], third_level[2]);
+    {fourth_level[2], fourth_level[3]} = compress(third_level[3], third_level[4], third_level[5]);
+    {fifth_level[0], fifth_level[1]} = compress(fourth_level[0], fourth_level[1], fourth_level[2]);
+    fifth_level[2] = fourth_level[3];
+    {sum, carry} = compress(fifth_level[0], fifth_level[1], fifth_level[2]);
+    return sum + carry;
+  endfunction
+
+  logic [23:0] fb_i_code;
+  logic [23:0] fb_q_code;
+  logic [23:0] fb_i_negated_code;
+
+  assign fb_i_code = digits(fb_i, 1'b0);
+  assign fb_q_code = digits(fb_q, 1'b0);
+  assign fb_i_negated_code = digits(fb_i, 1'b1);
+
   for (genvar k = 0; k < LAGS; k++) begin : g_lag
-    logic signed [31:0] product_ii;
-    logic signed [31:0] product_qq;
-    logic signed [31:0] product_iq;
-    logic signed [31:0] product_qi;
+    logic signed [PRODUCT_WIDTH-1:0] product_re;
+    logic signed [PRODUCT_WIDTH-1:0] product_im;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        product_ii <= '0;
-        product_qq <= '0;
-        product_iq <= '0;
-        product_qi <= '0;
+        product_re <= '0;
+        product_im <= '0;
       end else begin
-        product_ii <= ref_i[k] * fb_i;
-        product_qq <= ref_q[k] * fb_q;
-        product_iq <= ref_i[k] * fb_q;
-        product_qi <= ref_q[k] * fb_i;
+        product_re <= dot(ref_i[k], fb_i_code, ref_q[k], fb_q_code);
+        product_im <= dot(ref_i[k], fb_q_code, ref_q[k], fb_i_negated_code);
       end
     end
 
@@ -158,8 +248,8 @@ module cll_search
         acc_re[k] <= '0;
         acc_im[k] <= '0;
       end else if (tag[PIPE-1][k]) begin
-        acc_re[k] <= acc_re[k] + ACC_WIDTH'(product_ii) + ACC_WIDTH'(product_qq);
-        acc_im[k] <= acc_im[k] + ACC_WIDTH'(product_iq) - ACC_WIDTH'(product_qi);
+        acc_re[k] <= acc_re[k] + ACC_WIDTH'(product_re);
+        acc_im[k] <= acc_im[k] + ACC_WIDTH'(product_im);
       end
     end
   end

@@ -4,22 +4,24 @@ module cll_upconv (
   input  logic               rst_n,
   input  logic signed [17:0] baseband_i,
   input  logic signed [17:0] baseband_q,
-  input  logic signed [15:0] cosine,
-  input  logic signed [15:0] minus_sine,
+  input  logic [23:0]        cosine,        // Booth digits of the NCO words
+  input  logic [23:0]        minus_sine,
   output logic signed [15:0] transmit      // rounded and clamped, for the port register
 );
 
   // PRODUCT TREE
   // A library multiplier ends in a carry-propagate add that does not fit a
   // clk_dsp cycle after its array. I x cos and Q x (-sin) are therefore formed
-  // as Baugh-Wooley rows, one per NCO bit, reduced together by 3:2 compressors
-  // to three words, and registered in that form. The constant row
-  // holds both Baugh-Wooley constants and the rounding constant, which is
-  // also the reset value so that a reset pair reads as zero.
-  localparam int ROWS = 33;
-  localparam int LEVELS = 7;
-  localparam logic [35:0] BAUGH_WOOLEY = 36'((64'd1 << 17) + (64'd1 << 15) - (64'd1 << 33));
-  localparam logic [35:0] CONSTANT_ROW = BAUGH_WOOLEY + BAUGH_WOOLEY + 36'd16384;
+  // as radix-4 Booth rows, eight per NCO word, whose digits come registered
+  // from the NCO. The rows are reduced together by 3:2 compressors to three
+  // words and registered in that form. Each row's sign
+  // bit is inverted, and the offsets that this costs are a constant added to
+  // the first negate row. The negate bits of each product fill the even bits
+  // of their own row, so the rounding constant 2^14 goes in as 2^13 in each.
+  localparam int ROWS = 18;
+  localparam int LEVELS = 5;
+  localparam logic [35:0] SIGN_OFFSETS = 36'((64'd1 << 36) - (64'h5555 << 20));
+  localparam logic [35:0] HALF_ROUNDING = 36'd8192;
 
   function automatic int rows_at(input int level);
     int count;
@@ -32,14 +34,18 @@ module cll_upconv (
 
   function automatic logic [35:0] row(
     input logic signed [17:0] multiplicand,
-    input logic signed [15:0] multiplier,
-    input int                 position
+    input logic [2:0]         code,
+    input int                 k
   );
+    logic [19:0] wide;
+    logic [19:0] selected;
     logic [35:0] bits;
+    wide = 20'(multiplicand);
+    selected = ({20{code[1]}} & wide) | ({20{code[0]}} & {wide[18:0], 1'b0});
+    selected = selected ^ {20{code[2]}};
+    selected[19] = !selected[19];
     bits = '0;
-    for (int i = 0; i < 18; i++) begin
-      bits[i + position] = (multiplicand[i] & multiplier[position]) ^ ((i == 17) != (position == 15));
-    end
+    bits[2 * k +: 20] = selected;
     return bits;
   endfunction
 
@@ -53,14 +59,26 @@ module cll_upconv (
     return {first ^ second ^ third, carry, 1'b0};
   endfunction
 
+  logic [35:0] negate_cosine;
+  logic [35:0] negate_sine;
   logic [35:0] rows [0:ROWS-1];
   logic [35:0] product [0:2];
 
-  for (genvar position = 0; position < 16; position++) begin : g_row
-    assign rows[position] = row(baseband_i, cosine, position);
-    assign rows[16 + position] = row(baseband_q, minus_sine, position);
+  always_comb begin
+    negate_cosine = SIGN_OFFSETS | HALF_ROUNDING;
+    negate_sine = HALF_ROUNDING;
+    for (int k = 0; k < 8; k++) begin
+      negate_cosine[2 * k] = cosine[3 * k + 2];
+      negate_sine[2 * k] = minus_sine[3 * k + 2];
+    end
   end
-  assign rows[32] = CONSTANT_ROW;
+
+  for (genvar k = 0; k < 8; k++) begin : g_row
+    assign rows[k] = row(baseband_i, cosine[3 * k +: 3], k);
+    assign rows[8 + k] = row(baseband_q, minus_sine[3 * k +: 3], k);
+  end
+  assign rows[16] = negate_cosine;
+  assign rows[17] = negate_sine;
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int COUNT = rows_at(level);
@@ -81,6 +99,7 @@ module cll_upconv (
     end
   end
 
+  // A reset triple sums to the rounding constant alone, so it reads as zero.
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       product[0] <= 36'd16384;
