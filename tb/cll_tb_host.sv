@@ -55,6 +55,11 @@ module cll_tb_host (
     aborted = 0;
     table_access = (address >= 12'h200 && address <= 12'h3FF);
     latest = table_access ? 12 : 8;
+
+    // A carrier register write may wait for a sequencer burst, and a switch write for
+    // the close of an older switch.
+    if (write && address >= 12'h040 && address <= 12'h07F) latest += 10;
+    if (write && address >= 12'h010 && address <= 12'h013) latest += 2;
     @(negedge clk_cfg);
     cfg_write = write;
     cfg_addr  = address;
@@ -88,10 +93,10 @@ module cll_tb_host (
     end
     if (!reset_seen) begin
       if (raised - last_ack >= 8) begin
-        if (waited - 1 < (table_access ? 6 : 5) || waited - 1 > latest) begin
+        if (waited - 1 < (table_access ? 7 : 5) || waited - 1 > latest) begin
           failures++;
           $display("BENCH FAIL: %0t cfg_ack rose %0d clk_cfg cycles after the request edge to 0x%03h, %0d to %0d expected",
-                   $time, waited - 1, address, table_access ? 6 : 5, latest);
+                   $time, waited - 1, address, table_access ? 7 : 5, latest);
         end
       end else if (cycle - last_ack > 8 + latest) begin
         failures++;

@@ -52,25 +52,30 @@ package cll_tb_pkg;
   endfunction
 
   // REFERENCE INTERPOLATOR COEFFICIENTS
-  // Row p holds coeff0 (newest sample) to coeff3 (oldest).
-  localparam int COEFF[16][4] = '{
-    '{ -679,   4146, 128913, -1308},
-    '{-2030,  12800, 123849, -3547},
-    '{-3333,  21824, 117903, -5322},
-    '{-4556,  31119, 111173, -6664},
-    '{-5667,  40591, 103754, -7606},
-    '{-6633,  50144,  95739, -8178},
-    '{-7423,  59680,  87229, -8414},
-    '{-8005,  69104,  78319, -8346},
-    '{-8346,  78319,  69104, -8005},
-    '{-8414,  87229,  59680, -7423},
-    '{-8178,  95739,  50144, -6633},
-    '{-7606, 103754,  40591, -5667},
-    '{-6664, 111173,  31119, -4556},
-    '{-5322, 117903,  21824, -3333},
-    '{-3547, 123849,  12800, -2030},
-    '{-1308, 128913,   4146,  -679}
-  };
+  // Coefficient k of phase p; k = 0 multiplies the newest sample.
+  function automatic int coeff(input int p, input int k);
+    int row[4];
+    case (p)
+      0: row = '{  -679,   4146, 128913,  -1308};
+      1: row = '{ -2030,  12800, 123849,  -3547};
+      2: row = '{ -3333,  21824, 117903,  -5322};
+      3: row = '{ -4556,  31119, 111173,  -6664};
+      4: row = '{ -5667,  40591, 103754,  -7606};
+      5: row = '{ -6633,  50144,  95739,  -8178};
+      6: row = '{ -7423,  59680,  87229,  -8414};
+      7: row = '{ -8005,  69104,  78319,  -8346};
+      8: row = '{ -8346,  78319,  69104,  -8005};
+      9: row = '{ -8414,  87229,  59680,  -7423};
+      10: row = '{ -8178,  95739,  50144,  -6633};
+      11: row = '{ -7606, 103754,  40591,  -5667};
+      12: row = '{ -6664, 111173,  31119,  -4556};
+      13: row = '{ -5322, 117903,  21824,  -3333};
+      14: row = '{ -3547, 123849,  12800,  -2030};
+      15: row = '{ -1308, 128913,   4146,   -679};
+      default: row = '{0, 0, 0, 0};
+    endcase
+    return row[k];
+  endfunction
 
   localparam int U_LIMIT = 23170;
 
@@ -139,7 +144,7 @@ package cll_tb_pkg;
     local function int interpolate(input int stored[4]);
       longint sum;
       sum = 0;
-      for (int k = 0; k < 4; k++) sum += longint'(COEFF[phase][k]) * stored[k];
+      for (int k = 0; k < 4; k++) sum += longint'(coeff(phase, k)) * stored[k];
       return int'(sat(rnd(sum, 17), 16));
     endfunction
 

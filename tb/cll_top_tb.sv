@@ -51,7 +51,7 @@ module cll_top_tb;
   localparam int LATENCY_BOUND = 40;
   localparam int RESET_DSP_CYCLES = 12;   // minimum low time of each reset, in its own clock
   localparam int RESET_BB_CYCLES = 7;
-  localparam int RESET_CFG_CYCLES = 7;
+  localparam int RESET_CFG_CYCLES = 13;
 
   // CLOCKS
   real  dsp_period = 5.787;
@@ -395,8 +395,16 @@ module cll_top_tb;
 
     // loop samples ahead of the first slot
     for (n = 0; n < s; n++) begin
-      if (!window_matches(chain.copy(), d, n, 1'b0, '0, report)) return 0;
       chain.step(1'b0, '0);
+      for (int k = 0; k < 4; k++) begin
+        bit clip;
+        if (d + 4 * n + k < trace_length && trace[d + 4 * n + k] != dac_word(chain.out[k], 0, 0, 0, clip)) begin
+          if (report)
+            decode_error = $sformatf("DAC sample at clk_dsp cycle %0d is %0d ahead of the first slot",
+                                     trace_start + d + 4 * n + k, trace[d + 4 * n + k]);
+          return 0;
+        end
+      end
     end
 
     while (n + 32 <= steps) begin
@@ -502,17 +510,6 @@ module cll_top_tb;
     end
     void'(decode_run(best[0], best[1], best[2], 1'b1));
     fail($sformatf("%s: %s", what, decode_error));
-    if ($test$plusargs("dump")) begin
-      $display("best alignment %0d %0d %0d reached %0d, trace start %0d", best[0], best[1], best[2], best_reach, trace_start);
-      for (int nco = 0; nco < 4; nco++) begin
-        bit ok;
-        ok = decode_run(2, 8, nco, 1'b1);
-        $display("probe 2 8 %0d: %0d reached %0d %s", nco, ok, decode_reached, decode_error);
-      end
-      for (int k = 0; k < trace_length; k++) if (trace[k] != 0) $display("trace %0d %0d", trace_start + k, trace[k]);
-      for (int k = decode_first_word; k < modem.accepted[decode_carrier]; k++)
-        $display("word %0d %08h at %0d", k, modem.accepted_iq[decode_carrier][k], modem.accepted_at[decode_carrier][k]);
-    end
   endtask
 
   // MODEM TRAFFIC
@@ -582,8 +579,19 @@ module cll_top_tb;
   // ================================================================
   // REGISTER TEST
   // ================================================================
-  localparam int CARRIER_MASK[8] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_03FF,
-                                     32'h0000_0003, 32'h0000_00FF, 32'h0000_003F, 32'h0000_0001};
+  // Implemented bits of carrier register r
+  function automatic logic [31:0] carrier_mask(input int r);
+    case (r)
+      REG_FCW_TX, REG_FCW_FB: return 32'hFFFF_FFFF;
+      REG_PHASE:   return 32'h0000_FFFF;
+      REG_GAIN:    return 32'h0000_03FF;
+      REG_MODE:    return 32'h0000_0003;
+      REG_LOOP:    return 32'h0000_00FF;
+      REG_CAP_LAG: return 32'h0000_003F;
+      REG_LOAD:    return 32'h0000_0001;
+      default:     return 32'h0;
+    endcase
+  endfunction
 
   task automatic expect_irq(input logic level, input string when);
     wait_cfg(2);
@@ -673,7 +681,7 @@ module cll_top_tb;
       for (int c = 0; c < 4; c++)
         for (int r = 0; r < 16; r++)
           reg_expect(ADDR_CARRIER + 12'(16 * c + r),
-                     (r < 8) ? (patterns[i] ^ {8'(c), 8'(r), 16'h0}) & CARRIER_MASK[r] : 32'h0,
+                     (r < 8) ? (patterns[i] ^ {8'(c), 8'(r), 16'h0}) & carrier_mask(r) : 32'h0,
                      $sformatf("carrier %0d register %0d copy", c, r));
     end
     for (int c = 0; c < 4; c++) carrier_idle(c);
@@ -857,18 +865,14 @@ module cll_top_tb;
   endtask
 
   task automatic test_modem();
-    int experiment;
-    if ($value$plusargs("experiment=%d", experiment)) begin
-      for (int r = 0; r < 7; r++) if (r != REG_MODE && (experiment >> r) & 1) carrier_write(0, r, 32'hFFFF_FFFF & CARRIER_MASK[r] & 32'h5A5A_A5A5);
-      if (experiment >> 8) carrier_write(1, REG_LOAD, 1);
-      modem_runs(0, 4, 2, 1'b1, 1'b1);
-      return;
-    end
+    check_bench_chain();
     for (int c = 0; c < 4; c++) modem_runs(c, 4, 6, 1'b1, 1'b1);
     modem_runs(1, 1, 24, 1'b0, 1'b1);
     modem_runs(2, 4, 6, 1'b0, 1'b1);
     modem_runs(0, 8, 3, 1'b1, 1'b0);
     modem_runs(3, 16, 2, 1'b1, 1'b0);
+    bb_reset_sweep();
+    dsp_reset_sweep();
   endtask
 
   // ================================================================
@@ -985,8 +989,18 @@ module cll_top_tb;
   // ================================================================
   // FULL SCALE
   // ================================================================
-  localparam logic [31:0] CORNER[6] = '{32'h7FFF_7FFF, 32'h7FFF_8000, 32'h8000_7FFF, 32'h8000_8000,
-                                        32'h7FFF_0000, 32'h0000_8000};
+  localparam int CORNERS = 6;
+
+  function automatic logic [31:0] corner(input int k);
+    case (k)
+      0: return 32'h7FFF_7FFF;
+      1: return 32'h7FFF_8000;
+      2: return 32'h8000_7FFF;
+      3: return 32'h8000_8000;
+      4: return 32'h7FFF_0000;
+      default: return 32'h0000_8000;
+    endcase
+  endfunction
 
   task automatic all_open_loop(input logic [31:0] fcw, input int gain, input int mode);
     for (int c = 0; c < 4; c++) begin
@@ -1015,12 +1029,12 @@ module cll_top_tb;
     for (int c = 0; c < 4; c++) reference_word[c] = 32'h0;
     training = 0;
     start_feeding(2);
-    foreach (CORNER[k]) begin
-      for (int c = 0; c < 4; c++) reference_word[c] = CORNER[k];
+    for (int k = 0; k < CORNERS; k++) begin
+      for (int c = 0; c < 4; c++) reference_word[c] = corner(k);
       wait_dsp(12 * SLOT_CYCLES);
       chain = new();
       chain.fcw = 32'h4000_0000;
-      for (int n = 0; n < 16 * 8; n++) chain.step(n % 16 == 0, CORNER[k]);
+      for (int n = 0; n < 16 * 8; n++) chain.step(n % 16 == 0, corner(k));
       for (int m = 0; m < 4; m++) expected[m] = dac_word(chain.out[m], chain.out[m], chain.out[m], chain.out[m], clip);
       start_trace();
       wait_dsp(64);
@@ -1034,10 +1048,10 @@ module cll_top_tb;
       end
       if (matched < 0)
         fail($sformatf("corner 0x%08h on four carriers: DAC %0d %0d %0d %0d, the chain gives %0d %0d %0d %0d",
-                       CORNER[k], trace[0], trace[1], trace[2], trace[3],
+                       corner(k), trace[0], trace[1], trace[2], trace[3],
                        expected[0], expected[1], expected[2], expected[3]));
       else
-        $display("corner 0x%08h on four carriers: DAC repeats %0d %0d %0d %0d", CORNER[k],
+        $display("corner 0x%08h on four carriers: DAC repeats %0d %0d %0d %0d", corner(k),
                  expected[matched], expected[(matched + 1) % 4], expected[(matched + 2) % 4], expected[(matched + 3) % 4]);
     end
     stop_feeding();
@@ -1144,7 +1158,7 @@ module cll_top_tb;
     bank_mask[ADDR_LOOP] = 32'hFF;
     for (int c = 0; c < 4; c++)
       for (int r = 0; r < 7; r++)
-        if (r != REG_MODE) bank_mask[ADDR_CARRIER + 12'(16 * c + r)] = CARRIER_MASK[r];
+        if (r != REG_MODE) bank_mask[ADDR_CARRIER + 12'(16 * c + r)] = carrier_mask(r);
     for (int b = 0; b < 9; b++) bank_mask[ADDR_TABLE + 12'(1 << b)] = 32'hFFFF_FFFF;
     bank_mask[ADDR_TABLE] = 32'hFFFF_FFFF;
     bank_mask[ADDR_TABLE + 12'h1FF] = 32'hFFFF_FFFF;
@@ -1238,6 +1252,7 @@ module cll_top_tb;
     for (int k = 0; k < 18; k++) cfg_reset_sweep(1'b1, ADDR_CHAN_STEP, k, 1'b0);
     for (int k = 0; k < 18; k++) cfg_reset_sweep(1'b1, ADDR_TABLE + 12'h1FF, k, 1'b0);
     for (int k = 0; k < 18; k++) cfg_reset_sweep(1'b0, ADDR_CHAN_STEP, k, 1'b0);
+    for (int k = 0; k < 20; k += 2) cfg_reset_sweep(1'b1, ADDR_CARRIER + 12'(16 * 2 + REG_PHASE), k, 1'b0);
     cfg_reset_sweep(1'b1, ADDR_CHAN_BASE, 1, 1'b1);
     cfg_reset_sweep(1'b1, ADDR_CHAN_BASE, 6, 1'b1);
   endtask
@@ -1502,6 +1517,7 @@ module cll_top_tb;
     distinct = 1;
     start_feeding(2);
     wait_dsp((2 + random.below(300)) * 4);
+    feed_ahead(1, 4);
     random_delay(dsp_period);
     rst_dsp_n = 1'b0;
     rst_bb_n = 1'b0;
@@ -1607,15 +1623,12 @@ module cll_top_tb;
   endtask
 
   task automatic test_resets();
-    int part;
-    if (!$value$plusargs("part=%d", part)) part = -1;
     bank_fill(32'h5EED_0002);
-    if (part < 0 || part == 0) bb_reset_alone();
-    if (part < 0 || part == 1) cfg_reset_alone();
-    if (part < 0 || part == 2) dsp_reset_alone();
-    if (part < 0 || part == 3) all_resets_together();
-    if (part < 0 || part == 4) bb_reset_sweep();
-    if (part < 0 || part == 5) dsp_reset_sweep();
+    bb_reset_alone();
+    cfg_reset_alone();
+    dsp_reset_alone();
+    all_resets_together();
+
   endtask
 
   // ================================================================
@@ -1914,6 +1927,248 @@ module cll_top_tb;
   endtask
 
   // ================================================================
+  // SWITCH
+  // ================================================================
+  function automatic int phase_distance(input logic [15:0] a, input logic [15:0] b);
+    int difference;
+    difference = int'(a) - int'(b);
+    if (difference > 32768) difference -= 65536;
+    if (difference < -32768) difference += 65536;
+    return (difference < 0) ? -difference : difference;
+  endfunction
+
+  task automatic run_switch(input int carrier, input int channel, input logic [31:0] entry, input int true_lag,
+                            output logic [15:0] phase, output int lag);
+    logic [15:0] theta;
+    realtime     unused_early;
+    realtime     unused_late;
+    reg_write(ADDR_TABLE + 12'(channel), entry);
+    reg_write(ADDR_SWITCH + 12'(carrier), channel);
+    wait_state(carrier, STATE_CLOSED, 500, unused_early, unused_late);
+    check_switch_result(carrier, channel, entry, true_lag, theta, lag);
+    phase = entry[15:0] + theta;
+  endtask
+
+  // Closed-loop check of one carrier on a constant reference, then back to training.
+  task automatic check_settled(input int carrier, input string what);
+    training = 0;
+    reference_word[carrier] = phasor(3000.0, 40.0);
+    wait_dsp(8000);
+    measure_carriers(4096);
+    check_amplitude(carrier, reference_word[carrier], what);
+    training = 1;
+  endtask
+
+  task automatic test_switch();
+    logic [15:0] phase_first;
+    logic [15:0] phase_again;
+    logic [15:0] phase_moved;
+    logic [15:0] phase;
+    int          lag_first;
+    int          lag;
+    logic [31:0] data;
+    logic [31:0] entry;
+    realtime     unused_early;
+    realtime     unused_late;
+
+    setup_channels();
+    plant.enable = 1'b1;
+    plant.gain = 0.25;
+    plant.rotation = 1.1;
+    plant.delay = 31;
+    measure_fcw[1] = channel_fcw(150);
+    training = 1;
+    start_feeding(2);
+    wait_dsp(8 * SLOT_CYCLES);
+    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+
+    // Starting phase 20000 and a table lag of 8 against a true 16; the host writes to
+    // the carrier while it switches, which must be dropped.
+    entry = table_entry(256, 8, 20000);
+    reg_write(ADDR_TABLE + 12'd150, entry);
+    reg_write(ADDR_SWITCH + 12'd1, 32'd150);
+    wait_state(1, 3, 20, unused_early, unused_late);
+    carrier_write(1, REG_GAIN, 32'h3FF);
+    carrier_write(1, REG_MODE, MODE_IDLE);
+    reg_expect(ADDR_CARRIER + 12'(16 + REG_GAIN), 32'd256, "carrier 1 GAIN copy after a host write during its switch");
+    reg_expect(ADDR_CARRIER + 12'(16 + REG_MODE), MODE_OPEN, "carrier 1 MODE copy after a host write during its switch");
+    wait_state(1, STATE_CLOSED, 500, unused_early, unused_late);
+    begin
+      logic [15:0] theta;
+      check_switch_result(1, 150, entry, 16, theta, lag_first);
+      phase_first = entry[15:0] + theta;
+    end
+    reg_read(ADDR_IRQ_STATUS, data);
+    expect_equal("IRQ_STATUS after the switch of carrier 1", data & 32'h1F, 32'h2);
+    check_settled(1, "after the first switch");
+
+    // The same channel again starts from the trained values and finds no correction.
+    reg_read(ADDR_TABLE + 12'd150, entry);
+    run_switch(1, 150, entry, 16, phase_again, lag);
+    $display("second switch to channel 150: phase %0d against %0d, lag %0d against %0d",
+             phase_again, phase_first, lag, lag_first);
+    if (phase_distance(phase_again, phase_first) > 200)
+      fail($sformatf("second switch to the same channel moved the phase from %0d to %0d", phase_first, phase_again));
+
+    // Another starting phase and a lag far on the other side give the same absolute values.
+    run_switch(1, 150, table_entry(256, 40, int'(phase_first) + 30000), 16, phase_moved, lag);
+    if (phase_distance(phase_moved, phase_first) > 200)
+      fail($sformatf("switch from phase %0d trained to %0d, the first switch found %0d",
+                     (int'(phase_first) + 30000) % 65536, phase_moved, phase_first));
+    check_settled(1, "after a switch from another starting point");
+
+    // The lag follows the plant delay at both ends of the search range.
+    plant.rotation = 0.0;
+    plant.delay = 3;
+    run_switch(1, 150, table_entry(256, 16, 0), 9, phase, lag);
+    plant.delay = 91;
+    run_switch(1, 150, table_entry(256, 16, 0), 31, phase, lag);
+    check_settled(1, "with a plant delay of 91 clk_dsp cycles");
+    stop_feeding();
+  endtask
+
+  // ================================================================
+  // SECOND SWITCH
+  // ================================================================
+  task automatic expect_untouched(input int channel, input logic [31:0] entry, input string what);
+    reg_expect(ADDR_TABLE + 12'(channel), entry, $sformatf("%s: CHAN_TABLE[%0d] of a cancelled switch", what, channel));
+  endtask
+
+  task automatic expect_no_close(input int carrier, input string what);
+    logic [31:0] data;
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[carrier]) fail($sformatf("%s: switch-done interrupt of carrier %0d raised", what, carrier));
+    reg_read(ADDR_RESULT + 12'(carrier), data);
+    if (data[31]) fail($sformatf("%s: RESULT_%0d valid (0x%08h)", what, carrier, data));
+  endtask
+
+  task automatic test_switch_cancel();
+    logic [31:0] entry[int];
+    logic [31:0] data;
+    logic [15:0] theta;
+    int          lag;
+    realtime     start_early;
+    realtime     start_late;
+    realtime     unused_early;
+    realtime     unused_late;
+    realtime     edge_a;
+    int          retrain;
+    bit          applied;
+    string       what;
+
+    setup_channels();
+    plant.enable = 1'b1;
+    plant.gain = 0.25;
+    plant.rotation = 0.5;
+    plant.delay = 31;
+    foreach (entry[ch]) entry.delete(ch);
+    for (int ch = 20; ch <= 180; ch += 20) begin
+      entry[ch] = table_entry(256, 12 + ch / 20, 1000 * ch);
+      reg_write(ADDR_TABLE + 12'(ch), entry[ch]);
+    end
+    entry[400] = table_entry(256, 14, 3333);
+    reg_write(ADDR_TABLE + 12'd400, entry[400]);
+    training = 1;
+    start_feeding(2);
+    wait_dsp(8 * SLOT_CYCLES);
+    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+
+    // carrier 1 takes the search engine first
+    reg_write(ADDR_SWITCH + 12'd1, 32'd400);
+    wait_state(1, 3, 20, unused_early, unused_late);
+
+    // READ or LOAD: a second write right behind the first, with the feedback
+    // spectrum marked inverted for both
+    what = "second switch in READ or LOAD";
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_write(ADDR_SWITCH, 32'd20);
+    reg_write(ADDR_SWITCH, 32'd40);
+    reg_read(ADDR_SWITCH, data);
+    if (data[8:0] != 40 || data[12:9] > 3) fail($sformatf("%s: SWITCH_0 reads 0x%04h", what, data));
+    wait_state(0, 3, 20, unused_early, unused_late);
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_expect(ADDR_CARRIER + 12'(REG_FCW_FB), -(channel_fcw(40) << 1), {what, ": FCW_FB with fb_invert"});
+    expect_no_close(0, what);
+
+    // SETTLE, with a host write to the switching carrier that must be dropped
+    what = "second switch in SETTLE";
+    reg_write(ADDR_SWITCH, 32'd60);
+    wait_state(0, 3, 20, unused_early, unused_late);
+    carrier_write(0, REG_GAIN, 32'h155);
+    reg_expect(ADDR_CARRIER + 12'(REG_GAIN), 32'd256, {what, ": GAIN copy after a host write during the switch"});
+    reg_expect(ADDR_CARRIER + 12'(REG_FCW_FB), channel_fcw(60) << 1, {what, ": FCW_FB"});
+    reg_write(ADDR_SWITCH, 32'd80);
+    expect_no_close(0, what);
+
+    // CAPTURE
+    what = "second switch in CAPTURE";
+    wait_state(0, 4, 20, unused_early, unused_late);
+    reg_write(ADDR_SWITCH, 32'd100);
+    reg_read(ADDR_SWITCH, data);
+    if (data[8:0] != 100 || data[12:9] > 3) fail($sformatf("%s: SWITCH_0 reads 0x%04h", what, data));
+    expect_no_close(0, what);
+
+    // QUEUED behind the search of carrier 1
+    what = "second switch in QUEUED";
+    wait_state(0, 5, 40, unused_early, unused_late);
+    reg_read(ADDR_STATUS, data);
+    if (data[5:4] != 2'b11) fail($sformatf("%s: STATUS 0x%02h with carrier 0 queued", what, data));
+    reg_write(ADDR_SWITCH, 32'd120);
+    wait_state(0, 5, 40, unused_early, unused_late);
+    expect_no_close(0, what);
+
+    // A host write to carrier 1's entry during its search is overwritten by the write-back.
+    reg_write(ADDR_TABLE + 12'd400, 32'hFFFF_FFFF);
+    wait_state(1, STATE_CLOSED, 500, unused_early, unused_late);
+    check_switch_result(1, 400, entry[400], -1, theta, lag);
+
+    // SEARCH: the engine drops carrier 0 at once and has nothing else queued.
+    what = "second switch in SEARCH";
+    wait_state(0, STATE_SEARCH, 20, unused_early, unused_late);
+    wait_dsp(2000);
+    reg_write(ADDR_SWITCH, 32'd140);
+    reg_read(ADDR_STATUS, data);
+    if (data[5:4] != 2'b00 || data[0] != 1'b1)
+      fail($sformatf("%s: STATUS 0x%02h after the cancel, the engine must be idle", what, data));
+    expect_no_close(0, what);
+    wait_state(0, STATE_CLOSED, 500, unused_early, unused_late);
+    check_switch_result(0, 140, entry[140], -1, theta, lag);
+    for (int ch = 20; ch <= 120; ch += 20) expect_untouched(ch, entry[ch], "cancel sequence");
+    reg_read(ADDR_IRQ_STATUS, data);
+    expect_equal("IRQ_STATUS after the cancel sequence", data & 32'hF, 32'h3);
+    reg_read(ADDR_RETRAIN, data);
+    retrain = int'(data[15:0]);
+
+    // APPLY: a new write aimed just before and just after edge A of the running search.
+    // Either the old switch closes in full before the new one starts, or it does nothing.
+    for (int trial = 0; trial < 2; trial++) begin
+      int old_channel;
+      int new_channel;
+      old_channel = (trial == 0) ? 160 : 180;
+      new_channel = (trial == 0) ? 180 : 20;
+      what = $sformatf("second switch %s edge A", pick(trial == 0, "just before", "just after"));
+      reg_write(ADDR_IRQ_STATUS, 32'h7F);
+      if (trial == 0) reg_write(ADDR_SWITCH, old_channel);
+      wait_state(0, STATE_SEARCH, 40, start_early, start_late);
+      edge_a = (start_early + start_late) / 2.0 + retrain * 2.0 * dsp_period;
+      while ($realtime < edge_a + ((trial == 0) ? -5.0 : 1.0) * cfg_period) @(negedge clk_cfg);
+      reg_write(ADDR_SWITCH, new_channel);
+      reg_read(ADDR_IRQ_STATUS, data);
+      applied = data[0];
+      reg_read(ADDR_TABLE + 12'(old_channel), data);
+      if (applied && data == entry[old_channel])
+        fail($sformatf("%s: interrupt raised but CHAN_TABLE[%0d] not written back", what, old_channel));
+      if (!applied && data != entry[old_channel])
+        fail($sformatf("%s: CHAN_TABLE[%0d] written back (0x%08h) without the interrupt", what, old_channel, data));
+      if (applied) entry[old_channel] = data;
+      $display("%s: old switch %s", what, pick(applied, "closed", "cancelled"));
+    end
+    wait_state(0, STATE_CLOSED, 500, unused_early, unused_late);
+    check_switch_result(0, 20, entry[20], -1, theta, lag);
+    stop_feeding();
+  endtask
+
+  // ================================================================
   // WORKLOAD
   // ================================================================
   localparam int WORKLOAD_DELAY = 31;       // plant delay in clk_dsp cycles, 16 loop samples in all
@@ -2056,55 +2311,6 @@ module cll_top_tb;
     stop_feeding();
   endtask
 
-  task automatic test_probe();
-    int          channel[4] = '{216, 240, 272, 296};
-    logic [31:0] entry;
-    logic [15:0] theta;
-    int          lag;
-    int          active;
-    realtime     a;
-    realtime     b;
-    logic [31:0] data;
-    if (!$value$plusargs("active=%d", active)) active = 1;
-    begin
-      int spacing; int first; int loopv;
-      if ($value$plusargs("spacing=%d", spacing) && $value$plusargs("first=%d", first))
-        for (int c = 0; c < 4; c++) channel[c] = first + spacing * c;
-      if ($value$plusargs("loop=%h", loopv)) loop_setting = loopv[7:0];
-    end
-    plant.delay = WORKLOAD_DELAY;
-    plant.gain = 0.25;
-    plant.rotation = 0.7;
-    plant.enable = 1'b1;
-    setup_channels();
-    for (int c = 0; c < 4; c++) begin
-      entry = table_entry(256, WORKLOAD_LAG, 4000 + 9000 * c);
-      reg_write(ADDR_TABLE + 12'(channel[c]), entry);
-      measure_fcw[c] = channel_fcw(channel[c]);
-      reference_word[c] = phasor(3000.0, 30.0 + 80.0 * c);
-    end
-    training = 1;
-    start_feeding(3);
-    wait_dsp(8 * SLOT_CYCLES);
-    for (int c = 0; c < active; c++) reg_write(ADDR_SWITCH + 12'(c), channel[c]);
-    wait_state(0, STATE_SEARCH, 100, a, b);
-    wait_dsp(200);
-    training = 0;
-    for (int c = 0; c < active; c++) begin
-      wait_state(c, STATE_CLOSED, 2000, a, b);
-      check_switch_result(c, channel[c], table_entry(256, WORKLOAD_LAG, 4000 + 9000 * c), -1, theta, lag);
-    end
-    for (int k = 0; k < 8; k++) begin
-      measure_carriers(4096);
-      for (int c = 0; c < active; c++) begin
-        reg_read(ADDR_CAR_STATUS + 12'(c), data);
-        $display("window %0d carrier %0d: fb %0.1f /%0.1f angle %0.1f, dac %0.1f car_status %h", k, c,
-                 magnitude(adc_re[c], adc_im[c]), word_magnitude(reference_word[c]) / 8.0,
-                 $atan2(adc_im[c], adc_re[c]) * 57.29578, magnitude(dac_re[c], dac_im[c]), data);
-      end
-    end
-  endtask
-
   task automatic check_amplitude(input int carrier, input logic [31:0] word, input string what);
     real wanted;
     real seen;
@@ -2122,7 +2328,7 @@ module cll_top_tb;
   // ================================================================
   // RUN CONTROL
   // ================================================================
-  real watchdog_us = 3000.0;
+  real watchdog_us = 5000.0;
 
   initial begin
     #(watchdog_us * 1000.0);
@@ -2139,11 +2345,11 @@ module cll_top_tb;
     case (test)
       "regs":     test_regs();
       "modem":    test_modem();
-      "selfcheck": check_bench_chain();
-      "probe":    test_probe();
       "fullscale": test_fullscale();
       "cfg_reset": test_cfg_reset();
       "resets":   test_resets();
+      "switch":   test_switch();
+      "switch_cancel": test_switch_cancel();
       "workload": test_workload();
       default:    fail($sformatf("unknown test %s", test));
     endcase
