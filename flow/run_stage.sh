@@ -15,45 +15,59 @@ cll_top) part=top ;;
 *) echo "unknown level $level" >&2; exit 2 ;;
 esac
 
-# A stage fails on a Tcl error, on any tool error, on an SDC name that matches nothing and on
-# any warning from check_setup.
-run_openroad() {
-    log=$build/logs/$stage.log
+# Runs a command into build/LEVEL/logs/NAME.log and keeps its exit status, which the pipe to tee
+# would otherwise hide.
+run_logged() {
+    log=$build/logs/$1.log
+    shift
+    start=$(date +%s)
     {
-        if FLOW_LEVEL=$level openroad -no_init -no_splash -threads "$threads" -exit "$1"; then
+        if "$@"; then
             echo 0 >"$log.status"
         else
             echo 1 >"$log.status"
         fi
     } 2>&1 | tee "$log"
-    [ "$(cat "$log.status")" = 0 ] || return 1
-    ! grep -E '^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found|^Warning: There (is|are) ' "$log"
+    echo "$stage: $(($(date +%s) - start)) s on $threads threads" | tee -a "$log"
+    [ "$(cat "$log.status")" = 0 ]
+}
+
+# A stage fails on a Tcl error, on any tool error, on an SDC name that matches nothing and on
+# any warning from check_setup.
+run_openroad() {
+    name=$1
+    shift
+    run_logged "$name" env FLOW_LEVEL=$level openroad -no_init -no_splash -threads "$threads" -exit "$@" || return 1
+    ! grep -E '^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found|^Warning: There (is|are) ' "$build/logs/$name.log"
 }
 
 case $stage in
 synth)
-    make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" NUM_CORES="$threads" synth \
-        2>&1 | tee "$build/logs/synth.log"
+    # ORFS judges its own stages by file dates, so its synthesis results are cleared first.
+    orfs="make -C $FLOW_HOME DESIGN_CONFIG=$root/flow/$level/config.mk NUM_CORES=$threads"
+    rm -f "$build/1_synth.v"
+    $orfs clean_synth >/dev/null
+    run_logged synth $orfs synth
     cp "$build/orfs/results/ihp-sg13g2/$level/base/1_2_yosys.v" "$build/1_synth.v"
     cp "$build/orfs/reports/ihp-sg13g2/$level/base/synth_stat.txt" "$build/synth_stat.txt"
     ;;
 scan|place)
-    run_openroad "$root/flow/scripts/$stage.tcl"
+    run_openroad "$stage" "$root/flow/scripts/$stage.tcl"
     ;;
 abstract)
     for corner in slow fast typ; do
-        ABSTRACT_CORNER=$corner run_openroad "$root/flow/scripts/abstract.tcl"
+        ABSTRACT_CORNER=$corner run_openroad "abstract_$corner" "$root/flow/scripts/abstract.tcl"
     done
     ;;
 floorplan|pins|pdn)
-    run_openroad "$root/flow/scripts/$part/$stage.tcl"
+    run_openroad "$stage" "$root/flow/scripts/$part/$stage.tcl"
     ;;
 check)
-    run_openroad "$root/scripts/check_floorplan.tcl"
+    run_openroad check "$root/scripts/check_floorplan.tcl"
     ;;
 image)
     IMAGE_STAGE=${3:-3_place} IMAGE_FILE=${4:-$build/${3:-3_place}.png} QT_QPA_PLATFORM=offscreen \
-        run_openroad "$root/flow/scripts/layout_image.tcl"
+        run_openroad image "$root/flow/scripts/layout_image.tcl"
     ;;
 *)
     echo "unknown stage $stage" >&2

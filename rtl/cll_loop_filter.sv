@@ -74,7 +74,7 @@ module cll_loop_filter (
     return bits;
   endfunction
 
-  function automatic logic [27:0] sum_rows(input logic [27:0] rows [0:6]);
+  function automatic logic [27:0] sum_rows(input logic [6:0][27:0] rows);
     logic [27:0] sum_a;
     logic [27:0] carry_a;
     logic [27:0] sum_b;
@@ -128,7 +128,7 @@ module cll_loop_filter (
     input logic [3:0]         integral_shift
   );
     logic signed [16:0] error;
-    logic [27:0]        rows [0:6];
+    logic [6:0][27:0]   rows;
     logic [27:0]        weighted;
     logic signed [18:0] scaled;
     logic signed [19:0] proportional_wide;

@@ -15,3 +15,9 @@ cll_top_place_4,placed and setup repaired,-1.956,-2343.0,-0.823,not routed,not r
 cll_carrier_place_6,placed and setup repaired,-0.425,-255.0,-0.681,not routed,not routed,363606
 cll_top_place_5,placed and legalized,-0.991,-11.2,-0.844,not routed,not routed,436020
 cll_top_place_5,placed and setup repaired,-0.316,-3.0,-0.841,not routed,not routed,436494
+cll_carrier_place_7,placed and legalized,-1.026,-107.8,-0.676,not routed,not routed,360637
+cll_carrier_place_7,placed and setup repaired,0.033,0.0,-0.672,not routed,not routed,360654
+cll_top_place_6,placed and legalized,-1.358,-6.3,-0.483,not routed,not routed,406008
+cll_top_place_6,placed and setup repaired,-1.167,-7.2,-0.497,not routed,not routed,406366
+cll_top_place_7,placed and legalized,-0.636,-3.1,-0.483,not routed,not routed,406955
+cll_top_place_7,placed and setup repaired,-0.249,-1.2,-0.497,not routed,not routed,407179

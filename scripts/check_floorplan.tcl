@@ -28,7 +28,7 @@ set targets [dict create \
     cll_carrier [dict create utilization 54.0 halo 10.0 row_depth 40.0 orientations {R0 MX} \
         top_layer Metal5 pin_layers {Metal2 Metal4} pin_span 330.0 chains 4] \
     cll_top [dict create utilization 52.0 halo 10.0 row_depth 30.0 orientations {MX} \
-        top_layer TopMetal1 pin_layers {Metal2 Metal3 Metal4 Metal5} channel 30.0 chains 4]]
+        top_layer TopMetal1 pin_layers {Metal2 Metal3 Metal4 Metal5} channel 30.0 chains 4 reset_reach 50.0]]
 set target [dict get $targets $level]
 
 if {![file exists $database]} {
@@ -402,6 +402,56 @@ if {$chained != $flops} {
     miss "$chained of $flops scan flops are on a chain"
 } else {
     pass "$flops scan flops on [dict get $target chains] chains"
+}
+
+# CARRIER RESET REGISTERS
+# Each carrier's rst_n must come from a register of its own, through gates that drive nothing else
+# (scan links aside), within reset_reach of the pin.
+if {[dict exists $target reset_reach]} {
+    set reach [dict get $target reset_reach]
+    foreach carrier $macros {
+        if {[[$carrier getMaster] getName] ne "cll_carrier"} continue
+        set pin [$carrier findITerm rst_n]
+        set register ""
+        set nets [list [$pin getNet]]
+        set seen 0
+        while {[llength $nets] && [incr seen] < 32} {
+            set nets [lassign $nets net]
+            set driver ""
+            set loads 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                } elseif {[$other isInputSignal] && [[$other getMTerm] getName] ne "SCD"} {
+                    incr loads
+                }
+            }
+            if {$driver eq "" || $loads != 1 || [[$driver getMaster] isBlock]} continue
+            if {[$driver findITerm CLK] ne "NULL"} {
+                set register $driver
+                break
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+        if {$register eq ""} {
+            miss "[$carrier getName]/rst_n has no reset register of its own"
+            continue
+        }
+        set box [$pin getBBox]
+        set cell [$register getBBox]
+        set cell_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set cell_y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        set distance [expr {[um [expr {abs($cell_x - [$box xCenter])}]] + [um [expr {abs($cell_y - [$box yCenter])}]]}]
+        if {$distance > $reach} {
+            miss [format "%s is %.0f um from %s/rst_n, at most %.0f" [$register getName] $distance [$carrier getName] $reach]
+        } else {
+            pass [format "%s %.0f um from %s/rst_n" [$register getName] $distance [$carrier getName]]
+        }
+    }
 }
 
 puts "$misses misses"

@@ -43,3 +43,6 @@ export ABC_AREA = 1
 # The stock floorplan would strip ABC's buffers on this setting; the own scan stage does it with
 # remove_buffers, and cell counts are read after it.
 export REMOVE_ABC_BUFFERS = 1
+# Each carrier's reset register must stay its own flop beside that carrier's rst_n pin. The four are
+# equal, and flat synthesis would merge them into one, so their modules keep their hierarchy.
+export SYNTH_KEEP_MODULES = $(foreach index,0 1 2 3,cll_reset_sync$$cll_top.u_carrier_reset$(index))

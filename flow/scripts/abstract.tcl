@@ -16,10 +16,10 @@ set ::timing_view 1
 read_sdc $project_dir/flow/$level.func.sdc
 
 # PLANNED TREE
-# Before the tree is built, the clocks carry the 1.5 ns that the insertion budget gives the carrier.
+# Before the tree is built, the clocks carry the delay that the insertion budget gives the carrier.
 set built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 if {!$built} {
-    set_clock_latency 1.5 [all_clocks]
+    set_clock_latency $planned_carrier_tree [all_clocks]
 }
 estimate_parasitics -placement
 

@@ -7,6 +7,9 @@ set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set abstract_dir $project_dir/build/cll_carrier/views
 file mkdir $build_dir
 
+# Insertion delay that the carrier's own tree is given until it is built
+set planned_carrier_tree 1.5
+
 # LIBRARY VIEWS
 proc read_libraries {} {
     global level platform_dir sram_dir sram_master abstract_dir
@@ -54,7 +57,7 @@ proc open_stage {input} {
 # The flow reads the functional SDC and then frees scan_en, so that the shift paths are timed and
 # repaired too. Sign-off holds scan_en by case analysis in each mode.
 proc read_flow_sdc {} {
-    global level project_dir
+    global level project_dir planned_carrier_tree
 
     read_sdc $project_dir/flow/$level.func.sdc
     unset_case_analysis [get_ports scan_en]
@@ -76,6 +79,15 @@ proc read_flow_sdc {} {
         foreach {launch capture} [list $bb $dsp $cfg $dsp $dsp $bb $dsp $cfg $bb $cfg $cfg $bb] {
             set_false_path -from $launch -through $scan_data -to $capture
         }
+    }
+
+    # The carriers' views carry their planned tree from the clock pin, while the top's own
+    # registers are still on ideal clocks. The top's tree will be balanced to the carriers'
+    # registers, so until it is built the planned tree is taken back at the carriers' clock pins
+    # and paths across a carrier's edge see one clock arrival on both sides.
+    if {$level eq "cll_top" && ![llength [get_cells -quiet clkbuf*]]} {
+        set carriers [get_cells -filter "ref_name == cll_carrier" *]
+        set_clock_latency [expr {-$planned_carrier_tree}] [get_pins -of_objects $carriers -filter "is_clock"]
     }
 }
 

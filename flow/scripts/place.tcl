@@ -28,6 +28,7 @@ puts [format "cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $
 # a buffer in the first row facing its pin, held there. Left to repair_design, these buffers were
 # legalized up to 200 um away, on the far side of the SRAM stack.
 set halo 10.0
+set sram_buffers {}
 foreach sram [$block getInsts] {
     if {![string match RM_IHPSG13* [[$sram getMaster] getName]]} continue
     set box [$sram getBBox]
@@ -52,11 +53,50 @@ foreach sram [$block getInsts] {
         $buffer setOrient $row_orient
         $buffer setLocation $x $row_y
         $buffer setPlacementStatus FIRM
+        lappend sram_buffers $buffer
     }
 }
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
+
+# Cells that the floorplan held beside their pins are released once the rest is placed around
+# them, so that repair may size them and legalization makes room at a small displacement.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && $inst ni $sram_buffers} {
+        $inst setPlacementStatus PLACED
+        lappend held $inst
+    }
+}
+
+# LONG WIRES INTO HELD REGISTERS
+# A gate placed far from a register held at its pin would drive the whole wire itself, and setup
+# repair then strings small buffers behind it. Each such net gets a strong buffer beside its driver.
+set far [expr {500.0 * $dbu}]
+foreach inst $held {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    # Buffers that timing-driven placement put beside the register are passed over.
+    set net [$data getNet]
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $far} continue
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -buffer_name long_wire]
+    [sta::sta_to_db_inst $buffer] setLocation $driver_x $driver_y
+    [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
+}
 
 # SCAN STITCHING
 # First stages of the two-flop and reset synchronizers (meta, stage[0]) never end a chain.

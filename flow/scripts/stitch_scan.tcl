@@ -50,13 +50,24 @@ proc stitch_scan_chains {avoid_last} {
             [lrange $asynchronous [expr {$chain * $async_length}] [expr {($chain + 1) * $async_length - 1}]] \
             [lrange $synchronous [expr {$chain * $sync_length}] [expr {($chain + 1) * $sync_length - 1}]]]
 
-        # A chain must not end on a synchronizer's first stage, so the nearest other flop is moved last.
-        for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
-            if {![regexp $avoid_last [[lindex $members $index] getName]]} break
+        # The chain ends on its flop nearest the scan_out pin, because that link is timed as a
+        # functional output. It never ends on a synchronizer's first stage.
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        set index -1
+        set nearest 0
+        for {set member 0} {$member < [llength $members]} {incr member} {
+            set inst [lindex $members $member]
+            if {[regexp $avoid_last [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+            if {$index < 0 || $distance < $nearest} {
+                set index $member
+                set nearest $distance
+            }
         }
         set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
-        set port [$block findBTerm "scan_out\[$chain\]"]
         set tied [$port getNet]
         set tie_cells {}
         foreach pin [$tied getITerms] {
