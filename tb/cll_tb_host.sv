@@ -14,11 +14,6 @@ module cll_tb_host (
 
   int unsigned ack_timeout = 400;  // clk_cfg cycles
   int          failures    = 0;
-  int unsigned accesses    = 0;
-
-  // Set by the bench to abandon an access when rst_cfg_n is asserted.
-  bit          abort_on_reset = 0;
-  bit          aborted        = 0;
 
   initial begin
     cfg_req   = 1'b0;
@@ -29,17 +24,16 @@ module cll_tb_host (
 
   // ACCESS
   // The request edge is the rising edge after cfg_req is raised, when the port is
-  // idle. The acknowledge must follow 5 to 8 cycles later for a register and 6 to 12
+  // idle. The acknowledge must follow 5 to 8 cycles later for a register and 7 to 12
   // for the channel table, and must fall on the first edge that sees cfg_req low.
-  longint cycle = 0;
-  longint last_ack = -1000;
+  longint  cycle = 0;
+  longint  last_ack = -1000;
+  longint  released = -1000;               // clk_cfg cycle of the last reset release
   realtime raised_at = 0;                  // last request raised
   realtime acked_at = 0;                   // last acknowledge seen
-  bit     reset_seen = 0;
+  bit      reset_seen = 0;
 
   always @(posedge clk_cfg) cycle <= cycle + 1;
-
-  longint released = -1000;               // clk_cfg cycle of the last reset release
 
   always @(negedge rst_cfg_n or negedge rst_dsp_n) reset_seen = 1;
   always @(posedge rst_cfg_n or posedge rst_dsp_n) released = cycle;
@@ -52,7 +46,6 @@ module cll_tb_host (
     bit          table_access;
 
     rdata   = '0;
-    aborted = 0;
     table_access = (address >= 12'h200 && address <= 12'h3FF);
     latest = table_access ? 12 : 8;
 
@@ -74,16 +67,8 @@ module cll_tb_host (
     do begin
       @(negedge clk_cfg);
       waited++;
-      if (abort_on_reset && !rst_cfg_n) begin
-        aborted = 1;
-        break;
-      end
     end while (!cfg_ack && waited < ack_timeout);
 
-    if (aborted) begin
-      cfg_req = 1'b0;
-      return;
-    end
     if (!cfg_ack) begin
       failures++;
       $display("BENCH FAIL: %0t cfg_ack missing %0d clk_cfg cycles after request to 0x%03h (write %0d)",
@@ -110,7 +95,7 @@ module cll_tb_host (
     cfg_req = 1'b0;
 
     @(negedge clk_cfg);
-    if (cfg_ack && !reset_seen && !(abort_on_reset && !rst_cfg_n)) begin
+    if (cfg_ack && !reset_seen) begin
       failures++;
       $display("BENCH FAIL: %0t cfg_ack still high after the first edge that sampled cfg_req low (0x%03h)",
                $time, address);
@@ -119,16 +104,11 @@ module cll_tb_host (
     while (cfg_ack && waited < ack_timeout) begin
       @(negedge clk_cfg);
       waited++;
-      if (abort_on_reset && !rst_cfg_n) begin
-        aborted = 1;
-        break;
-      end
     end
-    if (cfg_ack && !aborted) begin
+    if (cfg_ack) begin
       failures++;
       $display("BENCH FAIL: %0t cfg_ack stuck high after access to 0x%03h", $time, address);
     end
-    accesses++;
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);

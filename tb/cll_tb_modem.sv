@@ -19,8 +19,6 @@ module cll_tb_modem (
   logic [31:0] accepted_iq[4][LOG_DEPTH];
   longint      accepted_at[4][LOG_DEPTH];  // clk_dsp cycle of acceptance
   int          accepted[4];
-  longint      ready_low_cycles;
-  longint      offered_cycles;
   int          stalls[4];                  // edges at which a held word waited for a full FIFO
   bit          holding = 1'b0;
   int          held_carrier = 0;
@@ -30,8 +28,6 @@ module cll_tb_modem (
     bb_valid         = 1'b0;
     bb_iq            = '0;
     bb_carrier       = '0;
-    ready_low_cycles = 0;
-    offered_cycles   = 0;
     for (int c = 0; c < 4; c++) begin
       accepted[c] = 0;
       stalls[c] = 0;
@@ -54,12 +50,6 @@ module cll_tb_modem (
     stalls[carrier] = 0;
   endtask
 
-  task automatic clear_log();
-    for (int c = 0; c < 4; c++) accepted[c] = 0;
-    ready_low_cycles = 0;
-    offered_cycles   = 0;
-  endtask
-
   // A word is taken on the rising edge where both bb_valid and bb_ready are high and
   // rst_bb_n is released, and the next word is put out half a cycle later. After a
   // transfer bb_ready stays low for one edge while the word moves on, and every
@@ -76,10 +66,6 @@ module cll_tb_modem (
       end
     end
 
-    if (bb_valid && rst_bb_n) begin
-      offered_cycles++;
-      if (!bb_ready) ready_low_cycles++;
-    end
     if (bb_valid && bb_ready && rst_bb_n) begin
       if (accepted[bb_carrier] < LOG_DEPTH) begin
         accepted_iq[bb_carrier][accepted[bb_carrier]] = bb_iq;

@@ -100,8 +100,6 @@ package cll_tb_pkg;
     int     s1_i[4];                     // stage-1 output history, newest last
     int     s1_q[4];
     int     out[4];                      // tx samples of the last step, oldest first
-    bit     limited = 0;
-    bit     tx_saturated = 0;
 
     function new();
       reset();
@@ -119,8 +117,6 @@ package cll_tb_pkg;
       end
       phase = 15;
       acc = '0;
-      limited = 0;
-      tx_saturated = 0;
     endfunction
 
     function tx_chain copy();
@@ -150,11 +146,8 @@ package cll_tb_pkg;
 
     local function int open_loop(input int z);
       longint value;
-      longint limited_value;
-      value = rnd(longint'(z) * gain, 8);
-      limited_value = clamp(value, U_LIMIT);
-      if (limited_value != value) limited = 1;
-      return active ? int'(limited_value) : 0;
+      value = clamp(rnd(longint'(z) * gain, 8), U_LIMIT);
+      return active ? int'(value) : 0;
     endfunction
 
     local function int upconvert(input int y_i, input int y_q);
@@ -166,7 +159,6 @@ package cll_tb_pkg;
       acc += fcw;
       value = longint'(y_i) * cosine - longint'(y_q) * sine;
       result = sat(rnd(value, 15), 16);
-      if (result != rnd(value, 15)) tx_saturated = 1;
       return int'(result);
     endfunction
 

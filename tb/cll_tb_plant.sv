@@ -7,8 +7,6 @@ module cll_tb_plant (
   output logic signed [11:0] adc_data
 );
 
-  logic signed [11:0] converted = '0;
-
   localparam int HISTORY = 512;
   localparam int HALF_TAPS = 15;  // Hilbert filter reaches 15 samples either side
 
@@ -25,7 +23,7 @@ module cll_tb_plant (
   int     head = 0;
   real    hilbert[2*HALF_TAPS+1];
   longint clipped = 0;
-  longint samples = 0;
+  logic signed [11:0] converted = '0;
 
   initial begin
     for (int i = 0; i < HISTORY; i++) history[i] = 0.0;
@@ -44,7 +42,8 @@ module cll_tb_plant (
 
   // The output for a capture at edge k+1 is centred on the DAC sample launched at
   // edge k+1-delay. The rotation is cos(r) x - sin(r) H{x}, and the Hilbert filter
-  // looks HALF_TAPS samples ahead of that centre, so delay must exceed HALF_TAPS.
+  // looks HALF_TAPS samples ahead of that centre, so delay must exceed HALF_TAPS
+  // unless the rotation is zero.
   function automatic logic signed [11:0] response();
     real direct;
     real quadrature;
@@ -54,7 +53,6 @@ module cll_tb_plant (
     for (int i = -HALF_TAPS; i <= HALF_TAPS; i++)
       quadrature += hilbert[i + HALF_TAPS] * past(delay - 1 + i);
     value = gain * ($cos(rotation) * direct - $sin(rotation) * quadrature);
-    samples++;
     if (value > 2047.0) begin
       clipped++;
       return 12'sd2047;

@@ -38,10 +38,8 @@ module cll_top_tb;
   localparam int MODE_IDLE   = 0;
   localparam int MODE_OPEN   = 1;
   localparam int MODE_CLOSED = 2;
-  localparam int MODE_HOLD   = 3;
 
   // interrupt bits
-  localparam int IRQ_SWITCH    = 0;
   localparam int IRQ_CLIP      = 4;
   localparam int IRQ_UNDERFLOW = 5;
   localparam int IRQ_STALL     = 6;
@@ -247,7 +245,7 @@ module cll_top_tb;
     ack_before = cfg_ack;
   end
 
-  // RESETS
+  // RESET PULSES
   task automatic reset_all();
     rst_dsp_n = 1'b0;
     rst_bb_n  = 1'b0;
@@ -294,9 +292,7 @@ module cll_top_tb;
     tracing = 0;
   endtask
 
-  // ================================================================
   // OPEN-LOOP DECODER
-  // ================================================================
   // One carrier transmits its reference in open loop while the others are idle. The
   // DAC trace is rebuilt with the bit-exact chain, one reference slot at a time: a
   // slot holds the next accepted word of that carrier or, on an underflow, zero.
@@ -478,7 +474,6 @@ module cll_top_tb;
     int fits;
     int best_reach;
     int best[3];
-    int found[3];
     fits = 0;
     best_reach = -1;
     words = 0;
@@ -489,7 +484,6 @@ module cll_top_tb;
         for (int nco = 0; nco < 4; nco++) begin
           if (decode_run(d, s, nco, 1'b0)) begin
             fits++;
-            found = '{d, s, nco};
             words = decoded_words;
             underflows = decoded_underflows;
             gaps = gaps_at_last_word;
@@ -576,9 +570,7 @@ module cll_top_tb;
     carrier_write(carrier, REG_LOAD, 32'd1);
   endtask
 
-  // ================================================================
   // REGISTER TEST
-  // ================================================================
   // Implemented bits of carrier register r
   function automatic logic [31:0] carrier_mask(input int r);
     case (r)
@@ -783,9 +775,7 @@ module cll_top_tb;
     expect_irq(1'b0, "with every source masked");
   endtask
 
-  // ================================================================
   // MODEM CROSSING
-  // ================================================================
   task automatic open_loop_carrier(input int carrier, input int gain);
     for (int c = 0; c < 4; c++) carrier_idle(c);
     carrier_load(carrier, 32'h4000_0000, 32'h8000_0000);
@@ -875,9 +865,7 @@ module cll_top_tb;
     dsp_reset_sweep();
   endtask
 
-  // ================================================================
   // MODEL VECTORS
-  // ================================================================
   localparam int MODEL_REF_WORDS = 40;
   localparam int MODEL_DAC_WORDS = 2775;
 
@@ -986,9 +974,7 @@ module cll_top_tb;
     carrier_idle(carrier);
   endtask
 
-  // ================================================================
   // FULL SCALE
-  // ================================================================
   localparam int CORNERS = 6;
 
   function automatic logic [31:0] corner(input int k);
@@ -1139,9 +1125,7 @@ module cll_top_tb;
     clip_run(MODE_CLOSED, 32'h7FFF_8000, 1'b1);
   endtask
 
-  // ================================================================
   // REGISTER BANK
-  // ================================================================
   // Writable addresses with the value the bench last wrote, for comparing the whole
   // bank after a disturbed access.
   logic [31:0] bank[logic [11:0]];
@@ -1188,9 +1172,7 @@ module cll_top_tb;
     end
   endtask
 
-  // ================================================================
   // CONTROL PORT RESET
-  // ================================================================
   // rst_cfg_n is asserted for its minimum length at each clk_cfg cycle of one access.
   // The access must take place once or not at all, no other register may change, and
   // the front end must come back for an access raised at the release.
@@ -1257,9 +1239,7 @@ module cll_top_tb;
     cfg_reset_sweep(1'b1, ADDR_CHAN_BASE, 6, 1'b1);
   endtask
 
-  // ================================================================
   // RESETS
-  // ================================================================
   task automatic bank_refresh();
     logic [11:0] address;
     logic [31:0] data;
@@ -1631,9 +1611,7 @@ module cll_top_tb;
 
   endtask
 
-  // ================================================================
   // LOOP LATENCY
-  // ================================================================
   // One carrier closed at zero frequency with the proportional path alone, and an
   // impulse on adc_data. The DAC sample of largest magnitude marks the centre taps.
   // The second impulse is an odd number of clk_half cycles after the first, so the
@@ -1707,9 +1685,7 @@ module cll_top_tb;
     if (worst > LATENCY_BOUND) fail($sformatf("loop latency %0d exceeds %0d clk_dsp cycles", worst, LATENCY_BOUND));
   endtask
 
-  // ================================================================
   // REFERENCE STREAMS
-  // ================================================================
   // A paced stream gives each carrier one word per slot, either a pseudo-random
   // training word or the carrier's constant reference word.
   bit          feeding = 0;
@@ -1759,9 +1735,7 @@ module cll_top_tb;
     return {i_value[15:0], q_value[15:0]};
   endfunction
 
-  // ================================================================
   // CARRIER AMPLITUDES
-  // ================================================================
   // Hann-windowed correlation of dac_data and adc_data with each carrier's IF, which
   // gives the complex amplitude of every carrier apart from the others.
   bit          measuring = 0;
@@ -1841,9 +1815,7 @@ module cll_top_tb;
     return $atan2(real'(signed16(word[15:0])), real'(signed16(word[31:16]))) * 180.0 / 3.14159265358979;
   endfunction
 
-  // ================================================================
   // CHANNEL SWITCH
-  // ================================================================
   localparam logic [31:0] WORKLOAD_BASE = 32'd377795034;  // 15.2 MHz, so channel 256 sits at 21.6 MHz
   localparam int          STATE_SEARCH = 6;
   localparam int          STATE_CLOSED = 8;
@@ -1926,9 +1898,7 @@ module cll_top_tb;
       fail($sformatf("carrier %0d switch state %0d after %0d us, %0d expected", carrier, data[12:9], limit_us, state));
   endtask
 
-  // ================================================================
   // SWITCH
-  // ================================================================
   function automatic int phase_distance(input logic [15:0] a, input logic [15:0] b);
     int difference;
     difference = int'(a) - int'(b);
@@ -2022,14 +1992,17 @@ module cll_top_tb;
     plant.delay = 3;
     run_switch(1, 150, table_entry(256, 16, 0), 9, phase, lag);
     plant.delay = 91;
-    run_switch(1, 150, table_entry(256, 16, 0), 31, phase, lag);
-    check_settled(1, "with a plant delay of 91 clk_dsp cycles");
+    run_switch(1, 150, table_entry(320, 16, 0), 31, phase, lag);
+    check_settled(1, "with a plant delay of 91 clk_dsp cycles and GAIN 320");
+
+    // A true lag of 64 from L0 = 40 is written back clamped to 63.
+    plant.delay = 223;
+    run_switch(1, 150, table_entry(256, 40, 0), 63, phase, lag);
+    if (lag != 63) fail($sformatf("lag beyond the table range written back as %0d, 63 expected", lag));
     stop_feeding();
   endtask
 
-  // ================================================================
   // SECOND SWITCH
-  // ================================================================
   task automatic expect_untouched(input int channel, input logic [31:0] entry, input string what);
     reg_expect(ADDR_TABLE + 12'(channel), entry, $sformatf("%s: CHAN_TABLE[%0d] of a cancelled switch", what, channel));
   endtask
@@ -2168,9 +2141,7 @@ module cll_top_tb;
     stop_feeding();
   endtask
 
-  // ================================================================
   // WORKLOAD
-  // ================================================================
   localparam int WORKLOAD_DELAY = 31;       // plant delay in clk_dsp cycles, 16 loop samples in all
   localparam int WORKLOAD_LAG = 12;         // L0 in the table, four samples short
 
@@ -2308,6 +2279,7 @@ module cll_top_tb;
       reg_expect(ADDR_UNDERFLOW + 12'(c), 32'h0, $sformatf("UNDERFLOW_%0d of a paced stream", c));
     end
     if (modem.pending() > 8) fail($sformatf("modem queue grew to %0d words", modem.pending()));
+    if (plant.clipped != 0) fail($sformatf("the ADC clipped %0d samples, the loops overdrive the plant", plant.clipped));
     stop_feeding();
   endtask
 
@@ -2325,9 +2297,7 @@ module cll_top_tb;
       fail($sformatf("carrier %0d, %s: DAC amplitude %0.1f, %0.1f expected", carrier, what, seen, wanted / plant.gain));
   endtask
 
-  // ================================================================
   // RUN CONTROL
-  // ================================================================
   real watchdog_us = 5000.0;
 
   initial begin
