@@ -38,6 +38,7 @@ module cll_top_tb;
   localparam int MODE_IDLE   = 0;
   localparam int MODE_OPEN   = 1;
   localparam int MODE_CLOSED = 2;
+  localparam int MODE_HOLD   = 3;
 
   // interrupt bits
   localparam int IRQ_CLIP      = 4;
@@ -921,7 +922,31 @@ module cll_top_tb;
 
   // The open-loop vectors: one carrier at 43.2 MHz with GAIN 384, the others idle,
   // compared from the first non-zero DAC word.
-  task automatic open_loop_vectors(input int carrier);
+  // Writes that must leave the open-loop output of carrier alone: every register
+  // of an idle carrier, and the pending NCO words and feedback settings of carrier
+  // itself. The idle carrier loads a new word while it outputs zero.
+  task automatic quiet_writes(input int carrier, input int other);
+    carrier_write(other, REG_GAIN, 32'h3FF);
+    carrier_write(other, REG_PHASE, 32'h1234);
+    carrier_write(other, REG_LOOP, 32'h5A);
+    carrier_write(other, REG_CAP_LAG, 32'h2B);
+    carrier_write(other, REG_MODE, MODE_HOLD);
+    carrier_write(other, REG_MODE, MODE_IDLE);
+    carrier_write(other, REG_FCW_TX, 32'h1234_5678);
+    carrier_write(other, REG_FCW_FB, 32'h2468_ACF0);
+    carrier_write(other, REG_LOAD, 32'h1);
+    carrier_write(other, 9, 32'hFFFF_FFFF);
+    wait_dsp(16 * SLOT_CYCLES);
+
+    carrier_write(carrier, REG_FCW_TX, 32'h2000_0000);
+    carrier_write(carrier, REG_FCW_FB, 32'h4000_0000);
+    carrier_write(carrier, REG_PHASE, 32'h4321);
+    carrier_write(carrier, REG_LOOP, 32'hA5);
+    carrier_write(carrier, REG_CAP_LAG, 32'h15);
+    carrier_write(carrier, 12, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic open_loop_vectors(input int carrier, input int other = -1);
     int first;
     int mismatches;
     read_model_vectors();
@@ -930,6 +955,7 @@ module cll_top_tb;
     wait_dsp(8 * SLOT_CYCLES);
     start_trace();
     for (int k = 0; k < MODEL_REF_WORDS; k++) modem.push(carrier, model_ref_in[k]);
+    if (other >= 0) quiet_writes(carrier, other);
     wait_dsp((MODEL_REF_WORDS + 8) * SLOT_CYCLES + 400);
     stop_trace();
 
@@ -1119,6 +1145,7 @@ module cll_top_tb;
 
   task automatic test_fullscale();
     for (int c = 0; c < 4; c++) open_loop_vectors(c);
+    open_loop_vectors(2, 0);
     corners_together();
     clip_run(MODE_OPEN, 32'h7FFF_8000, 1'b1);
     clip_run(MODE_OPEN, 32'h8000_7FFF, 1'b0);
@@ -2143,7 +2170,7 @@ module cll_top_tb;
 
   // WORKLOAD
   localparam int WORKLOAD_DELAY = 31;       // plant delay in clk_dsp cycles, 16 loop samples in all
-  localparam int WORKLOAD_LAG = 12;         // L0 in the table, four samples short
+  localparam int WORKLOAD_LAG[4] = '{12, 10, 14, 8};  // L0 in the table, both sides of the true lag
 
   task automatic test_workload();
     int          latency;
@@ -2181,7 +2208,7 @@ module cll_top_tb;
     plant.enable = 1'b1;
     setup_channels();
     for (int c = 0; c < 4; c++) begin
-      entry[c] = table_entry(256, WORKLOAD_LAG, 4000 + 9000 * c);
+      entry[c] = table_entry(256, WORKLOAD_LAG[c], 4000 + 9000 * c);
       reg_write(ADDR_TABLE + 12'(channel[c]), entry[c]);
       measure_fcw[c] = channel_fcw(channel[c]);
       reference_word[c] = phasor(3000.0, 30.0 + 80.0 * c);
@@ -2250,6 +2277,12 @@ module cll_top_tb;
       check_amplitude(c, reference_word[c], "first reference");
     end
     for (int c = 0; c < 4; c++) reference_word[c] = phasor(2000.0, 30.0 + 80.0 * c - 100.0 + 45.0 * c);
+
+    // NCO words written without LOAD stay pending and leave the loops alone
+    for (int c = 0; c < 4; c++) begin
+      carrier_write(c, REG_FCW_TX, measure_fcw[c] + 32'h0100_0000);
+      carrier_write(c, REG_FCW_FB, (measure_fcw[c] << 1) + 32'h0200_0000);
+    end
     wait_dsp(8000);
     measure_carriers(4096);
     for (int c = 0; c < 4; c++) begin
