@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-Figures come from commit 5c04651 (RTL and flow; the bench and mutation figures from the bench of the commit that adds this line, on the same RTL). Each figure names the run behind it.
+Figures come from commit b51ceaa: RTL and flow from 5c04651 (unchanged since), bench and mutation figures from `signoff run --only bench,mutants` at b51ceaa. Each figure names the run behind it.
 
 The design is not signed off. Both levels are synthesized and placed at full size on their designed floorplans. Clock trees, routing, GDS and the full `signoff run` are not done yet, so no routed, extracted or sign-off figure exists.
 
