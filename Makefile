@@ -7,10 +7,19 @@ CARRIER_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 TOP_RTL := $(filter-out $(CARRIER_RTL),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 OPENROAD_SCRIPTS := flow/run_stage.sh flow/scripts/open_level.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/stitch_scan.tcl flow/scripts/timing_report.tcl
+CTS_SCRIPTS := flow/scripts/cts.tcl flow/scripts/timing_report.tcl
+ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/timing_report.tcl
+FINAL_SCRIPTS := flow/scripts/final.tcl
+
+# Detailed routing runs on 8 threads, every other stage on NUM_CORES; both are pinned so that runs repeat.
+ROUTE_CORES := 8
+
+# The carrier's views come from its final database; CI, which stops at placement, asks for the placed one.
+CARRIER_VIEW_STAGE ?= 6_final
 
 .PHONY: all model bench bench-carrier mutants ci early \
-        carrier-synth carrier-place carrier-check carrier-image carrier-abstract \
-        top-synth top-place top-check top-image clean
+        carrier-synth carrier-place carrier-cts carrier-route carrier-final carrier-check carrier-image carrier-abstract \
+        top-synth top-place top-cts top-route top-final top-check top-image clean
 
 all: carrier-place top-place
 
@@ -55,12 +64,24 @@ $(B)/2_4_pdn.odb: $(B)/2_3_pins.odb FORCE
 $(B)/3_place.odb: $(B)/2_4_pdn.odb FORCE
 	$(STAGE) cll_carrier place $@ $< $(PLACE_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
 
-# The abstract stage writes the LEF and all three timing views in one go, so they are one target.
-$(CARRIER_VIEWS) &: $(B)/3_place.odb FORCE
-	$(STAGE) cll_carrier abstract "$(CARRIER_VIEWS)" $< flow/scripts/abstract.tcl $(OPENROAD_SCRIPTS) flow/cll_carrier.func.sdc
+$(B)/4_cts.odb: $(B)/3_place.odb FORCE
+	$(STAGE) cll_carrier cts $@ $< $(CTS_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
+
+$(B)/5_route.odb: $(B)/4_cts.odb FORCE
+	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_carrier route $@ $< $(ROUTE_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
+
+$(B)/6_final.odb $(B)/6_final.gds &: $(B)/5_route.odb FORCE
+	$(STAGE) cll_carrier final "$(B)/6_final.odb $(B)/6_final.gds" $< $(FINAL_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
+
+# The abstract stage writes the LEF and all three timing views, one corner a session, so they are one target.
+$(CARRIER_VIEWS) &: $(B)/$(CARRIER_VIEW_STAGE).odb FORCE
+	ABSTRACT_STAGE=$(CARRIER_VIEW_STAGE) $(STAGE) cll_carrier abstract "$(CARRIER_VIEWS)" $< flow/scripts/abstract.tcl $(OPENROAD_SCRIPTS) flow/cll_carrier.func.sdc
 
 carrier-synth: $(B)/1_synth.v
 carrier-place: $(B)/3_place.odb
+carrier-cts: $(B)/4_cts.odb
+carrier-route: $(B)/5_route.odb
+carrier-final: $(B)/6_final.odb
 carrier-abstract: $(CARRIER_VIEWS)
 
 carrier-check: carrier-place
@@ -93,8 +114,20 @@ $(T)/2_4_pdn.odb: $(T)/2_3_pins.odb FORCE
 $(T)/3_place.odb: $(T)/2_4_pdn.odb FORCE
 	$(STAGE) cll_top place $@ $< $(PLACE_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC)
 
+$(T)/4_cts.odb: $(T)/3_place.odb FORCE
+	$(STAGE) cll_top cts $@ $< $(CTS_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+
+$(T)/5_route.odb: $(T)/4_cts.odb FORCE
+	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top route $@ $< $(ROUTE_SCRIPTS) flow/scripts/top/edge_antennas.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+
+$(T)/6_final.odb $(T)/6_final.gds &: $(T)/5_route.odb $(B)/6_final.gds FORCE
+	$(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC)
+
 top-synth: $(T)/1_synth.v
 top-place: $(T)/3_place.odb
+top-cts: $(T)/4_cts.odb
+top-route: $(T)/5_route.odb
+top-final: $(T)/6_final.odb
 
 top-check: top-place
 	flow/run_stage.sh cll_top check

@@ -36,7 +36,7 @@ step design-carrier signoff_step signoff/cll_carrier.toml --only lock,design,ben
 step carrier-place make carrier-place
 step carrier-floorplan make carrier-check
 step early-carrier signoff_step signoff/cll_carrier.toml --early build/cll_carrier/3_place.odb
-step top-synth make top-synth
+step top-synth make top-synth CARRIER_VIEW_STAGE=3_place
 step early-top signoff_step signoff/cll_top.toml --early build/cll_top/1_synth.v
 
 for name in "${failures[@]}"; do

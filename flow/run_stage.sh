@@ -51,8 +51,36 @@ synth)
     cp "$build/orfs/results/ihp-sg13g2/$level/base/1_2_yosys.v" "$build/1_synth.v"
     cp "$build/orfs/reports/ihp-sg13g2/$level/base/synth_stat.txt" "$build/synth_stat.txt"
     ;;
-scan|place)
+scan|place|cts|route)
     run_openroad "$stage" "$root/flow/scripts/$stage.tcl"
+    ;;
+final)
+    run_openroad final "$root/flow/scripts/final.tcl"
+
+    # GDS from the final DEF, the cells' and the macros' layouts. The technology file's LEF paths
+    # count from the DEF's folder, or the signal vias are lost with only a warning.
+    platform=$FLOW_HOME/platforms/ihp-sg13g2
+    sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+    lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
+    gds="$platform/gds/sg13g2_stdcell.gds $sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds"
+    if [ "$level" = cll_top ]; then
+        lefs="$lefs $root/build/cll_carrier/views/cll_carrier.lef"
+        gds="$gds $root/build/cll_carrier/6_final.gds"
+    fi
+    # shellcheck disable=SC2086
+    $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/sg13g2.lyt" \
+        --output "$build/klayout.lyt" --lef-files $lefs --reference-dir "$build" \
+        --map-files "$platform/sg13g2.map"
+    rm -f "$build/6_final.gds"
+    empty='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+    run_logged gds env GDS_ALLOW_EMPTY="$empty" klayout -zz -rd design_name="$level" -rd in_def="$build/6_final.def" \
+        -rd in_files="$gds" -rd seal_file="" -rd out_file="$build/6_final.gds" \
+        -rd tech_file="$build/klayout.lyt" -rd layer_map="$platform/sg13g2.map" \
+        -r "$FLOW_HOME/util/def2stream.py"
+    # The SRAM's empty bit-cell views are expected; any other warning or error fails the stage.
+    if grep -Ei '^\[?(error|warning)' "$build/logs/gds.log" | grep -v 'Matches GDS_ALLOW_EMPTY'; then
+        exit 1
+    fi
     ;;
 abstract)
     for corner in slow fast typ; do

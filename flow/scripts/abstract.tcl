@@ -13,15 +13,23 @@ foreach library [dict get $libraries $corner] {
 read_db $build_dir/$stage.odb
 source $platform_dir/setRC.tcl
 set ::timing_view 1
+set built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
+set ::clock_tree_built $built
 read_sdc $project_dir/flow/$level.func.sdc
 
-# PLANNED TREE
-# Before the tree is built, the clocks carry the delay that the insertion budget gives the carrier.
-set built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
-if {!$built} {
-    set_clock_latency $planned_carrier_tree [all_clocks]
+# PARASITICS
+# A routed database is extracted with the platform's rules; before routing, wires are estimated and
+# the clocks carry the delay that the insertion budget gives the carrier's tree.
+if {[string match 6_* $stage]} {
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $build_dir/${stage}_$corner.spef
+    read_spef $build_dir/${stage}_$corner.spef
+} else {
+    if {!$built} {
+        set_clock_latency $planned_carrier_tree [all_clocks]
+    }
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 file mkdir $abstract_dir
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib

@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] open_level.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+set ::clock_tree_built 1
+open_stage $build_dir/4_cts.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTING LAYERS
+# Carrier signals stay on Metal1 to Metal5 under its TopMetal1 grid; the top may use TopMetal1.
+set top_layer [expr {$level eq "cll_top" ? "TopMetal1" : "Metal5"}]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+
+# Metal2 carries most pin access, so it gets the largest share held back; this roughly halves
+# detailed routing against one flat adjustment.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+# CARRIER EDGE ANTENNAS
+# The carrier's abstract carries no antenna areas, so a top wire into a carrier input, or from a
+# carrier output into a top gate, is unseen by the antenna checker. Each gets a diode beside the
+# gate or pin at its far end.
+if {$level eq "cll_top"} {
+    source $project_dir/flow/scripts/top/edge_antennas.tcl
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_level_timing $build_dir/reports/global_route_before_repair slow
+
+# REPAIR ON ROUTED WIRES
+# Global routes are longer than the placement estimate on the long configuration and datapath nets,
+# so slew and setup are repaired again on them, then hold, each followed by an incremental route.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+for {set round 0} {$round < 4} {incr round} {
+    if {[sta::worst_slack_cmd min] >= 0.0} break
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 40 -max_passes 20
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_level_timing $build_dir/reports/global_route slow
+report_level_timing $build_dir/reports/global_route_fast fast
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# FILL
+# Fill goes in before detailed routing, so the router sees the final rows; decap cells are left out.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+
+# ANTENNAS AFTER ROUTING
+# Diodes need free sites, so the fill is taken out around each round of repair and put back.
+for {set round 0} {$round < 3} {incr round} {
+    if {![check_antennas -report_file $build_dir/reports/antenna.rpt]} break
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $build_dir/reports/antenna.rpt
+
+save_stage 5_route
+estimate_parasitics -placement
+report_level_timing $build_dir/reports/route slow
