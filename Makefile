@@ -7,9 +7,10 @@ CARRIER_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 TOP_RTL := $(filter-out $(CARRIER_RTL),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 OPENROAD_SCRIPTS := flow/run_stage.sh flow/scripts/open_level.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/stitch_scan.tcl flow/scripts/timing_report.tcl
-CTS_SCRIPTS := flow/scripts/cts.tcl flow/scripts/timing_report.tcl
-ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/timing_report.tcl
-FINAL_SCRIPTS := flow/scripts/final.tcl
+CTS_SCRIPTS := flow/scripts/cts.tcl flow/scripts/mend_hold.tcl flow/scripts/timing_report.tcl
+ECO_SCRIPTS := flow/scripts/eco_find.tcl flow/scripts/eco.tcl flow/scripts/mend_hold.tcl flow/scripts/antennas.tcl flow/scripts/timing_report.tcl
+ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/antennas.tcl flow/scripts/timing_report.tcl
+FINAL_SCRIPTS := flow/scripts/final.tcl flow/scripts/timing_report.tcl
 
 # Detailed routing runs on 8 threads, every other stage on NUM_CORES; both are pinned so that runs repeat.
 ROUTE_CORES := 8
@@ -17,9 +18,9 @@ ROUTE_CORES := 8
 # The carrier's views come from its final database; CI, which stops at placement, asks for the placed one.
 CARRIER_VIEW_STAGE ?= 6_final
 
-.PHONY: all model bench bench-carrier mutants ci early \
-        carrier-synth carrier-place carrier-cts carrier-route carrier-final carrier-check carrier-image carrier-abstract \
-        top-synth top-place top-cts top-route top-final top-check top-image clean
+.PHONY: all model bench bench-carrier mutants ci early signoff signoff-carrier signoff-top scan-sim four-state utilization flat-timing clock-skew ir-straps \
+        carrier-synth carrier-place carrier-cts carrier-route carrier-eco carrier-final carrier-check carrier-image carrier-abstract \
+        top-synth top-place top-cts top-route top-eco top-final top-check top-image clean
 
 all: carrier-place top-place
 
@@ -70,7 +71,10 @@ $(B)/4_cts.odb: $(B)/3_place.odb FORCE
 $(B)/5_route.odb: $(B)/4_cts.odb FORCE
 	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_carrier route $@ $< $(ROUTE_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
 
-$(B)/6_final.odb $(B)/6_final.gds &: $(B)/5_route.odb FORCE
+$(B)/5_eco.odb: $(B)/5_route.odb FORCE
+	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_carrier eco $@ $< $(ECO_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
+
+$(B)/6_final.odb $(B)/6_final.gds &: $(B)/5_eco.odb FORCE
 	$(STAGE) cll_carrier final "$(B)/6_final.odb $(B)/6_final.gds" $< $(FINAL_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
 
 # The abstract stage writes the LEF and all three timing views, one corner a session, so they are one target.
@@ -81,6 +85,7 @@ carrier-synth: $(B)/1_synth.v
 carrier-place: $(B)/3_place.odb
 carrier-cts: $(B)/4_cts.odb
 carrier-route: $(B)/5_route.odb
+carrier-eco: $(B)/5_eco.odb
 carrier-final: $(B)/6_final.odb
 carrier-abstract: $(CARRIER_VIEWS)
 
@@ -120,13 +125,17 @@ $(T)/4_cts.odb: $(T)/3_place.odb FORCE
 $(T)/5_route.odb: $(T)/4_cts.odb FORCE
 	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top route $@ $< $(ROUTE_SCRIPTS) flow/scripts/top/edge_antennas.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
-$(T)/6_final.odb $(T)/6_final.gds &: $(T)/5_route.odb $(B)/6_final.gds FORCE
+$(T)/5_eco.odb: $(T)/5_route.odb FORCE
+	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top eco $@ $< $(ECO_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+
+$(T)/6_final.odb $(T)/6_final.gds &: $(T)/5_eco.odb $(B)/6_final.gds FORCE
 	$(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC)
 
 top-synth: $(T)/1_synth.v
 top-place: $(T)/3_place.odb
 top-cts: $(T)/4_cts.odb
 top-route: $(T)/5_route.odb
+top-eco: $(T)/5_eco.odb
 top-final: $(T)/6_final.odb
 
 top-check: top-place
@@ -139,6 +148,55 @@ top-image: top-place
 early: carrier-place top-synth
 	signoff run signoff/cll_carrier.toml --early $(B)/3_place.odb
 	signoff run signoff/cll_top.toml --early $(T)/1_synth.v
+
+# OWN CHECKS
+# What sign-off does not judge: scan shift through every chain, a four-state start from reset,
+# utilization as the specification defines it, flat timing and clock skew across the levels, and
+# the IR drop between the top's straps. The flat checks read both levels' sign-off runs.
+scan-sim:
+	python3 scripts/scan_shift_sim.py cll_carrier
+	python3 scripts/scan_shift_sim.py cll_top
+
+four-state:
+	python3 scripts/four_state_sim.py
+
+utilization:
+	openroad -no_init -no_splash -threads 1 -exit scripts/utilization.tcl
+
+flat-timing:
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
+	        | tee build/flat_timing_$${mode}_$${corner}.log; \
+	    [ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	done; done; exit $$status
+
+clock-skew:
+	status=0; for corner in slow fast; do \
+	    FLAT_CORNER=$$corner sta -no_splash -threads $(NUM_CORES) -exit scripts/clock_skew.tcl \
+	        | tee build/clock_skew_$$corner.log; \
+	    [ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	done; exit $$status
+
+ir-straps:
+	openroad -python -no_init -no_splash -exit scripts/ir_straps.py | tee build/ir_straps.log; exit $${PIPESTATUS[0]}
+
+OWN_CHECKS := scan-sim four-state utilization flat-timing clock-skew ir-straps
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the command on each level, then the own checks. Each
+# step runs even when an earlier one fails, and the target fails if any did.
+signoff-carrier: carrier-final carrier-abstract
+	signoff run signoff/cll_carrier.toml
+
+signoff-top: top-final
+	signoff run signoff/cll_top.toml
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-carrier || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -84,7 +84,4 @@ set_output_delay {*}$qtr -min 0.0 [get_ports {car_status[*] cap_done}]
 set_input_delay {*}$dsp -max [expr {0.6 * $dsp_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$dsp -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$dsp -max [expr {0.7 * $dsp_period}] [get_ports {scan_out[*]}]
-# In this mode no receiver samples scan_out, since scan_en is low at every scan flop. A chain may end on
-# a clk_half or clk_qtr register, which meets the inter-clock hold uncertainty here, so the external
-# hold is taken as 0.5 ns shorter; shift mode times the real chain link.
-set_output_delay {*}$dsp -min -0.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$dsp -min 0.0 [get_ports {scan_out[*]}]

@@ -124,6 +124,12 @@ set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n] -to 
 # no removal check, the synchronizer releases it
 set_false_path -hold -from [get_ports rst_dsp_n] -to $dsp_reset_sync
 
+set dsp_stop_sync [register_pins {u_stop_sync[./]meta} D]
+# rst_dsp_n reaches the table-stop synchronizer within a clk_dsp period
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n] -to $dsp_stop_sync
+# no hold check into a synchronizer's first stage
+set_false_path -hold -from [get_ports rst_dsp_n] -to $dsp_stop_sync
+
 set bb_reset_sync [register_pins {u_bb_sync[./]stage} RESET_B]
 # rst_bb_n reaches its first stage within a clk_bb period
 set_max_delay $bb_period -ignore_clock_latency -from [get_ports rst_bb_n] -to $bb_reset_sync
@@ -203,3 +209,14 @@ set dsp_alive_sync [register_pins {u_dsp_alive[./]stage} RESET_B]
 set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to $dsp_alive_sync
 # no removal check, the synchronizer releases it
 set_false_path -hold -from [get_clocks clk_dsp] -to $dsp_alive_sync
+
+# SCAN LINKS
+# scan_en is low in this mode, so no scan flop selects its SCD input. A chain link between the
+# modem or control clock and a DSP clock, or between those two, carries no functional data here;
+# the shift mode times every link on clk_dsp.
+set scan_data [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SCD"]
+set dsp_clocks {clk_dsp clk_half clk_qtr}
+foreach {launch capture} [list clk_bb $dsp_clocks clk_cfg $dsp_clocks $dsp_clocks clk_bb $dsp_clocks clk_cfg clk_bb clk_cfg clk_cfg clk_bb] {
+    # scan link between asynchronous clocks, unused while scan_en is low
+    set_false_path -from [get_clocks $launch] -through $scan_data -to [get_clocks $capture]
+}

@@ -54,6 +54,10 @@ synth)
 scan|place|cts|route)
     run_openroad "$stage" "$root/flow/scripts/$stage.tcl"
     ;;
+eco)
+    run_openroad eco_find "$root/flow/scripts/eco_find.tcl"
+    run_openroad eco "$root/flow/scripts/eco.tcl"
+    ;;
 final)
     run_openroad final "$root/flow/scripts/final.tcl"
 

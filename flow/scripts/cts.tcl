@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open_level.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] mend_hold.tcl]
 open_stage $build_dir/3_place.odb
 
 set block [ord::get_db_block]
@@ -71,6 +72,12 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.02
 for {set round 0} {$round < 4} {incr round} {
     if {[sta::worst_slack_cmd min] >= 0.0} break
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40 -max_passes 20
+}
+for {set round 0} {$round < 3} {incr round} {
+    set mends [hold_mend_list]
+    if {![llength $mends]} break
+    apply_hold_mends $mends
+    estimate_parasitics -placement
 }
 detailed_placement
 check_placement -verbose

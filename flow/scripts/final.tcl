@@ -1,11 +1,21 @@
 source [file join [file dirname [info script]] open_level.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
 set ::clock_tree_built 1
-open_stage $build_dir/5_route.odb
+open_stage $build_dir/5_eco.odb
 
 # FINAL DATABASE AND NETLIST
+# Everything is written before extraction, which drops the router's patches.
 global_connect
 check_placement -verbose
 save_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef -corner slow $build_dir/6_final.spef
+read_spef -corner fast $build_dir/6_final.spef
+report_level_timing $build_dir/reports/final slow
+report_level_timing $build_dir/reports/final_fast fast

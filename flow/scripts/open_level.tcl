@@ -68,19 +68,6 @@ proc read_flow_sdc {} {
     set_max_delay 20.0 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 
-    # With functional clocks, a chain link between asynchronous clocks would be timed against an
-    # edge pair that never occurs: in shift every register runs on clk_dsp, and sign-off times
-    # those links in shift mode. The flow leaves them out.
-    if {$level eq "cll_top"} {
-        set scan_data [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SCD"]
-        set dsp [get_clocks {clk_dsp clk_half clk_qtr}]
-        set bb [get_clocks clk_bb]
-        set cfg [get_clocks clk_cfg]
-        foreach {launch capture} [list $bb $dsp $cfg $dsp $dsp $bb $dsp $cfg $bb $cfg $cfg $bb] {
-            set_false_path -from $launch -through $scan_data -to $capture
-        }
-    }
-
     # The carriers' views carry their planned tree from the clock pin, while the top's own
     # registers are still on ideal clocks. The top's tree will be balanced to the carriers'
     # registers, so until it is built the planned tree is taken back at the carriers' clock pins

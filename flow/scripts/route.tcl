@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open_level.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] antennas.tcl]
 set ::clock_tree_built 1
 open_stage $build_dir/4_cts.odb
 
@@ -65,18 +66,7 @@ check_placement -verbose
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 
-# ANTENNAS AFTER ROUTING
-# Diodes need free sites, so the fill is taken out around each round of repair and put back.
-for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas -report_file $build_dir/reports/antenna.rpt]} break
-    remove_fillers
-    repair_antennas -iterations 1 -ratio_margin 20
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $build_dir/reports/antenna.rpt
+repair_routed_antennas $build_dir/reports/antenna.rpt $build_dir/reports/route_drc.rpt
 
 save_stage 5_route
 estimate_parasitics -placement
