@@ -89,12 +89,16 @@
     "plusargs": [
       "+test=workload",
       "+test=switch",
+      "+test=adjacent",
       "+test=regs",
       "+test=resets",
       "+test=cfg_reset",
       "+test=modem",
       "+test=fullscale",
-      "+test=switch_cancel"
+      "+test=switch_cancel",
+      "+test=envelope_lag",
+      "+test=table_reset",
+      "+test=silent_switch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -438,6 +438,20 @@ For each lag ``j = -32 .. 31`` the search forms::
 Each product is exact, and the 42-bit accumulators can't overflow
 (448 times 2 times ``2^30`` is below ``2^41``).
 
+The same window gives the feedback energy of each lag and the reference
+energy, both exact and unsigned::
+
+    E(j)  = sum over n = 32..479 of fbI[n + j]^2 + fbQ[n + j]^2
+    E_ref = sum over n = 32..479 of refI[n]^2 + refQ[n]^2
+
+Each fits 40 bits (448 times ``2^31``). ``E(j)`` is accumulated beside
+``acc(j)`` from the same reads, through one squared-magnitude tree. ``E_ref``
+is the same for every lag, so it is accumulated over the whole search through
+that tree from extra reads: after the window reads of lag period ``p``, the
+search reads the ``7 * SEARCH_LAGS`` reference words
+``n = 32 + 7 * SEARCH_LAGS * p + i``, and after the last period every ``n``
+of the window has been read once.
+
 If the feedback is the reference rotated by ``alpha``, ``acc`` has the angle
 ``-alpha``. Adding ``alpha`` to ``PHASE`` cancels the rotation, because the
 down-converter multiplies by ``exp(-j*PHASE)``. The CORDIC therefore measures
@@ -460,9 +474,71 @@ The fixed input shift keeps the CORDIC at 32 bits. The angle error is below
 2 LSB for accumulator magnitudes from ``2^26`` to ``2^40``, and a training
 capture at the nominal plant gives about ``2^33``.
 
-The best lag ``j*`` is the one with the largest magnitude; on a tie the lower
-lag wins. The sequencer writes ``PHASE = phi0 + theta`` and
-``L0 + j*`` (clamped to 0 to 63).
+The lag is chosen by the normalized score ``|acc(j)|^2 / E(j)``. An
+unnormalized magnitude grows with the feedback energy in the window, so a
+reference whose envelope rises over the capture would make ``j = 31`` win.
+The comparison works on the CORDIC's scaled inputs and on truncated
+energies:
+
+======================== ============================================== ========
+quantity                 rule                                           width
+======================== ============================================== ========
+squared score            ``S(j) = x^2 + y^2``, with ``x`` and ``y`` as  58
+                         above (before the half-plane turn)
+lag energy               ``F(j) = E(j) >> 12``                          28
+reference energy         ``G = E_ref >> 12``                            28
+======================== ============================================== ========
+
+The lags are taken in ascending order. A lag with ``F(j) = 0`` never wins.
+The first lag with ``F(j) > 0`` becomes the best, and a later lag ``j``
+replaces the best lag ``b`` only when ``S(j) * F(b) > S(b) * F(j)``. The
+comparison is strict, so the earlier lag wins a tie. The products stay below
+``2^85``. ``j*`` is the best lag and ``theta`` its CORDIC angle. When no lag
+has ``F(j) > 0``, ``j* = -32`` and ``theta = 0``.
+
+The training is valid when all three of these hold:
+
+- ``E_ref >> 16 >= energy_min`` (TRAIN register, default 128)
+- a best lag exists
+- ``1024 * S(j*) >= G * F(j*)``
+
+Because ``S`` is about ``|acc|^2 / 2^24`` and ``G * F`` about
+``E_ref * E(j) / 2^24``, the last test is
+``|acc(j*)|^2 >= E_ref * E(j*) / 1024``, a normalized correlation of at least
+``rho_min = 1/32``. The limit is this low because ``E(j)`` holds the whole
+feedback, and the other carriers' share of it does not correlate with the
+reference. A carrier that trains in open loop at GAIN 256 gives one eighth of
+the feedback amplitude of a closed carrier with the same reference level, so
+beside three closed carriers its normalized correlation is only about
+``1/sqrt(193) = 0.072``. The model measures 0.49 for four carriers that train
+together at GAIN 256, 0.138 for a carrier at GAIN 256 beside three at GAIN
+1023, and 0.012 when that carrier's own transmitter is off. The test
+therefore rejects a feedback that lacks the reference when the rest of the
+feedback lies outside the reference's band, as the other carriers do. It does
+not reject an unrelated signal at the reference's own frequency: the window
+holds only about 28 independent reference samples (2.7 MS/s), and the model
+measures a chance correlation of 0.30 for such a signal.
+
+The comparison runs on a sequential unit that adds one shifted operand per
+clk_half cycle (MSB first). After the window of a lag period has been summed,
+it takes ``S(j)`` in 30 steps and the comparison in 30 more, for each of the
+``SEARCH_LAGS`` lags of the period, while the next period reads its window.
+After the last period it also runs the validity test (29 steps), so the
+search ends 33 clk_half cycles after its last lag period with SEARCH_LAGS = 1
+and 94 with SEARCH_LAGS = 2, inside the 128 of the retraining bound.
+
+The sequencer writes ``PHASE = phi0 + theta`` and ``L0 + j*`` (clamped to 0
+to 63) only after a valid training.
+
+The normalization removes the drift towards the last lag, but it can't
+resolve a lag that the signal does not carry. For a constant-phase reference
+whose envelope changes by 10% over the capture, the normalized scores of all
+64 lags differ by 1.4e-4 to 2.0e-4 of their value in ``make model``, which
+is the feedback's quantization, while the true peak stands out by far less.
+j* then scatters (``make model`` gives +6, +10, -8 and +20 for four such
+captures whose true relative lag is 0, where the unnormalized magnitude gives
++31 or -32), and repeated switches on the channel make L0 wander instead of
+drift.
 
 The lag is only resolved when the reference fills a good part of the 2.7 MS/s
 band. A 25 kHz channel signal has a correlation that changes by less than one
@@ -483,8 +559,10 @@ quadrature IF that the model forms beside the real one), scales it by
 ``gain`` and rounds it to 12 bits. ``python3 model/cll_model.py --check``
 compares the generated RTL tables with the model, and checks the reference
 interpolator, the loop latency on both clk_half phases, the CORDIC, the
-search against the plant's known phase and lag, and the closed loop over the
-plant delays and gains above. It prints one PASS or FAIL line per check and
+search against the plant's known phase and lag (also with a reference whose
+envelope rises over the capture, where the unnormalized magnitude would pick
+``j = 31``), the validity test on a silent and on an unrelated reference, and
+the closed loop over the plant delays and gains above. It prints one PASS or FAIL line per check and
 exits non-zero on any failure. ``--selftest-bad`` applies ``theta`` with the
 wrong sign and expects a latency of 32, so it must end in failure.
 
@@ -507,9 +585,14 @@ model_dac_open.hex        2775    14    ``dac_data`` for the same run with the o
                                         starting two edges after the first ``tx_data`` word
 model_search_ref.hex      512     32    reference capture SRAM contents, address 0 to 511
 model_search_fb.hex       512     32    feedback capture SRAM contents for the same run
-model_search_lags.hex     64      32    CORDIC magnitude for lags -32 to 31
-model_search_result.hex   1       32    result in the RESULT register layout: ``[15:0]`` theta,
-                                        ``[21:16]`` ``j*``, ``[31]`` valid
+model_search_lags.hex     64      96    ``{S(j)[63:0], F(j)[31:0]}`` for lags -32 to 31
+model_search_result.hex   2       32    result in the RESULT register layout (``[15:0]`` theta,
+                                        ``[21:16]`` ``j*``, ``[31]`` valid training at the default
+                                        energy_min), then ``G``
+model_envelope_ref.hex    512     32    reference capture of a training reference whose envelope rises
+                                        linearly from 0.1 to 1 over the capture
+model_envelope_fb.hex     512     32    feedback capture for the same run
+model_envelope_result.hex 2       32    as ``model_search_result.hex``, for the envelope run
 ========================= ======= ===== ==================================================================
 
 The open-loop run loads ``FCW_TX = 0x40000000`` (43.2 MHz), ``GAIN = 384``

@@ -195,3 +195,99 @@ Minor findings
      - The specification states the effect. The model does not measure its
        size yet.
      - open, no model case yet
+
+Second review
+-------------
+
+A second review of the plan, worked through concrete cases in the same way,
+found the faults below at the top level. Their fixes changed the
+specification and the top's RTL, and the model where the arithmetic changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every carrier down-converts the whole ADC signal, and nothing removes
+       the other carriers from its error. With two carriers one channel
+       (25 kHz) apart, each loop drives its output against the other carrier
+       at a loop gain of several at that offset, both loops reach the limit
+       and neither carrier reaches its level.
+     - serious
+     - Open. The specification sets the fix (chapter Carrier spacing):
+       subtract the other carriers' references, each rotated by the
+       difference of the feedback NCO phases, from each loop's error. It is
+       not built, and closely spaced carriers do not settle.
+     - test=adjacent (fails, listed)
+   * - R2
+     - The 448-sample window spans a quarter period of a neighbour 25 kHz
+       away, so a neighbour that keeps transmitting during a training biases
+       the measured phase by tens of degrees, and the loop then closes on a
+       wrong angle.
+     - serious
+     - Open. The same cancellation applied to the captured feedback removes
+       the neighbours from the training. Not built.
+     - test=adjacent (fails, listed)
+   * - R3
+     - The lag search took the largest unnormalized magnitude. A reference
+       whose envelope rises over the capture puts more feedback energy into
+       the late lags, so j = 31 won, L0 + j* was written back, and L0 ran
+       away over repeated switches on the channel.
+     - serious
+     - The search also sums the feedback energy of each lag and picks the
+       largest squared score over energy, by cross-multiplication on a
+       sequential unit, with the earlier lag winning a tie and a lag
+       without energy never winning. Widths and rounding are in the
+       datapath chapter, and retraining stays within 32,768/SEARCH_LAGS +
+       128 clk_half cycles. This removes the drift, but a constant-phase
+       reference carries no lag, so there j* still scatters and L0 wanders
+       (datapath chapter, Capture and search).
+     - the model's envelope check, test=workload (retrain_cycles), and
+       test=envelope_lag, which fails (listed): on a narrowband reference
+       j* still scatters
+   * - R4
+     - An rst_dsp_n assertion just before a clk_qtr edge cleared the logic
+       that feeds the channel-table SRAM while the macro sampled its inputs,
+       so a write could go to a half-cleared address. The divider counter
+       was cleared asynchronously from the first synchronizer stage, so a
+       clock gate's enable could change as clk_dsp rose and cut a pulse
+       short.
+     - serious
+     - The SRAM's input registers have no reset. Everything that can set up
+       a table access is cleared by a control reset that asserts on a
+       clk_qtr edge, and a synchronized stop holds the SRAM enable low from
+       one clk_qtr edge before it. The divider counter is cleared through
+       its D input from that control reset, so it keeps its phase until the
+       control logic is in reset. The release timing and the 12-cycle
+       minimum are unchanged.
+     - test=table_reset, test=resets
+   * - R5
+     - rst_cfg_n cleared the request flag while the clk_qtr side could still
+       run the access. The held address, data and write flag then loaded new
+       pin values once the request and the synchronized acknowledge were
+       low, and the access in flight used them.
+     - serious
+     - The held fields load only while a permit flag is high. It is cleared
+       by rst_cfg_n and at the request edge, and set on the acknowledge of
+       the port's own request or, after a reset, once the request and the
+       synchronized acknowledge are low. The clk_qtr side keeps an access it
+       has seen until it is done, and the 13-cycle minimum of rst_cfg_n
+       covers its completion.
+     - test=cfg_reset
+   * - R6
+     - A switch while the modem sent no reference trained on noise. The
+       search still returned a best lag and angle, and the sequencer applied
+       them and overwrote a good table entry.
+     - serious
+     - A training is valid only if the reference energy reaches
+       TRAIN.energy_min and the best lag's normalized correlation is at
+       least 1/32. Otherwise nothing is applied or written back, the loop
+       closes on the table's values, STATUS failed[c] and IRQ_STATUS[7] are
+       set, and the capture and search are retried after TRAIN.retry
+       clk_qtr cycles until a training is valid or a new switch cancels it.
+     - the model's validity check, test=silent_switch

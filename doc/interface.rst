@@ -320,18 +320,18 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - RO
      - 0
      - [3:0] switch busy per carrier, [4] search engine busy, [5] search
-       queue not empty
+       queue not empty, [11:8] training failed per carrier
    * - 0x004
      - IRQ_STATUS
      - W1C
      - 0
      - [3:0] switch done per carrier, [4] DAC clip, [5] underflow on any
-       carrier, [6] stall on any carrier
+       carrier, [6] stall on any carrier, [7] training failed on any carrier
    * - 0x005
      - IRQ_ENABLE
      - RW
      - 0
-     - [6:0], one bit per IRQ_STATUS bit
+     - [7:0], one bit per IRQ_STATUS bit
    * - 0x006
      - CHAN_BASE
      - RW
@@ -353,6 +353,13 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - 0
      - [15:0] clk_half cycles of the last completed search, from its start
        to its phase write
+   * - 0x00B
+     - TRAIN
+     - RW
+     - 0x08000080
+     - [15:0] energy_min, minimum reference energy in units of 2^16
+       (default 128), [31:16] retry, clk_qtr cycles from a failed training
+       to its retry (default 2048)
    * - 0x010 + c
      - SWITCH_c
      - RW
@@ -392,6 +399,8 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - [15:0] φ0, [21:16] L0, [31:22] gain, for channel ch = 0 to 511
 
 CAPABILITY reads 0x00004041 with SEARCH_LAGS = 1 and 0x00004042 with 2.
+TRAIN is read by the search when it ends (energy_min) and by the sequencer at
+the failing edge F (retry), see Invalid training.
 
 Writing 1 to an IRQ_STATUS bit clears it. An event on the same clk_qtr edge
 as the clear sets the bit again. A write to a counter clears it, and an
@@ -401,7 +410,9 @@ clk_qtr cycles and stalls within that time of a clear may fall on either side.
 UNDERFLOW_c and STALL_c are cleared by rst_bb_n as well as rst_dsp_n.
 
 θ is in units of 2^-16 of a turn, like PHASE. j* is the best relative lag,
--32 to 31. The channel table has no reset value, and the host must write every
+-32 to 31. After an invalid training RESULT_c keeps valid at 0, and its θ and
+j* fields hold the failed search's best lag and angle (θ 0 and j* -32 when no
+lag qualified). The channel table has no reset value, and the host must write every
 entry it will switch to. LOOP resets to 0, and the host sets it before the
 first switch (the datapath chapter gives the settings for the nominal plant).
 
@@ -441,6 +452,10 @@ The SWITCH_c state field reads:
    * - 8
      - CLOSED
      - loop closed on the channel
+   * - 9
+     - RETRY
+     - training invalid, loop closed on φ0, L0 and gain from the table,
+       waiting for the retry
 
 Carrier registers
 -----------------
@@ -550,14 +565,24 @@ access edge of the SWITCH_c write.
      - wait for the search engine
      - 0 to 3 searches
    * - SEARCH
-     - 64 lags j = -32 to 31, then CORDIC and peak, giving θ and j*
-     - 32768/SEARCH_LAGS + at most 128 clk_half cycles, to edge A
-   * - APPLY
+     - 64 lags j = -32 to 31, energies, lag choice and CORDIC, giving θ,
+       j* and whether the training is valid
+     - 32768/SEARCH_LAGS + at most 128 clk_half cycles, to edge A or F
+   * - APPLY, valid training
      - edge A: PHASE = (φ0 + θ) mod 2^16, and CHAN_TABLE[ch] ←
        {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
-       MODE = 2, RESULT_c ← {1, j*, θ}, STATUS busy[c] ← 0,
-       IRQ_STATUS[c] ← 1, state CLOSED
+       MODE = 2, RESULT_c ← {1, j*, θ}, STATUS busy[c] ← 0, STATUS
+       failed[c] ← 0, IRQ_STATUS[c] ← 1, state CLOSED
      - 2 edges
+   * - APPLY, invalid training
+     - edge F: MODE = 2, STATUS failed[c] ← 1, IRQ_STATUS[7] ← 1, state
+       RETRY. Nothing else is written
+     - 1 edge
+   * - RETRY
+     - loop closed on the values loaded at LOAD, then one carrier write
+       MODE = 1 at edge R and on to SETTLE, CAPTURE, QUEUED and SEARCH
+     - R is TRAIN.retry + 2 edges after F, plus up to 60 while the engine
+       serves other carriers
 
 FCW_TX = (CHAN_BASE + ch × CHAN_STEP) mod 2^32. FCW_FB = (2 × FCW_TX) mod
 2^32, or its two's complement when CONTROL.fb_invert is set. Both load on the
@@ -565,11 +590,10 @@ same clk_qtr edge, so the two NCOs never drift apart. The write-back stores
 absolute values, so a second switch to the same channel starts from the phase
 and lag that the last search found. The gain is written back unchanged.
 
-Carriers that are closed or switching at the same time must be at least 128
-channels (3.2 MHz) apart when LOOP, GAIN and the plant are at their nominal
-values. Each loop sees the other carriers in its own feedback, and closer
-carriers keep each other from settling (see Carrier spacing in the
-specification).
+Carriers closer than 128 channels (3.2 MHz) do not settle with LOOP, GAIN and
+the plant at their nominal values, because each loop sees the other carriers
+in its own feedback. This is an open fault, since any channels may be used
+together (see Carrier spacing in the specification).
 
 The search finds the lag only from a wideband reference. The modem should
 therefore send a training reference that fills much of the 2.7 MS/s band
@@ -599,6 +623,40 @@ for three searches of at most 32768 + 128 = 32896 clk_half cycles each:
   searches (1.523 ms), about 1.54 ms in all with SEARCH_LAGS = 1
 
 While a carrier waits in QUEUED, it stays in open loop on its new channel.
+
+Invalid training
+----------------
+
+A training is valid only if both of these hold at the end of its search:
+
+* the reference energy E_ref of the captured window is at least
+  TRAIN.energy_min × 2^16 (with the default 128, E_ref ≥ 2^23, a mean
+  ``|ref[n]|^2`` of about 18,700 or an RMS magnitude of about 137 LSB)
+* the best lag's normalized correlation is at least ρ_min = 1/32, that is
+  ``|s*|^2 >= E_ref * E_j* / 1024``, and at least one lag has feedback energy
+
+The datapath chapter (Capture and search) gives the exact integer rule. A
+silent or very weak reference fails the first test, and a feedback that does
+not contain the reference while the rest of the feedback lies outside the
+reference's band (a transmitter that is off beside carriers on other
+channels) fails the second. The limit is low so that a carrier can train in
+open loop beside closed carriers, whose feedback is stronger.
+
+After an invalid training the sequencer applies and writes back nothing. At
+edge F it writes MODE = 2, so the loop closes on φ0, L0 and gain as they were
+loaded from CHAN_TABLE[ch], and it sets STATUS failed[c] and IRQ_STATUS[7].
+The carrier then waits in RETRY for TRAIN.retry clk_qtr cycles (the value at
+edge F), asks the setup and apply engine for one write of MODE = 1 (edge R),
+and repeats SETTLE, CAPTURE, QUEUED and SEARCH with the same φ0, L0, gain and
+NCO words. The retry waits for the search engine like any other switch. This
+repeats until a training is valid, which then applies at edge A as usual, or
+until a new SWITCH_c write cancels it. STATUS busy[c] stays set through
+RETRY, so host writes to carrier c are dropped as in any other busy state.
+
+STATUS failed[c] is cleared at edge A + 1 of a valid training and at the
+access edge W of a new SWITCH_c write, and by rst_dsp_n. IRQ_STATUS[7] is set
+at every edge F, also on a repeated failure. RETRAIN is not changed at F.
+A SWITCH_c write whose access edge is F wins, and F then does nothing.
 
 Second switch on one carrier
 ----------------------------
@@ -642,9 +700,10 @@ Shared resources
        cycle without a sequencer write
      - host: 8 clk_qtr cycles (one LOAD burst)
    * - setup and apply engine
-     - carriers in READ and APPLY
+     - carriers in READ, APPLY and at the end of RETRY
      - lowest carrier number first
-     - 3 setups and 1 apply (60 cycles)
+     - 3 setups and 1 apply (60 cycles). An edge F or R occupies the
+       engine for 2 cycles, less than an apply
    * - search engine
      - carriers in QUEUED
      - order in which their captures end, carrier order on one edge
@@ -668,6 +727,7 @@ it. The events are:
 * bit 4: the DAC summer saturated in at least one clk_dsp cycle
 * bit 5: an UNDERFLOW counter counted
 * bit 6: a STALL counter changed, as seen through its Gray-coded copy
+* bit 7: a training on any carrier was invalid (edge F)
 
 The interrupt level is the OR of IRQ_STATUS AND IRQ_ENABLE, registered on
 clk_qtr, and cfg_irq is its synchronized copy.
@@ -677,8 +737,9 @@ Resets
 
 Each reset pin asserts asynchronously in every domain it reaches, including
 the domains that get a synchronized copy, and is released synchronously in
-each of them. No port accepts a transfer while the logic behind it is in
-reset.
+each of them. The one exception is the control group of rst_dsp_n below,
+whose assertion is synchronized to clk_qtr. No port accepts a transfer while
+the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -690,9 +751,9 @@ reset.
    * - rst_dsp_n
      - every register and state machine in clk_dsp, clk_half and clk_qtr at
        the top and in the four carriers (all carriers to MODE 0, dac_data and
-       adc_phase low, SWITCH_c to IDLE, queue and search cleared). Through
-       its copy on clk_bb, the holding register and both sides of every FIFO.
-       It withholds cfg_ack
+       adc_phase low, SWITCH_c to IDLE, STATUS failed cleared, queue and
+       search cleared). Through its copy on clk_bb, the holding register and
+       both sides of every FIFO. It withholds cfg_ack
      - channel-table contents, the control port's stored access
    * - rst_bb_n
      - modem port, holding register, FIFO write sides, and through its copy
@@ -702,12 +763,53 @@ reset.
      - control port front end, cfg_ack, cfg_rdata, cfg_irq
      - every register, the channel table, and a running switch
 
-An access whose request has reached the clk_qtr side when rst_cfg_n asserts
-is completed there, but its cfg_ack is never given. Otherwise the access is
-not performed. An access interrupted by rst_cfg_n is thus performed exactly
-once or not at all, and never becomes a different access, because the stored
-address, data and write flag have no reset and load only while the port is
-idle. The host must not count on either outcome and should read back.
+DSP reset
+~~~~~~~~~
+
+rst_dsp_n reaches the DSP logic in two parts. The carriers, the FIFO read
+sides and reference scheduler, the ADC register, the summer, the DAC register
+and adc_phase are cleared asynchronously as soon as the pin falls. None of
+them sets up a channel-table access, so an assertion between two clock edges
+is harmless there. The control group is the logic that can set up a table
+access: the clk_qtr side of the control port, the register bank, the
+sequencer, the table port, the search and the CORDIC. It is cleared by the
+control reset, which asserts on a clk_qtr edge:
+
+1. Two stages on clk_dsp synchronize the pin, which takes two or three
+   clk_dsp edges.
+2. At the next clk_qtr edge (k1) the table stop flag falls. The SRAM enable
+   is low from k1 on, so the last access the macro can perform is at k1, and
+   it was set up before any part of the control group was cleared.
+3. At the following clk_qtr edge (k2) the control reset asserts, one clk_qtr
+   cycle after the stop.
+4. From the clk_dsp edge after k2 the divider counter is held at 0, and
+   clk_half and clk_qtr pulse on every clk_dsp edge until e1 (see Release).
+
+Up to k2 the divider keeps its normal phase, so the control group runs on
+full clk_qtr cycles until it is in reset. k1 is at most the seventh and k2 at
+most the eleventh clk_dsp edge after the assertion. adc_phase is low from the
+assertion until e6, and clk_half and clk_qtr never give a pulse shorter than
+half a clk_dsp period. The control reset is released at e5 with the rest of
+the top's DSP logic. The SRAM's enable, write, address and data registers
+have no reset.
+
+Control port reset
+~~~~~~~~~~~~~~~~~~
+
+The control front end stores the address, data and write flag of an access
+in registers without reset, which load only while its permit flag is high.
+rst_cfg_n clears the permit flag, and the request edge clears it. It is set
+again when the port sees the acknowledge of its own request, and after a
+reset only once the request flag and the synchronized acknowledge have both
+been low. On the clk_qtr side an access that has been seen there runs until
+it is done, even if the request falls.
+
+An access whose request has reached the clk_qtr synchronizer when rst_cfg_n
+asserts is therefore completed there with its own address and data, but its
+cfg_ack is never given. Otherwise the access is not performed. An access
+interrupted by rst_cfg_n is performed exactly once or not at all, and never
+becomes a different access. The host must not count on either outcome and
+should read back.
 
 An access pending when rst_dsp_n asserts, or requested while it holds, is
 performed after the DSP logic leaves reset and is then acknowledged. Any
@@ -734,22 +836,29 @@ one for the asynchronous phase). The testbench uses these lengths.
      - what sets the length
      - minimum low time
    * - rst_dsp_n
-     - the control port's acknowledge synchronizer on clk_cfg must show the
-       cleared acknowledge before cfg_ack is released (3 clk_cfg cycles,
-       60 ns). Rounded to three clk_qtr periods
+     - the control reset must assert and the divider must be held before the
+       first stage sees the pin high. k2 is at most the eleventh clk_dsp
+       edge after the assertion, so the pin must stay low through it. The
+       control port's acknowledge synchronizer then shows the cleared
+       acknowledge (3 clk_cfg cycles after k2, at most 124 ns after the
+       assertion) before cfg_ack can rise again (two clk_cfg edges after
+       e5, at least 138 ns after the assertion)
      - 12 clk_dsp cycles (69.4 ns)
    * - rst_bb_n
      - the FIFO read sides on clk_qtr (three clk_qtr periods, 69.4 ns). Their
        copy asserts asynchronously, so this is margin, not a clocked path
      - 7 clk_bb cycles (70 ns)
    * - rst_cfg_n
-     - an access in flight must finish on the clk_qtr side and drop its
-       acknowledge. The worst case is a write to a carrier register whose
-       request reaches the second synchronizer stage at the first clk_qtr
-       edge after the assertion. Up to 8 cycles of waiting for the
-       configuration bus, the access edge and the acknowledge drop follow,
-       so the acknowledge is low after the eleventh clk_qtr edge (254.6 ns).
-       A channel-table access ends after the sixth
+     - an access whose request reached the clk_qtr synchronizer must be
+       completed and its acknowledge dropped before the acknowledge
+       synchronizer on clk_cfg leaves reset, so that the permit flag is set
+       only on the final idle state. The worst case is a carrier register
+       write whose request is in the first stage at the assertion. It is
+       seen at the first clk_qtr edge after the assertion, waits up to
+       8 cycles for the configuration bus, is done at the ninth edge and
+       drops its acknowledge at the tenth (231.5 ns). A channel-table access
+       ends after the sixth. 13 clk_cfg cycles leave one clk_qtr cycle of
+       margin
      - 13 clk_cfg cycles (260 ns)
 
 Release
@@ -759,8 +868,8 @@ Below, e0 is the first clk_dsp edge at which the first stage of the DSP reset
 synchronizer samples rst_dsp_n high, and en is the n-th clk_dsp edge after e0.
 b0 and c0 are the same for rst_bb_n on clk_bb and rst_cfg_n on clk_cfg.
 
-While the first DSP synchronizer stage is low, the divider counter is held at
-0, and clk_half and clk_qtr rise on every clk_dsp edge. The counter starts at
+From the clk_dsp edge after k2 until e0, the divider counter is held at 0,
+and clk_half and clk_qtr rise on every clk_dsp edge. The counter starts at
 e0. The DSP logic is released at the first clk_qtr edge after the synchronizer
 output goes high, which is e5. So the release is always six clk_dsp edges
 after e0, and every release leaves the divider in the same phase.
@@ -798,10 +907,10 @@ adc_phase is low from the assertion of rst_dsp_n until e6.
    * - after
      - first transfer
    * - rst_cfg_n
-     - the request edge is c4 at the earliest, for a reset of minimum length
-       or longer. A cfg_req still high at the release is taken at c4 as a
-       new access. After a shorter reset the port waits until the old
-       acknowledge is seen low
+     - the permit flag is set at c4 and the request edge is c5 at the
+       earliest, for a reset of minimum length or longer. A cfg_req still
+       high at the release is taken at c5 as a new access. After a shorter
+       reset the port waits until the old acknowledge is seen low
    * - rst_dsp_n
      - the control port takes a request at once, but the access edge is e17
        at the earliest, and cfg_ack rises at the third or fourth clk_cfg

@@ -233,10 +233,17 @@ SRAM's 0.4 ns minimum pulse.
 
 The gates latch their enable while clk_dsp is low, so the counter value after
 one edge decides whether the next edge passes: clk_half passes when the
-counter reads 0 or 2 and clk_qtr when it reads 0. The counter is held at 0
-from the first stage of the DSP reset synchronizer, which makes it known from
-the first edge and makes both divided clocks pulse on every clk_dsp edge
-during reset. adc_phase is a clk_dsp register loaded with the counter's low
+counter reads 0 or 2 and clk_qtr when it reads 0. The counter has no
+asynchronous clear, because a clear between two edges could move a gate's
+enable while its latch closes and cut a clk_dsp pulse short. It is cleared
+through its D input, so it changes only just after a clk_dsp edge. The clear
+asserts with the control reset (see Resets), which is a clk_qtr register, and
+is released by the first stage of the DSP reset synchronizer at e0, so the
+counter flops sample that release one full clk_dsp cycle after the first
+stage, like a second stage. While the clear holds, both divided clocks pulse
+on every clk_dsp edge. Before the control reset has asserted, the divider
+keeps its normal phase, so logic that is still running never sees a short
+clk_qtr cycle. adc_phase is a clk_dsp register loaded with the counter's low
 bit.
 
 The SDC puts create_generated_clock -edges {1 2 5} (clk_half) and
@@ -303,13 +310,26 @@ Resets
 ======
 
 Each reset asserts asynchronously and is released synchronously in every
-domain it reaches. We use these synchronizers:
+domain it reaches, except the control reset below, whose assertion is
+synchronized as well. We use these synchronizers:
 
 * rst_dsp_n: two stages on clk_dsp, then a release register that loads the
   synchronizer output only on clk_qtr edges. The DSP logic therefore leaves
   reset on a clk_qtr edge, six clk_dsp edges after the first stage samples
   the pin high, and always in the same divider phase. Each carrier gets its
   rst_n from one more clk_dsp register near its port.
+* control reset: the part of the DSP logic that can set up a channel-table
+  access (clk_qtr side of the control port, register bank, sequencer, table
+  port, search and CORDIC) is cleared by a copy of rst_dsp_n whose
+  assertion is synchronized. A separate two-stage synchronizer on clk_dsp
+  (cll_sync2, without reset) feeds a table stop register on clk_qtr, which
+  holds the SRAM enable low, and one clk_qtr edge later a second register
+  asserts the control reset. The control reset is the OR of that register
+  and the release register, and the divider clear is the OR of the same
+  register and the first stage. Each therefore asserts when the synchronized
+  register falls, the other input having fallen already, and is released
+  with the ordinary release, so the whole top leaves reset on the same edge
+  as before.
 * rst_bb_n: two stages on clk_bb. Its input is the pin ANDed with the
   released DSP reset, so a reset on either side resets the FIFO write sides
   and the holding register.
@@ -322,17 +342,25 @@ domain it reaches. We use these synchronizers:
   reset on clk_cfg withholds cfg_ack while the DSP logic is in reset.
 
 The control front end's stored address, data and write flag have no reset and
-load only while the port is idle. Its acknowledge synchronizer resets to 1, so
-after rst_cfg_n the port raises no request until the clk_qtr side has dropped
-the acknowledge of an old access. An access whose request reached clk_qtr
-completes there, and a reset on the control side alone never turns it into a
-different access.
+load only while its permit flag is high. The flag is cleared by rst_cfg_n and
+at each request edge, and set when the port sees the acknowledge of its own
+request, or after a reset once the request flag and the synchronized
+acknowledge are both low. The acknowledge synchronizer resets to 1, and the
+clk_qtr side keeps an access it has seen until it is done, even when the
+request falls. The minimum rst_cfg_n length lets such an access finish and
+drop its acknowledge before the synchronizer leaves reset, so an access whose
+request reached clk_qtr completes there, and a reset on the control side
+alone never turns it into a different access.
 
-The channel table keeps its contents through every reset. Its SRAM inputs are
-registered without reset, and a copy of the reset sampled on the table's own
-edge blocks an access that the registers set up when the reset arrived. The
-macro's controls thus never move between clock edges, and an entry is written
-completely or not at all.
+The channel table keeps its contents through every reset. Its SRAM enable,
+write, address and data registers have no reset. The table stop flag holds
+the enable low from one clk_qtr edge before the control reset asserts, and
+no logic that sets up table accesses is cleared asynchronously, so the
+macro's inputs never move between clock edges and an entry is written
+completely or not at all. The carriers, the FIFO read sides, the ADC
+register, the summer, the DAC register and adc_phase keep their asynchronous
+assertion. None of them reaches the table within the few cycles before the
+stop, so a reset between two edges is harmless there.
 
 What each reset clears, its minimum length and the first transfer after it
 are given in the chapter Ports and registers.
@@ -381,6 +409,23 @@ reference SRAM at n and the feedback SRAM at n + j in the same cycle
 best lag j*. The sequencer applies and writes back absolute values, φ0 + θ
 (mod 2^16) and L0 + j* clamped to 0 to 63, and closes the loop with the
 integrator preloaded so that the output doesn't step.
+
+The lag score is normalized. An unnormalized score grows with the feedback
+energy in the window, so a reference whose envelope rises over the capture
+makes the largest lag win and the trained lag runs away over repeated
+switches. The search therefore also accumulates the feedback energy E_j of
+each lag window and the reference energy E_ref, and picks the lag with the
+largest ``|s_j|^2 / E_j``, compared by cross-multiplication with a sequential
+multiplier that works during the next lag's 512 cycles.
+
+A training is used only if it is valid: E_ref must reach a minimum
+(TRAIN.energy_min), and the best lag's normalized correlation must be at
+least 1/32. Otherwise a switch with a silent reference would overwrite a good
+table entry with an arbitrary phase and lag. After an invalid training the
+sequencer applies and writes back nothing, closes the loop on the table's φ0,
+L0 and gain, marks the carrier's training as failed, and retries the capture
+and search after TRAIN.retry clk_qtr cycles until a training is valid or a
+new switch cancels it.
 
 Timing:
 
@@ -457,12 +502,30 @@ The last two channels of the second row lie 6.4 MHz from 21.6 MHz, where the
 down-converter's mixing image also reaches the loop (datapath chapter,
 Decimator).
 
-So we require at least 128 channels (3.2 MHz) between any two carriers that
-are closed or switching at the same time, with the default settings, and the
-workload run uses that spacing. Four carriers then span at least 9.6 MHz, and
-the outer ones should stay within about 4.8 MHz of 21.6 MHz. Closer spacing
-needs a channel filter in the feedback path ahead of the error. The design
-has no such filter, and this remains an open limitation.
+The requirements allow any four 25 kHz channels, adjacent ones included, so
+this is an open fault of the design and not a rule for its users. With
+carriers one channel apart, test=adjacent measures feedback amplitudes of 117
+and 143 against 300 and 250 expected, with both loops in the limit, and a
+carrier trained beside a closed neighbour one channel up writes back a phase
+about 14 to 20 degrees from the plant's. Both are listed misses of the
+testbench. Until the fix below is built, the workload run keeps its carriers
+128 channels (3.2 MHz) apart, and four carriers then span at least 9.6 MHz.
+
+A channel filter in the feedback path cannot serve, because a filter narrow
+enough to reject a carrier 25 kHz away adds far more than the 7 clk_dsp cycles
+left in the loop latency. The fix that the specification sets instead, not
+built yet, is to take the other carriers out of each loop's error:
+
+* Each carrier exports its interpolated reference rotated by its own feedback
+  NCO phase, and the top sums the four.
+* Each carrier rotates that sum back by its own feedback NCO phase and
+  subtracts it, less its own reference, from its error, so that a settled
+  neighbour leaves no error at its frequency offset.
+* The same correction applies to the feedback that the capture SRAM stores,
+  so that a training sees only its own carrier's path.
+* The rotations use the NCO phase at the decimator's centre tap, with the
+  reference delayed to match, and the output headroom is derived and tested at
+  the smallest spacing.
 
 Floorplan
 =========
@@ -677,9 +740,22 @@ set_false_path -hold. Behind each crossing there is either a Gray-coded
 pointer or counter, a synchronized single bit, or data held stable by the
 protocol until a synchronized flag has crossed (the FIFO words, the control
 port's stored access and its read data). The maximum delay keeps the bits of
-one Gray word, or one held word, within a source period of each other. There
-is no other exception: every path among clk_dsp, clk_half and clk_qtr is
-timed single-cycle, and there is no false path or multicycle inside a clock.
+one Gray word, or one held word, within a source period of each other.
+
+Every functional path among clk_dsp, clk_half and clk_qtr is timed
+single-cycle. The only other exceptions concern the scan path, whose flops
+select SCD when scan_en is high and D when it is low (the scan cell's
+function):
+
+* In ``func``, chain links between clk_bb or clk_cfg and the DSP clocks, or
+  between clk_bb and clk_cfg, are false paths to the capturing SCD pins, since
+  no flop selects SCD there.
+* In ``shift``, the functional D inputs are bounded by the clk_qtr period
+  (23.148 ns) with clock latency ignored, and have no hold check, since no flop
+  selects D there.
+* In ``func``, the top's scan_in ports get 10% of clk_dsp outside the block,
+  because they run straight into u_carrier0, whose own budget leaves 60%
+  outside it, and carry no data while scan_en is low.
 
 Verification
 ============
@@ -688,6 +764,7 @@ The datapath chapter and the Python reference model come before the RTL. The
 self-checking top-level testbench is written from these chapters, drives the
 four carriers through a plant model that closes the loops, and runs as
 separate named runs (workload, switch, regs, resets, cfg_reset, modem,
-fullscale, switch_cancel). The workload run drives all four carriers at
+fullscale, switch_cancel, envelope_lag, table_reset, adjacent,
+silent_switch). The workload run drives all four carriers at
 2.7 MS/s and reports loop_latency_cycles, retrain_cycles and search_lags. The
 carrier's sign-off uses the same testbench, observed at u_carrier0.

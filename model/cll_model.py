@@ -34,6 +34,9 @@ CAPTURE_WORDS = 512
 
 CORDIC_ITERATIONS = 16
 CORDIC_INPUT_SHIFT = 12
+SCORE_SHIFT = 12
+ENERGY_MIN_DEFAULT = 128  # TRAIN.energy_min, reference energy in units of 2^16
+CORRELATION_SHIFT = 10  # rho_min^2 = 2^-10
 CORDIC_ANGLES = [int(round((1 << 20) * math.atan(2.0 ** -i) / (2 * math.pi)))
                  for i in range(CORDIC_ITERATIONS)]
 
@@ -363,14 +366,28 @@ class System:
 # SEARCH AND CORDIC
 
 def search_lag(ref_words, fb_words, lag):
+    """Return (re, im, feedback energy) of one lag over the 448-term window."""
     acc_re = 0
     acc_im = 0
+    energy = 0
     for n in range(TERM_FIRST, TERM_LAST + 1):
         r_i, r_q = ref_words[n]
         f_i, f_q = fb_words[n + lag]
         acc_re += r_i * f_i + r_q * f_q
         acc_im += r_q * f_i - r_i * f_q
-    return acc_re, acc_im
+        energy += f_i * f_i + f_q * f_q
+    return acc_re, acc_im, energy
+
+
+def reference_energy(ref_words):
+    return sum(i * i + q * q for i, q in ref_words[TERM_FIRST:TERM_LAST + 1])
+
+
+def score_terms(acc_re, acc_im, energy):
+    """Squared score S(j) on the CORDIC's scaled inputs and the truncated energy F(j)."""
+    x = acc_re >> SCORE_SHIFT
+    y = (-acc_im) >> SCORE_SHIFT
+    return x * x + y * y, energy >> SCORE_SHIFT
 
 
 def cordic(acc_re, acc_im):
@@ -391,17 +408,51 @@ def cordic(acc_re, acc_im):
     return theta, x
 
 
-def search(ref_words, fb_words):
-    """Return (best lag, theta, per-lag list of (re, im, theta, magnitude))."""
-    results = []
+class SearchResult:
+    def __init__(self, lag, theta, valid, scaled_ref, lags):
+        self.lag = lag
+        self.theta = theta
+        self.valid = valid
+        self.scaled_ref = scaled_ref
+        self.lags = lags  # per lag: (re, im, energy, theta, magnitude, S, F)
+
+
+def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT):
+    """Lag choice by S(j)/F(j) through cross-multiplication, and the validity test."""
+    lags = []
     best = None
     for lag in range(LAG_FIRST, LAG_FIRST + LAG_COUNT):
-        acc_re, acc_im = search_lag(ref_words, fb_words, lag)
+        acc_re, acc_im, energy = search_lag(ref_words, fb_words, lag)
         theta, magnitude = cordic(acc_re, acc_im)
-        results.append((acc_re, acc_im, theta, magnitude))
-        if best is None or magnitude > results[best - LAG_FIRST][3]:
+        square, scaled = score_terms(acc_re, acc_im, energy)
+        lags.append((acc_re, acc_im, energy, theta, magnitude, square, scaled))
+        if scaled == 0:
+            continue
+        if best is None:
             best = lag
-    return best, results[best - LAG_FIRST][2], results
+            continue
+        best_square, best_scaled = lags[best - LAG_FIRST][5:7]
+        if square * best_scaled > best_square * scaled:
+            best = lag
+    energy_ref = reference_energy(ref_words)
+    scaled_ref = energy_ref >> SCORE_SHIFT
+    if best is None:
+        return SearchResult(LAG_FIRST, 0, False, scaled_ref, lags)
+    best_square, best_scaled = lags[best - LAG_FIRST][5:7]
+    valid = (energy_ref >> 16) >= energy_min and (best_square << CORRELATION_SHIFT) >= scaled_ref * best_scaled
+    return SearchResult(best, lags[best - LAG_FIRST][3], valid, scaled_ref, lags)
+
+
+def normalized_correlation(result):
+    square, scaled = result.lags[result.lag - LAG_FIRST][5:7]
+    return math.sqrt(square / max(result.scaled_ref * scaled, 1))
+
+
+def search_by_magnitude(ref_words, fb_words):
+    """The unnormalized choice that the normalized score replaces, for comparison only."""
+    magnitudes = [abs(complex(*search_lag(ref_words, fb_words, lag)[:2]))
+                  for lag in range(LAG_FIRST, LAG_FIRST + LAG_COUNT)]
+    return LAG_FIRST + magnitudes.index(max(magnitudes))
 
 
 # STIMULUS
@@ -459,7 +510,7 @@ def capture(carrier, start, lag):
 
 
 def open_loop_training(plant, fcw_tx, phase0, lag0, reference, gain=1023, settle=64):
-    """Open the loop, capture, search; returns (system, carrier, j*, theta, capture words)."""
+    """Open the loop, capture, search; returns (system, carrier, search result, capture words)."""
     system, carrier = new_system(plant, fcw_tx, gain)
     carrier.phase_offset = phase0
     carrier.mode = MODE_OPEN
@@ -468,8 +519,8 @@ def open_loop_training(plant, fcw_tx, phase0, lag0, reference, gain=1023, settle
     edges = 4 * (start + lag0 + CAPTURE_WORDS + 2)
     system.run(edges)
     ref_words, fb_words = capture(carrier, start, lag0)
-    best, theta, _ = search(ref_words, fb_words)
-    return system, carrier, best, theta, ref_words, fb_words
+    result = search(ref_words, fb_words)
+    return system, carrier, result, ref_words, fb_words
 
 
 def closed_loop(plant, fcw_tx, reference, samples, phase_offset, gain=DEFAULT_GAIN,
@@ -596,37 +647,129 @@ def check_cordic(checker):
     checker.expect(worst <= 2.0, f"CORDIC angle of conj(acc) within {worst:.2f} LSB over 2000 random vectors, |acc| 2^26 to 2^40")
 
 
+def envelope_reference(count, amplitude, frequency, rise_first, rise_last):
+    """A tone whose amplitude rises linearly from a tenth to full between two samples."""
+    samples = []
+    for m in range(count):
+        share = min(max((m - rise_first) / (rise_last - rise_first), 0.0), 1.0)
+        scale = amplitude * (0.1 + 0.9 * share)
+        angle = 2 * math.pi * frequency * m / 2.7e6
+        samples.append((int(round(scale * math.cos(angle))), int(round(scale * math.sin(angle)))))
+    return samples
+
+
+ENVELOPE_PLANT = (7, -0.6)  # delay, rotation
+ENVELOPE_LAG0 = 10
+
+
+def envelope_case():
+    """Training on a rising 3.1 kHz tone; returns the result, the unnormalized choice and the captures."""
+    plant = Plant(delay=ENVELOPE_PLANT[0], gain=0.25, rotation=ENVELOPE_PLANT[1])
+    reference = envelope_reference(200, 4000, 3.1e3, 11, 45)
+    _, _, result, ref_words, fb_words = open_loop_training(plant, channel_fcw(-1.0125e6), 0, ENVELOPE_LAG0, reference)
+    return result, search_by_magnitude(ref_words, fb_words), ref_words, fb_words
+
+
 def check_search(checker, bad):
     reference = training_reference(200, 4000, 11)
     fcw_tx = channel_fcw(-1.0125e6)
     cases = [(3, 1.0, 0, 9), (7, -2.3, 12000, 10), (19, 2.9, 40000, 13), (11, 0.4, 5000, 4)]
     for delay, rotation, phase0, lag0 in cases:
         plant = Plant(delay=delay, gain=0.25, rotation=rotation)
-        _, _, best, theta, _, _ = open_loop_training(plant, fcw_tx, phase0, lag0, reference)
+        _, _, result, _, _ = open_loop_training(plant, fcw_tx, phase0, lag0, reference)
+        best, theta = result.lag, result.theta
         true_lag = (33 + delay) / 4
         expected = expected_rotation(plant, fcw_tx, phase0)
         error = phase_error(theta, expected)
         lag_ok = abs(lag0 + best - true_lag) <= 0.5
-        checker.expect(lag_ok and abs(error) <= 64,
+        checker.expect(lag_ok and abs(error) <= 64 and result.valid,
                        f"search, plant delay {delay} rotation {rotation:+.1f} rad, phi0 {phase0}, L0 {lag0}: "
                        f"j* {best:+d} (L0 + j* = {lag0 + best}, true {true_lag:g}), theta {theta} "
-                       f"(expected {expected:.0f}, error {error:+.1f} LSB)")
+                       f"(expected {expected:.0f}, error {error:+.1f} LSB), valid {result.valid}")
 
     # narrowband channel signal: theta still right, lag not resolved
     plant = Plant(delay=7, gain=0.25, rotation=-1.1)
     tone = tone_reference(200, 4000, 3.1e3)
-    _, _, best, theta, _, _ = open_loop_training(plant, fcw_tx, 0, 10, tone)
+    _, _, result, _, _ = open_loop_training(plant, fcw_tx, 0, 10, tone)
+    best, theta = result.lag, result.theta
     error = phase_error(theta, expected_rotation(plant, fcw_tx, 0))
     lag_miss = abs(10 + best - (33 + 7) / 4)
     bound = 64 + 3.1e3 * (lag_miss + 1) / 43.2e6 * PHASE_CIRCLE
-    checker.expect(abs(error) <= bound,
+    checker.expect(abs(error) <= bound and result.valid,
                    f"search on a 3.1 kHz tone: theta error {error:+.1f} LSB, bound {bound:.0f} for a lag miss of "
                    f"{lag_miss:g} (j* {best:+d}; a 25 kHz channel signal does not resolve the lag)")
 
+    # rising envelope: the unnormalized magnitude runs to the last lag, the normalized score does not
+    result, unnormalized, _, _ = envelope_case()
+    true_lag = (33 + ENVELOPE_PLANT[0]) / 4
+    miss = abs(ENVELOPE_LAG0 + result.lag - true_lag)
+    checker.expect(unnormalized == LAG_FIRST + LAG_COUNT - 1 and miss <= 2 and result.valid,
+                   f"search on a 3.1 kHz tone rising from 0.1 to 1 over the capture: j* {result.lag:+d} "
+                   f"({miss:g} from the true lag), unnormalized magnitude picks {unnormalized:+d}")
+
+    # A constant-phase reference whose envelope changes by 10% carries no lag, so j* scatters.
+    for change in (0.1, -0.1):
+        for angle in (0.6, 1.3):
+            ramp = [min(max(m - 11, 0), 34) / 32.0 for m in range(200)]
+            flat = [(int(round(2000 * (1 + change * r) * math.cos(angle))),
+                     int(round(2000 * (1 + change * r) * math.sin(angle)))) for r in ramp]
+            _, _, result, ref_words, fb_words = open_loop_training(
+                Plant(delay=31, gain=0.25, rotation=0.7), fcw_tx, 0, 16, flat, gain=256)
+            scores = [lag[5] / max(lag[6], 1) for lag in result.lags]
+            print(f"INFO constant phase {angle} rad, envelope {change:+.0%} over the capture: j* {result.lag:+d} "
+                  f"(true 0), unnormalized {search_by_magnitude(ref_words, fb_words):+d}, score spread over the "
+                  f"lags {(max(scores) - min(scores)) / max(scores):.1e}")
+
+    # silent or weak reference, and a transmitter that is off: invalid
+    _, _, ref_words, fb_words = envelope_case()
+    silent = search([(0, 0)] * CAPTURE_WORDS, fb_words)
+    quiet = search([(i // 64, q // 64) for i, q in ref_words], fb_words)
+    _, _, dark, _, _ = open_loop_training(Plant(delay=7, gain=0.0), fcw_tx, 0, 10, reference)
+    checker.expect(not silent.valid and not quiet.valid and not dark.valid,
+                   f"validity: silent reference valid {silent.valid}, reference at 1/64 scale (E_ref >> 16 = "
+                   f"{quiet.scaled_ref >> 4}, minimum {ENERGY_MIN_DEFAULT}) valid {quiet.valid}, plant gain 0 "
+                   f"valid {dark.valid}")
+
+    # A feedback at the reference's frequency that does not contain it passes the correlation
+    # limit, because the window holds only about 28 independent reference samples.
+    unrelated_reference = training_reference(200, 4000, 29)
+    _, _, _, other_ref, _ = open_loop_training(Plant(delay=7, gain=0.25), fcw_tx, 0, 10, unrelated_reference)
+    _, _, _, _, own_fb = open_loop_training(Plant(delay=7, gain=0.25), fcw_tx, 0, 10, reference)
+    unrelated = search(other_ref, own_fb)
+    print(f"INFO unrelated reference at the same frequency: normalized correlation "
+          f"{normalized_correlation(unrelated):.3f}, valid {unrelated.valid} (not rejected)")
+
+    # Carrier 0 trains at GAIN 256 beside three carriers at GAIN 1023, 3.2 MHz apart, whose
+    # feedback is 16 times stronger each, as closed carriers beside a training one are. With its
+    # own transmitter off, only the others reach the feedback.
+    for own_gain in (256, 0):
+        carriers = []
+        for index, offset in enumerate((-4.8e6, -1.6e6, 1.6e6, 4.8e6)):
+            carrier = Carrier()
+            carrier.load(LOAD_EDGE, channel_fcw(offset), 2 * channel_fcw(offset))
+            carrier.mode = MODE_OPEN
+            carrier.gain = own_gain if index == 0 else 1023
+            carriers.append(carrier)
+        system = System(carriers, Plant(delay=7, gain=0.25, rotation=0.3))
+        for index in range(4):
+            system.set_reference(index, training_reference(200, 1500, 40 + index), FIRST_REFERENCE_EDGE)
+        start = (FIRST_REFERENCE_EDGE + 64 * 8) // 4 + 64
+        system.run(4 * (start + 10 + CAPTURE_WORDS + 2))
+        shared = search(*capture(carriers[0], start, 10))
+        if own_gain:
+            checker.expect(shared.valid and abs(shared.lag) <= 1,
+                           f"carrier 0 at GAIN 256 beside three carriers at GAIN 1023: j* {shared.lag:+d} (true 0), "
+                           f"normalized correlation {normalized_correlation(shared):.4f} "
+                           f"(limit {2 ** (-CORRELATION_SHIFT / 2):.4f}), valid {shared.valid}")
+        else:
+            checker.expect(not shared.valid,
+                           f"carrier 0 off beside three carriers at GAIN 1023: normalized correlation "
+                           f"{normalized_correlation(shared):.4f}, valid {shared.valid}")
+
     # closing after the search cancels the rotation
     plant = Plant(delay=7, gain=0.25, rotation=2.0)
-    _, _, best, theta, _, _ = open_loop_training(plant, fcw_tx, 0, 10, reference)
-    applied = (-theta if bad else theta) % PHASE_CIRCLE
+    _, _, result, _, _ = open_loop_training(plant, fcw_tx, 0, 10, reference)
+    applied = (-result.theta if bad else result.theta) % PHASE_CIRCLE
     residual = phase_error(0, expected_rotation(plant, fcw_tx, applied))
     checker.expect(abs(residual) <= 64, f"PHASE += theta leaves a residual rotation of {residual:+.1f} LSB")
     return applied

@@ -59,15 +59,19 @@ def open_loop_case():
     return reference, ref_words, tx_words, dac_words
 
 
+def result_words(result):
+    """RESULT register layout with the training verdict in bit 31, then G."""
+    word = (int(result.valid) << 31) | (model.to_unsigned(result.lag, 6) << 16) | result.theta
+    return [word, result.scaled_ref]
+
+
 def search_case():
     reference = model.training_reference(200, 4000, 11)
-    _, _, best, theta, ref_words, fb_words = model.open_loop_training(
+    _, _, result, ref_words, fb_words = model.open_loop_training(
         SEARCH_PLANT, SEARCH_FCW_TX, SEARCH_PHASE0, SEARCH_LAG0, reference)
-    _, _, results = model.search(ref_words, fb_words)
-    result = (1 << 31) | (model.to_unsigned(best, 6) << 16) | theta
-    magnitudes = [r[3] for r in results]
+    scores = [(lag[5] << 32) | lag[6] for lag in result.lags]
     return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
-            result, magnitudes, best, theta)
+            result, scores)
 
 
 def main():
@@ -83,15 +87,21 @@ def main():
     write_words(os.path.join(args.out, "model_tx_open.hex"), tx_words, 4)
     write_words(os.path.join(args.out, "model_dac_open.hex"), dac_words, 4)
 
-    search_ref, search_fb, result, magnitudes, best, theta = search_case()
+    search_ref, search_fb, result, scores = search_case()
     write_words(os.path.join(args.out, "model_search_ref.hex"), search_ref, 8)
     write_words(os.path.join(args.out, "model_search_fb.hex"), search_fb, 8)
-    write_words(os.path.join(args.out, "model_search_lags.hex"), magnitudes, 8)
-    write_words(os.path.join(args.out, "model_search_result.hex"), [result], 8)
+    write_words(os.path.join(args.out, "model_search_lags.hex"), scores, 24)
+    write_words(os.path.join(args.out, "model_search_result.hex"), result_words(result), 8)
+
+    envelope, _, envelope_ref, envelope_fb = model.envelope_case()
+    write_words(os.path.join(args.out, "model_envelope_ref.hex"), [model.pack_iq(i, q) for i, q in envelope_ref], 8)
+    write_words(os.path.join(args.out, "model_envelope_fb.hex"), [model.pack_iq(i, q) for i, q in envelope_fb], 8)
+    write_words(os.path.join(args.out, "model_envelope_result.hex"), result_words(envelope), 8)
 
     print(f"reference {len(reference)} samples, interpolated {len(ref_words)}, tx {len(tx_words)}, "
           f"dac {len(dac_words)}")
-    print(f"search j* {best:+d} theta {theta} result word {result:08x}")
+    print(f"search j* {result.lag:+d} theta {result.theta} valid {result.valid}, "
+          f"envelope j* {envelope.lag:+d} theta {envelope.theta} valid {envelope.valid}")
 
 
 if __name__ == "__main__":

@@ -15,6 +15,7 @@ module cll_chan_seq
   input  logic [31:0]              chan_step,
   input  logic                     fb_invert,
   input  logic [7:0]               loop_shifts,
+  input  logic [15:0]              retry_cycles,
   input  logic [PHASE_WIDTH-1:0]   shadow_phase [CARRIERS],
   input  logic [GAIN_WIDTH-1:0]    shadow_gain [CARRIERS],
   input  logic [LAG_WIDTH-1:0]     shadow_cap_lag [CARRIERS],
@@ -39,6 +40,7 @@ module cll_chan_seq
   output logic [1:0]               search_carrier,
   input  logic                     search_active,
   input  logic                     search_done,
+  input  logic                     search_valid,
   input  logic [PHASE_WIDTH-1:0]   search_theta,
   input  logic [LAG_WIDTH-1:0]     search_lag,
 
@@ -48,6 +50,8 @@ module cll_chan_seq
   output logic [PHASE_WIDTH-1:0]   result_theta [CARRIERS],
   output logic [LAG_WIDTH-1:0]     result_lag [CARRIERS],
   output logic [CARRIERS-1:0]      result_valid,
+  output logic [CARRIERS-1:0]      train_failed,
+  output logic                     train_fail_event,
   output logic [15:0]              retrain_cycles
 );
 
@@ -61,6 +65,7 @@ module cll_chan_seq
   localparam logic [3:0] S_SEARCH  = 4'd6;
   localparam logic [3:0] S_APPLY   = 4'd7;
   localparam logic [3:0] S_CLOSED  = 4'd8;
+  localparam logic [3:0] S_RETRY   = 4'd9;
 
   // CAPTURE STEPS
   localparam logic [1:0] C_WAIT_SRAM = 2'd0;
@@ -73,7 +78,9 @@ module cll_chan_seq
     E_SETUP,
     E_WRITE,
     E_APPLY_EDGE,
-    E_APPLY_CLOSE
+    E_APPLY_CLOSE,
+    E_FAIL_EDGE,
+    E_REOPEN
   } engine_state_t;
 
   // CARRIER REGISTER NUMBERS
@@ -94,7 +101,8 @@ module cll_chan_seq
   logic [31:0]                frequency_fb;
   logic [31:0]                addend;
   logic [3:0]                 count;
-  logic [5:0]                 settle [CARRIERS];
+  logic [15:0]                countdown [CARRIERS];  // SETTLE and RETRY
+  logic [CARRIERS-1:0]        training_valid;
   logic [1:0]                 capture_step [CARRIERS];
   logic [CARRIERS-1:0]        queued;
   logic [CARRIERS-1:0]        older [CARRIERS];  // older[a][b]: a queued before b
@@ -103,6 +111,7 @@ module cll_chan_seq
   logic [CARRIERS-1:0]        reading;
   logic [CARRIERS-1:0]        setup_ready;
   logic [CARRIERS-1:0]        apply_ready;
+  logic [CARRIERS-1:0]        reopen_ready;
   logic                       pick_valid;
   logic [1:0]                 pick;
   logic                       search_free;
@@ -129,6 +138,7 @@ module cll_chan_seq
       enqueue[c] = (state[c] == S_CAPTURE) & (capture_step[c] == C_RUNNING) & cap_done[c] & ~switch_start[c];
       setup_ready[c] = (state[c] == S_READ) & ~switch_start[c];
       apply_ready[c] = (state[c] == S_APPLY) & ~switch_start[c];
+      reopen_ready[c] = (state[c] == S_RETRY) & (countdown[c] == '0) & ~switch_start[c];
       switch_busy[c] = (state[c] != S_IDLE) & (state[c] != S_CLOSED);
     end
   end
@@ -153,7 +163,7 @@ module cll_chan_seq
     pick_valid = 1'b0;
     pick = 2'd0;
     for (int c = CARRIERS - 1; c >= 0; c--) begin
-      if (setup_ready[c] || apply_ready[c]) begin
+      if (setup_ready[c] || apply_ready[c] || reopen_ready[c]) begin
         pick_valid = 1'b1;
         pick = 2'(c);
       end
@@ -177,6 +187,7 @@ module cll_chan_seq
   // edge after A the control port holds such a switch back for one cycle.
   assign job_cancel = (engine != E_IDLE) & switch_start[job];
   assign apply_edge = (engine == E_APPLY_EDGE) & ~job_cancel;
+  assign train_fail_event = (engine == E_FAIL_EDGE) & ~job_cancel;
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_hold
     assign switch_hold[c] = (engine == E_APPLY_CLOSE) & (job == 2'(c));
@@ -198,7 +209,8 @@ module cll_chan_seq
   end
 
   // CARRIER CONFIGURATION WRITES
-  assign cfg_claim = (engine == E_WRITE) | (engine == E_APPLY_EDGE) | (engine == E_APPLY_CLOSE);
+  assign cfg_claim = (engine == E_WRITE) | (engine == E_APPLY_EDGE) | (engine == E_APPLY_CLOSE) |
+                     (engine == E_FAIL_EDGE) | (engine == E_REOPEN);
 
   always_comb begin
     cfg_write = 1'b0;
@@ -247,10 +259,15 @@ module cll_chan_seq
       cfg_address = R_PHASE;
       cfg_data = 32'(entry[15:0]);
     end
-    if (engine == E_APPLY_CLOSE) begin
+    if (engine == E_APPLY_CLOSE || train_fail_event) begin
       cfg_write = 1'b1;
       cfg_address = R_MODE;
       cfg_data = 32'd2;
+    end
+    if (engine == E_REOPEN && !job_cancel) begin
+      cfg_write = 1'b1;
+      cfg_address = R_MODE;
+      cfg_data = 32'd1;
     end
   end
 
@@ -273,10 +290,14 @@ module cll_chan_seq
             job_channel <= channel[pick];
             count <= 4'd0;
             frequency <= 32'd0;
-            if (apply_ready[pick]) begin
+            if (apply_ready[pick] && training_valid[pick]) begin
               // Formed from the copies before the PHASE write at edge A changes them.
               entry <= {shadow_gain[pick], applied_lag, applied_phase};
               engine <= E_APPLY_EDGE;
+            end else if (apply_ready[pick]) begin
+              engine <= E_FAIL_EDGE;
+            end else if (reopen_ready[pick]) begin
+              engine <= E_REOPEN;
             end else begin
               engine <= E_SETUP;
             end
@@ -338,7 +359,7 @@ module cll_chan_seq
       for (int c = 0; c < CARRIERS; c++) begin
         state[c] <= S_IDLE;
         channel[c] <= '0;
-        settle[c] <= '0;
+        countdown[c] <= '0;
         capture_step[c] <= C_WAIT_SRAM;
         older[c] <= '0;
         result_theta[c] <= '0;
@@ -346,6 +367,8 @@ module cll_chan_seq
       end
       queued <= '0;
       result_valid <= '0;
+      training_valid <= '0;
+      train_failed <= '0;
       cap_start <= '0;
       switch_done <= '0;
       search_run <= 1'b0;
@@ -358,24 +381,33 @@ module cll_chan_seq
       if (engine == E_SETUP && count == 4'd9 && !job_cancel) begin
         state[job] <= S_LOAD;
       end
-      if (engine == E_WRITE && count == 4'd7 && !job_cancel) begin
+      if (((engine == E_WRITE && count == 4'd7) || engine == E_REOPEN) && !job_cancel) begin
         state[job] <= S_SETTLE;
-        settle[job] <= 6'(SETTLE_CYCLES - 1);
+        countdown[job] <= 16'(SETTLE_CYCLES - 1);
       end
       if (engine == E_APPLY_CLOSE) begin
         state[job] <= S_CLOSED;
         result_valid[job] <= 1'b1;
+        train_failed[job] <= 1'b0;
         switch_done[job] <= 1'b1;
       end
+      if (train_fail_event) begin
+        state[job] <= S_RETRY;
+        countdown[job] <= retry_cycles;
+        train_failed[job] <= 1'b1;
+      end
 
-      // Settle and capture
+      // Settle, retry wait and capture
       for (int c = 0; c < CARRIERS; c++) begin
         if (state[c] == S_SETTLE) begin
-          settle[c] <= settle[c] - 6'd1;
-          if (settle[c] == 6'd0) begin
+          countdown[c] <= countdown[c] - 16'd1;
+          if (countdown[c] == '0) begin
             state[c] <= S_CAPTURE;
             capture_step[c] <= C_WAIT_SRAM;
           end
+        end
+        if (state[c] == S_RETRY && countdown[c] != '0) begin
+          countdown[c] <= countdown[c] - 16'd1;
         end
         if (state[c] == S_CAPTURE) begin
           case (capture_step[c])
@@ -426,6 +458,7 @@ module cll_chan_seq
         state[search_carrier] <= S_APPLY;
         result_theta[search_carrier] <= search_theta;
         result_lag[search_carrier] <= search_lag;
+        training_valid[search_carrier] <= search_valid;
       end
 
       // A new switch cancels whatever the carrier was doing
@@ -435,6 +468,7 @@ module cll_chan_seq
           channel[c] <= switch_channel;
           queued[c] <= 1'b0;
           result_valid[c] <= 1'b0;
+          train_failed[c] <= 1'b0;
           if (search_run && search_carrier == 2'(c)) begin
             search_run <= 1'b0;
           end

@@ -4,6 +4,7 @@ module cll_chan_table
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       table_run,  // low from one clk_qtr edge before rst_n
 
   input  logic                       seq_request,
   input  logic                       seq_write,
@@ -32,7 +33,6 @@ module cll_chan_table
   logic                     write_q;
   logic [CHANNEL_WIDTH-1:0] address_q;
   logic [31:0]              write_data_q;
-  logic                     live_q;
   logic                     seq_pending;
   logic                     host_pending;
 
@@ -42,20 +42,19 @@ module cll_chan_table
   assign host_grant = host_request & ~seq_request;
 
   // SRAM CONTROLS
-  // These flops have no reset, so an asynchronous reset never moves the macro's controls
-  // between clock edges. live_q is the reset sampled on the same edge, and it blocks the
-  // access that edge set up when the reset arrived before it, so the table keeps its contents.
+  // These flops have no reset, so a reset never moves the macro's inputs between clock edges.
+  // table_run falls one clk_qtr edge before rst_n, so an access set up while the logic is
+  // being cleared never reaches the macro and the table keeps its contents.
   always_ff @(posedge clk) begin
-    live_q <= rst_n;
     enable_q <= seq_request | host_grant;
     write_q <= seq_request ? seq_write : host_write;
     address_q <= seq_request ? seq_address : host_address;
     write_data_q <= seq_request ? seq_write_data : host_write_data;
   end
 
-  assign sram_enable = enable_q & live_q;
-  assign sram_write = enable_q & live_q & write_q;
-  assign sram_read = enable_q & live_q & ~write_q;
+  assign sram_enable = enable_q & table_run;
+  assign sram_write = enable_q & table_run & write_q;
+  assign sram_read = enable_q & table_run & ~write_q;
   assign sram_address = address_q;
   assign sram_write_data = write_data_q;
 

@@ -2,7 +2,7 @@
 module cll_clkgen (
   input  logic       clk_dsp_root,
   input  logic       test_mode,
-  input  logic       rst_first_n,  // first stage of the DSP reset synchronizer
+  input  logic       rst_divider_n,  // asserted on a clk_qtr edge, released at e0
   input  logic       rst_n,
   output logic       clk_dsp,
   output logic       clk_half,
@@ -37,9 +37,11 @@ module cll_clkgen (
   );
 
   // PHASE COUNTER
-  // The counter sits at zero through reset, so both divided clocks pulse on every clk_dsp edge until release.
-  always_ff @(posedge clk_dsp or negedge rst_first_n) begin
-    if (!rst_first_n) begin
+  // The counter is cleared through its D input, because an asynchronous clear between two edges
+  // could move a gate's enable while its latch closes and cut a pulse short. It sits at zero
+  // through reset, so both divided clocks pulse on every clk_dsp edge until release.
+  always_ff @(posedge clk_dsp) begin
+    if (!rst_divider_n) begin
       phase <= 2'd0;
     end else begin
       phase <= phase + 2'd1;

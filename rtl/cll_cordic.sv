@@ -1,4 +1,4 @@
-// Iterative vectoring CORDIC giving the angle and scaled magnitude of a correlation sum.
+// Iterative vectoring CORDIC giving the angle of a correlation sum.
 module cll_cordic
   import cll_pkg::*;
 (
@@ -8,7 +8,6 @@ module cll_cordic
   input  logic signed [ACC_WIDTH-1:0] x_in,
   input  logic signed [ACC_WIDTH-1:0] y_in,
   output logic                        done,
-  output logic        [31:0]          magnitude,
   output logic        [PHASE_WIDTH-1:0] theta
 );
 
@@ -100,7 +99,6 @@ module cll_cordic
   end
 
   // RESULT
-  assign magnitude = x;
   assign theta = PHASE_WIDTH'((z + 20'd8) >> 4);
 
 endmodule

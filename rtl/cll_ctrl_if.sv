@@ -8,6 +8,7 @@ module cll_ctrl_if
   input  logic                      test_mode,
   input  logic                      rst_cfg_n,
   input  logic                      rst_dsp_n,
+  input  logic                      rst_control_n,
   output logic                      clk_cfg,
 
   input  logic                      cfg_req,
@@ -29,8 +30,11 @@ module cll_ctrl_if
 
   logic                      dsp_alive;
   logic                      request;
+  logic                      permit;
+  logic                      raise;
   logic                      ack_seen;
   logic                      request_seen;
+  logic                      holding;
   logic                      done;
   logic [CFG_DATA_WIDTH-1:0] read_data;
 
@@ -51,11 +55,11 @@ module cll_ctrl_if
   );
 
   // HELD ACCESS
-  // No reset here: a control reset alone must not turn a request already seen on clk_qtr
-  // into a different access, so these load only while the request and the returned
-  // acknowledge are both low.
+  // These have no reset, because a control reset alone must not turn a request already seen
+  // on clk_qtr into a different access. They load only under the permit flag, which a reset
+  // clears and which comes back only once the clk_qtr side is seen idle.
   always_ff @(posedge clk_cfg) begin
-    if (!request && !ack_seen) begin
+    if (permit && !request && !ack_seen) begin
       bus_write <= cfg_write;
       bus_addr <= cfg_addr;
       bus_wdata <= cfg_wdata;
@@ -74,16 +78,29 @@ module cll_ctrl_if
     .q     (ack_seen)
   );
 
+  assign raise = cfg_req & permit & ~request & ~ack_seen & ~cfg_ack;
+
+  // The acknowledge of the port's own request also proves the clk_qtr side done, so the
+  // permit returns at once and back-to-back accesses keep their pace.
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request <= 1'b0;
+      permit <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      if (cfg_req && !request && !ack_seen && !cfg_ack) begin
+      if (raise) begin
         request <= 1'b1;
       end else if (ack_seen) begin
         request <= 1'b0;
+      end
+
+      if (raise) begin
+        permit <= 1'b0;
+      end else if (request && ack_seen) begin
+        permit <= 1'b1;
+      end else if (!request && !ack_seen) begin
+        permit <= 1'b1;
       end
 
       if (request && ack_seen && dsp_alive) begin
@@ -96,20 +113,24 @@ module cll_ctrl_if
   end
 
   // HANDSHAKE ON CLK_QTR
+  // An access that has been seen here is held until it is done, also when a control reset
+  // drops the request meanwhile.
   cll_sync2 u_request_sync (
     .clk   (clk_qtr),
-    .rst_n (rst_dsp_n),
+    .rst_n (rst_control_n),
     .d     (request),
     .q     (request_seen)
   );
 
-  assign bus_valid = request_seen & ~done;
+  assign bus_valid = (request_seen | holding) & ~done;
 
-  always_ff @(posedge clk_qtr or negedge rst_dsp_n) begin
-    if (!rst_dsp_n) begin
+  always_ff @(posedge clk_qtr or negedge rst_control_n) begin
+    if (!rst_control_n) begin
+      holding <= 1'b0;
       done <= 1'b0;
       read_data <= '0;
     end else begin
+      holding <= bus_valid & ~bus_done;
       if (bus_valid && bus_done) begin
         done <= 1'b1;
         read_data <= bus_rdata;

@@ -31,5 +31,7 @@ package cll_pkg;
   localparam logic [31:0] BLOCK_ID = 32'h434C_4C01;
   localparam logic [31:0] CHAN_STEP_RESET = 32'd621378;  // 25 kHz at 172.8 MHz
   localparam int SETTLE_CYCLES = 64;  // clk_qtr cycles in open loop before capture
+  localparam logic [15:0] ENERGY_MIN_RESET = 16'd128;  // reference energy 2^23
+  localparam logic [15:0] RETRY_CYCLES_RESET = 16'd2048;  // clk_qtr cycles
 
 endpackage

@@ -17,6 +17,8 @@ module cll_regs
   output logic [31:0]               chan_base,
   output logic [31:0]               chan_step,
   output logic [7:0]                loop_shifts,
+  output logic [15:0]               energy_min,
+  output logic [15:0]               retry_cycles,
 
   output logic [CARRIERS-1:0]       switch_start,
   output logic [CHANNEL_WIDTH-1:0]  switch_channel,
@@ -31,6 +33,8 @@ module cll_regs
   input  logic [LAG_WIDTH-1:0]      result_lag [CARRIERS],
   input  logic [CARRIERS-1:0]       result_valid,
   input  logic [15:0]               retrain_cycles,
+  input  logic [CARRIERS-1:0]       train_failed,
+  input  logic                      train_fail_event,
 
   input  logic                      sum_clip,
   input  logic                      underflow_event,
@@ -71,7 +75,7 @@ module cll_regs
   localparam logic [CFG_ADDR_WIDTH-1:0] A_CHAN_BASE  = 12'h006;
   localparam logic [CFG_ADDR_WIDTH-1:0] A_CHAN_STEP  = 12'h007;
   localparam logic [CFG_ADDR_WIDTH-1:0] A_LOOP       = 12'h008;
-
+  localparam logic [CFG_ADDR_WIDTH-1:0] A_TRAIN      = 12'h00B;
 
   logic                     access;
   logic                     is_table;
@@ -87,8 +91,9 @@ module cll_regs
   logic [1:0]               cfg_carrier;
   logic [3:0]               cfg_address;
   logic [31:0]              cfg_data;
-  logic [6:0]               irq_status;
-  logic [6:0]               irq_enable;
+  logic [7:0]               irq_status;
+  logic [7:0]               irq_enable;
+  logic [7:0]               irq_events;
   logic [31:0]              low_data;
   logic [31:0]              shadow_data;
   logic [31:0]              fcw_tx [CARRIERS];
@@ -147,13 +152,19 @@ module cll_regs
       chan_base <= '0;
       chan_step <= CHAN_STEP_RESET;
       loop_shifts <= '0;
+      energy_min <= ENERGY_MIN_RESET;
+      retry_cycles <= RETRY_CYCLES_RESET;
     end else if (access && bus_write && is_low) begin
       case (low_index)
         A_CONTROL[5:0]:    fb_invert <= bus_wdata[0];
-        A_IRQ_ENABLE[5:0]: irq_enable <= bus_wdata[6:0];
+        A_IRQ_ENABLE[5:0]: irq_enable <= bus_wdata[7:0];
         A_CHAN_BASE[5:0]:  chan_base <= bus_wdata;
         A_CHAN_STEP[5:0]:  chan_step <= bus_wdata;
         A_LOOP[5:0]:       loop_shifts <= bus_wdata[7:0];
+        A_TRAIN[5:0]: begin
+          energy_min <= bus_wdata[15:0];
+          retry_cycles <= bus_wdata[31:16];
+        end
         default: begin
         end
       endcase
@@ -171,15 +182,17 @@ module cll_regs
 
   // INTERRUPTS
   // An event in the cycle of a clearing write stays set.
+  assign irq_events = {train_fail_event, stall_event, underflow_event, sum_clip, switch_done};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
       irq <= 1'b0;
     end else begin
       if (access && bus_write && is_low && low_index == A_IRQ_STATUS[5:0]) begin
-        irq_status <= (irq_status & ~bus_wdata[6:0]) | {stall_event, underflow_event, sum_clip, switch_done};
+        irq_status <= (irq_status & ~bus_wdata[7:0]) | irq_events;
       end else begin
-        irq_status <= irq_status | {stall_event, underflow_event, sum_clip, switch_done};
+        irq_status <= irq_status | irq_events;
       end
       irq <= |(irq_status & irq_enable);
     end
@@ -262,13 +275,13 @@ module cll_regs
           2'd0: low_data = BLOCK_ID;
           2'd1: low_data = {16'd0, 8'(LAG_COUNT), 4'(CARRIERS), 4'(SEARCH_LAGS)};
           2'd2: low_data = {31'd0, fb_invert};
-          default: low_data = {26'd0, queue_pending, search_busy, switch_busy};
+          default: low_data = {20'd0, train_failed, 2'd0, queue_pending, search_busy, switch_busy};
         endcase
       end
       4'h1: begin
         case (low_index[1:0])
-          2'd0: low_data = {25'd0, irq_status};
-          2'd1: low_data = {25'd0, irq_enable};
+          2'd0: low_data = {24'd0, irq_status};
+          2'd1: low_data = {24'd0, irq_enable};
           2'd2: low_data = chan_base;
           default: low_data = chan_step;
         endcase
@@ -277,6 +290,7 @@ module cll_regs
         case (low_index[1:0])
           2'd0: low_data = {24'd0, loop_shifts};
           2'd1: low_data = {16'd0, retrain_cycles};
+          2'd3: low_data = {retry_cycles, energy_min};
           default: low_data = 32'd0;
         endcase
       end

@@ -7,8 +7,10 @@ module cll_search
 
   input  logic                                search_run,
   input  logic [1:0]                          search_carrier,
+  input  logic [15:0]                         energy_min,
   output logic                                search_active,
   output logic                                search_done,
+  output logic                                search_valid,
   output logic [PHASE_WIDTH-1:0]              search_theta,
   output logic [LAG_WIDTH-1:0]                search_lag,
 
@@ -21,26 +23,40 @@ module cll_search
   output logic signed [ACC_WIDTH-1:0]         cordic_x,
   output logic signed [ACC_WIDTH-1:0]         cordic_y,
   input  logic                                cordic_done,
-  input  logic [31:0]                         cordic_magnitude,
   input  logic [PHASE_WIDTH-1:0]              cordic_theta
 );
 
   localparam int LAGS = SEARCH_LAGS;
   localparam int TERMS = TERM_LAST - TERM_FIRST + 1;
   localparam int READS = TERMS + LAGS - 1;
+  localparam int CHUNK = TERMS * LAGS / LAG_COUNT;  // reference energy reads per lag period
   localparam int PIPE = 6;  // output register, three carrier edges, data mux, products
   localparam int CORDIC_CYCLE = READS + PIPE + 1;
   localparam int CYCLE_WIDTH = LAG_PERIOD_WIDTH;
   localparam logic signed [LAG_WIDTH-1:0] LAG_FIRST = -LAG_WIDTH'(LAG_COUNT / 2);
   localparam logic signed [LAG_WIDTH-1:0] LAG_LAST_BASE = LAG_WIDTH'(LAG_COUNT / 2 - LAGS);
 
+  // SCORE WIDTHS
+  localparam int ENERGY_WIDTH = 40;
+  localparam int SCORE_SHIFT = 12;
+  localparam int MAGNITUDE_WIDTH = 29;  // |acc >>> 12| is at most 2^28
+  localparam int SQUARE_WIDTH = 58;
+  localparam int SCALED_WIDTH = 28;  // energy >> 12
+  localparam int WORK_WIDTH = 86;  // S(j) F(b) - S(b) F(j) lies within plus and minus 2^85
+  localparam int CORRELATION_SHIFT = 10;  // rho_min^2 = 2^-10
+
   logic                          running;
+  logic                          start;
   logic [1:0]                    carrier;
   logic [CYCLE_WIDTH-1:0]        cycle;
   logic signed [LAG_WIDTH-1:0]   lag_base;
+  logic                          last_period;
   logic                          issue;
+  logic                          energy_issue;
+  logic [SRAM_ADDR_WIDTH-1:0]    energy_address;
   logic [LAGS-1:0]               term_valid;
   logic [LAGS-1:0]               tag [PIPE];
+  logic                          energy_tag [PIPE];
   logic                          pipe_busy;
   logic [SEARCH_DATA_WIDTH-1:0]  data_q;
   logic signed [SAMPLE_WIDTH-1:0] fb_i;
@@ -49,13 +65,15 @@ module cll_search
   logic signed [SAMPLE_WIDTH-1:0] ref_q [LAGS];
   logic signed [ACC_WIDTH-1:0]   acc_re [LAGS];
   logic signed [ACC_WIDTH-1:0]   acc_im [LAGS];
+  logic [ENERGY_WIDTH-1:0]       energy_lag [LAGS];
+  logic [ENERGY_WIDTH-1:0]       energy_ref;
   logic                          cordic_index;  // one or two lags
-  logic                          best_valid;
-  logic [31:0]                   best_magnitude;
-  logic signed [LAG_WIDTH-1:0]   current_lag;
 
   // READ ADDRESSES
+  // After the window, each lag period reads CHUNK reference words for the reference energy,
+  // so the whole window has been read once for it by the end of the search.
   assign issue = running & (cycle < CYCLE_WIDTH'(READS));
+  assign energy_issue = running & (cycle >= CYCLE_WIDTH'(READS)) & (cycle < CYCLE_WIDTH'(READS + CHUNK));
 
   assign term_valid[0] = issue & (cycle <= CYCLE_WIDTH'(TERMS - 1));
 
@@ -70,9 +88,9 @@ module cll_search
       srch_fb_addr <= '0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        srch_rd[c] <= issue & (carrier == 2'(c));
+        srch_rd[c] <= (issue | energy_issue) & (carrier == 2'(c));
       end
-      srch_ref_addr <= SRAM_ADDR_WIDTH'(TERM_FIRST) + SRAM_ADDR_WIDTH'(cycle);
+      srch_ref_addr <= issue ? SRAM_ADDR_WIDTH'(TERM_FIRST) + SRAM_ADDR_WIDTH'(cycle) : energy_address;
       srch_fb_addr <= SRAM_ADDR_WIDTH'(TERM_FIRST) + SRAM_ADDR_WIDTH'(cycle) + SRAM_ADDR_WIDTH'(lag_base);
     end
   end
@@ -82,11 +100,14 @@ module cll_search
     if (!rst_n) begin
       for (int s = 0; s < PIPE; s++) begin
         tag[s] <= '0;
+        energy_tag[s] <= 1'b0;
       end
     end else begin
       tag[0] <= term_valid;
+      energy_tag[0] <= energy_issue;
       for (int s = 1; s < PIPE; s++) begin
         tag[s] <= tag[s-1];
+        energy_tag[s] <= energy_tag[s-1];
       end
     end
   end
@@ -94,11 +115,9 @@ module cll_search
   always_comb begin
     pipe_busy = 1'b0;
     for (int s = 0; s < PIPE; s++) begin
-      pipe_busy = pipe_busy | (|tag[s]);
+      pipe_busy = pipe_busy | (|tag[s]) | energy_tag[s];
     end
   end
-
-  assign search_active = running | pipe_busy;
 
   // DATA MUX
   // The 64-bit read data from four carriers is registered here before any arithmetic.
@@ -218,6 +237,10 @@ module cll_search
     return sum + carry;
   endfunction
 
+  logic signed [SAMPLE_WIDTH-1:0]  energy_i;
+  logic signed [SAMPLE_WIDTH-1:0]  energy_q;
+  logic signed [PRODUCT_WIDTH-1:0] energy_term;
+
   logic [23:0] fb_i_code;
   logic [23:0] fb_q_code;
   logic [23:0] fb_i_negated_code;
@@ -244,74 +267,314 @@ module cll_search
       if (!rst_n) begin
         acc_re[k] <= '0;
         acc_im[k] <= '0;
+        energy_lag[k] <= '0;
       end else if (running && cycle == '0) begin
         acc_re[k] <= '0;
         acc_im[k] <= '0;
+        energy_lag[k] <= '0;
       end else if (tag[PIPE-1][k]) begin
         acc_re[k] <= acc_re[k] + ACC_WIDTH'(product_re);
         acc_im[k] <= acc_im[k] + ACC_WIDTH'(product_im);
+        energy_lag[k] <= energy_lag[k] + ENERGY_WIDTH'(unsigned'(energy_term));
       end
+    end
+  end
+
+  // ENERGIES
+  // One squared-magnitude tree takes the feedback word of every window read and the
+  // reference word of every energy read.
+  assign energy_i = energy_tag[PIPE-2] ? ref_i[0] : fb_i;
+  assign energy_q = energy_tag[PIPE-2] ? ref_q[0] : fb_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_term <= '0;
+    end else begin
+      energy_term <= dot(energy_i, digits(energy_i, 1'b0), energy_q, digits(energy_q, 1'b0));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_ref <= '0;
+    end else if (running && cycle == '0 && lag_base == LAG_FIRST) begin
+      energy_ref <= '0;
+    end else if (energy_tag[PIPE-1]) begin
+      energy_ref <= energy_ref + ENERGY_WIDTH'(unsigned'(energy_term));
     end
   end
 
   // CORDIC HAND-OFF
   assign cordic_x = acc_re[cordic_index];
   assign cordic_y = acc_im[cordic_index];
-  assign current_lag = lag_base + LAG_WIDTH'(cordic_index);
+
+  // LAG SNAPSHOTS
+  // The score of a lag is worked out while the next lag period reads its window, so the
+  // scaled sums and energies are copied when the CORDIC starts.
+  function automatic logic [MAGNITUDE_WIDTH-1:0] magnitude(input logic signed [ACC_WIDTH-1:0] value);
+    logic signed [ACC_WIDTH-SCORE_SHIFT-1:0] scaled;
+    scaled = (ACC_WIDTH - SCORE_SHIFT)'(value >>> SCORE_SHIFT);
+    return MAGNITUDE_WIDTH'(scaled[ACC_WIDTH-SCORE_SHIFT-1] ? -scaled : scaled);
+  endfunction
+
+  logic [MAGNITUDE_WIDTH-1:0]    snap_x [LAGS];
+  logic [MAGNITUDE_WIDTH-1:0]    snap_y [LAGS];
+  logic [SCALED_WIDTH-1:0]       snap_energy [LAGS];
+  logic [PHASE_WIDTH-1:0]        snap_theta [LAGS];
+  logic signed [LAG_WIDTH-1:0]   snap_base;
+  logic                          snap_last;
+  logic                          snap_take;
+
+  assign snap_take = running & (cycle == CYCLE_WIDTH'(CORDIC_CYCLE));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LAGS; k++) begin
+        snap_x[k] <= '0;
+        snap_y[k] <= '0;
+        snap_energy[k] <= '0;
+        snap_theta[k] <= '0;
+      end
+      snap_base <= '0;
+      snap_last <= 1'b0;
+    end else begin
+      if (snap_take) begin
+        for (int k = 0; k < LAGS; k++) begin
+          snap_x[k] <= magnitude(acc_re[k]);
+          snap_y[k] <= magnitude(acc_im[k]);
+          snap_energy[k] <= energy_lag[k][ENERGY_WIDTH-1:SCORE_SHIFT];
+        end
+        snap_base <= lag_base;
+        snap_last <= last_period;
+      end
+      if (cordic_done) begin
+        snap_theta[cordic_index] <= cordic_theta;
+      end
+    end
+  end
+
+  // SCORE UNIT
+  // One shift-and-add step per cycle, most significant multiplier bit first. It forms
+  // S(j) = x^2 + y^2, then the sign of S(j) F(best) - S(best) F(j), and after the last lag
+  // the product G F(best) for the validity test.
+  typedef enum logic [2:0] {
+    M_IDLE,
+    M_SUM,
+    M_SQUARE,
+    M_PREPARE,
+    M_COMPARE,
+    M_DECIDE,
+    M_VALIDITY,
+    M_VERDICT
+  } score_state_t;
+
+  score_state_t                  score_state;
+  logic                          score_index;
+  logic [4:0]                    step;
+  logic signed [WORK_WIDTH-1:0]  work;
+  logic signed [WORK_WIDTH-1:0]  work_next;
+  logic signed [SQUARE_WIDTH+1:0] operand;
+  logic signed [SQUARE_WIDTH+1:0] addend;
+  logic [SQUARE_WIDTH-1:0]       square;
+  logic [MAGNITUDE_WIDTH-1:0]    lag_x;
+  logic [MAGNITUDE_WIDTH-1:0]    lag_y;
+  logic [SCALED_WIDTH-1:0]       lag_energy;
+  logic                          best_valid;
+  logic [SQUARE_WIDTH-1:0]       best_square;
+  logic [SCALED_WIDTH-1:0]       best_energy;
+  logic [PHASE_WIDTH-1:0]        best_theta;
+  logic signed [LAG_WIDTH-1:0]   best_lag;
+  logic [SCALED_WIDTH-1:0]       scaled_ref;
+
+  assign lag_x = snap_x[score_index];
+  assign lag_y = snap_y[score_index];
+  assign lag_energy = snap_energy[score_index];
+  assign scaled_ref = energy_ref[ENERGY_WIDTH-1:SCORE_SHIFT];
+
+  always_comb begin
+    addend = '0;
+    case (score_state)
+      M_SQUARE: begin
+        case ({lag_x[step], lag_y[step]})
+          2'b10:   addend = (SQUARE_WIDTH + 2)'(lag_x);
+          2'b01:   addend = (SQUARE_WIDTH + 2)'(lag_y);
+          2'b11:   addend = operand;
+          default: addend = '0;
+        endcase
+      end
+      M_COMPARE: begin
+        case ({best_energy[step], lag_energy[step]})
+          2'b10:   addend = (SQUARE_WIDTH + 2)'(square);
+          2'b01:   addend = -(SQUARE_WIDTH + 2)'(best_square);
+          2'b11:   addend = operand;
+          default: addend = '0;
+        endcase
+      end
+      M_VALIDITY: begin
+        addend = best_energy[step] ? (SQUARE_WIDTH + 2)'(scaled_ref) : '0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign work_next = (work <<< 1) + WORK_WIDTH'(addend);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_state <= M_IDLE;
+      score_index <= 1'b0;
+      step <= '0;
+      work <= '0;
+      operand <= '0;
+      square <= '0;
+      best_valid <= 1'b0;
+      best_square <= '0;
+      best_energy <= '0;
+      best_theta <= '0;
+      best_lag <= LAG_FIRST;
+      search_done <= 1'b0;
+      search_valid <= 1'b0;
+      search_theta <= '0;
+      search_lag <= '0;
+    end else if (!search_run) begin
+      score_state <= M_IDLE;
+      search_done <= 1'b0;
+    end else begin
+      case (score_state)
+        M_IDLE: begin
+          if (start) begin
+            best_valid <= 1'b0;
+            best_theta <= '0;
+            best_lag <= LAG_FIRST;
+          end
+          if (snap_take) begin
+            score_index <= 1'b0;
+            score_state <= M_SUM;
+          end
+        end
+        M_SUM: begin
+          operand <= (SQUARE_WIDTH + 2)'(lag_x) + (SQUARE_WIDTH + 2)'(lag_y);
+          work <= '0;
+          step <= 5'(MAGNITUDE_WIDTH - 1);
+          score_state <= M_SQUARE;
+        end
+        M_SQUARE: begin
+          work <= work_next;
+          step <= step - 5'd1;
+          if (step == '0) begin
+            square <= SQUARE_WIDTH'(work_next);
+            score_state <= M_PREPARE;
+          end
+        end
+        // The first lag with energy is taken without a product, and a lag without energy never wins.
+        M_PREPARE: begin
+          operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(best_square);
+          work <= '0;
+          step <= 5'(SCALED_WIDTH - 1);
+          if (lag_energy == '0) begin
+            score_state <= M_DECIDE;
+          end else if (!best_valid) begin
+            best_valid <= 1'b1;
+            best_square <= square;
+            best_energy <= lag_energy;
+            best_theta <= snap_theta[score_index];
+            best_lag <= snap_base + LAG_WIDTH'(score_index);
+            score_state <= M_DECIDE;
+          end else begin
+            score_state <= M_COMPARE;
+          end
+        end
+        M_COMPARE: begin
+          work <= work_next;
+          step <= step - 5'd1;
+          if (step == '0) begin
+            // Strictly greater, so the earlier lag keeps a tie.
+            if (work_next > 0) begin
+              best_square <= square;
+              best_energy <= lag_energy;
+              best_theta <= snap_theta[score_index];
+              best_lag <= snap_base + LAG_WIDTH'(score_index);
+            end
+            score_state <= M_DECIDE;
+          end
+        end
+        M_DECIDE: begin
+          work <= '0;
+          step <= 5'(SCALED_WIDTH - 1);
+          if (LAGS > 1 && !score_index) begin
+            score_index <= 1'b1;
+            score_state <= M_SUM;
+          end else if (snap_last) begin
+            score_state <= M_VALIDITY;
+          end else begin
+            score_state <= M_IDLE;
+          end
+        end
+        M_VALIDITY: begin
+          work <= work_next;
+          step <= step - 5'd1;
+          if (step == '0) begin
+            score_state <= M_VERDICT;
+          end
+        end
+        default: begin
+          search_done <= 1'b1;
+          search_valid <= best_valid & (energy_ref[ENERGY_WIDTH-1:16] >= 24'(energy_min))
+                          & (WORK_WIDTH'(best_square) << CORRELATION_SHIFT >= work);
+          search_theta <= best_theta;
+          search_lag <= best_lag;
+          score_state <= M_IDLE;
+        end
+      endcase
+    end
+  end
 
   // SEQUENCE
+  assign last_period = (lag_base == LAG_LAST_BASE);
+  assign search_active = running | pipe_busy | (score_state != M_IDLE);
+  assign start = search_run & ~running & ~search_done & ~pipe_busy & (score_state == M_IDLE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       carrier <= 2'd0;
       cycle <= '0;
       lag_base <= LAG_FIRST;
+      energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
       cordic_start <= 1'b0;
       cordic_index <= 1'b0;
-      best_valid <= 1'b0;
-      best_magnitude <= '0;
-      search_theta <= '0;
-      search_lag <= '0;
-      search_done <= 1'b0;
     end else begin
       cordic_start <= 1'b0;
       if (!search_run) begin
         running <= 1'b0;
-        search_done <= 1'b0;
-      end else if (!running && !search_done && !pipe_busy) begin
+      end else if (start) begin
         running <= 1'b1;
         carrier <= search_carrier;
         cycle <= '0;
         lag_base <= LAG_FIRST;
-        best_valid <= 1'b0;
+        energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
       end else if (running) begin
         cycle <= cycle + CYCLE_WIDTH'(1);
+
+        if (energy_issue) begin
+          energy_address <= energy_address + SRAM_ADDR_WIDTH'(1);
+        end
 
         if (cycle == CYCLE_WIDTH'(CORDIC_CYCLE)) begin
           cordic_start <= 1'b1;
           cordic_index <= 1'b0;
         end
 
-        // Lags are scored in ascending order and only a larger magnitude replaces the
-        // best, so the lower lag wins a tie.
-        if (cordic_done) begin
-          if (!best_valid || cordic_magnitude > best_magnitude) begin
-            best_valid <= 1'b1;
-            best_magnitude <= cordic_magnitude;
-            search_theta <= cordic_theta;
-            search_lag <= current_lag;
-          end
-          if (LAGS > 1 && !cordic_index) begin
-            cordic_index <= 1'b1;
-            cordic_start <= 1'b1;
-          end
+        if (cordic_done && LAGS > 1 && !cordic_index) begin
+          cordic_index <= 1'b1;
+          cordic_start <= 1'b1;
         end
 
         if (cycle == CYCLE_WIDTH'(LAG_PERIOD - 1)) begin
           lag_base <= lag_base + LAG_WIDTH'(LAGS);
-          if (lag_base == LAG_LAST_BASE) begin
+          if (last_period) begin
             running <= 1'b0;
-            search_done <= 1'b1;
           end
         end
       end

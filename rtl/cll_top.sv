@@ -39,8 +39,10 @@ module cll_top
   logic                       bb_clock;
   logic                       cfg_clock;
   logic [1:0]                 divider_phase;
-  logic                       rst_first_n;
+  logic                       rst_divider_n;
   logic                       rst_sync_dsp_n;
+  logic                       rst_control_n;
+  logic                       table_run;
   logic                       rst_sync_bb_n;
   logic                       rst_sync_cfg_n;
   logic [CARRIERS-1:0]        carrier_rst_n;
@@ -120,6 +122,11 @@ module cll_top
   logic [1:0]                 search_carrier;
   logic                       search_active;
   logic                       search_done;
+  logic                       search_valid;
+  logic [15:0]                energy_min;
+  logic [15:0]                retry_cycles;
+  logic [CARRIERS-1:0]        train_failed;
+  logic                       train_fail_event;
   logic [PHASE_WIDTH-1:0]     search_theta;
   logic [LAG_WIDTH-1:0]       search_lag;
   logic [CARRIERS-1:0]        srch_rd;
@@ -130,7 +137,6 @@ module cll_top
   logic signed [ACC_WIDTH-1:0] cordic_x;
   logic signed [ACC_WIDTH-1:0] cordic_y;
   logic                       cordic_done;
-  logic [31:0]                cordic_magnitude;
   logic [PHASE_WIDTH-1:0]     cordic_theta;
 
   // CONVERTERS
@@ -146,7 +152,7 @@ module cll_top
   cll_clkgen u_clkgen (
     .clk_dsp_root (clk_dsp),
     .test_mode    (test_mode),
-    .rst_first_n  (rst_first_n),
+    .rst_divider_n (rst_divider_n),
     .rst_n        (rst_sync_dsp_n),
     .clk_dsp      (dsp_clock),
     .clk_half     (half_clock),
@@ -158,6 +164,7 @@ module cll_top
   // RESET GENERATOR
   cll_rstgen u_rstgen (
     .clk_dsp       (dsp_clock),
+    .clk_qtr       (qtr_clock),
     .clk_bb        (bb_clock),
     .clk_cfg       (cfg_clock),
     .test_mode     (test_mode),
@@ -165,8 +172,10 @@ module cll_top
     .rst_bb_pin_n  (rst_bb_n),
     .rst_cfg_pin_n (rst_cfg_n),
     .phase         (divider_phase),
-    .rst_first_n   (rst_first_n),
+    .rst_divider_n (rst_divider_n),
     .rst_dsp_n     (rst_sync_dsp_n),
+    .rst_control_n (rst_control_n),
+    .table_run     (table_run),
     .rst_bb_n      (rst_sync_bb_n),
     .rst_cfg_n     (rst_sync_cfg_n)
   );
@@ -196,33 +205,34 @@ module cll_top
 
   // CONTROL INTERFACE
   cll_ctrl_if u_ctrl_if (
-    .clk_cfg_pin (clk_cfg),
-    .clk_dsp     (dsp_clock),
-    .clk_qtr     (qtr_clock),
-    .test_mode   (test_mode),
-    .rst_cfg_n   (rst_sync_cfg_n),
-    .rst_dsp_n   (rst_sync_dsp_n),
-    .clk_cfg     (cfg_clock),
-    .cfg_req     (cfg_req),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack),
-    .cfg_rdata   (cfg_rdata),
-    .cfg_irq     (cfg_irq),
-    .bus_valid   (bus_valid),
-    .bus_write   (bus_write),
-    .bus_addr    (bus_addr),
-    .bus_wdata   (bus_wdata),
-    .bus_done    (bus_done),
-    .bus_rdata   (bus_rdata),
-    .irq         (irq)
+    .clk_cfg_pin   (clk_cfg),
+    .clk_dsp       (dsp_clock),
+    .clk_qtr       (qtr_clock),
+    .test_mode     (test_mode),
+    .rst_cfg_n     (rst_sync_cfg_n),
+    .rst_dsp_n     (rst_sync_dsp_n),
+    .rst_control_n (rst_control_n),
+    .clk_cfg       (cfg_clock),
+    .cfg_req       (cfg_req),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata),
+    .cfg_irq       (cfg_irq),
+    .bus_valid     (bus_valid),
+    .bus_write     (bus_write),
+    .bus_addr      (bus_addr),
+    .bus_wdata     (bus_wdata),
+    .bus_done      (bus_done),
+    .bus_rdata     (bus_rdata),
+    .irq           (irq)
   );
 
   // REGISTER BANK
   cll_regs u_regs (
     .clk              (qtr_clock),
-    .rst_n            (rst_sync_dsp_n),
+    .rst_n            (rst_control_n),
     .bus_valid        (bus_valid),
     .bus_write        (bus_write),
     .bus_addr         (bus_addr),
@@ -234,6 +244,8 @@ module cll_top
     .chan_base        (chan_base),
     .chan_step        (chan_step),
     .loop_shifts      (loop_shifts),
+    .energy_min       (energy_min),
+    .retry_cycles     (retry_cycles),
     .switch_start     (switch_start),
     .switch_channel   (switch_channel),
     .switch_hold      (switch_hold),
@@ -247,6 +259,8 @@ module cll_top
     .result_lag       (result_lag),
     .result_valid     (result_valid),
     .retrain_cycles   (retrain_cycles),
+    .train_failed     (train_failed),
+    .train_fail_event (train_fail_event),
     .sum_clip         (sum_clip),
     .underflow_event  (underflow_event),
     .stall_event      (stall_event),
@@ -278,7 +292,7 @@ module cll_top
   // CHANNEL SEQUENCER
   cll_chan_seq u_chan_seq (
     .clk              (qtr_clock),
-    .rst_n            (rst_sync_dsp_n),
+    .rst_n            (rst_control_n),
     .switch_start     (switch_start),
     .switch_channel   (switch_channel),
     .switch_hold      (switch_hold),
@@ -288,6 +302,7 @@ module cll_top
     .chan_step        (chan_step),
     .fb_invert        (fb_invert),
     .loop_shifts      (loop_shifts),
+    .retry_cycles     (retry_cycles),
     .shadow_phase     (shadow_phase),
     .shadow_gain      (shadow_gain),
     .shadow_cap_lag   (shadow_cap_lag),
@@ -308,6 +323,7 @@ module cll_top
     .search_carrier   (search_carrier),
     .search_active    (search_active),
     .search_done      (search_done),
+    .search_valid     (search_valid),
     .search_theta     (search_theta),
     .search_lag       (search_lag),
     .channel          (seq_channel),
@@ -316,13 +332,16 @@ module cll_top
     .result_theta     (result_theta),
     .result_lag       (result_lag),
     .result_valid     (result_valid),
+    .train_failed     (train_failed),
+    .train_fail_event (train_fail_event),
     .retrain_cycles   (retrain_cycles)
   );
 
   // CHANNEL TABLE
   cll_chan_table u_table_port (
     .clk             (qtr_clock),
-    .rst_n           (rst_sync_dsp_n),
+    .rst_n           (rst_control_n),
+    .table_run       (table_run),
     .seq_request     (seq_table_request),
     .seq_write       (seq_table_write),
     .seq_address     (seq_table_address),
@@ -356,11 +375,13 @@ module cll_top
   // PHASE SEARCH
   cll_search u_search (
     .clk              (half_clock),
-    .rst_n            (rst_sync_dsp_n),
+    .rst_n            (rst_control_n),
     .search_run       (search_run),
     .search_carrier   (search_carrier),
     .search_active    (search_active),
+    .energy_min       (energy_min),
     .search_done      (search_done),
+    .search_valid     (search_valid),
     .search_theta     (search_theta),
     .search_lag       (search_lag),
     .srch_rd          (srch_rd),
@@ -371,18 +392,16 @@ module cll_top
     .cordic_x         (cordic_x),
     .cordic_y         (cordic_y),
     .cordic_done      (cordic_done),
-    .cordic_magnitude (cordic_magnitude),
     .cordic_theta     (cordic_theta)
   );
 
   cll_cordic u_cordic (
     .clk       (half_clock),
-    .rst_n     (rst_sync_dsp_n),
+    .rst_n     (rst_control_n),
     .start     (cordic_start),
     .x_in      (cordic_x),
     .y_in      (cordic_y),
     .done      (cordic_done),
-    .magnitude (cordic_magnitude),
     .theta     (cordic_theta)
   );
 

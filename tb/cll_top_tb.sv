@@ -14,6 +14,7 @@ module cll_top_tb;
   localparam logic [11:0] ADDR_CHAN_STEP  = 12'h007;
   localparam logic [11:0] ADDR_LOOP       = 12'h008;
   localparam logic [11:0] ADDR_RETRAIN    = 12'h009;
+  localparam logic [11:0] ADDR_TRAIN      = 12'h00B;
   localparam logic [11:0] ADDR_SWITCH     = 12'h010;
   localparam logic [11:0] ADDR_RESULT     = 12'h014;
   localparam logic [11:0] ADDR_UNDERFLOW  = 12'h018;
@@ -24,6 +25,7 @@ module cll_top_tb;
 
   localparam logic [31:0] BLOCK_ID        = 32'h434C_4C01;
   localparam logic [31:0] CHAN_STEP_RESET = 32'd621378;
+  localparam logic [31:0] TRAIN_RESET     = 32'h0800_0080;  // retry 2048, energy_min 128
 
   // carrier registers
   localparam int REG_FCW_TX  = 0;
@@ -44,6 +46,8 @@ module cll_top_tb;
   localparam int IRQ_CLIP      = 4;
   localparam int IRQ_UNDERFLOW = 5;
   localparam int IRQ_STALL     = 6;
+  localparam int IRQ_FAILED    = 7;
+  localparam logic [31:0] IRQ_ALL = 32'hFF;
 
   // TIMING
   localparam int SLOT_CYCLES = 64;        // clk_dsp cycles per reference sample of one carrier
@@ -77,9 +81,11 @@ module cll_top_tb;
   end
 
   // DESIGN
-  logic        rst_dsp_n = 1'b0;
-  logic        rst_bb_n  = 1'b0;
-  logic        rst_cfg_n = 1'b0;
+  // The reset pins start high, so the first assertion is an edge that clears registers from any
+  // start state, also in gate-level runs from random values.
+  logic        rst_dsp_n = 1'b1;
+  logic        rst_bb_n  = 1'b1;
+  logic        rst_cfg_n = 1'b1;
   logic        bb_valid;
   logic [31:0] bb_iq;
   logic [1:0]  bb_carrier;
@@ -159,6 +165,8 @@ module cll_top_tb;
 
   // RESULTS
   int    failures = 0;
+  int    checks = 0;
+  bit    show_checks = 0;                // print passed checks too
   string test = "";
 
   task automatic fail(input string text);
@@ -166,8 +174,16 @@ module cll_top_tb;
     $display("BENCH FAIL: %0t %s", $time, text);
   endtask
 
+  // One check, with its figures in the text. A miss never stops the run, so a run with
+  // a listed miss still judges and prints everything after it.
+  task automatic judge(input bit passed, input string text);
+    checks++;
+    if (!passed) fail(text);
+    else if (show_checks) $display("check passed: %s", text);
+  endtask
+
   task automatic expect_equal(input string what, input logic [31:0] seen, input logic [31:0] wanted);
-    if (seen !== wanted) fail($sformatf("%s read 0x%08h, expected 0x%08h", what, seen, wanted));
+    judge(seen === wanted, $sformatf("%s read 0x%08h, expected 0x%08h", what, seen, wanted));
   endtask
 
   function automatic string pick(input bit condition, input string yes, input string no);
@@ -219,7 +235,6 @@ module cll_top_tb;
   // Each reset clears its outputs without a clock edge, and no port takes a transfer
   // while the logic behind it is in reset.
   int   rule_failures = 0;
-  logic ack_before = 1'b0;
 
   task automatic rule_fail(input string text);
     if (rule_failures < 8) fail(text);
@@ -242,17 +257,21 @@ module cll_top_tb;
     #0.2;
     if (!rst_cfg_n && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || cfg_irq !== 1'b0))
       rule_fail($sformatf("cfg_ack %b, cfg_rdata 0x%08h, cfg_irq %b while rst_cfg_n is low", cfg_ack, cfg_rdata, cfg_irq));
-    if (!rst_dsp_n && cfg_ack === 1'b1 && ack_before !== 1'b1) rule_fail("cfg_ack rose while rst_dsp_n is low");
-    ack_before = cfg_ack;
   end
 
+  // Judged at the rise itself, so an acknowledge that rose just before an assertion passes.
+  always @(posedge cfg_ack) if (!rst_dsp_n) rule_fail("cfg_ack rose while rst_dsp_n is low");
+
   // RESET PULSES
+  longint qtr_base = 0;                     // dsp_cycle of a clk_qtr edge after the first release
+
   task automatic reset_all();
     rst_dsp_n = 1'b0;
     rst_bb_n  = 1'b0;
     rst_cfg_n = 1'b0;
     wait_cfg(RESET_CFG_CYCLES + 4);
     @(negedge clk_dsp) rst_dsp_n = 1'b1;
+    qtr_base = dsp_cycle + 2;
     @(negedge clk_bb) rst_bb_n = 1'b1;
     @(negedge clk_cfg) rst_cfg_n = 1'b1;
     wait_cfg(4);
@@ -618,6 +637,7 @@ module cll_top_tb;
     reg_expect(ADDR_CHAN_STEP, CHAN_STEP_RESET, "CHAN_STEP after reset");
     reg_expect(ADDR_LOOP, 32'h0, "LOOP after reset");
     reg_expect(ADDR_RETRAIN, 32'h0, "RETRAIN after reset");
+    reg_expect(ADDR_TRAIN, TRAIN_RESET, "TRAIN after reset");
     for (int c = 0; c < 4; c++) begin
       reg_expect(ADDR_SWITCH + 12'(c), 32'h0, $sformatf("SWITCH_%0d after reset", c));
       reg_expect(ADDR_RESULT + 12'(c), 32'h0, $sformatf("RESULT_%0d after reset", c));
@@ -650,18 +670,21 @@ module cll_top_tb;
       reg_write(ADDR_CHAN_BASE, patterns[i]);
       reg_write(ADDR_CHAN_STEP, ~patterns[i]);
       reg_write(ADDR_LOOP, patterns[i] ^ 32'h0000_0F00);
+      reg_write(ADDR_TRAIN, patterns[i] ^ 32'h00FF_0000);
       reg_write(ADDR_IRQ_ENABLE, 32'h0);
       reg_expect(ADDR_CONTROL, patterns[i] & 32'h1, "CONTROL");
       reg_expect(ADDR_CHAN_BASE, patterns[i], "CHAN_BASE");
       reg_expect(ADDR_CHAN_STEP, ~patterns[i], "CHAN_STEP");
       reg_expect(ADDR_LOOP, (patterns[i] ^ 32'h0000_0F00) & 32'hFF, "LOOP");
+      reg_expect(ADDR_TRAIN, patterns[i] ^ 32'h00FF_0000, "TRAIN");
     end
-    for (int b = 0; b < 7; b++) begin
+    reg_write(ADDR_TRAIN, TRAIN_RESET);
+    for (int b = 0; b < 8; b++) begin
       reg_write(ADDR_IRQ_ENABLE, 32'h1 << b);
       reg_expect(ADDR_IRQ_ENABLE, 32'h1 << b, "IRQ_ENABLE");
     end
     reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(ADDR_IRQ_ENABLE, 32'h7F, "IRQ_ENABLE");
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE");
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     reg_write(ADDR_CONTROL, 32'h0);
     reg_write(ADDR_CHAN_STEP, CHAN_STEP_RESET);
@@ -710,7 +733,7 @@ module cll_top_tb;
 
     // UNDERFLOW COUNTER AND INTERRUPT
     // Carrier 1 gets two words and then runs dry; carrier 0 has no stream and is never counted.
-    reg_write(ADDR_IRQ_ENABLE, 32'h7F);
+    reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
     expect_irq(1'b0, "with every source enabled and no event");
     modem.push(1, next_word());
     modem.push(1, next_word());
@@ -736,7 +759,9 @@ module cll_top_tb;
     expect_irq(1'b1, "with the underflow source enabled again");
 
     // Underflows keep coming until rst_bb_n ends the stream; the status bit survives that reset.
+    // Carrier 1 underflows once per slot, so the read waits for the next slot.
     reg_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW);
+    wait_dsp(2 * SLOT_CYCLES);
     reg_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, "IRQ_STATUS set again by the next underflow");
     pulse_bb_reset(RESET_BB_CYCLES);
     wait_dsp(4 * SLOT_CYCLES);
@@ -764,11 +789,11 @@ module cll_top_tb;
     expect_irq(1'b1, "after a stall");
     reg_write(ADDR_STALL + 12'd2, 32'h0);
     reg_expect(ADDR_STALL + 12'd2, 32'h0, "STALL_2 after a clear");
-    reg_write(ADDR_IRQ_STATUS, 32'h7F);
-    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
     wait_dsp(24 * SLOT_CYCLES);
     reg_write(ADDR_UNDERFLOW + 12'd2, 32'h0);
-    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
     reg_read(ADDR_IRQ_STATUS, data);
     if (data[IRQ_STALL] || data[3:0] != 0 || data[IRQ_CLIP])
       fail($sformatf("IRQ_STATUS reads 0x%02h after clearing every bit", data));
@@ -1037,7 +1062,7 @@ module cll_top_tb;
     logic [31:0] data;
 
     all_open_loop(32'h4000_0000, 256, MODE_OPEN);
-    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
     for (int c = 0; c < 4; c++) reference_word[c] = 32'h0;
     training = 0;
     start_feeding(2);
@@ -1091,7 +1116,7 @@ module cll_top_tb;
     start_feeding(2);
     wait_dsp(8 * SLOT_CYCLES);
     all_open_loop(32'h0001_0000, 256, mode);
-    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
     reg_read(ADDR_IRQ_STATUS, data);
     if (data[IRQ_CLIP]) fail($sformatf("%s: clip flag set before the NCO neared 45 degrees", what));
     for (int c = 0; c < 4; c++) begin
@@ -1163,7 +1188,8 @@ module cll_top_tb;
     bank.delete();
     bank_mask.delete();
     bank_mask[ADDR_CONTROL] = 32'h1;
-    bank_mask[ADDR_IRQ_ENABLE] = 32'h7F;
+    bank_mask[ADDR_IRQ_ENABLE] = IRQ_ALL;
+    bank_mask[ADDR_TRAIN] = 32'hFFFF_FFFF;
     bank_mask[ADDR_CHAN_BASE] = 32'hFFFF_FFFF;
     bank_mask[ADDR_CHAN_STEP] = 32'hFFFF_FFFF;
     bank_mask[ADDR_LOOP] = 32'hFF;
@@ -1256,6 +1282,51 @@ module cll_top_tb;
     $display("%s: %s", what, (write && bank.exists(target) && bank[target] != old_value) ? string'("written") : string'("not written"));
   endtask
 
+  // CONTROL PORT RESET WITH NEW PINS
+  // rst_cfg_n at each clk_cfg cycle of access A, and the host turns its pins to another
+  // access B right after the assertion, with cfg_req low from then on. B must never be
+  // performed, and A only once or not at all.
+  task automatic cfg_hold_sweep(input bit write, input logic [11:0] target, input logic [11:0] other,
+                                input bit other_write, input int offset);
+    logic [31:0] value;
+    logic [31:0] other_value;
+    logic [31:0] data;
+    string       what;
+
+    value = 32'hA5C3_0000 ^ (offset << 4) ^ (32'h0101_0000 * target);
+    other_value = 32'h3C5A_0000 ^ (offset << 4) ^ (32'h0101_0000 * other);
+    what = $sformatf("rst_cfg_n at cycle %0d of a %s of 0x%03h, pins turned to a %s of 0x%03h", offset,
+                     pick(write, "write", "read"), target, pick(other_write, "write", "read"), other);
+    @(negedge clk_cfg);
+    host.raise(write, target, value);
+    for (int k = 0; k < offset; k++) begin
+      @(negedge clk_cfg);
+      if (cfg_ack) host.drop();
+    end
+    #(cfg_period * real'(random.below(1000)) / 2000.0);
+    rst_cfg_n = 1'b0;
+    #0.1;
+    host.drop();
+    host.cfg_write = other_write;
+    host.cfg_addr = other;
+    host.cfg_wdata = other_value;
+    #(RESET_CFG_CYCLES * cfg_period - 0.1);
+    rst_cfg_n = 1'b1;
+
+    // B stays on the pins with cfg_req low until the port must have settled.
+    wait_cfg(24);
+    if (cfg_ack !== 1'b0) fail({what, ": cfg_ack high with no request"});
+    if (bank.exists(other) && write) begin
+      reg_read(other, data);
+      if (data == (other_value & bank_mask[other]) && data != bank[other])
+        fail($sformatf("%s: 0x%03h holds the data of access B", what, other));
+    end
+    bank_compare(what, write ? target : 12'hFFF, value);
+    reg_read(target, data);
+    if (bank.exists(target) && data == (other_value & bank_mask[target]) && data != bank[target])
+      fail($sformatf("%s: 0x%03h holds the data of access B", what, target));
+  endtask
+
   task automatic test_cfg_reset();
     bank_fill(32'h5EED_0001);
     for (int k = 0; k < 18; k++) cfg_reset_sweep(1'b1, ADDR_CHAN_STEP, k, 1'b0);
@@ -1264,6 +1335,14 @@ module cll_top_tb;
     for (int k = 0; k < 20; k += 2) cfg_reset_sweep(1'b1, ADDR_CARRIER + 12'(16 * 2 + REG_PHASE), k, 1'b0);
     cfg_reset_sweep(1'b1, ADDR_CHAN_BASE, 1, 1'b1);
     cfg_reset_sweep(1'b1, ADDR_CHAN_BASE, 6, 1'b1);
+
+    // pins turned to another access during the reset
+    bank_fill(32'h5EED_0004);
+    for (int k = 0; k < 14; k++) cfg_hold_sweep(1'b1, ADDR_CHAN_STEP, ADDR_CHAN_BASE, 1'b0, k);
+    for (int k = 0; k < 14; k++) cfg_hold_sweep(1'b0, ADDR_CHAN_STEP, ADDR_CHAN_BASE, 1'b1, k);
+    for (int k = 0; k < 16; k++) cfg_hold_sweep(1'b1, ADDR_TABLE + 12'h1FF, ADDR_TABLE + 12'h0FF, 1'b1, k);
+    for (int k = 0; k < 16; k++) cfg_hold_sweep(1'b0, ADDR_TABLE + 12'h1FF, ADDR_TABLE + 12'h0FF, 1'b1, k);
+    for (int k = 0; k < 22; k += 3) cfg_hold_sweep(1'b1, ADDR_CARRIER + 12'(16 * 3 + REG_GAIN), ADDR_LOOP, 1'b0, k);
   endtask
 
   // RESETS
@@ -1290,6 +1369,7 @@ module cll_top_tb;
     reg_expect(ADDR_CHAN_STEP, CHAN_STEP_RESET, {what, ": CHAN_STEP"});
     reg_expect(ADDR_LOOP, loop_value, {what, ": LOOP"});
     reg_expect(ADDR_RETRAIN, 32'h0, {what, ": RETRAIN"});
+    reg_expect(ADDR_TRAIN, TRAIN_RESET, {what, ": TRAIN"});
     for (int c = 0; c < 4; c++) begin
       reg_expect(ADDR_SWITCH + 12'(c), 32'h0, $sformatf("%s: SWITCH_%0d", what, c));
       reg_expect(ADDR_RESULT + 12'(c), 32'h0, $sformatf("%s: RESULT_%0d", what, c));
@@ -1303,6 +1383,7 @@ module cll_top_tb;
       else if (address == ADDR_CHAN_BASE) bank[address] = chan_base_value;
       else if (address == ADDR_CHAN_STEP) bank[address] = CHAN_STEP_RESET;
       else if (address == ADDR_LOOP) bank[address] = loop_value;
+      else if (address == ADDR_TRAIN) bank[address] = TRAIN_RESET;
       else bank[address] = 32'h0;
     end
   endtask
@@ -1697,6 +1778,203 @@ module cll_top_tb;
     plant.override = 1'b0;
   endtask
 
+  // FEEDBACK PATH, BIT-EXACT
+  // One carrier is closed on a zero reference while the bench drives random ADC words.
+  // dac_data then follows from those words alone, and the bench forms every register
+  // of the chain from the datapath rules. The NCO load edge can't be seen at the ports,
+  // so each clk_qtr edge around the LOAD write is tried and exactly one must fit.
+  localparam int          EXACT_LENGTH = 3200;           // clk_dsp cycles of random ADC words
+  localparam int          EXACT_SPAN = EXACT_LENGTH + 80;
+  localparam logic [31:0] EXACT_FCW = 32'h1F5C_28F6;     // 21.2 MHz
+  localparam logic [15:0] EXACT_PHASE = 16'h3A5C;
+  localparam int          EXACT_GAIN = 1023;
+  localparam int          EXACT_KI = 12;                 // kp_shift 0
+  localparam int          EXACT_MARGIN = 16;             // zeros ahead of the first word
+
+  int    exact_adc[EXACT_SPAN + EXACT_MARGIN];           // ADC word captured at each edge
+  int    exact_dac[EXACT_SPAN];
+  string exact_error = "";
+  int    x_i[EXACT_SPAN + EXACT_MARGIN];
+  int    x_q[EXACT_SPAN + EXACT_MARGIN];
+  int    y_i[EXACT_SPAN + EXACT_MARGIN];
+  int    y_q[EXACT_SPAN + EXACT_MARGIN];
+  int    u_i[EXACT_SPAN + EXACT_MARGIN];
+  int    u_q[EXACT_SPAN + EXACT_MARGIN];
+  int    s1_i[EXACT_SPAN + EXACT_MARGIN];
+  int    s1_q[EXACT_SPAN + EXACT_MARGIN];
+  int    s2_i[EXACT_SPAN + EXACT_MARGIN];
+  int    s2_q[EXACT_SPAN + EXACT_MARGIN];
+  int    tx[EXACT_SPAN + EXACT_MARGIN];
+
+  function automatic bit on_clock(input longint cycle, input int divide);
+    return ((cycle - qtr_base) % divide + divide) % divide == 0;
+  endfunction
+
+  function automatic int decimate(input bit quadrature, input int j);
+    int x[5];
+    int back[5] = '{2, 6, 8, 10, 14};
+    for (int k = 0; k < 5; k++) x[k] = quadrature ? x_q[j - back[k]] : x_i[j - back[k]];
+    return int'(sat(rnd(longint'(-x[0] + 9 * x[1] + 16 * x[2] + 9 * x[3] - x[4]), 5), 16));
+  endfunction
+
+  // DAC words that differ from the model when both NCOs were loaded at clk_dsp cycle
+  // load; the first difference goes to exact_error. Index j is the cycle after start
+  // plus EXACT_MARGIN, and each register is kept at the cycles of its own clock.
+  function automatic int exact_mismatches(input longint start, input longint load);
+    longint integrator_i;
+    longint integrator_q;
+    int     mismatches;
+    exact_error = "";
+    integrator_i = 0;
+    integrator_q = 0;
+    mismatches = 0;
+    for (int j = 0; j < EXACT_SPAN + EXACT_MARGIN; j++) begin
+      x_i[j] = 0;
+      x_q[j] = 0;
+      y_i[j] = 0;
+      y_q[j] = 0;
+      u_i[j] = 0;
+      u_q[j] = 0;
+      s1_i[j] = 0;
+      s1_q[j] = 0;
+      s2_i[j] = 0;
+      s2_q[j] = 0;
+      tx[j] = 0;
+    end
+    for (int j = EXACT_MARGIN; j < EXACT_SPAN + EXACT_MARGIN; j++) begin
+      longint      t;
+      logic [31:0] accumulator;
+      int          cosine;
+      int          sine;
+      bit          clip;
+      int          dac;
+      t = start + j - EXACT_MARGIN;
+
+      // down-converter, decimator and loop filter on a zero reference
+      if (on_clock(t, 2)) begin
+        accumulator = 32'((t - 10 - load) / 2) * (EXACT_FCW << 1);
+        sine_cosine(accumulator[31:16] + EXACT_PHASE, cosine, sine);
+        x_i[j] = int'(rnd(longint'(exact_adc[j - 4]) * cosine, 11));
+        x_q[j] = int'(rnd(-(longint'(exact_adc[j - 4]) * sine), 11));
+      end
+      if (on_clock(t, 4)) begin
+        longint scaled_i;
+        longint scaled_q;
+        y_i[j] = decimate(1'b0, j);
+        y_q[j] = decimate(1'b1, j);
+        scaled_i = rnd(longint'(-y_i[j - 4]) * EXACT_GAIN, 8);
+        scaled_q = rnd(longint'(-y_q[j - 4]) * EXACT_GAIN, 8);
+        u_i[j] = int'(clamp(scaled_i + rnd(integrator_i, 8), U_LIMIT));
+        u_q[j] = int'(clamp(scaled_q + rnd(integrator_q, 8), U_LIMIT));
+        integrator_i = clamp(integrator_i + rnd(scaled_i, EXACT_KI - 8), U_LIMIT * 256);
+        integrator_q = clamp(integrator_q + rnd(scaled_q, EXACT_KI - 8), U_LIMIT * 256);
+      end
+
+      // interpolators
+      if (on_clock(t, 4)) begin
+        s1_i[j] = u_i[j - 8];
+        s1_q[j] = u_q[j - 8];
+      end else if (on_clock(t, 2)) begin
+        s1_i[j] = halfband_midpoint(u_i[j - 14], u_i[j - 10], u_i[j - 6], u_i[j - 2]);
+        s1_q[j] = halfband_midpoint(u_q[j - 14], u_q[j - 10], u_q[j - 6], u_q[j - 2]);
+      end
+      if (on_clock(t - 4, 2)) begin
+        s2_i[j] = s1_i[j - 4];
+        s2_q[j] = s1_q[j - 4];
+      end else begin
+        s2_i[j] = halfband_midpoint(s1_i[j - 7], s1_i[j - 5], s1_i[j - 3], s1_i[j - 1]);
+        s2_q[j] = halfband_midpoint(s1_q[j - 7], s1_q[j - 5], s1_q[j - 3], s1_q[j - 1]);
+      end
+
+      // up-converter and summer
+      accumulator = 32'(t - 7 - load) * EXACT_FCW;
+      sine_cosine(accumulator[31:16], cosine, sine);
+      tx[j] = int'(sat(rnd(longint'(s2_i[j - 3]) * cosine - longint'(s2_q[j - 3]) * sine, 15), 16));
+      dac = dac_word(tx[j - 2], 0, 0, 0, clip);
+      if (dac != exact_dac[j - EXACT_MARGIN]) begin
+        if (mismatches == 0)
+          exact_error = $sformatf("dac_data after clk_dsp cycle %0d is %0d, the model gives %0d", t,
+                                  exact_dac[j - EXACT_MARGIN], dac);
+        mismatches++;
+      end
+    end
+    return mismatches;
+  endfunction
+
+  task automatic feedback_exact(input int carrier);
+    longint load_from;
+    longint load_to;
+    longint start;
+    int     fits;
+    int     fewest;
+    longint best;
+    string  best_error;
+    string  what;
+
+    what = $sformatf("bit-exact feedback path, carrier %0d", carrier);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    carrier_write(carrier, REG_FCW_TX, EXACT_FCW);
+    carrier_write(carrier, REG_FCW_FB, EXACT_FCW << 1);
+    load_from = dsp_cycle;
+    carrier_write(carrier, REG_LOAD, 32'h1);
+    load_to = dsp_cycle;
+    carrier_write(carrier, REG_PHASE, {16'h0, EXACT_PHASE});
+    carrier_write(carrier, REG_GAIN, EXACT_GAIN);
+    carrier_write(carrier, REG_LOOP, EXACT_KI << 4);
+    carrier_write(carrier, REG_MODE, MODE_OPEN);
+    carrier_write(carrier, REG_MODE, MODE_CLOSED);
+    wait_dsp(300);
+
+    // Most words are small, so that the clamp of u seldom hides a difference, and one in
+    // sixteen spans the whole ADC range.
+    start = -1;
+    for (int j = 0; j <= EXACT_MARGIN; j++) exact_adc[j] = 0;
+    for (int k = 0; k < EXACT_SPAN; k++) begin
+      @(negedge clk_dsp);
+      if (k == 0) start = dsp_cycle;
+      exact_dac[k] = int'(dac_data);
+      if (adc_phase !== on_clock(dsp_cycle + 1, 2))
+        fail($sformatf("%s: adc_phase %b before clk_dsp cycle %0d", what, adc_phase, dsp_cycle + 1));
+      if (adc_phase) begin
+        int value;
+        value = 0;
+        if (k < EXACT_LENGTH)
+          value = (random.below(16) == 0) ? random.below(4096) - 2048 : random.below(601) - 300;
+        plant.override_value = 12'(value);
+        if (k + 1 < EXACT_SPAN) exact_adc[k + 1 + EXACT_MARGIN] = value;
+      end else if (k + 1 < EXACT_SPAN) begin
+        exact_adc[k + 1 + EXACT_MARGIN] = 0;
+      end
+    end
+    plant.override_value = '0;
+
+    fits = 0;
+    fewest = EXACT_SPAN + 1;
+    best = 0;
+    for (longint load = load_from; load <= load_to + 8; load++) begin
+      int mismatches;
+      if (!on_clock(load, 4)) continue;
+      mismatches = exact_mismatches(start, load);
+      if (mismatches == 0) fits++;
+      if (mismatches < fewest) begin
+        fewest = mismatches;
+        best = load;
+        best_error = exact_error;
+      end
+    end
+    if (fits == 1)
+      $display("%s: %0d DAC words match the model, NCOs loaded at clk_dsp cycle %0d", what, EXACT_SPAN, best);
+    else if (fits > 1)
+      fail($sformatf("%s: %0d load edges fit the DAC words", what, fits));
+    else
+      fail($sformatf("%s: no load edge fits, at best %0d of %0d DAC words differ: %s", what, fewest, EXACT_SPAN,
+                     best_error));
+    carrier_idle(carrier);
+    plant.override = 1'b0;
+  endtask
+
   task automatic test_latency(output int worst);
     int latency;
     bit valid;
@@ -1732,9 +2010,67 @@ module cll_top_tb;
     return {i_value[15:0], q_value[15:0]};
   endfunction
 
+  // Other streams, chosen per carrier
+  localparam int STREAM_SHARED   = 0;     // training or reference_word, as above
+  localparam int STREAM_CHANNEL  = 1;     // random points at 25 kHz, joined by straight lines
+  localparam int STREAM_ENVELOPE = 2;     // constant phase, envelope changing linearly
+  localparam int STREAM_NOISE    = 3;     // low-level random words
+  localparam int SYMBOL_WORDS    = 108;   // 2.7 MS/s words per 25 kHz symbol
+
+  int          stream_kind[4] = '{STREAM_SHARED, STREAM_SHARED, STREAM_SHARED, STREAM_SHARED};
+  real         symbol_from[4][2];
+  real         symbol_to[4][2];
+  int          symbol_count[4] = '{0, 0, 0, 0};
+  real         channel_level = 2400.0;
+  real         envelope_level = 2000.0;
+  real         envelope_step = 0.0;        // change per word, as a fraction of envelope_level
+  real         envelope_degrees = 35.0;
+  int          envelope_count = 0;
+  int          noise_level = 40;
+
+  function automatic real random_component(input real level);
+    return level * (real'(random.below(20001)) / 10000.0 - 1.0);
+  endfunction
+
+  function automatic logic [31:0] channel_word(input int carrier);
+    real fraction;
+    int  i_value;
+    int  q_value;
+    if (symbol_count[carrier] == 0) begin
+      symbol_from[carrier] = symbol_to[carrier];
+      symbol_to[carrier][0] = random_component(channel_level / 1.4142);
+      symbol_to[carrier][1] = random_component(channel_level / 1.4142);
+    end
+    fraction = real'(symbol_count[carrier]) / SYMBOL_WORDS;
+    symbol_count[carrier] = (symbol_count[carrier] + 1) % SYMBOL_WORDS;
+    i_value = $rtoi(symbol_from[carrier][0] + fraction * (symbol_to[carrier][0] - symbol_from[carrier][0]));
+    q_value = $rtoi(symbol_from[carrier][1] + fraction * (symbol_to[carrier][1] - symbol_from[carrier][1]));
+    return {i_value[15:0], q_value[15:0]};
+  endfunction
+
+  function automatic logic [31:0] envelope_word();
+    real level;
+    level = envelope_level * (1.0 + envelope_step * envelope_count);
+    envelope_count++;
+    return phasor(level, envelope_degrees);
+  endfunction
+
+  function automatic logic [31:0] noise_word();
+    int i_value;
+    int q_value;
+    i_value = random.below(2 * noise_level + 1) - noise_level;
+    q_value = random.below(2 * noise_level + 1) - noise_level;
+    return {i_value[15:0], q_value[15:0]};
+  endfunction
+
   function automatic logic [31:0] stream_word(input int carrier);
     if (distinct) return next_word();
-    return training ? training_word() : reference_word[carrier];
+    case (stream_kind[carrier])
+      STREAM_CHANNEL:  return channel_word(carrier);
+      STREAM_ENVELOPE: return envelope_word();
+      STREAM_NOISE:    return noise_word();
+      default:         return training ? training_word() : reference_word[carrier];
+    endcase
   endfunction
 
   task automatic start_feeding(input int prefill);
@@ -1859,6 +2195,28 @@ module cll_top_tb;
     return {gain[9:0], lag[5:0], phase[15:0]};
   endfunction
 
+  // PLANT PHASE
+  // The PHASE value that cancels the plant on transmit word fcw. The DAC word runs two
+  // edges behind tx_data and the feedback NCO three edges behind the DAC's carrier
+  // phase, so the feedback arrives turned by (delay + 3) x fcw beside the plant rotation.
+  // A phase error takes the same angle off the loop's phase margin of about 75 degrees.
+  // The search alone lands within a few LSB here, so 3 degrees is a wide bound.
+  localparam int PHASE_TOLERANCE = 546;     // 3 degrees
+
+  function automatic logic [15:0] plant_phase(input logic [31:0] fcw);
+    logic [63:0] turned;
+    real         turns;
+    turned = 64'(fcw) * 64'(plant.delay + 3);
+    turns = plant.rotation / (2.0 * 3.14159265358979) - real'(turned[31:0]) / 4294967296.0;
+    turns -= $floor(turns);
+    return 16'($rtoi(turns * 65536.0 + 0.5));
+  endfunction
+
+  // Loop sample delay from reference to feedback, for a plant delay of 3 mod 4.
+  function automatic int plant_lag();
+    return (33 + plant.delay) / 4;
+  endfunction
+
   // After a switch has closed: RESULT, the write-back, the state and the carrier
   // registers that the sequencer wrote. A true lag of -1 skips the lag check.
   task automatic check_switch_result(input int carrier, input int channel, input logic [31:0] entry,
@@ -1877,8 +2235,8 @@ module cll_top_tb;
     if (lag < 0) lag = 0;
     if (lag > 63) lag = 63;
     phase = entry[15:0] + theta;
-    if (!result[31]) fail($sformatf("%s: RESULT_%0d not valid (0x%08h)", what, carrier, result));
-    if (result[30:22] != 0) fail($sformatf("%s: RESULT_%0d has stray bits (0x%08h)", what, carrier, result));
+    judge(result[31] === 1'b1, $sformatf("%s: RESULT_%0d 0x%08h, valid bit expected", what, carrier, result));
+    judge(result[30:22] == 0, $sformatf("%s: RESULT_%0d 0x%08h, bits 30 to 22 clear expected", what, carrier, result));
     reg_expect(ADDR_TABLE + 12'(channel), {entry[31:22], 6'(lag), phase}, $sformatf("%s: table write-back", what));
     reg_expect(ADDR_SWITCH + 12'(carrier), (STATE_CLOSED << 9) | channel, $sformatf("%s: SWITCH_%0d", what, carrier));
 
@@ -1896,8 +2254,9 @@ module cll_top_tb;
     expect_equal($sformatf("%s: CAR_STATUS without the limited flag", what), result & ~32'h2, 32'h1);
 
     $display("%s: theta %0d, j* %0d, lag %0d", what, theta, offset, lag);
-    if (true_lag >= 0 && (lag - true_lag > 1 || true_lag - lag > 1))
-      fail($sformatf("%s: trained lag %0d, the plant gives %0d", what, lag, true_lag));
+    if (true_lag >= 0)
+      judge(lag - true_lag <= 1 && true_lag - lag <= 1,
+            $sformatf("%s: trained lag %0d, the plant gives %0d (1 allowed)", what, lag, true_lag));
   endtask
 
   task automatic setup_channels();
@@ -1921,8 +2280,9 @@ module cll_top_tb;
       reg_read(ADDR_SWITCH + 12'(carrier), data);
     end while (int'(data[12:9]) < state && $realtime < deadline);
     latest = host.acked_at;
-    if (int'(data[12:9]) < state)
-      fail($sformatf("carrier %0d switch state %0d after %0d us, %0d expected", carrier, data[12:9], limit_us, state));
+    judge(int'(data[12:9]) >= state,
+          $sformatf("carrier %0d switch state %0d after at most %0d us, %0d or later expected", carrier, data[12:9],
+                    limit_us, state));
   endtask
 
   // SWITCH
@@ -1977,7 +2337,7 @@ module cll_top_tb;
     training = 1;
     start_feeding(2);
     wait_dsp(8 * SLOT_CYCLES);
-    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
 
     // Starting phase 20000 and a table lag of 8 against a true 16; the host writes to
     // the carrier while it switches, which must be dropped.
@@ -2029,6 +2389,122 @@ module cll_top_tb;
     stop_feeding();
   endtask
 
+  // ADJACENT CHANNELS
+  localparam int ADJACENT_CHANNEL = 240;
+  localparam int NARROW_LENGTH = 27648;     // four periods of 25 kHz, so the neighbour falls on a window zero
+
+  // Programs a carrier straight into open loop with the plant's own phase, then closes it.
+  task automatic close_by_host(input int carrier, input int channel);
+    carrier_idle(carrier);
+    carrier_load(carrier, channel_fcw(channel), channel_fcw(channel) << 1);
+    carrier_write(carrier, REG_PHASE, {16'h0, plant_phase(channel_fcw(channel))});
+    carrier_write(carrier, REG_GAIN, 32'd256);
+    carrier_write(carrier, REG_LOOP, {24'h0, loop_setting});
+    carrier_write(carrier, REG_MODE, MODE_OPEN);
+    wait_dsp(4 * SLOT_CYCLES);
+    carrier_write(carrier, REG_MODE, MODE_CLOSED);
+  endtask
+
+  task automatic check_no_limits(input int carrier, input string what);
+    logic [31:0] data;
+    reg_read(ADDR_CAR_STATUS + 12'(carrier), data);
+    judge(data[3:1] == 0 && data[0] === 1'b1,
+          $sformatf("%s: carrier %0d CAR_STATUS 0x%02h, closed without limit or freeze expected", what, carrier, data));
+  endtask
+
+  // Carriers 0 and 1 one channel apart, both closed by the host with the plant's phase
+  // and the default loop settings, on constant references of similar size.
+  task automatic adjacent_closed();
+    logic [31:0] data;
+    real         first_re[2];
+    real         first_im[2];
+    string       what;
+
+    what = "carriers 0 and 1 closed one channel apart";
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    plant.delay = WORKLOAD_DELAY;
+    plant.rotation = 0.7;
+    plant.gain = 0.25;
+    plant.clipped = 0;
+    setup_channels();
+    training = 0;
+    reference_word[0] = phasor(2400.0, 20.0);
+    reference_word[1] = phasor(2000.0, 130.0);
+    measure_fcw[0] = channel_fcw(ADJACENT_CHANNEL);
+    measure_fcw[1] = channel_fcw(ADJACENT_CHANNEL + 1);
+    start_feeding(2);
+    close_by_host(0, ADJACENT_CHANNEL);
+    close_by_host(1, ADJACENT_CHANNEL + 1);
+    wait_dsp(8000);
+
+    // fresh sticky flags, then two windows to see the loops settled
+    for (int c = 0; c < 2; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    measure_carriers(NARROW_LENGTH);
+    for (int c = 0; c < 2; c++) begin
+      first_re[c] = adc_re[c];
+      first_im[c] = adc_im[c];
+    end
+    measure_carriers(NARROW_LENGTH);
+    for (int c = 0; c < 2; c++) begin
+      real drift;
+      real allowed;
+      check_amplitude(c, reference_word[c], what);
+      drift = magnitude(adc_re[c] - first_re[c], adc_im[c] - first_im[c]);
+      allowed = 0.01 * word_magnitude(reference_word[c]) / 8.0;
+      judge(drift <= allowed, $sformatf("%s: carrier %0d feedback moved by %0.1f between two windows, %0.1f allowed",
+                                        what, c, drift, allowed));
+      check_no_limits(c, what);
+    end
+    reg_read(ADDR_IRQ_STATUS, data);
+    judge(!data[IRQ_CLIP], $sformatf("%s: IRQ_STATUS 0x%02h, DAC clip flag clear expected", what, data));
+    judge(plant.clipped == 0, $sformatf("%s: the ADC clipped %0d samples, none expected", what, plant.clipped));
+    stop_feeding();
+    for (int c = 0; c < 2; c++) carrier_idle(c);
+  endtask
+
+  // Carrier 0 trains once alone and once beside carrier 1, closed one channel up on a
+  // channel-rate reference of the training level. Both written-back phases must land
+  // within PHASE_TOLERANCE of the plant's.
+  task automatic adjacent_training();
+    logic [15:0] wanted;
+    logic [15:0] phase;
+    int          lag;
+    string       what;
+
+    plant.delay = WORKLOAD_DELAY;
+    plant.rotation = 0.7;
+    wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL));
+    training = 1;
+    start_feeding(2);
+    for (int neighbour = 0; neighbour < 2; neighbour++) begin
+      what = pick(neighbour == 1, "training beside a carrier one channel up", "training alone");
+      if (neighbour == 1) begin
+        stream_kind[1] = STREAM_CHANNEL;
+        close_by_host(1, ADJACENT_CHANNEL + 1);
+        wait_dsp(4000);
+      end
+      run_switch(0, ADJACENT_CHANNEL, table_entry(256, plant_lag(), int'(wanted) + 12000 + 20000 * neighbour),
+                 (neighbour == 1) ? -1 : plant_lag(), phase, lag);
+      $display("%s: written-back phase %0d, the plant gives %0d", what, phase, wanted);
+      judge(phase_distance(phase, wanted) <= PHASE_TOLERANCE,
+            $sformatf("%s: carrier 0 trained to phase %0d, %0d LSB from the plant's %0d (%0d allowed)",
+                      what, phase, phase_distance(phase, wanted), wanted, PHASE_TOLERANCE));
+    end
+    stop_feeding();
+    stream_kind[1] = STREAM_SHARED;
+    for (int c = 0; c < 2; c++) carrier_idle(c);
+  endtask
+
+  // Both cases miss on the present RTL. They run apart from the switch run so that a new
+  // switch failure can't hide behind them, and every check still prints its figures.
+  task automatic test_adjacent();
+    show_checks = 1;
+    plant.enable = 1'b1;
+    adjacent_closed();
+    adjacent_training();
+  endtask
+
   // SECOND SWITCH
   task automatic expect_untouched(input int channel, input logic [31:0] entry, input string what);
     reg_expect(ADDR_TABLE + 12'(channel), entry, $sformatf("%s: CHAN_TABLE[%0d] of a cancelled switch", what, channel));
@@ -2071,7 +2547,7 @@ module cll_top_tb;
     training = 1;
     start_feeding(2);
     wait_dsp(8 * SLOT_CYCLES);
-    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
 
     // carrier 1 takes the search engine first
     reg_write(ADDR_SWITCH + 12'd1, 32'd400);
@@ -2147,7 +2623,7 @@ module cll_top_tb;
       old_channel = (trial == 0) ? 160 : 180;
       new_channel = (trial == 0) ? 180 : 20;
       what = $sformatf("second switch %s edge A", pick(trial == 0, "just before", "just after"));
-      reg_write(ADDR_IRQ_STATUS, 32'h7F);
+      reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
       if (trial == 0) reg_write(ADDR_SWITCH, old_channel);
       wait_state(0, STATE_SEARCH, 40, start_early, start_late);
       edge_a = (start_early + start_late) / 2.0 + retrain * 2.0 * dsp_period;
@@ -2165,6 +2641,353 @@ module cll_top_tb;
     end
     wait_state(0, STATE_CLOSED, 500, unused_early, unused_late);
     check_switch_result(0, 20, entry[20], -1, theta, lag);
+    stop_feeding();
+  endtask
+
+  // NARROWBAND LAG SEARCH
+  // One carrier trains on a constant-phase reference whose envelope changes by 10% over
+  // each 512-sample capture window, with the table lag already at the plant's. The
+  // write-back must keep the lag, on the first switch and on a second one to the channel.
+  localparam int ENVELOPE_CHANNEL = 300;
+  real envelope_changes[2] = '{0.1, -0.1};
+
+  task automatic envelope_switch(input real change, input logic [31:0] entry, input string what,
+                                 output logic [31:0] written);
+    logic [31:0] result;
+    realtime     unused_early;
+    realtime     unused_late;
+    int          offset;
+    logic [15:0] wanted;
+
+    reg_write(ADDR_TABLE + 12'(ENVELOPE_CHANNEL), entry);
+    envelope_step = change / 32.0;
+    envelope_count = 0;
+    reg_write(ADDR_SWITCH + 12'd2, ENVELOPE_CHANNEL);
+    wait_state(2, STATE_SEARCH, 60, unused_early, unused_late);
+    envelope_step = 0.0;
+    wait_state(2, STATE_CLOSED, 500, unused_early, unused_late);
+    reg_read(ADDR_RESULT + 12'd2, result);
+    reg_read(ADDR_TABLE + 12'(ENVELOPE_CHANNEL), written);
+    offset = int'($signed(result[21:16]));
+    wanted = plant_phase(channel_fcw(ENVELOPE_CHANNEL));
+    $display("%s: j* %0d, lag %0d written back from %0d, phase %0d against the plant's %0d", what, offset,
+             written[21:16], entry[21:16], written[15:0], wanted);
+    judge(result[31] === 1'b1, $sformatf("%s: RESULT_2 0x%08h, valid bit expected", what, result));
+    judge(int'(written[21:16]) == plant_lag(),
+          $sformatf("%s: lag %0d written back, the plant gives %0d (j* %0d from L0 %0d)", what,
+                    written[21:16], plant_lag(), offset, entry[21:16]));
+    judge(phase_distance(written[15:0], wanted) <= PHASE_TOLERANCE,
+          $sformatf("%s: phase %0d written back, %0d LSB from the plant's %0d (%0d allowed)", what, written[15:0],
+                    phase_distance(written[15:0], wanted), wanted, PHASE_TOLERANCE));
+  endtask
+
+  task automatic test_envelope_lag();
+    logic [31:0] entry;
+    logic [31:0] written;
+
+    show_checks = 1;
+    setup_channels();
+    plant.enable = 1'b1;
+    plant.gain = 0.25;
+    plant.rotation = 0.7;
+    plant.delay = WORKLOAD_DELAY;
+    stream_kind[2] = STREAM_ENVELOPE;
+    envelope_level = 2000.0;
+    envelope_step = 0.0;
+    start_feeding(2);
+    wait_dsp(8 * SLOT_CYCLES);
+
+    foreach (envelope_changes[k]) begin
+      string what;
+      what = $sformatf("envelope %s 10%%", pick(envelope_changes[k] > 0.0, "rising", "falling"));
+      entry = table_entry(256, plant_lag(), 9000 * (k + 1));
+      envelope_switch(envelope_changes[k], entry, {what, ", first switch"}, written);
+      envelope_switch(envelope_changes[k], written, {what, ", second switch to the channel"}, written);
+    end
+    stop_feeding();
+    stream_kind[2] = STREAM_SHARED;
+  endtask
+
+  // SILENT REFERENCE
+  // A switch trains on a silent, then on a weak noise-like reference. The table entry
+  // must stay, the failure must show, and the retry must train once the reference is live.
+  localparam int SILENT_CHANNEL = 320;
+  localparam int STATE_RETRY = 9;
+
+  task automatic silent_switch(input int kind, input int retry, input string what);
+    logic [31:0] entry;
+    logic [31:0] data;
+    logic [15:0] theta;
+    int          lag;
+    realtime     failed_early;
+    realtime     failed_late;
+    realtime     left_early;
+    realtime     left_late;
+    real         qtr_period;
+    int          shortest;
+    int          longest;
+
+    qtr_period = 4.0 * dsp_period;
+    entry = table_entry(256, plant_lag(), int'(plant_phase(channel_fcw(SILENT_CHANNEL))) + 1500);
+    reg_write(ADDR_TABLE + 12'(SILENT_CHANNEL), entry);
+    reg_write(ADDR_TRAIN, {16'(retry), TRAIN_RESET[15:0]});
+    training = 0;
+    reference_word[3] = 32'h0;
+    stream_kind[3] = kind;
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    reg_write(ADDR_SWITCH + 12'd3, SILENT_CHANNEL);
+    wait_state(3, STATE_RETRY, 500, failed_early, failed_late);
+
+    // failed training, nothing applied
+    reg_expect(ADDR_SWITCH + 12'd3, (STATE_RETRY << 9) | SILENT_CHANNEL, {what, ": SWITCH_3 in RETRY"});
+    reg_expect(ADDR_TABLE + 12'(SILENT_CHANNEL), entry, {what, ": table entry after the failed training"});
+    reg_read(ADDR_STATUS, data);
+    if (!data[3] || !data[11] || data[10:8] != 0)
+      fail($sformatf("%s: STATUS 0x%03h, busy[3] and failed[3] alone expected", what, data));
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (!data[IRQ_FAILED] || data[3])
+      fail($sformatf("%s: IRQ_STATUS 0x%02h, the training-failed bit without switch done expected", what, data));
+    reg_read(ADDR_RESULT + 12'd3, data);
+    if (data[31]) fail($sformatf("%s: RESULT_3 valid (0x%08h) after a failed training", what, data));
+    if (kind == STREAM_SHARED && data != 32'h0020_0000)
+      fail($sformatf("%s: RESULT_3 0x%08h, j* -32 and theta 0 expected when no lag has energy", what, data));
+    reg_expect(ADDR_CARRIER + 12'(48 + REG_MODE), MODE_CLOSED, {what, ": MODE after the failed training"});
+    reg_expect(ADDR_CARRIER + 12'(48 + REG_PHASE), {16'h0, entry[15:0]}, {what, ": PHASE from the table"});
+    reg_expect(ADDR_CARRIER + 12'(48 + REG_CAP_LAG), {26'h0, entry[21:16]}, {what, ": CAP_LAG from the table"});
+    reg_read(ADDR_CAR_STATUS + 12'd3, data);
+    if (!data[0]) fail($sformatf("%s: CAR_STATUS_3 0x%02h, loop closed on the table values expected", what, data));
+
+    // live reference for the retry, which comes TRAIN.retry + 2 to + 62 clk_qtr cycles after F
+    training = 1;
+    stream_kind[3] = STREAM_SHARED;
+    do begin
+      left_early = host.raised_at;
+      reg_read(ADDR_SWITCH + 12'd3, data);
+    end while (int'(data[12:9]) == STATE_RETRY && $realtime < failed_late + 2.0 * retry * qtr_period + 5000.0);
+    left_late = host.acked_at;
+    shortest = int'((left_early - failed_late) / qtr_period);
+    longest = int'((left_late - failed_early) / qtr_period) + 1;
+    $display("%s: retry left RETRY %0d to %0d clk_qtr cycles after F, TRAIN.retry %0d", what, shortest, longest, retry);
+    if (longest < retry + 2 || shortest > retry + 62)
+      fail($sformatf("%s: retry after %0d to %0d clk_qtr cycles, TRAIN.retry %0d + 2 to + 62 expected",
+                     what, shortest, longest, retry));
+
+    wait_state(3, STATE_CLOSED, 500, left_early, left_late);
+    check_switch_result(3, SILENT_CHANNEL, entry, plant_lag(), theta, lag);
+    if (phase_distance(entry[15:0] + theta, plant_phase(channel_fcw(SILENT_CHANNEL))) > PHASE_TOLERANCE)
+      fail($sformatf("%s: retrained phase %0d, the plant gives %0d", what, entry[15:0] + theta,
+                     plant_phase(channel_fcw(SILENT_CHANNEL))));
+    reg_read(ADDR_STATUS, data);
+    if (data[11:8] != 0 || data[3]) fail($sformatf("%s: STATUS 0x%03h after the retrained switch closed", what, data));
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (!data[3]) fail($sformatf("%s: IRQ_STATUS 0x%02h without switch done after the retry", what, data));
+    carrier_idle(3);
+  endtask
+
+  task automatic test_silent_switch();
+    setup_channels();
+    plant.enable = 1'b1;
+    plant.gain = 0.25;
+    plant.rotation = 0.7;
+    plant.delay = WORKLOAD_DELAY;
+    noise_level = 60;
+    start_feeding(2);
+    wait_dsp(8 * SLOT_CYCLES);
+    silent_switch(STREAM_SHARED, 2048, "switch on a silent reference");
+    silent_switch(STREAM_NOISE, 400, "switch on a weak noise reference");
+    stop_feeding();
+    reg_write(ADDR_TRAIN, TRAIN_RESET);
+  endtask
+
+  // TABLE WRITE UNDER RESET
+  // rst_dsp_n hits a channel-table write at every clk_dsp phase of its clk_qtr cycles,
+  // off the clock edges. Only the written entry may change, to its old or new value.
+  localparam int TABLE_CHANNEL = 200;
+
+  logic [31:0] table_image[512];
+  realtime     qtr_origin = 0.0;              // a clk_qtr edge after the last release made here
+
+  function automatic logic [31:0] table_pattern(input int index);
+    return (32'h6A09_E667 * (index + 1)) ^ (32'hFFFF_0000 >> (index % 17));
+  endfunction
+
+  task automatic release_dsp();
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b1;
+    @(posedge clk_dsp);
+    qtr_origin = $realtime + dsp_period;      // e1
+  endtask
+
+  task automatic dsp_reset_at(input realtime when);
+    if (when > $realtime) #(when - $realtime);
+    rst_dsp_n = 1'b0;
+    #(RESET_DSP_CYCLES * dsp_period);
+    release_dsp();
+  endtask
+
+  // Writes with the request edge 6 to 9.5 ns after a clk_qtr edge, so the sequence
+  // behind it has the same timing in every trial.
+  task automatic aligned_write(input logic [11:0] address, input logic [31:0] data, output realtime request_edge);
+    real phase;
+    real qtr_period;
+    qtr_period = 4.0 * dsp_period;
+    do begin
+      @(posedge clk_cfg);
+      phase = $realtime + cfg_period - qtr_origin;
+      phase -= qtr_period * $floor(phase / qtr_period);
+    end while (phase < 6.0 || phase >= 9.5);
+    request_edge = $realtime + cfg_period;
+    host.write(address, data);
+  endtask
+
+  task automatic check_table_near(input string what, input logic [31:0] new_value, output bit written);
+    logic [31:0] data;
+    int          near[$];
+    reg_read(ADDR_TABLE + 12'(TABLE_CHANNEL), data);
+    written = (data == new_value);
+    if (data != new_value && data != table_image[TABLE_CHANNEL])
+      fail($sformatf("%s: CHAN_TABLE[%0d] reads 0x%08h, neither the old 0x%08h nor the new 0x%08h", what,
+                     TABLE_CHANNEL, data, table_image[TABLE_CHANNEL], new_value));
+    table_image[TABLE_CHANNEL] = data;
+    near = '{TABLE_CHANNEL - 1, TABLE_CHANNEL + 1, 0, 72};
+    for (int b = 0; b < 9; b++) near.push_back(TABLE_CHANNEL ^ (1 << b));
+    foreach (near[k]) begin
+      reg_read(ADDR_TABLE + 12'(near[k]), data);
+      if (data != table_image[near[k]])
+        fail($sformatf("%s: CHAN_TABLE[%0d] changed from 0x%08h to 0x%08h", what, near[k], table_image[near[k]], data));
+      table_image[near[k]] = data;
+    end
+  endtask
+
+  task automatic check_table_all(input string what);
+    logic [31:0] data;
+    int          changed;
+    changed = 0;
+    for (int e = 0; e < 512; e++) begin
+      reg_read(ADDR_TABLE + 12'(e), data);
+      if (data != table_image[e]) begin
+        if (changed < 4) fail($sformatf("%s: CHAN_TABLE[%0d] reads 0x%08h, 0x%08h expected", what, e, data, table_image[e]));
+        changed++;
+      end
+    end
+    if (changed > 0) fail($sformatf("%s: %0d table entries changed", what, changed));
+  endtask
+
+  // A host write to the entry, with rst_dsp_n swept across it in steps of 1.3 clk_dsp
+  // cycles. The access is pending through the reset, so it must end written.
+  task automatic host_write_under_reset();
+    realtime request_edge;
+    logic [31:0] value;
+    bit          written;
+    string       what;
+
+    for (int k = 0; k < 38; k++) begin
+      what = $sformatf("rst_dsp_n %0.1f ns after the request edge of a host write to CHAN_TABLE[%0d]",
+                       1.3 * k * dsp_period + 0.4, TABLE_CHANNEL);
+      value = table_pattern(1000 + k);
+      $display("%0t %s", $realtime, what);
+      @(negedge clk_cfg);
+      host.raise(1'b1, ADDR_TABLE + 12'(TABLE_CHANNEL), value);
+      request_edge = $realtime + cfg_period / 2.0;
+      fork
+        dsp_reset_at(request_edge + 1.3 * k * dsp_period + 0.4);
+        begin
+          int waited;
+          waited = 0;
+          while (!cfg_ack && waited < 200) begin
+            @(negedge clk_cfg);
+            waited++;
+          end
+          if (!cfg_ack) fail({what, ": no cfg_ack"});
+          host.drop();
+          while (cfg_ack) @(negedge clk_cfg);
+        end
+      join
+      check_table_near(what, value, written);
+      if (!written) fail({what, ": the pending write was not performed after the reset"});
+    end
+  endtask
+
+  // The sequencer's write-back at edge A of a switch, with rst_dsp_n at six points that
+  // cover every clk_dsp phase across edge A. A first switch without a reset gives the new
+  // value and, through cfg_irq, the time of edge A.
+  task automatic writeback_under_reset();
+    realtime     request_edge;
+    realtime     irq_seen;
+    realtime     edge_a;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    realtime     unused_early;
+    realtime     unused_late;
+    bit          written;
+    int          outcomes[2];
+    string       what;
+
+    old_value = table_entry(256, plant_lag(), int'(plant_phase(channel_fcw(TABLE_CHANNEL))) + 7000);
+    outcomes = '{0, 0};
+    for (int k = -1; k < 6; k++) begin
+      real offset;
+      setup_channels();
+      reg_write(ADDR_IRQ_ENABLE, 32'h1);
+      reg_write(ADDR_TABLE + 12'(TABLE_CHANNEL), old_value);
+      table_image[TABLE_CHANNEL] = old_value;
+      wait_dsp(16 * SLOT_CYCLES);
+      aligned_write(ADDR_SWITCH, TABLE_CHANNEL, request_edge);
+
+      if (k < 0) begin
+        // cfg_irq follows the level register (edge A + 2) by two to three clk_cfg edges.
+        irq_seen = 0;
+        while (irq_seen == 0 && $realtime < request_edge + 600000.0) begin
+          @(posedge clk_cfg);
+          #0.1;
+          if (cfg_irq === 1'b1) irq_seen = $realtime - 0.1;
+        end
+        if (irq_seen == 0) begin
+          fail("write-back under reset: no switch-done interrupt in the calibration switch");
+          return;
+        end
+        edge_a = irq_seen - 2.5 * cfg_period - 8.0 * dsp_period - request_edge;
+        wait_state(0, STATE_CLOSED, 10, unused_early, unused_late);
+        reg_read(ADDR_TABLE + 12'(TABLE_CHANNEL), new_value);
+        $display("write-back under reset: edge A about %0.1f ns after the request edge, new entry 0x%08h",
+                 edge_a, new_value);
+        if (new_value == old_value) fail("write-back under reset: the calibration switch left the entry unchanged");
+        reg_write(ADDR_TABLE + 12'(TABLE_CHANNEL), old_value);
+        dsp_reset_at($realtime);
+        continue;
+      end
+
+      offset = (-10.0 + 3.3 * k) * dsp_period + 0.37;
+      what = $sformatf("rst_dsp_n %0.1f ns from edge A of the write-back to CHAN_TABLE[%0d]", offset, TABLE_CHANNEL);
+      dsp_reset_at(request_edge + edge_a + offset);
+      check_table_near(what, new_value, written);
+      outcomes[written]++;
+      $display("%s: entry %s", what, pick(written, "written", "kept"));
+      reg_write(ADDR_TABLE + 12'(TABLE_CHANNEL), old_value);
+      table_image[TABLE_CHANNEL] = old_value;
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail($sformatf("write-back under reset: %0d trials kept and %0d wrote the entry, the sweep missed the write",
+                     outcomes[0], outcomes[1]));
+  endtask
+
+  task automatic test_table_reset();
+    plant.enable = 1'b1;
+    plant.gain = 0.25;
+    plant.rotation = 0.7;
+    plant.delay = WORKLOAD_DELAY;
+    training = 0;
+    reference_word[0] = phasor(1800.0, 60.0);
+    start_feeding(2);
+    for (int e = 0; e < 512; e++) begin
+      table_image[e] = table_pattern(e);
+      reg_write(ADDR_TABLE + 12'(e), table_image[e]);
+    end
+    dsp_reset_at($realtime);
+    host_write_under_reset();
+    writeback_under_reset();
+    check_table_all("table after every reset trial");
     stop_feeding();
   endtask
 
@@ -2195,6 +3018,7 @@ module cll_top_tb;
     real         first_dac_im[4];
 
     test_latency(latency);
+    for (int c = 0; c < 4; c++) feedback_exact(c);
     reg_read(ADDR_CAPABILITY, data);
     lags = int'(data[3:0]);
     figure("search_lags", lags);
@@ -2213,7 +3037,7 @@ module cll_top_tb;
       measure_fcw[c] = channel_fcw(channel[c]);
       reference_word[c] = phasor(3000.0, 30.0 + 80.0 * c);
     end
-    reg_write(ADDR_IRQ_STATUS, 32'h7F);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
     reg_write(ADDR_IRQ_ENABLE, 32'hF);
 
     // four switches together, trained on a wideband reference
@@ -2323,11 +3147,12 @@ module cll_top_tb;
     seen = magnitude(adc_re[carrier], adc_im[carrier]);
     $display("carrier %0d, %s: feedback amplitude %0.1f (expected %0.1f), DAC amplitude %0.1f (expected %0.1f)",
              carrier, what, seen, wanted, magnitude(dac_re[carrier], dac_im[carrier]), wanted / plant.gain);
-    if (seen < 0.97 * wanted || seen > 1.03 * wanted)
-      fail($sformatf("carrier %0d, %s: feedback amplitude %0.1f, %0.1f expected", carrier, what, seen, wanted));
+    judge(seen >= 0.97 * wanted && seen <= 1.03 * wanted,
+          $sformatf("carrier %0d, %s: feedback amplitude %0.1f, %0.1f expected within 3%%", carrier, what, seen, wanted));
     seen = magnitude(dac_re[carrier], dac_im[carrier]);
-    if (seen < 0.95 * wanted / plant.gain || seen > 1.05 * wanted / plant.gain)
-      fail($sformatf("carrier %0d, %s: DAC amplitude %0.1f, %0.1f expected", carrier, what, seen, wanted / plant.gain));
+    judge(seen >= 0.95 * wanted / plant.gain && seen <= 1.05 * wanted / plant.gain,
+          $sformatf("carrier %0d, %s: DAC amplitude %0.1f, %0.1f expected within 5%%", carrier, what, seen,
+                    wanted / plant.gain));
   endtask
 
   // RUN CONTROL
@@ -2343,6 +3168,9 @@ module cll_top_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     $timeformat(-9, 1, " ns", 0);
     $display("test %s, clk_dsp period %0.3f ns", test, dsp_period);
+
+    // Power-on reset asserts 1 ns in, after any start values are in place.
+    #1.0;
     reset_all();
 
     case (test)
@@ -2352,13 +3180,18 @@ module cll_top_tb;
       "cfg_reset": test_cfg_reset();
       "resets":   test_resets();
       "switch":   test_switch();
+      "adjacent": test_adjacent();
       "switch_cancel": test_switch_cancel();
       "workload": test_workload();
+      "envelope_lag": test_envelope_lag();
+      "table_reset": test_table_reset();
+      "silent_switch": test_silent_switch();
       default:    fail($sformatf("unknown test %s", test));
     endcase
 
     wait_cfg(2);
     failures += host.failures;
+    if (show_checks) $display("test %s: %0d checks judged, %0d failures", test, checks, failures);
     if (failures == 0) $display("BENCH PASS");
     else               $display("BENCH FAIL: %0d checks failed in test %s", failures, test);
     $finish;

@@ -1,0 +1,125 @@
+`timescale 1ns / 1ps
+
+package cll_tb_probe_count;
+  int failures = 0;
+  int tables = 0;
+  int gates = 0;
+endpackage
+
+// SRAM INPUT TIMING
+// Bound to every 512x32 macro. The channel table's inputs must move only in the time
+// step of an A_CLK rising edge, also when rst_dsp_n asserts between edges. The capture
+// SRAMs sit behind the carriers' asynchronous reset, which the specification allows
+// to move them, so only the table instance is judged.
+module cll_tb_sram_timing (
+  input logic       A_CLK,
+  input logic       A_MEN,
+  input logic       A_WEN,
+  input logic       A_REN,
+  input logic [8:0] A_ADDR,
+  input logic [31:0] A_DIN
+);
+
+  realtime last_edge = -1.0;
+  bit      judged = 0;
+  int      reported = 0;
+
+  initial begin
+    string name;
+    name = $sformatf("%m");
+    for (int k = 0; k + 12 <= name.len(); k++)
+      if (name.substr(k, k + 11) == "u_chan_table") judged = 1;
+    if (judged) cll_tb_probe_count::tables++;
+  end
+
+  always @(posedge A_CLK) last_edge = $realtime;
+
+  always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN) begin
+    if (judged && $realtime > 0.0 && $realtime != last_edge) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t channel-table SRAM input moved %0.3f ns after the last A_CLK edge (MEN %b WEN %b REN %b ADDR %0d)",
+                 $realtime, $realtime - last_edge, A_MEN, A_WEN, A_REN, A_ADDR);
+      reported++;
+    end
+  end
+
+endmodule
+
+// CLOCK GATE TIMING
+// Bound to every scan clock gate cell. The enable must move only in the time step of a
+// CLK rising edge, and a gated pulse must last as long as the CLK high time.
+module cll_tb_gate_timing (
+  input logic CLK,
+  input logic GATE,
+  input logic GCLK
+);
+
+  realtime last_edge = -1.0;
+  realtime clock_rose = 0.0;
+  realtime clock_high = 0.0;
+  realtime gated_rose = 0.0;
+  int      reported = 0;
+
+  initial cll_tb_probe_count::gates++;
+
+  always @(posedge CLK) begin
+    last_edge = $realtime;
+    clock_rose = $realtime;
+  end
+
+  always @(negedge CLK) clock_high = $realtime - clock_rose;
+
+  always @(GATE) begin
+    if ($realtime > 0.0 && $realtime != last_edge) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t clock gate %m enable moved %0.3f ns after the last clk_dsp edge",
+                 $realtime, $realtime - last_edge);
+      reported++;
+    end
+  end
+
+  always @(posedge GCLK) gated_rose = $realtime;
+
+  always @(negedge GCLK) begin
+    if (clock_high > 0.0 && $realtime - gated_rose < clock_high - 0.001) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t clock gate %m gave a %0.3f ns pulse, the clk_dsp high time is %0.3f ns",
+                 $realtime, $realtime - gated_rose, clock_high);
+      reported++;
+    end
+  end
+
+endmodule
+
+// PROBE SUMMARY
+// A probe that was never bound judges nothing, so the count is checked at the end.
+module cll_tb_probe_summary;
+  final begin
+    if (cll_tb_probe_count::tables != 1 || cll_tb_probe_count::gates < 3)
+      $display("BENCH FAIL: probes bound to %0d channel-table SRAMs and %0d clock gates, 1 and at least 3 expected",
+               cll_tb_probe_count::tables, cll_tb_probe_count::gates);
+    else
+      $display("probes: %0d channel-table SRAM, %0d clock gates, %0d timing failures",
+               cll_tb_probe_count::tables, cll_tb_probe_count::gates, cll_tb_probe_count::failures);
+  end
+endmodule
+
+bind cll_top_tb cll_tb_probe_summary u_probe_summary ();
+
+bind RM_IHPSG13_1P_512x32_c2_bm_bist cll_tb_sram_timing u_timing_check (
+  .A_CLK  (A_CLK),
+  .A_MEN  (A_MEN),
+  .A_WEN  (A_WEN),
+  .A_REN  (A_REN),
+  .A_ADDR (A_ADDR),
+  .A_DIN  (A_DIN)
+);
+
+bind sg13g2_slgcp_1 cll_tb_gate_timing u_timing_check (
+  .CLK  (CLK),
+  .GATE (GATE),
+  .GCLK (GCLK)
+);
