@@ -18,7 +18,7 @@ ROUTE_CORES := 8
 # The carrier's views come from its final database; CI, which stops at placement, asks for the placed one.
 CARRIER_VIEW_STAGE ?= 6_final
 
-.PHONY: all model bench bench-carrier mutants ci early signoff signoff-carrier signoff-top scan-sim four-state utilization flat-timing clock-skew ir-straps \
+.PHONY: all model bench bench-carrier mutants ci early signoff signoff-carrier signoff-top probes scan-sim four-state utilization flat-timing clock-skew ir-straps \
         carrier-synth carrier-place carrier-cts carrier-route carrier-eco carrier-final carrier-check carrier-image carrier-abstract \
         top-synth top-place top-cts top-route top-eco top-final top-check top-image clean
 
@@ -120,7 +120,8 @@ $(T)/3_place.odb: $(T)/2_4_pdn.odb FORCE
 	$(STAGE) cll_top place $@ $< $(PLACE_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC)
 
 $(T)/4_cts.odb: $(T)/3_place.odb FORCE
-	$(STAGE) cll_top cts $@ $< $(CTS_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+	$(STAGE) cll_top cts $@ $< $(CTS_SCRIPTS) flow/scripts/top/balance.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS) \
+	    $(B)/views/cll_carrier_clock_slow.txt
 
 $(T)/5_route.odb: $(T)/4_cts.odb FORCE
 	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top route $@ $< $(ROUTE_SCRIPTS) flow/scripts/top/edge_antennas.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
@@ -159,6 +160,11 @@ scan-sim:
 
 four-state:
 	python3 scripts/four_state_sim.py
+
+# Timing probes of the channel-table SRAM inputs and the divider gate enables, kept out of the
+# sign-off bench because they reach inside the design.
+probes:
+	tb/run_probes.sh
 
 utilization:
 	openroad -no_init -no_splash -threads 1 -exit scripts/utilization.tcl

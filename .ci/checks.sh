@@ -31,8 +31,10 @@ signoff_step() {
 
 step model make model
 step docs python3 -m docutils --halt=warning doc/plan.rst /dev/null
-step design-top signoff_step signoff/cll_top.toml --only lock,design,bench,mutants
-step design-carrier signoff_step signoff/cll_carrier.toml --only lock,design,bench
+step design-top signoff_step signoff/cll_top.toml --only lock,design,bench,mutants,coverage
+step design-carrier signoff_step signoff/cll_carrier.toml --only lock,design,bench,coverage
+step four-state make four-state
+step probes make probes
 step carrier-place make carrier-place
 step carrier-floorplan make carrier-check
 step early-carrier signoff_step signoff/cll_carrier.toml --early build/cll_carrier/3_place.odb

@@ -72,3 +72,15 @@ set_input_delay {*}$dsp -max $in_max $functional_inputs
 set_input_delay {*}$dsp -min 0.0 $functional_inputs
 set_output_delay {*}$dsp -max $out_max $functional_outputs
 set_output_delay {*}$dsp -min 0.0 $functional_outputs
+
+# FUNCTIONAL DATA INPUTS
+# scan_en is high, and a scan flop's Q then follows SCD alone (the cell's function is SCE ? SCD : D),
+# so nothing is captured through D while shifting. Those paths belong to the functional mode, where
+# a clk_qtr path may take 23.148 ns against this mode's 20 ns. They keep the clk_qtr period as a
+# bound, which also bounds the ones between the three pins' clocks, and no hold check.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
+set scan_flop_data [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+# functional D inputs, deselected while scan_en is high
+set_max_delay 23.148 -ignore_clock_latency -to $scan_flop_data
+# no hold check on a deselected input
+set_false_path -hold -to $scan_flop_data

@@ -1,5 +1,7 @@
 include = "signoff/cll_carrier.limits.toml"
 design = "designs/cll_carrier.json"
+# The three DSP clocks are one clk_dsp at the top, two of them pulse-swallowed, so they keep a fixed phase.
+related_clocks = [["clk_dsp", "clk_half", "clk_qtr"]]
 
 [files]
 synth = "build/cll_carrier/1_synth.v"
@@ -75,3 +77,13 @@ input_ns = [0.0, 12.0]
 output_ns = [0.0, 14.0]
 driver = "sg13g2_buf_4"
 load_ff = 55
+
+[[allow]]
+what = "constant_output"
+names = ["car_status[4]", "car_status[5]", "car_status[6]", "car_status[7]"]
+reason = "reserved bits of the carrier status byte, which read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the carrier has no clock gate, clock mux or reset synchronizer for test_mode to switch; the pin keeps the carrier's test interface whole"

@@ -46,7 +46,7 @@ load_ff = 55
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 3.472]
+input_ns = [0.0, 0.579]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

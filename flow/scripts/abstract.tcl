@@ -32,6 +32,21 @@ if {[string match 6_* $stage]} {
 }
 
 file mkdir $abstract_dir
+
+# CLOCK TREE DELAY
+# The top sets its own registers later than each carrier pin by this mean late arrival.
+if {$built} {
+    set out [open $abstract_dir/${level}_clock_$corner.txt w]
+    foreach clock {clk_dsp clk_half clk_qtr} {
+        set pins [get_pins [all_registers -clock [get_clocks $clock] -clock_pins]]
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        }
+        puts $out [format "%s %.4f" $clock [expr {$total / [llength $pins]}]]
+    }
+    close $out
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef

@@ -16,7 +16,7 @@ report_level_timing $build_dir/reports/eco_before slow
 report_level_timing $build_dir/reports/eco_before_fast fast
 
 set out [open $build_dir/reports/eco_hold.txt w]
-foreach mend [hold_mend_list] {
+foreach mend [concat [hold_mend_list 0.1] [macro_inputs_on_delay_cells]] {
     puts $out $mend
 }
 close $out
