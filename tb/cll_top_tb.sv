@@ -242,20 +242,33 @@ module cll_top_tb;
     rule_failures++;
   endtask
 
+  // From random start values a simulator clears a register only on an edge of its reset or
+  // clock, and a reset that reaches a synchronizer through a gate already low makes no edge.
+  // So at power-on the rules wait for two edges of each clock in reset; later resets are judged
+  // from their first edge.
+  bit rules_armed = 1'b0;
+
+  initial begin
+    wait (rst_dsp_n === 1'b0);
+    repeat (2) @(posedge clk_bb);
+    repeat (2) @(posedge clk_cfg);
+    rules_armed = 1'b1;
+  end
+
   // The checks run just after the falling edge, so a reset that the bench asserts on
   // that edge has already acted.
   always @(negedge clk_dsp) begin
     #0.2;
-    if (!rst_dsp_n && (dac_data !== 14'h0 || adc_phase !== 1'b0))
+    if (rules_armed && !rst_dsp_n && (dac_data !== 14'h0 || adc_phase !== 1'b0))
       rule_fail($sformatf("dac_data %0d, adc_phase %b while rst_dsp_n is low", dac_data, adc_phase));
   end
 
   always @(posedge clk_bb)
-    if ((!rst_bb_n || !rst_dsp_n) && bb_ready !== 1'b0) rule_fail("bb_ready high while a reset holds the modem port");
+    if (rules_armed && (!rst_bb_n || !rst_dsp_n) && bb_ready !== 1'b0) rule_fail("bb_ready high while a reset holds the modem port");
 
   always @(negedge clk_cfg) begin
     #0.2;
-    if (!rst_cfg_n && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || cfg_irq !== 1'b0))
+    if (rules_armed && !rst_cfg_n && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || cfg_irq !== 1'b0))
       rule_fail($sformatf("cfg_ack %b, cfg_rdata 0x%08h, cfg_irq %b while rst_cfg_n is low", cfg_ack, cfg_rdata, cfg_irq));
   end
 
@@ -1254,7 +1267,7 @@ module cll_top_tb;
       if (!rst_cfg_n && !keep_request) host.drop();
       if (k < offset + RESET_CFG_CYCLES) begin
         @(negedge clk_cfg);
-        if (!rst_cfg_n && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || cfg_irq !== 1'b0))
+        if (rules_armed && !rst_cfg_n && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || cfg_irq !== 1'b0))
           fail($sformatf("%s: control outputs not cleared in reset (ack %b, rdata 0x%08h, irq %b)",
                          what, cfg_ack, cfg_rdata, cfg_irq));
       end
