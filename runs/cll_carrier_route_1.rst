@@ -88,9 +88,25 @@ Figures
    * - routed, own extraction, before ECO
      - +0.197
      - -0.096
-   * - final, own extraction
-     - +0.239 (clk_dsp)
-     - +0.004 (removal)
+   * - final, own extraction, ECO margin 0.1 ns
+     - +0.162 (clk_dsp)
+     - +0.055 (clk_half)
+   * - sign-off, func (slow, fast)
+     - +0.084
+     - +0.008
 
-Not checked here: the figures above come from our own nominal-RC extraction;
-the sign-off run's figures stand in the README.
+With an ECO margin of 0.05 ns the sign-off still read removal -0.028 ns and
+SRAM data hold -0.014 ns at the fast corner, so the margin is now 0.1 ns.
+
+Sign-off
+--------
+
+``signoff run signoff/cll_carrier.toml --record`` at commit c6e8ed3 gave
+SIGNOFF OPEN: 24 checks pass (timing in both modes at both corners, clocks,
+electrical, crossings, routing, antenna, grid, IR 0.12%, DRC, LVS, equivalence
+and the RTL match), and bench, coverage, mutants and gatesim are open on the
+two listed bench misses (test=adjacent and test=envelope_lag), which fail on
+the RTL and on both netlists alike. Our own scan-shift simulation passed on
+all four chains (501, 501, 501 and 499 flops).
+
+The figures above the sign-off row come from our own nominal-RC extraction.

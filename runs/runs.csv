@@ -21,3 +21,7 @@ cll_top_place_6,placed and legalized,-1.358,-6.3,-0.483,not routed,not routed,40
 cll_top_place_6,placed and setup repaired,-1.167,-7.2,-0.497,not routed,not routed,406366
 cll_top_place_7,placed and legalized,-0.636,-3.1,-0.483,not routed,not routed,406955
 cll_top_place_7,placed and setup repaired,-0.249,-1.2,-0.497,not routed,not routed,407179
+cll_carrier_route_1,clock tree with setup and hold repair (placement estimate),0.064,0.0,0.047,not routed,not routed,383766
+cll_carrier_route_1,routed with hold ECO (own extraction),0.162,0.0,0.055,0,0,388316
+cll_carrier_route_1,sign-off (signoff run at c6e8ed3),0.084,0.0,0.008,0,0,388316
+cll_top_cts_1,clock tree and repair (placement estimate),-4.098,-4013.2,0.055,not routed,not routed,573216

@@ -7,16 +7,16 @@ cll_carrier,bench_modem_words_per_second_carrier3,2.7002e+06
 cll_carrier,bench_retrain_cycles,32807
 cll_carrier,bench_retrain_cycles_port_bound,32845
 cll_carrier,bench_search_lags,1
-cll_carrier,cell_area_um2,386117
+cll_carrier,cell_area_um2,388316
 cll_carrier,core_area_um2,927184
 cll_carrier,die_area_um2,950532
 cll_carrier,excepted_endpoints,3968
 cll_carrier,exceptions,7
-cll_carrier,hold_slack_ns,-0.027925
+cll_carrier,hold_slack_ns,0.008201
 cll_carrier,max_delays_ns,23.148
 cll_carrier,period_ns,5.787
-cll_carrier,power_mw,31.8316
-cll_carrier,setup_slack_ns,0.170487
+cll_carrier,power_mw,31.8673
+cll_carrier,setup_slack_ns,0.084138
 cll_carrier,synth_cells,27328
 cll_carrier,timed_endpoints,10328
-cll_carrier,wire_length_um,1.15417e+06
+cll_carrier,wire_length_um,1.15548e+06
