@@ -220,12 +220,15 @@ set_false_path -hold -from [get_clocks clk_dsp] -to $dsp_alive_sync
 proc scan_data_of {clocks} {
     get_pins -of_objects [all_registers -cells -clock [get_clocks $clocks]] -filter "lib_pin_name == SCD"
 }
+# Scan flops exist from the scan stage on; the synthesized netlist has none.
 set dsp_clocks {clk_dsp clk_half clk_qtr}
-# modem and control links into DSP scan flops
-set_false_path -from [get_clocks {clk_bb clk_cfg}] -to [scan_data_of $dsp_clocks]
-# DSP links into modem and control scan flops
-set_false_path -from [get_clocks $dsp_clocks] -to [scan_data_of {clk_bb clk_cfg}]
-# modem link into a control scan flop
-set_false_path -from [get_clocks clk_bb] -to [scan_data_of clk_cfg]
-# control link into a modem scan flop
-set_false_path -from [get_clocks clk_cfg] -to [scan_data_of clk_bb]
+if {[llength [scan_data_of {clk_dsp clk_half clk_qtr clk_bb clk_cfg}]]} {
+    # modem and control links into DSP scan flops
+    set_false_path -from [get_clocks {clk_bb clk_cfg}] -to [scan_data_of $dsp_clocks]
+    # DSP links into modem and control scan flops
+    set_false_path -from [get_clocks $dsp_clocks] -to [scan_data_of {clk_bb clk_cfg}]
+    # modem link into a control scan flop
+    set_false_path -from [get_clocks clk_bb] -to [scan_data_of clk_cfg]
+    # control link into a modem scan flop
+    set_false_path -from [get_clocks clk_cfg] -to [scan_data_of clk_bb]
+}

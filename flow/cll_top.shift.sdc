@@ -79,8 +79,11 @@ set_output_delay {*}$dsp -min 0.0 $functional_outputs
 # a clk_qtr path may take 23.148 ns against this mode's 20 ns. They keep the clk_qtr period as a
 # bound, which also bounds the ones between the three pins' clocks, and no hold check.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
-set scan_flop_data [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-# functional D inputs, deselected while scan_en is high
-set_max_delay 23.148 -ignore_clock_latency -to $scan_flop_data
-# no hold check on a deselected input
-set_false_path -hold -to $scan_flop_data
+# Scan flops exist from the scan stage on; the synthesized netlist has none.
+if {[llength $scan_flops]} {
+    set scan_flop_data [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+    # functional D inputs, deselected while scan_en is high
+    set_max_delay 23.148 -ignore_clock_latency -to $scan_flop_data
+    # no hold check on a deselected input
+    set_false_path -hold -to $scan_flop_data
+}
