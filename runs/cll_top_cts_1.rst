@@ -64,7 +64,9 @@ slow corner, placement estimate::
   carrier reset registers and the other far registers their own balanced
   leaves, and judges insertion by the worst register, not the mean.
 
-Routing of this database did not converge in global routing within this run
-(over 40 extra iterations of overflow removal, with the layer adjustments of
-0.65, 0.5 and 0.15 and, in a second try, 0.4, 0.3 and 0.1), so no routed top,
-no top GDS and no top sign-off exist yet.
+Global routing of this database had not removed its overflow when the run was
+stopped: 60 of 100 extra iterations with the layer adjustments of 0.65, 0.5 and
+0.15, and the same in a second try with 0.4, 0.3 and 0.1. The route stage
+places 831 antenna diodes beside the carriers' pins first, all within the 330 um
+pin spans on the carriers' north edges, which is the first place to look in the
+congestion map. No routed top, no top GDS and no top sign-off exist yet.
