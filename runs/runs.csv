@@ -25,3 +25,4 @@ cll_carrier_route_1,clock tree with setup and hold repair (placement estimate),0
 cll_carrier_route_1,routed with hold ECO (own extraction),0.162,0.0,0.055,0,0,388316
 cll_carrier_route_1,sign-off (signoff run at c6e8ed3),0.084,0.0,0.008,0,0,388316
 cll_top_cts_1,clock tree and repair (placement estimate),-4.098,-4013.2,0.055,not routed,not routed,573216
+cll_top_cts_2,clock tree with setup and hold repair (placement estimate),-0.034,-0.043,0.044,not routed,not routed,573229

@@ -16,12 +16,17 @@ repair_clock_inverters
 # own allowance for a block's insertion delay is turned off: on this top it put up to 6 ns in front
 # of the registers.
 set tree_options {-distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
+# insert_buffer takes its location in microns, odb gives database units.
+proc gate_microns {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+}
 if {$level eq "cll_top"} {
     set carriers [get_cells -filter "ref_name == cll_carrier" *]
     foreach name {dsp half qtr} {
         set pins [get_pins -of_objects $carriers -filter "lib_pin_name == clk_$name"]
         set gate [sta::sta_to_db_inst [get_cells -of_objects [gate_output u_gate_$name]]]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [$gate getLocation] \
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [gate_microns $gate] \
             -buffer_name carrier_clock_$name -net_name carrier_clk_$name]
         dict set branch_nets carrier_$name [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
 
@@ -31,7 +36,7 @@ if {$level eq "cll_top"} {
         set loads [lmap pin [get_pins -of_objects $gate_net -filter "direction == input"] {
             expr {[string match carrier_clock_$name* [get_full_name [get_cells -of_objects $pin]]] ? [continue] : $pin}
         }]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [$gate getLocation] \
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [gate_microns $gate] \
             -buffer_name register_clock_$name -net_name register_clk_$name]
         dict set branch_nets register_$name [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
     }

@@ -13,10 +13,19 @@ set top_layer [expr {$level eq "cll_top" ? "TopMetal1" : "Metal5"}]
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 
 # Metal2 carries most pin access, so it gets the largest share held back; this roughly halves
-# detailed routing against one flat adjustment.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+# detailed routing against one flat adjustment. At the top every horizontal wire runs in the band
+# above the carriers, and across the channel table only Metal5 is free: with the carrier's shares
+# the band's centre overflowed on Metal3 and Metal5 and global routing sent wires over the carriers
+# (8,361 overflow after five rounds), with these shares 518 (cll_top route 1).
+if {$level eq "cll_top"} {
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal4-$top_layer 0.05
+} else {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+}
 
 # CARRIER EDGE ANTENNAS
 # The carrier's abstract carries no antenna areas, so a top wire into a carrier input, or from a
