@@ -291,3 +291,31 @@ specification and the top's RTL, and the model where the arithmetic changed.
        set, and the capture and search are retried after TRAIN.retry
        clk_qtr cycles until a training is valid or a new switch cancels it.
      - the model's validity check, test=silent_switch
+
+Layout findings
+---------------
+
+Faults that the top's own runs showed after the plan was fixed, worked
+through in the same way and with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With the channel table at the band's centre, only Metal5 crosses the
+       191 um of band that it fills, at the place where most of the top's
+       wires cross (about 690 nets at 1,400 um). Global routing kept 121
+       overflows over the table's west half after all its rounds, and with
+       the first layer shares 8,361 (runs/cll_top_route_1.rst).
+     - serious
+     - The table moves to the west end, in MX over the port-free part of
+       u_carrier0 with its east edge flush with the carrier's, where 330 to
+       480 nets cross. Its pins still face more than 30 um of rows.
+     - top global route with no overflow (runs/cll_top_route_2.rst), the
+       floorplan check in CI (orientation, halo, rows at the pin edge)

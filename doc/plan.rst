@@ -592,8 +592,8 @@ converter pins.
 
    north: control pins, clk_dsp, rst_dsp_n, test pins
    +--------------------------------------------------------------------+
-   | modem if   ctrl  regs  seq [table SRAM] clkgen  search   adc  dac  |
-   | FIFOs                      [MX, pins N]                  summer    |
+   | modem if [table SRAM] ctrl  regs  seq  clkgen  search    adc  dac  |
+   | FIFOs    [MX, pins N]                                     summer   |
    +--------------+--+--------------+--+--------------+--+--------------+
    | u_carrier0   |  | u_carrier1   |  | u_carrier2   |  | u_carrier3   |
    | R0           |  | R0           |  | MY           |  | MY           |
@@ -622,14 +622,23 @@ h = (294,000 + 79,720) / 1,632.6 = 228.9 um. We round down to whole rows,
 3,159.68 × (1,228.50 + 226.80 + 20) = 3,159.68 × 1,475.30 um, a 2.1:1
 rectangle (estimate).
 
-The channel-table SRAM sits at the centre of the band in MX, its back on the
-port-free north edges of u_carrier1 and u_carrier2 and its pins facing north.
-It spans 1,361.5 to 1,778.2 um, 266.8 um clear of both neighbouring port
-spans. Its pin edge must face at least 30 um of rows, so the band must be at
-least 191.34 + 5 (halo on the pin side) + 30 = 226.34 um high. At the estimate
-the band is 226.80 um and leaves 30.46 um, eight rows. This is a close fit
-that the top floorplan run decides. If the band at 52% can't hold the SRAM,
-we redesign the floorplan and don't lower the utilization.
+The channel-table SRAM sits at the west end of the band in MX, its back
+4 um above the port-free part of u_carrier0's north edge and its pins facing
+north. Its east edge is flush with u_carrier0's (the macro placer puts it at
+359.94 to 776.58 um, die coordinates, 50.3 um clear of the last port of
+u_carrier0 at 309.6 um), and its halo meets the channel's, which leaves no
+strip of rows that the grid can't reach. Its pin edge must face at least
+30 um of rows, so the band must be at least 191.34 + 5 (halo on the pin side) + 30 = 226.34 um high; the measured
+band (336.42 um) leaves 131.1 um. If the band at 52% can't hold the SRAM, we
+redesign the floorplan and don't lower the utilization.
+
+The first plan put the SRAM at the centre, over the port-free corners of
+u_carrier1 and u_carrier2. Over the SRAM only Metal5 runs east-west, and the
+centre is where most of the top's wires cross (about 690 nets at 1,400 um
+against 330 to 480 at the west end, counted from the placed pins). Global
+routing kept 121 overflows over the SRAM's west half there after all its
+extra rounds (runs/cll_top_route_1.rst); with the SRAM at the west end it had
+none (runs/cll_top_route_2.rst).
 
 Each carrier's reset register (u_carrier_reset0 to u_carrier_reset3) is
 placed by script within about 50 um of that carrier's rst_n pin, because the

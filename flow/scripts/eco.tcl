@@ -7,9 +7,16 @@ open_stage $build_dir/5_route.odb
 set block [ord::get_db_block]
 set top_layer [expr {$level eq "cll_top" ? "TopMetal1" : "Metal5"}]
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+# The same layer shares as the route stage, per level.
+if {$level eq "cll_top"} {
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal4-$top_layer 0.05
+} else {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+}
 
 # HOLD ECO
 # The delay cells that the extracted timing asked for go in front of their pins; only their nets

@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] .. open_level.tcl]
 open_stage $build_dir/2_1_scan.odb
 
 set block [ord::get_db_block]
+# The placement stage writes the top's power-grid report before its first timing report.
+file mkdir $build_dir/reports
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
@@ -71,13 +73,19 @@ foreach inst $carriers {
 }
 
 # CHANNEL TABLE
-# At the centre in MX, its back 4 um above the port-free corners of u_carrier1 and u_carrier2,
-# its pins facing the rows under the north edge.
+# In MX, its back 4 um above the port-free part of u_carrier0 (east of its 330 um port span) and its
+# east edge flush with u_carrier0's, so that its halo meets the channel's and leaves no strip of rows
+# that the grid can't reach; its pins face the rows under the north edge. Over the table only Metal5 runs east-west, and at the
+# band's centre, where most wires cross (about 690 nets at x = 1,400 um), a table there left global
+# routing with overflow (cll_top route 1). Near the west end about 330 to 480 nets cross.
 set halo 10.0
+set pin_span 330.0
 set table_width [expr {double([[$table getMaster] getWidth]) / $dbu}]
 set table_height [expr {double([[$table getMaster] getHeight]) / $dbu}]
-set centre [expr {$margin_x + 2 * $carrier_width + 1.5 * $channel}]
-set table_x [expr {$site_width * round(($centre - $table_width / 2) / $site_width)}]
+set table_x [expr {$site_width * round(($margin_x + $carrier_width - $table_width) / $site_width)}]
+if {$table_x < $margin_x + $pin_span} {
+    error "the channel table would cover u_carrier0's ports"
+}
 set table_y [expr {$margin_y + $carrier_height + 4.0}]
 place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation MX
 set rows_above [expr {$margin_y + $core_height - ($table_y + $table_height + $halo)}]
