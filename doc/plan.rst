@@ -629,8 +629,9 @@ north. Its east edge is flush with u_carrier0's (the macro placer puts it at
 u_carrier0 at 309.6 um), and its halo meets the channel's, which leaves no
 strip of rows that the grid can't reach. Its pin edge must face at least
 30 um of rows, so the band must be at least 191.34 + 5 (halo on the pin
-side) + 30 = 226.34 um high; the measured band (336.42 um) leaves 131.1 um. If the band at 52% can't hold the SRAM, we
-redesign the floorplan and don't lower the utilization.
+side) + 30 = 226.34 um high; the measured band (336.42 um) leaves 131.1 um.
+If the band at 52% can't hold the SRAM, we redesign the floorplan and don't
+lower the utilization.
 
 The first plan put the SRAM at the centre, over the port-free corners of
 u_carrier1 and u_carrier2. Over the SRAM only Metal5 runs east-west, and the
