@@ -121,10 +121,38 @@ if {$top_spef ne "none" && $carrier_spef ne "none"} {
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         fail "unread parasitic annotation report: $annotation"
     }
-    if {$unannotated || $partial} {
-        set first ""
-        regexp -line {^ (\S+)$} $annotation -> first
-        fail "$unannotated drivers without parasitics and $partial with some loads left out, first $first"
+    # A driver whose net has no load (a clock tree's dummy loads, unread outputs) carries no timing,
+    # and sign-off's SPEF leaves such nets out. Every other unannotated driver fails.
+    set loaded {}
+    set dangling 0
+    foreach name [regexp -all -inline -line {^ \S+$} $annotation] {
+        set name [string trim $name]
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            fail "unannotated driver $name is neither a pin nor a port"
+        }
+        set loads {}
+        if {$net ne ""} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+        if {[llength $loads]} {
+            lappend loaded $name
+        } else {
+            incr dangling
+        }
+    }
+    if {$dangling + [llength $loaded] != $unannotated + $partial} {
+        fail "parasitic annotation report lists [expr {$dangling + [llength $loaded]}] drivers, its count says [expr {$unannotated + $partial}]"
+    }
+    if {$dangling} {
+        puts "note: $dangling drivers without parasitics drive no load (dummy loads, unread outputs)"
+    }
+    if {[llength $loaded]} {
+        fail "[llength $loaded] drivers with loads have no or partial parasitics, first [lindex $loaded 0]"
     }
 }
 

@@ -62,3 +62,64 @@ input_ns = [0.0, 12.0]
 output_ns = [0.0, 14.0]
 driver = "sg13g2_buf_4"
 load_ff = 55
+
+# CLOCK-DOMAIN CROSSINGS
+# clk_bb and clk_cfg are asynchronous to clk_dsp; clk_half and clk_qtr are gated copies of clk_dsp and
+# belong to it. Each scheme is the specification's (chapter Clocks and resets, and the modem and
+# control port sections of the interface).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_modem_if.g_fifo[*].u_fifo.wr_gray", "u_modem_if.g_fifo[*].u_fifo.wr_binary", "u_modem_if.g_fifo[*].u_fifo.rd_gray", "u_modem_if.g_fifo[*].u_fifo.rd_binary", "u_modem_if.g_stall[*].gray", "u_ctrl_if.request", "u_ctrl_if.done", "u_regs.irq"]
+reason = "Gray-coded FIFO and stall-count pointers, each bit through two registers (FIFO (computing and electronics), sections Gray code encoding and Address synchronization); synthesis merges the Gray pointer's top bit with the binary count's, so that bit carries the binary register's name. The control port's request and done flags and the interrupt line through two registers each."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["u_rstgen.u_stop_sync.meta"]
+reason = "rst_dsp_n through a two-register synchronizer that stops the channel-table SRAM one clk_qtr edge before the control reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_rstgen.u_cfg_sync.stage"]
+reason = "rst_cfg_n: asynchronous assertion, release through the two-stage clk_cfg reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_bb_n"]
+to = ["u_rstgen.u_bb_sync.stage"]
+reason = "rst_bb_n: asynchronous assertion, release through the two-stage clk_bb reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_modem_if.u_rd_reset.stage[1]", "u_rstgen.release_q", "u_rstgen.u_bb_sync.stage[1]"]
+reason = "a reset on either side of the modem FIFOs and the DSP reset seen by the control port, each released through a synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n"]
+to = ["u_rstgen.u_dsp_first.stage"]
+reason = "rst_dsp_n into the first of two one-stage reset synchronizers: the first stage's output resets the second asynchronously (and clears the divider counter) instead of driving its D input, so a late-resolving first stage reaches the second stage's reset pin; release reaches the DSP logic only through the second stage and release_q. Not the plain chain that the reset scheme checks; listed as a weakness in the README."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_modem_if.g_fifo[*].u_fifo.memory"]
+to = ["u_modem_if.ref_iq"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_if.bus_addr", "u_ctrl_if.bus_wdata", "u_ctrl_if.bus_write"]
+reason = "the control port's held address, data and write flag, loaded only while the request and the synchronized acknowledge are low and used by the clk_qtr side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_if.read_data"]
+to = ["u_ctrl_if.cfg_rdata"]
+reason = "read data held on the clk_qtr side until the synchronized done flag loads cfg_rdata"
+
+[[crossing]]
+scheme = "static"
+from = ["u_carrier*.car_status"]
+to = ["u_ctrl_if.read_data"]
+reason = "car_status[7:4] of each carrier are tied low inside the carrier, so its Liberty view gives them no clock"
