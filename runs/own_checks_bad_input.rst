@@ -60,6 +60,17 @@ the divider ``|``, was read into all four instances with no warning, and the run
 same kind of misses (func, slow: setup WNS -18.521 ns on clk_dsp, hold WNS -26.015 ns on clk_qtr).
 A run that passes has not been seen, because no routed top exists.
 
+On the routed top (sign-off layouts and SPEF of both levels), the first run stopped with
+``FAIL 642 drivers without parasitics and 0 with some loads left out, first clkload0/X``: the
+clock tree's dummy loads and unread outputs drive nets without loads, which sign-off's SPEF leaves
+out. The script now counts such drivers in a note and fails only on a driver whose net has a load.
+For the bad input, the top's slow SPEF was cut after its 19,999th net::
+
+    note: 879 drivers without parasitics drive no load (dummy loads, unread outputs)
+    FAIL 20352 drivers with loads have no or partial parasitics, first adc_data[0]
+
+and the script exited with status 1.
+
 Clock skew and insertion
 ------------------------
 

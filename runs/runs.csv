@@ -26,3 +26,7 @@ cll_carrier_route_1,routed with hold ECO (own extraction),0.162,0.0,0.055,0,0,38
 cll_carrier_route_1,sign-off (signoff run at c6e8ed3),0.084,0.0,0.008,0,0,388316
 cll_top_cts_1,clock tree and repair (placement estimate),-4.098,-4013.2,0.055,not routed,not routed,573216
 cll_top_cts_2,clock tree with setup and hold repair (placement estimate),-0.034,-0.043,0.044,not routed,not routed,573229
+cll_top_route_1,global route with the channel table at the centre (stopped before detailed routing),-0.034,-0.043,0.044,121,not routed,573229
+cll_top_route_2,clock tree with setup and hold repair (placement estimate),-0.016,-0.016,0.000,not routed,not routed,580022
+cll_top_route_2,routed before ECO (own extraction),-0.407,-9.697,-0.044,0,0,588354
+cll_top_route_2,routed with setup and hold ECO (own extraction),-0.087,-0.149,-0.032,0,0,596613

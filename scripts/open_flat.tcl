@@ -136,7 +136,7 @@ if {$top_spef ne "none" && $carrier_spef ne "none"} {
             fail "unannotated driver $name is neither a pin nor a port"
         }
         set loads {}
-        if {$net ne ""} {
+        if {$net ne "" && $net ne "NULL"} {
             set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         }
         if {[llength $loads]} {
