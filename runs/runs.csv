@@ -30,3 +30,4 @@ cll_top_route_1,global route with the channel table at the centre (stopped befor
 cll_top_route_2,clock tree with setup and hold repair (placement estimate),-0.016,-0.016,0.000,not routed,not routed,580022
 cll_top_route_2,routed before ECO (own extraction),-0.407,-9.697,-0.044,0,0,588354
 cll_top_route_2,routed with setup and hold ECO (own extraction),-0.087,-0.149,-0.032,0,0,596613
+cll_top_signoff_1,sign-off (signoff run at 551d799),-0.561,-5.625,-0.408,0,0,596613

@@ -20,3 +20,25 @@ cll_carrier,setup_slack_ns,0.084138
 cll_carrier,synth_cells,27328
 cll_carrier,timed_endpoints,10328
 cll_carrier,wire_length_um,1.15548e+06
+cll_top,bench_loop_latency_cycles,33
+cll_top,bench_modem_words_per_second_carrier0,2.70056e+06
+cll_top,bench_modem_words_per_second_carrier1,2.70031e+06
+cll_top,bench_modem_words_per_second_carrier2,2.70053e+06
+cll_top,bench_modem_words_per_second_carrier3,2.7002e+06
+cll_top,bench_retrain_cycles,32807
+cll_top,bench_retrain_cycles_port_bound,32845
+cll_top,bench_search_lags,1
+cll_top,cell_area_um2,596613
+cll_top,core_area_um2,4.935e+06
+cll_top,die_area_um2,4.99778e+06
+cll_top,excepted_endpoints,9488
+cll_top,exceptions,42
+cll_top,hold_slack_ns,-0.407755
+cll_top,max_delays_ns,58.935
+cll_top,period_ns,5.787
+cll_top,power_mw,162.828
+cll_top,search_cycles_per_lag,510.609
+cll_top,setup_slack_ns,-0.561174
+cll_top,synth_cells,33725
+cll_top,timed_endpoints,17725
+cll_top,wire_length_um,2.75883e+06
