@@ -1737,8 +1737,11 @@ module cll_top_tb;
   // impulse on adc_data. The DAC sample of largest magnitude marks the centre taps.
   // The second impulse is an odd number of clk_half cycles after the first, so the
   // two fall on both clk_qtr phases.
+  int latency_by_phase[2] = '{-1, -1};    // worst peak per clk_half phase, over the carriers
+
   task automatic measure_latency(input int carrier, output int worst);
     longint capture_edge;
+    int     phase;
     longint first_capture;
     int     best;
     int     best_value;
@@ -1786,6 +1789,8 @@ module cll_top_tb;
         break;
       end
       if (best > worst) worst = best;
+      phase = on_clock(capture_edge, 4) ? 0 : 1;
+      if (best > latency_by_phase[phase]) latency_by_phase[phase] = best;
     end
     carrier_idle(carrier);
     plant.override = 1'b0;
@@ -2000,6 +2005,16 @@ module cll_top_tb;
     end
     if (!valid) return;
     figure("loop_latency_cycles", worst);
+
+    // Phase 0 captures the ADC word on a clk_half edge that is also a clk_qtr edge.
+    for (int phase = 0; phase < 2; phase++) begin
+      if (latency_by_phase[phase] < 0) begin
+        fail($sformatf("loop latency not measured on clk_half phase %0d", phase));
+        continue;
+      end
+      $display("loop latency on clk_half phase %0d: %0d clk_dsp cycles", phase, latency_by_phase[phase]);
+      figure($sformatf("loop_latency_cycles_half%0d", phase), latency_by_phase[phase]);
+    end
     if (worst > LATENCY_BOUND) fail($sformatf("loop latency %0d exceeds %0d clk_dsp cycles", worst, LATENCY_BOUND));
   endtask
 
