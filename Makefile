@@ -78,8 +78,11 @@ $(B)/6_final.odb $(B)/6_final.gds &: $(B)/5_eco.odb FORCE
 	$(STAGE) cll_carrier final "$(B)/6_final.odb $(B)/6_final.gds" $< $(FINAL_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
 
 # The abstract stage writes the LEF and all three timing views, one corner a session, so they are one target.
+# The abstract writer leaves the pins without antenna areas, so they are added from the same database
+# on every run; the script leaves a LEF that already has them unchanged.
 $(CARRIER_VIEWS) &: $(B)/$(CARRIER_VIEW_STAGE).odb FORCE
 	ABSTRACT_STAGE=$(CARRIER_VIEW_STAGE) $(STAGE) cll_carrier abstract "$(CARRIER_VIEWS)" $< flow/scripts/abstract.tcl $(OPENROAD_SCRIPTS) flow/cll_carrier.func.sdc
+	openroad -python -no_init -no_splash -threads 1 -exit flow/scripts/carrier/lef_antennas.py $< $(B)/views/cll_carrier.lef
 
 carrier-synth: $(B)/1_synth.v
 carrier-place: $(B)/3_place.odb
