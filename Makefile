@@ -204,6 +204,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-carrier || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) views || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
@@ -215,3 +216,11 @@ clean:
 	rm -rf build/cll_carrier build/cll_top build/signoff
 
 FORCE:
+
+# HAND-OFF VIEWS
+# GDS, netlists and SPEF of both levels, the carrier's LEF and Liberty, each mode's SDC and the
+# carrier's pin order, copied or extracted into build/views with a manifest. The top's final
+# database is taken as it stands, so the top is brought up to date first (signoff does).
+.PHONY: views
+views: carrier-abstract
+	flow/scripts/views.sh
