@@ -346,3 +346,37 @@ and die 151.2 um taller::
 
 It exited with status 1. With the defaults, before the top's final database exists, it gives
 ``FAIL no database .../build/cll_top/6_final.odb`` and exits with 1.
+
+Hand-off views
+--------------
+
+``make views`` (flow/scripts/views.sh) copies or extracts the hand-off views into build/views and
+ends with scripts/views_manifest.py, which lists each file with its size and SHA-256 and fails,
+writing no manifest, when a file is missing or empty. Before the copies, flow/scripts/views_gds.py
+checks that the top's GDS places cll_carrier four times and that the cell holds, cell by cell and
+layer by layer, the same merged geometry and labels as the carrier's own GDS.
+
+For the bad input, the manifest step was run on a scratch folder (build/views_bad) in which
+cll_top.shift.sdc had been emptied and cll_top_slow.spef was left out, with a stale manifest.txt
+in place::
+
+    FAIL views: build/views_bad/cll_top.shift.sdc is empty
+    FAIL views: build/views_bad/cll_top_slow.spef is missing
+
+It exited with status 1 and removed the stale manifest. With both files restored it gave
+``PASS views: 4 files in build/views_bad/manifest.txt``. For the layout check, one Metal2 shape
+(layer 10/0) was removed from the cll_carrier cell of a scratch copy of the carrier's GDS::
+
+    FAIL views_gds: cll_carrier in build/cll_top/6_final.gds differs from build/views_bad/cll_carrier_cut.gds in cell cll_carrier, layer 10/0
+
+with exit status 1. On the build of commit 551d799 both steps pass (``PASS views: 19 files in
+build/views/manifest.txt``).
+
+A plain count of shapes would not do here. The GDS writer reads the cells that both levels use
+(standard cells, the SRAM's inner cells, vias) from the kit's GDS and again from the carrier's,
+and keeps both copies, so the top's file holds those shapes twice (1,165 cell layers at twice the
+carrier's count). The geometry is the same, and sign-off's DRC and LVS ran on that file.
+
+Not checked: the views are not read back by a second tool here, apart from one probe. The top's
+netlist and slow SPEF from build/views were linked in OpenSTA with the carrier's slow Liberty, and
+the SPEF below line 13 is byte for byte the one sign-off extracted, at every corner and both levels.

@@ -95,6 +95,7 @@ foreach clock [lsort [dict keys $late]] {
         lappend misses "$clock insertion [ns $insertion] ns at $latest, limit $insertion_limit ns"
     }
     set skew [expr {max($late_skew, $early_skew)}]
+    dict set clock_skew $clock $skew
     if {$skew > $skew_limit} {
         lappend misses "$clock skew [ns $skew] ns, limit $skew_limit ns"
     }
@@ -140,6 +141,7 @@ foreach launch $dsp_clocks {
             continue
         }
         set worst [expr {abs([lindex $lowest 0]) > abs([lindex $highest 0]) ? $lowest : $highest}]
+        dict set crossing_worst $launch $capture [list $pairs $worst]
         puts [format "%-9s %-9s %6d %10.3f %10.3f  %s to %s" $launch $capture $pairs [lindex $lowest 0] \
             [lindex $highest 0] [lindex $worst 1] [lindex $worst 2]]
         foreach extreme [lsort -unique [list $lowest $highest]] {
@@ -188,6 +190,37 @@ foreach carrier $carriers {
         lappend misses "$carrier clock pins [ns $window] ns apart, limit $window_limit ns"
     }
 }
+
+# CROSSING TABLE
+# One row per ordered pair of DSP clocks, at the pair of flops with the largest skew either way,
+# beside the skew within each of the two clocks. It repeats figures judged above and adds no miss.
+proc flop {pin} {
+    return [regsub {/[^/]+$} $pin ""]
+}
+
+proc report_crossing_table {} {
+    global clock_skew crossing_worst dsp_clocks crossing_limit corner_name
+    puts ""
+    puts "crossing skew at the DSP clock crossing flops, $corner_name, limit $crossing_limit ns"
+    puts [format "%-9s %-9s %6s %8s %11s %12s %-7s  %s" launch capture pairs skew launch_skew capture_skew result "launching flop -> capturing flop"]
+    foreach launch $dsp_clocks {
+        foreach capture $dsp_clocks {
+            if {$launch eq $capture} continue
+            set within [list [dict get $clock_skew $launch] [dict get $clock_skew $capture]]
+            if {![dict exists $crossing_worst $launch $capture]} {
+                puts [format "%-9s %-9s %6d %8s %11.3f %12.3f %-7s" $launch $capture 0 - {*}$within "no pair"]
+                continue
+            }
+            lassign [dict get $crossing_worst $launch $capture] pairs worst
+            lassign $worst skew launch_pin capture_pin
+            set result [expr {abs($skew) > $crossing_limit ? "over" : "met"}]
+            puts [format "%-9s %-9s %6d %8.3f %11.3f %12.3f %-7s  %s -> %s" $launch $capture $pairs $skew {*}$within \
+                $result [flop $launch_pin] [flop $capture_pin]]
+        }
+    }
+}
+
+report_crossing_table
 
 # VERDICT
 puts ""
