@@ -1,136 +1,521 @@
 Integration notes
 =================
 
-cll_top is a hard block of about 3,200 × 1,500 um for one transmit path of the
-front-end ASIC. It sits with its converter edge toward the ADC and DAC, its
-modem edge toward the modem, and its control edge toward the host bus. The
-final outline comes from the top floorplan run and will be given here with
-the LEF. The port list, timing and register map are in the chapter Ports and
-registers.
+cll_top is a hard block of 3155.52 × 1583.82 um for one transmit path of the
+front-end ASIC. The four carriers (u_carrier0 to u_carrier3, each 771.36 ×
+1232.28 um) stand in a row along the south edge, 20.16 um apart, and the top's
+own logic fills the 336.42 um band above them. The modem port is on the west
+edge, the control port and the clock, reset and test pins on the north edge,
+and the converters on the east edge. Nothing connects on the south edge.
 
-Pins and sides
---------------
+The ports, their timing and the register map are given in the chapter Ports
+and registers. These notes give what the chip's integrator needs beyond that.
+Every figure below comes from the build of commit 551d799 (flow) and names the
+run that produced it. The figures will be renewed after the final rebuild.
+
+Pins
+----
+
+The pin positions are those of the final database (build/cll_top/6_final.odb),
+from the die's south-west corner. The pins of each row run from south to north
+on the west and east edges and from west to east on the north edge, and every
+bus starts with its MSB.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 52 34
+   :widths: 10 10 50 30
 
    * - edge
-     - pins
-     - notes
+     - layer
+     - pins, in order
+     - position
    * - west
-     - bb_valid, bb_iq[31:0], bb_carrier[1:0], bb_ready, clk_bb, rst_bb_n
-     - at the height of the top's logic band, above u_carrier0
+     - Metal3
+     - clk_bb, rst_bb_n, bb_valid, bb_carrier[1:0], bb_iq[31:0], bb_ready
+     - y 1309.14 to 1371.30 um, 1.68 um pitch
    * - north
-     - cfg_req, cfg_write, cfg_addr[11:0], cfg_wdata[31:0], cfg_ack,
-       cfg_rdata[31:0], cfg_irq, clk_cfg, rst_cfg_n, clk_dsp, rst_dsp_n,
-       test_mode, scan_en, scan_in[3:0], scan_out[3:0]
-     - over the control front end and the clock generator
+     - Metal2
+     - clk_cfg, rst_cfg_n, cfg_req, cfg_write, cfg_addr[11:0],
+       cfg_wdata[31:0], cfg_ack, cfg_rdata[31:0], cfg_irq
+     - x 876.00 to 992.64 um, 1.44 um pitch
+   * - north
+     - Metal2
+     - scan_in[3:0], test_mode, scan_en, rst_dsp_n, clk_dsp, scan_out[3:0]
+     - x 1570.08 to 1585.92 um, 1.44 um pitch, above the clock generator
    * - east
-     - adc_data[11:0], dac_data[13:0], adc_phase
-     - at the height of the band, beside the ADC and DAC registers
+     - Metal3
+     - adc_data[11:0], adc_phase, dac_data[13:0]
+     - y 1260.42 to 1304.10 um, 1.68 um pitch
    * - south
      - none
-     - the four carriers fill the south side
+     -
+     -
 
-The top's signal pins use layers up to TopMetal1. The order of the top's pins
-along each edge is not fixed yet and will be written to a pin order file like
-the carrier's.
+Signals use layers up to TopMetal1 inside the block. TopMetal2 carries power
+only.
 
 Clocks
 ------
 
-* clk_dsp, 172.8 MHz from the ASIC's clock generator, which is also the DAC
-  clock. The block divides it by 2 and 4 internally. In scan shift it carries
-  the 50 MHz shift clock.
-* clk_bb, 100 MHz from the modem, asynchronous to clk_dsp.
-* clk_cfg, 50 MHz from the host bus, asynchronous to clk_dsp.
+The block has three clock pins. clk_dsp is the DSP clock and also the DAC
+clock. clk_half and clk_qtr are made from it inside the block by two clock
+gates that pass every second and every fourth clk_dsp edge, so each of their
+rising edges is a clk_dsp edge and both keep a fixed phase to clk_dsp from the
+release of rst_dsp_n on. clk_bb and clk_cfg are asynchronous to clk_dsp and to
+each other.
 
-The insertion delay from each clock pin to any flop or SRAM is at most 4.6 ns,
-divided clocks included, to match the neighbouring blocks. The converter and
-modem timing assumes that the neighbours' clocks arrive with the same
-insertion. All three clocks must run during every reset and its release.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 46
+
+   * - clock
+     - period
+     - source
+     - used at the ports
+   * - clk_dsp
+     - 5.787 ns
+     - pin, 172.8 MHz
+     - dac_data, adc_phase, scan
+   * - clk_half
+     - 11.574 ns
+     - clk_dsp divided by 2
+     - adc_data
+   * - clk_qtr
+     - 23.148 ns
+     - clk_dsp divided by 4
+     - none (register bank, channel table, FIFO read sides)
+   * - clk_bb
+     - 10 ns
+     - pin, asynchronous
+     - modem port
+   * - clk_cfg
+     - 20 ns
+     - pin, asynchronous
+     - control port
+
+In scan shift, clk_dsp carries the 50 MHz shift clock, and clk_bb and clk_cfg
+are not used. All three clocks must run during every reset and its release.
+
+The insertion delay from each clock pin to any flop or SRAM must stay within
+4.6 ns, divided clocks included, so that the block matches its neighbours.
+The latest arrival at any sink of the flat routed design, from
+``make clock-skew`` on the sign-off runs of both levels, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - clock
+     - slow
+     - fast
+     - latest sink at the slow corner
+   * - clk_dsp
+     - 4.340 ns
+     - 1.865 ns
+     - u_dac_sum/pair_high[14]
+   * - clk_half
+     - 4.462 ns
+     - 1.865 ns
+     - u_carrier1/u_decim2/delay_i[45]
+   * - clk_qtr
+     - 4.424 ns
+     - 1.824 ns
+     - u_carrier0/pending_feedback_frequency[3]
+   * - clk_bb
+     - 1.213 ns
+     - 0.518 ns
+     - a FIFO pointer synchronizer
+   * - clk_cfg
+     - 0.835 ns
+     - 0.384 ns
+     - u_ctrl_if.bus_wdata[12]
 
 Converters and adc_phase
 ------------------------
 
-adc_data is captured on the block's clk_half, every second clk_dsp edge.
-adc_phase marks those edges. It is high in the clk_dsp cycle that ends on a
-clk_half edge. The ADC interface samples adc_phase on clk_dsp and launches a
-new adc_data word on every edge at which it sees adc_phase high. The budgets
-are 7.52 ns of input delay for adc_data (on clk_half) and 3.76 ns of output
-delay for dac_data and adc_phase (on clk_dsp). adc_phase is low during
-rst_dsp_n and starts toggling six clk_dsp edges after its release.
+adc_data is captured on clk_half, that is on every second clk_dsp edge, and
+adc_phase tells the ADC interface which edges those are. adc_phase is a
+clk_dsp register output that is high in the clk_dsp cycle ending on a clk_half
+edge, so it toggles on every clk_dsp edge once the divider runs. The ADC
+interface samples adc_phase on clk_dsp and launches a new adc_data word on
+every edge at which it sees adc_phase high. The block captures that word on
+its next clk_half edge, two clk_dsp cycles later. adc_phase is low while
+rst_dsp_n is asserted and starts toggling six clk_dsp edges after its release.
+
+dac_data is registered on clk_dsp and changes after every clk_dsp edge.
+
+Port budgets
+------------
+
+The external delays below are those of the SDC files. They count from the
+mean arrival of the clock at the block's registers, not from the pin, so the
+neighbour's register is assumed to see its clock with the same insertion.
+Inputs are driven by an sg13g2_buf_4 and every output is loaded with 55 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - mode
+   * - adc_data
+     - clk_half
+     - 7.52 ns
+     -
+     - func
+   * - dac_data, adc_phase
+     - clk_dsp
+     -
+     - 3.76 ns
+     - func
+   * - bb_valid, bb_iq, bb_carrier / bb_ready
+     - clk_bb
+     - 4.5 ns
+     - 4.5 ns
+     - func
+   * - cfg_req, cfg_write, cfg_addr, cfg_wdata / cfg_ack, cfg_rdata, cfg_irq
+     - clk_cfg
+     - 9.0 ns
+     - 9.0 ns
+     - func
+   * - scan_in / scan_out
+     - clk_dsp
+     - 0.579 ns
+     - 4.051 ns
+     - func
+   * - scan and functional data ports
+     - clk_dsp, 20 ns
+     - 12.0 ns
+     - 14.0 ns
+     - shift
+
+Every minimum input and output delay is 0 ns. The converter budgets leave
+4.05 ns (ADC) and 2.03 ns (DAC) inside the block.
 
 Resets
 ------
 
-rst_dsp_n, rst_bb_n and rst_cfg_n are active low, assert asynchronously and
-are synchronized inside the block. Each may be used alone. The minimum length
-of each, and what each clears, are given in the chapter Ports and registers.
-At power-up all three are asserted together. The channel table has no reset,
-so the host loads it after power-up.
+rst_dsp_n, rst_bb_n and rst_cfg_n are active low. Each asserts asynchronously
+and is released through synchronizers inside the block, and each may be used
+alone. At power-up all three are asserted together. What each reset clears is
+given in the chapter Ports and registers, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - minimum low time
+     - note
+   * - rst_dsp_n
+     - 12 clk_dsp cycles (69.4 ns)
+     - also clears the modem port through its copy on clk_bb and withholds
+       cfg_ack
+   * - rst_bb_n
+     - 7 clk_bb cycles (70 ns)
+     -
+   * - rst_cfg_n
+     - 13 clk_cfg cycles (260 ns)
+     -
+
+The channel table has no reset, so the host loads it after power-up. The
+reset pins must be held high in scan shift.
 
 Scan
 ----
 
-Four chains run from scan_in[3:0] to scan_out[3:0] through the top's flops and
-the four carriers. For shift, the tester holds test_mode high, the three reset
-pins high and scan_en high, and clocks clk_dsp at 50 MHz. clk_bb and clk_cfg
-are not used in scan. In functional mode test_mode and scan_en are tied low.
-The chains are stitched after synthesis, so scan_out is tied low in the RTL.
-The chain lengths will be stated here when the chains are stitched.
+Four chains run from scan_in[k] to scan_out[k] through the four carriers and
+then the top's own flops. For shift the tester holds test_mode, scan_en and
+the three reset pins high and clocks clk_dsp at 50 MHz. In functional mode
+test_mode and scan_en are tied low. ``make scan-sim`` flushed the chains of the
+routed netlists with 2898, 2898, 2898 and 2884 flops (the carriers 501, 501,
+501 and 499 each, the top 894, 894, 894 and 888).
 
 Power
 -----
 
-One supply, VDD and VSS, serves the standard cells and the SRAMs (the SRAMs'
-VDDARRAY is tied to VDD inside the block). The top's supply pins are on
-TopMetal2 straps, which also join the carriers' TopMetal1 supply pins. The
-static IR drop inside the block is held to 3% of 1.08 V (32.4 mV), split
-1.5% in the carriers and 1.5% at the top, so the chip grid must deliver the
-supply at the TopMetal2 pins.
+One supply, VDD and VSS, serves the standard cells and the SRAMs. The block's
+supply pins are 21 VDD and 21 VSS straps on TopMetal2 across the whole width
+(x 4.80 to 3150.72 um), which also join the carriers' TopMetal1 supply pins.
+The chip grid must deliver the supply at these straps.
+
+The static IR-drop limit inside the block is 3% of 1.08 V (32.4 mV), split
+1.5% in the carriers and 1.5% at the top. The drop along the carriers'
+TopMetal1 pins between two TopMetal2 straps is counted on top of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - IR drop
+     - run
+   * - cll_carrier
+     - 0.1225%
+     - sign-off of the carrier, ir
+   * - cll_top
+     - 0.1531%
+     - sign-off of the top, ir
+   * - carrier pins between the top's straps
+     - 0.0028%
+     - ``make ir-straps``
+   * - total
+     - 0.2784%
+     - ``make ir-straps``, against 3%
+
+Carrier pin order
+-----------------
+
+Every carrier pin lies on the carrier's north edge, in the order of the pin
+file flow/cll_carrier.pins (one port or bus a line, buses from the MSB). The
+pin stage reads that file and places one pin every 1.44 um (three Metal2
+tracks) from x 9.60 um, alternating Metal2 and Metal4, so pins on one layer
+stand 2.88 um apart. Each pin is 0.26 × 0.80 um at the edge. The 206 pins end
+at x 304.80 um, within 330 um of the west corner. u_carrier2 and u_carrier3
+are mirrored (MY), so their pins run from the east corner instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 10 28
+
+   * - interface
+     - ports, in order from the west corner
+     - pins
+     - position (x)
+   * - scan and test
+     - scan_in[3:0], scan_en, test_mode
+     - 6
+     - 9.60 to 16.80 um
+   * - reset
+     - rst_n
+     - 1
+     - 18.24 um
+   * - reference
+     - ref_valid, ref_iq[31:0]
+     - 33
+     - 19.68 to 65.76 um
+   * - carrier registers
+     - reg_wr, reg_addr[3:0], reg_wdata[31:0]
+     - 37
+     - 67.20 to 119.04 um
+   * - summer clip
+     - sum_clip
+     - 1
+     - 120.48 um
+   * - capture and status
+     - cap_start, cap_done, car_status[7:0]
+     - 10
+     - 121.92 to 134.88 um
+   * - clocks
+     - clk_qtr, clk_half, clk_dsp
+     - 3
+     - 136.32 to 139.20 um
+   * - search
+     - srch_rd, srch_ref_addr[8:0], srch_fb_addr[8:0], srch_data[63:0]
+     - 83
+     - 140.64 to 258.72 um
+   * - feedback
+     - fb_data[11:0]
+     - 12
+     - 260.16 to 276.00 um
+   * - transmit
+     - tx_data[15:0]
+     - 16
+     - 277.44 to 299.04 um
+   * - scan out
+     - scan_out[3:0]
+     - 4
+     - 300.48 to 304.80 um
+
+The carrier's LEF gives each input pin the gate area that it reaches inside
+the carrier (ANTENNAGATEAREA, summed from the cells' and SRAMs' LEF) and each
+output pin its driver's diffusion area (ANTENNADIFFAREA). The areas are added
+by flow/scripts/carrier/lef_antennas.py from the carrier's final database
+(0.109 to 1.451 um² per input, 0.299 to 0.709 um² per output). test_mode
+reaches no cell and has none.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of these views
-exists yet, and the directory below is the planned one. Generated views are
-not kept in the repository.
+``make views`` builds the views from the final databases in build/ into
+build/views, and ``make signoff`` builds them after the top. Nothing in
+build/views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 32 68
 
-   * - view
+   * - file
      - content
-     - planned location
-   * - GDS
-     - cll_top with the four carriers and the SRAM cells merged
-     - build/cll_top/
-   * - LEF
-     - abstract of cll_top (outline, pins, obstructions)
-     - build/cll_top/
-   * - Liberty
-     - timing model of cll_top at the slow and fast corners, func mode
-     - build/cll_top/
-   * - netlist
-     - Verilog of cll_top and of cll_carrier, with scan stitched
-     - build/cll_top/, build/cll_carrier/
-   * - SPEF
-     - extracted parasitics at each corner, both levels
-     - build/cll_top/, build/cll_carrier/
-   * - SDC, func
-     - flow/cll_top.func.sdc, flow/cll_carrier.func.sdc
-     - in the repository
-   * - SDC, shift
-     - flow/cll_top.shift.sdc, flow/cll_carrier.shift.sdc
-     - in the repository
-   * - carrier pin order
-     - one line per port or bus, in order from the west corner along the
-       north edge
-     - flow/cll_carrier.pins
+   * - cll_top.gds
+     - the top with the four carriers and the SRAMs merged. The top's GDS
+       already holds the carrier's layout, which the rule checks cell by cell
+       against cll_carrier.gds
+   * - cll_carrier.gds
+     - the carrier
+   * - cll_carrier.lef
+     - the carrier's abstract with its antenna areas
+   * - cll_carrier_{slow,typ,fast}.lib
+     - the carrier's timing model at each corner, func mode
+   * - cll_top.v, cll_carrier.v
+     - final netlists with scan stitched. cll_top.v instantiates cll_carrier
+       four times
+   * - cll_top_{slow,typ,fast}.spef, cll_carrier_{slow,typ,fast}.spef
+     - parasitics of each level at each corner
+   * - cll_top.{func,shift}.sdc, cll_carrier.{func,shift}.sdc
+     - the constraints of each mode, as sign-off reads them
+   * - cll_carrier.pins
+     - the carrier pin order
+   * - manifest.txt
+     - size and SHA-256 of every file above
 
-The carrier SDC files and the carrier pin order file are written. The top's
-SDC files, the Liberty model and the Makefile's hand-off target are not
-written yet.
+The SPEF files come from one extraction per level with the kit's RC rules and
+the technology LEF's via resistances, as in sign-off, and the corners differ
+only in their capacitance unit (1.12 slow, 1 typical, 0.88 fast). On the build
+of 551d799 they match sign-off's own SPEF line for line below the header. The
+manifest step fails, and writes no manifest, when a view is missing or empty.
+
+A rebuild runs ``make carrier-abstract`` and ``make top-final`` (or
+``make signoff``), then ``make views``.
+
+Figures
+-------
+
+The skew at the crossing flops among clk_dsp, clk_half and clk_qtr was measured
+in func mode by ``make clock-skew`` (scripts/clock_skew.tcl of commit e129819)
+on the sign-off runs of the build of commit 551d799. The skew is the capture clock's arrival
+less the launch clock's at the pair of flops with the largest difference
+either way, against 0.6 ns. The skew within each clock stands beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 12 12 42
+
+   * - launch
+     - capture
+     - corner
+     - skew
+     - within launch / capture
+     - worst pair (launching flop to capturing flop)
+   * - clk_dsp
+     - clk_half
+     - slow
+     - 0.594 ns
+     - 0.574 / 0.467 ns
+     - u_carrier_reset0/stage to u_carrier0/u_decim2/delay_i[45]
+   * - clk_dsp
+     - clk_qtr
+     - slow
+     - 0.658 ns, over
+     - 0.574 / 0.500 ns
+     - u_carrier_reset0/stage to u_carrier0/pending_feedback_frequency[3]
+   * - clk_half
+     - clk_dsp
+     - slow
+     - 0.178 ns
+     - 0.467 / 0.574 ns
+     - u_carrier3/half_toggle to u_carrier3/dsp_phase[1]
+   * - clk_half
+     - clk_qtr
+     - slow
+     - 0.359 ns
+     - 0.467 / 0.500 ns
+     - u_carrier0/u_decim2/delay_i[77] to u_carrier0/u_decim2/decimated_i[2]
+   * - clk_qtr
+     - clk_dsp
+     - slow
+     - -0.454 ns
+     - 0.500 / 0.574 ns
+     - u_carrier0/address_port[1] to u_carrier0/transmit_frequency[10]
+   * - clk_qtr
+     - clk_half
+     - slow
+     - -0.262 ns
+     - 0.500 / 0.467 ns
+     - u_carrier0/feedback_frequency[5] to
+       u_carrier0/u_feedback_nco/accumulator_low[8]
+   * - clk_dsp
+     - clk_half
+     - fast
+     - 0.166 ns
+     - 0.215 / 0.203 ns
+     - u_carrier_reset0/stage to u_carrier0/u_decim2/delay_i[45]
+   * - clk_dsp
+     - clk_qtr
+     - fast
+     - -0.155 ns
+     - 0.215 / 0.240 ns
+     - u_carrier_reset2/stage to u_carrier2/pending_transmit_frequency[14]
+   * - clk_half
+     - clk_dsp
+     - fast
+     - 0.087 ns
+     - 0.203 / 0.215 ns
+     - u_carrier3/half_toggle to u_carrier3/dsp_phase[1]
+   * - clk_half
+     - clk_qtr
+     - fast
+     - -0.199 ns
+     - 0.203 / 0.240 ns
+     - u_carrier3/u_decim2/delay_i[45] to u_carrier3/u_decim2/decimated_i[14]
+   * - clk_qtr
+     - clk_dsp
+     - fast
+     - 0.183 ns
+     - 0.240 / 0.215 ns
+     - u_carrier3/pending_transmit_frequency[14] to
+       u_carrier3/transmit_frequency[14]
+   * - clk_qtr
+     - clk_half
+     - fast
+     - 0.162 ns
+     - 0.240 / 0.203 ns
+     - u_carrier3/u_capture/elapsed[8] to u_carrier3/u_sram_ref/u_sram
+
+The crossing skew is not met at the slow corner. The carriers' reset
+registers (u_carrier_reset0 to u_carrier_reset3) sit at the top on clk_dsp and
+launch into the carriers' latest clk_qtr flops, 0.658 ns apart. The same run
+finds each carrier's three clock pins 0.197 to 0.396 ns apart against
+0.15 ns, with the clk_half pins late.
+
+The loop latency is counted from the edge that captures an ADC sample to the
+DAC sample that carries it through the centre tap of every filter, and its
+bound is 40 clk_dsp cycles. The figures come from the testbench's workload run
+(``signoff run signoff/cll_top.toml --only lock,design,bench --out build/so_bench``,
+testbench of commit 8f38611, RTL of d2f4f72). Phase 0 captures the ADC word on a clk_half edge that is
+also a clk_qtr edge, phase 1 on the clk_half edge between two clk_qtr edges.
+Each phase is measured on all four carriers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clk_half phase
+     - loop latency
+     - figure
+   * - 0
+     - 33 clk_dsp cycles
+     - loop_latency_cycles_half0
+   * - 1
+     - 33 clk_dsp cycles
+     - loop_latency_cycles_half1
+
+Open
+----
+
+* The crossing skew and the carriers' clock pin window are not met at the
+  slow corner (above), and the top's timing is not closed (setup, hold, slew
+  and capacitance are on the sign-off pending list).
+* The top's final database was built from the carrier's LEF without antenna
+  areas, so sign-off's antenna check still leaves the carriers' inputs out.
+  Read with the new LEF, which gives 112 carrier inputs a gate area, the
+  top's final DEF shows no antenna violation in OpenROAD's check_antennas. Sign-off counts
+  them once the top is rebuilt from its scan stage.
+* The top's GDS holds the shapes of the cells that both levels use (standard
+  cells, the SRAM's inner cells and vias) twice, once from the kit's GDS and
+  once from the carrier's. The geometry is the same, and sign-off's DRC and
+  LVS ran on that file.
+* No abstract or timing model of cll_top itself is written yet.
