@@ -14,7 +14,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. From here an RTL c
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33 | bench run test=workload |
+| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase (testbench of 8f38611) | bench run test=workload |
 | search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 510.6 (retrain_cycles 32,807, SEARCH_LAGS 1) | bench run test=workload |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | bench run test=workload |
 | carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 26,112 logic cells (27,328 with ties and buffers) | carrier sign-off, size |
@@ -34,9 +34,9 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. From here an RTL c
 | flat timing across the levels, every mode and corner | 0 or more | not met. func slow: setup -0.561 ns (clk_half, 50 endpoints), -0.202 ns (clk_dsp, 7), -0.027 ns (recovery, 1); func fast: hold -0.031 ns (1); shift: hold -0.408 ns slow, -0.256 ns fast; every other group met | make flat-timing |
 | insertion delay, pin to any flop or SRAM, flat | 4.6 ns | met: at most 4.462 ns slow (clk_half), 1.865 ns fast | make clock-skew |
 | skew within each clock, flat | 0.6 ns | met: 0.574 ns (clk_dsp), 0.467 ns (clk_half), 0.500 ns (clk_qtr) slow; 0.240 ns or less fast | make clock-skew |
-| skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | not met: 0.658 ns slow from u_carrier_reset0 into u_carrier0 (clk_dsp to clk_qtr), 0.594 ns clk_dsp to clk_half; 0.199 ns or less fast | make clock-skew |
+| skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | not met: 0.658 ns slow from u_carrier_reset0 into u_carrier0 (clk_dsp to clk_qtr), 0.594 ns clk_dsp to clk_half; 0.199 ns or less fast (table per pair in the integration notes) | make clock-skew (script of e129819) |
 | each carrier's three clock pins | within 0.15 ns | not met: 0.197 to 0.396 ns slow (clk_half pins late), 0.111 to 0.195 ns fast | make clock-skew |
-| DRC, LVS, antenna, routing | clean | carrier: 0 DRC, LVS pass, 0 antenna, 0 router violations; top: 0 DRC (the kit's deck, density not checked, 1,800 s), LVS pass, 0 antenna (the carriers' inputs unchecked for want of antenna areas in their LEF; diodes stand beside them), 0 router violations | sign-off, drc, lvs, antenna, routing |
+| DRC, LVS, antenna, routing | clean | carrier: 0 DRC, LVS pass, 0 antenna, 0 router violations; top: 0 DRC (the kit's deck, density not checked, 1,800 s), LVS pass, 0 antenna (the carriers' inputs unchecked, because the top was built before the carrier's LEF carried antenna areas; diodes stand beside them), 0 router violations | sign-off, drc, lvs, antenna, routing |
 | static IR drop | 1.5% per level, 3% with both | carrier 0.12%, top 0.153%; along the carriers' TopMetal1 pins between the top's straps 0.003%, 0.278% in all | sign-off, ir; make ir-straps |
 | power at the workload | | carrier 31.9 mW; top 162.8 mW, of which the four carriers count 31.87 mW each from the carrier's run | sign-off, power |
 | scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499 and top 894/894/894/888 flops: PASS | make scan-sim |
@@ -52,6 +52,7 @@ Closed:
 - Carrier: synthesis, scan, floorplan, power grid, placement, clock tree with balanced DSP trees, routing, hold ECO on the extracted database, GDS and views (LEF, Liberty per corner, each written in its own session). Full sign-off is OPEN only on the listed bench misses.
 - Top: synthesis on the routed carrier's views, scan, floorplan, grid, placement, a clock tree whose six branches (carriers' pins and top registers, per DSP clock) are padded where they branch (runs/cll_top_cts_2.rst), global routing without overflow after the channel table moved to the band's west end (review finding L1, runs/cll_top_route_1.rst and runs/cll_top_route_2.rst), detailed routing, a setup and hold ECO on the extracted route, VSS straps down the channels, GDS, and the full sign-off run (runs/cll_top_signoff_1.rst).
 - Own checks that ran on both routed levels: scan-shift simulation, utilization, flat timing in both modes at both corners, clock skew and insertion, IR between the top's straps; the four-state simulation of the top's RTL. Each was seen to fail on a bad input (runs/own_checks_bad_input.rst, runs/check_floorplan_bad_input.rst).
+- Hand-off views of both levels from the build of 551d799 (`make views`, build/views with a manifest, runs/crossing_skew_views_1.rst) and the integration notes, with the crossing skew per clock pair and the loop latency per clk_half phase.
 - CI runs coverage (open in signoff/pending), the four-state simulation and the timing probes as well. A clean clone of 2d54275 ran `.ci/run` with an empty HOME: 11 steps passed, 0 failed.
 
 Open:
@@ -65,7 +66,7 @@ Open:
 - The top's VSS straps in the channels are added at the final stage (flow/scripts/top/channel_straps.tcl); they belong in the grid stage at the next rebuild.
 - The DSP reset synchronizer is two one-stage synchronizers in series, the first resetting the second asynchronously, so a late-resolving first stage reaches the second stage's reset pin (crossing entry of scheme other, taken on its reason and not verified by sign-off).
 - `make signoff` has not been run end to end from a clean checkout. Every stage ran, stage by stage and cached by the content of its inputs; the top's floorplan to route ran in a second checkout of the same commit and its results were taken over with their content stamps.
-- The stricter antenna deck for the wires across the carriers' edges (the kit's antenna rules counting only diodes) was not run; sign-off's antenna check passes but leaves the carriers' inputs unchecked.
+- The stricter antenna deck for the wires across the carriers' edges (the kit's antenna rules counting only diodes) was not run. The carrier's LEF now gives its inputs their gate areas and its outputs their diffusion areas, and OpenROAD's check_antennas on the top's final DEF read with that LEF finds no violation, but sign-off's antenna check reads the top's database, whose carrier master predates those areas, so it counts the carriers' inputs only after the top is rebuilt from its scan stage.
 - Cell counts are above the plan (carrier 26,112 against 17,000, top 33,725 against 14,000), both under the size bars. The search grew by about 5,800 cells with the lag-energy and validity logic.
 
 ## Tools
@@ -77,9 +78,10 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD, Open
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model check, specification build, `signoff --only lock,design,bench,mutants,coverage` on the top and `lock,design,bench,coverage` on the carrier, four-state simulation, timing probes, carrier flow through placement with the floorplan and scan check, early sign-off on both levels |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, then the own checks (scan shift, four-state, utilization, flat timing, clock skew, IR between straps) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, the hand-off views, then the own checks (scan shift, four-state, utilization, flat timing, clock skew, IR between straps) |
 | `make carrier-final`, `make top-final` | flow to the final database and GDS; a stage is redone when its inputs' content changes |
-| `make carrier-abstract` | LEF and Liberty views of the carrier, one corner per session (from the final database; CI asks for the placed one) |
+| `make carrier-abstract` | LEF and Liberty views of the carrier, one corner per session (from the final database; CI asks for the placed one), with antenna areas added to the LEF's pins |
+| `make views` | hand-off views of both levels in build/views (GDS, netlists, SPEF per corner, carrier LEF and Liberty, SDC per mode, carrier pin order) with a manifest |
 | `make model`, `make tables` | bit-exact model self-check; regenerates the ROM tables and `tests/cases/model_*` |
 | `make probes`, `make four-state`, `make scan-sim`, `make utilization`, `make flat-timing`, `make clock-skew`, `make ir-straps` | the own checks, one at a time |
 
