@@ -377,6 +377,16 @@ A plain count of shapes would not do here. The GDS writer reads the cells that b
 and keeps both copies, so the top's file holds those shapes twice (1,165 cell layers at twice the
 carrier's count). The geometry is the same, and sign-off's DRC and LVS ran on that file.
 
+flow/scripts/carrier/lef_antennas.py, which adds the antenna areas to the carrier's LEF in the
+abstract rule, stops on a pin that it cannot match and reads its LEF back through OpenROAD's
+reader. For the bad input, the pin sum_clip was renamed sum_clamp in a scratch copy of the LEF::
+
+    FAIL lef_antennas: LEF pin sum_clamp is not a signal pin of the database
+
+It exited with status 1 and left the file as it was. On the final database and on the placed one
+that CI uses it passes, with test_mode, which reaches no cell, listed as the one pin without a
+gate area.
+
 Not checked: the views are not read back by a second tool here, apart from one probe. The top's
 netlist and slow SPEF from build/views were linked in OpenSTA with the carrier's slow Liberty, and
 the SPEF below line 13 is byte for byte the one sign-off extracted, at every corner and both levels.
