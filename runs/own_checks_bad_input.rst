@@ -387,6 +387,7 @@ It exited with status 1 and left the file as it was. On the final database and o
 that CI uses it passes, with test_mode, which reaches no cell, listed as the one pin without a
 gate area.
 
-Not checked: the views are not read back by a second tool here, apart from one probe. The top's
-netlist and slow SPEF from build/views were linked in OpenSTA with the carrier's slow Liberty, and
-the SPEF below line 13 is byte for byte the one sign-off extracted, at every corner and both levels.
+Not checked: the views rule reads none of its views back into a timer. In one probe, the top's
+netlist and slow SPEF from build/views were linked in OpenSTA with the carrier's slow Liberty and
+left 78 drivers unannotated, none of them with a load. The SPEF below its header (line 13 on) is
+byte for byte the one sign-off extracted, at every corner and for both levels.
