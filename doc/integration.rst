@@ -389,8 +389,8 @@ in func mode by ``make clock-skew`` (scripts/clock_skew.tcl of commit e129819)
 on the sign-off runs of the build of commit 551d799. The skew is the capture
 clock's arrival less the launch clock's, at the pair of flops with the largest
 difference either way, and its limit is 0.6 ns. The skew within each clock
-stands beside it. The full output is in the run record of the crossing skew
-and the views on that build.
+stands beside it. The full output is in the run record "Crossing skew and
+hand-off views on the build of 551d799".
 
 .. list-table::
    :header-rows: 1
