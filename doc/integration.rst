@@ -516,6 +516,9 @@ Open
   Read with the new LEF, which gives 112 carrier inputs a gate area, the
   top's final DEF shows no antenna violation in OpenROAD's check_antennas. Sign-off counts
   them once the top is rebuilt from its scan stage.
+* The carrier's LEF gives no partial metal areas (ANTENNAPARTIALMETALAREA)
+  for the wires inside the carrier, so the top's antenna check counts only
+  the top's own metal on the nets that cross a carrier's edge.
 * The top's GDS holds the shapes of the cells that both levels use (standard
   cells, the SRAM's inner cells and vias) twice, once from the kit's GDS and
   once from the carrier's. The geometry is the same, and sign-off's DRC and
