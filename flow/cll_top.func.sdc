@@ -120,8 +120,8 @@ set_input_delay 0.0 -clock clk_dsp [get_ports rst_dsp_n]
 set_input_delay 0.0 -clock clk_bb [get_ports rst_bb_n]
 set_input_delay 0.0 -clock clk_cfg [get_ports rst_cfg_n]
 
-set dsp_reset_sync [register_pins {u_dsp_first[./]stage} RESET_B]
-# rst_dsp_n reaches its first stage within a clk_dsp period
+set dsp_reset_sync [register_pins {u_dsp_sync[./]stage} RESET_B]
+# rst_dsp_n reaches both stages within a clk_dsp period
 set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n] -to $dsp_reset_sync
 # no removal check, the synchronizer releases it
 set_false_path -hold -from [get_ports rst_dsp_n] -to $dsp_reset_sync

@@ -2,7 +2,7 @@
 module cll_clkgen (
   input  logic       clk_dsp_root,
   input  logic       test_mode,
-  input  logic       rst_divider_n,  // asserted on a clk_qtr edge, released at e0
+  input  logic       rst_divider_n,  // asserted on a clk_qtr edge, released at e1
   input  logic       rst_n,
   output logic       clk_dsp,
   output logic       clk_half,
@@ -13,6 +13,8 @@ module cll_clkgen (
 
   logic enable_half;
   logic enable_qtr;
+  logic clearing;  // clear seen on the last clk_dsp edge
+  logic held;
 
   // GATES
   cll_clock_gate u_gate_dsp (
@@ -38,18 +40,26 @@ module cll_clkgen (
 
   // PHASE COUNTER
   // The counter is cleared through its D input, because an asynchronous clear between two edges
-  // could move a gate's enable while its latch closes and cut a pulse short. It sits at zero
-  // through reset, so both divided clocks pulse on every clk_dsp edge until release.
+  // could move a gate's enable while its latch closes and cut a pulse short. The clear is released
+  // by the reset synchronizer's output one clk_dsp edge after its first stage sees the pin, so it
+  // loads 1, the value that a release by the first stage would give on that edge. While the clear
+  // has been seen on an edge and still holds, both gates are forced open, so the divided clocks
+  // pulse on every clk_dsp edge as if the counter sat at zero.
   always_ff @(posedge clk_dsp) begin
     if (!rst_divider_n) begin
-      phase <= 2'd0;
+      phase <= 2'd1;
     end else begin
       phase <= phase + 2'd1;
     end
   end
 
-  assign enable_half = ~phase[0];
-  assign enable_qtr = (phase == 2'd0);
+  always_ff @(posedge clk_dsp) begin
+    clearing <= ~rst_divider_n;
+  end
+
+  assign held = clearing & ~rst_divider_n;
+  assign enable_half = ~phase[0] | held;
+  assign enable_qtr = (phase == 2'd0) | held;
 
   // CONVERTER PHASE
   always_ff @(posedge clk_dsp or negedge rst_n) begin

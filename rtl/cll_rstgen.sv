@@ -17,8 +17,7 @@ module cll_rstgen (
   output logic       rst_cfg_n
 );
 
-  logic rst_first_n;
-  logic rst_second_n;
+  logic rst_synced_n;
   logic release_q;
   logic stop_seen_n;
   logic stop_n;
@@ -26,27 +25,16 @@ module cll_rstgen (
   logic control_q;
 
   // DSP RESET
-  cll_reset_sync #(
-    .STAGES (1)
-  ) u_dsp_first (
+  cll_reset_sync u_dsp_sync (
     .clk       (clk_dsp),
     .rst_in_n  (rst_dsp_pin_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_first_n)
-  );
-
-  cll_reset_sync #(
-    .STAGES (1)
-  ) u_dsp_second (
-    .clk       (clk_dsp),
-    .rst_in_n  (rst_first_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_second_n)
+    .rst_out_n (rst_synced_n)
   );
 
   // Release on the clk_dsp edge that is also a clk_qtr edge, so every DSP clock starts a full cycle after it.
-  always_ff @(posedge clk_dsp or negedge rst_second_n) begin
-    if (!rst_second_n) begin
+  always_ff @(posedge clk_dsp or negedge rst_synced_n) begin
+    if (!rst_synced_n) begin
       release_q <= 1'b0;
     end else if (phase == 2'd0) begin
       release_q <= 1'b1;
@@ -78,7 +66,7 @@ module cll_rstgen (
   // Each OR asserts when control_q falls, its other input being low by then, and releases
   // with the other input, so the release timing of the top stays that of release_q.
   assign rst_control_n = test_mode ? rst_dsp_pin_n : (release_q | control_q);
-  assign rst_divider_n = test_mode ? rst_dsp_pin_n : (rst_first_n | control_q);
+  assign rst_divider_n = test_mode ? rst_dsp_pin_n : (rst_synced_n | control_q);
 
   // MODEM AND CONTROL RESETS
   // The modem side also takes the DSP reset, so a reset on either side empties the FIFOs.

@@ -96,10 +96,10 @@ from = ["u_modem_if.u_rd_reset.stage[1]", "u_rstgen.release_q", "u_rstgen.u_bb_s
 reason = "a reset on either side of the modem FIFOs and the DSP reset seen by the control port, each released through a synchronizer in the receiving domain"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_dsp_n"]
-to = ["u_rstgen.u_dsp_first.stage"]
-reason = "rst_dsp_n into the first of two one-stage reset synchronizers: the first stage's output resets the second asynchronously (and clears the divider counter) instead of driving its D input, so a late-resolving first stage reaches the second stage's reset pin; release reaches the DSP logic only through the second stage and release_q. Not the plain chain that the reset scheme checks; listed as a weakness in the README."
+to = ["u_rstgen.u_dsp_sync.stage"]
+reason = "rst_dsp_n: asynchronous assertion, release through the two-stage clk_dsp reset synchronizer; its output clears the divider counter through the counter's D input and feeds the release register that waits for a clk_qtr edge"
 
 [[crossing]]
 scheme = "qualified"
