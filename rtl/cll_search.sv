@@ -30,7 +30,7 @@ module cll_search
   localparam int TERMS = TERM_LAST - TERM_FIRST + 1;
   localparam int READS = TERMS + LAGS - 1;
   localparam int CHUNK = TERMS * LAGS / LAG_COUNT;  // reference energy reads per lag period
-  localparam int PIPE = 6;  // output register, three carrier edges, data mux, products
+  localparam int PIPE = 7;  // output register, three carrier edges, data mux, carry-save sums, products
   localparam int CORDIC_CYCLE = READS + PIPE + 1;
   localparam int CYCLE_WIDTH = LAG_PERIOD_WIDTH;
   localparam logic signed [LAG_WIDTH-1:0] LAG_FIRST = -LAG_WIDTH'(LAG_COUNT / 2);
@@ -196,8 +196,9 @@ module cll_search
     return {first ^ second ^ third, carry};
   endfunction
 
-  // Returns a x digits(b) + c x digits(d) for two words and their digit codes.
-  function automatic logic signed [PRODUCT_WIDTH-1:0] dot(
+  // Returns a x digits(b) + c x digits(d) for two words and their digit codes, as a sum
+  // word and a carry word whose total modulo 2^34 is the result.
+  function automatic logic [2 * PRODUCT_WIDTH-1:0] dot(
     input logic signed [SAMPLE_WIDTH-1:0] first,
     input logic [23:0]                    first_code,
     input logic signed [SAMPLE_WIDTH-1:0] second,
@@ -234,11 +235,12 @@ module cll_search
     {fifth_level[0], fifth_level[1]} = compress(fourth_level[0], fourth_level[1], fourth_level[2]);
     fifth_level[2] = fourth_level[3];
     {sum, carry} = compress(fifth_level[0], fifth_level[1], fifth_level[2]);
-    return sum + carry;
+    return {sum, carry};
   endfunction
 
   logic signed [SAMPLE_WIDTH-1:0]  energy_i;
   logic signed [SAMPLE_WIDTH-1:0]  energy_q;
+  logic [2 * PRODUCT_WIDTH-1:0]    energy_partial;
   logic signed [PRODUCT_WIDTH-1:0] energy_term;
 
   logic [23:0] fb_i_code;
@@ -249,17 +251,25 @@ module cll_search
   assign fb_q_code = digits(fb_q, 1'b0);
   assign fb_i_negated_code = digits(fb_i, 1'b1);
 
+  // The trees and the final adders are one stage each, so the read data never meets a
+  // carry chain in the cycle it arrives.
   for (genvar k = 0; k < LAGS; k++) begin : g_lag
+    logic [2 * PRODUCT_WIDTH-1:0]    partial_re;
+    logic [2 * PRODUCT_WIDTH-1:0]    partial_im;
     logic signed [PRODUCT_WIDTH-1:0] product_re;
     logic signed [PRODUCT_WIDTH-1:0] product_im;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        partial_re <= '0;
+        partial_im <= '0;
         product_re <= '0;
         product_im <= '0;
       end else begin
-        product_re <= dot(ref_i[k], fb_i_code, ref_q[k], fb_q_code);
-        product_im <= dot(ref_i[k], fb_q_code, ref_q[k], fb_i_negated_code);
+        partial_re <= dot(ref_i[k], fb_i_code, ref_q[k], fb_q_code);
+        partial_im <= dot(ref_i[k], fb_q_code, ref_q[k], fb_i_negated_code);
+        product_re <= partial_re[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + partial_re[PRODUCT_WIDTH-1:0];
+        product_im <= partial_im[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + partial_im[PRODUCT_WIDTH-1:0];
       end
     end
 
@@ -283,14 +293,16 @@ module cll_search
   // ENERGIES
   // One squared-magnitude tree takes the feedback word of every window read and the
   // reference word of every energy read.
-  assign energy_i = energy_tag[PIPE-2] ? ref_i[0] : fb_i;
-  assign energy_q = energy_tag[PIPE-2] ? ref_q[0] : fb_q;
+  assign energy_i = energy_tag[PIPE-3] ? ref_i[0] : fb_i;
+  assign energy_q = energy_tag[PIPE-3] ? ref_q[0] : fb_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      energy_partial <= '0;
       energy_term <= '0;
     end else begin
-      energy_term <= dot(energy_i, digits(energy_i, 1'b0), energy_q, digits(energy_q, 1'b0));
+      energy_partial <= dot(energy_i, digits(energy_i, 1'b0), energy_q, digits(energy_q, 1'b0));
+      energy_term <= energy_partial[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + energy_partial[PRODUCT_WIDTH-1:0];
     end
   end
 
