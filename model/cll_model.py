@@ -37,6 +37,7 @@ CORDIC_INPUT_SHIFT = 12
 SCORE_SHIFT = 12
 ENERGY_MIN_DEFAULT = 128  # TRAIN.energy_min, reference energy in units of 2^16
 CORRELATION_SHIFT = 10  # rho_min^2 = 2^-10
+CONTRAST_SHIFT = 2  # the best score must exceed four times the lowest
 CORDIC_ANGLES = [int(round((1 << 20) * math.atan(2.0 ** -i) / (2 * math.pi)))
                  for i in range(CORDIC_ITERATIONS)]
 
@@ -409,18 +410,21 @@ def cordic(acc_re, acc_im):
 
 
 class SearchResult:
-    def __init__(self, lag, theta, valid, scaled_ref, lags):
+    def __init__(self, lag, theta, valid, scaled_ref, lags, kept=False, best=None):
         self.lag = lag
         self.theta = theta
         self.valid = valid
         self.scaled_ref = scaled_ref
         self.lags = lags  # per lag: (re, im, energy, theta, magnitude, S, F)
+        self.kept = kept  # no distinct peak: j* = 0 and theta of lag 0
+        self.best = lag if best is None else best
 
 
 def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT):
     """Lag choice by S(j)/F(j) through cross-multiplication, and the validity test."""
     lags = []
     best = None
+    low = None
     for lag in range(LAG_FIRST, LAG_FIRST + LAG_COUNT):
         acc_re, acc_im, energy = search_lag(ref_words, fb_words, lag)
         theta, magnitude = cordic(acc_re, acc_im)
@@ -430,22 +434,35 @@ def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT):
             continue
         if best is None:
             best = lag
+            low = lag
             continue
         best_square, best_scaled = lags[best - LAG_FIRST][5:7]
+        low_square, low_scaled = lags[low - LAG_FIRST][5:7]
         if square * best_scaled > best_square * scaled:
             best = lag
+        elif square * low_scaled < low_square * scaled:
+            low = lag
     energy_ref = reference_energy(ref_words)
     scaled_ref = energy_ref >> SCORE_SHIFT
     if best is None:
         return SearchResult(LAG_FIRST, 0, False, scaled_ref, lags)
     best_square, best_scaled = lags[best - LAG_FIRST][5:7]
+    low_square, low_scaled = lags[low - LAG_FIRST][5:7]
     valid = (energy_ref >> 16) >= energy_min and (best_square << CORRELATION_SHIFT) >= scaled_ref * best_scaled
-    return SearchResult(best, lags[best - LAG_FIRST][3], valid, scaled_ref, lags)
+    if (best_square >> CONTRAST_SHIFT) * low_scaled > low_square * best_scaled:
+        return SearchResult(best, lags[best - LAG_FIRST][3], valid, scaled_ref, lags)
+    return SearchResult(0, lags[-LAG_FIRST][3], valid, scaled_ref, lags, kept=True, best=best)
 
 
 def normalized_correlation(result):
-    square, scaled = result.lags[result.lag - LAG_FIRST][5:7]
+    square, scaled = result.lags[result.best - LAG_FIRST][5:7]
     return math.sqrt(square / max(result.scaled_ref * scaled, 1))
+
+
+def score_contrast(result):
+    """Best normalized score over the lowest, for the printout only."""
+    scores = [lag[5] / lag[6] for lag in result.lags if lag[6] > 0]
+    return max(scores) / max(min(scores), 1e-30) if scores else 0.0
 
 
 def search_by_magnitude(ref_words, fb_words):
@@ -682,12 +699,13 @@ def check_search(checker, bad):
         expected = expected_rotation(plant, fcw_tx, phase0)
         error = phase_error(theta, expected)
         lag_ok = abs(lag0 + best - true_lag) <= 0.5
-        checker.expect(lag_ok and abs(error) <= 64 and result.valid,
+        checker.expect(lag_ok and abs(error) <= 64 and result.valid and not result.kept,
                        f"search, plant delay {delay} rotation {rotation:+.1f} rad, phi0 {phase0}, L0 {lag0}: "
                        f"j* {best:+d} (L0 + j* = {lag0 + best}, true {true_lag:g}), theta {theta} "
-                       f"(expected {expected:.0f}, error {error:+.1f} LSB), valid {result.valid}")
+                       f"(expected {expected:.0f}, error {error:+.1f} LSB), valid {result.valid}, "
+                       f"lag kept {result.kept}, contrast {score_contrast(result):.0f}")
 
-    # narrowband channel signal: theta still right, lag not resolved
+    # narrowband channel signal: no distinct peak, so the lag is kept and theta is taken there
     plant = Plant(delay=7, gain=0.25, rotation=-1.1)
     tone = tone_reference(200, 4000, 3.1e3)
     _, _, result, _, _ = open_loop_training(plant, fcw_tx, 0, 10, tone)
@@ -695,9 +713,10 @@ def check_search(checker, bad):
     error = phase_error(theta, expected_rotation(plant, fcw_tx, 0))
     lag_miss = abs(10 + best - (33 + 7) / 4)
     bound = 64 + 3.1e3 * (lag_miss + 1) / 43.2e6 * PHASE_CIRCLE
-    checker.expect(abs(error) <= bound and result.valid,
-                   f"search on a 3.1 kHz tone: theta error {error:+.1f} LSB, bound {bound:.0f} for a lag miss of "
-                   f"{lag_miss:g} (j* {best:+d}; a 25 kHz channel signal does not resolve the lag)")
+    checker.expect(abs(error) <= bound and result.valid and result.kept and best == 0,
+                   f"search on a 3.1 kHz tone: lag kept {result.kept}, j* {best:+d} (best score at "
+                   f"{result.best:+d}, contrast {score_contrast(result):.5f}), theta error {error:+.1f} LSB, "
+                   f"bound {bound:.0f}")
 
     # rising envelope: the unnormalized magnitude runs to the last lag, the normalized score does not
     result, unnormalized, _, _ = envelope_case()
@@ -705,20 +724,25 @@ def check_search(checker, bad):
     miss = abs(ENVELOPE_LAG0 + result.lag - true_lag)
     checker.expect(unnormalized == LAG_FIRST + LAG_COUNT - 1 and miss <= 2 and result.valid,
                    f"search on a 3.1 kHz tone rising from 0.1 to 1 over the capture: j* {result.lag:+d} "
-                   f"({miss:g} from the true lag), unnormalized magnitude picks {unnormalized:+d}")
+                   f"({miss:g} from the true lag, lag kept {result.kept}), unnormalized magnitude picks "
+                   f"{unnormalized:+d}")
 
-    # A constant-phase reference whose envelope changes by 10% carries no lag, so j* scatters.
+    # A constant-phase reference whose envelope changes by 10% carries no lag: its best score
+    # scatters, and the lag must be kept.
     for change in (0.1, -0.1):
         for angle in (0.6, 1.3):
             ramp = [min(max(m - 11, 0), 34) / 32.0 for m in range(200)]
             flat = [(int(round(2000 * (1 + change * r) * math.cos(angle))),
                      int(round(2000 * (1 + change * r) * math.sin(angle)))) for r in ramp]
-            _, _, result, ref_words, fb_words = open_loop_training(
-                Plant(delay=31, gain=0.25, rotation=0.7), fcw_tx, 0, 16, flat, gain=256)
+            plant = Plant(delay=31, gain=0.25, rotation=0.7)
+            _, _, result, ref_words, fb_words = open_loop_training(plant, fcw_tx, 0, 16, flat, gain=256)
             scores = [lag[5] / max(lag[6], 1) for lag in result.lags]
-            print(f"INFO constant phase {angle} rad, envelope {change:+.0%} over the capture: j* {result.lag:+d} "
-                  f"(true 0), unnormalized {search_by_magnitude(ref_words, fb_words):+d}, score spread over the "
-                  f"lags {(max(scores) - min(scores)) / max(scores):.1e}")
+            error = phase_error(result.theta, expected_rotation(plant, fcw_tx, 0))
+            checker.expect(result.kept and result.lag == 0 and result.valid and abs(error) <= 64,
+                           f"constant phase {angle} rad, envelope {change:+.0%} over the capture: lag kept "
+                           f"{result.kept}, j* {result.lag:+d} (best score at {result.best:+d}, unnormalized "
+                           f"{search_by_magnitude(ref_words, fb_words):+d}, score spread over the lags "
+                           f"{(max(scores) - min(scores)) / max(scores):.1e}), theta error {error:+.1f} LSB")
 
     # silent or weak reference, and a transmitter that is off: invalid
     _, _, ref_words, fb_words = envelope_case()
@@ -757,7 +781,7 @@ def check_search(checker, bad):
         system.run(4 * (start + 10 + CAPTURE_WORDS + 2))
         shared = search(*capture(carriers[0], start, 10))
         if own_gain:
-            checker.expect(shared.valid and abs(shared.lag) <= 1,
+            checker.expect(shared.valid and abs(shared.lag) <= 1 and not shared.kept,
                            f"carrier 0 at GAIN 256 beside three carriers at GAIN 1023: j* {shared.lag:+d} (true 0), "
                            f"normalized correlation {normalized_correlation(shared):.4f} "
                            f"(limit {2 ** (-CORRELATION_SHIFT / 2):.4f}), valid {shared.valid}")

@@ -60,8 +60,8 @@ def open_loop_case():
 
 
 def result_words(result):
-    """RESULT register layout with the training verdict in bit 31, then G."""
-    word = (int(result.valid) << 31) | (model.to_unsigned(result.lag, 6) << 16) | result.theta
+    """RESULT register layout with the training verdict in bit 31 and lag kept in bit 30, then G."""
+    word = (int(result.valid) << 31) | (int(result.kept) << 30) | (model.to_unsigned(result.lag, 6) << 16) | result.theta
     return [word, result.scaled_ref]
 
 

@@ -43,6 +43,7 @@ module cll_chan_seq
   input  logic                     search_valid,
   input  logic [PHASE_WIDTH-1:0]   search_theta,
   input  logic [LAG_WIDTH-1:0]     search_lag,
+  input  logic                     search_lag_kept,
 
   output logic [CHANNEL_WIDTH-1:0] channel [CARRIERS],
   output logic [3:0]               state [CARRIERS],
@@ -50,6 +51,7 @@ module cll_chan_seq
   output logic [PHASE_WIDTH-1:0]   result_theta [CARRIERS],
   output logic [LAG_WIDTH-1:0]     result_lag [CARRIERS],
   output logic [CARRIERS-1:0]      result_valid,
+  output logic [CARRIERS-1:0]      result_kept,
   output logic [CARRIERS-1:0]      train_failed,
   output logic                     train_fail_event,
   output logic [15:0]              retrain_cycles
@@ -367,6 +369,7 @@ module cll_chan_seq
       end
       queued <= '0;
       result_valid <= '0;
+      result_kept <= '0;
       training_valid <= '0;
       train_failed <= '0;
       cap_start <= '0;
@@ -458,6 +461,7 @@ module cll_chan_seq
         state[search_carrier] <= S_APPLY;
         result_theta[search_carrier] <= search_theta;
         result_lag[search_carrier] <= search_lag;
+        result_kept[search_carrier] <= search_lag_kept;
         training_valid[search_carrier] <= search_valid;
       end
 

@@ -32,6 +32,7 @@ module cll_regs
   input  logic [PHASE_WIDTH-1:0]    result_theta [CARRIERS],
   input  logic [LAG_WIDTH-1:0]      result_lag [CARRIERS],
   input  logic [CARRIERS-1:0]       result_valid,
+  input  logic [CARRIERS-1:0]       result_kept,
   input  logic [15:0]               retrain_cycles,
   input  logic [CARRIERS-1:0]       train_failed,
   input  logic                      train_fail_event,
@@ -295,7 +296,7 @@ module cll_regs
         endcase
       end
       4'h4: low_data = {19'd0, seq_state[group_carrier], seq_channel[group_carrier]};
-      4'h5: low_data = {result_valid[group_carrier], 9'd0, result_lag[group_carrier], result_theta[group_carrier]};
+      4'h5: low_data = {result_valid[group_carrier], result_kept[group_carrier], 8'd0, result_lag[group_carrier], result_theta[group_carrier]};
       4'h6: low_data = 32'(underflow_count[group_carrier]);
       4'h7: low_data = 32'(stall_count[group_carrier]);
       4'h8: low_data = {24'd0, car_status[group_carrier]};

@@ -13,6 +13,7 @@ module cll_search
   output logic                                search_valid,
   output logic [PHASE_WIDTH-1:0]              search_theta,
   output logic [LAG_WIDTH-1:0]                search_lag,
+  output logic                                search_lag_kept,
 
   output logic [CARRIERS-1:0]                 srch_rd,
   output logic [SRAM_ADDR_WIDTH-1:0]          srch_ref_addr,
@@ -44,6 +45,7 @@ module cll_search
   localparam int SCALED_WIDTH = 28;  // energy >> 12
   localparam int WORK_WIDTH = 86;  // S(j) F(b) - S(b) F(j) lies within plus and minus 2^85
   localparam int CORRELATION_SHIFT = 10;  // rho_min^2 = 2^-10
+  localparam int CONTRAST_SHIFT = 2;  // the peak's score must exceed four times the lowest
 
   logic                          running;
   logic                          start;
@@ -367,20 +369,33 @@ module cll_search
 
   // SCORE UNIT
   // One shift-and-add step per cycle, most significant multiplier bit first. It forms
-  // S(j) = x^2 + y^2, then the sign of S(j) F(best) - S(best) F(j), and after the last lag
-  // the product G F(best) for the validity test.
-  typedef enum logic [2:0] {
+  // S(j) = x^2 + y^2, then the sign of S(j) F(best) - S(best) F(j) and, unless the lag took
+  // the lead, of S(j) F(low) - S(low) F(j). After the last lag it forms G F(best) for the
+  // validity test and (S(best) >> 2) F(low) - S(low) F(best) for the contrast test.
+  // Every product is term_a x multiplier_a + term_b x multiplier_b. The multipliers shift
+  // out their top bits and the terms are loaded before the first step, so a step is a
+  // 3:1 select and one adder, and each decision reads the registered result a cycle later.
+  typedef enum logic [3:0] {
     M_IDLE,
     M_SUM,
     M_SQUARE,
     M_PREPARE,
     M_COMPARE,
+    M_TAKE,
     M_DECIDE,
     M_VALIDITY,
+    M_CORRELATED,
     M_VERDICT
   } score_state_t;
 
+  typedef enum logic [1:0] {
+    K_BEST,
+    K_LOW,
+    K_CONTRAST
+  } compare_kind_t;
+
   score_state_t                  score_state;
+  compare_kind_t                 compare_kind;
   logic                          score_index;
   logic [4:0]                    step;
   logic signed [WORK_WIDTH-1:0]  work;
@@ -391,64 +406,68 @@ module cll_search
   logic [MAGNITUDE_WIDTH-1:0]    lag_x;
   logic [MAGNITUDE_WIDTH-1:0]    lag_y;
   logic [SCALED_WIDTH-1:0]       lag_energy;
+  logic signed [LAG_WIDTH-1:0]   lag_index;
   logic                          best_valid;
   logic [SQUARE_WIDTH-1:0]       best_square;
   logic [SCALED_WIDTH-1:0]       best_energy;
   logic [PHASE_WIDTH-1:0]        best_theta;
   logic signed [LAG_WIDTH-1:0]   best_lag;
+  logic [SQUARE_WIDTH-1:0]       low_square;  // lowest score so far
+  logic [SCALED_WIDTH-1:0]       low_energy;
+  logic [PHASE_WIDTH-1:0]        zero_theta;  // angle at the stored lag
+  logic                          correlated;
+  logic                          distinct;
+  logic [MAGNITUDE_WIDTH-1:0]    multiplier_a;
+  logic [MAGNITUDE_WIDTH-1:0]    multiplier_b;
+  logic signed [SQUARE_WIDTH+1:0] term_a;
+  logic signed [SQUARE_WIDTH+1:0] term_b;
   logic [SCALED_WIDTH-1:0]       scaled_ref;
 
   assign lag_x = snap_x[score_index];
   assign lag_y = snap_y[score_index];
   assign lag_energy = snap_energy[score_index];
+  assign lag_index = snap_base + LAG_WIDTH'(score_index);
   assign scaled_ref = energy_ref[ENERGY_WIDTH-1:SCORE_SHIFT];
 
   always_comb begin
-    addend = '0;
-    case (score_state)
-      M_SQUARE: begin
-        case ({lag_x[step], lag_y[step]})
-          2'b10:   addend = (SQUARE_WIDTH + 2)'(lag_x);
-          2'b01:   addend = (SQUARE_WIDTH + 2)'(lag_y);
-          2'b11:   addend = operand;
-          default: addend = '0;
-        endcase
-      end
-      M_COMPARE: begin
-        case ({best_energy[step], lag_energy[step]})
-          2'b10:   addend = (SQUARE_WIDTH + 2)'(square);
-          2'b01:   addend = -(SQUARE_WIDTH + 2)'(best_square);
-          2'b11:   addend = operand;
-          default: addend = '0;
-        endcase
-      end
-      M_VALIDITY: begin
-        addend = best_energy[step] ? (SQUARE_WIDTH + 2)'(scaled_ref) : '0;
-      end
-      default: begin
-      end
+    case ({multiplier_a[MAGNITUDE_WIDTH-1], multiplier_b[MAGNITUDE_WIDTH-1]})
+      2'b10:   addend = term_a;
+      2'b01:   addend = term_b;
+      2'b11:   addend = operand;
+      default: addend = '0;
     endcase
   end
 
   assign work_next = (work <<< 1) + WORK_WIDTH'(addend);
+  assign distinct = best_valid & (work > 0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_state <= M_IDLE;
+      compare_kind <= K_BEST;
       score_index <= 1'b0;
       step <= '0;
       work <= '0;
       operand <= '0;
+      multiplier_a <= '0;
+      multiplier_b <= '0;
+      term_a <= '0;
+      term_b <= '0;
       square <= '0;
       best_valid <= 1'b0;
       best_square <= '0;
       best_energy <= '0;
       best_theta <= '0;
       best_lag <= LAG_FIRST;
+      low_square <= '0;
+      low_energy <= '0;
+      zero_theta <= '0;
+      correlated <= 1'b0;
       search_done <= 1'b0;
       search_valid <= 1'b0;
       search_theta <= '0;
       search_lag <= '0;
+      search_lag_kept <= 1'b0;
     end else if (!search_run) begin
       score_state <= M_IDLE;
       search_done <= 1'b0;
@@ -459,6 +478,7 @@ module cll_search
             best_valid <= 1'b0;
             best_theta <= '0;
             best_lag <= LAG_FIRST;
+            zero_theta <= '0;
           end
           if (snap_take) begin
             score_index <= 1'b0;
@@ -466,6 +486,10 @@ module cll_search
           end
         end
         M_SUM: begin
+          multiplier_a <= lag_x;
+          multiplier_b <= lag_y;
+          term_a <= (SQUARE_WIDTH + 2)'(lag_x);
+          term_b <= (SQUARE_WIDTH + 2)'(lag_y);
           operand <= (SQUARE_WIDTH + 2)'(lag_x) + (SQUARE_WIDTH + 2)'(lag_y);
           work <= '0;
           step <= 5'(MAGNITUDE_WIDTH - 1);
@@ -473,6 +497,8 @@ module cll_search
         end
         M_SQUARE: begin
           work <= work_next;
+          multiplier_a <= multiplier_a << 1;
+          multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
           if (step == '0) begin
             square <= SQUARE_WIDTH'(work_next);
@@ -481,9 +507,17 @@ module cll_search
         end
         // The first lag with energy is taken without a product, and a lag without energy never wins.
         M_PREPARE: begin
+          multiplier_a <= {best_energy, 1'b0};
+          multiplier_b <= {lag_energy, 1'b0};
+          term_a <= (SQUARE_WIDTH + 2)'(square);
+          term_b <= -(SQUARE_WIDTH + 2)'(best_square);
           operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(best_square);
           work <= '0;
           step <= 5'(SCALED_WIDTH - 1);
+          compare_kind <= K_BEST;
+          if (lag_index == '0) begin
+            zero_theta <= snap_theta[score_index];
+          end
           if (lag_energy == '0) begin
             score_state <= M_DECIDE;
           end else if (!best_valid) begin
@@ -491,7 +525,9 @@ module cll_search
             best_square <= square;
             best_energy <= lag_energy;
             best_theta <= snap_theta[score_index];
-            best_lag <= snap_base + LAG_WIDTH'(score_index);
+            best_lag <= lag_index;
+            low_square <= square;
+            low_energy <= lag_energy;
             score_state <= M_DECIDE;
           end else begin
             score_state <= M_COMPARE;
@@ -499,19 +535,43 @@ module cll_search
         end
         M_COMPARE: begin
           work <= work_next;
+          multiplier_a <= multiplier_a << 1;
+          multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
           if (step == '0) begin
-            // Strictly greater, so the earlier lag keeps a tie.
-            if (work_next > 0) begin
-              best_square <= square;
-              best_energy <= lag_energy;
-              best_theta <= snap_theta[score_index];
-              best_lag <= snap_base + LAG_WIDTH'(score_index);
+            score_state <= (compare_kind == K_CONTRAST) ? M_VERDICT : M_TAKE;
+          end
+        end
+        // Strictly greater or less, so the earlier lag keeps a tie. A new best can't be the lowest.
+        M_TAKE: begin
+          if (compare_kind == K_BEST && work > 0) begin
+            best_square <= square;
+            best_energy <= lag_energy;
+            best_theta <= snap_theta[score_index];
+            best_lag <= lag_index;
+            score_state <= M_DECIDE;
+          end else if (compare_kind == K_BEST) begin
+            multiplier_a <= {low_energy, 1'b0};
+            multiplier_b <= {lag_energy, 1'b0};
+            term_a <= (SQUARE_WIDTH + 2)'(square);
+            term_b <= -(SQUARE_WIDTH + 2)'(low_square);
+            operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(low_square);
+            work <= '0;
+            step <= 5'(SCALED_WIDTH - 1);
+            compare_kind <= K_LOW;
+            score_state <= M_COMPARE;
+          end else begin
+            if (work < 0) begin
+              low_square <= square;
+              low_energy <= lag_energy;
             end
             score_state <= M_DECIDE;
           end
         end
         M_DECIDE: begin
+          multiplier_a <= {best_energy, 1'b0};
+          multiplier_b <= '0;
+          term_a <= (SQUARE_WIDTH + 2)'(scaled_ref);
           work <= '0;
           step <= 5'(SCALED_WIDTH - 1);
           if (LAGS > 1 && !score_index) begin
@@ -525,17 +585,32 @@ module cll_search
         end
         M_VALIDITY: begin
           work <= work_next;
+          multiplier_a <= multiplier_a << 1;
+          multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
           if (step == '0) begin
-            score_state <= M_VERDICT;
+            score_state <= M_CORRELATED;
           end
         end
+        M_CORRELATED: begin
+          correlated <= (WORK_WIDTH'(best_square) << CORRELATION_SHIFT >= work);
+          multiplier_a <= {low_energy, 1'b0};
+          multiplier_b <= {best_energy, 1'b0};
+          term_a <= (SQUARE_WIDTH + 2)'(best_square >> CONTRAST_SHIFT);
+          term_b <= -(SQUARE_WIDTH + 2)'(low_square);
+          operand <= (SQUARE_WIDTH + 2)'(best_square >> CONTRAST_SHIFT) - (SQUARE_WIDTH + 2)'(low_square);
+          work <= '0;
+          step <= 5'(SCALED_WIDTH - 1);
+          compare_kind <= K_CONTRAST;
+          score_state <= M_COMPARE;
+        end
+        // Without a distinct peak the stored lag stays, with the angle measured there.
         default: begin
           search_done <= 1'b1;
-          search_valid <= best_valid & (energy_ref[ENERGY_WIDTH-1:16] >= 24'(energy_min))
-                          & (WORK_WIDTH'(best_square) << CORRELATION_SHIFT >= work);
-          search_theta <= best_theta;
-          search_lag <= best_lag;
+          search_valid <= best_valid & (energy_ref[ENERGY_WIDTH-1:16] >= 24'(energy_min)) & correlated;
+          search_theta <= (distinct || !best_valid) ? best_theta : zero_theta;
+          search_lag <= (distinct || !best_valid) ? best_lag : '0;
+          search_lag_kept <= best_valid & !distinct;
           score_state <= M_IDLE;
         end
       endcase

@@ -88,6 +88,7 @@ module cll_top
   logic [PHASE_WIDTH-1:0]     result_theta [CARRIERS];
   logic [LAG_WIDTH-1:0]       result_lag [CARRIERS];
   logic [CARRIERS-1:0]        result_valid;
+  logic [CARRIERS-1:0]        result_kept;
   logic [15:0]                retrain_cycles;
   logic                       seq_cfg_claim;
   logic                       seq_cfg_write;
@@ -129,6 +130,7 @@ module cll_top
   logic                       train_fail_event;
   logic [PHASE_WIDTH-1:0]     search_theta;
   logic [LAG_WIDTH-1:0]       search_lag;
+  logic                       search_lag_kept;
   logic [CARRIERS-1:0]        srch_rd;
   logic [SRAM_ADDR_WIDTH-1:0] srch_ref_addr;
   logic [SRAM_ADDR_WIDTH-1:0] srch_fb_addr;
@@ -258,6 +260,7 @@ module cll_top
     .result_theta     (result_theta),
     .result_lag       (result_lag),
     .result_valid     (result_valid),
+    .result_kept      (result_kept),
     .retrain_cycles   (retrain_cycles),
     .train_failed     (train_failed),
     .train_fail_event (train_fail_event),
@@ -326,12 +329,14 @@ module cll_top
     .search_valid     (search_valid),
     .search_theta     (search_theta),
     .search_lag       (search_lag),
+    .search_lag_kept  (search_lag_kept),
     .channel          (seq_channel),
     .state            (seq_state),
     .queue_pending    (queue_pending),
     .result_theta     (result_theta),
     .result_lag       (result_lag),
     .result_valid     (result_valid),
+    .result_kept      (result_kept),
     .train_failed     (train_failed),
     .train_fail_event (train_fail_event),
     .retrain_cycles   (retrain_cycles)
@@ -384,6 +389,7 @@ module cll_top
     .search_valid     (search_valid),
     .search_theta     (search_theta),
     .search_lag       (search_lag),
+    .search_lag_kept  (search_lag_kept),
     .srch_rd          (srch_rd),
     .srch_ref_addr    (srch_ref_addr),
     .srch_fb_addr     (srch_fb_addr),

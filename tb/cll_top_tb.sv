@@ -2659,8 +2659,9 @@ module cll_top_tb;
 
   // NARROWBAND LAG SEARCH
   // One carrier trains on a constant-phase reference whose envelope changes by 10% over
-  // each 512-sample capture window, with the table lag already at the plant's. The
-  // write-back must keep the lag, on the first switch and on a second one to the channel.
+  // each 512-sample capture window, with the table lag already at the plant's. Its scores
+  // have no distinct peak, so RESULT must show the lag kept and the write-back must keep
+  // the lag, on the first switch and on a second one to the channel.
   localparam int ENVELOPE_CHANNEL = 300;
   real envelope_changes[2] = '{0.1, -0.1};
 
@@ -2686,6 +2687,8 @@ module cll_top_tb;
     $display("%s: j* %0d, lag %0d written back from %0d, phase %0d against the plant's %0d", what, offset,
              written[21:16], entry[21:16], written[15:0], wanted);
     judge(result[31] === 1'b1, $sformatf("%s: RESULT_2 0x%08h, valid bit expected", what, result));
+    judge(result[30] === 1'b1 && result[21:16] == 6'd0,
+          $sformatf("%s: RESULT_2 0x%08h, lag kept with j* 0 expected", what, result));
     judge(int'(written[21:16]) == plant_lag(),
           $sformatf("%s: lag %0d written back, the plant gives %0d (j* %0d from L0 %0d)", what,
                     written[21:16], plant_lag(), offset, entry[21:16]));
