@@ -14,7 +14,6 @@ module cll_clkgen (
   logic enable_half;
   logic enable_qtr;
   logic clearing;  // clear seen on the last clk_dsp edge
-  logic held;
 
   // GATES
   cll_clock_gate u_gate_dsp (
@@ -40,11 +39,11 @@ module cll_clkgen (
 
   // PHASE COUNTER
   // The counter is cleared through its D input, because an asynchronous clear between two edges
-  // could move a gate's enable while its latch closes and cut a pulse short. The clear is released
-  // by the reset synchronizer's output one clk_dsp edge after its first stage sees the pin, so it
-  // loads 1, the value that a release by the first stage would give on that edge. While the clear
-  // has been seen on an edge and still holds, both gates are forced open, so the divided clocks
-  // pulse on every clk_dsp edge as if the counter sat at zero.
+  // could move a gate's enable while its latch closes and cut a pulse short. For the same reason
+  // the gates are held open by a register of the clear, not by the clear itself. The clear is
+  // released by the reset synchronizer's output one edge after e0, so the counter loads 1 to
+  // stand where a release at e0 would have left it, and both gates pass e2 as the last edge of
+  // the reset pattern.
   always_ff @(posedge clk_dsp) begin
     if (!rst_divider_n) begin
       phase <= 2'd1;
@@ -57,9 +56,8 @@ module cll_clkgen (
     clearing <= ~rst_divider_n;
   end
 
-  assign held = clearing & ~rst_divider_n;
-  assign enable_half = ~phase[0] | held;
-  assign enable_qtr = (phase == 2'd0) | held;
+  assign enable_half = ~phase[0] | clearing;
+  assign enable_qtr = (phase == 2'd0) | clearing;
 
   // CONVERTER PHASE
   always_ff @(posedge clk_dsp or negedge rst_n) begin
