@@ -373,8 +373,9 @@ module cll_search
   // the lead, of S(j) F(low) - S(low) F(j). After the last lag it forms G F(best) for the
   // validity test and (S(best) >> 2) F(low) - S(low) F(best) for the contrast test.
   // Every product is term_a x multiplier_a + term_b x multiplier_b. The multipliers shift
-  // out their top bits and the terms are loaded before the first step, so a step is a
-  // 3:1 select and one adder, and each decision reads the registered result a cycle later.
+  // out their top bits, and the addend is selected one step ahead, so the first step of
+  // each product adds zero and a step is one adder. Each decision reads the registered
+  // result a cycle later.
   typedef enum logic [3:0] {
     M_IDLE,
     M_SUM,
@@ -401,7 +402,8 @@ module cll_search
   logic signed [WORK_WIDTH-1:0]  work;
   logic signed [WORK_WIDTH-1:0]  work_next;
   logic signed [SQUARE_WIDTH+1:0] operand;
-  logic signed [SQUARE_WIDTH+1:0] addend;
+  logic signed [SQUARE_WIDTH+1:0] selected;
+  logic signed [SQUARE_WIDTH+1:0] addend;  // selected a cycle ahead
   logic [SQUARE_WIDTH-1:0]       square;
   logic [MAGNITUDE_WIDTH-1:0]    lag_x;
   logic [MAGNITUDE_WIDTH-1:0]    lag_y;
@@ -431,10 +433,10 @@ module cll_search
 
   always_comb begin
     case ({multiplier_a[MAGNITUDE_WIDTH-1], multiplier_b[MAGNITUDE_WIDTH-1]})
-      2'b10:   addend = term_a;
-      2'b01:   addend = term_b;
-      2'b11:   addend = operand;
-      default: addend = '0;
+      2'b10:   selected = term_a;
+      2'b01:   selected = term_b;
+      2'b11:   selected = operand;
+      default: selected = '0;
     endcase
   end
 
@@ -449,6 +451,7 @@ module cll_search
       step <= '0;
       work <= '0;
       operand <= '0;
+      addend <= '0;
       multiplier_a <= '0;
       multiplier_b <= '0;
       term_a <= '0;
@@ -472,6 +475,7 @@ module cll_search
       score_state <= M_IDLE;
       search_done <= 1'b0;
     end else begin
+      addend <= '0;
       case (score_state)
         M_IDLE: begin
           if (start) begin
@@ -492,11 +496,12 @@ module cll_search
           term_b <= (SQUARE_WIDTH + 2)'(lag_y);
           operand <= (SQUARE_WIDTH + 2)'(lag_x) + (SQUARE_WIDTH + 2)'(lag_y);
           work <= '0;
-          step <= 5'(MAGNITUDE_WIDTH - 1);
+          step <= 5'(MAGNITUDE_WIDTH);
           score_state <= M_SQUARE;
         end
         M_SQUARE: begin
           work <= work_next;
+          addend <= selected;
           multiplier_a <= multiplier_a << 1;
           multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
@@ -513,7 +518,7 @@ module cll_search
           term_b <= -(SQUARE_WIDTH + 2)'(best_square);
           operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(best_square);
           work <= '0;
-          step <= 5'(SCALED_WIDTH - 1);
+          step <= 5'(SCALED_WIDTH);
           compare_kind <= K_BEST;
           if (lag_index == '0) begin
             zero_theta <= snap_theta[score_index];
@@ -535,6 +540,7 @@ module cll_search
         end
         M_COMPARE: begin
           work <= work_next;
+          addend <= selected;
           multiplier_a <= multiplier_a << 1;
           multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
@@ -557,7 +563,7 @@ module cll_search
             term_b <= -(SQUARE_WIDTH + 2)'(low_square);
             operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(low_square);
             work <= '0;
-            step <= 5'(SCALED_WIDTH - 1);
+            step <= 5'(SCALED_WIDTH);
             compare_kind <= K_LOW;
             score_state <= M_COMPARE;
           end else begin
@@ -573,7 +579,7 @@ module cll_search
           multiplier_b <= '0;
           term_a <= (SQUARE_WIDTH + 2)'(scaled_ref);
           work <= '0;
-          step <= 5'(SCALED_WIDTH - 1);
+          step <= 5'(SCALED_WIDTH);
           if (LAGS > 1 && !score_index) begin
             score_index <= 1'b1;
             score_state <= M_SUM;
@@ -585,6 +591,7 @@ module cll_search
         end
         M_VALIDITY: begin
           work <= work_next;
+          addend <= selected;
           multiplier_a <= multiplier_a << 1;
           multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
@@ -600,7 +607,7 @@ module cll_search
           term_b <= -(SQUARE_WIDTH + 2)'(low_square);
           operand <= (SQUARE_WIDTH + 2)'(best_square >> CONTRAST_SHIFT) - (SQUARE_WIDTH + 2)'(low_square);
           work <= '0;
-          step <= 5'(SCALED_WIDTH - 1);
+          step <= 5'(SCALED_WIDTH);
           compare_kind <= K_CONTRAST;
           score_state <= M_COMPARE;
         end
