@@ -489,22 +489,40 @@ lag energy               ``F(j) = E(j) >> 12``                          28
 reference energy         ``G = E_ref >> 12``                            28
 ======================== ============================================== ========
 
-The lags are taken in ascending order. A lag with ``F(j) = 0`` never wins.
-The first lag with ``F(j) > 0`` becomes the best, and a later lag ``j``
-replaces the best lag ``b`` only when ``S(j) * F(b) > S(b) * F(j)``. The
-comparison is strict, so the earlier lag wins a tie. The products stay below
-``2^85``. ``j*`` is the best lag and ``theta`` its CORDIC angle. When no lag
-has ``F(j) > 0``, ``j* = -32`` and ``theta = 0``.
+The lags are taken in ascending order. A lag with ``F(j) = 0`` is skipped.
+The first lag with ``F(j) > 0`` becomes both the best lag ``b`` and the
+lowest lag ``m``. A later lag ``j`` replaces ``b`` when
+``S(j) * F(b) > S(b) * F(j)``, and otherwise replaces ``m`` when
+``S(j) * F(m) < S(m) * F(j)``. Both comparisons are strict, so the earlier lag
+keeps a tie. The products stay below ``2^85``.
+
+The peak is distinct when
+
+    ``(S(b) >> 2) * F(m) > S(m) * F(b)``
+
+that is, when the best score exceeds four times the lowest. A reference that
+fills a good part of its band gives a ratio of 100 or more in the model, and a
+narrowband one gives 1.002 or less (below), so the factor of four lies far
+from both. The result is:
+
+- distinct peak: ``j* = b`` and ``theta`` is the CORDIC angle of lag ``b``
+- no distinct peak: ``j* = 0`` and ``theta`` is the CORDIC angle of lag 0,
+  and lag kept is reported
+- no lag with ``F(j) > 0``: ``j* = -32``, ``theta = 0``, lag kept clear
+
+Because the stored lag ``L0`` is lag 0 of the capture, a training without a
+distinct peak leaves ``L0`` as it is and measures the angle at that lag.
 
 The training is valid when all three of these hold:
 
 - ``E_ref >> 16 >= energy_min`` (TRAIN register, default 128)
 - a best lag exists
-- ``1024 * S(j*) >= G * F(j*)``
+- ``1024 * S(b) >= G * F(b)``
 
-Because ``S`` is about ``|acc|^2 / 2^24`` and ``G * F`` about
-``E_ref * E(j) / 2^24``, the last test is
-``|acc(j*)|^2 >= E_ref * E(j*) / 1024``, a normalized correlation of at least
+The test uses the best lag ``b`` whether or not the peak is distinct. Because
+``S`` is about ``|acc|^2 / 2^24`` and ``G * F`` about ``E_ref * E(j) / 2^24``,
+the last test is ``|acc(b)|^2 >= E_ref * E(b) / 1024``, a normalized
+correlation of at least
 ``rho_min = 1/32``. The limit is this low because ``E(j)`` holds the whole
 feedback, and the other carriers' share of it does not correlate with the
 reference. A carrier that trains in open loop at GAIN 256 gives one eighth of
@@ -519,13 +537,23 @@ not reject an unrelated signal at the reference's own frequency: the window
 holds only about 28 independent reference samples (2.7 MS/s), and the model
 measures a chance correlation of 0.30 for such a signal.
 
-The comparison runs on a sequential unit that adds one shifted operand per
-clk_half cycle (MSB first). After the window of a lag period has been summed,
-it takes ``S(j)`` in 30 steps and the comparison in 30 more, for each of the
-``SEARCH_LAGS`` lags of the period, while the next period reads its window.
-After the last period it also runs the validity test (29 steps), so the
-search ends 33 clk_half cycles after its last lag period with SEARCH_LAGS = 1
-and 94 with SEARCH_LAGS = 2, inside the 128 of the retraining bound.
+The products of the window are formed in two clk_half stages: the Booth
+rows and the carry-save tree give a sum word and a carry word, which are
+registered and added in the next cycle. The comparisons run on a sequential
+unit that adds one shifted operand per clk_half cycle (MSB first). The
+multipliers are shift registers, the addend is selected one cycle ahead, and
+every decision reads the registered result one cycle after the last step, so
+a cycle holds either the adder or a decision. After the window of a lag
+period has been summed, the unit takes ``S(j)`` in 31 cycles, the comparison
+with the best lag in 31, and, unless the lag became the best, the comparison
+with the lowest lag in 30 more, for each of the ``SEARCH_LAGS`` lags of the
+period, while the next period reads its window. After the last period it
+also runs the validity test and the peak test (30 cycles each). With
+SEARCH_LAGS = 1 the search ends about 97 clk_half cycles after its last lag
+period, inside the 128 of the retraining bound (test=workload reads
+RETRAIN = 32,871). With SEARCH_LAGS = 2 the tail grows to about 192 cycles,
+which exceeds that bound by about 64 cycles, so SEARCH_LAGS = 2 needs a
+faster score unit before it can be built.
 
 The sequencer writes ``PHASE = phi0 + theta`` and ``L0 + j*`` (clamped to 0
 to 63) only after a valid training.
@@ -534,20 +562,21 @@ The normalization removes the drift towards the last lag, but it can't
 resolve a lag that the signal does not carry. For a constant-phase reference
 whose envelope changes by 10% over the capture, the normalized scores of all
 64 lags differ by 1.4e-4 to 2.0e-4 of their value in ``make model``, which
-is the feedback's quantization, while the true peak stands out by far less.
-j* then scatters (``make model`` gives +6, +10, -8 and +20 for four such
-captures whose true relative lag is 0, where the unnormalized magnitude gives
-+31 or -32), and repeated switches on the channel make L0 wander instead of
-drift.
+is the feedback's quantization. The best score then lands on an arbitrary lag
+(+6, +10, -8 and +20 for four such captures whose true relative lag is 0,
+where the unnormalized magnitude gives +31 or -32). The peak test finds no
+distinct peak in all four, so the lag is kept and the angle at lag 0 is
+within 4 LSB of the plant's.
 
-The lag is only resolved when the reference fills a good part of the 2.7 MS/s
-band. A 25 kHz channel signal has a correlation that changes by less than one
-part in a million over the 64 lags, so ``j*`` then lands on an arbitrary lag.
-The angle stays usable because the correlation of a narrowband signal turns
-by at most ``2*pi*f*j/43.2 MHz`` over the lags (3.3 degrees at 12.5 kHz and
-32 lags). In the model a pseudo-random training reference recovers the lag
-exactly and the angle within 32 LSB, while a 3.1 kHz tone gives the angle
-within 19 LSB but a lag four samples off.
+The same holds for any narrowband reference. A 25 kHz channel signal has a
+correlation that changes by less than one part in a million over the 64
+lags, so its peak is not distinct and the stored lag stays. In the model a
+3.1 kHz tone keeps the lag with the angle within 1 LSB, while a pseudo-random
+training reference recovers the lag exactly and the angle within 32 LSB. The
+test compares the peak with the lowest score, not with the scores just
+outside the peak, so a wideband reference weak enough to leave a low peak
+among large sidelobes still passes it, and such a training is rejected only
+when it also fails the validity test.
 
 Model
 -----
@@ -561,7 +590,8 @@ compares the generated RTL tables with the model, and checks the reference
 interpolator, the loop latency on both clk_half phases, the CORDIC, the
 search against the plant's known phase and lag (also with a reference whose
 envelope rises over the capture, where the unnormalized magnitude would pick
-``j = 31``), the validity test on a silent and on an unrelated reference, and
+``j = 31``), the kept lag and its angle for narrowband and constant-phase
+references, the validity test on a silent and on an unrelated reference, and
 the closed loop over the plant delays and gains above. It prints one PASS or FAIL line per check and
 exits non-zero on any failure. ``--selftest-bad`` applies ``theta`` with the
 wrong sign and expects a latency of 32, so it must end in failure.
@@ -587,8 +617,8 @@ model_search_ref.hex      512     32    reference capture SRAM contents, address
 model_search_fb.hex       512     32    feedback capture SRAM contents for the same run
 model_search_lags.hex     64      96    ``{S(j)[63:0], F(j)[31:0]}`` for lags -32 to 31
 model_search_result.hex   2       32    result in the RESULT register layout (``[15:0]`` theta,
-                                        ``[21:16]`` ``j*``, ``[31]`` valid training at the default
-                                        energy_min), then ``G``
+                                        ``[21:16]`` ``j*``, ``[30]`` lag kept, ``[31]`` valid training
+                                        at the default energy_min), then ``G``
 model_envelope_ref.hex    512     32    reference capture of a training reference whose envelope rises
                                         linearly from 0.1 to 1 over the capture
 model_envelope_fb.hex     512     32    feedback capture for the same run

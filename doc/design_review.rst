@@ -248,8 +248,8 @@ specification and the top's RTL, and the model where the arithmetic changed.
        reference carries no lag, so there j* still scatters and L0 wanders
        (datapath chapter, Capture and search).
      - the model's envelope check, test=workload (retrain_cycles), and
-       test=envelope_lag, which fails (listed): on a narrowband reference
-       j* still scatters
+       test=envelope_lag, which failed until the late change that keeps the
+       lag (Late changes)
    * - R4
      - An rst_dsp_n assertion just before a clk_qtr edge cleared the logic
        that feeds the channel-table SRAM while the macro sampled its inputs,
@@ -319,3 +319,55 @@ through in the same way and with the same columns.
        480 nets cross. Its pins still face more than 30 um of rows.
      - top global route with no overflow (runs/cll_top_route_2.rst), the
        floorplan check in CI (orientation, halo, rows at the pin edge)
+
+Late changes
+------------
+
+After RTL freeze, the RTL changed only for the reasons below. Each row gives
+the report, finding or failing test that asked for the change, and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - reason
+     - change
+     - covered by
+   * - Finding R3 stayed open: a constant-phase or narrowband reference
+       carries no lag, its scores are flat to 2e-4, and j* scattered into
+       the channel table (test=envelope_lag failed).
+     - The search also keeps the lowest score and applies the best lag only
+       when its score exceeds four times the lowest. Otherwise j* is 0, θ is
+       the angle at lag 0, and RESULT_c[30] shows the lag as kept. The
+       score unit gets a second comparison and a peak test (datapath
+       chapter, Capture and search).
+     - test=envelope_lag (lag kept, L0 and phase written back), test=switch
+       and the other write-back runs (lag applied, bit 30 clear), the
+       model's search checks
+   * - Top sign-off setup slack on clk_half, -0.561 ns from u_search
+       data_q[5] to g_lag[0].product_re[22], and about -0.17 ns from the
+       score unit's step counter to its best-lag registers.
+     - The carry-save sum and carry of each product tree are registered
+       before the final adder (one more pipeline stage). In the score unit
+       the multipliers are shift registers, the addend is selected one
+       cycle ahead, and every decision reads the registered result a cycle
+       after the last step. Retraining takes 32,871 clk_half cycles,
+       within 32,896.
+     - test=workload (RETRAIN), standalone synthesis of u_search with
+       timing before and after (runs/cll_top_late_changes_1.rst); the top's
+       slack needs a new build
+   * - The crossing entry for rst_dsp_n had scheme other: two one-stage
+       synchronizers in series, the first resetting the second
+       asynchronously and releasing the divider clear.
+     - One two-stage reset synchronizer (cll_reset_sync) with asynchronous
+       assertion. Its output releases the divider clear, the divider counter
+       loads 1 while cleared, and a register of the clear holds the gates
+       open, so the release stays at e5 with one more divided pulse at e2
+       while everything is in reset. The crossing entry is now scheme
+       reset. The minimum length and the table stop of finding R4 are
+       unchanged.
+     - test=resets, test=table_reset, and a comparison of the old and new
+       reset generator and divider over 3,001 resets (runs/cll_top_late_changes_1.rst);
+       the crossing check needs a new build
+

@@ -370,7 +370,7 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - RESULT_c
      - RO
      - 0
-     - [15:0] θ, [21:16] j* (signed), [31] valid
+     - [15:0] θ, [21:16] j* (signed), [30] lag kept, [31] valid
    * - 0x018 + c
      - UNDERFLOW_c
      - RO, write clears
@@ -410,9 +410,11 @@ clk_qtr cycles and stalls within that time of a clear may fall on either side.
 UNDERFLOW_c and STALL_c are cleared by rst_bb_n as well as rst_dsp_n.
 
 θ is in units of 2^-16 of a turn, like PHASE. j* is the best relative lag,
--32 to 31. After an invalid training RESULT_c keeps valid at 0, and its θ and
-j* fields hold the failed search's best lag and angle (θ 0 and j* -32 when no
-lag qualified). The channel table has no reset value, and the host must write every
+-32 to 31, when the search found a distinct peak. Otherwise lag kept is set,
+j* reads 0 and θ is the angle measured at lag 0, so the write-back keeps L0.
+After an invalid training RESULT_c keeps valid at 0, and its θ, j* and lag
+kept fields hold the failed search's result (θ 0, j* -32 and lag kept 0 when
+no lag qualified). The channel table has no reset value, and the host must write every
 entry it will switch to. LOOP resets to 0, and the host sets it before the
 first switch (the datapath chapter gives the settings for the nominal plant).
 
@@ -571,7 +573,7 @@ access edge of the SWITCH_c write.
    * - APPLY, valid training
      - edge A: PHASE = (φ0 + θ) mod 2^16, and CHAN_TABLE[ch] ←
        {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
-       MODE = 2, RESULT_c ← {1, j*, θ}, STATUS busy[c] ← 0, STATUS
+       MODE = 2, RESULT_c ← {1, lag kept, j*, θ}, STATUS busy[c] ← 0, STATUS
        failed[c] ← 0, IRQ_STATUS[c] ← 1, state CLOSED
      - 2 edges
    * - APPLY, invalid training
@@ -598,8 +600,9 @@ together (see Carrier spacing in the specification).
 The search finds the lag only from a wideband reference. The modem should
 therefore send a training reference that fills much of the 2.7 MS/s band
 (a pseudo-random sequence, for example) to carrier c while it is in SETTLE
-and CAPTURE. With a narrowband channel signal θ is still usable, but j* is
-arbitrary and the lag written back to CHAN_TABLE[ch] is wrong.
+and CAPTURE. A narrowband channel signal gives no distinct peak, so the
+search keeps L0, applies and writes back θ measured at L0, and sets lag kept
+in RESULT_c. Such a training can't correct a wrong L0.
 
 CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
 LOAD. The host must not write them while any SWITCH_c state reads 1 or 2,
@@ -608,7 +611,9 @@ because that switch would then get an undefined NCO word or loop setting.
 Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
 cycles plus at most 128. RETRAIN holds this count for the last completed
-search.
+search. The bound holds for SEARCH_LAGS = 1. With SEARCH_LAGS = 2 the
+score unit ends about 64 cycles beyond it (datapath chapter, Capture and
+search), so the figures for SEARCH_LAGS = 2 below assume a faster unit.
 
 The search engine serves carriers in the order in which their captures end.
 Captures that end on the same clk_qtr edge are served in carrier order. Each
@@ -782,8 +787,8 @@ control reset, which asserts on a clk_qtr edge:
    it was set up before any part of the control group was cleared.
 3. At the following clk_qtr edge (k2) the control reset asserts, one clk_qtr
    cycle after the stop.
-4. From the clk_dsp edge after k2 the divider counter is held at 0, and
-   clk_half and clk_qtr pulse on every clk_dsp edge until e1 (see Release).
+4. From the clk_dsp edge after k2 the divider clear holds, and clk_half and
+   clk_qtr pulse on every clk_dsp edge until e2 (see Release).
 
 Up to k2 the divider keeps its normal phase, so the control group runs on
 full clk_qtr cycles until it is in reset. k1 is at most the seventh and k2 at
@@ -868,11 +873,13 @@ Below, e0 is the first clk_dsp edge at which the first stage of the DSP reset
 synchronizer samples rst_dsp_n high, and en is the n-th clk_dsp edge after e0.
 b0 and c0 are the same for rst_bb_n on clk_bb and rst_cfg_n on clk_cfg.
 
-From the clk_dsp edge after k2 until e0, the divider counter is held at 0,
-and clk_half and clk_qtr rise on every clk_dsp edge. The counter starts at
-e0. The DSP logic is released at the first clk_qtr edge after the synchronizer
-output goes high, which is e5. So the release is always six clk_dsp edges
-after e0, and every release leaves the divider in the same phase.
+Two stages on clk_dsp synchronize the pin, so the synchronizer output rises
+just after e1. Until then the divider clear holds, and clk_half and clk_qtr
+rise on every clk_dsp edge up to and including e2. The counter leaves the
+clear at 1 after e1 and counts from e2. The DSP logic is released at the
+first clk_qtr edge after e2, which is e5. So the release is always six
+clk_dsp edges after e0, and every release leaves the divider in the same
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -881,9 +888,10 @@ after e0, and every release leaves the divider in the same phase.
    * - edge
      - event
    * - e1
-     - last clk_half and clk_qtr edge of the reset pattern, and first of the
-       normal one. clk_qtr then rises at e5, e9, e13 and so on, clk_half at
-       e3, e5, e7 and so on
+     - synchronizer output high
+   * - e2
+     - last clk_half and clk_qtr edge of the reset pattern. clk_qtr then
+       rises at e5, e9, e13 and so on, clk_half at e3, e5, e7 and so on
    * - e5
      - top DSP logic released
    * - e6

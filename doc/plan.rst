@@ -238,13 +238,16 @@ asynchronous clear, because a clear between two edges could move a gate's
 enable while its latch closes and cut a clk_dsp pulse short. It is cleared
 through its D input, so it changes only just after a clk_dsp edge. The clear
 asserts with the control reset (see Resets), which is a clk_qtr register, and
-is released by the first stage of the DSP reset synchronizer at e0, so the
-counter flops sample that release one full clk_dsp cycle after the first
-stage, like a second stage. While the clear holds, both divided clocks pulse
-on every clk_dsp edge. Before the control reset has asserted, the divider
-keeps its normal phase, so logic that is still running never sees a short
-clk_qtr cycle. adc_phase is a clk_dsp register loaded with the counter's low
-bit.
+is released by the output of the DSP reset synchronizer, which rises just
+after e1. While cleared, the counter loads 1, and a register of the clear
+holds both gate enables high, so both divided clocks pulse on every clk_dsp
+edge up to and including e2. The counter then reads 1 after e1 and 2 after
+e2, as it would if it had started at e0, and the DSP logic is released at e5
+as before. The enables are functions of registers alone, so an assertion of
+rst_dsp_n between two edges can't move them. Before the control reset has
+asserted, the divider keeps its normal phase, so logic that is still running
+never sees a short clk_qtr cycle. adc_phase is a clk_dsp register loaded with
+the counter's low bit.
 
 The SDC puts create_generated_clock -edges {1 2 5} (clk_half) and
 -edges {1 2 9} (clk_qtr) on the gate outputs. Every path among clk_dsp,
@@ -313,11 +316,13 @@ Each reset asserts asynchronously and is released synchronously in every
 domain it reaches, except the control reset below, whose assertion is
 synchronized as well. We use these synchronizers:
 
-* rst_dsp_n: two stages on clk_dsp, then a release register that loads the
-  synchronizer output only on clk_qtr edges. The DSP logic therefore leaves
-  reset on a clk_qtr edge, six clk_dsp edges after the first stage samples
-  the pin high, and always in the same divider phase. Each carrier gets its
-  rst_n from one more clk_dsp register near its port.
+* rst_dsp_n: a standard two-stage reset synchronizer on clk_dsp
+  (cll_reset_sync), asserted asynchronously by the pin, then a release
+  register that loads the synchronizer output only on clk_qtr edges. The DSP
+  logic therefore leaves reset on a clk_qtr edge, six clk_dsp edges after
+  the first stage samples the pin high, and always in the same divider
+  phase. Each carrier gets its rst_n from one more clk_dsp register near its
+  port.
 * control reset: the part of the DSP logic that can set up a channel-table
   access (clk_qtr side of the control port, register bank, sequencer, table
   port, search and CORDIC) is cleared by a copy of rst_dsp_n whose
@@ -326,7 +331,7 @@ synchronized as well. We use these synchronizers:
   holds the SRAM enable low, and one clk_qtr edge later a second register
   asserts the control reset. The control reset is the OR of that register
   and the release register, and the divider clear is the OR of the same
-  register and the first stage. Each therefore asserts when the synchronized
+  register and the synchronizer output. Each therefore asserts when the synchronized
   register falls, the other input having fallen already, and is released
   with the ordinary release, so the whole top leaves reset on the same edge
   as before.
@@ -433,7 +438,10 @@ Timing:
   rest for the pipeline and the lag's magnitude
 * retraining, from the search start to the new phase applied,
   64 × 512 / SEARCH_LAGS = 32,768/SEARCH_LAGS clk_half cycles plus at most
-  128 for the CORDIC, the peak and the apply
+  128 for the CORDIC, the peak and validity tests and the apply. SEARCH_LAGS
+  = 1 meets this with 25 cycles to spare (test=workload). With
+  SEARCH_LAGS = 2 the score unit would need about 64 cycles more than the
+  bound, so that build value is not available until the unit is faster
 * one search engine serves the four carriers in the order in which their
   captures end, so with four switches at once the last one waits
   3 × 32,896 clk_half cycles, 1.142 ms at SEARCH_LAGS = 1
@@ -449,11 +457,15 @@ gives the CORDIC's precision. The size of this error has not been measured
 yet, and the model is where it will be measured.
 
 The lag is found only when the captured reference is wideband. A 25 kHz
-channel signal correlates almost equally at all 64 lags, so j* would be
-arbitrary, while θ stays usable (datapath chapter, Capture and search). A
-switch therefore needs a training reference from the modem, such as a
-pseudo-random sequence that fills much of the 2.7 MS/s band, during its
-settle time and capture.
+channel signal correlates almost equally at all 64 lags, so its best lag is
+arbitrary. The search therefore also keeps the lowest score, and applies the
+best lag only when the peak is distinct, that is when the best score is more
+than four times the lowest. Otherwise it reports j* = 0 with the angle
+measured at lag 0, so the stored L0 stays and θ is still applied, and it
+marks the lag as kept in RESULT_c. A training reference from the modem, such
+as a pseudo-random sequence that fills much of the 2.7 MS/s band, during the
+settle time and capture is still needed to find or correct a lag. The exact
+rule is in the datapath chapter (Capture and search).
 
 A second switch on a carrier cancels its capture, its queued search or its
 running search, which then applies and writes back nothing. A capture starts
