@@ -544,8 +544,10 @@ module cll_search
           multiplier_a <= multiplier_a << 1;
           multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
-          if (step == '0) begin
-            score_state <= (compare_kind == K_CONTRAST) ? M_VERDICT : M_TAKE;
+          if (step == '0 && compare_kind == K_CONTRAST) begin
+            score_state <= M_VERDICT;
+          end else if (step == '0) begin
+            score_state <= M_TAKE;
           end
         end
         // Strictly greater or less, so the earlier lag keeps a tie. A new best can't be the lowest.
