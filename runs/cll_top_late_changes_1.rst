@@ -1,7 +1,7 @@
 cll_top late changes 1: lag kept, search timing, DSP reset synchronizer
 =======================================================================
 
-RTL of commit c175d37 against the frozen RTL of 9d43c6d. Nothing was
+RTL of commit c0121ba against the frozen RTL of 9d43c6d. Nothing was
 synthesized or laid out at the top level for this record, so the top's slack,
 crossings and gate-level runs still describe the old RTL.
 
@@ -47,19 +47,21 @@ The timing is an estimate: the flow maps adders differently, and the old
 score path reads -7.87 ns here against -0.17 ns at sign-off.
 
 ========================================= =============== ===============
-figure                                    9d43c6d         c175d37
+figure                                    9d43c6d         c0121ba
 ========================================= =============== ===============
-cells                                     12,357          14,813
+cells                                     12,357          14,801
 flip-flops                                840             1,380
-area                                      158,210 um2     202,217 um2
-worst register path                       19.19 ns        9.92 ns
-worst path into the products              10.96 ns        6.68 ns
-worst path in the score unit              19.19 ns        9.92 ns
+area                                      158,210 um2     201,977 um2
+worst register path                       19.19 ns        10.25 ns
+worst path into the products              10.96 ns        6.98 ns
+worst path in the score unit              19.19 ns        10.25 ns
 ========================================= =============== ===============
 
-Before, the worst path ran from step[0] to best_energy[0]. After, it runs from
-low_square[1] through a 60-bit negation into term_b[59], with 1.45 ns of
-slack. With the stock adder map the counts are 11,835 and 13,847 cells. The
+Before, the worst path ran from best_square[0] through the 86-bit adder and
+the sign test into the enable of best_energy[0]. After, it runs from
+best_square[2] through a 60-bit negation into term_b[59], with 1.12 ns of
+slack, and the adder step alone is shorter. With the stock adder map the
+counts are 11,835 and 13,847 cells. The
 growth holds both the lag-kept logic (lowest score, peak test, angle at lag 0)
 and the pipeline registers, which were not counted apart.
 
@@ -96,7 +98,7 @@ Bench runs
 ended SIGNOFF PARTIAL with bench OPEN, 16 of 17 items passed:
 
 ============== =========== =============
-run            9d43c6d     c175d37
+run            9d43c6d     c0121ba
 ============== =========== =============
 workload       pass        pass
 switch         pass        pass
@@ -118,5 +120,7 @@ Not run
 * The top was not synthesized or laid out again, so slack, crossings,
   gatesim, coverage and mutants were not run on the new RTL. The crossing
   check's verdict on the new reset entry is therefore open.
-* The carrier bench was run for the carrier's configuration (see the README
-  for its figures).
+* The carrier's configuration runs the same bench through the top:
+  ``signoff run signoff/cll_carrier.toml --only lock,design,bench --out
+  build/so_bench_carrier`` gave bench OPEN, 16 of 17 items passed, only
+  test=adjacent failing (listed).

@@ -8,14 +8,14 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have been through the full `signoff run`: the carrier is SIGNOFF OPEN with only the listed bench misses open, and the top's full run ended SIGNOFF FAIL with 20 checks passing: slack, clocks, electrical, constrained and exceptions failed, and bench, coverage, mutants, gatesim and levels were open. Its failing items then went on signoff/pending with their figures, and a run of those five checks alone (`--only slack,clocks,electrical,constrained,exceptions`) shows each of them OPEN on that list. Figures come from commit 551d799 (flow) unless a row says otherwise: the carrier and the top from `signoff run signoff/cll_carrier.toml --record` and `signoff run signoff/cll_top.toml --record` on the build of that commit (runs/signoff.csv, runs/cll_top_signoff_1.rst), the own checks from `make utilization`, `make scan-sim`, `make flat-timing`, `make clock-skew` and `make ir-straps` (scripts of commit 2d54275) on those runs, and the bench from `signoff run --only lock,design,bench` at c175d37. The layout and every sign-off figure other than the bench's describe the RTL of d2f4f72.
+The design is not signed off. Both levels are routed to GDS and have been through the full `signoff run`: the carrier is SIGNOFF OPEN with only the listed bench misses open, and the top's full run ended SIGNOFF FAIL with 20 checks passing: slack, clocks, electrical, constrained and exceptions failed, and bench, coverage, mutants, gatesim and levels were open. Its failing items then went on signoff/pending with their figures, and a run of those five checks alone (`--only slack,clocks,electrical,constrained,exceptions`) shows each of them OPEN on that list. Figures come from commit 551d799 (flow) unless a row says otherwise: the carrier and the top from `signoff run signoff/cll_carrier.toml --record` and `signoff run signoff/cll_top.toml --record` on the build of that commit (runs/signoff.csv, runs/cll_top_signoff_1.rst), the own checks from `make utilization`, `make scan-sim`, `make flat-timing`, `make clock-skew` and `make ir-straps` (scripts of commit 2d54275) on those runs, and the bench from `signoff run --only lock,design,bench` at c0121ba. The layout and every sign-off figure other than the bench's describe the RTL of d2f4f72.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. From here an RTL change needs a reason from a report, a review finding or a failing test. Three late changes have been made since (Design review, Late changes; runs/cll_top_late_changes_1.rst): the search keeps the stored lag when its peak is not distinct, the search's products and score unit are pipelined for the clk_half setup miss, and the DSP reset synchronizer is one two-stage reset synchronizer. The top has not been synthesized or laid out again since.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33 | bench run test=workload |
-| search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1; 510.6 before the late changes) | bench run test=workload (c175d37) |
+| search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1; 510.6 before the late changes) | bench run test=workload (c0121ba) |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | bench run test=workload |
 | carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 26,112 logic cells (27,328 with ties and buffers) | carrier sign-off, size |
 | top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 33,725 cells in the synthesized netlist, the carriers not counted | top sign-off, size |
@@ -27,7 +27,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. From here an RTL c
 | carrier hold slack, func, slow and fast | 0 or more | +0.315 and +0.008 ns | carrier sign-off |
 | carrier setup and hold slack, shift, slow / fast | 0 or more | setup +1.992 / +4.885 ns, hold +0.315 / +0.008 ns | carrier sign-off |
 | carrier clock skew within each clock, insertion from its pins | 0.6 ns skew | 0.332 ns skew, 1.358 ns mean insertion (clk_dsp), the three means within 0.034 ns | carrier sign-off, clocks |
-| top setup slack, func, slow | 0 or more | not met: -0.561 ns, 58 of 7,596 endpoints, inside u_search (clk_half), on the layout of d2f4f72's RTL; the late change cuts both failing u_search paths (standalone estimate 19.19 ns to 9.92 ns at 11.574 ns), not yet laid out | top sign-off, slack; runs/cll_top_late_changes_1.rst |
+| top setup slack, func, slow | 0 or more | not met: -0.561 ns, 58 of 7,596 endpoints, inside u_search (clk_half), on the layout of d2f4f72's RTL; the late change cuts both failing u_search paths (standalone estimate of the worst register path 19.19 ns before, 10.25 ns after, at 11.574 ns), not yet laid out | top sign-off, slack; runs/cll_top_late_changes_1.rst |
 | top hold slack, func, fast | 0 or more | not met: -0.031 ns at one endpoint | top sign-off, slack |
 | top hold, shift, and output hold, shift | 0 or more | not met: hold -0.408 ns (2 scan links), output hold -0.365 ns (14 of 54 outputs) at the slow corner | top sign-off, slack |
 | top slew, capacitance, fanout | Liberty limits | not met: 22 pins over the slew limit, 53 over 300 fF, the clk_cfg tree's root at fanout 16 | top sign-off, electrical |
@@ -48,7 +48,7 @@ Closed:
 
 - Specification, bit-exact model (`make model`), design review table, full RTL of both levels with all nine SRAMs, frozen at d2f4f72.
 - Review cases: a normalized lag score, a training-validity test with retry that keeps the table entry on a silent reference, a channel table and divider that a DSP reset can't corrupt, and a control port whose held access a control reset can't change (runs test=silent_switch, test=table_reset, test=cfg_reset).
-- Testbench: 12 runs, 11 passing at c175d37; the listed miss (test=adjacent) is below. test=envelope_lag passes since the late change that keeps the stored lag when the search's peak is not distinct (RESULT_c bit 30). Timing probes of the channel-table SRAM inputs and the divider gate enables run outside the sign-off bench (`make probes`), because they reach inside the design.
+- Testbench: 12 runs, 11 passing at c0121ba; the listed miss (test=adjacent) is below. test=envelope_lag passes since the late change that keeps the stored lag when the search's peak is not distinct (RESULT_c bit 30). Timing probes of the channel-table SRAM inputs and the divider gate enables run outside the sign-off bench (`make probes`), because they reach inside the design.
 - Carrier: synthesis, scan, floorplan, power grid, placement, clock tree with balanced DSP trees, routing, hold ECO on the extracted database, GDS and views (LEF, Liberty per corner, each written in its own session). Full sign-off is OPEN only on the listed bench misses.
 - Top: synthesis on the routed carrier's views, scan, floorplan, grid, placement, a clock tree whose six branches (carriers' pins and top registers, per DSP clock) are padded where they branch (runs/cll_top_cts_2.rst), global routing without overflow after the channel table moved to the band's west end (review finding L1, runs/cll_top_route_1.rst and runs/cll_top_route_2.rst), detailed routing, a setup and hold ECO on the extracted route, VSS straps down the channels, GDS, and the full sign-off run (runs/cll_top_signoff_1.rst).
 - Own checks that ran on both routed levels: scan-shift simulation, utilization, flat timing in both modes at both corners, clock skew and insertion, IR between the top's straps; the four-state simulation of the top's RTL. Each was seen to fail on a bad input (runs/own_checks_bad_input.rst, runs/check_floorplan_bad_input.rst).
@@ -66,7 +66,7 @@ Open:
 - The top's VSS straps in the channels are added at the final stage (flow/scripts/top/channel_straps.tcl); they belong in the grid stage at the next rebuild.
 - `make signoff` has not been run end to end from a clean checkout. Every stage ran, stage by stage and cached by the content of its inputs; the top's floorplan to route ran in a second checkout of the same commit and its results were taken over with their content stamps.
 - The stricter antenna deck for the wires across the carriers' edges (the kit's antenna rules counting only diodes) was not run; sign-off's antenna check passes but leaves the carriers' inputs unchecked.
-- Cell counts are above the plan (carrier 26,112 against 17,000, top 33,725 against 14,000), both under the size bars. The search grew by about 5,800 cells with the lag-energy and validity logic, and the late changes add about 2,500 more in a standalone synthesis (12,357 to 14,813 cells).
+- Cell counts are above the plan (carrier 26,112 against 17,000, top 33,725 against 14,000), both under the size bars. The search grew by about 5,800 cells with the lag-energy and validity logic, and the late changes add about 2,400 more in a standalone synthesis (12,357 to 14,801 cells).
 
 ## Tools
 
