@@ -38,12 +38,10 @@ module cll_clkgen (
   );
 
   // PHASE COUNTER
-  // The counter is cleared through its D input, because an asynchronous clear between two edges
-  // could move a gate's enable while its latch closes and cut a pulse short. For the same reason
-  // the gates are held open by a register of the clear, not by the clear itself. The clear is
-  // released by the reset synchronizer's output one edge after e0, so the counter loads 1 to
-  // stand where a release at e0 would have left it, and both gates pass e2 as the last edge of
-  // the reset pattern.
+  // The counter is cleared through its D input and the gates are held open by a register of the
+  // clear, because an asynchronous change between two edges could move a gate's enable while its
+  // latch closes and cut a pulse short. The clear is released one edge after e0, so it loads 1,
+  // which leaves the counter where a release at e0 would.
   always_ff @(posedge clk_dsp) begin
     if (!rst_divider_n) begin
       phase <= 2'd1;

@@ -368,14 +368,11 @@ module cll_search
   end
 
   // SCORE UNIT
-  // One shift-and-add step per cycle, most significant multiplier bit first. It forms
-  // S(j) = x^2 + y^2, then the sign of S(j) F(best) - S(best) F(j) and, unless the lag took
-  // the lead, of S(j) F(low) - S(low) F(j). After the last lag it forms G F(best) for the
-  // validity test and (S(best) >> 2) F(low) - S(low) F(best) for the contrast test.
-  // Every product is term_a x multiplier_a + term_b x multiplier_b. The multipliers shift
-  // out their top bits, and the addend is selected one step ahead, so the first step of
-  // each product adds zero and a step is one adder. Each decision reads the registered
-  // result a cycle later.
+  // One shift-and-add step per cycle, MSB first: S(j) = x^2 + y^2, the signs of
+  // S(j) F(best) - S(best) F(j) and S(j) F(low) - S(low) F(j), and after the last lag
+  // G F(best) for validity and (S(best) >> 2) F(low) - S(low) F(best) for the peak test.
+  // The addend is selected a step ahead, so a step holds only the adder and the first
+  // step of each product adds zero.
   typedef enum logic [3:0] {
     M_IDLE,
     M_SUM,
