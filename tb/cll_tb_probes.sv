@@ -4,6 +4,8 @@ package cll_tb_probe_count;
   int failures = 0;
   int tables = 0;
   int gates = 0;
+  int dividers = 0;
+  int cleared_edges = 0;
 endpackage
 
 // SRAM INPUT TIMING
@@ -94,6 +96,40 @@ module cll_tb_gate_timing (
 
 endmodule
 
+// DIVIDER RESET PATTERN
+// Bound to the divider. From the clk_dsp edge after the divider clear is first sampled
+// low up to e2, the edge after the clear is released, clk_half and clk_qtr must both
+// pass every clk_dsp edge.
+module cll_tb_divider_pattern (
+  input logic clk_dsp_root,
+  input logic rst_divider_n,
+  input logic clk_half,
+  input logic clk_qtr
+);
+
+  logic cleared = 1'b0;
+  int   reported = 0;
+
+  initial cll_tb_probe_count::dividers++;
+
+  always @(posedge clk_dsp_root) begin
+    if (cleared) begin
+      #0.1;
+      cll_tb_probe_count::cleared_edges++;
+      if (clk_half !== 1'b1 || clk_qtr !== 1'b1) begin
+        cll_tb_probe_count::failures++;
+        if (reported < 4)
+          $display("BENCH FAIL: %0t divider clear sampled low on the last clk_dsp edge, clk_half %b and clk_qtr %b",
+                   $realtime, clk_half, clk_qtr);
+        reported++;
+      end
+    end
+  end
+
+  always @(posedge clk_dsp_root) cleared <= (rst_divider_n === 1'b0);
+
+endmodule
+
 // PROBE SUMMARY
 // A probe that was never bound judges nothing, so the count is checked at the end.
 module cll_tb_probe_summary;
@@ -101,9 +137,14 @@ module cll_tb_probe_summary;
     if (cll_tb_probe_count::tables != 1 || cll_tb_probe_count::gates < 3)
       $display("BENCH FAIL: probes bound to %0d channel-table SRAMs and %0d clock gates, 1 and at least 3 expected",
                cll_tb_probe_count::tables, cll_tb_probe_count::gates);
-    else
+    else if (cll_tb_probe_count::dividers != 1 || cll_tb_probe_count::cleared_edges == 0)
+      $display("BENCH FAIL: divider probe bound %0d times and judged %0d cleared edges, 1 and some expected",
+               cll_tb_probe_count::dividers, cll_tb_probe_count::cleared_edges);
+    else begin
+      $display("divider probe: %0d clk_dsp edges judged after a cleared edge", cll_tb_probe_count::cleared_edges);
       $display("probes: %0d channel-table SRAM, %0d clock gates, %0d timing failures",
                cll_tb_probe_count::tables, cll_tb_probe_count::gates, cll_tb_probe_count::failures);
+    end
   end
 endmodule
 
@@ -122,4 +163,11 @@ bind sg13g2_slgcp_1 cll_tb_gate_timing u_timing_check (
   .CLK  (CLK),
   .GATE (GATE),
   .GCLK (GCLK)
+);
+
+bind cll_clkgen cll_tb_divider_pattern u_pattern_check (
+  .clk_dsp_root  (clk_dsp_root),
+  .rst_divider_n (rst_divider_n),
+  .clk_half      (clk_half),
+  .clk_qtr       (clk_qtr)
 );

@@ -40,7 +40,8 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. From here an RTL c
 | static IR drop | 1.5% per level, 3% with both | carrier 0.12%, top 0.153%; along the carriers' TopMetal1 pins between the top's straps 0.003%, 0.278% in all | sign-off, ir; make ir-straps |
 | power at the workload | | carrier 31.9 mW; top 162.8 mW, of which the four carriers count 31.87 mW each from the carrier's run | sign-off, power |
 | scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499 and top 894/894/894/888 flops: PASS | make scan-sim |
-| coverage, lines and branches | 90% | not measured by sign-off while test=adjacent fails; 99.84% / 99.14% (top) and 100% (carrier) before the late changes, on a copy whose two failing runs then only printed | see signoff/pending |
+| coverage, lines and branches | 90% | not measured by sign-off while test=adjacent fails; 99.84% / 99.15% (top) on a copy of b5933f5 without that run, 100% (carrier) before the late changes | see signoff/pending |
+| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | not measured by sign-off while test=adjacent fails; 27 of 30 and 18 of 20 on the same copy | see signoff/pending |
 
 ## Closed and open
 
@@ -48,7 +49,7 @@ Closed:
 
 - Specification, bit-exact model (`make model`), design review table, full RTL of both levels with all nine SRAMs, frozen at d2f4f72.
 - Review cases: a normalized lag score, a training-validity test with retry that keeps the table entry on a silent reference, a channel table and divider that a DSP reset can't corrupt, and a control port whose held access a control reset can't change (runs test=silent_switch, test=table_reset, test=cfg_reset).
-- Testbench: 12 runs, 11 passing at c0121ba; the listed miss (test=adjacent) is below. test=envelope_lag passes since the late change that keeps the stored lag when the search's peak is not distinct (RESULT_c bit 30). Timing probes of the channel-table SRAM inputs and the divider gate enables run outside the sign-off bench (`make probes`), because they reach inside the design.
+- Testbench: 12 runs, 11 passing at c0121ba; the listed miss (test=adjacent) is below. test=envelope_lag passes since the late change that keeps the stored lag when the search's peak is not distinct (RESULT_c bit 30). Timing probes of the channel-table SRAM inputs and the divider gate enables, and a check of the divider's reset pattern, run outside the sign-off bench (`make probes`), because they reach inside the design.
 - Carrier: synthesis, scan, floorplan, power grid, placement, clock tree with balanced DSP trees, routing, hold ECO on the extracted database, GDS and views (LEF, Liberty per corner, each written in its own session). Full sign-off is OPEN only on the listed bench misses.
 - Top: synthesis on the routed carrier's views, scan, floorplan, grid, placement, a clock tree whose six branches (carriers' pins and top registers, per DSP clock) are padded where they branch (runs/cll_top_cts_2.rst), global routing without overflow after the channel table moved to the band's west end (review finding L1, runs/cll_top_route_1.rst and runs/cll_top_route_2.rst), detailed routing, a setup and hold ECO on the extracted route, VSS straps down the channels, GDS, and the full sign-off run (runs/cll_top_signoff_1.rst).
 - Own checks that ran on both routed levels: scan-shift simulation, utilization, flat timing in both modes at both corners, clock skew and insertion, IR between the top's straps; the four-state simulation of the top's RTL. Each was seen to fail on a bad input (runs/own_checks_bad_input.rst, runs/check_floorplan_bad_input.rst).
