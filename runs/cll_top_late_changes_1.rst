@@ -114,12 +114,30 @@ table_reset    pass        pass
 silent_switch  pass        pass
 ============== =========== =============
 
+Coverage and mutants
+--------------------
+
+Sign-off measures neither while test=adjacent fails. A copy of b5933f5 whose
+design.json leaves that run out, with the two pending rows removed, gave::
+
+    PASS  coverage     3 of 3 items passed, 150 s   (lines 99.842 %, branches 99.146 %)
+    PASS  mutants      2 of 2 items passed, 898 s   (27 of 30 caught, control 18 of 20)
+
+Every line of the new search and reset logic was reached. One survivor is in the
+new logic: u_clkgen.clearing stuck at 0 in enable_half, which stops clk_half
+while the divider clear holds and shows at no port. The probe build
+(``make probes``) now checks the reset pattern of both divided clocks and
+fails with that mutant planted. The other survivors (the CORDIC done flag
+into u_search.snap_theta, a clock mux input of u_modem_if, the underflow
+counter's saturation test, the capture's feedback-write lag test) lie in code
+that the late changes did not touch, and have no better test yet.
+
 Not run
 -------
 
-* The top was not synthesized or laid out again, so slack, crossings,
-  gatesim, coverage and mutants were not run on the new RTL. The crossing
-  check's verdict on the new reset entry is therefore open.
+* The top was not synthesized or laid out again, so slack, crossings and
+  gatesim were not run on the new RTL. The crossing check's verdict on the
+  new reset entry is therefore open.
 * The carrier's configuration runs the same bench through the top:
   ``signoff run signoff/cll_carrier.toml --only lock,design,bench --out
   build/so_bench_carrier`` gave bench OPEN, 16 of 17 items passed, only
