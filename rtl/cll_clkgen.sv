@@ -2,7 +2,7 @@
 module cll_clkgen (
   input  logic       clk_dsp_root,
   input  logic       test_mode,
-  input  logic       rst_divider_n,  // asserted on a clk_qtr edge, released at e0
+  input  logic       rst_divider_n,  // asserted on a clk_qtr edge, released at e1
   input  logic       rst_n,
   output logic       clk_dsp,
   output logic       clk_half,
@@ -13,6 +13,7 @@ module cll_clkgen (
 
   logic enable_half;
   logic enable_qtr;
+  logic clearing;  // clear seen on the last clk_dsp edge
 
   // GATES
   cll_clock_gate u_gate_dsp (
@@ -37,19 +38,24 @@ module cll_clkgen (
   );
 
   // PHASE COUNTER
-  // The counter is cleared through its D input, because an asynchronous clear between two edges
-  // could move a gate's enable while its latch closes and cut a pulse short. It sits at zero
-  // through reset, so both divided clocks pulse on every clk_dsp edge until release.
+  // The counter is cleared through its D input and the gates are held open by a register of the
+  // clear, because an asynchronous change between two edges could move a gate's enable while its
+  // latch closes and cut a pulse short. The clear is released one edge after e0, so it loads 1,
+  // which leaves the counter where a release at e0 would.
   always_ff @(posedge clk_dsp) begin
     if (!rst_divider_n) begin
-      phase <= 2'd0;
+      phase <= 2'd1;
     end else begin
       phase <= phase + 2'd1;
     end
   end
 
-  assign enable_half = ~phase[0];
-  assign enable_qtr = (phase == 2'd0);
+  always_ff @(posedge clk_dsp) begin
+    clearing <= ~rst_divider_n;
+  end
+
+  assign enable_half = ~phase[0] | clearing;
+  assign enable_qtr = (phase == 2'd0) | clearing;
 
   // CONVERTER PHASE
   always_ff @(posedge clk_dsp or negedge rst_n) begin

@@ -13,6 +13,7 @@ module cll_search
   output logic                                search_valid,
   output logic [PHASE_WIDTH-1:0]              search_theta,
   output logic [LAG_WIDTH-1:0]                search_lag,
+  output logic                                search_lag_kept,
 
   output logic [CARRIERS-1:0]                 srch_rd,
   output logic [SRAM_ADDR_WIDTH-1:0]          srch_ref_addr,
@@ -30,7 +31,7 @@ module cll_search
   localparam int TERMS = TERM_LAST - TERM_FIRST + 1;
   localparam int READS = TERMS + LAGS - 1;
   localparam int CHUNK = TERMS * LAGS / LAG_COUNT;  // reference energy reads per lag period
-  localparam int PIPE = 6;  // output register, three carrier edges, data mux, products
+  localparam int PIPE = 7;  // output register, three carrier edges, data mux, carry-save sums, products
   localparam int CORDIC_CYCLE = READS + PIPE + 1;
   localparam int CYCLE_WIDTH = LAG_PERIOD_WIDTH;
   localparam logic signed [LAG_WIDTH-1:0] LAG_FIRST = -LAG_WIDTH'(LAG_COUNT / 2);
@@ -44,6 +45,7 @@ module cll_search
   localparam int SCALED_WIDTH = 28;  // energy >> 12
   localparam int WORK_WIDTH = 86;  // S(j) F(b) - S(b) F(j) lies within plus and minus 2^85
   localparam int CORRELATION_SHIFT = 10;  // rho_min^2 = 2^-10
+  localparam int CONTRAST_SHIFT = 2;  // the peak's score must exceed four times the lowest
 
   logic                          running;
   logic                          start;
@@ -196,8 +198,9 @@ module cll_search
     return {first ^ second ^ third, carry};
   endfunction
 
-  // Returns a x digits(b) + c x digits(d) for two words and their digit codes.
-  function automatic logic signed [PRODUCT_WIDTH-1:0] dot(
+  // Returns a x digits(b) + c x digits(d) for two words and their digit codes, as a sum
+  // word and a carry word whose total modulo 2^34 is the result.
+  function automatic logic [2 * PRODUCT_WIDTH-1:0] dot(
     input logic signed [SAMPLE_WIDTH-1:0] first,
     input logic [23:0]                    first_code,
     input logic signed [SAMPLE_WIDTH-1:0] second,
@@ -234,11 +237,12 @@ module cll_search
     {fifth_level[0], fifth_level[1]} = compress(fourth_level[0], fourth_level[1], fourth_level[2]);
     fifth_level[2] = fourth_level[3];
     {sum, carry} = compress(fifth_level[0], fifth_level[1], fifth_level[2]);
-    return sum + carry;
+    return {sum, carry};
   endfunction
 
   logic signed [SAMPLE_WIDTH-1:0]  energy_i;
   logic signed [SAMPLE_WIDTH-1:0]  energy_q;
+  logic [2 * PRODUCT_WIDTH-1:0]    energy_partial;
   logic signed [PRODUCT_WIDTH-1:0] energy_term;
 
   logic [23:0] fb_i_code;
@@ -249,17 +253,25 @@ module cll_search
   assign fb_q_code = digits(fb_q, 1'b0);
   assign fb_i_negated_code = digits(fb_i, 1'b1);
 
+  // The trees and the final adders are one stage each, so the read data never meets a
+  // carry chain in the cycle it arrives.
   for (genvar k = 0; k < LAGS; k++) begin : g_lag
+    logic [2 * PRODUCT_WIDTH-1:0]    partial_re;
+    logic [2 * PRODUCT_WIDTH-1:0]    partial_im;
     logic signed [PRODUCT_WIDTH-1:0] product_re;
     logic signed [PRODUCT_WIDTH-1:0] product_im;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        partial_re <= '0;
+        partial_im <= '0;
         product_re <= '0;
         product_im <= '0;
       end else begin
-        product_re <= dot(ref_i[k], fb_i_code, ref_q[k], fb_q_code);
-        product_im <= dot(ref_i[k], fb_q_code, ref_q[k], fb_i_negated_code);
+        partial_re <= dot(ref_i[k], fb_i_code, ref_q[k], fb_q_code);
+        partial_im <= dot(ref_i[k], fb_q_code, ref_q[k], fb_i_negated_code);
+        product_re <= partial_re[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + partial_re[PRODUCT_WIDTH-1:0];
+        product_im <= partial_im[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + partial_im[PRODUCT_WIDTH-1:0];
       end
     end
 
@@ -283,14 +295,16 @@ module cll_search
   // ENERGIES
   // One squared-magnitude tree takes the feedback word of every window read and the
   // reference word of every energy read.
-  assign energy_i = energy_tag[PIPE-2] ? ref_i[0] : fb_i;
-  assign energy_q = energy_tag[PIPE-2] ? ref_q[0] : fb_q;
+  assign energy_i = energy_tag[PIPE-3] ? ref_i[0] : fb_i;
+  assign energy_q = energy_tag[PIPE-3] ? ref_q[0] : fb_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      energy_partial <= '0;
       energy_term <= '0;
     end else begin
-      energy_term <= dot(energy_i, digits(energy_i, 1'b0), energy_q, digits(energy_q, 1'b0));
+      energy_partial <= dot(energy_i, digits(energy_i, 1'b0), energy_q, digits(energy_q, 1'b0));
+      energy_term <= energy_partial[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + energy_partial[PRODUCT_WIDTH-1:0];
     end
   end
 
@@ -354,99 +368,118 @@ module cll_search
   end
 
   // SCORE UNIT
-  // One shift-and-add step per cycle, most significant multiplier bit first. It forms
-  // S(j) = x^2 + y^2, then the sign of S(j) F(best) - S(best) F(j), and after the last lag
-  // the product G F(best) for the validity test.
-  typedef enum logic [2:0] {
+  // One shift-and-add step per cycle, MSB first: S(j) = x^2 + y^2, the signs of
+  // S(j) F(best) - S(best) F(j) and S(j) F(low) - S(low) F(j), and after the last lag
+  // G F(best) for validity and (S(best) >> 2) F(low) - S(low) F(best) for the peak test.
+  // The addend is selected a step ahead, so a step holds only the adder and the first
+  // step of each product adds zero.
+  typedef enum logic [3:0] {
     M_IDLE,
     M_SUM,
     M_SQUARE,
     M_PREPARE,
     M_COMPARE,
+    M_TAKE,
     M_DECIDE,
     M_VALIDITY,
+    M_CORRELATED,
     M_VERDICT
   } score_state_t;
 
+  typedef enum logic [1:0] {
+    K_BEST,
+    K_LOW,
+    K_CONTRAST
+  } compare_kind_t;
+
   score_state_t                  score_state;
+  compare_kind_t                 compare_kind;
   logic                          score_index;
   logic [4:0]                    step;
   logic signed [WORK_WIDTH-1:0]  work;
   logic signed [WORK_WIDTH-1:0]  work_next;
   logic signed [SQUARE_WIDTH+1:0] operand;
-  logic signed [SQUARE_WIDTH+1:0] addend;
+  logic signed [SQUARE_WIDTH+1:0] selected;
+  logic signed [SQUARE_WIDTH+1:0] addend;  // selected a cycle ahead
   logic [SQUARE_WIDTH-1:0]       square;
   logic [MAGNITUDE_WIDTH-1:0]    lag_x;
   logic [MAGNITUDE_WIDTH-1:0]    lag_y;
   logic [SCALED_WIDTH-1:0]       lag_energy;
+  logic signed [LAG_WIDTH-1:0]   lag_index;
   logic                          best_valid;
   logic [SQUARE_WIDTH-1:0]       best_square;
   logic [SCALED_WIDTH-1:0]       best_energy;
   logic [PHASE_WIDTH-1:0]        best_theta;
   logic signed [LAG_WIDTH-1:0]   best_lag;
+  logic [SQUARE_WIDTH-1:0]       low_square;  // lowest score so far
+  logic [SCALED_WIDTH-1:0]       low_energy;
+  logic [PHASE_WIDTH-1:0]        zero_theta;  // angle at the stored lag
+  logic                          correlated;
+  logic                          distinct;
+  logic [MAGNITUDE_WIDTH-1:0]    multiplier_a;
+  logic [MAGNITUDE_WIDTH-1:0]    multiplier_b;
+  logic signed [SQUARE_WIDTH+1:0] term_a;
+  logic signed [SQUARE_WIDTH+1:0] term_b;
   logic [SCALED_WIDTH-1:0]       scaled_ref;
 
   assign lag_x = snap_x[score_index];
   assign lag_y = snap_y[score_index];
   assign lag_energy = snap_energy[score_index];
+  assign lag_index = snap_base + LAG_WIDTH'(score_index);
   assign scaled_ref = energy_ref[ENERGY_WIDTH-1:SCORE_SHIFT];
 
   always_comb begin
-    addend = '0;
-    case (score_state)
-      M_SQUARE: begin
-        case ({lag_x[step], lag_y[step]})
-          2'b10:   addend = (SQUARE_WIDTH + 2)'(lag_x);
-          2'b01:   addend = (SQUARE_WIDTH + 2)'(lag_y);
-          2'b11:   addend = operand;
-          default: addend = '0;
-        endcase
-      end
-      M_COMPARE: begin
-        case ({best_energy[step], lag_energy[step]})
-          2'b10:   addend = (SQUARE_WIDTH + 2)'(square);
-          2'b01:   addend = -(SQUARE_WIDTH + 2)'(best_square);
-          2'b11:   addend = operand;
-          default: addend = '0;
-        endcase
-      end
-      M_VALIDITY: begin
-        addend = best_energy[step] ? (SQUARE_WIDTH + 2)'(scaled_ref) : '0;
-      end
-      default: begin
-      end
+    case ({multiplier_a[MAGNITUDE_WIDTH-1], multiplier_b[MAGNITUDE_WIDTH-1]})
+      2'b10:   selected = term_a;
+      2'b01:   selected = term_b;
+      2'b11:   selected = operand;
+      default: selected = '0;
     endcase
   end
 
   assign work_next = (work <<< 1) + WORK_WIDTH'(addend);
+  assign distinct = best_valid & (work > 0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_state <= M_IDLE;
+      compare_kind <= K_BEST;
       score_index <= 1'b0;
       step <= '0;
       work <= '0;
       operand <= '0;
+      addend <= '0;
+      multiplier_a <= '0;
+      multiplier_b <= '0;
+      term_a <= '0;
+      term_b <= '0;
       square <= '0;
       best_valid <= 1'b0;
       best_square <= '0;
       best_energy <= '0;
       best_theta <= '0;
       best_lag <= LAG_FIRST;
+      low_square <= '0;
+      low_energy <= '0;
+      zero_theta <= '0;
+      correlated <= 1'b0;
       search_done <= 1'b0;
       search_valid <= 1'b0;
       search_theta <= '0;
       search_lag <= '0;
+      search_lag_kept <= 1'b0;
     end else if (!search_run) begin
       score_state <= M_IDLE;
       search_done <= 1'b0;
     end else begin
+      addend <= '0;
       case (score_state)
         M_IDLE: begin
           if (start) begin
             best_valid <= 1'b0;
             best_theta <= '0;
             best_lag <= LAG_FIRST;
+            zero_theta <= '0;
           end
           if (snap_take) begin
             score_index <= 1'b0;
@@ -454,13 +487,20 @@ module cll_search
           end
         end
         M_SUM: begin
+          multiplier_a <= lag_x;
+          multiplier_b <= lag_y;
+          term_a <= (SQUARE_WIDTH + 2)'(lag_x);
+          term_b <= (SQUARE_WIDTH + 2)'(lag_y);
           operand <= (SQUARE_WIDTH + 2)'(lag_x) + (SQUARE_WIDTH + 2)'(lag_y);
           work <= '0;
-          step <= 5'(MAGNITUDE_WIDTH - 1);
+          step <= 5'(MAGNITUDE_WIDTH);
           score_state <= M_SQUARE;
         end
         M_SQUARE: begin
           work <= work_next;
+          addend <= selected;
+          multiplier_a <= multiplier_a << 1;
+          multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
           if (step == '0) begin
             square <= SQUARE_WIDTH'(work_next);
@@ -469,9 +509,17 @@ module cll_search
         end
         // The first lag with energy is taken without a product, and a lag without energy never wins.
         M_PREPARE: begin
+          multiplier_a <= {best_energy, 1'b0};
+          multiplier_b <= {lag_energy, 1'b0};
+          term_a <= (SQUARE_WIDTH + 2)'(square);
+          term_b <= -(SQUARE_WIDTH + 2)'(best_square);
           operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(best_square);
           work <= '0;
-          step <= 5'(SCALED_WIDTH - 1);
+          step <= 5'(SCALED_WIDTH);
+          compare_kind <= K_BEST;
+          if (lag_index == '0) begin
+            zero_theta <= snap_theta[score_index];
+          end
           if (lag_energy == '0) begin
             score_state <= M_DECIDE;
           end else if (!best_valid) begin
@@ -479,7 +527,9 @@ module cll_search
             best_square <= square;
             best_energy <= lag_energy;
             best_theta <= snap_theta[score_index];
-            best_lag <= snap_base + LAG_WIDTH'(score_index);
+            best_lag <= lag_index;
+            low_square <= square;
+            low_energy <= lag_energy;
             score_state <= M_DECIDE;
           end else begin
             score_state <= M_COMPARE;
@@ -487,21 +537,48 @@ module cll_search
         end
         M_COMPARE: begin
           work <= work_next;
+          addend <= selected;
+          multiplier_a <= multiplier_a << 1;
+          multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
-          if (step == '0) begin
-            // Strictly greater, so the earlier lag keeps a tie.
-            if (work_next > 0) begin
-              best_square <= square;
-              best_energy <= lag_energy;
-              best_theta <= snap_theta[score_index];
-              best_lag <= snap_base + LAG_WIDTH'(score_index);
+          if (step == '0 && compare_kind == K_CONTRAST) begin
+            score_state <= M_VERDICT;
+          end else if (step == '0) begin
+            score_state <= M_TAKE;
+          end
+        end
+        // Strictly greater or less, so the earlier lag keeps a tie. A new best can't be the lowest.
+        M_TAKE: begin
+          if (compare_kind == K_BEST && work > 0) begin
+            best_square <= square;
+            best_energy <= lag_energy;
+            best_theta <= snap_theta[score_index];
+            best_lag <= lag_index;
+            score_state <= M_DECIDE;
+          end else if (compare_kind == K_BEST) begin
+            multiplier_a <= {low_energy, 1'b0};
+            multiplier_b <= {lag_energy, 1'b0};
+            term_a <= (SQUARE_WIDTH + 2)'(square);
+            term_b <= -(SQUARE_WIDTH + 2)'(low_square);
+            operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(low_square);
+            work <= '0;
+            step <= 5'(SCALED_WIDTH);
+            compare_kind <= K_LOW;
+            score_state <= M_COMPARE;
+          end else begin
+            if (work < 0) begin
+              low_square <= square;
+              low_energy <= lag_energy;
             end
             score_state <= M_DECIDE;
           end
         end
         M_DECIDE: begin
+          multiplier_a <= {best_energy, 1'b0};
+          multiplier_b <= '0;
+          term_a <= (SQUARE_WIDTH + 2)'(scaled_ref);
           work <= '0;
-          step <= 5'(SCALED_WIDTH - 1);
+          step <= 5'(SCALED_WIDTH);
           if (LAGS > 1 && !score_index) begin
             score_index <= 1'b1;
             score_state <= M_SUM;
@@ -513,17 +590,33 @@ module cll_search
         end
         M_VALIDITY: begin
           work <= work_next;
+          addend <= selected;
+          multiplier_a <= multiplier_a << 1;
+          multiplier_b <= multiplier_b << 1;
           step <= step - 5'd1;
           if (step == '0) begin
-            score_state <= M_VERDICT;
+            score_state <= M_CORRELATED;
           end
         end
+        M_CORRELATED: begin
+          correlated <= (WORK_WIDTH'(best_square) << CORRELATION_SHIFT >= work);
+          multiplier_a <= {low_energy, 1'b0};
+          multiplier_b <= {best_energy, 1'b0};
+          term_a <= (SQUARE_WIDTH + 2)'(best_square >> CONTRAST_SHIFT);
+          term_b <= -(SQUARE_WIDTH + 2)'(low_square);
+          operand <= (SQUARE_WIDTH + 2)'(best_square >> CONTRAST_SHIFT) - (SQUARE_WIDTH + 2)'(low_square);
+          work <= '0;
+          step <= 5'(SCALED_WIDTH);
+          compare_kind <= K_CONTRAST;
+          score_state <= M_COMPARE;
+        end
+        // Without a distinct peak the stored lag stays, with the angle measured there.
         default: begin
           search_done <= 1'b1;
-          search_valid <= best_valid & (energy_ref[ENERGY_WIDTH-1:16] >= 24'(energy_min))
-                          & (WORK_WIDTH'(best_square) << CORRELATION_SHIFT >= work);
-          search_theta <= best_theta;
-          search_lag <= best_lag;
+          search_valid <= best_valid & (energy_ref[ENERGY_WIDTH-1:16] >= 24'(energy_min)) & correlated;
+          search_theta <= (distinct || !best_valid) ? best_theta : zero_theta;
+          search_lag <= (distinct || !best_valid) ? best_lag : '0;
+          search_lag_kept <= best_valid & !distinct;
           score_state <= M_IDLE;
         end
       endcase
