@@ -130,7 +130,7 @@ $(T)/5_eco.odb: $(T)/5_route.odb FORCE
 	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top eco $@ $< $(ECO_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 $(T)/6_final.odb $(T)/6_final.gds &: $(T)/5_eco.odb $(B)/6_final.gds FORCE
-	$(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) flow/scripts/top/channel_straps.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC)
+	$(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC)
 
 top-synth: $(T)/1_synth.v
 top-place: $(T)/3_place.odb

@@ -214,21 +214,32 @@ set_false_path -hold -from [get_clocks clk_dsp] -to $dsp_alive_sync
 
 # SCAN LINKS
 # scan_en is low in this mode, so no scan flop selects its SCD input. A chain link between the
-# modem or control clock and a DSP clock, or between those two, carries no functional data here;
-# the shift mode times every link on clk_dsp. The links are named by their capturing pins, since an
-# exception through thousands of pins makes every timing tag slow to print.
+# modem or control clock and a DSP clock, or between those two, carries no functional data here,
+# and the shift mode times every link on clk_dsp. Each link is still a crossing between
+# asynchronous clocks, so it keeps a bound of the capturing clock's period with clock latency
+# ignored, and no hold check. The links are named by their capturing pins, since an exception
+# through thousands of pins makes every timing tag slow to print.
 proc scan_data_of {clocks} {
     get_pins -of_objects [all_registers -cells -clock [get_clocks $clocks]] -filter "lib_pin_name == SCD"
 }
 # Scan flops exist from the scan stage on; the synthesized netlist has none.
 set dsp_clocks {clk_dsp clk_half clk_qtr}
 if {[llength [scan_data_of {clk_dsp clk_half clk_qtr clk_bb clk_cfg}]]} {
+    set dsp_scan_data [scan_data_of $dsp_clocks]
     # modem and control links into DSP scan flops
-    set_false_path -from [get_clocks {clk_bb clk_cfg}] -to [scan_data_of $dsp_clocks]
-    # DSP links into modem and control scan flops
-    set_false_path -from [get_clocks $dsp_clocks] -to [scan_data_of {clk_bb clk_cfg}]
-    # modem link into a control scan flop
-    set_false_path -from [get_clocks clk_bb] -to [scan_data_of clk_cfg]
-    # control link into a modem scan flop
-    set_false_path -from [get_clocks clk_cfg] -to [scan_data_of clk_bb]
+    set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks {clk_bb clk_cfg}] -to $dsp_scan_data
+    # no hold check between asynchronous clocks
+    set_false_path -hold -from [get_clocks {clk_bb clk_cfg}] -to $dsp_scan_data
+
+    set bb_scan_data [scan_data_of clk_bb]
+    # DSP links into modem scan flops
+    set_max_delay $bb_period -ignore_clock_latency -from [get_clocks $dsp_clocks] -to $bb_scan_data
+    # no hold check between asynchronous clocks
+    set_false_path -hold -from [get_clocks $dsp_clocks] -to $bb_scan_data
+
+    set cfg_scan_data [scan_data_of clk_cfg]
+    # DSP and modem links into control scan flops
+    set_max_delay $cfg_period -ignore_clock_latency -from [get_clocks [concat $dsp_clocks clk_bb]] -to $cfg_scan_data
+    # no hold check between asynchronous clocks
+    set_false_path -hold -from [get_clocks [concat $dsp_clocks clk_bb]] -to $cfg_scan_data
 }

@@ -7,9 +7,6 @@ open_stage $build_dir/5_eco.odb
 # Everything is written before extraction, which drops the router's patches.
 global_connect
 check_placement -verbose
-if {$level eq "cll_top"} {
-    source $project_dir/flow/scripts/top/channel_straps.tcl
-}
 save_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
