@@ -34,16 +34,23 @@ if {[string match 6_* $stage]} {
 file mkdir $abstract_dir
 
 # CLOCK TREE DELAY
-# The top sets its own registers later than each carrier pin by this mean late arrival.
+# The top sets its own registers later than each carrier pin by the mean late arrival, and checks
+# its crossings against the earliest and the latest. Pin properties do not update the timer, and
+# the SDC's port budgets were timed before the parasitics were read, so the timer is updated first.
+# The clock ports have no driving cell here, as the top times its own driver into each pin's load.
+# The carrier's sign-off drives them with sg13g2_buf_4, which puts about 0.2 ns more on clk_half,
+# whose pin carries 0.12 pF.
 if {$built} {
+    sta::worst_slack_cmd max
     set out [open $abstract_dir/${level}_clock_$corner.txt w]
     foreach clock {clk_dsp clk_half clk_qtr} {
-        set pins [get_pins [all_registers -clock [get_clocks $clock] -clock_pins]]
-        set total 0.0
-        foreach pin $pins {
-            set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        }
-        puts $out [format "%s %.4f" $clock [expr {$total / [llength $pins]}]]
+        set times [lmap pin [get_pins [all_registers -clock [get_clocks $clock] -clock_pins]] {
+            get_property $pin arrival_max_rise
+        }]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $out [format "%s %.4f %.4f %.4f" $clock $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        puts [format "carrier tree %s %s: mean %.4f min %.4f max %.4f over %d pins" $clock $corner $mean \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
     }
     close $out
 }
