@@ -120,8 +120,8 @@ $(T)/3_place.odb: $(T)/2_4_pdn.odb FORCE
 	$(STAGE) cll_top place $@ $< $(PLACE_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC)
 
 $(T)/4_cts.odb: $(T)/3_place.odb FORCE
-	$(STAGE) cll_top cts $@ $< $(CTS_SCRIPTS) flow/scripts/top/balance.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS) \
-	    $(B)/views/cll_carrier_clock_slow.txt
+	$(STAGE) cll_top cts $@ $< $(CTS_SCRIPTS) flow/scripts/top/balance.tcl flow/scripts/top/tree_check.tcl $(OPENROAD_SCRIPTS) \
+	    $(TOP_SDC) $(CARRIER_VIEWS) $(foreach corner,slow typ fast,$(B)/views/cll_carrier_clock_$(corner).txt)
 
 $(T)/5_route.odb: $(T)/4_cts.odb FORCE
 	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top route $@ $< $(ROUTE_SCRIPTS) flow/scripts/top/edge_antennas.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
