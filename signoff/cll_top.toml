@@ -29,6 +29,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches on the chain links into and out of the modem and control registers, whose trees meet clk_dsp only through their clock muxes in shift; each is open while its launching clock is low"
+
 [[timing.port]]
 name = ["clk_dsp", "clk_bb", "clk_cfg", "rst_dsp_n", "rst_bb_n", "rst_cfg_n", "test_mode", "scan_en"]
 driver = "sg13g2_buf_4"
