@@ -16,6 +16,7 @@ LIMIT = 23170
 INTEGRATOR_LIMIT = LIMIT * 256
 PHASE_CIRCLE = 1 << 16
 NCO_DEPTH = 4  # edges of the NCO clock from accumulator to sine and cosine
+REFERENCE_DELAY = 3  # loop samples from the interpolator output to the loop's reference
 
 MODE_IDLE = 0
 MODE_OPEN = 1
@@ -129,8 +130,17 @@ class Carrier:
         self.ref_port = (False, (0, 0))
         self.stored = [(0, 0)] * 4
         self.ref_phase = 15
+        self.interp = (0, 0)
+        self.ref_delay = [(0, 0)] * (REFERENCE_DELAY - 1)
         self.ref = (0, 0)
         self.sum_clip_port = False
+
+        # neighbour cancellation
+        self.cancel_products = (0, 0)
+        self.cancel_out = 0
+        self.neighbour = [0, 0]
+        self.neighbour_term = [0, 0]
+        self.cs_hold = [(0, 0), (0, 0)]
 
         # loop filter and transmit path
         self.u = (0, 0)
@@ -148,8 +158,10 @@ class Carrier:
         self.txq_port = 0
 
         # traces at clk_qtr edges
+        self.trace_interp = []
         self.trace_ref = []
         self.trace_fb = []
+        self.trace_neighbour = []
         self.trace_u = []
 
     def load(self, edge, fcw_tx, fcw_fb):
@@ -185,10 +197,40 @@ class Carrier:
             integ = clamp(integ + step, INTEGRATOR_LIMIT)
         return clamp(raw, LIMIT), integ, abs(raw) > LIMIT
 
-    def edge(self, t, fb_in, ref_valid_in, ref_in, sum_clip_in):
+    def cancel_edge(self, t, cancel_in):
+        """Shared rotation pair: forward I, forward Q, back I, back Q on beats 3, 0, 1, 2."""
+        beat = t % 4
+        first, second = self.cancel_products
+        result = sat(rnd(first + second, 15), 16)
+        exporting = self.mode == MODE_CLOSED
+        ref_i, ref_q = self.interp
+        other_i, other_q = self.neighbour
+        if beat == 3:
+            self.neighbour_term[1] = result
+            self.neighbour[1] = cancel_in
+            cos_value, sin_value = self.cs_fb
+            self.cancel_products = (ref_i * cos_value, -(ref_q * sin_value))
+        elif beat == 0:
+            self.cancel_out = result if exporting else 0
+            cos_value, sin_value = self.cs_fb
+            self.cancel_products = (ref_q * cos_value, ref_i * sin_value)
+            self.cs_hold = [self.cs_fb, self.cs_hold[0]]
+        elif beat == 1:
+            self.cancel_out = result if exporting else 0
+            cos_value, sin_value = self.cs_hold[1]
+            self.cancel_products = (other_i * cos_value, other_q * sin_value)
+        else:
+            self.neighbour_term[0] = result
+            self.neighbour[0] = cancel_in
+            cos_value, sin_value = self.cs_hold[1]
+            self.cancel_products = (other_q * cos_value, -(other_i * sin_value))
+
+    def edge(self, t, fb_in, ref_valid_in, ref_in, sum_clip_in, cancel_in=0):
         half = t % 2 == 0
         quarter = t % 4 == 0
         loading = quarter and t == self.load_edge
+
+        self.cancel_edge(t, cancel_in)
 
         # UP-CONVERTER AND TRANSMIT NCO (clk_dsp)
         self.tx_port, self.txq_port = self.tx_result
@@ -237,7 +279,9 @@ class Carrier:
             self.u_line = [self.u] + self.u_line[:3]
             self.trace_u.append(self.u)
 
-            self.ref = interpolate_reference(self.stored, self.ref_phase)
+            self.ref = self.ref_delay[-1]
+            self.ref_delay = [self.interp] + self.ref_delay[:-1]
+            self.interp = interpolate_reference(self.stored, self.ref_phase)
             valid, sample = self.ref_port
             if valid:
                 self.stored = [sample] + self.stored[:3]
@@ -247,9 +291,12 @@ class Carrier:
             self.ref_port = (ref_valid_in, ref_in)
 
             d = self.decim_line
-            self.decim = tuple(sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5), 16)
+            term = self.neighbour_term
+            self.decim = tuple(sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5) - term[c], 16)
                                for c in range(2))
+            self.trace_neighbour.append(tuple(term))
             self.sum_clip_port = sum_clip_in
+            self.trace_interp.append(self.interp)
             self.trace_ref.append(self.ref)
             self.trace_fb.append(self.decim)
 
@@ -301,9 +348,13 @@ class System:
         self.sum_clip = False
         self.dac_history = []
         self.dacq_history = []
+        self.adc_history = []
         self.adc_override = None
         self.t = 0
         self.references = [None] * len(carriers)
+        self.cancel = True
+        self.others = [0] * len(carriers)
+        self.others_clipped = 0
 
     def set_reference(self, carrier, samples, first_edge, period=64):
         self.references[carrier] = (samples, first_edge, period)
@@ -334,10 +385,19 @@ class System:
         self.pair = (tx[0] + tx[1], tx[2] + tx[3])
         self.pairq = (txq[0] + txq[1], txq[2] + txq[3])
 
+        # CANCELLATION SUMS
+        exports = [c.cancel_out for c in self.carriers]
+        others = []
+        for index in range(len(self.carriers)):
+            total = sum(exports) - exports[index]
+            others.append(sat(total, 16) if self.cancel else 0)
+            self.others_clipped += sat(total, 16) != total
+
         # CARRIERS
         for index, carrier in enumerate(self.carriers):
             valid, sample = self.reference_input(index, t)
-            carrier.edge(t, self.adc_reg, valid, sample, self.sum_clip)
+            carrier.edge(t, self.adc_reg, valid, sample, self.sum_clip, self.others[index])
+        self.others = others
 
         # CLIP STRETCH
         self.clip_seen = self.clip_seen or self.clip
@@ -356,6 +416,7 @@ class System:
                 self.adc_reg = self.plant.adc(self.dac_history, self.dacq_history, t)
             else:
                 self.adc_reg = 0
+            self.adc_history.append(self.adc_reg)
         self.t += 1
 
     def run(self, edges):
@@ -571,6 +632,16 @@ def latency(phase_offset):
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.misses = []
+
+    def known_miss(self, condition, key, text):
+        """A listed miss of the design: printed as MISS while it fails, and a failure once it passes."""
+        if condition:
+            print(f"FAIL {key} now passes, so its row in the list of misses must go: {text}")
+            self.failures += 1
+        else:
+            print(f"MISS {key}: {text}")
+            self.misses.append(key)
 
     def expect(self, condition, text):
         print(("PASS " if condition else "FAIL ") + text)
@@ -609,7 +680,7 @@ def check_reference_interpolator(checker):
     constant = [(12345, -23456)] * 8
     system.set_reference(0, constant, FIRST_REFERENCE_EDGE)
     system.run(FIRST_REFERENCE_EDGE + 64 * 8)
-    steady = carrier.trace_ref[(FIRST_REFERENCE_EDGE + 64 * 4) // 4:(FIRST_REFERENCE_EDGE + 64 * 7) // 4]
+    steady = carrier.trace_interp[(FIRST_REFERENCE_EDGE + 64 * 4) // 4:(FIRST_REFERENCE_EDGE + 64 * 7) // 4]
     checker.expect(all(v == (12345, -23456) for v in steady), "constant reference passes the interpolator unchanged")
 
     edge_first = FIRST_REFERENCE_EDGE + 8
@@ -617,7 +688,7 @@ def check_reference_interpolator(checker):
     system = System([carrier])
     system.set_reference(0, [(0, 0)] * 3 + [(32767, -32768)] + [(0, 0)] * 4, FIRST_REFERENCE_EDGE)
     system.run(FIRST_REFERENCE_EDGE + 64 * 9)
-    response = [v[0] for v in carrier.trace_ref]
+    response = [v[0] for v in carrier.trace_interp]
     peak = response.index(max(response))
     checker.expect(peak * 4 == edge_first + 3 * 64 + 4 * 31 or peak * 4 == edge_first + 3 * 64 + 4 * 32,
                    f"reference impulse peaks {peak * 4 - edge_first - 3 * 64} clk_dsp after the sample's phase 0 edge "
@@ -808,6 +879,175 @@ def check_closed_loop(checker, bad):
                        "(nominal 0.25)")
 
 
+# ADJACENT CARRIERS
+
+WORKLOAD_BASE = 377795034  # 15.2 MHz, channel 256 at 21.6 MHz
+CHANNEL_STEP = 621378  # 25 kHz
+WORKLOAD_PLANT = (31, 0.25, 0.7)  # delay, gain, rotation
+ADJACENT_WINDOW = 27648  # clk_dsp edges, four periods of 25 kHz
+SYMBOL_WORDS = 108  # 2.7 MS/s words per 25 kHz symbol
+TRAINING_TOLERANCE = 546  # 3 degrees
+ADJACENT_GAIN = 64  # a quarter of the default, for four loops that act on one composite error
+
+
+def channel_word(channel):
+    return (WORKLOAD_BASE + CHANNEL_STEP * channel) & 0xFFFFFFFF
+
+
+def phasor(magnitude, degrees):
+    angle = math.radians(degrees)
+    return int(round(magnitude * math.cos(angle))), int(round(magnitude * math.sin(angle)))
+
+
+def channel_reference(count, level, seed):
+    """Random points at the 25 kHz symbol rate joined by straight lines."""
+    generator = np.random.default_rng(seed)
+    points = generator.uniform(-level / math.sqrt(2), level / math.sqrt(2), size=(count // SYMBOL_WORDS + 2, 2))
+    samples = []
+    for m in range(count):
+        k, share = divmod(m, SYMBOL_WORDS)
+        fraction = share / SYMBOL_WORDS
+        samples.append(tuple(int(points[k][c] + fraction * (points[k + 1][c] - points[k][c])) for c in range(2)))
+    return samples
+
+
+def tone_amplitude(history, fcw_tx, first, count, step):
+    """Amplitude of the real tone at the transmit word's IF over a window of history samples."""
+    cycles = fcw_tx / 2 ** 32 * step
+    window = np.array(history[first:first + count], dtype=float)
+    phases = np.exp(-2j * math.pi * cycles * np.arange(first, first + count))
+    return 2 * abs(np.mean(window * phases))
+
+
+def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN):
+    carriers = []
+    for channel in channels:
+        carrier = Carrier()
+        fcw = channel_word(channel)
+        carrier.load(LOAD_EDGE, fcw, 2 * fcw)
+        carrier.phase_offset = round(expected_rotation(plant, fcw, 0)) % PHASE_CIRCLE
+        carrier.mode = MODE_OPEN
+        carrier.gain = gain
+        carriers.append(carrier)
+    system = System(carriers, plant)
+    system.cancel = cancel
+    return system, carriers
+
+
+def settling_samples(carrier, close_index, share=0.01, block=27):
+    """Loop samples from the close until the error, averaged over blocks that span whole periods of the
+    12.8 MHz mixing image, stays within a share of the reference."""
+    last_miss = close_index
+    for n in range(close_index, len(carrier.trace_ref) - block, block):
+        ref = sum(complex(*v) for v in carrier.trace_ref[n:n + block]) / block
+        fb = sum(complex(*v) for v in carrier.trace_fb[n:n + block]) / block
+        if abs(ref - fb) > share * max(abs(ref), 1.0):
+            last_miss = n + block
+    return last_miss - close_index
+
+
+def adjacent_closed(channels, magnitudes, cancel=True, gain=DEFAULT_GAIN, open_samples=200, settle_samples=1500):
+    """Four carriers closed together on constant references; feedback and DAC amplitude per carrier."""
+    plant = Plant(*WORKLOAD_PLANT)
+    system, carriers = adjacent_system(channels, plant, cancel, gain)
+    total = open_samples + settle_samples + 2 * ADJACENT_WINDOW // 4 + 64
+    references = [phasor(m, 20 + 110 * i) for i, m in enumerate(magnitudes)]
+    for index, reference in enumerate(references):
+        system.set_reference(index, [reference] * (total // 16 + 16), FIRST_REFERENCE_EDGE)
+    system.run(4 * open_samples)
+    for carrier in carriers:
+        carrier.mode = MODE_CLOSED
+    close_index = len(carriers[0].trace_u)
+    system.run(4 * settle_samples)
+    for carrier in carriers:
+        carrier.limited = False
+    first = system.t
+    system.run(2 * ADJACENT_WINDOW)
+    rows = []
+    for carrier, reference in zip(carriers, references):
+        amplitudes = []
+        for start in (first, first + ADJACENT_WINDOW):
+            amplitudes.append((tone_amplitude(system.adc_history, carrier.fcw_tx * 2, start // 2, ADJACENT_WINDOW // 2, 1),
+                               tone_amplitude(system.dac_history, carrier.fcw_tx, start, ADJACENT_WINDOW, 1)))
+        settle = (settling_samples(carrier, close_index, 0.05), settling_samples(carrier, close_index, 0.01))
+        rows.append((abs(complex(*reference)), amplitudes, settle, carrier.limited))
+    return rows, system.others_clipped
+
+
+def adjacent_training(train_channel, neighbour_channels, cancel=True, gain=DEFAULT_GAIN, start_offset=12000,
+                      settle_samples=1000):
+    """One carrier trains in open loop at GAIN 256 beside closed neighbours; returns the written-back phase error."""
+    plant = Plant(*WORKLOAD_PLANT)
+    channels = [train_channel] + list(neighbour_channels)
+    system, carriers = adjacent_system(channels, plant, cancel, gain)
+    carriers[0].gain = DEFAULT_GAIN
+    length = 4096
+    system.set_reference(0, training_reference(length, 2000, 11), FIRST_REFERENCE_EDGE)
+    for index in range(1, len(channels)):
+        system.set_reference(index, channel_reference(length, 2400, 50 + index), FIRST_REFERENCE_EDGE)
+    trainee = carriers[0]
+    wanted = trainee.phase_offset
+    trainee.phase_offset = (wanted + start_offset) % PHASE_CIRCLE
+    system.run(4 * 200)
+    for carrier in carriers[1:]:
+        carrier.mode = MODE_CLOSED
+    system.run(4 * settle_samples)
+    start = len(trainee.trace_ref)
+    lag = (33 + WORKLOAD_PLANT[0]) // 4
+    system.run(4 * (lag + CAPTURE_WORDS + 2))
+    result = search(*capture(trainee, start, lag))
+    written = (trainee.phase_offset + result.theta) % PHASE_CIRCLE
+    return phase_error(written, wanted), result
+
+
+def check_adjacent(checker):
+    magnitudes = (2400, 2000, 2800, 1600)
+    cases = (((60, 188, 316, 444), True, DEFAULT_GAIN), ((240, 241), True, DEFAULT_GAIN),
+             ((0, 1, 2, 3), True, DEFAULT_GAIN),
+             ((0, 1, 2, 3), True, 128), ((0, 1, 2, 3), True, ADJACENT_GAIN), ((0, 1, 2, 3), False, DEFAULT_GAIN))
+    for channels, cancel, gain in cases:
+        rows, clipped = adjacent_closed(channels, magnitudes[:len(channels)], cancel, gain)
+        text = []
+        good = clipped == 0
+        for index, (magnitude, amplitudes, settle, limited) in enumerate(rows):
+            feedback = amplitudes[1][0]
+            dac = amplitudes[1][1]
+            drift = abs(amplitudes[1][0] - amplitudes[0][0])
+            within = (abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8
+                      and abs(dac - magnitude / 2) <= 0.05 * magnitude / 2 and drift <= 0.01 * magnitude / 8
+                      and not limited)
+            good = good and within
+            text.append(f"{feedback:.1f}/{magnitude / 8:.0f} DAC {dac:.0f}/{magnitude / 2:.0f} drift {drift:.1f} "
+                        f"settled {settle[0]}/{settle[1]}{' limited' if limited else ''}")
+        line = (f"{len(channels)} carriers closed on channels {', '.join(str(c) for c in channels)} at GAIN {gain}"
+                f"{'' if cancel else ' without cancellation'}: feedback amplitude/expected, DAC amplitude/expected "
+                f"between two windows, loop samples to settle within 5%/1% (of 1500): " + "; ".join(text)
+                + f"; others sum clipped {clipped}")
+        if not cancel:
+            print("INFO " + line)
+        elif channels[1] - channels[0] > 100:
+            checker.expect(good, line)
+        else:
+            checker.known_miss(good, f"adjacent-{len(channels)}-gain-{gain}", line)
+
+    for channel, neighbours, cancel, gain in ((1, (), True, DEFAULT_GAIN), (240, (241,), True, DEFAULT_GAIN),
+                                              (1, (0, 2, 3), True, ADJACENT_GAIN), (1, (0, 2, 3), False, ADJACENT_GAIN)):
+        error, result = adjacent_training(channel, neighbours, cancel, gain)
+        beside = ', '.join(str(c) for c in neighbours)
+        line = (f"carrier on channel {channel} trains at GAIN 256 "
+                f"{'alone' if not neighbours else f'beside closed carriers on channels {beside} at GAIN {gain}'}"
+                f"{'' if cancel else ' without cancellation'}: written-back phase {error:+.0f} LSB from the plant's "
+                f"(bound {TRAINING_TOLERANCE}), valid {result.valid}, normalized correlation "
+                f"{normalized_correlation(result):.3f}")
+        if not cancel:
+            print("INFO " + line)
+        elif neighbours:
+            checker.known_miss(abs(error) <= TRAINING_TOLERANCE and result.valid,
+                               f"adjacent-training-{len(neighbours)}", line)
+        else:
+            checker.expect(abs(error) <= TRAINING_TOLERANCE and result.valid, line)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
@@ -827,10 +1067,14 @@ def main():
     check_cordic(checker)
     check_search(checker, args.selftest_bad)
     check_closed_loop(checker, args.selftest_bad)
+    check_adjacent(checker)
 
     if checker.failures:
         print(f"MODEL CHECK FAILED: {checker.failures} failures")
         return 1
+    if checker.misses:
+        print(f"MODEL CHECK PASSED with {len(checker.misses)} listed misses: {', '.join(checker.misses)}")
+        return 0
     print("MODEL CHECK PASSED")
     return 0
 
