@@ -307,6 +307,142 @@ and clips by one LSB only when all four sit at the positive limit together.
 The clip flag is stretched over the clk_qtr cycle and drives every carrier's
 ``sum_clip`` input.
 
+Neighbour cancellation
+----------------------
+
+Every carrier's down-converter sees the whole ADC signal, so the other
+carriers reach its error unless they are taken out. Each carrier therefore
+exports its reference rotated into the ADC frame, ``x = ref * exp(j*theta)``,
+where ``theta`` is the feedback NCO phase that its down-converter used for the
+decimator's centre tap. The top forms for each carrier ``c`` the sum ``O`` of
+the other three exports. Carrier ``c`` rotates ``O`` back by its own centre-tap
+phase and subtracts it from its decimator output. A closed and settled carrier
+``k`` appears in the feedback of carrier ``c`` as
+``ref_k * exp(j*(theta_k - theta_c))``, with both phases taken at the same
+clk_half edge, which is exactly the term that is subtracted. The plant's
+rotation drops out, because ``theta_k`` already contains the trained ``PHASE``
+of carrier ``k``.
+
+The top sends the sum of the other three rather than the sum of all four.
+The carrier's own term then never enters its correction, so it needs no
+delayed copy of its export and leaves no rounding residue of two rotations.
+
+A carrier exports ``x = 0`` unless its MODE register holds closed loop. In
+idle, open loop, hold and reset its content in the ADC is not its reference
+(in open loop it is ``K * GAIN/256 * ref`` turned by the untrained phase), so
+no estimate is better than a wrong one. The export follows MODE at once, with
+no settling qualifier. A qualifier would need a threshold and a time constant,
+and the model shows that the coupling described below, not the closing
+transient, is what limits the scheme.
+
+Arithmetic
+~~~~~~~~~~
+
+For the loop sample that the loop filter reads after clk_qtr edge ``T``, with
+``z`` the reference interpolator output after edge ``T - 12`` and ``c``, ``s``
+the feedback NCO cosine and sine after clk_half edge ``T - 10``:
+
+======================= ======================================================== =====
+quantity                rule                                                     width
+======================= ======================================================== =====
+export                  ``xI = sat16(rnd(zI*c - zQ*s, 15))``,                    16
+                        ``xQ = sat16(rnd(zI*s + zQ*c, 15))``, 0 unless MODE
+                        is closed loop
+others sum (top)        ``O = sat16(sum of the other three exports)``            16
+neighbour term          ``NI = sat16(rnd(OI*c + OQ*s, 15))``,                    16
+                        ``NQ = sat16(rnd(OQ*c - OI*s, 15))``, same ``c, s``
+corrected feedback      ``fb = sat16(rnd(-x(T-2) + 9*x(T-6) + 16*x(T-8)          16
+                        + 9*x(T-10) - x(T-14), 5) - N)``
+======================= ======================================================== =====
+
+The corrected feedback replaces the decimator output everywhere: the loop
+filter's error and the feedback capture SRAM both take it, so a training sees
+only its own carrier and the closed neighbours' residue. It keeps a single
+saturation, and with ``N = 0`` it equals the decimator rule above.
+
+The loop filter's reference is delayed by three loop samples: two clk_qtr
+registers follow the interpolator output, and the reference register after
+edge ``T`` holds the interpolator output after edge ``T - 12``. The reference
+capture SRAM and the open-loop output take the same delayed reference, so the
+lag between the two captures and every loop figure are unchanged. The delay
+gives the rotations their start before the centre-tap sample reaches the
+decimator output.
+
+Schedule
+~~~~~~~~
+
+Two 16 by 16 multipliers, one register pair for their products and one
+adder with rounding and saturation serve both rotations. They take one
+product pair on each clk_dsp edge, named by its beat (the edge number modulo
+4, 0 on clk_qtr edges). Both multipliers take the NCO's Booth digits as
+multiplier, so the cosine and the minus-sine words need no conversion.
+
+========== ===== ================================================================
+edge       beat  registers loaded for loop sample ``T``
+========== ===== ================================================================
+``T - 10``       feedback NCO cosine and sine of the centre tap (clk_half)
+``T - 9``  3     products ``zI*c``, ``-zQ*s``
+``T - 8``  0     ``cancel_out = xI``, products ``zQ*c``, ``zI*s``, phase hold 1
+                 takes the NCO words (clk_qtr)
+``T - 7``  1     ``cancel_out = xQ``, the top's others register takes ``OI``
+``T - 6``  2     the top's others register takes ``OQ``, the carrier's
+                 neighbour I register takes ``OI`` from ``cancel_in``
+``T - 5``  3     neighbour Q register takes ``OQ``
+``T - 4``  0     phase hold 2 takes phase hold 1 (clk_qtr)
+``T - 3``  1     products ``OI*c``, ``OQ*s`` with phase hold 2
+``T - 2``  2     ``NI``, products ``OQ*c``, ``-OI*s``
+``T - 1``  3     ``NQ``
+``T``      0     corrected feedback (the decimator output register)
+========== ===== ================================================================
+
+Every carrier takes the same beats from its own clk_qtr phase, and all NCOs
+run on one clk_half, so the top's summer needs no beat of its own and every
+``theta_k`` in one sum belongs to the same clk_half edge. The forward beats
+(3 and 0) and the backward beats (1 and 2) of successive samples interleave
+without conflict. ``cancel_out`` holds ``xQ`` on beats 2 and 3.
+
+The ADC-to-DAC path keeps its registers. The subtraction sits in the cycle of
+the decimator output register, whose inputs are clk_half registers (one
+clk_half cycle) and the ``N`` registers (one clk_dsp cycle for a 17-bit
+subtraction and the saturation), so the loop latency stays 33 clk_dsp cycles
+and the error and update still complete in one clk_qtr cycle. The reference
+delay adds 12 clk_dsp cycles from the modem to the DAC, outside the loop.
+
+Headroom
+~~~~~~~~
+
+``|x|`` is at most ``|ref| * 32767/32768``, so the export saturates only for a
+reference beyond magnitude 32767. At the closest spacing the neighbours'
+envelopes stay aligned for up to a beat period of 40 us, so the sums are
+derived for aligned peaks. A closed carrier at the output limit has
+``|ref| = 23170 * K``, 2,896 at the nominal plant, so three aligned neighbours
+give ``|O|`` up to 8,688 and four carriers put 1,448 of the ADC's 2,047 on its
+input. ``O`` reaches 32,767 only when three neighbours' references add up to
+twice the ADC's full scale (baseband 16,376), so its saturation can only
+coincide with an ADC overload. The corrected feedback is the carrier's own
+content and stays within the decimator's range. At the DAC four aligned
+carriers at the limit give ``4 * 23170 / 16 = 5,793``, inside the 8,191 of
+the summer. The model counts every saturation of ``O`` and finds none in its
+adjacent-carrier runs.
+
+Coupling of the loops
+~~~~~~~~~~~~~~~~~~~~~
+
+Subtracting a neighbour's reference rather than its content makes the
+corrected error of carrier ``c`` at the frequency of carrier ``k`` equal to
+``ref_k`` less the content of ``k``, which is the error of ``k``'s own loop.
+Every loop thus acts on the composite error of all closed carriers. In the
+frame of carrier ``k`` the open-loop gain becomes
+``L(f) + sum over c of L(f + f_k - f_c)``, about ``N * L(f)`` when the
+spacing is small against the 216 kHz crossover. This costs ``20 log N`` of
+the 15 dB gain margin (12 dB for four carriers), and the other loops'
+integrators act on ``k``'s error at an offset of 25 to 75 kHz, where their
+phase is near -90 degrees, which leaves lightly damped modes at the
+spacings. A carrier that trains in open loop exports nothing, so its closed
+neighbours drive its content towards zero at its own frequency, and the
+training measures the phase of what is left. The model measures both effects
+(Model, below), and the scheme is not complete until they are removed.
+
 Word widths
 -----------
 
@@ -318,6 +454,9 @@ reference interpolator output     16       saturated, overshoot of a full-scale 
 sine and cosine                   16       magnitude at most 32767
 down-converter output             16       ``(2048 * 32767) >>> 11`` is 32767
 decimator output                  16       saturated, reached only at full-scale band edge
+export, others sum                16       saturated, reached only beyond the ADC's range
+neighbour term, corrected fb      16       saturated, as the decimator output
+cancellation products             32       16 by 16 bits
 error                             17       difference of two 16-bit samples
 scaled error, P                   19       65,535 times 1023/256
 integrator                        24       16 integer and 8 fraction bits, clamped at the limit
@@ -562,12 +701,67 @@ interpolator, the loop latency on both clk_half phases, the CORDIC, the
 search against the plant's known phase and lag (also with a reference whose
 envelope rises over the capture, where the unnormalized magnitude would pick
 ``j = 31``), the validity test on a silent and on an unrelated reference, and
-the closed loop over the plant delays and gains above. It prints one PASS or FAIL line per check and
-exits non-zero on any failure. ``--selftest-bad`` applies ``theta`` with the
-wrong sign and expects a latency of 32, so it must end in failure.
+the closed loop over the plant delays and gains above, and the carriers on
+adjacent channels. It prints one PASS or FAIL line per check and exits
+non-zero on any failure. A listed miss of the design prints a MISS line
+instead, and turns into a failure once it passes, so that its row is
+removed. ``--selftest-bad`` applies ``theta`` with the wrong sign and expects
+a latency of 32, so it must end in failure.
+
+The adjacent-carrier check runs the carriers through the plant of the
+workload (delay 31, gain 0.25, rotation 0.7 rad) with each ``PHASE`` at the
+plant's value, 200 samples in open loop and then closed. The channels are
+those of the testbench's channel set-up (channel 0 at 15.2 MHz, 25 kHz
+apart), the references are constant with magnitudes 2,400, 2,000, 2,800 and
+1,600, and the feedback and DAC amplitudes at each carrier's frequency are
+taken over two windows of 27,648 clk_dsp cycles after 1,500 closed samples.
+The expected feedback amplitude is ``|ref|/8`` and the bench's bounds are 3%
+on it, 5% on the DAC amplitude and 1% drift between the windows, with no
+output limit in the windows. Settling is the first loop sample after which
+the error, averaged over 27 samples (whole periods of the 12.8 MHz mixing
+image), stays within 5% or 1% of the reference.
+
+============================== ====== ================================= ================= ========
+channels                       GAIN   feedback amplitude (expected)     settled 5% / 1%   result
+============================== ====== ================================= ================= ========
+60, 188, 316, 444 (3.2 MHz)    256    300.0, 250.0, 350.0, 200.0        108 / 108         pass
+240, 241                       256    300.0, 250.0 (300, 250)           1,593 / never,    miss
+                                                                        limit acts
+0, 1, 2, 3                     256    231.8, 244.6, 296.5, 178.6        never, limited    miss
+0, 1, 2, 3                     128    300.5, 249.1, 349.8, 199.1        1,971 to 14,256   miss
+                                                                        / never, limited
+0, 1, 2, 3                     64     300.3, 249.0, 349.8, 199.2,       6,507 to 12,663   miss
+                                      drift up to 5.7                   / never, limited
+0, 1, 2, 3, no cancellation    256    120.0, 82.3, 72.0, 97.6           never, limited    (R1)
+============================== ====== ================================= ================= ========
+
+A training at GAIN 256 on a pseudo-random reference, started 12,000 LSB away
+from the plant's phase, writes back (bound 546 LSB, 3 degrees):
+
+========================================================== ================ ========
+case                                                       phase error      result
+========================================================== ================ ========
+channel 1 alone                                            -6 LSB           pass
+channel 240 beside 241 closed at GAIN 256                  -1,155 LSB       miss
+channel 1 beside 0, 2 and 3 closed at GAIN 64              +966 LSB         miss
+channel 1 beside 0, 2 and 3 at GAIN 64, no cancellation    +2,982 LSB       (R2)
+========================================================== ================ ========
+
+The 3.2 MHz case is unchanged by the cancellation. At 25 kHz the cancellation
+brings the amplitudes to within 0.5% of their targets, where the
+uncancelled loops reach less than half, but no adjacent case meets the
+bench's bounds, for the reasons given under Coupling of the loops. A probe
+that exported the training carrier's corrected feedback instead of zero (not
+kept in the model) wrote back a phase 9,025 LSB off, because the delayed
+feedback returns the closed neighbours' own errors into their loops.
 
 Model vectors
 -------------
+
+The vectors in ``tests/cases`` were written by the model before the neighbour
+cancellation, for the RTL that has no reference delay yet. The three-sample
+reference delay changes them, so they are written again together with the
+RTL that has it.
 
 ``model/gen_cases.py`` writes the vectors into ``tests/cases``. Every file is
 plain hexadecimal for ``$readmemh``, one word per line.

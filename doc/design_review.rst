@@ -219,10 +219,11 @@ specification and the top's RTL, and the model where the arithmetic changed.
        at a loop gain of several at that offset, both loops reach the limit
        and neither carrier reaches its level.
      - serious
-     - Open. The specification sets the fix (chapter Carrier spacing):
-       subtract the other carriers' references, each rotated by the
-       difference of the feedback NCO phases, from each loop's error. It is
-       not built, and closely spaced carriers do not settle.
+     - Open. The specification gives the neighbour cancellation bit-exactly
+       (datapath chapter, Neighbour cancellation). In the model it brings the
+       amplitudes within 0.5%, but every loop then acts on the composite
+       error and adjacent carriers still reach the output limit (chapter
+       Carrier spacing). Not built in the RTL.
      - test=adjacent (fails, listed)
    * - R2
      - The 448-sample window spans a quarter period of a neighbour 25 kHz
@@ -230,8 +231,10 @@ specification and the top's RTL, and the model where the arithmetic changed.
        the measured phase by tens of degrees, and the loop then closes on a
        wrong angle.
      - serious
-     - Open. The same cancellation applied to the captured feedback removes
-       the neighbours from the training. Not built.
+     - Open. The captured feedback is corrected, but the closed neighbours
+       suppress the training carrier's own content, and the model writes
+       back phases 966 to 1,155 LSB off against a bound of 546. Not built in
+       the RTL.
      - test=adjacent (fails, listed)
    * - R3
      - The lag search took the largest unnormalized magnitude. A reference

@@ -593,7 +593,9 @@ and lag that the last search found. The gain is written back unchanged.
 Carriers closer than 128 channels (3.2 MHz) do not settle with LOOP, GAIN and
 the plant at their nominal values, because each loop sees the other carriers
 in its own feedback. This is an open fault, since any channels may be used
-together (see Carrier spacing in the specification).
+together. The neighbour cancellation removes a closed carrier from its
+neighbours' feedback, but in the model it does not yet make adjacent carriers
+meet the testbench's bounds (see Carrier spacing in the specification).
 
 The search finds the lag only from a wideband reference. The modem should
 therefore send a training reference that fills much of the 2.7 MS/s band
@@ -984,6 +986,17 @@ lie on the carrier's north edge.
      - 16
      - clk_dsp
      - transmit sample, every clk_dsp edge
+   * - cancel_out
+     - out
+     - 16
+     - clk_dsp
+     - export ``x``, I after beat 0 and Q after beat 1, held on beats 2 and 3
+   * - cancel_in
+     - in
+     - 16
+     - clk_dsp
+     - sum of the other carriers' exports, I registered at beat 2 and Q at
+       beat 3
    * - reg_wr
      - in
      - 1
@@ -1050,6 +1063,25 @@ lie on the carrier's north edge.
      - clk_dsp
      - low in the RTL
 
+cancel_out and cancel_in form the cancellation interface (datapath chapter,
+Neighbour cancellation). They run on clk_dsp, and their beat is the clk_dsp
+edge number modulo 4 counted from the carrier's own clk_qtr edges (beat 0).
+The top registers, on every clk_dsp edge, the saturated sum of the other
+three carriers' cancel_out for each carrier and drives it on that carrier's
+cancel_in. Every carrier takes its beats from the same clk_qtr, so the sums
+need no beat of their own. The top keeps its summer at the centre of its band,
+which keeps each of the two legs within about 1.6 mm. There is no new
+top-level status, because the others sum can saturate only with the ADC
+overloaded.
+
+The ports keep to the north edge and form one group after tx_data, in the
+order cancel_out[15:0], cancel_in[15:0], followed by scan_out. With them the
+carrier has 238 ports, which at one port every 1.44 um span 341.3 um from
+9.6 um to 350.9 um. That exceeds the 330 um of the floorplan and brings the
+last port of u_carrier0 to about 4 um from the channel-table SRAM, so the pin
+pitch or the SRAM's place must change in the floorplan before the port list
+in the pin file does.
+
 A carrier register write driven on reg_wr, reg_addr and reg_wdata before
 clk_qtr edge k is registered at edge k and takes effect at edge k + 1. A
 search read driven before clk_half edge k is registered at edge k, reads the
@@ -1069,10 +1101,11 @@ the cycle.
 
    * - event
      - clk_dsp edge
-   * - reference word n (n = 0 to 511) is the reference interpolator output
-       after edge
+   * - reference word n (n = 0 to 511) is the loop filter's reference (the
+       interpolator output three loop samples earlier) after edge
      - C + 4(n + 1)
-   * - feedback word n (n = 0 to 511) is the decimator output after edge
+   * - feedback word n (n = 0 to 511) is the corrected feedback (decimator
+       output less the neighbour term) after edge
      - C + 4(L0 + n + 1)
    * - car_status[2] rises, cap_done is low
      - C + 8

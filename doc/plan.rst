@@ -503,29 +503,65 @@ down-converter's mixing image also reaches the loop (datapath chapter,
 Decimator).
 
 The requirements allow any four 25 kHz channels, adjacent ones included, so
-this is an open fault of the design and not a rule for its users. With
-carriers one channel apart, test=adjacent measures feedback amplitudes of 117
-and 143 against 300 and 250 expected, with both loops in the limit, and a
-carrier trained beside a closed neighbour one channel up writes back a phase
-about 14 to 20 degrees from the plant's. Both are listed misses of the
-testbench. Until the fix below is built, the workload run keeps its carriers
-128 channels (3.2 MHz) apart, and four carriers then span at least 9.6 MHz.
+this is an open fault of the design and not a rule for its users. The table
+above was measured on the RTL without any cancellation, and it stays true
+until the RTL below is built. With carriers one channel apart, test=adjacent
+measures feedback amplitudes of 117 and 143 against 300 and 250 expected,
+with both loops in the limit, and a carrier trained beside a closed
+neighbour one channel up writes back a phase about 14 to 20 degrees from the
+plant's. Both are listed misses of the testbench. Until the fault is closed,
+the workload run keeps its carriers 128 channels (3.2 MHz) apart, and four
+carriers then span at least 9.6 MHz.
 
 A channel filter in the feedback path cannot serve, because a filter narrow
 enough to reject a carrier 25 kHz away adds far more than the 7 clk_dsp cycles
-left in the loop latency. The fix that the specification sets instead, not
-built yet, is to take the other carriers out of each loop's error:
+left in the loop latency. We take the other carriers out of each loop's
+feedback instead, with their references (datapath chapter, Neighbour
+cancellation):
 
-* Each carrier exports its interpolated reference rotated by its own feedback
-  NCO phase, and the top sums the four.
-* Each carrier rotates that sum back by its own feedback NCO phase and
-  subtracts it, less its own reference, from its error, so that a settled
-  neighbour leaves no error at its frequency offset.
-* The same correction applies to the feedback that the capture SRAM stores,
-  so that a training sees only its own carrier's path.
-* The rotations use the NCO phase at the decimator's centre tap, with the
-  reference delayed to match, and the output headroom is derived and tested at
-  the smallest spacing.
+* Each carrier exports its reference rotated by its own feedback NCO phase,
+  taken at the decimator's centre tap, and only while its loop is closed.
+* The top sends each carrier the sum of the other three exports.
+* Each carrier rotates that sum back by its own centre-tap phase and
+  subtracts it from its decimator output. The loop filter and the feedback
+  capture SRAM both take the corrected feedback.
+* The loop's reference is delayed by three loop samples, so that both
+  rotations and the round trip through the top end on the clk_qtr edge at
+  which the decimator output is registered. The loop latency stays at 33
+  clk_dsp cycles, and two shared multipliers serve both rotations.
+
+We estimate the addition at about 1,600 cells per carrier (two 16 by 16
+Booth multipliers of about 450 cells each, 300 flops for products, phase
+holds, neighbour and result registers and the reference delay, and the
+adder, operand multiplexers and the subtraction in the decimator) and about
+400 cells at the top (four three-input 16-bit sums with their registers).
+The carrier gains 32 ports, which do not fit the 330 um of its port span at
+the present pitch (interface chapter, Carrier ports).
+
+The model implements this bit-exactly. At 3.2 MHz spacing nothing changes,
+and at 25 kHz the amplitudes come to within 0.5% of their targets where the
+uncancelled loops reach less than half. The scheme is still not sufficient:
+
+* Subtracting a neighbour's reference rather than its content leaves every
+  loop acting on the composite error of all closed carriers, so the loop gain
+  near closely spaced carriers adds up. Two carriers one channel apart reach
+  their amplitudes but the output limit still acts, and four carriers at
+  GAIN 256 stay in the limit. GAIN 128 and 64 bring the amplitudes within
+  0.5%, but the limit still acts and the drift between windows exceeds 1%.
+* A carrier in open loop exports nothing, so its closed neighbours drive its
+  content towards zero at its own frequency. A training beside one closed
+  neighbour writes back a phase 1,155 LSB (6.3 degrees) off, beside three
+  966 LSB, against the bench's 546. Without the cancellation the model gives
+  2,982 LSB.
+
+Both are listed misses of the model. Exporting a training carrier's own
+corrected feedback instead of zero made the training worse in the model
+(9,025 LSB), because the delayed feedback returns the neighbours' own errors
+into their loops. The candidates that remain, neither of them modelled yet,
+are to scale each loop's GAIN by the number of closed carriers within its
+bandwidth and damp the modes at the spacing, and to train a carrier in
+closed loop by correlating its reference against its own loop output, which
+carries the plant's phase while every carrier's export is its reference.
 
 Floorplan
 =========
