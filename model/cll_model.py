@@ -138,6 +138,9 @@ class Carrier:
         # neighbour cancellation
         self.cancel_products = (0, 0)
         self.cancel_out = 0
+        self.export_output = False  # candidate: export the loop output u, delayed and scaled, not the reference
+        self.export_lag = 16  # loop samples from u to the feedback that carries it
+        self.export_gain = 128  # forward gain K in units of 1/1024
         self.neighbour = [0, 0]
         self.neighbour_term = [0, 0]
         self.cs_hold = [(0, 0), (0, 0)]
@@ -202,8 +205,13 @@ class Carrier:
         beat = t % 4
         first, second = self.cancel_products
         result = sat(rnd(first + second, 15), 16)
-        exporting = self.mode == MODE_CLOSED
-        ref_i, ref_q = self.interp
+        if self.export_output:
+            exporting = True
+            lagged = self.trace_u[-(self.export_lag - 3)] if len(self.trace_u) > self.export_lag - 3 else (0, 0)
+            ref_i, ref_q = (rnd(lagged[0] * self.export_gain, 10), rnd(lagged[1] * self.export_gain, 10))
+        else:
+            exporting = self.mode == MODE_CLOSED
+            ref_i, ref_q = self.interp
         other_i, other_q = self.neighbour
         if beat == 3:
             self.neighbour_term[1] = result
@@ -919,7 +927,7 @@ def tone_amplitude(history, fcw_tx, first, count, step):
     return 2 * abs(np.mean(window * phases))
 
 
-def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN):
+def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN, export=None):
     carriers = []
     for channel in channels:
         carrier = Carrier()
@@ -928,6 +936,10 @@ def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN):
         carrier.phase_offset = round(expected_rotation(plant, fcw, 0)) % PHASE_CIRCLE
         carrier.mode = MODE_OPEN
         carrier.gain = gain
+        if export is not None:
+            carrier.export_output = True
+            carrier.export_lag = (33 + plant.delay) // 4
+            carrier.export_gain = export
         carriers.append(carrier)
     system = System(carriers, plant)
     system.cancel = cancel
@@ -946,10 +958,11 @@ def settling_samples(carrier, close_index, share=0.01, block=27):
     return last_miss - close_index
 
 
-def adjacent_closed(channels, magnitudes, cancel=True, gain=DEFAULT_GAIN, open_samples=200, settle_samples=1500):
+def adjacent_closed(channels, magnitudes, cancel=True, gain=DEFAULT_GAIN, export=None, open_samples=200,
+                    settle_samples=1500):
     """Four carriers closed together on constant references; feedback and DAC amplitude per carrier."""
     plant = Plant(*WORKLOAD_PLANT)
-    system, carriers = adjacent_system(channels, plant, cancel, gain)
+    system, carriers = adjacent_system(channels, plant, cancel, gain, export)
     total = open_samples + settle_samples + 2 * ADJACENT_WINDOW // 4 + 64
     references = [phasor(m, 20 + 110 * i) for i, m in enumerate(magnitudes)]
     for index, reference in enumerate(references):
@@ -971,15 +984,26 @@ def adjacent_closed(channels, magnitudes, cancel=True, gain=DEFAULT_GAIN, open_s
                                tone_amplitude(system.dac_history, carrier.fcw_tx, start, ADJACENT_WINDOW, 1)))
         settle = (settling_samples(carrier, close_index, 0.05), settling_samples(carrier, close_index, 0.01))
         rows.append((abs(complex(*reference)), amplitudes, settle, carrier.limited))
-    return rows, system.others_clipped
+    return rows, system.others_clipped, cross_components(carriers, ADJACENT_WINDOW // 4)
 
 
-def adjacent_training(train_channel, neighbour_channels, cancel=True, gain=DEFAULT_GAIN, start_offset=12000,
-                      settle_samples=1000):
+def cross_components(carriers, window, block=27):
+    """Per carrier, the rms of its loop output u about its mean (after 27-sample averages, which take out the
+    12.8 MHz mixing image) and its own level."""
+    result = []
+    for carrier in carriers:
+        u = np.array([complex(*v) for v in carrier.trace_u[-window:]])
+        blocks = u[:len(u) // block * block].reshape(-1, block).mean(axis=1)
+        result.append((math.sqrt(np.mean(abs(blocks - u.mean()) ** 2)), abs(u.mean())))
+    return result
+
+
+def adjacent_training(train_channel, neighbour_channels, cancel=True, gain=DEFAULT_GAIN, export=None,
+                      start_offset=12000, settle_samples=1000):
     """One carrier trains in open loop at GAIN 256 beside closed neighbours; returns the written-back phase error."""
     plant = Plant(*WORKLOAD_PLANT)
     channels = [train_channel] + list(neighbour_channels)
-    system, carriers = adjacent_system(channels, plant, cancel, gain)
+    system, carriers = adjacent_system(channels, plant, cancel, gain, export)
     carriers[0].gain = DEFAULT_GAIN
     length = 4096
     system.set_reference(0, training_reference(length, 2000, 11), FIRST_REFERENCE_EDGE)
@@ -1006,7 +1030,7 @@ def check_adjacent(checker):
              ((0, 1, 2, 3), True, DEFAULT_GAIN),
              ((0, 1, 2, 3), True, 128), ((0, 1, 2, 3), True, ADJACENT_GAIN), ((0, 1, 2, 3), False, DEFAULT_GAIN))
     for channels, cancel, gain in cases:
-        rows, clipped = adjacent_closed(channels, magnitudes[:len(channels)], cancel, gain)
+        rows, clipped, cross = adjacent_closed(channels, magnitudes[:len(channels)], cancel, gain)
         text = []
         good = clipped == 0
         for index, (magnitude, amplitudes, settle, limited) in enumerate(rows):
@@ -1022,13 +1046,42 @@ def check_adjacent(checker):
         line = (f"{len(channels)} carriers closed on channels {', '.join(str(c) for c in channels)} at GAIN {gain}"
                 f"{'' if cancel else ' without cancellation'}: feedback amplitude/expected, DAC amplitude/expected "
                 f"between two windows, loop samples to settle within 5%/1% (of 1500): " + "; ".join(text)
-                + f"; others sum clipped {clipped}")
+                + f"; others sum clipped {clipped}; loop output rms about its mean/own level "
+                + ", ".join(f"{c[0]:.0f}/{c[1]:.0f}" for c in cross))
         if not cancel:
             print("INFO " + line)
         elif channels[1] - channels[0] > 100:
             checker.expect(good, line)
         else:
             checker.known_miss(good, f"adjacent-{len(channels)}-gain-{gain}", line)
+
+    # Candidate fix: every carrier exports its loop output u, delayed by the loop's lag and scaled by the
+    # forward gain K (128/1024 at the nominal plant), so that the export is what it transmits.
+    for export in (128, 115, 141):
+        rows, clipped, cross = adjacent_closed((0, 1, 2, 3), magnitudes, True, DEFAULT_GAIN, export)
+        good = clipped == 0
+        text = []
+        for magnitude, amplitudes, settle, limited in rows:
+            feedback, dac = amplitudes[1]
+            drift = abs(amplitudes[1][0] - amplitudes[0][0])
+            good = good and (abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8
+                             and abs(dac - magnitude / 2) <= 0.05 * magnitude / 2
+                             and drift <= 0.01 * magnitude / 8 and not limited)
+            text.append(f"{feedback:.1f}/{magnitude / 8:.0f} drift {drift:.1f} settled {settle[0]}/{settle[1]}"
+                        f"{' limited' if limited else ''}")
+        line = (f"candidate, export u x {export}/1024 (K is 128/1024), four carriers on channels 0 to 3 at GAIN 256: "
+                + "; ".join(text) + "; loop output rms about its mean/own level "
+                + ", ".join(f"{c[0]:.0f}/{c[1]:.0f}" for c in cross))
+        if export == 128:
+            checker.expect(good, line)
+        else:
+            print("INFO " + line)
+    for channel, neighbours in ((240, (241,)), (1, (0, 2, 3))):
+        error, result = adjacent_training(channel, neighbours, True, DEFAULT_GAIN, 128)
+        checker.expect(abs(error) <= TRAINING_TOLERANCE and result.valid,
+                       f"candidate, export u x 128/1024: carrier on channel {channel} trains beside closed carriers on "
+                       f"channels {', '.join(str(c) for c in neighbours)} at GAIN 256: written-back phase "
+                       f"{error:+.0f} LSB from the plant's (bound {TRAINING_TOLERANCE}), valid {result.valid}")
 
     for channel, neighbours, cancel, gain in ((1, (), True, DEFAULT_GAIN), (240, (241,), True, DEFAULT_GAIN),
                                               (1, (0, 2, 3), True, ADJACENT_GAIN), (1, (0, 2, 3), False, ADJACENT_GAIN)):
