@@ -431,17 +431,40 @@ Coupling of the loops
 Subtracting a neighbour's reference rather than its content makes the
 corrected error of carrier ``c`` at the frequency of carrier ``k`` equal to
 ``ref_k`` less the content of ``k``, which is the error of ``k``'s own loop.
-Every loop thus acts on the composite error of all closed carriers. In the
-frame of carrier ``k`` the open-loop gain becomes
-``L(f) + sum over c of L(f + f_k - f_c)``, about ``N * L(f)`` when the
-spacing is small against the 216 kHz crossover. This costs ``20 log N`` of
-the 15 dB gain margin (12 dB for four carriers), and the other loops'
-integrators act on ``k``'s error at an offset of 25 to 75 kHz, where their
-phase is near -90 degrees, which leaves lightly damped modes at the
-spacings. A carrier that trains in open loop exports nothing, so its closed
-neighbours drive its content towards zero at its own frequency, and the
-training measures the phase of what is left. The model measures both effects
-(Model, below), and the scheme is not complete until they are removed.
+Every loop thus acts on the composite error of all closed carriers, and two
+things follow:
+
+- The loop gain near closely spaced carriers adds up, about ``N * L(f)`` in
+  the frame of each carrier when the spacing is small against the 216 kHz
+  crossover, which costs ``20 log N`` of the 15 dB gain margin.
+- Components of equal size and opposite sign in two carriers' outputs at the
+  same frequency cancel in the summer, so no loop sees them and nothing damps
+  them. After closing, two carriers one channel apart keep 4,868 rms in
+  their outputs about their settled levels (19,211 and 15,995). A probe with
+  the model (not kept) finds them at plus and minus 12.5 kHz in the two
+  carriers' frames, that is, at the frequency midway between them, where the
+  DAC carries only 21 LSB. These components take up the output limit.
+
+A carrier that trains in open loop exports nothing, so its closed neighbours
+drive its content towards zero at its own frequency, and the training
+measures the phase of what is left.
+
+The model shows that both faults go away when every carrier exports what it
+transmits instead of what it aims for: its loop output ``u``, taken the loop's
+lag earlier (the loop sample ``L`` samples before, where ``L`` is the trained
+lag ``L0 + j*``) and scaled by the forward gain ``K``. Equal and opposite
+outputs then appear in the exports and in the feedback alike, and every
+loop sees only its own error. The export needs no MODE gating, because an
+idle carrier has ``u = 0`` and a held one transmits its held ``u``. This
+export is only as good as ``K``: a gain estimate 10% off leaves the
+neighbours' loops acting on 10% of each carrier's content, and their gain at
+the spacing turns that into amplitude errors of 22 to 40%. ``K`` must then be
+known within about 1% for the bench's 3%, which needs an estimate that tracks
+the plant (for example from the training's correlation magnitude over the
+reference energy, or adapted in closed loop). The lagged ``u`` needs a delay
+line of up to 64 loop samples of 32 bits in each carrier. The specification
+keeps the reference-based export until the design review has decided on
+this.
 
 Word widths
 -----------
@@ -733,6 +756,9 @@ channels                       GAIN   feedback amplitude (expected)     settled 
 0, 1, 2, 3                     64     300.3, 249.0, 349.8, 199.2,       6,507 to 12,663   miss
                                       drift up to 5.7                   / never, limited
 0, 1, 2, 3, no cancellation    256    120.0, 82.3, 72.0, 97.6           never, limited    (R1)
+0, 1, 2, 3, export ``K * u``   256    300.6, 250.3, 349.8, 199.8        54 / 81 to 108    pass
+0, 1, 2, 3, export 0.9 K u     256    232.3, 192.6, 269.4, 154.6        never at 1%       (gain)
+0, 1, 2, 3, export 1.1 K u     256    416.5, 347.6, 489.7, 273.0        never, limited    (gain)
 ============================== ====== ================================= ================= ========
 
 A training at GAIN 256 on a pseudo-random reference, started 12,000 LSB away
@@ -745,12 +771,21 @@ channel 1 alone                                            -6 LSB           pass
 channel 240 beside 241 closed at GAIN 256                  -1,155 LSB       miss
 channel 1 beside 0, 2 and 3 closed at GAIN 64              +966 LSB         miss
 channel 1 beside 0, 2 and 3 at GAIN 64, no cancellation    +2,982 LSB       (R2)
+channel 240 beside 241, export ``K * u``                   +2 LSB           pass
+channel 1 beside 0, 2 and 3, export ``K * u``              -1 LSB           pass
 ========================================================== ================ ========
 
-The 3.2 MHz case is unchanged by the cancellation. At 25 kHz the cancellation
-brings the amplitudes to within 0.5% of their targets, where the
-uncancelled loops reach less than half, but no adjacent case meets the
-bench's bounds, for the reasons given under Coupling of the loops. A probe
+The 3.2 MHz case is unchanged by the cancellation. At 25 kHz the
+reference-based cancellation brings the amplitudes to within 0.5% of their
+targets at GAIN 128 and 64, where the uncancelled loops reach less than
+half, but no adjacent case meets the bench's bounds, for the reasons given
+under Coupling of the loops. The check also prints each loop output's rms
+about its mean (after 27-sample averages), which is 12 to 43 at 3.2 MHz,
+4,868 for two carriers one channel apart, 1,253 to 2,082 for four at GAIN 64
+and about 60 with the export of ``K * u``. The rows marked export ``K * u``
+run the candidate of Coupling of the loops with the exact ``K`` of the
+nominal plant (128/1024) and the plant's true lag of 16 samples, and the
+rows with 0.9 and 1.1 show its sensitivity to the gain estimate. A probe
 that exported the training carrier's corrected feedback instead of zero (not
 kept in the model) wrote back a phase 9,025 LSB off, because the delayed
 feedback returns the closed neighbours' own errors into their loops.

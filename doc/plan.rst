@@ -543,25 +543,30 @@ and at 25 kHz the amplitudes come to within 0.5% of their targets where the
 uncancelled loops reach less than half. The scheme is still not sufficient:
 
 * Subtracting a neighbour's reference rather than its content leaves every
-  loop acting on the composite error of all closed carriers, so the loop gain
-  near closely spaced carriers adds up. Two carriers one channel apart reach
-  their amplitudes but the output limit still acts, and four carriers at
-  GAIN 256 stay in the limit. GAIN 128 and 64 bring the amplitudes within
-  0.5%, but the limit still acts and the drift between windows exceeds 1%.
+  loop acting on the composite error of all closed carriers. The loop gain
+  near closely spaced carriers adds up, and equal and opposite components
+  of two carriers' outputs at the frequency midway between them cancel in the
+  summer, so no loop damps them. Two carriers one channel apart reach their
+  amplitudes but keep 4,868 rms of such components, and the output limit
+  acts. Four carriers at GAIN 256 stay in the limit, and GAIN 128 or 64 only
+  shrink the components.
 * A carrier in open loop exports nothing, so its closed neighbours drive its
   content towards zero at its own frequency. A training beside one closed
   neighbour writes back a phase 1,155 LSB (6.3 degrees) off, beside three
   966 LSB, against the bench's 546. Without the cancellation the model gives
   2,982 LSB.
 
-Both are listed misses of the model. Exporting a training carrier's own
-corrected feedback instead of zero made the training worse in the model
-(9,025 LSB), because the delayed feedback returns the neighbours' own errors
-into their loops. The candidates that remain, neither of them modelled yet,
-are to scale each loop's GAIN by the number of closed carriers within its
-bandwidth and damp the modes at the spacing, and to train a carrier in
-closed loop by correlating its reference against its own loop output, which
-carries the plant's phase while every carrier's export is its reference.
+Both are listed misses of the model. The smallest change that removes both
+in the model is to export what each carrier transmits rather than what it
+aims for: its loop output, delayed by the trained lag and scaled by the
+forward gain. Four carriers one channel apart then settle to within 1% in 81
+to 108 loop samples at GAIN 256, and trainings beside one and three closed
+neighbours write back phases 2 and 1 LSB off. The ports, the rotations and
+the schedule stay as above. It needs a delay line of up to 64 loop samples
+in each carrier and a gain estimate within about 1%, because a 10% error
+already moves the amplitudes by 22 to 40%. How the gain is estimated and
+tracked, and what the delay line costs, is the first question for the
+design review, and the RTL waits for its answer.
 
 Floorplan
 =========
