@@ -351,8 +351,8 @@ export                  ``xI = sat16(rnd(zI*c - zQ*s, 15))``,                   
 others sum (top)        ``O = sat16(sum of the other three exports)``            16
 neighbour term          ``NI = sat16(rnd(OI*c + OQ*s, 15))``,                    16
                         ``NQ = sat16(rnd(OQ*c - OI*s, 15))``, same ``c, s``
-corrected feedback      ``fb = sat16(rnd(-x(T-2) + 9*x(T-6) + 16*x(T-8)          16
-                        + 9*x(T-10) - x(T-14), 5) - N)``
+corrected feedback      ``fb = sat16(rnd(S, 5) - N)``, with ``S`` the             16
+                        decimator's tap sum for edge ``T``
 ======================= ======================================================== =====
 
 The corrected feedback replaces the decimator output everywhere: the loop

@@ -56,7 +56,7 @@ Closed:
 
 Open:
 
-- Carriers closer than 128 channels (3.2 MHz) do not settle, and a training beside a closed neighbour one channel away writes back a phase 14 to 20 degrees off (test=adjacent fails). The fix that the specification sets, taking the other carriers out of each loop's error and capture, is not built.
+- Carriers closer than 128 channels (3.2 MHz) do not settle, and a training beside a closed neighbour one channel away writes back a phase 14 to 20 degrees off (test=adjacent fails). The specification now gives that fix bit-exactly (datapath chapter, Neighbour cancellation) and the model implements it, but in the model it does not yet make adjacent carriers meet the testbench's bounds (six listed misses of `make model`), and a candidate change waits for the design review. It is not built in the RTL.
 - On a narrowband reference the lag search's j* scatters (test=envelope_lag fails). The normalized score stopped the run-away towards j = 31, but a constant-phase reference carries no lag.
 - While those two runs fail, sign-off can't measure coverage or mutants, and gatesim repeats the two misses on the netlists (signoff/pending).
 - Top timing at sign-off: setup inside u_search at -0.561 ns, where the flow's own extraction read -0.087 ns, so the ECO repaired against too little; one functional hold miss; shift-mode hold and output hold, which the flow never times; slew, capacitance and one clock fanout over their limits (all in signoff/pending with their figures). The next ECO round works on sign-off's parasitics.
