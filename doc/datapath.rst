@@ -335,6 +335,14 @@ no settling qualifier. A qualifier would need a threshold and a time constant,
 and the model shows that the coupling described below, not the closing
 transient, is what limits the scheme.
 
+A channel switch on one carrier opens its loop, so its export drops to zero
+at the next forward beat while the others keep running. The LOAD that clears
+its NCOs needs no action here, because the rotations take the NCO words as
+they are. Its export returns with the new channel's phase on the first
+forward beat after the loop closes again. In between, the other carriers see
+its open-loop content uncancelled, which is the training case of Coupling of
+the loops.
+
 Arithmetic
 ~~~~~~~~~~
 
