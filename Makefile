@@ -18,7 +18,7 @@ ROUTE_CORES := 8
 # The carrier's views come from its final database; CI, which stops at placement, asks for the placed one.
 CARRIER_VIEW_STAGE ?= 6_final
 
-.PHONY: all model bench bench-carrier mutants ci early signoff signoff-carrier signoff-top probes scan-sim four-state utilization flat-timing clock-skew ir-straps \
+.PHONY: all model model-study bench bench-carrier mutants ci early signoff signoff-carrier signoff-top probes scan-sim four-state utilization flat-timing clock-skew ir-straps \
         carrier-synth carrier-place carrier-cts carrier-route carrier-eco carrier-final carrier-check carrier-image carrier-abstract \
         top-synth top-place top-cts top-route top-eco top-final top-check top-image clean
 
@@ -27,6 +27,10 @@ all: carrier-place top-place
 # MODEL AND BENCH
 model:
 	python3 model/cll_model.py --check
+
+model-study:
+	python3 model/cll_model.py --study
+	python3 model/cancel_study.py
 
 tables:
 	python3 model/gen_tables.py

@@ -141,6 +141,10 @@ class Carrier:
         self.export_output = False  # candidate: export the loop output u, delayed and scaled, not the reference
         self.export_lag = 16  # loop samples from u to the feedback that carries it
         self.export_gain = 128  # forward gain K in units of 1/1024
+        self.residual_weight = None  # residual split: share of the residual in units of 1/256
+        self.residual_enable = True
+        self.own_line = [(0, 0)] * 3
+        self.trace_air = []
         self.neighbour = [0, 0]
         self.neighbour_term = [0, 0]
         self.cs_hold = [(0, 0), (0, 0)]
@@ -206,7 +210,7 @@ class Carrier:
         first, second = self.cancel_products
         result = sat(rnd(first + second, 15), 16)
         if self.export_output:
-            exporting = True
+            exporting = self.residual_weight is None or self.mode != MODE_OPEN
             lagged = self.trace_u[-(self.export_lag - 3)] if len(self.trace_u) > self.export_lag - 3 else (0, 0)
             ref_i, ref_q = (rnd(lagged[0] * self.export_gain, 10), rnd(lagged[1] * self.export_gain, 10))
         else:
@@ -223,6 +227,7 @@ class Carrier:
             cos_value, sin_value = self.cs_fb
             self.cancel_products = (ref_q * cos_value, ref_i * sin_value)
             self.cs_hold = [self.cs_fb, self.cs_hold[0]]
+            self.own_line = [(ref_i, ref_q)] + self.own_line[:2]
         elif beat == 1:
             self.cancel_out = result if exporting else 0
             cos_value, sin_value = self.cs_hold[1]
@@ -232,6 +237,24 @@ class Carrier:
             self.neighbour[0] = cancel_in
             cos_value, sin_value = self.cs_hold[1]
             self.cancel_products = (other_q * cos_value, -(other_i * sin_value))
+
+    def residual_split(self, d, term):
+        """Own model plus a share of the residual R = fb - sum of all exports, rotated back."""
+        own = self.own_line[2]
+        weight = self.residual_weight if self.residual_enable else 0
+        fb = []
+        air = []
+        for c in range(2):
+            residual = sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5), 16) - term[c]
+            air.append(sat(own[c] + residual, 16))
+
+            # An open carrier exports nothing and has no trained model, so it takes the whole residual.
+            if self.mode == MODE_OPEN:
+                fb.append(sat(residual, 16))
+            else:
+                fb.append(sat(own[c] + rnd(residual * weight, 8), 16))
+        self.trace_air.append(tuple(air))
+        return tuple(fb)
 
     def edge(self, t, fb_in, ref_valid_in, ref_in, sum_clip_in, cancel_in=0):
         half = t % 2 == 0
@@ -300,8 +323,11 @@ class Carrier:
 
             d = self.decim_line
             term = self.neighbour_term
-            self.decim = tuple(sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5) - term[c], 16)
-                               for c in range(2))
+            if self.residual_weight is None:
+                self.decim = tuple(sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5) - term[c], 16)
+                                   for c in range(2))
+            else:
+                self.decim = self.residual_split(d, term)
             self.trace_neighbour.append(tuple(term))
             self.sum_clip_port = sum_clip_in
             self.trace_interp.append(self.interp)
@@ -339,6 +365,24 @@ class Plant:
             return 0
         analog = self.gain * (dac_history[source] * math.cos(self.rotation)
                               - dacq_history[source] * math.sin(self.rotation))
+        return sat(int(math.floor(analog + 0.5)), 12)
+
+
+class CompressingPlant(Plant):
+    """Rapp model with p = 2 on the composite envelope ahead of the nominal plant."""
+
+    def __init__(self, asat, delay=7, gain=0.25, rotation=0.0):
+        super().__init__(delay, gain, rotation)
+        self.asat = asat
+
+    def adc(self, dac_history, dacq_history, t):
+        source = t - self.delay
+        if source < 0:
+            return 0
+        i_value = dac_history[source]
+        q_value = dacq_history[source]
+        factor = (1 + (math.hypot(i_value, q_value) / self.asat) ** 4) ** -0.25
+        analog = factor * self.gain * (i_value * math.cos(self.rotation) - q_value * math.sin(self.rotation))
         return sat(int(math.floor(analog + 0.5)), 12)
 
 
@@ -395,11 +439,18 @@ class System:
 
         # CANCELLATION SUMS
         exports = [c.cancel_out for c in self.carriers]
+        split = any(c.residual_weight is not None for c in self.carriers)
         others = []
         for index in range(len(self.carriers)):
-            total = sum(exports) - exports[index]
+            total = sum(exports) - (0 if split else exports[index])
             others.append(sat(total, 16) if self.cancel else 0)
             self.others_clipped += sat(total, 16) != total
+
+        # RESIDUAL ENABLE
+        if split and t % 4 == 0:
+            enable = all(c.mode != MODE_OPEN for c in self.carriers)
+            for carrier in self.carriers:
+                carrier.residual_enable = enable
 
         # CARRIERS
         for index, carrier in enumerate(self.carriers):
@@ -640,16 +691,11 @@ def latency(phase_offset):
 class Checker:
     def __init__(self):
         self.failures = 0
-        self.misses = []
+        self.misses = 0
 
-    def known_miss(self, condition, key, text):
-        """A listed miss of the design: printed as MISS while it fails, and a failure once it passes."""
-        if condition:
-            print(f"FAIL {key} now passes, so its row in the list of misses must go: {text}")
-            self.failures += 1
-        else:
-            print(f"MISS {key}: {text}")
-            self.misses.append(key)
+    def report(self, condition, text):
+        print(("MEETS " if condition else "MISSES ") + text)
+        self.misses += not condition
 
     def expect(self, condition, text):
         print(("PASS " if condition else "FAIL ") + text)
@@ -927,7 +973,7 @@ def tone_amplitude(history, fcw_tx, first, count, step):
     return 2 * abs(np.mean(window * phases))
 
 
-def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN, export=None):
+def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN, export=None, weights=None):
     carriers = []
     for channel in channels:
         carrier = Carrier()
@@ -940,6 +986,8 @@ def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN, export=None
             carrier.export_output = True
             carrier.export_lag = (33 + plant.delay) // 4
             carrier.export_gain = export
+        if weights is not None:
+            carrier.residual_weight = weights[len(carriers)]
         carriers.append(carrier)
     system = System(carriers, plant)
     system.cancel = cancel
@@ -959,10 +1007,10 @@ def settling_samples(carrier, close_index, share=0.01, block=27):
 
 
 def adjacent_closed(channels, magnitudes, cancel=True, gain=DEFAULT_GAIN, export=None, open_samples=200,
-                    settle_samples=1500):
+                    settle_samples=1500, plant=None, weights=None):
     """Four carriers closed together on constant references; feedback and DAC amplitude per carrier."""
-    plant = Plant(*WORKLOAD_PLANT)
-    system, carriers = adjacent_system(channels, plant, cancel, gain, export)
+    plant = plant or Plant(*WORKLOAD_PLANT)
+    system, carriers = adjacent_system(channels, plant, cancel, gain, export, weights)
     total = open_samples + settle_samples + 2 * ADJACENT_WINDOW // 4 + 64
     references = [phasor(m, 20 + 110 * i) for i, m in enumerate(magnitudes)]
     for index, reference in enumerate(references):
@@ -999,11 +1047,11 @@ def cross_components(carriers, window, block=27):
 
 
 def adjacent_training(train_channel, neighbour_channels, cancel=True, gain=DEFAULT_GAIN, export=None,
-                      start_offset=12000, settle_samples=1000):
+                      start_offset=12000, settle_samples=1000, plant=None, weights=None):
     """One carrier trains in open loop at GAIN 256 beside closed neighbours; returns the written-back phase error."""
-    plant = Plant(*WORKLOAD_PLANT)
+    plant = plant or Plant(*WORKLOAD_PLANT)
     channels = [train_channel] + list(neighbour_channels)
-    system, carriers = adjacent_system(channels, plant, cancel, gain, export)
+    system, carriers = adjacent_system(channels, plant, cancel, gain, export, weights)
     carriers[0].gain = DEFAULT_GAIN
     length = 4096
     system.set_reference(0, training_reference(length, 2000, 11), FIRST_REFERENCE_EDGE)
@@ -1024,7 +1072,46 @@ def adjacent_training(train_channel, neighbour_channels, cancel=True, gain=DEFAU
     return phase_error(written, wanted), result
 
 
-def check_adjacent(checker):
+RESIDUAL_TOLERANCE = 180  # written-back phase beside closed neighbours, about 1 degree
+
+
+def residual_weights(channels):
+    """256 over the number of carriers within 4 channels (100 kHz), the carrier itself included."""
+    return [round(256 / sum(abs(other - own) <= 4 for other in channels)) for own in channels]
+
+
+def check_residual_split(checker, bad):
+    magnitudes = (2400, 2000, 2800, 1600)
+    for channels, asat in (((0, 1, 2, 3), None), ((0, 1, 2, 3), 6000), ((60, 188, 316, 444), 6000)):
+        plant = Plant(*WORKLOAD_PLANT) if asat is None else CompressingPlant(asat, *WORKLOAD_PLANT)
+        weights = residual_weights(channels)
+
+        # The transmit-export weights: over-correction by four under compression.
+        if bad:
+            weights = [256] * len(channels)
+        rows, clipped, _ = adjacent_closed(channels, magnitudes, True, DEFAULT_GAIN, 128, plant=plant, weights=weights)
+        good = clipped == 0
+        text = []
+        for magnitude, amplitudes, settle, limited in rows:
+            feedback = amplitudes[1][0]
+            drift = abs(amplitudes[1][0] - amplitudes[0][0])
+            good = (good and abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8 and drift <= 0.01 * magnitude / 8
+                    and not limited)
+            text.append(f"{feedback:.1f}/{magnitude / 8:.0f} drift {drift:.1f}{' limited' if limited else ''}")
+        checker.expect(good, f"residual split, weights {', '.join(str(w) for w in weights)} of 256, channels "
+                             f"{', '.join(str(c) for c in channels)}, {'linear plant' if asat is None else f'Rapp PA Asat {asat}'}: "
+                             f"ADC tone amplitude/expected " + "; ".join(text) + f"; others sum clipped {clipped}")
+
+    for channel, neighbours in ((1, ()), (240, (241,)), (1, (0, 2, 3))):
+        channels = (channel,) + neighbours
+        error, result = adjacent_training(channel, neighbours, True, DEFAULT_GAIN, 128, weights=residual_weights(channels))
+        checker.expect(abs(error) <= RESIDUAL_TOLERANCE and result.valid,
+                       f"residual split: carrier on channel {channel} trains "
+                       f"{'beside closed carriers on channels ' + ', '.join(str(c) for c in neighbours) if neighbours else 'alone'}: written-back phase {error:+.0f} LSB from the plant's "
+                       f"(bound {RESIDUAL_TOLERANCE}), valid {result.valid}")
+
+
+def study_adjacent(checker):
     magnitudes = (2400, 2000, 2800, 1600)
     cases = (((60, 188, 316, 444), True, DEFAULT_GAIN), ((240, 241), True, DEFAULT_GAIN),
              ((0, 1, 2, 3), True, DEFAULT_GAIN),
@@ -1048,12 +1135,10 @@ def check_adjacent(checker):
                 f"between two windows, loop samples to settle within 5%/1% (of 1500): " + "; ".join(text)
                 + f"; others sum clipped {clipped}; loop output rms about its mean/own level "
                 + ", ".join(f"{c[0]:.0f}/{c[1]:.0f}" for c in cross))
-        if not cancel:
-            print("INFO " + line)
-        elif channels[1] - channels[0] > 100:
-            checker.expect(good, line)
+        if cancel:
+            checker.report(good, line)
         else:
-            checker.known_miss(good, f"adjacent-{len(channels)}-gain-{gain}", line)
+            print("INFO " + line)
 
     # Candidate fix: every carrier exports its loop output u, delayed by the loop's lag and scaled by the
     # forward gain K (128/1024 at the nominal plant), so that the export is what it transmits.
@@ -1072,13 +1157,10 @@ def check_adjacent(checker):
         line = (f"candidate, export u x {export}/1024 (K is 128/1024), four carriers on channels 0 to 3 at GAIN 256: "
                 + "; ".join(text) + "; loop output rms about its mean/own level "
                 + ", ".join(f"{c[0]:.0f}/{c[1]:.0f}" for c in cross))
-        if export == 128:
-            checker.expect(good, line)
-        else:
-            print("INFO " + line)
+        checker.report(good, line)
     for channel, neighbours in ((240, (241,)), (1, (0, 2, 3))):
         error, result = adjacent_training(channel, neighbours, True, DEFAULT_GAIN, 128)
-        checker.expect(abs(error) <= TRAINING_TOLERANCE and result.valid,
+        checker.report(abs(error) <= TRAINING_TOLERANCE and result.valid,
                        f"candidate, export u x 128/1024: carrier on channel {channel} trains beside closed carriers on "
                        f"channels {', '.join(str(c) for c in neighbours)} at GAIN 256: written-back phase "
                        f"{error:+.0f} LSB from the plant's (bound {TRAINING_TOLERANCE}), valid {result.valid}")
@@ -1092,42 +1174,43 @@ def check_adjacent(checker):
                 f"{'' if cancel else ' without cancellation'}: written-back phase {error:+.0f} LSB from the plant's "
                 f"(bound {TRAINING_TOLERANCE}), valid {result.valid}, normalized correlation "
                 f"{normalized_correlation(result):.3f}")
-        if not cancel:
-            print("INFO " + line)
-        elif neighbours:
-            checker.known_miss(abs(error) <= TRAINING_TOLERANCE and result.valid,
-                               f"adjacent-training-{len(neighbours)}", line)
+        if cancel:
+            checker.report(abs(error) <= TRAINING_TOLERANCE and result.valid, line)
         else:
-            checker.expect(abs(error) <= TRAINING_TOLERANCE and result.valid, line)
+            print("INFO " + line)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--study", action="store_true",
+                        help="earlier cancellation schemes against the adjacent-carrier bounds; reports, checks nothing")
     parser.add_argument("--selftest-bad", action="store_true",
                         help="apply theta with the wrong sign and expect a latency of 32; the check must fail")
     args = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-    if not (args.check or args.selftest_bad):
+    if not (args.check or args.study or args.selftest_bad):
         parser.print_help()
         return 2
 
     checker = Checker()
+    if args.study:
+        study_adjacent(checker)
+        print(f"STUDY DONE: {checker.misses} cases miss the bounds")
+        return 0
+
     check_tables(checker, root)
     check_reference_interpolator(checker)
     check_latency(checker, args.selftest_bad)
     check_cordic(checker)
     check_search(checker, args.selftest_bad)
     check_closed_loop(checker, args.selftest_bad)
-    check_adjacent(checker)
+    check_residual_split(checker, args.selftest_bad)
 
     if checker.failures:
         print(f"MODEL CHECK FAILED: {checker.failures} failures")
         return 1
-    if checker.misses:
-        print(f"MODEL CHECK PASSED with {len(checker.misses)} listed misses: {', '.join(checker.misses)}")
-        return 0
     print("MODEL CHECK PASSED")
     return 0
 
