@@ -21,7 +21,7 @@ def new_plant(asat):
     return cm.CompressingPlant(asat, *cm.WORKLOAD_PLANT)
 
 
-def build(channels, scheme, asat=None, weights=None, gains=None, lags=None, gain=cm.DEFAULT_GAIN):
+def build(channels, scheme, asat=None, weights=None, gains=None, lags=None, gain=cm.DEFAULT_GAIN, phases=None):
     plant = new_plant(asat)
     cancel = scheme != "plain"
     export = NOMINAL_K if scheme in ("transmit", "split") else None
@@ -33,6 +33,8 @@ def build(channels, scheme, asat=None, weights=None, gains=None, lags=None, gain
             carrier.export_gain = gains[index]
         if lags and index in lags:
             carrier.export_lag += lags[index]
+        if phases and index in phases:
+            carrier.phase_offset = (carrier.phase_offset + phases[index]) % cm.PHASE_CIRCLE
     return system, carriers
 
 
@@ -56,10 +58,10 @@ def settled(carrier, close_index, share, block=27):
 
 
 def constant(channels, scheme, asat=None, weights=None, gains=None, lags=None, hold=None, gain=cm.DEFAULT_GAIN,
-             settle_samples=1500):
+             settle_samples=1500, phases=None):
     """Carriers closed together on constant references; air amplitude per carrier in the last window."""
     window = cm.ADJACENT_WINDOW
-    system, carriers = build(channels, scheme, asat, weights, gains, lags, gain)
+    system, carriers = build(channels, scheme, asat, weights, gains, lags, gain, phases)
     total = 200 + 2 * settle_samples + 2 * window // 4 + 64
     references = [cm.phasor(m, 20 + 110 * i) for i, m in enumerate(MAGNITUDES[:len(channels)])]
     for index, reference in enumerate(references):
@@ -145,6 +147,24 @@ def training(channel, neighbours, scheme, asat=None, weights=None, trainee_gain=
             "limited": [c.limited for c in carriers[1:]]}
 
 
+def lag_match(samples=1500):
+    """One carrier alone at share 1 on a modulated reference: 27-sample block mean of fb - K u, by lag."""
+    system, carriers = build((0,), "split", None, [256])
+    carrier = carriers[0]
+    system.set_reference(0, cm.channel_reference(3000, 2400, 50), cm.FIRST_REFERENCE_EDGE)
+    system.run(4 * 200)
+    carrier.mode = cm.MODE_CLOSED
+    system.run(4 * samples)
+    feedback = np.array([complex(*v) for v in carrier.trace_air])
+    u = np.array([complex(*v) for v in carrier.trace_u])
+    index = np.arange(len(feedback) - 1080, len(feedback))
+    rows = []
+    for lag in range(carrier.export_lag - 2, carrier.export_lag + 3):
+        blocks = (feedback[index] - u[index + 1 - lag] * carrier.export_gain / 1024).reshape(-1, 27).mean(axis=1)
+        rows.append(f"L {lag}: {np.sqrt(np.mean(abs(blocks) ** 2)):.2f}")
+    return rows
+
+
 def switch(scheme, weights=None, new_channel=5):
     """Carrier 1 leaves channel 1 for another in open loop; the other three carriers' own-content error."""
     system, carriers = build(CLOSE, scheme, None, weights)
@@ -214,6 +234,18 @@ def cases():
     add("3b", "split by spacing, Asat 6000, channels 0,1,128,129", constant, pairs, "split", 6000,
         split_weights(pairs))
 
+    # 3d one share for all four, 200 to 800 kHz apart
+    for spacing in (8, 16, 32):
+        channels = tuple(spacing * i for i in range(4))
+        for weight in (96, 128, 192, 320):
+            add("3d", f"split {weight}/256, Asat 6000, spacing {spacing}", constant, channels, "split", 6000,
+                [weight] * 4)
+
+    # 3c three carriers within 100 kHz
+    cluster = (0, 1, 2, 128)
+    add("3c", "split by spacing, Asat 6000, channels 0,1,2,128", constant, cluster, "split", 6000, split_weights(cluster))
+    add("3c", "split 1/3, Asat 6000, channels 0,1,2,128", constant, cluster, "split", 6000, [85, 85, 85, 256])
+
     # 4 K errors
     for k in (130, 134, 141):
         error = 100 * (k / NOMINAL_K - 1)
@@ -230,6 +262,14 @@ def cases():
         add(5, f"transmit, lag +{lag} on all", constant, CLOSE, "transmit", None, None, None, {i: lag for i in range(4)})
     add(5, "split, lag +10 on all, Asat 6000", constant, CLOSE, "split", 6000, None, None, {i: 10 for i in range(4)})
     add(5, "split, lag +20 on all", constant, CLOSE, "split", None, None, None, {i: 20 for i in range(4)})
+
+    # 5a written-back phase errors
+    for error in (182, 546, 2000):
+        offsets = {i: error * (1 if i % 2 else -1) for i in range(4)}
+        add("5a", f"split, PHASE off +-{error} LSB on all", constant, CLOSE, "split", phases=offsets)
+        add("5a", f"transmit, PHASE off +-{error} LSB on all", constant, CLOSE, "transmit", phases=offsets)
+    add("5a", "split, PHASE off +-546 LSB on all, Asat 6000", constant, CLOSE, "split", 6000,
+        phases={i: 546 * (1 if i % 2 else -1) for i in range(4)})
 
     # 6 neighbour held, open, switching
     for mode, name in ((cm.MODE_HOLD, "hold"), (cm.MODE_OPEN, "open")):
@@ -315,6 +355,9 @@ def main():
             runs = pool.map(run_modulated, modulated_cases())
     if args.group and "mod" not in args.group:
         return 0
+
+    print("lag, one carrier at share 1, rms of the 27-sample block mean of fb - K u[n + 1 - L] (model's L is 16): "
+          + ", ".join(lag_match()), flush=True)
 
     for scheme in ("split", "transmit"):
         base = next(r for s, l, r in runs if s == scheme and l == "correct")

@@ -1076,8 +1076,9 @@ RESIDUAL_TOLERANCE = 180  # written-back phase beside closed neighbours, about 1
 
 
 def residual_weights(channels):
-    """256 over the number of carriers within 4 channels (100 kHz), the carrier itself included."""
-    return [round(256 / sum(abs(other - own) <= 4 for other in channels)) for own in channels]
+    """1, 1/2 or 1/4 in units of 1/256 for one, two, or three and four carriers within 4 channels (100 kHz)."""
+    shares = {1: 256, 2: 128, 3: 64, 4: 64}
+    return [shares[sum(abs(other - own) <= 4 for other in channels)] for own in channels]
 
 
 def check_residual_split(checker, bad):
