@@ -311,168 +311,221 @@ Neighbour cancellation
 ----------------------
 
 Every carrier's down-converter sees the whole ADC signal, so the other
-carriers reach its error unless they are taken out. Each carrier therefore
-exports its reference rotated into the ADC frame, ``x = ref * exp(j*theta)``,
-where ``theta`` is the feedback NCO phase that its down-converter used for the
-decimator's centre tap. The top forms for each carrier ``c`` the sum ``O`` of
-the other three exports. Carrier ``c`` rotates ``O`` back by its own centre-tap
-phase and subtracts it from its decimator output. A closed and settled carrier
-``k`` appears in the feedback of carrier ``c`` as
-``ref_k * exp(j*(theta_k - theta_c))``, with both phases taken at the same
-clk_half edge, which is exactly the term that is subtracted. The plant's
-rotation drops out, because ``theta_k`` already contains the trained ``PHASE``
-of carrier ``k``.
+carriers reach its error unless they are taken out. We take them out with a
+residual split. Each carrier keeps a model of what it transmits,
+``v = K * u(n - L)``: its loop output ``u`` from ``L`` loop samples before,
+scaled by its forward gain ``K``. It exports ``v`` rotated into the ADC frame,
+``x = v * exp(j*theta)``, where ``theta`` is the feedback NCO phase that its
+down-converter used for the decimator's centre tap. The top sums all four
+exports into ``S_x``. Each carrier rotates ``S_x`` back by its own centre-tap
+phase, which gives ``N``, and forms its corrected feedback as
 
-The top sends the sum of the other three rather than the sum of all four.
-The carrier's own term then never enters its correction, so it needs no
-delayed copy of its export and leaves no rounding residue of two rotations.
+    ``fb = v + w * (d - N)``
 
-A carrier exports ``x = 0`` unless its MODE register holds closed loop. In
-idle, open loop, hold and reset its content in the ADC is not its reference
-(in open loop it is ``K * GAIN/256 * ref`` turned by the untrained phase), so
-no estimate is better than a wrong one. The export follows MODE at once, with
-no settling qualifier. A qualifier would need a threshold and a time constant,
-and the model shows that the coupling described below, not the closing
-transient, is what limits the scheme.
+with ``d`` its decimator output and ``w`` its share of the residual
+``R = d - N``. ``R`` is the part of the ADC signal that no carrier's model
+explains: the PA's distortion and the errors of every ``K``, ``L`` and
+``PHASE``. With a linear plant and exact models ``R`` is zero and every loop
+sees only its own model, so the loops do not couple. Otherwise the residual
+is corrected once in all, because the shares of the loops that have gain at
+a frequency add up to one there.
 
-A channel switch on one carrier opens its loop, so its export drops to zero
-at the next forward beat while the others keep running. The LOAD that clears
-its NCOs needs no action here, because the rotations take the NCO words as
-they are. Its export returns with the new channel's phase on the first
-forward beat after the loop closes again. In between, the other carriers see
-its open-loop content uncancelled, which is the training case of Coupling of
-the loops.
+Residual share
+~~~~~~~~~~~~~~
+
+A loop corrects the residual only within its own bandwidth (crossover about
+216 kHz). Carriers within 100 kHz of each other see the same residual, and
+carriers far apart see only their own. The share of carrier ``c`` therefore
+depends on the number ``n`` of carriers within 4 channels (100 kHz) of it,
+itself included:
+
+=================== ============ =============
+``n``               share ``w``  CANCEL[1:0]
+=================== ============ =============
+1                   1            0
+2                   1/2          1
+3 or 4              1/4          2
+residual off        0            3
+=================== ============ =============
+
+The host writes the share with each channel plan. Three carriers within
+100 kHz take 1/4, which corrects three quarters of their residual. The model
+gives -0.1% to -1.0% on channels 0, 1, 2 at 0.5 dB compression with 1/4 and
+-0.1% with 1/3, so the simpler shift is kept.
+
+Gating
+~~~~~~
+
+A carrier exports its model in every mode except open loop. An idle carrier
+has ``u = 0``, and a held one transmits its held ``u``, which its model
+follows. In open loop the carrier's ``PHASE``, ``K`` and ``L`` are not yet
+trained, so it exports zero. While any carrier is in open loop the top holds
+``cancel_en`` low, and every closed carrier then uses ``w = 0`` and runs on its
+own model alone. Its transmitted signal stays right to the accuracy of its
+model, and it neither disturbs nor follows the open carrier. The open
+carrier's own corrected feedback is ``d - N``, which removes the other
+carriers' models and leaves its own content for the capture.
+
+A channel switch opens the carrier's loop, so the same rule covers it. The
+LOAD that clears its NCOs needs no action here, because the rotations take
+the NCO words as they are.
+
+``K`` and ``L``
+~~~~~~~~~~~~~~~
+
+``K`` and ``L`` come from each valid training and are written in the upper
+half of the PHASE register at the APPLY step, in the same write as the phase
+(chapter Ports and registers, Channel switch):
+
+* ``L = L0 + j*``, clamped to 1 to 32, so that the loop output registered
+  ``L - 1`` clk_qtr cycles before the decimator output is the one that the
+  decimator output carries through the centre taps.
+* ``K = |acc(j*)| * 256 / (E_ref * GAIN)`` in units of 1/1024, with
+  ``acc(j*)`` the best lag's correlation and ``E_ref`` the reference energy
+  that the search already forms. The CORDIC gives ``|acc(j*)|`` times its
+  gain, which the divider's constant takes out.
+
+An invalid training leaves ``K`` and ``L`` as they were. The residual split tolerates
+``K`` 10% off, ``L`` 10 samples off and ``PHASE`` 546 LSB off (chapter
+Carrier spacing), so a stale value from the last channel is not a hazard.
 
 Arithmetic
 ~~~~~~~~~~
 
 For the loop sample that the loop filter reads after clk_qtr edge ``T``, with
-``z`` the reference interpolator output after edge ``T - 12`` and ``c``, ``s``
-the feedback NCO cosine and sine after clk_half edge ``T - 10``:
+``c``, ``s`` the feedback NCO cosine and sine after clk_half edge ``T - 10``
+and ``u[e]`` the loop output registered at clk_qtr edge ``e``:
 
 ======================= ======================================================== =====
 quantity                rule                                                     width
 ======================= ======================================================== =====
-export                  ``xI = sat16(rnd(zI*c - zQ*s, 15))``,                    16
-                        ``xQ = sat16(rnd(zI*s + zQ*c, 15))``, 0 unless MODE
-                        is closed loop
-others sum (top)        ``O = sat16(sum of the other three exports)``            16
-neighbour term          ``NI = sat16(rnd(OI*c + OQ*s, 15))``,                    16
-                        ``NQ = sat16(rnd(OQ*c - OI*s, 15))``, same ``c, s``
-corrected feedback      ``fb = sat16(rnd(S, 5) - N)``, with ``S`` the             16
-                        decimator's tap sum for edge ``T``
+model                   ``vI = rnd(K * u[T - 4(L - 1)]I, 10)``, same for Q       16
+export                  ``xI = sat16(rnd(vI*c - vQ*s, 15))``,                    16
+                        ``xQ = sat16(rnd(vI*s + vQ*c, 15))``, 0 in open loop
+exports sum (top)       ``S_x = sat16(sum of the four exports)``                 16
+back rotation           ``NI = sat16(rnd(S_xI*c + S_xQ*s, 15))``,                16
+                        ``NQ = sat16(rnd(S_xQ*c - S_xI*s, 15))``, same ``c, s``
+residual                ``R = sat16(rnd(D, 5)) - N``, with ``D`` the decimator's  17
+                        tap sum for edge ``T``
+corrected feedback      ``fb = sat16(v + rnd(R, k))`` for CANCEL share ``k`` of   16
+                        0 to 2 and ``cancel_en`` high, ``sat16(v)`` for share 3
+                        or ``cancel_en`` low, ``sat16(R)`` in open loop
 ======================= ======================================================== =====
 
 The corrected feedback replaces the decimator output everywhere: the loop
-filter's error and the feedback capture SRAM both take it, so a training sees
-only its own carrier and the closed neighbours' residue. It keeps a single
-saturation, and with ``N = 0`` it equals the decimator rule above.
+filter's error and the feedback capture SRAM both take it.
 
-The loop filter's reference is delayed by three loop samples: two clk_qtr
-registers follow the interpolator output, and the reference register after
-edge ``T`` holds the interpolator output after edge ``T - 12``. The reference
-capture SRAM and the open-loop output take the same delayed reference, so the
-lag between the two captures and every loop figure are unchanged. The delay
-gives the rotations their start before the centre-tap sample reaches the
-decimator output.
+On a single carrier with a 25 kHz modulated reference, the 27-sample block
+mean of ``d - v`` is smallest one loop sample earlier than this rule (0.73
+against 0.96 LSB rms), so the rule may be one sample late. The lag cases of
+the study show that one sample changes no amplitude by more than 0.1%, and
+the rule stays as the model has it.
+
+The loop filter's reference is delayed by three loop samples, as the
+reference-based export needed. The model still applies the delay. The
+export now starts from the delay line, which can be read early, so the delay
+can go with the RTL change together with the model's.
 
 Schedule
 ~~~~~~~~
 
-Two 16 by 16 multipliers, one register pair for their products and one
-adder with rounding and saturation serve both rotations. They take one
-product pair on each clk_dsp edge, named by its beat (the edge number modulo
-4, 0 on clk_qtr edges). Both multipliers take the NCO's Booth digits as
-multiplier, so the cosine and the minus-sine words need no conversion.
+Two 16 by 16 multipliers, one register pair for their products and one adder
+with rounding and saturation serve both rotations. A third multiplier, 16 by
+10 bits, forms ``v`` from the delay line. Both rotation multipliers take the
+NCO's Booth digits as multiplier.
 
 ========== ===== ================================================================
 edge       beat  registers loaded for loop sample ``T``
 ========== ===== ================================================================
-``T - 10``       feedback NCO cosine and sine of the centre tap (clk_half)
-``T - 9``  3     products ``zI*c``, ``-zQ*s``
-``T - 8``  0     ``cancel_out = xI``, products ``zQ*c``, ``zI*s``, phase hold 1
-                 takes the NCO words (clk_qtr)
-``T - 7``  1     ``cancel_out = xQ``, the top's others register takes ``OI``
-``T - 6``  2     the top's others register takes ``OQ``, the carrier's
-                 neighbour I register takes ``OI`` from ``cancel_in``
-``T - 5``  3     neighbour Q register takes ``OQ``
-``T - 4``  0     phase hold 2 takes phase hold 1 (clk_qtr)
-``T - 3``  1     products ``OI*c``, ``OQ*s`` with phase hold 2
-``T - 2``  2     ``NI``, products ``OQ*c``, ``-OI*s``
+``T - 11`` 1     ``vI`` from the delay line word and K
+``T - 10`` 2     ``vQ``, feedback NCO cosine and sine of the centre tap (clk_half)
+``T - 9``  3     products ``vI*c``, ``-vQ*s``
+``T - 8``  0     ``cancel_out = xI``, products ``vQ*c``, ``vI*s``, phase hold 1
+                 and own hold 1 take the NCO words and ``v`` (clk_qtr)
+``T - 7``  1     ``cancel_out = xQ``, the top's sum register takes ``S_xI``
+``T - 6``  2     the top's sum register takes ``S_xQ``, the carrier's
+                 sum I register takes ``S_xI`` from ``cancel_in``
+``T - 5``  3     sum Q register takes ``S_xQ``
+``T - 4``  0     phase hold 2 and own hold 2 take hold 1 (clk_qtr)
+``T - 3``  1     products ``S_xI*c``, ``S_xQ*s`` with phase hold 2
+``T - 2``  2     ``NI``, products ``S_xQ*c``, ``-S_xI*s``
 ``T - 1``  3     ``NQ``
 ``T``      0     corrected feedback (the decimator output register)
 ========== ===== ================================================================
 
-Every carrier takes the same beats from its own clk_qtr phase, and all NCOs
-run on one clk_half, so the top's summer needs no beat of its own and every
-``theta_k`` in one sum belongs to the same clk_half edge. The forward beats
-(3 and 0) and the backward beats (1 and 2) of successive samples interleave
-without conflict. ``cancel_out`` holds ``xQ`` on beats 2 and 3.
+The corrected feedback adds ``v`` from own hold 2, the shifted residual and
+the rounding in the cycle of the decimator output register. Its inputs are
+clk_half registers (one clk_half cycle) and the ``N`` and hold registers (one
+clk_dsp cycle for a carry-save stage, a 17-bit adder and the saturation). The
+loop latency stays 33 clk_dsp cycles.
 
-The ADC-to-DAC path keeps its registers. The subtraction sits in the cycle of
-the decimator output register, whose inputs are clk_half registers (one
-clk_half cycle) and the ``N`` registers (one clk_dsp cycle for a 17-bit
-subtraction and the saturation), so the loop latency stays 33 clk_dsp cycles
-and the error and update still complete in one clk_qtr cycle. The reference
-delay adds 12 clk_dsp cycles from the modem to the DAC, outside the loop.
+Delay line
+~~~~~~~~~~
+
+The line holds 32 words of ``u`` (16 bits I and 16 bits Q) in flops behind a
+clock-gate wrapper enabled once per clk_qtr cycle, with a 32-to-1 read
+multiplexer at ``L``. 32 words cover a plant delay of up to 95 clk_dsp cycles,
+and a larger ``L`` reads the last word. An SRAM was rejected, because the capture
+SRAMs are overwritten by every capture and a third SRAM per carrier would
+change the macro count. The full 64 words, as ``L0`` allows, would cost about
+6,000 cells per carrier.
+
+Ports and cost
+~~~~~~~~~~~~~~
+
+============ ===== ===== ======== =====================================================
+port         dir   width clock    notes
+============ ===== ===== ======== =====================================================
+cancel_out   out   16    clk_dsp  export ``x``, I after beat 0 and Q after beat 1
+cancel_in    in    16    clk_dsp  ``S_x``, the sum of all four exports, I at beat 2,
+                                  Q at beat 3
+cancel_en    in    1     clk_qtr  low while any carrier is in open loop
+============ ===== ===== ======== =====================================================
+
+``K`` and ``L`` sit in PHASE[25:16] and PHASE[31:26], and the share in
+CANCEL[1:0] (carrier register 8). The sequencer writes ``K`` and ``L``, the
+host writes the share, and all three read back through the top's copy. The top forms one
+four-input sum instead of four three-input sums, so every carrier gets the
+same ``cancel_in``.
+
+We estimate the cost per carrier at about 5,300 cells: the two rotation
+multipliers and their registers (about 1,600), the delay line (1,024 flops
+and its multiplexer, about 3,200), the ``K`` multiplier (about 300), and the
+holds and the three-input sum (about 200). The top gains about 650 cells for
+the sum, ``cancel_en`` and the divider for ``K``. The carrier port count
+rises from 206 to 239, which exceeds the 330 um span at 1.44 um (chapter
+Floorplan). The cancellation and register groups go at two tracks (0.96 um),
+which gives 174 x 1.44 + 64 x 0.96 = 312.0 um. Pin access at that pitch has
+not been checked.
 
 Headroom
 ~~~~~~~~
 
-``|x|`` is at most ``|ref| * 32767/32768``, so the export saturates only for a
-reference beyond magnitude 32767. At the closest spacing the neighbours'
-envelopes stay aligned for up to a beat period of 40 us, so the sums are
-derived for aligned peaks. A closed carrier at the output limit has
-``|ref| = 23170 * K``, 2,896 at the nominal plant, so three aligned neighbours
-give ``|O|`` up to 8,688 and four carriers put 1,448 of the ADC's 2,047 on its
-input. ``O`` reaches 32,767 only when three neighbours' references add up to
-twice the ADC's full scale (baseband 16,376), so its saturation can only
-coincide with an ADC overload. The corrected feedback is the carrier's own
-content and stays within the decimator's range. At the DAC four aligned
-carriers at the limit give ``4 * 23170 / 16 = 5,793``, inside the 8,191 of
-the summer. The model counts every saturation of ``O`` and finds none in its
-adjacent-carrier runs.
+``|v| <= K * 23170``, so ``|x|`` is 2,896 at the nominal ``K`` of 128/1024
+and four carriers at the limit together give ``|S_x|`` up to 11,585. ``S_x``
+saturates only for ``K`` above 363/1024 with all four at the limit. The
+residual holds distortion and model errors and stays well inside 17 bits.
+At the DAC four aligned carriers at the limit give ``4 * 23170 / 16 = 5,793``,
+inside the 8,191 of the summer. The model counts every saturation of ``S_x``
+and finds none in the study.
 
-Coupling of the loops
-~~~~~~~~~~~~~~~~~~~~~
+Earlier schemes
+~~~~~~~~~~~~~~~
 
-Subtracting a neighbour's reference rather than its content makes the
-corrected error of carrier ``c`` at the frequency of carrier ``k`` equal to
-``ref_k`` less the content of ``k``, which is the error of ``k``'s own loop.
-Every loop thus acts on the composite error of all closed carriers, and two
-things follow:
+Two schemes came before the residual split. Both are kept in the model
+(``--study``) and their figures are in the chapter Carrier spacing.
 
-- The loop gain near closely spaced carriers adds up, about ``N * L(f)`` in
-  the frame of each carrier when the spacing is small against the 216 kHz
-  crossover, which costs ``20 log N`` of the 15 dB gain margin.
-- Components of equal size and opposite sign in two carriers' outputs at the
-  same frequency cancel in the summer, so no loop sees them and nothing damps
-  them. After closing, two carriers one channel apart keep 4,868 rms in
-  their outputs about their settled levels (19,211 and 15,995). A probe with
-  the model (not kept) finds them at plus and minus 12.5 kHz in the two
-  carriers' frames, that is, at the frequency midway between them, where the
-  DAC carries only 21 LSB. These components take up the output limit.
-
-A carrier that trains in open loop exports nothing, so its closed neighbours
-drive its content towards zero at its own frequency, and the training
-measures the phase of what is left.
-
-The model shows that both faults go away when every carrier exports what it
-transmits instead of what it aims for: its loop output ``u``, taken the loop's
-lag earlier (the loop sample ``L`` samples before, where ``L`` is the trained
-lag ``L0 + j*``) and scaled by the forward gain ``K``. Equal and opposite
-outputs then appear in the exports and in the feedback alike, and every
-loop sees only its own error. The export needs no MODE gating, because an
-idle carrier has ``u = 0`` and a held one transmits its held ``u``. This
-export is only as good as ``K``: a gain estimate 10% off leaves the
-neighbours' loops acting on 10% of each carrier's content, and their gain at
-the spacing turns that into amplitude errors of 22 to 40%. ``K`` must then be
-known within about 1% for the bench's 3%, which needs an estimate that tracks
-the plant (for example from the training's correlation magnitude over the
-reference energy, or adapted in closed loop). The lagged ``u`` needs a delay
-line of up to 64 loop samples of 32 bits in each carrier. The specification
-keeps the reference-based export until the design review has decided on
-this.
+* Reference export. Each carrier exported its reference, and each loop took
+  out the sum of the other three. Every loop then acts on the composite
+  error of all closed carriers. The loop gain near closely spaced carriers
+  adds up, and equal and opposite components midway between two carriers
+  cancel in the summer, so no loop damps them and they use up the output
+  limit.
+* Transmit export. Each carrier exported ``v`` as above, and each loop took
+  out the other three. Every loop then corrects the whole residual, so the
+  residual is corrected ``N`` times. Under compression the air carries
+  ``sum(ref) - (N - 1) * D``, a ``K`` error appears ``N - 1`` times in its
+  carrier, and a lag error of 10 samples makes the loops unstable.
 
 Word widths
 -----------
@@ -485,8 +538,9 @@ reference interpolator output     16       saturated, overshoot of a full-scale 
 sine and cosine                   16       magnitude at most 32767
 down-converter output             16       ``(2048 * 32767) >>> 11`` is 32767
 decimator output                  16       saturated, reached only at full-scale band edge
-export, others sum                16       saturated, reached only beyond the ADC's range
-neighbour term, corrected fb      16       saturated, as the decimator output
+model, export, exports sum        16       saturated, reached only for K above 363/1024
+back rotation, corrected fb       16       saturated, as the decimator output
+residual                          17       difference of two 16-bit samples
 cancellation products             32       16 by 16 bits
 error                             17       difference of two 16-bit samples
 scaled error, P                   19       65,535 times 1023/256

@@ -219,11 +219,12 @@ specification and the top's RTL, and the model where the arithmetic changed.
        at a loop gain of several at that offset, both loops reach the limit
        and neither carrier reaches its level.
      - serious
-     - Open. The specification gives the neighbour cancellation bit-exactly
-       (datapath chapter, Neighbour cancellation). In the model it brings the
-       amplitudes within 0.5%, but every loop then acts on the composite
-       error and adjacent carriers still reach the output limit (chapter
-       Carrier spacing). Not built in the RTL.
+     - Open. Three schemes were worked through in the model (chapter
+       Carrier spacing). The third, the residual split, is specified
+       bit-exactly (datapath chapter, Neighbour cancellation) and meets the
+       model's bounds on closely spaced and 3.2 MHz carriers, with and
+       without a compressing PA, but misses 3% by up to 1.3% with carriers
+       200 to 800 kHz apart at 0.5 dB compression. Not built in the RTL.
      - test=adjacent (fails, listed)
    * - R2
      - The 448-sample window spans a quarter period of a neighbour 25 kHz
@@ -231,10 +232,10 @@ specification and the top's RTL, and the model where the arithmetic changed.
        the measured phase by tens of degrees, and the loop then closes on a
        wrong angle.
      - serious
-     - Open. The captured feedback is corrected, but the closed neighbours
-       suppress the training carrier's own content, and the model writes
-       back phases 966 to 1,155 LSB off against a bound of 546. Not built in
-       the RTL.
+     - Open. Under the residual split the closed neighbours run on their
+       own models while a carrier is in open loop, and the model writes
+       back phases -1 to +22 LSB from the plant's against a bound of 180.
+       Not built in the RTL.
      - test=adjacent (fails, listed)
    * - R3
      - The lag search took the largest unnormalized magnitude. A reference
@@ -294,6 +295,158 @@ specification and the top's RTL, and the model where the arithmetic changed.
        set, and the capture and search are retried after TRAIN.retry
        clk_qtr cycles until a training is valid or a new switch cancels it.
      - the model's validity check, test=silent_switch
+
+Review of the neighbour cancellation
+------------------------------------
+
+The transmit export (each carrier exports ``K * u(n - L)`` and each loop
+subtracts the other three) was reviewed before its RTL, in the same way and
+with the same columns. Every failing case was worked through in the model.
+The fixes led to the residual split (datapath chapter, Neighbour
+cancellation), and the last column names the case of
+``python3 model/cancel_study.py`` or ``make model`` that covers each finding.
+The figures in the failing-case column come from the review's own runs of
+the model, which are not kept. The study reruns most of them with the
+transmit export alongside the residual split, and its figures are in the
+run record Neighbour cancellation study.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - With a compressing PA (Rapp p = 2 on the composite, Asat 6000, 0.5 dB
+       at the peak), every loop settles at ``K * u_c = ref_c - D``, with
+       ``D`` the shared in-band distortion, and the air carries
+       ``sum(ref) - 3D``. Four carriers on channels 0 to 3 come out +24.5%
+       to +50.6%, all four limited. At Asat 9000, +2.6% to +3.8%.
+     - serious
+     - Residual split: each loop takes its own model and a share of the
+       residual, and the shares add up to one. Channels 0 to 3 at Asat
+       6000 come within 0.2%.
+     - study cases 2, the model's residual split check at Asat 6000, which
+       fails with the transmit export's shares (``--selftest-bad``)
+   * - N2
+     - The lag comes from the training's j*, which a narrowband reference
+       leaves arbitrary. A lag 10 samples long on constant references
+       leaves all four carriers limited (-18.3% to -0.2%), and on modulated
+       references the DAC differs from the correct run by 352%.
+     - serious
+     - Residual split. Lags off by 1, 5 and 10 samples keep every carrier
+       within 0.0% and settled within 243 samples, 20 samples within 594.
+       The DAC differs by 0.1%.
+     - study cases 5
+   * - N3
+     - ``K`` had no estimate, format or tracking. A ``K`` error appears
+       about three times in its carrier: ±1.6% on all four gives ±4.1% to
+       5.0%, ±10% gives -23% and +39%.
+     - serious
+     - ``K`` is estimated at every valid training as ``|acc(j*)| * 256 /
+       (E_ref * GAIN)``, within 0.11% in the linear model and with the PA
+       on close carriers, 0.42% at 3.2 MHz. It is stored in 10 bits
+       (value/1024). Under the residual split +10.2% and -10.2% on all
+       four give at most 0.3%, so no tracking is needed.
+     - study cases 4 and 7 (K est)
+   * - N4
+     - Export gating by MODE fails either way. Exporting only while closed
+       leaves a held neighbour's content to the others (-22.0%, -20.6%,
+       +7.0%), and exporting in every mode exports an untrained model in
+       open loop and during the LOAD of a switch (neighbours to 33% block
+       error, one limited).
+     - serious
+     - Export in every mode but open loop. While any carrier is in open
+       loop, ``cancel_en`` is low and every closed carrier runs on its own
+       model alone. Held and open neighbours and a switch leave the others
+       within 0.0%.
+     - study cases 6
+   * - N5
+     - During a training the closed neighbours see the trainee's content
+       and lose their settling. At GAIN 1023 and level 4000 their block
+       error reaches 120% to 184%.
+     - serious
+     - As N4: the closed carriers run on their own models while the trainee
+       is open. Their error stays at the 2% to 4% of their own tracking at
+       every training level, and the trainee writes back -1 to +22 LSB.
+     - study cases 7, the model's residual split trainings
+   * - N6
+     - Nothing stored ``K`` and ``L``, and the APPLY sequence did not write
+       them.
+     - serious
+     - ``K`` and ``L`` take the upper half of the PHASE register and are
+       written with the phase at APPLY from the search's ``|acc(j*)|``,
+       ``E_ref`` and ``L0 + j*``, so APPLY keeps its two edges. An invalid
+       training leaves them as they were. The share is the new CANCEL
+       register.
+     - not yet covered. The bench will need a case once it is built.
+   * - N7
+     - A flop delay line of 60 words of 32 bits is about 1,920 flops and
+       6,000 cells per carrier. An SRAM line costs 600 to 700 cells but
+       shares the capture SRAM, which every capture overwrites.
+     - serious
+     - A 32-word flop line behind a clock gate (about 3,200 cells), with
+       ``L`` up to 32, covering plant delays to 95 clk_dsp cycles. The
+       residual split tolerates a lag 20 samples off, so a longer plant
+       delay degrades settling rather than amplitude.
+     - cell count at the carrier's synthesis once built
+   * - N8
+     - The carrier's ports exceed the north edge span: 238 ports at 1.44 um
+       span 341.3 um against 330 um.
+     - serious
+     - The cancellation and register groups go at two tracks (0.96 um),
+       which places the 239 ports in 312.0 um. Pin access at that pitch is
+       not yet checked.
+     - the floorplan check in CI once the pin file changes
+   * - N9
+     - The bench accepted a written-back phase 546 LSB off. With the
+       transmit export, ±546 LSB on all four gives up to +5.2%.
+     - minor
+     - The model's bound beside closed neighbours is 180 LSB. Under the
+       residual split ±546 LSB gives at most +0.9%, and ±2,000 LSB fails
+       at +3.2%.
+     - study cases 5a, the model's residual split trainings
+   * - N10
+     - The lag was defined one loop sample off the loop output that the
+       feedback carries.
+     - minor
+     - The rule is written as the model computes it (``u`` registered
+       ``L - 1`` clk_qtr cycles before the decimator output) and the
+       measured offset is stated. Lags ±1 change no amplitude by more than
+       0.1%.
+     - study cases 5
+   * - N11
+     - The reference delay of three loop samples served the reference
+       export and is not needed when the export comes from the delay line.
+     - minor
+     - Kept in the model and the specification until the RTL change, which
+       removes both together.
+     - the model's latency and closed-loop checks
+   * - N12
+     - The headroom was derived for exported references. With exported
+       models the sum saturates once ``K`` exceeds 363/1024 with all four
+       at the limit.
+     - minor
+     - The headroom is derived for ``K * u`` and the bound on ``K`` stated.
+       The model counts saturations of the sum and finds none.
+     - study cases (others clipped)
+   * - N13
+     - The host could not see ``K``, ``L`` or whether a carrier exported.
+     - minor
+     - PHASE and CANCEL read back through the top's copy, and
+       ``cancel_en`` follows from the MODE registers that the host reads.
+     - not yet covered
+   * - N14
+     - The interface put the cancellation's summer at the centre of the
+       top's band, but the plan's floorplan of the top did not include it,
+       and its only summer sat at the east end.
+     - minor
+     - The top forms one sum of all four exports, placed at the band's
+       centre between u_carrier1 and u_carrier2.
+     - top floorplan once built
 
 Layout findings
 ---------------

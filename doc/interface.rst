@@ -482,7 +482,9 @@ read-back. Reset values are 0.
    * - 2
      - PHASE
      - [15:0] feedback NCO phase offset (the adaptive rotation), applied on
-       write
+       write. [25:16] K, forward gain value/1024, and [31:26] L, model lag
+       in loop samples (1 to 32, larger values act as 32), for the
+       neighbour cancellation
    * - 3
      - GAIN
      - [9:0] unsigned, value/256 (0 to 3.996)
@@ -503,7 +505,10 @@ read-back. Reset values are 0.
      - LOAD
      - [0] 1 loads both pending NCO words and clears both NCO accumulators on
        the same clk_qtr edge
-   * - 8 to 15
+   * - 8
+     - CANCEL
+     - [1:0] share of the residual (0: 1, 1: 1/2, 2: 1/4, 3: none)
+   * - 9 to 15
      - reserved
      - writes ignored, the top's copy reads 0
 
@@ -569,7 +574,8 @@ access edge of the SWITCH_c write.
        j* and whether the training is valid
      - 32768/SEARCH_LAGS + at most 128 clk_half cycles, to edge A or F
    * - APPLY, valid training
-     - edge A: PHASE = (φ0 + θ) mod 2^16, and CHAN_TABLE[ch] ←
+     - edge A: PHASE = {clamp(L0 + j*, 1, 63), K, (φ0 + θ) mod 2^16}
+       with K = ``|acc(j*)| × 256 / (E_ref × GAIN)``, and CHAN_TABLE[ch] ←
        {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
        MODE = 2, RESULT_c ← {1, j*, θ}, STATUS busy[c] ← 0, STATUS
        failed[c] ← 0, IRQ_STATUS[c] ← 1, state CLOSED
@@ -995,8 +1001,14 @@ lie on the carrier's north edge.
      - in
      - 16
      - clk_dsp
-     - sum of the other carriers' exports, I registered at beat 2 and Q at
+     - sum of all four carriers' exports, I registered at beat 2 and Q at
        beat 3
+   * - cancel_en
+     - in
+     - 1
+     - clk_qtr
+     - low while any carrier's MODE is open loop, which takes the residual
+       out of every closed carrier's feedback
    * - reg_wr
      - in
      - 1
@@ -1063,24 +1075,32 @@ lie on the carrier's north edge.
      - clk_dsp
      - low in the RTL
 
-cancel_out and cancel_in form the cancellation interface (datapath chapter,
-Neighbour cancellation). They run on clk_dsp, and their beat is the clk_dsp
-edge number modulo 4 counted from the carrier's own clk_qtr edges (beat 0).
-The top registers, on every clk_dsp edge, the saturated sum of the other
-three carriers' cancel_out for each carrier and drives it on that carrier's
-cancel_in. Every carrier takes its beats from the same clk_qtr, so the sums
-need no beat of their own. The top keeps its summer at the centre of its band,
-which keeps each of the two legs within about 1.6 mm. There is no new
-top-level status, because the others sum can saturate only with the ADC
-overloaded.
+cancel_out, cancel_in and cancel_en form the cancellation interface
+(datapath chapter, Neighbour cancellation). cancel_out and cancel_in run on
+clk_dsp, and their beat is the clk_dsp edge number modulo 4 counted from the
+carrier's own clk_qtr edges (beat 0). The top registers, on every clk_dsp
+edge, the saturated sum of the four carriers' cancel_out and drives it on
+every carrier's cancel_in. Every carrier takes its beats from the same
+clk_qtr, so the sum needs no beat of its own. The top keeps this summer at
+the centre of its band, between u_carrier1 and u_carrier2, which keeps each
+leg within about 1.6 mm. The top drives cancel_en from its copies of the
+four MODE registers. There is no new top-level status, because the sum can
+saturate only with K above 363/1024.
 
 The ports keep to the north edge and form one group after tx_data, in the
-order cancel_out[15:0], cancel_in[15:0], followed by scan_out. With them the
-carrier has 238 ports, which at one port every 1.44 um span 341.3 um from
-9.6 um to 350.9 um. That exceeds the 330 um of the floorplan and brings the
-last port of u_carrier0 to about 4 um from the channel-table SRAM, so the pin
-pitch or the SRAM's place must change in the floorplan before the port list
-in the pin file does.
+order cancel_out[15:0], cancel_in[15:0], cancel_en, followed by scan_out.
+With them the carrier has 239 ports, which at one port every 1.44 um would
+span 342.7 um against the 330 um of the floorplan. The cancellation group and
+the register group (reg_wr, reg_addr, reg_wdata) therefore go at two tracks
+(0.96 um), which gives 174 × 1.44 + 64 × 0.96 = 312.0 um from 9.6 um. The
+pin file changes with the RTL that adds the ports, and pin access at that
+pitch is checked then.
+
+The sequencer writes K and L with PHASE at edge A of a valid training
+(Channel switch). At LOAD it writes PHASE = φ0 with the K and L of the top's
+copy, so they change only with a valid training or a host write. The host
+writes the CANCEL share from its channel plan: 2 for three or four carriers within 4 channels of each other, 1 for two
+and 0 for a carrier with none within 4 channels.
 
 A carrier register write driven on reg_wr, reg_addr and reg_wdata before
 clk_qtr edge k is registered at edge k and takes effect at edge k + 1. A

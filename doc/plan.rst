@@ -505,7 +505,7 @@ Decimator).
 The requirements allow any four 25 kHz channels, adjacent ones included, so
 this is an open fault of the design and not a rule for its users. The table
 above was measured on the RTL without any cancellation, and it stays true
-until the RTL below is built. With carriers one channel apart, test=adjacent
+until the cancellation below is built. With carriers one channel apart, test=adjacent
 measures feedback amplitudes of 117 and 143 against 300 and 250 expected,
 with both loops in the limit, and a carrier trained beside a closed
 neighbour one channel up writes back a phase about 14 to 20 degrees from the
@@ -516,57 +516,112 @@ carriers then span at least 9.6 MHz.
 A channel filter in the feedback path cannot serve, because a filter narrow
 enough to reject a carrier 25 kHz away adds far more than the 7 clk_dsp cycles
 left in the loop latency. We take the other carriers out of each loop's
-feedback instead, with their references (datapath chapter, Neighbour
-cancellation):
+feedback instead. Three schemes have been worked through in the bit-exact
+model. The figures below come from ``python3 model/cancel_study.py`` (run
+record Neighbour cancellation study) and ``python3 model/cll_model.py
+--study``, with the workload plant, constant references of magnitude 2,400,
+2,000, 2,800 and 1,600, and GAIN 256. A case passes when every carrier's ADC
+tone is within 3% of its target, drifts by less than 1% between two windows
+and no loop reaches the output limit. The compressing PA is a Rapp model
+(p = 2) on the composite ahead of the plant. Its Asat of 6000 gives about
+0.5 dB compression at the four carriers' peak.
 
-* Each carrier exports its reference rotated by its own feedback NCO phase,
-  taken at the decimator's centre tap, and only while its loop is closed.
-* The top sends each carrier the sum of the other three exports.
-* Each carrier rotates that sum back by its own centre-tap phase and
-  subtracts it from its decimator output. The loop filter and the feedback
-  capture SRAM both take the corrected feedback.
-* The loop's reference is delayed by three loop samples, so that both
-  rotations and the round trip through the top end on the clk_qtr edge at
-  which the decimator output is registered. The loop latency stays at 33
-  clk_dsp cycles, and two shared multipliers serve both rotations.
+Reference export
+----------------
 
-We estimate the addition at about 1,600 cells per carrier (two 16 by 16
-Booth multipliers of about 450 cells each, 300 flops for products, phase
-holds, neighbour and result registers and the reference delay, and the
-adder, operand multiplexers and the subtraction in the decimator) and about
-400 cells at the top (four three-input 16-bit sums with their registers).
-The carrier gains 32 ports, which do not fit the 330 um of its port span at
-the present pitch (interface chapter, Carrier ports).
+Each carrier exported its reference rotated into the ADC frame, and each loop
+subtracted the other three. The loops then act on the composite error of all
+closed carriers. Their gain near closely spaced carriers adds up, and equal
+and opposite components of two carriers' outputs midway between them cancel
+in the summer, so no loop damps them. On channels 0 to 3 all four carriers
+stay in the limit at -22.7%, -2.2%, -15.3% and -10.7%, and a training beside
+closed neighbours writes back a phase 966 to 1,155 LSB off, because the
+open carrier exports nothing and its neighbours drive its content towards
+zero.
 
-The model implements this bit-exactly. At 3.2 MHz spacing nothing changes,
-and at 25 kHz the amplitudes come to within 0.5% of their targets where the
-uncancelled loops reach less than half. The scheme is still not sufficient:
+Transmit export
+---------------
 
-* Subtracting a neighbour's reference rather than its content leaves every
-  loop acting on the composite error of all closed carriers. The loop gain
-  near closely spaced carriers adds up, and equal and opposite components
-  of two carriers' outputs at the frequency midway between them cancel in the
-  summer, so no loop damps them. Two carriers one channel apart reach their
-  amplitudes but keep 4,868 rms of such components, and the output limit
-  acts. Four carriers at GAIN 256 stay in the limit, and GAIN 128 or 64 only
-  shrink the components.
-* A carrier in open loop exports nothing, so its closed neighbours drive its
-  content towards zero at its own frequency. A training beside one closed
-  neighbour writes back a phase 1,155 LSB (6.3 degrees) off, beside three
-  966 LSB, against the bench's 546. Without the cancellation the model gives
-  2,982 LSB.
+Each carrier exported its model ``K * u(n - L)``, and each loop subtracted
+the other three. With a linear plant and exact ``K`` and ``L`` the loops
+decouple and channels 0 to 3 come within 0.2%. Every loop still corrects the
+whole residual, so the residual is corrected four times:
 
-Both are listed misses of the model. The smallest change that removes both
-in the model is to export what each carrier transmits rather than what it
-aims for: its loop output, delayed by the trained lag and scaled by the
-forward gain. Four carriers one channel apart then settle to within 1% in 81
-to 108 loop samples at GAIN 256, and trainings beside one and three closed
-neighbours write back phases 2 and 1 LSB off. The ports, the rotations and
-the schedule stay as above. It needs a delay line of up to 64 loop samples
-in each carrier and a gain estimate within about 1%, because a 10% error
-already moves the amplitudes by 22 to 40%. How the gain is estimated and
-tracked, and what the delay line costs, is the first question for the
-design review, and the RTL waits for its answer.
+* Under compression each loop settles at ``K * u = ref - D``, so the air
+  carries ``sum(ref) - 3D``. At Asat 6000 the carriers come out +24.5% to
+  +50.6% with all four limited, at Asat 9000 +2.6% to +3.8%.
+* A ``K`` error on all four appears about three times in each carrier:
+  +1.6% gives +4.5% to +5.0%, +4.7% gives about +16% and +10.2% gives +37%
+  to +40%.
+* A lag 10 samples long leaves all four limited (-18.3% to -0.2%).
+* A written-back phase of plus and minus 546 LSB gives up to +5.2%.
+* Gating the export by MODE fails either way (a held or open neighbour, or
+  the LOAD of a switch), and closed neighbours lose their settling during
+  every training (up to 172% block error at GAIN 1023).
+
+Residual split
+--------------
+
+Each carrier takes its own model plus a share of the residual, the part of
+the ADC signal that no model explains (datapath chapter, Neighbour
+cancellation). The shares of the carriers that see the same residual add up
+to one, so the residual is corrected once. The share depends on spacing: 1/4
+for three or four carriers within 100 kHz, 1/2 for two and 1 for a carrier
+alone, which makes a carrier far from the others equal to the transmit
+export. While a carrier is in open loop the closed ones run on their models
+alone.
+
+==================================== =========================== ===========================
+case                                 residual split              transmit export
+==================================== =========================== ===========================
+channels 0 to 3, linear              within 0.0%                 within 0.2%
+channels 0 to 3, Asat 9000           within 0.0%                 +2.6% to +3.8%
+channels 0 to 3, Asat 6000           -0.2% to -0.0%              +24.5% to +50.6%, limited
+3.2 MHz, Asat 6000                   -0.9% to -0.6%              the same scheme
+3.2 MHz, Asat 6000, share 1/4 on all -3.8% to -2.6%
+channels 0, 1, 128, 129, Asat 6000   -0.2% to -0.1%
+channels 0, 1, 2, 128, Asat 6000     -1.0% to -0.1%
+K +1.6%, +4.7%, +10.2% on all        within 0.2%                 +5.0%, +16%, +40%
+K -10.2% on all                      +0.1% to +0.3%
+K +10.2% on all, Asat 6000           -0.4% to -0.1%
+lag +1, +5, +10 on all               within 0.0%, settled by 243 +10: limited
+lag +20 on all                       within 0.0%, settled by 594
+PHASE ±182 LSB on all                -0.1% to +0.3%              up to +1.6%
+PHASE ±546 LSB on all                -0.3% to +0.9%              up to +5.2%
+PHASE ±2000 LSB on all               up to +3.2%, fails          up to +26.9%, limited
+neighbour held, or open              within 0.0%                 within 0.1%
+neighbour switches channel           neighbours 0.0%             to 33% block error, limited
+training beside closed neighbours    phase -1 to +22 LSB         -1 to +29 LSB
+training, GAIN 1023, level 4000      neighbours 4%               neighbours to 172%
+==================================== =========================== ===========================
+
+The plain design, without cancellation, is within 0.0% at 3.2 MHz with or
+without the PA. The residual split gives up 0.6% to 0.9% there at Asat 6000,
+because the neighbours' loops still have some gain 3.2 MHz away and add to
+the correction.
+
+The residual split fails between the two regimes. With four carriers 8, 16
+or 32 channels apart (200 to 800 kHz) at Asat 6000, no single share meets
+3%: 1/4 gives -4.3% to -1.7% and 1 gives -3.7% to +5.0%. Of the shares
+from 96/256 to 320/256, 192/256 passes at 200 kHz and 320/256 at 800 kHz,
+but none at 400 kHz, where the best is -3.5%. The plain design fails there
+too, with loops in the limit. Linear and at Asat 9000 the residual split
+passes at every spacing from 50 kHz to 800 kHz. The share that corrects the
+residual once at every carrier follows from the loops' closed-loop gain at
+the spacings, but it is complex and badly conditioned for close carriers,
+and we have not found a real share that meets 3% at 400 kHz.
+
+The residual split is the design to build, and the datapath chapter gives
+it bit-exactly. ``make model`` checks it on channels 0 to 3 with and without
+the PA, at 3.2 MHz with the PA, and in trainings alone and beside one and
+three closed neighbours. Its self-test with the transmit export's shares
+fails the PA case. It is not built in the RTL, so test=adjacent still fails.
+Before it is built, we need a decision on the 200 to 800 kHz range with a
+compressing PA (a share from the loops' gain at the spacing, a channel plan
+that avoids the range, or a stated PA back-off), and the floorplan change for
+the 239 carrier ports. The model's bound on the written-back phase beside
+closed neighbours is tightened to 180 LSB, and the residual split's trainings
+come within 22 LSB of the plant's phase.
 
 Floorplan
 =========

@@ -56,7 +56,7 @@ Closed:
 
 Open:
 
-- Carriers closer than 128 channels (3.2 MHz) do not settle, and a training beside a closed neighbour one channel away writes back a phase 14 to 20 degrees off (test=adjacent fails). The specification now gives that fix bit-exactly (datapath chapter, Neighbour cancellation) and the model implements it, but in the model it does not yet make adjacent carriers meet the testbench's bounds (six listed misses of `make model`), and a candidate change waits for the design review. It is not built in the RTL.
+- Carriers closer than 128 channels (3.2 MHz) do not settle, and a training beside a closed neighbour one channel away writes back a phase 14 to 20 degrees off (test=adjacent fails), because the RTL has no neighbour cancellation. Three schemes were worked through in the model (plan, chapter Carrier spacing). The third, a residual split, is specified bit-exactly (datapath chapter, Neighbour cancellation): in the model it keeps four carriers on channels 0 to 3 within 0.2% with and without a Rapp PA at 0.5 dB compression, 3.2 MHz spacing within 0.9%, and trainings beside closed neighbours within 22 LSB. With carriers 200 to 800 kHz apart under that PA it misses 3% (worst -4.3%), which needs a decision before the RTL change. Figures from `python3 model/cancel_study.py` at commit e82b171 (runs/cancel_study.rst). It is not built in the RTL.
 - On a narrowband reference the lag search's j* scatters (test=envelope_lag fails). The normalized score stopped the run-away towards j = 31, but a constant-phase reference carries no lag.
 - While those two runs fail, sign-off can't measure coverage or mutants, and gatesim repeats the two misses on the netlists (signoff/pending).
 - Top timing at sign-off: setup inside u_search at -0.561 ns, where the flow's own extraction read -0.087 ns, so the ECO repaired against too little; one functional hold miss; shift-mode hold and output hold, which the flow never times; slew, capacitance and one clock fanout over their limits (all in signoff/pending with their figures). The next ECO round works on sign-off's parasitics.
@@ -80,7 +80,8 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD, Open
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, then the own checks (scan shift, four-state, utilization, flat timing, clock skew, IR between straps) |
 | `make carrier-final`, `make top-final` | flow to the final database and GDS; a stage is redone when its inputs' content changes |
 | `make carrier-abstract` | LEF and Liberty views of the carrier, one corner per session (from the final database; CI asks for the placed one) |
-| `make model`, `make tables` | bit-exact model self-check; regenerates the ROM tables and `tests/cases/model_*` |
+| `make model`, `make tables` | bit-exact model self-check, the residual split's adjacent-carrier cases included; regenerates the ROM tables and `tests/cases/model_*` |
+| `make model-study` | the earlier cancellation schemes against the adjacent-carrier bounds (`--study`, reports only) and the neighbour cancellation study |
 | `make probes`, `make four-state`, `make scan-sim`, `make utilization`, `make flat-timing`, `make clock-skew`, `make ir-straps` | the own checks, one at a time |
 
 `build/` holds every result and is not committed. Flow stages run on 4 threads and detailed routing and the ECO on 8, pinned so that runs repeat.
