@@ -786,20 +786,27 @@ interpolator, the loop latency on both clk_half phases, the CORDIC, the
 search against the plant's known phase and lag (also with a reference whose
 envelope rises over the capture, where the unnormalized magnitude would pick
 ``j = 31``), the validity test on a silent and on an unrelated reference, and
-the closed loop over the plant delays and gains above, and the carriers on
-adjacent channels. It prints one PASS or FAIL line per check and exits
-non-zero on any failure. A listed miss of the design prints a MISS line
-instead, and turns into a failure once it passes, so that its row is
-removed. ``--selftest-bad`` applies ``theta`` with the wrong sign and expects
-a latency of 32, so it must end in failure.
+the closed loop over the plant delays and gains above, and the residual
+split on adjacent and 3.2 MHz carriers. It prints one PASS or FAIL line per
+check and exits non-zero on any failure. ``--selftest-bad`` applies
+``theta`` with the wrong sign, expects a latency of 32 and gives the
+residual split the transmit export's shares, so it must end in failure.
 
-The adjacent-carrier check runs the carriers through the plant of the
+``--study`` runs the earlier schemes' adjacent cases against the same
+bounds and prints MEETS or MISSES for each. It is a record, not a check, and
+always exits zero. The failing adjacent cases stay listed in the sign-off's
+pending list under test=adjacent, where the RTL misses them.
+
+The adjacent-carrier cases run the carriers through the plant of the
 workload (delay 31, gain 0.25, rotation 0.7 rad) with each ``PHASE`` at the
 plant's value, 200 samples in open loop and then closed. The channels are
 those of the testbench's channel set-up (channel 0 at 15.2 MHz, 25 kHz
 apart), the references are constant with magnitudes 2,400, 2,000, 2,800 and
 1,600, and the feedback and DAC amplitudes at each carrier's frequency are
 taken over two windows of 27,648 clk_dsp cycles after 1,500 closed samples.
+The residual split's checks apply the bounds on the feedback amplitude, the
+drift and the limit, and not the DAC bound, because with the PA the DAC
+carries the predistortion. The table below is the record of ``--study``.
 The expected feedback amplitude is ``|ref|/8`` and the bench's bounds are 3%
 on it, 5% on the DAC amplitude and 1% drift between the windows, with no
 output limit in the windows. Settling is the first loop sample after which
@@ -824,7 +831,8 @@ channels                       GAIN   feedback amplitude (expected)     settled 
 ============================== ====== ================================= ================= ========
 
 A training at GAIN 256 on a pseudo-random reference, started 12,000 LSB away
-from the plant's phase, writes back (bound 546 LSB, 3 degrees):
+from the plant's phase, writes back (bound 546 LSB, 3 degrees, in
+``--study``, and 180 LSB in the residual split's checks):
 
 ========================================================== ================ ========
 case                                                       phase error      result
@@ -835,17 +843,23 @@ channel 1 beside 0, 2 and 3 closed at GAIN 64              +966 LSB         miss
 channel 1 beside 0, 2 and 3 at GAIN 64, no cancellation    +2,982 LSB       (R2)
 channel 240 beside 241, export ``K * u``                   +2 LSB           pass
 channel 1 beside 0, 2 and 3, export ``K * u``              -1 LSB           pass
+channel 1 alone, residual split                            -6 LSB           pass
+channel 240 beside 241, residual split                     +13 LSB          pass
+channel 1 beside 0, 2 and 3, residual split                -1 LSB           pass
 ========================================================== ================ ========
 
-The 3.2 MHz case is unchanged by the cancellation. At 25 kHz the
+The residual split's checks give 300.0, 250.0, 350.0 and 200.0 on channels
+0 to 3 with the linear plant, 299.6, 249.9, 349.8 and 199.6 with the PA at
+Asat 6000, and 297.9, 248.1, 348.1 and 198.2 at 3.2 MHz with the PA, all
+without drift or limit. The 3.2 MHz case is unchanged by the cancellation. At 25 kHz the
 reference-based cancellation brings the amplitudes to within 0.5% of their
 targets at GAIN 128 and 64, where the uncancelled loops reach less than
 half, but no adjacent case meets the bench's bounds, for the reasons given
-under Coupling of the loops. The check also prints each loop output's rms
+under Earlier schemes. The check also prints each loop output's rms
 about its mean (after 27-sample averages), which is 12 to 43 at 3.2 MHz,
 4,868 for two carriers one channel apart, 1,253 to 2,082 for four at GAIN 64
 and about 60 with the export of ``K * u``. The rows marked export ``K * u``
-run the candidate of Coupling of the loops with the exact ``K`` of the
+run the transmit export with the exact ``K`` of the
 nominal plant (128/1024) and the plant's true lag of 16 samples, and the
 rows with 0.9 and 1.1 show its sensitivity to the gain estimate. A probe
 that exported the training carrier's corrected feedback instead of zero (not

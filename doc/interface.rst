@@ -1124,8 +1124,8 @@ the cycle.
    * - reference word n (n = 0 to 511) is the loop filter's reference (the
        interpolator output three loop samples earlier) after edge
      - C + 4(n + 1)
-   * - feedback word n (n = 0 to 511) is the corrected feedback (decimator
-       output less the neighbour term) after edge
+   * - feedback word n (n = 0 to 511) is the corrected feedback (datapath
+       chapter, Neighbour cancellation) after edge
      - C + 4(L0 + n + 1)
    * - car_status[2] rises, cap_done is low
      - C + 8
