@@ -325,7 +325,8 @@ phase, which gives ``N``, and forms its corrected feedback as
 with ``d`` its decimator output and ``w`` its share of the residual
 ``R = d - N``. ``R`` is the part of the ADC signal that no carrier's model
 explains: the PA's distortion and the errors of every ``K``, ``L`` and
-``PHASE``. With a linear plant and exact models ``R`` is zero and every loop
+``PHASE``. A carrier with no other carrier within 100 kHz takes the whole
+residual through a low-pass filter. With a linear plant and exact models ``R`` is zero and every loop
 sees only its own model, so the loops do not couple. Otherwise the residual
 is corrected once in all, because the shares of the loops that have gain at
 a frequency add up to one there.
@@ -342,7 +343,7 @@ itself included:
 =================== ============ =============
 ``n``               share ``w``  CANCEL[1:0]
 =================== ============ =============
-1                   1            0
+1                   1, low-pass  0
 2                   1/2          1
 3 or 4              1/4          2
 residual off        0            3
@@ -352,6 +353,19 @@ The host writes the share with each channel plan. Three carriers within
 100 kHz take 1/4, which corrects three quarters of their residual. The model
 gives -0.1% to -1.0% on channels 0, 1, 2 at 0.5 dB compression with 1/4 and
 -0.1% with 1/3, so the simpler shift is kept.
+
+A carrier with share 1 passes its residual through a one-pole low-pass
+filter with its pole near 54 kHz (a shift of 7 at 43.2 MS/s). Its
+neighbours 200 to 800 kHz away still have closed-loop gain at its frequency
+(0.95 at 200 kHz and 0.37 at 800 kHz in the linear loop model), and without
+the filter they add to its correction with the phase of their loops. The filter keeps each
+loop's share of the residual within its own neighbourhood. Without it, four
+carriers 200 to 800 kHz apart at 0.5 dB compression miss 3% with every
+share from 96/256 to 320/256 at 400 kHz. With it they stay within 2.0%, and
+3.2 MHz spacing comes within 0.0% as without cancellation. Carriers with a
+share of 1/2 or 1/4 take the residual unfiltered, because the filter's phase
+at their neighbours' 25 to 100 kHz offsets breaks the sum of the shares (a
+``K`` 10% high on channels 0 to 3 then gives -4.0%).
 
 Gating
 ~~~~~~
@@ -407,9 +421,12 @@ back rotation           ``NI = sat16(rnd(S_xI*c + S_xQ*s, 15))``,               
                         ``NQ = sat16(rnd(S_xQ*c - S_xI*s, 15))``, same ``c, s``
 residual                ``R = sat16(rnd(D, 5)) - N``, with ``D`` the decimator's  17
                         tap sum for edge ``T``
-corrected feedback      ``fb = sat16(v + rnd(R, k))`` for CANCEL share ``k`` of   16
-                        0 to 2 and ``cancel_en`` high, ``sat16(v)`` for share 3
-                        or ``cancel_en`` low, ``sat16(R)`` in open loop
+residual low-pass       ``F = rnd(P, 8)`` from the register ``P``, then           25
+                        ``P = P + (((R << 8) - P) >>> 7)``, I and Q alike
+corrected feedback      ``fb = sat16(v + F)`` for CANCEL share 0,                16
+                        ``sat16(v + rnd(R, k))`` for share ``k`` of 1 or 2,
+                        with ``cancel_en`` high, ``sat16(v)`` for share 3 or
+                        ``cancel_en`` low, ``sat16(R)`` in open loop
 ======================= ======================================================== =====
 
 The corrected feedback replaces the decimator output everywhere: the loop
@@ -454,7 +471,9 @@ edge       beat  registers loaded for loop sample ``T``
 ========== ===== ================================================================
 
 The corrected feedback adds ``v`` from own hold 2, the shifted residual and
-the rounding in the cycle of the decimator output register. Its inputs are
+the rounding in the cycle of the decimator output register. The low-pass
+register ``P`` loads on the same edge, and ``fb`` takes ``F`` from its old
+value, so the filter adds no adder to that cycle. Its inputs are
 clk_half registers (one clk_half cycle) and the ``N`` and hold registers (one
 clk_dsp cycle for a carry-save stage, a 17-bit adder and the saturation). The
 loop latency stays 33 clk_dsp cycles.
@@ -488,10 +507,11 @@ host writes the share, and all three read back through the top's copy. The top f
 four-input sum instead of four three-input sums, so every carrier gets the
 same ``cancel_in``.
 
-We estimate the cost per carrier at about 5,300 cells: the two rotation
+We estimate the cost per carrier at about 5,550 cells: the two rotation
 multipliers and their registers (about 1,600), the delay line (1,024 flops
-and its multiplexer, about 3,200), the ``K`` multiplier (about 300), and the
-holds and the three-input sum (about 200). The top gains about 650 cells for
+and its multiplexer, about 3,200), the ``K`` multiplier (about 300), the
+holds and the three-input sum (about 200), and the low-pass (50 flops and
+two 25-bit adders, about 250). The top gains about 650 cells for
 the sum, ``cancel_en`` and the divider for ``K``. The carrier port count
 rises from 206 to 239, which exceeds the 330 um span at 1.44 um (chapter
 Floorplan). The cancellation and register groups go at two tracks (0.96 um),

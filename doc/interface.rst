@@ -507,7 +507,8 @@ read-back. Reset values are 0.
        the same clk_qtr edge
    * - 8
      - CANCEL
-     - [1:0] share of the residual (0: 1, 1: 1/2, 2: 1/4, 3: none)
+     - [1:0] share of the residual (0: all of it, low-passed, 1: 1/2,
+       2: 1/4, 3: none)
    * - 9 to 15
      - reserved
      - writes ignored, the top's copy reads 0

@@ -21,7 +21,8 @@ def new_plant(asat):
     return cm.CompressingPlant(asat, *cm.WORKLOAD_PLANT)
 
 
-def build(channels, scheme, asat=None, weights=None, gains=None, lags=None, gain=cm.DEFAULT_GAIN, phases=None):
+def build(channels, scheme, asat=None, weights=None, gains=None, lags=None, gain=cm.DEFAULT_GAIN, phases=None,
+          lowpass=None):
     plant = new_plant(asat)
     cancel = scheme != "plain"
     export = NOMINAL_K if scheme in ("transmit", "split") else None
@@ -29,6 +30,8 @@ def build(channels, scheme, asat=None, weights=None, gains=None, lags=None, gain
     for index, carrier in enumerate(carriers):
         if scheme == "split":
             carrier.residual_weight = weights[index] if weights else round(256 / len(channels))
+        if scheme == "split" and lowpass is not None and carrier.residual_weight == 256:
+            carrier.residual_filter = lowpass
         if gains and index in gains:
             carrier.export_gain = gains[index]
         if lags and index in lags:
@@ -58,10 +61,10 @@ def settled(carrier, close_index, share, block=27):
 
 
 def constant(channels, scheme, asat=None, weights=None, gains=None, lags=None, hold=None, gain=cm.DEFAULT_GAIN,
-             settle_samples=1500, phases=None):
+             settle_samples=1500, phases=None, lowpass=None):
     """Carriers closed together on constant references; air amplitude per carrier in the last window."""
     window = cm.ADJACENT_WINDOW
-    system, carriers = build(channels, scheme, asat, weights, gains, lags, gain, phases)
+    system, carriers = build(channels, scheme, asat, weights, gains, lags, gain, phases, lowpass)
     total = 200 + 2 * settle_samples + 2 * window // 4 + 64
     references = [cm.phasor(m, 20 + 110 * i) for i, m in enumerate(MAGNITUDES[:len(channels)])]
     for index, reference in enumerate(references):
@@ -116,11 +119,11 @@ def block_error(carrier, start, count, block=27):
 
 
 def training(channel, neighbours, scheme, asat=None, weights=None, trainee_gain=cm.DEFAULT_GAIN, level=2000,
-             start_offset=12000):
+             start_offset=12000, lowpass=None):
     """One carrier trains in open loop beside closed neighbours; written-back phase error and the neighbours'
     own-content error during its capture."""
     channels = [channel] + list(neighbours)
-    system, carriers = build(channels, scheme, asat, weights)
+    system, carriers = build(channels, scheme, asat, weights, lowpass=lowpass)
     trainee = carriers[0]
     trainee.gain = trainee_gain
     length = 4096
@@ -165,6 +168,13 @@ def lag_match(samples=1500):
     return rows
 
 
+def closed_loop_gain(offset, lag=16):
+    """|L / (1 + L)| of the linear loop at GAIN 256, kp_shift 1, ki_shift 2 and K = 1/8, offset in Hz."""
+    z = np.exp(2j * math.pi * offset / 43.2e6)
+    loop = NOMINAL_K / 1024 * (0.5 + 0.25 / (z - 1)) * z ** -lag
+    return abs(loop / (1 + loop))
+
+
 def switch(scheme, weights=None, new_channel=5):
     """Carrier 1 leaves channel 1 for another in open loop; the other three carriers' own-content error."""
     system, carriers = build(CLOSE, scheme, None, weights)
@@ -196,6 +206,9 @@ def split_weights(channels):
     return cm.residual_weights(channels)
 
 
+DESIGN = {"lowpass": cm.RESIDUAL_FILTER}
+
+
 def cases():
     table = []
 
@@ -216,23 +229,26 @@ def cases():
         name = "linear" if asat is None else f"Asat {asat}"
         add(3, f"plain, {name}, 3.2 MHz", constant, WIDE, "plain", asat)
         add(3, f"split 1/4, {name}, 3.2 MHz", constant, WIDE, "split", asat, [64] * 4)
-        add(3, f"split by spacing, {name}, 3.2 MHz", constant, WIDE, "split", asat, split_weights(WIDE))
+        add(3, f"split 1, {name}, 3.2 MHz", constant, WIDE, "split", asat, [256] * 4)
+        add(3, f"split by spacing, {name}, 3.2 MHz", constant, WIDE, "split", asat, split_weights(WIDE), **DESIGN)
 
     # 3a four carriers s channels apart
     for asat in (None, 9000, 6000):
         name = "linear" if asat is None else f"Asat {asat}"
-        for spacing in (2, 4, 8, 16, 32):
+        for spacing in (2, 4, 5, 6, 8, 12, 16, 32):
             channels = tuple(spacing * i for i in range(4))
             add("3a", f"plain, {name}, spacing {spacing}", constant, channels, "plain", asat)
             add("3a", f"split 1/4, {name}, spacing {spacing}", constant, channels, "split", asat, [64] * 4)
             add("3a", f"split 1, {name}, spacing {spacing}", constant, channels, "split", asat, [256] * 4)
+            add("3a", f"split by spacing, {name}, spacing {spacing}", constant, channels, "split", asat,
+                split_weights(channels), **DESIGN)
 
     # 3b two pairs
     pairs = (0, 1, 128, 129)
     add("3b", "plain, Asat 6000, channels 0,1,128,129", constant, pairs, "plain", 6000)
     add("3b", "split 1/4, Asat 6000, channels 0,1,128,129", constant, pairs, "split", 6000, [64] * 4)
     add("3b", "split by spacing, Asat 6000, channels 0,1,128,129", constant, pairs, "split", 6000,
-        split_weights(pairs))
+        split_weights(pairs), **DESIGN)
 
     # 3d one share for all four, 200 to 800 kHz apart
     for spacing in (8, 16, 32):
@@ -243,7 +259,8 @@ def cases():
 
     # 3c three carriers within 100 kHz
     cluster = (0, 1, 2, 128)
-    add("3c", "split by spacing, Asat 6000, channels 0,1,2,128", constant, cluster, "split", 6000, split_weights(cluster))
+    add("3c", "split by spacing, Asat 6000, channels 0,1,2,128", constant, cluster, "split", 6000, split_weights(cluster),
+        **DESIGN)
     add("3c", "split 1/3, Asat 6000, channels 0,1,2,128", constant, cluster, "split", 6000, [85, 85, 85, 256])
 
     # 4 K errors
@@ -287,8 +304,22 @@ def cases():
         add(7, f"{scheme}, train 1 beside (0, 2, 3), GAIN 1023 level 4000", training, 1, (0, 2, 3), scheme,
             trainee_gain=1023, level=4000)
     add(7, "split, train 1 beside (0, 2, 3), Asat 6000", training, 1, (0, 2, 3), "split", 6000)
-    add(7, "split, train 61 beside (60, 188, 316), Asat 6000", training, 61, (60, 188, 316), "split", 6000,
-        split_weights((61, 60, 188, 316)))
+    add(7, "split by spacing, train 61 beside (60, 188, 316), Asat 6000", training, 61, (60, 188, 316), "split", 6000,
+        split_weights((61, 60, 188, 316)), **DESIGN)
+    add(7, "split by spacing, train 188 beside (60, 316, 444), Asat 6000", training, 188, (60, 316, 444), "split", 6000,
+        split_weights((188, 60, 316, 444)), **DESIGN)
+
+    # 8 carrier alone within 100 kHz, filtered residual, model errors
+    add(8, "split by spacing, 3.2 MHz, K +10.2% on all", constant, WIDE, "split", None, split_weights(WIDE),
+        {i: 141 for i in range(4)}, **DESIGN)
+    add(8, "split by spacing, 3.2 MHz, K -10.2% on all, Asat 6000", constant, WIDE, "split", 6000, split_weights(WIDE),
+        {i: 115 for i in range(4)}, **DESIGN)
+    add(8, "split by spacing, 3.2 MHz, lag +10 on all", constant, WIDE, "split", None, split_weights(WIDE), None,
+        {i: 10 for i in range(4)}, **DESIGN)
+    add(8, "split by spacing, 3.2 MHz, PHASE off +-546 LSB on all", constant, WIDE, "split", None, split_weights(WIDE),
+        phases={i: 546 * (1 if i % 2 else -1) for i in range(4)}, **DESIGN)
+    add(8, "split by spacing, 3.2 MHz, carrier 1 open", constant, WIDE, "split", None, split_weights(WIDE), None, None,
+        cm.MODE_OPEN, **DESIGN)
     return table
 
 
@@ -347,6 +378,9 @@ def main():
     parser.add_argument("--group", action="append")
     args = parser.parse_args()
     selected = [c for c in cases() if not args.group or str(c[0]) in args.group]
+    print("closed-loop gain of one loop at an offset: " + ", ".join(
+        f"{offset / 1e3:g} kHz {closed_loop_gain(offset):.2f}" for offset in (25e3, 100e3, 200e3, 400e3, 800e3, 3.2e6)),
+        flush=True)
 
     with Pool(args.jobs) as pool:
         for group, label, good, text in pool.imap(run_case, selected):

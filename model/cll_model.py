@@ -143,6 +143,8 @@ class Carrier:
         self.export_gain = 128  # forward gain K in units of 1/1024
         self.residual_weight = None  # residual split: share of the residual in units of 1/256
         self.residual_enable = True
+        self.residual_filter = None  # shift of the one-pole low-pass on the residual, None for none
+        self.residual_state = [0, 0]
         self.own_line = [(0, 0)] * 3
         self.trace_air = []
         self.neighbour = [0, 0]
@@ -247,12 +249,18 @@ class Carrier:
         for c in range(2):
             residual = sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5), 16) - term[c]
             air.append(sat(own[c] + residual, 16))
+            shared = residual
+
+            # The low-pass output is taken from its register, so the filter adds no adder to the feedback path.
+            if self.residual_filter is not None:
+                shared = rnd(self.residual_state[c], 8)
+                self.residual_state[c] += ((residual << 8) - self.residual_state[c]) >> self.residual_filter
 
             # An open carrier exports nothing and has no trained model, so it takes the whole residual.
             if self.mode == MODE_OPEN:
                 fb.append(sat(residual, 16))
             else:
-                fb.append(sat(own[c] + rnd(residual * weight, 8), 16))
+                fb.append(sat(own[c] + rnd(shared * weight, 8), 16))
         self.trace_air.append(tuple(air))
         return tuple(fb)
 
@@ -942,6 +950,7 @@ ADJACENT_WINDOW = 27648  # clk_dsp edges, four periods of 25 kHz
 SYMBOL_WORDS = 108  # 2.7 MS/s words per 25 kHz symbol
 TRAINING_TOLERANCE = 546  # 3 degrees
 ADJACENT_GAIN = 64  # a quarter of the default, for four loops that act on one composite error
+RESIDUAL_FILTER = 7  # one-pole low-pass on the residual of a carrier alone, pole near 54 kHz
 
 
 def channel_word(channel):
@@ -988,6 +997,8 @@ def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN, export=None
             carrier.export_gain = export
         if weights is not None:
             carrier.residual_weight = weights[len(carriers)]
+            if carrier.residual_weight == 256:
+                carrier.residual_filter = RESIDUAL_FILTER
         carriers.append(carrier)
     system = System(carriers, plant)
     system.cancel = cancel
@@ -1083,7 +1094,7 @@ def residual_weights(channels):
 
 def check_residual_split(checker, bad):
     magnitudes = (2400, 2000, 2800, 1600)
-    for channels, asat in (((0, 1, 2, 3), None), ((0, 1, 2, 3), 6000), ((60, 188, 316, 444), 6000)):
+    for channels, asat in (((0, 1, 2, 3), None), ((0, 1, 2, 3), 6000), ((0, 8, 16, 24), 6000), ((60, 188, 316, 444), 6000)):
         plant = Plant(*WORKLOAD_PLANT) if asat is None else CompressingPlant(asat, *WORKLOAD_PLANT)
         weights = residual_weights(channels)
 
@@ -1099,7 +1110,8 @@ def check_residual_split(checker, bad):
             good = (good and abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8 and drift <= 0.01 * magnitude / 8
                     and not limited)
             text.append(f"{feedback:.1f}/{magnitude / 8:.0f} drift {drift:.1f}{' limited' if limited else ''}")
-        checker.expect(good, f"residual split, weights {', '.join(str(w) for w in weights)} of 256, channels "
+        checker.expect(good, f"residual split, weights {', '.join(str(w) for w in weights)} of 256"
+                             f"{', alone ones low-passed' if 256 in weights else ''}, channels "
                              f"{', '.join(str(c) for c in channels)}, {'linear plant' if asat is None else f'Rapp PA Asat {asat}'}: "
                              f"ADC tone amplitude/expected " + "; ".join(text) + f"; others sum clipped {clipped}")
 
