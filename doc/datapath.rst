@@ -807,10 +807,10 @@ search against the plant's known phase and lag (also with a reference whose
 envelope rises over the capture, where the unnormalized magnitude would pick
 ``j = 31``), the validity test on a silent and on an unrelated reference, and
 the closed loop over the plant delays and gains above, and the residual
-split on adjacent and 3.2 MHz carriers. It prints one PASS or FAIL line per
+split on carriers 25 kHz, 200 kHz and 3.2 MHz apart. It prints one PASS or FAIL line per
 check and exits non-zero on any failure. ``--selftest-bad`` applies
-``theta`` with the wrong sign, expects a latency of 32 and gives the
-residual split the transmit export's shares, so it must end in failure.
+``theta`` with the wrong sign, expects a latency of 32 and gives every
+carrier of the residual split a share of 1, so it must end in failure.
 
 ``--study`` runs the earlier schemes' adjacent cases against the same
 bounds and prints MEETS or MISSES for each. It is a record, not a check, and
@@ -870,7 +870,8 @@ channel 1 beside 0, 2 and 3, residual split                -1 LSB           pass
 
 The residual split's checks give 300.0, 250.0, 350.0 and 200.0 on channels
 0 to 3 with the linear plant, 299.6, 249.9, 349.8 and 199.6 with the PA at
-Asat 6000, and 297.9, 248.1, 348.1 and 198.2 at 3.2 MHz with the PA, all
+Asat 6000, 297.0, 244.8, 344.8 and 197.1 on channels 0, 8, 16 and 24 with
+the PA, and 300.0, 250.0, 349.9 and 200.0 at 3.2 MHz with the PA, all
 without drift or limit. The 3.2 MHz case is unchanged by the cancellation. At 25 kHz the
 reference-based cancellation brings the amplitudes to within 0.5% of their
 targets at GAIN 128 and 64, where the uncancelled loops reach less than

@@ -222,9 +222,8 @@ specification and the top's RTL, and the model where the arithmetic changed.
      - Open. Three schemes were worked through in the model (chapter
        Carrier spacing). The third, the residual split, is specified
        bit-exactly (datapath chapter, Neighbour cancellation) and meets the
-       model's bounds on closely spaced and 3.2 MHz carriers, with and
-       without a compressing PA, but misses 3% by up to 1.3% with carriers
-       200 to 800 kHz apart at 0.5 dB compression. Not built in the RTL.
+       model's bounds from 25 kHz to 3.2 MHz spacing, with and without a
+       compressing PA. Not built in the RTL.
      - test=adjacent (fails, listed)
    * - R2
      - The 448-sample window spans a quarter period of a neighbour 25 kHz
@@ -327,10 +326,13 @@ run record Neighbour cancellation study.
        to +50.6%, all four limited. At Asat 9000, +2.6% to +3.8%.
      - serious
      - Residual split: each loop takes its own model and a share of the
-       residual, and the shares add up to one. Channels 0 to 3 at Asat
-       6000 come within 0.2%.
-     - study cases 2, the model's residual split check at Asat 6000, which
-       fails with the transmit export's shares (``--selftest-bad``)
+       residual, and the shares add up to one. A carrier with no other
+       within 100 kHz low-passes its residual. Channels 0 to 3 at Asat 6000
+       come within 0.2%, carriers 200 to 800 kHz apart within 2.1% and
+       3.2 MHz within 0.0%.
+     - study cases 2 and 3a, the model's residual split checks at Asat
+       6000, which fail with a share of 1 on every carrier
+       (``--selftest-bad``)
    * - N2
      - The lag comes from the training's j*, which a narrowband reference
        leaves arbitrary. A lag 10 samples long on constant references

@@ -566,62 +566,68 @@ Each carrier takes its own model plus a share of the residual, the part of
 the ADC signal that no model explains (datapath chapter, Neighbour
 cancellation). The shares of the carriers that see the same residual add up
 to one, so the residual is corrected once. The share depends on spacing: 1/4
-for three or four carriers within 100 kHz, 1/2 for two and 1 for a carrier
-alone, which makes a carrier far from the others equal to the transmit
-export. While a carrier is in open loop the closed ones run on their models
+for three or four carriers within 100 kHz, 1/2 for two, and for a carrier
+alone the whole residual through a low-pass filter with its pole near
+54 kHz. While a carrier is in open loop the closed ones run on their models
 alone.
 
-==================================== =========================== ===========================
-case                                 residual split              transmit export
-==================================== =========================== ===========================
-channels 0 to 3, linear              within 0.0%                 within 0.2%
-channels 0 to 3, Asat 9000           within 0.0%                 +2.6% to +3.8%
-channels 0 to 3, Asat 6000           -0.2% to -0.0%              +24.5% to +50.6%, limited
-3.2 MHz, Asat 6000                   -0.9% to -0.6%              the same scheme
-3.2 MHz, Asat 6000, share 1/4 on all -3.8% to -2.6%
-channels 0, 1, 128, 129, Asat 6000   -0.2% to -0.1%
-channels 0, 1, 2, 128, Asat 6000     -1.0% to -0.1%
-K +1.6%, +4.7%, +10.2% on all        within 0.2%                 +5.0%, +16%, +40%
-K -10.2% on all                      +0.1% to +0.3%
-K +10.2% on all, Asat 6000           -0.4% to -0.1%
-lag +1, +5, +10 on all               within 0.0%, settled by 243 +10: limited
-lag +20 on all                       within 0.0%, settled by 594
-PHASE ±182 LSB on all                -0.1% to +0.3%              up to +1.6%
-PHASE ±546 LSB on all                -0.3% to +0.9%              up to +5.2%
-PHASE ±2000 LSB on all               up to +3.2%, fails          up to +26.9%, limited
-neighbour held, or open              within 0.0%                 within 0.1%
-neighbour switches channel           neighbours 0.0%             to 33% block error, limited
-training beside closed neighbours    phase -1 to +22 LSB         -1 to +29 LSB
-training, GAIN 1023, level 4000      neighbours 4%               neighbours to 172%
-==================================== =========================== ===========================
+The first version had no filter, and a carrier alone took the whole residual
+as it came. That version met every case below on channels 0 to 3, but at
+3.2 MHz with the PA it gave -0.9% to -0.6% where the plain design gives
+0.0%, and with four carriers 8, 16 or 32 channels apart (200 to 800 kHz) at
+Asat 6000 no share met 3%. A share of 1/4 gave -4.3% to -1.7%, a share of 1
+-3.7% to +5.0%, and of the shares from 96/256 to 320/256 none passed at
+400 kHz (best -3.5%). The neighbours' loops there still have closed-loop
+gain at the carrier's frequency (0.95 at 200 kHz, 0.77 at 400 kHz and 0.37
+at 800 kHz), and they add to its correction with the phase of their loops.
+The filter keeps each loop's share within its own neighbourhood. It is not
+used with shares of 1/2 or 1/4, because its phase at 25 to 100 kHz breaks
+the sum of the shares there.
 
-The plain design, without cancellation, is within 0.0% at 3.2 MHz with or
-without the PA. The residual split gives up 0.6% to 0.9% there at Asat 6000,
-because the neighbours' loops still have some gain 3.2 MHz away and add to
-the correction.
+============================================= =========================== ===========================
+case                                          residual split              transmit export
+============================================= =========================== ===========================
+channels 0 to 3, linear                       within 0.0%                 within 0.2%
+channels 0 to 3, Asat 9000                    within 0.0%                 +2.6% to +3.8%
+channels 0 to 3, Asat 6000                    -0.2% to -0.0%              +24.5% to +50.6%, limited
+four carriers 100 to 800 kHz apart, Asat 6000 -2.1% to +1.1%
+3.2 MHz, Asat 6000                            within 0.0%
+channels 0, 1, 128, 129, Asat 6000            -0.2% to -0.1%
+channels 0, 1, 2, 128, Asat 6000              -0.8% to -0.1%
+K +1.6%, +4.7%, +10.2% on all                 within 0.2%                 +5.0%, +16.2%, +39.9%
+K -10.2% on all                               +0.1% to +0.3%
+K +10.2% on all, Asat 6000                    -0.4% to -0.1%
+K ±10.2% on all, 3.2 MHz                      within 0.0%
+lag +1, +5, +10 on all                        within 0.0%, settled by 243 +10: limited
+lag +20 on all                                within 0.0%, settled by 594
+PHASE ±182 LSB on all                         -0.1% to +0.3%              up to +1.6%
+PHASE ±546 LSB on all                         -0.3% to +0.9%              up to +5.2%
+PHASE ±2000 LSB on all                        up to +3.2%, fails          up to +26.9%, limited
+neighbour held, or open                       within 0.0%                 within 0.1%
+neighbour switches channel                    neighbours 0.0%             to 33% block error, limited
+training beside closed neighbours             phase -6 to +22 LSB         -1 to +29 LSB
+training, GAIN 1023, level 4000               neighbours 4%               neighbours to 172%
+============================================= =========================== ===========================
 
-The residual split fails between the two regimes. With four carriers 8, 16
-or 32 channels apart (200 to 800 kHz) at Asat 6000, no single share meets
-3%: 1/4 gives -4.3% to -1.7% and 1 gives -3.7% to +5.0%. Of the shares
-from 96/256 to 320/256, 192/256 passes at 200 kHz and 320/256 at 800 kHz,
-but none at 400 kHz, where the best is -3.5%. The plain design fails there
-too, with loops in the limit. Linear and at Asat 9000 the residual split
-passes at every spacing from 50 kHz to 800 kHz. The share that corrects the
-residual once at every carrier follows from the loops' closed-loop gain at
-the spacings, but it is complex and badly conditioned for close carriers,
-and we have not found a real share that meets 3% at 400 kHz.
+The plain design fails at every spacing from 50 to 800 kHz in this set-up
+with loops in the limit. The residual split meets the bounds there, from 2
+to 32 channels apart, with the linear plant, at Asat 9000 and at Asat 6000
+(worst -2.1% at 200 kHz under compression).
 
 The residual split is the design to build, and the datapath chapter gives
 it bit-exactly. ``make model`` checks it on channels 0 to 3 with and without
-the PA, at 3.2 MHz with the PA, and in trainings alone and beside one and
-three closed neighbours. Its self-test with the transmit export's shares
-fails the PA case. It is not built in the RTL, so test=adjacent still fails.
-Before it is built, we need a decision on the 200 to 800 kHz range with a
-compressing PA (a share from the loops' gain at the spacing, a channel plan
-that avoids the range, or a stated PA back-off), and the floorplan change for
-the 239 carrier ports. The model's bound on the written-back phase beside
-closed neighbours is tightened to 180 LSB, and the residual split's trainings
-come within 22 LSB of the plant's phase.
+the PA, on channels 0, 8, 16 and 24 and at 3.2 MHz with the PA, and in
+trainings alone and beside one and three closed neighbours against a bound
+of 180 LSB. Its self-test with a share of 1 on every carrier fails the PA
+case. It is not built in the RTL, so test=adjacent still fails. The
+building change must also move the carrier's ports to the pitch of the
+datapath chapter (Ports and cost) and bring the model's vectors up to date.
+
+Note that the study drives the carriers with constant references at their
+channel centres and measures the carrier tones. It does not measure the
+in-band error of modulated carriers under the PA, spacings between 800 kHz
+and 3.2 MHz other than the plain design's, or PA models other than the Rapp
+model.
 
 Floorplan
 =========

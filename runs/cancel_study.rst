@@ -1,8 +1,8 @@
 Neighbour cancellation study
 ============================
 
-Model of commit e82b171, ``python3 model/cancel_study.py`` (3 processes,
-about 3 minutes), and ``python3 model/cll_model.py --study`` for the earlier
+Model of commit d15ad24, ``python3 model/cancel_study.py`` (3 processes,
+about 7 minutes), and ``python3 model/cll_model.py --study`` for the earlier
 schemes' checks. The runs decided the scheme of the datapath chapter,
 Neighbour cancellation.
 
@@ -32,47 +32,58 @@ Fix
 ---
 
 Residual split: each loop takes its own model plus a share of the residual,
-with shares of 1/4, 1/2 or 1 by the number of carriers within 100 kHz, and
-the residual is switched off while a carrier is in open loop::
+with shares of 1/4 or 1/2 by the number of carriers within 100 kHz, the
+whole residual through a low-pass (one pole near 54 kHz) for a carrier
+alone, and the residual switched off while a carrier is in open loop. The
+rows marked "by spacing" are that design::
 
      2 PASS split, Asat 6000, channels 0-3: -0.1% dac +4.1% s15066; -0.1% ...
-     3 PASS split by spacing, Asat 6000, 3.2 MHz: -0.7% dac +3.1% s81; -0.8% ...
+     3 PASS split by spacing, Asat 6000, 3.2 MHz: +0.0% dac +3.9% s162; -0.0% ...
+    3a PASS split by spacing, Asat 6000, spacing 8: -1.0% dac +2.6% s15309; -2.1% ...
      4 PASS split, K +10.2% on all: -0.2% dac -0.2% s15174; -0.1% ...
      5 PASS split, lag +10 on all: -0.0% dac -0.0% s189; -0.0% ...
      6 PASS split, carrier 1 switches to channel 5: neighbours rms/block-max 0.0/0.0%, 0.0/0.0%, 0.0/0.0%
      7 PASS split, train 1 beside (0, 2, 3), GAIN 1023 level 4000: phase -2 LSB valid True j* 0 K est -0.02% ...
 
+The unfiltered share of 1 for a carrier alone was the first version. It
+missed 3% with carriers 200 to 800 kHz apart under the PA, because the
+neighbours' loops still have closed-loop gain at the carrier's frequency::
+
+    closed-loop gain of one loop at an offset: 25 kHz 1.00, 100 kHz 0.99, 200 kHz 0.95, 400 kHz 0.77, 800 kHz 0.37, 3200 kHz 0.08
+
 Before and after
 ----------------
 
-=========================================== ========================= ========================= ==============
-case                                        no cancellation           transmit export           residual split
-=========================================== ========================= ========================= ==============
-channels 0-3, linear                        -79.4% to -51.2%, limited -0.1% to +0.2%            within 0.0%
-channels 0-3, Asat 9000                     -79.4% to -51.2%, limited +2.6% to +3.8%            within 0.0%
-channels 0-3, Asat 6000                     -79.4% to -51.2%, limited +24.5% to +50.6%, limited -0.2% to -0.1%
-3.2 MHz, linear                             within 0.0%               not run                   -0.2% to -0.1%
-3.2 MHz, Asat 6000                          within 0.0%               not run                   -0.9% to -0.6%
-K +1.6% / +4.7% / +10.2% on all             n/a                       +5.0% / +16.2% / +39.9%   within 0.2%
-lag +10 on all                              n/a                       -18.3% to -0.2%, limited  within 0.0%
-PHASE ±546 LSB on all                       n/a                       up to +5.2%               up to +0.9%
-carrier 1 switches, neighbours' block error not run                   up to 32.8%, limited      0.0%
-training beside 0, 2, 3 (phase, bound 180)  not run                   -1 to +29 LSB             -2 to +3 LSB
-=========================================== ========================= ========================= ==============
+============================================= ========================= ========================= ==============
+case                                          no cancellation           transmit export           residual split
+============================================= ========================= ========================= ==============
+channels 0-3, linear                          -79.4% to -51.2%, limited -0.1% to +0.2%            within 0.0%
+channels 0-3, Asat 9000                       -79.4% to -51.2%, limited +2.6% to +3.8%            within 0.0%
+channels 0-3, Asat 6000                       -79.4% to -51.2%, limited +24.5% to +50.6%, limited -0.2% to -0.1%
+0, 8, 16, 24 (200 kHz), Asat 6000             -31.2% to -10.4%, limited not run                   -2.1% to -1.0%
+0, 16, 32, 48 (400 kHz), Asat 6000            -7.8% to 0.0%, limited    not run                   -1.0% to -0.3%
+3.2 MHz, linear                               within 0.0%               not run                   within 0.0%
+3.2 MHz, Asat 6000                            within 0.0%               not run                   within 0.0%
+K +1.6% / +4.7% / +10.2% on all               n/a                       +5.0% / +16.2% / +39.9%   within 0.2%
+lag +10 on all                                n/a                       -18.3% to -0.2%, limited  within 0.0%
+PHASE ±546 LSB on all                         n/a                       up to +5.2%               up to +0.9%
+carrier 1 switches, neighbours' block error   not run                   up to 32.8%, limited      0.0%
+training beside closed neighbours (bound 180) not run                   -1 to +29 LSB             -6 to +22 LSB
+============================================= ========================= ========================= ==============
 
 The reference export (``--study``) leaves channels 0 to 3 limited at -22.7%,
 -2.2%, -15.3% and -10.7%.
 
-Shares between the two regimes, four carriers ``s`` channels apart at Asat
-6000 (worst carrier)::
+Unfiltered shares between the two regimes, four carriers ``s`` channels
+apart at Asat 6000 (worst carrier), against the design::
 
-    s = 8  (200 kHz): 1/4 -3.9%   96 -3.5%  128 -3.1%  192 +2.2% (pass)  1 +5.0%  320 +8.2%
-    s = 16 (400 kHz): 1/4 -4.3%   96 -4.2%  128 -4.1%  192 -3.9%         1 -3.7%  320 -3.5%
-    s = 32 (800 kHz): 1/4 -4.2%   96 -4.0%  128 -3.9%  192 -3.6%         1 -3.3%  320 -3.0% (pass)
+    s = 8  (200 kHz): 1/4 -3.9%   96 -3.5%  128 -3.1%  192 +2.2%  1 +5.0%  320 +8.2%   design -2.1%
+    s = 16 (400 kHz): 1/4 -4.3%   96 -4.2%  128 -4.1%  192 -3.9%  1 -3.7%  320 -3.5%   design -1.0%
+    s = 32 (800 kHz): 1/4 -4.2%   96 -4.0%  128 -3.9%  192 -3.6%  1 -3.3%  320 -3.0%   design +0.1%
 
-The plain design fails at all three spacings with loops in the limit. At
-Asat 9000 and with the linear plant the residual split passes at every
-spacing from 2 to 32 channels with a share of 1/4.
+The plain design fails at every spacing from 2 to 32 channels with loops in
+the limit. The design passes at 2, 4, 5, 6, 8, 12, 16 and 32 channels with
+the linear plant, at Asat 9000 and at Asat 6000.
 
 Lag match of one carrier alone at share 1 (27-sample block mean of
 ``fb - K u``, LSB rms)::
@@ -82,17 +93,20 @@ Lag match of one carrier alone at share 1 (27-sample block mean of
 Not met and not checked
 -----------------------
 
-* With four carriers 200 to 800 kHz apart under 0.5 dB compression no share
-  meets 3% at 400 kHz. This is open.
+* A written-back phase ±2,000 LSB off on all four carriers gives +3.2% and
+  fails. The model's training bound is 180 LSB.
 * The residual split's loop error, in 27-sample blocks, does not stay within
   1% under the PA (the ``s`` column reads 15,000 and more) although the air
-  amplitude is within 0.2%. The residual carries intermodulation beats that
-  the loops follow. The study does not measure the air's in-band error other
-  than the carrier tones.
+  amplitude is within the bound. The residual carries intermodulation beats
+  that the loops follow. The study measures only the carrier tones, not the
+  in-band error of modulated carriers under the PA.
+* Spacings between 800 kHz and 3.2 MHz, and PA models other than the Rapp
+  model, were not run.
 * Neighbours' error during a switch or a training is measured on their own
   model ``K * u(n - L)``, which equals their content only with the linear
   plant and exact ``K`` and ``L``.
 * The ``dac`` column of the PA cases carries the predistortion and is not a
   bound there.
+* The lag-match line uses share 1 without the low-pass.
 * Nothing was run on the RTL, which has no cancellation. test=adjacent still
   fails.

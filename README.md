@@ -56,7 +56,7 @@ Closed:
 
 Open:
 
-- Carriers closer than 128 channels (3.2 MHz) do not settle, and a training beside a closed neighbour one channel away writes back a phase 14 to 20 degrees off (test=adjacent fails), because the RTL has no neighbour cancellation. Three schemes were worked through in the model (plan, chapter Carrier spacing). The third, a residual split, is specified bit-exactly (datapath chapter, Neighbour cancellation): in the model it keeps four carriers on channels 0 to 3 within 0.2% with and without a Rapp PA at 0.5 dB compression, 3.2 MHz spacing within 0.9%, and trainings beside closed neighbours within 22 LSB. With carriers 200 to 800 kHz apart under that PA it misses 3% (worst -4.3%), which needs a decision before the RTL change. Figures from `python3 model/cancel_study.py` at commit e82b171 (runs/cancel_study.rst). It is not built in the RTL.
+- Carriers closer than 128 channels (3.2 MHz) do not settle, and a training beside a closed neighbour one channel away writes back a phase 14 to 20 degrees off (test=adjacent fails), because the RTL has no neighbour cancellation. Three schemes were worked through in the model (plan, chapter Carrier spacing). The third, a residual split, is specified bit-exactly as the design to build (datapath chapter, Neighbour cancellation): in the model it keeps four carriers within 2.1% from 25 kHz to 3.2 MHz spacing with and without a Rapp PA at 0.5 dB compression, tolerates K 10%, the lag 10 samples and PHASE 546 LSB off, and trains beside closed neighbours within 22 LSB. Figures from `python3 model/cancel_study.py` at commit d15ad24 (runs/cancel_study.rst). It is not built in the RTL.
 - On a narrowband reference the lag search's j* scatters (test=envelope_lag fails). The normalized score stopped the run-away towards j = 31, but a constant-phase reference carries no lag.
 - While those two runs fail, sign-off can't measure coverage or mutants, and gatesim repeats the two misses on the netlists (signoff/pending).
 - Top timing at sign-off: setup inside u_search at -0.561 ns, where the flow's own extraction read -0.087 ns, so the ECO repaired against too little; one functional hold miss; shift-mode hold and output hold, which the flow never times; slew, capacitance and one clock fanout over their limits (all in signoff/pending with their figures). The next ECO round works on sign-off's parasitics.
