@@ -326,10 +326,11 @@ with ``d`` its decimator output and ``w`` its share of the residual
 ``R = d - N``. ``R`` is the part of the ADC signal that no carrier's model
 explains: the PA's distortion and the errors of every ``K``, ``L`` and
 ``PHASE``. A carrier with no other carrier within 100 kHz takes the whole
-residual through a low-pass filter. With a linear plant and exact models ``R`` is zero and every loop
-sees only its own model, so the loops do not couple. Otherwise the residual
-is corrected once in all, because the shares of the loops that have gain at
-a frequency add up to one there.
+residual through a low-pass filter. With a linear plant and exact models
+``R`` holds only the down-converter's mixing image at 12.8 MHz, which the
+loops have always seen, and every loop follows its own model, so the loops do
+not couple. Otherwise the residual is corrected once in all, because the
+shares of the loops that have gain at a frequency add up to one there.
 
 Residual share
 ~~~~~~~~~~~~~~
@@ -358,14 +359,14 @@ A carrier with share 1 passes its residual through a one-pole low-pass
 filter with its pole near 54 kHz (a shift of 7 at 43.2 MS/s). Its
 neighbours 200 to 800 kHz away still have closed-loop gain at its frequency
 (0.95 at 200 kHz and 0.37 at 800 kHz in the linear loop model), and without
-the filter they add to its correction with the phase of their loops. The filter keeps each
-loop's share of the residual within its own neighbourhood. Without it, four
-carriers 200 to 800 kHz apart at 0.5 dB compression miss 3% with every
-share from 96/256 to 320/256 at 400 kHz. With it they stay within 2.0%, and
-3.2 MHz spacing comes within 0.0% as without cancellation. Carriers with a
-share of 1/2 or 1/4 take the residual unfiltered, because the filter's phase
-at their neighbours' 25 to 100 kHz offsets breaks the sum of the shares (a
-``K`` 10% high on channels 0 to 3 then gives -4.0%).
+the filter they add to its correction with the phase of their loops. The
+filter keeps each loop's share of the residual within its own
+neighbourhood. Without it, four carriers 200 to 800 kHz apart at 0.5 dB
+compression miss 3% with every share from 96/256 to 320/256 at 400 kHz.
+With it they stay within 2.1%, and 3.2 MHz spacing comes within 0.0% as
+without cancellation. Carriers with a share of 1/2 or 1/4 take the residual
+unfiltered, because the filter's phase at their neighbours' 25 to 100 kHz
+offsets would break the sum of the shares. That case has not been run.
 
 Gating
 ~~~~~~
@@ -391,7 +392,7 @@ the NCO words as they are.
 half of the PHASE register at the APPLY step, in the same write as the phase
 (chapter Ports and registers, Channel switch):
 
-* ``L = L0 + j*``, clamped to 1 to 32, so that the loop output registered
+* ``L = L0 + j*``, clamped to 4 to 32, so that the loop output registered
   ``L - 1`` clk_qtr cycles before the decimator output is the one that the
   decimator output carries through the centre taps.
 * ``K = |acc(j*)| * 256 / (E_ref * GAIN)`` in units of 1/1024, with
@@ -399,9 +400,10 @@ half of the PHASE register at the APPLY step, in the same write as the phase
   that the search already forms. The CORDIC gives ``|acc(j*)|`` times its
   gain, which the divider's constant takes out.
 
-An invalid training leaves ``K`` and ``L`` as they were. The residual split tolerates
-``K`` 10% off, ``L`` 10 samples off and ``PHASE`` 546 LSB off (chapter
-Carrier spacing), so a stale value from the last channel is not a hazard.
+An invalid training leaves ``K`` and ``L`` as they were. The residual split
+tolerates ``K`` 10% off, ``L`` 10 samples off and ``PHASE`` 546 LSB off
+(chapter Carrier spacing), so a stale value from the last channel is not a
+hazard.
 
 Arithmetic
 ~~~~~~~~~~
@@ -471,22 +473,25 @@ edge       beat  registers loaded for loop sample ``T``
 ========== ===== ================================================================
 
 The corrected feedback adds ``v`` from own hold 2, the shifted residual and
-the rounding in the cycle of the decimator output register. The low-pass
-register ``P`` loads on the same edge, and ``fb`` takes ``F`` from its old
-value, so the filter adds no adder to that cycle. Its inputs are
+the rounding in the cycle of the decimator output register. Its inputs are
 clk_half registers (one clk_half cycle) and the ``N`` and hold registers (one
 clk_dsp cycle for a carry-save stage, a 17-bit adder and the saturation). The
-loop latency stays 33 clk_dsp cycles.
+loop latency stays 33 clk_dsp cycles. The low-pass register ``P`` loads on
+the same edge, and ``fb`` takes ``F`` from its old value, so the filter adds
+no adder to that cycle.
+
+The delay line must deliver ``u[T - 4(L - 1)]`` by edge ``T - 11``, so ``L``
+is at least 4. The smallest plant delay gives ``L0 = 8``.
 
 Delay line
 ~~~~~~~~~~
 
 The line holds 32 words of ``u`` (16 bits I and 16 bits Q) in flops behind a
 clock-gate wrapper enabled once per clk_qtr cycle, with a 32-to-1 read
-multiplexer at ``L``. 32 words cover a plant delay of up to 95 clk_dsp cycles,
-and a larger ``L`` reads the last word. An SRAM was rejected, because the capture
-SRAMs are overwritten by every capture and a third SRAM per carrier would
-change the macro count. The full 64 words, as ``L0`` allows, would cost about
+multiplexer at ``L``. 32 words cover a plant delay of up to 95 clk_dsp
+cycles, and a larger ``L`` reads the last word. An SRAM was rejected,
+because the capture SRAMs are overwritten by every capture and a third SRAM
+per carrier would change the macro count. The full 64 words, as ``L0`` allows, would cost about
 6,000 cells per carrier.
 
 Ports and cost
@@ -503,16 +508,16 @@ cancel_en    in    1     clk_qtr  low while any carrier is in open loop
 
 ``K`` and ``L`` sit in PHASE[25:16] and PHASE[31:26], and the share in
 CANCEL[1:0] (carrier register 8). The sequencer writes ``K`` and ``L``, the
-host writes the share, and all three read back through the top's copy. The top forms one
-four-input sum instead of four three-input sums, so every carrier gets the
-same ``cancel_in``.
+host writes the share, and all three read back through the top's copy. The
+top forms one four-input sum instead of four three-input sums, so every
+carrier gets the same ``cancel_in``.
 
 We estimate the cost per carrier at about 5,550 cells: the two rotation
 multipliers and their registers (about 1,600), the delay line (1,024 flops
 and its multiplexer, about 3,200), the ``K`` multiplier (about 300), the
 holds and the three-input sum (about 200), and the low-pass (50 flops and
-two 25-bit adders, about 250). The top gains about 650 cells for
-the sum, ``cancel_en`` and the divider for ``K``. The carrier port count
+two 25-bit adders, about 250). The top gains about 650 cells for the sum,
+``cancel_en`` and the divider for ``K``. The carrier port count
 rises from 206 to 239, which exceeds the 330 um span at 1.44 um (chapter
 Floorplan). The cancellation and register groups go at two tracks (0.96 um),
 which gives 174 x 1.44 + 64 x 0.96 = 312.0 um. Pin access at that pitch has

@@ -483,7 +483,7 @@ read-back. Reset values are 0.
      - PHASE
      - [15:0] feedback NCO phase offset (the adaptive rotation), applied on
        write. [25:16] K, forward gain value/1024, and [31:26] L, model lag
-       in loop samples (1 to 32, larger values act as 32), for the
+       in loop samples (4 to 32, larger values act as 32), for the
        neighbour cancellation
    * - 3
      - GAIN
@@ -575,7 +575,7 @@ access edge of the SWITCH_c write.
        j* and whether the training is valid
      - 32768/SEARCH_LAGS + at most 128 clk_half cycles, to edge A or F
    * - APPLY, valid training
-     - edge A: PHASE = {clamp(L0 + j*, 1, 63), K, (φ0 + θ) mod 2^16}
+     - edge A: PHASE = {clamp(L0 + j*, 4, 63), K, (φ0 + θ) mod 2^16}
        with K = ``|acc(j*)| × 256 / (E_ref × GAIN)``, and CHAN_TABLE[ch] ←
        {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
        MODE = 2, RESULT_c ← {1, j*, θ}, STATUS busy[c] ← 0, STATUS

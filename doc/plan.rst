@@ -581,8 +581,8 @@ Asat 6000 no share met 3%. A share of 1/4 gave -4.3% to -1.7%, a share of 1
 gain at the carrier's frequency (0.95 at 200 kHz, 0.77 at 400 kHz and 0.37
 at 800 kHz), and they add to its correction with the phase of their loops.
 The filter keeps each loop's share within its own neighbourhood. It is not
-used with shares of 1/2 or 1/4, because its phase at 25 to 100 kHz breaks
-the sum of the shares there.
+used with shares of 1/2 or 1/4, because its phase at 25 to 100 kHz would
+break the sum of the shares there (not run).
 
 ============================================= =========================== ===========================
 case                                          residual split              transmit export
