@@ -4,7 +4,9 @@ Neighbour cancellation study
 Model of commit d15ad24, ``python3 model/cancel_study.py`` (3 processes,
 about 7 minutes), and ``python3 model/cll_model.py --study`` for the earlier
 schemes' checks. The runs decided the scheme of the datapath chapter,
-Neighbour cancellation.
+Neighbour cancellation. The script prints PASS or FAIL for each case against
+the bounds below and exits zero, because it is a record and not a check.
+``make model`` holds the design's cases as checks.
 
 Set-up: the workload plant (delay 31 clk_dsp, gain 0.25, rotation 0.7 rad),
 constant references of magnitude 2,400, 2,000, 2,800 and 1,600 closed
