@@ -307,6 +307,251 @@ and clips by one LSB only when all four sit at the positive limit together.
 The clip flag is stretched over the clk_qtr cycle and drives every carrier's
 ``sum_clip`` input.
 
+Neighbour cancellation
+----------------------
+
+Every carrier's down-converter sees the whole ADC signal, so the other
+carriers reach its error unless they are taken out. We take them out with a
+residual split. Each carrier keeps a model of what it transmits,
+``v = K * u(n - L)``: its loop output ``u`` from ``L`` loop samples before,
+scaled by its forward gain ``K``. It exports ``v`` rotated into the ADC frame,
+``x = v * exp(j*theta)``, where ``theta`` is the feedback NCO phase that its
+down-converter used for the decimator's centre tap. The top sums all four
+exports into ``S_x``. Each carrier rotates ``S_x`` back by its own centre-tap
+phase, which gives ``N``, and forms its corrected feedback as
+
+    ``fb = v + w * (d - N)``
+
+with ``d`` its decimator output and ``w`` its share of the residual
+``R = d - N``. ``R`` is the part of the ADC signal that no carrier's model
+explains: the PA's distortion and the errors of every ``K``, ``L`` and
+``PHASE``. A carrier with no other carrier within 100 kHz takes the whole
+residual through a low-pass filter. With a linear plant and exact models
+``R`` holds only the down-converter's mixing image at 12.8 MHz, which the
+loops have always seen, and every loop follows its own model, so the loops do
+not couple. Otherwise the residual is corrected once in all, because the
+shares of the loops that have gain at a frequency add up to one there.
+
+Residual share
+~~~~~~~~~~~~~~
+
+A loop corrects the residual only within its own bandwidth (crossover about
+216 kHz). Carriers within 100 kHz of each other see the same residual, and
+carriers far apart see only their own. The share of carrier ``c`` therefore
+depends on the number ``n`` of carriers within 4 channels (100 kHz) of it,
+itself included:
+
+=================== ============ =============
+``n``               share ``w``  CANCEL[1:0]
+=================== ============ =============
+1                   1, low-pass  0
+2                   1/2          1
+3 or 4              1/4          2
+residual off        0            3
+=================== ============ =============
+
+The host writes the share with each channel plan. Three carriers within
+100 kHz take 1/4, which corrects three quarters of their residual. The model
+gives -0.1% to -1.0% on channels 0, 1, 2 at 0.5 dB compression with 1/4 and
+-0.1% with 1/3, so the simpler shift is kept.
+
+A carrier with share 1 passes its residual through a one-pole low-pass
+filter with its pole near 54 kHz (a shift of 7 at 43.2 MS/s). Its
+neighbours 200 to 800 kHz away still have closed-loop gain at its frequency
+(0.95 at 200 kHz and 0.37 at 800 kHz in the linear loop model), and without
+the filter they add to its correction with the phase of their loops. The
+filter keeps each loop's share of the residual within its own
+neighbourhood. Without it, four carriers 200 to 800 kHz apart at 0.5 dB
+compression miss 3% with every share from 96/256 to 320/256 at 400 kHz.
+With it they stay within 2.1%, and 3.2 MHz spacing comes within 0.0% as
+without cancellation. Carriers with a share of 1/2 or 1/4 take the residual
+unfiltered, because the filter's phase at their neighbours' 25 to 100 kHz
+offsets would break the sum of the shares. That case has not been run.
+
+Gating
+~~~~~~
+
+A carrier exports its model in every mode except open loop. An idle carrier
+has ``u = 0``, and a held one transmits its held ``u``, which its model
+follows. In open loop the carrier's ``PHASE``, ``K`` and ``L`` are not yet
+trained, so it exports zero. While any carrier is in open loop the top holds
+``cancel_en`` low, and every closed carrier then uses ``w = 0`` and runs on its
+own model alone. Its transmitted signal stays right to the accuracy of its
+model, and it neither disturbs nor follows the open carrier. The open
+carrier's own corrected feedback is ``d - N``, which removes the other
+carriers' models and leaves its own content for the capture.
+
+A channel switch opens the carrier's loop, so the same rule covers it. The
+LOAD that clears its NCOs needs no action here, because the rotations take
+the NCO words as they are.
+
+``K`` and ``L``
+~~~~~~~~~~~~~~~
+
+``K`` and ``L`` come from each valid training and are written in the upper
+half of the PHASE register at the APPLY step, in the same write as the phase
+(chapter Ports and registers, Channel switch):
+
+* ``L = L0 + j*``, clamped to 4 to 32, so that the loop output registered
+  ``L - 1`` clk_qtr cycles before the decimator output is the one that the
+  decimator output carries through the centre taps.
+* ``K = |acc(j*)| * 256 / (E_ref * GAIN)`` in units of 1/1024, with
+  ``acc(j*)`` the best lag's correlation and ``E_ref`` the reference energy
+  that the search already forms. The CORDIC gives ``|acc(j*)|`` times its
+  gain, which the divider's constant takes out.
+
+An invalid training leaves ``K`` and ``L`` as they were. The residual split
+tolerates ``K`` 10% off, ``L`` 10 samples off and ``PHASE`` 546 LSB off
+(chapter Carrier spacing), so a stale value from the last channel is not a
+hazard.
+
+Arithmetic
+~~~~~~~~~~
+
+For the loop sample that the loop filter reads after clk_qtr edge ``T``, with
+``c``, ``s`` the feedback NCO cosine and sine after clk_half edge ``T - 10``
+and ``u[e]`` the loop output registered at clk_qtr edge ``e``:
+
+======================= ======================================================== =====
+quantity                rule                                                     width
+======================= ======================================================== =====
+model                   ``vI = rnd(K * u[T - 4(L - 1)]I, 10)``, same for Q       16
+export                  ``xI = sat16(rnd(vI*c - vQ*s, 15))``,                    16
+                        ``xQ = sat16(rnd(vI*s + vQ*c, 15))``, 0 in open loop
+exports sum (top)       ``S_x = sat16(sum of the four exports)``                 16
+back rotation           ``NI = sat16(rnd(S_xI*c + S_xQ*s, 15))``,                16
+                        ``NQ = sat16(rnd(S_xQ*c - S_xI*s, 15))``, same ``c, s``
+residual                ``R = sat16(rnd(D, 5)) - N``, with ``D`` the decimator's  17
+                        tap sum for edge ``T``
+residual low-pass       ``F = rnd(P, 8)`` from the register ``P``, then           25
+                        ``P = P + (((R << 8) - P) >>> 7)``, I and Q alike
+corrected feedback      ``fb = sat16(v + F)`` for CANCEL share 0,                16
+                        ``sat16(v + rnd(R, k))`` for share ``k`` of 1 or 2,
+                        with ``cancel_en`` high, ``sat16(v)`` for share 3 or
+                        ``cancel_en`` low, ``sat16(R)`` in open loop
+======================= ======================================================== =====
+
+The corrected feedback replaces the decimator output everywhere: the loop
+filter's error and the feedback capture SRAM both take it.
+
+On a single carrier with a 25 kHz modulated reference, the 27-sample block
+mean of ``d - v`` is smallest one loop sample earlier than this rule (0.73
+against 0.96 LSB rms), so the rule may be one sample late. The lag cases of
+the study show that one sample changes no amplitude by more than 0.1%, and
+the rule stays as the model has it.
+
+The loop filter's reference is delayed by three loop samples, as the
+reference-based export needed. The model still applies the delay. The
+export now starts from the delay line, which can be read early, so the delay
+can go with the RTL change together with the model's.
+
+Schedule
+~~~~~~~~
+
+Two 16 by 16 multipliers, one register pair for their products and one adder
+with rounding and saturation serve both rotations. A third multiplier, 16 by
+10 bits, forms ``v`` from the delay line. Both rotation multipliers take the
+NCO's Booth digits as multiplier.
+
+========== ===== ================================================================
+edge       beat  registers loaded for loop sample ``T``
+========== ===== ================================================================
+``T - 11`` 1     ``vI`` from the delay line word and K
+``T - 10`` 2     ``vQ``, feedback NCO cosine and sine of the centre tap (clk_half)
+``T - 9``  3     products ``vI*c``, ``-vQ*s``
+``T - 8``  0     ``cancel_out = xI``, products ``vQ*c``, ``vI*s``, phase hold 1
+                 and own hold 1 take the NCO words and ``v`` (clk_qtr)
+``T - 7``  1     ``cancel_out = xQ``, the top's sum register takes ``S_xI``
+``T - 6``  2     the top's sum register takes ``S_xQ``, the carrier's
+                 sum I register takes ``S_xI`` from ``cancel_in``
+``T - 5``  3     sum Q register takes ``S_xQ``
+``T - 4``  0     phase hold 2 and own hold 2 take hold 1 (clk_qtr)
+``T - 3``  1     products ``S_xI*c``, ``S_xQ*s`` with phase hold 2
+``T - 2``  2     ``NI``, products ``S_xQ*c``, ``-S_xI*s``
+``T - 1``  3     ``NQ``
+``T``      0     corrected feedback (the decimator output register)
+========== ===== ================================================================
+
+The corrected feedback adds ``v`` from own hold 2, the shifted residual and
+the rounding in the cycle of the decimator output register. Its inputs are
+clk_half registers (one clk_half cycle) and the ``N`` and hold registers (one
+clk_dsp cycle for a carry-save stage, a 17-bit adder and the saturation). The
+loop latency stays 33 clk_dsp cycles. The low-pass register ``P`` loads on
+the same edge, and ``fb`` takes ``F`` from its old value, so the filter adds
+no adder to that cycle.
+
+The delay line must deliver ``u[T - 4(L - 1)]`` by edge ``T - 11``, so ``L``
+is at least 4. The smallest plant delay gives ``L0 = 8``.
+
+Delay line
+~~~~~~~~~~
+
+The line holds 32 words of ``u`` (16 bits I and 16 bits Q) in flops behind a
+clock-gate wrapper enabled once per clk_qtr cycle, with a 32-to-1 read
+multiplexer at ``L``. 32 words cover a plant delay of up to 95 clk_dsp
+cycles, and a larger ``L`` reads the last word. An SRAM was rejected,
+because the capture SRAMs are overwritten by every capture and a third SRAM
+per carrier would change the macro count. The full 64 words, as ``L0`` allows, would cost about
+6,000 cells per carrier.
+
+Ports and cost
+~~~~~~~~~~~~~~
+
+============ ===== ===== ======== =====================================================
+port         dir   width clock    notes
+============ ===== ===== ======== =====================================================
+cancel_out   out   16    clk_dsp  export ``x``, I after beat 0 and Q after beat 1
+cancel_in    in    16    clk_dsp  ``S_x``, the sum of all four exports, I at beat 2,
+                                  Q at beat 3
+cancel_en    in    1     clk_qtr  low while any carrier is in open loop
+============ ===== ===== ======== =====================================================
+
+``K`` and ``L`` sit in PHASE[25:16] and PHASE[31:26], and the share in
+CANCEL[1:0] (carrier register 8). The sequencer writes ``K`` and ``L``, the
+host writes the share, and all three read back through the top's copy. The
+top forms one four-input sum instead of four three-input sums, so every
+carrier gets the same ``cancel_in``.
+
+We estimate the cost per carrier at about 5,550 cells: the two rotation
+multipliers and their registers (about 1,600), the delay line (1,024 flops
+and its multiplexer, about 3,200), the ``K`` multiplier (about 300), the
+holds and the three-input sum (about 200), and the low-pass (50 flops and
+two 25-bit adders, about 250). The top gains about 650 cells for the sum,
+``cancel_en`` and the divider for ``K``. The carrier port count
+rises from 206 to 239, which exceeds the 330 um span at 1.44 um (chapter
+Floorplan). The cancellation and register groups go at two tracks (0.96 um),
+which gives 174 x 1.44 + 64 x 0.96 = 312.0 um. Pin access at that pitch has
+not been checked.
+
+Headroom
+~~~~~~~~
+
+``|v| <= K * 23170``, so ``|x|`` is 2,896 at the nominal ``K`` of 128/1024
+and four carriers at the limit together give ``|S_x|`` up to 11,585. ``S_x``
+saturates only for ``K`` above 363/1024 with all four at the limit. The
+residual holds distortion and model errors and stays well inside 17 bits.
+At the DAC four aligned carriers at the limit give ``4 * 23170 / 16 = 5,793``,
+inside the 8,191 of the summer. The model counts every saturation of ``S_x``
+and finds none in the study.
+
+Earlier schemes
+~~~~~~~~~~~~~~~
+
+Two schemes came before the residual split. Both are kept in the model
+(``--study``) and their figures are in the chapter Carrier spacing.
+
+* Reference export. Each carrier exported its reference, and each loop took
+  out the sum of the other three. Every loop then acts on the composite
+  error of all closed carriers. The loop gain near closely spaced carriers
+  adds up, and equal and opposite components midway between two carriers
+  cancel in the summer, so no loop damps them and they use up the output
+  limit.
+* Transmit export. Each carrier exported ``v`` as above, and each loop took
+  out the other three. Every loop then corrects the whole residual, so the
+  residual is corrected ``N`` times. Under compression the air carries
+  ``sum(ref) - (N - 1) * D``, a ``K`` error appears ``N - 1`` times in its
+  carrier, and a lag error of 10 samples makes the loops unstable.
+
 Word widths
 -----------
 
@@ -318,6 +563,10 @@ reference interpolator output     16       saturated, overshoot of a full-scale 
 sine and cosine                   16       magnitude at most 32767
 down-converter output             16       ``(2048 * 32767) >>> 11`` is 32767
 decimator output                  16       saturated, reached only at full-scale band edge
+model, export, exports sum        16       saturated, reached only for K above 363/1024
+back rotation, corrected fb       16       saturated, as the decimator output
+residual                          17       difference of two 16-bit samples
+cancellation products             32       16 by 16 bits
 error                             17       difference of two 16-bit samples
 scaled error, P                   19       65,535 times 1023/256
 integrator                        24       16 integer and 8 fraction bits, clamped at the limit
@@ -592,12 +841,94 @@ search against the plant's known phase and lag (also with a reference whose
 envelope rises over the capture, where the unnormalized magnitude would pick
 ``j = 31``), the kept lag and its angle for narrowband and constant-phase
 references, the validity test on a silent and on an unrelated reference, and
-the closed loop over the plant delays and gains above. It prints one PASS or FAIL line per check and
-exits non-zero on any failure. ``--selftest-bad`` applies ``theta`` with the
-wrong sign and expects a latency of 32, so it must end in failure.
+the closed loop over the plant delays and gains above, and the residual
+split on carriers 25 kHz, 200 kHz and 3.2 MHz apart. It prints one PASS or FAIL line per
+check and exits non-zero on any failure. ``--selftest-bad`` applies
+``theta`` with the wrong sign, expects a latency of 32 and gives every
+carrier of the residual split a share of 1, so it must end in failure.
+
+``--study`` runs the earlier schemes' adjacent cases against the same
+bounds and prints MEETS or MISSES for each. It is a record, not a check, and
+always exits zero. The failing adjacent cases stay listed in the sign-off's
+pending list under test=adjacent, where the RTL misses them.
+
+The adjacent-carrier cases run the carriers through the plant of the
+workload (delay 31, gain 0.25, rotation 0.7 rad) with each ``PHASE`` at the
+plant's value, 200 samples in open loop and then closed. The channels are
+those of the testbench's channel set-up (channel 0 at 15.2 MHz, 25 kHz
+apart), the references are constant with magnitudes 2,400, 2,000, 2,800 and
+1,600, and the feedback and DAC amplitudes at each carrier's frequency are
+taken over two windows of 27,648 clk_dsp cycles after 1,500 closed samples.
+The residual split's checks apply the bounds on the feedback amplitude, the
+drift and the limit, and not the DAC bound, because with the PA the DAC
+carries the predistortion. The table below is the record of ``--study``.
+The expected feedback amplitude is ``|ref|/8`` and the bench's bounds are 3%
+on it, 5% on the DAC amplitude and 1% drift between the windows, with no
+output limit in the windows. Settling is the first loop sample after which
+the error, averaged over 27 samples (whole periods of the 12.8 MHz mixing
+image), stays within 5% or 1% of the reference.
+
+============================== ====== ================================= ================= ========
+channels                       GAIN   feedback amplitude (expected)     settled 5% / 1%   result
+============================== ====== ================================= ================= ========
+60, 188, 316, 444 (3.2 MHz)    256    300.0, 250.0, 350.0, 200.0        108 / 108         pass
+240, 241                       256    300.0, 250.0 (300, 250)           1,593 / never,    miss
+                                                                        limit acts
+0, 1, 2, 3                     256    231.8, 244.6, 296.5, 178.6        never, limited    miss
+0, 1, 2, 3                     128    300.5, 249.1, 349.8, 199.1        1,971 to 14,256   miss
+                                                                        / never, limited
+0, 1, 2, 3                     64     300.3, 249.0, 349.8, 199.2,       6,507 to 12,663   miss
+                                      drift up to 5.7                   / never, limited
+0, 1, 2, 3, no cancellation    256    120.0, 82.3, 72.0, 97.6           never, limited    (R1)
+0, 1, 2, 3, export ``K * u``   256    300.6, 250.3, 349.8, 199.8        54 / 81 to 108    pass
+0, 1, 2, 3, export 0.9 K u     256    232.3, 192.6, 269.4, 154.6        never at 1%       (gain)
+0, 1, 2, 3, export 1.1 K u     256    416.5, 347.6, 489.7, 273.0        never, limited    (gain)
+============================== ====== ================================= ================= ========
+
+A training at GAIN 256 on a pseudo-random reference, started 12,000 LSB away
+from the plant's phase, writes back (bound 546 LSB, 3 degrees, in
+``--study``, and 180 LSB in the residual split's checks):
+
+========================================================== ================ ========
+case                                                       phase error      result
+========================================================== ================ ========
+channel 1 alone                                            -6 LSB           pass
+channel 240 beside 241 closed at GAIN 256                  -1,155 LSB       miss
+channel 1 beside 0, 2 and 3 closed at GAIN 64              +966 LSB         miss
+channel 1 beside 0, 2 and 3 at GAIN 64, no cancellation    +2,982 LSB       (R2)
+channel 240 beside 241, export ``K * u``                   +2 LSB           pass
+channel 1 beside 0, 2 and 3, export ``K * u``              -1 LSB           pass
+channel 1 alone, residual split                            -6 LSB           pass
+channel 240 beside 241, residual split                     +13 LSB          pass
+channel 1 beside 0, 2 and 3, residual split                -1 LSB           pass
+========================================================== ================ ========
+
+The residual split's checks give 300.0, 250.0, 350.0 and 200.0 on channels
+0 to 3 with the linear plant, 299.6, 249.9, 349.8 and 199.6 with the PA at
+Asat 6000, 297.0, 244.8, 344.8 and 197.1 on channels 0, 8, 16 and 24 with
+the PA, and 300.0, 250.0, 349.9 and 200.0 at 3.2 MHz with the PA, all
+without drift or limit. The 3.2 MHz case is unchanged by the cancellation. At 25 kHz the
+reference-based cancellation brings the amplitudes to within 0.5% of their
+targets at GAIN 128 and 64, where the uncancelled loops reach less than
+half, but no adjacent case meets the bench's bounds, for the reasons given
+under Earlier schemes. The check also prints each loop output's rms
+about its mean (after 27-sample averages), which is 12 to 43 at 3.2 MHz,
+4,868 for two carriers one channel apart, 1,253 to 2,082 for four at GAIN 64
+and about 60 with the export of ``K * u``. The rows marked export ``K * u``
+run the transmit export with the exact ``K`` of the
+nominal plant (128/1024) and the plant's true lag of 16 samples, and the
+rows with 0.9 and 1.1 show its sensitivity to the gain estimate. A probe
+that exported the training carrier's corrected feedback instead of zero (not
+kept in the model) wrote back a phase 9,025 LSB off, because the delayed
+feedback returns the closed neighbours' own errors into their loops.
 
 Model vectors
 -------------
+
+The vectors in ``tests/cases`` were written by the model before the neighbour
+cancellation, for the RTL that has no reference delay yet. The three-sample
+reference delay changes them, so they are written again together with the
+RTL that has it.
 
 ``model/gen_cases.py`` writes the vectors into ``tests/cases``. Every file is
 plain hexadecimal for ``$readmemh``, one word per line.

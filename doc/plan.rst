@@ -515,29 +515,131 @@ down-converter's mixing image also reaches the loop (datapath chapter,
 Decimator).
 
 The requirements allow any four 25 kHz channels, adjacent ones included, so
-this is an open fault of the design and not a rule for its users. With
-carriers one channel apart, test=adjacent measures feedback amplitudes of 117
-and 143 against 300 and 250 expected, with both loops in the limit, and a
-carrier trained beside a closed neighbour one channel up writes back a phase
-about 14 to 20 degrees from the plant's. Both are listed misses of the
-testbench. Until the fix below is built, the workload run keeps its carriers
-128 channels (3.2 MHz) apart, and four carriers then span at least 9.6 MHz.
+this is an open fault of the design and not a rule for its users. The table
+above was measured on the RTL without any cancellation, and it stays true
+until the cancellation below is built. With carriers one channel apart, test=adjacent
+measures feedback amplitudes of 117 and 143 against 300 and 250 expected,
+with both loops in the limit, and a carrier trained beside a closed
+neighbour one channel up writes back a phase about 14 to 20 degrees from the
+plant's. Both are listed misses of the testbench. Until the fault is closed,
+the workload run keeps its carriers 128 channels (3.2 MHz) apart, and four
+carriers then span at least 9.6 MHz.
 
 A channel filter in the feedback path cannot serve, because a filter narrow
 enough to reject a carrier 25 kHz away adds far more than the 7 clk_dsp cycles
-left in the loop latency. The fix that the specification sets instead, not
-built yet, is to take the other carriers out of each loop's error:
+left in the loop latency. We take the other carriers out of each loop's
+feedback instead. Three schemes have been worked through in the bit-exact
+model. The figures below come from ``python3 model/cancel_study.py`` (run
+record Neighbour cancellation study) and ``python3 model/cll_model.py
+--study``, with the workload plant, constant references of magnitude 2,400,
+2,000, 2,800 and 1,600, and GAIN 256. A case passes when every carrier's ADC
+tone is within 3% of its target, drifts by less than 1% between two windows
+and no loop reaches the output limit. The compressing PA is a Rapp model
+(p = 2) on the composite ahead of the plant. Its Asat of 6000 gives about
+0.5 dB compression at the four carriers' peak.
 
-* Each carrier exports its interpolated reference rotated by its own feedback
-  NCO phase, and the top sums the four.
-* Each carrier rotates that sum back by its own feedback NCO phase and
-  subtracts it, less its own reference, from its error, so that a settled
-  neighbour leaves no error at its frequency offset.
-* The same correction applies to the feedback that the capture SRAM stores,
-  so that a training sees only its own carrier's path.
-* The rotations use the NCO phase at the decimator's centre tap, with the
-  reference delayed to match, and the output headroom is derived and tested at
-  the smallest spacing.
+Reference export
+----------------
+
+Each carrier exported its reference rotated into the ADC frame, and each loop
+subtracted the other three. The loops then act on the composite error of all
+closed carriers. Their gain near closely spaced carriers adds up, and equal
+and opposite components of two carriers' outputs midway between them cancel
+in the summer, so no loop damps them. On channels 0 to 3 all four carriers
+stay in the limit at -22.7%, -2.2%, -15.3% and -10.7%, and a training beside
+closed neighbours writes back a phase 966 to 1,155 LSB off, because the
+open carrier exports nothing and its neighbours drive its content towards
+zero.
+
+Transmit export
+---------------
+
+Each carrier exported its model ``K * u(n - L)``, and each loop subtracted
+the other three. With a linear plant and exact ``K`` and ``L`` the loops
+decouple and channels 0 to 3 come within 0.2%. Every loop still corrects the
+whole residual, so the residual is corrected four times:
+
+* Under compression each loop settles at ``K * u = ref - D``, so the air
+  carries ``sum(ref) - 3D``. At Asat 6000 the carriers come out +24.5% to
+  +50.6% with all four limited, at Asat 9000 +2.6% to +3.8%.
+* A ``K`` error on all four appears about three times in each carrier:
+  +1.6% gives +4.5% to +5.0%, +4.7% gives about +16% and +10.2% gives +37%
+  to +40%.
+* A lag 10 samples long leaves all four limited (-18.3% to -0.2%).
+* A written-back phase of plus and minus 546 LSB gives up to +5.2%.
+* Gating the export by MODE fails either way (a held or open neighbour, or
+  the LOAD of a switch), and closed neighbours lose their settling during
+  every training (up to 172% block error at GAIN 1023).
+
+Residual split
+--------------
+
+Each carrier takes its own model plus a share of the residual, the part of
+the ADC signal that no model explains (datapath chapter, Neighbour
+cancellation). The shares of the carriers that see the same residual add up
+to one, so the residual is corrected once. The share depends on spacing: 1/4
+for three or four carriers within 100 kHz, 1/2 for two, and for a carrier
+alone the whole residual through a low-pass filter with its pole near
+54 kHz. While a carrier is in open loop the closed ones run on their models
+alone.
+
+The first version had no filter, and a carrier alone took the whole residual
+as it came. That version met every case below on channels 0 to 3, but at
+3.2 MHz with the PA it gave -0.9% to -0.6% where the plain design gives
+0.0%, and with four carriers 8, 16 or 32 channels apart (200 to 800 kHz) at
+Asat 6000 no share met 3%. A share of 1/4 gave -4.3% to -1.7%, a share of 1
+-3.7% to +5.0%, and of the shares from 96/256 to 320/256 none passed at
+400 kHz (best -3.5%). The neighbours' loops there still have closed-loop
+gain at the carrier's frequency (0.95 at 200 kHz, 0.77 at 400 kHz and 0.37
+at 800 kHz), and they add to its correction with the phase of their loops.
+The filter keeps each loop's share within its own neighbourhood. It is not
+used with shares of 1/2 or 1/4, because its phase at 25 to 100 kHz would
+break the sum of the shares there (not run).
+
+============================================= =========================== ===========================
+case                                          residual split              transmit export
+============================================= =========================== ===========================
+channels 0 to 3, linear                       within 0.0%                 within 0.2%
+channels 0 to 3, Asat 9000                    within 0.0%                 +2.6% to +3.8%
+channels 0 to 3, Asat 6000                    -0.2% to -0.0%              +24.5% to +50.6%, limited
+four carriers 100 to 800 kHz apart, Asat 6000 -2.1% to +1.1%
+3.2 MHz, Asat 6000                            within 0.0%
+channels 0, 1, 128, 129, Asat 6000            -0.2% to -0.1%
+channels 0, 1, 2, 128, Asat 6000              -0.8% to -0.1%
+K +1.6%, +4.7%, +10.2% on all                 within 0.2%                 +5.0%, +16.2%, +39.9%
+K -10.2% on all                               +0.1% to +0.3%
+K +10.2% on all, Asat 6000                    -0.4% to -0.1%
+K ±10.2% on all, 3.2 MHz                      within 0.0%
+lag +1, +5, +10 on all                        within 0.0%, settled by 243 +10: limited
+lag +20 on all                                within 0.0%, settled by 594
+PHASE ±182 LSB on all                         -0.1% to +0.3%              up to +1.6%
+PHASE ±546 LSB on all                         -0.3% to +0.9%              up to +5.2%
+PHASE ±2000 LSB on all                        up to +3.2%, fails          up to +26.9%, limited
+neighbour held, or open                       within 0.0%                 within 0.1%
+neighbour switches channel                    neighbours 0.0%             to 33% block error, limited
+training beside closed neighbours             phase -6 to +22 LSB         -1 to +29 LSB
+training, GAIN 1023, level 4000               neighbours 4%               neighbours to 172%
+============================================= =========================== ===========================
+
+The plain design fails at every spacing from 50 to 800 kHz in this set-up
+with loops in the limit. The residual split meets the bounds there, from 2
+to 32 channels apart, with the linear plant, at Asat 9000 and at Asat 6000
+(worst -2.1% at 200 kHz under compression).
+
+The residual split is the design to build, and the datapath chapter gives
+it bit-exactly. ``make model`` checks it on channels 0 to 3 with and without
+the PA, on channels 0, 8, 16 and 24 and at 3.2 MHz with the PA, and in
+trainings alone and beside one and three closed neighbours against a bound
+of 180 LSB. Its self-test with a share of 1 on every carrier fails the PA
+case. It is not built in the RTL, so test=adjacent still fails. The
+building change must also move the carrier's ports to the pitch of the
+datapath chapter (Ports and cost) and bring the model's vectors up to date.
+
+Note that the study drives the carriers with constant references at their
+channel centres and measures the carrier tones. It does not measure the
+in-band error of modulated carriers under the PA, spacings between 800 kHz
+and 3.2 MHz other than the plain design's, or PA models other than the Rapp
+model.
 
 Floorplan
 =========

@@ -16,6 +16,7 @@ LIMIT = 23170
 INTEGRATOR_LIMIT = LIMIT * 256
 PHASE_CIRCLE = 1 << 16
 NCO_DEPTH = 4  # edges of the NCO clock from accumulator to sine and cosine
+REFERENCE_DELAY = 3  # loop samples from the interpolator output to the loop's reference
 
 MODE_IDLE = 0
 MODE_OPEN = 1
@@ -130,8 +131,26 @@ class Carrier:
         self.ref_port = (False, (0, 0))
         self.stored = [(0, 0)] * 4
         self.ref_phase = 15
+        self.interp = (0, 0)
+        self.ref_delay = [(0, 0)] * (REFERENCE_DELAY - 1)
         self.ref = (0, 0)
         self.sum_clip_port = False
+
+        # neighbour cancellation
+        self.cancel_products = (0, 0)
+        self.cancel_out = 0
+        self.export_output = False  # candidate: export the loop output u, delayed and scaled, not the reference
+        self.export_lag = 16  # loop samples from u to the feedback that carries it
+        self.export_gain = 128  # forward gain K in units of 1/1024
+        self.residual_weight = None  # residual split: share of the residual in units of 1/256
+        self.residual_enable = True
+        self.residual_filter = None  # shift of the one-pole low-pass on the residual, None for none
+        self.residual_state = [0, 0]
+        self.own_line = [(0, 0)] * 3
+        self.trace_air = []
+        self.neighbour = [0, 0]
+        self.neighbour_term = [0, 0]
+        self.cs_hold = [(0, 0), (0, 0)]
 
         # loop filter and transmit path
         self.u = (0, 0)
@@ -149,8 +168,10 @@ class Carrier:
         self.txq_port = 0
 
         # traces at clk_qtr edges
+        self.trace_interp = []
         self.trace_ref = []
         self.trace_fb = []
+        self.trace_neighbour = []
         self.trace_u = []
 
     def load(self, edge, fcw_tx, fcw_fb):
@@ -186,10 +207,70 @@ class Carrier:
             integ = clamp(integ + step, INTEGRATOR_LIMIT)
         return clamp(raw, LIMIT), integ, abs(raw) > LIMIT
 
-    def edge(self, t, fb_in, ref_valid_in, ref_in, sum_clip_in):
+    def cancel_edge(self, t, cancel_in):
+        """Shared rotation pair: forward I, forward Q, back I, back Q on beats 3, 0, 1, 2."""
+        beat = t % 4
+        first, second = self.cancel_products
+        result = sat(rnd(first + second, 15), 16)
+        if self.export_output:
+            exporting = self.residual_weight is None or self.mode != MODE_OPEN
+            lagged = self.trace_u[-(self.export_lag - 3)] if len(self.trace_u) > self.export_lag - 3 else (0, 0)
+            ref_i, ref_q = (rnd(lagged[0] * self.export_gain, 10), rnd(lagged[1] * self.export_gain, 10))
+        else:
+            exporting = self.mode == MODE_CLOSED
+            ref_i, ref_q = self.interp
+        other_i, other_q = self.neighbour
+        if beat == 3:
+            self.neighbour_term[1] = result
+            self.neighbour[1] = cancel_in
+            cos_value, sin_value = self.cs_fb
+            self.cancel_products = (ref_i * cos_value, -(ref_q * sin_value))
+        elif beat == 0:
+            self.cancel_out = result if exporting else 0
+            cos_value, sin_value = self.cs_fb
+            self.cancel_products = (ref_q * cos_value, ref_i * sin_value)
+            self.cs_hold = [self.cs_fb, self.cs_hold[0]]
+            self.own_line = [(ref_i, ref_q)] + self.own_line[:2]
+        elif beat == 1:
+            self.cancel_out = result if exporting else 0
+            cos_value, sin_value = self.cs_hold[1]
+            self.cancel_products = (other_i * cos_value, other_q * sin_value)
+        else:
+            self.neighbour_term[0] = result
+            self.neighbour[0] = cancel_in
+            cos_value, sin_value = self.cs_hold[1]
+            self.cancel_products = (other_q * cos_value, -(other_i * sin_value))
+
+    def residual_split(self, d, term):
+        """Own model plus a share of the residual R = fb - sum of all exports, rotated back."""
+        own = self.own_line[2]
+        weight = self.residual_weight if self.residual_enable else 0
+        fb = []
+        air = []
+        for c in range(2):
+            residual = sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5), 16) - term[c]
+            air.append(sat(own[c] + residual, 16))
+            shared = residual
+
+            # The low-pass output is taken from its register, so the filter adds no adder to the feedback path.
+            if self.residual_filter is not None:
+                shared = rnd(self.residual_state[c], 8)
+                self.residual_state[c] += ((residual << 8) - self.residual_state[c]) >> self.residual_filter
+
+            # An open carrier exports nothing and has no trained model, so it takes the whole residual.
+            if self.mode == MODE_OPEN:
+                fb.append(sat(residual, 16))
+            else:
+                fb.append(sat(own[c] + rnd(shared * weight, 8), 16))
+        self.trace_air.append(tuple(air))
+        return tuple(fb)
+
+    def edge(self, t, fb_in, ref_valid_in, ref_in, sum_clip_in, cancel_in=0):
         half = t % 2 == 0
         quarter = t % 4 == 0
         loading = quarter and t == self.load_edge
+
+        self.cancel_edge(t, cancel_in)
 
         # UP-CONVERTER AND TRANSMIT NCO (clk_dsp)
         self.tx_port, self.txq_port = self.tx_result
@@ -238,7 +319,9 @@ class Carrier:
             self.u_line = [self.u] + self.u_line[:3]
             self.trace_u.append(self.u)
 
-            self.ref = interpolate_reference(self.stored, self.ref_phase)
+            self.ref = self.ref_delay[-1]
+            self.ref_delay = [self.interp] + self.ref_delay[:-1]
+            self.interp = interpolate_reference(self.stored, self.ref_phase)
             valid, sample = self.ref_port
             if valid:
                 self.stored = [sample] + self.stored[:3]
@@ -248,9 +331,15 @@ class Carrier:
             self.ref_port = (ref_valid_in, ref_in)
 
             d = self.decim_line
-            self.decim = tuple(sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5), 16)
-                               for c in range(2))
+            term = self.neighbour_term
+            if self.residual_weight is None:
+                self.decim = tuple(sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5) - term[c], 16)
+                                   for c in range(2))
+            else:
+                self.decim = self.residual_split(d, term)
+            self.trace_neighbour.append(tuple(term))
             self.sum_clip_port = sum_clip_in
+            self.trace_interp.append(self.interp)
             self.trace_ref.append(self.ref)
             self.trace_fb.append(self.decim)
 
@@ -288,6 +377,24 @@ class Plant:
         return sat(int(math.floor(analog + 0.5)), 12)
 
 
+class CompressingPlant(Plant):
+    """Rapp model with p = 2 on the composite envelope ahead of the nominal plant."""
+
+    def __init__(self, asat, delay=7, gain=0.25, rotation=0.0):
+        super().__init__(delay, gain, rotation)
+        self.asat = asat
+
+    def adc(self, dac_history, dacq_history, t):
+        source = t - self.delay
+        if source < 0:
+            return 0
+        i_value = dac_history[source]
+        q_value = dacq_history[source]
+        factor = (1 + (math.hypot(i_value, q_value) / self.asat) ** 4) ** -0.25
+        analog = factor * self.gain * (i_value * math.cos(self.rotation) - q_value * math.sin(self.rotation))
+        return sat(int(math.floor(analog + 0.5)), 12)
+
+
 class System:
     def __init__(self, carriers, plant=None):
         self.carriers = carriers
@@ -302,9 +409,13 @@ class System:
         self.sum_clip = False
         self.dac_history = []
         self.dacq_history = []
+        self.adc_history = []
         self.adc_override = None
         self.t = 0
         self.references = [None] * len(carriers)
+        self.cancel = True
+        self.others = [0] * len(carriers)
+        self.others_clipped = 0
 
     def set_reference(self, carrier, samples, first_edge, period=64):
         self.references[carrier] = (samples, first_edge, period)
@@ -335,10 +446,26 @@ class System:
         self.pair = (tx[0] + tx[1], tx[2] + tx[3])
         self.pairq = (txq[0] + txq[1], txq[2] + txq[3])
 
+        # CANCELLATION SUMS
+        exports = [c.cancel_out for c in self.carriers]
+        split = any(c.residual_weight is not None for c in self.carriers)
+        others = []
+        for index in range(len(self.carriers)):
+            total = sum(exports) - (0 if split else exports[index])
+            others.append(sat(total, 16) if self.cancel else 0)
+            self.others_clipped += sat(total, 16) != total
+
+        # RESIDUAL ENABLE
+        if split and t % 4 == 0:
+            enable = all(c.mode != MODE_OPEN for c in self.carriers)
+            for carrier in self.carriers:
+                carrier.residual_enable = enable
+
         # CARRIERS
         for index, carrier in enumerate(self.carriers):
             valid, sample = self.reference_input(index, t)
-            carrier.edge(t, self.adc_reg, valid, sample, self.sum_clip)
+            carrier.edge(t, self.adc_reg, valid, sample, self.sum_clip, self.others[index])
+        self.others = others
 
         # CLIP STRETCH
         self.clip_seen = self.clip_seen or self.clip
@@ -357,6 +484,7 @@ class System:
                 self.adc_reg = self.plant.adc(self.dac_history, self.dacq_history, t)
             else:
                 self.adc_reg = 0
+            self.adc_history.append(self.adc_reg)
         self.t += 1
 
     def run(self, edges):
@@ -588,6 +716,11 @@ def latency(phase_offset):
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.misses = 0
+
+    def report(self, condition, text):
+        print(("MEETS " if condition else "MISSES ") + text)
+        self.misses += not condition
 
     def expect(self, condition, text):
         print(("PASS " if condition else "FAIL ") + text)
@@ -626,7 +759,7 @@ def check_reference_interpolator(checker):
     constant = [(12345, -23456)] * 8
     system.set_reference(0, constant, FIRST_REFERENCE_EDGE)
     system.run(FIRST_REFERENCE_EDGE + 64 * 8)
-    steady = carrier.trace_ref[(FIRST_REFERENCE_EDGE + 64 * 4) // 4:(FIRST_REFERENCE_EDGE + 64 * 7) // 4]
+    steady = carrier.trace_interp[(FIRST_REFERENCE_EDGE + 64 * 4) // 4:(FIRST_REFERENCE_EDGE + 64 * 7) // 4]
     checker.expect(all(v == (12345, -23456) for v in steady), "constant reference passes the interpolator unchanged")
 
     edge_first = FIRST_REFERENCE_EDGE + 8
@@ -634,7 +767,7 @@ def check_reference_interpolator(checker):
     system = System([carrier])
     system.set_reference(0, [(0, 0)] * 3 + [(32767, -32768)] + [(0, 0)] * 4, FIRST_REFERENCE_EDGE)
     system.run(FIRST_REFERENCE_EDGE + 64 * 9)
-    response = [v[0] for v in carrier.trace_ref]
+    response = [v[0] for v in carrier.trace_interp]
     peak = response.index(max(response))
     checker.expect(peak * 4 == edge_first + 3 * 64 + 4 * 31 or peak * 4 == edge_first + 3 * 64 + 4 * 32,
                    f"reference impulse peaks {peak * 4 - edge_first - 3 * 64} clk_dsp after the sample's phase 0 edge "
@@ -832,25 +965,285 @@ def check_closed_loop(checker, bad):
                        "(nominal 0.25)")
 
 
+# ADJACENT CARRIERS
+
+WORKLOAD_BASE = 377795034  # 15.2 MHz, channel 256 at 21.6 MHz
+CHANNEL_STEP = 621378  # 25 kHz
+WORKLOAD_PLANT = (31, 0.25, 0.7)  # delay, gain, rotation
+ADJACENT_WINDOW = 27648  # clk_dsp edges, four periods of 25 kHz
+SYMBOL_WORDS = 108  # 2.7 MS/s words per 25 kHz symbol
+TRAINING_TOLERANCE = 546  # 3 degrees
+ADJACENT_GAIN = 64  # a quarter of the default, for four loops that act on one composite error
+RESIDUAL_FILTER = 7  # one-pole low-pass on the residual of a carrier alone, pole near 54 kHz
+
+
+def channel_word(channel):
+    return (WORKLOAD_BASE + CHANNEL_STEP * channel) & 0xFFFFFFFF
+
+
+def phasor(magnitude, degrees):
+    angle = math.radians(degrees)
+    return int(round(magnitude * math.cos(angle))), int(round(magnitude * math.sin(angle)))
+
+
+def channel_reference(count, level, seed):
+    """Random points at the 25 kHz symbol rate joined by straight lines."""
+    generator = np.random.default_rng(seed)
+    points = generator.uniform(-level / math.sqrt(2), level / math.sqrt(2), size=(count // SYMBOL_WORDS + 2, 2))
+    samples = []
+    for m in range(count):
+        k, share = divmod(m, SYMBOL_WORDS)
+        fraction = share / SYMBOL_WORDS
+        samples.append(tuple(int(points[k][c] + fraction * (points[k + 1][c] - points[k][c])) for c in range(2)))
+    return samples
+
+
+def tone_amplitude(history, fcw_tx, first, count, step):
+    """Amplitude of the real tone at the transmit word's IF over a window of history samples."""
+    cycles = fcw_tx / 2 ** 32 * step
+    window = np.array(history[first:first + count], dtype=float)
+    phases = np.exp(-2j * math.pi * cycles * np.arange(first, first + count))
+    return 2 * abs(np.mean(window * phases))
+
+
+def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN, export=None, weights=None):
+    carriers = []
+    for channel in channels:
+        carrier = Carrier()
+        fcw = channel_word(channel)
+        carrier.load(LOAD_EDGE, fcw, 2 * fcw)
+        carrier.phase_offset = round(expected_rotation(plant, fcw, 0)) % PHASE_CIRCLE
+        carrier.mode = MODE_OPEN
+        carrier.gain = gain
+        if export is not None:
+            carrier.export_output = True
+            carrier.export_lag = (33 + plant.delay) // 4
+            carrier.export_gain = export
+        if weights is not None:
+            carrier.residual_weight = weights[len(carriers)]
+            if carrier.residual_weight == 256:
+                carrier.residual_filter = RESIDUAL_FILTER
+        carriers.append(carrier)
+    system = System(carriers, plant)
+    system.cancel = cancel
+    return system, carriers
+
+
+def settling_samples(carrier, close_index, share=0.01, block=27):
+    """Loop samples from the close until the error, averaged over blocks that span whole periods of the
+    12.8 MHz mixing image, stays within a share of the reference."""
+    last_miss = close_index
+    for n in range(close_index, len(carrier.trace_ref) - block, block):
+        ref = sum(complex(*v) for v in carrier.trace_ref[n:n + block]) / block
+        fb = sum(complex(*v) for v in carrier.trace_fb[n:n + block]) / block
+        if abs(ref - fb) > share * max(abs(ref), 1.0):
+            last_miss = n + block
+    return last_miss - close_index
+
+
+def adjacent_closed(channels, magnitudes, cancel=True, gain=DEFAULT_GAIN, export=None, open_samples=200,
+                    settle_samples=1500, plant=None, weights=None):
+    """Four carriers closed together on constant references; feedback and DAC amplitude per carrier."""
+    plant = plant or Plant(*WORKLOAD_PLANT)
+    system, carriers = adjacent_system(channels, plant, cancel, gain, export, weights)
+    total = open_samples + settle_samples + 2 * ADJACENT_WINDOW // 4 + 64
+    references = [phasor(m, 20 + 110 * i) for i, m in enumerate(magnitudes)]
+    for index, reference in enumerate(references):
+        system.set_reference(index, [reference] * (total // 16 + 16), FIRST_REFERENCE_EDGE)
+    system.run(4 * open_samples)
+    for carrier in carriers:
+        carrier.mode = MODE_CLOSED
+    close_index = len(carriers[0].trace_u)
+    system.run(4 * settle_samples)
+    for carrier in carriers:
+        carrier.limited = False
+    first = system.t
+    system.run(2 * ADJACENT_WINDOW)
+    rows = []
+    for carrier, reference in zip(carriers, references):
+        amplitudes = []
+        for start in (first, first + ADJACENT_WINDOW):
+            amplitudes.append((tone_amplitude(system.adc_history, carrier.fcw_tx * 2, start // 2, ADJACENT_WINDOW // 2, 1),
+                               tone_amplitude(system.dac_history, carrier.fcw_tx, start, ADJACENT_WINDOW, 1)))
+        settle = (settling_samples(carrier, close_index, 0.05), settling_samples(carrier, close_index, 0.01))
+        rows.append((abs(complex(*reference)), amplitudes, settle, carrier.limited))
+    return rows, system.others_clipped, cross_components(carriers, ADJACENT_WINDOW // 4)
+
+
+def cross_components(carriers, window, block=27):
+    """Per carrier, the rms of its loop output u about its mean (after 27-sample averages, which take out the
+    12.8 MHz mixing image) and its own level."""
+    result = []
+    for carrier in carriers:
+        u = np.array([complex(*v) for v in carrier.trace_u[-window:]])
+        blocks = u[:len(u) // block * block].reshape(-1, block).mean(axis=1)
+        result.append((math.sqrt(np.mean(abs(blocks - u.mean()) ** 2)), abs(u.mean())))
+    return result
+
+
+def adjacent_training(train_channel, neighbour_channels, cancel=True, gain=DEFAULT_GAIN, export=None,
+                      start_offset=12000, settle_samples=1000, plant=None, weights=None):
+    """One carrier trains in open loop at GAIN 256 beside closed neighbours; returns the written-back phase error."""
+    plant = plant or Plant(*WORKLOAD_PLANT)
+    channels = [train_channel] + list(neighbour_channels)
+    system, carriers = adjacent_system(channels, plant, cancel, gain, export, weights)
+    carriers[0].gain = DEFAULT_GAIN
+    length = 4096
+    system.set_reference(0, training_reference(length, 2000, 11), FIRST_REFERENCE_EDGE)
+    for index in range(1, len(channels)):
+        system.set_reference(index, channel_reference(length, 2400, 50 + index), FIRST_REFERENCE_EDGE)
+    trainee = carriers[0]
+    wanted = trainee.phase_offset
+    trainee.phase_offset = (wanted + start_offset) % PHASE_CIRCLE
+    system.run(4 * 200)
+    for carrier in carriers[1:]:
+        carrier.mode = MODE_CLOSED
+    system.run(4 * settle_samples)
+    start = len(trainee.trace_ref)
+    lag = (33 + WORKLOAD_PLANT[0]) // 4
+    system.run(4 * (lag + CAPTURE_WORDS + 2))
+    result = search(*capture(trainee, start, lag))
+    written = (trainee.phase_offset + result.theta) % PHASE_CIRCLE
+    return phase_error(written, wanted), result
+
+
+RESIDUAL_TOLERANCE = 180  # written-back phase beside closed neighbours, about 1 degree
+
+
+def residual_weights(channels):
+    """1, 1/2 or 1/4 in units of 1/256 for one, two, or three and four carriers within 4 channels (100 kHz)."""
+    shares = {1: 256, 2: 128, 3: 64, 4: 64}
+    return [shares[sum(abs(other - own) <= 4 for other in channels)] for own in channels]
+
+
+def check_residual_split(checker, bad):
+    magnitudes = (2400, 2000, 2800, 1600)
+    for channels, asat in (((0, 1, 2, 3), None), ((0, 1, 2, 3), 6000), ((0, 8, 16, 24), 6000), ((60, 188, 316, 444), 6000)):
+        plant = Plant(*WORKLOAD_PLANT) if asat is None else CompressingPlant(asat, *WORKLOAD_PLANT)
+        weights = residual_weights(channels)
+
+        # The transmit-export weights: over-correction by four under compression.
+        if bad:
+            weights = [256] * len(channels)
+        rows, clipped, _ = adjacent_closed(channels, magnitudes, True, DEFAULT_GAIN, 128, plant=plant, weights=weights)
+        good = clipped == 0
+        text = []
+        for magnitude, amplitudes, settle, limited in rows:
+            feedback = amplitudes[1][0]
+            drift = abs(amplitudes[1][0] - amplitudes[0][0])
+            good = (good and abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8 and drift <= 0.01 * magnitude / 8
+                    and not limited)
+            text.append(f"{feedback:.1f}/{magnitude / 8:.0f} drift {drift:.1f}{' limited' if limited else ''}")
+        checker.expect(good, f"residual split, weights {', '.join(str(w) for w in weights)} of 256"
+                             f"{', alone ones low-passed' if 256 in weights else ''}, channels "
+                             f"{', '.join(str(c) for c in channels)}, {'linear plant' if asat is None else f'Rapp PA Asat {asat}'}: "
+                             f"ADC tone amplitude/expected " + "; ".join(text) + f"; others sum clipped {clipped}")
+
+    for channel, neighbours in ((1, ()), (240, (241,)), (1, (0, 2, 3))):
+        channels = (channel,) + neighbours
+        error, result = adjacent_training(channel, neighbours, True, DEFAULT_GAIN, 128, weights=residual_weights(channels))
+        checker.expect(abs(error) <= RESIDUAL_TOLERANCE and result.valid,
+                       f"residual split: carrier on channel {channel} trains "
+                       f"{'beside closed carriers on channels ' + ', '.join(str(c) for c in neighbours) if neighbours else 'alone'}: written-back phase {error:+.0f} LSB from the plant's "
+                       f"(bound {RESIDUAL_TOLERANCE}), valid {result.valid}")
+
+
+def study_adjacent(checker):
+    magnitudes = (2400, 2000, 2800, 1600)
+    cases = (((60, 188, 316, 444), True, DEFAULT_GAIN), ((240, 241), True, DEFAULT_GAIN),
+             ((0, 1, 2, 3), True, DEFAULT_GAIN),
+             ((0, 1, 2, 3), True, 128), ((0, 1, 2, 3), True, ADJACENT_GAIN), ((0, 1, 2, 3), False, DEFAULT_GAIN))
+    for channels, cancel, gain in cases:
+        rows, clipped, cross = adjacent_closed(channels, magnitudes[:len(channels)], cancel, gain)
+        text = []
+        good = clipped == 0
+        for index, (magnitude, amplitudes, settle, limited) in enumerate(rows):
+            feedback = amplitudes[1][0]
+            dac = amplitudes[1][1]
+            drift = abs(amplitudes[1][0] - amplitudes[0][0])
+            within = (abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8
+                      and abs(dac - magnitude / 2) <= 0.05 * magnitude / 2 and drift <= 0.01 * magnitude / 8
+                      and not limited)
+            good = good and within
+            text.append(f"{feedback:.1f}/{magnitude / 8:.0f} DAC {dac:.0f}/{magnitude / 2:.0f} drift {drift:.1f} "
+                        f"settled {settle[0]}/{settle[1]}{' limited' if limited else ''}")
+        line = (f"{len(channels)} carriers closed on channels {', '.join(str(c) for c in channels)} at GAIN {gain}"
+                f"{'' if cancel else ' without cancellation'}: feedback amplitude/expected, DAC amplitude/expected "
+                f"between two windows, loop samples to settle within 5%/1% (of 1500): " + "; ".join(text)
+                + f"; others sum clipped {clipped}; loop output rms about its mean/own level "
+                + ", ".join(f"{c[0]:.0f}/{c[1]:.0f}" for c in cross))
+        if cancel:
+            checker.report(good, line)
+        else:
+            print("INFO " + line)
+
+    # Candidate fix: every carrier exports its loop output u, delayed by the loop's lag and scaled by the
+    # forward gain K (128/1024 at the nominal plant), so that the export is what it transmits.
+    for export in (128, 115, 141):
+        rows, clipped, cross = adjacent_closed((0, 1, 2, 3), magnitudes, True, DEFAULT_GAIN, export)
+        good = clipped == 0
+        text = []
+        for magnitude, amplitudes, settle, limited in rows:
+            feedback, dac = amplitudes[1]
+            drift = abs(amplitudes[1][0] - amplitudes[0][0])
+            good = good and (abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8
+                             and abs(dac - magnitude / 2) <= 0.05 * magnitude / 2
+                             and drift <= 0.01 * magnitude / 8 and not limited)
+            text.append(f"{feedback:.1f}/{magnitude / 8:.0f} drift {drift:.1f} settled {settle[0]}/{settle[1]}"
+                        f"{' limited' if limited else ''}")
+        line = (f"candidate, export u x {export}/1024 (K is 128/1024), four carriers on channels 0 to 3 at GAIN 256: "
+                + "; ".join(text) + "; loop output rms about its mean/own level "
+                + ", ".join(f"{c[0]:.0f}/{c[1]:.0f}" for c in cross))
+        checker.report(good, line)
+    for channel, neighbours in ((240, (241,)), (1, (0, 2, 3))):
+        error, result = adjacent_training(channel, neighbours, True, DEFAULT_GAIN, 128)
+        checker.report(abs(error) <= TRAINING_TOLERANCE and result.valid,
+                       f"candidate, export u x 128/1024: carrier on channel {channel} trains beside closed carriers on "
+                       f"channels {', '.join(str(c) for c in neighbours)} at GAIN 256: written-back phase "
+                       f"{error:+.0f} LSB from the plant's (bound {TRAINING_TOLERANCE}), valid {result.valid}")
+
+    for channel, neighbours, cancel, gain in ((1, (), True, DEFAULT_GAIN), (240, (241,), True, DEFAULT_GAIN),
+                                              (1, (0, 2, 3), True, ADJACENT_GAIN), (1, (0, 2, 3), False, ADJACENT_GAIN)):
+        error, result = adjacent_training(channel, neighbours, cancel, gain)
+        beside = ', '.join(str(c) for c in neighbours)
+        line = (f"carrier on channel {channel} trains at GAIN 256 "
+                f"{'alone' if not neighbours else f'beside closed carriers on channels {beside} at GAIN {gain}'}"
+                f"{'' if cancel else ' without cancellation'}: written-back phase {error:+.0f} LSB from the plant's "
+                f"(bound {TRAINING_TOLERANCE}), valid {result.valid}, normalized correlation "
+                f"{normalized_correlation(result):.3f}")
+        if cancel:
+            checker.report(abs(error) <= TRAINING_TOLERANCE and result.valid, line)
+        else:
+            print("INFO " + line)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--study", action="store_true",
+                        help="earlier cancellation schemes against the adjacent-carrier bounds; reports, checks nothing")
     parser.add_argument("--selftest-bad", action="store_true",
                         help="apply theta with the wrong sign and expect a latency of 32; the check must fail")
     args = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-    if not (args.check or args.selftest_bad):
+    if not (args.check or args.study or args.selftest_bad):
         parser.print_help()
         return 2
 
     checker = Checker()
+    if args.study:
+        study_adjacent(checker)
+        print(f"STUDY DONE: {checker.misses} cases miss the bounds")
+        return 0
+
     check_tables(checker, root)
     check_reference_interpolator(checker)
     check_latency(checker, args.selftest_bad)
     check_cordic(checker)
     check_search(checker, args.selftest_bad)
     check_closed_loop(checker, args.selftest_bad)
+    check_residual_split(checker, args.selftest_bad)
 
     if checker.failures:
         print(f"MODEL CHECK FAILED: {checker.failures} failures")

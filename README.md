@@ -58,7 +58,7 @@ Closed:
 
 Open:
 
-- Carriers closer than 128 channels (3.2 MHz) do not settle, and a training beside a closed neighbour one channel away writes back a phase 14 to 20 degrees off (test=adjacent fails). The fix that the specification sets, taking the other carriers out of each loop's error and capture, is not built.
+- Carriers closer than 128 channels (3.2 MHz) do not settle, and a training beside a closed neighbour one channel away writes back a phase 14 to 20 degrees off (test=adjacent fails), because the RTL has no neighbour cancellation. Three schemes were worked through in the model (plan, chapter Carrier spacing). The third, a residual split, is specified bit-exactly as the design to build (datapath chapter, Neighbour cancellation): in the model it keeps four carriers within 2.1% from 25 kHz to 3.2 MHz spacing with and without a Rapp PA at 0.5 dB compression, tolerates K 10%, the lag 10 samples and PHASE 546 LSB off, and trains beside closed neighbours within 22 LSB. Figures from `python3 model/cancel_study.py` at commit d15ad24 (runs/cancel_study.rst). It is not built in the RTL.
 - While test=adjacent fails, sign-off can't measure coverage or mutants, and gatesim repeats the miss on the netlists. The netlists also predate the late changes, so gatesim still shows the old test=envelope_lag miss until the top is synthesized again (signoff/pending).
 - The late changes are not yet synthesized or laid out at the top: slack, crossings (the new reset entry), gatesim, coverage and mutants have not seen them. With SEARCH_LAGS = 2 the score unit would now end about 64 clk_half cycles beyond the retraining bound; the build value is 1.
 - The peak test compares the best score with the lowest, not with the scores just outside the peak, so a wideband training with a low peak among large sidelobes still applies its lag unless it also fails the validity test.
@@ -83,7 +83,8 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD, Open
 | `make carrier-final`, `make top-final` | flow to the final database and GDS; a stage is redone when its inputs' content changes |
 | `make carrier-abstract` | LEF and Liberty views of the carrier, one corner per session (from the final database; CI asks for the placed one), with antenna areas added to the LEF's pins |
 | `make views` | hand-off views of both levels in build/views (GDS, netlists, SPEF per corner, carrier LEF and Liberty, SDC per mode, carrier pin order) with a manifest |
-| `make model`, `make tables` | bit-exact model self-check; regenerates the ROM tables and `tests/cases/model_*` |
+| `make model`, `make tables` | bit-exact model self-check, the residual split's adjacent-carrier cases included; regenerates the ROM tables and `tests/cases/model_*` |
+| `make model-study` | the earlier cancellation schemes against the adjacent-carrier bounds (`--study`, reports only) and the neighbour cancellation study |
 | `make probes`, `make four-state`, `make scan-sim`, `make utilization`, `make flat-timing`, `make clock-skew`, `make ir-straps` | the own checks, one at a time |
 
 `build/` holds every result and is not committed. Flow stages run on 4 threads and detailed routing and the ECO on 8, pinned so that runs repeat.
