@@ -925,10 +925,12 @@ feedback returns the closed neighbours' own errors into their loops.
 Model vectors
 -------------
 
-The vectors in ``tests/cases`` were written by the model before the neighbour
-cancellation, for the RTL that has no reference delay yet. The three-sample
-reference delay changes them, so they are written again together with the
-RTL that has it.
+A carrier of the model is the RTL as built unless a case asks for more: no
+reference delay and no cancellation, so that ``model/gen_cases.py`` writes
+the vectors in ``tests/cases`` that the RTL matches. The adjacent-carrier
+cases build their carriers with the three-sample reference delay and switch
+the cancellation on. The vectors are written again together with the RTL
+that has the cancellation.
 
 ``model/gen_cases.py`` writes the vectors into ``tests/cases``. Every file is
 plain hexadecimal for ``$readmemh``, one word per line.

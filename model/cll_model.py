@@ -16,7 +16,7 @@ LIMIT = 23170
 INTEGRATOR_LIMIT = LIMIT * 256
 PHASE_CIRCLE = 1 << 16
 NCO_DEPTH = 4  # edges of the NCO clock from accumulator to sine and cosine
-REFERENCE_DELAY = 3  # loop samples from the interpolator output to the loop's reference
+REFERENCE_DELAY = 3  # loop samples from the interpolator output to the loop's reference, with the cancellation
 
 MODE_IDLE = 0
 MODE_OPEN = 1
@@ -103,7 +103,7 @@ def interpolate_reference(stored, phase):
 class Carrier:
     """One carrier, register by register; edge() advances one clk_dsp edge."""
 
-    def __init__(self):
+    def __init__(self, reference_delay=0):
         self.fcw_tx = 0
         self.fcw_fb = 0
         self.pending_tx = 0
@@ -132,7 +132,7 @@ class Carrier:
         self.stored = [(0, 0)] * 4
         self.ref_phase = 15
         self.interp = (0, 0)
-        self.ref_delay = [(0, 0)] * (REFERENCE_DELAY - 1)
+        self.ref_delay = [(0, 0)] * max(reference_delay - 1, 0)
         self.ref = (0, 0)
         self.sum_clip_port = False
 
@@ -319,9 +319,12 @@ class Carrier:
             self.u_line = [self.u] + self.u_line[:3]
             self.trace_u.append(self.u)
 
-            self.ref = self.ref_delay[-1]
-            self.ref_delay = [self.interp] + self.ref_delay[:-1]
+            if self.ref_delay:
+                self.ref = self.ref_delay[-1]
+                self.ref_delay = [self.interp] + self.ref_delay[:-1]
             self.interp = interpolate_reference(self.stored, self.ref_phase)
+            if not self.ref_delay:
+                self.ref = self.interp
             valid, sample = self.ref_port
             if valid:
                 self.stored = [sample] + self.stored[:3]
@@ -413,7 +416,7 @@ class System:
         self.adc_override = None
         self.t = 0
         self.references = [None] * len(carriers)
-        self.cancel = True
+        self.cancel = False
         self.others = [0] * len(carriers)
         self.others_clipped = 0
 
@@ -1009,7 +1012,7 @@ def tone_amplitude(history, fcw_tx, first, count, step):
 def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN, export=None, weights=None):
     carriers = []
     for channel in channels:
-        carrier = Carrier()
+        carrier = Carrier(REFERENCE_DELAY)
         fcw = channel_word(channel)
         carrier.load(LOAD_EDGE, fcw, 2 * fcw)
         carrier.phase_offset = round(expected_rotation(plant, fcw, 0)) % PHASE_CIRCLE
