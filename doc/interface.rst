@@ -484,7 +484,7 @@ read-back. Reset values are 0.
    * - 2
      - PHASE
      - [15:0] feedback NCO phase offset (the adaptive rotation), applied on
-       write. [25:16] K, forward gain value/1024, and [31:26] L, model lag
+       write. Not built in this release: [25:16] K, forward gain value/1024, and [31:26] L, model lag
        in loop samples (4 to 32, larger values act as 32), for the
        neighbour cancellation
    * - 3
@@ -509,7 +509,7 @@ read-back. Reset values are 0.
        the same clk_qtr edge
    * - 8
      - CANCEL
-     - [1:0] share of the residual (0: all of it, low-passed, 1: 1/2,
+     - not built in this release (see the cancellation interface). [1:0] share of the residual (0: all of it, low-passed, 1: 1/2,
        2: 1/4, 3: none)
    * - 9 to 15
      - reserved
@@ -1083,6 +1083,11 @@ lie on the carrier's north edge.
      - 4
      - clk_dsp
      - low in the RTL
+
+The RTL of this release does not contain the neighbour cancellation. The
+cancellation interface below, the CANCEL register and PHASE[31:16] are
+specified for that change and are not built: the carrier has none of these
+ports, register 8 reads as reserved and PHASE[31:16] is ignored.
 
 cancel_out, cancel_in and cancel_en form the cancellation interface
 (datapath chapter, Neighbour cancellation). cancel_out and cancel_in run on
