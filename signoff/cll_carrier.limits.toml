@@ -32,3 +32,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
+
+# Outline of the frozen design at 54% utilization: core from cells and SRAMs at 54%, 1.6:1, with its margins.
+[[goal]]
+figure = "die_area_um2"
+max = 956000

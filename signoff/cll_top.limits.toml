@@ -75,3 +75,8 @@ max = 40
 figure = "search_cycles_per_lag"
 value = "(bench_retrain_cycles - 128) * bench_search_lags / 64"
 max = 512
+
+# Outline of the frozen design: four carrier outlines, 20 um channels, and a top logic band at 52%.
+[[goal]]
+figure = "die_area_um2"
+max = 5019000
