@@ -11,6 +11,8 @@ CTS_SCRIPTS := flow/scripts/cts.tcl flow/scripts/mend_hold.tcl flow/scripts/timi
 ECO_SCRIPTS := flow/scripts/eco_find.tcl flow/scripts/eco.tcl flow/scripts/mend_hold.tcl flow/scripts/antennas.tcl flow/scripts/timing_report.tcl
 ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/antennas.tcl flow/scripts/timing_report.tcl
 FINAL_SCRIPTS := flow/scripts/final.tcl flow/scripts/timing_report.tcl
+# The top's ECO and final report time each mode and corner in a session of its own.
+CORNER_SCRIPTS := flow/scripts/corner_sessions.tcl flow/scripts/corner_timing.tcl
 
 # Detailed routing runs on 8 threads, every other stage on NUM_CORES; both are pinned so that runs repeat.
 ROUTE_CORES := 8
@@ -127,10 +129,10 @@ $(T)/5_route.odb: $(T)/4_cts.odb FORCE
 	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top route $@ $< $(ROUTE_SCRIPTS) flow/scripts/top/edge_antennas.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 $(T)/5_eco.odb: $(T)/5_route.odb FORCE
-	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top eco $@ $< $(ECO_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top eco $@ $< $(ECO_SCRIPTS) $(CORNER_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 $(T)/6_final.odb $(T)/6_final.gds &: $(T)/5_eco.odb $(B)/6_final.gds FORCE
-	$(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC)
+	$(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) $(CORNER_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 top-synth: $(T)/1_synth.v
 top-place: $(T)/3_place.odb

@@ -1,8 +1,22 @@
 source [file join [file dirname [info script]] open_level.tcl]
 source [file join [file dirname [info script]] mend_hold.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
+source [file join [file dirname [info script]] corner_sessions.tcl]
 set ::clock_tree_built 1
-open_stage $build_dir/5_route.odb
+
+# The top's session holds the slow corner alone. With the fast corner loaded too, a path from
+# clk_dsp into clk_half took its capture clock up to the divider from the fast corner, without
+# reconvergence credit, and read 0.17 ns worse than sign-off.
+if {$level eq "cll_top"} {
+    read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+    read_liberty $abstract_dir/cll_carrier_slow.lib
+    read_db $build_dir/5_route.odb
+    source $platform_dir/setRC.tcl
+    read_flow_sdc
+} else {
+    open_stage $build_dir/5_route.odb
+}
 
 set block [ord::get_db_block]
 set top_layer [expr {$level eq "cll_top" ? "TopMetal1" : "Metal5"}]
@@ -22,11 +36,13 @@ if {$level eq "cll_top"} {
 # The delay cells that the extracted timing asked for go in front of their pins; only their nets
 # lose their wires and are routed again.
 set mends {}
-set list [open $build_dir/reports/eco_hold.txt]
-while {[gets $list line] >= 0} {
-    lappend mends $line
+if {$level ne "cll_top"} {
+    set list [open $build_dir/reports/eco_hold.txt]
+    while {[gets $list line] >= 0} {
+        lappend mends $line
+    }
+    close $list
 }
-close $list
 
 # What each net connects to, and where: a net whose pins, cells or cell positions changed loses its
 # wire and is routed again.
@@ -44,119 +60,347 @@ proc net_signatures {} {
     return $signatures
 }
 
-# SETUP ECO (top)
-# The top's setup and recovery misses at the extracted slow corner (the carriers' tx_data across the
-# die into the pair sums, the reset release into the search) are repaired on the extracted wires of
-# the previous session. Cells that were there before stay locked while the new and resized ones are
-# legalized.
+# TOP ECO
+# Rounds of repair on the extracted route. Each round writes the routed database, extracts it and
+# times it as sign-off does, one mode and corner a session (corner_sessions.tcl), then repairs what
+# those sessions found: slew and capacitance, setup by sizing and useful skew, hold in both modes
+# at both corners. Changed nets are routed again, and the next round extracts afresh, since a net
+# that an edit makes carries no parasitics until then.
 if {$level eq "cll_top"} {
-    read_spef -corner slow $build_dir/5_route.spef
-    read_spef -corner fast $build_dir/5_route.spef
-    report_worst_slack -max -digits 3
-    set before [net_signatures]
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
-
-    # A carrier output drives its top wire through the carrier's Liberty drive: u_carrier2's
-    # tx_data[0] drove 0.245 pF over about 800 um with a 1.55 ns edge, 3.04 ns after its clock pin.
-    # Every carrier output whose loads lie more than 300 um away gets a buffer beside its pin.
+    set eco_dir $build_dir/eco
+    file mkdir $eco_dir
+    set scenes {func_slow func_fast shift_slow shift_fast}
+    set hold_margin 0.05
     set dbu [$block getDbUnitsPerMicron]
-    set port_buffers 0
-    foreach carrier [$block getInsts] {
-        if {[[$carrier getMaster] getName] ne "cll_carrier"} continue
-        foreach pin [$carrier getITerms] {
-            set net [$pin getNet]
-            if {![$pin isOutputSignal] || $net eq "NULL"} continue
-            set box [$pin getBBox]
-            set reach 0
-            foreach load [$net getITerms] {
-                if {$load eq $pin} continue
-                set other [$load getBBox]
-                set reach [expr {max($reach, abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin]))}]
+    set dsp_clocks {clk_dsp clk_half clk_qtr}
+
+    # This session repairs the functional mode as sign-off times it, with scan_en held low; the
+    # shift mode's misses come from its own sessions.
+    set_case_analysis 0 [get_ports scan_en]
+
+    proc read_slacks {file} {
+        set slacks [dict create]
+        set handle [open $file]
+        while {[gets $handle line] >= 0} {
+            lassign $line pin slack
+            if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+                dict set slacks $pin $slack
             }
-            if {$reach <= 300 * $dbu} continue
-            set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 12.0}]]
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location $location \
-                -buffer_name carrier_port_buffer -net_name carrier_port_net
-            incr port_buffers
         }
+        close $handle
+        return $slacks
     }
-    puts "carrier output buffers: $port_buffers"
-    report_worst_slack -max -digits 3
 
-    # Sizing only: rebuffering on the routed database fails to build its trees from the global routes
-    # (RSZ-0074).
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
-    report_worst_slack -max -digits 3
+    proc read_round_spef {round} {
+        global eco_dir
+        sta::set_path_divider |
+        read_spef $eco_dir/round$round.slow.spef
+        sta::set_path_divider /
+    }
 
-    # USEFUL SKEW
-    # A register that still misses setup at its D pin gets its clock later by sg13g2_buf_8 stages
-    # (about 0.09 ns each at the slow corner) in front of its clock pin, where the paths that it
-    # launches and the hold at its D pin can give that time.
-    # Path objects do not survive an edit, so the endpoints are taken by name first.
-    set skew_stages 0
-    set misses [lmap path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max 0.0] {get_full_name [$path pin]}]
-    foreach name $misses {
-        set pin [get_pins $name]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} continue
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
-        if {[llength $clock_pin] != 1 || [[sta::sta_to_db_inst $cell] getMaster] eq "NULL"
-            || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-        set need [expr {0.05 - [get_property $pin slack_max]}]
-        set stages [expr {int(ceil($need / 0.09))}]
-        set launched [find_timing_paths -path_delay max -from $cell -group_path_count 1]
-        set out_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1.0}]
-        set hold [get_property $pin slack_min]
-        if {$out_slack < $need + 0.1 || $hold < 0.06 * $stages + 0.05} {
-            puts [format "useful skew: %s needs %.3f ns, its paths give %.3f and its hold %.3f, left" \
-                [get_full_name $pin] $need $out_slack $hold]
-            continue
+    set log [open $build_dir/reports/eco_rounds.txt w]
+    set last_round 3
+    for {set round 0} {1} {incr round} {
+        write_db $eco_dir/round$round.odb
+        set figures [time_corners $eco_dir/round$round.odb $eco_dir/round$round]
+
+        # Rounds end when no hold, slew or capacitance miss is left and setup is met or gained less
+        # than 10 ps in the last round.
+        set open 0
+        set setup_left 0
+        set stalled 0
+        dict for {scene line} $figures {
+            puts $log "round $round $scene $line"
+            puts "round $round $scene $line"
+            array set figure $line
+            if {$figure(hold_failing) > 0 || ($scene eq "func_slow" && ($figure(slew) > 0 || $figure(capacitance) > 0))} {
+                set open 1
+            }
+            if {$scene eq "func_slow"} {
+                set setup_left [expr {$figure(setup_failing) > 0}]
+                set stalled [expr {$round > 0 && $figure(setup_wns) < $setup_before + 0.01}]
+                set setup_before $figure(setup_wns)
+            }
         }
-        set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {expr {double($value) / $dbu}}]
-        for {set index 0} {$index < $stages} {incr index} {
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $clock_pin -location $location -buffer_name skew_pad
-            incr skew_stages
+        flush $log
+        if {(!$open && (!$setup_left || $stalled)) || $round == $last_round} break
+
+        # misses as timed, per pin; a pin not listed has 2 ns of setup and 0.5 ns of hold to spare
+        set prefix $eco_dir/round$round
+        set setup_slacks [read_slacks ${prefix}_func_slow.setup]
+        set shift_setup [read_slacks ${prefix}_shift_slow.setup]
+        set hold_slacks [dict create]
+        set hold_corner [dict create]
+        foreach scene $scenes {
+            dict for {pin slack} [read_slacks ${prefix}_$scene.hold] {
+                if {![dict exists $hold_slacks $pin] || $slack < [dict get $hold_slacks $pin]} {
+                    dict set hold_slacks $pin $slack
+                    dict set hold_corner $pin [lindex [split $scene _] 1]
+                }
+            }
         }
-    }
-    puts "useful skew: $skew_stages clock stages"
-    report_worst_slack -max -digits 3
-    apply_hold_mends $mends
-    remove_fillers
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+
+        read_round_spef $round
+        report_worst_slack -max -digits 3
+        set before [net_signatures]
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
         }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set after [net_signatures]
-    set rerouted 0
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        global_route -start_incremental
+
+        # CARRIER OUTPUTS
+        # A carrier output drives its top wire through the carrier's Liberty drive: u_carrier2's
+        # tx_data[0] drove 0.245 pF over about 800 um with a 1.55 ns edge, 3.04 ns after its clock
+        # pin. Every carrier output whose loads lie more than 300 um away gets a buffer beside its pin.
+        if {$round == 0} {
+            set port_buffers 0
+            foreach carrier [$block getInsts] {
+                if {[[$carrier getMaster] getName] ne "cll_carrier"} continue
+                foreach pin [$carrier getITerms] {
+                    set net [$pin getNet]
+                    if {![$pin isOutputSignal] || $net eq "NULL"} continue
+                    set box [$pin getBBox]
+                    set reach 0
+                    foreach load [$net getITerms] {
+                        if {$load eq $pin} continue
+                        set other [$load getBBox]
+                        set reach [expr {max($reach, abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin]))}]
+                    }
+                    if {$reach <= 300 * $dbu} continue
+                    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 12.0}]]
+                    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location $location \
+                        -buffer_name carrier_port_buffer -net_name carrier_port_net
+                    incr port_buffers
+                }
+            }
+            puts "carrier output buffers: $port_buffers"
+            incr edits $port_buffers
         }
-        incr rerouted
+
+        # BUFFER CHAINS
+        # Repair at global route strings rebuffer cells one after another on some paths (15 sg13g2_buf_1
+        # in a row, 1.6 ns, on u_search's worst path). Runs of three or more on a failing path go.
+        set chained {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+            set run {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -of_objects $pin]
+                if {[string match *rebuffer* [get_full_name $cell]]
+                        && [string match sg13g2_buf_* [get_property $cell ref_name]]} {
+                    lappend run [get_full_name $cell]
+                    continue
+                }
+                if {[llength $run] >= 3} {
+                    lappend chained {*}$run
+                }
+                set run {}
+            }
+        }
+        # Each is taken out by hand: remove_buffers on a routed net stops incremental global routing
+        # (GRT-0703), while plain reconnection only marks the nets for routing.
+        set chained [lsort -unique $chained]
+        foreach name $chained {
+            set cell [get_cells $name]
+            set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+            set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            if {[llength [get_ports -quiet -of_objects $output_net]]} continue
+            set loads [get_pins -of_objects $output_net -filter "direction == input"]
+            foreach load $loads {
+                disconnect_pin $output_net $load
+            }
+            delete_instance $cell
+            delete_net $output_net
+            foreach load $loads {
+                connect_pin $input_net $load
+            }
+        }
+        puts "buffer chains: [llength $chained] buffers removed"
+
+        # ELECTRICAL
+        # On the extracted wires, with margin for the nets that this round makes.
+        repair_design -slew_margin 20 -cap_margin 20
+        report_worst_slack -max -digits 3
+
+        # SETUP
+        # Sizing only: rebuffering on the routed database fails to build its trees from the global
+        # routes (RSZ-0074).
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
+        report_worst_slack -max -digits 3
+
+        # USEFUL SKEW
+        # A register that still misses setup at its D pin gets its clock later by sg13g2_buf_8 stages
+        # (about 0.1 ns each at the slow corner) in front of its clock pin, if the paths that it
+        # launches give that time, if every checked input (D, SCD, SCE and the reset's removal) keeps
+        # its hold with margin in both modes at both corners as timed above, if its clock stays within
+        # 4.4 ns of the clock pin (4.6 ns of insertion allowed), and if no path into or out of it
+        # crosses between clk_dsp, clk_half and clk_qtr, whose skew is held at those crossings.
+        set skew_stages 0
+        set misses [lmap path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max 0.0] {get_full_name [$path pin]}]
+        foreach name $misses {
+            set pin [get_pins $name]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+            set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+            if {[llength $clock_pin] != 1} continue
+            set own [lsort -unique [lmap clock [get_property $clock_pin clocks] {get_name $clock}]]
+            set need [expr {0.05 - [get_property $pin slack_max]}]
+            set stages [expr {int(ceil($need / 0.1))}]
+            set reason ""
+
+            set launched [find_timing_paths -path_delay max -from $cell -group_path_count 50 -endpoint_path_count 1]
+            set out_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1.0}]
+            set far_clocks [lmap path $launched {get_name [get_property $path endpoint_clock]}]
+            set insertion 0.0
+            if {[llength $launched]} {
+                set insertion [expr {[[[[lindex $launched 0] path] start_path] arrival] * 1e9}]
+            }
+            set near_clocks {}
+            set hold 1.0
+            foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_property $input is_clock]} continue
+                set input_name [get_full_name $input]
+                if {[dict exists $hold_slacks $input_name]} {
+                    set hold [expr {min($hold, [dict get $hold_slacks $input_name])}]
+                }
+                foreach path [find_timing_paths -path_delay max -to $input -group_path_count 50 -endpoint_path_count 50] {
+                    lappend near_clocks [get_name [get_property $path startpoint_clock]]
+                }
+            }
+            foreach clock [lsort -unique [concat $near_clocks $far_clocks]] {
+                if {$clock in $dsp_clocks && $clock ni $own} {
+                    set reason "crosses from or to $clock"
+                }
+            }
+            if {$out_slack < $need + 0.1} {
+                set reason [format "its paths give %.3f ns" $out_slack]
+            } elseif {$hold < 0.06 * $stages + $hold_margin} {
+                set reason [format "its hold gives %.3f ns" $hold]
+            } elseif {$insertion + 0.1 * $stages > 4.4} {
+                set reason [format "its clock arrives at %.3f ns" $insertion]
+            }
+            if {$reason ne ""} {
+                puts [format "useful skew: %s needs %.3f ns, left: %s" $name $need $reason]
+                continue
+            }
+            set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {expr {double($value) / $dbu}}]
+            for {set index 0} {$index < $stages} {incr index} {
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $clock_pin -location $location -buffer_name skew_pad
+                incr skew_stages
+            }
+        }
+        puts "useful skew: $skew_stages clock stages"
+
+        # HOLD
+        # Each pin that misses hold by the margin in either mode at either corner gets delay cells in
+        # front of it, the fewest and smallest that cover the miss at its corner within the setup slack
+        # that the slow corner leaves it, at most three; the next round adds more where needed. An
+        # output port is mended at its buffer's input. Each cell has the slow delay that its setup
+        # must afford, and the least slow and fast delay that it was seen to add (about 0.85 and 0.5
+        # of that), which is what it is counted on for.
+        set delays {sg13g2_buf_1 {0.12 0.10 0.03} sg13g2_dlygate4sd1_1 {0.30 0.25 0.07}
+            sg13g2_dlygate4sd2_1 {0.45 0.38 0.11} sg13g2_dlygate4sd3_1 {0.65 0.55 0.16}}
+        set mends 0
+        dict for {name slack} $hold_slacks {
+            set deficit [expr {$hold_margin - $slack}]
+            if {$deficit <= 0} continue
+            set setup 2.0
+            foreach slacks [list $setup_slacks $shift_setup] {
+                if {[dict exists $slacks $name]} {
+                    set setup [expr {min($setup, [dict get $slacks $name])}]
+                }
+            }
+            set index [expr {[dict get $hold_corner $name] eq "fast" ? 2 : 1}]
+            set chosen {}
+            set best_cost 1e9
+            set best_cover 0.0
+            for {set count 1} {$count <= 3} {incr count} {
+                foreach {cell delay} $delays {
+                    set cost [expr {$count * [lindex $delay 0]}]
+                    set cover [expr {$count * [lindex $delay $index]}]
+                    if {$cost + 0.1 > $setup} continue
+                    if {($cover >= $deficit && ($best_cover < $deficit || $cost < $best_cost))
+                            || ($best_cover < $deficit && $cover > $best_cover)} {
+                        set chosen [lrepeat $count $cell]
+                        set best_cost $cost
+                        set best_cover $cover
+                    }
+                }
+            }
+            if {![llength $chosen]} {
+                puts [format "hold: %s misses by %.3f ns, its setup leaves %.3f, left" $name $deficit $setup]
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                set port [$block findBTerm $name]
+                if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+                set inputs {}
+                foreach driver [[$port getNet] getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    foreach input [[$driver getInst] getITerms] {
+                        if {[$input isInputSignal]} {
+                            lappend inputs "[[$driver getInst] getName]/[[$input getMTerm] getName]"
+                        }
+                    }
+                }
+                if {[llength $inputs] != 1} {
+                    puts "hold: $name has no single buffer in front of it, left"
+                    continue
+                }
+                set pin [get_pins [lindex $inputs 0]]
+            }
+            foreach cell $chosen {
+                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net
+            }
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name hold_mend_drive -net_name hold_mend_drive_net
+            }
+            incr mends
+        }
+        puts "hold: $mends delay cells"
+
+        # LEGALIZE AND ROUTE
+        # Cells that were there before stay locked while the new and resized ones are legalized; a net
+        # whose pins, cells or cell positions changed loses its wire and is routed again.
+        remove_fillers
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set after [net_signatures]
+        set rerouted 0
+        dict for {name pins} $after {
+            if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+        puts "round $round: $rerouted nets to route again"
+        puts $log "round $round edits: [llength $chained] chain buffers removed, $skew_stages skew stages, $mends hold cells, $rerouted nets routed again"
+        global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+        if {$rerouted == 0} break
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        check_placement -verbose
+        detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+        repair_routed_antennas $build_dir/reports/eco_antenna.rpt $build_dir/reports/eco_drc.rpt
     }
-    puts "setup and hold ECO: $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    repair_routed_antennas $build_dir/reports/eco_antenna.rpt $build_dir/reports/eco_drc.rpt
+    close $log
 } elseif {[llength $mends]} {
     global_route -start_incremental
     apply_hold_mends $mends

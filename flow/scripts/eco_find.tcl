@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] open_level.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] mend_hold.tcl]
 set ::clock_tree_built 1
+
+# The top's ECO finds its misses in sessions of its own, one mode and corner each (eco.tcl).
+if {$level eq "cll_top"} {
+    exit
+}
 open_stage $build_dir/5_route.odb
 
 # EXTRACTED TIMING

@@ -13,6 +13,17 @@ write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 
 # EXTRACTED TIMING
+# The top is timed as sign-off times it, one mode and corner a session.
+if {$level eq "cll_top"} {
+    source [file join [file dirname [info script]] corner_sessions.tcl]
+    set log [open $build_dir/reports/final_corners.txt w]
+    dict for {scene line} [time_corners $build_dir/6_final.odb $build_dir/reports/final] {
+        puts $log "$scene $line"
+        puts "$scene $line"
+    }
+    close $log
+    exit
+}
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef -corner slow $build_dir/6_final.spef
