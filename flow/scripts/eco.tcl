@@ -226,8 +226,9 @@ if {$level eq "cll_top"} {
 
         # SETUP
         # Sizing only: rebuffering on the routed database fails to build its trees from the global
-        # routes (RSZ-0074).
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
+        # routes (RSZ-0074), and buffer removal crashed in its slew estimate once nets had been edited.
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal
         report_worst_slack -max -digits 3
 
         # USEFUL SKEW
