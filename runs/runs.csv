@@ -31,3 +31,6 @@ cll_top_route_2,clock tree with setup and hold repair (placement estimate),-0.01
 cll_top_route_2,routed before ECO (own extraction),-0.407,-9.697,-0.044,0,0,588354
 cll_top_route_2,routed with setup and hold ECO (own extraction),-0.087,-0.149,-0.032,0,0,596613
 cll_top_signoff_1,sign-off (signoff run at 551d799),-0.561,-5.625,-0.408,0,0,596613
+cll_top_eco_1,routed before ECO (sign-off's extraction and corners),-1.228,-15.965,-0.358,0,0,582199
+cll_top_eco_1,routed with ECO rounds (sign-off's extraction and corners),-1.234,-7.756,0.023,0,0,588062
+cll_top_eco_1,sign-off slack and electrical (signoff run --only at 52320b6),-1.234,-7.756,0.023,0,0,588062
