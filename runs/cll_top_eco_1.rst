@@ -175,10 +175,11 @@ fanout pins over               1 (clk_cfg root)      1                     1 (cl
 ============================= ===================== ===================== =====================
 
 The "before ECO" column is the ECO's round 0, timed as sign-off times it.
-``signoff run ... --only constrained,exceptions,grid --out build/so_sdc2``
-on the final database: grid PASS; constrained and exceptions had passed
-on the 551d799 database with the new SDC (build/so_sdc), apart from the two
-pending rows that this removes.
+``signoff run signoff/cll_top.toml --only constrained,exceptions,grid --out
+build/so_sdc2`` on the final database passed all three (constrained 19 of
+19, exceptions 3 of 3, grid 7 of 7). ``make ir-straps`` on it passed with
+0.0028% along the carriers' pins (0.2784% in all, the levels' figures from
+the sign-off reports of 551d799).
 
 Open
 ----
