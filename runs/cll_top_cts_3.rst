@@ -138,3 +138,102 @@ repair_timing strung 60 sg13g2_buf_1 (rebuffer*) on data_q[54] to
 g_lag[0].product_re[7]. The route stage's repair on the global routes took
 the chain out again (-1.974 ns before, -0.258 ns after, u_search
 best_square), as in route 2 (-0.265 ns).
+
+Routed and final
+----------------
+
+``make top-final`` (route 2,993 s on 8 threads, 0 antenna violations; the
+ECO and final stages of this branch unchanged). After detailed routing the
+flow reads setup -0.357 ns inside u_search. The ECO's useful-skew step put
+55 skew_pad stages in front of the clocks of ten u_search
+g_lag[0].product_re registers (bits 18 to 32).
+
+Sign-off (``signoff run signoff/cll_top.toml --only clocks,slack,electrical
+--out build/so_clk``): every clock item passes, and only the pending rows
+that no longer fail are reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route 2 (cll_top sign-off 1)
+     - tree 3
+   * - clock pin slew, typical
+     - 303.5 ps, 10 pins over
+     - 89.8 ps
+   * - port skew, shift, slow / typ / fast
+     - 1.012 / 0.672 / 0.476 ns
+     - 0.185 / 0.125 / 0.098 ns
+   * - port skew, func, clk_dsp slow
+     - 0.122 ns
+     - 0.111 ns
+   * - fanout
+     - clkbuf_0_cfg_clock/X 16
+     - met
+   * - hold, shift, slow
+     - -0.408 ns (scan links into u_modem_if FIFOs)
+     - -0.169 ns (u_cordic x[30] into product_re[30] SCD)
+   * - output hold, shift
+     - -0.365 ns, 14 of 54
+     - met
+   * - setup, func, slow
+     - -0.561 ns
+     - -0.579 ns
+
+Flat own check (scripts/clock_skew.tcl with TOP_RUN=build/so_clk, logs
+build/clock_skew_clk_slow.log and _fast.log)::
+
+    carrier        clk_dsp   clk_half    clk_qtr     window   (slow)
+    u_carrier0       2.278      2.295      2.320      0.042
+    u_carrier1       2.277      2.291      2.356      0.079
+    u_carrier2       2.296      2.373      2.313      0.077
+    u_carrier3       2.298      2.367      2.318      0.068
+    carrier        clk_dsp   clk_half    clk_qtr     window   (fast)
+    u_carrier0       0.966      0.973      0.981      0.015
+    u_carrier1       0.968      0.971      1.013      0.044
+    u_carrier2       0.976      1.011      0.983      0.035
+    u_carrier3       0.977      1.007      0.986      0.030
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat figure
+     - route 2, slow / fast
+     - tree 3, slow / fast
+   * - insertion
+     - 4.462 / 1.865 ns
+     - 4.308 / 1.879 ns
+   * - skew, clk_dsp
+     - 0.574 / 0.215 ns
+     - 0.331 / 0.213 ns
+   * - skew, clk_half
+     - 0.467 / 0.203 ns
+     - 0.987 / 0.445 ns, FAIL
+   * - skew, clk_qtr
+     - 0.500 / 0.240 ns
+     - 0.253 / 0.145 ns
+   * - crossing, worst
+     - 0.658 ns (u_carrier_reset0 into u_carrier0) / 0.199 ns
+     - 0.718 ns (u_rstgen.control_q into product_re[31]), FAIL / 0.312 ns
+   * - crossing into the carriers
+     - 0.658 / 0.166 ns
+     - 0.421 / 0.246 ns
+
+The slow corner fails only at the product registers that the ECO delays:
+the latest clk_half sink is product_re[31] at 4.308 ns, against 3.626 ns
+for the latest clk_half register at the tree stage, and both crossing
+misses end there. The fast corner passes.
+
+Not checked
+-----------
+
+* The tree stage's own check runs before the ECO, so it does not see the
+  ECO's clock stages. The flat check does.
+* drc, lvs, antenna, routing, power and ir were not rerun on this layout,
+  nor ``make flat-timing``.
+* ``python3 scripts/scan_shift_sim.py cll_top`` on the final database
+  flushes all four chains through the 12 lockup latches (2,898, 2,898,
+  2,898 and 2,884 cycles to the marker, as expected): PASS.
+* The carrier pins are timed against the carrier's tree delay without a
+  driving cell, and the flat check confirms the resulting alignment only at
+  the slow and fast corners.
