@@ -34,3 +34,9 @@ cll_top_signoff_1,sign-off (signoff run at 551d799),-0.561,-5.625,-0.408,0,0,596
 cll_top_eco_1,routed before ECO (sign-off's extraction and corners),-1.228,-15.965,-0.358,0,0,582199
 cll_top_eco_1,routed with ECO rounds (sign-off's extraction and corners),-1.234,-7.756,0.023,0,0,588062
 cll_top_eco_1,sign-off slack and electrical (signoff run --only at 52320b6),-1.234,-7.756,0.023,0,0,588062
+cll_top_signoff_2,placed and legalized (late RTL changes; build of b809006),-0.010,-0.010,-0.414,not routed,not routed,567953
+cll_top_signoff_2,clock tree 3 with repair (estimated wires),0.000,0.000,0.000,not routed,not routed,624215
+cll_top_signoff_2,routed (flow's extraction),-0.083,-0.083,0.000,0,0,629183
+cll_top_signoff_2,ECO round 0 before repair (sign-off's extraction and corners),-0.730,-2.668,0.000,0,0,629183
+cll_top_signoff_2,ECO round 2 and final (sign-off's extraction and corners),-0.542,-0.926,0.000,0,0,634500
+cll_top_signoff_2,sign-off (signoff run --record at b809006),-0.542,-0.926,0.058,0,7524,634500

@@ -1,11 +1,13 @@
 name,figure,value
 cll_carrier,bench_loop_latency_cycles,33
-cll_carrier,bench_modem_words_per_second_carrier0,2.70056e+06
-cll_carrier,bench_modem_words_per_second_carrier1,2.70031e+06
-cll_carrier,bench_modem_words_per_second_carrier2,2.70053e+06
-cll_carrier,bench_modem_words_per_second_carrier3,2.7002e+06
-cll_carrier,bench_retrain_cycles,32807
-cll_carrier,bench_retrain_cycles_port_bound,32845
+cll_carrier,bench_loop_latency_cycles_half0,33
+cll_carrier,bench_loop_latency_cycles_half1,33
+cll_carrier,bench_modem_words_per_second_carrier0,2.70038e+06
+cll_carrier,bench_modem_words_per_second_carrier1,2.70013e+06
+cll_carrier,bench_modem_words_per_second_carrier2,2.70034e+06
+cll_carrier,bench_modem_words_per_second_carrier3,2.70002e+06
+cll_carrier,bench_retrain_cycles,32871
+cll_carrier,bench_retrain_cycles_port_bound,32903
 cll_carrier,bench_search_lags,1
 cll_carrier,cell_area_um2,388316
 cll_carrier,core_area_um2,927184
@@ -15,30 +17,32 @@ cll_carrier,exceptions,7
 cll_carrier,hold_slack_ns,0.008201
 cll_carrier,max_delays_ns,23.148
 cll_carrier,period_ns,5.787
-cll_carrier,power_mw,31.8673
+cll_carrier,power_mw,31.868
 cll_carrier,setup_slack_ns,0.084138
 cll_carrier,synth_cells,27328
 cll_carrier,timed_endpoints,10328
 cll_carrier,wire_length_um,1.15548e+06
 cll_top,bench_loop_latency_cycles,33
-cll_top,bench_modem_words_per_second_carrier0,2.70056e+06
-cll_top,bench_modem_words_per_second_carrier1,2.70031e+06
-cll_top,bench_modem_words_per_second_carrier2,2.70053e+06
-cll_top,bench_modem_words_per_second_carrier3,2.7002e+06
-cll_top,bench_retrain_cycles,32807
-cll_top,bench_retrain_cycles_port_bound,32845
+cll_top,bench_loop_latency_cycles_half0,33
+cll_top,bench_loop_latency_cycles_half1,33
+cll_top,bench_modem_words_per_second_carrier0,2.70038e+06
+cll_top,bench_modem_words_per_second_carrier1,2.70013e+06
+cll_top,bench_modem_words_per_second_carrier2,2.70034e+06
+cll_top,bench_modem_words_per_second_carrier3,2.70002e+06
+cll_top,bench_retrain_cycles,32871
+cll_top,bench_retrain_cycles_port_bound,32903
 cll_top,bench_search_lags,1
-cll_top,cell_area_um2,596613
-cll_top,core_area_um2,4.935e+06
-cll_top,die_area_um2,4.99778e+06
-cll_top,excepted_endpoints,9488
-cll_top,exceptions,42
-cll_top,hold_slack_ns,-0.407755
+cll_top,cell_area_um2,634497
+cll_top,core_area_um2,5.03014e+06
+cll_top,die_area_um2,5.0932e+06
+cll_top,excepted_endpoints,10590
+cll_top,exceptions,44
+cll_top,hold_slack_ns,0.058452
 cll_top,max_delays_ns,58.935
 cll_top,period_ns,5.787
-cll_top,power_mw,162.828
-cll_top,search_cycles_per_lag,510.609
-cll_top,setup_slack_ns,-0.561174
-cll_top,synth_cells,33725
-cll_top,timed_endpoints,17725
-cll_top,wire_length_um,2.75883e+06
+cll_top,power_mw,41.7947
+cll_top,search_cycles_per_lag,511.609
+cll_top,setup_slack_ns,-0.542152
+cll_top,synth_cells,36131
+cll_top,timed_endpoints,20484
+cll_top,wire_length_um,2.89585e+06
