@@ -200,11 +200,14 @@ OWN_CHECKS := scan-sim four-state utilization flat-timing clock-skew ir-straps
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the command on each level, then the own checks. Each
 # step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record appends each verdict to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-carrier: carrier-final carrier-abstract
-	signoff run signoff/cll_carrier.toml
+	signoff run signoff/cll_carrier.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-final
-	signoff run signoff/cll_top.toml
+	signoff run signoff/cll_top.toml $(SIGNOFF_FLAGS)
 
 signoff:
 	status=0; \

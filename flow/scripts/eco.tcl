@@ -393,10 +393,12 @@ if {$level eq "cll_top"} {
         }
         puts "round $round: $rerouted nets to route again"
         puts $log "round $round edits: [llength $chained] chain buffers removed, $skew_stages skew stages, $mends hold cells, $rerouted nets routed again"
-        global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-        if {$rerouted == 0} break
+        global_route -end_incremental
+        # The fill goes back before a round that changed nothing ends the loop: a break ahead of it
+        # left the top's rows without fill (sign-off's NW.b and pSD.b at every gap between cells).
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
+        if {$rerouted == 0} break
         check_placement -verbose
         detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
         repair_routed_antennas $build_dir/reports/eco_antenna.rpt $build_dir/reports/eco_drc.rpt
@@ -416,7 +418,7 @@ if {$level eq "cll_top"} {
             }
         }
     }
-    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+    global_route -end_incremental
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose

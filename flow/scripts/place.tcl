@@ -60,6 +60,15 @@ foreach sram [$block getInsts] {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
 
+# A floorplan's fences steer global placement only. check_placement stops on a region (a vector range
+# error), and repair and tree buffers would join no group, so the regions go once the cells are placed.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
 # Cells that the floorplan held beside their pins are released once the rest is placed around
 # them, so that repair may size them and legalization makes room at a small displacement.
 set held {}
@@ -99,8 +108,10 @@ foreach inst $held {
 }
 
 # SCAN STITCHING
-# First stages of the two-flop and reset synchronizers (meta, stage[0]) never end a chain.
-stitch_scan_chains {[./](meta|stage(\[0\])?)\$}
+# First stages of the two-flop and reset synchronizers (meta, stage[0]) never end a chain or a
+# chain's part before a lockup latch. The database escapes an index's brackets (stage\[0\]), so the
+# pattern takes them with or without the backslash.
+stitch_scan_chains {[./](meta|stage(\\?\[0\\?\])?)\$}
 
 # PORT BUFFERS AND DESIGN RULES
 estimate_parasitics -placement

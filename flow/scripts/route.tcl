@@ -43,10 +43,18 @@ report_level_timing $build_dir/reports/global_route_before_repair slow
 # REPAIR ON ROUTED WIRES
 # Global routes are longer than the placement estimate on the long configuration and datapath nets,
 # so slew and setup are repaired again on them, then hold, each followed by an incremental route.
-repair_design
+# The top's long band nets grew past the capacitance limit once routed in detail and extracted at the
+# slow corner (sign-off found 7 pins up to 316.8 fF), so the top repairs here with a margin.
+if {$level eq "cll_top"} {
+    repair_design -cap_margin 20 -slew_margin 20
+} else {
+    repair_design
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
+# An incremental route's congestion report is written under a garbled name in the working folder, so
+# the incremental calls write none.
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
@@ -56,7 +64,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_level_timing $build_dir/reports/global_route slow
 report_level_timing $build_dir/reports/global_route_fast fast

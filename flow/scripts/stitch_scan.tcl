@@ -96,6 +96,12 @@ proc stitch_scan_chains {avoid_last} {
         incr chains
     }
 
+    # A link out of or into the modem and control registers gets a lockup latch after the clock tree,
+    # whose D is a functional load: the flop that launches such a link (a chain's head where those
+    # groups follow it, the last flop of each of their parts) is never a synchronizer's first stage.
+    set latched [expr {[llength [dict get $groups bb]] + [llength [dict get $groups cfg]] > 0}]
+    set head_avoid [expr {$latched ? $avoid_last : ""}]
+
     # chain ends
     # Each chain's first and last flop are taken from the clk_dsp group before it is cut.
     set heads {}
@@ -114,7 +120,7 @@ proc stitch_scan_chains {avoid_last} {
         lappend tied_ports [list $start $tied $tie_cells]
 
         set dsp [dict get $groups dsp]
-        set index [nearest_flop $dsp [pin_location $start]]
+        set index [nearest_flop $dsp [pin_location $start] $head_avoid]
         lappend heads [lindex $dsp $index]
         set dsp [lreplace $dsp $index $index]
         set pin_box [[lindex [$port getBPins] 0] getBBox]
@@ -128,7 +134,19 @@ proc stitch_scan_chains {avoid_last} {
         foreach name $order {
             set group [dict get $groups $name]
             set length [expr {int(ceil(double([llength $group]) / $chains))}]
-            lappend members {*}[lrange $group [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+            set part [lrange $group [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+            if {$name in {bb cfg} && [llength $part]} {
+                # The part's last flop that is not a first stage takes the end of the part.
+                for {set last [expr {[llength $part] - 1}]} {$last >= 0} {incr last -1} {
+                    if {![regexp $avoid_last [[lindex $part $last] getName]]} break
+                }
+                if {$last < 0} {
+                    error "scan: every flop of the $name part of chain $chain is a synchronizer's first stage"
+                }
+                set keep [lindex $part $last]
+                set part [linsert [lreplace $part $last $last] end $keep]
+            }
+            lappend members {*}$part
         }
         lappend members [lindex $tails $chain]
 
