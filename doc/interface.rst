@@ -391,7 +391,8 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - RW
      - 0
      - write: forwarded to carrier c (r = 0 to 15). Read: the top's copy of
-       the last value written by the host or the sequencer
+       the fields of the last value written by the host or the sequencer
+       (see Carrier registers)
    * - 0x200 + ch
      - CHAN_TABLE[ch]
      - RW
@@ -464,7 +465,8 @@ Carrier registers
 
 Each carrier has 16 write-only register addresses on its configuration bus.
 The host reaches them at 0x040 + 16c + r, and the top keeps a copy of each for
-read-back. Reset values are 0.
+read-back. The copy holds only the fields in the table below, and other bits
+read 0 (PHASE reads [15:0] only). Reset values are 0.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +553,8 @@ access edge of the SWITCH_c write.
      - action
      - duration (clk_qtr cycles)
    * - at W
-     - SWITCH_c channel field ← ch, STATUS busy[c] ← 1, RESULT_c valid ← 0
+     - SWITCH_c channel field ← ch, STATUS busy[c] ← 1, STATUS failed[c]
+       ← 0, RESULT_c valid ← 0, carrier c leaves the search queue
      - 1 edge
    * - READ
      - read CHAN_TABLE[ch] giving φ0, L0 and gain, and form FCW_TX and
@@ -574,19 +577,20 @@ access edge of the SWITCH_c write.
      - 0 to 3 searches
    * - SEARCH
      - 64 lags j = -32 to 31, energies, lag choice and CORDIC, giving θ,
-       j* and whether the training is valid
-     - 32768/SEARCH_LAGS + at most 128 clk_half cycles, to edge A or F
+       j*, lag kept and whether the training is valid. At its last edge
+       RESULT_c[30] and [21:0] take the new result, valid or not
+     - 32768/SEARCH_LAGS clk_half cycles plus the score unit's tail
    * - APPLY, valid training
-     - edge A: PHASE = {clamp(L0 + j*, 4, 63), K, (φ0 + θ) mod 2^16}
-       with K = ``|acc(j*)| × 256 / (E_ref × GAIN)``, and CHAN_TABLE[ch] ←
+     - edge A: PHASE = (φ0 + θ) mod 2^16 and CHAN_TABLE[ch] ←
        {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
-       MODE = 2, RESULT_c ← {1, lag kept, j*, θ}, STATUS busy[c] ← 0, STATUS
-       failed[c] ← 0, IRQ_STATUS[c] ← 1, state CLOSED
-     - 2 edges
+       MODE = 2, RESULT_c valid ← 1, STATUS busy[c] ← 0, STATUS
+       failed[c] ← 0, state CLOSED. IRQ_STATUS[c] is set at edge A + 2
+     - 2 edges once the engine takes the carrier, which can be after up to
+       three jobs of other carriers (57 cycles)
    * - APPLY, invalid training
      - edge F: MODE = 2, STATUS failed[c] ← 1, IRQ_STATUS[7] ← 1, state
        RETRY. Nothing else is written
-     - 1 edge
+     - 1 edge once the engine takes the carrier
    * - RETRY
      - loop closed on the values loaded at LOAD, then one carrier write
        MODE = 1 at edge R and on to SETTLE, CAPTURE, QUEUED and SEARCH
@@ -619,8 +623,12 @@ because that switch would then get an undefined NCO word or loop setting.
 
 Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
-cycles plus at most 128. RETRAIN holds this count for the last completed
-search. The bound holds for SEARCH_LAGS = 1. With SEARCH_LAGS = 2 the
+cycles plus at most 128 when the setup and apply engine is free at the end of
+the search. RETRAIN holds this count for the last completed search. The bound
+holds for SEARCH_LAGS = 1. A carrier in APPLY waits for the engine like any
+other job, so each setup of another carrier ahead of it adds up to 19
+clk_qtr cycles (38 clk_half cycles), and RETRAIN includes that wait. One
+setup ahead is enough to take a retraining past the bound. With SEARCH_LAGS = 2 the
 score unit ends about 64 cycles beyond it (datapath chapter, Capture and
 search), so the figures for SEARCH_LAGS = 2 below assume a faster unit.
 
@@ -737,7 +745,8 @@ Interrupt
 An IRQ_STATUS bit is set by its event and stays set until the host writes 1 to
 it. The events are:
 
-* bit c: switch on carrier c reached CLOSED (edge A + 1)
+* bit c: switch on carrier c reached CLOSED (set at edge A + 2, one edge
+  after the state)
 * bit 4: the DAC summer saturated in at least one clk_dsp cycle
 * bit 5: an UNDERFLOW counter counted
 * bit 6: a STALL counter changed, as seen through its Gray-coded copy
@@ -953,8 +962,12 @@ pass every clk_dsp edge, clk_bb and clk_cfg are replaced by clk_dsp through
 clock multiplexers, and the reset synchronizers are bypassed. Every flop then
 shifts from the clk_dsp pin at 50 MHz. The reset pins must be held high while
 test_mode is high. scan_en high selects the scan path of every flop.
-scan_in[k] and scan_out[k] are the ends of chain k (k = 0 to 3). In functional
-mode test_mode and scan_en are tied low.
+scan_in[k] and scan_out[k] are the ends of chain k (k = 0 to 3). Each chain
+runs from scan_in[k] through u_carrier0 to u_carrier3 in that order and then
+through the top's own flops. The RTL passes scan_in to u_carrier0 and links
+the carriers' scan_out to the next carrier's scan_in, but every carrier
+drives its scan_out low, so scan_out is low until the chains are stitched at
+synthesis. In functional mode test_mode and scan_en are tied low.
 
 Carrier ports
 -------------
@@ -1001,23 +1014,6 @@ lie on the carrier's north edge.
      - 16
      - clk_dsp
      - transmit sample, every clk_dsp edge
-   * - cancel_out
-     - out
-     - 16
-     - clk_dsp
-     - export ``x``, I after beat 0 and Q after beat 1, held on beats 2 and 3
-   * - cancel_in
-     - in
-     - 16
-     - clk_dsp
-     - sum of all four carriers' exports, I registered at beat 2 and Q at
-       beat 3
-   * - cancel_en
-     - in
-     - 1
-     - clk_qtr
-     - low while any carrier's MODE is open loop, which takes the residual
-       out of every closed carrier's feedback
    * - reg_wr
      - in
      - 1
@@ -1084,10 +1080,39 @@ lie on the carrier's north edge.
      - clk_dsp
      - low in the RTL
 
-The RTL of this release does not contain the neighbour cancellation. The
-cancellation interface below, the CANCEL register and PHASE[31:16] are
-specified for that change and are not built: the carrier has none of these
-ports, register 8 reads as reserved and PHASE[31:16] is ignored.
+The table above lists the ports as built. The RTL of this release does not
+contain the neighbour cancellation. The cancellation interface below, the
+CANCEL register and PHASE[31:16] are specified for that change and are not
+built. The carrier has none of these ports, a write to register 8 is ignored
+and its copy reads 0, and PHASE[31:16] is ignored. The sequencer writes
+PHASE[15:0] only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 12 50
+
+   * - port (not built)
+     - dir
+     - width
+     - clock
+     - notes
+   * - cancel_out
+     - out
+     - 16
+     - clk_dsp
+     - export ``x``, I after beat 0 and Q after beat 1, held on beats 2 and 3
+   * - cancel_in
+     - in
+     - 16
+     - clk_dsp
+     - sum of all four carriers' exports, I registered at beat 2 and Q at
+       beat 3
+   * - cancel_en
+     - in
+     - 1
+     - clk_qtr
+     - low while any carrier's MODE is open loop, which takes the residual
+       out of every closed carrier's feedback
 
 cancel_out, cancel_in and cancel_en form the cancellation interface
 (datapath chapter, Neighbour cancellation). cancel_out and cancel_in run on
@@ -1110,9 +1135,10 @@ the register group (reg_wr, reg_addr, reg_wdata) therefore go at two tracks
 pin file changes with the RTL that adds the ports, and pin access at that
 pitch is checked then.
 
-The sequencer writes K and L with PHASE at edge A of a valid training
-(Channel switch). At LOAD it writes PHASE = φ0 with the K and L of the top's
-copy, so they change only with a valid training or a host write. The host
+With the cancellation built, the sequencer will write K and L with PHASE at
+edge A of a valid training (Channel switch). At LOAD it will write
+PHASE = φ0 with the K and L of the top's copy, so they change only with a
+valid training or a host write. The host
 writes the CANCEL share from its channel plan: 2 for three or four carriers within 4 channels of each other, 1 for two
 and 0 for a carrier with none within 4 channels.
 
