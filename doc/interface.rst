@@ -226,6 +226,35 @@ counted stalls and underflows only.
      - clk_bb edges at which the holding register keeps a word for carrier c
        because FIFO c is full
 
+Requests at the modem port meet as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - bb_valid high while bb_ready is low
+     - no transfer. The modem keeps the word until an edge at which bb_ready
+       is high
+   * - held word for a full FIFO
+     - the word is not written and stays in the holding register, bb_ready
+       stays low and STALL_c counts each such clk_bb edge. Words for the
+       other carriers wait behind it
+   * - write and read of one FIFO at the same time
+     - both are performed, because the two sides have their own pointers.
+       The read side sees the new word from the third clk_qtr edge after
+       the write at the earliest, and the write side sees the freed word two
+       to three clk_bb cycles after the read
+   * - slot of carrier c with FIFO c empty
+     - nothing is read. ref_valid pulses with ref_iq zero, and UNDERFLOW_c
+       counts if FIFO c has delivered a word since its last reset
+   * - slot at which FIFO c has just been written
+     - the read side doesn't see the word yet, so the slot is treated as
+       empty
+   * - slots of two carriers
+     - never meet, since each frame count serves one carrier
+
 Control port
 ------------
 
@@ -270,6 +299,28 @@ sequencer takes the table on the access edge (see Shared resources).
 
 The port becomes idle again once the acknowledge has been dropped in clk_qtr
 and seen low in clk_cfg, and a request raised before that waits.
+
+The port carries one access at a time, so two host accesses never meet in
+one cycle. A write followed by a read of the same register is performed in
+that order, and the read returns the written value. The outcomes at the
+port itself are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - cfg_req raised while the port is not yet idle
+     - the request waits and is taken at the first request edge after the
+       port becomes idle
+   * - cfg_addr, cfg_write or cfg_wdata change while cfg_req is high
+     - ignored. The port performs the access with the values at the request
+       edge
+   * - cfg_req falls after its request edge but before cfg_ack rises (not
+       allowed)
+     - the access is still performed exactly once, and cfg_ack is high for
+       one clk_cfg cycle
 
 A write to a carrier register (0x040 to 0x07F) waits at its access edge for a
 cycle in which the sequencer doesn't drive the configuration bus, up to 8
@@ -403,12 +454,47 @@ CAPABILITY reads 0x00004041 with SEARCH_LAGS = 1 and 0x00004042 with 2.
 TRAIN is read by the search when it ends (energy_min) and by the sequencer at
 the failing edge F (retry), see Invalid training.
 
-Writing 1 to an IRQ_STATUS bit clears it. An event on the same clk_qtr edge
-as the clear sets the bit again. A write to a counter clears it, and an
-underflow on the same edge counts as the first after the clear. STALL_c counts
-in clk_bb and is read through a Gray-coded copy, so it lags by up to three
-clk_qtr cycles and stalls within that time of a clear may fall on either side.
-UNDERFLOW_c and STALL_c are cleared by rst_bb_n as well as rst_dsp_n.
+Writing 1 to an IRQ_STATUS bit clears it, and a write to a counter clears
+it. STALL_c counts in clk_bb and is read through a Gray-coded copy, so it
+lags by up to three clk_qtr cycles. UNDERFLOW_c and STALL_c are cleared by
+rst_bb_n as well as rst_dsp_n.
+
+Every register is a clk_qtr register, and a host access takes effect at its
+access edge. Where the access and the logic meet on that edge, the outcome
+is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - read of a register that the logic changes at the access edge
+       (STATUS, RESULT_c, SWITCH_c, counters, IRQ_STATUS, RETRAIN)
+     - the read returns the value before the edge
+   * - write of a register that the logic reads at the access edge
+     - the logic uses the value before the edge. TRAIN.retry is read at
+       edge F, TRAIN.energy_min at the last clk_half edge of a search, and
+       CHAN_BASE, CHAN_STEP, CONTROL and LOOP during READ and LOAD (see
+       Channel switch)
+   * - write of 1 to an IRQ_STATUS bit at the edge of its event
+     - the bit stays set
+   * - write to UNDERFLOW_c at the edge of an underflow
+     - the count is 1 after the edge
+   * - write to STALL_c at an edge at which new stalls are seen
+     - the count after the edge is the number of stalls seen at that edge.
+       Stalls within three clk_qtr cycles before the clear can fall on
+       either side of it
+   * - write to a carrier register while the sequencer drives the
+       configuration bus
+     - the write waits at its access edge, see Shared resources
+   * - write to a carrier register of a carrier whose STATUS busy bit is
+       set
+     - acknowledged and dropped, and the top's copy is not changed
+   * - SWITCH_c write at the edge after edge A of carrier c
+     - held for one clk_qtr cycle, see Second switch on one carrier
+   * - access to CHAN_TABLE while the sequencer uses the table
+     - moved to the next edge, see Shared resources
 
 θ is in units of 2^-16 of a turn, like PHASE. j* is the best relative lag,
 -32 to 31, when the search found a distinct peak. Otherwise lag kept is set,
@@ -528,11 +614,14 @@ car_status (read as CAR_STATUS_c):
    * - 0
      - loop closed (MODE is 2)
    * - 1
-     - loop filter output limited, sticky until the next MODE write
+     - loop filter output limited, sticky until the next MODE write. A MODE
+       write clears it even if the output is limited in the cycle of the
+       write
    * - 2
      - capture busy, from cap_start until cap_done
    * - 3
-     - integrator frozen by sum_clip, sticky until the next MODE write
+     - integrator frozen by sum_clip, sticky until the next MODE write,
+       which clears it in the same way
    * - 7:4
      - 0
 
@@ -594,7 +683,7 @@ access edge of the SWITCH_c write.
    * - RETRY
      - loop closed on the values loaded at LOAD, then one carrier write
        MODE = 1 at edge R and on to SETTLE, CAPTURE, QUEUED and SEARCH
-     - R is TRAIN.retry + 2 edges after F, plus up to 60 while the engine
+     - R is TRAIN.retry + 2 edges after F, plus up to 57 while the engine
        serves other carriers
 
 FCW_TX = (CHAN_BASE + ch × CHAN_STEP) mod 2^32. FCW_FB = (2 × FCW_TX) mod
@@ -618,8 +707,12 @@ search keeps L0, applies and writes back θ measured at L0, and sets lag kept
 in RESULT_c. Such a training can't correct a wrong L0.
 
 CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
-LOAD. The host must not write them while any SWITCH_c state reads 1 or 2,
-because that switch would then get an undefined NCO word or loop setting.
+LOAD. CHAN_STEP is read at each of the first nine edges of the setup, so a
+write during READ gives an FCW_TX built partly from the old and partly from
+the new step. CHAN_BASE (last edge of READ), CONTROL (FCW_FB write) and LOOP
+(LOOP write) are each read at one edge, and a write gives the switch the old
+or the new value depending on which side of that edge it falls. The host must
+therefore not write them while any SWITCH_c state reads 1 or 2.
 
 Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
@@ -628,7 +721,7 @@ the search. RETRAIN holds this count for the last completed search. The bound
 holds for SEARCH_LAGS = 1. A carrier in APPLY waits for the engine like any
 other job, so each setup of another carrier ahead of it adds up to 19
 clk_qtr cycles (38 clk_half cycles), and RETRAIN includes that wait. One
-setup ahead is enough to take a retraining past the bound. With SEARCH_LAGS = 2 the
+setup ahead can take a retraining past the bound. With SEARCH_LAGS = 2 the
 score unit ends about 64 cycles beyond it (datapath chapter, Capture and
 search), so the figures for SEARCH_LAGS = 2 below assume a faster unit.
 
@@ -684,16 +777,73 @@ Second switch on one carrier
 ----------------------------
 
 A SWITCH_c write cancels whatever earlier switch of carrier c has not reached
-edge A before the write's access edge. A queued search is removed from the
-queue. A running search stops, and the engine goes on to the next queued
-carrier. A running capture is restarted by the new cap_start. The cancelled
-switch applies nothing, writes nothing back, leaves RESULT_c invalid and raises
-no interrupt. If edge A and the new write's access edge coincide, the new write
-wins and edge A does nothing. A SWITCH_c write that would reach its access
-edge at edge A + 1 is held for one clk_qtr cycle, so the old switch closes
-(with its interrupt) before the new one starts. The new switch then runs from
-READ as usual. cap_start is issued only when the search engine is not reading
-carrier c's SRAMs.
+edge A before the write's access edge W. The cancelled switch applies
+nothing, writes nothing back, leaves RESULT_c invalid and raises no
+interrupt. A SWITCH_c write that would reach its access edge at edge A + 1 is
+held for one clk_qtr cycle, so the old switch closes (with its interrupt)
+before the new one starts. The new switch then runs from READ as usual.
+cap_start is issued only when the search engine is not reading carrier c's
+SRAMs. The outcome by the state of the earlier switch at W:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - earlier switch at W
+     - outcome
+   * - READ, waiting for the engine
+     - the new channel replaces the old one before the table read
+   * - READ, engine on carrier c
+     - the setup is dropped. A table read not yet issued is not issued, and
+       the data of one already issued is not used. The engine takes the
+       lowest waiting carrier at the next edge
+   * - LOAD
+     - the rest of the burst is not written. The writes made before W stay
+       in the carrier until the new LOAD burst replaces them
+   * - SETTLE, or RETRY before edge R
+     - the wait ends, nothing is written
+   * - CAPTURE, at the edge that issues cap_start
+     - the capture still starts, and the new switch restarts it with its
+       own cap_start
+   * - CAPTURE, capture running
+     - the capture runs on until the new cap_start restarts it. If it ends
+       at the edge that issues the new cap_start or at the edge after, the
+       sequencer takes that end for the end of the new capture (see below)
+   * - QUEUED
+     - carrier c leaves the queue. If it was due to start the search at W,
+       no search starts at W and the next queued carrier starts one edge
+       later
+   * - SEARCH
+     - the search stops. Its reads end at the next clk_half edge, STATUS[4]
+       stays high until its read pipeline has drained (up to 8 clk_half
+       cycles), and the next queued carrier starts after that. If the
+       search ends at W, RESULT_c[30] and [21:0] take its result with valid
+       at 0
+   * - APPLY, waiting for the engine
+     - nothing is applied
+   * - edge A
+     - the new write wins. Edge A writes neither PHASE nor the channel table,
+       and RETRAIN keeps its value
+   * - edge A + 1
+     - the write is held for one clk_qtr cycle, as above
+   * - edge F
+     - the new write wins. F writes no MODE, sets neither STATUS failed[c]
+       nor IRQ_STATUS[7]
+   * - edge R
+     - the new write wins, and MODE = 1 is not written
+   * - IDLE or CLOSED
+     - a new switch, nothing to cancel
+
+A capture that a new switch restarts can end just as the new cap_start is
+issued (edge k) or one edge later. Its cap_done then rises after the
+sequencer has stopped waiting for the old cap_done to fall, and the sequencer
+takes it for the end of the new capture. Carrier c is queued while its new
+capture runs, and the search reads that the capture blocks are dropped (see
+Carrier ports), so the first lags of the search score stale data. This
+happens when W falls in a window of two clk_qtr edges, about 84 cycles plus
+the engine wait before the end of the running capture. The window is an open
+fault of the RTL (design review, Collision cases). The host avoids it by not
+writing SWITCH_c while CAR_STATUS_c[2] is set.
 
 Shared resources
 ----------------
@@ -723,21 +873,59 @@ Shared resources
      - host: 8 clk_qtr cycles (one LOAD burst)
    * - setup and apply engine
      - carriers in READ, APPLY and at the end of RETRY
-     - lowest carrier number first
-     - 3 setups and 1 apply (60 cycles). An edge F or R occupies the
-       engine for 2 cycles, less than an apply
+     - lowest carrier number first. A job runs to its end unless a SWITCH
+       write of its own carrier cancels it. A host that rewrites SWITCH of a
+       lower carrier more often than every 19 cycles holds the higher
+       carriers off for as long as it does so
+     - 3 setups (57 cycles). An apply takes 3 cycles and an edge F or R
+       2 cycles
    * - search engine
      - carriers in QUEUED
      - order in which their captures end, carrier order on one edge
      - 3 searches (see Channel switch)
    * - a carrier's capture SRAMs
      - capture, search engine
-     - a capture starts only when the engine is not reading them
-     - none after a cancel, because the engine stops at once
+     - the capture owns both SRAMs while it runs, and a search read in that
+       time is not performed (see Carrier ports). The sequencer starts a
+       capture only when the engine is not reading the carrier, and queues
+       a carrier only after its capture has ended, with the one exception
+       in Second switch on one carrier
+     - none in practice. After a cancel the reads stop at the next clk_half
+       edge and the read pipeline drains within 8 clk_half cycles, long
+       before the new switch reaches CAPTURE
    * - IRQ_STATUS bit, modem counter
      - event, host write
      - the event is kept (see Register map)
      - none
+
+The channel table takes one access per clk_qtr edge, and accesses take
+effect in edge order. Where the sequencer and the host meet on one entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - host write of entry ch on the edge of the sequencer's table read of
+       ch
+     - the sequencer reads first and gets the old entry, and the host write
+       follows one edge later. The switch runs on the old entry, and the
+       host write then lies between the read and edge A (next row but one)
+   * - host write of entry ch granted one edge before the sequencer's read
+     - the sequencer reads the new entry
+   * - host write of entry ch between the sequencer's read and edge A
+     - overwritten by the write-back at edge A of a valid training, and
+       kept after an invalid one
+   * - host write of entry ch on edge A of a switch to ch
+     - the write-back goes first, and the host write follows one edge later
+       and stays
+   * - host read of entry ch on edge A
+     - moved one edge, returns the written-back entry
+   * - two setups of one channel on two carriers
+     - each reads the entry at its own edge. A write-back by the first
+       before the second's read is seen by the second, and the later
+       write-back overwrites the earlier
 
 Interrupt
 ---------
@@ -758,7 +946,8 @@ clk_qtr, and cfg_irq is its synchronized copy.
 Resets
 ------
 
-Each reset pin asserts asynchronously in every domain it reaches, including
+There is no software reset, and the three pins are the only resets. Each
+reset pin asserts asynchronously in every domain it reaches, including
 the domains that get a synchronized copy, and is released synchronously in
 each of them. The one exception is the control group of rst_dsp_n below,
 whose assertion is synchronized to clk_qtr. No port accepts a transfer while
@@ -841,6 +1030,27 @@ channel-table write, which is simply written again.
 
 A channel-table write in progress when rst_dsp_n asserts is completed with
 its own address and data or not performed at all, and no other entry changes.
+
+The carriers are cleared at the assertion and the control group up to k2
+later, so a switch can still take steps in between. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - running at the assertion
+     - outcome
+   * - a switch in READ, LOAD, SETTLE, CAPTURE, QUEUED, SEARCH or RETRY
+     - cleared at k2, nothing is written back. Carrier writes between the
+       assertion and k2 reach carriers in reset and are lost
+   * - edge A before k1
+     - the write-back is performed with the search's result, which was read
+       before the assertion. The carrier is cleared, and SWITCH_c reads IDLE
+       after the release
+   * - edge A at or after k1
+     - no write-back, the entry keeps its old value
+   * - a host access
+     - see Control port reset
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -1177,3 +1387,34 @@ word n is the loop sample L0 + n samples after reference word 0.
 
 sum_clip is high for the clk_qtr cycle after any clk_qtr cycle in which the
 summer saturated in at least one clk_dsp cycle.
+
+Requests meet inside the carrier as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two register writes for one carrier
+     - never meet, since reg_wr carries at most one write per clk_qtr cycle
+       and the top serializes the host and the sequencer
+   * - LOAD after FCW_TX and FCW_FB writes
+     - LOAD takes the pending words written on earlier edges
+   * - cap_start while a capture runs
+     - the capture restarts from word 0 with the CAP_LAG value at the
+       restart, and cap_done stays low
+   * - CAP_LAG write while a capture runs
+     - used from the next cap_start only
+   * - capture writes to the two SRAMs
+     - never meet, because the reference and feedback words of one clk_qtr
+       cycle go to their own macros, each written once per clk_qtr cycle at
+       the clk_half edge halfway through it
+   * - search read of the reference SRAM at n and the feedback SRAM at
+       n + j in one cycle
+     - both are performed, one read per macro, since each SRAM has its own
+       address (srch_ref_addr, srch_fb_addr)
+   * - search read while the capture runs
+     - the capture owns both SRAMs, the read is not performed and srch_data
+       keeps its last value
+
