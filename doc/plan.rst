@@ -415,6 +415,15 @@ best lag j*. The sequencer applies and writes back absolute values, φ0 + θ
 (mod 2^16) and L0 + j* clamped to 0 to 63, and closes the loop with the
 integrator preloaded so that the output doesn't step.
 
+The two capture SRAMs of a carrier are single-port macros on clk_half, and
+the two reads of one search cycle go to different macros, so they never
+contend. The capture and the search do share each macro. While a capture
+runs, it owns both SRAMs and writes each once per clk_qtr cycle, on the
+clk_half edge halfway through the cycle, and a search read in that time is
+not performed. The sequencer keeps the two apart: a capture starts only when
+the search is not reading that carrier, and a carrier joins the search queue
+only when its capture has ended. The loop itself never reads the SRAMs.
+
 The lag score is normalized. An unnormalized score grows with the feedback
 energy in the window, so a reference whose envelope rises over the capture
 makes the largest lag win and the trained lag runs away over repeated
@@ -434,12 +443,16 @@ new switch cancels it.
 
 Timing:
 
-* one lag per 512 clk_half cycles, 448 of them reading the window and the
-  rest for the pipeline and the lag's magnitude
+* one lag per 512 clk_half cycles, 448 of them reading the window, 7
+  reading reference words for the reference energy (all 448 over the 64
+  lags), and the rest for the pipeline and the lag's magnitude
 * retraining, from the search start to the new phase applied,
   64 × 512 / SEARCH_LAGS = 32,768/SEARCH_LAGS clk_half cycles plus at most
   128 for the CORDIC, the peak and validity tests and the apply. SEARCH_LAGS
-  = 1 meets this with 25 cycles to spare (test=workload). With
+  = 1 meets this with 25 cycles to spare (test=workload) when the setup and
+  apply engine is free at the end of the search. The apply waits behind the
+  engine's other jobs like a setup, and one setup of another carrier adds up
+  to 38 clk_half cycles, which the bound does not cover. With
   SEARCH_LAGS = 2 the score unit would need about 64 cycles more than the
   bound, so that build value is not available until the unit is faster
 * one search engine serves the four carriers in the order in which their
@@ -469,9 +482,14 @@ rule is in the datapath chapter (Capture and search).
 
 A second switch on a carrier cancels its capture, its queued search or its
 running search, which then applies and writes back nothing. A capture starts
-only when no search is reading that carrier's SRAMs. The register-level
-sequence, its collisions and their outcomes are in the chapter Ports and
-registers.
+only when no search is reading that carrier's SRAMs. A running capture is not
+stopped by the cancel, and the new switch restarts it with its own cap_start
+about 84 clk_qtr cycles later. If the old capture ends just then (at the edge
+that issues the new cap_start or the edge after), the sequencer takes that
+end for the new capture's and queues the carrier while its capture still
+runs. This is an open fault of the RTL (design review, Collision cases). The
+register-level sequence, its collisions and their outcomes are in the
+chapter Ports and registers.
 
 Carrier spacing
 ===============
