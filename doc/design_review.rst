@@ -529,3 +529,67 @@ that covers it.
        reset generator and divider over 3,001 resets (runs/cll_top_late_changes_1.rst);
        the crossing check needs a new build
 
+
+Collision cases
+---------------
+
+Every case in which two requests meet on one address or resource was worked
+through the RTL at 70d516c, and the outcomes are given in the chapter Ports
+and registers. The cases below give an outcome that is unsafe or breaks a
+stated figure. The RTL has not been changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A SWITCH_c write while carrier c's capture runs does not stop the
+       capture. If the old capture ends at the edge that issues the new
+       cap_start or at the edge after, its cap_done rises after the
+       sequencer has seen cap_done low, and the sequencer queues the carrier
+       while the new capture still runs. The search's reads of the first
+       lags are then not performed and score stale srch_data, which can
+       give a wrong lag and phase that pass the validity test and are
+       written back.
+     - serious
+     - Open. Waiting three clk_qtr edges after cap_start (the port and
+       capture latency) before watching cap_done would close the window.
+       Until then the host should write SWITCH_c within 300 clk_qtr cycles
+       of reading CAR_STATUS_c[2] as 0 (Ports and registers, Second switch
+       on one carrier).
+     - no testbench run. A directed simulation of cll_chan_seq with one
+       cll_capture (CAP_LAG 10), not kept, queued the carrier during its
+       capture for a second switch 437 or 438 clk_qtr cycles after the
+       first capture started, and for no other delay from 380 to 560
+   * - C2
+     - A carrier in APPLY waits for the setup and apply engine behind
+       lower-numbered carriers' setups (19 clk_qtr cycles each). One setup
+       ahead adds up to 38 clk_half cycles to the retraining, which then
+       exceeds 32,768/SEARCH_LAGS + 128 (25 cycles of margin at
+       SEARCH_LAGS = 1).
+     - minor
+     - Open. Giving applies priority over setups, or measuring retraining
+       to the end of the search, would keep the bound.
+     - no run. test=workload measures retraining without such a wait
+   * - C3
+     - RESULT_c[30] and [21:0] are written at the end of every search, also
+       an invalid one and one whose end coincides with a cancelling
+       SWITCH_c write, and are not cleared at W. With valid at 0 the host
+       can't tell a failed training from a cancelled one or from the
+       previous switch.
+     - minor
+     - Open. The fields are described as they are built.
+     - no run
+   * - C4
+     - The setup and apply engine serves the lowest carrier number first.
+       A host that rewrites SWITCH of a lower carrier more often than every
+       19 clk_qtr cycles holds the higher carriers in READ or APPLY.
+     - minor
+     - Open. A host rule, given in the chapter Ports and registers (Shared
+       resources).
+     - no run

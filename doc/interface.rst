@@ -842,8 +842,10 @@ capture runs, and the search reads that the capture blocks are dropped (see
 Carrier ports), so the first lags of the search score stale data. This
 happens when W falls in a window of two clk_qtr edges, about 84 cycles plus
 the engine wait before the end of the running capture. The window is an open
-fault of the RTL (design review, Collision cases). The host avoids it by not
-writing SWITCH_c while CAR_STATUS_c[2] is set.
+fault of the RTL (design review, Collision cases). The host avoids it by
+writing SWITCH_c no later than 300 clk_qtr cycles (6.9 µs) after reading
+CAR_STATUS_c[2] as 0, because a capture that starts after that read can't
+end inside the window.
 
 Shared resources
 ----------------
