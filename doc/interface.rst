@@ -402,8 +402,8 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - RETRAIN
      - RO
      - 0
-     - [15:0] clk_half cycles of the last completed search, from its start
-       to its phase write
+     - [15:0] clk_half cycles of the last training applied at an edge A,
+       from the start of its search to its phase write
    * - 0x00B
      - TRAIN
      - RW
@@ -501,7 +501,9 @@ is:
 j* reads 0 and θ is the angle measured at lag 0, so the write-back keeps L0.
 After an invalid training RESULT_c keeps valid at 0, and its θ, j* and lag
 kept fields hold the failed search's result (θ 0, j* -32 and lag kept 0 when
-no lag qualified). The channel table has no reset value, and the host must write every
+no lag qualified). These fields are written at the end of every search, also
+one that ends on the access edge of a SWITCH_c write that cancels it, and a
+SWITCH_c write clears only valid. The channel table has no reset value, and the host must write every
 entry it will switch to. LOOP resets to 0, and the host sets it before the
 first switch (the datapath chapter gives the settings for the nominal plant).
 
@@ -631,7 +633,8 @@ Channel switch
 A write of channel ch to SWITCH_c retunes carrier c and retrains its loop.
 Each carrier has its own state machine on clk_qtr. They share one setup and
 apply engine, which serves one carrier at a time (the lowest carrier number
-first among those waiting in READ or APPLY), and one search engine. W is the
+first among those waiting in READ, in APPLY or at the end of RETRY), and one
+search engine. W is the
 access edge of the SWITCH_c write.
 
 .. list-table::
@@ -717,7 +720,7 @@ therefore not write them while any SWITCH_c state reads 1 or 2.
 Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
 cycles plus at most 128 when the setup and apply engine is free at the end of
-the search. RETRAIN holds this count for the last completed search. The bound
+the search. RETRAIN holds this count for the last training applied at an edge A. The bound
 holds for SEARCH_LAGS = 1. A carrier in APPLY waits for the engine like any
 other job, so each setup of another carrier ahead of it adds up to 19
 clk_qtr cycles (38 clk_half cycles), and RETRAIN includes that wait. One
@@ -827,8 +830,8 @@ SRAMs. The outcome by the state of the earlier switch at W:
    * - edge A + 1
      - the write is held for one clk_qtr cycle, as above
    * - edge F
-     - the new write wins. F writes no MODE, sets neither STATUS failed[c]
-       nor IRQ_STATUS[7]
+     - the new write wins. F writes no MODE and sets neither STATUS
+       failed[c] nor IRQ_STATUS[7]
    * - edge R
      - the new write wins, and MODE = 1 is not written
    * - IDLE or CLOSED
@@ -838,7 +841,7 @@ A capture that a new switch restarts can end just as the new cap_start is
 issued (edge k) or one edge later. Its cap_done then rises after the
 sequencer has stopped waiting for the old cap_done to fall, and the sequencer
 takes it for the end of the new capture. Carrier c is queued while its new
-capture runs, and the search reads that the capture blocks are dropped (see
+capture runs, and the capture blocks the search's reads of its SRAMs (see
 Carrier ports), so the first lags of the search score stale data. This
 happens when W falls in a window of two clk_qtr edges, about 84 cycles plus
 the engine wait before the end of the running capture. The window is an open
