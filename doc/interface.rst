@@ -249,7 +249,8 @@ Requests at the modem port meet as follows.
    * - slot of carrier c with FIFO c empty
      - nothing is read. ref_valid pulses with ref_iq zero, and UNDERFLOW_c
        counts if FIFO c has delivered a word since its last reset
-   * - slot at which FIFO c has just been written
+   * - slot less than three clk_qtr edges after a write into an empty
+       FIFO c
      - the read side doesn't see the word yet, so the slot is treated as
        empty
    * - slots of two carriers
@@ -817,9 +818,9 @@ SRAMs. The outcome by the state of the earlier switch at W:
        no search starts at W and the next queued carrier starts one edge
        later
    * - SEARCH
-     - the search stops. Its reads end at the next clk_half edge, STATUS[4]
-       stays high until its read pipeline has drained (up to 8 clk_half
-       cycles), and the next queued carrier starts after that. If the
+     - the search stops. It issues its last read at the next clk_half edge,
+       STATUS[4] stays high until its read pipeline has drained (up to 8
+       clk_half cycles), and the next queued carrier starts after that. If the
        search ends at W, RESULT_c[30] and [21:0] take its result with valid
        at 0
    * - APPLY, waiting for the engine

@@ -132,7 +132,8 @@ Top:
      - 1,000
    * - cll_search
      - clk_half
-     - 64 lags over a 448-term window, SEARCH_LAGS lags in parallel
+     - 64 lags over a 448-term window, SEARCH_LAGS lags in parallel,
+       seven-stage read pipeline, sequential score unit
      - 4,500
    * - cll_cordic
      - clk_half
@@ -423,6 +424,14 @@ clk_half edge halfway through the cycle, and a search read in that time is
 not performed. The sequencer keeps the two apart: a capture starts only when
 the search is not reading that carrier, and a carrier joins the search queue
 only when its capture has ended. The loop itself never reads the SRAMs.
+
+A search read passes seven clk_half registers before it reaches the
+accumulators: the search's strobe and address register, the carrier's port
+register, the SRAM, the carrier's srch_data register, the search's data
+register and the two product stages (the carry-save sums, then the final
+adders). The search counts as busy, and blocks a capture of its carrier and
+the next search, until this pipeline has drained, which takes up to eight
+clk_half cycles after a cancel.
 
 The lag score is normalized. An unnormalized score grows with the feedback
 energy in the window, so a reference whose envelope rises over the capture
