@@ -732,7 +732,8 @@ search), so the figures for SEARCH_LAGS = 2 below assume a faster unit.
 The search engine serves carriers in the order in which their captures end.
 Captures that end on the same clk_qtr edge are served in carrier order. Each
 carrier captures into its own SRAMs, so captures run in parallel and only the
-searches queue. With four switches written together, the last carrier waits
+searches queue. A SWITCH_c write never stops the capture or search of
+another carrier. With four switches written together, the last carrier waits
 for three searches of at most 32768 + 128 = 32896 clk_half cycles each:
 
 * queue wait 3 × 32896 × 11.574 ns = 1.142 ms (SEARCH_LAGS = 1), or
