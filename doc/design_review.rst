@@ -575,7 +575,10 @@ stated figure. The RTL has not been changed for them.
      - minor
      - Open. Giving applies priority over setups, or measuring retraining
        to the end of the search, would keep the bound.
-     - no run. test=workload measures retraining without such a wait
+     - no testbench run, since test=workload measures retraining without
+       such a wait. A directed simulation of cll_chan_seq, not kept, moved
+       edge A of carrier 1 by up to 18 clk_qtr cycles (36 clk_half cycles)
+       when a switch on carrier 0 reached READ as carrier 1's search ended
    * - C3
      - RESULT_c[30] and [21:0] are written at the end of every search, also
        an invalid one and one whose end coincides with a cancelling
