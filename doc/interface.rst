@@ -226,6 +226,36 @@ counted stalls and underflows only.
      - clk_bb edges at which the holding register keeps a word for carrier c
        because FIFO c is full
 
+Requests at the modem port meet as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - bb_valid high while bb_ready is low
+     - no transfer. The modem keeps the word until an edge at which bb_ready
+       is high
+   * - held word for a full FIFO
+     - the word is not written and stays in the holding register, bb_ready
+       stays low and STALL_c counts each such clk_bb edge. Words for the
+       other carriers wait behind it
+   * - write and read of one FIFO at the same time
+     - both are performed, because the two sides have their own pointers.
+       The read side sees the new word from the third clk_qtr edge after
+       the write at the earliest, and the write side sees the freed word two
+       to three clk_bb cycles after the read
+   * - slot of carrier c with FIFO c empty
+     - nothing is read. ref_valid pulses with ref_iq zero, and UNDERFLOW_c
+       counts if FIFO c has delivered a word since its last reset
+   * - slot less than three clk_qtr edges after a write into an empty
+       FIFO c
+     - the read side doesn't see the word yet, so the slot is treated as
+       empty
+   * - slots of two carriers
+     - never meet, since each frame count serves one carrier
+
 Control port
 ------------
 
@@ -270,6 +300,28 @@ sequencer takes the table on the access edge (see Shared resources).
 
 The port becomes idle again once the acknowledge has been dropped in clk_qtr
 and seen low in clk_cfg, and a request raised before that waits.
+
+The port carries one access at a time, so two host accesses never meet in
+one cycle. A write followed by a read of the same register is performed in
+that order, and the read returns the written value. The outcomes at the
+port itself are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - cfg_req raised while the port is not yet idle
+     - the request waits and is taken at the first request edge after the
+       port becomes idle
+   * - cfg_addr, cfg_write or cfg_wdata change while cfg_req is high
+     - ignored. The port performs the access with the values at the request
+       edge
+   * - cfg_req falls after its request edge but before cfg_ack rises (not
+       allowed)
+     - the access is still performed exactly once, and cfg_ack is high for
+       one clk_cfg cycle
 
 A write to a carrier register (0x040 to 0x07F) waits at its access edge for a
 cycle in which the sequencer doesn't drive the configuration bus, up to 8
@@ -351,8 +403,8 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - RETRAIN
      - RO
      - 0
-     - [15:0] clk_half cycles of the last completed search, from its start
-       to its phase write
+     - [15:0] clk_half cycles of the last training applied at an edge A,
+       from the start of its search to its phase write
    * - 0x00B
      - TRAIN
      - RW
@@ -391,7 +443,8 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - RW
      - 0
      - write: forwarded to carrier c (r = 0 to 15). Read: the top's copy of
-       the last value written by the host or the sequencer
+       the fields of the last value written by the host or the sequencer
+       (see Carrier registers)
    * - 0x200 + ch
      - CHAN_TABLE[ch]
      - RW
@@ -402,19 +455,56 @@ CAPABILITY reads 0x00004041 with SEARCH_LAGS = 1 and 0x00004042 with 2.
 TRAIN is read by the search when it ends (energy_min) and by the sequencer at
 the failing edge F (retry), see Invalid training.
 
-Writing 1 to an IRQ_STATUS bit clears it. An event on the same clk_qtr edge
-as the clear sets the bit again. A write to a counter clears it, and an
-underflow on the same edge counts as the first after the clear. STALL_c counts
-in clk_bb and is read through a Gray-coded copy, so it lags by up to three
-clk_qtr cycles and stalls within that time of a clear may fall on either side.
-UNDERFLOW_c and STALL_c are cleared by rst_bb_n as well as rst_dsp_n.
+Writing 1 to an IRQ_STATUS bit clears it, and a write to a counter clears
+it. STALL_c counts in clk_bb and is read through a Gray-coded copy, so it
+lags by up to three clk_qtr cycles. UNDERFLOW_c and STALL_c are cleared by
+rst_bb_n as well as rst_dsp_n.
+
+Every register is a clk_qtr register, and a host access takes effect at its
+access edge. Where the access and the logic meet on that edge, the outcome
+is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - read of a register that the logic changes at the access edge
+       (STATUS, RESULT_c, SWITCH_c, counters, IRQ_STATUS, RETRAIN)
+     - the read returns the value before the edge
+   * - write of a register that the logic reads at the access edge
+     - the logic uses the value before the edge. TRAIN.retry is read at
+       edge F, TRAIN.energy_min at the last clk_half edge of a search, and
+       CHAN_BASE, CHAN_STEP, CONTROL and LOOP during READ and LOAD (see
+       Channel switch)
+   * - write of 1 to an IRQ_STATUS bit at the edge of its event
+     - the bit stays set
+   * - write to UNDERFLOW_c at the edge of an underflow
+     - the count is 1 after the edge
+   * - write to STALL_c at an edge at which new stalls are seen
+     - the count after the edge is the number of stalls seen at that edge.
+       Stalls within three clk_qtr cycles before the clear can fall on
+       either side of it
+   * - write to a carrier register while the sequencer drives the
+       configuration bus
+     - the write waits at its access edge, see Shared resources
+   * - write to a carrier register of a carrier whose STATUS busy bit is
+       set
+     - acknowledged and dropped, and the top's copy is not changed
+   * - SWITCH_c write at the edge after edge A of carrier c
+     - held for one clk_qtr cycle, see Second switch on one carrier
+   * - access to CHAN_TABLE while the sequencer uses the table
+     - moved to the next edge, see Shared resources
 
 θ is in units of 2^-16 of a turn, like PHASE. j* is the best relative lag,
 -32 to 31, when the search found a distinct peak. Otherwise lag kept is set,
 j* reads 0 and θ is the angle measured at lag 0, so the write-back keeps L0.
 After an invalid training RESULT_c keeps valid at 0, and its θ, j* and lag
 kept fields hold the failed search's result (θ 0, j* -32 and lag kept 0 when
-no lag qualified). The channel table has no reset value, and the host must write every
+no lag qualified). These fields are written at the end of every search, also
+one that ends on the access edge of a SWITCH_c write that cancels it, and a
+SWITCH_c write clears only valid. The channel table has no reset value, and the host must write every
 entry it will switch to. LOOP resets to 0, and the host sets it before the
 first switch (the datapath chapter gives the settings for the nominal plant).
 
@@ -464,7 +554,8 @@ Carrier registers
 
 Each carrier has 16 write-only register addresses on its configuration bus.
 The host reaches them at 0x040 + 16c + r, and the top keeps a copy of each for
-read-back. Reset values are 0.
+read-back. The copy holds only the fields in the table below, and other bits
+read 0 (PHASE reads [15:0] only). Reset values are 0.
 
 .. list-table::
    :header-rows: 1
@@ -526,11 +617,14 @@ car_status (read as CAR_STATUS_c):
    * - 0
      - loop closed (MODE is 2)
    * - 1
-     - loop filter output limited, sticky until the next MODE write
+     - loop filter output limited, sticky until the next MODE write. A MODE
+       write clears it even if the output is limited in the cycle of the
+       write
    * - 2
      - capture busy, from cap_start until cap_done
    * - 3
-     - integrator frozen by sum_clip, sticky until the next MODE write
+     - integrator frozen by sum_clip, sticky until the next MODE write,
+       which clears it in the same way
    * - 7:4
      - 0
 
@@ -540,7 +634,8 @@ Channel switch
 A write of channel ch to SWITCH_c retunes carrier c and retrains its loop.
 Each carrier has its own state machine on clk_qtr. They share one setup and
 apply engine, which serves one carrier at a time (the lowest carrier number
-first among those waiting in READ or APPLY), and one search engine. W is the
+first among those waiting in READ, in APPLY or at the end of RETRY), and one
+search engine. W is the
 access edge of the SWITCH_c write.
 
 .. list-table::
@@ -551,7 +646,8 @@ access edge of the SWITCH_c write.
      - action
      - duration (clk_qtr cycles)
    * - at W
-     - SWITCH_c channel field ← ch, STATUS busy[c] ← 1, RESULT_c valid ← 0
+     - SWITCH_c channel field ← ch, STATUS busy[c] ← 1, STATUS failed[c]
+       ← 0, RESULT_c valid ← 0, carrier c leaves the search queue
      - 1 edge
    * - READ
      - read CHAN_TABLE[ch] giving φ0, L0 and gain, and form FCW_TX and
@@ -574,23 +670,24 @@ access edge of the SWITCH_c write.
      - 0 to 3 searches
    * - SEARCH
      - 64 lags j = -32 to 31, energies, lag choice and CORDIC, giving θ,
-       j* and whether the training is valid
-     - 32768/SEARCH_LAGS + at most 128 clk_half cycles, to edge A or F
+       j*, lag kept and whether the training is valid. At its last edge
+       RESULT_c[30] and [21:0] take the new result, valid or not
+     - 32768/SEARCH_LAGS clk_half cycles plus the score unit's tail
    * - APPLY, valid training
-     - edge A: PHASE = {clamp(L0 + j*, 4, 63), K, (φ0 + θ) mod 2^16}
-       with K = ``|acc(j*)| × 256 / (E_ref × GAIN)``, and CHAN_TABLE[ch] ←
+     - edge A: PHASE = (φ0 + θ) mod 2^16 and CHAN_TABLE[ch] ←
        {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
-       MODE = 2, RESULT_c ← {1, lag kept, j*, θ}, STATUS busy[c] ← 0, STATUS
-       failed[c] ← 0, IRQ_STATUS[c] ← 1, state CLOSED
-     - 2 edges
+       MODE = 2, RESULT_c valid ← 1, STATUS busy[c] ← 0, STATUS
+       failed[c] ← 0, state CLOSED. IRQ_STATUS[c] is set at edge A + 2
+     - 2 edges once the engine takes the carrier, which can be after up to
+       three jobs of other carriers (57 cycles)
    * - APPLY, invalid training
      - edge F: MODE = 2, STATUS failed[c] ← 1, IRQ_STATUS[7] ← 1, state
        RETRY. Nothing else is written
-     - 1 edge
+     - 1 edge once the engine takes the carrier
    * - RETRY
      - loop closed on the values loaded at LOAD, then one carrier write
        MODE = 1 at edge R and on to SETTLE, CAPTURE, QUEUED and SEARCH
-     - R is TRAIN.retry + 2 edges after F, plus up to 60 while the engine
+     - R is TRAIN.retry + 2 edges after F, plus up to 57 while the engine
        serves other carriers
 
 FCW_TX = (CHAN_BASE + ch × CHAN_STEP) mod 2^32. FCW_FB = (2 × FCW_TX) mod
@@ -614,20 +711,29 @@ search keeps L0, applies and writes back θ measured at L0, and sets lag kept
 in RESULT_c. Such a training can't correct a wrong L0.
 
 CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
-LOAD. The host must not write them while any SWITCH_c state reads 1 or 2,
-because that switch would then get an undefined NCO word or loop setting.
+LOAD. CHAN_STEP is read at each of the first nine edges of the setup, so a
+write during READ gives an FCW_TX built partly from the old and partly from
+the new step. CHAN_BASE (last edge of READ), CONTROL (FCW_FB write) and LOOP
+(LOOP write) are each read at one edge, and a write gives the switch the old
+or the new value depending on which side of that edge it falls. The host must
+therefore not write them while any SWITCH_c state reads 1 or 2.
 
 Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
-cycles plus at most 128. RETRAIN holds this count for the last completed
-search. The bound holds for SEARCH_LAGS = 1. With SEARCH_LAGS = 2 the
+cycles plus at most 128 when the setup and apply engine is free at the end of
+the search. RETRAIN holds this count for the last training applied at an edge A. The bound
+holds for SEARCH_LAGS = 1. A carrier in APPLY waits for the engine like any
+other job, so each setup of another carrier ahead of it adds up to 19
+clk_qtr cycles (38 clk_half cycles), and RETRAIN includes that wait. One
+setup ahead can take a retraining past the bound. With SEARCH_LAGS = 2 the
 score unit ends about 64 cycles beyond it (datapath chapter, Capture and
 search), so the figures for SEARCH_LAGS = 2 below assume a faster unit.
 
 The search engine serves carriers in the order in which their captures end.
 Captures that end on the same clk_qtr edge are served in carrier order. Each
 carrier captures into its own SRAMs, so captures run in parallel and only the
-searches queue. With four switches written together, the last carrier waits
+searches queue. A SWITCH_c write never stops the capture or search of
+another carrier. With four switches written together, the last carrier waits
 for three searches of at most 32768 + 128 = 32896 clk_half cycles each:
 
 * queue wait 3 × 32896 × 11.574 ns = 1.142 ms (SEARCH_LAGS = 1), or
@@ -676,16 +782,75 @@ Second switch on one carrier
 ----------------------------
 
 A SWITCH_c write cancels whatever earlier switch of carrier c has not reached
-edge A before the write's access edge. A queued search is removed from the
-queue. A running search stops, and the engine goes on to the next queued
-carrier. A running capture is restarted by the new cap_start. The cancelled
-switch applies nothing, writes nothing back, leaves RESULT_c invalid and raises
-no interrupt. If edge A and the new write's access edge coincide, the new write
-wins and edge A does nothing. A SWITCH_c write that would reach its access
-edge at edge A + 1 is held for one clk_qtr cycle, so the old switch closes
-(with its interrupt) before the new one starts. The new switch then runs from
-READ as usual. cap_start is issued only when the search engine is not reading
-carrier c's SRAMs.
+edge A before the write's access edge W. The cancelled switch applies
+nothing, writes nothing back, leaves RESULT_c invalid and raises no
+interrupt. A SWITCH_c write that would reach its access edge at edge A + 1 is
+held for one clk_qtr cycle, so the old switch closes (with its interrupt)
+before the new one starts. The new switch then runs from READ as usual.
+cap_start is issued only when the search engine is not reading carrier c's
+SRAMs. The outcome by the state of the earlier switch at W:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - earlier switch at W
+     - outcome
+   * - READ, waiting for the engine
+     - the new channel replaces the old one before the table read
+   * - READ, engine on carrier c
+     - the setup is dropped. A table read not yet issued is not issued, and
+       the data of one already issued is not used. The engine takes the
+       lowest waiting carrier at the next edge
+   * - LOAD
+     - the rest of the burst is not written. The writes made before W stay
+       in the carrier until the new LOAD burst replaces them
+   * - SETTLE, or RETRY before edge R
+     - the wait ends, nothing is written
+   * - CAPTURE, at the edge that issues cap_start
+     - the capture still starts, and the new switch restarts it with its
+       own cap_start
+   * - CAPTURE, capture running
+     - the capture runs on until the new cap_start restarts it. If it ends
+       at the edge that issues the new cap_start or at the edge after, the
+       sequencer takes that end for the end of the new capture (see below)
+   * - QUEUED
+     - carrier c leaves the queue. If it was due to start the search at W,
+       no search starts at W and the next queued carrier starts one edge
+       later
+   * - SEARCH
+     - the search stops. It issues its last read at the next clk_half edge,
+       STATUS[4] stays high until its read pipeline has drained (up to 8
+       clk_half cycles), and the next queued carrier starts after that. If the
+       search ends at W, RESULT_c[30] and [21:0] take its result with valid
+       at 0
+   * - APPLY, waiting for the engine
+     - nothing is applied
+   * - edge A
+     - the new write wins. Edge A writes neither PHASE nor the channel table,
+       and RETRAIN keeps its value
+   * - edge A + 1
+     - the write is held for one clk_qtr cycle, as above
+   * - edge F
+     - the new write wins. F writes no MODE and sets neither STATUS
+       failed[c] nor IRQ_STATUS[7]
+   * - edge R
+     - the new write wins, and MODE = 1 is not written
+   * - IDLE or CLOSED
+     - a new switch, nothing to cancel
+
+A capture that a new switch restarts can end just as the new cap_start is
+issued (edge k) or one edge later. Its cap_done then rises after the
+sequencer has stopped waiting for the old cap_done to fall, and the sequencer
+takes it for the end of the new capture. Carrier c is queued while its new
+capture runs, and the capture blocks the search's reads of its SRAMs (see
+Carrier ports), so the first lags of the search score stale data. This
+happens when W falls in a window of two clk_qtr edges, about 84 cycles plus
+the engine wait before the end of the running capture. The window is an open
+fault of the RTL (design review, Collision cases). The host avoids it by
+writing SWITCH_c no later than 300 clk_qtr cycles (6.9 µs) after reading
+CAR_STATUS_c[2] as 0, because a capture that starts after that read can't
+end inside the window.
 
 Shared resources
 ----------------
@@ -715,21 +880,59 @@ Shared resources
      - host: 8 clk_qtr cycles (one LOAD burst)
    * - setup and apply engine
      - carriers in READ, APPLY and at the end of RETRY
-     - lowest carrier number first
-     - 3 setups and 1 apply (60 cycles). An edge F or R occupies the
-       engine for 2 cycles, less than an apply
+     - lowest carrier number first. A job runs to its end unless a SWITCH
+       write of its own carrier cancels it. A host that rewrites SWITCH of a
+       lower carrier more often than every 19 cycles holds the higher
+       carriers off for as long as it does so
+     - 3 setups (57 cycles). An apply takes 3 cycles and an edge F or R
+       2 cycles
    * - search engine
      - carriers in QUEUED
      - order in which their captures end, carrier order on one edge
      - 3 searches (see Channel switch)
    * - a carrier's capture SRAMs
      - capture, search engine
-     - a capture starts only when the engine is not reading them
-     - none after a cancel, because the engine stops at once
+     - the capture owns both SRAMs while it runs, and a search read in that
+       time is not performed (see Carrier ports). The sequencer starts a
+       capture only when the engine is not reading the carrier, and queues
+       a carrier only after its capture has ended, with the one exception
+       in Second switch on one carrier
+     - none in practice. After a cancel the reads stop at the next clk_half
+       edge and the read pipeline drains within 8 clk_half cycles, long
+       before the new switch reaches CAPTURE
    * - IRQ_STATUS bit, modem counter
      - event, host write
      - the event is kept (see Register map)
      - none
+
+The channel table takes one access per clk_qtr edge, and accesses take
+effect in edge order. Where the sequencer and the host meet on one entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - host write of entry ch on the edge of the sequencer's table read of
+       ch
+     - the sequencer reads first and gets the old entry, and the host write
+       follows one edge later. The switch runs on the old entry, and the
+       host write then lies between the read and edge A (next row but one)
+   * - host write of entry ch granted one edge before the sequencer's read
+     - the sequencer reads the new entry
+   * - host write of entry ch between the sequencer's read and edge A
+     - overwritten by the write-back at edge A of a valid training, and
+       kept after an invalid one
+   * - host write of entry ch on edge A of a switch to ch
+     - the write-back goes first, and the host write follows one edge later
+       and stays
+   * - host read of entry ch on edge A
+     - moved one edge, returns the written-back entry
+   * - two setups of one channel on two carriers
+     - each reads the entry at its own edge. A write-back by the first
+       before the second's read is seen by the second, and the later
+       write-back overwrites the earlier
 
 Interrupt
 ---------
@@ -737,7 +940,8 @@ Interrupt
 An IRQ_STATUS bit is set by its event and stays set until the host writes 1 to
 it. The events are:
 
-* bit c: switch on carrier c reached CLOSED (edge A + 1)
+* bit c: switch on carrier c reached CLOSED (set at edge A + 2, one edge
+  after the state)
 * bit 4: the DAC summer saturated in at least one clk_dsp cycle
 * bit 5: an UNDERFLOW counter counted
 * bit 6: a STALL counter changed, as seen through its Gray-coded copy
@@ -749,7 +953,8 @@ clk_qtr, and cfg_irq is its synchronized copy.
 Resets
 ------
 
-Each reset pin asserts asynchronously in every domain it reaches, including
+There is no software reset, and the three pins are the only resets. Each
+reset pin asserts asynchronously in every domain it reaches, including
 the domains that get a synchronized copy, and is released synchronously in
 each of them. The one exception is the control group of rst_dsp_n below,
 whose assertion is synchronized to clk_qtr. No port accepts a transfer while
@@ -832,6 +1037,27 @@ channel-table write, which is simply written again.
 
 A channel-table write in progress when rst_dsp_n asserts is completed with
 its own address and data or not performed at all, and no other entry changes.
+
+The carriers are cleared at the assertion and the control group up to k2
+later, so a switch can still take steps in between. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - running at the assertion
+     - outcome
+   * - a switch in READ, LOAD, SETTLE, CAPTURE, QUEUED, SEARCH or RETRY
+     - cleared at k2, nothing is written back. Carrier writes between the
+       assertion and k2 reach carriers in reset and are lost
+   * - edge A before k1
+     - the write-back is performed with the search's result, which was read
+       before the assertion. The carrier is cleared, and SWITCH_c reads IDLE
+       after the release
+   * - edge A at or after k1
+     - no write-back, the entry keeps its old value
+   * - a host access
+     - see Control port reset
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -953,8 +1179,12 @@ pass every clk_dsp edge, clk_bb and clk_cfg are replaced by clk_dsp through
 clock multiplexers, and the reset synchronizers are bypassed. Every flop then
 shifts from the clk_dsp pin at 50 MHz. The reset pins must be held high while
 test_mode is high. scan_en high selects the scan path of every flop.
-scan_in[k] and scan_out[k] are the ends of chain k (k = 0 to 3). In functional
-mode test_mode and scan_en are tied low.
+scan_in[k] and scan_out[k] are the ends of chain k (k = 0 to 3). Each chain
+runs from scan_in[k] through u_carrier0 to u_carrier3 in that order and then
+through the top's own flops. The RTL passes scan_in to u_carrier0 and links
+the carriers' scan_out to the next carrier's scan_in, but every carrier
+drives its scan_out low, so scan_out is low until the chains are stitched at
+synthesis. In functional mode test_mode and scan_en are tied low.
 
 Carrier ports
 -------------
@@ -1001,23 +1231,6 @@ lie on the carrier's north edge.
      - 16
      - clk_dsp
      - transmit sample, every clk_dsp edge
-   * - cancel_out
-     - out
-     - 16
-     - clk_dsp
-     - export ``x``, I after beat 0 and Q after beat 1, held on beats 2 and 3
-   * - cancel_in
-     - in
-     - 16
-     - clk_dsp
-     - sum of all four carriers' exports, I registered at beat 2 and Q at
-       beat 3
-   * - cancel_en
-     - in
-     - 1
-     - clk_qtr
-     - low while any carrier's MODE is open loop, which takes the residual
-       out of every closed carrier's feedback
    * - reg_wr
      - in
      - 1
@@ -1084,10 +1297,39 @@ lie on the carrier's north edge.
      - clk_dsp
      - low in the RTL
 
-The RTL of this release does not contain the neighbour cancellation. The
-cancellation interface below, the CANCEL register and PHASE[31:16] are
-specified for that change and are not built: the carrier has none of these
-ports, register 8 reads as reserved and PHASE[31:16] is ignored.
+The table above lists the ports as built. The RTL of this release does not
+contain the neighbour cancellation. The cancellation interface below, the
+CANCEL register and PHASE[31:16] are specified for that change and are not
+built. The carrier has none of these ports, a write to register 8 is ignored
+and its copy reads 0, and PHASE[31:16] is ignored. The sequencer writes
+PHASE[15:0] only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 12 50
+
+   * - port (not built)
+     - dir
+     - width
+     - clock
+     - notes
+   * - cancel_out
+     - out
+     - 16
+     - clk_dsp
+     - export ``x``, I after beat 0 and Q after beat 1, held on beats 2 and 3
+   * - cancel_in
+     - in
+     - 16
+     - clk_dsp
+     - sum of all four carriers' exports, I registered at beat 2 and Q at
+       beat 3
+   * - cancel_en
+     - in
+     - 1
+     - clk_qtr
+     - low while any carrier's MODE is open loop, which takes the residual
+       out of every closed carrier's feedback
 
 cancel_out, cancel_in and cancel_en form the cancellation interface
 (datapath chapter, Neighbour cancellation). cancel_out and cancel_in run on
@@ -1110,9 +1352,10 @@ the register group (reg_wr, reg_addr, reg_wdata) therefore go at two tracks
 pin file changes with the RTL that adds the ports, and pin access at that
 pitch is checked then.
 
-The sequencer writes K and L with PHASE at edge A of a valid training
-(Channel switch). At LOAD it writes PHASE = φ0 with the K and L of the top's
-copy, so they change only with a valid training or a host write. The host
+With the cancellation built, the sequencer will write K and L with PHASE at
+edge A of a valid training (Channel switch). At LOAD it will write
+PHASE = φ0 with the K and L of the top's copy, so they change only with a
+valid training or a host write. The host
 writes the CANCEL share from its channel plan: 2 for three or four carriers within 4 channels of each other, 1 for two
 and 0 for a carrier with none within 4 channels.
 
@@ -1151,3 +1394,34 @@ word n is the loop sample L0 + n samples after reference word 0.
 
 sum_clip is high for the clk_qtr cycle after any clk_qtr cycle in which the
 summer saturated in at least one clk_dsp cycle.
+
+Requests meet inside the carrier as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two register writes for one carrier
+     - never meet, since reg_wr carries at most one write per clk_qtr cycle
+       and the top serializes the host and the sequencer
+   * - LOAD after FCW_TX and FCW_FB writes
+     - LOAD takes the pending words written on earlier edges
+   * - cap_start while a capture runs
+     - the capture restarts from word 0 with the CAP_LAG value at the
+       restart, and cap_done stays low
+   * - CAP_LAG write while a capture runs
+     - used from the next cap_start only
+   * - capture writes to the two SRAMs
+     - never meet, because the reference and feedback words of one clk_qtr
+       cycle go to their own macros, each written once per clk_qtr cycle at
+       the clk_half edge halfway through it
+   * - search read of the reference SRAM at n and the feedback SRAM at
+       n + j in one cycle
+     - both are performed, one read per macro, since each SRAM has its own
+       address (srch_ref_addr, srch_fb_addr)
+   * - search read while the capture runs
+     - the capture owns both SRAMs, the read is not performed and srch_data
+       keeps its last value
+
