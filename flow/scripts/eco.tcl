@@ -231,6 +231,34 @@ if {$level eq "cll_top"} {
             -skip_buffer_removal
         report_worst_slack -max -digits 3
 
+        # SLOW STAGES
+        # A gate on a failing path whose own stage takes over 0.6 ns (a long wire behind a small
+        # driver) gets an sg13g2_buf_8 at its output.
+        set isolated {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $previous_pin is_clock]
+                        && $arrival - $previous > 0.6} {
+                    set cell [get_cells -of_objects $pin]
+                    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock] && ![string match sg13g2_buf* [get_property $cell ref_name]]} {
+                        lappend isolated [get_full_name [get_nets -of_objects $pin]]
+                    }
+                }
+                set previous $arrival
+                set previous_pin $pin
+            }
+        }
+        foreach name [lsort -unique $isolated] {
+            set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+            set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {expr {double($value) / $dbu}}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location $location -buffer_name stage_buffer -net_name stage_net
+        }
+        puts "slow stages: [llength [lsort -unique $isolated]] buffers"
+        report_worst_slack -max -digits 3
+
         # USEFUL SKEW
         # A register that still misses setup at its D pin gets its clock later by sg13g2_buf_8 stages
         # (about 0.1 ns each at the slow corner) in front of its clock pin, if the paths that it
