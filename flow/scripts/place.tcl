@@ -60,15 +60,6 @@ foreach sram [$block getInsts] {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
 
-# A floorplan's fences steer global placement only. check_placement stops on a region (a vector range
-# error), and repair and tree buffers would join no group, so the regions go once the cells are placed.
-foreach region [$block getRegions] {
-    foreach group [$region getGroups] {
-        odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-}
-
 # Cells that the floorplan held beside their pins are released once the rest is placed around
 # them, so that repair may size them and legalization makes room at a small displacement.
 set held {}

@@ -98,37 +98,6 @@ if {$rows_above < 30.0} {
 # Rows stop 10 um short of every carrier and of the channel table, so the 20 um channels hold no cells.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# SUMMER FENCE
-# The pair sums are registered at the east end and the four-carrier sum and the DAC register sit beside
-# the converter pins (plan, floorplan). Left free, the placer spread each pair adder along the 2 mm
-# between the carriers' tx_data pins and its registers, so one carry node drove 0.25 pF across the
-# band (cll_top sign-off 2: setup -0.542 ns at u_dac_sum pair_low[15] and [16]). An exclusive region
-# of 230 sites by 33 rows at the band's east end, 10 rows above its bottom (the ADC register takes
-# the rows under it, beside its pins), holds every u_dac_sum cell during global placement, so the
-# adders stay compact and the long wires are the carriers' outputs, which repair_design buffers.
-set fence_x1 [expr {$margin_x + $core_width}]
-set fence_x0 [expr {$fence_x1 - 230 * $site_width}]
-set fence_y0 [expr {$margin_y + $row_height * (ceil(($carrier_height + $halo) / $row_height) + 10)}]
-set fence_y1 [expr {$fence_y0 + 33 * $row_height}]
-set fence [odb::dbRegion_create $block dac_sum_fence]
-$fence setRegionType EXCLUSIVE
-odb::dbBox_create $fence [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
-    [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
-set summer [odb::dbGroup_create $fence dac_sum]
-set fence_area 0.0
-foreach inst [$block getInsts] {
-    if {![string match u_dac_sum/* [$inst getName]]} continue
-    $summer addInst $inst
-    set master [$inst getMaster]
-    set fence_area [expr {$fence_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-}
-set fence_share [expr {$fence_area / (($fence_x1 - $fence_x0) * ($fence_y1 - $fence_y0))}]
-puts [format "summer fence %.2f %.2f %.2f %.2f um: %d cells, %.0f um2, %.1f%%" $fence_x0 $fence_y0 $fence_x1 $fence_y1 \
-    [llength [$summer getInsts]] $fence_area [expr {100 * $fence_share}]]
-if {[llength [$summer getInsts]] == 0 || $fence_share > 0.65} {
-    error "the summer fence holds [llength [$summer getInsts]] cells at [expr {100 * $fence_share}]% of its area"
-}
-
 # TIE CELLS
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
