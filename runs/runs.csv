@@ -40,3 +40,6 @@ cll_top_signoff_2,routed (flow's extraction),-0.083,-0.083,0.000,0,0,629183
 cll_top_signoff_2,ECO round 0 before repair (sign-off's extraction and corners),-0.730,-2.668,0.000,0,0,629183
 cll_top_signoff_2,ECO round 2 and final (sign-off's extraction and corners),-0.542,-0.926,0.000,0,0,634500
 cll_top_signoff_2,sign-off (signoff run --record at b809006),-0.542,-0.926,0.058,0,7524,634500
+cll_top_fence_1,placed and legalized (summer fence at the east end),-0.154,-0.154,-0.449,not routed,not routed,574468
+cll_top_fence_1,global route with repair (flow estimate),-0.154,-0.619,0.000,0,not routed,642599
+cll_top_fence_1,ECO round 0 before repair (sign-off extraction and corners; stopped),-1.884,-31.073,0.000,0,0,642599
