@@ -8,11 +8,11 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have been through the full `signoff run`. Figures come from the build of commit b809006 unless a row says otherwise (runs/cll_top_signoff_2.rst, runs/signoff.csv):
+The design is not signed off. Both levels are routed to GDS. The carrier's figures come from its full `signoff run --record` on commit f39f8cb (the same layout as b809006, byte for byte). The top's come from the build of commit f39f8cb, through two `signoff run --only` runs that together cover every check but the functional ones (bench, coverage, mutants, gatesim, whose RTL is unchanged since b809006), and from the own checks (runs/cll_top_signoff_3.rst). A full `make signoff` from a clean checkout was not run on this build.
 
-- cll_carrier: SIGNOFF OPEN, 25 checks passing, open only on bench, coverage, mutants and gatesim, all on test=adjacent (`signoff run signoff/cll_carrier.toml --record`).
-- cll_top: SIGNOFF FAIL (`signoff run signoff/cll_top.toml --record`). It failed on slack (setup -0.542 ns at two carrier-pair sums), electrical (7 pins up to 316.8 fF), crossings (three reset synchronizers' first stages feed a lockup latch or scan_out), drc (NW.b, metal1_pin_Offgrid and pSD.b, first seen on this rebuild and not yet diagnosed), goals (die area over the locked goal), lvs and levels. lvs and levels failed because the carrier's own sign-off ran at the same time and had emptied its report; run alone afterwards, lvs passes and levels is OPEN. Those failures are now on signoff/pending with their figures and causes.
-- The own checks on this build: scan shift PASS through all chains of both levels, four-state PASS, utilization PASS, IR between the top's straps PASS; flat timing fails in func slow only (setup -0.383 ns, the same two pair sums), and clock skew fails only on u_carrier0's pin window at the slow corner (0.170 ns against 0.15).
+- cll_carrier: SIGNOFF OPEN, 25 checks passing, open only on bench, coverage, mutants and gatesim, all on test=adjacent.
+- cll_top: slack OPEN on setup -0.207 ns at one carrier-pair sum (u_dac_sum/pair_low[15]), electrical OPEN on capacitance at 3 pins (315.8 fF worst), goals failing on the die area over its locked goal, levels OPEN because the carrier is OPEN. Crossings, lvs, antenna, routing, grid, ir, clocks, constrained, exceptions, sdc, equiv, rtl, structure and placement pass. DRC: every deck but extra0 found nothing (see the DRC row). Hold is met in both modes at both corners (worst +0.054 ns).
+- The own checks on this build: scan shift PASS through all chains of both levels, four-state PASS, utilization PASS, IR between the top's straps PASS; flat timing fails in func slow only (clk_dsp -0.007 ns at the same pair sum, recovery -0.046 ns from u_carrier_reset0 into u_carrier0), and clock skew fails only on the clk_dsp to clk_half crossing at the slow corner (-0.680 ns from u_carrier_reset0/stage, limit 0.6).
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes have been made since, each with its reason (Design review, Late changes; runs/cll_top_late_changes_1.rst): the search keeps the stored lag when its peak is not distinct (test=envelope_lag, which now passes), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1, now gone), and the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other, now a reset entry). The neighbour cancellation for test=adjacent is specified and modelled but not built (below).
 
@@ -26,20 +26,20 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes
 | carrier outline | about 1.6:1, goal 956,000 um2 | 771.36 x 1232.28 um (1.60:1), 950,532 um2 | carrier sign-off, placement, goals |
 | top outline | about 2:1, goal 5,019,000 um2 | not met: 3155.52 x 1614.06 um (1.96:1), 5,093,222 um2, band 366.66 um, 20.16 um channels | top sign-off, goals (signoff/pending) |
 | carrier utilization | 54% | 54.3% at floorplan; 59.1% routed | make utilization |
-| top utilization (band) | 52% | 52.9% at floorplan; 61.9% routed | make utilization |
+| top utilization (band) | 52% | 52.9% at floorplan; 61.9% routed | make utilization (f39f8cb) |
 | carrier setup / hold slack, func, slow and fast | 0 or more | setup +0.084 / +1.047 ns, hold +0.315 / +0.008 ns; shift met | carrier sign-off, slack |
-| top setup slack, func, slow | 0 or more | not met: -0.542 ns at 2 of 8,710 endpoints (-0.926 ns in all), u_carrier1 tx_data into u_dac_sum pair_low[15] and [16]; the flow's per-corner timing reads the same figure | top sign-off, slack |
-| top hold, func and shift, slow and fast; shift output hold | 0 or more | met (worst +0.058 ns) | top sign-off, slack |
-| top slew, capacitance, fanout | Liberty limits | slew and fanout met; capacitance not met at 7 pins (worst 316.8 fF, slow) | top sign-off, electrical |
-| top clock slew, shift port skew | 150 ps, 0.6 ns | met | top sign-off, clocks |
-| flat timing across the levels, every mode and corner | 0 or more | not met in func slow: setup -0.383 ns (2 endpoints); func fast, shift slow and shift fast met | make flat-timing |
-| insertion delay, pin to any flop or SRAM, flat | 4.6 ns | met: 3.931 ns slow, 1.761 ns fast | make clock-skew |
-| skew within each clock, flat | 0.6 ns | met: 0.396 ns (clk_dsp), 0.376 ns (clk_half), 0.297 ns (clk_qtr) slow | make clock-skew |
-| skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | met: 0.556 ns slow (u_carrier_reset0 into u_carrier0, clk_dsp to clk_half), 0.280 ns fast; table per pair in the clock-skew log | make clock-skew |
-| each carrier's three clock pins | within 0.15 ns | not met at u_carrier0 slow (0.170 ns); the others 0.060 to 0.133 ns slow, all within 0.03 ns fast | make clock-skew |
-| DRC, LVS, antenna, routing | clean | carrier: all clean. Top: LVS pass (run alone), antenna pass with the carrier's pin antenna areas, routing clean; DRC not met (NW.b 3,297, metal1_pin_Offgrid 4,096, pSD.b 131) | sign-off, drc, lvs, antenna, routing |
-| static IR drop | 1.5% per level, 3% with both | carrier 0.12%, top 0.317%; along the carriers' TopMetal1 pins between the top's straps 0.003%, 0.442% in all | sign-off, ir; make ir-straps |
-| power at the workload | | carrier 31.9 mW; top 41.8 mW by sign-off's power check (the carriers counted as their Liberty states) | sign-off, power |
+| top setup slack, func, slow | 0 or more | not met: -0.207 ns at 1 of 8,710 endpoints, u_carrier0 tx_data into u_dac_sum pair_low[15] (-0.542 ns at 2 endpoints in the build of b809006); the flow's per-corner timing reads the same figure | top sign-off --only, slack (f39f8cb) |
+| top hold, func and shift, slow and fast; shift output hold | 0 or more | met (worst +0.054 ns) | top sign-off --only, slack (f39f8cb) |
+| top slew, capacitance, fanout | Liberty limits | slew and fanout met; capacitance not met at 3 pins (worst 315.8 fF, slow; 7 pins before) | top sign-off --only, electrical (f39f8cb) |
+| top clock slew, shift port skew | 150 ps, 0.6 ns | met | top sign-off --only, clocks (f39f8cb) |
+| flat timing across the levels, every mode and corner | 0 or more | not met in func slow: clk_dsp setup -0.007 ns (pair_low[15]) and recovery -0.046 ns (u_carrier_reset0 into u_carrier0/half_toggle); func fast, shift slow and shift fast met | make flat-timing (f39f8cb) |
+| insertion delay, pin to any flop or SRAM, flat | 4.6 ns | met: 3.962 ns slow, 1.772 ns fast | make clock-skew (f39f8cb) |
+| skew within each clock, flat | 0.6 ns | met: 0.428 ns (clk_dsp), 0.458 ns (clk_half), 0.276 ns (clk_qtr) slow | make clock-skew (f39f8cb) |
+| skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | not met at the slow corner: -0.680 ns from u_carrier_reset0/stage (clk_dsp, the tree's latest sink) into u_carrier0's decimator (clk_half); every other pair met, 0.347 ns worst at the fast corner; table per pair in the clock-skew log | make clock-skew (f39f8cb) |
+| each carrier's three clock pins | within 0.15 ns | met: 0.126 ns worst (u_carrier0, slow), 0.056 to 0.078 ns for the others, 0.050 ns worst fast | make clock-skew (f39f8cb) |
+| DRC, LVS, antenna, routing | clean | carrier: all clean. Top: LVS, antenna and routing pass; DRC: back, front, wells and extra1 to extra5 decks clean, extra0 not finished when this table was written (sign-off 2's NW.b, pSD.b and off-grid markers diagnosed and fixed, runs/cll_top_signoff_3.rst) | top sign-off --only (f39f8cb) |
+| static IR drop | 1.5% per level, 3% with both | carrier 0.12%, top 0.378%; along the carriers' TopMetal1 pins between the top's straps 0.003%, 0.503% in all | sign-off, ir; make ir-straps (f39f8cb) |
+| power at the workload | | carrier 31.9 mW; top 41.8 mW in the full sign-off of b809006 (the top's --only runs of f39f8cb had no bench workload and read 169 mW, not comparable) | sign-off, power |
 | scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499, top 3,034/3,034/3,034/3,021 flops including the carriers' and 12 lockup latches: PASS | make scan-sim |
 | coverage, lines and branches | 90% | not measured by sign-off while test=adjacent fails; 99.84% / 99.15% (top) on a copy of b5933f5 without that run | see signoff/pending |
 | mutants caught, all modules and control logic | 85% of 30, 70% of 20 | not measured by sign-off while test=adjacent fails; 27 of 30 and 18 of 20 on the same copy | see signoff/pending |
@@ -53,18 +53,21 @@ Closed:
 - Carrier: every stage to GDS and views; the LEF now gives each pin its antenna gate or diffusion area. Full sign-off OPEN only on test=adjacent.
 - Top, rebuilt with the late changes: SDC bounds with hold cut on the scan links between asynchronous clocks (constrained and exceptions pass), a VDD and VSS TopMetal1 pair in every channel from the grid stage (grid passes), clock tree 3 with matched trees to the carriers' pins, a shift branch, lockup latches, split clock nets and leaf repeaters, whose stage fails on a missed pin window, crossing skew, insertion, clock slew or shift port skew (runs/cll_top_cts_3.rst), and the ECO in rounds on sign-off's extraction, one mode and corner a session, which agrees with sign-off to the picosecond (runs/cll_top_eco_1.rst). Hold in both modes, slew, fanout and the clock checks now pass.
 - Hand-off views (`make views`) and the integration notes.
+- Sign-off 2's top DRC: the ECO ended its loop with the fill taken out (NW.b and pSD.b at every gap) and now puts it back first; the off-grid markers lay inside the kit SRAM and came from running the carrier's sign-off at the same time as the top's (runs/cll_top_signoff_3.rst).
+- Top crossings: the stitch matches escaped first-stage names and never lets a synchronizer's first stage launch a link that gets a lockup latch; crossings pass.
+- u_carrier0's clock pins: 0.126 ns apart at the slow corner in this build, within 0.15 ns.
+- Incremental global routes write no congestion report (the garbled file name in the working folder).
+- Interface and plan give the outcome of every case where requests meet on one register, table entry, carrier, FIFO or SRAM, with review findings C1 to C4.
 
 Open (signoff/pending gives each with its figure):
 
-- test=adjacent: the RTL has no neighbour cancellation. Three schemes were worked through in the model (plan, chapter Carrier spacing). The reference export couples the loops; the transmit export passes the linear testbench but fails under a compressing PA, a K error or a wrong lag (review N1 to N14); the residual split meets every case in the model from 25 kHz to 3.2 MHz spacing with a Rapp PA (worst -2.1%), and is specified bit-exactly as the change to build (datapath chapter, Neighbour cancellation; runs/cancel_study.rst). Its in-band error on modulated carriers under the PA was not measured. Until it is built, coverage, mutants and gatesim are not measured by sign-off.
-- Top setup -0.542 ns at the carrier-pair sums: the adder is spread over about 1.5 mm of the band. The fix is the summer's placement or a register on each carrier's tx_data at the top (one more clk_dsp cycle of loop latency, 34 of 40); neither was run.
-- Top capacitance at 7 pins (up to 316.8 fF).
-- Top crossings: the tree stage's lockup latches load two synchronizers' first stages, and chain 0 ends on the new DSP synchronizer's first stage, whose escaped register name the stitch's pattern misses. Both scripts are fixed at the next rebuild from the place stage.
-- Top DRC: NW.b, metal1_pin_Offgrid and pSD.b, first seen on this rebuild; not yet diagnosed.
+- test=adjacent: the RTL has no neighbour cancellation. Three schemes were worked through in the model (plan, chapter Carrier spacing). The reference export couples the loops; the transmit export passes the linear testbench but fails under a compressing PA, a K error or a wrong lag (review N1 to N14); the residual split meets every case in the model from 25 kHz to 3.2 MHz spacing with a Rapp PA (worst -2.1%), and is specified bit-exactly as the change to build (datapath chapter, Neighbour cancellation; runs/cancel_study.rst). Its in-band error on modulated carriers under the PA was not measured. Its RTL is built on branch cancel (commit 03ffb50): every bench run passes on both levels, coverage 99.49% / 98.78% (top), mutants 27 of 30 and 18 of 20 (top), carrier synthesis 27,328 to 37,137 cells, 33 more carrier ports. It is not laid out, so it is not in this release's RTL; until it is, coverage, mutants and gatesim are not measured by sign-off on main.
+- Top setup -0.207 ns at one carrier-pair sum: the ECO's slow-stage buffer took the carry node from 0.862 to 0.275 ns; the adder's last xnor (the kit's only xnor2 size) still drives 36 fF in a 0.588 ns stage. A summer fence at the east end was tried and dropped, because global placement lost 10% of wirelength and u_cordic spread out (runs/cll_top_fence_1.rst).
+- Top capacitance at 3 pins (up to 315.8 fF): buf_1 drivers of register-bus bits into two carriers, which the ECO's repair_design does not see because its session has no parasitics.
+- Crossing skew clk_dsp to clk_half -0.680 ns at the slow corner from the carrier reset flops, and flat recovery -0.046 ns from u_carrier_reset0 into u_carrier0: the carrier reset flops hang at the end of the register tree and drive 0.38 pF into their carrier.
 - Top outline over its locked goal (5,093,222 against 5,019,000 um2) after the search grew.
-- u_carrier0's clock pins 0.170 ns apart at the slow corner after routing (0.045 ns at the tree stage).
-- OpenROAD's incremental global route wrote its congestion report under a garbled file name in the working folder during the ECO; the option should go from the incremental calls of eco.tcl and route.tcl.
-- `make signoff` has not been run end to end from a clean checkout; the stricter antenna deck for the wires across the carriers' edges was not run.
+- Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing. Found by reading the RTL, with a directed simulation that was not kept; the RTL is not changed.
+- `make signoff` has not been run end to end from a clean checkout, and the top's last full sign-off is that of b809006.
 
 ## Tools
 
