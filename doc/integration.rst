@@ -10,8 +10,9 @@ and the converters on the east edge. Nothing connects on the south edge.
 
 The ports, their timing and the register map are given in the chapter Ports
 and registers. These notes give what the chip's integrator needs beyond that.
-Every figure below comes from the build of commit 551d799 (flow) and names the
-run that produced it. The figures will be renewed after the final rebuild.
+Every figure below names the run that produced it. The clock figures and the
+IR drop come from the build of commit f39f8cb, the views' check from the build
+of 551d799.
 
 Pins
 ----
@@ -110,25 +111,25 @@ The latest arrival at any sink of the flat routed design, from
      - fast
      - latest sink at the slow corner
    * - clk_dsp
-     - 4.340 ns
-     - 1.865 ns
-     - u_dac_sum/pair_high[14]
+     - 3.962 ns
+     - 1.772 ns
+     - u_carrier_reset0/stage
    * - clk_half
-     - 4.462 ns
-     - 1.865 ns
-     - u_carrier1/u_decim2/delay_i[45]
+     - 3.740 ns
+     - 1.622 ns
+     - u_carrier2/u_decim2/delay_i[45]
    * - clk_qtr
-     - 4.424 ns
-     - 1.824 ns
-     - u_carrier0/pending_feedback_frequency[3]
-   * - clk_bb
-     - 1.213 ns
-     - 0.518 ns
+     - 3.818 ns
+     - 1.709 ns
      - a FIFO pointer synchronizer
+   * - clk_bb
+     - 1.820 ns
+     - 0.844 ns
+     - u_modem_if/g_fifo[0].u_fifo.memory[4][1]
    * - clk_cfg
-     - 0.835 ns
-     - 0.384 ns
-     - u_ctrl_if.bus_wdata[12]
+     - 0.891 ns
+     - 0.397 ns
+     - u_ctrl_if.bus_wdata[10]
 
 Converters and adc_phase
 ------------------------
@@ -257,13 +258,13 @@ TopMetal1 pins between two TopMetal2 straps is counted on top of both.
      - 0.1225%
      - sign-off of the carrier, ir
    * - cll_top
-     - 0.1531%
+     - 0.3782%
      - sign-off of the top, ir
    * - carrier pins between the top's straps
      - 0.0028%
      - ``make ir-straps``
    * - total
-     - 0.2784%
+     - 0.5034%
      - ``make ir-straps``, against 3%
 
 Carrier pin order
@@ -385,12 +386,12 @@ Figures
 -------
 
 The skew at the crossing flops among clk_dsp, clk_half and clk_qtr was measured
-in func mode by ``make clock-skew`` (scripts/clock_skew.tcl of commit e129819)
-on the sign-off runs of the build of commit 551d799. The skew is the capture
+in func mode by ``make clock-skew`` on the sign-off runs of the build of commit
+f39f8cb (the carrier's full run and the top's run with ``--only``). The skew is the capture
 clock's arrival less the launch clock's, at the pair of flops with the largest
 difference either way, and its limit is 0.6 ns. The skew within each clock
-stands beside it. The full output is in the run record "Crossing skew and
-hand-off views on the build of 551d799".
+stands beside it. The full output is in build/clock_skew_slow.log and
+build/clock_skew_fast.log.
 
 .. list-table::
    :header-rows: 1
@@ -405,89 +406,89 @@ hand-off views on the build of 551d799".
    * - clk_dsp
      - clk_half
      - slow
-     - 0.594 ns
-     - 0.574 / 0.467 ns
-     - u_carrier_reset0/stage to u_carrier0/u_decim2/delay_i[45]
+     - -0.680 ns, over
+     - 0.428 / 0.458 ns
+     - u_carrier_reset0/stage to u_carrier0/u_decim2/delay_i[77]
    * - clk_dsp
      - clk_qtr
      - slow
-     - 0.658 ns, over
-     - 0.574 / 0.500 ns
-     - u_carrier_reset0/stage to u_carrier0/pending_feedback_frequency[3]
+     - -0.362 ns
+     - 0.428 / 0.276 ns
+     - u_carrier_reset0/stage to u_carrier0/pending_transmit_frequency[14]
    * - clk_half
      - clk_dsp
      - slow
-     - 0.178 ns
-     - 0.467 / 0.574 ns
-     - u_carrier3/half_toggle to u_carrier3/dsp_phase[1]
+     - 0.414 ns
+     - 0.458 / 0.428 ns
+     - u_carrier1/half_toggle to u_carrier1/dsp_phase[1]
    * - clk_half
      - clk_qtr
      - slow
-     - 0.359 ns
-     - 0.467 / 0.500 ns
+     - 0.475 ns
+     - 0.458 / 0.276 ns
      - u_carrier0/u_decim2/delay_i[77] to u_carrier0/u_decim2/decimated_i[2]
    * - clk_qtr
      - clk_dsp
      - slow
-     - -0.454 ns
-     - 0.500 / 0.574 ns
-     - u_carrier0/address_port[1] to u_carrier0/transmit_frequency[10]
+     - 0.264 ns
+     - 0.276 / 0.428 ns
+     - u_rstgen.control_q to u_clkgen.phase[0]
    * - clk_qtr
      - clk_half
      - slow
-     - -0.262 ns
-     - 0.500 / 0.467 ns
-     - u_carrier0/feedback_frequency[5] to
-       u_carrier0/u_feedback_nco/accumulator_low[8]
+     - -0.385 ns
+     - 0.276 / 0.458 ns
+     - u_carrier0/u_decim2/decimated_q[6] to u_carrier0/u_sram_fb/u_sram
    * - clk_dsp
      - clk_half
      - fast
-     - 0.166 ns
-     - 0.215 / 0.203 ns
-     - u_carrier_reset0/stage to u_carrier0/u_decim2/delay_i[45]
+     - -0.347 ns
+     - 0.287 / 0.197 ns
+     - u_carrier_reset0/stage to u_carrier0/u_decim2/delay_i[77]
    * - clk_dsp
      - clk_qtr
      - fast
-     - -0.155 ns
-     - 0.215 / 0.240 ns
-     - u_carrier_reset2/stage to u_carrier2/pending_transmit_frequency[14]
+     - -0.246 ns
+     - 0.287 / 0.205 ns
+     - u_carrier_reset0/stage to u_carrier0/pending_transmit_frequency[14]
    * - clk_half
      - clk_dsp
      - fast
-     - 0.087 ns
-     - 0.203 / 0.215 ns
-     - u_carrier3/half_toggle to u_carrier3/dsp_phase[1]
+     - 0.134 ns
+     - 0.197 / 0.287 ns
+     - u_carrier1/half_toggle to u_carrier1/dsp_phase[1]
    * - clk_half
      - clk_qtr
      - fast
-     - -0.199 ns
-     - 0.203 / 0.240 ns
-     - u_carrier3/u_decim2/delay_i[45] to u_carrier3/u_decim2/decimated_i[14]
+     - 0.205 ns
+     - 0.197 / 0.205 ns
+     - u_search/term_a[47] to u_modem_if/ref_iq[29]
    * - clk_qtr
      - clk_dsp
      - fast
-     - 0.183 ns
-     - 0.240 / 0.215 ns
-     - u_carrier3/pending_transmit_frequency[14] to
-       u_carrier3/transmit_frequency[14]
+     - -0.112 ns
+     - 0.205 / 0.287 ns
+     - u_carrier0/address_port[3] to u_carrier0/transmit_frequency[10]
    * - clk_qtr
      - clk_half
      - fast
-     - 0.162 ns
-     - 0.240 / 0.203 ns
-     - u_carrier3/u_capture/elapsed[8] to u_carrier3/u_sram_ref/u_sram
+     - -0.166 ns
+     - 0.205 / 0.197 ns
+     - u_carrier0/u_decim2/decimated_q[6] to u_carrier0/u_sram_fb/u_sram
 
-The crossing skew is not met at the slow corner. The carriers' reset
-registers (u_carrier_reset0 to u_carrier_reset3) sit at the top on clk_dsp and
-launch into the carriers' latest clk_qtr flops, 0.658 ns apart. The same run
-finds each carrier's three clock pins 0.197 to 0.396 ns apart against
-0.15 ns, with the clk_half pins late.
+The crossing skew is not met at the slow corner on one pair. The carriers'
+reset registers (u_carrier_reset0 to u_carrier_reset3) sit at the top at the
+end of the clk_dsp register tree (3.962 ns, the latest clk_dsp sink) and
+launch into the carriers' clk_half flops, 0.680 ns apart. Every carrier's three
+clock pins arrive within 0.126 ns of one another at the slow corner and within
+0.050 ns at the fast corner, against 0.15 ns.
 
 The loop latency is counted from the edge that captures an ADC sample to the
 DAC sample that carries it through the centre tap of every filter, and its
 bound is 40 clk_dsp cycles. The figures come from the testbench's workload run
-(``signoff run signoff/cll_top.toml --only lock,design,bench --out build/so_bench``,
-testbench of commit 8f38611, RTL of d2f4f72). Phase 0 captures the ADC word on a clk_half edge that is
+in the carrier's sign-off on commit f39f8cb (``signoff run
+signoff/cll_carrier.toml --record``, figures bench_loop_latency_cycles_half0
+and _half1). Phase 0 captures the ADC word on a clk_half edge that is
 also a clk_qtr edge, phase 1 on the clk_half edge between two clk_qtr edges.
 Each phase is measured on all four carriers.
 
@@ -508,14 +509,11 @@ Each phase is measured on all four carriers.
 Open
 ----
 
-* The crossing skew and the carriers' clock pin window are not met at the
-  slow corner (above), and the top's timing is not closed (setup, hold, slew
-  and capacitance are on the sign-off pending list).
-* The top's final database was built from the carrier's LEF without antenna
-  areas, so sign-off's antenna check still leaves the carriers' inputs out.
-  Read with the new LEF, which gives 112 carrier inputs a gate area, the
-  top's final DEF shows no antenna violation in OpenROAD's check_antennas. Sign-off counts
-  them once the top is rebuilt from its scan stage.
+* The crossing skew from the carriers' reset registers is not met at the
+  slow corner (above), and the top's timing is not closed (one setup endpoint
+  and three capacitance pins are on the sign-off pending list).
+* The top is built from the carrier's LEF with antenna areas on its pins, and
+  sign-off's antenna check passes on it.
 * The carrier's LEF gives no partial metal areas (ANTENNAPARTIALMETALAREA)
   for the wires inside the carrier, so the top's antenna check counts only
   the top's own metal on the nets that cross a carrier's edge.

@@ -83,6 +83,10 @@ the RTL is that of sign-off 2.
   sg13g2_buf_1 of the place stage driving one register-bus bit into two
   carriers with their edge diodes. The ECO's repair_design found them but its
   session has no parasitics (EST-0027, wire load models), so it sized nothing.
+- drc: every deck clean in 1,776 s on 6 cores. The carrier was checked as a
+  black box on its own passing run, and the kit's SRAMs as black boxes. The
+  only failure is that the pending row for the rules now matches nothing, so
+  the row goes.
 - lvs, antenna, routing, grid, ir, clocks, constrained, exceptions, sdc pass.
 - goals: die area over the locked goal, as in sign-off 2; the bench figures
   are missing because the bench was not run. record fails on the changed

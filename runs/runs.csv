@@ -43,3 +43,9 @@ cll_top_signoff_2,sign-off (signoff run --record at b809006),-0.542,-0.926,0.058
 cll_top_fence_1,placed and legalized (summer fence at the east end),-0.154,-0.154,-0.449,not routed,not routed,574468
 cll_top_fence_1,global route with repair (flow estimate),-0.154,-0.619,0.000,0,not routed,642599
 cll_top_fence_1,ECO round 0 before repair (sign-off extraction and corners; stopped),-1.884,-31.073,0.000,0,0,642599
+cll_top_signoff_3,placed and legalized (build of f39f8cb),-0.010,-0.010,-0.414,not routed,not routed,568011
+cll_top_signoff_3,clock tree with repair (estimated wires),-0.186,-0.186,0.000,not routed,not routed,623636
+cll_top_signoff_3,global route with repair (flow estimate),-0.038,-0.038,0.000,0,not routed,628617
+cll_top_signoff_3,ECO round 0 before repair (sign-off extraction and corners),-1.358,-5.038,0.000,0,0,628617
+cll_top_signoff_3,ECO round 3 and final (sign-off extraction and corners),-0.207,-0.207,0.000,0,0,634151
+cll_top_signoff_3,sign-off --only (all but functional checks; drc separately),-0.207,-0.207,0.054,0,0,634151

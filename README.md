@@ -11,7 +11,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 The design is not signed off. Both levels are routed to GDS. The carrier's figures come from its full `signoff run --record` on commit f39f8cb (the same layout as b809006, byte for byte). The top's come from the build of commit f39f8cb, through two `signoff run --only` runs that together cover every check but the functional ones (bench, coverage, mutants, gatesim, whose RTL is unchanged since b809006), and from the own checks (runs/cll_top_signoff_3.rst). A full `make signoff` from a clean checkout was not run on this build.
 
 - cll_carrier: SIGNOFF OPEN, 25 checks passing, open only on bench, coverage, mutants and gatesim, all on test=adjacent.
-- cll_top: slack OPEN on setup -0.207 ns at one carrier-pair sum (u_dac_sum/pair_low[15]), electrical OPEN on capacitance at 3 pins (315.8 fF worst), goals failing on the die area over its locked goal, levels OPEN because the carrier is OPEN. Crossings, lvs, antenna, routing, grid, ir, clocks, constrained, exceptions, sdc, equiv, rtl, structure and placement pass. DRC: every deck but extra0 found nothing (see the DRC row). Hold is met in both modes at both corners (worst +0.054 ns).
+- cll_top: slack OPEN on setup -0.207 ns at one carrier-pair sum (u_dac_sum/pair_low[15]), electrical OPEN on capacitance at 3 pins (315.8 fF worst), goals failing on the die area over its locked goal, levels OPEN because the carrier is OPEN. Crossings, drc, lvs, antenna, routing, grid, ir, clocks, constrained, exceptions, sdc, equiv, rtl, structure and placement pass. DRC is clean. Hold is met in both modes at both corners (worst +0.054 ns).
 - The own checks on this build: scan shift PASS through all chains of both levels, four-state PASS, utilization PASS, IR between the top's straps PASS; flat timing fails in func slow only (clk_dsp -0.007 ns at the same pair sum, recovery -0.046 ns from u_carrier_reset0 into u_carrier0), and clock skew fails only on the clk_dsp to clk_half crossing at the slow corner (-0.680 ns from u_carrier_reset0/stage, limit 0.6).
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes have been made since, each with its reason (Design review, Late changes; runs/cll_top_late_changes_1.rst): the search keeps the stored lag when its peak is not distinct (test=envelope_lag, which now passes), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1, now gone), and the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other, now a reset entry). The neighbour cancellation for test=adjacent is specified and modelled but not built (below).
@@ -37,7 +37,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes
 | skew within each clock, flat | 0.6 ns | met: 0.428 ns (clk_dsp), 0.458 ns (clk_half), 0.276 ns (clk_qtr) slow | make clock-skew (f39f8cb) |
 | skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | not met at the slow corner: -0.680 ns from u_carrier_reset0/stage (clk_dsp, the tree's latest sink) into u_carrier0's decimator (clk_half); every other pair met, 0.347 ns worst at the fast corner; table per pair in the clock-skew log | make clock-skew (f39f8cb) |
 | each carrier's three clock pins | within 0.15 ns | met: 0.126 ns worst (u_carrier0, slow), 0.056 to 0.078 ns for the others, 0.050 ns worst fast | make clock-skew (f39f8cb) |
-| DRC, LVS, antenna, routing | clean | carrier: all clean. Top: LVS, antenna and routing pass; DRC: back, front, wells and extra1 to extra5 decks clean, extra0 not finished when this table was written (sign-off 2's NW.b, pSD.b and off-grid markers diagnosed and fixed, runs/cll_top_signoff_3.rst) | top sign-off --only (f39f8cb) |
+| DRC, LVS, antenna, routing | clean | carrier: all clean. Top: DRC clean on every deck (`signoff run --only drc`, 1,776 s; the carrier checked as a black box on its own passing run), LVS, antenna and routing pass; sign-off 2's NW.b, pSD.b and off-grid markers diagnosed and fixed (runs/cll_top_signoff_3.rst) | top sign-off --only (f39f8cb) |
 | static IR drop | 1.5% per level, 3% with both | carrier 0.12%, top 0.378%; along the carriers' TopMetal1 pins between the top's straps 0.003%, 0.503% in all | sign-off, ir; make ir-straps (f39f8cb) |
 | power at the workload | | carrier 31.9 mW; top 41.8 mW in the full sign-off of b809006 (the top's --only runs of f39f8cb had no bench workload and read 169 mW, not comparable) | sign-off, power |
 | scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499, top 3,034/3,034/3,034/3,021 flops including the carriers' and 12 lockup latches: PASS | make scan-sim |
