@@ -92,3 +92,17 @@ the RTL is that of sign-off 2.
   are missing because the bench was not run. record fails on the changed
   slack and on power (168.98 mW without the bench's workload).
 - levels: OPEN, since the carrier is OPEN on test=adjacent.
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck counts a driver that only a higher metal joins, so it
+passes most wires into a hardened block. A copy that counts no diode and no
+driver of that kind (the kit's antenna.drc with its diode test set to 0 and
+each ratio taken as 0 only where a diode of over 0.16 um2 is on the net) ran
+on build/cll_top/6_final.gds in 17 minutes. It reached its last rule (Ant.i)
+and wrote a report with 31 rule categories and no marker. Its exit status was
+not kept, so this is read from its log and report only.
+
+The hand-off views (``make views``) were built from this build and passed
+their manifest step (19 files).
