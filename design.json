@@ -13,6 +13,7 @@
     "rtl/cll_ref_interp.sv",
     "rtl/cll_downconv.sv",
     "rtl/cll_decim2.sv",
+    "rtl/cll_cancel.sv",
     "rtl/cll_loop_filter.sv",
     "rtl/cll_halfband_interp.sv",
     "rtl/cll_interp4.sv",
@@ -31,6 +32,7 @@
     "rtl/cll_search.sv",
     "rtl/cll_adc_if.sv",
     "rtl/cll_dac_sum.sv",
+    "rtl/cll_cancel_sum.sv",
     "rtl/cll_top.sv"
   ],
   "inc": [

@@ -8,6 +8,7 @@
     "rtl/cll_ref_interp.sv",
     "rtl/cll_downconv.sv",
     "rtl/cll_decim2.sv",
+    "rtl/cll_cancel.sv",
     "rtl/cll_loop_filter.sv",
     "rtl/cll_halfband_interp.sv",
     "rtl/cll_interp4.sv",
@@ -60,6 +61,7 @@
       "rtl/cll_search.sv",
       "rtl/cll_adc_if.sv",
       "rtl/cll_dac_sum.sv",
+      "rtl/cll_cancel_sum.sv",
       "rtl/cll_top.sv",
       "tb/cll_tb_pkg.sv",
       "tb/cll_tb_plant.sv",

@@ -66,6 +66,12 @@ set_input_delay {*}$dsp -min 0.0 [get_ports rst_n]
 set_output_delay {*}$dsp -max [expr {0.7 * $dsp_period}] [get_ports {tx_data[*]}]
 set_output_delay {*}$dsp -min 0.0 [get_ports {tx_data[*]}]
 
+# neighbour cancellation, registered at both ends with the top's sum register between
+set_output_delay {*}$dsp -max [expr {0.7 * $dsp_period}] [get_ports {cancel_out[*]}]
+set_output_delay {*}$dsp -min 0.0 [get_ports {cancel_out[*]}]
+set_input_delay {*}$dsp -max [expr {0.6 * $dsp_period}] [get_ports {cancel_in[*]}]
+set_input_delay {*}$dsp -min 0.0 [get_ports {cancel_in[*]}]
+
 # feedback and search
 set half_inputs [get_ports {fb_data[*] srch_rd srch_ref_addr[*] srch_fb_addr[*]}]
 set_input_delay {*}$half -max [expr {0.6 * $half_period}] $half_inputs
@@ -74,7 +80,7 @@ set_output_delay {*}$half -max [expr {0.7 * $half_period}] [get_ports {srch_data
 set_output_delay {*}$half -min 0.0 [get_ports {srch_data[*]}]
 
 # reference, configuration and capture
-set qtr_inputs [get_ports {ref_valid ref_iq[*] reg_wr reg_addr[*] reg_wdata[*] sum_clip cap_start}]
+set qtr_inputs [get_ports {ref_valid ref_iq[*] reg_wr reg_addr[*] reg_wdata[*] sum_clip cap_start cancel_en}]
 set_input_delay {*}$qtr -max [expr {0.6 * $qtr_period}] $qtr_inputs
 set_input_delay {*}$qtr -min 0.0 $qtr_inputs
 set_output_delay {*}$qtr -max [expr {0.7 * $qtr_period}] [get_ports {car_status[*] cap_done}]

@@ -56,6 +56,10 @@ set_output_delay {*}$dsp -min 0.0 [get_ports {scan_out[*]}]
 # functional ports, each on its own clock pin
 set_output_delay {*}$dsp -max $out_max [get_ports {tx_data[*]}]
 set_output_delay {*}$dsp -min 0.0 [get_ports {tx_data[*]}]
+set_output_delay {*}$dsp -max $out_max [get_ports {cancel_out[*]}]
+set_output_delay {*}$dsp -min 0.0 [get_ports {cancel_out[*]}]
+set_input_delay {*}$dsp -max $in_max [get_ports {cancel_in[*]}]
+set_input_delay {*}$dsp -min 0.0 [get_ports {cancel_in[*]}]
 
 set half_inputs [get_ports {fb_data[*] srch_rd srch_ref_addr[*] srch_fb_addr[*]}]
 set_input_delay {*}$half -max $in_max $half_inputs
@@ -63,7 +67,7 @@ set_input_delay {*}$half -min 0.0 $half_inputs
 set_output_delay {*}$half -max $out_max [get_ports {srch_data[*]}]
 set_output_delay {*}$half -min 0.0 [get_ports {srch_data[*]}]
 
-set qtr_inputs [get_ports {ref_valid ref_iq[*] reg_wr reg_addr[*] reg_wdata[*] sum_clip cap_start}]
+set qtr_inputs [get_ports {ref_valid ref_iq[*] reg_wr reg_addr[*] reg_wdata[*] sum_clip cap_start cancel_en}]
 set_input_delay {*}$qtr -max $in_max $qtr_inputs
 set_input_delay {*}$qtr -min 0.0 $qtr_inputs
 set_output_delay {*}$qtr -max $out_max [get_ports {car_status[*] cap_done}]

@@ -16,7 +16,9 @@ LIMIT = 23170
 INTEGRATOR_LIMIT = LIMIT * 256
 PHASE_CIRCLE = 1 << 16
 NCO_DEPTH = 4  # edges of the NCO clock from accumulator to sine and cosine
-REFERENCE_DELAY = 3  # loop samples from the interpolator output to the loop's reference, with the cancellation
+REFERENCE_DELAY = 3  # loop samples from the interpolator output to the loop's reference, reference export only
+MODEL_LAG_MIN = 4  # the residual split's delay line reads L from 4 to 32 loop samples
+MODEL_LAG_MAX = 32
 
 MODE_IDLE = 0
 MODE_OPEN = 1
@@ -214,7 +216,8 @@ class Carrier:
         result = sat(rnd(first + second, 15), 16)
         if self.export_output:
             exporting = self.residual_weight is None or self.mode != MODE_OPEN
-            lagged = self.trace_u[-(self.export_lag - 3)] if len(self.trace_u) > self.export_lag - 3 else (0, 0)
+            lag = min(max(self.export_lag, MODEL_LAG_MIN), MODEL_LAG_MAX)
+            lagged = self.trace_u[-(lag - 3)] if len(self.trace_u) >= lag - 3 else (0, 0)
             ref_i, ref_q = (rnd(lagged[0] * self.export_gain, 10), rnd(lagged[1] * self.export_gain, 10))
         else:
             exporting = self.mode == MODE_CLOSED
@@ -1012,7 +1015,7 @@ def tone_amplitude(history, fcw_tx, first, count, step):
 def adjacent_system(channels, plant, cancel=True, gain=DEFAULT_GAIN, export=None, weights=None):
     carriers = []
     for channel in channels:
-        carrier = Carrier(REFERENCE_DELAY)
+        carrier = Carrier(0 if weights is not None else REFERENCE_DELAY)
         fcw = channel_word(channel)
         carrier.load(LOAD_EDGE, fcw, 2 * fcw)
         carrier.phase_offset = round(expected_rotation(plant, fcw, 0)) % PHASE_CIRCLE

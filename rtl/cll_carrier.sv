@@ -8,6 +8,9 @@ module cll_carrier (
   input  logic        ref_valid,
   input  logic [31:0] ref_iq,
   output logic [15:0] tx_data,
+  output logic [15:0] cancel_out,
+  input  logic [15:0] cancel_in,
+  input  logic        cancel_en,
   input  logic        reg_wr,
   input  logic [3:0]  reg_addr,
   input  logic [31:0] reg_wdata,
@@ -38,6 +41,7 @@ module cll_carrier (
   logic [31:0]        write_data_port;
   logic               sum_clip_port;
   logic               capture_start_port;
+  logic               cancel_enable_port;
   logic               search_read_port;
   logic [8:0]         search_reference_port;
   logic [8:0]         search_feedback_port;
@@ -65,6 +69,7 @@ module cll_carrier (
       write_data_port <= '0;
       sum_clip_port <= 1'b0;
       capture_start_port <= 1'b0;
+      cancel_enable_port <= 1'b0;
     end else begin
       reference_valid_port <= ref_valid;
       reference_port <= ref_iq;
@@ -73,6 +78,7 @@ module cll_carrier (
       write_data_port <= reg_wdata;
       sum_clip_port <= sum_clip;
       capture_start_port <= cap_start;
+      cancel_enable_port <= cancel_en;
     end
   end
 
@@ -143,6 +149,10 @@ module cll_carrier (
   logic [31:0] transmit_frequency;
   logic [31:0] feedback_frequency;
   logic [15:0] phase_offset;
+  logic [9:0]  forward_gain;
+  logic [5:0]  model_lag;
+  logic        cancel_on;
+  logic [1:0]  cancel_share;
   logic [9:0]  gain;
   logic [1:0]  mode;
   logic [3:0]  kp_shift;
@@ -160,6 +170,10 @@ module cll_carrier (
       pending_feedback_frequency <= '0;
       feedback_frequency <= '0;
       phase_offset <= '0;
+      forward_gain <= '0;
+      model_lag <= '0;
+      cancel_on <= 1'b0;
+      cancel_share <= '0;
       gain <= '0;
       mode <= '0;
       kp_shift <= '0;
@@ -170,7 +184,11 @@ module cll_carrier (
         case (address_port)
           4'd0: pending_transmit_frequency <= write_data_port;
           4'd1: pending_feedback_frequency <= write_data_port;
-          4'd2: phase_offset <= write_data_port[15:0];
+          4'd2: begin
+            phase_offset <= write_data_port[15:0];
+            forward_gain <= write_data_port[25:16];
+            model_lag <= write_data_port[31:26];
+          end
           4'd3: gain <= write_data_port[9:0];
           4'd4: mode <= write_data_port[1:0];
           4'd5: begin
@@ -178,6 +196,10 @@ module cll_carrier (
             ki_shift <= write_data_port[7:4];
           end
           4'd6: capture_lag <= write_data_port[5:0];
+          4'd8: begin
+            cancel_share <= write_data_port[1:0];
+            cancel_on <= write_data_port[2];
+          end
           default: begin
           end
         endcase
@@ -205,8 +227,8 @@ module cll_carrier (
   logic [23:0]        feedback_minus_sine;
   logic signed [15:0] baseband_i;
   logic signed [15:0] baseband_q;
-  logic signed [15:0] decimated_i;
-  logic signed [15:0] decimated_q;
+  logic signed [15:0] filtered_i;
+  logic signed [15:0] filtered_q;
 
   cll_nco u_feedback_nco (
     .clk          (clk_half),
@@ -229,13 +251,12 @@ module cll_carrier (
   );
 
   cll_decim2 u_decim2 (
-    .clk_half    (clk_half),
-    .clk_qtr     (clk_qtr),
-    .rst_n       (rst_n),
-    .sample_i    (baseband_i),
-    .sample_q    (baseband_q),
-    .decimated_i (decimated_i),
-    .decimated_q (decimated_q)
+    .clk_half   (clk_half),
+    .rst_n      (rst_n),
+    .sample_i   (baseband_i),
+    .sample_q   (baseband_q),
+    .filtered_i (filtered_i),
+    .filtered_q (filtered_q)
   );
 
   // REFERENCE PATH
@@ -256,6 +277,8 @@ module cll_carrier (
   // LOOP FILTER
   logic signed [15:0] loop_i;
   logic signed [15:0] loop_q;
+  logic signed [15:0] decimated_i;
+  logic signed [15:0] decimated_q;
   logic signed [15:0] loop_next_i;
   logic signed [15:0] loop_next_q;
   logic               limited;
@@ -277,6 +300,30 @@ module cll_carrier (
     .loop_next_i (loop_next_i),
     .loop_next_q (loop_next_q),
     .limited     (limited)
+  );
+
+  // NEIGHBOUR CANCELLATION
+  cll_cancel u_cancel (
+    .clk_dsp       (clk_dsp),
+    .clk_qtr       (clk_qtr),
+    .rst_n         (rst_n),
+    .dsp_phase     (dsp_phase),
+    .mode          (mode),
+    .enable        (cancel_on),
+    .share         (cancel_share),
+    .cancel_enable (cancel_enable_port),
+    .forward_gain  (forward_gain),
+    .model_lag     (model_lag),
+    .loop_i        (loop_i),
+    .loop_q        (loop_q),
+    .cosine        (feedback_cosine),
+    .minus_sine    (feedback_minus_sine),
+    .filtered_i    (filtered_i),
+    .filtered_q    (filtered_q),
+    .cancel_in     (cancel_in),
+    .cancel_out    (cancel_out),
+    .feedback_i    (decimated_i),
+    .feedback_q    (decimated_q)
   );
 
   // TRANSMIT PATH

@@ -17,6 +17,7 @@ module cll_chan_seq
   input  logic [7:0]               loop_shifts,
   input  logic [15:0]              retry_cycles,
   input  logic [PHASE_WIDTH-1:0]   shadow_phase [CARRIERS],
+  input  logic [15:0]              shadow_model [CARRIERS],
   input  logic [GAIN_WIDTH-1:0]    shadow_gain [CARRIERS],
   input  logic [LAG_WIDTH-1:0]     shadow_cap_lag [CARRIERS],
 
@@ -126,6 +127,7 @@ module cll_chan_seq
   logic [LAG_WIDTH-1:0]       applied_lag;
   logic [14:0]                search_elapsed;
   logic [14:0]                apply_elapsed;
+  logic [5:0]                 model_lag;
 
   // CARRIER CONDITIONS
   always_comb begin
@@ -185,6 +187,9 @@ module cll_chan_seq
   assign lag_sum = 8'(shadow_cap_lag[pick]) + {{2{result_lag[pick][LAG_WIDTH-1]}}, result_lag[pick]};
   assign applied_lag = lag_sum[7] ? 6'd0 : (lag_sum[6] ? 6'd63 : lag_sum[5:0]);
 
+  // The cancellation's model reads at least 4 loop samples back.
+  assign model_lag = (entry[21:16] < 6'd4) ? 6'd4 : entry[21:16];
+
   // A new switch on the job's carrier abandons the job, up to and including edge A. On the
   // edge after A the control port holds such a switch back for one cycle.
   assign job_cancel = (engine != E_IDLE) & switch_start[job];
@@ -240,7 +245,7 @@ module cll_chan_seq
         end
         3'd4: begin
           cfg_address = R_PHASE;
-          cfg_data = 32'(entry[15:0]);
+          cfg_data = {shadow_model[job], entry[15:0]};
         end
         3'd5: begin
           cfg_address = R_GAIN;
@@ -259,7 +264,7 @@ module cll_chan_seq
     if (apply_edge) begin
       cfg_write = 1'b1;
       cfg_address = R_PHASE;
-      cfg_data = 32'(entry[15:0]);
+      cfg_data = {model_lag, shadow_model[job][9:0], entry[15:0]};
     end
     if (engine == E_APPLY_CLOSE || train_fail_event) begin
       cfg_write = 1'b1;

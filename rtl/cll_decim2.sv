@@ -1,12 +1,11 @@
 // Half-band decimator by two from the feedback rate to the loop rate.
 module cll_decim2 (
   input  logic               clk_half,
-  input  logic               clk_qtr,
   input  logic               rst_n,
   input  logic signed [15:0] sample_i,    // newest sample, a clk_half register
   input  logic signed [15:0] sample_q,
-  output logic signed [15:0] decimated_i,
-  output logic signed [15:0] decimated_q
+  output logic signed [15:0] filtered_i,   // for the clk_qtr register of the corrected feedback
+  output logic signed [15:0] filtered_q
 );
 
   // DELAY LINE
@@ -31,7 +30,8 @@ module cll_decim2 (
 
   // FILTER
   // Taps -1, 0, 9, 16, 9, 0, -1 over 32. The sum is formed from clk_half
-  // registers and captured only on clk_qtr edges, which picks every other output.
+  // registers and captured only on clk_qtr edges, after the neighbour
+  // cancellation, which picks every other output.
   function automatic logic signed [15:0] filter(
     input logic signed [15:0] newest,
     input logic signed [15:0] third,
@@ -55,14 +55,7 @@ module cll_decim2 (
     return scaled[15:0];
   endfunction
 
-  always_ff @(posedge clk_qtr or negedge rst_n) begin
-    if (!rst_n) begin
-      decimated_i <= '0;
-      decimated_q <= '0;
-    end else begin
-      decimated_i <= filter(sample_i, delay_i[2], delay_i[3], delay_i[4], delay_i[6]);
-      decimated_q <= filter(sample_q, delay_q[2], delay_q[3], delay_q[4], delay_q[6]);
-    end
-  end
+  assign filtered_i = filter(sample_i, delay_i[2], delay_i[3], delay_i[4], delay_i[6]);
+  assign filtered_q = filter(sample_q, delay_q[2], delay_q[3], delay_q[4], delay_q[6]);
 
 endmodule

@@ -65,8 +65,10 @@ module cll_regs
   output logic [31:0]               reg_wdata,
 
   output logic [PHASE_WIDTH-1:0]    shadow_phase [CARRIERS],
+  output logic [15:0]               shadow_model [CARRIERS],   // PHASE[31:16], K and L
   output logic [GAIN_WIDTH-1:0]     shadow_gain [CARRIERS],
-  output logic [LAG_WIDTH-1:0]      shadow_cap_lag [CARRIERS]
+  output logic [LAG_WIDTH-1:0]      shadow_cap_lag [CARRIERS],
+  output logic [CARRIERS-1:0]       open_loop
 );
 
   // ADDRESSES
@@ -102,6 +104,7 @@ module cll_regs
   logic [1:0]               mode [CARRIERS];
   logic [7:0]               loop [CARRIERS];
   logic                     load [CARRIERS];
+  logic [2:0]               cancel [CARRIERS];
 
   // DECODE
   assign is_table = (bus_addr[11:9] == 3'b001);
@@ -231,21 +234,27 @@ module cll_regs
         fcw_tx[c] <= '0;
         fcw_fb[c] <= '0;
         shadow_phase[c] <= '0;
+        shadow_model[c] <= '0;
         shadow_gain[c] <= '0;
         mode[c] <= 2'd0;
         loop[c] <= '0;
         shadow_cap_lag[c] <= '0;
         load[c] <= 1'b0;
+        cancel[c] <= '0;
       end else if (cfg_write && cfg_carrier == 2'(c)) begin
         case (cfg_address)
           4'd0: fcw_tx[c] <= cfg_data;
           4'd1: fcw_fb[c] <= cfg_data;
-          4'd2: shadow_phase[c] <= cfg_data[PHASE_WIDTH-1:0];
+          4'd2: begin
+            shadow_phase[c] <= cfg_data[PHASE_WIDTH-1:0];
+            shadow_model[c] <= cfg_data[31:16];
+          end
           4'd3: shadow_gain[c] <= cfg_data[GAIN_WIDTH-1:0];
           4'd4: mode[c] <= cfg_data[1:0];
           4'd5: loop[c] <= cfg_data[7:0];
           4'd6: shadow_cap_lag[c] <= cfg_data[LAG_WIDTH-1:0];
           4'd7: load[c] <= cfg_data[0];
+          4'd8: cancel[c] <= cfg_data[2:0];
           default: begin
           end
         endcase
@@ -257,14 +266,19 @@ module cll_regs
     case (carrier_register)
       4'd0:    shadow_data = fcw_tx[carrier_index];
       4'd1:    shadow_data = fcw_fb[carrier_index];
-      4'd2:    shadow_data = 32'(shadow_phase[carrier_index]);
+      4'd2:    shadow_data = {shadow_model[carrier_index], shadow_phase[carrier_index]};
       4'd3:    shadow_data = 32'(shadow_gain[carrier_index]);
       4'd4:    shadow_data = 32'(mode[carrier_index]);
       4'd5:    shadow_data = 32'(loop[carrier_index]);
       4'd6:    shadow_data = 32'(shadow_cap_lag[carrier_index]);
       4'd7:    shadow_data = 32'(load[carrier_index]);
+      4'd8:    shadow_data = 32'(cancel[carrier_index]);
       default: shadow_data = 32'd0;
     endcase
+  end
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_open
+    assign open_loop[c] = (mode[c] == 2'd1);
   end
 
   // READ DATA

@@ -73,6 +73,8 @@ module cll_top
   logic [3:0]                 reg_addr;
   logic [31:0]                reg_wdata;
   logic [PHASE_WIDTH-1:0]     shadow_phase [CARRIERS];
+  logic [15:0]                shadow_model [CARRIERS];
+  logic [CARRIERS-1:0]        open_loop;
   logic [GAIN_WIDTH-1:0]      shadow_gain [CARRIERS];
   logic [LAG_WIDTH-1:0]       shadow_cap_lag [CARRIERS];
 
@@ -146,6 +148,11 @@ module cll_top
   logic [TX_WIDTH-1:0]        tx_data [CARRIERS];
   logic                       sum_clip;
   logic [7:0]                 car_status [CARRIERS];
+
+  // NEIGHBOUR CANCELLATION
+  logic [15:0]                cancel_out [CARRIERS];
+  logic [15:0]                cancel_in;
+  logic                       cancel_en;
 
   // SCAN CHAINS
   logic [3:0]                 chain [CARRIERS+1];
@@ -288,8 +295,10 @@ module cll_top
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
     .shadow_phase     (shadow_phase),
+    .shadow_model     (shadow_model),
     .shadow_gain      (shadow_gain),
-    .shadow_cap_lag   (shadow_cap_lag)
+    .shadow_cap_lag   (shadow_cap_lag),
+    .open_loop        (open_loop)
   );
 
   // CHANNEL SEQUENCER
@@ -307,6 +316,7 @@ module cll_top
     .loop_shifts      (loop_shifts),
     .retry_cycles     (retry_cycles),
     .shadow_phase     (shadow_phase),
+    .shadow_model     (shadow_model),
     .shadow_gain      (shadow_gain),
     .shadow_cap_lag   (shadow_cap_lag),
     .cfg_claim        (seq_cfg_claim),
@@ -429,6 +439,16 @@ module cll_top
     .sum_clip (sum_clip)
   );
 
+  cll_cancel_sum u_cancel_sum (
+    .clk_dsp    (dsp_clock),
+    .clk_qtr    (qtr_clock),
+    .rst_n      (rst_sync_dsp_n),
+    .cancel_out (cancel_out),
+    .open_loop  (open_loop),
+    .cancel_in  (cancel_in),
+    .cancel_en  (cancel_en)
+  );
+
   // CARRIERS
   assign chain[0] = scan_in;
   assign scan_out = chain[CARRIERS];
@@ -451,6 +471,9 @@ module cll_top
     .ref_valid     (ref_valid[0]),
     .ref_iq        (ref_iq),
     .tx_data       (tx_data[0]),
+    .cancel_out    (cancel_out[0]),
+    .cancel_in     (cancel_in),
+    .cancel_en     (cancel_en),
     .reg_wr        (reg_wr[0]),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -486,6 +509,9 @@ module cll_top
     .ref_valid     (ref_valid[1]),
     .ref_iq        (ref_iq),
     .tx_data       (tx_data[1]),
+    .cancel_out    (cancel_out[1]),
+    .cancel_in     (cancel_in),
+    .cancel_en     (cancel_en),
     .reg_wr        (reg_wr[1]),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -521,6 +547,9 @@ module cll_top
     .ref_valid     (ref_valid[2]),
     .ref_iq        (ref_iq),
     .tx_data       (tx_data[2]),
+    .cancel_out    (cancel_out[2]),
+    .cancel_in     (cancel_in),
+    .cancel_en     (cancel_en),
     .reg_wr        (reg_wr[2]),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -556,6 +585,9 @@ module cll_top
     .ref_valid     (ref_valid[3]),
     .ref_iq        (ref_iq),
     .tx_data       (tx_data[3]),
+    .cancel_out    (cancel_out[3]),
+    .cancel_in     (cancel_in),
+    .cancel_en     (cancel_en),
     .reg_wr        (reg_wr[3]),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),

@@ -35,7 +35,7 @@ input_ns = [0.0, 6.944]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["ref_valid", "ref_iq*", "reg_wr", "reg_addr*", "reg_wdata*", "sum_clip", "cap_start"]
+name = ["ref_valid", "ref_iq*", "reg_wr", "reg_addr*", "reg_wdata*", "sum_clip", "cap_start", "cancel_en"]
 modes = ["func"]
 input_ns = [0.0, 13.889]
 driver = "sg13g2_buf_4"
@@ -47,13 +47,13 @@ input_ns = [0.0, 1.736]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "cancel_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.472]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["tx_data*", "scan_out*"]
+name = ["tx_data*", "cancel_out*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.051]
 load_ff = 55

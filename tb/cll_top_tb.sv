@@ -36,6 +36,7 @@ module cll_top_tb;
   localparam int REG_LOOP    = 5;
   localparam int REG_CAP_LAG = 6;
   localparam int REG_LOAD    = 7;
+  localparam int REG_CANCEL  = 8;
 
   localparam int MODE_IDLE   = 0;
   localparam int MODE_OPEN   = 1;
@@ -209,8 +210,13 @@ module cll_top_tb;
     expect_equal($sformatf("%s (0x%03h)", what, address), data, wanted);
   endtask
 
+  // The upper half of PHASE ({L, K}) is kept here for the switch checks, because the
+  // sequencer carries it over at LOAD and replaces only L at edge A.
+  logic [15:0] phase_upper[4] = '{16'h0, 16'h0, 16'h0, 16'h0};
+
   task automatic carrier_write(input int carrier, input int register, input logic [31:0] data);
     host.write(ADDR_CARRIER + 12'(16 * carrier + register), data);
+    if (register == REG_PHASE) phase_upper[carrier] = data[31:16];
   endtask
 
   // TIME
@@ -608,12 +614,13 @@ module cll_top_tb;
   function automatic logic [31:0] carrier_mask(input int r);
     case (r)
       REG_FCW_TX, REG_FCW_FB: return 32'hFFFF_FFFF;
-      REG_PHASE:   return 32'h0000_FFFF;
+      REG_PHASE:   return 32'hFFFF_FFFF;
       REG_GAIN:    return 32'h0000_03FF;
       REG_MODE:    return 32'h0000_0003;
       REG_LOOP:    return 32'h0000_00FF;
       REG_CAP_LAG: return 32'h0000_003F;
       REG_LOAD:    return 32'h0000_0001;
+      REG_CANCEL:  return 32'h0000_0007;
       default:     return 32'h0;
     endcase
   endfunction
@@ -710,7 +717,7 @@ module cll_top_tb;
       for (int c = 0; c < 4; c++)
         for (int r = 0; r < 16; r++)
           reg_expect(ADDR_CARRIER + 12'(16 * c + r),
-                     (r < 8) ? (patterns[i] ^ {8'(c), 8'(r), 16'h0}) & carrier_mask(r) : 32'h0,
+                     (patterns[i] ^ {8'(c), 8'(r), 16'h0}) & carrier_mask(r),
                      $sformatf("carrier %0d register %0d copy", c, r));
     end
     for (int c = 0; c < 4; c++) carrier_idle(c);
@@ -2271,7 +2278,8 @@ module cll_top_tb;
     fcw_tx = channel_fcw(channel);
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_FCW_TX), fcw_tx, $sformatf("%s: FCW_TX", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_FCW_FB), fcw_tx << 1, $sformatf("%s: FCW_FB", what));
-    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_PHASE), {16'h0, phase}, $sformatf("%s: PHASE", what));
+    phase_upper[carrier][15:10] = (lag < 4) ? 6'd4 : 6'(lag);
+    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_PHASE), {phase_upper[carrier], phase}, $sformatf("%s: PHASE", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_GAIN), {22'h0, entry[31:22]}, $sformatf("%s: GAIN", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_MODE), MODE_CLOSED, $sformatf("%s: MODE", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_LOOP), {24'h0, loop_setting}, $sformatf("%s: LOOP", what));
@@ -2418,19 +2426,25 @@ module cll_top_tb;
   endtask
 
   // ADJACENT CHANNELS
-  localparam int ADJACENT_CHANNEL = 240;
-  localparam int NARROW_LENGTH = 27648;     // four periods of 25 kHz, so the neighbour falls on a window zero
+  localparam int          ADJACENT_CHANNEL = 240;
+  localparam int          NARROW_LENGTH = 27648;     // four periods of 25 kHz, so the neighbours fall on window zeros
+  localparam int          NOMINAL_MODEL_GAIN = 128;  // K of the plant at gain 0.25, value/1024
+  localparam logic [31:0] CANCEL_QUARTER = 32'h6;    // on, a quarter of the residual: four carriers within 4 channels
 
-  // Programs a carrier straight into open loop with the plant's own phase, then closes it.
-  task automatic close_by_host(input int carrier, input int channel);
+  // {L, K} of the cancellation's model for the workload plant
+  function automatic logic [15:0] plant_model();
+    return {6'(plant_lag()), 10'(NOMINAL_MODEL_GAIN)};
+  endfunction
+
+  // Programs a carrier straight into open loop with the plant's own phase and model.
+  task automatic open_by_host(input int carrier, input int channel);
     carrier_idle(carrier);
     carrier_load(carrier, channel_fcw(channel), channel_fcw(channel) << 1);
-    carrier_write(carrier, REG_PHASE, {16'h0, plant_phase(channel_fcw(channel))});
+    carrier_write(carrier, REG_PHASE, {plant_model(), plant_phase(channel_fcw(channel))});
     carrier_write(carrier, REG_GAIN, 32'd256);
     carrier_write(carrier, REG_LOOP, {24'h0, loop_setting});
+    carrier_write(carrier, REG_CANCEL, CANCEL_QUARTER);
     carrier_write(carrier, REG_MODE, MODE_OPEN);
-    wait_dsp(4 * SLOT_CYCLES);
-    carrier_write(carrier, REG_MODE, MODE_CLOSED);
   endtask
 
   task automatic check_no_limits(input int carrier, input string what);
@@ -2440,15 +2454,15 @@ module cll_top_tb;
           $sformatf("%s: carrier %0d CAR_STATUS 0x%02h, closed without limit or freeze expected", what, carrier, data));
   endtask
 
-  // Carriers 0 and 1 one channel apart, both closed by the host with the plant's phase
-  // and the default loop settings, on constant references of similar size.
+  // Four carriers one channel apart, opened by the host with the plant's phase and model,
+  // then closed together on constant references of different size and phase.
   task automatic adjacent_closed();
     logic [31:0] data;
-    real         first_re[2];
-    real         first_im[2];
+    real         first_re[4];
+    real         first_im[4];
     string       what;
 
-    what = "carriers 0 and 1 closed one channel apart";
+    what = "four carriers closed one channel apart";
     for (int c = 0; c < 4; c++) carrier_idle(c);
     plant.delay = WORKLOAD_DELAY;
     plant.rotation = 0.7;
@@ -2458,23 +2472,25 @@ module cll_top_tb;
     training = 0;
     reference_word[0] = phasor(2400.0, 20.0);
     reference_word[1] = phasor(2000.0, 130.0);
-    measure_fcw[0] = channel_fcw(ADJACENT_CHANNEL);
-    measure_fcw[1] = channel_fcw(ADJACENT_CHANNEL + 1);
+    reference_word[2] = phasor(2800.0, 240.0);
+    reference_word[3] = phasor(1600.0, 350.0);
+    for (int c = 0; c < 4; c++) measure_fcw[c] = channel_fcw(ADJACENT_CHANNEL + c);
     start_feeding(2);
-    close_by_host(0, ADJACENT_CHANNEL);
-    close_by_host(1, ADJACENT_CHANNEL + 1);
+    for (int c = 0; c < 4; c++) open_by_host(c, ADJACENT_CHANNEL + c);
+    wait_dsp(4 * SLOT_CYCLES);
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
     wait_dsp(8000);
 
     // fresh sticky flags, then two windows to see the loops settled
-    for (int c = 0; c < 2; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
     reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
     measure_carriers(NARROW_LENGTH);
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 4; c++) begin
       first_re[c] = adc_re[c];
       first_im[c] = adc_im[c];
     end
     measure_carriers(NARROW_LENGTH);
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 4; c++) begin
       real drift;
       real allowed;
       check_amplitude(c, reference_word[c], what);
@@ -2487,45 +2503,36 @@ module cll_top_tb;
     reg_read(ADDR_IRQ_STATUS, data);
     judge(!data[IRQ_CLIP], $sformatf("%s: IRQ_STATUS 0x%02h, DAC clip flag clear expected", what, data));
     judge(plant.clipped == 0, $sformatf("%s: the ADC clipped %0d samples, none expected", what, plant.clipped));
-    stop_feeding();
-    for (int c = 0; c < 2; c++) carrier_idle(c);
   endtask
 
-  // Carrier 0 trains once alone and once beside carrier 1, closed one channel up on a
-  // channel-rate reference of the training level. Both written-back phases must land
-  // within PHASE_TOLERANCE of the plant's.
+  // Carrier 1 retrains on its channel while carriers 0, 2 and 3 stay closed beside it on
+  // channel-rate references. The written-back phase must land within PHASE_TOLERANCE of
+  // the plant's, and the closed carriers must come through without limit or freeze.
   task automatic adjacent_training();
     logic [15:0] wanted;
     logic [15:0] phase;
     int          lag;
     string       what;
 
-    plant.delay = WORKLOAD_DELAY;
-    plant.rotation = 0.7;
-    wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL));
+    what = "training of carrier 1 beside three closed carriers";
+    wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL + 1));
+    for (int c = 0; c < 4; c++) stream_kind[c] = (c == 1) ? STREAM_SHARED : STREAM_CHANNEL;
     training = 1;
-    start_feeding(2);
-    for (int neighbour = 0; neighbour < 2; neighbour++) begin
-      what = pick(neighbour == 1, "training beside a carrier one channel up", "training alone");
-      if (neighbour == 1) begin
-        stream_kind[1] = STREAM_CHANNEL;
-        close_by_host(1, ADJACENT_CHANNEL + 1);
-        wait_dsp(4000);
-      end
-      run_switch(0, ADJACENT_CHANNEL, table_entry(256, plant_lag(), int'(wanted) + 12000 + 20000 * neighbour),
-                 (neighbour == 1) ? -1 : plant_lag(), phase, lag);
-      $display("%s: written-back phase %0d, the plant gives %0d", what, phase, wanted);
-      judge(phase_distance(phase, wanted) <= PHASE_TOLERANCE,
-            $sformatf("%s: carrier 0 trained to phase %0d, %0d LSB from the plant's %0d (%0d allowed)",
-                      what, phase, phase_distance(phase, wanted), wanted, PHASE_TOLERANCE));
-    end
+    wait_dsp(4000);
+    for (int c = 0; c < 4; c++) if (c != 1) carrier_write(c, REG_MODE, MODE_CLOSED);
+    run_switch(1, ADJACENT_CHANNEL + 1, table_entry(256, plant_lag(), int'(wanted) + 12000), plant_lag(), phase, lag);
+    $display("%s: written-back phase %0d, the plant gives %0d", what, phase, wanted);
+    judge(phase_distance(phase, wanted) <= PHASE_TOLERANCE,
+          $sformatf("%s: carrier 1 trained to phase %0d, %0d LSB from the plant's %0d (%0d allowed)",
+                    what, phase, phase_distance(phase, wanted), wanted, PHASE_TOLERANCE));
+    for (int c = 0; c < 4; c++) if (c != 1) check_no_limits(c, what);
     stop_feeding();
-    stream_kind[1] = STREAM_SHARED;
-    for (int c = 0; c < 2; c++) carrier_idle(c);
+    for (int c = 0; c < 4; c++) begin
+      stream_kind[c] = STREAM_SHARED;
+      carrier_idle(c);
+    end
   endtask
 
-  // Both cases miss on the present RTL. They run apart from the switch run so that a new
-  // switch failure can't hide behind them, and every check still prints its figures.
   task automatic test_adjacent();
     show_checks = 1;
     plant.enable = 1'b1;
@@ -2783,7 +2790,7 @@ module cll_top_tb;
     if (kind == STREAM_SHARED && data != 32'h0020_0000)
       fail($sformatf("%s: RESULT_3 0x%08h, j* -32 and theta 0 expected when no lag has energy", what, data));
     reg_expect(ADDR_CARRIER + 12'(48 + REG_MODE), MODE_CLOSED, {what, ": MODE after the failed training"});
-    reg_expect(ADDR_CARRIER + 12'(48 + REG_PHASE), {16'h0, entry[15:0]}, {what, ": PHASE from the table"});
+    reg_expect(ADDR_CARRIER + 12'(48 + REG_PHASE), {phase_upper[3], entry[15:0]}, {what, ": PHASE from the table"});
     reg_expect(ADDR_CARRIER + 12'(48 + REG_CAP_LAG), {26'h0, entry[21:16]}, {what, ": CAP_LAG from the table"});
     reg_read(ADDR_CAR_STATUS + 12'd3, data);
     if (!data[0]) fail($sformatf("%s: CAR_STATUS_3 0x%02h, loop closed on the table values expected", what, data));

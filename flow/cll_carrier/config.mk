@@ -8,7 +8,7 @@ export WORK_HOME = $(PROJECT_DIR)/build/cll_carrier/orfs
 export NUM_CORES = 4
 
 export CARRIER_RTL = cll_sram_512x32 cll_sine_rom cll_ref_coeffs cll_nco cll_ref_interp cll_downconv \
-                     cll_decim2 cll_loop_filter cll_halfband_interp cll_interp4 cll_upconv cll_capture cll_carrier
+                     cll_decim2 cll_cancel cll_loop_filter cll_halfband_interp cll_interp4 cll_upconv cll_capture cll_carrier
 export VERILOG_FILES = $(foreach unit,$(CARRIER_RTL),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SDC_FILE = $(PROJECT_DIR)/flow/cll_carrier.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 5787
