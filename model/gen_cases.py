@@ -3,6 +3,8 @@ import argparse
 import math
 import os
 
+import numpy as np
+
 import cll_model as model
 
 REFERENCE_COUNT = 40
@@ -13,6 +15,12 @@ SEARCH_PLANT = model.Plant(delay=11, gain=0.25, rotation=0.4)
 SEARCH_FCW_TX = model.channel_fcw(-1.0125e6)
 SEARCH_PHASE0 = 5000
 SEARCH_LAG0 = 4
+
+# carriers 0 and 1 of the cancellation case: PHASE offset, K, L, CANCEL, GAIN
+CANCEL_CARRIERS = ((0x2468, 150, 9, 4, 256), (0x9ABC, 100, 20, 5, 300))
+CANCEL_START = 400  # clk_dsp edge of the first ADC word, a clk_qtr edge
+CANCEL_ADC_WORDS = 1500
+CANCEL_DAC_WORDS = 3200
 
 
 def write_words(path, words, digits):
@@ -74,6 +82,49 @@ def search_case():
             result, scores)
 
 
+def cancel_share(carrier, code):
+    """CANCEL[2:0] into the model's residual share: on, then the low-passed whole, 1/2, 1/4 or none."""
+    carrier.export_output = bool(code & 4)
+    if code & 4:
+        carrier.residual_weight = (256, 128, 64, 0)[code & 3]
+        carrier.residual_filter = model.RESIDUAL_FILTER if code & 3 == 0 else None
+
+
+def cancel_case():
+    """Two closed carriers with the cancellation on, at zero transmit and feedback frequency, driven by
+    random ADC words from a clk_qtr edge on. Returns the ADC words and the DAC words from the first
+    non-zero one."""
+    generator = np.random.default_rng(29)
+    adc_words = [int(v) for v in generator.integers(-400, 401, CANCEL_ADC_WORDS)]
+    adc_words[0] = 300
+    carriers = []
+    for phase, gain_k, lag, code, gain in CANCEL_CARRIERS:
+        carrier = model.Carrier()
+        carrier.load(model.LOAD_EDGE, 0, 0)
+        carrier.phase_offset = phase
+        carrier.export_gain = gain_k
+        carrier.export_lag = lag
+        cancel_share(carrier, code)
+        carrier.gain = gain
+        carrier.mode = model.MODE_CLOSED
+        carriers.append(carrier)
+    system = model.System(carriers)
+    system.cancel = True
+
+    def adc(t):
+        index = (t - CANCEL_START) // 2
+        return adc_words[index] if 0 <= index < CANCEL_ADC_WORDS else 0
+
+    system.adc_override = adc
+    dac_words = []
+    while len(dac_words) < CANCEL_DAC_WORDS:
+        system.edge()
+        if dac_words or system.dac != 0:
+            assert dac_words or system.t > CANCEL_START
+            dac_words.append(model.to_unsigned(system.dac, 14))
+    return [model.to_unsigned(v, 12) for v in adc_words], dac_words
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser()
@@ -97,6 +148,10 @@ def main():
     write_words(os.path.join(args.out, "model_envelope_ref.hex"), [model.pack_iq(i, q) for i, q in envelope_ref], 8)
     write_words(os.path.join(args.out, "model_envelope_fb.hex"), [model.pack_iq(i, q) for i, q in envelope_fb], 8)
     write_words(os.path.join(args.out, "model_envelope_result.hex"), result_words(envelope), 8)
+
+    cancel_adc, cancel_dac = cancel_case()
+    write_words(os.path.join(args.out, "model_cancel_adc.hex"), cancel_adc, 3)
+    write_words(os.path.join(args.out, "model_cancel_dac.hex"), cancel_dac, 4)
 
     print(f"reference {len(reference)} samples, interpolated {len(ref_words)}, tx {len(tx_words)}, "
           f"dac {len(dac_words)}")

@@ -2000,6 +2000,80 @@ module cll_top_tb;
     plant.override = 1'b0;
   endtask
 
+  // CANCELLATION PATH, BIT-EXACT
+  // Carriers 0 and 1 are closed with the cancellation on, at zero transmit and feedback
+  // frequency, so that both NCOs hold their phase and no load edge needs to be found.
+  // The model gives the ADC words, which start on a clk_qtr edge, and the DAC words from
+  // the first non-zero one. The settings are those of model/gen_cases.py.
+  localparam int CANCEL_ADC_WORDS = 1500;
+  localparam int CANCEL_DAC_WORDS = 3200;
+
+  logic [11:0] model_cancel_adc[CANCEL_ADC_WORDS];
+  logic [13:0] model_cancel_dac[CANCEL_DAC_WORDS];
+  logic [13:0] cancel_dac[CANCEL_DAC_WORDS + 80];
+
+  task automatic cancel_exact();
+    logic [31:0] phase[2] = '{{6'd9, 10'd150, 16'h2468}, {6'd20, 10'd100, 16'h9ABC}};
+    logic [31:0] share[2] = '{32'h4, 32'h5};
+    int          gain[2] = '{256, 300};
+    int          next;
+    int          first;
+    int          mismatches;
+    string       what;
+
+    what = "bit-exact cancellation path, carriers 0 and 1";
+    $readmemh("tests/cases/model_cancel_adc.hex", model_cancel_adc);
+    $readmemh("tests/cases/model_cancel_dac.hex", model_cancel_dac);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int c = 0; c < 2; c++) begin
+      carrier_load(c, 32'h0, 32'h0);
+      carrier_write(c, REG_PHASE, phase[c]);
+      carrier_write(c, REG_GAIN, gain[c]);
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, share[c]);
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+
+    do @(negedge clk_dsp); while (!(adc_phase && on_clock(dsp_cycle + 1, 4)));
+    next = 0;
+    for (int k = 0; k < CANCEL_DAC_WORDS + 80; k++) begin
+      if (k > 0) @(negedge clk_dsp);
+      cancel_dac[k] = dac_data;
+      if (adc_phase) begin
+        plant.override_value = (next < CANCEL_ADC_WORDS) ? model_cancel_adc[next] : '0;
+        next++;
+      end
+    end
+    plant.override_value = '0;
+
+    first = -1;
+    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
+    mismatches = 0;
+    if (first < 0) begin
+      fail($sformatf("%s: no DAC word within 80 cycles of the first ADC word", what));
+    end else begin
+      for (int k = 0; k < CANCEL_DAC_WORDS; k++) begin
+        if (cancel_dac[first + k] !== model_cancel_dac[k]) begin
+          if (mismatches == 0)
+            fail($sformatf("%s: DAC word %0d is 0x%04h, the model gives 0x%04h", what, k, cancel_dac[first + k],
+                           model_cancel_dac[k]));
+          mismatches++;
+        end
+      end
+      judge(mismatches == 0, $sformatf("%s: %0d of %0d DAC words differ from the model, first non-zero word %0d cycles into the record",
+                                       what, mismatches, CANCEL_DAC_WORDS, first));
+    end
+    for (int c = 0; c < 2; c++) begin
+      carrier_write(c, REG_CANCEL, 32'h0);
+      carrier_idle(c);
+    end
+    plant.override = 1'b0;
+  endtask
+
   task automatic test_latency(output int worst);
     int latency;
     bit valid;
@@ -3057,6 +3131,7 @@ module cll_top_tb;
 
     test_latency(latency);
     for (int c = 0; c < 4; c++) feedback_exact(c);
+    cancel_exact();
     reg_read(ADDR_CAPABILITY, data);
     lags = int'(data[3:0]);
     figure("search_lags", lags);
