@@ -30,6 +30,7 @@
     "rtl/cll_chan_seq.sv",
     "rtl/cll_cordic.sv",
     "rtl/cll_search.sv",
+    "rtl/cll_gain_estimate.sv",
     "rtl/cll_adc_if.sv",
     "rtl/cll_dac_sum.sv",
     "rtl/cll_cancel_sum.sv",

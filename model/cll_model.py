@@ -588,6 +588,21 @@ def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT):
     return SearchResult(0, lags[-LAG_FIRST][3], valid, scaled_ref, lags, kept=True, best=best)
 
 
+INVERSE_CORDIC_GAIN = 39797  # 2^16 / 1.64676
+MODEL_GAIN_MAX = 1023
+
+
+def gain_estimate(result, gain):
+    """K in units of 1/1024 from the best lag's CORDIC magnitude, G and GAIN, as the sequencer writes it."""
+    # Without a lag that has energy no best lag is taken, and the magnitude stays 0.
+    found = any(lag[6] > 0 for lag in result.lags)
+    magnitude = result.lags[result.best - LAG_FIRST][4] if found else 0
+    divisor = result.scaled_ref * gain
+    if divisor == 0:
+        return MODEL_GAIN_MAX
+    return min((4 * INVERSE_CORDIC_GAIN * magnitude) // divisor, MODEL_GAIN_MAX)
+
+
 def normalized_correlation(result):
     square, scaled = result.lags[result.best - LAG_FIRST][5:7]
     return math.sqrt(square / max(result.scaled_ref * scaled, 1))
@@ -838,11 +853,12 @@ def check_search(checker, bad):
         expected = expected_rotation(plant, fcw_tx, phase0)
         error = phase_error(theta, expected)
         lag_ok = abs(lag0 + best - true_lag) <= 0.5
-        checker.expect(lag_ok and abs(error) <= 64 and result.valid and not result.kept,
+        estimate = gain_estimate(result, 1023)
+        checker.expect(lag_ok and abs(error) <= 64 and result.valid and not result.kept and abs(estimate - 128) <= 4,
                        f"search, plant delay {delay} rotation {rotation:+.1f} rad, phi0 {phase0}, L0 {lag0}: "
                        f"j* {best:+d} (L0 + j* = {lag0 + best}, true {true_lag:g}), theta {theta} "
                        f"(expected {expected:.0f}, error {error:+.1f} LSB), valid {result.valid}, "
-                       f"lag kept {result.kept}, contrast {score_contrast(result):.0f}")
+                       f"lag kept {result.kept}, contrast {score_contrast(result):.0f}, K {estimate}/1024 (plant 128)")
 
     # narrowband channel signal: no distinct peak, so the lag is kept and theta is taken there
     plant = Plant(delay=7, gain=0.25, rotation=-1.1)
@@ -1148,10 +1164,12 @@ def check_residual_split(checker, bad):
     for channel, neighbours in ((1, ()), (240, (241,)), (1, (0, 2, 3))):
         channels = (channel,) + neighbours
         error, result = adjacent_training(channel, neighbours, True, DEFAULT_GAIN, 128, weights=residual_weights(channels))
-        checker.expect(abs(error) <= RESIDUAL_TOLERANCE and result.valid,
+        estimate = gain_estimate(result, DEFAULT_GAIN)
+        nominal = WORKLOAD_PLANT[1] * 512
+        checker.expect(abs(error) <= RESIDUAL_TOLERANCE and result.valid and abs(estimate - nominal) <= 0.03 * nominal,
                        f"residual split: carrier on channel {channel} trains "
                        f"{'beside closed carriers on channels ' + ', '.join(str(c) for c in neighbours) if neighbours else 'alone'}: written-back phase {error:+.0f} LSB from the plant's "
-                       f"(bound {RESIDUAL_TOLERANCE}), valid {result.valid}")
+                       f"(bound {RESIDUAL_TOLERANCE}), valid {result.valid}, K {estimate}/1024 (plant {nominal:.0f}, 3% allowed)")
 
 
 def study_adjacent(checker):

@@ -45,6 +45,8 @@ module cll_chan_seq
   input  logic [PHASE_WIDTH-1:0]   search_theta,
   input  logic [LAG_WIDTH-1:0]     search_lag,
   input  logic                     search_lag_kept,
+  input  logic                     estimate_ready,
+  input  logic [GAIN_WIDTH-1:0]    model_gain,
 
   output logic [CHANNEL_WIDTH-1:0] channel [CARRIERS],
   output logic [3:0]               state [CARRIERS],
@@ -128,6 +130,8 @@ module cll_chan_seq
   logic [14:0]                search_elapsed;
   logic [14:0]                apply_elapsed;
   logic [5:0]                 model_lag;
+  logic                       search_finished;
+  logic [GAIN_WIDTH-1:0]      result_gain [CARRIERS];
 
   // CARRIER CONDITIONS
   always_comb begin
@@ -148,6 +152,9 @@ module cll_chan_seq
   end
 
   // SEARCH QUEUE
+  // The gain estimate runs beside the search's last tests and is ready before them; a
+  // search ends only with it, so a late estimate would delay edge A rather than be lost.
+  assign search_finished = search_run & search_done & estimate_ready;
   assign search_free = ~search_run & ~search_active & ~search_done;
   assign queue_pending = |queued;
 
@@ -264,7 +271,7 @@ module cll_chan_seq
     if (apply_edge) begin
       cfg_write = 1'b1;
       cfg_address = R_PHASE;
-      cfg_data = {model_lag, shadow_model[job][9:0], entry[15:0]};
+      cfg_data = {model_lag, result_gain[job], entry[15:0]};
     end
     if (engine == E_APPLY_CLOSE || train_fail_event) begin
       cfg_write = 1'b1;
@@ -349,7 +356,7 @@ module cll_chan_seq
       retrain_cycles <= '0;
     end else begin
       search_elapsed <= start_valid ? 15'd0 : search_elapsed + 15'd1;
-      if (search_run && search_done) begin
+      if (search_finished) begin
         apply_elapsed <= search_elapsed + 15'd1;
       end else begin
         apply_elapsed <= apply_elapsed + 15'd1;
@@ -371,6 +378,7 @@ module cll_chan_seq
         older[c] <= '0;
         result_theta[c] <= '0;
         result_lag[c] <= '0;
+        result_gain[c] <= '0;
       end
       queued <= '0;
       result_valid <= '0;
@@ -461,9 +469,10 @@ module cll_chan_seq
         queued[start_carrier] <= 1'b0;
         state[start_carrier] <= S_SEARCH;
       end
-      if (search_run && search_done) begin
+      if (search_finished) begin
         search_run <= 1'b0;
         state[search_carrier] <= S_APPLY;
+        result_gain[search_carrier] <= model_gain;
         result_theta[search_carrier] <= search_theta;
         result_lag[search_carrier] <= search_lag;
         result_kept[search_carrier] <= search_lag_kept;

@@ -8,7 +8,8 @@ module cll_cordic
   input  logic signed [ACC_WIDTH-1:0] x_in,
   input  logic signed [ACC_WIDTH-1:0] y_in,
   output logic                        done,
-  output logic        [PHASE_WIDTH-1:0] theta
+  output logic        [PHASE_WIDTH-1:0] theta,
+  output logic        [31:0]            magnitude  // 1.6468 times |(x_in, y_in)| >> 12, with done
 );
 
   localparam int INPUT_SHIFT = 12;
@@ -100,5 +101,6 @@ module cll_cordic
 
   // RESULT
   assign theta = PHASE_WIDTH'((z + 20'd8) >> 4);
+  assign magnitude = x;
 
 endmodule

@@ -24,7 +24,12 @@ module cll_search
   output logic signed [ACC_WIDTH-1:0]         cordic_x,
   output logic signed [ACC_WIDTH-1:0]         cordic_y,
   input  logic                                cordic_done,
-  input  logic [PHASE_WIDTH-1:0]              cordic_theta
+  input  logic [PHASE_WIDTH-1:0]              cordic_theta,
+  input  logic [31:0]                         cordic_magnitude,
+
+  output logic                                estimate_start,   // best lag and reference energy final
+  output logic [31:0]                         best_magnitude,
+  output logic [27:0]                         scaled_reference
 );
 
   localparam int LAGS = SEARCH_LAGS;
@@ -335,6 +340,7 @@ module cll_search
   logic [MAGNITUDE_WIDTH-1:0]    snap_y [LAGS];
   logic [SCALED_WIDTH-1:0]       snap_energy [LAGS];
   logic [PHASE_WIDTH-1:0]        snap_theta [LAGS];
+  logic [31:0]                   snap_magnitude [LAGS];
   logic signed [LAG_WIDTH-1:0]   snap_base;
   logic                          snap_last;
   logic                          snap_take;
@@ -348,6 +354,7 @@ module cll_search
         snap_y[k] <= '0;
         snap_energy[k] <= '0;
         snap_theta[k] <= '0;
+        snap_magnitude[k] <= '0;
       end
       snap_base <= '0;
       snap_last <= 1'b0;
@@ -363,6 +370,7 @@ module cll_search
       end
       if (cordic_done) begin
         snap_theta[cordic_index] <= cordic_theta;
+        snap_magnitude[cordic_index] <= cordic_magnitude;
       end
     end
   end
@@ -458,6 +466,7 @@ module cll_search
       best_square <= '0;
       best_energy <= '0;
       best_theta <= '0;
+      best_magnitude <= '0;
       best_lag <= LAG_FIRST;
       low_square <= '0;
       low_energy <= '0;
@@ -478,6 +487,7 @@ module cll_search
           if (start) begin
             best_valid <= 1'b0;
             best_theta <= '0;
+            best_magnitude <= '0;
             best_lag <= LAG_FIRST;
             zero_theta <= '0;
           end
@@ -527,6 +537,7 @@ module cll_search
             best_square <= square;
             best_energy <= lag_energy;
             best_theta <= snap_theta[score_index];
+            best_magnitude <= snap_magnitude[score_index];
             best_lag <= lag_index;
             low_square <= square;
             low_energy <= lag_energy;
@@ -553,6 +564,7 @@ module cll_search
             best_square <= square;
             best_energy <= lag_energy;
             best_theta <= snap_theta[score_index];
+            best_magnitude <= snap_magnitude[score_index];
             best_lag <= lag_index;
             score_state <= M_DECIDE;
           end else if (compare_kind == K_BEST) begin
@@ -622,6 +634,12 @@ module cll_search
       endcase
     end
   end
+
+  // GAIN ESTIMATE
+  // The best lag is final once the last lag has been decided, so the estimate runs
+  // beside the validity and peak tests.
+  assign estimate_start = search_run & (score_state == M_DECIDE) & !(LAGS > 1 && !score_index) & snap_last;
+  assign scaled_reference = scaled_ref;
 
   // SEQUENCE
   assign last_period = (lag_base == LAG_LAST_BASE);

@@ -142,6 +142,12 @@ module cll_top
   logic signed [ACC_WIDTH-1:0] cordic_y;
   logic                       cordic_done;
   logic [PHASE_WIDTH-1:0]     cordic_theta;
+  logic [31:0]                cordic_magnitude;
+  logic                       estimate_start;
+  logic [31:0]                best_magnitude;
+  logic [27:0]                scaled_reference;
+  logic                       estimate_ready;
+  logic [GAIN_WIDTH-1:0]      model_gain;
 
   // CONVERTERS
   logic [ADC_WIDTH-1:0]       fb_data;
@@ -340,6 +346,8 @@ module cll_top
     .search_theta     (search_theta),
     .search_lag       (search_lag),
     .search_lag_kept  (search_lag_kept),
+    .estimate_ready   (estimate_ready),
+    .model_gain       (model_gain),
     .channel          (seq_channel),
     .state            (seq_state),
     .queue_pending    (queue_pending),
@@ -408,7 +416,11 @@ module cll_top
     .cordic_x         (cordic_x),
     .cordic_y         (cordic_y),
     .cordic_done      (cordic_done),
-    .cordic_theta     (cordic_theta)
+    .cordic_theta     (cordic_theta),
+    .cordic_magnitude (cordic_magnitude),
+    .estimate_start   (estimate_start),
+    .best_magnitude   (best_magnitude),
+    .scaled_reference (scaled_reference)
   );
 
   cll_cordic u_cordic (
@@ -418,7 +430,19 @@ module cll_top
     .x_in      (cordic_x),
     .y_in      (cordic_y),
     .done      (cordic_done),
-    .theta     (cordic_theta)
+    .theta     (cordic_theta),
+    .magnitude (cordic_magnitude)
+  );
+
+  cll_gain_estimate u_gain_estimate (
+    .clk        (half_clock),
+    .rst_n      (rst_control_n),
+    .start      (estimate_start),
+    .magnitude  (best_magnitude),
+    .scaled_ref (scaled_reference),
+    .gain       (shadow_gain[search_carrier]),
+    .ready      (estimate_ready),
+    .estimate   (model_gain)
   );
 
   // CONVERTER PATHS

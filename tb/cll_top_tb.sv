@@ -2352,8 +2352,18 @@ module cll_top_tb;
     fcw_tx = channel_fcw(channel);
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_FCW_TX), fcw_tx, $sformatf("%s: FCW_TX", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_FCW_FB), fcw_tx << 1, $sformatf("%s: FCW_FB", what));
-    phase_upper[carrier][15:10] = (lag < 4) ? 6'd4 : 6'(lag);
-    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_PHASE), {phase_upper[carrier], phase}, $sformatf("%s: PHASE", what));
+    // K comes from the training and is held to the plant's gain, L follows the trained lag.
+    reg_read(ADDR_CARRIER + 12'(16 * carrier + REG_PHASE), result);
+    expect_equal($sformatf("%s: PHASE[15:0]", what), 32'(result[15:0]), 32'(phase));
+    expect_equal($sformatf("%s: PHASE[31:26], L", what), 32'(result[31:26]), (lag < 4) ? 32'd4 : 32'(lag));
+    begin
+      real wanted_gain;
+      wanted_gain = plant.gain * 512.0;
+      $display("%s: K %0d/1024, the plant gives %0.1f", what, result[25:16], wanted_gain);
+      judge(real'(result[25:16]) >= 0.97 * wanted_gain && real'(result[25:16]) <= 1.03 * wanted_gain,
+            $sformatf("%s: K %0d/1024 against the plant's %0.1f (3%% allowed)", what, result[25:16], wanted_gain));
+    end
+    phase_upper[carrier] = result[31:16];
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_GAIN), {22'h0, entry[31:22]}, $sformatf("%s: GAIN", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_MODE), MODE_CLOSED, $sformatf("%s: MODE", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_LOOP), {24'h0, loop_setting}, $sformatf("%s: LOOP", what));
