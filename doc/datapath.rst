@@ -350,7 +350,8 @@ itself included:
 residual off        0            3
 =================== ============ =============
 
-The host writes the share with each channel plan. Three carriers within
+The host writes the share with each channel plan, together with CANCEL[2],
+which switches the cancellation on for the carrier. Three carriers within
 100 kHz take 1/4, which corrects three quarters of their residual. The model
 gives -0.1% to -1.0% on channels 0, 1, 2 at 0.5 dB compression with 1/4 and
 -0.1% with 1/3, so the simpler shift is kept.
@@ -385,6 +386,12 @@ A channel switch opens the carrier's loop, so the same rule covers it. The
 LOAD that clears its NCOs needs no action here, because the rotations take
 the NCO words as they are.
 
+A carrier with CANCEL[2] clear is treated as an open one: it exports zero
+and takes the whole residual ``d - N``. CANCEL resets to 0, so after reset
+no carrier exports, ``N`` is zero and every carrier's feedback is its
+decimator output, as in the design without cancellation. Every bench run
+but test=adjacent runs in that state.
+
 ``K`` and ``L``
 ~~~~~~~~~~~~~~~
 
@@ -392,15 +399,31 @@ the NCO words as they are.
 half of the PHASE register at the APPLY step, in the same write as the phase
 (chapter Ports and registers, Channel switch):
 
-* ``L = L0 + j*``, clamped to 4 to 32, so that the loop output registered
+* ``L = L0 + j*``, clamped to 4 to 63, so that the loop output registered
   ``L - 1`` clk_qtr cycles before the decimator output is the one that the
-  decimator output carries through the centre taps.
-* ``K = |acc(j*)| * 256 / (E_ref * GAIN)`` in units of 1/1024, with
-  ``acc(j*)`` the best lag's correlation and ``E_ref`` the reference energy
-  that the search already forms. The CORDIC gives ``|acc(j*)|`` times its
-  gain, which the divider's constant takes out.
+  decimator output carries through the centre taps. The carrier reads
+  values above 32 as 32.
+* ``K`` estimates ``|acc(b)| * 256 / (E_ref * GAIN)`` in units of 1/1024,
+  with ``b`` the best lag (the lag of the validity test, whether or not its
+  peak is distinct) and ``E_ref`` the reference energy that the search
+  already forms. With ``M`` the CORDIC's final ``x`` for lag ``b`` and ``G``
+  as in Capture and search::
 
-An invalid training leaves ``K`` and ``L`` as they were. The residual split
+      K = min(1023, (4 * 39797 * M) // (G * GAIN))
+
+  39797 is ``2^16 / 1.64676`` and takes out the CORDIC's gain, and ``M``
+  and ``G`` carry the same scale of ``2^-12``. A quotient of 1024 or more,
+  or ``G * GAIN = 0``, gives 1023.
+
+The estimate (cll_gain_estimate, on clk_half) starts once the last lag has
+been scored, forms ``4 * 39797 * M`` and ``G * GAIN`` by shift and add in 16
+cycles and divides in 12 more, one quotient bit a cycle. It runs beside the
+validity and peak tests (about 60 cycles), so the sequencer finds it ready
+when the search ends and the retraining time is unchanged (32,871 clk_half
+cycles in test=workload). The sequencer still waits for it, so a late
+estimate would delay edge A and never be lost. In test=switch, test=adjacent
+and test=workload every valid training wrote 127 to 130 against the plant's
+128. An invalid training leaves ``K`` and ``L`` as they were. The residual split
 tolerates ``K`` 10% off, ``L`` 10 samples off and ``PHASE`` 546 LSB off
 (chapter Carrier spacing), so a stale value from the last channel is not a
 hazard.
@@ -418,17 +441,20 @@ quantity                rule                                                    
 model                   ``vI = rnd(K * u[T - 4(L - 1)]I, 10)``, same for Q       16
 export                  ``xI = sat16(rnd(vI*c - vQ*s, 15))``,                    16
                         ``xQ = sat16(rnd(vI*s + vQ*c, 15))``, 0 in open loop
+                        or with CANCEL[2] clear
 exports sum (top)       ``S_x = sat16(sum of the four exports)``                 16
 back rotation           ``NI = sat16(rnd(S_xI*c + S_xQ*s, 15))``,                16
                         ``NQ = sat16(rnd(S_xQ*c - S_xI*s, 15))``, same ``c, s``
 residual                ``R = sat16(rnd(D, 5)) - N``, with ``D`` the decimator's  17
                         tap sum for edge ``T``
 residual low-pass       ``F = rnd(P, 8)`` from the register ``P``, then           25
-                        ``P = P + (((R << 8) - P) >>> 7)``, I and Q alike
+                        ``P = P + (((R << 8) - P) >>> 7)``, I and Q alike,
+                        only while CANCEL[2] is set and the share is 0
 corrected feedback      ``fb = sat16(v + F)`` for CANCEL share 0,                16
                         ``sat16(v + rnd(R, k))`` for share ``k`` of 1 or 2,
                         with ``cancel_en`` high, ``sat16(v)`` for share 3 or
-                        ``cancel_en`` low, ``sat16(R)`` in open loop
+                        ``cancel_en`` low, ``sat16(R)`` in open loop or
+                        with CANCEL[2] clear
 ======================= ======================================================== =====
 
 The corrected feedback replaces the decimator output everywhere: the loop
@@ -440,18 +466,21 @@ against 0.96 LSB rms), so the rule may be one sample late. The lag cases of
 the study show that one sample changes no amplitude by more than 0.1%, and
 the rule stays as the model has it.
 
-The loop filter's reference is delayed by three loop samples, as the
-reference-based export needed. The model still applies the delay. The
-export now starts from the delay line, which can be read early, so the delay
-can go with the RTL change together with the model's.
+The loop filter's reference is the interpolator output itself. The
+reference export needed it three loop samples late, and the model keeps that
+delay only for the earlier schemes of ``--study``.
 
 Schedule
 ~~~~~~~~
 
-Two 16 by 16 multipliers, one register pair for their products and one adder
-with rounding and saturation serve both rotations. A third multiplier, 16 by
-10 bits, forms ``v`` from the delay line. Both rotation multipliers take the
-NCO's Booth digits as multiplier.
+Two 16 by 16 multipliers and one adder with rounding and saturation serve
+both rotations. Both take the NCO's Booth digits as multiplier, and the
+second product is negated, where the rotation needs ``+s``, by inverting
+every negate digit. The rows of both products, with the offsets of their
+inverted sign bits and the rounding constant, are reduced to three words,
+which are registered as the product register (102 flops). The adder takes
+one more 3:2 level, a 34-bit add and the saturation. A third multiplier,
+16 by 10 bits, forms ``v`` from the delay line.
 
 ========== ===== ================================================================
 edge       beat  registers loaded for loop sample ``T``
@@ -475,8 +504,11 @@ edge       beat  registers loaded for loop sample ``T``
 The corrected feedback adds ``v`` from own hold 2, the shifted residual and
 the rounding in the cycle of the decimator output register. Its inputs are
 clk_half registers (one clk_half cycle) and the ``N`` and hold registers (one
-clk_dsp cycle for a carry-save stage, a 17-bit adder and the saturation). The
-loop latency stays 33 clk_dsp cycles. The low-pass register ``P`` loads on
+clk_dsp cycle). From ``N`` the RTL has a 17-bit subtraction, the rounding
+add of the share, an 18-bit add and the saturation in that cycle. It has not
+been timed, because the layout has not been rebuilt, and a carry-save form
+of the three adds is the fallback. The loop latency stays 33 clk_dsp cycles
+on both clk_half phases (test=workload). The low-pass register ``P`` loads on
 the same edge, and ``fb`` takes ``F`` from its old value, so the filter adds
 no adder to that cycle.
 
@@ -486,13 +518,13 @@ is at least 4. The smallest plant delay gives ``L0 = 8``.
 Delay line
 ~~~~~~~~~~
 
-The line holds 32 words of ``u`` (16 bits I and 16 bits Q) in flops behind a
-clock-gate wrapper enabled once per clk_qtr cycle, with a 32-to-1 read
-multiplexer at ``L``. 32 words cover a plant delay of up to 95 clk_dsp
-cycles, and a larger ``L`` reads the last word. An SRAM was rejected,
-because the capture SRAMs are overwritten by every capture and a third SRAM
-per carrier would change the macro count. The full 64 words, as ``L0`` allows, would cost about
-6,000 cells per carrier.
+The line is a shift register of 28 words of ``u`` (16 bits I and 16 bits Q)
+on clk_qtr behind the loop filter's output register, which serves as word
+0. A 29-to-1 multiplexer reads word ``L - 4``, so ``L`` runs from 4 to 32.
+A smaller ``L`` reads word 0 and a larger one word 28. ``L = 32`` covers a
+plant delay of up to 95 clk_dsp cycles. An SRAM was rejected, because the
+capture SRAMs are overwritten by every capture and a third SRAM per carrier
+would change the macro count.
 
 Ports and cost
 ~~~~~~~~~~~~~~
@@ -512,16 +544,23 @@ host writes the share, and all three read back through the top's copy. The
 top forms one four-input sum instead of four three-input sums, so every
 carrier gets the same ``cancel_in``.
 
-We estimate the cost per carrier at about 5,550 cells: the two rotation
-multipliers and their registers (about 1,600), the delay line (1,024 flops
-and its multiplexer, about 3,200), the ``K`` multiplier (about 300), the
-holds and the three-input sum (about 200), and the low-pass (50 flops and
-two 25-bit adders, about 250). The top gains about 650 cells for the sum,
-``cancel_en`` and the divider for ``K``. The carrier port count
-rises from 206 to 239, which exceeds the 330 um span at 1.44 um (chapter
-Floorplan). The cancellation and register groups go at two tracks (0.96 um),
-which gives 174 x 1.44 + 64 x 0.96 = 312.0 um. Pin access at that pitch has
-not been checked.
+The carrier's synthesis (``make carrier-synth``) gives the cancellation
+9,679 cells, 1,338 of them flops: the delay line (896 flops and its
+multiplexer), the rotation pair with its operand selection and product
+register, the ``K`` multiplier, the holds, the port registers, the low-pass
+and the corrected feedback of both rails. The carrier grows from 27,330 to
+37,139 cells in the synthesis report (27,328 to 37,137 by sign-off's size
+check), inside the bar of 51,000. The earlier estimate of 5,550 was low
+mainly on the multiplexers and the operand selection. The decimator loses
+its output register to the corrected feedback (2,217 to 1,710 cells). The
+top gains the sum (cll_cancel_sum), ``cancel_en``, the PHASE and CANCEL
+copies and the gain estimate. Its synthesis needs the carrier's views and
+has not been run.
+
+The carrier port count rises from 206 to 239, which exceeds the 330 um span
+at 1.44 um (chapter Floorplan). The cancellation and register groups go at
+two tracks (0.96 um) in the next layout, which the pin script does not do
+yet.
 
 Headroom
 ~~~~~~~~
@@ -841,16 +880,17 @@ search against the plant's known phase and lag (also with a reference whose
 envelope rises over the capture, where the unnormalized magnitude would pick
 ``j = 31``), the kept lag and its angle for narrowband and constant-phase
 references, the validity test on a silent and on an unrelated reference, and
-the closed loop over the plant delays and gains above, and the residual
-split on carriers 25 kHz, 200 kHz and 3.2 MHz apart. It prints one PASS or FAIL line per
+the closed loop over the plant delays and gains above, the residual
+split on carriers 25 kHz, 200 kHz and 3.2 MHz apart, and the gain estimate
+``K`` of every search and residual-split training against the plant's 128
+(3%). It prints one PASS or FAIL line per
 check and exits non-zero on any failure. ``--selftest-bad`` applies
 ``theta`` with the wrong sign, expects a latency of 32 and gives every
 carrier of the residual split a share of 1, so it must end in failure.
 
 ``--study`` runs the earlier schemes' adjacent cases against the same
 bounds and prints MEETS or MISSES for each. It is a record, not a check, and
-always exits zero. The failing adjacent cases stay listed in the sign-off's
-pending list under test=adjacent, where the RTL misses them.
+always exits zero.
 
 The adjacent-carrier cases run the carriers through the plant of the
 workload (delay 31, gain 0.25, rotation 0.7 rad) with each ``PHASE`` at the
@@ -925,12 +965,11 @@ feedback returns the closed neighbours' own errors into their loops.
 Model vectors
 -------------
 
-A carrier of the model is the RTL as built unless a case asks for more: no
-reference delay and no cancellation, so that ``model/gen_cases.py`` writes
-the vectors in ``tests/cases`` that the RTL matches. The adjacent-carrier
-cases build their carriers with the three-sample reference delay and switch
-the cancellation on. The vectors are written again together with the RTL
-that has the cancellation.
+A carrier of the model starts as the RTL after reset, with no reference
+delay and the cancellation off, and a case switches the cancellation on as
+the host does with CANCEL. ``model/gen_cases.py`` writes the vectors in
+``tests/cases`` that the RTL matches, and the open-loop and search vectors
+came out unchanged when the cancellation was built.
 
 ``model/gen_cases.py`` writes the vectors into ``tests/cases``. Every file is
 plain hexadecimal for ``$readmemh``, one word per line.
@@ -956,6 +995,9 @@ model_envelope_ref.hex    512     32    reference capture of a training referenc
                                         linearly from 0.1 to 1 over the capture
 model_envelope_fb.hex     512     32    feedback capture for the same run
 model_envelope_result.hex 2       32    as ``model_search_result.hex``, for the envelope run
+model_cancel_adc.hex      1500    12    ADC words of the cancellation run, one per clk_half edge from a
+                                        clk_qtr edge on
+model_cancel_dac.hex      3200    14    ``dac_data`` of that run from its first non-zero word
 ========================= ======= ===== ==================================================================
 
 The open-loop run loads ``FCW_TX = 0x40000000`` (43.2 MHz), ``GAIN = 384``
@@ -966,6 +1008,20 @@ through 0, 90, 180 and 270 degrees (plus the table's half step). A bench
 aligns on the first non-zero ``dac_data`` word and compares from there. The
 reference samples must arrive in consecutive scheduler frames (no underflow
 between them).
+
+The cancellation run closes carriers 0 and 1 on zero references with
+``FCW_TX = FCW_FB = 0``, so both NCOs hold their phase and the vectors don't
+depend on the LOAD edge. Carrier 0 has ``PHASE = 0x2468``, ``K = 150``,
+``L = 9``, CANCEL 4 (on, low-passed whole residual) and GAIN 256, carrier 1
+``PHASE = 0x9ABC``, ``K = 100``, ``L = 20``, CANCEL 5 (on, 1/2) and GAIN 300,
+both with LOOP 0x21, and the other two carriers are idle with the
+cancellation off. The ADC words are uniform in -400 to 400, the first set
+to 300. The run covers the model, the delay line, both rotations, the sum,
+the low-pass and the share of 1/2. It does not cover the shares of 1/4 and
+none, ``cancel_en`` low or the open-loop residual, which test=adjacent
+exercises only through the loops' amplitudes and the training's phase.
+Bench run test=workload compares every DAC word, and a vector changed by one
+LSB fails it.
 
 The search vectors come from an open-loop run with a pseudo-random training
 reference (magnitude up to 4000 per component), ``GAIN = 1023``,

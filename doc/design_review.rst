@@ -219,23 +219,24 @@ specification and the top's RTL, and the model where the arithmetic changed.
        at a loop gain of several at that offset, both loops reach the limit
        and neither carrier reaches its level.
      - serious
-     - Open. Three schemes were worked through in the model (chapter
-       Carrier spacing). The third, the residual split, is specified
-       bit-exactly (datapath chapter, Neighbour cancellation) and meets the
-       model's bounds from 25 kHz to 3.2 MHz spacing, with and without a
-       compressing PA. Not built in the RTL.
-     - test=adjacent (fails, listed)
+     - Three schemes were worked through in the model (chapter Carrier
+       spacing). The third, the residual split, is built (datapath chapter,
+       Neighbour cancellation) and meets the model's bounds from 25 kHz to
+       3.2 MHz spacing, with and without a compressing PA. Four carriers one
+       channel apart settle within 0.1% of their levels in the bench.
+     - test=adjacent, the model's residual split checks, the cancellation
+       vectors in test=workload
    * - R2
      - The 448-sample window spans a quarter period of a neighbour 25 kHz
        away, so a neighbour that keeps transmitting during a training biases
        the measured phase by tens of degrees, and the loop then closes on a
        wrong angle.
      - serious
-     - Open. Under the residual split the closed neighbours run on their
-       own models while a carrier is in open loop, and the model writes
-       back phases -1 to +22 LSB from the plant's against a bound of 180.
-       Not built in the RTL.
-     - test=adjacent (fails, listed)
+     - Under the residual split the closed neighbours run on their own
+       models while a carrier is in open loop. The model writes back phases
+       -10 to +3 LSB from the plant's against a bound of 180, and the bench
+       1 LSB beside three closed neighbours against 546.
+     - test=adjacent, the model's residual split trainings
    * - R3
      - The lag search took the largest unnormalized magnitude. A reference
        whose envelope rises over the capture puts more feedback energy into
@@ -353,7 +354,8 @@ run record Neighbour cancellation study.
        on close carriers, 0.42% at 3.2 MHz. It is stored in 10 bits
        (value/1024). Under the residual split +10.2% and -10.2% on all
        four give at most 0.3%, so no tracking is needed.
-     - study cases 4 and 7 (K est)
+     - study cases 4 and 7 (K est), the model's gain estimate checks, K in
+       every valid switch of the bench
    * - N4
      - Export gating by MODE fails either way. Exporting only while closed
        leaves a held neighbour's content to the others (-22.0%, -20.6%,
@@ -384,25 +386,29 @@ run record Neighbour cancellation study.
        ``E_ref`` and ``L0 + j*``, so APPLY keeps its two edges. An invalid
        training leaves them as they were. The share is the new CANCEL
        register.
-     - not yet covered. The bench will need a case once it is built.
+     - every valid switch in the bench checks PHASE[31:26] and K within 3%
+       of the plant (127 to 130 of 128 read), test=silent_switch the kept
+       values after an invalid training
    * - N7
      - A flop delay line of 60 words of 32 bits is about 1,920 flops and
        6,000 cells per carrier. An SRAM line costs 600 to 700 cells but
        shares the capture SRAM, which every capture overwrites.
      - serious
-     - A 32-word flop line behind a clock gate (about 3,200 cells), with
-       ``L`` up to 32, covering plant delays to 95 clk_dsp cycles. The
+     - A flop line of 28 words on clk_qtr behind the loop output register,
+       with ``L`` up to 32, covering plant delays to 95 clk_dsp cycles. The
        residual split tolerates a lag 20 samples off, so a longer plant
        delay degrades settling rather than amplitude.
-     - cell count at the carrier's synthesis once built
+     - the carrier's synthesis: 9,679 cells for the whole cancellation,
+       896 flops of them in the line
    * - N8
      - The carrier's ports exceed the north edge span: 238 ports at 1.44 um
        span 341.3 um against 330 um.
      - serious
      - The cancellation and register groups go at two tracks (0.96 um),
-       which places the 239 ports in 312.0 um. Pin access at that pitch is
-       not yet checked.
-     - the floorplan check in CI once the pin file changes
+       which places the 239 ports in 310.1 um. The pin order file has the
+       ports, the pin script does not yet take the pitch, and pin access is
+       not checked.
+     - open until the next carrier layout and the floorplan check in CI
    * - N9
      - The bench accepted a written-back phase 546 LSB off. With the
        transmit export, ±546 LSB on all four gives up to +5.2%.
@@ -424,9 +430,10 @@ run record Neighbour cancellation study.
      - The reference delay of three loop samples served the reference
        export and is not needed when the export comes from the delay line.
      - minor
-     - Kept in the model and the specification until the RTL change, which
-       removes both together.
-     - the model's latency and closed-loop checks
+     - Removed with the RTL change. The model keeps it only for the
+       reference export of ``--study``.
+     - the model's latency and residual split checks, test=workload
+       (latency 33)
    * - N12
      - The headroom was derived for exported references. With exported
        models the sum saturates once ``K`` exceeds 363/1024 with all four
@@ -440,15 +447,15 @@ run record Neighbour cancellation study.
      - minor
      - PHASE and CANCEL read back through the top's copy, and
        ``cancel_en`` follows from the MODE registers that the host reads.
-     - not yet covered
+     - test=regs (PHASE and CANCEL copies)
    * - N14
      - The interface put the cancellation's summer at the centre of the
        top's band, but the plan's floorplan of the top did not include it,
        and its only summer sat at the east end.
      - minor
-     - The top forms one sum of all four exports, placed at the band's
-       centre between u_carrier1 and u_carrier2.
-     - top floorplan once built
+     - The top forms one sum of all four exports (cll_cancel_sum), to be
+       placed at the band's centre between u_carrier1 and u_carrier2.
+     - open until the next top floorplan
 
 Layout findings
 ---------------
@@ -528,4 +535,26 @@ that covers it.
      - test=resets, test=table_reset, and a comparison of the old and new
        reset generator and divider over 3,001 resets (runs/cll_top_late_changes_1.rst);
        the crossing check needs a new build
-
+   * - Findings R1 and R2 stayed open: carriers one channel apart stayed
+       limited and a training beside a closed neighbour wrote back a phase
+       14 to 20 degrees off (test=adjacent failed).
+     - The residual split of the datapath chapter (cll_cancel in each
+       carrier, cll_cancel_sum and cll_gain_estimate at the top), with the
+       ports cancel_out, cancel_in and cancel_en, K and L in PHASE[31:16]
+       and the CANCEL register. The loop filter's reference delay of the
+       earlier scheme is not built.
+     - test=adjacent, the cancellation vectors in test=workload, test=regs,
+       the model's residual split checks; carrier synthesis 27,330 to
+       37,139 cells. Timing, the pin pitch and the outlines need a new
+       layout of both levels
+   * - The specified CANCEL reset value 0 (the low-passed whole residual)
+       with K = 0 gives a carrier that the host closes without K and L its
+       low-passed feedback alone, which changes every loop that does not
+       use the cancellation.
+     - CANCEL[2] switches the cancellation on and resets clear. A carrier
+       with it clear exports zero and takes the whole residual, as in open
+       loop, so with no carrier exporting its feedback is the decimator
+       output as before.
+     - every bench run but test=adjacent runs with CANCEL[2] clear
+       (latency 33 on both phases, the bit-exact feedback path of
+       test=workload)

@@ -330,6 +330,13 @@ are mirrored (MY), so their pins run from the east corner instead.
      - 4
      - 300.48 to 304.80 um
 
+The table is the layout of record, which predates the neighbour
+cancellation. The RTL and the pin file add cancel_out[15:0], cancel_in[15:0]
+and cancel_en after tx_data (33 ports, 239 in all), and at the next carrier
+layout the register and cancellation groups go at two tracks, which ends the
+pins at about x 319.7 um (plan, chapter Floorplan). Until then the views,
+netlists and GDS lack these ports.
+
 The carrier's LEF gives each input pin the gate area that it reaches inside
 the carrier (ANTENNAGATEAREA, summed from the cells' and SRAMs' LEF) and each
 output pin its driver's diffusion area (ANTENNADIFFAREA). The areas are added

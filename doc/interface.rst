@@ -484,9 +484,9 @@ read-back. Reset values are 0.
    * - 2
      - PHASE
      - [15:0] feedback NCO phase offset (the adaptive rotation), applied on
-       write. Not built in this release: [25:16] K, forward gain value/1024, and [31:26] L, model lag
-       in loop samples (4 to 32, larger values act as 32), for the
-       neighbour cancellation
+       write. [25:16] K, forward gain value/1024, and [31:26] L, model lag
+       in loop samples (values below 4 act as 4 and above 32 as 32), for
+       the neighbour cancellation
    * - 3
      - GAIN
      - [9:0] unsigned, value/256 (0 to 3.996)
@@ -509,8 +509,10 @@ read-back. Reset values are 0.
        the same clk_qtr edge
    * - 8
      - CANCEL
-     - not built in this release (see the cancellation interface). [1:0] share of the residual (0: all of it, low-passed, 1: 1/2,
-       2: 1/4, 3: none)
+     - [2] on: the carrier exports its model and takes its share of the
+       residual. While clear (the reset value) it exports zero and takes
+       the whole residual, as in open loop. [1:0] share of the residual
+       (0: all of it, low-passed, 1: 1/2, 2: 1/4, 3: none)
    * - 9 to 15
      - reserved
      - writes ignored, the top's copy reads 0
@@ -578,7 +580,8 @@ access edge of the SWITCH_c write.
      - 32768/SEARCH_LAGS + at most 128 clk_half cycles, to edge A or F
    * - APPLY, valid training
      - edge A: PHASE = {clamp(L0 + j*, 4, 63), K, (φ0 + θ) mod 2^16}
-       with K = ``|acc(j*)| × 256 / (E_ref × GAIN)``, and CHAN_TABLE[ch] ←
+       with K the gain estimate of the best lag (datapath chapter,
+       Neighbour cancellation), and CHAN_TABLE[ch] ←
        {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
        MODE = 2, RESULT_c ← {1, lag kept, j*, θ}, STATUS busy[c] ← 0, STATUS
        failed[c] ← 0, IRQ_STATUS[c] ← 1, state CLOSED
@@ -599,12 +602,11 @@ same clk_qtr edge, so the two NCOs never drift apart. The write-back stores
 absolute values, so a second switch to the same channel starts from the phase
 and lag that the last search found. The gain is written back unchanged.
 
-Carriers closer than 128 channels (3.2 MHz) do not settle with LOOP, GAIN and
-the plant at their nominal values, because each loop sees the other carriers
-in its own feedback. This is an open fault, since any channels may be used
-together. The neighbour cancellation removes a closed carrier from its
-neighbours' feedback, but in the model it does not yet make adjacent carriers
-meet the testbench's bounds (see Carrier spacing in the specification).
+Carriers closer than 128 channels (3.2 MHz) settle only with the neighbour
+cancellation on, because each loop otherwise sees the other carriers in its
+own feedback. The host sets CANCEL on every carrier from its channel plan
+before the switches (see the cancellation interface below). The sequencer
+keeps K and L at LOAD and writes both at edge A of a valid training.
 
 The search finds the lag only from a wideband reference. The modem should
 therefore send a training reference that fills much of the 2.7 MS/s band
@@ -1084,37 +1086,35 @@ lie on the carrier's north edge.
      - clk_dsp
      - low in the RTL
 
-The RTL of this release does not contain the neighbour cancellation. The
-cancellation interface below, the CANCEL register and PHASE[31:16] are
-specified for that change and are not built: the carrier has none of these
-ports, register 8 reads as reserved and PHASE[31:16] is ignored.
-
 cancel_out, cancel_in and cancel_en form the cancellation interface
 (datapath chapter, Neighbour cancellation). cancel_out and cancel_in run on
 clk_dsp, and their beat is the clk_dsp edge number modulo 4 counted from the
 carrier's own clk_qtr edges (beat 0). The top registers, on every clk_dsp
 edge, the saturated sum of the four carriers' cancel_out and drives it on
 every carrier's cancel_in. Every carrier takes its beats from the same
-clk_qtr, so the sum needs no beat of its own. The top keeps this summer at
-the centre of its band, between u_carrier1 and u_carrier2, which keeps each
-leg within about 1.6 mm. The top drives cancel_en from its copies of the
-four MODE registers. There is no new top-level status, because the sum can
-saturate only with K above 363/1024.
+clk_qtr, so the sum needs no beat of its own. The summer (cll_cancel_sum)
+is to sit at the centre of the band, between u_carrier1 and u_carrier2,
+which keeps each leg within about 1.6 mm. The top registers cancel_en on
+clk_qtr from its copies of the four MODE registers. There is no new
+top-level status, because the sum can saturate only with K above 363/1024.
 
 The ports keep to the north edge and form one group after tx_data, in the
-order cancel_out[15:0], cancel_in[15:0], cancel_en, followed by scan_out.
-With them the carrier has 239 ports, which at one port every 1.44 um would
-span 342.7 um against the 330 um of the floorplan. The cancellation group and
-the register group (reg_wr, reg_addr, reg_wdata) therefore go at two tracks
-(0.96 um), which gives 174 × 1.44 + 64 × 0.96 = 312.0 um from 9.6 um. The
-pin file changes with the RTL that adds the ports, and pin access at that
-pitch is checked then.
+order cancel_out[15:0], cancel_in[15:0], cancel_en, followed by scan_out
+(the pin order file). With them the carrier has 239 ports, which at one port
+every 1.44 um span 342.7 um from the first pin to the last against the
+330 um of the floorplan. The cancellation group (33 ports) and the register
+group (reg_wr, reg_addr, reg_wdata, 37 ports) must therefore go at two
+tracks (0.96 um). The pin script still places every pin at three tracks,
+because the layout has not been rebuilt with these ports, and the pitch and
+its pin access are set and checked with that rebuild.
 
 The sequencer writes K and L with PHASE at edge A of a valid training
 (Channel switch). At LOAD it writes PHASE = φ0 with the K and L of the top's
 copy, so they change only with a valid training or a host write. The host
-writes the CANCEL share from its channel plan: 2 for three or four carriers within 4 channels of each other, 1 for two
-and 0 for a carrier with none within 4 channels.
+writes CANCEL from its channel plan, with CANCEL[2] set and the share 2 for
+three or four carriers within 4 channels of each other, 1 for two and 0 for
+a carrier with none within 4 channels. Host writes to a carrier are dropped
+during its switch, so CANCEL is written before the switch.
 
 A carrier register write driven on reg_wr, reg_addr and reg_wdata before
 clk_qtr edge k is registered at edge k and takes effect at edge k + 1. A
@@ -1136,7 +1136,7 @@ the cycle.
    * - event
      - clk_dsp edge
    * - reference word n (n = 0 to 511) is the loop filter's reference (the
-       interpolator output three loop samples earlier) after edge
+       interpolator output) after edge
      - C + 4(n + 1)
    * - feedback word n (n = 0 to 511) is the corrected feedback (datapath
        chapter, Neighbour cancellation) after edge

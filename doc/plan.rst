@@ -96,6 +96,12 @@ Carrier, in data-flow order:
      - 512 reference and 512 feedback samples into the two SRAMs, read port
        for the search
      - 1,200
+   * - cll_cancel
+     - clk_dsp, clk_qtr
+     - neighbour cancellation: delay line of the loop output, model
+       ``K * u(n - L)``, two rotation multipliers shared over the four
+       clk_dsp beats, residual share and low-pass, corrected feedback
+     - 9,700 (added with the cancellation, from its synthesis)
 
 Top:
 
@@ -515,15 +521,15 @@ down-converter's mixing image also reaches the loop (datapath chapter,
 Decimator).
 
 The requirements allow any four 25 kHz channels, adjacent ones included, so
-this is an open fault of the design and not a rule for its users. The table
-above was measured on the RTL without any cancellation, and it stays true
-until the cancellation below is built. With carriers one channel apart, test=adjacent
-measures feedback amplitudes of 117 and 143 against 300 and 250 expected,
-with both loops in the limit, and a carrier trained beside a closed
-neighbour one channel up writes back a phase about 14 to 20 degrees from the
-plant's. Both are listed misses of the testbench. Until the fault is closed,
-the workload run keeps its carriers 128 channels (3.2 MHz) apart, and four
-carriers then span at least 9.6 MHz.
+this was a fault of the design and not a rule for its users. The table above
+was measured on the RTL without any cancellation, which is still its state
+while CANCEL[2] is clear. In that state test=adjacent measured feedback
+amplitudes of 117 and 143 against 300 and 250 expected for two carriers one
+channel apart, with both loops in the limit, and a carrier trained beside a
+closed neighbour one channel up wrote back a phase about 14 to 20 degrees
+from the plant's. With the residual split below the run passes. The
+workload run keeps its carriers 128 channels (3.2 MHz) apart with the
+cancellation off.
 
 A channel filter in the feedback path cannot serve, because a filter narrow
 enough to reject a carrier 25 kHz away adds far more than the 7 clk_dsp cycles
@@ -626,14 +632,31 @@ with loops in the limit. The residual split meets the bounds there, from 2
 to 32 channels apart, with the linear plant, at Asat 9000 and at Asat 6000
 (worst -2.1% at 200 kHz under compression).
 
-The residual split is the design to build, and the datapath chapter gives
-it bit-exactly. ``make model`` checks it on channels 0 to 3 with and without
-the PA, on channels 0, 8, 16 and 24 and at 3.2 MHz with the PA, and in
-trainings alone and beside one and three closed neighbours against a bound
-of 180 LSB. Its self-test with a share of 1 on every carrier fails the PA
-case. It is not built in the RTL, so test=adjacent still fails. The
-building change must also move the carrier's ports to the pitch of the
-datapath chapter (Ports and cost) and bring the model's vectors up to date.
+The residual split is built, and the datapath chapter gives it bit-exactly.
+``make model`` checks it on channels 0 to 3 with and without the PA, on
+channels 0, 8, 16 and 24 and at 3.2 MHz with the PA, and in trainings alone
+and beside one and three closed neighbours against a bound of 180 LSB. Its
+self-test with a share of 1 on every carrier fails the PA case. The RTL
+matches the model word for word in the cancellation vectors (test=workload),
+and test=adjacent runs it with the linear plant of the bench:
+
+============================================= ============================= ==============================
+case (test=adjacent)                          measured                      bound
+============================================= ============================= ==============================
+channels 240 to 243, feedback amplitude       299.9, 249.9, 349.9, 199.9    300, 250, 350, 200 within 3%
+same, DAC amplitude                           1199.5, 999.6, 1399.4, 799.4  1200, 1000, 1400, 800 within 5%
+same, drift between two windows               0.0 on all four               1% of the feedback amplitude
+same, limit, freeze and clip                  none                          none
+carrier 1 retrains beside 0, 2 and 3 closed   phase 1 LSB off, lag 16,      546 LSB, lag within 1, K 3%
+                                              K 128
+closed carriers during that training          no limit or freeze            none
+============================================= ============================= ==============================
+
+The references are constant phasors of 2,400, 2,000, 2,800 and 1,600 at 20,
+130, 240 and 350 degrees, every carrier has CANCEL 6 (on, 1/4), K 128 and L
+16 from the host, and the training runs on a pseudo-random reference while
+the neighbours carry 25 kHz channel signals. The bench has no PA model, so
+the compression cases of the table above rest on the model alone.
 
 Note that the study drives the carriers with constant references at their
 channel centres and measures the carrier tones. It does not measure the
@@ -675,9 +698,15 @@ and is 416.64 + 10 = 426.6 um wide, which leaves 333.7 um of rows east of it
 and about 765 um of full-width rows above it.
 
 The ports lie on the north edge within 330 um of the west corner (in R0), on
-Metal2 and Metal4 alternately. There are 206 of them. At one pin every three
-tracks (1.44 um) they span 205 × 1.44 = 295.2 um, from 9.6 um to 304.8 um,
-and pins on one layer stand 2.88 um apart. The pin order is kept in one file,
+Metal2 and Metal4 alternately. There are 239 of them with the neighbour
+cancellation. At one pin every three tracks (1.44 um) they would span
+238 × 1.44 = 342.7 um, from 9.6 um to 352.3 um, which is too long. The
+register group (37 ports) and the cancellation group (33 ports) therefore go
+at two tracks (0.96 um), which gives 170 × 1.44 + 68 × 0.96 = 310.1 um,
+from 9.6 um to 319.7 um, with pins on one layer 1.92 um apart inside those
+groups. The layout of record still has the 206 ports at three tracks, and
+the pin script takes the new pitch with the next carrier layout, where its
+pin access is checked. The pin order is kept in one file,
 flow/cll_carrier.pins, which the carrier's pin script reads and the top uses
 for its routing plan.
 

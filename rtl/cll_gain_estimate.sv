@@ -3,8 +3,8 @@ module cll_gain_estimate (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [31:0] magnitude,       // CORDIC magnitude of the best lag
-  input  logic [27:0] scaled_ref,      // G, the reference energy >> 12
+  input  logic [31:0] magnitude,       // CORDIC magnitude of the best lag, held until the next search
+  input  logic [27:0] scaled_ref,      // G, the reference energy >> 12, held likewise
   input  logic [9:0]  gain,            // GAIN during the training
   output logic        ready,
   output logic [9:0]  estimate         // K, value/1024
@@ -23,9 +23,6 @@ module cll_gain_estimate (
 
   estimate_state_t state;
   logic [3:0]      step;
-  logic [31:0]     magnitude_held;
-  logic [27:0]     scaled_held;
-  logic [9:0]      gain_held;
   logic [49:0]     remainder;
   logic [47:0]     divisor;
   logic [10:0]     quotient;
@@ -40,9 +37,6 @@ module cll_gain_estimate (
     if (!rst_n) begin
       state <= G_IDLE;
       step <= '0;
-      magnitude_held <= '0;
-      scaled_held <= '0;
-      gain_held <= '0;
       remainder <= '0;
       divisor <= '0;
       quotient <= '0;
@@ -50,9 +44,6 @@ module cll_gain_estimate (
     end else if (start) begin
       state <= G_MULTIPLY;
       step <= 4'd15;
-      magnitude_held <= magnitude;
-      scaled_held <= scaled_ref;
-      gain_held <= gain;
       remainder <= '0;
       divisor <= '0;
       quotient <= '0;
@@ -60,9 +51,9 @@ module cll_gain_estimate (
     end else begin
       case (state)
         G_MULTIPLY: begin
-          remainder <= {remainder[48:0], 1'b0} + (INVERSE_GAIN[step] ? {18'd0, magnitude_held} : 50'd0);
+          remainder <= {remainder[48:0], 1'b0} + (INVERSE_GAIN[step] ? {18'd0, magnitude} : 50'd0);
           if (step < 4'd10) begin
-            divisor <= {divisor[46:0], 1'b0} + (gain_held[step] ? {20'd0, scaled_held} : 48'd0);
+            divisor <= {divisor[46:0], 1'b0} + (gain[step] ? {20'd0, scaled_ref} : 48'd0);
           end
           step <= step - 4'd1;
           if (step == '0) begin
