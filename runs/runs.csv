@@ -40,3 +40,4 @@ cll_top_signoff_2,routed (flow's extraction),-0.083,-0.083,0.000,0,0,629183
 cll_top_signoff_2,ECO round 0 before repair (sign-off's extraction and corners),-0.730,-2.668,0.000,0,0,629183
 cll_top_signoff_2,ECO round 2 and final (sign-off's extraction and corners),-0.542,-0.926,0.000,0,0,634500
 cll_top_signoff_2,sign-off (signoff run --record at b809006),-0.542,-0.926,0.058,0,7524,634500
+cll_carrier_cancel_1,synthesized (make carrier-synth at 0f62fb1),not timed,not timed,not timed,not placed,not placed,637166

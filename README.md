@@ -8,20 +8,23 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have been through the full `signoff run`. Figures come from the build of commit b809006 unless a row says otherwise (runs/cll_top_signoff_2.rst, runs/signoff.csv):
+The design is not signed off. Both levels are routed to GDS and have been through the full `signoff run`. The layout figures come from the build of commit b809006, which predates the neighbour cancellation, unless a row says otherwise (runs/cll_top_signoff_2.rst, runs/signoff.csv). The bench, model and carrier synthesis figures come from the RTL of commit 0f62fb1, which has the cancellation (runs/cll_carrier_cancel_1.rst):
 
-- cll_carrier: SIGNOFF OPEN, 25 checks passing, open only on bench, coverage, mutants and gatesim, all on test=adjacent (`signoff run signoff/cll_carrier.toml --record`).
+- RTL of 0f62fb1: every bench run passes on both levels, test=adjacent included (`signoff run signoff/cll_top.toml --only lock,design,bench` and the same on signoff/cll_carrier.toml). The layout of both levels has not been rebuilt with the cancellation.
+- cll_carrier at b809006: SIGNOFF OPEN, 25 checks passing, open only on bench, coverage, mutants and gatesim, all on test=adjacent (`signoff run signoff/cll_carrier.toml --record`).
 - cll_top: SIGNOFF FAIL (`signoff run signoff/cll_top.toml --record`). It failed on slack (setup -0.542 ns at two carrier-pair sums), electrical (7 pins up to 316.8 fF), crossings (three reset synchronizers' first stages feed a lockup latch or scan_out), drc (NW.b, metal1_pin_Offgrid and pSD.b, first seen on this rebuild and not yet diagnosed), goals (die area over the locked goal), lvs and levels. lvs and levels failed because the carrier's own sign-off ran at the same time and had emptied its report; run alone afterwards, lvs passes and levels is OPEN. Those failures are now on signoff/pending with their figures and causes.
 - The own checks on this build: scan shift PASS through all chains of both levels, four-state PASS, utilization PASS, IR between the top's straps PASS; flat timing fails in func slow only (setup -0.383 ns, the same two pair sums), and clock skew fails only on u_carrier0's pin window at the slow corner (0.170 ns against 0.15).
 
-RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes have been made since, each with its reason (Design review, Late changes; runs/cll_top_late_changes_1.rst): the search keeps the stored lag when its peak is not distinct (test=envelope_lag, which now passes), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1, now gone), and the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other, now a reset entry). The neighbour cancellation for test=adjacent is specified and modelled but not built (below).
+RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes have been made since, each with its reason (Design review, Late changes; runs/cll_top_late_changes_1.rst): the search keeps the stored lag when its peak is not distinct (test=envelope_lag, which now passes), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1, now gone), and the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other, now a reset entry). Since then the neighbour cancellation has been built for test=adjacent (Design review, Late changes).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase | bench run test=workload in both sign-off runs |
-| search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1) | bench run test=workload |
+| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase (also at 0f62fb1) | bench run test=workload in both sign-off runs |
+| search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1, also at 0f62fb1 with the gain estimate) | bench run test=workload |
+| four carriers one channel apart, closed | feedback within 3%, DAC within 5%, 1% drift, no limit | 299.9, 249.9, 349.9, 199.9 of 300, 250, 350, 200; DAC within 0.1%; drift 0.0; no limit (0f62fb1) | bench run test=adjacent |
+| training beside three closed carriers one channel apart | 546 LSB | 1 LSB, lag 16, K 128/1024 (0f62fb1) | bench run test=adjacent |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | bench run test=workload |
-| carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 27,328 with ties and buffers | carrier sign-off, size |
+| carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 37,137 with the cancellation at 0f62fb1 (9,679 of them in u_cancel); 27,328 at b809006 | carrier sign-off, size |
 | top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 36,131 in the synthesized netlist (the search about 2,400 more than before the late changes) | top sign-off, size |
 | carrier outline | about 1.6:1, goal 956,000 um2 | 771.36 x 1232.28 um (1.60:1), 950,532 um2 | carrier sign-off, placement, goals |
 | top outline | about 2:1, goal 5,019,000 um2 | not met: 3155.52 x 1614.06 um (1.96:1), 5,093,222 um2, band 366.66 um, 20.16 um channels | top sign-off, goals (signoff/pending) |
@@ -41,22 +44,24 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes
 | static IR drop | 1.5% per level, 3% with both | carrier 0.12%, top 0.317%; along the carriers' TopMetal1 pins between the top's straps 0.003%, 0.442% in all | sign-off, ir; make ir-straps |
 | power at the workload | | carrier 31.9 mW; top 41.8 mW by sign-off's power check (the carriers counted as their Liberty states) | sign-off, power |
 | scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499, top 3,034/3,034/3,034/3,021 flops including the carriers' and 12 lockup latches: PASS | make scan-sim |
-| coverage, lines and branches | 90% | not measured by sign-off while test=adjacent fails; 99.84% / 99.15% (top) on a copy of b5933f5 without that run | see signoff/pending |
-| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | not measured by sign-off while test=adjacent fails; 27 of 30 and 18 of 20 on the same copy | see signoff/pending |
+| coverage, lines and branches | 90% | top 99.49% / 98.78%, carrier 99.64% / 99.58% at 0f62fb1; the saturations of the rotation result and of the exports sum are not reached | `signoff run --only coverage` on each level |
+| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | not measured since the cancellation was built; 27 of 30 and 18 of 20 on a copy of b5933f5 without test=adjacent | see signoff/pending |
 
 ## Closed and open
 
 Closed:
 
-- Specification, bit-exact model (`make model`; its carriers are the RTL as built unless a case switches the cancellation on), design review table with the findings of the neighbour-cancellation review (N1 to N14), full RTL of both levels.
-- Testbench: 12 runs, 11 passing; the listed miss is test=adjacent. Timing probes and the divider's reset pattern run outside the sign-off bench (`make probes`).
+- Specification, bit-exact model (`make model`; its carriers start with the cancellation off, as the RTL after reset), design review table with the findings of the neighbour-cancellation review (N1 to N14), full RTL of both levels with the neighbour cancellation (residual split, gain estimate, CANCEL and PHASE[31:16]).
+- Testbench: 12 runs, all passing on the RTL of 0f62fb1, test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation path matches the model word for word in test=workload. Timing probes and the divider's reset pattern run outside the sign-off bench (`make probes`).
 - Carrier: every stage to GDS and views; the LEF now gives each pin its antenna gate or diffusion area. Full sign-off OPEN only on test=adjacent.
 - Top, rebuilt with the late changes: SDC bounds with hold cut on the scan links between asynchronous clocks (constrained and exceptions pass), a VDD and VSS TopMetal1 pair in every channel from the grid stage (grid passes), clock tree 3 with matched trees to the carriers' pins, a shift branch, lockup latches, split clock nets and leaf repeaters, whose stage fails on a missed pin window, crossing skew, insertion, clock slew or shift port skew (runs/cll_top_cts_3.rst), and the ECO in rounds on sign-off's extraction, one mode and corner a session, which agrees with sign-off to the picosecond (runs/cll_top_eco_1.rst). Hold in both modes, slew, fanout and the clock checks now pass.
 - Hand-off views (`make views`) and the integration notes.
 
 Open (signoff/pending gives each with its figure):
 
-- test=adjacent: the RTL has no neighbour cancellation. Three schemes were worked through in the model (plan, chapter Carrier spacing). The reference export couples the loops; the transmit export passes the linear testbench but fails under a compressing PA, a K error or a wrong lag (review N1 to N14); the residual split meets every case in the model from 25 kHz to 3.2 MHz spacing with a Rapp PA (worst -2.1%), and is specified bit-exactly as the change to build (datapath chapter, Neighbour cancellation; runs/cancel_study.rst). Its in-band error on modulated carriers under the PA was not measured. Until it is built, coverage, mutants and gatesim are not measured by sign-off.
+- The layout of both levels predates the neighbour cancellation. The carrier needs 239 pins with the register and cancellation groups at two tracks (the pin script still places three), its synthesized area grows from 489,446 to 637,166 um² (so the locked outline goal of 956,000 um² can't hold at 54%), the cancellation's paths (corrected feedback from the back rotation in one clk_dsp cycle, the cancel_out to cll_cancel_sum to cancel_in legs) have not been timed, and the top's synthesis, which needs the carrier's views, has not been run. gatesim and mutants are not measured until then.
+- The cancellation's in-band error on modulated carriers under the PA was not measured, the bench has no PA model, and K is held to the plant's gain (3%) in the bench but not compared word for word with the model.
+- The bench's twelve runs take 41 s together against the 40 s that sign-off asks (a note, not a failure); they took about 37.5 s before the cancellation.
 - Top setup -0.542 ns at the carrier-pair sums: the adder is spread over about 1.5 mm of the band. The fix is the summer's placement or a register on each carrier's tx_data at the top (one more clk_dsp cycle of loop latency, 34 of 40); neither was run.
 - Top capacitance at 7 pins (up to 316.8 fF).
 - Top crossings: the tree stage's lockup latches load two synchronizers' first stages, and chain 0 ends on the new DSP synchronizer's first stage, whose escaped register name the stitch's pattern misses. Both scripts are fixed at the next rebuild from the place stage.
