@@ -421,9 +421,11 @@ cycles and divides in 12 more, one quotient bit a cycle. It runs beside the
 validity and peak tests (about 60 cycles), so the sequencer finds it ready
 when the search ends and the retraining time is unchanged (32,871 clk_half
 cycles in test=workload). The sequencer still waits for it, so a late
-estimate would delay edge A and never be lost. In test=switch, test=adjacent
-and test=workload every valid training wrote 127 to 130 against the plant's
-128. An invalid training leaves ``K`` and ``L`` as they were. The residual split
+estimate would delay edge A and never be lost. The 16 valid trainings of
+test=switch, test=switch_cancel, test=silent_switch, test=adjacent and
+test=workload wrote 127 to 130 against the plant's 128.
+
+An invalid training leaves ``K`` and ``L`` as they were. The residual split
 tolerates ``K`` 10% off, ``L`` 10 samples off and ``PHASE`` 546 LSB off
 (chapter Carrier spacing), so a stale value from the last channel is not a
 hazard.
@@ -974,31 +976,33 @@ came out unchanged when the cancellation was built.
 ``model/gen_cases.py`` writes the vectors into ``tests/cases``. Every file is
 plain hexadecimal for ``$readmemh``, one word per line.
 
-========================= ======= ===== ==================================================================
-file                      words   width contents
-========================= ======= ===== ==================================================================
-model_ref_in.hex          40      32    reference samples ``{I, Q}`` at 2.7 MS/s: eight full-scale
-                                        corners and steps, then a 20 kHz tone of magnitude 10,362
-model_ref_interp.hex      688     32    reference interpolator output ``{I, Q}`` from phase 0 of the first
-                                        sample, one word per clk_qtr edge, preceded in hardware by zeros
-model_tx_open.hex         2775    16    ``tx_data`` in open loop, one word per clk_dsp edge, starting with
-                                        the first word that the first reference sample reaches
-model_dac_open.hex        2775    14    ``dac_data`` for the same run with the other three carriers idle,
-                                        starting two edges after the first ``tx_data`` word
-model_search_ref.hex      512     32    reference capture SRAM contents, address 0 to 511
-model_search_fb.hex       512     32    feedback capture SRAM contents for the same run
-model_search_lags.hex     64      96    ``{S(j)[63:0], F(j)[31:0]}`` for lags -32 to 31
-model_search_result.hex   2       32    result in the RESULT register layout (``[15:0]`` theta,
-                                        ``[21:16]`` ``j*``, ``[30]`` lag kept, ``[31]`` valid training
-                                        at the default energy_min), then ``G``
-model_envelope_ref.hex    512     32    reference capture of a training reference whose envelope rises
-                                        linearly from 0.1 to 1 over the capture
-model_envelope_fb.hex     512     32    feedback capture for the same run
-model_envelope_result.hex 2       32    as ``model_search_result.hex``, for the envelope run
-model_cancel_adc.hex      1500    12    ADC words of the cancellation run, one per clk_half edge from a
-                                        clk_qtr edge on
-model_cancel_dac.hex      3200    14    ``dac_data`` of that run from its first non-zero word
-========================= ======= ===== ==================================================================
+============================ ======= ===== ==================================================================
+file                         words   width contents
+============================ ======= ===== ==================================================================
+model_ref_in.hex             40      32    reference samples ``{I, Q}`` at 2.7 MS/s: eight full-scale
+                                           corners and steps, then a 20 kHz tone of magnitude 10,362
+model_ref_interp.hex         688     32    reference interpolator output ``{I, Q}`` from phase 0 of the first
+                                           sample, one word per clk_qtr edge, preceded in hardware by zeros
+model_tx_open.hex            2775    16    ``tx_data`` in open loop, one word per clk_dsp edge, starting with
+                                           the first word that the first reference sample reaches
+model_dac_open.hex           2775    14    ``dac_data`` for the same run with the other three carriers idle,
+                                           starting two edges after the first ``tx_data`` word
+model_search_ref.hex         512     32    reference capture SRAM contents, address 0 to 511
+model_search_fb.hex          512     32    feedback capture SRAM contents for the same run
+model_search_lags.hex        64      96    ``{S(j)[63:0], F(j)[31:0]}`` for lags -32 to 31
+model_search_result.hex      2       32    result in the RESULT register layout (``[15:0]`` theta,
+                                           ``[21:16]`` ``j*``, ``[30]`` lag kept, ``[31]`` valid training
+                                           at the default energy_min), then ``G``
+model_envelope_ref.hex       512     32    reference capture of a training reference whose envelope rises
+                                           linearly from 0.1 to 1 over the capture
+model_envelope_fb.hex        512     32    feedback capture for the same run
+model_envelope_result.hex    2       32    as ``model_search_result.hex``, for the envelope run
+model_cancel_adc.hex         1500    12    ADC words of the first cancellation run, one per clk_half edge from
+                                           a clk_qtr edge on
+model_cancel_dac.hex         3200    14    ``dac_data`` of that run from its first non-zero word
+model_cancel_quarter_adc.hex 1500    12    as ``model_cancel_adc.hex``, for the second cancellation run
+model_cancel_quarter_dac.hex 3200    14    as ``model_cancel_dac.hex``, for the second cancellation run
+============================ ======= ===== ==================================================================
 
 The open-loop run loads ``FCW_TX = 0x40000000`` (43.2 MHz), ``GAIN = 384``
 and ``MODE = 1`` before the first reference sample, with zeros ahead of it.
@@ -1009,19 +1013,33 @@ aligns on the first non-zero ``dac_data`` word and compares from there. The
 reference samples must arrive in consecutive scheduler frames (no underflow
 between them).
 
-The cancellation run closes carriers 0 and 1 on zero references with
+Each cancellation run closes two carriers on zero references with
 ``FCW_TX = FCW_FB = 0``, so both NCOs hold their phase and the vectors don't
-depend on the LOAD edge. Carrier 0 has ``PHASE = 0x2468``, ``K = 150``,
-``L = 9``, CANCEL 4 (on, low-passed whole residual) and GAIN 256, carrier 1
-``PHASE = 0x9ABC``, ``K = 100``, ``L = 20``, CANCEL 5 (on, 1/2) and GAIN 300,
-both with LOOP 0x21, and the other two carriers are idle with the
-cancellation off. The ADC words are uniform in -400 to 400, the first set
-to 300. The run covers the model, the delay line, both rotations, the sum,
-the low-pass and the share of 1/2. It does not cover the shares of 1/4 and
-none, ``cancel_en`` low or the open-loop residual, which test=adjacent
-exercises only through the loops' amplitudes and the training's phase.
-Bench run test=workload compares every DAC word, and a vector changed by one
-LSB fails it.
+depend on the LOAD edge. Both carriers have LOOP 0x21, the other two are
+idle with the cancellation off, and the ADC words are uniform in -400 to
+400 with the first set to 300 (seeds 29 and 30):
+
+======= ======= ========== ===== ==== ===================== ====
+run     carrier PHASE      K     L    CANCEL                GAIN
+======= ======= ========== ===== ==== ===================== ====
+first   0       0x2468     150   9    4, low-passed whole   256
+first   1       0x9ABC     100   20   5, 1/2                300
+second  2       0x1357     100   40   6, 1/4                256
+second  3       0xE0F1     120   2    4, low-passed whole   200
+======= ======= ========== ===== ==== ===================== ====
+
+The model runs each pair as its carriers 0 and 1, which gives the same DAC
+words because the summer adds all four. The runs cover the model, the
+delay line with both clamps of ``L``, both rotations, the sum, the low-pass
+and the shares of 1/2 and 1/4 on all four carriers. Because the NCOs hold
+their phase, each rotation multiplier sees only the Booth digits of one
+cosine and one sine per carrier. Bench run test=workload compares every DAC
+word of both runs, and a vector word changed by one LSB fails it. The same
+run also closes carrier 0 with a share of 1/2 beside carrier 1 in open loop
+and requires its output to stay zero under the random ADC words
+(``cancel_en`` low), then non-zero once carrier 1 is idle. The share of
+none and the open carrier's residual are exercised only by test=adjacent,
+through the loops' amplitudes and the training's phase.
 
 The search vectors come from an open-loop run with a pseudo-random training
 reference (magnitude up to 4000 per component), ``GAIN = 1023``,

@@ -16,8 +16,11 @@ SEARCH_FCW_TX = model.channel_fcw(-1.0125e6)
 SEARCH_PHASE0 = 5000
 SEARCH_LAG0 = 4
 
-# carriers 0 and 1 of the cancellation case: PHASE offset, K, L, CANCEL, GAIN
-CANCEL_CARRIERS = ((0x2468, 150, 9, 4, 256), (0x9ABC, 100, 20, 5, 300))
+# the two carriers of each cancellation case: PHASE offset, K, L, CANCEL, GAIN
+CANCEL_CASES = {
+    "cancel": ((0x2468, 150, 9, 4, 256), (0x9ABC, 100, 20, 5, 300)),
+    "cancel_quarter": ((0x1357, 100, 40, 6, 256), (0xE0F1, 120, 2, 4, 200)),
+}
 CANCEL_START = 400  # clk_dsp edge of the first ADC word, a clk_qtr edge
 CANCEL_ADC_WORDS = 1500
 CANCEL_DAC_WORDS = 3200
@@ -90,15 +93,15 @@ def cancel_share(carrier, code):
         carrier.residual_filter = model.RESIDUAL_FILTER if code & 3 == 0 else None
 
 
-def cancel_case():
+def cancel_case(settings, seed):
     """Two closed carriers with the cancellation on, at zero transmit and feedback frequency, driven by
     random ADC words from a clk_qtr edge on. Returns the ADC words and the DAC words from the first
     non-zero one."""
-    generator = np.random.default_rng(29)
+    generator = np.random.default_rng(seed)
     adc_words = [int(v) for v in generator.integers(-400, 401, CANCEL_ADC_WORDS)]
     adc_words[0] = 300
     carriers = []
-    for phase, gain_k, lag, code, gain in CANCEL_CARRIERS:
+    for phase, gain_k, lag, code, gain in settings:
         carrier = model.Carrier()
         carrier.load(model.LOAD_EDGE, 0, 0)
         carrier.phase_offset = phase
@@ -149,9 +152,10 @@ def main():
     write_words(os.path.join(args.out, "model_envelope_fb.hex"), [model.pack_iq(i, q) for i, q in envelope_fb], 8)
     write_words(os.path.join(args.out, "model_envelope_result.hex"), result_words(envelope), 8)
 
-    cancel_adc, cancel_dac = cancel_case()
-    write_words(os.path.join(args.out, "model_cancel_adc.hex"), cancel_adc, 3)
-    write_words(os.path.join(args.out, "model_cancel_dac.hex"), cancel_dac, 4)
+    for seed, (name, settings) in enumerate(CANCEL_CASES.items(), 29):
+        cancel_adc, cancel_dac = cancel_case(settings, seed)
+        write_words(os.path.join(args.out, f"model_{name}_adc.hex"), cancel_adc, 3)
+        write_words(os.path.join(args.out, f"model_{name}_dac.hex"), cancel_dac, 4)
 
     print(f"reference {len(reference)} samples, interpolated {len(ref_words)}, tx {len(tx_words)}, "
           f"dac {len(dac_words)}")

@@ -710,14 +710,16 @@ module cll_top_tb;
     reg_write(ADDR_CHAN_STEP, CHAN_STEP_RESET);
 
     // CARRIER REGISTER COPIES
+    // The register number also goes into the low bits, so that a copy written from
+    // another address reads back wrong in narrow registers such as CANCEL.
     foreach (patterns[i]) begin
       for (int c = 0; c < 4; c++)
         for (int r = 0; r < 16; r++)
-          carrier_write(c, r, patterns[i] ^ {8'(c), 8'(r), 16'h0});
+          carrier_write(c, r, patterns[i] ^ {8'(c), 8'(r), 12'h0, 4'(r)});
       for (int c = 0; c < 4; c++)
         for (int r = 0; r < 16; r++)
           reg_expect(ADDR_CARRIER + 12'(16 * c + r),
-                     (patterns[i] ^ {8'(c), 8'(r), 16'h0}) & carrier_mask(r),
+                     (patterns[i] ^ {8'(c), 8'(r), 12'h0, 4'(r)}) & carrier_mask(r),
                      $sformatf("carrier %0d register %0d copy", c, r));
     end
     for (int c = 0; c < 4; c++) carrier_idle(c);
@@ -2001,10 +2003,12 @@ module cll_top_tb;
   endtask
 
   // CANCELLATION PATH, BIT-EXACT
-  // Carriers 0 and 1 are closed with the cancellation on, at zero transmit and feedback
+  // Two carriers are closed with the cancellation on, at zero transmit and feedback
   // frequency, so that both NCOs hold their phase and no load edge needs to be found.
   // The model gives the ADC words, which start on a clk_qtr edge, and the DAC words from
-  // the first non-zero one. The settings are those of model/gen_cases.py.
+  // the first non-zero one. The settings are those of model/gen_cases.py: case 0 runs
+  // on carriers 0 and 1 (low-passed whole and 1/2), case 1 on carriers 2 and 3 (1/4 with
+  // L beyond 32, and the low-passed whole with L below 4).
   localparam int CANCEL_ADC_WORDS = 1500;
   localparam int CANCEL_DAC_WORDS = 3200;
 
@@ -2012,32 +2016,23 @@ module cll_top_tb;
   logic [13:0] model_cancel_dac[CANCEL_DAC_WORDS];
   logic [13:0] cancel_dac[CANCEL_DAC_WORDS + 80];
 
-  task automatic cancel_exact();
-    logic [31:0] phase[2] = '{{6'd9, 10'd150, 16'h2468}, {6'd20, 10'd100, 16'h9ABC}};
-    logic [31:0] share[2] = '{32'h4, 32'h5};
-    int          gain[2] = '{256, 300};
-    int          next;
-    int          first;
-    int          mismatches;
-    string       what;
+  function automatic logic [31:0] cancel_setting(input int case_index, input int carrier, input int field);
+    logic [31:0] phase[4] = '{{6'd9, 10'd150, 16'h2468}, {6'd20, 10'd100, 16'h9ABC},
+                              {6'd40, 10'd100, 16'h1357}, {6'd2, 10'd120, 16'hE0F1}};
+    logic [31:0] share[4] = '{32'h4, 32'h5, 32'h6, 32'h4};
+    logic [31:0] gain[4] = '{32'd256, 32'd300, 32'd256, 32'd200};
+    int          k;
+    k = 2 * case_index + carrier;
+    case (field)
+      REG_PHASE: return phase[k];
+      REG_CANCEL: return share[k];
+      default: return gain[k];
+    endcase
+  endfunction
 
-    what = "bit-exact cancellation path, carriers 0 and 1";
-    $readmemh("tests/cases/model_cancel_adc.hex", model_cancel_adc);
-    $readmemh("tests/cases/model_cancel_dac.hex", model_cancel_dac);
-    plant.override = 1'b1;
-    plant.override_value = '0;
-    for (int c = 0; c < 4; c++) carrier_idle(c);
-    for (int c = 0; c < 2; c++) begin
-      carrier_load(c, 32'h0, 32'h0);
-      carrier_write(c, REG_PHASE, phase[c]);
-      carrier_write(c, REG_GAIN, gain[c]);
-      carrier_write(c, REG_LOOP, 32'h21);
-      carrier_write(c, REG_CANCEL, share[c]);
-      carrier_write(c, REG_MODE, MODE_OPEN);
-      carrier_write(c, REG_MODE, MODE_CLOSED);
-    end
-    wait_dsp(400);
-
+  // Drives the ADC words from the next clk_qtr-coincident ADC edge and records dac_data.
+  task automatic drive_cancel_words();
+    int next;
     do @(negedge clk_dsp); while (!(adc_phase && on_clock(dsp_cycle + 1, 4)));
     next = 0;
     for (int k = 0; k < CANCEL_DAC_WORDS + 80; k++) begin
@@ -2049,6 +2044,39 @@ module cll_top_tb;
       end
     end
     plant.override_value = '0;
+  endtask
+
+  task automatic cancel_exact(input int case_index);
+    int    first_carrier;
+    int    first;
+    int    mismatches;
+    string what;
+
+    first_carrier = 2 * case_index;
+    what = $sformatf("bit-exact cancellation path, carriers %0d and %0d", first_carrier, first_carrier + 1);
+    if (case_index == 0) begin
+      $readmemh("tests/cases/model_cancel_adc.hex", model_cancel_adc);
+      $readmemh("tests/cases/model_cancel_dac.hex", model_cancel_dac);
+    end else begin
+      $readmemh("tests/cases/model_cancel_quarter_adc.hex", model_cancel_adc);
+      $readmemh("tests/cases/model_cancel_quarter_dac.hex", model_cancel_dac);
+    end
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int k = 0; k < 2; k++) begin
+      int c;
+      c = first_carrier + k;
+      carrier_load(c, 32'h0, 32'h0);
+      carrier_write(c, REG_PHASE, cancel_setting(case_index, k, REG_PHASE));
+      carrier_write(c, REG_GAIN, cancel_setting(case_index, k, REG_GAIN));
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, cancel_setting(case_index, k, REG_CANCEL));
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+    drive_cancel_words();
 
     first = -1;
     for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
@@ -2067,10 +2095,47 @@ module cll_top_tb;
       judge(mismatches == 0, $sformatf("%s: %0d of %0d DAC words differ from the model, first non-zero word %0d cycles into the record",
                                        what, mismatches, CANCEL_DAC_WORDS, first));
     end
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 4; c++) begin
       carrier_write(c, REG_CANCEL, 32'h0);
       carrier_idle(c);
     end
+    plant.override = 1'b0;
+  endtask
+
+  // While carrier 1 is in open loop, cancel_en is low and closed carrier 0 runs on its own
+  // model alone. On a zero reference its output then stays zero whatever the ADC carries.
+  // Once carrier 1 is idle, the same words must reach the DAC through carrier 0's residual.
+  task automatic cancel_alone();
+    int    moved;
+    string what;
+
+    what = "closed carrier 0 beside carrier 1 in open loop";
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int c = 0; c < 2; c++) carrier_load(c, 32'h0, 32'h0);
+    carrier_write(0, REG_PHASE, cancel_setting(0, 0, REG_PHASE));
+    carrier_write(0, REG_GAIN, 32'd256);
+    carrier_write(0, REG_LOOP, 32'h21);
+    carrier_write(0, REG_CANCEL, 32'h5);
+    carrier_write(0, REG_MODE, MODE_OPEN);
+    carrier_write(0, REG_MODE, MODE_CLOSED);
+    carrier_write(1, REG_GAIN, 32'd256);
+    carrier_write(1, REG_MODE, MODE_OPEN);
+    wait_dsp(400);
+    drive_cancel_words();
+    moved = 0;
+    foreach (cancel_dac[k]) if (cancel_dac[k] != 0) moved++;
+    judge(moved == 0, $sformatf("%s: %0d DAC words non-zero from random ADC words, none expected", what, moved));
+
+    carrier_idle(1);
+    wait_dsp(40);
+    drive_cancel_words();
+    moved = 0;
+    foreach (cancel_dac[k]) if (cancel_dac[k] != 0) moved++;
+    judge(moved > 0, $sformatf("%s, then carrier 1 idle: the ADC words must reach the DAC", what));
+    carrier_write(0, REG_CANCEL, 32'h0);
+    carrier_idle(0);
     plant.override = 1'b0;
   endtask
 
@@ -3141,7 +3206,9 @@ module cll_top_tb;
 
     test_latency(latency);
     for (int c = 0; c < 4; c++) feedback_exact(c);
-    cancel_exact();
+    cancel_exact(0);
+    cancel_exact(1);
+    cancel_alone();
     reg_read(ADDR_CAPABILITY, data);
     lags = int'(data[3:0]);
     figure("search_lags", lags);

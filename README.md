@@ -53,7 +53,7 @@ Closed:
 
 - Specification, bit-exact model (`make model`; its carriers start with the cancellation off, as the RTL after reset), design review table with the findings of the neighbour-cancellation review (N1 to N14), full RTL of both levels with the neighbour cancellation (residual split, gain estimate, CANCEL and PHASE[31:16]).
 - Testbench: 12 runs, all passing on the RTL of 0f62fb1, test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation path matches the model word for word in test=workload. Timing probes and the divider's reset pattern run outside the sign-off bench (`make probes`).
-- Carrier: every stage to GDS and views; the LEF now gives each pin its antenna gate or diffusion area. Full sign-off OPEN only on test=adjacent.
+- Carrier at b809006, without the cancellation: every stage to GDS and views; the LEF gives each pin its antenna gate or diffusion area. Full sign-off OPEN only on test=adjacent.
 - Top, rebuilt with the late changes: SDC bounds with hold cut on the scan links between asynchronous clocks (constrained and exceptions pass), a VDD and VSS TopMetal1 pair in every channel from the grid stage (grid passes), clock tree 3 with matched trees to the carriers' pins, a shift branch, lockup latches, split clock nets and leaf repeaters, whose stage fails on a missed pin window, crossing skew, insertion, clock slew or shift port skew (runs/cll_top_cts_3.rst), and the ECO in rounds on sign-off's extraction, one mode and corner a session, which agrees with sign-off to the picosecond (runs/cll_top_eco_1.rst). Hold in both modes, slew, fanout and the clock checks now pass.
 - Hand-off views (`make views`) and the integration notes.
 
