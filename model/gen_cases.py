@@ -22,6 +22,15 @@ CANCEL_CASES = {
     "cancel_quarter": ((0x1357, 100, 40, 6, 256), (0xE0F1, 120, 2, 4, 200)),
 }
 CANCEL_START = 400  # clk_dsp edge of the first ADC word, a clk_qtr edge
+
+# one carrier with a turning feedback NCO: PHASE offset, K, L, CANCEL, GAIN; the vectors are
+# written for every clk_dsp distance, in steps of a clk_qtr cycle, from the LOAD edge to the
+# first ADC word that the bench can produce
+TURNING_SETTING = (0x5A5A, 140, 4, 6, 256)
+TURNING_FCW_FB = 0x12345679
+TURNING_OFFSETS = range(392, 484, 4)
+TURNING_ADC_WORDS = 1000
+TURNING_DAC_WORDS = 1600
 CANCEL_ADC_WORDS = 1500
 CANCEL_DAC_WORDS = 3200
 
@@ -128,6 +137,36 @@ def cancel_case(settings, seed):
     return [model.to_unsigned(v, 12) for v in adc_words], dac_words
 
 
+def turning_case(offset, adc_words):
+    """One closed carrier with the cancellation on and a turning feedback NCO, the first ADC word
+    offset edges after its LOAD edge. Returns the DAC words from the first non-zero one."""
+    phase, gain_k, lag, code, gain = TURNING_SETTING
+    carrier = model.Carrier()
+    carrier.load(model.LOAD_EDGE, 0, TURNING_FCW_FB)
+    carrier.phase_offset = phase
+    carrier.export_gain = gain_k
+    carrier.export_lag = lag
+    cancel_share(carrier, code)
+    carrier.gain = gain
+    carrier.mode = model.MODE_CLOSED
+    system = model.System([carrier])
+    system.cancel = True
+    start = model.LOAD_EDGE + offset
+
+    def adc(t):
+        index = (t - start) // 2
+        return adc_words[index] if 0 <= index < TURNING_ADC_WORDS else 0
+
+    system.adc_override = adc
+    dac_words = []
+    while len(dac_words) < TURNING_DAC_WORDS:
+        system.edge()
+        if dac_words or system.dac != 0:
+            assert dac_words or system.t > start
+            dac_words.append(model.to_unsigned(system.dac, 14))
+    return dac_words
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser()
@@ -156,6 +195,15 @@ def main():
         cancel_adc, cancel_dac = cancel_case(settings, seed)
         write_words(os.path.join(args.out, f"model_{name}_adc.hex"), cancel_adc, 3)
         write_words(os.path.join(args.out, f"model_{name}_dac.hex"), cancel_dac, 4)
+
+    generator = np.random.default_rng(31)
+    turning_adc = [int(v) for v in generator.integers(-400, 401, TURNING_ADC_WORDS)]
+    turning_adc[0] = 300
+    turning_dac = []
+    for offset in TURNING_OFFSETS:
+        turning_dac += turning_case(offset, turning_adc)
+    write_words(os.path.join(args.out, "model_cancel_turning_adc.hex"), [model.to_unsigned(v, 12) for v in turning_adc], 3)
+    write_words(os.path.join(args.out, "model_cancel_turning_dac.hex"), turning_dac, 4)
 
     print(f"reference {len(reference)} samples, interpolated {len(ref_words)}, tx {len(tx_words)}, "
           f"dac {len(dac_words)}")

@@ -2102,6 +2102,89 @@ module cll_top_tb;
     plant.override = 1'b0;
   endtask
 
+  // A turning feedback NCO brings every Booth digit to the rotations, but its phase then
+  // depends on the LOAD edge, which the ports don't show. The model writes the DAC words
+  // for every distance from the LOAD edge to the first ADC word that the bench can give,
+  // and exactly one must fit, at a distance inside the window of the LOAD write. Each
+  // carrier runs it alone, with L = 4 so that the delay-line read passes every stage.
+  localparam int          TURNING_ADC_WORDS = 1000;
+  localparam int          TURNING_DAC_WORDS = 1600;
+  localparam int          TURNING_FIRST = 392;        // first distance in the vectors, clk_dsp cycles
+  localparam int          TURNING_COUNT = 23;         // distances, one clk_qtr cycle apart
+  localparam logic [31:0] TURNING_FCW_FB = 32'h1234_5679;
+
+  logic [11:0] model_turning_adc[TURNING_ADC_WORDS];
+  logic [13:0] model_turning_dac[TURNING_COUNT * TURNING_DAC_WORDS];
+
+  task automatic cancel_turning(input int carrier);
+    longint load_from;
+    longint load_to;
+    longint start;
+    int     next;
+    int     first;
+    int     fits;
+    int     fit;
+    string  what;
+
+    what = $sformatf("bit-exact cancellation path with a turning NCO, carrier %0d", carrier);
+    $readmemh("tests/cases/model_cancel_turning_adc.hex", model_turning_adc);
+    $readmemh("tests/cases/model_cancel_turning_dac.hex", model_turning_dac);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    carrier_write(carrier, REG_PHASE, {6'd4, 10'd140, 16'h5A5A});
+    carrier_write(carrier, REG_GAIN, 32'd256);
+    carrier_write(carrier, REG_LOOP, 32'h21);
+    carrier_write(carrier, REG_CANCEL, 32'h6);
+    carrier_write(carrier, REG_MODE, MODE_OPEN);
+    carrier_write(carrier, REG_MODE, MODE_CLOSED);
+    carrier_write(carrier, REG_FCW_TX, 32'h0);
+    carrier_write(carrier, REG_FCW_FB, TURNING_FCW_FB);
+    load_from = dsp_cycle;
+    carrier_write(carrier, REG_LOAD, 32'h1);
+    load_to = dsp_cycle;
+    // The first ADC word then lies at least TURNING_FIRST cycles after the latest LOAD edge.
+    wait_dsp(TURNING_FIRST + 7);
+
+    do @(negedge clk_dsp); while (!(adc_phase && on_clock(dsp_cycle + 1, 4)));
+    start = dsp_cycle + 1;
+    next = 0;
+    for (int k = 0; k < TURNING_DAC_WORDS + 80; k++) begin
+      if (k > 0) @(negedge clk_dsp);
+      cancel_dac[k] = dac_data;
+      if (adc_phase) begin
+        plant.override_value = (next < TURNING_ADC_WORDS) ? model_turning_adc[next] : '0;
+        next++;
+      end
+    end
+    plant.override_value = '0;
+
+    first = -1;
+    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
+    fits = 0;
+    fit = -1;
+    for (int j = 0; j < TURNING_COUNT && first >= 0; j++) begin
+      bit same;
+      same = 1;
+      for (int k = 0; k < TURNING_DAC_WORDS && same; k++)
+        if (cancel_dac[first + k] !== model_turning_dac[j * TURNING_DAC_WORDS + k]) same = 0;
+      if (same) begin
+        fits++;
+        fit = TURNING_FIRST + 4 * j;
+      end
+    end
+    if (fits != 1) begin
+      fail($sformatf("%s: %0d of %0d LOAD distances fit the DAC words, exactly one expected", what, fits, TURNING_COUNT));
+    end else begin
+      judge(start - fit >= load_from && start - fit <= load_to + 8 && start - load_from <= TURNING_FIRST + 4 * (TURNING_COUNT - 1),
+            $sformatf("%s: %0d DAC words match the model, LOAD at clk_dsp cycle %0d, the write ran from %0d to %0d",
+                      what, TURNING_DAC_WORDS, start - fit, load_from, load_to));
+    end
+    carrier_write(carrier, REG_CANCEL, 32'h0);
+    carrier_idle(carrier);
+    plant.override = 1'b0;
+  endtask
+
   // While carrier 1 is in open loop, cancel_en is low and closed carrier 0 runs on its own
   // model alone. On a zero reference its output then stays zero whatever the ADC carries.
   // Once carrier 1 is idle, the same words must reach the DAC through carrier 0's residual.
@@ -3208,6 +3291,7 @@ module cll_top_tb;
     for (int c = 0; c < 4; c++) feedback_exact(c);
     cancel_exact(0);
     cancel_exact(1);
+    for (int c = 0; c < 4; c++) cancel_turning(c);
     cancel_alone();
     reg_read(ADDR_CAPABILITY, data);
     lags = int'(data[3:0]);
