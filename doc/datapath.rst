@@ -1002,6 +1002,9 @@ model_cancel_adc.hex         1500    12    ADC words of the first cancellation r
 model_cancel_dac.hex         3200    14    ``dac_data`` of that run from its first non-zero word
 model_cancel_quarter_adc.hex 1500    12    as ``model_cancel_adc.hex``, for the second cancellation run
 model_cancel_quarter_dac.hex 3200    14    as ``model_cancel_dac.hex``, for the second cancellation run
+model_cancel_turning_adc.hex 1000    12    ADC words of the turning-NCO run, as ``model_cancel_adc.hex``
+model_cancel_turning_dac.hex 36800   14    ``dac_data`` of that run from its first non-zero word, 1,600 words
+                                           for each LOAD distance of 392 to 480 clk_dsp cycles in steps of 4
 ============================ ======= ===== ==================================================================
 
 The open-loop run loads ``FCW_TX = 0x40000000`` (43.2 MHz), ``GAIN = 384``
@@ -1033,8 +1036,16 @@ words because the summer adds all four. The runs cover the model, the
 delay line with both clamps of ``L``, both rotations, the sum, the low-pass
 and the shares of 1/2 and 1/4 on all four carriers. Because the NCOs hold
 their phase, each rotation multiplier sees only the Booth digits of one
-cosine and one sine per carrier. Bench run test=workload compares every DAC
-word of both runs, and a vector word changed by one LSB fails it. The same
+cosine and one sine per carrier. A third run therefore turns the feedback
+NCO (``FCW_FB = 0x12345679``, ``FCW_TX = 0``) on one carrier alone, with
+``PHASE = 0x5A5A``, ``K = 140``, ``L = 4`` (so the delay-line read passes
+every stage of its multiplexer), CANCEL 6 and GAIN 256. Its phase then
+depends on the distance from the LOAD edge to the first ADC word, which the
+ports don't show, so the model writes the DAC words for every distance that
+the bench can produce, and exactly one must fit, at a LOAD edge inside the
+window of the LOAD write. The bench runs it on each of the four carriers.
+Bench run test=workload compares every DAC word of the three runs, and a
+vector word changed by one LSB fails it. The same
 run also closes carrier 0 with a share of 1/2 beside carrier 1 in open loop
 and requires its output to stay zero under the random ADC words
 (``cancel_en`` low), then non-zero once carrier 1 is idle. The share of

@@ -1,10 +1,11 @@
 Neighbour cancellation 1: RTL, bench and carrier synthesis
 ==========================================================
 
-RTL of commit 0f62fb1 against the RTL of 6df7249. Both levels were run
-through ``signoff run ... --only lock,design,bench`` and ``--only coverage``,
-and the carrier through ``make carrier-synth`` and ``--only size``. Nothing was
-laid out, so every layout figure of the README still describes 6df7249.
+RTL of commit 0f62fb1 against the RTL of 6df7249, with the bench of
+20cc62b. Both levels were run through ``signoff run ... --only
+lock,design,bench``, ``--only coverage`` and ``--only mutants``, and the
+carrier through ``make carrier-synth`` and ``--only size``. Nothing was laid
+out, so every layout figure of the README still describes 6df7249.
 
 Cause
 -----
@@ -45,9 +46,11 @@ figure                                      6df7249                   0f62fb1
 bench runs passing, top and carrier         11 of 12 (adjacent fails) 12 of 12
 loop latency, both clk_half phases          33 and 33                 33 and 33
 retrain_cycles                              32,871                    32,871
-bench runs' time together (sign-off's note) about 37.5 s              41 s
+bench runs' CPU time together                about 37.5 s              29 to 42 s
 coverage, top, lines / branches             not measured              99.49% / 98.78%
 coverage, carrier, lines / branches         not measured              99.64% / 99.58%
+mutants, top, all modules / control logic   not measured              27 of 30 / 18 of 20
+mutants, carrier, all / control logic       not measured              26 of 30 / 15 of 20
 carrier cells, synthesis report             27,330                    37,139
 carrier cells, sign-off size check          27,328                    37,137
 u_cancel cells (flops)                      none                      9,679 (1,338)
@@ -62,13 +65,44 @@ with the kit's slow library and not the flow's script, gives cll_cancel_sum
 275 cells and cll_gain_estimate 1,280. The top's own synthesis needs the
 carrier's views and was not run.
 
+Mutants
+-------
+
+The first mutant run on the top (bench of 1db045d) caught 24 of 30, below
+the 26 that sign-off asks. Four survivors sat in the new logic::
+
+    survivor 4 (all): rtl/cll_cancel.sv:216: bit 12 of '{17{code[0]}} & {wide[15:0], 1'b0}' stuck at 0, in the logic of u_carrier1.u_cancel.g_level[0].current
+    survivor 23 (all): rtl/cll_cancel_sum.sv:43: '|open_loop' stuck at 0, in the logic of u_cancel_sum.cancel_en
+    survivor 32 (all): rtl/cll_cancel.sv:62: bit 19 of the value after 'read_word = line[k];' stuck at 0, in the logic of u_carrier2.u_cancel.read_word
+    survivor 107 (control): rtl/cll_regs.sv:257: the case match for '4'd8: cancel[c] <= cfg_data[2:0];' inverted
+
+The bit-exact run held the NCO phase and used carriers 0 and 1 only,
+test=adjacent judges amplitudes to 3%, nothing checked ``cancel_en`` apart
+from the training's phase, and the register test wrote the same low bits to
+every carrier register. The bench gained a second run on carriers 2 and 3
+(shares 1/4 and the whole, ``L`` beyond both clamps), a closed carrier
+beside an open one that must ignore the ADC, register patterns that differ
+in their low bits, and the turning-NCO run on every carrier with ``L = 4``.
+The second mutant run (7c9d8dc) caught 25 of 30, with the Booth row and the
+read chain still surviving, and the third (20cc62b) 27 of 30 and 18 of 20.
+Its survivors are the decimator's saturation constant (never reached, as in
+coverage), the divider's clearing term, a clock mux input of u_modem_if, the
+underflow counter's saturation and the capture's feedback-write lag test,
+the last four as before the cancellation.
+
 Checks on bad input
 -------------------
 
 * One word of tests/cases/model_cancel_dac.hex raised by one LSB fails
-  test=workload::
+  test=workload, and the same holds for the second and the turning run::
 
       BENCH FAIL: 139306.0 ns bit-exact cancellation path, carriers 0 and 1: DAC word 1500 is 0x0055, the model gives 0x0056
+      BENCH FAIL: 167157.0 ns bit-exact cancellation path, carriers 2 and 3: DAC word 2000 is 0x3fd8, the model gives 0x3fd9
+      BENCH FAIL: 183757.0 ns bit-exact cancellation path with a turning NCO, carrier 0: 0 of 23 LOAD distances fit the DAC words, exactly one expected
+
+* ``cancel_en`` tied high in cll_cancel_sum fails test=workload::
+
+      BENCH FAIL: 194106.0 ns closed carrier 0 beside carrier 1 in open loop: 3229 DAC words non-zero from random ADC words, none expected
 
 * The gain estimate's constant set to 36000 instead of 39797 fails the K
   check in test=adjacent, test=switch_cancel and test=silent_switch::
@@ -82,8 +116,13 @@ Not run or not met
   outline (its cell area grew by 30%), the timing of the corrected feedback
   from the back rotation and of the cancel_out to cancel_in legs, the top's
   synthesis, gatesim and the views.
-* Mutants were started on the top after this record's figures; their
-  result is in signoff/pending.
+* The carrier's mutant run (bench of 20cc62b) caught 26 of 30 and 15 of
+  20. One survivor lies in the new logic: sum_q's enable stuck at 1, which
+  no output shows because cancel_out holds its Q word on beats 2 and 3, so
+  the sum register repeats it. The others are missing resets of
+  clear_high, the decimator's line, feedback_frequency and write_port, a
+  bit of the reference interpolator's tree, the loop filter's preload
+  condition and the half_toggle inversion, none in the cancellation.
 * The saturations of the rotation result and of the exports sum are never
   reached (the only uncovered branches of the new units).
 * ``K`` is compared with the plant's gain, not word for word with the
@@ -91,4 +130,6 @@ Not run or not met
 * The bench has no PA model, so the compression cases rest on the model
   alone, and the in-band error of modulated carriers under the PA was not
   measured.
-* The runs take 41 s together against the 40 s that sign-off asks.
+* The twelve runs took 29 to 42 s together in six top-level bench runs of
+  this work, and sign-off noted twice that they exceeded 40 s. The spread
+  follows the machine's load, so the margin to 40 s is not established.

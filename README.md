@@ -8,9 +8,9 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have been through the full `signoff run`. The layout figures come from the build of commit b809006, which predates the neighbour cancellation, unless a row says otherwise (runs/cll_top_signoff_2.rst, runs/signoff.csv). The bench, model and carrier synthesis figures come from the RTL of commit 0f62fb1, which has the cancellation (runs/cll_carrier_cancel_1.rst):
+The design is not signed off. Both levels are routed to GDS and have been through the full `signoff run`. The layout figures come from the build of commit b809006, which predates the neighbour cancellation, unless a row says otherwise (runs/cll_top_signoff_2.rst, runs/signoff.csv). The bench, model, coverage, mutant and carrier synthesis figures come from the RTL of commit 0f62fb1, which has the cancellation, and the bench of commit 20cc62b (runs/cll_carrier_cancel_1.rst):
 
-- RTL of 0f62fb1: every bench run passes on both levels, test=adjacent included (`signoff run signoff/cll_top.toml --only lock,design,bench` and the same on signoff/cll_carrier.toml). The layout of both levels has not been rebuilt with the cancellation.
+- RTL of 0f62fb1: every bench run passes on both levels, test=adjacent included (`signoff run signoff/cll_top.toml --only lock,design,bench` and the same on signoff/cll_carrier.toml); coverage and mutants pass on both levels. The layout of both levels has not been rebuilt with the cancellation.
 - cll_carrier at b809006: SIGNOFF OPEN, 25 checks passing, open only on bench, coverage, mutants and gatesim, all on test=adjacent (`signoff run signoff/cll_carrier.toml --record`).
 - cll_top: SIGNOFF FAIL (`signoff run signoff/cll_top.toml --record`). It failed on slack (setup -0.542 ns at two carrier-pair sums), electrical (7 pins up to 316.8 fF), crossings (three reset synchronizers' first stages feed a lockup latch or scan_out), drc (NW.b, metal1_pin_Offgrid and pSD.b, first seen on this rebuild and not yet diagnosed), goals (die area over the locked goal), lvs and levels. lvs and levels failed because the carrier's own sign-off ran at the same time and had emptied its report; run alone afterwards, lvs passes and levels is OPEN. Those failures are now on signoff/pending with their figures and causes.
 - The own checks on this build: scan shift PASS through all chains of both levels, four-state PASS, utilization PASS, IR between the top's straps PASS; flat timing fails in func slow only (setup -0.383 ns, the same two pair sums), and clock skew fails only on u_carrier0's pin window at the slow corner (0.170 ns against 0.15).
@@ -45,7 +45,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes
 | power at the workload | | carrier 31.9 mW; top 41.8 mW by sign-off's power check (the carriers counted as their Liberty states) | sign-off, power |
 | scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499, top 3,034/3,034/3,034/3,021 flops including the carriers' and 12 lockup latches: PASS | make scan-sim |
 | coverage, lines and branches | 90% | top 99.49% / 98.78%, carrier 99.64% / 99.58% at 0f62fb1; the saturations of the rotation result and of the exports sum are not reached | `signoff run --only coverage` on each level |
-| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | not measured since the cancellation was built; 27 of 30 and 18 of 20 on a copy of b5933f5 without test=adjacent | see signoff/pending |
+| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20 (bench of 20cc62b); carrier 26 of 30 and 15 of 20 | `signoff run --only mutants` on each level |
 
 ## Closed and open
 
@@ -59,9 +59,9 @@ Closed:
 
 Open (signoff/pending gives each with its figure):
 
-- The layout of both levels predates the neighbour cancellation. The carrier needs 239 pins with the register and cancellation groups at two tracks (the pin script still places three), its synthesized area grows from 489,446 to 637,166 um² (so the locked outline goal of 956,000 um² can't hold at 54%), the cancellation's paths (corrected feedback from the back rotation in one clk_dsp cycle, the cancel_out to cll_cancel_sum to cancel_in legs) have not been timed, and the top's synthesis, which needs the carrier's views, has not been run. gatesim and mutants are not measured until then.
+- The layout of both levels predates the neighbour cancellation. The carrier needs 239 pins with the register and cancellation groups at two tracks (the pin script still places three), its synthesized area grows from 489,446 to 637,166 um² (so the locked outline goal of 956,000 um² can't hold at 54%), the cancellation's paths (corrected feedback from the back rotation in one clk_dsp cycle, the cancel_out to cll_cancel_sum to cancel_in legs) have not been timed, and the top's synthesis, which needs the carrier's views, has not been run. gatesim is not measured until then.
 - The cancellation's in-band error on modulated carriers under the PA was not measured, the bench has no PA model, and K is held to the plant's gain (3%) in the bench but not compared word for word with the model.
-- The bench's twelve runs take 41 s together against the 40 s that sign-off asks (a note, not a failure); they took about 37.5 s before the cancellation.
+- The bench's twelve runs took 29 to 42 s together in the runs of this change, and sign-off noted twice that they exceeded its 40 s (a note, not a failure); about 37.5 s before the cancellation. The spread follows the machine's load.
 - Top setup -0.542 ns at the carrier-pair sums: the adder is spread over about 1.5 mm of the band. The fix is the summer's placement or a register on each carrier's tx_data at the top (one more clk_dsp cycle of loop latency, 34 of 40); neither was run.
 - Top capacitance at 7 pins (up to 316.8 fF).
 - Top crossings: the tree stage's lockup latches load two synchronizers' first stages, and chain 0 ends on the new DSP synchronizer's first stage, whose escaped register name the stitch's pattern misses. Both scripts are fixed at the next rebuild from the place stage.
