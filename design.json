@@ -13,6 +13,7 @@
     "rtl/cll_ref_interp.sv",
     "rtl/cll_downconv.sv",
     "rtl/cll_decim2.sv",
+    "rtl/cll_cancel.sv",
     "rtl/cll_loop_filter.sv",
     "rtl/cll_halfband_interp.sv",
     "rtl/cll_interp4.sv",
@@ -29,8 +30,10 @@
     "rtl/cll_chan_seq.sv",
     "rtl/cll_cordic.sv",
     "rtl/cll_search.sv",
+    "rtl/cll_gain_estimate.sv",
     "rtl/cll_adc_if.sv",
     "rtl/cll_dac_sum.sv",
+    "rtl/cll_cancel_sum.sv",
     "rtl/cll_top.sv"
   ],
   "inc": [

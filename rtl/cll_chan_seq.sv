@@ -17,6 +17,7 @@ module cll_chan_seq
   input  logic [7:0]               loop_shifts,
   input  logic [15:0]              retry_cycles,
   input  logic [PHASE_WIDTH-1:0]   shadow_phase [CARRIERS],
+  input  logic [15:0]              shadow_model [CARRIERS],
   input  logic [GAIN_WIDTH-1:0]    shadow_gain [CARRIERS],
   input  logic [LAG_WIDTH-1:0]     shadow_cap_lag [CARRIERS],
 
@@ -44,6 +45,8 @@ module cll_chan_seq
   input  logic [PHASE_WIDTH-1:0]   search_theta,
   input  logic [LAG_WIDTH-1:0]     search_lag,
   input  logic                     search_lag_kept,
+  input  logic                     estimate_ready,
+  input  logic [GAIN_WIDTH-1:0]    model_gain,
 
   output logic [CHANNEL_WIDTH-1:0] channel [CARRIERS],
   output logic [3:0]               state [CARRIERS],
@@ -126,6 +129,9 @@ module cll_chan_seq
   logic [LAG_WIDTH-1:0]       applied_lag;
   logic [14:0]                search_elapsed;
   logic [14:0]                apply_elapsed;
+  logic [5:0]                 model_lag;
+  logic                       search_finished;
+  logic [GAIN_WIDTH-1:0]      result_gain [CARRIERS];
 
   // CARRIER CONDITIONS
   always_comb begin
@@ -146,6 +152,9 @@ module cll_chan_seq
   end
 
   // SEARCH QUEUE
+  // The gain estimate runs beside the search's last tests and is ready before them; a
+  // search ends only with it, so a late estimate would delay edge A rather than be lost.
+  assign search_finished = search_run & search_done & estimate_ready;
   assign search_free = ~search_run & ~search_active & ~search_done;
   assign queue_pending = |queued;
 
@@ -184,6 +193,9 @@ module cll_chan_seq
   assign applied_phase = shadow_phase[pick] + result_theta[pick];
   assign lag_sum = 8'(shadow_cap_lag[pick]) + {{2{result_lag[pick][LAG_WIDTH-1]}}, result_lag[pick]};
   assign applied_lag = lag_sum[7] ? 6'd0 : (lag_sum[6] ? 6'd63 : lag_sum[5:0]);
+
+  // The cancellation's model reads at least 4 loop samples back.
+  assign model_lag = (entry[21:16] < 6'd4) ? 6'd4 : entry[21:16];
 
   // A new switch on the job's carrier abandons the job, up to and including edge A. On the
   // edge after A the control port holds such a switch back for one cycle.
@@ -240,7 +252,7 @@ module cll_chan_seq
         end
         3'd4: begin
           cfg_address = R_PHASE;
-          cfg_data = 32'(entry[15:0]);
+          cfg_data = {shadow_model[job], entry[15:0]};
         end
         3'd5: begin
           cfg_address = R_GAIN;
@@ -259,7 +271,7 @@ module cll_chan_seq
     if (apply_edge) begin
       cfg_write = 1'b1;
       cfg_address = R_PHASE;
-      cfg_data = 32'(entry[15:0]);
+      cfg_data = {model_lag, result_gain[job], entry[15:0]};
     end
     if (engine == E_APPLY_CLOSE || train_fail_event) begin
       cfg_write = 1'b1;
@@ -344,7 +356,7 @@ module cll_chan_seq
       retrain_cycles <= '0;
     end else begin
       search_elapsed <= start_valid ? 15'd0 : search_elapsed + 15'd1;
-      if (search_run && search_done) begin
+      if (search_finished) begin
         apply_elapsed <= search_elapsed + 15'd1;
       end else begin
         apply_elapsed <= apply_elapsed + 15'd1;
@@ -366,6 +378,7 @@ module cll_chan_seq
         older[c] <= '0;
         result_theta[c] <= '0;
         result_lag[c] <= '0;
+        result_gain[c] <= '0;
       end
       queued <= '0;
       result_valid <= '0;
@@ -456,9 +469,10 @@ module cll_chan_seq
         queued[start_carrier] <= 1'b0;
         state[start_carrier] <= S_SEARCH;
       end
-      if (search_run && search_done) begin
+      if (search_finished) begin
         search_run <= 1'b0;
         state[search_carrier] <= S_APPLY;
+        result_gain[search_carrier] <= model_gain;
         result_theta[search_carrier] <= search_theta;
         result_lag[search_carrier] <= search_lag;
         result_kept[search_carrier] <= search_lag_kept;

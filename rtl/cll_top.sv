@@ -73,6 +73,8 @@ module cll_top
   logic [3:0]                 reg_addr;
   logic [31:0]                reg_wdata;
   logic [PHASE_WIDTH-1:0]     shadow_phase [CARRIERS];
+  logic [15:0]                shadow_model [CARRIERS];
+  logic [CARRIERS-1:0]        open_loop;
   logic [GAIN_WIDTH-1:0]      shadow_gain [CARRIERS];
   logic [LAG_WIDTH-1:0]       shadow_cap_lag [CARRIERS];
 
@@ -140,12 +142,23 @@ module cll_top
   logic signed [ACC_WIDTH-1:0] cordic_y;
   logic                       cordic_done;
   logic [PHASE_WIDTH-1:0]     cordic_theta;
+  logic [31:0]                cordic_magnitude;
+  logic                       estimate_start;
+  logic [31:0]                best_magnitude;
+  logic [27:0]                scaled_reference;
+  logic                       estimate_ready;
+  logic [GAIN_WIDTH-1:0]      model_gain;
 
   // CONVERTERS
   logic [ADC_WIDTH-1:0]       fb_data;
   logic [TX_WIDTH-1:0]        tx_data [CARRIERS];
   logic                       sum_clip;
   logic [7:0]                 car_status [CARRIERS];
+
+  // NEIGHBOUR CANCELLATION
+  logic [15:0]                cancel_out [CARRIERS];
+  logic [15:0]                cancel_in;
+  logic                       cancel_en;
 
   // SCAN CHAINS
   logic [3:0]                 chain [CARRIERS+1];
@@ -288,8 +301,10 @@ module cll_top
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
     .shadow_phase     (shadow_phase),
+    .shadow_model     (shadow_model),
     .shadow_gain      (shadow_gain),
-    .shadow_cap_lag   (shadow_cap_lag)
+    .shadow_cap_lag   (shadow_cap_lag),
+    .open_loop        (open_loop)
   );
 
   // CHANNEL SEQUENCER
@@ -307,6 +322,7 @@ module cll_top
     .loop_shifts      (loop_shifts),
     .retry_cycles     (retry_cycles),
     .shadow_phase     (shadow_phase),
+    .shadow_model     (shadow_model),
     .shadow_gain      (shadow_gain),
     .shadow_cap_lag   (shadow_cap_lag),
     .cfg_claim        (seq_cfg_claim),
@@ -330,6 +346,8 @@ module cll_top
     .search_theta     (search_theta),
     .search_lag       (search_lag),
     .search_lag_kept  (search_lag_kept),
+    .estimate_ready   (estimate_ready),
+    .model_gain       (model_gain),
     .channel          (seq_channel),
     .state            (seq_state),
     .queue_pending    (queue_pending),
@@ -398,7 +416,11 @@ module cll_top
     .cordic_x         (cordic_x),
     .cordic_y         (cordic_y),
     .cordic_done      (cordic_done),
-    .cordic_theta     (cordic_theta)
+    .cordic_theta     (cordic_theta),
+    .cordic_magnitude (cordic_magnitude),
+    .estimate_start   (estimate_start),
+    .best_magnitude   (best_magnitude),
+    .scaled_reference (scaled_reference)
   );
 
   cll_cordic u_cordic (
@@ -408,7 +430,19 @@ module cll_top
     .x_in      (cordic_x),
     .y_in      (cordic_y),
     .done      (cordic_done),
-    .theta     (cordic_theta)
+    .theta     (cordic_theta),
+    .magnitude (cordic_magnitude)
+  );
+
+  cll_gain_estimate u_gain_estimate (
+    .clk        (half_clock),
+    .rst_n      (rst_control_n),
+    .start      (estimate_start),
+    .magnitude  (best_magnitude),
+    .scaled_ref (scaled_reference),
+    .gain       (shadow_gain[search_carrier]),
+    .ready      (estimate_ready),
+    .estimate   (model_gain)
   );
 
   // CONVERTER PATHS
@@ -427,6 +461,16 @@ module cll_top
     .tx_data  (tx_data),
     .dac_data (dac_data),
     .sum_clip (sum_clip)
+  );
+
+  cll_cancel_sum u_cancel_sum (
+    .clk_dsp    (dsp_clock),
+    .clk_qtr    (qtr_clock),
+    .rst_n      (rst_sync_dsp_n),
+    .cancel_out (cancel_out),
+    .open_loop  (open_loop),
+    .cancel_in  (cancel_in),
+    .cancel_en  (cancel_en)
   );
 
   // CARRIERS
@@ -451,6 +495,9 @@ module cll_top
     .ref_valid     (ref_valid[0]),
     .ref_iq        (ref_iq),
     .tx_data       (tx_data[0]),
+    .cancel_out    (cancel_out[0]),
+    .cancel_in     (cancel_in),
+    .cancel_en     (cancel_en),
     .reg_wr        (reg_wr[0]),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -486,6 +533,9 @@ module cll_top
     .ref_valid     (ref_valid[1]),
     .ref_iq        (ref_iq),
     .tx_data       (tx_data[1]),
+    .cancel_out    (cancel_out[1]),
+    .cancel_in     (cancel_in),
+    .cancel_en     (cancel_en),
     .reg_wr        (reg_wr[1]),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -521,6 +571,9 @@ module cll_top
     .ref_valid     (ref_valid[2]),
     .ref_iq        (ref_iq),
     .tx_data       (tx_data[2]),
+    .cancel_out    (cancel_out[2]),
+    .cancel_in     (cancel_in),
+    .cancel_en     (cancel_en),
     .reg_wr        (reg_wr[2]),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -556,6 +609,9 @@ module cll_top
     .ref_valid     (ref_valid[3]),
     .ref_iq        (ref_iq),
     .tx_data       (tx_data[3]),
+    .cancel_out    (cancel_out[3]),
+    .cancel_in     (cancel_in),
+    .cancel_en     (cancel_en),
     .reg_wr        (reg_wr[3]),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),

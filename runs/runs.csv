@@ -49,3 +49,4 @@ cll_top_signoff_3,global route with repair (flow estimate),-0.038,-0.038,0.000,0
 cll_top_signoff_3,ECO round 0 before repair (sign-off extraction and corners),-1.358,-5.038,0.000,0,0,628617
 cll_top_signoff_3,ECO round 3 and final (sign-off extraction and corners),-0.207,-0.207,0.000,0,0,634151
 cll_top_signoff_3,sign-off --only (all but functional checks; drc separately),-0.207,-0.207,0.054,0,0,634151
+cll_carrier_cancel_1,synthesized (make carrier-synth at 0f62fb1),not timed,not timed,not timed,not placed,not placed,637166

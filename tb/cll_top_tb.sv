@@ -36,6 +36,7 @@ module cll_top_tb;
   localparam int REG_LOOP    = 5;
   localparam int REG_CAP_LAG = 6;
   localparam int REG_LOAD    = 7;
+  localparam int REG_CANCEL  = 8;
 
   localparam int MODE_IDLE   = 0;
   localparam int MODE_OPEN   = 1;
@@ -209,8 +210,13 @@ module cll_top_tb;
     expect_equal($sformatf("%s (0x%03h)", what, address), data, wanted);
   endtask
 
+  // The upper half of PHASE ({L, K}) is kept here for the switch checks, because the
+  // sequencer carries it over at LOAD and replaces only L at edge A.
+  logic [15:0] phase_upper[4] = '{16'h0, 16'h0, 16'h0, 16'h0};
+
   task automatic carrier_write(input int carrier, input int register, input logic [31:0] data);
     host.write(ADDR_CARRIER + 12'(16 * carrier + register), data);
+    if (register == REG_PHASE) phase_upper[carrier] = data[31:16];
   endtask
 
   // TIME
@@ -608,12 +614,13 @@ module cll_top_tb;
   function automatic logic [31:0] carrier_mask(input int r);
     case (r)
       REG_FCW_TX, REG_FCW_FB: return 32'hFFFF_FFFF;
-      REG_PHASE:   return 32'h0000_FFFF;
+      REG_PHASE:   return 32'hFFFF_FFFF;
       REG_GAIN:    return 32'h0000_03FF;
       REG_MODE:    return 32'h0000_0003;
       REG_LOOP:    return 32'h0000_00FF;
       REG_CAP_LAG: return 32'h0000_003F;
       REG_LOAD:    return 32'h0000_0001;
+      REG_CANCEL:  return 32'h0000_0007;
       default:     return 32'h0;
     endcase
   endfunction
@@ -703,14 +710,16 @@ module cll_top_tb;
     reg_write(ADDR_CHAN_STEP, CHAN_STEP_RESET);
 
     // CARRIER REGISTER COPIES
+    // The register number also goes into the low bits, so that a copy written from
+    // another address reads back wrong in narrow registers such as CANCEL.
     foreach (patterns[i]) begin
       for (int c = 0; c < 4; c++)
         for (int r = 0; r < 16; r++)
-          carrier_write(c, r, patterns[i] ^ {8'(c), 8'(r), 16'h0});
+          carrier_write(c, r, patterns[i] ^ {8'(c), 8'(r), 12'h0, 4'(r)});
       for (int c = 0; c < 4; c++)
         for (int r = 0; r < 16; r++)
           reg_expect(ADDR_CARRIER + 12'(16 * c + r),
-                     (r < 8) ? (patterns[i] ^ {8'(c), 8'(r), 16'h0}) & carrier_mask(r) : 32'h0,
+                     (patterns[i] ^ {8'(c), 8'(r), 12'h0, 4'(r)}) & carrier_mask(r),
                      $sformatf("carrier %0d register %0d copy", c, r));
     end
     for (int c = 0; c < 4; c++) carrier_idle(c);
@@ -1993,6 +2002,226 @@ module cll_top_tb;
     plant.override = 1'b0;
   endtask
 
+  // CANCELLATION PATH, BIT-EXACT
+  // Two carriers are closed with the cancellation on, at zero transmit and feedback
+  // frequency, so that both NCOs hold their phase and no load edge needs to be found.
+  // The model gives the ADC words, which start on a clk_qtr edge, and the DAC words from
+  // the first non-zero one. The settings are those of model/gen_cases.py: case 0 runs
+  // on carriers 0 and 1 (low-passed whole and 1/2), case 1 on carriers 2 and 3 (1/4 with
+  // L beyond 32, and the low-passed whole with L below 4).
+  localparam int CANCEL_ADC_WORDS = 1500;
+  localparam int CANCEL_DAC_WORDS = 3200;
+
+  logic [11:0] model_cancel_adc[CANCEL_ADC_WORDS];
+  logic [13:0] model_cancel_dac[CANCEL_DAC_WORDS];
+  logic [13:0] cancel_dac[CANCEL_DAC_WORDS + 80];
+
+  function automatic logic [31:0] cancel_setting(input int case_index, input int carrier, input int field);
+    logic [31:0] phase[4] = '{{6'd9, 10'd150, 16'h2468}, {6'd20, 10'd100, 16'h9ABC},
+                              {6'd40, 10'd100, 16'h1357}, {6'd2, 10'd120, 16'hE0F1}};
+    logic [31:0] share[4] = '{32'h4, 32'h5, 32'h6, 32'h4};
+    logic [31:0] gain[4] = '{32'd256, 32'd300, 32'd256, 32'd200};
+    int          k;
+    k = 2 * case_index + carrier;
+    case (field)
+      REG_PHASE: return phase[k];
+      REG_CANCEL: return share[k];
+      default: return gain[k];
+    endcase
+  endfunction
+
+  // Drives the ADC words from the next clk_qtr-coincident ADC edge and records dac_data.
+  task automatic drive_cancel_words();
+    int next;
+    do @(negedge clk_dsp); while (!(adc_phase && on_clock(dsp_cycle + 1, 4)));
+    next = 0;
+    for (int k = 0; k < CANCEL_DAC_WORDS + 80; k++) begin
+      if (k > 0) @(negedge clk_dsp);
+      cancel_dac[k] = dac_data;
+      if (adc_phase) begin
+        plant.override_value = (next < CANCEL_ADC_WORDS) ? model_cancel_adc[next] : '0;
+        next++;
+      end
+    end
+    plant.override_value = '0;
+  endtask
+
+  task automatic cancel_exact(input int case_index);
+    int    first_carrier;
+    int    first;
+    int    mismatches;
+    string what;
+
+    first_carrier = 2 * case_index;
+    what = $sformatf("bit-exact cancellation path, carriers %0d and %0d", first_carrier, first_carrier + 1);
+    if (case_index == 0) begin
+      $readmemh("tests/cases/model_cancel_adc.hex", model_cancel_adc);
+      $readmemh("tests/cases/model_cancel_dac.hex", model_cancel_dac);
+    end else begin
+      $readmemh("tests/cases/model_cancel_quarter_adc.hex", model_cancel_adc);
+      $readmemh("tests/cases/model_cancel_quarter_dac.hex", model_cancel_dac);
+    end
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int k = 0; k < 2; k++) begin
+      int c;
+      c = first_carrier + k;
+      carrier_load(c, 32'h0, 32'h0);
+      carrier_write(c, REG_PHASE, cancel_setting(case_index, k, REG_PHASE));
+      carrier_write(c, REG_GAIN, cancel_setting(case_index, k, REG_GAIN));
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, cancel_setting(case_index, k, REG_CANCEL));
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+    drive_cancel_words();
+
+    first = -1;
+    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
+    mismatches = 0;
+    if (first < 0) begin
+      fail($sformatf("%s: no DAC word within 80 cycles of the first ADC word", what));
+    end else begin
+      for (int k = 0; k < CANCEL_DAC_WORDS; k++) begin
+        if (cancel_dac[first + k] !== model_cancel_dac[k]) begin
+          if (mismatches == 0)
+            fail($sformatf("%s: DAC word %0d is 0x%04h, the model gives 0x%04h", what, k, cancel_dac[first + k],
+                           model_cancel_dac[k]));
+          mismatches++;
+        end
+      end
+      judge(mismatches == 0, $sformatf("%s: %0d of %0d DAC words differ from the model, first non-zero word %0d cycles into the record",
+                                       what, mismatches, CANCEL_DAC_WORDS, first));
+    end
+    for (int c = 0; c < 4; c++) begin
+      carrier_write(c, REG_CANCEL, 32'h0);
+      carrier_idle(c);
+    end
+    plant.override = 1'b0;
+  endtask
+
+  // A turning feedback NCO brings every Booth digit to the rotations, but its phase then
+  // depends on the LOAD edge, which the ports don't show. The model writes the DAC words
+  // for every distance from the LOAD edge to the first ADC word that the bench can give,
+  // and exactly one must fit, at a distance inside the window of the LOAD write. Each
+  // carrier runs it alone, with L = 4 so that the delay-line read passes every stage.
+  localparam int          TURNING_ADC_WORDS = 1000;
+  localparam int          TURNING_DAC_WORDS = 1600;
+  localparam int          TURNING_FIRST = 392;        // first distance in the vectors, clk_dsp cycles
+  localparam int          TURNING_COUNT = 23;         // distances, one clk_qtr cycle apart
+  localparam logic [31:0] TURNING_FCW_FB = 32'h1234_5679;
+
+  logic [11:0] model_turning_adc[TURNING_ADC_WORDS];
+  logic [13:0] model_turning_dac[TURNING_COUNT * TURNING_DAC_WORDS];
+
+  task automatic cancel_turning(input int carrier);
+    longint load_from;
+    longint load_to;
+    longint start;
+    int     next;
+    int     first;
+    int     fits;
+    int     fit;
+    string  what;
+
+    what = $sformatf("bit-exact cancellation path with a turning NCO, carrier %0d", carrier);
+    $readmemh("tests/cases/model_cancel_turning_adc.hex", model_turning_adc);
+    $readmemh("tests/cases/model_cancel_turning_dac.hex", model_turning_dac);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    carrier_write(carrier, REG_PHASE, {6'd4, 10'd140, 16'h5A5A});
+    carrier_write(carrier, REG_GAIN, 32'd256);
+    carrier_write(carrier, REG_LOOP, 32'h21);
+    carrier_write(carrier, REG_CANCEL, 32'h6);
+    carrier_write(carrier, REG_MODE, MODE_OPEN);
+    carrier_write(carrier, REG_MODE, MODE_CLOSED);
+    carrier_write(carrier, REG_FCW_TX, 32'h0);
+    carrier_write(carrier, REG_FCW_FB, TURNING_FCW_FB);
+    load_from = dsp_cycle;
+    carrier_write(carrier, REG_LOAD, 32'h1);
+    load_to = dsp_cycle;
+    // The first ADC word then lies at least TURNING_FIRST cycles after the latest LOAD edge.
+    wait_dsp(TURNING_FIRST + 7);
+
+    do @(negedge clk_dsp); while (!(adc_phase && on_clock(dsp_cycle + 1, 4)));
+    start = dsp_cycle + 1;
+    next = 0;
+    for (int k = 0; k < TURNING_DAC_WORDS + 80; k++) begin
+      if (k > 0) @(negedge clk_dsp);
+      cancel_dac[k] = dac_data;
+      if (adc_phase) begin
+        plant.override_value = (next < TURNING_ADC_WORDS) ? model_turning_adc[next] : '0;
+        next++;
+      end
+    end
+    plant.override_value = '0;
+
+    first = -1;
+    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
+    fits = 0;
+    fit = -1;
+    for (int j = 0; j < TURNING_COUNT && first >= 0; j++) begin
+      bit same;
+      same = 1;
+      for (int k = 0; k < TURNING_DAC_WORDS && same; k++)
+        if (cancel_dac[first + k] !== model_turning_dac[j * TURNING_DAC_WORDS + k]) same = 0;
+      if (same) begin
+        fits++;
+        fit = TURNING_FIRST + 4 * j;
+      end
+    end
+    if (fits != 1) begin
+      fail($sformatf("%s: %0d of %0d LOAD distances fit the DAC words, exactly one expected", what, fits, TURNING_COUNT));
+    end else begin
+      judge(start - fit >= load_from && start - fit <= load_to + 8 && start - load_from <= TURNING_FIRST + 4 * (TURNING_COUNT - 1),
+            $sformatf("%s: %0d DAC words match the model, LOAD at clk_dsp cycle %0d, the write ran from %0d to %0d",
+                      what, TURNING_DAC_WORDS, start - fit, load_from, load_to));
+    end
+    carrier_write(carrier, REG_CANCEL, 32'h0);
+    carrier_idle(carrier);
+    plant.override = 1'b0;
+  endtask
+
+  // While carrier 1 is in open loop, cancel_en is low and closed carrier 0 runs on its own
+  // model alone. On a zero reference its output then stays zero whatever the ADC carries.
+  // Once carrier 1 is idle, the same words must reach the DAC through carrier 0's residual.
+  task automatic cancel_alone();
+    int    moved;
+    string what;
+
+    what = "closed carrier 0 beside carrier 1 in open loop";
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int c = 0; c < 2; c++) carrier_load(c, 32'h0, 32'h0);
+    carrier_write(0, REG_PHASE, cancel_setting(0, 0, REG_PHASE));
+    carrier_write(0, REG_GAIN, 32'd256);
+    carrier_write(0, REG_LOOP, 32'h21);
+    carrier_write(0, REG_CANCEL, 32'h5);
+    carrier_write(0, REG_MODE, MODE_OPEN);
+    carrier_write(0, REG_MODE, MODE_CLOSED);
+    carrier_write(1, REG_GAIN, 32'd256);
+    carrier_write(1, REG_MODE, MODE_OPEN);
+    wait_dsp(400);
+    drive_cancel_words();
+    moved = 0;
+    foreach (cancel_dac[k]) if (cancel_dac[k] != 0) moved++;
+    judge(moved == 0, $sformatf("%s: %0d DAC words non-zero from random ADC words, none expected", what, moved));
+
+    carrier_idle(1);
+    wait_dsp(40);
+    drive_cancel_words();
+    moved = 0;
+    foreach (cancel_dac[k]) if (cancel_dac[k] != 0) moved++;
+    judge(moved > 0, $sformatf("%s, then carrier 1 idle: the ADC words must reach the DAC", what));
+    carrier_write(0, REG_CANCEL, 32'h0);
+    carrier_idle(0);
+    plant.override = 1'b0;
+  endtask
+
   task automatic test_latency(output int worst);
     int latency;
     bit valid;
@@ -2271,7 +2500,18 @@ module cll_top_tb;
     fcw_tx = channel_fcw(channel);
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_FCW_TX), fcw_tx, $sformatf("%s: FCW_TX", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_FCW_FB), fcw_tx << 1, $sformatf("%s: FCW_FB", what));
-    reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_PHASE), {16'h0, phase}, $sformatf("%s: PHASE", what));
+    // K comes from the training and is held to the plant's gain, L follows the trained lag.
+    reg_read(ADDR_CARRIER + 12'(16 * carrier + REG_PHASE), result);
+    expect_equal($sformatf("%s: PHASE[15:0]", what), 32'(result[15:0]), 32'(phase));
+    expect_equal($sformatf("%s: PHASE[31:26], L", what), 32'(result[31:26]), (lag < 4) ? 32'd4 : 32'(lag));
+    begin
+      real wanted_gain;
+      wanted_gain = plant.gain * 512.0;
+      $display("%s: K %0d/1024, the plant gives %0.1f", what, result[25:16], wanted_gain);
+      judge(real'(result[25:16]) >= 0.97 * wanted_gain && real'(result[25:16]) <= 1.03 * wanted_gain,
+            $sformatf("%s: K %0d/1024 against the plant's %0.1f (3%% allowed)", what, result[25:16], wanted_gain));
+    end
+    phase_upper[carrier] = result[31:16];
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_GAIN), {22'h0, entry[31:22]}, $sformatf("%s: GAIN", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_MODE), MODE_CLOSED, $sformatf("%s: MODE", what));
     reg_expect(ADDR_CARRIER + 12'(16 * carrier + REG_LOOP), {24'h0, loop_setting}, $sformatf("%s: LOOP", what));
@@ -2418,19 +2658,25 @@ module cll_top_tb;
   endtask
 
   // ADJACENT CHANNELS
-  localparam int ADJACENT_CHANNEL = 240;
-  localparam int NARROW_LENGTH = 27648;     // four periods of 25 kHz, so the neighbour falls on a window zero
+  localparam int          ADJACENT_CHANNEL = 240;
+  localparam int          NARROW_LENGTH = 27648;     // four periods of 25 kHz, so the neighbours fall on window zeros
+  localparam int          NOMINAL_MODEL_GAIN = 128;  // K of the plant at gain 0.25, value/1024
+  localparam logic [31:0] CANCEL_QUARTER = 32'h6;    // on, a quarter of the residual: four carriers within 4 channels
 
-  // Programs a carrier straight into open loop with the plant's own phase, then closes it.
-  task automatic close_by_host(input int carrier, input int channel);
+  // {L, K} of the cancellation's model for the workload plant
+  function automatic logic [15:0] plant_model();
+    return {6'(plant_lag()), 10'(NOMINAL_MODEL_GAIN)};
+  endfunction
+
+  // Programs a carrier straight into open loop with the plant's own phase and model.
+  task automatic open_by_host(input int carrier, input int channel);
     carrier_idle(carrier);
     carrier_load(carrier, channel_fcw(channel), channel_fcw(channel) << 1);
-    carrier_write(carrier, REG_PHASE, {16'h0, plant_phase(channel_fcw(channel))});
+    carrier_write(carrier, REG_PHASE, {plant_model(), plant_phase(channel_fcw(channel))});
     carrier_write(carrier, REG_GAIN, 32'd256);
     carrier_write(carrier, REG_LOOP, {24'h0, loop_setting});
+    carrier_write(carrier, REG_CANCEL, CANCEL_QUARTER);
     carrier_write(carrier, REG_MODE, MODE_OPEN);
-    wait_dsp(4 * SLOT_CYCLES);
-    carrier_write(carrier, REG_MODE, MODE_CLOSED);
   endtask
 
   task automatic check_no_limits(input int carrier, input string what);
@@ -2440,15 +2686,15 @@ module cll_top_tb;
           $sformatf("%s: carrier %0d CAR_STATUS 0x%02h, closed without limit or freeze expected", what, carrier, data));
   endtask
 
-  // Carriers 0 and 1 one channel apart, both closed by the host with the plant's phase
-  // and the default loop settings, on constant references of similar size.
+  // Four carriers one channel apart, opened by the host with the plant's phase and model,
+  // then closed together on constant references of different size and phase.
   task automatic adjacent_closed();
     logic [31:0] data;
-    real         first_re[2];
-    real         first_im[2];
+    real         first_re[4];
+    real         first_im[4];
     string       what;
 
-    what = "carriers 0 and 1 closed one channel apart";
+    what = "four carriers closed one channel apart";
     for (int c = 0; c < 4; c++) carrier_idle(c);
     plant.delay = WORKLOAD_DELAY;
     plant.rotation = 0.7;
@@ -2458,23 +2704,25 @@ module cll_top_tb;
     training = 0;
     reference_word[0] = phasor(2400.0, 20.0);
     reference_word[1] = phasor(2000.0, 130.0);
-    measure_fcw[0] = channel_fcw(ADJACENT_CHANNEL);
-    measure_fcw[1] = channel_fcw(ADJACENT_CHANNEL + 1);
+    reference_word[2] = phasor(2800.0, 240.0);
+    reference_word[3] = phasor(1600.0, 350.0);
+    for (int c = 0; c < 4; c++) measure_fcw[c] = channel_fcw(ADJACENT_CHANNEL + c);
     start_feeding(2);
-    close_by_host(0, ADJACENT_CHANNEL);
-    close_by_host(1, ADJACENT_CHANNEL + 1);
+    for (int c = 0; c < 4; c++) open_by_host(c, ADJACENT_CHANNEL + c);
+    wait_dsp(4 * SLOT_CYCLES);
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
     wait_dsp(8000);
 
     // fresh sticky flags, then two windows to see the loops settled
-    for (int c = 0; c < 2; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
     reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
     measure_carriers(NARROW_LENGTH);
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 4; c++) begin
       first_re[c] = adc_re[c];
       first_im[c] = adc_im[c];
     end
     measure_carriers(NARROW_LENGTH);
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 4; c++) begin
       real drift;
       real allowed;
       check_amplitude(c, reference_word[c], what);
@@ -2487,45 +2735,36 @@ module cll_top_tb;
     reg_read(ADDR_IRQ_STATUS, data);
     judge(!data[IRQ_CLIP], $sformatf("%s: IRQ_STATUS 0x%02h, DAC clip flag clear expected", what, data));
     judge(plant.clipped == 0, $sformatf("%s: the ADC clipped %0d samples, none expected", what, plant.clipped));
-    stop_feeding();
-    for (int c = 0; c < 2; c++) carrier_idle(c);
   endtask
 
-  // Carrier 0 trains once alone and once beside carrier 1, closed one channel up on a
-  // channel-rate reference of the training level. Both written-back phases must land
-  // within PHASE_TOLERANCE of the plant's.
+  // Carrier 1 retrains on its channel while carriers 0, 2 and 3 stay closed beside it on
+  // channel-rate references. The written-back phase must land within PHASE_TOLERANCE of
+  // the plant's, and the closed carriers must come through without limit or freeze.
   task automatic adjacent_training();
     logic [15:0] wanted;
     logic [15:0] phase;
     int          lag;
     string       what;
 
-    plant.delay = WORKLOAD_DELAY;
-    plant.rotation = 0.7;
-    wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL));
+    what = "training of carrier 1 beside three closed carriers";
+    wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL + 1));
+    for (int c = 0; c < 4; c++) stream_kind[c] = (c == 1) ? STREAM_SHARED : STREAM_CHANNEL;
     training = 1;
-    start_feeding(2);
-    for (int neighbour = 0; neighbour < 2; neighbour++) begin
-      what = pick(neighbour == 1, "training beside a carrier one channel up", "training alone");
-      if (neighbour == 1) begin
-        stream_kind[1] = STREAM_CHANNEL;
-        close_by_host(1, ADJACENT_CHANNEL + 1);
-        wait_dsp(4000);
-      end
-      run_switch(0, ADJACENT_CHANNEL, table_entry(256, plant_lag(), int'(wanted) + 12000 + 20000 * neighbour),
-                 (neighbour == 1) ? -1 : plant_lag(), phase, lag);
-      $display("%s: written-back phase %0d, the plant gives %0d", what, phase, wanted);
-      judge(phase_distance(phase, wanted) <= PHASE_TOLERANCE,
-            $sformatf("%s: carrier 0 trained to phase %0d, %0d LSB from the plant's %0d (%0d allowed)",
-                      what, phase, phase_distance(phase, wanted), wanted, PHASE_TOLERANCE));
-    end
+    wait_dsp(4000);
+    for (int c = 0; c < 4; c++) if (c != 1) carrier_write(c, REG_MODE, MODE_CLOSED);
+    run_switch(1, ADJACENT_CHANNEL + 1, table_entry(256, plant_lag(), int'(wanted) + 12000), plant_lag(), phase, lag);
+    $display("%s: written-back phase %0d, the plant gives %0d", what, phase, wanted);
+    judge(phase_distance(phase, wanted) <= PHASE_TOLERANCE,
+          $sformatf("%s: carrier 1 trained to phase %0d, %0d LSB from the plant's %0d (%0d allowed)",
+                    what, phase, phase_distance(phase, wanted), wanted, PHASE_TOLERANCE));
+    for (int c = 0; c < 4; c++) if (c != 1) check_no_limits(c, what);
     stop_feeding();
-    stream_kind[1] = STREAM_SHARED;
-    for (int c = 0; c < 2; c++) carrier_idle(c);
+    for (int c = 0; c < 4; c++) begin
+      stream_kind[c] = STREAM_SHARED;
+      carrier_idle(c);
+    end
   endtask
 
-  // Both cases miss on the present RTL. They run apart from the switch run so that a new
-  // switch failure can't hide behind them, and every check still prints its figures.
   task automatic test_adjacent();
     show_checks = 1;
     plant.enable = 1'b1;
@@ -2783,7 +3022,7 @@ module cll_top_tb;
     if (kind == STREAM_SHARED && data != 32'h0020_0000)
       fail($sformatf("%s: RESULT_3 0x%08h, j* -32 and theta 0 expected when no lag has energy", what, data));
     reg_expect(ADDR_CARRIER + 12'(48 + REG_MODE), MODE_CLOSED, {what, ": MODE after the failed training"});
-    reg_expect(ADDR_CARRIER + 12'(48 + REG_PHASE), {16'h0, entry[15:0]}, {what, ": PHASE from the table"});
+    reg_expect(ADDR_CARRIER + 12'(48 + REG_PHASE), {phase_upper[3], entry[15:0]}, {what, ": PHASE from the table"});
     reg_expect(ADDR_CARRIER + 12'(48 + REG_CAP_LAG), {26'h0, entry[21:16]}, {what, ": CAP_LAG from the table"});
     reg_read(ADDR_CAR_STATUS + 12'd3, data);
     if (!data[0]) fail($sformatf("%s: CAR_STATUS_3 0x%02h, loop closed on the table values expected", what, data));
@@ -3050,6 +3289,10 @@ module cll_top_tb;
 
     test_latency(latency);
     for (int c = 0; c < 4; c++) feedback_exact(c);
+    cancel_exact(0);
+    cancel_exact(1);
+    for (int c = 0; c < 4; c++) cancel_turning(c);
+    cancel_alone();
     reg_read(ADDR_CAPABILITY, data);
     lags = int'(data[3:0]);
     figure("search_lags", lags);

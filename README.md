@@ -10,18 +10,21 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 The design is not signed off. Both levels are routed to GDS. The carrier's figures come from its full `signoff run --record` on commit f39f8cb (the same layout as b809006, byte for byte). The top's come from the build of commit f39f8cb, through two `signoff run --only` runs that together cover every check but the functional ones (bench, coverage, mutants, gatesim, whose RTL is unchanged since b809006), and from the own checks (runs/cll_top_signoff_3.rst). A full `make signoff` from a clean checkout was not run on this build.
 
+- RTL of 0f62fb1: every bench run passes on both levels, test=adjacent included (`signoff run signoff/cll_top.toml --only lock,design,bench` and the same on signoff/cll_carrier.toml); coverage and mutants pass on both levels. The layout of both levels has not been rebuilt with the cancellation.
 - cll_carrier: SIGNOFF OPEN, 25 checks passing, open only on bench, coverage, mutants and gatesim, all on test=adjacent.
 - cll_top: slack OPEN on setup -0.207 ns at one carrier-pair sum (u_dac_sum/pair_low[15]), electrical OPEN on capacitance at 3 pins (315.8 fF worst), goals failing on the die area over its locked goal, levels OPEN because the carrier is OPEN. Crossings, drc, lvs, antenna, routing, grid, ir, clocks, constrained, exceptions, sdc, equiv, rtl, structure and placement pass. DRC is clean. Hold is met in both modes at both corners (worst +0.054 ns).
 - The own checks on this build: scan shift PASS through all chains of both levels, four-state PASS, utilization PASS, IR between the top's straps PASS; flat timing fails in func slow only (clk_dsp -0.007 ns at the same pair sum, recovery -0.046 ns from u_carrier_reset0 into u_carrier0), and clock skew fails only on the clk_dsp to clk_half crossing at the slow corner (-0.680 ns from u_carrier_reset0/stage, limit 0.6).
 
-RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes have been made since, each with its reason (Design review, Late changes; runs/cll_top_late_changes_1.rst): the search keeps the stored lag when its peak is not distinct (test=envelope_lag, which now passes), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1, now gone), and the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other, now a reset entry). The neighbour cancellation for test=adjacent is specified and modelled but not built (below).
+RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes have been made since, each with its reason (Design review, Late changes; runs/cll_top_late_changes_1.rst): the search keeps the stored lag when its peak is not distinct (test=envelope_lag, which now passes), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1, now gone), and the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other, now a reset entry). Since then the neighbour cancellation has been built for test=adjacent (Design review, Late changes).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase | bench run test=workload in both sign-off runs |
-| search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1) | bench run test=workload |
+| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase (also at 0f62fb1) | bench run test=workload in both sign-off runs |
+| search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1, also at 0f62fb1 with the gain estimate) | bench run test=workload |
+| four carriers one channel apart, closed | feedback within 3%, DAC within 5%, 1% drift, no limit | 299.9, 249.9, 349.9, 199.9 of 300, 250, 350, 200; DAC within 0.1%; drift 0.0; no limit (0f62fb1) | bench run test=adjacent |
+| training beside three closed carriers one channel apart | 546 LSB | 1 LSB, lag 16, K 128/1024 (0f62fb1) | bench run test=adjacent |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | bench run test=workload |
-| carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 27,328 with ties and buffers | carrier sign-off, size |
+| carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 37,137 with the cancellation at 0f62fb1 (9,679 of them in u_cancel); 27,328 at b809006 | carrier sign-off, size |
 | top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 36,131 in the synthesized netlist (the search about 2,400 more than before the late changes) | top sign-off, size |
 | carrier outline | about 1.6:1, goal 956,000 um2 | 771.36 x 1232.28 um (1.60:1), 950,532 um2 | carrier sign-off, placement, goals |
 | top outline | about 2:1, goal 5,019,000 um2 | not met: 3155.52 x 1614.06 um (1.96:1), 5,093,222 um2, band 366.66 um, 20.16 um channels | top sign-off, goals (signoff/pending) |
@@ -41,16 +44,16 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes
 | static IR drop | 1.5% per level, 3% with both | carrier 0.12%, top 0.378%; along the carriers' TopMetal1 pins between the top's straps 0.003%, 0.503% in all | sign-off, ir; make ir-straps (f39f8cb) |
 | power at the workload | | carrier 31.9 mW; top 41.8 mW in the full sign-off of b809006 (the top's --only runs of f39f8cb had no bench workload and read 169 mW, not comparable) | sign-off, power |
 | scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499, top 3,034/3,034/3,034/3,021 flops including the carriers' and 12 lockup latches: PASS | make scan-sim |
-| coverage, lines and branches | 90% | not measured by sign-off while test=adjacent fails; 99.84% / 99.15% (top) on a copy of b5933f5 without that run | see signoff/pending |
-| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | not measured by sign-off while test=adjacent fails; 27 of 30 and 18 of 20 on the same copy | see signoff/pending |
+| coverage, lines and branches | 90% | top 99.49% / 98.78%, carrier 99.64% / 99.58% at 0f62fb1; the saturations of the rotation result and of the exports sum are not reached | `signoff run --only coverage` on each level |
+| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20 (bench of 20cc62b); carrier 26 of 30 and 15 of 20 | `signoff run --only mutants` on each level |
 
 ## Closed and open
 
 Closed:
 
-- Specification, bit-exact model (`make model`; its carriers are the RTL as built unless a case switches the cancellation on), design review table with the findings of the neighbour-cancellation review (N1 to N14), full RTL of both levels.
-- Testbench: 12 runs, 11 passing; the listed miss is test=adjacent. Timing probes and the divider's reset pattern run outside the sign-off bench (`make probes`).
-- Carrier: every stage to GDS and views; the LEF now gives each pin its antenna gate or diffusion area. Full sign-off OPEN only on test=adjacent.
+- Specification, bit-exact model (`make model`; its carriers start with the cancellation off, as the RTL after reset), design review table with the findings of the neighbour-cancellation review (N1 to N14), full RTL of both levels with the neighbour cancellation (residual split, gain estimate, CANCEL and PHASE[31:16]).
+- Testbench: 12 runs, all passing on the RTL of 0f62fb1, test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation path matches the model word for word in test=workload. Timing probes and the divider's reset pattern run outside the sign-off bench (`make probes`).
+- Carrier at b809006, without the cancellation: every stage to GDS and views; the LEF gives each pin its antenna gate or diffusion area. Full sign-off OPEN only on test=adjacent.
 - Top, rebuilt with the late changes: SDC bounds with hold cut on the scan links between asynchronous clocks (constrained and exceptions pass), a VDD and VSS TopMetal1 pair in every channel from the grid stage (grid passes), clock tree 3 with matched trees to the carriers' pins, a shift branch, lockup latches, split clock nets and leaf repeaters, whose stage fails on a missed pin window, crossing skew, insertion, clock slew or shift port skew (runs/cll_top_cts_3.rst), and the ECO in rounds on sign-off's extraction, one mode and corner a session, which agrees with sign-off to the picosecond (runs/cll_top_eco_1.rst). Hold in both modes, slew, fanout and the clock checks now pass.
 - Hand-off views (`make views`) and the integration notes.
 - Sign-off 2's top DRC: the ECO ended its loop with the fill taken out (NW.b and pSD.b at every gap) and now puts it back first; the off-grid markers lay inside the kit SRAM and came from running the carrier's sign-off at the same time as the top's (runs/cll_top_signoff_3.rst).
@@ -61,7 +64,9 @@ Closed:
 
 Open (signoff/pending gives each with its figure):
 
-- test=adjacent: the RTL has no neighbour cancellation. Three schemes were worked through in the model (plan, chapter Carrier spacing). The reference export couples the loops; the transmit export passes the linear testbench but fails under a compressing PA, a K error or a wrong lag (review N1 to N14); the residual split meets every case in the model from 25 kHz to 3.2 MHz spacing with a Rapp PA (worst -2.1%), and is specified bit-exactly as the change to build (datapath chapter, Neighbour cancellation; runs/cancel_study.rst). Its in-band error on modulated carriers under the PA was not measured. Its RTL is built on branch cancel (commit 03ffb50): every bench run passes on both levels, coverage 99.49% / 98.78% (top), mutants 27 of 30 and 18 of 20 (top), carrier synthesis 27,328 to 37,137 cells, 33 more carrier ports. It is not laid out, so it is not in this release's RTL; until it is, coverage, mutants and gatesim are not measured by sign-off on main.
+- The layout of both levels predates the neighbour cancellation. The carrier needs 239 pins with the register and cancellation groups at two tracks (the pin script still places three), its synthesized area grows from 489,446 to 637,166 um² (so the locked outline goal of 956,000 um² can't hold at 54%), the cancellation's paths (corrected feedback from the back rotation in one clk_dsp cycle, the cancel_out to cll_cancel_sum to cancel_in legs) have not been timed, and the top's synthesis, which needs the carrier's views, has not been run. gatesim is not measured until then.
+- The cancellation's in-band error on modulated carriers under the PA was not measured, the bench has no PA model, and K is held to the plant's gain (3%) in the bench but not compared word for word with the model.
+- The bench's twelve runs took 29 to 42 s together in the runs of this change, and sign-off noted twice that they exceeded its 40 s (a note, not a failure); about 37.5 s before the cancellation. The spread follows the machine's load.
 - Top setup -0.207 ns at one carrier-pair sum: the ECO's slow-stage buffer took the carry node from 0.862 to 0.275 ns; the adder's last xnor (the kit's only xnor2 size) still drives 36 fF in a 0.588 ns stage. A summer fence at the east end was tried and dropped, because global placement lost 10% of wirelength and u_cordic spread out (runs/cll_top_fence_1.rst).
 - Top capacitance at 3 pins (up to 315.8 fF): buf_1 drivers of register-bus bits into two carriers, which the ECO's repair_design does not see because its session has no parasitics.
 - Crossing skew clk_dsp to clk_half -0.680 ns at the slow corner from the carrier reset flops, and flat recovery -0.046 ns from u_carrier_reset0 into u_carrier0: the carrier reset flops hang at the end of the register tree and drive 0.38 pF into their carrier.
