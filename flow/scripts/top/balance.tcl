@@ -177,6 +177,63 @@ foreach name $dsp_names {
     puts [format "carrier tree clk_%s: root at %.1f %.1f, centre %.1f %.1f" $name {*}$root_point {*}$centre]
 }
 
+# A tree buffer left with nothing to drive goes, and so does the one above it if it then drives nothing.
+proc drop_idle_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![is_buffer [[$driver getMaster] getName]]} break
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+# CARRIER RESET REGISTERS
+# The register that releases a carrier's reset is placed beside the carrier's rst_n pin, which
+# drives 0.38 pF, so it sits on the carriers' edge far from the top's other clk_dsp registers. From
+# the register tree it needed a leaf with repeaters back across the band and became the latest
+# clk_dsp sink (3.96 ns at sign-off), which broke the crossing into the carrier's clk_half. Such a
+# register is clocked instead from its carrier's clk_dsp branch, by a leaf beside the carrier's own
+# leaf, and counts in that branch as the carrier pin that its registers stand behind: its arrival
+# less the carrier's mean clk_dsp tree, so that padding brings it to the register target.
+set sink_offset {}
+set carrier_reset_offset [expr {-[lindex [dict get $carrier_tree slow clk_dsp] 0]}]
+set reset_registers {}
+foreach carrier $carriers {
+    set carrier_pin [get_pins -of_objects $carrier -filter "lib_pin_name == clk_dsp"]
+    set carrier_leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $carrier_pin] \
+        -filter "direction == output"]]
+    set feed [[[sta::sta_to_db_inst $carrier_leaf] findITerm A] getNet]
+    foreach cell [get_fanin -to [get_pins -of_objects $carrier -filter "lib_pin_name == rst_n"] -flat -only_cells] {
+        if {[get_property $cell ref_name] eq "cll_carrier"} continue
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+        if {[llength $clock_pin] != 1} continue
+        set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+        if {"clk_dsp" ni $clocks} {
+            puts "carrier reset register [get_full_name $cell]: clocked by $clocks, left on its tree"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $feed
+        drop_idle_buffers $old
+        lassign [pin_point $carrier_pin] x y
+        lappend reset_registers [list [get_full_name $clock_pin] [list $x [expr {$y + 4.0}]]]
+    }
+}
+estimate_parasitics -placement
+foreach entry $reset_registers {
+    lassign $entry name point
+    node [get_pins $name] $point sg13g2_buf_8 carrier_reset_leaf
+    dict set sink_offset $name $carrier_reset_offset
+    puts [format "carrier reset register %s: leaf at %.1f %.1f" $name {*}$point]
+}
+if {![llength $reset_registers]} {
+    error "no carrier reset register found in the fan-in of the carriers' rst_n pins"
+}
+
 # SHIFT BRANCH
 # The scan clock muxes' clk_dsp inputs leave the register tree for a branch from the clk_dsp gate.
 set gate_dsp [get_cells -of_objects [gate_output u_gate_dsp]]
@@ -188,15 +245,7 @@ foreach mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"] {
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $gate_net
-    # A tree buffer left with nothing to drive goes too.
-    while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
-        set driver [[lindex [$old getITerms] 0] getInst]
-        if {![is_buffer [[$driver getMaster] getName]]} break
-        set above [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old
-        set old $above
-    }
+    drop_idle_buffers $old
     lappend shift_pins [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
 }
 estimate_parasitics -placement
@@ -377,7 +426,6 @@ estimate_parasitics -placement
 unset_clock_latency [get_pins -of_objects $carriers -filter "is_clock"]
 sta::worst_slack_cmd max
 
-set shift_offset {}
 proc registers_below {net} {
     set found {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -399,16 +447,16 @@ foreach pin $shift_pins {
     set output [get_pins -of_objects $mux -filter "direction == output"]
     set times [lmap sink [registers_below [get_nets -of_objects $output]] {get_property $sink arrival_max_rise}]
     set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $functional}]
-    dict set shift_offset [get_full_name $pin] $offset
+    dict set sink_offset [get_full_name $pin] $offset
     puts [format "shift branch %s: %d registers, %.3f ns below the mux" [get_full_name $pin] [llength $times] $offset]
 }
 
 proc sink_time {pin} {
-    global shift_offset
+    global sink_offset
     set time [get_property $pin arrival_max_rise]
     set name [get_full_name $pin]
-    if {[dict exists $shift_offset $name]} {
-        set time [expr {$time + [dict get $shift_offset $name]}]
+    if {[dict exists $sink_offset $name]} {
+        set time [expr {$time + [dict get $sink_offset $name]}]
     }
     return $time
 }
@@ -419,7 +467,7 @@ proc is_sink {pin} {
         return 0
     }
     if {[string match sg13g2_mux2* $ref]} {
-        return [dict exists $::shift_offset [get_full_name $pin]]
+        return [dict exists $::sink_offset [get_full_name $pin]]
     }
     return 1
 }
