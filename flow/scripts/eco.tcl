@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open_level.tcl]
 source [file join [file dirname [info script]] mend_hold.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
 source [file join [file dirname [info script]] corner_sessions.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 set ::clock_tree_built 1
 
 # The top's session holds the slow corner alone. With the fast corner loaded too, a path from
@@ -104,8 +105,8 @@ if {$level eq "cll_top"} {
         write_db $eco_dir/round$round.odb
         set figures [time_corners $eco_dir/round$round.odb $eco_dir/round$round]
 
-        # Rounds end when no hold, slew or capacitance miss is left and setup is met or gained less
-        # than 10 ps in the last round.
+        # Rounds end when no hold, slew, capacitance or fanout miss is left in any mode or corner and
+        # setup is met or gained less than 10 ps in the last round.
         set open 0
         set setup_left 0
         set stalled 0
@@ -113,7 +114,7 @@ if {$level eq "cll_top"} {
             puts $log "round $round $scene $line"
             puts "round $round $scene $line"
             array set figure $line
-            if {$figure(hold_failing) > 0 || ($scene eq "func_slow" && ($figure(slew) > 0 || $figure(capacitance) > 0))} {
+            if {$figure(hold_failing) > 0 || $figure(slew) > 0 || $figure(capacitance) > 0 || $figure(fanout) > 0} {
                 set open 1
             }
             if {$scene eq "func_slow"} {
@@ -220,8 +221,9 @@ if {$level eq "cll_top"} {
         puts "buffer chains: [llength $chained] buffers removed"
 
         # ELECTRICAL
-        # On the extracted wires, with margin for the nets that this round makes.
-        repair_design -slew_margin 20 -cap_margin 20
+        # The session holds the slow corner's extraction. The fast corner has the same limits and 0.88
+        # of its capacitance, so the slow one binds.
+        set electrical_edits [repair_electrical $prefix]
         report_worst_slack -max -digits 3
 
         # SETUP
@@ -420,7 +422,7 @@ if {$level eq "cll_top"} {
             incr rerouted
         }
         puts "round $round: $rerouted nets to route again"
-        puts $log "round $round edits: [llength $chained] chain buffers removed, $skew_stages skew stages, $mends hold cells, $rerouted nets routed again"
+        puts $log "round $round edits: [llength $chained] chain buffers removed, $electrical_edits electrical, $skew_stages skew stages, $mends hold cells, $rerouted nets routed again"
         global_route -end_incremental
         # The fill goes back before a round that changed nothing ends the loop: a break ahead of it
         # left the top's rows without fill (sign-off's NW.b and pSD.b at every gap between cells).
