@@ -234,8 +234,9 @@ if {$level eq "cll_top"} {
         report_worst_slack -max -digits 3
 
         # SLOW STAGES
-        # A gate on a failing path whose own stage takes over 0.6 ns (a long wire behind a small
-        # driver) gets an sg13g2_buf_8 at its output.
+        # A gate on a failing path that drives a long wire for its size gets an sg13g2_buf_8 at its
+        # output. Its output edge tells it: a stage over 0.6 ns alone missed the pair sum's last
+        # sg13g2_xnor2_1, the kit's only size, which took 0.588 ns to drive 36 fF with a 0.655 ns edge.
         set isolated {}
         foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
             set previous ""
@@ -243,7 +244,8 @@ if {$level eq "cll_top"} {
                 set pin [get_property $point pin]
                 set arrival [get_property $point arrival]
                 if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $previous_pin is_clock]
-                        && $arrival - $previous > 0.6} {
+                        && ($arrival - $previous > 0.6
+                            || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.4)} {
                     set cell [get_cells -of_objects $pin]
                     if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock] && ![string match sg13g2_buf* [get_property $cell ref_name]]} {
                         lappend isolated [get_full_name [get_nets -of_objects $pin]]
@@ -253,11 +255,16 @@ if {$level eq "cll_top"} {
                 set previous_pin $pin
             }
         }
+        set stage_nets {}
         foreach name [lsort -unique $isolated] {
             set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
             set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {expr {double($value) / $dbu}}]
-            insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location $location -buffer_name stage_buffer -net_name stage_net
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location $location -buffer_name stage_buffer \
+                -net_name stage_net]
+            lappend stage_nets [get_full_name [get_nets -of_objects $driver]] \
+                [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
         }
+        estimate_nets $stage_nets
         puts "slow stages: [llength [lsort -unique $isolated]] buffers"
         report_worst_slack -max -digits 3
 

@@ -7,14 +7,13 @@
 set electrical_margin 0.9
 
 # Nets that an edit made or cut get a wire estimate from placement; every other net keeps its
-# extracted parasitics, which the detailed_routing source leaves alone.
+# extracted parasitics. The source stays on placement: with detailed_routing, insert_buffer
+# legalizes each new cell at once and crashed in the placer (SIGFPE in pointOffMacro).
 proc estimate_nets {names} {
-    if {![llength $names]} return
     est::set_parasitics_src placement
     foreach name [lsort -unique $names] {
         est::estimate_parasitic_net [get_nets $name]
     }
-    est::set_parasitics_src detailed_routing
 }
 
 # Drivers above the margin, each with the factor by which its drive falls short, its fanout limit
@@ -60,6 +59,26 @@ proc pin_microns {pin} {
     return [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
 }
 
+# A point on or inside a block (a carrier output's pin, the middle of loads on two carriers) moves
+# 12 um out past the block's nearest edge, where a buffer has rows to go in.
+proc outside_blocks {point} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign $point x y
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set left [expr {double([$box xMin]) / $dbu}]
+        set right [expr {double([$box xMax]) / $dbu}]
+        set bottom [expr {double([$box yMin]) / $dbu}]
+        set top [expr {double([$box yMax]) / $dbu}]
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+        set moves [list [list [expr {$x - $left}] [expr {$left - 12.0}] $y] [list [expr {$right - $x}] [expr {$right + 12.0}] $y] \
+            [list [expr {$y - $bottom}] $x [expr {$bottom - 12.0}]] [list [expr {$top - $y}] $x [expr {$top + 12.0}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 # A driver is sized up within its family (sg13g2_buf_1 to _2, _4 ...) to the smallest drive that
 # covers the shortfall, the limits growing with the drive. A gate without such a size and a block
 # output get a buffer beside the driver that takes the net over. A net over its fanout limit is
@@ -92,7 +111,7 @@ proc repair_electrical {prefix} {
                 set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
                 set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
                 set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap entry $group {lindex $entry 0}] \
-                    -location [list $x $y] -buffer_name fanout_split -net_name fanout_split_net]
+                    -location [outside_blocks [list $x $y]] -buffer_name fanout_split -net_name fanout_split_net]
                 lappend estimate [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
             }
             lappend estimate [get_full_name $net]
@@ -122,7 +141,7 @@ proc repair_electrical {prefix} {
         } else {
             set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
             set buffer_cell [expr {$load > 2.0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
-            set location [pin_microns $pin]
+            set location [outside_blocks [pin_microns $pin]]
             set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -location $location \
                 -buffer_name electrical_buffer -net_name electrical_net]
             lappend estimate [get_full_name [get_nets -of_objects $pin]] \
