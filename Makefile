@@ -8,7 +8,7 @@ TOP_RTL := $(filter-out $(CARRIER_RTL),$(shell python3 -c "import json; print(' 
 OPENROAD_SCRIPTS := flow/run_stage.sh flow/scripts/open_level.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/stitch_scan.tcl flow/scripts/timing_report.tcl
 CTS_SCRIPTS := flow/scripts/cts.tcl flow/scripts/mend_hold.tcl flow/scripts/timing_report.tcl
-ECO_SCRIPTS := flow/scripts/eco_find.tcl flow/scripts/eco.tcl flow/scripts/mend_hold.tcl flow/scripts/antennas.tcl flow/scripts/timing_report.tcl
+ECO_SCRIPTS := flow/scripts/eco_find.tcl flow/scripts/eco.tcl flow/scripts/electrical.tcl flow/scripts/mend_hold.tcl flow/scripts/antennas.tcl flow/scripts/timing_report.tcl
 ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/antennas.tcl flow/scripts/timing_report.tcl
 FINAL_SCRIPTS := flow/scripts/final.tcl flow/scripts/timing_report.tcl
 # The top's ECO and final report time each mode and corner in a session of its own.

@@ -475,47 +475,66 @@ delay only for the earlier schemes of ``--study``.
 Schedule
 ~~~~~~~~
 
-Two 16 by 16 multipliers and one adder with rounding and saturation serve
-both rotations. Both take the NCO's Booth digits as multiplier, and the
-second product is negated, where the rotation needs ``+s``, by inverting
-every negate digit. The rows of both products, with the offsets of their
-inverted sign bits and the rounding constant, are reduced to three words,
-which are registered as the product register (102 flops). The adder takes
-one more 3:2 level, a 34-bit add and the saturation. A third multiplier,
-16 by 10 bits, forms ``v`` from the delay line.
+Two 16 by 16 multipliers serve both rotations. Both take the NCO's Booth
+digits as multiplier, and the second product is negated, where the rotation
+needs ``+s``, by inverting every negate digit. The rows of both products,
+with the offsets of their inverted sign bits and the rounding constant, are
+reduced to three words, which four word registers take on their beats
+(102 flops each): ``export_i`` at ``T - 9``, ``export_q`` at ``T - 8``,
+``back_i`` at ``T - 3`` and ``back_q`` at ``T - 2``, each holding its words
+until the next sample's. Each has an adder of its own: one more 3:2 level,
+the sum's bits [33:15] for either carry out of the low 15 bits, each
+saturated, and the carry's choice (carry select). ``cancel_out`` takes
+``xI`` and ``xQ`` two clk_dsp cycles after their words, and the corrected
+feedback takes ``NI`` and ``NQ`` three and two cycles after theirs.
+Two more multipliers, 16 by 10 bits, form ``vI`` and ``vQ`` from the delay
+line word and ``K``.
 
 ========== ===== ================================================================
 edge       beat  registers loaded for loop sample ``T``
 ========== ===== ================================================================
-``T - 11`` 1     ``vI`` from the delay line word and K
-``T - 10`` 2     ``vQ``, feedback NCO cosine and sine of the centre tap (clk_half)
-``T - 9``  3     products ``vI*c``, ``-vQ*s``
-``T - 8``  0     ``cancel_out = xI``, products ``vQ*c``, ``vI*s``, phase hold 1
+``T - 12`` 0     delay line and loop register move (clk_qtr), the operands of ``v``
+``T - 10`` 2     ``vI`` and ``vQ`` from the delay line word and K (two cycles), feedback
+                 NCO cosine and sine of the centre tap (clk_half)
+``T - 9``  3     products ``vI*c``, ``-vQ*s`` into ``export_i``
+``T - 8``  0     products ``vQ*c``, ``vI*s`` into ``export_q``, phase hold 1
                  and own hold 1 take the NCO words and ``v`` (clk_qtr)
-``T - 7``  1     ``cancel_out = xQ``, the top's sum register takes ``S_xI``
-``T - 6``  2     the top's sum register takes ``S_xQ``, the carrier's
+``T - 7``  1     ``cancel_out = xI`` from ``export_i`` (two cycles)
+``T - 6``  2     ``cancel_out = xQ`` from ``export_q`` (two cycles), the top's sum
+                 register takes ``S_xI``
+``T - 5``  3     the top's sum register takes ``S_xQ``, the carrier's
                  sum I register takes ``S_xI`` from ``cancel_in``
-``T - 5``  3     sum Q register takes ``S_xQ``
-``T - 4``  0     phase hold 2 and own hold 2 take hold 1 (clk_qtr)
-``T - 3``  1     products ``S_xI*c``, ``S_xQ*s`` with phase hold 2
-``T - 2``  2     ``NI``, products ``S_xQ*c``, ``-S_xI*s``
-``T - 1``  3     ``NQ``
-``T``      0     corrected feedback (the decimator output register)
+``T - 4``  0     sum Q register takes ``S_xQ``, phase hold 2 and own hold 2 take
+                 hold 1 (clk_qtr)
+``T - 3``  1     products ``S_xI*c``, ``S_xQ*s`` with phase hold 2, into ``back_i``
+``T - 2``  2     products ``S_xQ*c``, ``-S_xI*s``, into ``back_q``
+``T``      0     corrected feedback (the decimator output register) from ``NI`` and
+                 ``NQ`` of ``back_i`` and ``back_q``
 ========== ===== ================================================================
 
 The corrected feedback adds ``v`` from own hold 2, the shifted residual and
 the rounding in the cycle of the decimator output register. Its inputs are
-clk_half registers (one clk_half cycle) and the ``N`` and hold registers (one
-clk_dsp cycle). From ``N`` the RTL has a 17-bit subtraction, the rounding
-add of the share, an 18-bit add and the saturation in that cycle. It has not
-been timed, because the layout has not been rebuilt, and a carry-save form
-of the three adds is the fallback. The loop latency stays 33 clk_dsp cycles
-on both clk_half phases (test=workload). The low-pass register ``P`` loads on
-the same edge, and ``fb`` takes ``F`` from its old value, so the filter adds
-no adder to that cycle.
+clk_half registers (one clk_half cycle), the hold registers (one clk_qtr
+cycle) and ``back_i`` and ``back_q`` (three and two clk_dsp cycles). With
+``m = ~N = -N - 1`` the residual is ``R = D' + m + 1`` (``D'`` the rounded
+and saturated tap sum), and each rounded share splits exactly into shifted
+``D'``, shifted ``m`` and a carry from their low bits, so every share comes
+from one 3:2 row and one 18-bit add ahead of the saturation; the terms of
+registers alone (``v``, ``F``, the constants) are formed beforehand. The
+low-pass is rewritten the same way: as ``R << 8`` is a multiple of 128,
+``P + (((R << 8) - P) >>> 7) = P + floor(-P / 128) + 2R``. Both forms give
+the words of the table above bit for bit. The carrier's SDC times the own
+model from its clk_qtr operands, ``cancel_out`` from the export words and the
+corrected feedback from the back rotation words over two clk_dsp cycles,
+and three bench probes check in every run that those registers hold over
+the two cycles (``make probes``). The
+loop latency stays 33 clk_dsp cycles on both clk_half phases
+(test=workload). The low-pass register ``P`` loads on the same edge, and
+``fb`` takes ``F`` from its old value, so the filter adds no adder to that
+cycle.
 
-The delay line must deliver ``u[T - 4(L - 1)]`` by edge ``T - 11``, so ``L``
-is at least 4. The smallest plant delay gives ``L0 = 8``.
+The delay line must deliver ``u[T - 4(L - 1)]`` from the clk_qtr edge
+``T - 12``, so ``L`` is at least 4. The smallest plant delay gives ``L0 = 8``.
 
 Delay line
 ~~~~~~~~~~
@@ -534,9 +553,9 @@ Ports and cost
 ============ ===== ===== ======== =====================================================
 port         dir   width clock    notes
 ============ ===== ===== ======== =====================================================
-cancel_out   out   16    clk_dsp  export ``x``, I after beat 0 and Q after beat 1
-cancel_in    in    16    clk_dsp  ``S_x``, the sum of all four exports, I at beat 2,
-                                  Q at beat 3
+cancel_out   out   16    clk_dsp  export ``x``, I after beat 1 and Q after beat 2
+cancel_in    in    16    clk_dsp  ``S_x``, the sum of all four exports, I at beat 3,
+                                  Q at beat 0
 cancel_en    in    1     clk_qtr  low while any carrier is in open loop
 ============ ===== ===== ======== =====================================================
 

@@ -1315,12 +1315,13 @@ top-level status, because the sum can saturate only with K above 363/1024.
 The ports keep to the north edge and form one group after tx_data, in the
 order cancel_out[15:0], cancel_in[15:0], cancel_en, followed by scan_out
 (the pin order file). With them the carrier has 239 ports, which at one port
-every 1.44 um span 342.7 um from the first pin to the last against the
+every 1.44 um would span 342.7 um from the first pin to the last against the
 330 um of the floorplan. The cancellation group (33 ports) and the register
-group (reg_wr, reg_addr, reg_wdata, 37 ports) must therefore go at two
-tracks (0.96 um). The pin script still places every pin at three tracks,
-because the layout has not been rebuilt with these ports, and the pitch and
-its pin access are set and checked with that rebuild.
+group (reg_wr, reg_addr, reg_wdata, 37 ports) therefore stand at two tracks
+(0.96 um), and the pins end at x 319.68 um. cancel_out carries xI from beat 1
+and xQ from beat 2 to the next beat 1; the top's register gives cancel_in
+S_xI from beat 2 and S_xQ from beat 3, and the carrier takes them at beats 3
+and 0.
 
 The sequencer writes K and L with PHASE at edge A of a valid training
 (Channel switch). At LOAD it writes PHASE = φ0 with the K and L of the top's

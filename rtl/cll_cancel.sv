@@ -4,6 +4,7 @@ module cll_cancel (
   input  logic               clk_qtr,
   input  logic               rst_n,
   input  logic [1:0]         dsp_phase,       // clk_dsp cycles since the last clk_qtr edge
+  input  logic [1:0]         dsp_phase_next,  // its value after the next clk_dsp edge
   input  logic [1:0]         mode,
   input  logic               enable,          // CANCEL[2]
   input  logic [1:0]         share,           // CANCEL[1:0]
@@ -55,40 +56,40 @@ module cll_cancel (
     end
   end
 
+  // One word is selected, so the read is an AND-OR of the words rather than a
+  // chain of two-way selections.
   always_comb begin
-    read_word = {loop_i, loop_q};
+    read_word = {32{read_index == 5'd0}} & {loop_i, loop_q};
     for (int k = 1; k <= LINE_WORDS; k++) begin
-      if (read_index == 5'(k)) begin
-        read_word = line[k];
-      end
+      read_word = read_word | ({32{read_index == 5'(k)}} & line[k]);
     end
   end
 
   // OWN MODEL
-  // One multiplier forms K x u for I at beat 1 and Q at beat 2.
+  // K x u for I and Q, each on a multiplier of its own. Both operands are clk_qtr
+  // registers (the delay line, the loop register, K and L), so they change only at a
+  // clk_qtr edge, and the products are taken at the end of beat 1, two clk_dsp cycles
+  // after it. The carrier's SDC times these paths over two cycles; the bench probe
+  // cll_tb_model_window checks that the operands hold over both.
+  // Nothing reads model_i or model_q in beats 0 and 1: the rotation takes them in
+  // beats 2 and 3, and own_i and own_q at the next clk_qtr edge.
   logic signed [15:0] model_i;
   logic signed [15:0] model_q;
-  logic signed [15:0] model_input;
   logic signed [10:0] model_gain;
-  logic signed [26:0] model_product;
-  logic signed [15:0] model_rounded;
+  logic signed [26:0] model_product_i;
+  logic signed [26:0] model_product_q;
 
-  assign model_input = (dsp_phase == 2'd0) ? signed'(read_word[31:16]) : signed'(read_word[15:0]);
   assign model_gain = signed'({1'b0, forward_gain});
-  assign model_product = model_input * model_gain;
-  assign model_rounded = 16'((model_product + 27'sd512) >>> 10);
+  assign model_product_i = signed'(read_word[31:16]) * model_gain;
+  assign model_product_q = signed'(read_word[15:0]) * model_gain;
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       model_i <= '0;
       model_q <= '0;
-    end else begin
-      if (dsp_phase == 2'd0) begin
-        model_i <= model_rounded;
-      end
-      if (dsp_phase == 2'd1) begin
-        model_q <= model_rounded;
-      end
+    end else if (dsp_phase == 2'd1) begin
+      model_i <= 16'((model_product_i + 27'sd512) >>> 10);
+      model_q <= 16'((model_product_q + 27'sd512) >>> 10);
     end
   end
 
@@ -129,10 +130,10 @@ module cll_cancel (
       sum_i <= '0;
       sum_q <= '0;
     end else begin
-      if (dsp_phase == 2'd1) begin
+      if (dsp_phase == 2'd2) begin
         sum_i <= signed'(cancel_in);
       end
-      if (dsp_phase == 2'd2) begin
+      if (dsp_phase == 2'd3) begin
         sum_q <= signed'(cancel_in);
       end
     end
@@ -150,36 +151,37 @@ module cll_cancel (
   logic signed [15:0] second_operand;
   logic [23:0]        first_digits;
   logic [23:0]        second_digits;
+  logic               use_model;
+  logic               swap;
   logic               flip;
 
+  // The selection is decoded from the next phase into registers, so that the
+  // rotation's cycle starts at flops beside the operand multiplexers: use_model in
+  // beats 2 and 3, swap in beats 3 and 1, flip in beats 3 and 0.
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      use_model <= 1'b0;
+      swap <= 1'b1;
+      flip <= 1'b0;
+    end else begin
+      use_model <= dsp_phase_next[1];
+      swap <= dsp_phase_next[0];
+      flip <= (dsp_phase_next == 2'd3) || (dsp_phase_next == 2'd0);
+    end
+  end
+
   always_comb begin
-    case (dsp_phase)
-      2'd2: begin
-        first_operand = model_i;
-        second_operand = model_q;
-        first_digits = cosine;
-        second_digits = minus_sine;
-      end
-      2'd3: begin
-        first_operand = model_q;
-        second_operand = model_i;
-        first_digits = cosine;
-        second_digits = minus_sine;
-      end
-      2'd0: begin
-        first_operand = sum_i;
-        second_operand = sum_q;
-        first_digits = cosine_hold[1];
-        second_digits = minus_sine_hold[1];
-      end
-      default: begin
-        first_operand = sum_q;
-        second_operand = sum_i;
-        first_digits = cosine_hold[1];
-        second_digits = minus_sine_hold[1];
-      end
-    endcase
-    flip = (dsp_phase == 2'd3) || (dsp_phase == 2'd0);
+    if (use_model) begin
+      first_operand = swap ? model_q : model_i;
+      second_operand = swap ? model_i : model_q;
+      first_digits = cosine;
+      second_digits = minus_sine;
+    end else begin
+      first_operand = swap ? sum_q : sum_i;
+      second_operand = swap ? sum_i : sum_q;
+      first_digits = cosine_hold[1];
+      second_digits = minus_sine_hold[1];
+    end
     for (int k = 0; k < 8; k++) begin
       second_digits[3 * k + 2] = second_digits[3 * k + 2] ^ flip;
     end
@@ -187,7 +189,8 @@ module cll_cancel (
 
   // PRODUCT TREE
   // Booth rows of both products with inverted row sign bits, reduced to three
-  // words and registered in that form, as in the up-converter. The offsets
+  // words, which the export and back rotation registers take on their beats,
+  // as in the up-converter. The offsets
   // of the sign bits and the rounding constant 2^14 (as 2^13 in each negate
   // row) sit in the negate rows.
   localparam int ROWS = 18;
@@ -234,7 +237,6 @@ module cll_cancel (
   logic [33:0] negate_first;
   logic [33:0] negate_second;
   logic [33:0] rows [0:ROWS-1];
-  logic [33:0] product [0:2];
 
   always_comb begin
     negate_first = SIGN_OFFSETS | HALF_ROUNDING;
@@ -271,75 +273,142 @@ module cll_cancel (
     end
   end
 
-  always_ff @(posedge clk_dsp or negedge rst_n) begin
-    if (!rst_n) begin
-      product[0] <= 34'd16384;
-      product[1] <= '0;
-      product[2] <= '0;
-    end else begin
-      product[0] <= g_level[LEVELS - 1].next[0];
-      product[1] <= g_level[LEVELS - 1].next[1];
-      product[2] <= g_level[LEVELS - 1].next[2];
-    end
-  end
-
   // ROTATION RESULT
-  logic [67:0]        last_level;
-  logic [33:0]        total;
-  logic signed [18:0] scaled;
-  logic signed [15:0] rotated;
-
-  assign last_level = compress(product[0], product[1], product[2]);
-  assign total = last_level[67:34] + last_level[33:0];
-  assign scaled = signed'(total[33:15]);
-
-  always_comb begin
-    if (scaled > 19'sd32767) begin
-      rotated = 16'sh7fff;
-    end else if (scaled < -19'sd32768) begin
-      rotated = 16'sh8000;
-    end else begin
-      rotated = scaled[15:0];
+  // rnd and sat16 of three product words. The words are added in carry-save form, and
+  // bits [33:15] of the sum are formed for either carry out of the low 15 bits and each
+  // saturated, the carry then choosing one (carry select).
+  function automatic logic signed [15:0] rotation_result(
+    input logic [33:0] first,
+    input logic [33:0] second,
+    input logic [33:0] third
+  );
+    logic [67:0]        level;
+    logic [15:0]        low;
+    logic signed [18:0] high [2];
+    logic signed [15:0] limited [2];
+    level = compress(first, second, third);
+    low = 16'(level[48:34]) + 16'(level[14:0]);
+    high[0] = signed'(level[67:49] + level[33:15]);
+    high[1] = signed'(level[67:49] + level[33:15] + 19'd1);
+    for (int k = 0; k < 2; k++) begin
+      if (high[k] > 19'sd32767) begin
+        limited[k] = 16'sh7fff;
+      end else if (high[k] < -19'sd32768) begin
+        limited[k] = 16'sh8000;
+      end else begin
+        limited[k] = high[k][15:0];
+      end
     end
-  end
+    return low[15] ? limited[1] : limited[0];
+  endfunction
 
-  // EXPORT AND BACK ROTATION
-  // An open or switched-off carrier has no trained model, so it exports zero.
-  logic               exporting;
-  logic signed [15:0] neighbours_i;
-  logic signed [15:0] neighbours_q;
+  // EXPORT
+  // The export's product words are taken into registers of their own, I at the end of
+  // beat 2 and Q at the end of beat 3, and cancel_out takes x from them two clk_dsp
+  // cycles later, I at the end of beat 0 and Q at the end of beat 1, each word set with
+  // its own adder. The carrier's SDC times these paths over two clk_dsp cycles; the
+  // bench probe cll_tb_export_window checks that the words hold over them. An open or
+  // switched-off carrier has no trained model, so it exports zero: I as that was at
+  // its words' load, Q as it is at the capture, which are the clk_qtr cycles the
+  // specification's schedule gives them.
+  logic        exporting;
+  logic [33:0] export_i [0:2];
+  logic [33:0] export_q [0:2];
+  logic        export_i_on;
 
   assign exporting = enable && (mode != MODE_OPEN);
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      cancel_out <= '0;
-      neighbours_i <= '0;
-      neighbours_q <= '0;
+      export_i[0] <= 34'd16384;
+      export_i[1] <= '0;
+      export_i[2] <= '0;
+      export_i_on <= 1'b0;
+      export_q[0] <= 34'd16384;
+      export_q[1] <= '0;
+      export_q[2] <= '0;
     end else begin
-      if (dsp_phase == 2'd3 || dsp_phase == 2'd0) begin
-        cancel_out <= exporting ? rotated : 16'd0;
-      end
-      if (dsp_phase == 2'd1) begin
-        neighbours_i <= rotated;
-      end
       if (dsp_phase == 2'd2) begin
-        neighbours_q <= rotated;
+        export_i[0] <= g_level[LEVELS - 1].next[0];
+        export_i[1] <= g_level[LEVELS - 1].next[1];
+        export_i[2] <= g_level[LEVELS - 1].next[2];
+        export_i_on <= exporting;
+      end
+      if (dsp_phase == 2'd3) begin
+        export_q[0] <= g_level[LEVELS - 1].next[0];
+        export_q[1] <= g_level[LEVELS - 1].next[1];
+        export_q[2] <= g_level[LEVELS - 1].next[2];
       end
     end
   end
 
-  // RESIDUAL
-  logic signed [16:0] residual_i;
-  logic signed [16:0] residual_q;
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_out <= '0;
+    end else if (dsp_phase == 2'd0) begin
+      cancel_out <= export_i_on ? rotation_result(export_i[0], export_i[1], export_i[2]) : 16'd0;
+    end else if (dsp_phase == 2'd1) begin
+      cancel_out <= exporting ? rotation_result(export_q[0], export_q[1], export_q[2]) : 16'd0;
+    end
+  end
 
-  assign residual_i = 17'(filtered_i) - 17'(neighbours_i);
-  assign residual_q = 17'(filtered_q) - 17'(neighbours_q);
+  // BACK ROTATION
+  // The back rotation's product words are also taken into registers of their own, I at
+  // the end of beat 0 and Q at the end of beat 1, which hold them until the next
+  // sample's. Each rail's result n then has its own adder, and the clk_qtr edge at the
+  // end of beat 3 takes the corrected feedback two clk_dsp cycles (Q) or three (I) after
+  // the words. The carrier's SDC times these paths over two clk_dsp cycles; the bench
+  // probe cll_tb_back_window checks that the words hold over them.
+  logic [33:0]        back_i [0:2];
+  logic [33:0]        back_q [0:2];
+  logic signed [15:0] neighbours_i;
+  logic signed [15:0] neighbours_q;
+
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      back_i[0] <= 34'd16384;
+      back_i[1] <= '0;
+      back_i[2] <= '0;
+      back_q[0] <= 34'd16384;
+      back_q[1] <= '0;
+      back_q[2] <= '0;
+    end else begin
+      if (dsp_phase == 2'd0) begin
+        back_i[0] <= g_level[LEVELS - 1].next[0];
+        back_i[1] <= g_level[LEVELS - 1].next[1];
+        back_i[2] <= g_level[LEVELS - 1].next[2];
+      end
+      if (dsp_phase == 2'd1) begin
+        back_q[0] <= g_level[LEVELS - 1].next[0];
+        back_q[1] <= g_level[LEVELS - 1].next[1];
+        back_q[2] <= g_level[LEVELS - 1].next[2];
+      end
+    end
+  end
+
+  assign neighbours_i = rotation_result(back_i[0], back_i[1], back_i[2]);
+  assign neighbours_q = rotation_result(back_q[0], back_q[1], back_q[2]);
+
+  // RESIDUAL
+  // The residual r = filtered - n enters the low-pass and the corrected feedback
+  // through one adder each after the decimator, with every
+  // term that depends on registers alone formed beforehand. With m = ~n = -n - 1,
+  // r = f + m + 1, and each rounded share of r splits exactly into shifted f, shifted m
+  // and a carry from their low bits:
+  //   floor((r + 1) / 2) = floor(f / 2) + floor(m / 2) + (f[0] & m[0]) + 1
+  //   floor((r + 2) / 4) = floor(f / 4) + floor(m / 4) + floor((f[1:0] + m[1:0] + 3) / 4)
+  // The results equal those of the formulas in the datapath chapter bit for bit.
+  logic signed [17:0] complement_i;
+  logic signed [17:0] complement_q;
+
+  assign complement_i = ~18'(neighbours_i);
+  assign complement_q = ~18'(neighbours_q);
 
   // RESIDUAL LOW-PASS
-  // One pole near 54 kHz for a carrier with no neighbour within 100 kHz. The
-  // feedback takes the register's old value, so the filter's adder stays out
-  // of the feedback path.
+  // One pole near 54 kHz for a carrier with no neighbour within 100 kHz:
+  // s' = s + floor((256 r - s) / 128) in 26 bits, kept to 25. As 256 r is a multiple of
+  // 128, that is s + floor(-s / 128) + 2 r, so the state's part is formed from the
+  // register and r adds in as 2 f + 2 m + 2.
   logic signed [24:0] lowpass_i;
   logic signed [24:0] lowpass_q;
   logic               filtering;
@@ -348,47 +417,103 @@ module cll_cancel (
 
   function automatic logic signed [24:0] lowpass_next(
     input logic signed [24:0] state,
-    input logic signed [16:0] residual
+    input logic signed [17:0] complement
   );
-    logic signed [25:0] difference;
-    difference = (26'(residual) <<< 8) - 26'(state);
-    return 25'(26'(state) + (difference >>> 7));
+    logic signed [25:0] negated;
+    logic [24:0]        kept;
+    negated = -26'(state);
+    kept = 25'(26'(state) + (negated >>> 7) + 26'sd2);
+    return signed'(kept + (25'(complement) << 1));
   endfunction
+
+  // The state's part and the back rotation's come from registers alone and are kept as
+  // a net of their own; the decimator's sample adds to them last.
+  (* keep *) logic [24:0] lowpass_base_i;
+  (* keep *) logic [24:0] lowpass_base_q;
+
+  assign lowpass_base_i = lowpass_next(lowpass_i, complement_i);
+  assign lowpass_base_q = lowpass_next(lowpass_q, complement_q);
 
   always_ff @(posedge clk_qtr or negedge rst_n) begin
     if (!rst_n) begin
       lowpass_i <= '0;
       lowpass_q <= '0;
     end else if (filtering) begin
-      lowpass_i <= lowpass_next(lowpass_i, residual_i);
-      lowpass_q <= lowpass_next(lowpass_q, residual_q);
+      lowpass_i <= signed'(lowpass_base_i + (25'(filtered_i) << 1));
+      lowpass_q <= signed'(lowpass_base_q + (25'(filtered_q) << 1));
     end
   end
 
   // CORRECTED FEEDBACK
-  // Own model plus a share of the residual. An open or switched-off carrier
-  // takes the whole residual, which is its decimated sample less the other
-  // carriers' models, and a closed one beside an open carrier its model alone.
-  function automatic logic signed [15:0] corrected(
+  // Own model plus a share of the residual: 1/4, 1/2 or the low-passed whole (CANCEL).
+  // An open or switched-off carrier takes the whole residual, which is its decimated
+  // sample less the other carriers' models, and a closed one beside an open carrier
+  // (cancel_en low) its model alone. The sum is saturated to 16 bits.
+  // The terms of registers alone (own model, low-pass, back rotation, constants) are
+  // summed into base first; the decimator's sample then adds to base with the carry
+  // of its low bits. base is kept as a net of its own, so that synthesis leaves the
+  // late input one adder from the register.
+  function automatic logic [17:0] base_part(
     input logic signed [15:0] own,
-    input logic signed [16:0] residual,
+    input logic signed [17:0] complement,
     input logic signed [24:0] lowpass,
     input logic               whole,
     input logic               alone,
     input logic [1:0]         part
   );
-    logic signed [17:0] term;
-    logic signed [17:0] sum;
-    case (part)
-      2'd0: term = 18'((lowpass + 25'sd128) >>> 8);
-      2'd1: term = 18'((18'(residual) + 18'sd1) >>> 1);
-      2'd2: term = 18'((18'(residual) + 18'sd2) >>> 2);
-      default: term = '0;
-    endcase
-    if (alone) begin
-      term = '0;
+    logic [17:0] fixed;
+    logic [17:0] from_complement;
+    fixed = 18'(own);
+    from_complement = '0;
+    if (whole) begin
+      fixed = '0;
+      from_complement = complement;
+    end else if (!alone) begin
+      case (part)
+        2'd0: fixed = 18'(own) + 18'((lowpass + 25'sd128) >>> 8);
+        2'd1: begin
+          fixed = 18'(own) + 18'd1;
+          from_complement = 18'(complement >>> 1);
+        end
+        2'd2: from_complement = 18'(complement >>> 2);
+        default: ;
+      endcase
     end
-    sum = whole ? 18'(residual) : 18'(own) + term;
+    return fixed + from_complement;
+  endfunction
+
+  function automatic logic signed [15:0] corrected(
+    input logic [17:0]        base,
+    input logic signed [15:0] filtered,
+    input logic signed [17:0] complement,
+    input logic               whole,
+    input logic               alone,
+    input logic [1:0]         part
+  );
+    logic [17:0]        from_filtered;
+    logic [1:0]         low;
+    logic [3:0]         low_bits;
+    logic signed [17:0] sum;
+    low_bits = 4'(filtered[1:0]) + 4'(complement[1:0]) + 4'd3;
+    from_filtered = '0;
+    low = '0;
+    if (whole) begin
+      from_filtered = 18'(filtered);
+      low = 2'd1;
+    end else if (!alone) begin
+      case (part)
+        2'd1: begin
+          from_filtered = 18'(filtered >>> 1);
+          low = {1'b0, filtered[0] & complement[0]};
+        end
+        2'd2: begin
+          from_filtered = 18'(filtered >>> 2);
+          low = low_bits[3:2];
+        end
+        default: ;
+      endcase
+    end
+    sum = signed'(base + from_filtered + 18'(low));
     if (sum > 18'sd32767) begin
       return 16'sh7fff;
     end else if (sum < -18'sd32768) begin
@@ -399,17 +524,21 @@ module cll_cancel (
 
   logic whole;
   logic alone;
+  (* keep *) logic [17:0] base_i;
+  (* keep *) logic [17:0] base_q;
 
   assign whole = !exporting;
   assign alone = !cancel_enable;
+  assign base_i = base_part(own_i[1], complement_i, lowpass_i, whole, alone, share);
+  assign base_q = base_part(own_q[1], complement_q, lowpass_q, whole, alone, share);
 
   always_ff @(posedge clk_qtr or negedge rst_n) begin
     if (!rst_n) begin
       feedback_i <= '0;
       feedback_q <= '0;
     end else begin
-      feedback_i <= corrected(own_i[1], residual_i, lowpass_i, whole, alone, share);
-      feedback_q <= corrected(own_q[1], residual_q, lowpass_q, whole, alone, share);
+      feedback_i <= corrected(base_i, filtered_i, complement_i, whole, alone, share);
+      feedback_q <= corrected(base_q, filtered_q, complement_q, whole, alone, share);
     end
   end
 

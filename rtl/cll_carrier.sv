@@ -125,6 +125,20 @@ module cll_carrier (
     end
   end
 
+  // The next phase goes to the cancellation too, which decodes its operand selection
+  // from it into registers of its own.
+  logic [1:0] dsp_phase_next;
+
+  always_comb begin
+    if (qtr_began_dsp) begin
+      dsp_phase_next = 2'd1;
+    end else if (half_began_dsp) begin
+      dsp_phase_next = 2'd3;
+    end else begin
+      dsp_phase_next = dsp_phase + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       qtr_seen_dsp <= 1'b0;
@@ -133,13 +147,7 @@ module cll_carrier (
     end else begin
       qtr_seen_dsp <= qtr_toggle;
       half_seen_dsp <= half_toggle;
-      if (qtr_began_dsp) begin
-        dsp_phase <= 2'd1;
-      end else if (half_began_dsp) begin
-        dsp_phase <= 2'd3;
-      end else begin
-        dsp_phase <= dsp_phase + 2'd1;
-      end
+      dsp_phase <= dsp_phase_next;
     end
   end
 
@@ -308,6 +316,7 @@ module cll_carrier (
     .clk_qtr       (clk_qtr),
     .rst_n         (rst_n),
     .dsp_phase     (dsp_phase),
+    .dsp_phase_next (dsp_phase_next),
     .mode          (mode),
     .enable        (cancel_on),
     .share         (cancel_share),

@@ -54,7 +54,7 @@ fi
 # The summary line comes from a final block, so a run cut short by a crash or the
 # time limit has none and fails here.
 status=0
-for test in table_reset resets; do
+for test in table_reset resets adjacent; do
   log=$out/$test.log
   if ! timeout 300 "$out/obj/bench" +test=$test +period_ns=5.787 > "$log" 2>&1; then
     echo "FAIL probes test=$test: the bench exited with an error or ran out of time, see $log"

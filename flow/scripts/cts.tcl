@@ -116,6 +116,8 @@ report_level_timing $build_dir/reports/cts_tree slow
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100 -setup_margin 0.02
+remove_buffer_chains
+estimate_parasitics -placement
 # One call stops at its first pass without progress (RSZ-0064), while the next one goes on.
 for {set round 0} {$round < 4} {incr round} {
     if {[sta::worst_slack_cmd min] >= 0.0} break

@@ -83,3 +83,71 @@ proc save_stage {name} {
 
     write_db $build_dir/$name.odb
 }
+
+# BUFFER CHAINS
+# repair_timing strings rebuffer cells one after another on some paths (eighteen to twenty-five
+# sg13g2_buf_1 in a row, 1.9 to 2.5 ns, on the carrier's cancellation at placement), and leaves them
+# when the path it worked on moves. Every run of three or more, each driving only the next, is taken
+# out while the design is unrouted; the routed ECO does the same by hand on failing paths.
+proc chain_buffer {inst} {
+    if {$inst eq "NULL" || ![string match *rebuffer* [$inst getName]]} {
+        return 0
+    }
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc buffer_pins {inst} {
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input $iterm }
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    return [list $input $output]
+}
+
+# The only load of a buffer's output net, or NULL.
+proc single_load {inst} {
+    lassign [buffer_pins $inst] input output
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return NULL
+    }
+    set loads [lsearch -all -inline -not [$net getITerms] $output]
+    if {[llength $loads] != 1} {
+        return NULL
+    }
+    return [[lindex $loads 0] getInst]
+}
+
+proc remove_buffer_chains {} {
+    set block [ord::get_db_block]
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![chain_buffer $inst]} continue
+        # Start at a run's end: a chain buffer whose load is not one.
+        if {[chain_buffer [single_load $inst]]} continue
+        set run [list $inst]
+        set current $inst
+        while 1 {
+            lassign [buffer_pins $current] input output
+            set net [$input getNet]
+            if {$net eq "NULL"} break
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {![chain_buffer $driver] || [single_load $driver] ne $current} break
+            lappend run $driver
+            set current $driver
+        }
+        if {[llength $run] >= 3} {
+            lappend chained {*}[lmap member $run {$member getName}]
+        }
+    }
+    puts "buffer chains: [llength $chained] rebuffer cells removed"
+    # remove_buffers with no argument strips every buffer, the clock tree too.
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+}

@@ -136,6 +136,8 @@ report_level_timing $build_dir/reports/place_legal slow
 # SETUP REPAIR
 # As in the stock flow's last placement step, so that the figures read here are those the tree starts from.
 repair_timing -setup -repair_tns 100
+remove_buffer_chains
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 global_connect

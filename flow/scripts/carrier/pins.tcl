@@ -27,19 +27,31 @@ if {[llength $names] != $ports} {
 }
 
 # NORTH EDGE
-# Every port sits within 330 um of the west corner, one pin each three tracks (1.44 um),
-# alternating Metal2 and Metal4 so that pins on one layer stand 2.88 um apart.
+# Every port sits within 330 um of the west corner, alternating Metal2 and Metal4. Pins stand three
+# tracks (1.44 um) apart, so that pins on one layer are 2.88 um apart, except inside the register
+# group (reg_*) and the cancellation group (cancel_*), where they stand two tracks (0.96 um) apart and
+# 1.92 um on one layer: 239 pins at three tracks would span 342.7 um.
 set track 0.48
 set first_x [expr {20 * $track}]
-set step [expr {3 * $track}]
 set index 0
+set x $first_x
+set previous ""
 foreach name $names {
+    set group $name
+    regexp {^([a-z]+)_} $name -> group
+    if {$index > 0} {
+        set tight [expr {$group eq $previous && $group in {reg cancel}}]
+        set x [expr {$x + ($tight ? 2 : 3) * $track}]
+    }
     set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
-    set x [expr {$first_x + $index * $step}]
     place_pin -pin_name $name -layer $layer -location [list $x $die_top] -pin_size {0.26 0.8} \
         -force_to_die_boundary -placed_status
+    set previous $group
     incr index
 }
-puts [format "%d pins from x %.2f to %.2f um" $index $first_x [expr {$first_x + ($index - 1) * $step}]]
+if {$x > 330.0} {
+    error [format "the last of %d pins stands at x %.2f um, beyond 330 um" $index $x]
+}
+puts [format "%d pins from x %.2f to %.2f um" $index $first_x $x]
 
 save_stage 2_3_pins
