@@ -146,12 +146,28 @@ module cll_tb_model_window (
   input logic        rst_n,
   input logic [1:0]  dsp_phase,
   input logic [31:0] read_word,
-  input logic [9:0]  forward_gain
+  input logic [9:0]  forward_gain,
+  input logic [31:0] model
 );
 
   logic [41:0] previous;
   logic [1:0]  previous_phase;
   int          reported = 0;
+
+  // The products load only at the end of beat 1, the edge that the SDC times them to.
+  always @(posedge clk_dsp) begin
+    logic [31:0] before;
+    logic [1:0]  phase;
+    before = model;
+    phase = dsp_phase;
+    #0.1;
+    if (rst_n === 1'b1 && phase !== 2'd1 && model !== before) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t %m: model_i or model_q loaded at the end of beat %0d", $realtime, phase);
+      reported++;
+    end
+  end
 
   initial cll_tb_probe_count::model_windows++;
 
@@ -221,8 +237,22 @@ module cll_tb_export_window (
   input logic [1:0]  dsp_phase,
   input logic [33:0] export_i [0:2],
   input logic        export_i_on,
-  input logic [33:0] export_q [0:2]
+  input logic [33:0] export_q [0:2],
+  input logic [15:0] cancel_out
 );
+
+  // cancel_out loads only at the ends of beats 0 and 1, the edges that the SDC times it to.
+  always @(posedge clk_dsp) begin
+    logic [15:0] before;
+    logic [1:0]  phase;
+    before = cancel_out;
+    phase = dsp_phase;
+    #0.1;
+    if (rst_n === 1'b1 && phase !== 2'd0 && phase !== 2'd1 && cancel_out !== before) begin
+      cll_tb_probe_count::failures++;
+      $display("BENCH FAIL: %0t %m: cancel_out loaded at the end of beat %0d", $realtime, phase);
+    end
+  end
 
   logic [102:0] previous_i;
   logic [101:0] previous_q;
@@ -321,7 +351,8 @@ bind cll_cancel cll_tb_model_window u_window_check (
   .rst_n        (rst_n),
   .dsp_phase    (dsp_phase),
   .read_word    (read_word),
-  .forward_gain (forward_gain)
+  .forward_gain (forward_gain),
+  .model        ({model_i, model_q})
 );
 
 bind cll_cancel cll_tb_back_window u_back_window_check (
@@ -338,5 +369,6 @@ bind cll_cancel cll_tb_export_window u_export_window_check (
   .dsp_phase   (dsp_phase),
   .export_i    (export_i),
   .export_i_on (export_i_on),
-  .export_q    (export_q)
+  .export_q    (export_q),
+  .cancel_out  (cancel_out)
 );
