@@ -156,12 +156,12 @@ module cll_tb_model_window (
 
   // The products load only at the end of beat 1, the edge that the SDC times them to.
   always @(posedge clk_dsp) begin
-    logic [31:0] before;
+    logic [31:0] earlier;
     logic [1:0]  phase;
-    before = model;
+    earlier = model;
     phase = dsp_phase;
     #0.1;
-    if (rst_n === 1'b1 && phase !== 2'd1 && model !== before) begin
+    if (rst_n === 1'b1 && phase !== 2'd1 && model !== earlier) begin
       cll_tb_probe_count::failures++;
       if (reported < 4)
         $display("BENCH FAIL: %0t %m: model_i or model_q loaded at the end of beat %0d", $realtime, phase);
@@ -243,12 +243,12 @@ module cll_tb_export_window (
 
   // cancel_out loads only at the ends of beats 0 and 1, the edges that the SDC times it to.
   always @(posedge clk_dsp) begin
-    logic [15:0] before;
+    logic [15:0] earlier;
     logic [1:0]  phase;
-    before = cancel_out;
+    earlier = cancel_out;
     phase = dsp_phase;
     #0.1;
-    if (rst_n === 1'b1 && phase !== 2'd0 && phase !== 2'd1 && cancel_out !== before) begin
+    if (rst_n === 1'b1 && phase !== 2'd0 && phase !== 2'd1 && cancel_out !== earlier) begin
       cll_tb_probe_count::failures++;
       $display("BENCH FAIL: %0t %m: cancel_out loaded at the end of beat %0d", $realtime, phase);
     end
