@@ -426,10 +426,10 @@ module cll_cancel (
     return signed'(kept + (25'(complement) << 1));
   endfunction
 
-  // The state's part and the back rotation's come from registers alone and are kept as
-  // a net of their own; the decimator's sample adds to them last.
-  (* keep *) logic [24:0] lowpass_base_i;
-  (* keep *) logic [24:0] lowpass_base_q;
+  // The state's part and the back rotation's come from registers alone; the
+  // decimator's sample adds to them last.
+  logic [24:0] lowpass_base_i;
+  logic [24:0] lowpass_base_q;
 
   assign lowpass_base_i = lowpass_next(lowpass_i, complement_i);
   assign lowpass_base_q = lowpass_next(lowpass_q, complement_q);
@@ -451,8 +451,7 @@ module cll_cancel (
   // (cancel_en low) its model alone. The sum is saturated to 16 bits.
   // The terms of registers alone (own model, low-pass, back rotation, constants) are
   // summed into base first; the decimator's sample then adds to base with the carry
-  // of its low bits. base is kept as a net of its own, so that synthesis leaves the
-  // late input one adder from the register.
+  // of its low bits.
   function automatic logic [17:0] base_part(
     input logic signed [15:0] own,
     input logic signed [17:0] complement,
@@ -524,8 +523,8 @@ module cll_cancel (
 
   logic whole;
   logic alone;
-  (* keep *) logic [17:0] base_i;
-  (* keep *) logic [17:0] base_q;
+  logic [17:0] base_i;
+  logic [17:0] base_q;
 
   assign whole = !exporting;
   assign alone = !cancel_enable;

@@ -39,13 +39,12 @@ module cll_decim2 (
     input logic signed [15:0] fifth,
     input logic signed [15:0] oldest
   );
-    logic signed [21:0] inner;
-    logic signed [21:0] outer;
     logic signed [21:0] total;
     logic signed [16:0] scaled;
-    inner = 22'(third) + 22'(fifth);
-    outer = 22'(newest) + 22'(oldest);
-    total = (22'(centre) <<< 4) + (inner <<< 3) + inner - outer + 22'sd16;
+    // One sum of all terms, with no shared partial sum, so that synthesis reduces
+    // it in carry-save form ahead of a single carry-propagate adder.
+    total = (22'(centre) <<< 4) + (22'(third) <<< 3) + 22'(third) + (22'(fifth) <<< 3)
+          + 22'(fifth) - 22'(newest) - 22'(oldest) + 22'sd16;
     scaled = 17'(total >>> 5);
     if (scaled > 17'sd32767) begin
       return 16'sh7fff;

@@ -22,8 +22,11 @@ if {$level eq "cll_top"} {
     set_global_routing_layer_adjustment Metal3 0.25
     set_global_routing_layer_adjustment Metal4-$top_layer 0.05
 } else {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
+    # With the neighbour cancellation the carrier's first global route used 68.6% of the Metal2 left
+    # at 0.65, and the incremental route after timing repair ended in congestion (GRT-0116), while
+    # Metal5 carried 7%; Metal2 and Metal3 keep a little more of their tracks.
+    set_global_routing_layer_adjustment Metal2 0.55
+    set_global_routing_layer_adjustment Metal3 0.45
     set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 }
 
