@@ -89,6 +89,12 @@ def sine_cosine(phase):
     return direct, -mirror
 
 
+def decimate(line, component):
+    """Half-band decimator output from the down-converter line, newest first."""
+    taps = -line[0][component] + 9 * line[2][component] + 16 * line[3][component] + 9 * line[4][component] - line[6][component]
+    return sat(rnd(taps, 5), 16)
+
+
 def halfband_midpoint(older, first, second, newer):
     return rnd(9 * (first + second) - (older + newer), 4)
 
@@ -251,7 +257,7 @@ class Carrier:
         fb = []
         air = []
         for c in range(2):
-            residual = sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5), 16) - term[c]
+            residual = decimate(d, c) - term[c]
             air.append(sat(own[c] + residual, 16))
             shared = residual
 
@@ -339,7 +345,7 @@ class Carrier:
             d = self.decim_line
             term = self.neighbour_term
             if self.residual_weight is None:
-                self.decim = tuple(sat(rnd(-d[0][c] + 9 * d[2][c] + 16 * d[3][c] + 9 * d[4][c] - d[6][c], 5) - term[c], 16)
+                self.decim = tuple(sat(decimate(d, c) - term[c], 16)
                                    for c in range(2))
             else:
                 self.decim = self.residual_split(d, term)
