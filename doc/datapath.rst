@@ -995,36 +995,40 @@ came out unchanged when the cancellation was built.
 ``model/gen_cases.py`` writes the vectors into ``tests/cases``. Every file is
 plain hexadecimal for ``$readmemh``, one word per line.
 
-============================ ======= ===== ==================================================================
-file                         words   width contents
-============================ ======= ===== ==================================================================
-model_ref_in.hex             40      32    reference samples ``{I, Q}`` at 2.7 MS/s: eight full-scale
-                                           corners and steps, then a 20 kHz tone of magnitude 10,362
-model_ref_interp.hex         688     32    reference interpolator output ``{I, Q}`` from phase 0 of the first
-                                           sample, one word per clk_qtr edge, preceded in hardware by zeros
-model_tx_open.hex            2775    16    ``tx_data`` in open loop, one word per clk_dsp edge, starting with
-                                           the first word that the first reference sample reaches
-model_dac_open.hex           2775    14    ``dac_data`` for the same run with the other three carriers idle,
-                                           starting two edges after the first ``tx_data`` word
-model_search_ref.hex         512     32    reference capture SRAM contents, address 0 to 511
-model_search_fb.hex          512     32    feedback capture SRAM contents for the same run
-model_search_lags.hex        64      96    ``{S(j)[63:0], F(j)[31:0]}`` for lags -32 to 31
-model_search_result.hex      2       32    result in the RESULT register layout (``[15:0]`` theta,
-                                           ``[21:16]`` ``j*``, ``[30]`` lag kept, ``[31]`` valid training
-                                           at the default energy_min), then ``G``
-model_envelope_ref.hex       512     32    reference capture of a training reference whose envelope rises
-                                           linearly from 0.1 to 1 over the capture
-model_envelope_fb.hex        512     32    feedback capture for the same run
-model_envelope_result.hex    2       32    as ``model_search_result.hex``, for the envelope run
-model_cancel_adc.hex         1500    12    ADC words of the first cancellation run, one per clk_half edge from
-                                           a clk_qtr edge on
-model_cancel_dac.hex         3200    14    ``dac_data`` of that run from its first non-zero word
-model_cancel_quarter_adc.hex 1500    12    as ``model_cancel_adc.hex``, for the second cancellation run
-model_cancel_quarter_dac.hex 3200    14    as ``model_cancel_dac.hex``, for the second cancellation run
-model_cancel_turning_adc.hex 1000    12    ADC words of the turning-NCO run, as ``model_cancel_adc.hex``
-model_cancel_turning_dac.hex 36800   14    ``dac_data`` of that run from its first non-zero word, 1,600 words
-                                           for each LOAD distance of 392 to 480 clk_dsp cycles in steps of 4
-============================ ======= ===== ==================================================================
+============================= ======= ===== ==================================================================
+file                          words   width contents
+============================= ======= ===== ==================================================================
+model_ref_in.hex              40      32    reference samples ``{I, Q}`` at 2.7 MS/s: eight full-scale
+                                            corners and steps, then a 20 kHz tone of magnitude 10,362
+model_ref_interp.hex          688     32    reference interpolator output ``{I, Q}`` from phase 0 of the first
+                                            sample, one word per clk_qtr edge, preceded in hardware by zeros
+model_tx_open.hex             2775    16    ``tx_data`` in open loop, one word per clk_dsp edge, starting with
+                                            the first word that the first reference sample reaches
+model_dac_open.hex            2775    14    ``dac_data`` for the same run with the other three carriers idle,
+                                            starting two edges after the first ``tx_data`` word
+model_search_ref.hex          512     32    reference capture SRAM contents, address 0 to 511
+model_search_fb.hex           512     32    feedback capture SRAM contents for the same run
+model_search_lags.hex         64      96    ``{S(j)[63:0], F(j)[31:0]}`` for lags -32 to 31
+model_search_result.hex       2       32    result in the RESULT register layout (``[15:0]`` theta,
+                                            ``[21:16]`` ``j*``, ``[30]`` lag kept, ``[31]`` valid training
+                                            at the default energy_min), then ``G``
+model_envelope_ref.hex        512     32    reference capture of a training reference whose envelope rises
+                                            linearly from 0.1 to 1 over the capture
+model_envelope_fb.hex         512     32    feedback capture for the same run
+model_envelope_result.hex     2       32    as ``model_search_result.hex``, for the envelope run
+model_cancel_adc.hex          1500    12    ADC words of the first cancellation run, one per clk_half edge from
+                                            a clk_qtr edge on
+model_cancel_dac.hex          3200    14    ``dac_data`` of that run from its first non-zero word
+model_cancel_quarter_adc.hex  1500    12    as ``model_cancel_adc.hex``, for the second cancellation run
+model_cancel_quarter_dac.hex  3200    14    as ``model_cancel_dac.hex``, for the second cancellation run
+model_cancel_turning_adc.hex  1000    12    ADC words of the turning-NCO run, as ``model_cancel_adc.hex``
+model_cancel_turning_dac.hex  36800   14    ``dac_data`` of that run from its first non-zero word, 1,600 words
+                                            for each LOAD distance of 392 to 480 clk_dsp cycles in steps of 4
+model_saturate_adc.hex        1500    12    ADC words of the saturation runs, as ``model_cancel_adc.hex``
+model_saturate_dac.hex        3200    14    ``dac_data`` of the first saturation run from its first non-zero
+                                            word
+model_saturate_turned_dac.hex 3200    14    as ``model_saturate_dac.hex``, with the feedback phases swapped
+============================= ======= ===== ==================================================================
 
 The open-loop run loads ``FCW_TX = 0x40000000`` (43.2 MHz), ``GAIN = 384``
 and ``MODE = 1`` before the first reference sample, with zeros ahead of it.
@@ -1070,6 +1074,22 @@ and requires its output to stay zero under the random ADC words
 (``cancel_en`` low), then non-zero once carrier 1 is idle. The share of
 none and the open carrier's residual are exercised only by test=adjacent,
 through the loops' amplitudes and the training's phase.
+
+The decimator saturates only on a full-scale input at the band edge, which
+the loops never produce, so two saturation runs drive it from the ADC. All
+four carriers are closed on zero references with the cancellation off,
+GAIN 256, LOOP 0x21, ``FCW_TX = 0x40000000`` and ``FCW_FB = 0``. The ADC
+words are uniform in -100 to 100 (seed 37), with a burst of eight
+full-scale words (two low, four high, two low) every 60 to 64 words and of
+alternating sign. Each burst brings the taps to 36/32 of full scale in
+either clk_qtr phase. PHASE 0x4000 on carriers 0 and 2 and 0 on carriers 1
+and 3 put the bursts on the Q rail of the first two and the I rail of the
+others, and the second run swaps the phases, so every rail of every carrier
+saturates 12 times high and 12 times low. The transmit NCO's quarter turn
+per clk_dsp cycle brings both rails of ``u`` to the DAC whichever clk_qtr
+edge took the LOAD, and GAIN 256 keeps ``u`` inside its limit, so a
+saturated word one LSB off changes the DAC words. Bench run test=fullscale
+compares every DAC word of both runs.
 
 The search vectors come from an open-loop run with a pseudo-random training
 reference (magnitude up to 4000 per component), ``GAIN = 1023``,

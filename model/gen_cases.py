@@ -34,6 +34,18 @@ TURNING_DAC_WORDS = 1600
 CANCEL_ADC_WORDS = 1500
 CANCEL_DAC_WORDS = 3200
 
+# four closed carriers with the cancellation off, each feedback phase putting the full-scale
+# ADC words on one rail of its decimator; the turned case gives them the other rail. The
+# transmit NCO turns a quarter per clk_dsp cycle, so that both rails of u reach the DAC and the
+# words don't depend on which clk_qtr edge took the LOAD.
+SATURATE_CASES = {
+    "saturate": (0x4000, 0x0000, 0x4000, 0x0000),
+    "saturate_turned": (0x0000, 0x4000, 0x0000, 0x4000),
+}
+SATURATE_FCW_TX = 0x40000000
+SATURATE_NOISE = 100
+SATURATE_SPACING = 60  # ADC words from one full-scale burst to the next, plus up to 4
+
 
 def write_words(path, words, digits):
     with open(path, "w") as handle:
@@ -137,6 +149,55 @@ def cancel_case(settings, seed):
     return [model.to_unsigned(v, 12) for v in adc_words], dac_words
 
 
+def saturate_words(seed):
+    """Small random ADC words with full-scale bursts of alternating sign. Each burst drives the
+    decimator's taps to 36/32 of full scale in either clk_qtr phase, so it saturates."""
+    generator = np.random.default_rng(seed)
+    words = [int(v) for v in generator.integers(-SATURATE_NOISE, SATURATE_NOISE + 1, CANCEL_ADC_WORDS)]
+    words[0] = 300
+    index = 20
+    sign = 1
+    while index + 8 < CANCEL_ADC_WORDS:
+        high, low = (2047, -2048) if sign > 0 else (-2048, 2047)
+        words[index:index + 8] = [low, low, high, high, high, high, low, low]
+        sign = -sign
+        index += SATURATE_SPACING + int(generator.integers(0, 5))
+    return words
+
+
+def saturate_case(phases, adc_words):
+    """Four closed carriers at GAIN 256 on the same ADC words. Returns the DAC words from the first
+    non-zero one and the number of saturated decimator outputs on each carrier's I and Q, high and
+    low."""
+    carriers = []
+    for phase in phases:
+        carrier = model.Carrier()
+        carrier.load(model.LOAD_EDGE, SATURATE_FCW_TX, 0)
+        carrier.phase_offset = phase
+        carrier.gain = 256
+        carrier.mode = model.MODE_CLOSED
+        carriers.append(carrier)
+    system = model.System(carriers)
+    system.cancel = True
+
+    def adc(t):
+        index = (t - CANCEL_START) // 2
+        return adc_words[index] if 0 <= index < CANCEL_ADC_WORDS else 0
+
+    system.adc_override = adc
+    dac_words = []
+    while len(dac_words) < CANCEL_DAC_WORDS:
+        system.edge()
+        if dac_words or system.dac != 0:
+            assert dac_words or system.t > CANCEL_START
+            dac_words.append(model.to_unsigned(system.dac, 14))
+    assert not system.clip_seen and all(not carrier.limited for carrier in carriers)
+    saturated = [tuple(sum(1 for sample in carrier.trace_fb if sample[rail] == limit)
+                       for rail in range(2) for limit in (32767, -32768))
+                 for carrier in carriers]
+    return dac_words, saturated
+
+
 def turning_case(offset, adc_words):
     """One closed carrier with the cancellation on and a turning feedback NCO, the first ADC word
     offset edges after its LOAD edge. Returns the DAC words from the first non-zero one."""
@@ -195,6 +256,13 @@ def main():
         cancel_adc, cancel_dac = cancel_case(settings, seed)
         write_words(os.path.join(args.out, f"model_{name}_adc.hex"), cancel_adc, 3)
         write_words(os.path.join(args.out, f"model_{name}_dac.hex"), cancel_dac, 4)
+
+    saturate_adc = saturate_words(37)
+    write_words(os.path.join(args.out, "model_saturate_adc.hex"), [model.to_unsigned(v, 12) for v in saturate_adc], 3)
+    for name, phases in SATURATE_CASES.items():
+        saturate_dac, saturated = saturate_case(phases, saturate_adc)
+        write_words(os.path.join(args.out, f"model_{name}_dac.hex"), saturate_dac, 4)
+        print(f"{name}: saturated decimator outputs by carrier (I high, I low, Q high, Q low) {saturated}")
 
     generator = np.random.default_rng(31)
     turning_adc = [int(v) for v in generator.integers(-400, 401, TURNING_ADC_WORDS)]

@@ -1197,6 +1197,8 @@ module cll_top_tb;
     clip_run(MODE_OPEN, 32'h7FFF_8000, 1'b1);
     clip_run(MODE_OPEN, 32'h8000_7FFF, 1'b0);
     clip_run(MODE_CLOSED, 32'h7FFF_8000, 1'b1);
+    saturate_exact(1'b0);
+    saturate_exact(1'b1);
   endtask
 
   // REGISTER BANK
@@ -2046,10 +2048,31 @@ module cll_top_tb;
     plant.override_value = '0;
   endtask
 
+  // Compares the recorded DAC words with the model's from the first non-zero one.
+  task automatic compare_cancel_words(input string what);
+    int first;
+    int mismatches;
+    first = -1;
+    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
+    mismatches = 0;
+    if (first < 0) begin
+      fail($sformatf("%s: no DAC word within 80 cycles of the first ADC word", what));
+      return;
+    end
+    for (int k = 0; k < CANCEL_DAC_WORDS; k++) begin
+      if (cancel_dac[first + k] !== model_cancel_dac[k]) begin
+        if (mismatches == 0)
+          fail($sformatf("%s: DAC word %0d is 0x%04h, the model gives 0x%04h", what, k, cancel_dac[first + k],
+                         model_cancel_dac[k]));
+        mismatches++;
+      end
+    end
+    judge(mismatches == 0, $sformatf("%s: %0d of %0d DAC words differ from the model, first non-zero word %0d cycles into the record",
+                                     what, mismatches, CANCEL_DAC_WORDS, first));
+  endtask
+
   task automatic cancel_exact(input int case_index);
     int    first_carrier;
-    int    first;
-    int    mismatches;
     string what;
 
     first_carrier = 2 * case_index;
@@ -2077,24 +2100,7 @@ module cll_top_tb;
     end
     wait_dsp(400);
     drive_cancel_words();
-
-    first = -1;
-    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
-    mismatches = 0;
-    if (first < 0) begin
-      fail($sformatf("%s: no DAC word within 80 cycles of the first ADC word", what));
-    end else begin
-      for (int k = 0; k < CANCEL_DAC_WORDS; k++) begin
-        if (cancel_dac[first + k] !== model_cancel_dac[k]) begin
-          if (mismatches == 0)
-            fail($sformatf("%s: DAC word %0d is 0x%04h, the model gives 0x%04h", what, k, cancel_dac[first + k],
-                           model_cancel_dac[k]));
-          mismatches++;
-        end
-      end
-      judge(mismatches == 0, $sformatf("%s: %0d of %0d DAC words differ from the model, first non-zero word %0d cycles into the record",
-                                       what, mismatches, CANCEL_DAC_WORDS, first));
-    end
+    compare_cancel_words(what);
     for (int c = 0; c < 4; c++) begin
       carrier_write(c, REG_CANCEL, 32'h0);
       carrier_idle(c);
@@ -2219,6 +2225,42 @@ module cll_top_tb;
     judge(moved > 0, $sformatf("%s, then carrier 1 idle: the ADC words must reach the DAC", what));
     carrier_write(0, REG_CANCEL, 32'h0);
     carrier_idle(0);
+    plant.override = 1'b0;
+  endtask
+
+  // DECIMATOR SATURATION, BIT-EXACT
+  // All four carriers are closed on zero references with the cancellation off, and
+  // full-scale ADC bursts of either sign saturate the decimator high and low. A feedback
+  // phase of 0 or 0x4000 puts the bursts on one rail of a carrier's decimator, so the
+  // turned run repeats the words with the phases swapped. FCW_TX is a quarter turn per
+  // clk_dsp cycle, which brings both rails of u to the DAC whichever clk_qtr edge took
+  // the LOAD. GAIN 256 keeps u inside its limit, so a one-LSB change of the saturated
+  // word reaches the DAC words.
+  localparam logic [31:0] SATURATE_FCW_TX = 32'h4000_0000;
+
+  task automatic saturate_exact(input bit turned);
+    string what;
+
+    what = $sformatf("bit-exact decimator saturation, feedback phases %s", pick(turned, "turned", "as first set"));
+    $readmemh("tests/cases/model_saturate_adc.hex", model_cancel_adc);
+    if (turned) $readmemh("tests/cases/model_saturate_turned_dac.hex", model_cancel_dac);
+    else        $readmemh("tests/cases/model_saturate_dac.hex", model_cancel_dac);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int c = 0; c < 4; c++) begin
+      carrier_load(c, SATURATE_FCW_TX, 32'h0);
+      carrier_write(c, REG_PHASE, (c % 2 == int'(turned)) ? 32'h4000 : 32'h0);
+      carrier_write(c, REG_GAIN, 32'd256);
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, 32'h0);
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+    drive_cancel_words();
+    compare_cancel_words(what);
+    for (int c = 0; c < 4; c++) carrier_idle(c);
     plant.override = 1'b0;
   endtask
 
