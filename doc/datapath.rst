@@ -1068,12 +1068,14 @@ ports don't show, so the model writes the DAC words for every distance that
 the bench can produce, and exactly one must fit, at a LOAD edge inside the
 window of the LOAD write. The bench runs it on each of the four carriers.
 Bench run test=workload compares every DAC word of the three runs, and a
-vector word changed by one LSB fails it. The same
-run also closes carrier 0 with a share of 1/2 beside carrier 1 in open loop
-and requires its output to stay zero under the random ADC words
-(``cancel_en`` low), then non-zero once carrier 1 is idle. The share of
-none and the open carrier's residual are exercised only by test=adjacent,
-through the loops' amplitudes and the training's phase.
+vector word changed by one LSB fails it. The same run then closes carriers 0,
+2 and 3 at shares of 1/2, 1/4 and the low-passed whole beside carrier 1 in
+open loop, and carrier 1 at the low-passed whole beside carrier 0 in open
+loop, and requires every DAC word to stay zero under the random ADC words
+(``cancel_en`` low). The words must also stay zero with all four carriers
+closed at a share of none, and they must reach the DAC once carrier 0 is
+closed alone at 1/2. The open carrier's residual is exercised only by
+test=adjacent, through the loops' amplitudes and the training's phase.
 
 The decimator saturates only on a full-scale input at the band edge, which
 the loops never produce, so two saturation runs drive it from the ADC. All

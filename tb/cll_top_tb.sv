@@ -2191,40 +2191,69 @@ module cll_top_tb;
     plant.override = 1'b0;
   endtask
 
-  // While carrier 1 is in open loop, cancel_en is low and closed carrier 0 runs on its own
-  // model alone. On a zero reference its output then stays zero whatever the ADC carries.
-  // Once carrier 1 is idle, the same words must reach the DAC through carrier 0's residual.
-  task automatic cancel_alone();
-    int    moved;
-    string what;
-
-    what = "closed carrier 0 beside carrier 1 in open loop";
-    plant.override = 1'b1;
-    plant.override_value = '0;
-    for (int c = 0; c < 4; c++) carrier_idle(c);
-    for (int c = 0; c < 2; c++) carrier_load(c, 32'h0, 32'h0);
-    carrier_write(0, REG_PHASE, cancel_setting(0, 0, REG_PHASE));
-    carrier_write(0, REG_GAIN, 32'd256);
-    carrier_write(0, REG_LOOP, 32'h21);
-    carrier_write(0, REG_CANCEL, 32'h5);
-    carrier_write(0, REG_MODE, MODE_OPEN);
-    carrier_write(0, REG_MODE, MODE_CLOSED);
-    carrier_write(1, REG_GAIN, 32'd256);
-    carrier_write(1, REG_MODE, MODE_OPEN);
-    wait_dsp(400);
+  // While a carrier is in open loop, cancel_en is low and every closed carrier runs on its
+  // own model alone, whatever its share. On zero references the DAC words then stay zero
+  // under random ADC words. Carrier 1 is open beside carriers 0, 2 and 3 at shares 1/2,
+  // 1/4 and the low-passed whole, then carrier 0 beside carrier 1 at the low-passed whole.
+  // With all four closed at share none (CANCEL 7) and cancel_en high, the words must
+  // still be zero. Once carrier 0 alone is closed at 1/2, the same words must reach the
+  // DAC through its residual.
+  task automatic expect_quiet_dac(input string what);
+    int moved;
     drive_cancel_words();
     moved = 0;
     foreach (cancel_dac[k]) if (cancel_dac[k] != 0) moved++;
     judge(moved == 0, $sformatf("%s: %0d DAC words non-zero from random ADC words, none expected", what, moved));
+    wait_dsp(40);
+  endtask
 
-    carrier_idle(1);
+  task automatic cancel_alone();
+    logic [31:0] share[4] = '{32'h5, 32'h4, 32'h6, 32'h4};
+    int          moved;
+    string       what;
+
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    $readmemh("tests/cases/model_cancel_adc.hex", model_cancel_adc);
+    for (int c = 0; c < 4; c++) begin
+      carrier_idle(c);
+      carrier_load(c, 32'h0, 32'h0);
+      carrier_write(c, REG_PHASE, cancel_setting(c / 2, c % 2, REG_PHASE));
+      carrier_write(c, REG_GAIN, 32'd256);
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, share[c]);
+    end
+    carrier_write(1, REG_MODE, MODE_OPEN);
+    for (int c = 0; c < 4; c++) begin
+      if (c == 1) continue;
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+    expect_quiet_dac("closed carriers 0, 2 and 3 beside carrier 1 in open loop");
+
+    // cancel_en stays low while carrier 0 opens before carrier 1 closes
+    carrier_write(0, REG_MODE, MODE_OPEN);
+    carrier_write(1, REG_MODE, MODE_CLOSED);
+    expect_quiet_dac("closed carriers 1, 2 and 3 beside carrier 0 in open loop");
+
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_CANCEL, 32'h7);
+    carrier_write(0, REG_MODE, MODE_CLOSED);
+    wait_dsp(40);
+    expect_quiet_dac("four closed carriers with a share of none");
+
+    what = "closed carrier 0 at 1/2 with the other carriers idle";
+    for (int c = 1; c < 4; c++) carrier_idle(c);
+    carrier_write(0, REG_CANCEL, 32'h5);
     wait_dsp(40);
     drive_cancel_words();
     moved = 0;
     foreach (cancel_dac[k]) if (cancel_dac[k] != 0) moved++;
-    judge(moved > 0, $sformatf("%s, then carrier 1 idle: the ADC words must reach the DAC", what));
-    carrier_write(0, REG_CANCEL, 32'h0);
-    carrier_idle(0);
+    judge(moved > 0, $sformatf("%s: the ADC words must reach the DAC", what));
+    for (int c = 0; c < 4; c++) begin
+      carrier_write(c, REG_CANCEL, 32'h0);
+      carrier_idle(c);
+    end
     plant.override = 1'b0;
   endtask
 
