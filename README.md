@@ -45,14 +45,14 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes
 | power at the workload | | carrier 31.9 mW; top 41.8 mW in the full sign-off of b809006 (the top's --only runs of f39f8cb had no bench workload and read 169 mW, not comparable) | sign-off, power |
 | scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499, top 3,034/3,034/3,034/3,021 flops including the carriers' and 12 lockup latches: PASS | make scan-sim |
 | coverage, lines and branches | 90% | top 99.49% / 98.78%, carrier 99.64% / 99.58% at 0f62fb1; the saturations of the rotation result and of the exports sum are not reached | `signoff run --only coverage` on each level |
-| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20 (bench of 20cc62b); carrier 26 of 30 and 15 of 20 | `signoff run --only mutants` on each level |
+| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 28 of 30 and 18 of 20 (bench of 2e076dd; survivors 24, 31, 99 and 109); carrier 26 of 30 and 15 of 20 | `signoff run --only mutants` on each level |
 
 ## Closed and open
 
 Closed:
 
 - Specification, bit-exact model (`make model`; its carriers start with the cancellation off, as the RTL after reset), design review table with the findings of the neighbour-cancellation review (N1 to N14), full RTL of both levels with the neighbour cancellation (residual split, gain estimate, CANCEL and PHASE[31:16]).
-- Testbench: 12 runs, all passing on the RTL of 0f62fb1, test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation path matches the model word for word in test=workload. Timing probes and the divider's reset pattern run outside the sign-off bench (`make probes`).
+- Testbench: 12 runs, all passing on the RTL of 0f62fb1, test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation path matches the model word for word in test=workload, and the decimator saturated high and low on every rail of every carrier in test=fullscale. Timing probes and the divider's reset pattern run outside the sign-off bench (`make probes`).
 - Carrier at b809006, without the cancellation: every stage to GDS and views; the LEF gives each pin its antenna gate or diffusion area. Full sign-off OPEN only on test=adjacent.
 - Top, rebuilt with the late changes: SDC bounds with hold cut on the scan links between asynchronous clocks (constrained and exceptions pass), a VDD and VSS TopMetal1 pair in every channel from the grid stage (grid passes), clock tree 3 with matched trees to the carriers' pins, a shift branch, lockup latches, split clock nets and leaf repeaters, whose stage fails on a missed pin window, crossing skew, insertion, clock slew or shift port skew (runs/cll_top_cts_3.rst), and the ECO in rounds on sign-off's extraction, one mode and corner a session, which agrees with sign-off to the picosecond (runs/cll_top_eco_1.rst). Hold in both modes, slew, fanout and the clock checks now pass.
 - Hand-off views (`make views`) and the integration notes.
