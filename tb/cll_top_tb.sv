@@ -1197,6 +1197,8 @@ module cll_top_tb;
     clip_run(MODE_OPEN, 32'h7FFF_8000, 1'b1);
     clip_run(MODE_OPEN, 32'h8000_7FFF, 1'b0);
     clip_run(MODE_CLOSED, 32'h7FFF_8000, 1'b1);
+    saturate_exact(1'b0);
+    saturate_exact(1'b1);
   endtask
 
   // REGISTER BANK
@@ -2046,10 +2048,31 @@ module cll_top_tb;
     plant.override_value = '0;
   endtask
 
+  // Compares the recorded DAC words with the model's from the first non-zero one.
+  task automatic compare_cancel_words(input string what);
+    int first;
+    int mismatches;
+    first = -1;
+    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
+    mismatches = 0;
+    if (first < 0) begin
+      fail($sformatf("%s: no DAC word within 80 cycles of the first ADC word", what));
+      return;
+    end
+    for (int k = 0; k < CANCEL_DAC_WORDS; k++) begin
+      if (cancel_dac[first + k] !== model_cancel_dac[k]) begin
+        if (mismatches == 0)
+          fail($sformatf("%s: DAC word %0d is 0x%04h, the model gives 0x%04h", what, k, cancel_dac[first + k],
+                         model_cancel_dac[k]));
+        mismatches++;
+      end
+    end
+    judge(mismatches == 0, $sformatf("%s: %0d of %0d DAC words differ from the model, first non-zero word %0d cycles into the record",
+                                     what, mismatches, CANCEL_DAC_WORDS, first));
+  endtask
+
   task automatic cancel_exact(input int case_index);
     int    first_carrier;
-    int    first;
-    int    mismatches;
     string what;
 
     first_carrier = 2 * case_index;
@@ -2077,24 +2100,7 @@ module cll_top_tb;
     end
     wait_dsp(400);
     drive_cancel_words();
-
-    first = -1;
-    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
-    mismatches = 0;
-    if (first < 0) begin
-      fail($sformatf("%s: no DAC word within 80 cycles of the first ADC word", what));
-    end else begin
-      for (int k = 0; k < CANCEL_DAC_WORDS; k++) begin
-        if (cancel_dac[first + k] !== model_cancel_dac[k]) begin
-          if (mismatches == 0)
-            fail($sformatf("%s: DAC word %0d is 0x%04h, the model gives 0x%04h", what, k, cancel_dac[first + k],
-                           model_cancel_dac[k]));
-          mismatches++;
-        end
-      end
-      judge(mismatches == 0, $sformatf("%s: %0d of %0d DAC words differ from the model, first non-zero word %0d cycles into the record",
-                                       what, mismatches, CANCEL_DAC_WORDS, first));
-    end
+    compare_cancel_words(what);
     for (int c = 0; c < 4; c++) begin
       carrier_write(c, REG_CANCEL, 32'h0);
       carrier_idle(c);
@@ -2185,40 +2191,105 @@ module cll_top_tb;
     plant.override = 1'b0;
   endtask
 
-  // While carrier 1 is in open loop, cancel_en is low and closed carrier 0 runs on its own
-  // model alone. On a zero reference its output then stays zero whatever the ADC carries.
-  // Once carrier 1 is idle, the same words must reach the DAC through carrier 0's residual.
-  task automatic cancel_alone();
-    int    moved;
-    string what;
-
-    what = "closed carrier 0 beside carrier 1 in open loop";
-    plant.override = 1'b1;
-    plant.override_value = '0;
-    for (int c = 0; c < 4; c++) carrier_idle(c);
-    for (int c = 0; c < 2; c++) carrier_load(c, 32'h0, 32'h0);
-    carrier_write(0, REG_PHASE, cancel_setting(0, 0, REG_PHASE));
-    carrier_write(0, REG_GAIN, 32'd256);
-    carrier_write(0, REG_LOOP, 32'h21);
-    carrier_write(0, REG_CANCEL, 32'h5);
-    carrier_write(0, REG_MODE, MODE_OPEN);
-    carrier_write(0, REG_MODE, MODE_CLOSED);
-    carrier_write(1, REG_GAIN, 32'd256);
-    carrier_write(1, REG_MODE, MODE_OPEN);
-    wait_dsp(400);
+  // While a carrier is in open loop, cancel_en is low and every closed carrier runs on its
+  // own model alone, whatever its share. On zero references the DAC words then stay zero
+  // under random ADC words. Carrier 1 is open beside carriers 0, 2 and 3 at shares 1/2,
+  // 1/4 and the low-passed whole, then carrier 0 beside carrier 1 at the low-passed whole.
+  // With all four closed at share none (CANCEL 7) and cancel_en high, the words must
+  // still be zero. Once carrier 0 alone is closed at 1/2, the same words must reach the
+  // DAC through its residual.
+  task automatic expect_quiet_dac(input string what);
+    int moved;
     drive_cancel_words();
     moved = 0;
     foreach (cancel_dac[k]) if (cancel_dac[k] != 0) moved++;
     judge(moved == 0, $sformatf("%s: %0d DAC words non-zero from random ADC words, none expected", what, moved));
+    wait_dsp(40);
+  endtask
 
-    carrier_idle(1);
+  task automatic cancel_alone();
+    logic [31:0] share[4] = '{32'h5, 32'h4, 32'h6, 32'h4};
+    int          moved;
+    string       what;
+
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    $readmemh("tests/cases/model_cancel_adc.hex", model_cancel_adc);
+    for (int c = 0; c < 4; c++) begin
+      carrier_idle(c);
+      carrier_load(c, 32'h0, 32'h0);
+      carrier_write(c, REG_PHASE, cancel_setting(c / 2, c % 2, REG_PHASE));
+      carrier_write(c, REG_GAIN, 32'd256);
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, share[c]);
+    end
+    carrier_write(1, REG_MODE, MODE_OPEN);
+    for (int c = 0; c < 4; c++) begin
+      if (c == 1) continue;
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+    expect_quiet_dac("closed carriers 0, 2 and 3 beside carrier 1 in open loop");
+
+    // cancel_en stays low while carrier 0 opens before carrier 1 closes
+    carrier_write(0, REG_MODE, MODE_OPEN);
+    carrier_write(1, REG_MODE, MODE_CLOSED);
+    expect_quiet_dac("closed carriers 1, 2 and 3 beside carrier 0 in open loop");
+
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_CANCEL, 32'h7);
+    carrier_write(0, REG_MODE, MODE_CLOSED);
+    wait_dsp(40);
+    expect_quiet_dac("four closed carriers with a share of none");
+
+    what = "closed carrier 0 at 1/2 with the other carriers idle";
+    for (int c = 1; c < 4; c++) carrier_idle(c);
+    carrier_write(0, REG_CANCEL, 32'h5);
     wait_dsp(40);
     drive_cancel_words();
     moved = 0;
     foreach (cancel_dac[k]) if (cancel_dac[k] != 0) moved++;
-    judge(moved > 0, $sformatf("%s, then carrier 1 idle: the ADC words must reach the DAC", what));
-    carrier_write(0, REG_CANCEL, 32'h0);
-    carrier_idle(0);
+    judge(moved > 0, $sformatf("%s: the ADC words must reach the DAC", what));
+    for (int c = 0; c < 4; c++) begin
+      carrier_write(c, REG_CANCEL, 32'h0);
+      carrier_idle(c);
+    end
+    plant.override = 1'b0;
+  endtask
+
+  // DECIMATOR SATURATION, BIT-EXACT
+  // All four carriers are closed on zero references with the cancellation off, and
+  // full-scale ADC bursts of either sign saturate the decimator high and low. A feedback
+  // phase of 0 or 0x4000 puts the bursts on one rail of a carrier's decimator, so the
+  // turned run repeats the words with the phases swapped. FCW_TX is a quarter turn per
+  // clk_dsp cycle, which brings both rails of u to the DAC whichever clk_qtr edge took
+  // the LOAD. GAIN 256 keeps u inside its limit, so a one-LSB change of the saturated
+  // word reaches the DAC words.
+  localparam logic [31:0] SATURATE_FCW_TX = 32'h4000_0000;
+
+  task automatic saturate_exact(input bit turned);
+    string what;
+
+    what = $sformatf("bit-exact decimator saturation, feedback phases %s", pick(turned, "turned", "as first set"));
+    $readmemh("tests/cases/model_saturate_adc.hex", model_cancel_adc);
+    if (turned) $readmemh("tests/cases/model_saturate_turned_dac.hex", model_cancel_dac);
+    else        $readmemh("tests/cases/model_saturate_dac.hex", model_cancel_dac);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int c = 0; c < 4; c++) begin
+      carrier_load(c, SATURATE_FCW_TX, 32'h0);
+      carrier_write(c, REG_PHASE, (c % 2 == int'(turned)) ? 32'h4000 : 32'h0);
+      carrier_write(c, REG_GAIN, 32'd256);
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, 32'h0);
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+    drive_cancel_words();
+    compare_cancel_words(what);
+    for (int c = 0; c < 4; c++) carrier_idle(c);
     plant.override = 1'b0;
   endtask
 
