@@ -558,6 +558,26 @@ that covers it.
      - every bench run but test=adjacent runs with CANCEL[2] clear
        (latency 33 on both phases, the bit-exact feedback path of
        test=workload)
+   * - The carrier's first placement with the cancellation read -6.1 ns
+       at the own model (delay-line read and K multiplier in one clk_dsp
+       cycle) and -3.2 ns at the corrected feedback (subtraction, share
+       rounding and addition after N in one cycle); the rotation's shared
+       adder into cancel_out and N read -1.4 ns.
+     - Two K multipliers loaded two clk_dsp cycles after their clk_qtr
+       operands; export and back rotation word registers with an adder
+       each, so that cancel_out and the corrected feedback take their
+       results two cycles later (the carrier's sum registers take
+       cancel_in one beat later); one adder after the decimator for the
+       corrected feedback and the low-pass; the operand selection decoded
+       into registers from the next phase; an AND-OR delay-line read; the
+       decimator's sum in one expression. The carrier's SDC times the
+       two-cycle paths with written reasons.
+     - bit-exact with the earlier RTL in a random co-simulation of the
+       unit (every output, 400,000 clk_dsp cycles) and in every bench run
+       on both levels; three bench probes (make probes) check that the
+       operands hold over the two cycles and that the registers load only
+       on their edges, and each was seen to fail on a mutated copy
+       (runs/cll_carrier_cancel_2.rst)
 
 
 Collision cases

@@ -43,6 +43,22 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 estimate_parasitics -global_routing
 report_level_timing $build_dir/reports/global_route_before_repair slow
 
+# With the cancellation the carrier's incremental routes after repair ended in congestion twice
+# (GRT-0116), each after a first route without overflow, and with the congestion allowed the
+# detailed router refused the guides (DRT-0352). The carrier is therefore routed globally anew
+# after each repair, which takes a few minutes at its size; the top keeps the incremental route.
+proc route_after_repair {} {
+    global level
+    if {$level eq "cll_top"} {
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+    } else {
+        detailed_placement
+        global_route -congestion_iterations 100 -verbose
+    }
+}
+
 # REPAIR ON ROUTED WIRES
 # Global routes are longer than the placement estimate on the long configuration and datapath nets,
 # so slew and setup are repaired again on them, then hold, each followed by an incremental route.
@@ -53,11 +69,9 @@ if {$level eq "cll_top"} {
 } else {
     repair_design
 }
-global_route -start_incremental
-detailed_placement
 # An incremental route's congestion report is written under a garbled name in the working folder, so
 # the incremental calls write none.
-global_route -end_incremental
+route_after_repair
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
@@ -65,9 +79,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {[sta::worst_slack_cmd min] >= 0.0} break
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 40 -max_passes 20
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+route_after_repair
 estimate_parasitics -global_routing
 report_level_timing $build_dir/reports/global_route slow
 report_level_timing $build_dir/reports/global_route_fast fast
