@@ -566,17 +566,17 @@ top forms one four-input sum instead of four three-input sums, so every
 carrier gets the same ``cancel_in``.
 
 The carrier's synthesis (``make carrier-synth``) gives the cancellation
-9,679 cells, 1,338 of them flops: the delay line (896 flops and its
-multiplexer), the rotation pair with its operand selection and product
-register, the ``K`` multiplier, the holds, the port registers, the low-pass
-and the corrected feedback of both rails. The carrier grows from 27,330 to
-37,139 cells in the synthesis report (27,328 to 37,137 by sign-off's size
-check), inside the bar of 51,000. The earlier estimate of 5,550 was low
-mainly on the multiplexers and the operand selection. The decimator loses
-its output register to the corrected feedback (2,217 to 1,710 cells). The
-top gains the sum (cll_cancel_sum), ``cancel_en``, the PHASE and CANCEL
-copies and the gain estimate. Its synthesis needs the carrier's views and
-has not been run.
+12,656 cells: the delay line (896 flops and its multiplexer), the rotation
+pair with its operand selection, the four word registers (408 flops) with
+their adders, the two ``K`` multipliers, the holds, the port registers, the
+low-pass and the corrected feedback of both rails. Before the changes that
+timed it for the layout it had 9,679 cells (one product register, one
+shared adder, one ``K`` multiplier). The carrier grows from 27,330 to 39,967
+cells in the synthesis report, inside the bar of 51,000. The earlier
+estimate of 5,550 was low mainly on the multiplexers and the operand
+selection. The decimator loses its output register to the corrected
+feedback (2,217 to 1,710 cells). The top gains the sum (cll_cancel_sum),
+``cancel_en``, the PHASE and CANCEL copies and the gain estimate.
 
 The carrier port count rises from 206 to 239, which exceeds the 330 um span
 at 1.44 um (chapter Floorplan). The cancellation and register groups go at

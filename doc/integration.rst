@@ -272,11 +272,13 @@ Carrier pin order
 
 Every carrier pin lies on the carrier's north edge, in the order of the pin
 file flow/cll_carrier.pins (one port or bus a line, buses from the MSB). The
-pin stage reads that file and places one pin every 1.44 um (three Metal2
-tracks) from x 9.60 um, alternating Metal2 and Metal4, so pins on one layer
-stand 2.88 um apart. Each pin is 0.26 × 0.80 um at the edge. The 206 pins end
-at x 304.80 um, within 330 um of the west corner. u_carrier2 and u_carrier3
-are mirrored (MY), so their pins run from the east corner instead.
+pin stage reads that file and places the pins from x 9.60 um, alternating
+Metal2 and Metal4, one every 1.44 um (three Metal2 tracks), so pins on one
+layer stand 2.88 um apart, except inside the register group (reg_*) and the
+cancellation group (cancel_*), where they stand 0.96 um apart (1.92 um on one
+layer). Each pin is 0.26 × 0.80 um at the edge. The 239 pins end at
+x 319.68 um, within 330 um of the west corner. u_carrier2 and u_carrier3 are
+mirrored (MY), so their pins run from the east corner instead.
 
 .. list-table::
    :header-rows: 1
@@ -301,42 +303,42 @@ are mirrored (MY), so their pins run from the east corner instead.
    * - carrier registers
      - reg_wr, reg_addr[3:0], reg_wdata[31:0]
      - 37
-     - 67.20 to 119.04 um
+     - 67.20 to 101.76 um
    * - summer clip
      - sum_clip
      - 1
-     - 120.48 um
+     - 103.20 um
    * - capture and status
      - cap_start, cap_done, car_status[7:0]
      - 10
-     - 121.92 to 134.88 um
+     - 104.64 to 117.60 um
    * - clocks
      - clk_qtr, clk_half, clk_dsp
      - 3
-     - 136.32 to 139.20 um
+     - 119.04 to 121.92 um
    * - search
      - srch_rd, srch_ref_addr[8:0], srch_fb_addr[8:0], srch_data[63:0]
      - 83
-     - 140.64 to 258.72 um
+     - 123.36 to 241.44 um
    * - feedback
      - fb_data[11:0]
      - 12
-     - 260.16 to 276.00 um
+     - 242.88 to 258.72 um
    * - transmit
      - tx_data[15:0]
      - 16
-     - 277.44 to 299.04 um
+     - 260.16 to 281.76 um
+   * - neighbour cancellation
+     - cancel_out[15:0], cancel_in[15:0], cancel_en
+     - 33
+     - 283.20 to 313.92 um
    * - scan out
      - scan_out[3:0]
      - 4
-     - 300.48 to 304.80 um
+     - 315.36 to 319.68 um
 
-The table is the layout of record, which predates the neighbour
-cancellation. The RTL and the pin file add cancel_out[15:0], cancel_in[15:0]
-and cancel_en after tx_data (33 ports, 239 in all), and at the next carrier
-layout the register and cancellation groups go at two tracks, which ends the
-pins at about x 319.7 um (plan, chapter Floorplan). Until then the views,
-netlists and GDS lack these ports.
+These positions are those of the pin script at this commit; the carrier
+layout of the build described in the README places them so.
 
 The carrier's LEF gives each input pin the gate area that it reaches inside
 the carrier (ANTENNAGATEAREA, summed from the cells' and SRAMs' LEF) and each

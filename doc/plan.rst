@@ -100,8 +100,10 @@ Carrier, in data-flow order:
      - clk_dsp, clk_qtr
      - neighbour cancellation: delay line of the loop output, model
        ``K * u(n - L)``, two rotation multipliers shared over the four
-       clk_dsp beats, residual share and low-pass, corrected feedback
-     - 9,700 (added with the cancellation, from its synthesis)
+       clk_dsp beats with four word registers, residual share and
+       low-pass, corrected feedback
+     - 12,700 (added with the cancellation, from its synthesis; 9,700
+       before the changes that timed it for the layout)
 
 Top:
 
@@ -714,6 +716,24 @@ figure.
 * die, with margins of 4.80 um (10 sites) east and west and 7.56 um (2 rows)
   north and south, 769.92 × 1,228.50 um (estimate)
 
+The same rule on the synthesized carrier with the neighbour cancellation
+(the floorplan stage's report, commit of the README's carrier figures):
+
+* cells 539,320 um² after scan insertion, SRAMs 159,440 um²
+* core at 54%, 698,760 / 0.54 = 1,294,000 um²
+* core at 1.6:1, width √(1,294,000 / 1.6) = 899.3 um, so 899.52 um, and
+  height 380 rows of 3.78 um = 1,436.40 um
+* die 909.12 × 1,451.52 um = 1,319,599 um², against the outline goal of
+  956,000 um² that the limits took from the design before the cancellation
+  (signoff/pending)
+
+The top's rule on its synthesis with that carrier (a placement run of the top
+on the carrier's placed views, not a layout of record) gives a band of
+332.64 um from 566,488 um² of cells and 79,720 um² of SRAM, a core of
+3,696.96 × 1,784.16 um and a die of 3,706.56 × 1,799.28 um = 6,669,141 um²,
+2.06:1, with 20.16 um channels. Keeping 2:1 with these carriers would take a
+band of at least 386 um, 45% full.
+
 The two capture SRAMs stand back to back at the south-west corner in R0 or MX
 only, because their signal pins lie along one long edge on Metal2. u_sram_ref
 is in R0 with its pins facing a strip of 11 rows (41.6 um) along the south
@@ -731,9 +751,8 @@ cancellation. At one pin every three tracks (1.44 um) they would span
 register group (37 ports) and the cancellation group (33 ports) therefore go
 at two tracks (0.96 um), which gives 170 × 1.44 + 68 × 0.96 = 310.1 um,
 from 9.6 um to 319.7 um, with pins on one layer 1.92 um apart inside those
-groups. The layout of record still has the 206 ports at three tracks, and
-the pin script takes the new pitch with the next carrier layout, where its
-pin access is checked. The pin order is kept in one file,
+groups. The pin script places them so, and the carrier's detailed route
+reaches every pin. The pin order is kept in one file,
 flow/cll_carrier.pins, which the carrier's pin script reads and the top uses
 for its routing plan.
 

@@ -83,3 +83,43 @@ rotation Q words also at the end of beat 2), the probes failed: test=resets
 with 3,708 timing failures (export and back rotation windows), test=adjacent
 with 402,576, including "model_i or model_q loaded at the end of beat 0" in
 every carrier.
+
+Layout
+------
+
+Floorplan by the 54% rule on the synthesized carrier: cells 539,320 um²
+after scan insertion, SRAMs 159,440 um², core 899.52 x 1,436.40 um, die
+909.12 x 1,451.52 um (1,319,599 um²). 239 pins from x 9.60 to 319.68 um.
+
+Two flow changes came out of the routing of this carrier:
+
+* The incremental global route after the timing repair at global route
+  ended in congestion twice (GRT-0116, after a first route without
+  overflow at 30.7% use), and with the congestion allowed the detailed
+  router refused the guides (DRT-0352). The carrier is now routed globally
+  anew after each repair; Metal2 and Metal3 keep a little more of their
+  tracks (adjustments 0.55 and 0.45).
+* Chains of rebuffer cells are taken out after each unrouted repair
+  (67 to 144 cells a stage in these runs).
+
+Stages (slow corner, setup WNS and TNS in ns, hold WNS; runs/runs.csv):
+
+========================================================== ======== ======== =======
+stage                                                      WNS      TNS      hold
+========================================================== ======== ======== =======
+placed, first cancellation RTL (stopped)                   -6.109   -567.2   -0.656
+placed and repaired, timed RTL                             -0.241    -36.1   -0.432
+clock tree with repair (placement estimate)                -0.230     -7.4    0.000
+global route before repair                                 -1.567   -128.6   -0.067
+global route after repair and a new global route           -0.662    -50.2    0.000
+routed and extracted                                       -0.084     -1.1   -0.176 (fast)
+final, after hold mending (178 delay cells)                -0.094     -1.3    0.000
+========================================================== ======== ======== =======
+
+Detailed routing ended with 0 violations. The flow's final report leaves
+two small setup misses at the slow corner: recovery from the rst_n port to
+the reset pins of u_cancel's NCO hold registers (-0.094 ns at 9 endpoints;
+rst_n arrives with 30% of the clk_dsp period spent outside and spreads to
+3,472 flops), and the rotation's product tree from the operand selection
+register swap into the word registers (-0.084 ns at 16 endpoints). The
+layout picture is runs/cll_carrier_final.png.

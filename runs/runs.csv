@@ -50,3 +50,10 @@ cll_top_signoff_3,ECO round 0 before repair (sign-off extraction and corners),-1
 cll_top_signoff_3,ECO round 3 and final (sign-off extraction and corners),-0.207,-0.207,0.000,0,0,634151
 cll_top_signoff_3,sign-off --only (all but functional checks; drc separately),-0.207,-0.207,0.054,0,0,634151
 cll_carrier_cancel_1,synthesized (make carrier-synth at 0f62fb1),not timed,not timed,not timed,not placed,not placed,637166
+cll_carrier_cancel_2,placed and legalized (first cancellation RTL; stopped),-6.109,-567.2,-0.656,not routed,not routed,557322
+cll_carrier_cancel_2,placed and setup repaired (timed cancellation RTL),-0.241,-36.1,-0.432,not routed,not routed,600737
+cll_carrier_cancel_2,clock tree with setup and hold repair (placement estimate),-0.230,-7.4,0.000,not routed,not routed,613719
+cll_carrier_cancel_2,global route before repair (flow estimate),-1.567,-128.6,-0.067,0,not routed,613719
+cll_carrier_cancel_2,global route after repair and a new global route (flow estimate),-0.662,-50.2,0.000,0,not routed,618543
+cll_carrier_cancel_2,routed and extracted before the ECO (flow extraction),-0.084,-1.1,-0.176,0,0,618543
+cll_carrier_cancel_2,final with fill (flow extraction; hold mending 178 delay cells),-0.094,-1.3,0.000,0,0,1117670
