@@ -94,12 +94,13 @@ set_output_delay {*}$dsp -min 0.0 [get_ports {scan_out[*]}]
 
 # NEIGHBOUR CANCELLATION: OWN MODEL
 # u_cancel forms K x u from clk_qtr registers alone (the delay line, the loop register, K and L),
-# which change only at a clk_qtr edge, and takes both products into model_i and model_q only at
-# the end of beat 1, two clk_dsp cycles after that edge; nothing reads them before beat 2. So
-# these paths get two clk_dsp cycles for setup, and hold stays at the launching edge. The bench
-# probe cll_tb_model_window (make probes) checks in every run that the operands hold from the
-# clk_qtr edge to the capture.
-set model_registers [get_cells -filter "ref_name =~ sg13g2_*df*" {u_cancel/model_i* u_cancel/model_q*}]
+# which change only at a clk_qtr edge, and takes both products into model_i and model_q, and into
+# the rotation's operand registers, only at the end of beat 1, two clk_dsp cycles after that edge;
+# at every other edge those registers select other inputs. So these paths get two clk_dsp cycles
+# for setup, and hold stays at the launching edge. The bench probe cll_tb_model_window (make
+# probes) checks in every run that the operands hold from the clk_qtr edge to the capture.
+set model_registers [get_cells -filter "ref_name =~ sg13g2_*df*" \
+    {u_cancel/model_i* u_cancel/model_q* u_cancel/first_operand* u_cancel/second_operand*}]
 set_multicycle_path 2 -setup -end -from [get_clocks clk_qtr] -to $model_registers
 set_multicycle_path 1 -hold -end -from [get_clocks clk_qtr] -to $model_registers
 

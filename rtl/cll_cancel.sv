@@ -83,13 +83,19 @@ module cll_cancel (
   assign model_product_i = signed'(read_word[31:16]) * model_gain;
   assign model_product_q = signed'(read_word[15:0]) * model_gain;
 
+  logic signed [15:0] model_next_i;
+  logic signed [15:0] model_next_q;
+
+  assign model_next_i = (dsp_phase == 2'd1) ? 16'((model_product_i + 27'sd512) >>> 10) : model_i;
+  assign model_next_q = (dsp_phase == 2'd1) ? 16'((model_product_q + 27'sd512) >>> 10) : model_q;
+
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       model_i <= '0;
       model_q <= '0;
-    end else if (dsp_phase == 2'd1) begin
-      model_i <= 16'((model_product_i + 27'sd512) >>> 10);
-      model_q <= 16'((model_product_q + 27'sd512) >>> 10);
+    end else begin
+      model_i <= model_next_i;
+      model_q <= model_next_q;
     end
   end
 
@@ -125,17 +131,19 @@ module cll_cancel (
   logic signed [15:0] sum_i;
   logic signed [15:0] sum_q;
 
+  logic signed [15:0] sum_next_i;
+  logic signed [15:0] sum_next_q;
+
+  assign sum_next_i = (dsp_phase == 2'd2) ? signed'(cancel_in) : sum_i;
+  assign sum_next_q = (dsp_phase == 2'd3) ? signed'(cancel_in) : sum_q;
+
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
     end else begin
-      if (dsp_phase == 2'd2) begin
-        sum_i <= signed'(cancel_in);
-      end
-      if (dsp_phase == 2'd3) begin
-        sum_q <= signed'(cancel_in);
-      end
+      sum_i <= sum_next_i;
+      sum_q <= sum_next_q;
     end
   end
 
@@ -152,33 +160,49 @@ module cll_cancel (
   logic [23:0]        first_digits;
   logic [23:0]        second_digits;
   logic               use_model;
-  logic               swap;
   logic               flip;
 
-  // The selection is decoded from the next phase into registers, so that the
-  // rotation's cycle starts at flops beside the operand multiplexers: use_model in
-  // beats 2 and 3, swap in beats 3 and 1, flip in beats 3 and 0.
+  // The operands are registered: each clk_dsp edge loads those of the next beat
+  // from what the model and sum registers take at that edge, so the rotation's
+  // cycle starts at flops. The digits' selection and the flip are decoded from the
+  // next phase into registers too: use_model in beats 2 and 3, flip in beats 3 and 0.
+  // The model's products reach the operand registers only at the end of beat 1, two
+  // clk_dsp cycles after their clk_qtr operands, as they reach model_i and model_q.
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       use_model <= 1'b0;
-      swap <= 1'b1;
       flip <= 1'b0;
+      first_operand <= '0;
+      second_operand <= '0;
     end else begin
       use_model <= dsp_phase_next[1];
-      swap <= dsp_phase_next[0];
       flip <= (dsp_phase_next == 2'd3) || (dsp_phase_next == 2'd0);
+      case (dsp_phase_next)
+        2'd2: begin
+          first_operand <= model_next_i;
+          second_operand <= model_next_q;
+        end
+        2'd3: begin
+          first_operand <= model_next_q;
+          second_operand <= model_next_i;
+        end
+        2'd0: begin
+          first_operand <= sum_next_i;
+          second_operand <= sum_next_q;
+        end
+        default: begin
+          first_operand <= sum_next_q;
+          second_operand <= sum_next_i;
+        end
+      endcase
     end
   end
 
   always_comb begin
     if (use_model) begin
-      first_operand = swap ? model_q : model_i;
-      second_operand = swap ? model_i : model_q;
       first_digits = cosine;
       second_digits = minus_sine;
     end else begin
-      first_operand = swap ? sum_q : sum_i;
-      second_operand = swap ? sum_i : sum_q;
       first_digits = cosine_hold[1];
       second_digits = minus_sine_hold[1];
     end

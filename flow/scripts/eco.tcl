@@ -5,19 +5,17 @@ source [file join [file dirname [info script]] corner_sessions.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
 set ::clock_tree_built 1
 
-# The top's session holds the slow corner alone. With the fast corner loaded too, a path from
-# clk_dsp into clk_half took its capture clock up to the divider from the fast corner, without
+# The session holds the slow corner alone. With the fast corner loaded too, a path from clk_dsp
+# into clk_half took its capture clock up to the divider from the fast corner, without
 # reconvergence credit, and read 0.17 ns worse than sign-off.
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
 if {$level eq "cll_top"} {
-    read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
     read_liberty $abstract_dir/cll_carrier_slow.lib
-    read_db $build_dir/5_route.odb
-    source $platform_dir/setRC.tcl
-    read_flow_sdc
-} else {
-    open_stage $build_dir/5_route.odb
 }
+read_db $build_dir/5_route.odb
+source $platform_dir/setRC.tcl
+read_flow_sdc
 
 set block [ord::get_db_block]
 set top_layer [expr {$level eq "cll_top" ? "TopMetal1" : "Metal5"}]
@@ -28,22 +26,13 @@ if {$level eq "cll_top"} {
     set_global_routing_layer_adjustment Metal3 0.25
     set_global_routing_layer_adjustment Metal4-$top_layer 0.05
 } else {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal2 0.55
+    set_global_routing_layer_adjustment Metal3 0.45
     set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 }
 
-# HOLD ECO
-# The delay cells that the extracted timing asked for go in front of their pins; only their nets
-# lose their wires and are routed again.
+# Both levels repair in the rounds below, hold included.
 set mends {}
-if {$level ne "cll_top"} {
-    set list [open $build_dir/reports/eco_hold.txt]
-    while {[gets $list line] >= 0} {
-        lappend mends $line
-    }
-    close $list
-}
 
 # What each net connects to, and where: a net whose pins, cells or cell positions changed loses its
 # wire and is routed again.
@@ -61,13 +50,15 @@ proc net_signatures {} {
     return $signatures
 }
 
-# TOP ECO
+# ECO ROUNDS
+# Both levels: the carrier's own extraction read 0.15 ns better than sign-off's at its first
+# cancellation layout (-0.094 against -0.243 ns), so it repairs as the top does.
 # Rounds of repair on the extracted route. Each round writes the routed database, extracts it and
 # times it as sign-off does, one mode and corner a session (corner_sessions.tcl), then repairs what
 # those sessions found: slew and capacitance, setup by sizing and useful skew, hold in both modes
 # at both corners. Changed nets are routed again, and the next round extracts afresh, since a net
 # that an edit makes carries no parasitics until then.
-if {$level eq "cll_top"} {
+if {1} {
     set eco_dir $build_dir/eco
     file mkdir $eco_dir
     set scenes {func_slow func_fast shift_slow shift_fast}
