@@ -479,8 +479,11 @@ Two 16 by 16 multipliers serve both rotations. Both take the NCO's Booth
 digits as multiplier, and the second product is negated, where the rotation
 needs ``+s``, by inverting every negate digit. The rows of both products,
 with the offsets of their inverted sign bits and the rounding constant, are
-reduced to three words, which four word registers take on their beats
-(102 flops each): ``export_i`` at ``T - 9``, ``export_q`` at ``T - 8``,
+reduced to three words, which four word registers take on their beats. The
+operands come from registers that each clk_dsp edge loads with the next
+beat's, from what the model and sum registers take at that edge, so the
+tree starts at flops; the words
+go in (102 flops each): ``export_i`` at ``T - 9``, ``export_q`` at ``T - 8``,
 ``back_i`` at ``T - 3`` and ``back_q`` at ``T - 2``, each holding its words
 until the next sample's. Each has an adder of its own: one more 3:2 level,
 the sum's bits [33:15] for either carry out of the low 15 bits, each
@@ -566,12 +569,12 @@ top forms one four-input sum instead of four three-input sums, so every
 carrier gets the same ``cancel_in``.
 
 The carrier's synthesis (``make carrier-synth``) gives the cancellation
-12,656 cells: the delay line (896 flops and its multiplexer), the rotation
-pair with its operand selection, the four word registers (408 flops) with
+12,603 cells: the delay line (896 flops and its multiplexer), the rotation
+pair with its operand registers, the four word registers (408 flops) with
 their adders, the two ``K`` multipliers, the holds, the port registers, the
 low-pass and the corrected feedback of both rails. Before the changes that
 timed it for the layout it had 9,679 cells (one product register, one
-shared adder, one ``K`` multiplier). The carrier grows from 27,330 to 39,967
+shared adder, one ``K`` multiplier). The carrier grows from 27,330 to 39,937
 cells in the synthesis report, inside the bar of 51,000. The earlier
 estimate of 5,550 was low mainly on the multiplexers and the operand
 selection. The decimator loses its output register to the corrected

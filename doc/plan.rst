@@ -102,7 +102,7 @@ Carrier, in data-flow order:
        ``K * u(n - L)``, two rotation multipliers shared over the four
        clk_dsp beats with four word registers, residual share and
        low-pass, corrected feedback
-     - 12,700 (added with the cancellation, from its synthesis; 9,700
+     - 12,600 (added with the cancellation, from its synthesis; 9,700
        before the changes that timed it for the layout)
 
 Top:
@@ -719,20 +719,20 @@ figure.
 The same rule on the synthesized carrier with the neighbour cancellation
 (the floorplan stage's report, commit of the README's carrier figures):
 
-* cells 539,320 um² after scan insertion, SRAMs 159,440 um²
-* core at 54%, 698,760 / 0.54 = 1,294,000 um²
-* core at 1.6:1, width √(1,294,000 / 1.6) = 899.3 um, so 899.52 um, and
+* cells 540,102 um² after scan insertion, SRAMs 159,440 um²
+* core at 54%, 699,542 / 0.54 = 1,295,448 um²
+* core at 1.6:1, width √(1,295,448 / 1.6) = 899.8 um, so 900.00 um, and
   height 380 rows of 3.78 um = 1,436.40 um
-* die 909.12 × 1,451.52 um = 1,319,599 um², against the outline goal of
+* die 909.60 × 1,451.52 um = 1,320,303 um², against the outline goal of
   956,000 um² that the limits took from the design before the cancellation
   (signoff/pending)
 
-The top's rule on its synthesis with that carrier (a placement run of the top
-on the carrier's placed views, not a layout of record) gives a band of
+The top's rule on its synthesis with that carrier (the top's floorplan stage
+on the carrier's views, in a build that stopped before routing) gives a band of
 332.64 um from 566,488 um² of cells and 79,720 um² of SRAM, a core of
-3,696.96 × 1,784.16 um and a die of 3,706.56 × 1,799.28 um = 6,669,141 um²,
+3,698.88 × 1,784.16 um and a die of 3,708.48 × 1,799.28 um = 6,672,594 um²,
 2.06:1, with 20.16 um channels. Keeping 2:1 with these carriers would take a
-band of at least 386 um, 45% full.
+band of at least 388 um, 45% full.
 
 The two capture SRAMs stand back to back at the south-west corner in R0 or MX
 only, because their signal pins lie along one long edge on Metal2. u_sram_ref

@@ -87,11 +87,32 @@ every carrier.
 Layout
 ------
 
-Floorplan by the 54% rule on the synthesized carrier: cells 539,320 um²
-after scan insertion, SRAMs 159,440 um², core 899.52 x 1,436.40 um, die
-909.12 x 1,451.52 um (1,319,599 um²). 239 pins from x 9.60 to 319.68 um.
+Two builds. The first (commit 148dbe4, RTL with the changes above but the
+operand selection in the product tree's cycle) had cells of 539,320 um²
+after scan insertion and a die of 909.12 x 1,451.52 um. Its flow's final
+report read -0.094 ns (rst_n recovery) and -0.084 ns (product tree), but
+sign-off read more:
 
-Two flow changes came out of the routing of this carrier:
+    fail recovery/func/slow_1p08V_125C: -0.16428 ns ... rst_n to u_cancel/minus_sine_hold[16]
+    fail setup/func/slow_1p08V_125C: -0.24266 ns ... u_cancel/swap$_DFF_PN1_/Q to u_cancel/back_q[92]
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst u_loop_filter/_07955_/C 2.788 ns (at most 2.507)
+
+The carrier's ECO then only added hold cells, judged on its own
+extraction. The path started at the operand selection register (swap) and
+spent 1.6 ns in its fanout and the operand multiplexers before the Booth
+rows. Two changes followed: the operands are registered from what the model
+and sum registers take at each edge (bit-exact in the co-simulation, the
+bench and the probes), and the carrier's ECO runs the rounds of the top's
+(sign-off's extraction and corners, one mode and corner a session; slew,
+capacitance and fanout on the slow extraction; sizing; hold in both modes
+at both corners). Sizing alone on the first build's database, in that
+ECO's round 0, went from -0.243 only to -0.227 ns.
+
+The second build (commit de528ba): cells 540,102 um² after scan insertion,
+SRAMs 159,440 um², core 900.00 x 1,436.40 um, die 909.60 x 1,451.52 um
+(1,320,303 um²). 239 pins from x 9.60 to 319.68 um.
+
+Two flow changes came out of the routing of these carriers:
 
 * The incremental global route after the timing repair at global route
   ended in congestion twice (GRT-0116, after a first route without
@@ -99,27 +120,25 @@ Two flow changes came out of the routing of this carrier:
   router refused the guides (DRT-0352). The carrier is now routed globally
   anew after each repair; Metal2 and Metal3 keep a little more of their
   tracks (adjustments 0.55 and 0.45).
-* Chains of rebuffer cells are taken out after each unrouted repair
-  (67 to 144 cells a stage in these runs).
+* Chains of rebuffer cells are taken out after each unrouted repair (67 to
+  144 cells a stage in these runs).
 
-Stages (slow corner, setup WNS and TNS in ns, hold WNS; runs/runs.csv):
+Second build, slow corner (setup WNS and TNS in ns, hold WNS; runs/runs.csv):
 
-========================================================== ======== ======== =======
-stage                                                      WNS      TNS      hold
-========================================================== ======== ======== =======
-placed, first cancellation RTL (stopped)                   -6.109   -567.2   -0.656
-placed and repaired, timed RTL                             -0.241    -36.1   -0.432
-clock tree with repair (placement estimate)                -0.230     -7.4    0.000
-global route before repair                                 -1.567   -128.6   -0.067
-global route after repair and a new global route           -0.662    -50.2    0.000
-routed and extracted                                       -0.084     -1.1   -0.176 (fast)
-final, after hold mending (178 delay cells)                -0.094     -1.3    0.000
-========================================================== ======== ======== =======
+============================================================ ======== ======== ========
+stage                                                        WNS      TNS      hold
+============================================================ ======== ======== ========
+placed and repaired                                          -0.107    -0.195   -0.556
+clock tree with repair (placement estimate)                   0.000     0.000    0.000
+global route before repair                                   -2.076  -113.963    0.000
+global route after repair and a new global route             -0.379   -10.877   -0.103 (fast)
+ECO round 0, sign-off's extraction and corners                -0.140    -0.463   -0.178 (fast)
+ECO round 1                                                   0.000     0.000   -0.151 (fast)
+ECO round 2                                                   0.000     0.000    0.000
+============================================================ ======== ======== ========
 
-Detailed routing ended with 0 violations. The flow's final report leaves
-two small setup misses at the slow corner: recovery from the rst_n port to
-the reset pins of u_cancel's NCO hold registers (-0.094 ns at 9 endpoints;
-rst_n arrives with 30% of the clk_dsp period spent outside and spreads to
-3,472 flops), and the rotation's product tree from the operand selection
-register swap into the word registers (-0.084 ns at 16 endpoints). The
-layout picture is runs/cll_carrier_final.png.
+ECO edits: round 0, 3 electrical (a buffer and a flop sized up, one net of
+fanout 12 split), 93 hold cells, 281 nets routed again; round 1, 19 hold
+cells, 50 nets routed again; round 2 met every mode and corner. Detailed
+routing ended with 0 violations each time. The layout picture is
+runs/cll_carrier_final.png.

@@ -57,3 +57,9 @@ cll_carrier_cancel_2,global route before repair (flow estimate),-1.567,-128.6,-0
 cll_carrier_cancel_2,global route after repair and a new global route (flow estimate),-0.662,-50.2,0.000,0,not routed,618543
 cll_carrier_cancel_2,routed and extracted before the ECO (flow extraction),-0.084,-1.1,-0.176,0,0,618543
 cll_carrier_cancel_2,final with fill (flow extraction; hold mending 178 delay cells),-0.094,-1.3,0.000,0,0,1117670
+cll_carrier_cancel_3,placed and repaired (operand registers; de528ba),-0.107,-0.195,-0.556,not routed,not routed,575061
+cll_carrier_cancel_3,clock tree with repair (placement estimate),0.000,0.000,0.000,not routed,not routed,609348
+cll_carrier_cancel_3,global route before repair (flow estimate),-2.076,-113.963,0.000,0,not routed,609348
+cll_carrier_cancel_3,global route after repair and a new global route (flow estimate),-0.379,-10.877,-0.103,0,not routed,614886
+cll_carrier_cancel_3,ECO round 0 (sign-off extraction and corners),-0.140,-0.463,-0.178,0,0,614886
+cll_carrier_cancel_3,ECO round 2 and final (sign-off extraction and corners),0.000,0.000,0.000,0,0,1118360

@@ -2,26 +2,27 @@ name,figure,value
 cll_carrier,bench_loop_latency_cycles,33
 cll_carrier,bench_loop_latency_cycles_half0,33
 cll_carrier,bench_loop_latency_cycles_half1,33
-cll_carrier,bench_modem_words_per_second_carrier0,2.70038e+06
-cll_carrier,bench_modem_words_per_second_carrier1,2.70013e+06
-cll_carrier,bench_modem_words_per_second_carrier2,2.70034e+06
-cll_carrier,bench_modem_words_per_second_carrier3,2.70002e+06
+cll_carrier,bench_modem_words_per_second_carrier0,2.70035e+06
+cll_carrier,bench_modem_words_per_second_carrier1,2.7001e+06
+cll_carrier,bench_modem_words_per_second_carrier2,2.70031e+06
+cll_carrier,bench_modem_words_per_second_carrier3,2.69996e+06
 cll_carrier,bench_retrain_cycles,32871
 cll_carrier,bench_retrain_cycles_port_bound,32903
 cll_carrier,bench_search_lags,1
-cll_carrier,cell_area_um2,388316
-cll_carrier,core_area_um2,927184
-cll_carrier,die_area_um2,950532
-cll_carrier,excepted_endpoints,3968
-cll_carrier,exceptions,7
-cll_carrier,hold_slack_ns,0.008201
+cll_carrier,cell_area_um2,617480
+cll_carrier,core_area_um2,1.29276e+06
+cll_carrier,die_area_um2,1.3203e+06
+cll_carrier,excepted_endpoints,7478
+cll_carrier,exceptions,13
+cll_carrier,hold_slack_ns,0.049536
 cll_carrier,max_delays_ns,23.148
+cll_carrier,multicycles,3
 cll_carrier,period_ns,5.787
-cll_carrier,power_mw,31.868
-cll_carrier,setup_slack_ns,0.084138
-cll_carrier,synth_cells,27328
-cll_carrier,timed_endpoints,10328
-cll_carrier,wire_length_um,1.15548e+06
+cll_carrier,power_mw,44.6978
+cll_carrier,setup_slack_ns,0.071068
+cll_carrier,synth_cells,39935
+cll_carrier,timed_endpoints,18325
+cll_carrier,wire_length_um,1.87582e+06
 cll_top,bench_loop_latency_cycles,33
 cll_top,bench_loop_latency_cycles_half0,33
 cll_top,bench_loop_latency_cycles_half1,33

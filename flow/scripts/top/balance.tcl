@@ -131,6 +131,17 @@ set library [[ord::get_db] findLib sg13g2_stdcell]
 foreach name $dsp_names {
     set branch [dict get $branch_nets carrier_$name]
     puts "carrier branch clk_$name: [strip_tree $branch] tree builder cells taken out"
+    # Timing repair at placement can clone the branch's driver (with the wider carriers of the
+    # cancellation, a clonenet took one carrier pin off the branch, and insert_buffer then stopped
+    # with ODB-1200), so every carrier pin of this clock goes back on the branch net.
+    foreach pin [get_pins -of_objects $carriers -filter "lib_pin_name == clk_$name"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] ne $branch} {
+            puts "carrier branch clk_$name: [get_full_name $pin] moved back from [[$iterm getNet] getName]"
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
     # The resizer's parasitics must see the cells that odb removed before it inserts any.
     estimate_parasitics -placement
     # Both branch roots go beside their gate, where the stage meant to put them, so that the weak

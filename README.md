@@ -8,71 +8,64 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS. The carrier's figures come from its full `signoff run --record` on commit f39f8cb (the same layout as b809006, byte for byte). The top's come from the build of commit f39f8cb, through two `signoff run --only` runs that together cover every check but the functional ones (bench, coverage, mutants, gatesim, whose RTL is unchanged since b809006), and from the own checks (runs/cll_top_signoff_3.rst). A full `make signoff` from a clean checkout was not run on this build.
+The design is not signed off. Figures come from commit de528ba unless a row names another build.
 
-- RTL of 0f62fb1: every bench run passes on both levels, test=adjacent included (`signoff run signoff/cll_top.toml --only lock,design,bench` and the same on signoff/cll_carrier.toml); coverage and mutants pass on both levels. The layout of both levels has not been rebuilt with the cancellation.
-- cll_carrier: SIGNOFF OPEN, 25 checks passing, open only on bench, coverage, mutants and gatesim, all on test=adjacent.
-- cll_top: slack OPEN on setup -0.207 ns at one carrier-pair sum (u_dac_sum/pair_low[15]), electrical OPEN on capacitance at 3 pins (315.8 fF worst), goals failing on the die area over its locked goal, levels OPEN because the carrier is OPEN. Crossings, drc, lvs, antenna, routing, grid, ir, clocks, constrained, exceptions, sdc, equiv, rtl, structure and placement pass. DRC is clean. Hold is met in both modes at both corners (worst +0.054 ns).
-- The own checks on this build: scan shift PASS through all chains of both levels, four-state PASS, utilization PASS, IR between the top's straps PASS; flat timing fails in func slow only (clk_dsp -0.007 ns at the same pair sum, recovery -0.046 ns from u_carrier_reset0 into u_carrier0), and clock skew fails only on the clk_dsp to clk_half crossing at the slow corner (-0.680 ns from u_carrier_reset0/stage, limit 0.6).
+- RTL: the neighbour cancellation (residual split) is built and timed for the layout. Every bench run passes on both levels, test=adjacent and test=fullscale included (`signoff run` with `--only lock,design,bench` on each level); top coverage 99.50% of lines and 98.80% of branches, top mutants 28 of 30 and 18 of 20 caught (`--only lock,design,bench,coverage,mutants` at de528ba).
+- cll_carrier, laid out with the cancellation at de528ba: SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass, `signoff run signoff/cll_carrier.toml --record`). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass.
+- cll_top: not laid out with the cancellation. Its last layout, the build of f39f8cb, predates the cancellation and the RTL changes since (runs/cll_top_signoff_3.rst), and its figures below are marked so. On the final carrier's views the top's floorplan gives a 2.06:1 outline, placement reads -0.044 ns at the exports sum, and the tree stage stops on insertion at the slow corner (5.37 ns against 4.6; runs/cll_top_cts_4.rst). The top's flow fixes for capacitance, slow stages and the carrier reset flops are merged but have not run in a layout.
 
-RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Three late changes have been made since, each with its reason (Design review, Late changes; runs/cll_top_late_changes_1.rst): the search keeps the stored lag when its peak is not distinct (test=envelope_lag, which now passes), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1, now gone), and the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other, now a reset entry). Since then the neighbour cancellation has been built for test=adjacent (Design review, Late changes).
+RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), and the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase (also at 0f62fb1) | bench run test=workload in both sign-off runs |
-| search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1, also at 0f62fb1 with the gain estimate) | bench run test=workload |
-| four carriers one channel apart, closed | feedback within 3%, DAC within 5%, 1% drift, no limit | 299.9, 249.9, 349.9, 199.9 of 300, 250, 350, 200; DAC within 0.1%; drift 0.0; no limit (0f62fb1) | bench run test=adjacent |
+| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase | bench run test=workload (carrier sign-off at de528ba) |
+| search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1) | bench run test=workload |
+| four carriers one channel apart, closed | feedback within 3%, DAC within 5%, 1% drift, no limit | 299.9, 249.9, 349.9, 199.9 of 300, 250, 350, 200; DAC within 0.1%; drift 0.0; no limit (0f62fb1; the RTL since is bit-exact with it) | bench run test=adjacent |
 | training beside three closed carriers one channel apart | 546 LSB | 1 LSB, lag 16, K 128/1024 (0f62fb1) | bench run test=adjacent |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | bench run test=workload |
-| carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 37,137 with the cancellation at 0f62fb1 (9,679 of them in u_cancel); 27,328 at b809006 | carrier sign-off, size |
-| top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 36,131 in the synthesized netlist (the search about 2,400 more than before the late changes) | top sign-off, size |
-| carrier outline | about 1.6:1, goal 956,000 um2 | 771.36 x 1232.28 um (1.60:1), 950,532 um2 | carrier sign-off, placement, goals |
-| top outline | about 2:1, goal 5,019,000 um2 | not met: 3155.52 x 1614.06 um (1.96:1), 5,093,222 um2, band 366.66 um, 20.16 um channels | top sign-off, goals (signoff/pending) |
-| carrier utilization | 54% | 54.3% at floorplan; 59.1% routed | make utilization |
-| top utilization (band) | 52% | 52.9% at floorplan; 61.9% routed | make utilization (f39f8cb) |
-| carrier setup / hold slack, func, slow and fast | 0 or more | setup +0.084 / +1.047 ns, hold +0.315 / +0.008 ns; shift met | carrier sign-off, slack |
-| top setup slack, func, slow | 0 or more | not met: -0.207 ns at 1 of 8,710 endpoints, u_carrier0 tx_data into u_dac_sum pair_low[15] (-0.542 ns at 2 endpoints in the build of b809006); the flow's per-corner timing reads the same figure | top sign-off --only, slack (f39f8cb) |
-| top hold, func and shift, slow and fast; shift output hold | 0 or more | met (worst +0.054 ns) | top sign-off --only, slack (f39f8cb) |
-| top slew, capacitance, fanout | Liberty limits | slew and fanout met; capacitance not met at 3 pins (worst 315.8 fF, slow; 7 pins before) | top sign-off --only, electrical (f39f8cb) |
-| top clock slew, shift port skew | 150 ps, 0.6 ns | met | top sign-off --only, clocks (f39f8cb) |
-| flat timing across the levels, every mode and corner | 0 or more | not met in func slow: clk_dsp setup -0.007 ns (pair_low[15]) and recovery -0.046 ns (u_carrier_reset0 into u_carrier0/half_toggle); func fast, shift slow and shift fast met | make flat-timing (f39f8cb) |
-| insertion delay, pin to any flop or SRAM, flat | 4.6 ns | met: 3.962 ns slow, 1.772 ns fast | make clock-skew (f39f8cb) |
-| skew within each clock, flat | 0.6 ns | met: 0.428 ns (clk_dsp), 0.458 ns (clk_half), 0.276 ns (clk_qtr) slow | make clock-skew (f39f8cb) |
-| skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | not met at the slow corner: -0.680 ns from u_carrier_reset0/stage (clk_dsp, the tree's latest sink) into u_carrier0's decimator (clk_half); every other pair met, 0.347 ns worst at the fast corner; table per pair in the clock-skew log | make clock-skew (f39f8cb) |
-| each carrier's three clock pins | within 0.15 ns | met: 0.126 ns worst (u_carrier0, slow), 0.056 to 0.078 ns for the others, 0.050 ns worst fast | make clock-skew (f39f8cb) |
-| DRC, LVS, antenna, routing | clean | carrier: all clean. Top: DRC clean on every deck (`signoff run --only drc`, 1,776 s; the carrier checked as a black box on its own passing run), LVS, antenna and routing pass; sign-off 2's NW.b, pSD.b and off-grid markers diagnosed and fixed (runs/cll_top_signoff_3.rst) | top sign-off --only (f39f8cb) |
-| static IR drop | 1.5% per level, 3% with both | carrier 0.12%, top 0.378%; along the carriers' TopMetal1 pins between the top's straps 0.003%, 0.503% in all | sign-off, ir; make ir-straps (f39f8cb) |
-| power at the workload | | carrier 31.9 mW; top 41.8 mW in the full sign-off of b809006 (the top's --only runs of f39f8cb had no bench workload and read 169 mW, not comparable) | sign-off, power |
-| scan chains flushed through the routed netlists | every chain | carrier 501/501/501/499, top 3,034/3,034/3,034/3,021 flops including the carriers' and 12 lockup latches: PASS | make scan-sim |
-| coverage, lines and branches | 90% | top 99.49% / 98.78%, carrier 99.64% / 99.58% at 0f62fb1; the saturations of the rotation result and of the exports sum are not reached | `signoff run --only coverage` on each level |
-| mutants caught, all modules and control logic | 85% of 30, 70% of 20 | top 28 of 30 and 18 of 20 (bench of 2e076dd; survivors 24, 31, 99 and 109); carrier 26 of 30 and 15 of 20 | `signoff run --only mutants` on each level |
+| carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 37,872 logic cells by sign-off's size check, 39,935 in the synthesis report (u_cancel 12,603 in the synthesis report) | carrier sign-off, size |
+| top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 36,131 at f39f8cb, before the cancellation's top units | top sign-off, size (f39f8cb) |
+| carrier outline | about 1.6:1, goal 956,000 um2 | not met: 909.60 x 1,451.52 um (1.60:1), 1,320,303 um2, by the 54% rule on the carrier with the cancellation (signoff/pending) | carrier sign-off, placement, goals |
+| top outline | about 2:1, goal 5,019,000 um2 | not laid out with the cancellation; by the 52% rule on the current top with these carriers, 3,708.48 x 1,799.28 um (2.06:1), 6,672,594 um2 (the top's floorplan stage on the carrier's final views); 3,155.52 x 1,614.06 um at f39f8cb | floorplan stage |
+| carrier setup / hold slack, func, slow and fast | 0 or more | setup +0.071 ns slow, +0.810 typ, +1.096 fast; hold +0.258 slow, +0.130 typ, +0.050 fast; shift setup +1.773 slow, hold +0.051 fast | carrier sign-off, slack |
+| carrier slew, capacitance, fanout | Liberty limits | met at every corner (the ECO sized a buffer and a flop and split one net of fanout 12) | carrier sign-off, electrical |
+| carrier DRC, LVS, antenna, routing | clean | clean: DRC 0 on every deck, LVS, antenna and routing pass | carrier sign-off |
+| carrier static IR drop | 1.5% | 0.073% (0.871 mV); power 44.7 mW at the bench workload | carrier sign-off, ir |
+| carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 99.66%, branches 99.59%; mutants 27 of 30 and 15 of 20 (survivors listed below) | carrier sign-off |
+| top coverage, lines and branches | 90% | 99.50% / 98.80% (de528ba) | `signoff run signoff/cll_top.toml --only lock,design,bench,coverage,mutants` |
+| top mutants caught, all modules and control logic | 85% of 30, 70% of 20 | 28 of 30 and 18 of 20 (de528ba; survivors 24, 31, 99 and 109, listed below) | the same run |
+| top setup slack, func, slow | 0 or more | build of f39f8cb, before the cancellation: -0.207 ns at 1 of 8,710 endpoints (u_dac_sum/pair_low[15]) | top sign-off --only (f39f8cb) |
+| top hold, func and shift, slow and fast | 0 or more | build of f39f8cb: met (worst +0.054 ns) | top sign-off --only (f39f8cb) |
+| top slew, capacitance, fanout | Liberty limits | build of f39f8cb: capacitance not met at 3 pins (315.8 fF) | top sign-off --only (f39f8cb) |
+| flat timing across the levels, every mode and corner | 0 or more | build of f39f8cb: not met in func slow (clk_dsp -0.007 ns, recovery -0.046 ns) | make flat-timing (f39f8cb) |
+| insertion delay, pin to any flop or SRAM, flat | 4.6 ns | build of f39f8cb: 3.962 ns slow, 1.772 ns fast | make clock-skew (f39f8cb) |
+| skew within each clock, flat | 0.6 ns | build of f39f8cb: 0.458 ns worst | make clock-skew (f39f8cb) |
+| skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | build of f39f8cb: -0.680 ns clk_dsp to clk_half at the slow corner (u_carrier_reset0/stage); every other pair met | make clock-skew (f39f8cb) |
+| top DRC, LVS, antenna, routing, IR | clean, 1.5% | build of f39f8cb: clean; IR 0.378%, 0.503% with the straps | top sign-off --only (f39f8cb) |
+| scan chains flushed through the routed netlists | every chain | build of f39f8cb: PASS (top 3,034/3,034/3,034/3,021, carrier 501/501/501/499) | make scan-sim (f39f8cb) |
 
 ## Closed and open
 
 Closed:
 
-- Specification, bit-exact model (`make model`; its carriers start with the cancellation off, as the RTL after reset), design review table with the findings of the neighbour-cancellation review (N1 to N14), full RTL of both levels with the neighbour cancellation (residual split, gain estimate, CANCEL and PHASE[31:16]).
-- Testbench: 12 runs, all passing on the RTL of 0f62fb1, test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation path matches the model word for word in test=workload, and the decimator saturated high and low on every rail of every carrier in test=fullscale. Timing probes and the divider's reset pattern run outside the sign-off bench (`make probes`).
-- Carrier at b809006, without the cancellation: every stage to GDS and views; the LEF gives each pin its antenna gate or diffusion area. Full sign-off OPEN only on test=adjacent.
-- Top, rebuilt with the late changes: SDC bounds with hold cut on the scan links between asynchronous clocks (constrained and exceptions pass), a VDD and VSS TopMetal1 pair in every channel from the grid stage (grid passes), clock tree 3 with matched trees to the carriers' pins, a shift branch, lockup latches, split clock nets and leaf repeaters, whose stage fails on a missed pin window, crossing skew, insertion, clock slew or shift port skew (runs/cll_top_cts_3.rst), and the ECO in rounds on sign-off's extraction, one mode and corner a session, which agrees with sign-off to the picosecond (runs/cll_top_eco_1.rst). Hold in both modes, slew, fanout and the clock checks now pass.
-- Hand-off views (`make views`) and the integration notes.
-- Sign-off 2's top DRC: the ECO ended its loop with the fill taken out (NW.b and pSD.b at every gap) and now puts it back first; the off-grid markers lay inside the kit SRAM and came from running the carrier's sign-off at the same time as the top's (runs/cll_top_signoff_3.rst).
-- Top crossings: the stitch matches escaped first-stage names and never lets a synchronizer's first stage launch a link that gets a lockup latch; crossings pass.
-- u_carrier0's clock pins: 0.126 ns apart at the slow corner in this build, within 0.15 ns.
-- Incremental global routes write no congestion report (the garbled file name in the working folder).
-- Interface and plan give the outcome of every case where requests meet on one register, table entry, carrier, FIFO or SRAM, with review findings C1 to C4.
+- Specification, bit-exact model (`make model`), design review with the neighbour-cancellation review (N1 to N14) and the late changes, full RTL of both levels with the neighbour cancellation (residual split, gain estimate, CANCEL and PHASE[31:16]).
+- Testbench: 12 runs on both levels, all passing; test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation matches the model word for word in test=workload (cancel_en low checked on every carrier), and the decimator saturates high and low on every rail of every carrier in test=fullscale. The timing probes (`make probes`) also check that the cancellation's two-cycle paths hold their operands and load only on their edges; each probe was seen to fail on a mutated copy.
+- The cancellation's timing: own model, exports, back rotation and corrected feedback restructured without changing a word (runs/cll_carrier_cancel_2.rst).
+- Carrier pins at two tracks in the register and cancellation groups (239 pins to x 319.68 um), routed to every pin.
+- Carrier flow: rebuffer chains taken out after each unrouted repair; a new global route after each repair at global route (incremental routes congested); the ECO in rounds on sign-off's extraction and corners at both levels.
+- Top flow fixes, merged and shown on copies of the f39f8cb databases but not yet in a layout: slew, capacitance and fanout repaired on the slow extraction in the ECO (the three 300 fF misses found and sized), slow-edge buffers (the pair sum's xnor), carrier reset flops on their carrier's clk_dsp branch (crossing skew -0.509 to -0.439 ns at the tree stage).
+- Hand-off views (`make views`) and the integration notes; the carrier pin table is that of the current pin script.
 
 Open (signoff/pending gives each with its figure):
 
-- The layout of both levels predates the neighbour cancellation. The carrier needs 239 pins with the register and cancellation groups at two tracks (the pin script still places three), its synthesized area grows from 489,446 to 637,166 um² (so the locked outline goal of 956,000 um² can't hold at 54%), the cancellation's paths (corrected feedback from the back rotation in one clk_dsp cycle, the cancel_out to cll_cancel_sum to cancel_in legs) have not been timed, and the top's synthesis, which needs the carrier's views, has not been run. gatesim is not measured until then.
-- The cancellation's in-band error on modulated carriers under the PA was not measured, the bench has no PA model, and K is held to the plant's gain (3%) in the bench but not compared word for word with the model.
-- The bench's twelve runs took 29 to 42 s together in the runs of this change, and sign-off noted twice that they exceeded its 40 s (a note, not a failure); about 37.5 s before the cancellation. The spread follows the machine's load.
-- Top setup -0.207 ns at one carrier-pair sum: the ECO's slow-stage buffer took the carry node from 0.862 to 0.275 ns; the adder's last xnor (the kit's only xnor2 size) still drives 36 fF in a 0.588 ns stage. A summer fence at the east end was tried and dropped, because global placement lost 10% of wirelength and u_cordic spread out (runs/cll_top_fence_1.rst).
-- Top capacitance at 3 pins (up to 315.8 fF): buf_1 drivers of register-bus bits into two carriers, which the ECO's repair_design does not see because its session has no parasitics.
-- Crossing skew clk_dsp to clk_half -0.680 ns at the slow corner from the carrier reset flops, and flat recovery -0.046 ns from u_carrier_reset0 into u_carrier0: the carrier reset flops hang at the end of the register tree and drive 0.38 pF into their carrier.
-- Top outline over its locked goal (5,093,222 against 5,019,000 um2) after the search grew.
-- Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing. Found by reading the RTL, with a directed simulation that was not kept; the RTL is not changed.
-- `make signoff` has not been run end to end from a clean checkout, and the top's last full sign-off is that of b809006.
+- Carrier outline over its locked goal: 909.60 x 1,451.52 um = 1,320,303 um² against 956,000 (the cancellation, 12,603 cells in synthesis, by the 54% rule). This is the only item between the carrier and SIGNOFF PASS.
+- Carrier mutant survivors: three "never reset" mutants (u_transmit_nco.clear_high, u_decim2.delay_i, feedback_frequency), the loop filter's preload condition (two mutants), the export enable's load beat in u_cancel, half_toggle's inversion and write_port's reset; none has a better test yet.
+- The top has not been routed with the cancellation. On the final carrier's views its placement reads setup -0.044 ns at 15 endpoints, all at the exports sum, and its tree stage fails, as it must, on insertion at the slow corner: 5.369 ns (clk_dsp), 5.180 ns (clk_half), 5.237 ns (clk_qtr) against 4.6 ns, because the carrier pins now arrive at 3.43 to 3.53 ns across a die 553 um wider and the carrier's tree adds 1.85 ns (runs/cll_top_cts_4.rst). Its outline at 52% is 2.06:1 with the larger carriers.
+- Both outline goals were taken from the design before the cancellation: the carrier's is exceeded by 38%, the top's by the carrier growth as well.
+- The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model.
+- Top mutant survivors 24 (u_clkgen.clearing stuck at 0, caught by `make probes`), 31 (a clock mux input of u_modem_if), 99 (the underflow counter's saturation test) and 109 (the capture's feedback-write lag test) have no better test yet.
+- Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing; the RTL is not changed.
+- `make signoff` has not been run end to end from a clean checkout on this commit; release 1.0 has not been made.
 
 ## Tools
 
