@@ -1,7 +1,7 @@
 cll_top tree stage on the carrier with the neighbour cancellation
 =================================================================
 
-Commit of the README's figures (tree stage only; the top was not routed).
+Build of commit 7922a45 (tree stage only; the top was not routed).
 The top's synthesis, floorplan and placement ran on the views of the
 carrier's final database (909.60 x 1,451.52 um). Floorplan by the 52% rule:
 cells 566,488 um², SRAM 79,720 um², band 332.64 um, die 3,708.48 x 1,799.28
