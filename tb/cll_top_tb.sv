@@ -71,9 +71,15 @@ module cll_top_tb;
   end
 
   // The bench clocks start off the clk_dsp grid, so edges of the three domains never coincide.
+  // The scan clock check stops clk_bb low.
+  bit bb_running = 1'b1;
+
   initial begin
     #1.3;
-    forever #(bb_period / 2.0) clk_bb = ~clk_bb;
+    forever begin
+      #(bb_period / 2.0);
+      if (bb_running || clk_bb) clk_bb = ~clk_bb;
+    end
   end
 
   initial begin
@@ -102,6 +108,7 @@ module cll_top_tb;
   logic [31:0] cfg_rdata;
   logic        cfg_irq;
   logic [3:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   cll_top dut (
     .clk_dsp    (clk_dsp),
@@ -124,7 +131,7 @@ module cll_top_tb;
     .cfg_ack    (cfg_ack),
     .cfg_rdata  (cfg_rdata),
     .cfg_irq    (cfg_irq),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (4'b0000),
     .scan_out   (scan_out)
@@ -821,6 +828,55 @@ module cll_top_tb;
       fail($sformatf("IRQ_STATUS reads 0x%02h after clearing every bit", data));
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     expect_irq(1'b0, "with every source masked");
+    scan_clock();
+  endtask
+
+  // SCAN CLOCK OF THE MODEM PORT
+  // test_mode high replaces clk_bb with clk_dsp. clk_bb is stopped and a word is held
+  // on the port, so bb_ready must toggle on rising clk_dsp edges alone while the
+  // carrier 0 FIFO takes words. Both switches of test_mode are made with clk_dsp and
+  // clk_bb low, so neither multiplexer gives a pulse, and a reset clears what the
+  // scan clocks did.
+  task automatic scan_clock();
+    logic seen;
+    int   rising;
+    int   falling;
+
+    modem.paused = 1;
+    wait_modem_idle(16 * SLOT_CYCLES);
+    wait_bb(2);
+    bb_running = 1'b0;
+    wait_dsp(8);
+    force bb_valid = 1'b1;
+    force bb_carrier = 2'd0;
+    force bb_iq = 32'h1234_5678;
+    @(negedge clk_dsp);
+    test_mode = 1'b1;
+    seen = bb_ready;
+    rising = 0;
+    falling = 0;
+    for (int k = 0; k < 64; k++) begin
+      @(posedge clk_dsp);
+      #0.2;
+      if (bb_ready !== seen) rising++;
+      seen = bb_ready;
+      @(negedge clk_dsp);
+      #0.2;
+      if (bb_ready !== seen) falling++;
+      seen = bb_ready;
+    end
+    $display("test_mode high: bb_ready changed at %0d rising and %0d falling clk_dsp edges with clk_bb stopped", rising, falling);
+    judge(rising >= 8 && falling == 0,
+          $sformatf("test_mode high: bb_ready changed at %0d rising and %0d falling clk_dsp edges, at 8 or more rising edges alone expected",
+                    rising, falling));
+    @(negedge clk_dsp);
+    test_mode = 1'b0;
+    release bb_valid;
+    release bb_carrier;
+    release bb_iq;
+    bb_running = 1'b1;
+    modem.paused = 0;
+    reset_all();
   endtask
 
   // MODEM CROSSING
@@ -1199,6 +1255,8 @@ module cll_top_tb;
     clip_run(MODE_CLOSED, 32'h7FFF_8000, 1'b1);
     saturate_exact(1'b0);
     saturate_exact(1'b1);
+    close_without_step(MODE_OPEN);
+    close_without_step(MODE_HOLD);
   endtask
 
   // REGISTER BANK
@@ -1734,12 +1792,63 @@ module cll_top_tb;
     end
   endtask
 
+  // NCO WORDS AFTER A RESET
+  // Carrier 0 loads FCW_FB 0x8000_0000, which turns a DC input into the decimator's stop
+  // band, and then sees rst_dsp_n. Its words are 0 after the reset, so with the loop
+  // closed and no LOAD a DC step on adc_data must move dac_data exactly as it does after
+  // a LOAD of zero words, by about -1 LSB per ADC LSB (8x in the down-converter, 1/16
+  // in the DAC summer).
+  task automatic dc_step(input string what, output int step);
+    int baseline;
+
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    carrier_write(0, REG_GAIN, 32'd256);
+    carrier_write(0, REG_LOOP, 32'h0000_00F0);
+    carrier_write(0, REG_MODE, MODE_CLOSED);
+    wait_dsp(200);
+    baseline = int'(dac_data);
+    plant.override_value = 12'sd256;
+    wait_dsp(160);
+    step = int'(dac_data) - baseline;
+    $display("%s: DC step of 256 on adc_data moved dac_data by %0d", what, step);
+    carrier_idle(0);
+    plant.override_value = '0;
+    plant.override = 1'b0;
+  endtask
+
+  task automatic nco_words_after_reset();
+    int    cleared;
+    int    loaded;
+    string what;
+
+    what = "NCO words after rst_dsp_n";
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    carrier_load(0, 32'h0, 32'h8000_0000);
+    wait_dsp(SLOT_CYCLES);
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b0;
+    #(RESET_DSP_CYCLES * dsp_period);
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b1;
+    wait_dsp(4 * SLOT_CYCLES);
+
+    dc_step({what, ", no LOAD"}, cleared);
+    carrier_load(0, 32'h0, 32'h0);
+    dc_step({what, ", LOAD of zero words"}, loaded);
+    judge(loaded <= -224 && loaded >= -288,
+          $sformatf("%s: dac_data moved by %0d after a LOAD of zero words, about -256 expected", what, loaded));
+    judge(cleared == loaded,
+          $sformatf("%s: dac_data moved by %0d without a LOAD and by %0d after a LOAD of zero words", what, cleared, loaded));
+  endtask
+
   task automatic test_resets();
     bank_fill(32'h5EED_0002);
     bb_reset_alone();
     cfg_reset_alone();
     dsp_reset_alone();
     all_resets_together();
+    nco_words_after_reset();
 
   endtask
 
@@ -2291,6 +2400,60 @@ module cll_top_tb;
     compare_cancel_words(what);
     for (int c = 0; c < 4; c++) carrier_idle(c);
     plant.override = 1'b0;
+  endtask
+
+  // CLOSING WITHOUT A STEP
+  // Carrier 0 runs open at FCW_TX 0, where dac_data follows u of the I rail alone
+  // (u / 16). The ADC is held at zero and both shifts are 15, so after the close u moves
+  // by under one LSB per loop sample, and the preload must leave dac_data where it was.
+  // The close is made from open loop and again from hold.
+  localparam logic [31:0] CLOSE_WORD = {16'sd16000, 16'sd0};
+
+  task automatic close_without_step(input int from_mode);
+    int    level;
+    int    highest;
+    int    lowest;
+    string what;
+
+    what = $sformatf("close from MODE %0d", from_mode);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int c = 0; c < 4; c++) reference_word[c] = (c == 0) ? CLOSE_WORD : 32'h0;
+    distinct = 0;
+    training = 0;
+    start_feeding(2);
+    carrier_load(0, 32'h0, 32'h0);
+    carrier_write(0, REG_PHASE, 32'h0);
+    carrier_write(0, REG_GAIN, 32'd256);
+    carrier_write(0, REG_LOOP, 32'h0000_00FF);
+    carrier_write(0, REG_CANCEL, 32'h0);
+    carrier_write(0, REG_MODE, MODE_OPEN);
+    wait_dsp(16 * SLOT_CYCLES);
+    if (from_mode == MODE_HOLD) carrier_write(0, REG_MODE, MODE_HOLD);
+    wait_dsp(SLOT_CYCLES);
+
+    level = int'(dac_data);
+    judge(level >= 960 && level <= 1040, $sformatf("%s: dac_data %0d before the close, about 1000 expected", what, level));
+    highest = level;
+    lowest = level;
+    fork
+      carrier_write(0, REG_MODE, MODE_CLOSED);
+      for (int k = 0; k < 4 * SLOT_CYCLES; k++) begin
+        @(negedge clk_dsp);
+        if (int'(dac_data) > highest) highest = int'(dac_data);
+        if (int'(dac_data) < lowest) lowest = int'(dac_data);
+      end
+    join
+    $display("%s: dac_data %0d before, from %0d to %0d over the close", what, level, lowest, highest);
+    judge(highest - lowest <= 8, $sformatf("%s: dac_data from %0d to %0d over the close, within 8 LSB of %0d expected",
+                                           what, lowest, highest, level));
+
+    stop_feeding();
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    reference_word[0] = 32'h0;
+    plant.override = 1'b0;
+    wait_dsp(8 * SLOT_CYCLES);
   endtask
 
   task automatic test_latency(output int worst);
