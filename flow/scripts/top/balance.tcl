@@ -44,6 +44,18 @@ proc output_net {inst} {
     return NULL
 }
 
+# A tree buffer left with nothing to drive goes, and so does the one above it if it then drives nothing.
+proc drop_idle_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![is_buffer [[$driver getMaster] getName]]} break
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
 # CARRIER H-TREES
 # The tree builder's buffers below each carrier branch are taken out, and the pins go back on the
 # branch net.
@@ -86,8 +98,10 @@ proc strip_tree {net} {
 }
 
 # Repeaters along the straight or L-shaped way from a load back to a point, every step microns,
-# the vertical leg first. Returns the input pin that the point's driver must reach.
-set repeater_step 200.0
+# the vertical leg first. Returns the input pin that the point's driver must reach. The stage delay
+# is nearly all the buffer's own (buf_8 every 200 um gave 0.14 ns a stage and 0.05 ns edges at the
+# slow corner), so strong repeaters go twice as far apart.
+set repeater_step 400.0
 proc repeat_back {pin from to name} {
     global repeater_step balance_cells
     lassign $from x0 y0
@@ -101,7 +115,7 @@ proc repeat_back {pin from to name} {
             set along [expr {$walked - $vertical}]
             set point [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y1]
         }
-        set buffer [place_at [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location $point -buffer_name $name] $point]
+        set buffer [place_at [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin -location $point -buffer_name $name] $point]
         set pin [input_pin $buffer]
         incr balance_cells
     }
@@ -134,19 +148,57 @@ foreach name $dsp_names {
     # Timing repair at placement can clone the branch's driver (with the wider carriers of the
     # cancellation, a clonenet took one carrier pin off the branch, and insert_buffer then stopped
     # with ODB-1200), so every carrier pin of this clock goes back on the branch net.
+    set left {}
     foreach pin [get_pins -of_objects $carriers -filter "lib_pin_name == clk_$name"] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[$iterm getNet] ne $branch} {
             puts "carrier branch clk_$name: [get_full_name $pin] moved back from [[$iterm getNet] getName]"
+            lappend left [$iterm getNet]
             $iterm disconnect
             $iterm connect $branch
         }
     }
+    foreach net [lsort -unique $left] {
+        drop_idle_buffers $net
+    }
+
+    # The tree builder's wire repeaters on the gate's own net stood up to 390 um from the gate, so
+    # the gate cell (the library's only low-power gate, of one size) drove that wire with a 0.82 ns
+    # edge. They go, and one strong buffer beside the gate drives what the gate drove.
+    set gate_inst [sta::sta_to_db_inst [get_cells -of_objects [gate_output u_gate_$name]]]
+    set gate_net [[$gate_inst findITerm GCLK] getNet]
+    set removed 0
+    while 1 {
+        set wire ""
+        foreach iterm [$gate_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [string match wire* [$inst getName]] &&
+                [is_buffer [[$inst getMaster] getName]]} {
+                set wire $inst
+                break
+            }
+        }
+        if {$wire eq ""} break
+        set below [output_net $wire]
+        odb::dbInst_destroy $wire
+        if {$below ne "NULL"} {
+            foreach iterm [$below getITerms] {
+                $iterm disconnect
+                $iterm connect $gate_net
+            }
+            odb::dbNet_destroy $below
+        }
+        incr removed
+    }
+    estimate_parasitics -placement
+    set gate_point [microns [$gate_inst getLocation]]
+    set gate_loads [get_pins -of_objects [get_nets [$gate_net getName]] -filter "direction == input"]
+    node $gate_loads $gate_point sg13g2_buf_16 gate_drive_$name
+    puts "gate clk_$name: $removed wire repeaters taken off, [llength $gate_loads] loads behind one driver"
     # The resizer's parasitics must see the cells that odb removed before it inserts any.
     estimate_parasitics -placement
     # Both branch roots go beside their gate, where the stage meant to put them, so that the weak
     # gate drives two short wires. They drive the long way out, so they are strong ones.
-    set gate_inst [sta::sta_to_db_inst [get_cells -of_objects [gate_output u_gate_$name]]]
     foreach key [list carrier_$name register_$name] {
         set root [[lindex [lmap iterm [[dict get $branch_nets $key] getITerms] {
             if {[$iterm getIoType] ne "OUTPUT"} continue
@@ -188,17 +240,6 @@ foreach name $dsp_names {
     puts [format "carrier tree clk_%s: root at %.1f %.1f, centre %.1f %.1f" $name {*}$root_point {*}$centre]
 }
 
-# A tree buffer left with nothing to drive goes, and so does the one above it if it then drives nothing.
-proc drop_idle_buffers {net} {
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-        set driver [[lindex [$net getITerms] 0] getInst]
-        if {![is_buffer [[$driver getMaster] getName]]} break
-        set above [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $above
-    }
-}
 
 # CARRIER RESET REGISTERS
 # The register that releases a carrier's reset is placed beside the carrier's rst_n pin, which
