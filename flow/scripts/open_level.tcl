@@ -57,7 +57,7 @@ proc open_stage {input} {
 # The flow reads the functional SDC and then frees scan_en, so that the shift paths are timed and
 # repaired too. Sign-off holds scan_en by case analysis in each mode.
 proc read_flow_sdc {} {
-    global level project_dir planned_carrier_tree
+    global level project_dir planned_carrier_tree abstract_dir
 
     read_sdc $project_dir/flow/$level.func.sdc
     unset_case_analysis [get_ports scan_en]
@@ -68,11 +68,15 @@ proc read_flow_sdc {} {
     set_max_delay 20.0 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 
-    # The carriers' views carry their planned tree from the clock pin, while the top's own
-    # registers are still on ideal clocks. The top's tree will be balanced to the carriers'
-    # registers, so until it is built the planned tree is taken back at the carriers' clock pins
-    # and paths across a carrier's edge see one clock arrival on both sides.
-    if {$level eq "cll_top" && ![llength [get_cells -quiet clkbuf*]]} {
+    # Views written before the carrier's tree carry the planned tree from the clock pin, while the
+    # top's own registers are still on ideal clocks. The top's tree will be balanced to the
+    # carriers' registers, so until it is built the planned tree is taken back at the carriers'
+    # clock pins. Views of a built carrier (those with the clock tree file) give their tree as
+    # clock tree path arcs, which the timer already leaves out on an ideal clock, so they take
+    # nothing back: taking 1.5 ns more made the exports sum read -0.044 ns at placement and
+    # -1.65 ns once the top's tree was built.
+    if {$level eq "cll_top" && ![llength [get_cells -quiet clkbuf*]]
+        && ![file exists $abstract_dir/cll_carrier_clock_slow.txt]} {
         set carriers [get_cells -filter "ref_name == cll_carrier" *]
         set_clock_latency [expr {-$planned_carrier_tree}] [get_pins -of_objects $carriers -filter "is_clock"]
     }

@@ -70,6 +70,29 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CARRIER OUTPUTS
+# A carrier's output pin is driven from inside the carrier, and its loads on the top lie up to
+# 1.5 mm away (the exports sum read 1.62 ns through the pin into 0.18 pF at the slow corner). Every
+# carrier output net gets a strong buffer just above its pin.
+if {$level eq "cll_top"} {
+    set pin_buffers 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set box [$iterm getBBox]
+            set point [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMax]) / $dbu + 3.0}]]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [[$iterm getNet] getName] \
+                -location $point -buffer_name carrier_output]
+            [sta::sta_to_db_inst $buffer] setLocation {*}[lmap value $point {expr {round($value * $dbu)}}]
+            [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
+            incr pin_buffers
+        }
+    }
+    puts "carrier output buffers: $pin_buffers"
+}
+
 # LONG WIRES INTO HELD REGISTERS
 # A gate placed far from a register held at its pin would drive the whole wire itself, and setup
 # repair then strings small buffers behind it. Each such net gets a strong buffer beside its driver.
