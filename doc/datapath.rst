@@ -568,6 +568,15 @@ host writes the share, and all three read back through the top's copy. The
 top forms one four-input sum instead of four three-input sums, so every
 carrier gets the same ``cancel_in``.
 
+The sum is split across its register, because the exports leave the
+carriers late in the cycle and from up to 1.5 mm away. Two carry-save rows
+compress the four words to two, and the low nine bits are added before the
+register. The register holds those nine bits, their carry and the two
+compressed words' bits [17:9] (28 flops). The high bits, the saturation and
+the wires to the four ``cancel_in`` pins follow it, so ``cancel_in`` is
+``S_x`` one clk_dsp cycle after the exports, as in the table above, and
+comes from registers alone.
+
 The carrier's synthesis (``make carrier-synth``) gives the cancellation
 12,603 cells: the delay line (896 flops and its multiplexer), the rotation
 pair with its operand registers, the four word registers (408 flops) with

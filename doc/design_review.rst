@@ -578,6 +578,19 @@ that covers it.
        operands hold over the two cycles and that the registers load only
        on their edges, and each was seen to fail on a mutated copy
        (runs/cll_carrier_cancel_2.rst)
+   * - The top's tree stage read -1.65 ns at the exports sum, from
+       u_carrier3 cancel_out into the sum register. The path carries the
+       carrier's own 0.92 ns from its clock, up to 1.5 mm of band and a
+       four-word sum that synthesis builds as 20 gates (3.9 ns at the slow
+       corner), all in one clk_dsp cycle.
+     - cll_cancel_sum keeps its register but moves it into the sum: two
+       carry-save rows and the low nine bits before it, the high bits and
+       the saturation after it, on the way to the carriers' cancel_in.
+       cancel_in keeps its cycle and its value.
+     - an induction proof with Yosys that the new and old cll_cancel_sum
+       give the same cancel_in on every cycle from reset (a copy with the
+       low carry taken from the wrong bit failed it), and every bench run
+       of the top (runs/cll_top_cts_5.rst)
 
 
 Collision cases

@@ -13,25 +13,57 @@ module cll_cancel_sum
 
   // EXPORTS SUM
   // Every carrier exports on the same beats, so the sum runs on every clk_dsp
-  // edge and each carrier picks its I and Q by its own beat.
-  logic signed [17:0] total;
+  // edge and each carrier picks its I and Q by its own beat. The exports come
+  // from up to 1.5 mm away late in the cycle, so the sum is split across its
+  // register: the four words are compressed to two and the low nine bits added
+  // before it, the high bits and the saturation after it, on the way to the
+  // carriers' cancel_in pins. cancel_in still follows the exports by exactly one
+  // clk_dsp cycle and is formed from registers alone.
+  logic [17:0] word [CARRIERS];
+  logic [17:0] first_sum, first_carry, second_sum, second_carry;
+  logic [9:0]  low_next;
+  logic [8:0]  low_bits;     // total[8:0]
+  logic        low_carry;
+  logic [8:0]  high_sum;     // compressed total[17:9]
+  logic [8:0]  high_carry;
+  logic [17:0] total;
 
   always_comb begin
-    total = '0;
     for (int c = 0; c < CARRIERS; c++) begin
-      total = total + 18'(signed'(cancel_out[c]));
+      word[c] = 18'(signed'(cancel_out[c]));
     end
+    first_sum    = word[0] ^ word[1] ^ word[2];
+    first_carry  = {(word[0][16:0] & word[1][16:0]) | (word[0][16:0] & word[2][16:0])
+                    | (word[1][16:0] & word[2][16:0]), 1'b0};
+    second_sum   = first_sum ^ first_carry ^ word[3];
+    second_carry = {(first_sum[16:0] & first_carry[16:0]) | (first_sum[16:0] & word[3][16:0])
+                    | (first_carry[16:0] & word[3][16:0]), 1'b0};
+    low_next     = 10'(second_sum[8:0]) + 10'(second_carry[8:0]);
   end
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      cancel_in <= '0;
-    end else if (total > 18'sd32767) begin
-      cancel_in <= 16'h7fff;
-    end else if (total < -18'sd32768) begin
-      cancel_in <= 16'h8000;
+      low_bits   <= '0;
+      low_carry  <= 1'b0;
+      high_sum   <= '0;
+      high_carry <= '0;
     end else begin
-      cancel_in <= total[15:0];
+      low_bits   <= low_next[8:0];
+      low_carry  <= low_next[9];
+      high_sum   <= second_sum[17:9];
+      high_carry <= second_carry[17:9];
+    end
+  end
+
+  // SATURATION
+  always_comb begin
+    total = {high_sum + high_carry + 9'(low_carry), low_bits};
+    if (!total[17] && (total[16] || total[15])) begin
+      cancel_in = 16'h7fff;
+    end else if (total[17] && !(total[16] && total[15])) begin
+      cancel_in = 16'h8000;
+    end else begin
+      cancel_in = total[15:0];
     end
   end
 
