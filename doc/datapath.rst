@@ -295,11 +295,12 @@ after edge ``t - 3``, that is, the accumulator value
 Summer
 ------
 
-The summer sits at the east end of the top on clk_dsp. The pair-sum registers
-load ``s01 = tx0 + tx1`` and ``s23 = tx2 + tx3`` (17 bits each) from the four
-``tx_data`` ports, and on the next edge the DAC register loads::
+The summer sits at the east end of the top on clk_dsp. The sample registers
+take the four ``tx_data`` ports as they come, because the wires from the
+carriers leave no time for an adder, and on the next edge the DAC register
+loads::
 
-    dac = sat14(rnd(s01 + s23, 4))
+    dac = sat14(rnd(tx0 + tx1 + tx2 + tx3, 4))
 
 The clip flag is registered with the DAC word and is high when the saturation
 acted. Four carriers at full scale sum to at most 131,068, which gives 8,192
@@ -569,13 +570,14 @@ top forms one four-input sum instead of four three-input sums, so every
 carrier gets the same ``cancel_in``.
 
 The sum is split across its register, because the exports leave the
-carriers late in the cycle and from up to 1.5 mm away. Two carry-save rows
-compress the four words to two, and the low nine bits are added before the
-register. The register holds those nine bits, their carry and the two
-compressed words' bits [17:9] (28 flops). The high bits, the saturation and
-the wires to the four ``cancel_in`` pins follow it, so ``cancel_in`` is
-``S_x`` one clk_dsp cycle after the exports, as in the table above, and
-comes from registers alone.
+carriers late in the cycle and from up to 1.5 mm away, and ``cancel_in``
+returns as far. Two carry-save rows compress the four words to two. Before
+the register, bits [8:0] are added, and bits [17:9] both without and with a
+carry in. The register holds the nine low bits, their carry and both high
+words (28 flops). After it, the carry chooses the high word, and the
+saturation and the wires to the four ``cancel_in`` pins follow, so
+``cancel_in`` is ``S_x`` one clk_dsp cycle after the exports, as in the
+table above, and comes from registers alone.
 
 The carrier's synthesis (``make carrier-synth``) gives the cancellation
 12,603 cells: the delay line (896 flops and its multiplexer), the rotation
@@ -647,7 +649,7 @@ interpolator stage 1 output       16       at most 1.25 times 23170
 interpolator stage 2 output       17       at most 1.5625 times 23170
 up-converter products             32       17 by 16 bits, at most 36,204 times 32767
 tx_data                           16       saturated
-pair sums                         17       sum of two 16-bit samples
+four-carrier sum                  19       sum of four 16-bit samples
 dac_data                          14       saturated, guard only
 ================================= ======== =====================================================
 
@@ -671,7 +673,7 @@ interpolator stage 1 (centre tap)             ``t_a+24``  8
 interpolator stage 2 (centre tap)             ``t_a+28``  4
 up-converter products and result              ``t_a+30``  2
 ``tx_data`` port register                     ``t_a+31``  1
-pair-sum register                             ``t_a+32``  1
+tx_data sample register                       ``t_a+32``  1
 DAC register                                  ``t_a+33``  1
 total                                                     33
 ============================================= =========== ========

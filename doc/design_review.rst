@@ -584,13 +584,28 @@ that covers it.
        four-word sum that synthesis builds as 20 gates (3.9 ns at the slow
        corner), all in one clk_dsp cycle.
      - cll_cancel_sum keeps its register but moves it into the sum: two
-       carry-save rows and the low nine bits before it, the high bits and
-       the saturation after it, on the way to the carriers' cancel_in.
-       cancel_in keeps its cycle and its value.
+       carry-save rows, the low nine bits and the high nine bits for either
+       low carry before it, the carry's choice and the saturation after it,
+       on the way to the carriers' cancel_in. cancel_in keeps its cycle and
+       its value.
      - an induction proof with Yosys that the new and old cll_cancel_sum
-       give the same cancel_in on every cycle from reset (a copy with the
-       low carry taken from the wrong bit failed it), and every bench run
-       of the top (runs/cll_top_cts_5.rst)
+       give the same cancel_in on every cycle from reset (a copy with a
+       wrong increment failed it), and every bench run of the top
+       (runs/cll_top_cts_5.rst)
+   * - The top's tree stage read -0.454 ns from u_carrier0 tx_data into
+       the pair-sum register (-0.207 ns at the sign-off of f39f8cb): the
+       pair adder sat beside the carriers and its result crossed 2.7 mm to
+       the register at the east end, where the port budget of the plan
+       (Floorplan, carrier port budgets) gives that cycle to the wire and
+       the setup alone.
+     - cll_dac_sum registers the four tx_data words at the east end as
+       they come (64 flops instead of 34), and the four-carrier sum,
+       rounding and saturation take the next cycle into the DAC register,
+       as before. dac_data keeps its cycle and its value.
+     - an induction proof with Yosys that the new and old cll_dac_sum give
+       the same dac_data and sum_clip on every cycle from reset (a copy
+       with a wrong rounding constant failed it), every bench run of the
+       top, loop latency 33 on both clk_half phases (runs/cll_top_cts_5.rst)
 
 
 Collision cases

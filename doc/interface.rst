@@ -169,7 +169,7 @@ adc_phase high. That edge is a clk_half edge of the block, and the word is
 captured on the next one, two clk_dsp cycles later.
 
 dac_data is the saturated sum of the four carriers' tx_data, registered twice
-at the east end (pair sums, then the DAC register). Its exact value is given in
+at the east end (the four samples, then the DAC register). Its exact value is given in
 the datapath chapter. While every carrier is idle (MODE 0), dac_data is 0.
 
 Modem port

@@ -149,8 +149,8 @@ Top:
      - 700
    * - cll_adc_if, cll_dac_sum
      - clk_half, clk_dsp
-     - ADC register and fan-out, pair sums, four-carrier sum with
-       saturation, DAC register
+     - ADC register and fan-out, tx_data sample registers, four-carrier
+       sum with saturation, DAC register
      - 500
 
 The top's units add up to 12,850 cells against the 14,000 planned. The
@@ -179,7 +179,7 @@ delay of 3 samples are enough. The stage-by-stage count in the datapath
 chapter gives 33 cycles on both clk_half phases, which leaves 7. If filters
 grow, the first cycles we give back are the top's ADC register (the ADC bus
 would then drive the carriers' port registers directly inside the ADC budget)
-and the pair-sum register.
+and the tx_data sample register.
 
 The error and the filter update complete in one clk_qtr cycle, from the
 registered error inputs to the registered loop output, so pipelining can't
@@ -874,8 +874,8 @@ east edge, with a clock arrival within 0.3 ns of the mean, and nothing but the
 register lies between them and their pins.
 
 The ADC register drives every carrier's fb_data port register directly. The
-carriers' tx_data cross up to about 3.1 mm (from u_carrier0's ports) to the
-pair-sum registers at the east end, and the four-carrier sum and saturation
+carriers' tx_data cross up to about 3.5 mm (from u_carrier0's ports) to the
+sample registers at the east end, and the four-carrier sum and saturation
 take the next clk_dsp cycle into the DAC register.
 
 Carrier port budgets
@@ -923,7 +923,7 @@ would move the carrier's release one clk_dsp edge later than the release
 table in the chapter Ports and registers, so we don't add one.
 
 The tightest is tx_data from u_carrier0. Its 4.05 ns outside cover about
-3.1 mm of repeated wire, the pair-sum register's setup, the clk_dsp
+3.1 mm of repeated wire, the sample register's setup, the clk_dsp
 uncertainty (0.17 ns), the inter-clock allowance (0.31 ns) and OCV. At a
 planning figure of 0.4 ns per mm for a repeated route at the slow corner
 (estimate), the wire takes about 1.2 ns. The fb_data fan-out from the east

@@ -14,18 +14,20 @@ module cll_cancel_sum
   // EXPORTS SUM
   // Every carrier exports on the same beats, so the sum runs on every clk_dsp
   // edge and each carrier picks its I and Q by its own beat. The exports come
-  // from up to 1.5 mm away late in the cycle, so the sum is split across its
-  // register: the four words are compressed to two and the low nine bits added
-  // before it, the high bits and the saturation after it, on the way to the
-  // carriers' cancel_in pins. cancel_in still follows the exports by exactly one
-  // clk_dsp cycle and is formed from registers alone.
+  // from up to 1.5 mm away late in the cycle, and cancel_in goes as far, so the
+  // sum is split across its register. Before it, the four words are compressed
+  // to two and bits [8:0] and, for either carry out of them, bits [17:9] are
+  // added (carry select). After it, the carry chooses the high bits and the
+  // saturation follows on the way to the carriers' cancel_in pins. cancel_in
+  // still follows the exports by exactly one clk_dsp cycle and is formed from
+  // registers alone.
   logic [17:0] word [CARRIERS];
   logic [17:0] first_sum, first_carry, second_sum, second_carry;
   logic [9:0]  low_next;
   logic [8:0]  low_bits;     // total[8:0]
   logic        low_carry;
-  logic [8:0]  high_sum;     // compressed total[17:9]
-  logic [8:0]  high_carry;
+  logic [8:0]  high_zero;    // total[17:9] without and with the low carry
+  logic [8:0]  high_one;
   logic [17:0] total;
 
   always_comb begin
@@ -43,21 +45,21 @@ module cll_cancel_sum
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      low_bits   <= '0;
-      low_carry  <= 1'b0;
-      high_sum   <= '0;
-      high_carry <= '0;
+      low_bits  <= '0;
+      low_carry <= 1'b0;
+      high_zero <= '0;
+      high_one  <= '0;
     end else begin
-      low_bits   <= low_next[8:0];
-      low_carry  <= low_next[9];
-      high_sum   <= second_sum[17:9];
-      high_carry <= second_carry[17:9];
+      low_bits  <= low_next[8:0];
+      low_carry <= low_next[9];
+      high_zero <= second_sum[17:9] + second_carry[17:9];
+      high_one  <= second_sum[17:9] + second_carry[17:9] + 9'd1;
     end
   end
 
   // SATURATION
   always_comb begin
-    total = {high_sum + high_carry + 9'(low_carry), low_bits};
+    total = {low_carry ? high_one : high_zero, low_bits};
     if (!total[17] && (total[16] || total[15])) begin
       cancel_in = 16'h7fff;
     end else if (total[17] && !(total[16] && total[15])) begin

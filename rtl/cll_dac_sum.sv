@@ -14,26 +14,29 @@ module cll_dac_sum
   localparam logic signed [18:0] DAC_MAX = 19'sd8191;
   localparam logic signed [18:0] DAC_MIN = -19'sd8192;
 
-  logic signed [TX_WIDTH:0] pair_low;
-  logic signed [TX_WIDTH:0] pair_high;
-  logic signed [18:0]       total;
-  logic signed [18:0]       scaled;
-  logic                     clip;
-  logic                     clip_window;
+  logic signed [TX_WIDTH-1:0] sample [CARRIERS];
+  logic signed [18:0]         total;
+  logic signed [18:0]         scaled;
+  logic                       clip;
+  logic                       clip_window;
 
-  // PAIR SUMS
+  // CARRIER SAMPLES
+  // The carriers' tx_data cross up to 3.5 mm of band to the east end, so they are
+  // registered there as they come, and the sum takes the next cycle.
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      pair_low <= '0;
-      pair_high <= '0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        sample[c] <= '0;
+      end
     end else begin
-      pair_low <= {tx_data[0][TX_WIDTH-1], tx_data[0]} + {tx_data[1][TX_WIDTH-1], tx_data[1]};
-      pair_high <= {tx_data[2][TX_WIDTH-1], tx_data[2]} + {tx_data[3][TX_WIDTH-1], tx_data[3]};
+      for (int c = 0; c < CARRIERS; c++) begin
+        sample[c] <= tx_data[c];
+      end
     end
   end
 
   // SUM, ROUND AND SATURATE
-  assign total = 19'(pair_low) + 19'(pair_high) + 19'sd8;
+  assign total = 19'(sample[0]) + 19'(sample[1]) + 19'(sample[2]) + 19'(sample[3]) + 19'sd8;
   assign scaled = total >>> 4;
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin

@@ -340,6 +340,8 @@ set latches 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     set load [$inst findITerm SCD]
+    set cut $load
+    set shared 0
     set launch ""
     for {set depth 0} {$depth < 20} {incr depth} {
         set net [$load getNet]
@@ -357,9 +359,24 @@ foreach inst [$block getInsts] {
             break
         }
         if {![is_buffer $master] && ![string match sg13g2_dlygate* $master]} break
+        # A buffer that also drives functional loads (repair shares one between Q's loads) stays
+        # in front of the latch, or the functional path would run through it.
+        set inputs 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr inputs
+            }
+        }
+        if {$inputs > 1} {
+            set shared 1
+        }
         set load [$driver findITerm A]
+        if {!$shared} {
+            set cut $load
+        }
     }
     if {$launch eq ""} continue
+    set load $cut
     set from [scan_domain $launch]
     set to [scan_domain $inst]
     if {$from eq $to || ($from ni {bb cfg} && $to ni {bb cfg})} continue

@@ -160,7 +160,7 @@ foreach carrier [$block getInsts] {
 
 # Converter registers
 # The ADC register, the DAC register and adc_phase go against the east edge level with their
-# pins, and the pair-sum registers beside them, so the carriers' long tx_data wires end at the east end.
+# pins, and the tx_data sample registers beside them, so the carriers' long tx_data wires end at the east end.
 set core_east [expr {double([[$block getCoreArea] xMax]) / $dbu}]
 set converter_registers {}
 foreach name [port_names {adc_data[*] adc_phase dac_data[*]}] {
@@ -184,8 +184,8 @@ foreach name [port_names {adc_data[*] adc_phase dac_data[*]}] {
     lappend converter_registers {*}$registers
 }
 
-# The registers that the carriers' tx_data reach through the pair adders
-set pair_registers {}
+# The registers that take the carriers' tx_data
+set sample_registers {}
 set nets {}
 set visited {}
 foreach carrier [$block getInsts] {
@@ -203,7 +203,7 @@ while {[llength $nets]} {
         if {![$load isInputSignal] || [[$inst getMaster] isBlock] || $inst in $visited} continue
         lappend visited $inst
         if {[is_register $inst]} {
-            lappend pair_registers $inst
+            lappend sample_registers $inst
             continue
         }
         foreach output [$inst getITerms] {
@@ -213,13 +213,13 @@ while {[llength $nets]} {
         }
     }
 }
-if {[llength $pair_registers] != 34} {
-    error "expected 34 pair-sum registers behind the carriers' tx_data, found [llength $pair_registers]"
+if {[llength $sample_registers] != 64} {
+    error "expected 64 sample registers behind the carriers' tx_data, found [llength $sample_registers]"
 }
 set dac_y [expr {double([[[lindex [[$block findBTerm dac_data\[0\]] getBPins] 0] getBBox] yCenter]) / $dbu}]
-hold_near [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pair_registers] $core_east $dac_y -1
+hold_near [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sample_registers] $core_east $dac_y -1
 
-puts [format "%d converter and %d pair-sum registers held at the east edge" \
-    [llength $converter_registers] [llength $pair_registers]]
+puts [format "%d converter and %d sample registers held at the east edge" \
+    [llength $converter_registers] [llength $sample_registers]]
 
 save_stage 2_3_pins
