@@ -162,6 +162,30 @@ foreach name $dsp_names {
         drop_idle_buffers $net
     }
 
+    # The register branch's root gets cloned the same way, and a register on the clone's net
+    # missed the padding (u_dac_sum's clip register on clk_qtr, 2.5 ns early). Its loads go onto
+    # the branch net too, where the padding reaches them.
+    set register_branch [dict get $branch_nets register_$name]
+    set register_root ""
+    foreach iterm [$register_branch getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set register_root [[$iterm getInst] getName]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match "clone_*_$register_root" [$inst getName]]} continue
+        set clone_net [output_net $inst]
+        if {$clone_net ne "NULL"} {
+            foreach iterm [$clone_net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                puts "register branch clk_$name: [[$iterm getInst] getName] moved back from [$clone_net getName]"
+                $iterm disconnect
+                $iterm connect $register_branch
+            }
+            drop_idle_buffers $clone_net
+        }
+    }
+
     # The tree builder's wire repeaters on the gate's own net stood up to 390 um from the gate, so
     # the gate cell (the library's only low-power gate, of one size) drove that wire with a 0.82 ns
     # edge. They go, and one strong buffer beside the gate drives what the gate drove.
