@@ -12,7 +12,11 @@ The ports, their timing and the register map are given in the chapter Ports
 and registers. These notes give what the chip's integrator needs beyond that.
 Every figure below names the run that produced it. The clock figures and the
 IR drop come from the build of commit f39f8cb, the views' check from the build
-of 551d799.
+of 551d799. That build predates the neighbour cancellation, and the top has
+not yet been routed with it. Its tree stage at 728a60c, on estimated wires,
+gives a slow-corner insertion of 4.133 ns (clk_dsp), 3.817 ns (clk_half) and
+3.951 ns (clk_qtr), and a widest crossing skew of -0.504 ns (the tree stage's
+check; cll_top_cts_5 in runs/).
 
 Pins
 ----

@@ -63,3 +63,8 @@ cll_carrier_cancel_3,global route before repair (flow estimate),-2.076,-113.963,
 cll_carrier_cancel_3,global route after repair and a new global route (flow estimate),-0.379,-10.877,-0.103,0,not routed,614886
 cll_carrier_cancel_3,ECO round 0 (sign-off extraction and corners),-0.140,-0.463,-0.178,0,0,614886
 cll_carrier_cancel_3,ECO round 2 and final (sign-off extraction and corners),0.000,0.000,0.000,0,0,1118360
+cll_top_cts_5,placed and legalized,0.000,0.000,-0.491,not routed,not routed,646498
+cll_top_cts_5,clock tree before repair (placement estimate),-0.569,-1.866,-0.583,not routed,not routed,708966
+cll_top_cts_5,clock tree with repair (placement estimate),0.000,0.000,0.000,not routed,not routed,711787
+cll_top_cts_5,global route before repair (flow estimate),-0.758,-4.370,-0.018,0,not routed,716926
+cll_top_cts_5,global route after repair and a new global route (flow estimate),0.000,0.000,0.000,0,not routed,717172

@@ -8,32 +8,34 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. Figures come from commit de528ba unless a row names another build.
+The design is not signed off. Figures come from commit 728a60c unless a row names another build.
 
-- RTL: the neighbour cancellation (residual split) is built and timed for the layout. Every bench run passes on both levels, test=adjacent and test=fullscale included (`signoff run` with `--only lock,design,bench` on each level); top coverage 99.50% of lines and 98.80% of branches, top mutants 28 of 30 and 18 of 20 caught (`--only lock,design,bench,coverage,mutants` at de528ba).
-- cll_carrier, laid out with the cancellation at de528ba: SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass, `signoff run signoff/cll_carrier.toml --record`). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass.
-- cll_top: not laid out with the cancellation. Its last layout, the build of f39f8cb, predates the cancellation and the RTL changes since (runs/cll_top_signoff_3.rst), and its figures below are marked so. On the final carrier's views the top's floorplan gives a 2.06:1 outline, placement reads -0.044 ns at the exports sum, and the tree stage stops on insertion at the slow corner (5.37 ns against 4.6; runs/cll_top_cts_4.rst). The top's flow fixes for capacitance, slow stages and the carrier reset flops are merged but have not run in a layout.
+- RTL: every bench run passes on both levels, test=adjacent and test=fullscale included; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught (`signoff run signoff/cll_top.toml --only lock,design,bench,coverage,mutants` at 728a60c). The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
+- cll_carrier: `make signoff` in a clean checkout of 728a60c rebuilt the carrier (its netlist equal to that of the earlier build of de528ba) and gave SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass.
+- cll_top: placed and through the tree stage with the cancellation at 728a60c (runs/cll_top_cts_5.rst). Placement and the tree stage meet setup and hold on estimated wires, insertion is 4.133 ns at the slow corner against 4.6 ns, and every tree check passes in both modes at three corners. Global routing has no overflow and meets setup and hold on the flow's estimate. Detailed routing had not finished when this commit was made, so the top has no routed database, sign-off run or own-check figures with the cancellation; its figures below from f39f8cb predate the cancellation and are marked so. The clean-checkout `make signoff` of 728a60c reached the top's tree stage with a placement equal to the working build's (the same DEF) and did not finish.
 
-RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), and the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst).
+RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase | bench run test=workload (carrier sign-off at de528ba) |
+| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase | bench run test=workload (top `--only` run and the carrier's clean-checkout sign-off at 728a60c) |
 | search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1) | bench run test=workload |
 | four carriers one channel apart, closed | feedback within 3%, DAC within 5%, 1% drift, no limit | 299.9, 249.9, 349.9, 199.9 of 300, 250, 350, 200; DAC within 0.1%; drift 0.0; no limit (0f62fb1; the RTL since is bit-exact with it) | bench run test=adjacent |
 | training beside three closed carriers one channel apart | 546 LSB | 1 LSB, lag 16, K 128/1024 (0f62fb1) | bench run test=adjacent |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | bench run test=workload |
 | carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 37,872 logic cells by sign-off's size check, 39,935 in the synthesis report (u_cancel 12,603 in the synthesis report) | carrier sign-off, size |
-| top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 36,131 at f39f8cb, before the cancellation's top units | top sign-off, size (f39f8cb) |
+| top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 39,470 in the synthesis report (the cancellation's top units included); sign-off's size check not run on it | top synthesis stage (728a60c) |
 | carrier outline | about 1.6:1, goal 956,000 um2 | not met: 909.60 x 1,451.52 um (1.60:1), 1,320,303 um2, by the 54% rule on the carrier with the cancellation (signoff/pending) | carrier sign-off, placement, goals |
-| top outline | about 2:1, goal 5,019,000 um2 | not laid out with the cancellation; by the 52% rule on the current top with these carriers, 3,708.48 x 1,799.28 um (2.06:1), 6,672,594 um2 (the top's floorplan stage on the carrier's final views); 3,155.52 x 1,614.06 um at f39f8cb | floorplan stage |
-| carrier setup / hold slack, func, slow and fast | 0 or more | setup +0.071 ns slow, +0.810 typ, +1.096 fast; hold +0.258 slow, +0.130 typ, +0.050 fast; shift setup +1.773 slow, hold +0.051 fast | carrier sign-off, slack |
+| top outline | about 2:1, goal 5,019,000 um2 | not met: by the 52% rule, cells 568,080 um2 and SRAM 79,720 um2 give a band of 336.42 um, die 3,708.48 x 1,803.06 um (2.06:1), 6,686,612 um2 (signoff/pending) | top floorplan stage (728a60c) |
+| carrier setup / hold slack, func, slow and fast | 0 or more | setup +0.071 ns slow, +0.810 typ, +1.096 fast; hold +0.258 slow, +0.130 typ, +0.050 fast; shift setup +1.773 slow, hold +0.051 fast (de528ba; the clean-checkout build of 728a60c gives the same netlist and +0.071 / +0.050 ns) | carrier sign-off, slack |
 | carrier slew, capacitance, fanout | Liberty limits | met at every corner (the ECO sized a buffer and a flop and split one net of fanout 12) | carrier sign-off, electrical |
 | carrier DRC, LVS, antenna, routing | clean | clean: DRC 0 on every deck, LVS, antenna and routing pass | carrier sign-off |
 | carrier static IR drop | 1.5% | 0.073% (0.871 mV); power 44.7 mW at the bench workload | carrier sign-off, ir |
-| carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 99.66%, branches 99.59%; mutants 27 of 30 and 15 of 20 (survivors listed below) | carrier sign-off |
-| top coverage, lines and branches | 90% | 99.50% / 98.80% (de528ba) | `signoff run signoff/cll_top.toml --only lock,design,bench,coverage,mutants` |
-| top mutants caught, all modules and control logic | 85% of 30, 70% of 20 | 28 of 30 and 18 of 20 (de528ba; survivors 24, 31, 99 and 109, listed below) | the same run |
+| carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 99.66%, branches 99.59%; mutants 28 of 30 and 17 of 20 (survivors listed below) | carrier sign-off in the clean checkout of 728a60c |
+| top coverage, lines and branches | 90% | 99.50% / 99.35% | `signoff run signoff/cll_top.toml --only lock,design,bench,coverage,mutants` (728a60c) |
+| top mutants caught, all modules and control logic | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 (survivors 24, 99 and 109, listed below) | the same run |
+| top setup / hold, placement and tree stage, estimated wires | 0 or more | placement: setup met, hold -0.491 ns before the tree; tree stage after repair: setup +0.042 ns, hold +0.145 ns slow and +0.054 ns fast; global route after repair: met (flow estimate) | runs/cll_top_cts_5.rst, runs/runs.csv (728a60c) |
+| top insertion and crossing skew, tree stage, estimated wires | 4.6 ns; 0.6 ns | insertion 4.133 ns (clk_dsp), 3.817 ns (clk_half), 3.951 ns (clk_qtr) slow; crossing skew -0.504 ns worst (u_carrier_reset1/stage into u_carrier1's clk_half) | tree stage checks (728a60c) |
 | top setup slack, func, slow | 0 or more | build of f39f8cb, before the cancellation: -0.207 ns at 1 of 8,710 endpoints (u_dac_sum/pair_low[15]) | top sign-off --only (f39f8cb) |
 | top hold, func and shift, slow and fast | 0 or more | build of f39f8cb: met (worst +0.054 ns) | top sign-off --only (f39f8cb) |
 | top slew, capacitance, fanout | Liberty limits | build of f39f8cb: capacitance not met at 3 pins (315.8 fF) | top sign-off --only (f39f8cb) |
@@ -49,23 +51,23 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 Closed:
 
 - Specification, bit-exact model (`make model`), design review with the neighbour-cancellation review (N1 to N14) and the late changes, full RTL of both levels with the neighbour cancellation (residual split, gain estimate, CANCEL and PHASE[31:16]).
-- Testbench: 12 runs on both levels, all passing; test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation matches the model word for word in test=workload (cancel_en low checked on every carrier), and the decimator saturates high and low on every rail of every carrier in test=fullscale. The timing probes (`make probes`) also check that the cancellation's two-cycle paths hold their operands and load only on their edges; each probe was seen to fail on a mutated copy.
-- The cancellation's timing: own model, exports, back rotation and corrected feedback restructured without changing a word (runs/cll_carrier_cancel_2.rst).
-- Carrier pins at two tracks in the register and cancellation groups (239 pins to x 319.68 um), routed to every pin.
-- Carrier flow: rebuffer chains taken out after each unrouted repair; a new global route after each repair at global route (incremental routes congested); the ECO in rounds on sign-off's extraction and corners at both levels.
-- Top flow fixes, merged and shown on copies of the f39f8cb databases but not yet in a layout: slew, capacitance and fanout repaired on the slow extraction in the ECO (the three 300 fF misses found and sized), slow-edge buffers (the pair sum's xnor), carrier reset flops on their carrier's clk_dsp branch (crossing skew -0.509 to -0.439 ns at the tree stage).
+- Testbench: 12 runs on both levels, all passing; test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation matches the model word for word in test=workload, and the decimator saturates high and low on every rail of every carrier in test=fullscale. test=fullscale also closes a loop from open loop and from hold without a step, test=resets checks that a DSP reset clears the feedback NCO word, and test=regs that test_mode clocks the modem port from clk_dsp alone. The timing probes (`make probes`) check that the cancellation's two-cycle paths hold their operands and load only on their edges; each probe was seen to fail on a mutated copy.
+- The cancellation's timing in the carrier (runs/cll_carrier_cancel_2.rst), and the exports sum and DAC summer restructured for the top (runs/cll_top_cts_5.rst), each without changing a word or a cycle at the ports.
+- Carrier: laid out and signed off to OPEN on its outline goal alone, rebuilt from a clean checkout of 728a60c with the same netlist.
+- Top clock tree: insertion within 4.6 ns at the slow corner (4.133 ns, from 5.369 ns), every tree check in both modes at three corners, on estimated wires (runs/cll_top_cts_5.rst). The gate cell now drives one strong buffer beside it, H-tree repeaters are buf_16 every 400 um, carrier and register pins left on clones of a branch root go back on the branch, and lockup latches stay behind buffers that also drive functional loads.
+- Top placement times the carrier pins as the carrier's built views give them (the planned tree was taken back twice before, 1.5 ns optimistic on carrier outputs), and every carrier output has a buffer at its pin.
 - Hand-off views (`make views`) and the integration notes; the carrier pin table is that of the current pin script.
 
 Open (signoff/pending gives each with its figure):
 
+- The top has no routed database with the cancellation: detailed routing of 728a60c had not finished when this commit was made (global route without overflow, setup and hold met on the flow's estimate). The top's sign-off, flat timing, clock skew, scan shift, four-state, utilization and IR-between-straps checks have not run on a layout with the cancellation; their last figures are from the build of f39f8cb.
 - Carrier outline over its locked goal: 909.60 x 1,451.52 um = 1,320,303 um² against 956,000 (the cancellation, 12,603 cells in synthesis, by the 54% rule). This is the only item between the carrier and SIGNOFF PASS.
-- Carrier mutant survivors: three "never reset" mutants (u_transmit_nco.clear_high, u_decim2.delay_i, feedback_frequency), the loop filter's preload condition (two mutants), the export enable's load beat in u_cancel, half_toggle's inversion and write_port's reset; none has a better test yet.
-- The top has not been routed with the cancellation. On the final carrier's views its placement reads setup -0.044 ns at 15 endpoints, all at the exports sum, and its tree stage fails, as it must, on insertion at the slow corner: 5.369 ns (clk_dsp), 5.180 ns (clk_half), 5.237 ns (clk_qtr) against 4.6 ns, because the carrier pins now arrive at 3.43 to 3.53 ns across a die 553 um wider and the carrier's tree adds 1.85 ns (runs/cll_top_cts_4.rst). Its outline at 52% is 2.06:1 with the larger carriers.
-- Both outline goals were taken from the design before the cancellation: the carrier's is exceeded by 38%, the top's by the carrier growth as well.
+- Top outline over its locked goal: 3,708.48 x 1,803.06 um = 6,686,612 um² (2.06:1) against 5,019,000; both goals were taken from the design before the cancellation.
+- Carrier mutant survivors, each without a better test, by reasoning only: 6 (u_transmit_nco.clear_high never reset; it is 0 at release because the carrier's clear is low in reset), 9 (u_decim2.delay_i never reset; flushed from a register held at 0 over the minimum reset), 108 (write_port never reset; a stale write puts 0 into register 0, which is 0), 95 (the export enable's load beat inverted; mode and enable change on clk_qtr edges only, so the loaded value is the same) and 106 (half_toggle inverted; the top releases every carrier at one phase, so the correction never acts; not shown by a probe).
+- Top mutant survivors: 24 (u_clkgen.clearing stuck at 0; clk_half pulses are missed only while every clk_half register is in reset; caught by `make probes`), 109 (the capture's feedback-write lag test stuck at 1; the early writes are overwritten before done rises) and 99 (the underflow counter's saturation at 65,535, which needs about 24 ms of simulation, beyond the bench's budget).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model.
-- Top mutant survivors 24 (u_clkgen.clearing stuck at 0, caught by `make probes`), 31 (a clock mux input of u_modem_if), 99 (the underflow counter's saturation test) and 109 (the capture's feedback-write lag test) have no better test yet.
 - Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing; the RTL is not changed.
-- `make signoff` has not been run end to end from a clean checkout on this commit; release 1.0 has not been made.
+- `make signoff` from a clean checkout of 728a60c ran through the carrier's sign-off and the top's tree stage and did not finish; release 1.0 has not been made.
 
 ## Tools
 
