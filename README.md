@@ -2,7 +2,9 @@
 
 Odihamo-CLL is the four-carrier Cartesian-loop transmit linearizer of a DMR/TETRA radio front-end ASIC, one per transmit path. Each carrier partition (cll_carrier, placed four times) interpolates its reference from 2.7 to 43.2 MS/s, down-converts the 12-bit ADC feedback with its own NCO, closes a proportional-integral loop at 43.2 MS/s and up-converts to real IF at 172.8 MS/s. The top (cll_top) holds the modem FIFOs, the control port, the register bank, the channel table, the phase search with its CORDIC, and the four-carrier summer into the 14-bit DAC. The block is built in IHP SG13G2 from SystemVerilog for 172.8 MHz at the slow corner (1.08 V, 125 C).
 
-![Routed top: the band of top logic above the four carriers](runs/cll_top_final.png)
+![Routed top of the build of f39f8cb, before the cancellation: the band of top logic above the four carriers](runs/cll_top_final.png)
+
+The top placed at 728a60c, with the wider carriers, is in runs/cll_top_place_8.png (the placement stage's picture, made by `flow/run_stage.sh cll_top image 3_place`).
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the bit-exact datapath in [doc/datapath.rst](doc/datapath.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
