@@ -62,7 +62,7 @@ Closed:
 
 Open (signoff/pending gives each with its figure):
 
-- The top has no routed database with the cancellation: detailed routing of 728a60c had not finished when this commit was made (global route without overflow, setup and hold met on the flow's estimate). The top's sign-off, flat timing, clock skew, scan shift, four-state, utilization and IR-between-straps checks have not run on a layout with the cancellation; their last figures are from the build of f39f8cb.
+- The top has no routed database with the cancellation: detailed routing of 728a60c had not finished when this commit was made (global route without overflow, setup and hold met on the flow's estimate). The top's sign-off, flat timing, clock skew, scan shift, utilization and IR-between-straps checks have not run on a layout with the cancellation; their last figures are from the build of f39f8cb. The four-state simulation, which runs on the RTL, passes at 728a60c (`make four-state`; also in CI).
 - Carrier outline over its locked goal: 909.60 x 1,451.52 um = 1,320,303 um² against 956,000 (the cancellation, 12,603 cells in synthesis, by the 54% rule). This is the only item between the carrier and SIGNOFF PASS.
 - Top outline over its locked goal: 3,708.48 x 1,803.06 um = 6,686,612 um² (2.06:1) against 5,019,000; both goals were taken from the design before the cancellation.
 - Carrier mutant survivors, each without a better test, by reasoning only: 6 (u_transmit_nco.clear_high never reset; it is 0 at release because the carrier's clear is low in reset), 9 (u_decim2.delay_i never reset; flushed from a register held at 0 over the minimum reset), 108 (write_port never reset; a stale write puts 0 into register 0, which is 0), 95 (the export enable's load beat inverted; mode and enable change on clk_qtr edges only, so the loaded value is the same) and 106 (half_toggle inverted; the top releases every carrier at one phase, so the correction never acts; not shown by a probe).
