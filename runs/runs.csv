@@ -68,3 +68,4 @@ cll_top_cts_5,clock tree before repair (placement estimate),-0.569,-1.866,-0.583
 cll_top_cts_5,clock tree with repair (placement estimate),0.000,0.000,0.000,not routed,not routed,711787
 cll_top_cts_5,global route before repair (flow estimate),-0.758,-4.370,-0.018,0,not routed,716926
 cll_top_cts_5,global route after repair and a new global route (flow estimate),0.000,0.000,0.000,0,not routed,717172
+cll_top_cts_5,detailed route with antenna repair (flow estimate; area with fill),-0.026,-0.026,0.000,0,0,1116575

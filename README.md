@@ -14,7 +14,7 @@ The design is not signed off. Figures come from commit 728a60c unless a row name
 
 - RTL: every bench run passes on both levels, test=adjacent and test=fullscale included; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught (`signoff run signoff/cll_top.toml --only lock,design,bench,coverage,mutants` at 728a60c). The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
 - cll_carrier: `make signoff` in a clean checkout of 728a60c rebuilt the carrier (its netlist equal to that of the earlier build of de528ba) and gave SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass.
-- cll_top: placed and through the tree stage with the cancellation at 728a60c (runs/cll_top_cts_5.rst). Placement and the tree stage meet setup and hold on estimated wires, insertion is 4.133 ns at the slow corner against 4.6 ns, and every tree check passes in both modes at three corners. Global routing has no overflow and meets setup and hold on the flow's estimate. Detailed routing had not finished when this commit was made, so the top has no routed database, sign-off run or own-check figures with the cancellation; its figures below from f39f8cb predate the cancellation and are marked so. The clean-checkout `make signoff` of 728a60c reached the top's tree stage with a placement equal to the working build's (the same DEF) and did not finish.
+- cll_top: placed and through the tree stage with the cancellation at 728a60c (runs/cll_top_cts_5.rst). Placement and the tree stage meet setup and hold on estimated wires, insertion is 4.133 ns at the slow corner against 4.6 ns, and every tree check passes in both modes at three corners. Global routing has no overflow and meets setup and hold on the flow's estimate. Detailed routing finished with 0 DRC violations and 0 antenna violations after three rounds of antenna repair, and reads setup -0.026 ns at one endpoint of the exports sum (u_carrier0 cancel_out into u_cancel_sum/high_zero[8]) and hold met on the flow's post-route estimate (route stage, 8,165 s on 8 threads). The ECO, the final stage, the top's sign-off and the layout-based own checks had not run on it when this commit was made; the top's figures below from f39f8cb predate the cancellation and are marked so. The clean-checkout `make signoff` of 728a60c reached the top's detailed routing, with a placement and a tree-stage database equal byte for byte to the working build's, and did not finish.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst).
 
@@ -36,7 +36,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 99.66%, branches 99.59%; mutants 28 of 30 and 17 of 20 (survivors listed below) | carrier sign-off in the clean checkout of 728a60c |
 | top coverage, lines and branches | 90% | 99.50% / 99.35% | `signoff run signoff/cll_top.toml --only lock,design,bench,coverage,mutants` (728a60c) |
 | top mutants caught, all modules and control logic | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 (survivors 24, 99 and 109, listed below) | the same run |
-| top setup / hold, placement and tree stage, estimated wires | 0 or more | placement: setup met, hold -0.491 ns before the tree; tree stage after repair: setup +0.042 ns, hold +0.145 ns slow and +0.054 ns fast; global route after repair: met (flow estimate) | runs/cll_top_cts_5.rst, runs/runs.csv (728a60c) |
+| top setup / hold, placement to detailed route, flow estimates | 0 or more | placement: setup met, hold -0.491 ns before the tree; tree stage after repair: setup +0.042 ns, hold +0.145 ns slow and +0.054 ns fast; global route after repair: met; detailed route: setup -0.026 ns at 1 endpoint, hold +0.145 ns, 0 DRC, 0 antenna violations | runs/cll_top_cts_5.rst, runs/runs.csv (728a60c) |
 | top insertion and crossing skew, tree stage, estimated wires | 4.6 ns; 0.6 ns | insertion 4.133 ns (clk_dsp), 3.817 ns (clk_half), 3.951 ns (clk_qtr) slow; crossing skew -0.504 ns worst (u_carrier_reset1/stage into u_carrier1's clk_half) | tree stage checks (728a60c) |
 | top setup slack, func, slow | 0 or more | build of f39f8cb, before the cancellation: -0.207 ns at 1 of 8,710 endpoints (u_dac_sum/pair_low[15]) | top sign-off --only (f39f8cb) |
 | top hold, func and shift, slow and fast | 0 or more | build of f39f8cb: met (worst +0.054 ns) | top sign-off --only (f39f8cb) |
@@ -62,14 +62,14 @@ Closed:
 
 Open (signoff/pending gives each with its figure):
 
-- The top has no routed database with the cancellation: detailed routing of 728a60c had not finished when this commit was made (global route without overflow, setup and hold met on the flow's estimate). The top's sign-off, flat timing, clock skew, scan shift, utilization and IR-between-straps checks have not run on a layout with the cancellation; their last figures are from the build of f39f8cb. The four-state simulation, which runs on the RTL, passes at 728a60c (`make four-state`; also in CI).
+- The top is routed with the cancellation (728a60c, 0 DRC, setup -0.026 ns on the flow's estimate) but has not been through the ECO, the final stage or sign-off. The top's sign-off, flat timing, clock skew, scan shift, utilization and IR-between-straps checks have not run on a layout with the cancellation; their last figures are from the build of f39f8cb. The four-state simulation, which runs on the RTL, passes at 728a60c (`make four-state`; also in CI).
 - Carrier outline over its locked goal: 909.60 x 1,451.52 um = 1,320,303 um² against 956,000 (the cancellation, 12,603 cells in synthesis, by the 54% rule). This is the only item between the carrier and SIGNOFF PASS.
 - Top outline over its locked goal: 3,708.48 x 1,803.06 um = 6,686,612 um² (2.06:1) against 5,019,000; both goals were taken from the design before the cancellation.
 - Carrier mutant survivors, each without a better test, by reasoning only: 6 (u_transmit_nco.clear_high never reset; it is 0 at release because the carrier's clear is low in reset), 9 (u_decim2.delay_i never reset; flushed from a register held at 0 over the minimum reset), 108 (write_port never reset; a stale write puts 0 into register 0, which is 0), 95 (the export enable's load beat inverted; mode and enable change on clk_qtr edges only, so the loaded value is the same) and 106 (half_toggle inverted; the top releases every carrier at one phase, so the correction never acts; not shown by a probe).
 - Top mutant survivors: 24 (u_clkgen.clearing stuck at 0; clk_half pulses are missed only while every clk_half register is in reset; caught by `make probes`), 109 (the capture's feedback-write lag test stuck at 1; the early writes are overwritten before done rises) and 99 (the underflow counter's saturation at 65,535, which needs about 24 ms of simulation, beyond the bench's budget).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model.
 - Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing; the RTL is not changed.
-- `make signoff` from a clean checkout of 728a60c ran through the carrier's sign-off and the top's tree stage and did not finish; release 1.0 has not been made.
+- `make signoff` from a clean checkout of 728a60c ran through the carrier's sign-off and the top's tree stage into its detailed routing and did not finish; release 1.0 has not been made.
 
 ## Tools
 
