@@ -98,8 +98,8 @@ into u_carrier1's clk_half registers, inside 0.6 ns. These are estimates
 before routing; the routed and extracted figures are in the sign-off record.
 
 Detailed routing of the same commit (``make top-route``, 8,165 s on 8
-threads) ended with 0 DRC violations and, after three rounds of antenna
-repair (73, 9 and then no diodes), 0 antenna violations. One re-route pass
+threads) ended with 0 DRC violations and, after two rounds of antenna
+repair on the routed design (73 and 9 diodes), 0 antenna violations. One re-route pass
 spent more than 25 minutes in one worker, in the maze search of one net. On
 the flow's post-route estimate setup is -0.026 ns at one endpoint
 (``u_carrier0/cancel_out[14]`` into ``u_cancel_sum/high_zero[8]``) and hold

@@ -14,7 +14,7 @@ The design is not signed off. Figures come from commit 728a60c unless a row name
 
 - RTL: every bench run passes on both levels, test=adjacent and test=fullscale included; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught (`signoff run signoff/cll_top.toml --only lock,design,bench,coverage,mutants` at 728a60c). The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
 - cll_carrier: `make signoff` in a clean checkout of 728a60c rebuilt the carrier (its netlist equal to that of the earlier build of de528ba) and gave SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass.
-- cll_top: placed and through the tree stage with the cancellation at 728a60c (runs/cll_top_cts_5.rst). Placement and the tree stage meet setup and hold on estimated wires, insertion is 4.133 ns at the slow corner against 4.6 ns, and every tree check passes in both modes at three corners. Global routing has no overflow and meets setup and hold on the flow's estimate. Detailed routing finished with 0 DRC violations and 0 antenna violations after three rounds of antenna repair, and reads setup -0.026 ns at one endpoint of the exports sum (u_carrier0 cancel_out into u_cancel_sum/high_zero[8]) and hold met on the flow's post-route estimate (route stage, 8,165 s on 8 threads). The ECO, the final stage, the top's sign-off and the layout-based own checks had not run on it when this commit was made; the top's figures below from f39f8cb predate the cancellation and are marked so. The clean-checkout `make signoff` of 728a60c reached the top's detailed routing, with a placement and a tree-stage database equal byte for byte to the working build's, and did not finish.
+- cll_top: placed and through the tree stage with the cancellation at 728a60c (runs/cll_top_cts_5.rst). Placement and the tree stage meet setup and hold on estimated wires, insertion is 4.133 ns at the slow corner against 4.6 ns, and every tree check passes in both modes at three corners. Global routing has no overflow and meets setup and hold on the flow's estimate. Detailed routing finished with 0 DRC violations and 0 antenna violations after two rounds of antenna repair on the routed design (73 and 9 diodes), and reads setup -0.026 ns at one endpoint of the exports sum (u_carrier0 cancel_out into u_cancel_sum/high_zero[8]) and hold met on the flow's post-route estimate (route stage, 8,165 s on 8 threads). The ECO, the final stage, the top's sign-off and the layout-based own checks had not run on it when this commit was made; the top's figures below from f39f8cb predate the cancellation and are marked so. The clean-checkout `make signoff` of 728a60c reached the top's detailed routing, with a placement and a tree-stage database equal byte for byte to the working build's, and did not finish.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst).
 
