@@ -78,7 +78,7 @@ $(B)/5_route.odb: $(B)/4_cts.odb FORCE
 	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_carrier route $@ $< $(ROUTE_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
 
 $(B)/5_eco.odb: $(B)/5_route.odb FORCE
-	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_carrier eco $@ $< $(ECO_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
+	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_carrier eco $@ $< $(ECO_SCRIPTS) $(CORNER_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)
 
 $(B)/6_final.odb $(B)/6_final.gds &: $(B)/5_eco.odb FORCE
 	$(STAGE) cll_carrier final "$(B)/6_final.odb $(B)/6_final.gds" $< $(FINAL_SCRIPTS) $(OPENROAD_SCRIPTS) $(CARRIER_SDC)

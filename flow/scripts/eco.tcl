@@ -90,8 +90,47 @@ if {1} {
         sta::set_path_divider /
     }
 
+    # SLOW STAGES
+    # A gate on a failing path that drives a long wire for its size gets an sg13g2_buf_8 at its
+    # output. Its output edge tells it: a stage over 0.6 ns alone missed the pair sum's last
+    # sg13g2_xnor2_1, the kit's only size, which took 0.588 ns to drive 36 fF with a 0.655 ns edge.
+    proc buffer_slow_stages {} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set isolated {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $previous_pin is_clock]
+                        && ($arrival - $previous > 0.6
+                            || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.4)} {
+                    set cell [get_cells -of_objects $pin]
+                    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock] && ![string match sg13g2_buf* [get_property $cell ref_name]]} {
+                        lappend isolated [get_full_name [get_nets -of_objects $pin]]
+                    }
+                }
+                set previous $arrival
+                set previous_pin $pin
+            }
+        }
+        set stage_nets {}
+        foreach name [lsort -unique $isolated] {
+            set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+            set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {expr {double($value) / $dbu}}]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location $location -buffer_name stage_buffer \
+                -net_name stage_net]
+            lappend stage_nets [get_full_name [get_nets -of_objects $driver]] \
+                [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+        }
+        estimate_nets $stage_nets
+        return [llength [lsort -unique $isolated]]
+    }
+
     set log [open $build_dir/reports/eco_rounds.txt w]
-    set last_round 3
+    # The top gets five rounds of repair: on the route of 728a60c each round of sizing took about
+    # half of the remaining setup miss (-3.025 ns, then -1.602 ns). The carrier met in its second.
+    set last_round [expr {$level eq "cll_top" ? 5 : 3}]
     for {set round 0} {1} {incr round} {
         write_db $eco_dir/round$round.odb
         set figures [time_corners $eco_dir/round$round.odb $eco_dir/round$round]
@@ -217,6 +256,17 @@ if {1} {
         set electrical_edits [repair_electrical $prefix]
         report_worst_slack -max -digits 3
 
+        # SLOW STAGES, TOP
+        # The top buffers its slow stages ahead of sizing, while every net still has its extracted
+        # parasitics. After sizing and legalization the session timed the resized cells' nets with
+        # little wire: on the route of 728a60c it read +0.052 ns where the next round's extraction
+        # read -1.602 ns, and the step, placed after sizing, found no failing path. The carrier keeps
+        # the order with which its layout was closed (its ECO met setup in its second round).
+        if {$level eq "cll_top"} {
+            puts "slow stages: [buffer_slow_stages] buffers"
+            report_worst_slack -max -digits 3
+        }
+
         # SETUP
         # Sizing only: rebuffering on the routed database fails to build its trees from the global
         # routes (RSZ-0074), and buffer removal crashed in its slew estimate once nets had been edited.
@@ -224,40 +274,11 @@ if {1} {
             -skip_buffer_removal
         report_worst_slack -max -digits 3
 
-        # SLOW STAGES
-        # A gate on a failing path that drives a long wire for its size gets an sg13g2_buf_8 at its
-        # output. Its output edge tells it: a stage over 0.6 ns alone missed the pair sum's last
-        # sg13g2_xnor2_1, the kit's only size, which took 0.588 ns to drive 36 fF with a 0.655 ns edge.
-        set isolated {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-            set previous ""
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                set arrival [get_property $point arrival]
-                if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $previous_pin is_clock]
-                        && ($arrival - $previous > 0.6
-                            || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.4)} {
-                    set cell [get_cells -of_objects $pin]
-                    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock] && ![string match sg13g2_buf* [get_property $cell ref_name]]} {
-                        lappend isolated [get_full_name [get_nets -of_objects $pin]]
-                    }
-                }
-                set previous $arrival
-                set previous_pin $pin
-            }
+        # SLOW STAGES, CARRIER
+        if {$level ne "cll_top"} {
+            puts "slow stages: [buffer_slow_stages] buffers"
+            report_worst_slack -max -digits 3
         }
-        set stage_nets {}
-        foreach name [lsort -unique $isolated] {
-            set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
-            set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {expr {double($value) / $dbu}}]
-            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location $location -buffer_name stage_buffer \
-                -net_name stage_net]
-            lappend stage_nets [get_full_name [get_nets -of_objects $driver]] \
-                [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
-        }
-        estimate_nets $stage_nets
-        puts "slow stages: [llength [lsort -unique $isolated]] buffers"
-        report_worst_slack -max -digits 3
 
         # USEFUL SKEW
         # A register that still misses setup at its D pin gets its clock later by sg13g2_buf_8 stages
