@@ -15,6 +15,21 @@ if {$level eq "cll_top"} {
 }
 read_db $build_dir/5_route.odb
 source $platform_dir/setRC.tcl
+# Nets that the rounds edit are timed on the placement estimate until the next extraction. On the
+# route of 728a60c sign-off's slow extraction gave 1.20 times that estimate's wire capacitance on
+# nets under 5 fF, 1.35 on nets of 50 to 100 fF and 1.58 on nets over 100 fF (1,768 nets, one in
+# 25 of those with 2 to 20 pins), and a round that timed its sized cells' nets on the plain estimate
+# read +0.012 ns where the next extraction read -0.123 ns. The top therefore estimates with 1.5
+# times the platform's capacitance per micron, the ratio of the long nets that the repairs touch.
+if {$level eq "cll_top"} {
+    set estimate_scale 1.5
+    foreach {layer resistance capacitance} {Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04
+            Metal4 6.31424E-04 1.66454E-04 Metal5 6.84051E-04 8.57431E-05} {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $estimate_scale}]
+    }
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $estimate_scale}]
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $estimate_scale}]
+}
 read_flow_sdc
 
 set block [ord::get_db_block]
@@ -136,7 +151,10 @@ if {1} {
         set figures [time_corners $eco_dir/round$round.odb $eco_dir/round$round]
 
         # Rounds end when no hold, slew, capacitance or fanout miss is left in any mode or corner and
-        # setup is met or gained less than 10 ps in the last round.
+        # setup is met or gained less than 10 ps in the last round. The top goes on to its last round
+        # while setup misses, since a round can lose what the one before gained (-0.072 ns, then
+        # -0.123 ns on the route of 728a60c), and keeps the best round: the one without hold or
+        # electrical misses whose slow setup is best.
         set open 0
         set setup_left 0
         set stalled 0
@@ -154,7 +172,17 @@ if {1} {
             }
         }
         flush $log
-        if {(!$open && (!$setup_left || $stalled)) || $round == $last_round} break
+        set func_slow [dict get $figures func_slow]
+        set score [list $open [dict get $func_slow setup_wns] [dict get $func_slow setup_tns]]
+        if {$round == 0 || [lindex $score 0] < [lindex $best_score 0]
+                || ([lindex $score 0] == [lindex $best_score 0] && ([lindex $score 1] > [lindex $best_score 1]
+                    || ([lindex $score 1] == [lindex $best_score 1] && [lindex $score 2] > [lindex $best_score 2])))} {
+            set best_round $round
+            set best_score $score
+        }
+        if {$level eq "cll_top"} {
+            if {(!$open && !$setup_left) || $round == $last_round} break
+        } elseif {(!$open && (!$setup_left || $stalled)) || $round == $last_round} break
 
         # misses as timed, per pin; a pin not listed has 2 ns of setup and 0.5 ns of hold to spare
         set prefix $eco_dir/round$round
@@ -475,4 +503,19 @@ if {1} {
     repair_routed_antennas $build_dir/reports/eco_antenna.rpt $build_dir/reports/eco_drc.rpt
 }
 
-save_stage 5_eco
+# The top keeps its best round's database, which is the routed state that round timed.
+if {$level eq "cll_top" && [info exists best_round]} {
+    set log [open $build_dir/reports/eco_rounds.txt a]
+    if {$best_round != $round} {
+        puts "eco: keeping round $best_round ($best_score) over round $round"
+        puts $log "kept round $best_round"
+        close $log
+        file copy -force $eco_dir/round$best_round.odb $build_dir/5_eco.odb
+    } else {
+        puts $log "kept round $round"
+        close $log
+        save_stage 5_eco
+    }
+} else {
+    save_stage 5_eco
+}
