@@ -319,7 +319,9 @@ if {1} {
         set misses [lmap path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
             -slack_max 0.0] {get_full_name [$path pin]}]
         foreach name $misses {
-            set pin [get_pins $name]
+            # An output port among the misses (scan_out[3] on the top) has no register to delay.
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
             set cell [get_cells -quiet -of_objects $pin]
             if {$cell eq "" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
             set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
