@@ -1,22 +1,20 @@
 Integration notes
 =================
 
-cll_top is a hard block of 3155.52 × 1583.82 um for one transmit path of the
-front-end ASIC. The four carriers (u_carrier0 to u_carrier3, each 771.36 ×
-1232.28 um) stand in a row along the south edge, 20.16 um apart, and the top's
+cll_top is a hard block of 3708.48 × 1803.06 um for one transmit path of the
+front-end ASIC. The four carriers (u_carrier0 to u_carrier3, each 909.60 ×
+1451.52 um) stand in a row along the south edge, 20.16 um apart, and the top's
 own logic fills the 336.42 um band above them. The modem port is on the west
 edge, the control port and the clock, reset and test pins on the north edge,
 and the converters on the east edge. Nothing connects on the south edge.
 
 The ports, their timing and the register map are given in the chapter Ports
 and registers. These notes give what the chip's integrator needs beyond that.
-Every figure below names the run that produced it. The clock figures and the
-IR drop come from the build of commit f39f8cb, the views' check from the build
-of 551d799. That build predates the neighbour cancellation, and the top has
-not yet been routed with it. Its tree stage at 728a60c, on estimated wires,
-gives a slow-corner insertion of 4.133 ns (clk_dsp), 3.817 ns (clk_half) and
-3.951 ns (clk_qtr), and a widest crossing skew of -0.504 ns (the tree stage's
-check; cll_top_cts_5 in runs/).
+Every figure below names the run that produced it. The clock figures come
+from ``make clock-skew`` on the sign-off runs of the layout of commit 728a60c
+with the ECO of commit a926c52 (the top) and of the carrier's build with the
+same netlist; the views' check comes from the build of 551d799, before the
+neighbour cancellation.
 
 Pins
 ----
@@ -115,25 +113,25 @@ The latest arrival at any sink of the flat routed design, from
      - fast
      - latest sink at the slow corner
    * - clk_dsp
-     - 3.962 ns
-     - 1.772 ns
-     - u_carrier_reset0/stage
+     - 4.151 ns
+     - 1.838 ns
+     - u_cancel_sum/high_zero[1]
    * - clk_half
-     - 3.740 ns
-     - 1.622 ns
-     - u_carrier2/u_decim2/delay_i[45]
+     - 3.797 ns
+     - 1.687 ns
+     - u_search/search_theta[8]
    * - clk_qtr
-     - 3.818 ns
-     - 1.709 ns
-     - a FIFO pointer synchronizer
+     - 3.884 ns
+     - 1.717 ns
+     - u_carrier1/u_cancel/lowpass_i[16]
    * - clk_bb
-     - 1.820 ns
-     - 0.844 ns
-     - u_modem_if/g_fifo[0].u_fifo.memory[4][1]
+     - 1.328 ns
+     - 0.554 ns
+     - u_modem_if/g_fifo[0].u_fifo.memory[2][16]
    * - clk_cfg
-     - 0.891 ns
-     - 0.397 ns
-     - u_ctrl_if.bus_wdata[10]
+     - 0.836 ns
+     - 0.349 ns
+     - scan_lockup_0 (the lockup latch's gate)
 
 Converters and adc_phase
 ------------------------
@@ -399,12 +397,12 @@ Figures
 -------
 
 The skew at the crossing flops among clk_dsp, clk_half and clk_qtr was measured
-in func mode by ``make clock-skew`` on the sign-off runs of the build of commit
-f39f8cb (the carrier's full run and the top's run with ``--only``). The skew is the capture
-clock's arrival less the launch clock's, at the pair of flops with the largest
-difference either way, and its limit is 0.6 ns. The skew within each clock
-stands beside it. The full output is in build/clock_skew_slow.log and
-build/clock_skew_fast.log.
+in func mode by ``make clock-skew`` on the sign-off runs of the layout of
+commit 728a60c with the ECO of a926c52 (the top) and of the carrier's build
+with the same netlist. The skew is the capture clock's arrival less the launch
+clock's, at the pair of flops with the largest difference in each direction,
+and its limit is 0.6 ns. The skew within each clock stands beside it. The full
+output is in build/clock_skew_slow.log and build/clock_skew_fast.log.
 
 .. list-table::
    :header-rows: 1
@@ -419,88 +417,87 @@ build/clock_skew_fast.log.
    * - clk_dsp
      - clk_half
      - slow
-     - -0.680 ns, over
-     - 0.428 / 0.458 ns
-     - u_carrier_reset0/stage to u_carrier0/u_decim2/delay_i[77]
+     - -0.510 ns
+     - 0.414 / 0.358 ns
+     - u_carrier_reset1/stage to u_carrier1/u_decim2/delay_q[93]
    * - clk_dsp
      - clk_qtr
      - slow
-     - -0.362 ns
-     - 0.428 / 0.276 ns
-     - u_carrier_reset0/stage to u_carrier0/pending_transmit_frequency[14]
+     - -0.478 ns
+     - 0.414 / 0.388 ns
+     - u_rstgen.release_q to u_modem_if/ref_iq[25]
    * - clk_half
      - clk_dsp
      - slow
-     - 0.414 ns
-     - 0.458 / 0.428 ns
-     - u_carrier1/half_toggle to u_carrier1/dsp_phase[1]
+     - +0.521 ns
+     - 0.358 / 0.414 ns
+     - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_half
      - clk_qtr
      - slow
-     - 0.475 ns
-     - 0.458 / 0.276 ns
-     - u_carrier0/u_decim2/delay_i[77] to u_carrier0/u_decim2/decimated_i[2]
+     - +0.348 ns
+     - 0.358 / 0.388 ns
+     - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/minus_sine_hold[47]
    * - clk_qtr
      - clk_dsp
      - slow
-     - 0.264 ns
-     - 0.276 / 0.428 ns
+     - +0.426 ns
+     - 0.388 / 0.414 ns
      - u_rstgen.control_q to u_clkgen.phase[0]
    * - clk_qtr
      - clk_half
      - slow
-     - -0.385 ns
-     - 0.276 / 0.458 ns
-     - u_carrier0/u_decim2/decimated_q[6] to u_carrier0/u_sram_fb/u_sram
+     - -0.382 ns
+     - 0.388 / 0.358 ns
+     - u_carrier1/u_cancel/feedback_q[11] to u_carrier1/u_sram_fb/u_sram
    * - clk_dsp
      - clk_half
      - fast
-     - -0.347 ns
-     - 0.287 / 0.197 ns
-     - u_carrier_reset0/stage to u_carrier0/u_decim2/delay_i[77]
+     - -0.202 ns
+     - 0.240 / 0.196 ns
+     - u_carrier_reset1/stage to u_carrier1/u_decim2/delay_q[93]
    * - clk_dsp
      - clk_qtr
      - fast
-     - -0.246 ns
-     - 0.287 / 0.205 ns
-     - u_carrier_reset0/stage to u_carrier0/pending_transmit_frequency[14]
+     - -0.165 ns
+     - 0.240 / 0.150 ns
+     - u_rstgen.release_q to u_modem_if/frame[0]
    * - clk_half
      - clk_dsp
      - fast
-     - 0.134 ns
-     - 0.197 / 0.287 ns
-     - u_carrier1/half_toggle to u_carrier1/dsp_phase[1]
+     - +0.187 ns
+     - 0.196 / 0.240 ns
+     - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_half
      - clk_qtr
      - fast
-     - 0.205 ns
-     - 0.197 / 0.205 ns
-     - u_search/term_a[47] to u_modem_if/ref_iq[29]
+     - +0.131 ns
+     - 0.196 / 0.150 ns
+     - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/minus_sine_hold[47]
    * - clk_qtr
      - clk_dsp
      - fast
-     - -0.112 ns
-     - 0.205 / 0.287 ns
-     - u_carrier0/address_port[3] to u_carrier0/transmit_frequency[10]
+     - +0.162 ns
+     - 0.150 / 0.240 ns
+     - u_rstgen.control_q to u_clkgen.phase[0]
    * - clk_qtr
      - clk_half
      - fast
-     - -0.166 ns
-     - 0.205 / 0.197 ns
-     - u_carrier0/u_decim2/decimated_q[6] to u_carrier0/u_sram_fb/u_sram
+     - -0.199 ns
+     - 0.150 / 0.196 ns
+     - u_carrier1/u_cancel/feedback_q[1] to u_carrier1/u_sram_fb/u_sram
 
-The crossing skew is not met at the slow corner on one pair. The carriers'
-reset registers (u_carrier_reset0 to u_carrier_reset3) sit at the top at the
-end of the clk_dsp register tree (3.962 ns, the latest clk_dsp sink) and
-launch into the carriers' clk_half flops, 0.680 ns apart. Every carrier's three
-clock pins arrive within 0.126 ns of one another at the slow corner and within
-0.050 ns at the fast corner, against 0.15 ns.
+Every pair is within 0.6 ns at both corners. Each carrier's three clock pins
+arrive within 0.080 ns of one another at the slow corner, except u_carrier1's
+(0.174 ns: clk_half 1.982 ns, clk_dsp 2.094 ns, clk_qtr 2.155 ns), which
+misses the planned 0.15 ns; at the fast corner every carrier is within
+0.089 ns.
 
 The loop latency is counted from the edge that captures an ADC sample to the
 DAC sample that carries it through the centre tap of every filter, and its
 bound is 40 clk_dsp cycles. The figures come from the testbench's workload run
-in the carrier's sign-off on commit f39f8cb (``signoff run
-signoff/cll_carrier.toml --record``, figures bench_loop_latency_cycles_half0
+in the carrier's clean-checkout sign-off (``signoff run
+signoff/cll_carrier.toml``, RTL of 728a60c, figures bench_loop_latency_cycles_half0
 and _half1). Phase 0 captures the ADC word on a clk_half edge that is
 also a clk_qtr edge, phase 1 on the clk_half edge between two clk_qtr edges.
 Each phase is measured on all four carriers.
@@ -522,9 +519,15 @@ Each phase is measured on all four carriers.
 Open
 ----
 
-* The crossing skew from the carriers' reset registers is not met at the
-  slow corner (above), and the top's timing is not closed (one setup endpoint
-  and three capacitance pins are on the sign-off pending list).
+* Flat timing in func mode at the slow corner misses at the carrier
+  boundary: the carrier reset's recovery from u_carrier_reset1/stage into
+  u_carrier1 (-0.185 ns, 278 endpoints) and the exports sum into u_carrier0's
+  cancel_in (-0.219 ns, 21 endpoints). The top's sign-off, which times the
+  carriers by their Liberty views, reads the same paths +0.189 and +0.040 ns.
+  An integrator who times the block by the carrier's views sees the same
+  optimism at these pins.
+* u_carrier1's three clock pins arrive 0.174 ns apart at the slow corner,
+  against the planned 0.15 ns (above).
 * The top is built from the carrier's LEF with antenna areas on its pins, and
   sign-off's antenna check passes on it.
 * The carrier's LEF gives no partial metal areas (ANTENNAPARTIALMETALAREA)

@@ -728,10 +728,10 @@ The same rule on the synthesized carrier with the neighbour cancellation
   (signoff/pending)
 
 The top's rule on its synthesis with that carrier (the top's floorplan stage
-on the carrier's views, in a build that stopped before routing) gives a band of
-332.64 um from 566,488 um² of cells and 79,720 um² of SRAM, a core of
-3,698.88 × 1,784.16 um and a die of 3,708.48 × 1,799.28 um = 6,672,594 um²,
-2.06:1, with 20.16 um channels. Keeping 2:1 with these carriers would take a
+of commit 728a60c, on the carrier's views) gives a band of 336.42 um from
+568,080 um² of cells and 79,720 um² of SRAM, a core of 3,698.88 × 1,787.94 um
+and a die of 3,708.48 × 1,803.06 um = 6,686,612 um², 2.06:1, with 20.16 um
+channels. Keeping 2:1 with these carriers would take a
 band of at least 388 um, 45% full.
 
 The two capture SRAMs stand back to back at the south-west corner in R0 or MX

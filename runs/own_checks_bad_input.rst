@@ -71,6 +71,23 @@ For the bad input, the top's slow SPEF was cut after its 19,999th net::
 
 and the script exited with status 1.
 
+The flat run of the first routed layout with the neighbour cancellation (728a60c
+with the ECO of a926c52) failed in func mode at the slow corner by -5.503 ns
+(clk_qtr) and -4.687 ns (clk_dsp) at 320 endpoints each, all inside the
+carriers' u_cancel: the top's SDC does not reach the carrier's two-cycle paths.
+scripts/open_flat.tcl now reads the carrier SDC's block from its heading
+NEIGHBOUR CANCELLATION on with each carrier as the current instance, and fails
+when the block, a multicycle path in it, or a match for one of its register
+sets is missing. For the bad input, the run was given the carrier's shift SDC
+as CARRIER_SDC (no parasitics read)::
+
+    FAIL /work/main/flow/cll_carrier.shift.sdc: no NEIGHBOUR CANCELLATION block
+
+and exited with status 1. With the func SDC it printed ``carrier exceptions:
+6 multicycle paths of .../flow/cll_carrier.func.sdc in u_carrier0 u_carrier1
+u_carrier2 u_carrier3``, and the clk_qtr and clk_dsp groups read +0.284 and
+-0.219 ns (the latter at the carrier boundary, listed in signoff/pending).
+
 Clock skew and insertion
 ------------------------
 

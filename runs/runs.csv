@@ -69,3 +69,10 @@ cll_top_cts_5,clock tree with repair (placement estimate),0.000,0.000,0.000,not 
 cll_top_cts_5,global route before repair (flow estimate),-0.758,-4.370,-0.018,0,not routed,716926
 cll_top_cts_5,global route after repair and a new global route (flow estimate),0.000,0.000,0.000,0,not routed,717172
 cll_top_cts_5,detailed route with antenna repair (flow estimate; area with fill),-0.026,-0.026,0.000,0,0,1116575
+cll_top_eco_2,ECO round 0 before repair (sign-off extraction and corners; stage of 7fc9b93),-3.025,-69.940,0.000,0,0,
+cll_top_eco_2,ECO round 1 with slow-stage buffers after sizing (stage of 7fc9b93; stopped),-1.602,-4.758,0.000,0,0,
+cll_top_eco_2,ECO round 2 with slow-stage buffers before sizing (stage of e72f24d),-0.072,-0.894,0.000,0,0,
+cll_top_eco_2,ECO round 3 with slow-stage buffers before sizing (stage of e72f24d; stall rule ended it),-0.123,-2.043,0.000,0,0,
+cll_top_eco_2,ECO round 1 with the calibrated estimate (stage of a926c52),-0.069,-0.069,0.000,0,0,
+cll_top_eco_2,ECO round 3 with the calibrated estimate (stage of a926c52; every scene clean),0.000,0.000,0.000,0,0,
+cll_top_signoff_4,sign-off on the route of 728a60c with the ECO of a926c52 (sign-off extraction and corners),0.040,0.000,0.060,0,0,720277

@@ -39,6 +39,7 @@ set libraries [list \
 # not read, and every report then says so.
 set mode [setting FLAT_MODE func]
 set sdc $project_dir/flow/cll_top.$mode.sdc
+set carrier_sdc [setting CARRIER_SDC $project_dir/flow/cll_carrier.$mode.sdc]
 set top_run [setting TOP_RUN $project_dir/build/signoff/cll_top]
 set carrier_run [setting CARRIER_RUN $project_dir/build/signoff/cll_carrier]
 set top_netlist [setting TOP_NETLIST $top_run/layout/final.v]
@@ -46,7 +47,7 @@ set carrier_netlist [setting CARRIER_NETLIST $carrier_run/layout/final.v]
 set top_spef [setting TOP_SPEF $top_run/parasitics/$corner_name.spef]
 set carrier_spef [setting CARRIER_SPEF $carrier_run/parasitics/$corner_name.spef]
 
-set inputs [concat $libraries [list $sdc $top_netlist $carrier_netlist]]
+set inputs [concat $libraries [list $sdc $carrier_sdc $top_netlist $carrier_netlist]]
 foreach spef [list $top_spef $carrier_spef] {
     if {$spef ne "none"} {
         lappend inputs $spef
@@ -162,6 +163,48 @@ if {$top_spef ne "none" && $carrier_spef ne "none"} {
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
     fail "$sdc: $message"
+}
+
+# CARRIER EXCEPTIONS
+# The carrier's own SDC holds the neighbour cancellation's two-cycle paths, each with its written
+# reason and bench probe. The top's SDC does not reach inside the carriers, so its block from the
+# heading NEIGHBOUR CANCELLATION on is read again with each carrier as the current instance, where
+# its cell names resolve as in the carrier's own sign-off. The functional mode needs it; without it
+# the flat run of the first layout with the cancellation timed those paths in one cycle (-5.503 ns
+# at u_carrier1's model registers). Each multicycle path must find registers in every carrier.
+if {$mode eq "func"} {
+    set handle [open $carrier_sdc]
+    set text [read $handle]
+    close $handle
+    set start [string first "# NEIGHBOUR CANCELLATION" $text]
+    if {$start < 0} {
+        fail "$carrier_sdc: no NEIGHBOUR CANCELLATION block"
+    }
+    set block [string range $text $start end]
+    set exceptions [regexp -all {(?n)^set_multicycle_path } $block]
+    if {$exceptions == 0} {
+        fail "$carrier_sdc: no multicycle path in the NEIGHBOUR CANCELLATION block"
+    }
+    set carriers [lmap cell [get_cells -filter "ref_name == cll_carrier" *] {get_full_name $cell}]
+    if {[llength $carriers] != 4} {
+        fail "expected four cll_carrier instances, found [llength $carriers]"
+    }
+    foreach carrier $carriers {
+        current_instance $carrier
+        if {[catch {namespace eval :: $block} message]} {
+            current_instance
+            fail "$carrier_sdc in $carrier: $message"
+        }
+        foreach name {model_registers back_registers corrected_registers export_registers} {
+            if {![info exists ::$name] || [llength [set ::$name]] == 0} {
+                current_instance
+                fail "$carrier_sdc in $carrier: $name matches no register"
+            }
+            unset ::$name
+        }
+        current_instance
+    }
+    puts "carrier exceptions: $exceptions multicycle paths of $carrier_sdc in [join $carriers { }]"
 }
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

@@ -2,31 +2,33 @@
 
 Odihamo-CLL is the four-carrier Cartesian-loop transmit linearizer of a DMR/TETRA radio front-end ASIC, one per transmit path. Each carrier partition (cll_carrier, placed four times) interpolates its reference from 2.7 to 43.2 MS/s, down-converts the 12-bit ADC feedback with its own NCO, closes a proportional-integral loop at 43.2 MS/s and up-converts to real IF at 172.8 MS/s. The top (cll_top) holds the modem FIFOs, the control port, the register bank, the channel table, the phase search with its CORDIC, and the four-carrier summer into the 14-bit DAC. The block is built in IHP SG13G2 from SystemVerilog for 172.8 MHz at the slow corner (1.08 V, 125 C).
 
-![Routed top of the build of f39f8cb, before the cancellation: the band of top logic above the four carriers](runs/cll_top_final.png)
+![Routed top of 728a60c with the ECO of a926c52: the band of top logic above the four carriers](runs/cll_top_final.png)
 
-The top placed at 728a60c, with the wider carriers, is in runs/cll_top_place_8.png (the placement stage's picture, made by `flow/run_stage.sh cll_top image 3_place`).
+The picture is the final database's, made by `flow/run_stage.sh cll_top image 6_final build/cll_top/6_final.png`.
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the bit-exact datapath in [doc/datapath.rst](doc/datapath.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is not signed off. Figures come from commit 728a60c unless a row names another build.
+The design is not signed off. The carrier is SIGNOFF OPEN on its outline goal alone. The top's sign-off passes every design check on the routed layout with the cancellation, and its verdict is FAIL on bookkeeping items of the working build and OPEN on its outline goal (below); the project's flat timing misses at the carrier boundary in func mode at the slow corner, and u_carrier1's clock pins miss their window by 0.024 ns. Figures come from the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52, and the carrier's build with the same netlist, unless a row names another build; the design and flow inputs of this commit are those of e30cd7a.
 
-- RTL: every bench run passes on both levels, test=adjacent and test=fullscale included; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught (`signoff run signoff/cll_top.toml --only lock,design,bench,coverage,mutants` at 728a60c). The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
-- cll_carrier: `make signoff` in a clean checkout of 728a60c rebuilt the carrier (its netlist equal to that of the earlier build of de528ba) and gave SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass.
-- cll_top: placed and through the tree stage with the cancellation at 728a60c (runs/cll_top_cts_5.rst). Placement and the tree stage meet setup and hold on estimated wires, insertion is 4.133 ns at the slow corner against 4.6 ns, and every tree check passes in both modes at three corners. Global routing has no overflow and meets setup and hold on the flow's estimate. Detailed routing finished with 0 DRC violations and 0 antenna violations after two rounds of antenna repair on the routed design (73 and 9 diodes), and reads setup -0.026 ns at one endpoint of the exports sum (u_carrier0 cancel_out into u_cancel_sum/high_zero[8]) and hold met on the flow's post-route estimate (route stage, 8,165 s on 8 threads). The ECO, the final stage, the top's sign-off and the layout-based own checks had not run on it when this commit was made; the top's figures below from f39f8cb predate the cancellation and are marked so. The clean-checkout `make signoff` of 728a60c reached the top's detailed routing, with a placement and a tree-stage database equal byte for byte to the working build's, and did not finish.
+- RTL: every bench run passes on both levels, test=adjacent and test=fullscale included, on the RTL and on both levels' final netlists; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught. The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
+- cll_carrier: `make signoff` in a clean checkout gives SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass. The release checkout's carrier ECO, rerun at e72f24d and a926c52 after eco.tcl changed, wrote a database equal byte for byte to the earlier one, and its sign-off at a926c52 again gave OPEN on goals alone.
+- cll_top: routed with the cancellation (728a60c) and repaired by the ECO on sign-off's parasitics in four rounds (runs/cll_top_eco_2.rst): the first extraction read -3.025 ns where the route stage's estimate read -0.026 ns, because the placement estimate reads the band's long nets light by up to 1.6 times; the ECO now buffers slow stages before sizing and estimates the nets that it edits with 1.5 times the platform's capacitance, and its round 3 met setup, hold, slew, capacitance and fanout in both modes at both corners. `signoff run signoff/cll_top.toml` on that layout gave SIGNOFF FAIL in its first run: slack, electrical and gatesim failed only on pending rows that nothing failed under any more (removed since), levels on the working build's carrier report, which predated two top RTL files, and record on runs/signoff.csv, which held the figures of f39f8cb; goals stay open on the outline. Every other check passed, DRC on every deck included (runs/cll_top_signoff_4.rst).
+- Build note: the ECO stage of a926c52 finished its rounds and wrote its database, then failed on a not-found warning from its useful-skew lookup of the output port scan_out[3]; e30cd7a makes that lookup quiet. In both versions the lookup returned nothing and the loop went on to the next miss, so the database is the same by reading of the code (not by a rerun). The final stage was then run by hand on that database (`flow/run_stage.sh cll_top final`); `make top-final` at e30cd7a runs the ECO again.
+- Own checks on that layout: scan shift passes through every chain; utilization is within its targets; insertion (4.151 ns slow) and skew within each clock and at every crossing (0.521 ns worst) are within their limits; u_carrier1's clock pins are 0.174 ns apart at the slow corner against 0.15; flat timing misses in func mode at the slow corner at the carrier boundary (-0.185 ns recovery, -0.219 ns setup), where the views read these paths met; func fast and both shift corners meet (runs/cll_top_signoff_4.rst); the IR drop between the top's straps passes.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase | bench run test=workload (top `--only` run and the carrier's clean-checkout sign-off at 728a60c) |
+| loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase | bench run test=workload (the top's sign-off on this layout and the carrier's clean-checkout sign-off; RTL of 728a60c) |
 | search time per lag, (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles | 511.6 (retrain_cycles 32,871, SEARCH_LAGS 1) | bench run test=workload |
 | four carriers one channel apart, closed | feedback within 3%, DAC within 5%, 1% drift, no limit | 299.9, 249.9, 349.9, 199.9 of 300, 250, 350, 200; DAC within 0.1%; drift 0.0; no limit (0f62fb1; the RTL since is bit-exact with it) | bench run test=adjacent |
 | training beside three closed carriers one channel apart | 546 LSB | 1 LSB, lag 16, K 128/1024 (0f62fb1) | bench run test=adjacent |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | bench run test=workload |
 | carrier cells (synthesis) | planned 17,000, bar 1.5 times the limits' 34,000 | 37,872 logic cells by sign-off's size check, 39,935 in the synthesis report (u_cancel 12,603 in the synthesis report) | carrier sign-off, size |
-| top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 39,470 in the synthesis report (the cancellation's top units included); sign-off's size check not run on it | top synthesis stage (728a60c) |
+| top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 39,465 by sign-off's count (39,470 in the synthesis report; the cancellation's top units included); sign-off's size check passes | top synthesis stage and the top's sign-off (728a60c) |
 | carrier outline | about 1.6:1, goal 956,000 um2 | not met: 909.60 x 1,451.52 um (1.60:1), 1,320,303 um2, by the 54% rule on the carrier with the cancellation (signoff/pending) | carrier sign-off, placement, goals |
 | top outline | about 2:1, goal 5,019,000 um2 | not met: by the 52% rule, cells 568,080 um2 and SRAM 79,720 um2 give a band of 336.42 um, die 3,708.48 x 1,803.06 um (2.06:1), 6,686,612 um2 (signoff/pending) | top floorplan stage (728a60c) |
 | carrier setup / hold slack, func, slow and fast | 0 or more | setup +0.071 ns slow, +0.810 typ, +1.096 fast; hold +0.258 slow, +0.130 typ, +0.050 fast; shift setup +1.773 slow, hold +0.051 fast (de528ba; the clean-checkout build of 728a60c gives the same netlist and +0.071 / +0.050 ns) | carrier sign-off, slack |
@@ -38,38 +40,46 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | top mutants caught, all modules and control logic | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 (survivors 24, 99 and 109, listed below) | the same run |
 | top setup / hold, placement to detailed route, flow estimates | 0 or more | placement: setup met, hold -0.491 ns before the tree; tree stage after repair: setup +0.042 ns, hold +0.145 ns slow and +0.054 ns fast; global route after repair: met; detailed route: setup -0.026 ns at 1 endpoint, hold +0.145 ns, 0 DRC, 0 antenna violations | runs/cll_top_cts_5.rst, runs/runs.csv (728a60c) |
 | top insertion and crossing skew, tree stage, estimated wires | 4.6 ns; 0.6 ns | insertion 4.133 ns (clk_dsp), 3.817 ns (clk_half), 3.951 ns (clk_qtr) slow; crossing skew -0.504 ns worst (u_carrier_reset1/stage into u_carrier1's clk_half) | tree stage checks (728a60c) |
-| top setup slack, func, slow | 0 or more | build of f39f8cb, before the cancellation: -0.207 ns at 1 of 8,710 endpoints (u_dac_sum/pair_low[15]) | top sign-off --only (f39f8cb) |
-| top hold, func and shift, slow and fast | 0 or more | build of f39f8cb: met (worst +0.054 ns) | top sign-off --only (f39f8cb) |
-| top slew, capacitance, fanout | Liberty limits | build of f39f8cb: capacitance not met at 3 pins (315.8 fF) | top sign-off --only (f39f8cb) |
-| flat timing across the levels, every mode and corner | 0 or more | build of f39f8cb: not met in func slow (clk_dsp -0.007 ns, recovery -0.046 ns) | make flat-timing (f39f8cb) |
-| insertion delay, pin to any flop or SRAM, flat | 4.6 ns | build of f39f8cb: 3.962 ns slow, 1.772 ns fast | make clock-skew (f39f8cb) |
-| skew within each clock, flat | 0.6 ns | build of f39f8cb: 0.458 ns worst | make clock-skew (f39f8cb) |
-| skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | build of f39f8cb: -0.680 ns clk_dsp to clk_half at the slow corner (u_carrier_reset0/stage); every other pair met | make clock-skew (f39f8cb) |
-| top DRC, LVS, antenna, routing, IR | clean, 1.5% | build of f39f8cb: clean; IR 0.378%, 0.503% with the straps | top sign-off --only (f39f8cb) |
-| scan chains flushed through the routed netlists | every chain | build of f39f8cb: PASS (top 3,034/3,034/3,034/3,021, carrier 501/501/501/499) | make scan-sim (f39f8cb) |
+| top setup / hold slack, every mode and corner, sign-off | 0 or more | func setup +0.040 ns slow, +0.778 typ, +1.064 fast; func hold +0.205 slow, +0.109 typ, +0.060 fast; shift setup +3.664 slow, shift hold +0.060 fast; TNS 0 | `signoff run signoff/cll_top.toml` on the layout of 728a60c with the ECO of a926c52, slack |
+| top slew, capacitance, fanout | Liberty limits | met at every corner | the same run, electrical |
+| top ECO on sign-off's parasitics | converged | -3.025 ns before repair, met in both modes at both corners after three rounds (49 stage buffers, 143 electrical edits, 1 hold cell) | runs/cll_top_eco_2.rst (a926c52) |
+| top gate-level bench runs on the final netlist | pass | every run passes, test=adjacent included | the same run, gatesim |
+| top DRC, LVS, antenna, routing, IR | clean, 1.5% | clean: DRC on every deck (sign-off does not check density here), LVS, antenna and routing pass; static IR drop 0.174% | the same run |
+| flat timing across the levels, every mode and corner | 0 or more | not met in func slow: recovery -0.185 ns at 278 endpoints (u_carrier_reset1/stage into u_carrier1's clk_half registers) and clk_dsp setup -0.219 ns at 21 endpoints (u_cancel_sum/low_carry into u_carrier0's cancel_in and u_cancel/first_operand); func fast met (hold +0.060 ns), shift slow and fast met | `make flat-timing` on both sign-off runs (func slow rerun with the carrier's two-cycle paths applied, e30cd7a's script) |
+| insertion delay, pin to any flop or SRAM, flat | 4.6 ns | slow 4.151 ns (clk_dsp), 3.797 ns (clk_half), 3.884 ns (clk_qtr); fast 1.838, 1.687, 1.717 ns | `make clock-skew` on both sign-off runs |
+| skew within each clock, flat | 0.6 ns | 0.414 ns worst slow (clk_dsp), 0.240 ns fast | the same |
+| skew at the clk_dsp/clk_half/clk_qtr crossing flops, flat | 0.6 ns | met: -0.510 ns (clk_dsp to clk_half, u_carrier_reset1/stage into u_carrier1) and +0.521 ns (clk_half to clk_dsp) worst slow; -0.202 / +0.187 ns fast | the same |
+| each carrier's three clock pins, flat | within 0.15 ns | not met at the slow corner on u_carrier1: 0.174 ns (clk_half 1.982, clk_dsp 2.094, clk_qtr 2.155 ns); the others 0.028 to 0.080 ns slow, every carrier within 0.089 ns fast | the same |
+| scan chains flushed through the routed netlists | every chain | PASS: top 4,719 / 4,719 / 4,719 / 4,694 shift cycles to the marker, carrier 900 / 900 / 900 / 895 | `make scan-sim` |
+| utilization as the specification defines it | carrier 54%, top band 52% | met: carrier 54.3% at the floorplan, 60.1% final; top band 52.8% at the floorplan, 64.3% final | `make utilization` |
+| IR drop between the top's straps | 1.5% | PASS: 0.010% along the carriers' TopMetal1 pins (worst u_carrier1 VSS), 1.684% in all with the carrier's 1.5% limit standing in for its own figure, against 3.0% | `make ir-straps` |
 
 ## Closed and open
 
 Closed:
 
 - Specification, bit-exact model (`make model`), design review with the neighbour-cancellation review (N1 to N14) and the late changes, full RTL of both levels with the neighbour cancellation (residual split, gain estimate, CANCEL and PHASE[31:16]).
-- Testbench: 12 runs on both levels, all passing; test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation matches the model word for word in test=workload, and the decimator saturates high and low on every rail of every carrier in test=fullscale. test=fullscale also closes a loop from open loop and from hold without a step, test=resets checks that a DSP reset clears the feedback NCO word, and test=regs that test_mode clocks the modem port from clk_dsp alone. The timing probes (`make probes`) check that the cancellation's two-cycle paths hold their operands and load only on their edges; each probe was seen to fail on a mutated copy.
+- Testbench: 12 runs on both levels, all passing on the RTL and on both levels' final netlists; test=adjacent with four carriers one channel apart and a training beside three closed ones; the cancellation matches the model word for word in test=workload, and the decimator saturates high and low on every rail of every carrier in test=fullscale. test=fullscale also closes a loop from open loop and from hold without a step, test=resets checks that a DSP reset clears the feedback NCO word, and test=regs that test_mode clocks the modem port from clk_dsp alone. The timing probes (`make probes`) check that the cancellation's two-cycle paths hold their operands and load only on their edges; each probe was seen to fail on a mutated copy.
 - The cancellation's timing in the carrier (runs/cll_carrier_cancel_2.rst), and the exports sum and DAC summer restructured for the top (runs/cll_top_cts_5.rst), each without changing a word or a cycle at the ports.
-- Carrier: laid out and signed off to OPEN on its outline goal alone, rebuilt from a clean checkout of 728a60c with the same netlist.
-- Top clock tree: insertion within 4.6 ns at the slow corner (4.133 ns, from 5.369 ns), every tree check in both modes at three corners, on estimated wires (runs/cll_top_cts_5.rst). The gate cell now drives one strong buffer beside it, H-tree repeaters are buf_16 every 400 um, carrier and register pins left on clones of a branch root go back on the branch, and lockup latches stay behind buffers that also drive functional loads.
-- Top placement times the carrier pins as the carrier's built views give them (the planned tree was taken back twice before, 1.5 ns optimistic on carrier outputs), and every carrier output has a buffer at its pin.
+- Carrier: laid out and signed off to OPEN on its outline goal alone, rebuilt from a clean checkout with the same netlist.
+- Top clock tree: insertion within 4.6 ns at both corners and skew within each clock and at every crossing within 0.6 ns on the flat routed design (`make clock-skew`); the tree stage's checks pass in both modes at three corners (runs/cll_top_cts_5.rst).
+- Top ECO on sign-off's parasitics (runs/cll_top_eco_2.rst): slow stages buffered before sizing, edited nets estimated with the measured 1.5 times the platform's capacitance, rounds until every check is met, best round kept. The top's sign-off then meets slack, electrical, clocks, constraints, exceptions, gate-level runs, LVS, antenna, routing, IR and power (checks listed in the table).
+- Scan shift through every chain of both routed netlists (`make scan-sim`), and the four-state simulation on the RTL (`make four-state`, also in CI).
+- Flat timing now applies the carrier's two-cycle paths inside each carrier instance (scripts/open_flat.tcl); it fails when the carrier SDC has no such block or a register set matches nothing (runs/own_checks_bad_input.rst).
 - Hand-off views (`make views`) and the integration notes; the carrier pin table is that of the current pin script.
 
 Open (signoff/pending gives each with its figure):
 
-- The top is routed with the cancellation (728a60c, 0 DRC, setup -0.026 ns on the flow's estimate) but has not been through the ECO, the final stage or sign-off. The top's sign-off, flat timing, clock skew, scan shift, utilization and IR-between-straps checks have not run on a layout with the cancellation; their last figures are from the build of f39f8cb. The four-state simulation, which runs on the RTL, passes at 728a60c (`make four-state`; also in CI).
-- Carrier outline over its locked goal: 909.60 x 1,451.52 um = 1,320,303 um² against 956,000 (the cancellation, 12,603 cells in synthesis, by the 54% rule). This is the only item between the carrier and SIGNOFF PASS.
+- Flat timing in func mode at the slow corner misses at the carrier boundary, where the top's sign-off, which times the carriers by their Liberty views, reads the same paths as met: the carrier reset's recovery from u_carrier_reset1/stage into u_carrier1's clk_half registers reads -0.185 ns flat against +0.189 ns at the rst_n pin of the view (278 endpoints; the stage flop, an sg13g2_sdfrbpq_1, drives 0.248 pF with a 1.56 ns edge), and the exports sum into u_carrier0's cancel_in reads -0.219 ns flat (21 endpoints) against +0.040 ns on the view. The views are 0.26 to 0.37 ns optimistic at these pins; the ECO judges on them. Not fixed: it needs an ECO round judged on flat timing, or the carrier reset stage driven by a stronger cell, and a new ECO run (about two hours on 8 threads).
+- Carrier pin window at the slow corner on u_carrier1: 0.174 ns against 0.15 (clk_half arrives 0.11 ns before clk_dsp and 0.17 ns before clk_qtr); the tree stage's estimate was 0.101 ns.
+- Carrier outline over its locked goal: 909.60 x 1,451.52 um = 1,320,303 um² against 956,000 (the cancellation, 12,603 cells in synthesis, by the 54% rule).
 - Top outline over its locked goal: 3,708.48 x 1,803.06 um = 6,686,612 um² (2.06:1) against 5,019,000; both goals were taken from the design before the cancellation.
+- The placement estimate reads the band's long nets light (1.20 to 1.58 times at the slow corner); placement, the tree stage and global routing still repair on it, and the ECO made up about 3 ns. The top's placement with the calibrated estimate was not run.
 - Carrier mutant survivors, each without a better test, by reasoning only: 6 (u_transmit_nco.clear_high never reset; it is 0 at release because the carrier's clear is low in reset), 9 (u_decim2.delay_i never reset; flushed from a register held at 0 over the minimum reset), 108 (write_port never reset; a stale write puts 0 into register 0, which is 0), 95 (the export enable's load beat inverted; mode and enable change on clk_qtr edges only, so the loaded value is the same) and 106 (half_toggle inverted; the top releases every carrier at one phase, so the correction never acts; not shown by a probe).
 - Top mutant survivors: 24 (u_clkgen.clearing stuck at 0; clk_half pulses are missed only while every clk_half register is in reset; caught by `make probes`), 109 (the capture's feedback-write lag test stuck at 1; the early writes are overwritten before done rises) and 99 (the underflow counter's saturation at 65,535, which needs about 24 ms of simulation, beyond the bench's budget).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model.
 - Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing; the RTL is not changed.
-- `make signoff` from a clean checkout of 728a60c ran through the carrier's sign-off and the top's tree stage into its detailed routing and did not finish; release 1.0 has not been made.
+- Release 1.0 has not been made. A clean checkout's `make signoff` began empty at 728a60c, built and signed off the carrier and placed and routed the top with databases equal byte for byte to the working build's; it was taken on to e30cd7a, whose changes reach only the ECO (its carrier ECO gave the same database and its carrier sign-off OPEN on goals), and its top ECO had not finished when this commit was made.
 
 ## Tools
 
