@@ -17,6 +17,13 @@ nothing failed under any more (slack, electrical capacitance and the
 gate-level test=adjacent): sign-off asks for such a row to go, and the rows
 are removed. DRC passed on every deck in 3,035 s (sign-off does not check density here), and LVS, antenna, routing, IR (0.174%), power, crossings, clocks, constraints, exceptions, coverage and mutants passed. levels failed because the carrier's sign-off report in this build predates two top RTL files, and record because runs/signoff.csv held the figures of f39f8cb; the goals stay open on the outline. Verdict: SIGNOFF FAIL.
 
+Second run: the carrier's sign-off was run again in the same build (SIGNOFF
+OPEN, 29 passed, open only on goals), then ``signoff run signoff/cll_top.toml
+-j 14 --record``: every check passed (DRC in 2,159 s), record wrote 24
+figures to runs/signoff.csv, and the verdict was ``SIGNOFF OPEN cll_top (not
+signed off): 28 passed; open: levels, goals``. levels is open because the
+carrier is OPEN on its outline goal.
+
 Slack from timing/MODE/CORNER/sta.tsv (worst max and min):
 
 ============ ========= ========= =========
@@ -73,7 +80,8 @@ Other own checks
 - ``make utilization``: carrier 54.3% at the floorplan and 60.1% final
   against 54%; the top's band 52.8% at the floorplan and 64.3% final against
   52%.
-- ``make ir-straps``: PASS, 0.0101% along the carriers' TopMetal1 pins
-  (worst u_carrier1 VSS), the top's own 0.1736%, and 1.6837% in all against
-  3.0%. The carrier's report was being rewritten when it ran, so the
-  carrier's limit of 1.5% stood in for its own 0.073%.
+- ``make ir-straps``: PASS. On the second sign-off runs: 0.0021% along the
+  carriers' TopMetal1 pins (worst u_carrier1 VSS), the carrier's 0.0726%,
+  the top's 0.1736%, 0.2483% in all against 3.0%. (A first run, while the
+  carrier's report was being rewritten, used the carrier's 1.5% limit in its
+  place and read 1.6837%.)

@@ -10,11 +10,11 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. The carrier is SIGNOFF OPEN on its outline goal alone. The top's sign-off passes every design check on the routed layout with the cancellation, and its verdict is FAIL on bookkeeping items of the working build and OPEN on its outline goal (below); the project's flat timing misses at the carrier boundary in func mode at the slow corner, and u_carrier1's clock pins miss their window by 0.024 ns. Figures come from the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52, and the carrier's build with the same netlist, unless a row names another build; the design and flow inputs of this commit are those of e30cd7a.
+The design is not signed off. The carrier is SIGNOFF OPEN on its outline goal alone. The top's sign-off is SIGNOFF OPEN on the routed layout with the cancellation, open only on the outline goals of both levels (below); the project's flat timing misses at the carrier boundary in func mode at the slow corner, and u_carrier1's clock pins miss their window by 0.024 ns. Figures come from the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52, and the carrier's build with the same netlist, unless a row names another build; the design and flow inputs of this commit are those of e30cd7a.
 
 - RTL: every bench run passes on both levels, test=adjacent and test=fullscale included, on the RTL and on both levels' final netlists; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught. The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
 - cll_carrier: `make signoff` in a clean checkout gives SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass. The release checkout's carrier ECO, rerun at e72f24d and a926c52 after eco.tcl changed, wrote a database equal byte for byte to the earlier one, and its sign-off at a926c52 again gave OPEN on goals alone.
-- cll_top: routed with the cancellation (728a60c) and repaired by the ECO on sign-off's parasitics in four rounds (runs/cll_top_eco_2.rst): the first extraction read -3.025 ns where the route stage's estimate read -0.026 ns, because the placement estimate reads the band's long nets light by up to 1.6 times; the ECO now buffers slow stages before sizing and estimates the nets that it edits with 1.5 times the platform's capacitance, and its round 3 met setup, hold, slew, capacitance and fanout in both modes at both corners. `signoff run signoff/cll_top.toml` on that layout gave SIGNOFF FAIL in its first run: slack, electrical and gatesim failed only on pending rows that nothing failed under any more (removed since), levels on the working build's carrier report, which predated two top RTL files, and record on runs/signoff.csv, which held the figures of f39f8cb; goals stay open on the outline. Every other check passed, DRC on every deck included (runs/cll_top_signoff_4.rst).
+- cll_top: routed with the cancellation (728a60c) and repaired by the ECO on sign-off's parasitics in four rounds (runs/cll_top_eco_2.rst): the first extraction read -3.025 ns where the route stage's estimate read -0.026 ns, because the placement estimate reads the band's long nets light by up to 1.6 times; the ECO now buffers slow stages before sizing and estimates the nets that it edits with 1.5 times the platform's capacitance, and its round 3 met setup, hold, slew, capacitance and fanout in both modes at both corners. `signoff run signoff/cll_top.toml` on that layout gave SIGNOFF FAIL in its first run: slack, electrical and gatesim failed only on pending rows that nothing failed under any more (removed since), levels on the working build's carrier report, which predated two top RTL files, and record on runs/signoff.csv, which held the figures of f39f8cb; goals stay open on the outline. Every other check passed, DRC on every deck included. A second run, after the carrier's sign-off was run again in the same build (SIGNOFF OPEN, 29 passed, open only on goals) and with `--record` (its 24 figures are in runs/signoff.csv), gave **SIGNOFF OPEN cll_top: 28 passed; open: levels (the carrier is OPEN on its outline goal) and goals** (runs/cll_top_signoff_4.rst).
 - Build note: the ECO stage of a926c52 finished its rounds and wrote its database, then failed on a not-found warning from its useful-skew lookup of the output port scan_out[3]; e30cd7a makes that lookup quiet. In both versions the lookup returned nothing and the loop went on to the next miss, so the database is the same by reading of the code (not by a rerun). The final stage was then run by hand on that database (`flow/run_stage.sh cll_top final`); `make top-final` at e30cd7a runs the ECO again.
 - Own checks on that layout: scan shift passes through every chain; utilization is within its targets; insertion (4.151 ns slow) and skew within each clock and at every crossing (0.521 ns worst) are within their limits; u_carrier1's clock pins are 0.174 ns apart at the slow corner against 0.15; flat timing misses in func mode at the slow corner at the carrier boundary (-0.185 ns recovery, -0.219 ns setup), where the views read these paths met; func fast and both shift corners meet (runs/cll_top_signoff_4.rst); the IR drop between the top's straps passes.
 
@@ -52,7 +52,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | each carrier's three clock pins, flat | within 0.15 ns | not met at the slow corner on u_carrier1: 0.174 ns (clk_half 1.982, clk_dsp 2.094, clk_qtr 2.155 ns); the others 0.028 to 0.080 ns slow, every carrier within 0.089 ns fast | the same |
 | scan chains flushed through the routed netlists | every chain | PASS: top 4,719 / 4,719 / 4,719 / 4,694 shift cycles to the marker, carrier 900 / 900 / 900 / 895 | `make scan-sim` |
 | utilization as the specification defines it | carrier 54%, top band 52% | met: carrier 54.3% at the floorplan, 60.1% final; top band 52.8% at the floorplan, 64.3% final | `make utilization` |
-| IR drop between the top's straps | 1.5% | PASS: 0.010% along the carriers' TopMetal1 pins (worst u_carrier1 VSS), 1.684% in all with the carrier's 1.5% limit standing in for its own figure, against 3.0% | `make ir-straps` |
+| IR drop between the top's straps | 1.5% | PASS: 0.002% along the carriers' TopMetal1 pins (worst u_carrier1 VSS), 0.248% in all with the carrier's 0.073% and the top's 0.174%, against 3.0% | `make ir-straps` |
 
 ## Closed and open
 
