@@ -79,7 +79,7 @@ Open (signoff/pending gives each with its figure):
 - Top mutant survivors: 24 (u_clkgen.clearing stuck at 0; clk_half pulses are missed only while every clk_half register is in reset; caught by `make probes`), 109 (the capture's feedback-write lag test stuck at 1; the early writes are overwritten before done rises) and 99 (the underflow counter's saturation at 65,535, which needs about 24 ms of simulation, beyond the bench's budget).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model.
 - Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing; the RTL is not changed.
-- Release 1.0 has not been made. A clean checkout's `make signoff` began empty at 728a60c, built and signed off the carrier and placed and routed the top with databases equal byte for byte to the working build's; it was taken on to e30cd7a, whose changes reach only the ECO (its carrier ECO gave the same database and its carrier sign-off OPEN on goals), and its top ECO had not finished when this commit was made.
+- Release 1.0 has not been made. A clean checkout's `make signoff` began empty at 728a60c, built and signed off the carrier and placed and routed the top with databases equal byte for byte to the working build's; it was taken on to e30cd7a, whose changes reach only the ECO (its carrier ECO gave the same database and its carrier sign-off OPEN on goals), and it was stopped in the top's ECO, which could not finish before this commit; its carrier stages and the top's route are kept in its build.
 
 ## Tools
 
