@@ -138,8 +138,13 @@ $(T)/5_route.odb: $(T)/4_cts.odb FORCE
 $(T)/5_eco.odb: $(T)/5_route.odb FORCE
 	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top eco $@ $< $(ECO_SCRIPTS) $(CORNER_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
+# The top's final stage first repairs the boundary on flat timing with the carrier's final layout.
+BOUNDARY_SCRIPTS := flow/scripts/top/boundary.tcl flow/scripts/top/boundary_flat.tcl flow/scripts/antennas.tcl \
+    scripts/open_flat.tcl scripts/flat_clocks.tcl flow/cll_carrier.func.sdc $(B)/6_final.odb $(B)/6_final.v
+
 $(T)/6_final.odb $(T)/6_final.gds &: $(T)/5_eco.odb $(B)/6_final.gds FORCE
-	$(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) $(CORNER_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) \
+	    $(BOUNDARY_SCRIPTS) $(CORNER_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 top-synth: $(T)/1_synth.v
 top-place: $(T)/3_place.odb

@@ -1,31 +1,13 @@
 # The insertion and skew targets are functional, so the func SDC is always read.
 set ::env(FLAT_MODE) func
 source [file join [file dirname [info script]] open_flat.tcl]
+source [file join [file dirname [info script]] flat_clocks.tcl]
 
 set insertion_limit 4.6
 set skew_limit 0.6
 set crossing_limit 0.6
 set window_limit 0.15
 set misses {}
-
-# Latency in ns of each clock that reaches the pin with a rising edge from the source's rising
-# edge, on the early (min) or the late (max) side. A register on a falling edge gets none, and
-# is then listed as a sink with no clock.
-proc pin_arrivals {pin side} {
-    set found {}
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
-        set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
-        if {![dict exists $found $clock] || ($side eq "max" ? $time > [dict get $found $clock] : $time < [dict get $found $clock])} {
-            dict set found $clock $time
-        }
-    }
-    $paths finish
-    return $found
-}
 
 proc ns {value} {
     return [format %.3f $value]
@@ -156,24 +138,13 @@ if {!$all_pairs} {
 }
 
 # CARRIER CLOCK PINS
-# A hierarchical pin has no arrival of its own, so each pin is taken at the earliest leaf load
-# of its net inside the carrier (the root buffer of the carrier's tree, once built).
+# Each pin is taken at the earliest leaf load of its net inside the carrier (flat_clocks.tcl).
 puts ""
 puts [format "%-11s %10s %10s %10s %10s" carrier clk_dsp clk_half clk_qtr window]
 foreach carrier $carriers {
     set times {}
     foreach clock $dsp_clocks {
-        set first ""
-        foreach load [get_pins -of_objects [get_nets $carrier/$clock]] {
-            if {![string match "$carrier/*" [get_full_name $load]]} continue
-            if {[get_property $load direction] ne "input"} continue
-            set arrivals [pin_arrivals $load max]
-            if {![dict exists $arrivals $clock]} continue
-            set time [dict get $arrivals $clock]
-            if {$first eq "" || $time < $first} {
-                set first $time
-            }
-        }
+        set first [carrier_pin_arrival $carrier $clock]
         if {$first eq ""} {
             lappend misses "$carrier/$clock has no clocked load inside the carrier"
             continue

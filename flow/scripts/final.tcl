@@ -1,7 +1,24 @@
 source [file join [file dirname [info script]] open_level.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 set ::clock_tree_built 1
-open_stage $build_dir/5_eco.odb
+
+# BOUNDARY REPAIR, TOP
+# The top's boundary paths and carrier clock pins are repaired on flat timing first, in a session
+# of its own with one corner loaded (top/boundary.tcl), which writes 5_boundary.odb.
+if {$level eq "cll_top"} {
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    set boundary_log $build_dir/logs/boundary.log
+    if {[catch {exec openroad -no_init -no_splash -threads $threads -exit \
+            [file join [file dirname [info script]] top boundary.tcl] >$boundary_log 2>@1} message]} {
+        error "boundary repair failed ($boundary_log): $message"
+    }
+    if {![catch {exec grep -E {^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found} $boundary_log} found]} {
+        error "boundary repair reported errors ($boundary_log): $found"
+    }
+    open_stage $build_dir/5_boundary.odb
+} else {
+    open_stage $build_dir/5_eco.odb
+}
 
 # FINAL DATABASE AND NETLIST
 # Everything is written before extraction, which drops the router's patches.

@@ -1,0 +1,402 @@
+# BOUNDARY REPAIR, TOP
+# Run by the top's final stage (final.tcl) in a session of its own, on the ECO's database. The ECO
+# judges the top on the carrier's Liberty views, and on the layout of 728a60c the flat timing of
+# both levels found what those views hide:
+# - recovery -0.185 ns at 278 of u_carrier1's clk_half registers, from u_carrier_reset1/stage, an
+#   sg13g2_sdfrbpq_1 whose Q drove 0.248 pF with a 1.56 ns edge (the views read +0.189 ns);
+# - clk_dsp setup -0.219 ns from u_cancel_sum into u_carrier0's cancel_in, through an sg13g2_buf_2
+#   that drove 0.262 pF with a 0.835 ns edge into the carrier's input buffer (the views read +0.040);
+# - u_carrier1's clock pins 0.174 ns apart at the slow corner (clk_half first), against 0.15.
+# The views are timed with ideal input edges (the carrier's SDC has no driving cell, see its
+# heading) and with the flow's nominal extraction, so a path into a carrier pin costs more inside
+# the carrier than the views say (0.26 to 0.47 ns on those pins). Each round here times the
+# database flat at the slow and fast corners (boundary_flat.tcl) and on the views in each mode and
+# corner as the ECO does (corner_sessions.tcl). On the boundary paths that flat timing finds within
+# the margin it then sizes the top's cells by trial on this session's timing, buffers slow stages,
+# and delays the earliest clock pin of a carrier whose pins spread too far; a round whose views
+# miss setup also sizes as the ECO does. Rounds end when flat timing is met at both corners and
+# every window is narrow, or after the last; the best round is kept (ranked below).
+source [file join [file dirname [info script]] .. open_level.tcl]
+source [file join [file dirname [info script]] .. antennas.tcl]
+source [file join [file dirname [info script]] .. corner_sessions.tcl]
+set ::clock_tree_built 1
+
+# One corner in the session, as in the ECO.
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+read_liberty $abstract_dir/cll_carrier_slow.lib
+read_db $build_dir/5_eco.odb
+source $platform_dir/setRC.tcl
+read_flow_sdc
+set_case_analysis 0 [get_ports scan_en]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# The route stage's layers and shares, as in the ECO.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+
+set dir $build_dir/boundary
+file mkdir $dir
+set carrier_build $project_dir/build/cll_carrier
+set margin 0.1
+# A stage on a boundary path is slow when a gate takes over 0.5 ns and leaves an edge over 0.4 ns,
+# or a register leaves an edge over 0.4 ns (its clock-to-output delay is its own).
+set slow_delay 0.5
+set slow_edge 0.4
+# A carrier whose clock pins spread over 0.12 ns at the slow corner (limit 0.15) gets one
+# sg13g2_buf_8 in front of its earliest pin's leaf buffer. On the layout of 728a60c that stage
+# added 0.217 ns at the slow corner and 0.120 ns at the fast one (u_carrier1's clk_half, from 0.173
+# to 0.108 ns slow), so a narrower window is left alone.
+set window_target 0.12
+set last_round 4
+
+# The carrier's final layout, extracted once as sign-off extracts it.
+exec sh -c "ECO_ROLE=extract ECO_DB=$carrier_build/6_final.odb ECO_OUT=$dir/carrier \
+    openroad -no_init -no_splash -threads 1 -exit $project_dir/flow/scripts/corner_timing.tcl >$dir/carrier.extract.log 2>&1"
+
+# FLAT SESSIONS
+# Both corners side by side, four threads each, on the round's netlist and its extraction (written
+# by time_corners). A session that does not finish fails the stage.
+proc flat_sessions {round} {
+    global dir project_dir carrier_build margin
+    write_verilog $dir/round$round.v
+    set lines [list]
+    foreach corner {slow fast} {
+        set prefix $dir/round${round}_flat_$corner
+        file delete $prefix.status $prefix.summary
+        set env "FLAT_MODE=func FLAT_CORNER=$corner TOP_NETLIST=$dir/round$round.v TOP_SPEF=$dir/round$round.$corner.spef"
+        append env " CARRIER_NETLIST=$carrier_build/6_final.v CARRIER_SPEF=$dir/carrier.$corner.spef"
+        append env " BOUNDARY_OUT=$prefix BOUNDARY_MARGIN=$margin"
+        lappend lines "( $env sta -no_splash -threads 4 -exit $project_dir/flow/scripts/top/boundary_flat.tcl\
+            >$prefix.log 2>&1; echo \$? >$prefix.status ) &"
+    }
+    lappend lines wait
+    exec sh -c [join $lines \n]
+    foreach corner {slow fast} {
+        set prefix $dir/round${round}_flat_$corner
+        if {![file exists $prefix.status] || [string trim [exec cat $prefix.status]] ne "0"
+            || ![file exists $prefix.summary]} {
+            error "flat timing of round $round at the $corner corner did not finish ($prefix.log)"
+        }
+    }
+}
+
+proc read_lines {file} {
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    return $lines
+}
+
+# Clock pin arrivals by carrier: a dict carrier -> clock -> time.
+proc read_clocks {file} {
+    set arrivals [dict create]
+    foreach line [read_lines $file] {
+        lassign $line carrier clock time
+        dict set arrivals $carrier $clock $time
+    }
+    return $arrivals
+}
+
+proc window {times} {
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+proc read_round_spef {round} {
+    global dir
+    sta::set_path_divider |
+    read_spef $dir/round$round.slow.spef
+    sta::set_path_divider /
+}
+
+# Total setup slack in ns over the given carrier pins, as this session times them. Each pin's paths
+# gain only by their own cells, so the total counts every pin (the worst alone sat on the carrier
+# reset's pin, which sizing does not reach).
+proc target_slack {pins} {
+    return [tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin slack_max}]]
+}
+
+# The top's cells on the boundary paths, slowest stage first, then the registers that launch them.
+proc sizing_candidates {stages} {
+    set order {}
+    dict for {pin entry} $stages {
+        lassign $entry cell delay slew kind
+        lappend order [list [regsub {/[^/]+$} $pin ""] [expr {$kind eq "gate" ? $delay : -1.0}]]
+    }
+    set names {}
+    foreach entry [lsort -real -decreasing -index 1 $order] {
+        if {[lindex $entry 0] ni $names} {
+            lappend names [lindex $entry 0]
+        }
+    }
+    return $names
+}
+
+# Every other drive of a cell's function in the library, by the kit's names (sg13g2_FUNCTION_DRIVE).
+proc drive_options {master} {
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base drive]} {
+        return {}
+    }
+    set options {}
+    foreach candidate [get_lib_cells -quiet ${base}_*] {
+        set name [get_name $candidate]
+        if {$name ne $master && [regexp "^${base}_\\d+\$" $name] && $name ni $options} {
+            lappend options $name
+        }
+    }
+    return [lsort $options]
+}
+
+set log [open $build_dir/reports/boundary_rounds.txt w]
+for {set round 0} {1} {incr round} {
+    write_db $dir/round$round.odb
+    set figures [time_corners $dir/round$round.odb $dir/round$round]
+    flat_sessions $round
+
+    # Views: any setup, hold or electrical miss in any mode and corner.
+    set view_open 0
+    dict for {scene line} $figures {
+        puts $log "round $round views $scene $line"
+        array set figure $line
+        if {$figure(setup_failing) > 0 || $figure(hold_failing) > 0 || $figure(slew) > 0
+            || $figure(capacitance) > 0 || $figure(fanout) > 0} {
+            set view_open 1
+        }
+    }
+    # Flat: the worst slack of both corners (0 when met), and each carrier's clock pin window.
+    set flat_worst 0.0
+    set windows_open 0
+    set windows_wide {}
+    foreach corner {slow fast} {
+        set prefix $dir/round${round}_flat_$corner
+        set summary [exec cat $prefix.summary]
+        puts $log "round $round flat $corner $summary"
+        array set flat $summary
+        set flat_worst [expr {min($flat_worst, $flat(setup_wns), $flat(hold_wns))}]
+        set clocks($corner) [read_clocks $prefix.clocks]
+        dict for {carrier times} $clocks($corner) {
+            set width [window [dict values $times]]
+            puts $log [format "round %d flat %s %s pins %s window %.3f" $round $corner $carrier $times $width]
+            if {$width > 0.15} {
+                incr windows_open
+            }
+            if {$corner eq "slow" && $width > $window_target} {
+                lappend windows_wide $carrier
+            }
+        }
+    }
+    flush $log
+    # Rounds rank by the views first (what sign-off judges), then the clock pin windows, then the flat
+    # worst slack; a later round wins a tie.
+    set score [list $view_open $windows_open [expr {-$flat_worst}]]
+    puts [format "boundary round %d: views %s, %d clock pin windows over 0.15 ns, flat worst slack %.3f ns" $round \
+        [expr {$view_open ? "open" : "clean"}] $windows_open $flat_worst]
+    if {$round == 0 || [lindex $score 0] < [lindex $best_score 0]
+            || ([lindex $score 0] == [lindex $best_score 0] && ([lindex $score 1] < [lindex $best_score 1]
+                || ([lindex $score 1] == [lindex $best_score 1] && [lindex $score 2] <= [lindex $best_score 2])))} {
+        set best_round $round
+        set best_score $score
+    }
+
+    # Boundary paths within the margin at the slow corner.
+    set paths [list]
+    set stages [dict create]
+    foreach line [read_lines $dir/round${round}_flat_slow.paths] {
+        if {[lindex $line 0] eq "path"} {
+            lappend paths $line
+        } elseif {[lindex $line 0] eq "stage"} {
+            lassign $line - pin cell delay slew kind
+            if {[lindex $paths end 2] < $margin} {
+                dict set stages $pin [list $cell $delay $slew $kind]
+            }
+        }
+    }
+    puts $log "round $round: [llength $paths] boundary paths within $margin ns, [dict size $stages] stages on them"
+    if {($flat_worst >= 0 && ![llength $windows_wide]) || $round == $last_round} break
+
+    global_route -start_incremental
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set edited {}
+
+    # SIZING
+    # The cells of the top on each boundary path within the margin are sized one at a time, each to
+    # the drive of its function that gives the best total slack over the carrier pins that those paths
+    # enter, as this session times them on the round's extraction; a size is kept only if it gains
+    # 2 ps there and leaves the design's worst slack no lower than before or 0.02 ns. The top's part of a
+    # path is timed here as flat timing times it, so what a size does to its driver's load is seen
+    # (upsizing an sg13g2_inv_4 took 0.19 ns from the gate before it on the layout of 728a60c).
+    read_round_spef $round
+    set targets {}
+    foreach path $paths {
+        set pin [get_pins -quiet [lindex $path 3]]
+        if {$pin ne ""} {
+            lappend targets $pin
+        }
+    }
+    set targets [lsort -unique $targets]
+    set sized 0
+    if {[llength $targets]} {
+        set before [target_slack $targets]
+        set design_floor [expr {min(0.02, [sta::worst_slack_cmd max] * 1e9)}]
+        foreach pass {1 2} {
+            foreach candidate [sizing_candidates $stages] {
+                set cell [get_cells $candidate]
+                set current [get_property $cell ref_name]
+                set best_master $current
+                set best_slack [target_slack $targets]
+                foreach master [drive_options $current] {
+                    replace_cell $cell [get_lib_cells $master]
+                    set slack [target_slack $targets]
+                    if {$slack > $best_slack + 0.002 && [sta::worst_slack_cmd max] * 1e9 >= $design_floor} {
+                        set best_master $master
+                        set best_slack $slack
+                    }
+                }
+                replace_cell $cell [get_lib_cells $best_master]
+                if {$best_master ne $current} {
+                    puts $log [format "round %d: %s %s -> %s, total boundary slack %.3f ns" $round $candidate $current $best_master $best_slack]
+                    lappend edited $candidate
+                    incr sized
+                }
+            }
+        }
+        puts $log [format "round %d: %d cells sized, total slack of %d carrier pins on the views %.3f -> %.3f ns" $round $sized \
+            [llength $targets] $before \
+            [target_slack $targets]]
+    }
+
+    # SETUP ON THE VIEWS
+    # The rerouting of a round can move a path of the top that had little slack (a recovery path of
+    # u_rstgen into u_search read -0.014 ns after the first round on the layout of 728a60c), so a
+    # round whose views miss setup at the slow corner in either mode sizes as the ECO does.
+    set view_setup 0
+    foreach scene {func_slow shift_slow} {
+        array set figure [dict get $figures $scene]
+        if {$figure(setup_failing) > 0} {
+            set view_setup 1
+        }
+    }
+    if {$view_setup} {
+        repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal
+        set resized 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
+                && $name ni $edited} {
+                lappend edited $name
+                incr resized
+            }
+        }
+        puts $log "round $round: setup on the views missed, repair_timing resized $resized more cells"
+    }
+
+    # SLOW STAGES
+    # A register whose output edge is over 0.4 ns, or a gate that is not a buffer and both takes over
+    # 0.5 ns and leaves an edge over 0.4 ns, gets an sg13g2_buf_8 at its output (the carrier reset's
+    # stage flop drove 0.248 pF with a 1.56 ns edge). Its nets are judged on the next extraction. A
+    # buffer behind a gate that only drives the next buffer adds its own delay: behind an
+    # sg13g2_o21ai_1 of 0.397 ns with a 0.448 ns edge it took the boundary from -0.055 to -0.216 ns
+    # on the layout of 728a60c, so a slow edge alone is left to sizing.
+    dict for {pin entry} $stages {
+        lassign $entry cell delay slew kind
+        set inst_name [regsub {/[^/]+$} $pin ""]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst_name in $edited} continue
+        if {[string match sg13g2_buf_* $cell]} continue
+        if {$kind eq "launch" ? $slew <= $slow_edge : ($delay <= $slow_delay || $slew <= $slow_edge)} continue
+        set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+        set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location $location \
+            -buffer_name boundary_stage -net_name boundary_stage_net]
+        puts $log [format "round %d: %s (%s, %.3f ns, edge %.3f ns) gets sg13g2_buf_8 %s at its output" $round $inst_name \
+            $cell $delay $slew [get_full_name $buffer]]
+        lappend edited $inst_name [get_full_name $buffer]
+    }
+
+    # CARRIER CLOCK PINS
+    # The earliest pin of a carrier whose pins spread over the target at the slow corner gets one
+    # buffer stage in front of its leaf buffer.
+    foreach carrier [lsort -unique $windows_wide] {
+        set times [dict get $clocks(slow) $carrier]
+        set width [window [dict values $times]]
+        if {$width <= $window_target} continue
+        set earliest ""
+        dict for {clock time} $times {
+            if {$earliest eq "" || $time < [dict get $times $earliest]} {
+                set earliest $clock
+            }
+        }
+        set count 1
+        set net [[[$block findInst $carrier] findITerm $earliest] getNet]
+        set leaf NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+            }
+        }
+        if {$leaf eq "NULL"} {
+            error "$carrier/$earliest has no driver"
+        }
+        set leaf_input [get_pins [$leaf getName]/A]
+        set location [lmap value [$leaf getLocation] {expr {double($value) / $dbu}}]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $leaf_input -location $location \
+                -buffer_name carrier_pin_delay -net_name carrier_pin_delay_net]
+            lappend edited [get_full_name $buffer]
+        }
+        puts $log [format "round %d: %s/%s at %.3f ns in a window of %.3f ns gets %d sg13g2_buf_8 in front of %s" \
+            $round $carrier $earliest [dict get $times $earliest] $width $count [$leaf getName]]
+    }
+    flush $log
+
+    # LEGALIZE AND ROUTE
+    # Cells that were there before and kept their master stay locked; each net of an edited cell
+    # loses its wire and is routed again.
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set rerouted {}
+    foreach name [lsort -unique $edited] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend rerouted [$net getName]
+        }
+    }
+    foreach name [lsort -unique $rerouted] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts $log "round $round: [llength [lsort -unique $edited]] cells edited, [llength [lsort -unique $rerouted]] nets routed again"
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build_dir/reports/boundary_drc.rpt -droute_end_iter 64 -verbose 1
+    repair_routed_antennas $build_dir/reports/boundary_antenna.rpt $build_dir/reports/boundary_drc.rpt
+}
+
+puts $log "kept round $best_round ($best_score)"
+close $log
+puts "boundary: keeping round $best_round ($best_score)"
+file copy -force $dir/round$best_round.odb $build_dir/5_boundary.odb
