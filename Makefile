@@ -6,6 +6,8 @@ STAGE := scripts/cached_stage.sh
 CARRIER_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cll_carrier.json'))['files']))")
 TOP_RTL := $(filter-out $(CARRIER_RTL),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 OPENROAD_SCRIPTS := flow/run_stage.sh flow/scripts/open_level.tcl
+# The top's stages also read its calibrated wire estimate.
+TOP_OPENROAD_SCRIPTS := $(OPENROAD_SCRIPTS) flow/scripts/top/estimate.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/stitch_scan.tcl flow/scripts/timing_report.tcl
 CTS_SCRIPTS := flow/scripts/cts.tcl flow/scripts/mend_hold.tcl flow/scripts/timing_report.tcl
 ECO_SCRIPTS := flow/scripts/eco_find.tcl flow/scripts/eco.tcl flow/scripts/electrical.tcl flow/scripts/mend_hold.tcl flow/scripts/antennas.tcl flow/scripts/timing_report.tcl
@@ -14,8 +16,10 @@ FINAL_SCRIPTS := flow/scripts/final.tcl flow/scripts/timing_report.tcl
 # The top's ECO and final report time each mode and corner in a session of its own.
 CORNER_SCRIPTS := flow/scripts/corner_sessions.tcl flow/scripts/corner_timing.tcl
 
-# Detailed routing runs on 8 threads, every other stage on NUM_CORES; both are pinned so that runs repeat.
+# Detailed routing runs on 8 threads at the carrier and 12 at the top (its route, ECO and final stage),
+# every other stage on NUM_CORES; all are pinned so that runs repeat.
 ROUTE_CORES := 8
+TOP_ROUTE_CORES := 12
 
 # The carrier's views come from its final database; CI, which stops at placement, asks for the placed one.
 CARRIER_VIEW_STAGE ?= 6_final
@@ -114,37 +118,37 @@ $(T)/1_synth.v: $(CARRIER_VIEWS) FORCE
 	$(STAGE) cll_top synth $@ $(TOP_RTL) flow/run_stage.sh flow/cll_top/config.mk flow/cll_top.func.sdc $(B)/views/cll_carrier_slow.lib
 
 $(T)/2_1_scan.odb: $(T)/1_synth.v $(CARRIER_VIEWS) FORCE
-	$(STAGE) cll_top scan $@ $< flow/scripts/scan.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+	$(STAGE) cll_top scan $@ $< flow/scripts/scan.tcl $(TOP_OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 $(T)/2_2_floorplan.odb: $(T)/2_1_scan.odb FORCE
-	$(STAGE) cll_top floorplan $@ $< flow/scripts/top/floorplan.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC)
+	$(STAGE) cll_top floorplan $@ $< flow/scripts/top/floorplan.tcl $(TOP_OPENROAD_SCRIPTS) $(TOP_SDC)
 
 $(T)/2_3_pins.odb: $(T)/2_2_floorplan.odb FORCE
-	$(STAGE) cll_top pins $@ $< flow/scripts/top/pins.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC)
+	$(STAGE) cll_top pins $@ $< flow/scripts/top/pins.tcl $(TOP_OPENROAD_SCRIPTS) $(TOP_SDC)
 
 $(T)/2_4_pdn.odb: $(T)/2_3_pins.odb FORCE
-	$(STAGE) cll_top pdn $@ $< flow/scripts/top/pdn.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC)
+	$(STAGE) cll_top pdn $@ $< flow/scripts/top/pdn.tcl $(TOP_OPENROAD_SCRIPTS) $(TOP_SDC)
 
 $(T)/3_place.odb: $(T)/2_4_pdn.odb FORCE
-	$(STAGE) cll_top place $@ $< $(PLACE_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC)
+	$(STAGE) cll_top place $@ $< $(PLACE_SCRIPTS) $(TOP_OPENROAD_SCRIPTS) $(TOP_SDC)
 
 $(T)/4_cts.odb: $(T)/3_place.odb FORCE
-	$(STAGE) cll_top cts $@ $< $(CTS_SCRIPTS) flow/scripts/top/balance.tcl flow/scripts/top/tree_check.tcl $(OPENROAD_SCRIPTS) \
+	$(STAGE) cll_top cts $@ $< $(CTS_SCRIPTS) flow/scripts/top/balance.tcl flow/scripts/top/tree_check.tcl $(TOP_OPENROAD_SCRIPTS) \
 	    $(TOP_SDC) $(CARRIER_VIEWS) $(foreach corner,slow typ fast,$(B)/views/cll_carrier_clock_$(corner).txt)
 
 $(T)/5_route.odb: $(T)/4_cts.odb FORCE
-	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top route $@ $< $(ROUTE_SCRIPTS) flow/scripts/top/edge_antennas.tcl $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+	NUM_CORES=$(TOP_ROUTE_CORES) $(STAGE) cll_top route $@ $< $(ROUTE_SCRIPTS) flow/scripts/top/edge_antennas.tcl $(TOP_OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 $(T)/5_eco.odb: $(T)/5_route.odb FORCE
-	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top eco $@ $< $(ECO_SCRIPTS) $(CORNER_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+	NUM_CORES=$(TOP_ROUTE_CORES) $(STAGE) cll_top eco $@ $< $(ECO_SCRIPTS) $(CORNER_SCRIPTS) $(TOP_OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 # The top's final stage first repairs the boundary on flat timing with the carrier's final layout.
 BOUNDARY_SCRIPTS := flow/scripts/top/boundary.tcl flow/scripts/top/boundary_flat.tcl flow/scripts/antennas.tcl \
     scripts/open_flat.tcl scripts/flat_clocks.tcl flow/cll_carrier.func.sdc $(B)/6_final.odb $(B)/6_final.v
 
 $(T)/6_final.odb $(T)/6_final.gds &: $(T)/5_eco.odb $(B)/6_final.gds FORCE
-	NUM_CORES=$(ROUTE_CORES) $(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) \
-	    $(BOUNDARY_SCRIPTS) $(CORNER_SCRIPTS) $(OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
+	NUM_CORES=$(TOP_ROUTE_CORES) $(STAGE) cll_top final "$(T)/6_final.odb $(T)/6_final.gds" $< $(B)/6_final.gds $(FINAL_SCRIPTS) \
+	    $(BOUNDARY_SCRIPTS) $(CORNER_SCRIPTS) $(TOP_OPENROAD_SCRIPTS) $(TOP_SDC) $(CARRIER_VIEWS)
 
 top-synth: $(T)/1_synth.v
 top-place: $(T)/3_place.odb

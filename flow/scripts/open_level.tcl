@@ -39,7 +39,7 @@ proc read_physical {} {
 # STAGE INPUT
 # A netlist is linked flat, so instance names keep their unit as a prefix (u_loop_filter/...).
 proc open_stage {input} {
-    global level platform_dir
+    global level platform_dir project_dir
 
     read_libraries
     if {[file extension $input] eq ".v"} {
@@ -50,6 +50,9 @@ proc open_stage {input} {
         read_db $input
     }
     source $platform_dir/setRC.tcl
+    if {$level eq "cll_top"} {
+        source $project_dir/flow/scripts/top/estimate.tcl
+    }
     read_flow_sdc
 }
 
