@@ -393,6 +393,32 @@ manifest step fails, and writes no manifest, when a view is missing or empty.
 A rebuild runs ``make carrier-abstract`` and ``make top-final`` (or
 ``make signoff``), then ``make views``.
 
+The carrier's Liberty views are written by write_timing_model
+(flow/scripts/abstract.tcl), one corner to a session, from the final database
+extracted as sign-off extracts it (the capacitance factor of the corner
+included), with the functional SDC and no driving cell on any input. Their
+setup, hold, recovery and removal values are single figures, not tables, so
+the abstract session fixes the conditions that they hold for:
+
+* data inputs are taken at a 0.45 ns edge at the slow and typical corners,
+  and each data input pin of every view carries max_transition 0.45 ns, so
+  that the top's repair keeps every edge within what the view assumed; at the
+  fast corner, where hold binds, they are taken at a 0.05 ns edge, which
+  gives the earlier arrival and the larger hold value;
+* the clock pins are taken at 0.20, 0.15 and 0.10 ns (slow, typical, fast),
+  the edge of a leaf buffer beside the pin;
+* write_timing_model sets the SDC's derates aside while it times the inputs,
+  so each input's check values are raised by the difference between its
+  worst slack to each clock with and without the derates (up to 0.166 ns at
+  the slow corner on the placed carrier).
+
+Views written before these rules (at an ideal edge, the nominal extraction
+and without the derates) read the carrier's inputs 0.26 to 0.47 ns better than
+flat timing at the slow corner (runs/cll_top_boundary_1.rst). The views'
+figures stay estimates of the carrier's own paths: flat timing
+(``make flat-timing``) reads both netlists and both extractions and is the
+check across the boundary.
+
 Figures
 -------
 
