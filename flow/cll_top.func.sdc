@@ -59,7 +59,11 @@ foreach mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"] {
 # ELECTRICAL
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.055 [all_outputs]
-set_max_transition 2.507 [current_design]
+# The kit's limit is 2.507 ns. The flow's placement, tree and route stages hold the top to the
+# tighter edge that flow/scripts/top/estimate.tcl sets, so that no long wire is left to a small
+# driver: the top's earlier route had flops and one-drive gates pulling 0.1 to 0.3 pF with edges of
+# 1.5 to 1.9 ns, which the ECO then had to buffer (runs/cll_top_eco_2.rst).
+set_max_transition [expr {[info exists ::top_flow_edge] ? $::top_flow_edge : 2.507}] [current_design]
 set_max_fanout 8 [current_design]
 
 # PORT BUDGETS

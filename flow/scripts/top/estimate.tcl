@@ -16,3 +16,9 @@ foreach {layer resistance capacitance} {Metal2 2.53519E-03 1.69121E-04 Metal3 1.
     set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $top_estimate_scale}]
 }
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $top_estimate_scale}]
+
+# EDGE LIMIT
+# The functional SDC reads this before it sets the design's max_transition: 1.0 ns in the flow's
+# stages before the ECO, against the kit's 2.507 ns that sign-off and the ECO judge. At placement
+# with the estimate above, 377 of 45,301 outputs were over 1.0 ns and 48 over 1.5 ns.
+set ::top_flow_edge 1.0
