@@ -188,7 +188,10 @@ foreach name $dsp_names {
 
     # The tree builder's wire repeaters on the gate's own net stood up to 390 um from the gate, so
     # the gate cell (the library's only low-power gate, of one size) drove that wire with a 0.82 ns
-    # edge. They go, and one strong buffer beside the gate drives what the gate drove.
+    # edge. They go, and one strong buffer beside the gate drives what the gate drove. Its slew
+    # buffers (load_slew*) go too, with the repeaters behind them: on the placement of 9b7017b a
+    # load_slew buffer and three repeaters ran 870 um east to where the carrier branch's root had
+    # been and back to the gate, where the root is put below, 1.0 ns on every carrier pin.
     set gate_inst [sta::sta_to_db_inst [get_cells -of_objects [gate_output u_gate_$name]]]
     set gate_net [[$gate_inst findITerm GCLK] getNet]
     set removed 0
@@ -196,7 +199,7 @@ foreach name $dsp_names {
         set wire ""
         foreach iterm [$gate_net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm getIoType] eq "INPUT" && [string match wire* [$inst getName]] &&
+            if {[$iterm getIoType] eq "INPUT" && [regexp {^(wire|load_slew)[0-9]} [$inst getName]] &&
                 [is_buffer [[$inst getMaster] getName]]} {
                 set wire $inst
                 break
