@@ -76,3 +76,12 @@ cll_top_eco_2,ECO round 3 with slow-stage buffers before sizing (stage of e72f24
 cll_top_eco_2,ECO round 1 with the calibrated estimate (stage of a926c52),-0.069,-0.069,0.000,0,0,
 cll_top_eco_2,ECO round 3 with the calibrated estimate (stage of a926c52; every scene clean),0.000,0.000,0.000,0,0,
 cll_top_signoff_4,sign-off on the route of 728a60c with the ECO of a926c52 (sign-off extraction and corners),0.040,0.000,0.060,0,0,720277
+cll_top_place_9,trial A placed (placed-carrier views; estimate 1.4),-0.294,-0.995,-0.361,not routed,not routed,661055
+cll_top_place_9,trial B placed (as A with the 1.0 ns edge limit),-0.138,-0.286,-0.448,not routed,not routed,689142
+cll_top_place_9,trial C placed (as B on the carrier tree stage's views),-0.087,-0.441,-0.435,not routed,not routed,691212
+cll_top_place_9,release placed and repaired (45980a2),-0.106,-0.230,-0.440,not routed,not routed,689924
+cll_top_place_9,release tree built before repair (45980a2),-0.494,-21.883,-0.585,not routed,not routed,748952
+cll_top_place_9,release tree stage after repair (45980a2),-0.174,-0.519,0.000,not routed,not routed,751450
+cll_carrier_rebuild_1,final (clean checkout of 45980a2 on a new machine; every stage's figures equal to cll_carrier_cancel_3),0.000,0.000,0.000,0,0,1118360
+cll_top_place_9,release global route before repair (45980a2; estimate 1.4),-1.644,-41.380,-0.339,0,not routed,756588
+cll_top_place_9,release global route after repair (45980a2; estimate 1.4),-0.923,-5.403,0.000,0,not routed,759408
