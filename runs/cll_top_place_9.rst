@@ -83,7 +83,18 @@ stage                                   setup WNS   setup TNS    hold WNS    cel
 placed and repaired                     -0.106 ns   -0.230 ns    -0.440 ns   689,924 um2
 tree built, before repair               -0.494 ns   -21.883 ns   -0.585 ns   748,952 um2
 tree stage after repair                 -0.174 ns   -0.519 ns    0.000 ns    751,450 um2
+global route before repair              -1.644 ns   -41.380 ns   -0.339 ns   756,588 um2
+global route after repair               -0.923 ns   -5.403 ns    0.000 ns    759,408 um2
+detailed route (route stage's estimate) -0.202 ns   -0.615 ns    0.000 ns    1,116,575 um2 (fill)
+ECO round 0, sign-off's extraction      -0.192 ns   -0.645 ns    -0.012 ns
 ======================================= =========== ============ =========== ==================
+
+(slow corner; the ECO's round 0 is func mode, its hold figure the fast corner's). Detailed routing
+took 3,125 s on 12 threads with 0 violations and 0 antenna violations. On the same route the
+ECO's first extraction read -0.192 ns where the route stage's estimate read -0.202 ns: 10 ps apart,
+where the previous build's were 3.0 ns apart (-3.025 against -0.026 ns, runs/cll_top_eco_2.rst).
+The ECO's round 0 found 9 failing setup endpoints, 1 to 2 hold misses in each scene, 20 slew and
+2 fanout misses, against 97 setup endpoints and 60 capacitance misses in the previous build.
 
 Tree checks (slow corner): insertion 4.286 ns (clk_dsp), 4.032 ns (clk_half), 4.050 ns (clk_qtr);
 each carrier's three pins within 0.095 ns (u_carrier1; 0.038 to 0.073 ns on the others); every

@@ -85,3 +85,5 @@ cll_top_place_9,release tree stage after repair (45980a2),-0.174,-0.519,0.000,no
 cll_carrier_rebuild_1,final (clean checkout of 45980a2 on a new machine; every stage's figures equal to cll_carrier_cancel_3),0.000,0.000,0.000,0,0,1118360
 cll_top_place_9,release global route before repair (45980a2; estimate 1.4),-1.644,-41.380,-0.339,0,not routed,756588
 cll_top_place_9,release global route after repair (45980a2; estimate 1.4),-0.923,-5.403,0.000,0,not routed,759408
+cll_top_place_9,release detailed route (45980a2; route stage's estimate; area with fill),-0.202,-0.615,0.000,0,0,1116575
+cll_top_place_9,release ECO round 0 (sign-off extraction and corners),-0.192,-0.645,-0.012,0,0,
