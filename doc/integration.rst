@@ -409,8 +409,9 @@ the abstract session fixes the conditions that they hold for:
   the edge of a leaf buffer beside the pin;
 * write_timing_model sets the SDC's derates aside while it times the inputs,
   so each input's check values are raised by the difference between its
-  worst slack to each clock with and without the derates (up to 0.166 ns at
-  the slow corner on the placed carrier).
+  worst slack to each clock with and without the derates (on the carrier's
+  final database of the build of 45980a2, up to 0.332 ns at the slow corner,
+  0.207 ns typical and 0.132 ns fast, over 502 check values of 127 inputs).
 
 Views written before these rules (at an ideal edge, the nominal extraction
 and without the derates) read the carrier's inputs 0.26 to 0.47 ns better than

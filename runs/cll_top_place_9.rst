@@ -103,3 +103,14 @@ the same corner, with u_carrier1's pins 0.101 ns apart.
 
 The tree stage's worst path after repair runs from u_carrier0/cancel_out[1] into
 u_cancel_sum/low_bits[8] (-0.174 ns, clk_dsp); the route stage repairs again after global routing.
+
+The ECO ran its six rounds (func slow setup -0.192, -0.136, -0.062, -0.072, -0.067 and -0.066 ns;
+hold met from round 1 in every scene) and kept round 2: -0.062 ns at u_carrier3/cancel_in[14] from
+u_cancel_sum/low_carry, with slew misses only on the test_mode net (the carriers' test_mode pins at
+2.04 to 2.76 ns against the views' 0.45 ns, the carrier reset cells and two edge diodes at up to
+2.76 ns against 2.507 ns) and u_carrier2/cancel_in[13] at the limit. test_mode is driven by its
+input port across the die: the placement's port buffering leaves an input under case analysis
+alone, and the ECO's electrical repair starts from a driver pin, so it never reached the net and
+went on to its last round. The boundary stage of 5c9c77c buffers such a net by stretches of at
+most 400 um and a carrier pin over its edge beside the pin; on the ECO's round 1 database it gave
+test_mode's 37 loads 8 sg13g2_buf_8 behind one sg13g2_buf_16 (at most 8 loads each).

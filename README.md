@@ -10,8 +10,9 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. The carrier is SIGNOFF OPEN on its outline goal alone. The top's sign-off is SIGNOFF OPEN on the routed layout with the cancellation, open only on the outline goals of both levels (below); the project's flat timing misses at the carrier boundary in func mode at the slow corner, and u_carrier1's clock pins miss their window by 0.024 ns. Figures come from the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52, and the carrier's build with the same netlist, unless a row names another build; the design and flow inputs of this commit are those of e30cd7a.
+The design is not signed off. This commit's flow has built the carrier through its sign-off, and the top up to the stage named below; the top's final database, sign-off and own checks have not run on it. The table's top figures therefore come from the earlier build (the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52), unless a row names the clean checkout of 45980a2.
 
+- This commit's build: the machine that held every build was replaced and the builds were lost. A clean checkout of 45980a2 (the flow inputs of this commit; later commits changed only records and documents) rebuilt the carrier with every stage's figures equal to the earlier build's, and `make signoff-carrier SIGNOFF_FLAGS=--record` gave **SIGNOFF OPEN cll_carrier: 27 passed; open: goals** with the same 24 recorded figures (runs/signoff.csv unchanged). Before the top was built again, four causes that the earlier top had shown were fixed (runs/cll_top_place_9.rst): the carrier's Liberty views are written with sign-off's extraction factor, a 0.45 ns input edge that the views' pins carry as max_transition, and check values corrected for the derates that write_timing_model sets aside (up to 0.332 ns at the slow corner); the top's placement, tree and route stages estimate signal wires with 1.4 times the platform's capacitance and hold edges to 1.0 ns; and the tree stage removes the gate net's slew buffers, which had sent the clock 870 um out and back (5.23 ns of insertion in a trial). The top's first extraction then read -0.192 ns where the route stage's estimate read -0.202 ns, against -3.025 and -0.026 ns in the earlier build. The ECO kept its round 2: func slow setup -0.062 ns at one endpoint (u_carrier3/cancel_in[14]), hold met in both modes at both corners, and the only electrical misses on the test_mode net, which the ECO cannot reach (below). The final stage, with the boundary repair, was running when this commit was made.
 - RTL: every bench run passes on both levels, test=adjacent and test=fullscale included, on the RTL and on both levels' final netlists; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught. The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
 - cll_carrier: `make signoff` in a clean checkout gives SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass. The release checkout's carrier ECO, rerun at e72f24d and a926c52 after eco.tcl changed, wrote a database equal byte for byte to the earlier one, and its sign-off at a926c52 again gave OPEN on goals alone.
 - cll_top: routed with the cancellation (728a60c) and repaired by the ECO on sign-off's parasitics in four rounds (runs/cll_top_eco_2.rst): the first extraction read -3.025 ns where the route stage's estimate read -0.026 ns, because the placement estimate reads the band's long nets light by up to 1.6 times; the ECO now buffers slow stages before sizing and estimates the nets that it edits with 1.5 times the platform's capacitance, and its round 3 met setup, hold, slew, capacitance and fanout in both modes at both corners. `signoff run signoff/cll_top.toml` on that layout gave SIGNOFF FAIL in its first run: slack, electrical and gatesim failed only on pending rows that nothing failed under any more (removed since), levels on the working build's carrier report, which predated two top RTL files, and record on runs/signoff.csv, which held the figures of f39f8cb; goals stay open on the outline. Every other check passed, DRC on every deck included. A second run, after the carrier's sign-off was run again in the same build (SIGNOFF OPEN, 29 passed, open only on goals) and with `--record` (its 24 figures are in runs/signoff.csv), gave **SIGNOFF OPEN cll_top: 28 passed; open: levels (the carrier is OPEN on its outline goal) and goals** (runs/cll_top_signoff_4.rst).
@@ -31,7 +32,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | top cells (synthesis) | planned 14,000, bar 1.5 times the limits' 28,000 | 39,465 by sign-off's count (39,470 in the synthesis report; the cancellation's top units included); sign-off's size check passes | top synthesis stage and the top's sign-off (728a60c) |
 | carrier outline | about 1.6:1, goal 956,000 um2 | not met: 909.60 x 1,451.52 um (1.60:1), 1,320,303 um2, by the 54% rule on the carrier with the cancellation (signoff/pending) | carrier sign-off, placement, goals |
 | top outline | about 2:1, goal 5,019,000 um2 | not met: by the 52% rule, cells 568,080 um2 and SRAM 79,720 um2 give a band of 336.42 um, die 3,708.48 x 1,803.06 um (2.06:1), 6,686,612 um2 (signoff/pending) | top floorplan stage (728a60c) |
-| carrier setup / hold slack, func, slow and fast | 0 or more | setup +0.071 ns slow, +0.810 typ, +1.096 fast; hold +0.258 slow, +0.130 typ, +0.050 fast; shift setup +1.773 slow, hold +0.051 fast (de528ba; the clean-checkout build of 728a60c gives the same netlist and +0.071 / +0.050 ns) | carrier sign-off, slack |
+| carrier setup / hold slack, func, slow and fast | 0 or more | setup +0.071 ns slow, +0.810 typ, +1.096 fast; hold +0.258 slow, +0.130 typ, +0.050 fast; shift setup +1.773 slow, hold +0.051 fast (de528ba; the clean-checkout builds of 728a60c and 45980a2 give the same netlist and +0.071 / +0.050 ns) | carrier sign-off, slack (`make signoff-carrier` in the clean checkout of 45980a2) |
 | carrier slew, capacitance, fanout | Liberty limits | met at every corner (the ECO sized a buffer and a flop and split one net of fanout 12) | carrier sign-off, electrical |
 | carrier DRC, LVS, antenna, routing | clean | clean: DRC 0 on every deck, LVS, antenna and routing pass | carrier sign-off |
 | carrier static IR drop | 1.5% | 0.073% (0.871 mV); power 44.7 mW at the bench workload | carrier sign-off, ir |
@@ -43,6 +44,8 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | top setup / hold slack, every mode and corner, sign-off | 0 or more | func setup +0.040 ns slow, +0.778 typ, +1.064 fast; func hold +0.205 slow, +0.109 typ, +0.060 fast; shift setup +3.664 slow, shift hold +0.060 fast; TNS 0 | `signoff run signoff/cll_top.toml` on the layout of 728a60c with the ECO of a926c52, slack |
 | top slew, capacitance, fanout | Liberty limits | met at every corner | the same run, electrical |
 | top ECO on sign-off's parasitics | converged | -3.025 ns before repair, met in both modes at both corners after three rounds (49 stage buffers, 143 electrical edits, 1 hold cell) | runs/cll_top_eco_2.rst (a926c52) |
+| top stages of this commit's flow, slow corner | 0 or more | placement -0.106 ns (TNS -0.230); tree stage after repair -0.174 ns, hold met; global route after repair -0.923 ns; detailed route 0 DRC, 0 antenna violations, -0.202 ns on the route stage's estimate; ECO round 0 on sign-off's extraction -0.192 ns, rounds 1 to 3 -0.136, -0.062, -0.072 ns with hold met; the ECO kept round 2 (-0.062 ns at u_carrier3/cancel_in[14], hold met in both modes at both corners, open only on the test_mode edge, below) | runs/cll_top_place_9.rst (clean checkout of 45980a2) |
+| top insertion and pin windows, tree stage of this commit's flow | 4.6 ns; 0.15 ns | insertion 4.286 ns (clk_dsp), 4.032 ns (clk_half), 4.050 ns (clk_qtr) slow; each carrier's pins within 0.095 ns slow, 0.051 ns fast; every tree check passes in both modes at three corners | the same |
 | top gate-level bench runs on the final netlist | pass | every run passes, test=adjacent included | the same run, gatesim |
 | top DRC, LVS, antenna, routing, IR | clean, 1.5% | clean: DRC on every deck (sign-off does not check density here), LVS, antenna and routing pass; static IR drop 0.174% | the same run |
 | flat timing across the levels, every mode and corner | 0 or more | not met in func slow: recovery -0.185 ns at 278 endpoints (u_carrier_reset1/stage into u_carrier1's clk_half registers) and clk_dsp setup -0.219 ns at 21 endpoints (u_cancel_sum/low_carry into u_carrier0's cancel_in and u_cancel/first_operand); func fast met (hold +0.060 ns), shift slow and fast met | `make flat-timing` on both sign-off runs (func slow rerun with the carrier's two-cycle paths applied, e30cd7a's script) |
@@ -70,16 +73,17 @@ Closed:
 
 Open (signoff/pending gives each with its figure):
 
-- Flat timing in func mode at the slow corner misses at the carrier boundary, where the top's sign-off, which times the carriers by their Liberty views, reads the same paths as met: the carrier reset's recovery from u_carrier_reset1/stage into u_carrier1's clk_half registers reads -0.185 ns flat against +0.189 ns at the rst_n pin of the view (278 endpoints; the stage flop, an sg13g2_sdfrbpq_1, drives 0.248 pF with a 1.56 ns edge), and the exports sum into u_carrier0's cancel_in reads -0.219 ns flat (21 endpoints) against +0.040 ns on the view. The views are 0.26 to 0.37 ns optimistic at these pins; the ECO judges on them. Not fixed: it needs an ECO round judged on flat timing, or the carrier reset stage driven by a stronger cell, and a new ECO run (about two hours on 8 threads).
+- Flat timing in func mode at the slow corner misses at the carrier boundary, where the top's sign-off, which times the carriers by their Liberty views, reads the same paths as met: the carrier reset's recovery from u_carrier_reset1/stage into u_carrier1's clk_half registers reads -0.185 ns flat against +0.189 ns at the rst_n pin of the view (278 endpoints; the stage flop, an sg13g2_sdfrbpq_1, drives 0.248 pF with a 1.56 ns edge), and the exports sum into u_carrier0's cancel_in reads -0.219 ns flat (21 endpoints) against +0.040 ns on the view. The views were 0.26 to 0.47 ns optimistic at these pins, and the ECO judged on them. This commit's flow works at those causes (views under sign-off's conditions with the pins' edge limit, the calibrated estimate, and a boundary stage judged on flat timing before the final database, runs/cll_top_boundary_1.rst and runs/cll_top_place_9.rst); flat timing has not yet run on a top built by it.
 - Carrier pin window at the slow corner on u_carrier1: 0.174 ns against 0.15 (clk_half arrives 0.11 ns before clk_dsp and 0.17 ns before clk_qtr); the tree stage's estimate was 0.101 ns.
 - Carrier outline over its locked goal: 909.60 x 1,451.52 um = 1,320,303 um² against 956,000 (the cancellation, 12,603 cells in synthesis, by the 54% rule).
 - Top outline over its locked goal: 3,708.48 x 1,803.06 um = 6,686,612 um² (2.06:1) against 5,019,000; both goals were taken from the design before the cancellation.
-- The placement estimate reads the band's long nets light (1.20 to 1.58 times at the slow corner); placement, the tree stage and global routing still repair on it, and the ECO made up about 3 ns. The top's placement with the calibrated estimate was not run.
+- The cause of the ECO's 3 ns in the earlier build (the placement estimate read the band's long nets 1.20 to 1.58 times light) is fixed in this commit's flow: with 1.4 times the platform's capacitance and a 1.0 ns edge limit before the ECO, the first extraction read -0.192 ns where the route stage's estimate read -0.202 ns (runs/cll_top_place_9.rst). Open until that top is signed off.
+- test_mode: the placement's port buffering leaves an input under case analysis unbuffered, so test_mode ran from its port across the die (edges of 2.03 to 2.75 ns at the carriers' pins, against the views' 0.45 ns, and at the carrier reset cells, against 2.507 ns); the ECO's repair starts from a driver pin and left it. The boundary stage (5c9c77c) buffers such a net by stretches (trial on the ECO's round 1: 37 loads behind 8 sg13g2_buf_8 and one sg13g2_buf_16); the fix at the cause, a buffer at the port at placement, is in a script that the carrier's stages share and waits for the next carrier rebuild.
 - Carrier mutant survivors, each without a better test, by reasoning only: 6 (u_transmit_nco.clear_high never reset; it is 0 at release because the carrier's clear is low in reset), 9 (u_decim2.delay_i never reset; flushed from a register held at 0 over the minimum reset), 108 (write_port never reset; a stale write puts 0 into register 0, which is 0), 95 (the export enable's load beat inverted; mode and enable change on clk_qtr edges only, so the loaded value is the same) and 106 (half_toggle inverted; the top releases every carrier at one phase, so the correction never acts; not shown by a probe).
 - Top mutant survivors: 24 (u_clkgen.clearing stuck at 0; clk_half pulses are missed only while every clk_half register is in reset; caught by `make probes`), 109 (the capture's feedback-write lag test stuck at 1; the early writes are overwritten before done rises) and 99 (the underflow counter's saturation at 65,535, which needs about 24 ms of simulation, beyond the bench's budget).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model.
 - Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing; the RTL is not changed.
-- Release 1.0 has not been made. A clean checkout's `make signoff` began empty at 728a60c, built and signed off the carrier and placed and routed the top with databases equal byte for byte to the working build's; it was taken on to e30cd7a, whose changes reach only the ECO (its carrier ECO gave the same database and its carrier sign-off OPEN on goals), and it was stopped in the top's ECO, which could not finish before this commit; its carrier stages and the top's route are kept in its build.
+- Release 1.0 has not been made. On the new machine a clean checkout began empty and ran the steps of `make signoff` as separate targets, each on the flow inputs of 45980a2 (5c9c77c for the top's final stage): the carrier to its views, `make signoff-carrier` (SIGNOFF OPEN, open only on goals) and `signoff run signoff/cll_carrier.toml --release` (SIGNOFF FAIL: 28 passed, failed only on goals, the outline goal under the release bars), then the top's stages up to the one named in the Status; the top's sign-off, `make views` and the own checks have not run on that build.
 
 ## Tools
 
