@@ -3,9 +3,9 @@ cll_top boundary 1: the carrier boundary repaired on flat timing
 
 The top's final stage now starts with a boundary repair (flow/scripts/top/boundary.tcl), run in a
 session of its own on the ECO's database. This record gives the cause, the stage and the trial
-runs on the working build. The release build's run of the stage (0d7fa48) had routed its first
-round when the machine was replaced and every build was lost; no full build has run the stage to
-its end, so it has no figure of its own yet.
+runs on the working build, and the release build's run on the flow of 5c9c77c (last section).
+An earlier release build's run of the stage (0d7fa48) had routed its first round when the machine
+was replaced and every build was lost.
 
 Cause
 -----
@@ -130,3 +130,33 @@ What stays on the boundary after these trials is u_carrier3's cancel_in[10], [14
 u_cancel_sum/low_carry through two sg13g2_o21ai_1 (0.35 and 0.34 to 0.40 ns; the kit has no larger
 drive of that function) and three buffers that drive 0.23 to 0.33 pF each on the way to u_carrier3
 (figures of trial 3's first flat session).
+
+Release build on the flow of 5c9c77c
+------------------------------------
+
+``make top-final`` in the clean checkout (the carrier views and the top's stages of
+runs/cll_top_place_9.rst), on the ECO's kept round (views: func slow -0.062 ns at one endpoint,
+slew misses on the test_mode net). build/cll_top/reports/boundary_rounds.txt:
+
+======= ============================ ============================ ================= ==================
+round   views, func slow             flat, slow / fast            widest pin window edge misses
+======= ============================ ============================ ================= ==================
+0       setup -0.062 ns (1), slew 11 setup +0.071 / +1.021 ns,    0.148 ns slow     test_mode net,
+                                     hold +0.184 / +0.035 ns      (u_carrier0)      u_carrier2/cancel_in[13]
+1       setup -0.039 ns (2), slew 0  setup +0.071 / +1.061 ns,    0.093 ns slow     none
+                                     hold +0.184 / +0.051 ns      (u_carrier1)
+======= ============================ ============================ ================= ==================
+
+Flat timing (func mode, both levels' netlists and extractions) met in round 0: no boundary path
+came within 0.1 ns, so the trial sizing had nothing to do. On this build the views read the
+boundary worse than flat timing, not better: u_carrier3/cancel_in[14] at -0.062 ns on the views
+with no flat boundary path under +0.1 ns. Round 0 sized two cells as the ECO does (views' setup
+missed), gave test_mode's 37 loads 8 sg13g2_buf_8 behind one sg13g2_buf_16, put an sg13g2_buf_8
+beside u_carrier2/cancel_in[13], and delayed the earliest clock pin of u_carrier0 (clk_half, window
+0.148 ns), u_carrier2 and u_carrier3 (clk_dsp, 0.129 and 0.145 ns) by one sg13g2_buf_8 each. Round
+1 had no electrical miss in any scene and every carrier's pins within 0.093 ns at the slow corner
+and 0.074 ns at the fast one. The stage ended there on flat timing, with the views still at
+-0.039 ns at two endpoints, and kept round 1. The final stage's own timing of 6_final.odb (one
+session a scene, sign-off's extraction) read func slow setup -0.039 ns (TNS -0.064 ns, 2
+endpoints) and every other scene and check met. The stage now goes on while the views miss setup
+(the change after 5c9c77c); it has not been run since.

@@ -88,3 +88,4 @@ cll_top_place_9,release global route after repair (45980a2; estimate 1.4),-0.923
 cll_top_place_9,release detailed route (45980a2; route stage's estimate; area with fill),-0.202,-0.615,0.000,0,0,1116575
 cll_top_place_9,release ECO round 0 (sign-off extraction and corners),-0.192,-0.645,-0.012,0,0,
 cll_top_place_9,release ECO round 2 kept (sign-off extraction; open only on the test_mode edge),-0.062,-0.062,0.000,0,0,
+cll_top_boundary_1,release boundary round 1 kept and final (5c9c77c; sign-off extraction and corners; flat met),-0.039,-0.064,0.000,0,0,

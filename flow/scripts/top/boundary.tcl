@@ -252,7 +252,17 @@ for {set round 0} {1} {incr round} {
     set edges [edge_misses $round]
     set edge_count [expr {[dict size $edges] - 1 + [llength [dict get $edges pins]]}]
     puts $log "round $round: [expr {[dict size $edges] - 1}] port nets and [llength [dict get $edges pins]] carrier pins over 0.9 of their edge limit"
-    if {($flat_worst >= 0 && ![llength $windows_wide] && !$edge_count) || $round == $last_round} break
+    # A round whose views still miss setup goes on as well: on the ECO's database of 5c9c77c flat
+    # timing met in round 0 while the views read -0.062 ns; round 0's sizing left -0.039 ns at
+    # two endpoints in round 1, where the stage ended on flat timing alone.
+    set view_setup_open 0
+    dict for {scene line} $figures {
+        array set figure $line
+        if {$figure(setup_failing) > 0} {
+            set view_setup_open 1
+        }
+    }
+    if {($flat_worst >= 0 && ![llength $windows_wide] && !$edge_count && !$view_setup_open) || $round == $last_round} break
 
     global_route -start_incremental
     set masters [dict create]

@@ -2,7 +2,7 @@
 
 Odihamo-CLL is the four-carrier Cartesian-loop transmit linearizer of a DMR/TETRA radio front-end ASIC, one per transmit path. Each carrier partition (cll_carrier, placed four times) interpolates its reference from 2.7 to 43.2 MS/s, down-converts the 12-bit ADC feedback with its own NCO, closes a proportional-integral loop at 43.2 MS/s and up-converts to real IF at 172.8 MS/s. The top (cll_top) holds the modem FIFOs, the control port, the register bank, the channel table, the phase search with its CORDIC, and the four-carrier summer into the 14-bit DAC. The block is built in IHP SG13G2 from SystemVerilog for 172.8 MHz at the slow corner (1.08 V, 125 C).
 
-![Routed top of 728a60c with the ECO of a926c52: the band of top logic above the four carriers](runs/cll_top_final.png)
+![Routed top of the clean-checkout build of 45980a2 with the final stage of 5c9c77c: the band of top logic above the four carriers](runs/cll_top_final.png)
 
 The picture is the final database's, made by `flow/run_stage.sh cll_top image 6_final build/cll_top/6_final.png`.
 
