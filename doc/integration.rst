@@ -11,10 +11,10 @@ and the converters on the east edge. Nothing connects on the south edge.
 The ports, their timing and the register map are given in the chapter Ports
 and registers. These notes give what the chip's integrator needs beyond that.
 Every figure below names the run that produced it. The clock figures come
-from ``make clock-skew`` on the sign-off runs of the layout of commit 728a60c
-with the ECO of commit a926c52 (the top) and of the carrier's build with the
-same netlist; the views' check comes from the build of 551d799, before the
-neighbour cancellation.
+from ``make clock-skew`` on the sign-off runs of the clean-checkout build
+(carrier and top stages on the flow of commit 45980a2, the top's final stage on
+that of 5c9c77c; runs/cll_top_signoff_5.rst); the views' check comes from the
+build of 551d799, before the neighbour cancellation.
 
 Pins
 ----
@@ -113,25 +113,25 @@ The latest arrival at any sink of the flat routed design, from
      - fast
      - latest sink at the slow corner
    * - clk_dsp
-     - 4.151 ns
-     - 1.838 ns
-     - u_cancel_sum/high_zero[1]
+     - 4.302 ns
+     - 1.914 ns
+     - u_dac_sum.sample[19]
    * - clk_half
-     - 3.797 ns
-     - 1.687 ns
-     - u_search/search_theta[8]
+     - 3.949 ns
+     - 1.711 ns
+     - u_search/compare_kind[0]
    * - clk_qtr
-     - 3.884 ns
-     - 1.717 ns
-     - u_carrier1/u_cancel/lowpass_i[16]
+     - 4.041 ns
+     - 1.783 ns
+     - u_regs/fcw_fb[74]
    * - clk_bb
      - 1.328 ns
-     - 0.554 ns
-     - u_modem_if/g_fifo[0].u_fifo.memory[2][16]
+     - 0.555 ns
+     - u_modem_if/g_fifo[0].u_fifo.memory[5][12]
    * - clk_cfg
-     - 0.836 ns
-     - 0.349 ns
-     - scan_lockup_0 (the lockup latch's gate)
+     - 0.838 ns
+     - 0.350 ns
+     - u_ctrl_if.u_dsp_alive.stage[1]
 
 Converters and adc_phase
 ------------------------
@@ -424,12 +424,14 @@ Figures
 -------
 
 The skew at the crossing flops among clk_dsp, clk_half and clk_qtr was measured
-in func mode by ``make clock-skew`` on the sign-off runs of the layout of
-commit 728a60c with the ECO of a926c52 (the top) and of the carrier's build
-with the same netlist. The skew is the capture clock's arrival less the launch
-clock's, at the pair of flops with the largest difference in each direction,
-and its limit is 0.6 ns. The skew within each clock stands beside it. The full
-output is in build/clock_skew_slow.log and build/clock_skew_fast.log.
+in func mode by ``make clock-skew`` on the sign-off runs of the clean-checkout
+build (carrier and top stages on the flow of commit 45980a2, the top's final
+stage on that of 5c9c77c; runs/cll_top_signoff_5.rst). The skew is the capture
+clock's arrival less the launch clock's, at the pair of flops with the largest
+difference in each direction, and its limit is 0.6 ns. The skew within each
+clock stands beside it. One pair misses at the slow corner: clk_dsp to
+clk_half, -0.615 ns, from the carrier reset's stage flop into u_carrier1. The
+full output is in build/clock_skew_slow.log and build/clock_skew_fast.log.
 
 .. list-table::
    :header-rows: 1
@@ -444,88 +446,92 @@ output is in build/clock_skew_slow.log and build/clock_skew_fast.log.
    * - clk_dsp
      - clk_half
      - slow
-     - -0.510 ns
-     - 0.414 / 0.358 ns
+     - -0.615 ns
+     - 0.505 / 0.486 ns
      - u_carrier_reset1/stage to u_carrier1/u_decim2/delay_q[93]
    * - clk_dsp
      - clk_qtr
      - slow
-     - -0.478 ns
-     - 0.414 / 0.388 ns
-     - u_rstgen.release_q to u_modem_if/ref_iq[25]
+     - -0.490 ns
+     - 0.505 / 0.416 ns
+     - u_carrier_reset1/stage to u_carrier1/qtr_toggle
    * - clk_half
      - clk_dsp
      - slow
-     - +0.521 ns
-     - 0.358 / 0.414 ns
+     - +0.503 ns
+     - 0.486 / 0.505 ns
      - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_half
      - clk_qtr
      - slow
-     - +0.348 ns
-     - 0.358 / 0.388 ns
-     - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/minus_sine_hold[47]
+     - +0.265 ns
+     - 0.486 / 0.416 ns
+     - u_search/tag[4] to u_chan_seq/state[15]
    * - clk_qtr
      - clk_dsp
      - slow
-     - +0.426 ns
-     - 0.388 / 0.414 ns
-     - u_rstgen.control_q to u_clkgen.phase[0]
+     - +0.431 ns
+     - 0.416 / 0.505 ns
+     - u_carrier1/u_cancel/minus_sine_hold[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_qtr
      - clk_half
      - slow
-     - -0.382 ns
-     - 0.388 / 0.358 ns
-     - u_carrier1/u_cancel/feedback_q[11] to u_carrier1/u_sram_fb/u_sram
+     - -0.321 ns
+     - 0.416 / 0.486 ns
+     - u_rstgen.control_q to u_search/multiplier_b[23]
    * - clk_dsp
      - clk_half
      - fast
-     - -0.202 ns
-     - 0.240 / 0.196 ns
+     - -0.278 ns
+     - 0.280 / 0.207 ns
      - u_carrier_reset1/stage to u_carrier1/u_decim2/delay_q[93]
    * - clk_dsp
      - clk_qtr
      - fast
-     - -0.165 ns
-     - 0.240 / 0.150 ns
-     - u_rstgen.release_q to u_modem_if/frame[0]
+     - -0.231 ns
+     - 0.280 / 0.198 ns
+     - u_carrier_reset1/stage to u_carrier1/qtr_toggle
    * - clk_half
      - clk_dsp
      - fast
-     - +0.187 ns
-     - 0.196 / 0.240 ns
+     - +0.211 ns
+     - 0.207 / 0.280 ns
      - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_half
      - clk_qtr
      - fast
-     - +0.131 ns
-     - 0.196 / 0.150 ns
-     - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/minus_sine_hold[47]
+     - +0.123 ns
+     - 0.207 / 0.198 ns
+     - u_search/tag[4] to u_chan_seq/state[15]
    * - clk_qtr
      - clk_dsp
      - fast
-     - +0.162 ns
-     - 0.150 / 0.240 ns
-     - u_rstgen.control_q to u_clkgen.phase[0]
+     - +0.179 ns
+     - 0.198 / 0.280 ns
+     - u_carrier1/u_cancel/minus_sine_hold[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_qtr
      - clk_half
      - fast
-     - -0.199 ns
-     - 0.150 / 0.196 ns
-     - u_carrier1/u_cancel/feedback_q[1] to u_carrier1/u_sram_fb/u_sram
+     - -0.156 ns
+     - 0.198 / 0.207 ns
+     - u_carrier2/u_cancel/feedback_q[1] to u_carrier2/u_sram_fb/u_sram
 
-Every pair is within 0.6 ns at both corners. Each carrier's three clock pins
-arrive within 0.080 ns of one another at the slow corner, except u_carrier1's
-(0.174 ns: clk_half 1.982 ns, clk_dsp 2.094 ns, clk_qtr 2.155 ns), which
-misses the planned 0.15 ns; at the fast corner every carrier is within
-0.089 ns.
+Every pair but the first is within 0.6 ns at both corners. The stage flop
+u_carrier_reset1/stage is clocked from u_carrier1's clk_dsp branch beside the
+carrier's own leaf, and the carrier's internal clk_half tree reaches its latest
+register 0.12 ns after its mean, which takes the pair 15 ps past the limit.
+Each carrier's three clock pins arrive within 0.043 to 0.093 ns of one another
+at the slow corner (u_carrier1: clk_dsp 2.192 ns, clk_half 2.099 ns, clk_qtr
+2.139 ns), within the planned 0.15 ns. Insertion is 4.302 ns (clk_dsp),
+3.949 ns (clk_half) and 4.041 ns (clk_qtr) at the slow corner, against 4.6 ns.
 
 The loop latency is counted from the edge that captures an ADC sample to the
 DAC sample that carries it through the centre tap of every filter, and its
 bound is 40 clk_dsp cycles. The figures come from the testbench's workload run
 in the carrier's clean-checkout sign-off (``signoff run
 signoff/cll_carrier.toml``, RTL of 728a60c, figures bench_loop_latency_cycles_half0
-and _half1). Phase 0 captures the ADC word on a clk_half edge that is
+and _half1; the same 33 cycles in the clean-checkout build of 45980a2, whose RTL
+is that of 728a60c). Phase 0 captures the ADC word on a clk_half edge that is
 also a clk_qtr edge, phase 1 on the clk_half edge between two clk_qtr edges.
 Each phase is measured on all four carriers.
 
@@ -546,15 +552,15 @@ Each phase is measured on all four carriers.
 Open
 ----
 
-* Flat timing in func mode at the slow corner misses at the carrier
-  boundary: the carrier reset's recovery from u_carrier_reset1/stage into
-  u_carrier1 (-0.185 ns, 278 endpoints) and the exports sum into u_carrier0's
-  cancel_in (-0.219 ns, 21 endpoints). The top's sign-off, which times the
-  carriers by their Liberty views, reads the same paths +0.189 and +0.040 ns.
-  An integrator who times the block by the carrier's views sees the same
-  optimism at these pins.
-* u_carrier1's three clock pins arrive 0.174 ns apart at the slow corner,
-  against the planned 0.15 ns (above).
+* The top's sign-off, which times the carriers by their Liberty views, misses
+  setup by 0.039 ns at two endpoints (u_carrier2/cancel_out[2] into the
+  exports sum's register), where flat timing of both levels meets every mode
+  and corner (func slow setup +0.071 ns). The views are now written so that
+  they read the carrier's pins no better than flat timing; at the 0.45 ns edge
+  budget they read them 0.1 ns or more worse.
+* Crossing skew from u_carrier_reset1/stage into u_carrier1's clk_half
+  registers is -0.615 ns at the slow corner, 15 ps over the 0.6 ns limit
+  (above).
 * The top is built from the carrier's LEF with antenna areas on its pins, and
   sign-off's antenna check passes on it.
 * The carrier's LEF gives no partial metal areas (ANTENNAPARTIALMETALAREA)

@@ -19,8 +19,13 @@ Each check's line as the run printed it (build/signoff/cll_top/)::
           fail setup/func/slow_1p08V_125C: -0.038615 ns (at least 0), u_carrier2/cancel_out[2] to
           u_cancel_sum/low_bits[7]$_DFF_PN0_/D; 2 of 9490 endpoints miss, by 0.06364 ns in all
 
-drc, levels, goals and record had not reported when this record was committed, so the run has no
-verdict line here.
+    PASS  drc          3 of 3 items passed, 2299 s
+    SIGNOFF FAIL cll_top (not signed off): 26 passed; failed: slack; open: levels, goals;
+    not applicable: lock, frozen, rebuilt, faults, record
+
+levels is open because the carrier's own run is OPEN (on its outline goal), goals on the top's
+outline goal; both stand in signoff/pending. --record wrote the run's figures to runs/signoff.csv:
+setup -0.038615 ns, hold +0.05131 ns, power 230.265 mW, cell area 760,671 um2, wire 3.718 m.
 
 The slack miss is the one that the final stage's own timing read (-0.039 ns, TNS -0.064 ns, two
 endpoints): sign-off and the flow's timing agree within 0.4 ps. Sign-off times the carriers by
@@ -56,6 +61,7 @@ internal clk_half tree reaches its latest register 0.12 ns after its mean. At th
 
 ``make scan-sim``: PASS (top chains of 1,119, 1,119, 1,119 and 1,114 flops, carrier 900, 900, 900
 and 895). ``make utilization``: the top's band 52.8% at the floorplan (target 52%), 67.5% in the
-final database; the carrier 54.3% and 60.1%. ``make ir-straps`` ran before the top's sign-off had written
-its report, and so counted the top at its 1.5% limit: 1.575% in all against 3.0%, with 0.002% along
-the carriers' TopMetal1 pins and the carrier's 0.073%; the top's own figure was not read.
+final database; the carrier 54.3% and 60.1%. ``make ir-straps`` (after the top's sign-off had written its
+report): PASS, 0.344% in all against 3.0%: the top's 0.269%, the carrier's 0.073% and 0.002% along
+the carriers' TopMetal1 pins (worst u_carrier1 VSS). A first run, made before that report existed,
+counted the top at its 1.5% limit and is not used.

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. This commit's flow has built the carrier through its sign-off, and the top to its final database and GDS; the top's sign-off had not finished and its own checks had not run when this commit was made (runs/cll_top_signoff_5.rst). The table's top figures therefore come from the earlier build (the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52), unless a row names the clean checkout of 45980a2.
+The design is not signed off. This commit's flow has built the carrier through its sign-off, and the top to its final database and GDS; its sign-off gives SIGNOFF FAIL on slack alone (-0.039 ns at two endpoints on the carrier views; open otherwise only on levels and goals), flat timing meets every mode and corner, and the crossing skew misses on one pair by 15 ps (runs/cll_top_signoff_5.rst). The table's top figures therefore come from the earlier build (the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52), unless a row names the clean checkout of 45980a2.
 
 - This commit's build: the machine that held every build was replaced and the builds were lost. A clean checkout of 45980a2 (the flow inputs of this commit; later commits changed only records and documents) rebuilt the carrier with every stage's figures equal to the earlier build's, and `make signoff-carrier SIGNOFF_FLAGS=--record` gave **SIGNOFF OPEN cll_carrier: 27 passed; open: goals** with the same 24 recorded figures (runs/signoff.csv unchanged). Before the top was built again, four causes that the earlier top had shown were fixed (runs/cll_top_place_9.rst): the carrier's Liberty views are written with sign-off's extraction factor, a 0.45 ns input edge that the views' pins carry as max_transition, and check values corrected for the derates that write_timing_model sets aside (up to 0.332 ns at the slow corner); the top's placement, tree and route stages estimate signal wires with 1.4 times the platform's capacitance and hold edges to 1.0 ns; and the tree stage removes the gate net's slew buffers, which had sent the clock 870 um out and back (5.23 ns of insertion in a trial). The top's first extraction then read -0.192 ns where the route stage's estimate read -0.202 ns, against -3.025 and -0.026 ns in the earlier build. The ECO kept its round 2: func slow setup -0.062 ns at one endpoint (u_carrier3/cancel_in[14]), hold met in both modes at both corners, and the only electrical misses on the test_mode net, which the ECO cannot reach (below). The final stage's boundary repair, judged on flat timing of both levels, found flat timing met in func mode at both corners (slow setup +0.071 ns, hold +0.184 ns; fast hold +0.051 ns), buffered test_mode, brought every carrier's clock pins within 0.093 ns at the slow corner, and ended with the views at -0.039 ns at two endpoints (func slow, TNS -0.064 ns; every other mode, corner and electrical check met), where the views now read the boundary worse than flat timing (runs/cll_top_boundary_1.rst). The stage now goes on while the views miss setup (069dc67); that change has not run, and `make top-final` at this commit runs the final stage again.
 - RTL: every bench run passes on both levels, test=adjacent and test=fullscale included, on the RTL and on both levels' final netlists; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught. The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
@@ -46,7 +46,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | top ECO on sign-off's parasitics | converged | -3.025 ns before repair, met in both modes at both corners after three rounds (49 stage buffers, 143 electrical edits, 1 hold cell) | runs/cll_top_eco_2.rst (a926c52) |
 | top stages of this commit's flow, slow corner | 0 or more | placement -0.106 ns (TNS -0.230); tree stage after repair -0.174 ns, hold met; global route after repair -0.923 ns; detailed route 0 DRC, 0 antenna violations, -0.202 ns on the route stage's estimate; ECO round 0 on sign-off's extraction -0.192 ns, rounds 1 to 3 -0.136, -0.062, -0.072 ns with hold met; the ECO kept round 2 (-0.062 ns at u_carrier3/cancel_in[14], hold met in both modes at both corners, open only on the test_mode edge, below) | runs/cll_top_place_9.rst (clean checkout of 45980a2) |
 | top insertion and pin windows, tree stage of this commit's flow | 4.6 ns; 0.15 ns | insertion 4.286 ns (clk_dsp), 4.032 ns (clk_half), 4.050 ns (clk_qtr) slow; each carrier's pins within 0.095 ns slow, 0.051 ns fast; every tree check passes in both modes at three corners | the same |
-| top sign-off, clean-checkout build | SIGNOFF PASS | not met: slack fails on func slow setup, -0.039 ns at 2 of 9,490 endpoints (u_carrier2/cancel_out[2] into u_cancel_sum/low_bits[7] and [8]; TNS -0.064 ns), on the carrier views, where flat timing meets the same paths; electrical, clocks, crossings, equiv, rtl, structure, bench, gatesim, coverage, mutants, power, IR, routing, antenna, LVS, constraints and exceptions pass; DRC, levels, goals and record had not reported when this commit was made | `make signoff-top` in the clean checkout (runs/cll_top_signoff_5.rst) |
+| top sign-off, clean-checkout build | SIGNOFF PASS | not met: slack fails on func slow setup, -0.039 ns at 2 of 9,490 endpoints (u_carrier2/cancel_out[2] into u_cancel_sum/low_bits[7] and [8]; TNS -0.064 ns), on the carrier views, where flat timing meets the same paths; every other check passes, DRC and LVS included: **SIGNOFF FAIL cll_top: 26 passed; failed: slack; open: levels, goals**; hold +0.051 ns, power 230.3 mW | `make signoff-top` in the clean checkout (runs/cll_top_signoff_5.rst) |
 | top gate-level bench runs on the final netlist | pass | every run passes, test=adjacent included | the same run, gatesim |
 | top DRC, LVS, antenna, routing, IR | clean, 1.5% | clean: DRC on every deck (sign-off does not check density here), LVS, antenna and routing pass; static IR drop 0.174% | the same run |
 | flat timing across the levels, every mode and corner, clean-checkout build | 0 or more | met: func slow setup +0.071 ns, hold +0.184 ns; func fast setup +1.061 ns, hold +0.051 ns; shift slow setup +1.773 ns, hold +0.184 ns; shift fast hold +0.051 ns; no boundary path within 0.1 ns | `make flat-timing` on the sign-off runs of the clean-checkout build (runs/cll_top_signoff_5.rst) |
@@ -59,7 +59,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | each carrier's three clock pins, flat, earlier build | within 0.15 ns | not met at the slow corner on u_carrier1: 0.174 ns (clk_half 1.982, clk_dsp 2.094, clk_qtr 2.155 ns); the others 0.028 to 0.080 ns slow, every carrier within 0.089 ns fast | the same |
 | scan chains flushed through the routed netlists | every chain | PASS: top 4,719 / 4,719 / 4,719 / 4,694 shift cycles to the marker, carrier 900 / 900 / 900 / 895 (earlier build); PASS on the clean-checkout build (top chains of 1,119 / 1,119 / 1,119 / 1,114 flops) | `make scan-sim` |
 | utilization as the specification defines it | carrier 54%, top band 52% | met: carrier 54.3% at the floorplan, 60.1% final; top band 52.8% at the floorplan, 64.3% final (earlier build), 67.5% final on the clean-checkout build | `make utilization` |
-| IR drop between the top's straps | 1.5% | PASS: 0.002% along the carriers' TopMetal1 pins (worst u_carrier1 VSS), 0.248% in all with the carrier's 0.073% and the top's 0.174%, against 3.0% | `make ir-straps` |
+| IR drop between the top's straps | 1.5% | PASS: 0.002% along the carriers' TopMetal1 pins (worst u_carrier1 VSS), 0.248% in all with the carrier's 0.073% and the top's 0.174%, against 3.0% (earlier build); clean-checkout build 0.344% in all (top 0.269%) | `make ir-straps` |
 
 ## Closed and open
 
@@ -87,7 +87,7 @@ Open (signoff/pending gives each with its figure):
 - Top mutant survivors: 24 (u_clkgen.clearing stuck at 0; clk_half pulses are missed only while every clk_half register is in reset; caught by `make probes`), 109 (the capture's feedback-write lag test stuck at 1; the early writes are overwritten before done rises) and 99 (the underflow counter's saturation at 65,535, which needs about 24 ms of simulation, beyond the bench's budget).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model.
 - Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing; the RTL is not changed.
-- Release 1.0 has not been made. On the new machine a clean checkout began empty and ran the steps of `make signoff` as separate targets, each on the flow inputs of 45980a2 (5c9c77c for the top's final stage): the carrier to its views, `make signoff-carrier` (SIGNOFF OPEN, open only on goals) and `signoff run signoff/cll_carrier.toml --release` (SIGNOFF FAIL: 28 passed, failed only on goals, the outline goal under the release bars), then the top's stages up to the one named in the Status; the top's sign-off, `make views` and the own checks have not run on that build.
+- Release 1.0 has not been made. On the new machine a clean checkout began empty and ran the steps of `make signoff` as separate targets, each on the flow inputs of 45980a2 (5c9c77c for the top's final stage): the carrier to its views, `make signoff-carrier` (SIGNOFF OPEN, open only on goals) and `signoff run signoff/cll_carrier.toml --release` (SIGNOFF FAIL: 28 passed, failed only on goals, the outline goal under the release bars), then the top's stages to its final database, `make signoff-top` (SIGNOFF FAIL on slack alone) and the own checks scan-sim, utilization, flat-timing, clock-skew and ir-straps (four-state runs on the RTL in CI); `make views` and `signoff run --release` on the top have not run on that build.
 
 ## Tools
 
