@@ -10,9 +10,9 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is not signed off. This commit's flow has built the carrier through its sign-off, and the top to its final database and GDS; its sign-off gives SIGNOFF FAIL on slack alone (-0.039 ns at two endpoints on the carrier views; open otherwise only on levels and goals), flat timing meets every mode and corner, and the crossing skew misses on one pair by 15 ps (runs/cll_top_signoff_5.rst). The table's top figures therefore come from the earlier build (the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52), unless a row names the clean checkout of 45980a2.
+The design is not signed off. This commit's flow has built the carrier through its sign-off, and the top to its final database and GDS; its sign-off gives SIGNOFF FAIL on slack alone (-0.039 ns at two endpoints on the carrier views; open otherwise only on levels and goals), flat timing meets every mode and corner, and the crossing skew misses on one pair by 15 ps (runs/cll_top_signoff_5.rst). Rows that name the clean-checkout build give this flow's figures; the others come from the earlier build (the RTL of 728a60c, the top's layout of 728a60c with the ECO of a926c52), whose RTL is the same.
 
-- This commit's build: the machine that held every build was replaced and the builds were lost. A clean checkout of 45980a2 (the flow inputs of this commit; later commits changed only records and documents) rebuilt the carrier with every stage's figures equal to the earlier build's, and `make signoff-carrier SIGNOFF_FLAGS=--record` gave **SIGNOFF OPEN cll_carrier: 27 passed; open: goals** with the same 24 recorded figures (runs/signoff.csv unchanged). Before the top was built again, four causes that the earlier top had shown were fixed (runs/cll_top_place_9.rst): the carrier's Liberty views are written with sign-off's extraction factor, a 0.45 ns input edge that the views' pins carry as max_transition, and check values corrected for the derates that write_timing_model sets aside (up to 0.332 ns at the slow corner); the top's placement, tree and route stages estimate signal wires with 1.4 times the platform's capacitance and hold edges to 1.0 ns; and the tree stage removes the gate net's slew buffers, which had sent the clock 870 um out and back (5.23 ns of insertion in a trial). The top's first extraction then read -0.192 ns where the route stage's estimate read -0.202 ns, against -3.025 and -0.026 ns in the earlier build. The ECO kept its round 2: func slow setup -0.062 ns at one endpoint (u_carrier3/cancel_in[14]), hold met in both modes at both corners, and the only electrical misses on the test_mode net, which the ECO cannot reach (below). The final stage's boundary repair, judged on flat timing of both levels, found flat timing met in func mode at both corners (slow setup +0.071 ns, hold +0.184 ns; fast hold +0.051 ns), buffered test_mode, brought every carrier's clock pins within 0.093 ns at the slow corner, and ended with the views at -0.039 ns at two endpoints (func slow, TNS -0.064 ns; every other mode, corner and electrical check met), where the views now read the boundary worse than flat timing (runs/cll_top_boundary_1.rst). The stage now goes on while the views miss setup (069dc67); that change has not run, and `make top-final` at this commit runs the final stage again.
+- This commit's build: the machine that held every build was replaced and the builds were lost. A clean checkout of 45980a2 (whose carrier flow and top stages up to the ECO are those of this commit; the top's final stage ran on 5c9c77c, and 069dc67 changed only its stop rule since) rebuilt the carrier with every stage's figures equal to the earlier build's, and `make signoff-carrier SIGNOFF_FLAGS=--record` gave **SIGNOFF OPEN cll_carrier: 27 passed; open: goals** with the same 24 recorded figures (runs/signoff.csv unchanged). Before the top was built again, four causes that the earlier top had shown were fixed (runs/cll_top_place_9.rst): the carrier's Liberty views are written with sign-off's extraction factor, a 0.45 ns input edge that the views' pins carry as max_transition, and check values corrected for the derates that write_timing_model sets aside (up to 0.332 ns at the slow corner); the top's placement, tree and route stages estimate signal wires with 1.4 times the platform's capacitance and hold edges to 1.0 ns; and the tree stage removes the gate net's slew buffers, which had sent the clock 870 um out and back (5.23 ns of insertion in a trial). The top's first extraction then read -0.192 ns where the route stage's estimate read -0.202 ns, against -3.025 and -0.026 ns in the earlier build. The ECO kept its round 2: func slow setup -0.062 ns at one endpoint (u_carrier3/cancel_in[14]), hold met in both modes at both corners, and the only electrical misses on the test_mode net, which the ECO cannot reach (below). The final stage's boundary repair, judged on flat timing of both levels, found flat timing met in func mode at both corners (slow setup +0.071 ns, hold +0.184 ns; fast hold +0.051 ns), buffered test_mode, brought every carrier's clock pins within 0.093 ns at the slow corner, and ended with the views at -0.039 ns at two endpoints (func slow, TNS -0.064 ns; every other mode, corner and electrical check met), where the views now read the boundary worse than flat timing (runs/cll_top_boundary_1.rst). The stage now goes on while the views miss setup (069dc67); that change has not run, and `make top-final` at this commit runs the final stage again.
 - RTL: every bench run passes on both levels, test=adjacent and test=fullscale included, on the RTL and on both levels' final netlists; top coverage 99.50% of lines and 99.35% of branches, top mutants 29 of 30 and 18 of 20 caught. The exports sum and the DAC summer were restructured for the top's layout, each proven equal to the earlier unit on every cycle (Design review, Late changes).
 - cll_carrier: `make signoff` in a clean checkout gives SIGNOFF OPEN only on goals, the outline goal that the locked limits took from the design before the cancellation (28 checks pass). Slack, electrical, clocks, DRC, LVS, antenna, routing, IR, bench, gate-level runs, coverage and mutants pass. The release checkout's carrier ECO, rerun at e72f24d and a926c52 after eco.tcl changed, wrote a database equal byte for byte to the earlier one, and its sign-off at a926c52 again gave OPEN on goals alone.
 - cll_top: routed with the cancellation (728a60c) and repaired by the ECO on sign-off's parasitics in four rounds (runs/cll_top_eco_2.rst): the first extraction read -3.025 ns where the route stage's estimate read -0.026 ns, because the placement estimate reads the band's long nets light by up to 1.6 times; the ECO now buffers slow stages before sizing and estimates the nets that it edits with 1.5 times the platform's capacitance, and its round 3 met setup, hold, slew, capacitance and fanout in both modes at both corners. `signoff run signoff/cll_top.toml` on that layout gave SIGNOFF FAIL in its first run: slack, electrical and gatesim failed only on pending rows that nothing failed under any more (removed since), levels on the working build's carrier report, which predated two top RTL files, and record on runs/signoff.csv, which held the figures of f39f8cb; goals stay open on the outline. Every other check passed, DRC on every deck included. A second run, after the carrier's sign-off was run again in the same build (SIGNOFF OPEN, 29 passed, open only on goals) and with `--record` (its 24 figures are in runs/signoff.csv), gave **SIGNOFF OPEN cll_top: 28 passed; open: levels (the carrier is OPEN on its outline goal) and goals** (runs/cll_top_signoff_4.rst).
