@@ -46,7 +46,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | top ECO on sign-off's parasitics | converged | -3.025 ns before repair, met in both modes at both corners after three rounds (49 stage buffers, 143 electrical edits, 1 hold cell) | runs/cll_top_eco_2.rst (a926c52) |
 | top stages of this commit's flow, slow corner | 0 or more | placement -0.106 ns (TNS -0.230); tree stage after repair -0.174 ns, hold met; global route after repair -0.923 ns; detailed route 0 DRC, 0 antenna violations, -0.202 ns on the route stage's estimate; ECO round 0 on sign-off's extraction -0.192 ns, rounds 1 to 3 -0.136, -0.062, -0.072 ns with hold met; the ECO kept round 2 (-0.062 ns at u_carrier3/cancel_in[14], hold met in both modes at both corners, open only on the test_mode edge, below) | runs/cll_top_place_9.rst (clean checkout of 45980a2) |
 | top insertion and pin windows, tree stage of this commit's flow | 4.6 ns; 0.15 ns | insertion 4.286 ns (clk_dsp), 4.032 ns (clk_half), 4.050 ns (clk_qtr) slow; each carrier's pins within 0.095 ns slow, 0.051 ns fast; every tree check passes in both modes at three corners | the same |
-| top sign-off, clean-checkout build | SIGNOFF PASS | not met: slack fails on func slow setup, -0.039 ns at 2 of 9,490 endpoints (u_carrier2/cancel_out[2] into u_cancel_sum/low_bits[7] and [8]; TNS -0.064 ns), on the carrier views, where flat timing meets the same paths; every other check passes, DRC and LVS included: **SIGNOFF FAIL cll_top: 26 passed; failed: slack; open: levels, goals**; hold +0.051 ns, power 230.3 mW | `make signoff-top` in the clean checkout (runs/cll_top_signoff_5.rst) |
+| top sign-off, clean-checkout build | SIGNOFF PASS | not met: slack fails on func slow setup, -0.039 ns at 2 of 9,490 endpoints (u_carrier2/cancel_out[2] into u_cancel_sum/low_bits[7] and [8]; TNS -0.064 ns), on the carrier views, where flat timing meets the same paths; every other check passes, DRC and LVS included: **SIGNOFF FAIL cll_top: 26 passed; failed: slack; open: levels, goals**; func setup +2.026 typ, +2.572 fast, hold +0.184 slow, +0.105 typ, +0.051 fast; shift setup +4.465 slow, hold +0.051 fast; power 230.3 mW | `make signoff-top` in the clean checkout (runs/cll_top_signoff_5.rst) |
 | top gate-level bench runs on the final netlist | pass | every run passes, test=adjacent included | the same run, gatesim |
 | top DRC, LVS, antenna, routing, IR | clean, 1.5% | clean: DRC on every deck (sign-off does not check density here), LVS, antenna and routing pass; static IR drop 0.174% | the same run |
 | flat timing across the levels, every mode and corner, clean-checkout build | 0 or more | met: func slow setup +0.071 ns, hold +0.184 ns; func fast setup +1.061 ns, hold +0.051 ns; shift slow setup +1.773 ns, hold +0.184 ns; shift fast hold +0.051 ns; no boundary path within 0.1 ns | `make flat-timing` on the sign-off runs of the clean-checkout build (runs/cll_top_signoff_5.rst) |
