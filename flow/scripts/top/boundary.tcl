@@ -13,9 +13,11 @@
 # database flat at the slow and fast corners (boundary_flat.tcl) and on the views in each mode and
 # corner as the ECO does (corner_sessions.tcl). On the boundary paths that flat timing finds within
 # the margin it then sizes the top's cells by trial on this session's timing, buffers slow stages,
-# and delays the earliest clock pin of a carrier whose pins spread too far; a round whose views
-# miss setup also sizes as the ECO does. Rounds end when flat timing is met at both corners and
-# every window is narrow, or after the last; the best round is kept (ranked below).
+# delays the earliest clock pin of a carrier whose pins spread too far, and takes pad buffers off
+# the clock of a top register that launches into a carrier too late after its earliest capture of
+# another DSP clock; a round whose views miss setup also sizes as the ECO does. Rounds end when
+# flat timing is met at both corners, every window is narrow, no edge or crossing is left to fix
+# and the views meet setup, or after the last; the best round is kept (ranked below).
 source [file join [file dirname [info script]] .. open_level.tcl]
 source [file join [file dirname [info script]] .. antennas.tcl]
 source [file join [file dirname [info script]] .. corner_sessions.tcl]
@@ -51,6 +53,13 @@ set slow_edge 0.4
 # added 0.217 ns at the slow corner and 0.120 ns at the fast one (u_carrier1's clk_half, from 0.173
 # to 0.108 ns slow), so a narrower window is left alone.
 set window_target 0.12
+# A register of the top that launches into a carrier across DSP clocks (a carrier reset's stage
+# flop) more than 0.5 ns after the carrier's earliest capture at the slow corner (limit 0.6) loses
+# pad buffers that the tree stage put on its own clock branch, about 0.107 ns each at the slow
+# corner and 0.046 ns at the fast one (u_carrier_reset1/stage at -0.615 ns on the layout of
+# 5c9c77c), as long as its latest capture stays within 0.5 ns of it.
+set crossing_target 0.5
+set pad_step 0.107
 set last_round 4
 
 # The carrier's final layout, extracted once as sign-off extracts it.
@@ -103,6 +112,65 @@ proc read_clocks {file} {
 
 proc window {times} {
     return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+# Crossings into the carriers by launching clock pin (boundary_flat.tcl): a dict
+# pin -> {low low_capture high high_capture}, the most negative and most positive skew.
+proc read_crossings {file} {
+    set crossings [dict create]
+    foreach line [read_lines $file] {
+        if {[lindex $line 0] ne "crossing"} {
+            error "unparsed line in $file: $line"
+        }
+        lassign $line - pin clock low low_capture high high_capture
+        dict set crossings $pin [list $low $low_capture $high $high_capture]
+    }
+    return $crossings
+}
+
+# The tree stage's pad buffers (tree_pad, sink_pad) on a clock pin's own branch: walking up from
+# the pin while each net has a single load, the pads met, nearest the pin first.
+proc own_pads {clock_pin} {
+    set net [[sta::sta_to_db_pin [get_pins $clock_pin]] getNet]
+    set pads {}
+    while {$net ne "NULL"} {
+        set driver NULL
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "NULL" || $loads != 1 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        if {[regexp {(^|/)(tree_pad|sink_pad)} [$driver getName]]} {
+            lappend pads $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $pads
+}
+
+# Takes a pad buffer out: its load goes to the pad's input net. Returns the load's instance name.
+proc remove_pad {pad} {
+    set out [[$pad findITerm X] getNet]
+    set in [[$pad findITerm A] getNet]
+    set load ""
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] eq $pad} continue
+        set load [[$iterm getInst] getName]
+        $iterm disconnect
+        $iterm connect $in
+    }
+    if {$load eq ""} {
+        error "pad [$pad getName] drives nothing"
+    }
+    [$pad findITerm A] disconnect
+    [$pad findITerm X] disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out
+    return $load
 }
 
 proc read_round_spef {round} {
@@ -222,12 +290,40 @@ for {set round 0} {1} {incr round} {
             }
         }
     }
+    # Crossings into the carriers: over the limit at either corner counts against the round; a
+    # launch over the target at the slow corner with pads on its own branch gets fixed.
+    set crossings_over 0
+    set crossings_late [dict create]
+    foreach corner {slow fast} {
+        dict for {pin entry} [read_crossings $dir/round${round}_flat_$corner.crossings] {
+            lassign $entry low low_capture high high_capture
+            if {abs($low) > 0.6 || abs($high) > 0.6} {
+                incr crossings_over
+                puts $log [format "round %d flat %s crossing %s %.3f to %s, %.3f to %s: over 0.6 ns" $round $corner \
+                    $pin $low $low_capture $high $high_capture]
+            }
+            if {$corner ne "slow"} continue
+            if {$low < -$crossing_target} {
+                set pads [own_pads $pin]
+                set count [expr {min([llength $pads], int(ceil((-$crossing_target - $low) / $pad_step - 1e-6)),
+                    int(floor(($crossing_target - $high) / $pad_step)))}]
+                puts $log [format "round %d flat slow crossing %s %.3f to %s (latest %.3f): %d pads on its branch, %d to remove" \
+                    $round $pin $low $low_capture $high [llength $pads] $count]
+                if {$count > 0} {
+                    dict set crossings_late $pin $count
+                }
+            } elseif {$high > $crossing_target} {
+                puts $log [format "round %d flat slow crossing %s %.3f to %s: launches early, left to the tree stage" \
+                    $round $pin $high $high_capture]
+            }
+        }
+    }
     flush $log
-    # Rounds rank by the views first (what sign-off judges), then the clock pin windows, then the flat
-    # worst slack; a later round wins a tie.
-    set score [list $view_open $windows_open [expr {-$flat_worst}]]
-    puts [format "boundary round %d: views %s, %d clock pin windows over 0.15 ns, flat worst slack %.3f ns" $round \
-        [expr {$view_open ? "open" : "clean"}] $windows_open $flat_worst]
+    # Rounds rank by the views first (what sign-off judges), then the clock pin windows and the
+    # crossings over the limit, then the flat worst slack; a later round wins a tie.
+    set score [list $view_open [expr {$windows_open + $crossings_over}] [expr {-$flat_worst}]]
+    puts [format "boundary round %d: views %s, %d clock pin windows over 0.15 ns, %d crossings over 0.6 ns, flat worst slack %.3f ns" \
+        $round [expr {$view_open ? "open" : "clean"}] $windows_open $crossings_over $flat_worst]
     if {$round == 0 || [lindex $score 0] < [lindex $best_score 0]
             || ([lindex $score 0] == [lindex $best_score 0] && ([lindex $score 1] < [lindex $best_score 1]
                 || ([lindex $score 1] == [lindex $best_score 1] && [lindex $score 2] <= [lindex $best_score 2])))} {
@@ -262,7 +358,8 @@ for {set round 0} {1} {incr round} {
             set view_setup_open 1
         }
     }
-    if {($flat_worst >= 0 && ![llength $windows_wide] && !$edge_count && !$view_setup_open) || $round == $last_round} break
+    if {($flat_worst >= 0 && ![llength $windows_wide] && !$edge_count && !$view_setup_open && ![dict size $crossings_late])
+            || $round == $last_round} break
 
     global_route -start_incremental
     set masters [dict create]
@@ -449,6 +546,15 @@ for {set round 0} {1} {incr round} {
         }
         puts $log [format "round %d: %s/%s at %.3f ns in a window of %.3f ns gets %d sg13g2_buf_8 in front of %s" \
             $round $carrier $earliest [dict get $times $earliest] $width $count [$leaf getName]]
+    }
+    # CROSSING LAUNCH PADS
+    dict for {pin count} $crossings_late {
+        set pads [lrange [own_pads $pin] 0 [expr {$count - 1}]]
+        foreach pad $pads {
+            set name [$pad getName]
+            lappend edited [remove_pad $pad]
+            puts $log "round $round: $pin loses pad $name"
+        }
     }
     flush $log
 

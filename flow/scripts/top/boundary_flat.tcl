@@ -10,6 +10,7 @@
 #               for each output pin of a top cell on it (delay in ns from the pin before it; KIND
 #               is launch for the launching register's output, whose delay is given as 0, gate
 #               otherwise)
+#   OUT.crossings  the top's registers that launch into a carrier across DSP clocks (below)
 #   OUT.summary worst setup and hold slack over all groups
 # The carrier views that the top's own sessions read are timed with ideal input edges and the
 # flow's nominal extraction, and read the boundary paths 0.26 to 0.37 ns better than this session
@@ -80,6 +81,97 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
     }
 }
 close $handle
+
+# Crossings into the carriers: each register of the top, clocked by a DSP clock, that launches
+# into a carrier input, paired with every register of another DSP clock that the pin reaches
+# inside the carrier (capture arrival less launch arrival, late side, as the clock-skew check
+# takes it). One line per launching register at its most negative and most positive pair:
+#   OUT.crossings  "crossing LAUNCH_CLOCK_PIN LAUNCH_CLOCK LOW LOW_CAPTURE HIGH HIGH_CAPTURE"
+# On the layout of 5c9c77c u_carrier_reset1/stage, whose clock the tree stage had padded to the
+# carrier's mean clk_dsp delay, launched 0.615 ns after u_carrier1's earliest clk_half register.
+set dsp_clocks {clk_dsp clk_half clk_qtr}
+proc register_clock {cell} {
+    set pins [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    return [expr {[llength $pins] == 1 ? $pins : ""}]
+}
+proc dsp_late {pin} {
+    global dsp_clocks late_cache
+    set name [get_full_name $pin]
+    if {![info exists late_cache($name)]} {
+        set late_cache($name) [dict filter [pin_arrivals $pin max] script {clock time} {expr {$clock in $dsp_clocks}}]
+    }
+    return $late_cache($name)
+}
+set launches [dict create]
+foreach carrier $carriers {
+    foreach pin [get_pins -of_objects [get_cells $carrier] -filter "direction == input"] {
+        set pin_name [get_property $pin lib_pin_name]
+        if {$pin_name in $dsp_clocks} continue
+        set loads {}
+        foreach load [get_pins -quiet -of_objects [get_nets $carrier/$pin_name] -filter "direction == input"] {
+            if {[string match "$carrier/*" [get_full_name $load]]} {
+                lappend loads $load
+            }
+        }
+        if {![llength $loads]} continue
+        # Captures: the carrier's registers in the pin's fan-out, by clock: the earliest and the
+        # latest, as {early_time early_flop late_time late_flop}.
+        set reach [dict create]
+        foreach end [get_fanout -from $loads -endpoints_only -flat] {
+            set clock_pin [register_clock [get_cells -of_objects $end]]
+            if {$clock_pin eq ""} continue
+            set flop [get_full_name $clock_pin]
+            dict for {clock time} [dsp_late $clock_pin] {
+                if {![dict exists $reach $clock]} {
+                    dict set reach $clock [list $time $flop $time $flop]
+                }
+                lassign [dict get $reach $clock] early_time early_flop late_time late_flop
+                if {$time < $early_time} {
+                    set early_time $time
+                    set early_flop $flop
+                }
+                if {$time > $late_time} {
+                    set late_time $time
+                    set late_flop $flop
+                }
+                dict set reach $clock [list $early_time $early_flop $late_time $late_flop]
+            }
+        }
+        if {![dict size $reach]} continue
+        foreach start [get_fanin -to [get_pins [get_full_name $pin]] -startpoints_only -flat -trace_arcs enabled] {
+            set start_name [get_full_name $start]
+            if {[regexp {^u_carrier[0-3]/} $start_name]} continue
+            dict for {launch_clock launch_time} [dsp_late $start] {
+                set key [list $start_name $launch_clock]
+                dict for {capture_clock ends} $reach {
+                    if {$capture_clock eq $launch_clock} continue
+                    lassign $ends early_time early_flop late_time late_flop
+                    set low [expr {$early_time - $launch_time}]
+                    set high [expr {$late_time - $launch_time}]
+                    if {![dict exists $launches $key]} {
+                        dict set launches $key [list $low $early_flop $high $late_flop]
+                    }
+                    lassign [dict get $launches $key] low_skew low_flop high_skew high_flop
+                    if {$low < $low_skew} {
+                        set low_skew $low
+                        set low_flop $early_flop
+                    }
+                    if {$high > $high_skew} {
+                        set high_skew $high
+                        set high_flop $late_flop
+                    }
+                    dict set launches $key [list $low_skew $low_flop $high_skew $high_flop]
+                }
+            }
+        }
+    }
+}
+set handle [open $out.crossings w]
+dict for {key entry} $launches {
+    puts $handle [format "crossing %s %s %.4f %s %.4f %s" {*}$key [lindex $entry 0] [lindex $entry 1] [lindex $entry 2] [lindex $entry 3]]
+}
+close $handle
+puts "boundary flat $corner_name: [dict size $launches] launching registers cross into the carriers"
 
 # Worst slack over every group, in ns (the timer gives seconds).
 set handle [open $out.summary w]
