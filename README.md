@@ -97,7 +97,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD, Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, specification build, `signoff --only lock,design,bench,mutants,coverage` on the top and `lock,design,bench,coverage` on the carrier, four-state simulation, timing probes, carrier flow through placement with the floorplan and scan check, early sign-off on both levels |
+| `make ci` | the test command, in two lines side by side: model check, specification build, `signoff --only lock,design,bench,mutants,coverage` on the top and `lock,design,bench,coverage` on the carrier, four-state simulation and timing probes; beside them the carrier flow through placement with the floorplan and scan check, and early sign-off on both levels; each step's log in build/ci |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, the hand-off views, then the own checks (scan shift, four-state, utilization, flat timing, clock skew, IR between straps) |
 | `make carrier-final`, `make top-final` | flow to the final database and GDS; a stage is redone when its inputs' content changes |
 | `make carrier-abstract` | LEF and Liberty views of the carrier, one corner per session (from the final database; CI asks for the placed one), with antenna areas added to the LEF's pins |
