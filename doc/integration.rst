@@ -13,7 +13,7 @@ and registers. These notes give what the chip's integrator needs beyond that.
 Every figure below names the run that produced it. The clock figures come
 from ``make clock-skew`` on the sign-off runs of the clean-checkout build
 (carrier and top stages on the flow of commit 45980a2, the top's final stage on
-that of 5c9c77c; runs/cll_top_signoff_5.rst); the views' check comes from the
+that of 3f6ea76; runs/cll_top_signoff_6.rst); the views' check comes from the
 build of 551d799, before the neighbour cancellation.
 
 Pins
@@ -114,7 +114,7 @@ The latest arrival at any sink of the flat routed design, from
      - latest sink at the slow corner
    * - clk_dsp
      - 4.302 ns
-     - 1.914 ns
+     - 1.915 ns
      - u_dac_sum.sample[19]
    * - clk_half
      - 3.949 ns
@@ -426,12 +426,12 @@ Figures
 The skew at the crossing flops among clk_dsp, clk_half and clk_qtr was measured
 in func mode by ``make clock-skew`` on the sign-off runs of the clean-checkout
 build (carrier and top stages on the flow of commit 45980a2, the top's final
-stage on that of 5c9c77c; runs/cll_top_signoff_5.rst). The skew is the capture
+stage on that of 3f6ea76; runs/cll_top_signoff_6.rst). The skew is the capture
 clock's arrival less the launch clock's, at the pair of flops with the largest
 difference in each direction, and its limit is 0.6 ns. The skew within each
-clock stands beside it. One pair misses at the slow corner: clk_dsp to
-clk_half, -0.615 ns, from the carrier reset's stage flop into u_carrier1. The
-full output is in build/clock_skew_slow.log and build/clock_skew_fast.log.
+clock stands beside it. Every pair is within the limit at both corners; the
+worst is -0.511 ns (clk_dsp to clk_half at the slow corner). The full output
+is in build/clock_skew_slow.log and build/clock_skew_fast.log.
 
 .. list-table::
    :header-rows: 1
@@ -446,83 +446,87 @@ full output is in build/clock_skew_slow.log and build/clock_skew_fast.log.
    * - clk_dsp
      - clk_half
      - slow
-     - -0.615 ns
-     - 0.505 / 0.486 ns
-     - u_carrier_reset1/stage to u_carrier1/u_decim2/delay_q[93]
+     - -0.511 ns
+     - 0.529 / 0.486 ns
+     - u_rstgen.release_q to u_search/multiplier_b[23]
    * - clk_dsp
      - clk_qtr
      - slow
-     - -0.490 ns
-     - 0.505 / 0.416 ns
-     - u_carrier_reset1/stage to u_carrier1/qtr_toggle
+     - -0.398 ns
+     - 0.529 / 0.414 ns
+     - u_carrier1/u_cancel/back_q[84] to u_carrier1/u_cancel/lowpass_q[9]
    * - clk_half
      - clk_dsp
      - slow
-     - +0.503 ns
-     - 0.486 / 0.505 ns
+     - +0.504 ns
+     - 0.486 / 0.529 ns
      - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_half
      - clk_qtr
      - slow
      - +0.265 ns
-     - 0.486 / 0.416 ns
+     - 0.486 / 0.414 ns
      - u_search/tag[4] to u_chan_seq/state[15]
    * - clk_qtr
      - clk_dsp
      - slow
-     - +0.431 ns
-     - 0.416 / 0.505 ns
+     - +0.432 ns
+     - 0.414 / 0.529 ns
      - u_carrier1/u_cancel/minus_sine_hold[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_qtr
      - clk_half
      - slow
      - -0.321 ns
-     - 0.416 / 0.486 ns
+     - 0.414 / 0.486 ns
      - u_rstgen.control_q to u_search/multiplier_b[23]
    * - clk_dsp
      - clk_half
      - fast
-     - -0.278 ns
-     - 0.280 / 0.207 ns
-     - u_carrier_reset1/stage to u_carrier1/u_decim2/delay_q[93]
+     - -0.221 ns
+     - 0.291 / 0.207 ns
+     - u_rstgen.release_q to u_search/multiplier_b[23]
    * - clk_dsp
      - clk_qtr
      - fast
-     - -0.231 ns
-     - 0.280 / 0.198 ns
-     - u_carrier_reset1/stage to u_carrier1/qtr_toggle
+     - -0.169 ns
+     - 0.291 / 0.197 ns
+     - u_carrier1/u_cancel/back_q[84] to u_carrier1/u_cancel/lowpass_q[9]
    * - clk_half
      - clk_dsp
      - fast
-     - +0.211 ns
-     - 0.207 / 0.280 ns
+     - +0.212 ns
+     - 0.207 / 0.291 ns
      - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_half
      - clk_qtr
      - fast
      - +0.123 ns
-     - 0.207 / 0.198 ns
+     - 0.207 / 0.197 ns
      - u_search/tag[4] to u_chan_seq/state[15]
    * - clk_qtr
      - clk_dsp
      - fast
-     - +0.179 ns
-     - 0.198 / 0.280 ns
+     - +0.180 ns
+     - 0.197 / 0.291 ns
      - u_carrier1/u_cancel/minus_sine_hold[23] to u_carrier1/u_cancel/back_i[19]
    * - clk_qtr
      - clk_half
      - fast
      - -0.156 ns
-     - 0.198 / 0.207 ns
+     - 0.197 / 0.207 ns
      - u_carrier2/u_cancel/feedback_q[1] to u_carrier2/u_sram_fb/u_sram
 
-Every pair but the first is within 0.6 ns at both corners. The stage flop
-u_carrier_reset1/stage is clocked from u_carrier1's clk_dsp branch beside the
-carrier's own leaf, and the carrier's internal clk_half tree reaches its latest
-register 0.12 ns after its mean, which takes the pair 15 ps past the limit.
-Each carrier's three clock pins arrive within 0.043 to 0.093 ns of one another
-at the slow corner (u_carrier1: clk_dsp 2.192 ns, clk_half 2.099 ns, clk_qtr
-2.139 ns), within the planned 0.15 ns. Insertion is 4.302 ns (clk_dsp),
+Every pair is within 0.6 ns at both corners. The carrier resets' stage flops
+(u_carrier_reset0 to 3) launch into every register of their carrier through
+rst_n; the tree stage pads their clocks to the carrier's mean clk_dsp delay,
+which put u_carrier_reset1/stage 0.615 ns after u_carrier1's earliest clk_half
+register in the build before (runs/cll_top_signoff_5.rst). The top's final
+stage now measures these crossings flat and takes pad buffers off such a
+flop's own clock branch (runs/cll_top_boundary_2.rst): they now read -0.334
+to -0.431 ns at the slow corner. Each carrier's three clock pins arrive within
+0.040 to 0.094 ns of one another at the slow corner (u_carrier1: clk_dsp
+2.193 ns, clk_half 2.099 ns, clk_qtr 2.139 ns) and within 0.029 to 0.075 ns at
+the fast corner, against the planned 0.15 ns. Insertion is 4.302 ns (clk_dsp),
 3.949 ns (clk_half) and 4.041 ns (clk_qtr) at the slow corner, against 4.6 ns.
 
 The loop latency is counted from the edge that captures an ADC sample to the
@@ -531,7 +535,8 @@ bound is 40 clk_dsp cycles. The figures come from the testbench's workload run
 in the carrier's clean-checkout sign-off (``signoff run
 signoff/cll_carrier.toml``, RTL of 728a60c, figures bench_loop_latency_cycles_half0
 and _half1; the same 33 cycles in the clean-checkout build of 45980a2, whose RTL
-is that of 728a60c). Phase 0 captures the ADC word on a clk_half edge that is
+is that of 728a60c, and in the top's sign-off on its final stage of 3f6ea76,
+runs/cll_top_signoff_6.rst). Phase 0 captures the ADC word on a clk_half edge that is
 also a clk_qtr edge, phase 1 on the clk_half edge between two clk_qtr edges.
 Each phase is measured on all four carriers.
 
@@ -552,15 +557,14 @@ Each phase is measured on all four carriers.
 Open
 ----
 
-* The top's sign-off, which times the carriers by their Liberty views, misses
-  setup by 0.039 ns at two endpoints (u_carrier2/cancel_out[2] into the
-  exports sum's register), where flat timing of both levels meets every mode
-  and corner (func slow setup +0.071 ns). The views are now written so that
-  they read the carrier's pins no better than flat timing; at the 0.45 ns edge
-  budget they read them 0.1 ns or more worse.
-* Crossing skew from u_carrier_reset1/stage into u_carrier1's clk_half
-  registers is -0.615 ns at the slow corner, 15 ps over the 0.6 ns limit
-  (above).
+* Both outlines are over the goals of the locked limits, which were taken
+  from the design before the neighbour cancellation: the carrier's 909.60 ×
+  1451.52 um (1,320,303 um²) against 956,000 um², the top's 3708.48 × 1803.06
+  um (6,686,612 um²) against 5,019,000 um². Sign-off leaves each level OPEN
+  on that goal alone.
+* The views are written so that they read the carrier's pins no better than
+  flat timing; at the 0.45 ns edge budget they read them 0.1 ns or more worse,
+  which costs the top's repair some buffering at the carrier pins.
 * The top is built from the carrier's LEF with antenna areas on its pins, and
   sign-off's antenna check passes on it.
 * The carrier's LEF gives no partial metal areas (ANTENNAPARTIALMETALAREA)

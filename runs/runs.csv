@@ -89,3 +89,5 @@ cll_top_place_9,release detailed route (45980a2; route stage's estimate; area wi
 cll_top_place_9,release ECO round 0 (sign-off extraction and corners),-0.192,-0.645,-0.012,0,0,
 cll_top_place_9,release ECO round 2 kept (sign-off extraction; open only on the test_mode edge),-0.062,-0.062,0.000,0,0,
 cll_top_boundary_1,release boundary round 1 kept and final (5c9c77c; sign-off extraction and corners; flat met),-0.039,-0.064,0.000,0,0,
+cll_top_boundary_2,release boundary round 2 kept and final (3f6ea76; views met in every mode and corner; flat met; reset crossings -0.431 ns worst),0.000,0.000,0.000,0,0,
+cll_top_signoff_6,release sign-off (final stage of 3f6ea76; SIGNOFF OPEN on goals and levels),0.079,0.000,0.051,0,0,760562
