@@ -958,6 +958,39 @@ module cll_top_tb;
              stall_count[0], stall_count[1], stall_count[2], stall_count[3]);
   endtask
 
+  // UNDERFLOW COUNTS
+  // Every carrier gets two words after rst_bb_n and then runs dry, so each counter must follow
+  // the slots since its own last word, as UNDERFLOW_1 does in the register test.
+  task automatic underflow_counts();
+    logic [31:0] data;
+    longint      accepted_at;
+    longint      read_at;
+    int          low;
+    int          high;
+
+    pulse_bb_reset(RESET_BB_CYCLES);
+    wait_dsp(4 * SLOT_CYCLES);
+    for (int c = 0; c < 4; c++) begin
+      modem.push(c, next_word());
+      modem.push(c, next_word());
+    end
+    wait_modem_idle(2000);
+    wait_dsp(20 * SLOT_CYCLES);
+
+    for (int c = 0; c < 4; c++) begin
+      accepted_at = modem.accepted_at[c][modem.accepted[c] - 1];
+      reg_read(ADDR_UNDERFLOW + 12'(c), data);
+      read_at = dsp_cycle;
+      low  = int'((read_at - accepted_at - 200) / SLOT_CYCLES) - 3;
+      high = int'((read_at - accepted_at) / SLOT_CYCLES);
+      if (int'(data) < low || int'(data) > high)
+        fail($sformatf("UNDERFLOW_%0d reads %0d, %0d to %0d expected from the time since the last word",
+                       c, data, low, high));
+      else
+        $display("UNDERFLOW_%0d reads %0d, %0d to %0d expected", c, data, low, high);
+    end
+  endtask
+
   task automatic test_modem();
     check_bench_chain();
     for (int c = 0; c < 4; c++) modem_runs(c, 4, 6, 1'b1, 1'b1);
@@ -967,6 +1000,7 @@ module cll_top_tb;
     modem_runs(3, 16, 2, 1'b1, 1'b0);
     bb_reset_sweep();
     dsp_reset_sweep();
+    underflow_counts();
   endtask
 
   // MODEL VECTORS
