@@ -100,3 +100,27 @@ Release bars
 
 Every check passed but the outline goals (the top's own, and the carrier's, through levels);
 record compared the top's 26 figures with runs/signoff.csv and found them equal.
+
+Runs at c1844c9
+---------------
+
+c1844c9 adds a check to test=modem: after a rst_bb_n pulse each carrier gets two words, and 20
+slots later every UNDERFLOW_c must match the time since that carrier's last word. The surviving
+top mutant 99 (``underflow_count[c] != '1`` stuck at 0) stops one carrier's count altogether, and
+the old bench read the count only on carrier 1 (test=regs) and in the runs of 16 on carrier 3. A
+copy of the RTL with the count stopped on each carrier in turn failed the new check ("UNDERFLOW_0
+reads 0, 14 to 20 expected from the time since the last word"); the unmodified RTL passed every
+bench run (17 of 17). The modem test takes 1.9 s.
+
+The bench is shared by both levels, so both were signed off again in the same checkout, with no
+stage redone:
+
+- ``make signoff-carrier SIGNOFF_FLAGS="--record -j 14"``: SIGNOFF OPEN cll_carrier: 27 passed;
+  open: goals. Mutants 28 of 30 and 17 of 20 (survivors 6, 9, 95, 106, 108), coverage 99.66% and
+  99.59%; recorded figures equal to runs/signoff.csv.
+- ``make signoff-top SIGNOFF_FLAGS="--record -j 9"``: SIGNOFF OPEN cll_top: 27 passed; open:
+  levels, goals. Mutants 29 of 30 and 19 of 20 (survivors 24 and 109; 99 caught), coverage 99.50%
+  and 99.35%; recorded figures equal to runs/signoff.csv.
+- ``signoff run --release`` on the carrier: SIGNOFF FAIL cll_carrier: 28 passed; failed: goals.
+- ``signoff run --release`` on the top: SIGNOFF FAIL cll_top: 28 passed; failed: levels, goals;
+  record compared its 26 figures with runs/signoff.csv and found them equal.

@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 The design is not signed off, and release 1.0 has not been made. Both levels pass every check of `signoff` but their outline goals: the carrier gives **SIGNOFF OPEN cll_carrier: 27 passed; open: goals** and the top **SIGNOFF OPEN cll_top: 27 passed; open: levels, goals**, where levels is open because the carrier is, on its outline goal. The goals (die_area_um2) were taken by the locked limits from the design before the neighbour cancellation, and each outline follows from the floorplan rule on the design with it (signoff/pending, table below). Under `signoff run --release`, which fails an open item, both levels give SIGNOFF FAIL on those goals alone: **SIGNOFF FAIL cll_carrier: 28 passed; failed: goals** and **SIGNOFF FAIL cll_top: 28 passed; failed: levels, goals**, with every recorded figure equal to runs/signoff.csv. The own checks pass: flat timing in every mode and corner, insertion, skew within each clock and crossing skew at both corners, scan shift through every chain, utilization and the IR drop between the top's straps; the four-state simulation passes in CI.
 
-These figures come from one clean checkout on this machine (every build began empty): the carrier and the top's stages up to the ECO on the flow inputs of 45980a2, the top's final stage on those of 3f6ea76 (runs/cll_top_boundary_2.rst, runs/cll_top_signoff_6.rst). The commits since 3f6ea76 change CI, records and documents only, so `make signoff` at this commit redoes no stage of that build. The carrier's figures equal those of its earlier builds from 728a60c on.
+These figures come from one clean checkout on this machine (every build began empty): the carrier and the top's stages up to the ECO on the flow inputs of 45980a2, the top's final stage on those of 3f6ea76 (runs/cll_top_boundary_2.rst, runs/cll_top_signoff_6.rst). The commits since 3f6ea76 change CI, the bench (c1844c9) and documents only, so `make signoff` at this commit redoes no stage of that build; the sign-off and release runs of both levels were made again at c1844c9 with the same verdicts and recorded figures, and the top's mutants at 19 of 20 in control logic. The carrier's figures equal those of its earlier builds from 728a60c on.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst).
 
@@ -31,7 +31,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | carrier slew, capacitance, fanout | Liberty limits | met at every corner | carrier sign-off, electrical |
 | carrier DRC, LVS, antenna, routing, IR | clean, 1.5% | clean: DRC 0 on every deck, LVS, antenna and routing pass; static IR drop 0.073% (0.871 mV); power 44.7 mW at the bench workload | carrier sign-off |
 | carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 99.66%, branches 99.59%; mutants 28 of 30 and 17 of 20 (survivors listed below) | carrier sign-off |
-| top coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 99.50%, branches 99.35%; mutants 29 of 30 and 18 of 20 (survivors listed below) | top sign-off |
+| top coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 99.50%, branches 99.35%; mutants 29 of 30 and 19 of 20 (survivors 24 and 109, listed below) | top sign-off at c1844c9 |
 | top stages, slow corner | 0 or more | placement -0.106 ns; tree stage after repair -0.174 ns, hold met; global route after repair -0.923 ns; detailed route 0 DRC, 0 antenna violations, -0.202 ns on the route stage's estimate; ECO round 0 on sign-off's extraction -0.192 ns, round 2 kept at -0.062 ns with hold met; final stage (boundary repair) round 2 kept with every mode and corner met on the views and flat | runs/cll_top_place_9.rst, runs/cll_top_boundary_2.rst |
 | top setup / hold slack, every mode and corner | 0 or more | func setup +0.079 ns slow, +2.015 typ, +2.572 fast; func hold +0.184 slow, +0.105 typ, +0.051 fast; recovery +0.308, removal +0.210 worst; shift setup +4.465 slow, shift hold +0.051 fast; TNS 0 | top sign-off, slack (runs/cll_top_signoff_6.rst) |
 | top slew, capacitance, fanout | Liberty limits | met at every corner | top sign-off, electrical |
@@ -56,7 +56,7 @@ Closed:
 - Top: laid out and signed off to OPEN on the outline goals alone (its own, and the carrier's through levels), from a clean checkout. The causes found on the earlier build are fixed in the flow: the carrier views under sign-off's extraction, edge and derates; the calibrated wire estimate before the ECO (first extraction within 10 ps of the route stage's estimate, runs/cll_top_place_9.rst); the boundary stage judged on flat timing of both levels and on the views, with test_mode buffered, the carrier clock pin windows and the reset crossings into the carriers repaired (runs/cll_top_boundary_2.rst).
 - Flat timing across the levels in every mode and corner, insertion, skew within each clock and crossing skew at both corners, scan shift through every chain, utilization, the IR drop between the top's straps, and the four-state simulation (in CI).
 - Hand-off views (`make views`: 19 files with sizes and checksums in build/views/manifest.txt, on this build) and the integration notes (doc/integration.rst), with the crossing-skew table and the loop latency of this build.
-- CI runs the RTL checks and the flow checks side by side (11 checks in 13 min 48 s on a clean clone of this machine, beside a 12-thread top run).
+- CI runs the RTL checks and the flow checks side by side (11 checks in 12 min 45 s on a clean clone of c1844c9 with an empty HOME, beside a 9-thread sign-off run).
 
 Open (signoff/pending gives each with its figure):
 
@@ -65,7 +65,7 @@ Open (signoff/pending gives each with its figure):
 - The views' 0.45 ns edge budget reads the carrier's inputs 0.1 ns or more worse than flat timing; it holds, but costs the top's repair some buffering at the carrier pins.
 - test_mode: the placement's port buffering leaves an input under case analysis unbuffered; the boundary stage buffers the net after routing (37 loads behind 8 sg13g2_buf_8 and one sg13g2_buf_16). The fix at the cause, a buffer at the port at placement, is in a script that the carrier's stages share and waits for the next carrier rebuild.
 - Carrier mutant survivors, each without a better test, by reasoning only: 6 (u_transmit_nco.clear_high never reset; it is 0 at release because the carrier's clear is low in reset), 9 (u_decim2.delay_i never reset; flushed from a register held at 0 over the minimum reset), 108 (write_port never reset; a stale write puts 0 into register 0, which is 0), 95 (the export enable's load beat inverted; mode and enable change on clk_qtr edges only, so the loaded value is the same) and 106 (half_toggle inverted; the top releases every carrier at one phase, so the correction never acts; not shown by a probe).
-- Top mutant survivors: 24 (u_clkgen.clearing stuck at 0; clk_half pulses are missed only while every clk_half register is in reset; caught by `make probes`), 109 (the capture's feedback-write lag test stuck at 1; the early writes are overwritten before done rises) and 99 (the underflow counter's saturation at 65,535, which needs about 24 ms of simulation, beyond the bench's budget).
+- Top mutant survivors, each without a better test, by reasoning from the RTL: 24 (u_clkgen.clearing stuck at 0; clk_half pulses are dropped only while every clk_half register is held in reset, and the capture SRAMs are idle; caught by `make probes`) and 109 (the capture's feedback-write lag test stuck at 1; the early writes land at addresses that every completed capture writes again before done rises, nothing reads a carrier while it captures, and a capture cut short by a reset is never searched). Mutant 99, which stops one carrier's underflow count, is now caught: test=modem checks every carrier's UNDERFLOW count against the time since its last word (c1844c9).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model.
 - Interface review finding C1 (Design review, Collision cases): a second SWITCH_c in the two edges around the end of a running capture can queue a carrier that is still capturing; the RTL is not changed.
 - No abstract or timing model of cll_top itself is written.
