@@ -13,8 +13,8 @@ and registers. These notes give what the chip's integrator needs beyond that.
 Every figure below names the run that produced it. The clock figures come
 from ``make clock-skew`` on the sign-off runs of the clean-checkout build
 (carrier and top stages on the flow of commit 45980a2, the top's final stage on
-that of 3f6ea76; runs/cll_top_signoff_6.rst); the views' check comes from the
-build of 551d799, before the neighbour cancellation.
+that of 3f6ea76; runs/cll_top_signoff_6.rst), and so do the views and the IR
+figures.
 
 Pins
 ----
@@ -35,20 +35,20 @@ bus starts with its MSB.
    * - west
      - Metal3
      - clk_bb, rst_bb_n, bb_valid, bb_carrier[1:0], bb_iq[31:0], bb_ready
-     - y 1309.14 to 1371.30 um, 1.68 um pitch
+     - y 1527.54 to 1589.70 um, 1.68 um pitch
    * - north
      - Metal2
      - clk_cfg, rst_cfg_n, cfg_req, cfg_write, cfg_addr[11:0],
        cfg_wdata[31:0], cfg_ack, cfg_rdata[31:0], cfg_irq
-     - x 876.00 to 992.64 um, 1.44 um pitch
+     - x 998.40 to 1115.04 um, 1.44 um pitch
    * - north
      - Metal2
      - scan_in[3:0], test_mode, scan_en, rst_dsp_n, clk_dsp, scan_out[3:0]
-     - x 1570.08 to 1585.92 um, 1.44 um pitch, above the clock generator
+     - x 1845.12 to 1860.96 um, 1.44 um pitch, above the clock generator
    * - east
      - Metal3
      - adc_data[11:0], adc_phase, dac_data[13:0]
-     - y 1260.42 to 1304.10 um, 1.68 um pitch
+     - y 1480.50 to 1524.18 um, 1.68 um pitch
    * - south
      - none
      -
@@ -234,15 +234,15 @@ Four chains run from scan_in[k] to scan_out[k] through the four carriers and
 then the top's own flops. For shift the tester holds test_mode, scan_en and
 the three reset pins high and clocks clk_dsp at 50 MHz. In functional mode
 test_mode and scan_en are tied low. ``make scan-sim`` flushed the chains of the
-routed netlists with 2898, 2898, 2898 and 2884 flops (the carriers 501, 501,
-501 and 499 each, the top 894, 894, 894 and 888).
+routed netlists with 4719, 4719, 4719 and 4694 flops (the carriers 900, 900,
+900 and 895 each, the top 1119, 1119, 1119 and 1114).
 
 Power
 -----
 
 One supply, VDD and VSS, serves the standard cells and the SRAMs. The block's
-supply pins are 21 VDD and 21 VSS straps on TopMetal2 across the whole width
-(x 4.80 to 3150.72 um), which also join the carriers' TopMetal1 supply pins.
+supply pins are 24 VDD and 24 VSS straps on TopMetal2 across the whole width
+(x 4.80 to 3703.68 um), which also join the carriers' TopMetal1 supply pins.
 The chip grid must deliver the supply at these straps.
 
 The static IR-drop limit inside the block is 3% of 1.08 V (32.4 mV), split
@@ -257,16 +257,16 @@ TopMetal1 pins between two TopMetal2 straps is counted on top of both.
      - IR drop
      - run
    * - cll_carrier
-     - 0.1225%
+     - 0.0726%
      - sign-off of the carrier, ir
    * - cll_top
-     - 0.3782%
+     - 0.2692%
      - sign-off of the top, ir
    * - carrier pins between the top's straps
-     - 0.0028%
+     - 0.0021%
      - ``make ir-straps``
    * - total
-     - 0.5034%
+     - 0.3439%
      - ``make ir-straps``, against 3%
 
 Carrier pin order
@@ -386,8 +386,9 @@ build/views is kept in the repository.
 
 The SPEF files come from one extraction per level with the kit's RC rules and
 the technology LEF's via resistances, as in sign-off, and the corners differ
-only in their capacitance unit (1.12 slow, 1 typical, 0.88 fast). On the build
-of 551d799 they match sign-off's own SPEF line for line below the header. The
+only in their capacitance unit (1.12 slow, 1 typical, 0.88 fast). On the
+clean-checkout build every one of the six matches sign-off's own SPEF line for
+line below its header (the header differs in date and divider). The
 manifest step fails, and writes no manifest, when a view is missing or empty.
 
 A rebuild runs ``make carrier-abstract`` and ``make top-final`` (or
