@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 The design is not signed off, and release 1.0 has not been made. Both levels pass every check of `signoff` but their outline goals: the carrier gives **SIGNOFF OPEN cll_carrier: 27 passed; open: goals** and the top **SIGNOFF OPEN cll_top: 27 passed; open: levels, goals**, where levels is open because the carrier is, on its outline goal. The goals (die_area_um2) were taken by the locked limits from the design before the neighbour cancellation, and each outline follows from the floorplan rule on the design with it (signoff/pending, table below). Under `signoff run --release`, which fails an open item, both levels give SIGNOFF FAIL on those goals alone: **SIGNOFF FAIL cll_carrier: 28 passed; failed: goals** and **SIGNOFF FAIL cll_top: 28 passed; failed: levels, goals**, with every recorded figure equal to runs/signoff.csv. The own checks pass: flat timing in every mode and corner, insertion, skew within each clock and crossing skew at both corners, scan shift through every chain, utilization and the IR drop between the top's straps; the four-state simulation passes in CI.
 
-These figures come from one clean checkout on this machine (every build began empty): the carrier and the top's stages up to the ECO on the flow inputs of 45980a2, the top's final stage on those of 3f6ea76 (runs/cll_top_boundary_2.rst, runs/cll_top_signoff_6.rst). The commits since 3f6ea76 change CI, the bench (c1844c9) and documents only, so `make signoff` at this commit redoes no stage of that build; the sign-off and release runs of both levels were made again at c1844c9 with the same verdicts and recorded figures, and the top's mutants at 19 of 20 in control logic. The carrier's figures equal those of its earlier builds from 728a60c on.
+These figures come from one clean checkout on this machine (every build began empty): the carrier and the top's stages up to the ECO on the flow inputs of 45980a2, the top's final stage on those of 3f6ea76 (runs/cll_top_boundary_2.rst, runs/cll_top_signoff_6.rst). The commits since 3f6ea76 change CI, the bench (c1844c9) and documents only, so `make signoff` at this commit redoes no stage of that build; the sign-off and release runs of both levels were made again at c1844c9 with the same verdicts and recorded figures, and the top's mutants at 19 of 20 in control logic. The carrier's figures equal those of its earlier builds from 728a60c on. `make signoff` did not run as one command here: its steps ran as separate targets in that checkout (the stages, `make signoff-carrier` and `make signoff-top` with `--record`, `make views` and the own checks scan-sim, utilization, flat-timing, clock-skew and ir-straps; four-state runs in CI).
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst).
 
