@@ -33,7 +33,9 @@ modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
 
-# Outline of the frozen design at 54% utilization: core from cells and SRAMs at 54%, 1.6:1, with its margins.
+# Outline by the floorplan rule on the design with the neighbour cancellation: cells and SRAMs at 54%,
+# 1.6:1, with its margins, 909.60 x 1,451.52 um = 1,320,303 um2, and 3% for the retiming of the
+# paths among clk_dsp, clk_half and clk_qtr that the specification times single-cycle.
 [[goal]]
 figure = "die_area_um2"
-max = 956000
+max = 1360000

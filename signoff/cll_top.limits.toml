@@ -76,7 +76,9 @@ figure = "search_cycles_per_lag"
 value = "(bench_retrain_cycles - 128) * bench_search_lags / 64"
 max = 512
 
-# Outline of the frozen design: four carrier outlines, 20 um channels, and a top logic band at 52%.
+# Outline by the floorplan rule on the design with the neighbour cancellation: four carrier outlines,
+# 20.16 um channels and a top logic band at 52%, 3,708.48 x 1,803.06 um = 6,686,612 um2, and 3% for
+# the carrier's growth by that retiming.
 [[goal]]
 figure = "die_area_um2"
-max = 5019000
+max = 6888000
