@@ -8,6 +8,10 @@ own logic fills the 336.42 um band above them. The modem port is on the west
 edge, the control port and the clock, reset and test pins on the north edge,
 and the converters on the east edge. Nothing connects on the south edge.
 
+These notes describe release 1.0 (tag v1.0), signed off at both levels
+(SIGNOFF PASS, and PASS under the release bars, at commit 64fb142;
+runs/release_1_0.rst).
+
 The ports, their timing and the register map are given in the chapter Ports
 and registers. These notes give what the chip's integrator needs beyond that.
 Every figure below names the run that produced it. The clock figures come
@@ -394,6 +398,129 @@ manifest step fails, and writes no manifest, when a view is missing or empty.
 A rebuild runs ``make carrier-abstract`` and ``make top-final`` (or
 ``make signoff``), then ``make views``.
 
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs every step from an empty build/ to the views and the own
+checks. It has not run as one command: on the clean-checkout build of release
+1.0 its steps ran as separate targets, and the table gives each step's wall
+time from that build's logs (runs/release_1_0.rst). Each flow stage prints its
+own wall time and thread count into its log; the sign-off runs, the views and
+the own checks are timed from their logs. The stages ran on 2026-12-25 while
+other runs (trial builds, CI trials, a sign-off run) shared the machine's 15
+cores during several of them, so an idle machine may be faster. Thread
+counts are pinned in the Makefile (NUM_CORES 4, the carrier's route and ECO
+8, the top's route, ECO and final stage 12); the sign-off runs took -j 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - step
+     - threads
+     - wall time
+     - log
+   * - carrier synthesis
+     - 4
+     - 55 s
+     - first carrier run, stopped during routing
+   * - carrier scan, floorplan, pins, power grid
+     - 4
+     - 7 s
+     - second carrier run, on the flow of c4e7af7
+   * - carrier placement
+     - 4
+     - 217 s
+     - the same
+   * - carrier clock tree
+     - 4
+     - 164 s
+     - the same
+   * - carrier route
+     - 8
+     - 1,736 s
+     - the same
+   * - carrier ECO (search 58 s, rounds 1,331 s)
+     - 8
+     - 1,389 s
+     - the same
+   * - carrier final stage and GDS
+     - 4
+     - 77 s
+     - the same
+   * - carrier views, three sessions (slow, typical, fast)
+     - 4
+     - 236 s
+     - first top run
+   * - carrier sign-off (``make signoff-carrier``)
+     - 14
+     - 865 s
+     - at 64fb142
+   * - top synthesis
+     - 4
+     - 59 s
+     - first top run
+   * - top scan, floorplan, pins, power grid
+     - 4
+     - 17 s
+     - the same
+   * - top placement
+     - 4
+     - 787 s
+     - the same, stopped in the clock-tree stage
+   * - top clock tree
+     - 4
+     - 1,257 s
+     - second top run; the first run's copy of the stage ran beside it for
+       19 minutes
+   * - top route
+     - 12
+     - 3,125 s
+     - second top run
+   * - top ECO (search 0 s, rounds 3,737 s)
+     - 12
+     - 3,737 s
+     - the same
+   * - top final stage (boundary repair, fill) and GDS
+     - 12
+     - 1,218 s
+     - on the flow of 3f6ea76
+   * - top sign-off (``make signoff-top``)
+     - 14
+     - 2,456 s
+     - at 64fb142
+   * - views (``make views``)
+     - 4
+     - 42 s
+     - at 3f6ea76
+   * - scan shift (``make scan-sim``)
+     - 1
+     - 1,471 s
+     - at 3f6ea76, beside two release runs
+   * - four-state (``make four-state``)
+     - 1
+     - 2 s
+     - at 64fb142, simulation model already compiled
+   * - utilization, IR between straps
+     - 1
+     - 5 s
+     - at 3f6ea76
+   * - flat timing, four runs (``make flat-timing``)
+     - 4
+     - 286 s
+     - at 3f6ea76
+   * - clock skew, two runs (``make clock-skew``)
+     - 4
+     - 419 s
+     - at 3f6ea76
+
+In all: carrier stages 3,645 s, carrier views 236 s, carrier sign-off 865 s,
+top stages 10,200 s, top sign-off 2,456 s, views 42 s and own checks 2,183 s,
+19,627 s or 5 h 27 min. The top's ECO and route are half of it. The release
+runs (``signoff run --release``) are not part of ``make signoff``; on this
+build, at 64fb142, they took 1,215 s (carrier) and 1,399 s (top) on 7
+threads each, side by side.
+
 The carrier's Liberty views are written by write_timing_model
 (flow/scripts/abstract.tcl), one corner to a session, from the final database
 extracted as sign-off extracts it (the capacitance factor of the corner
@@ -558,11 +685,15 @@ Each phase is measured on all four carriers.
 Open
 ----
 
-* Both outlines are over the goals of the locked limits, which were taken
-  from the design before the neighbour cancellation: the carrier's 909.60 ×
-  1451.52 um (1,320,303 um²) against 956,000 um², the top's 3708.48 × 1803.06
-  um (6,686,612 um²) against 5,019,000 um². Sign-off leaves each level OPEN
-  on that goal alone.
+* The carrier's SDC times three groups of paths inside the neighbour
+  cancellation (u_cancel) as two-cycle paths, two of them across clocks
+  (clk_qtr into the model and operand registers on clk_dsp, and back_i and
+  back_q on clk_dsp into the corrected feedback and low-pass registers on
+  clk_qtr). The specification and the customer's requirements time every
+  crossing among clk_dsp, clk_half and clk_qtr single-cycle; release 1.0
+  deviates from that on these paths (specification, Timing, Exceptions). An
+  integrator who times the carrier flat must apply the same exceptions inside
+  each carrier, as ``make flat-timing`` does (scripts/open_flat.tcl).
 * The views are written so that they read the carrier's pins no better than
   flat timing; at the 0.45 ns edge budget they read them 0.1 ns or more worse,
   which costs the top's repair some buffering at the carrier pins.

@@ -91,3 +91,5 @@ cll_top_place_9,release ECO round 2 kept (sign-off extraction; open only on the 
 cll_top_boundary_1,release boundary round 1 kept and final (5c9c77c; sign-off extraction and corners; flat met),-0.039,-0.064,0.000,0,0,
 cll_top_boundary_2,release boundary round 2 kept and final (3f6ea76; views met in every mode and corner; flat met; reset crossings -0.431 ns worst),0.000,0.000,0.000,0,0,
 cll_top_signoff_6,release sign-off (final stage of 3f6ea76; SIGNOFF OPEN on goals and levels),0.079,0.000,0.051,0,0,760562
+release_1_0,cll_carrier release 1.0 sign-off at 64fb142 (SIGNOFF PASS; --release PASS),0.071,0.000,0.050,0,0,617480
+release_1_0,cll_top release 1.0 sign-off at 64fb142 (SIGNOFF PASS; --release PASS),0.079,0.000,0.051,0,0,760562
