@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 **Release 1.0** (tag v1.0) is signed off at both levels: **SIGNOFF PASS cll_carrier: 29 passed** and **SIGNOFF PASS cll_top: 30 passed**, and under the release bars (`signoff run --release`, where any open item fails) **SIGNOFF PASS cll_carrier: 30 passed** and **SIGNOFF PASS cll_top: 31 passed**, with every recorded figure equal to runs/signoff.csv. The pending list is empty. The outline goals of the locked limits follow the floorplan rule on the design with the neighbour cancellation: the carrier's 1,320,303 um2 against at most 1,360,000 and the top's 6,686,612 um2 against at most 6,888,000, each with 3% for the retiming of the cancellation's two-cycle paths in a later release. The release deviates from the requirements on those paths (Closed and open). The own checks pass: flat timing in every mode and corner, insertion, skew within each clock and crossing skew at both corners, scan shift through every chain, utilization, the IR drop between the top's straps and the four-state simulation.
 
-Figures: the sign-off and release runs of both levels were made at commit 64fb142 (the locked limits of release 1.0) on one clean-checkout build on this machine, in which every build began empty: the carrier and the top's stages up to the ECO on the flow inputs of 45980a2 and the top's final stage on those of 3f6ea76 (runs/cll_top_boundary_2.rst, runs/cll_top_signoff_6.rst, runs/release_1_0.rst). The commits after 3f6ea76 change CI, the bench (c1844c9), the locked limits and documents, so `make signoff` at the release commit redoes no stage of that build; every figure recorded by the sign-off runs equals runs/signoff.csv. The views and the own checks ran on the same build at 3f6ea76, the four-state simulation again at 64fb142; since 3f6ea76 no file that they read has changed. `make signoff` did not run as one command: its steps ran as separate targets in that checkout, and doc/integration.rst (Rebuilding the views) gives each step's wall time, 5 h 27 min in all.
+Figures: the sign-off and release runs of both levels were made at commit 64fb142 (the locked limits of release 1.0) on one clean-checkout build on this machine, in which every build began empty: the carrier and the top's stages up to the ECO on the flow inputs of 45980a2 and the top's final stage on those of 3f6ea76 (runs/cll_top_boundary_2.rst, runs/cll_top_signoff_6.rst, runs/release_1_0.rst). The commits after 3f6ea76 change CI, the bench (c1844c9), the locked limits and documents, so `make signoff` at the release commit redoes no stage of that build; every figure recorded by the sign-off runs equals runs/signoff.csv. The views and the own checks ran on the same build at 3f6ea76, the four-state simulation again at 64fb142; no script or database that they read has changed since, and the SPEF of the sign-off runs at 64fb142 equals the views' below its header. `make signoff` did not run as one command: its steps ran as separate targets in that checkout, and doc/integration.rst (Rebuilding the views) gives each step's wall time, 5 h 27 min in all.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; two-cycle paths with written reasons and bench probes, bit-exact with the earlier RTL, runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst).
 
@@ -58,7 +58,7 @@ Closed:
 - Flat timing across the levels in every mode and corner, insertion, skew within each clock and crossing skew at both corners, scan shift through every chain, utilization, the IR drop between the top's straps, and the four-state simulation.
 - Hand-off views (`make views`: 19 files with sizes and checksums in build/views/manifest.txt, on this build) and the integration notes (doc/integration.rst), with the crossing-skew table, the loop latency of this build and the wall time of each step of `make signoff`.
 - The specification's cell figures (doc/plan.rst, Levels and Units) give each level's and unit's synthesis count of this build beside the plan's estimate.
-- CI runs the RTL checks and the flow checks side by side (11 checks in 12 min 45 s on a clean clone of c1844c9 with an empty HOME, beside a 9-thread sign-off run).
+- CI runs the RTL checks and the flow checks side by side: 11 passed in 13 min 7 s on a clean clone of 2b1ef45 (the release documents) with an empty HOME on an otherwise idle machine.
 
 Open (no check of `signoff` fails on any of them, so signoff/pending lists none):
 
