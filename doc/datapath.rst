@@ -403,7 +403,7 @@ half of the PHASE register at the APPLY step, in the same write as the phase
 * ``L = L0 + j*``, clamped to 4 to 63, so that the loop output registered
   ``L - 1`` clk_qtr cycles before the decimator output is the one that the
   decimator output carries through the centre taps. The carrier reads
-  values above 32 as 32.
+  values below 5 as 5 and above 32 as 32.
 * ``K`` estimates ``|acc(b)| * 256 / (E_ref * GAIN)`` in units of 1/1024,
   with ``b`` the best lag (the lag of the validity test, whether or not its
   peak is distinct) and ``E_ref`` the reference energy that the search
@@ -482,24 +482,26 @@ needs ``+s``, by inverting every negate digit. The rows of both products,
 with the offsets of their inverted sign bits and the rounding constant, are
 reduced to three words, which four word registers take on their beats. The
 operands come from registers that each clk_dsp edge loads with the next
-beat's, from what the model and sum registers take at that edge, so the
-tree starts at flops; the words
-go in (102 flops each): ``export_i`` at ``T - 9``, ``export_q`` at ``T - 8``,
-``back_i`` at ``T - 3`` and ``back_q`` at ``T - 2``, each holding its words
-until the next sample's. Each has an adder of its own: one more 3:2 level,
-the sum's bits [33:15] for either carry out of the low 15 bits, each
-saturated, and the carry's choice (carry select). ``cancel_out`` takes
-``xI`` and ``xQ`` two clk_dsp cycles after their words, and the corrected
-feedback takes ``NI`` and ``NQ`` three and two cycles after theirs.
-Two more multipliers, 16 by 10 bits, form ``vI`` and ``vQ`` from the delay
-line word and ``K``.
+beat's, from the model register and the sum registers, so the tree starts at
+flops; the words go in (102 flops each): ``export_i`` at ``T - 9``,
+``export_q`` at ``T - 8``, ``back_i`` at ``T - 3`` and ``back_q`` at
+``T - 2``, each holding its words until the next sample's. Each has an adder
+of its own: one more 3:2 level, the sum's bits [33:15] for either carry out
+of the low 15 bits, each saturated, and the carry's choice (carry select).
+``cancel_out`` takes ``xI`` and ``xQ`` two clk_dsp cycles after their words.
+``NI`` and ``NQ`` go into clk_dsp registers one cycle after theirs, and the
+next clk_qtr edge takes both into the N hold. Two more multipliers, 16 by 10
+bits, form ``vI`` and ``vQ`` from the delay line word and ``K`` in the
+clk_qtr cycle before ``T - 12``.
 
 ========== ===== ================================================================
 edge       beat  registers loaded for loop sample ``T``
 ========== ===== ================================================================
-``T - 12`` 0     delay line and loop register move (clk_qtr), the operands of ``v``
-``T - 10`` 2     ``vI`` and ``vQ`` from the delay line word and K (two cycles), feedback
-                 NCO cosine and sine of the centre tap (clk_half)
+``T - 12`` 0     delay line and loop register move, the model register takes
+                 ``v`` from the word read before the move, with ``K`` and ``L``
+                 as the edge leaves them (clk_qtr)
+``T - 10`` 2     the operands take ``vI`` and ``vQ``, feedback NCO cosine and
+                 sine of the centre tap (clk_half)
 ``T - 9``  3     products ``vI*c``, ``-vQ*s`` into ``export_i``
 ``T - 8``  0     products ``vQ*c``, ``vI*s`` into ``export_q``, phase hold 1
                  and own hold 1 take the NCO words and ``v`` (clk_qtr)
@@ -511,42 +513,69 @@ edge       beat  registers loaded for loop sample ``T``
 ``T - 4``  0     sum Q register takes ``S_xQ``, phase hold 2 and own hold 2 take
                  hold 1 (clk_qtr)
 ``T - 3``  1     products ``S_xI*c``, ``S_xQ*s`` with phase hold 2, into ``back_i``
-``T - 2``  2     products ``S_xQ*c``, ``-S_xI*s``, into ``back_q``
-``T``      0     corrected feedback (the decimator output register) from ``NI`` and
-                 ``NQ`` of ``back_i`` and ``back_q``
+``T - 2``  2     products ``S_xQ*c``, ``-S_xI*s``, into ``back_q``, ``NI`` from
+                 ``back_i``
+``T - 1``  3     ``NQ`` from ``back_q``
+``T``      0     N hold takes ``NI`` and ``NQ`` (clk_qtr), corrected feedback (the
+                 decimator output register) from own hold 2 and the N hold of
+                 sample ``T - 4``
 ========== ===== ================================================================
+
+Every path between registers of two of the three clocks is timed in one
+cycle of the faster clock, and the carrier's SDC has no exception among
+them. The paths from clk_qtr into clk_dsp leave the model register, the
+holds, ``K``, ``L`` and the mode bits and pass a selection at most, as do
+the paths from ``NI`` and ``NQ`` into the N hold. The export's product tree
+starts at the cosine and sine digits of the feedback NCO (clk_half) and
+ends at ``export_i`` in one clk_dsp cycle, as the back rotation's starts at
+the phase holds. The only two-cycle paths run inside clk_dsp, from the
+export words to ``cancel_out``, and the bench probe
+``cll_tb_export_window`` (``make probes``) checks in every run that those
+words hold over both cycles.
+
+The corrected feedback of sample ``T`` takes ``N`` of sample ``T - 4``,
+one loop sample late, and the low-pass takes the same ``N``. A back
+rotation result reaches the corrected feedback through its own adder, a
+clk_dsp register and a clk_qtr register, and no single-cycle schedule with
+one rotation pair can deliver ``N`` of the sample itself: the back rotation
+cannot start before ``S_x`` returns at ``T - 4``, ``back_q`` is then loaded at
+``T - 2``, and the residual's add after the decimator's sample and its
+saturation (about 4.7 ns at the slow corner in release 1.0's layout) do
+not fit the clk_dsp to clk_qtr budget of one clk_dsp period less 1.0 ns of
+uncertainty. The late ``N`` leaves a residual of each neighbour's change
+over one loop sample, ``2 pi f 4 / 172.8 MHz`` of its level for an offset
+``f`` from the carrier. The model's checks of the residual split pass with
+it: four alone carriers 200 kHz apart under the Rapp PA read 296.9, 242.5,
+341.6 and 197.2 of 300, 250, 350 and 200 (3% allowed), against 297.0, 244.8,
+344.8 and 197.1 with ``N`` of the sample itself (``make model``).
 
 The corrected feedback adds ``v`` from own hold 2, the shifted residual and
 the rounding in the cycle of the decimator output register. Its inputs are
-clk_half registers (one clk_half cycle), the hold registers (one clk_qtr
-cycle) and ``back_i`` and ``back_q`` (three and two clk_dsp cycles). With
-``m = ~N = -N - 1`` the residual is ``R = D' + m + 1`` (``D'`` the rounded
-and saturated tap sum), and each rounded share splits exactly into shifted
-``D'``, shifted ``m`` and a carry from their low bits, so every share comes
-from one 3:2 row and one 18-bit add ahead of the saturation; the terms of
-registers alone (``v``, ``F``, the constants) are formed beforehand. The
-low-pass is rewritten the same way: as ``R << 8`` is a multiple of 128,
-``P + (((R << 8) - P) >>> 7) = P + floor(-P / 128) + 2R``. Both forms give
-the words of the table above bit for bit. The carrier's SDC times the own
-model from its clk_qtr operands, ``cancel_out`` from the export words and the
-corrected feedback from the back rotation words over two clk_dsp cycles,
-and three bench probes check in every run that those registers hold over
-the two cycles (``make probes``). The
-loop latency stays 33 clk_dsp cycles on both clk_half phases
-(test=workload). The low-pass register ``P`` loads on the same edge, and
-``fb`` takes ``F`` from its old value, so the filter adds no adder to that
-cycle.
+clk_half registers (one clk_half cycle) and the hold registers (one clk_qtr
+cycle). With ``m = ~N = -N - 1`` the residual is ``R = D' + m + 1`` (``D'``
+the rounded and saturated tap sum), and each rounded share splits exactly
+into shifted ``D'``, shifted ``m`` and a carry from their low bits, so every
+share comes from one 3:2 row and one 18-bit add ahead of the saturation;
+the terms of registers alone (``v``, ``F``, ``m``, the constants) are formed
+beforehand. The low-pass is rewritten the same way: as ``R << 8`` is a
+multiple of 128, ``P + (((R << 8) - P) >>> 7) = P + floor(-P / 128) + 2R``.
+Both forms give the words of the table above bit for bit. The loop latency
+stays 33 clk_dsp cycles on both clk_half phases (test=workload). The
+low-pass register ``P`` loads on the same edge, and ``fb`` takes ``F`` from
+its old value, so the filter adds no adder to that cycle.
 
-The delay line must deliver ``u[T - 4(L - 1)]`` from the clk_qtr edge
-``T - 12``, so ``L`` is at least 4. The smallest plant delay gives ``L0 = 8``.
+The model register reads the delay line at the clk_qtr edge that moves it,
+so ``u[T - 12]`` itself, which the loop register takes at that edge, cannot
+be read, and ``L`` is at least 5. The smallest plant delay gives ``L0 = 8``.
 
 Delay line
 ~~~~~~~~~~
 
-The line is a shift register of 28 words of ``u`` (16 bits I and 16 bits Q)
+The line is a shift register of 27 words of ``u`` (16 bits I and 16 bits Q)
 on clk_qtr behind the loop filter's output register, which serves as word
-0. A 29-to-1 multiplexer reads word ``L - 4``, so ``L`` runs from 4 to 32.
-A smaller ``L`` reads word 0 and a larger one word 28. ``L = 32`` covers a
+0. A 28-to-1 multiplexer reads word ``L - 5`` before the move, which is word
+``L - 4`` after it, so ``L`` runs from 5 to 32. A smaller ``L`` reads word 0
+and a larger one word 27. ``L = 32`` covers a
 plant delay of up to 95 clk_dsp cycles. An SRAM was rejected, because the
 capture SRAMs are overwritten by every capture and a third SRAM per carrier
 would change the macro count.
@@ -580,13 +609,16 @@ saturation and the wires to the four ``cancel_in`` pins follow, so
 table above, and comes from registers alone.
 
 The carrier's synthesis (``make carrier-synth``) gives the cancellation
-12,603 cells: the delay line (896 flops and its multiplexer), the rotation
-pair with its operand registers, the four word registers (408 flops) with
-their adders, the two ``K`` multipliers, the holds, the port registers, the
-low-pass and the corrected feedback of both rails. Before the changes that
-timed it for the layout it had 9,679 cells (one product register, one
-shared adder, one ``K`` multiplier). The carrier grows from 27,330 to 39,937
-cells in the synthesis report, inside the bar of 51,000. The earlier
+13,637 cells: the delay line (864 flops and its multiplexer), the two ``K``
+multipliers with the model register, the rotation pair with its operand
+registers, the four word registers (408 flops) with their adders, the ``N``
+registers and their hold, the other holds, the port registers, the
+low-pass and the corrected feedback of both rails. Release 1.0's
+cancellation, which timed the model and the back rotation over two clk_dsp
+cycles across clocks, had 12,603 cells, and the first one, before it was
+timed for the layout, 9,679 (one product register, one shared adder, one
+``K`` multiplier). The carrier has 40,761 cells in the synthesis report
+(39,937 in release 1.0), inside the bar of 51,000. The earlier
 estimate of 5,550 was low mainly on the multiplexers and the operand
 selection. The decimator loses its output register to the corrected
 feedback (2,217 to 1,710 cells). The top gains the sum (cll_cancel_sum),

@@ -685,15 +685,11 @@ Each phase is measured on all four carriers.
 Open
 ----
 
-* The carrier's SDC times three groups of paths inside the neighbour
-  cancellation (u_cancel) as two-cycle paths, two of them across clocks
-  (clk_qtr into the model and operand registers on clk_dsp, and back_i and
-  back_q on clk_dsp into the corrected feedback and low-pass registers on
-  clk_qtr). The specification and the customer's requirements time every
-  crossing among clk_dsp, clk_half and clk_qtr single-cycle; release 1.0
-  deviates from that on these paths (specification, Timing, Exceptions). An
-  integrator who times the carrier flat must apply the same exceptions inside
-  each carrier, as ``make flat-timing`` does (scripts/open_flat.tcl).
+* The carrier's SDC times one group of paths inside the neighbour
+  cancellation (u_cancel), inside clk_dsp, as two-cycle paths (the export
+  words into cancel_out; specification, Timing, Exceptions). An integrator
+  who times the carrier flat must apply it inside each carrier, as
+  ``make flat-timing`` does (scripts/open_flat.tcl).
 * The views are written so that they read the carrier's pins no better than
   flat timing; at the 0.45 ns edge budget they read them 0.1 ns or more worse,
   which costs the top's repair some buffering at the carrier pins.

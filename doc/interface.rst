@@ -576,7 +576,7 @@ read 0 (PHASE reads [15:0] only). Reset values are 0.
      - PHASE
      - [15:0] feedback NCO phase offset (the adaptive rotation), applied on
        write. [25:16] K, forward gain value/1024, and [31:26] L, model lag
-       in loop samples (values below 4 act as 4 and above 32 as 32), for
+       in loop samples (values below 5 act as 5 and above 32 as 32), for
        the neighbour cancellation
    * - 3
      - GAIN

@@ -293,11 +293,9 @@ the counter's low bit.
 
 The SDC puts create_generated_clock -edges {1 2 5} (clk_half) and
 -edges {1 2 9} (clk_qtr) on the gate outputs. Every path among clk_dsp,
-clk_half and clk_qtr is timed single-cycle, with no false path or multicycle,
-but for three groups of two-cycle paths inside the carrier's neighbour
-cancellation, two of which cross between clk_qtr and clk_dsp. Release 1.0
-deviates there from this rule and from the customer's requirements (Known
-risks); Timing, Exceptions gives the paths.
+clk_half and clk_qtr is timed single-cycle, with no false path or multicycle.
+The one two-cycle group, inside clk_dsp in the carrier's neighbour
+cancellation, is given in Timing, Exceptions.
 
 Carrier clock pins
 ------------------
@@ -981,30 +979,24 @@ one Gray word, or one held word, within a source period of each other.
 
 The customer's requirements (Known risks) and this specification (Clocks,
 Divider) time every crossing among clk_dsp, clk_half and clk_qtr as
-single-cycle, with no false path or multicycle. Release 1.0 deviates from that
-in the carrier's neighbour cancellation (u_cancel), whose functional SDC
-(flow/cll_carrier.func.sdc) times three groups of paths as two-cycle paths:
-set_multicycle_path 2 for setup, and set_multicycle_path 1 for hold, which
-keeps the hold check at the launching edge.
+single-cycle, with no false path or multicycle, and no functional SDC of
+either level has such an exception among the three (``make sdc-crossings``
+checks both levels' functional SDCs on their netlists). The neighbour
+cancellation holds the one two-cycle group, inside clk_dsp: u_cancel's
+export words (export_i with export_i_on, export_q) into cancel_out, which
+loads each word two clk_dsp cycles after it and only then. The carrier's
+functional SDC gives it set_multicycle_path 2 for setup and 1 for hold, which
+keeps the hold check at the launching edge, with its reason written beside
+it, and the bench probe cll_tb_export_window (``make probes``) checks in
+every run that the words hold over both cycles and that cancel_out loads
+only on its two edges. Flat timing applies the same group to each carrier.
 
-* Own model, clk_qtr to clk_dsp: from the clk_qtr registers (the delay line,
-  the loop register, K and L) into model_i, model_q and the rotation's
-  operand registers, which load those products only at the end of beat 1,
-  two clk_dsp cycles after the clk_qtr edge.
-* Back rotation, clk_dsp to clk_qtr: from back_i and back_q into the
-  corrected feedback and low-pass registers, which the clk_qtr edge at the
-  end of beat 3 loads two clk_dsp cycles after back_q and three after back_i.
-* Export, inside clk_dsp: from export_i and export_q into cancel_out, which
-  loads each word two clk_dsp cycles after it.
-
-Each group has its reason written in the SDC and a bench probe that checks in
-every run that the operands hold over the two cycles and that the registers
-load only on their edges (``make probes``: cll_tb_model_window,
-cll_tb_back_window, cll_tb_export_window); each probe was seen to fail on a
-mutated copy (runs/cll_carrier_cancel_2.rst). The first two groups cross
-clocks. They stay in release 1.0 as an open deviation; retiming them to
-single-cycle paths is left to a later release, and the locked outline goals
-allow 3% of area for it.
+Release 1.0 also timed the own model from its clk_qtr operands and the
+corrected feedback from the back rotation's clk_dsp words over two cycles,
+across clocks. Both are single-cycle paths now: the model is a clk_qtr
+register read by the rotation's operand registers, and the back rotation's
+result goes through a clk_dsp register into a clk_qtr hold (datapath
+chapter, Schedule).
 
 The scan path's are the only other exceptions. Its flops select SCD when
 scan_en is high and D when it is low (the scan cell's function):

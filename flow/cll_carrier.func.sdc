@@ -92,30 +92,6 @@ set_input_delay {*}$dsp -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$dsp -max [expr {0.7 * $dsp_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp -min 0.0 [get_ports {scan_out[*]}]
 
-# NEIGHBOUR CANCELLATION: OWN MODEL
-# u_cancel forms K x u from clk_qtr registers alone (the delay line, the loop register, K and L),
-# which change only at a clk_qtr edge, and takes both products into model_i and model_q, and into
-# the rotation's operand registers, only at the end of beat 1, two clk_dsp cycles after that edge;
-# at every other edge those registers select other inputs. So these paths get two clk_dsp cycles
-# for setup, and hold stays at the launching edge. The bench probe cll_tb_model_window (make
-# probes) checks in every run that the operands hold from the clk_qtr edge to the capture.
-set model_registers [get_cells -filter "ref_name =~ sg13g2_*df*" \
-    {u_cancel/model_i* u_cancel/model_q* u_cancel/first_operand* u_cancel/second_operand*}]
-set_multicycle_path 2 -setup -end -from [get_clocks clk_qtr] -to $model_registers
-set_multicycle_path 1 -hold -end -from [get_clocks clk_qtr] -to $model_registers
-
-# NEIGHBOUR CANCELLATION: BACK ROTATION
-# u_cancel takes the back rotation's product words into back_i at the end of beat 0 and back_q
-# at the end of beat 1 and holds them until the next sample's; the clk_qtr edge at the end of
-# beat 3 takes the corrected feedback and the low-pass formed from them, two clk_dsp cycles after
-# back_q and three after back_i. These paths therefore get two clk_dsp cycles for setup, counted
-# at the launch, and hold stays at the launching edge. The bench probe cll_tb_back_window
-# (make probes) checks in every run that the words hold from their load to that clk_qtr edge.
-set back_registers [get_cells -filter "ref_name =~ sg13g2_*df*" {u_cancel/back_i* u_cancel/back_q*}]
-set corrected_registers [get_cells -filter "ref_name =~ sg13g2_*df*" {u_cancel/feedback_* u_cancel/lowpass_*}]
-set_multicycle_path 2 -setup -start -from $back_registers -to $corrected_registers
-set_multicycle_path 1 -hold -start -from $back_registers -to $corrected_registers
-
 # NEIGHBOUR CANCELLATION: EXPORT
 # u_cancel takes the export's product words into export_i (with export_i_on) at the end of beat 2
 # and export_q at the end of beat 3, and cancel_out takes x from export_i at the end of beat 0 and

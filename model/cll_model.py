@@ -17,7 +17,7 @@ INTEGRATOR_LIMIT = LIMIT * 256
 PHASE_CIRCLE = 1 << 16
 NCO_DEPTH = 4  # edges of the NCO clock from accumulator to sine and cosine
 REFERENCE_DELAY = 3  # loop samples from the interpolator output to the loop's reference, reference export only
-MODEL_LAG_MIN = 4  # the residual split's delay line reads L from 4 to 32 loop samples
+MODEL_LAG_MIN = 5  # the residual split's delay line reads L from 5 to 32 loop samples
 MODEL_LAG_MAX = 32
 
 MODE_IDLE = 0
@@ -158,6 +158,7 @@ class Carrier:
         self.trace_air = []
         self.neighbour = [0, 0]
         self.neighbour_term = [0, 0]
+        self.neighbour_line = [(0, 0)]  # N of the loop sample before, for the residual split
         self.cs_hold = [(0, 0), (0, 0)]
 
         # loop filter and transmit path
@@ -348,6 +349,9 @@ class Carrier:
                 self.decim = tuple(sat(decimate(d, c) - term[c], 16)
                                    for c in range(2))
             else:
+                # The back rotation's result reaches the residual through its clk_qtr hold,
+                # one loop sample after its own.
+                term, self.neighbour_line = self.neighbour_line[0], [tuple(term)]
                 self.decim = self.residual_split(d, term)
             self.trace_neighbour.append(tuple(term))
             self.sum_clip_port = sum_clip_in

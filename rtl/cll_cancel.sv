@@ -9,8 +9,8 @@ module cll_cancel (
   input  logic               enable,          // CANCEL[2]
   input  logic [1:0]         share,           // CANCEL[1:0]
   input  logic               cancel_enable,   // port register, low while a carrier trains
-  input  logic [9:0]         forward_gain,    // K, value/1024
-  input  logic [5:0]         model_lag,       // L in loop samples
+  input  logic [9:0]         forward_gain,    // K, value/1024, after the next clk_qtr edge
+  input  logic [5:0]         model_lag,       // L in loop samples, after the next clk_qtr edge
   input  logic signed [15:0] loop_i,          // u, a clk_qtr register
   input  logic signed [15:0] loop_q,
   input  logic [23:0]        cosine,          // feedback NCO Booth digits, clk_half registers
@@ -24,11 +24,12 @@ module cll_cancel (
 );
 
   localparam logic [1:0] MODE_OPEN = 2'd1;
-  localparam int         LINE_WORDS = 28;     // u words behind the loop register, for L up to 32
+  localparam int         LINE_WORDS = 27;     // u words behind the loop register, for L up to 32
 
   // MODEL DELAY LINE
-  // Word k holds u from k clk_qtr edges before loop_i, and the read at
-  // L - 4 gives u[T - 4(L - 1)] to the model register at edge T - 11.
+  // Word k holds u from k clk_qtr edges before loop_i. The model register takes the read
+  // at L - 5 on edge T - 12, ahead of the move, which gives it u[T - 4(L - 1)]. L below 5
+  // reads as 5, because u[T - 12] itself leaves the loop filter only at that edge.
   logic [31:0] line [1:LINE_WORDS];
   logic [4:0]  read_index;
   logic [31:0] read_word;
@@ -47,12 +48,12 @@ module cll_cancel (
   end
 
   always_comb begin
-    if (model_lag <= 6'd4) begin
+    if (model_lag <= 6'd5) begin
       read_index = 5'd0;
-    end else if (model_lag >= 6'(LINE_WORDS + 4)) begin
+    end else if (model_lag >= 6'(LINE_WORDS + 5)) begin
       read_index = 5'(LINE_WORDS);
     end else begin
-      read_index = 5'(model_lag - 6'd4);
+      read_index = 5'(model_lag - 6'd5);
     end
   end
 
@@ -66,13 +67,8 @@ module cll_cancel (
   end
 
   // OWN MODEL
-  // K x u for I and Q, each on a multiplier of its own. Both operands are clk_qtr
-  // registers (the delay line, the loop register, K and L), so they change only at a
-  // clk_qtr edge, and the products are taken at the end of beat 1, two clk_dsp cycles
-  // after it. The carrier's SDC times these paths over two cycles; the bench probe
-  // cll_tb_model_window checks that the operands hold over both.
-  // Nothing reads model_i or model_q in beats 0 and 1: the rotation takes them in
-  // beats 2 and 3, and own_i and own_q at the next clk_qtr edge.
+  // K x u for I and Q, each on a multiplier of its own, from clk_qtr registers into
+  // clk_qtr registers. The rotation takes v from them at the end of beats 1 and 2.
   logic signed [15:0] model_i;
   logic signed [15:0] model_q;
   logic signed [10:0] model_gain;
@@ -83,19 +79,13 @@ module cll_cancel (
   assign model_product_i = signed'(read_word[31:16]) * model_gain;
   assign model_product_q = signed'(read_word[15:0]) * model_gain;
 
-  logic signed [15:0] model_next_i;
-  logic signed [15:0] model_next_q;
-
-  assign model_next_i = (dsp_phase == 2'd1) ? 16'((model_product_i + 27'sd512) >>> 10) : model_i;
-  assign model_next_q = (dsp_phase == 2'd1) ? 16'((model_product_q + 27'sd512) >>> 10) : model_q;
-
-  always_ff @(posedge clk_dsp or negedge rst_n) begin
+  always_ff @(posedge clk_qtr or negedge rst_n) begin
     if (!rst_n) begin
       model_i <= '0;
       model_q <= '0;
     end else begin
-      model_i <= model_next_i;
-      model_q <= model_next_q;
+      model_i <= 16'((model_product_i + 27'sd512) >>> 10);
+      model_q <= 16'((model_product_q + 27'sd512) >>> 10);
     end
   end
 
@@ -166,8 +156,6 @@ module cll_cancel (
   // from what the model and sum registers take at that edge, so the rotation's
   // cycle starts at flops. The digits' selection and the flip are decoded from the
   // next phase into registers too: use_model in beats 2 and 3, flip in beats 3 and 0.
-  // The model's products reach the operand registers only at the end of beat 1, two
-  // clk_dsp cycles after their clk_qtr operands, as they reach model_i and model_q.
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       use_model <= 1'b0;
@@ -179,12 +167,12 @@ module cll_cancel (
       flip <= (dsp_phase_next == 2'd3) || (dsp_phase_next == 2'd0);
       case (dsp_phase_next)
         2'd2: begin
-          first_operand <= model_next_i;
-          second_operand <= model_next_q;
+          first_operand <= model_i;
+          second_operand <= model_q;
         end
         2'd3: begin
-          first_operand <= model_next_q;
-          second_operand <= model_next_i;
+          first_operand <= model_q;
+          second_operand <= model_i;
         end
         2'd0: begin
           first_operand <= sum_next_i;
@@ -378,15 +366,15 @@ module cll_cancel (
 
   // BACK ROTATION
   // The back rotation's product words are also taken into registers of their own, I at
-  // the end of beat 0 and Q at the end of beat 1, which hold them until the next
-  // sample's. Each rail's result n then has its own adder, and the clk_qtr edge at the
-  // end of beat 3 takes the corrected feedback two clk_dsp cycles (Q) or three (I) after
-  // the words. The carrier's SDC times these paths over two clk_dsp cycles; the bench
-  // probe cll_tb_back_window checks that the words hold over them.
+  // the end of beat 0 and Q at the end of beat 1, and N one clk_dsp cycle later. The
+  // clk_qtr edge after N takes it into its hold, so the residual of a loop sample uses
+  // N of the sample before (datapath chapter, Schedule).
   logic [33:0]        back_i [0:2];
   logic [33:0]        back_q [0:2];
   logic signed [15:0] neighbours_i;
   logic signed [15:0] neighbours_q;
+  logic signed [15:0] neighbours_hold_i;
+  logic signed [15:0] neighbours_hold_q;
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,6 +384,8 @@ module cll_cancel (
       back_q[0] <= 34'd16384;
       back_q[1] <= '0;
       back_q[2] <= '0;
+      neighbours_i <= '0;
+      neighbours_q <= '0;
     end else begin
       if (dsp_phase == 2'd0) begin
         back_i[0] <= g_level[LEVELS - 1].next[0];
@@ -406,12 +396,23 @@ module cll_cancel (
         back_q[0] <= g_level[LEVELS - 1].next[0];
         back_q[1] <= g_level[LEVELS - 1].next[1];
         back_q[2] <= g_level[LEVELS - 1].next[2];
+        neighbours_i <= rotation_result(back_i[0], back_i[1], back_i[2]);
+      end
+      if (dsp_phase == 2'd2) begin
+        neighbours_q <= rotation_result(back_q[0], back_q[1], back_q[2]);
       end
     end
   end
 
-  assign neighbours_i = rotation_result(back_i[0], back_i[1], back_i[2]);
-  assign neighbours_q = rotation_result(back_q[0], back_q[1], back_q[2]);
+  always_ff @(posedge clk_qtr or negedge rst_n) begin
+    if (!rst_n) begin
+      neighbours_hold_i <= '0;
+      neighbours_hold_q <= '0;
+    end else begin
+      neighbours_hold_i <= neighbours_i;
+      neighbours_hold_q <= neighbours_q;
+    end
+  end
 
   // RESIDUAL
   // The residual r = filtered - n enters the low-pass and the corrected feedback
@@ -425,8 +426,8 @@ module cll_cancel (
   logic signed [17:0] complement_i;
   logic signed [17:0] complement_q;
 
-  assign complement_i = ~18'(neighbours_i);
-  assign complement_q = ~18'(neighbours_q);
+  assign complement_i = ~18'(neighbours_hold_i);
+  assign complement_q = ~18'(neighbours_hold_q);
 
   // RESIDUAL LOW-PASS
   // One pole near 54 kHz for a carrier with no neighbour within 100 kHz:

@@ -218,6 +218,15 @@ module cll_carrier (
     end
   end
 
+  // The cancellation's model register takes K and L at the edge that writes them.
+  logic        phase_write;
+  logic [9:0]  forward_gain_next;
+  logic [5:0]  model_lag_next;
+
+  assign phase_write = write_port && (address_port == 4'd2);
+  assign forward_gain_next = phase_write ? write_data_port[25:16] : forward_gain;
+  assign model_lag_next = phase_write ? write_data_port[31:26] : model_lag;
+
   // The active transmit word sits on clk_dsp and loads on the edge that is
   // also the LOAD clk_qtr edge, so the accumulator add has no crossing.
   always_ff @(posedge clk_dsp or negedge rst_n) begin
@@ -321,8 +330,8 @@ module cll_carrier (
     .enable        (cancel_on),
     .share         (cancel_share),
     .cancel_enable (cancel_enable_port),
-    .forward_gain  (forward_gain),
-    .model_lag     (model_lag),
+    .forward_gain  (forward_gain_next),
+    .model_lag     (model_lag_next),
     .loop_i        (loop_i),
     .loop_q        (loop_q),
     .cosine        (feedback_cosine),

@@ -166,12 +166,11 @@ if {[catch {read_sdc $sdc} message]} {
 }
 
 # CARRIER EXCEPTIONS
-# The carrier's own SDC holds the neighbour cancellation's two-cycle paths, each with its written
-# reason and bench probe. The top's SDC does not reach inside the carriers, so its block from the
-# heading NEIGHBOUR CANCELLATION on is read again with each carrier as the current instance, where
-# its cell names resolve as in the carrier's own sign-off. The functional mode needs it; without it
-# the flat run of the first layout with the cancellation timed those paths in one cycle (-5.503 ns
-# at u_carrier1's model registers). Each multicycle path must find registers in every carrier.
+# The carrier's own SDC holds the neighbour cancellation's two-cycle paths inside clk_dsp, each
+# with its written reason and bench probe. The top's SDC does not reach inside the carriers, so its
+# block from the heading NEIGHBOUR CANCELLATION on is read again with each carrier as the current
+# instance, where its cell names resolve as in the carrier's own sign-off. Each multicycle path
+# must find registers in every carrier.
 if {$mode eq "func"} {
     set handle [open $carrier_sdc]
     set text [read $handle]
@@ -195,7 +194,7 @@ if {$mode eq "func"} {
             current_instance
             fail "$carrier_sdc in $carrier: $message"
         }
-        foreach name {model_registers back_registers corrected_registers export_registers} {
+        foreach name {export_registers} {
             if {![info exists ::$name] || [llength [set ::$name]] == 0} {
                 current_instance
                 fail "$carrier_sdc in $carrier: $name matches no register"

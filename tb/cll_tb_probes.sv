@@ -6,10 +6,6 @@ package cll_tb_probe_count;
   int gates = 0;
   int dividers = 0;
   int cleared_edges = 0;
-  int model_windows = 0;
-  int model_captures = 0;
-  int back_windows = 0;
-  int back_captures = 0;
   int export_windows = 0;
   int export_captures = 0;
 endpackage
@@ -136,96 +132,6 @@ module cll_tb_divider_pattern (
 
 endmodule
 
-// MODEL OPERAND WINDOW
-// Bound to every cll_cancel. The own model's products are timed over two clk_dsp cycles
-// from the clk_qtr edge to the capture at the end of beat 1 (the carrier's SDC), which
-// holds only if the multipliers' operands stay put over both cycles: the operands seen
-// at the capture edge must equal those seen at the edge before it, the end of beat 0.
-module cll_tb_model_window (
-  input logic        clk_dsp,
-  input logic        rst_n,
-  input logic [1:0]  dsp_phase,
-  input logic [31:0] read_word,
-  input logic [9:0]  forward_gain,
-  input logic [31:0] model
-);
-
-  logic [41:0] previous;
-  logic [1:0]  previous_phase;
-  int          reported = 0;
-
-  // The products load only at the end of beat 1, the edge that the SDC times them to.
-  always @(posedge clk_dsp) begin
-    logic [31:0] earlier;
-    logic [1:0]  phase;
-    earlier = model;
-    phase = dsp_phase;
-    #0.1;
-    if (rst_n === 1'b1 && phase !== 2'd1 && model !== earlier) begin
-      cll_tb_probe_count::failures++;
-      if (reported < 4)
-        $display("BENCH FAIL: %0t %m: model_i or model_q loaded at the end of beat %0d", $realtime, phase);
-      reported++;
-    end
-  end
-
-  initial cll_tb_probe_count::model_windows++;
-
-  always @(posedge clk_dsp) begin
-    if (rst_n === 1'b1 && dsp_phase === 2'd1 && previous_phase === 2'd0) begin
-      cll_tb_probe_count::model_captures++;
-      if ({read_word, forward_gain} !== previous) begin
-        cll_tb_probe_count::failures++;
-        if (reported < 4)
-          $display("BENCH FAIL: %0t %m: model operands moved inside the two-cycle window (%h to %h)",
-                   $realtime, previous, {read_word, forward_gain});
-        reported++;
-      end
-    end
-    previous <= {read_word, forward_gain};
-    previous_phase <= dsp_phase;
-  end
-
-endmodule
-
-// BACK ROTATION WINDOW
-// Bound to every cll_cancel. The corrected feedback and the low-pass are timed over two
-// clk_dsp cycles from the back rotation's word registers (the carrier's SDC), so back_i and
-// back_q must hold over the last two clk_dsp cycles before the clk_qtr edge that takes them:
-// the words seen at that edge, the end of beat 3, must equal those seen at the end of beat 2.
-module cll_tb_back_window (
-  input logic        clk_dsp,
-  input logic        rst_n,
-  input logic [1:0]  dsp_phase,
-  input logic [33:0] back_i [0:2],
-  input logic [33:0] back_q [0:2]
-);
-
-  logic [203:0] previous;
-  logic [1:0]   previous_phase;
-  logic [203:0] words;
-  int           reported = 0;
-
-  assign words = {back_i[0], back_i[1], back_i[2], back_q[0], back_q[1], back_q[2]};
-
-  initial cll_tb_probe_count::back_windows++;
-
-  always @(posedge clk_dsp) begin
-    if (rst_n === 1'b1 && dsp_phase === 2'd3 && previous_phase === 2'd2) begin
-      cll_tb_probe_count::back_captures++;
-      if (words !== previous) begin
-        cll_tb_probe_count::failures++;
-        if (reported < 4)
-          $display("BENCH FAIL: %0t %m: back rotation words moved inside the two-cycle window", $realtime);
-        reported++;
-      end
-    end
-    previous <= words;
-    previous_phase <= dsp_phase;
-  end
-
-endmodule
-
 // EXPORT WINDOW
 // Bound to every cll_cancel. cancel_out is timed over two clk_dsp cycles from the export's
 // word registers (the carrier's SDC): export_i and its on flag must hold from the end of
@@ -302,19 +208,11 @@ module cll_tb_probe_summary;
     else if (cll_tb_probe_count::dividers != 1 || cll_tb_probe_count::cleared_edges == 0)
       $display("BENCH FAIL: divider probe bound %0d times and judged %0d cleared edges, 1 and some expected",
                cll_tb_probe_count::dividers, cll_tb_probe_count::cleared_edges);
-    else if (cll_tb_probe_count::model_windows != 4 || cll_tb_probe_count::model_captures == 0)
-      $display("BENCH FAIL: model window probe bound %0d times and judged %0d captures, 4 and some expected",
-               cll_tb_probe_count::model_windows, cll_tb_probe_count::model_captures);
-    else if (cll_tb_probe_count::back_windows != 4 || cll_tb_probe_count::back_captures == 0)
-      $display("BENCH FAIL: back rotation window probe bound %0d times and judged %0d clk_qtr edges, 4 and some expected",
-               cll_tb_probe_count::back_windows, cll_tb_probe_count::back_captures);
     else if (cll_tb_probe_count::export_windows != 4 || cll_tb_probe_count::export_captures == 0)
       $display("BENCH FAIL: export window probe bound %0d times and judged %0d captures, 4 and some expected",
                cll_tb_probe_count::export_windows, cll_tb_probe_count::export_captures);
     else begin
       $display("export window probe: %0d captures judged in 4 carriers", cll_tb_probe_count::export_captures);
-      $display("back rotation window probe: %0d clk_qtr edges judged in 4 carriers", cll_tb_probe_count::back_captures);
-      $display("model window probe: %0d captures judged in 4 carriers", cll_tb_probe_count::model_captures);
       $display("divider probe: %0d clk_dsp edges judged after a cleared edge", cll_tb_probe_count::cleared_edges);
       $display("probes: %0d channel-table SRAM, %0d clock gates, %0d timing failures",
                cll_tb_probe_count::tables, cll_tb_probe_count::gates, cll_tb_probe_count::failures);
@@ -344,23 +242,6 @@ bind cll_clkgen cll_tb_divider_pattern u_pattern_check (
   .rst_divider_n (rst_divider_n),
   .clk_half      (clk_half),
   .clk_qtr       (clk_qtr)
-);
-
-bind cll_cancel cll_tb_model_window u_window_check (
-  .clk_dsp      (clk_dsp),
-  .rst_n        (rst_n),
-  .dsp_phase    (dsp_phase),
-  .read_word    (read_word),
-  .forward_gain (forward_gain),
-  .model        ({model_i, model_q})
-);
-
-bind cll_cancel cll_tb_back_window u_back_window_check (
-  .clk_dsp   (clk_dsp),
-  .rst_n     (rst_n),
-  .dsp_phase (dsp_phase),
-  .back_i    (back_i),
-  .back_q    (back_q)
 );
 
 bind cll_cancel cll_tb_export_window u_export_window_check (
