@@ -489,8 +489,10 @@ flops; the words go in (102 flops each): ``export_i`` at ``T - 9``,
 of its own: one more 3:2 level, the sum's bits [33:15] for either carry out
 of the low 15 bits, each saturated, and the carry's choice (carry select).
 ``cancel_out`` takes ``xI`` and ``xQ`` two clk_dsp cycles after their words.
-``NI`` and ``NQ`` go into clk_dsp registers one cycle after theirs, and the
-next clk_qtr edge takes both into the N hold. Two more multipliers, 16 by 10
+The back rotation's sums, the carry out of the low bits and the high bits
+for either carry, go into clk_dsp registers one cycle after their words, and
+the next clk_qtr edge takes ``NI`` and ``NQ`` into the N hold through the
+saturation and the carry's choice. Two more multipliers, 16 by 10
 bits, form ``vI`` and ``vQ`` from the delay line word and ``K`` in the
 clk_qtr cycle before ``T - 12``.
 
@@ -513,9 +515,9 @@ edge       beat  registers loaded for loop sample ``T``
 ``T - 4``  0     sum Q register takes ``S_xQ``, phase hold 2 and own hold 2 take
                  hold 1 (clk_qtr)
 ``T - 3``  1     products ``S_xI*c``, ``S_xQ*s`` with phase hold 2, into ``back_i``
-``T - 2``  2     products ``S_xQ*c``, ``-S_xI*s``, into ``back_q``, ``NI`` from
-                 ``back_i``
-``T - 1``  3     ``NQ`` from ``back_q``
+``T - 2``  2     products ``S_xQ*c``, ``-S_xI*s``, into ``back_q``, the sums of
+                 ``NI`` from ``back_i``
+``T - 1``  3     the sums of ``NQ`` from ``back_q``
 ``T``      0     N hold takes ``NI`` and ``NQ`` (clk_qtr), corrected feedback (the
                  decimator output register) from own hold 2 and the N hold of
                  sample ``T - 4``
@@ -525,7 +527,8 @@ Every path between registers of two of the three clocks is timed in one
 cycle of the faster clock, and the carrier's SDC has no exception among
 them. The paths from clk_qtr into clk_dsp leave the model register, the
 holds, ``K``, ``L`` and the mode bits and pass a selection at most, as do
-the paths from ``NI`` and ``NQ`` into the N hold. The export's product tree
+the paths from the sums of ``NI`` and ``NQ`` into the N hold, which pass
+the saturation and the carry's choice. The export's product tree
 starts at the cosine and sine digits of the feedback NCO (clk_half) and
 ends at ``export_i`` in one clk_dsp cycle, as the back rotation's starts at
 the phase holds. The only two-cycle paths run inside clk_dsp, from the

@@ -606,6 +606,26 @@ that covers it.
        the same dac_data and sum_clip on every cycle from reset (a copy
        with a wrong rounding constant failed it), every bench run of the
        top, loop latency 33 on both clk_half phases (runs/cll_top_cts_5.rst)
+   * - Review of release 1.0: the carrier's SDC gave two clk_dsp cycles
+       to paths from clk_qtr registers (delay line, loop register, K, L)
+       into u_cancel's model and operand registers, and from back_i and
+       back_q into the clk_qtr corrected feedback and low-pass registers.
+       The requirements (Known risks) and the specification (Clocks;
+       Exceptions) time every crossing among the three DSP clocks
+       single-cycle.
+     - The own model is a clk_qtr register loaded at T - 12 from the
+       delay line read before the move, with K and L as the PHASE write
+       leaves them, so L below 5 acts as 5 and the line has 27 words. N
+       goes into clk_dsp registers one cycle after its words and into a
+       clk_qtr hold at the next clk_qtr edge, so the residual of a loop
+       sample uses N of the sample before (datapath chapter, Schedule).
+       The export's two-cycle group inside clk_dsp stays. The model
+       follows both changes.
+     - make model (alone carriers 200 kHz apart under the Rapp PA 242.5 of
+       250, 3% allowed), every bench run on both levels with the
+       regenerated cancellation vectors, make probes, make sdc-crossings
+       on both levels' functional SDCs; the cases worked through before the
+       layout are in Review of the single-cycle cancellation
 
 
 Collision cases

@@ -289,29 +289,36 @@ module cll_cancel (
   // rnd and sat16 of three product words. The words are added in carry-save form, and
   // bits [33:15] of the sum are formed for either carry out of the low 15 bits and each
   // saturated, the carry then choosing one (carry select).
+  // Returns {carry out of the low bits, high part without and with that carry}.
+  function automatic logic [38:0] rotation_sums(
+    input logic [33:0] first,
+    input logic [33:0] second,
+    input logic [33:0] third
+  );
+    logic [67:0] level;
+    logic [15:0] low;
+    level = compress(first, second, third);
+    low = 16'(level[48:34]) + 16'(level[14:0]);
+    return {low[15], level[67:49] + level[33:15], level[67:49] + level[33:15] + 19'd1};
+  endfunction
+
+  function automatic logic signed [15:0] rotation_limit(input logic [38:0] sums);
+    logic signed [18:0] high;
+    high = sums[38] ? signed'(sums[18:0]) : signed'(sums[37:19]);
+    if (high > 19'sd32767) begin
+      return 16'sh7fff;
+    end else if (high < -19'sd32768) begin
+      return 16'sh8000;
+    end
+    return high[15:0];
+  endfunction
+
   function automatic logic signed [15:0] rotation_result(
     input logic [33:0] first,
     input logic [33:0] second,
     input logic [33:0] third
   );
-    logic [67:0]        level;
-    logic [15:0]        low;
-    logic signed [18:0] high [2];
-    logic signed [15:0] limited [2];
-    level = compress(first, second, third);
-    low = 16'(level[48:34]) + 16'(level[14:0]);
-    high[0] = signed'(level[67:49] + level[33:15]);
-    high[1] = signed'(level[67:49] + level[33:15] + 19'd1);
-    for (int k = 0; k < 2; k++) begin
-      if (high[k] > 19'sd32767) begin
-        limited[k] = 16'sh7fff;
-      end else if (high[k] < -19'sd32768) begin
-        limited[k] = 16'sh8000;
-      end else begin
-        limited[k] = high[k][15:0];
-      end
-    end
-    return low[15] ? limited[1] : limited[0];
+    return rotation_limit(rotation_sums(first, second, third));
   endfunction
 
   // EXPORT
@@ -366,13 +373,13 @@ module cll_cancel (
 
   // BACK ROTATION
   // The back rotation's product words are also taken into registers of their own, I at
-  // the end of beat 0 and Q at the end of beat 1, and N one clk_dsp cycle later. The
-  // clk_qtr edge after N takes it into its hold, so the residual of a loop sample uses
-  // N of the sample before (datapath chapter, Schedule).
+  // the end of beat 0 and Q at the end of beat 1, and their sums one clk_dsp cycle later.
+  // The clk_qtr edge after the sums saturates them into the N hold, so the residual of a
+  // loop sample uses N of the sample before (datapath chapter, Schedule).
   logic [33:0]        back_i [0:2];
   logic [33:0]        back_q [0:2];
-  logic signed [15:0] neighbours_i;
-  logic signed [15:0] neighbours_q;
+  logic [38:0]        neighbours_i;
+  logic [38:0]        neighbours_q;
   logic signed [15:0] neighbours_hold_i;
   logic signed [15:0] neighbours_hold_q;
 
@@ -396,10 +403,10 @@ module cll_cancel (
         back_q[0] <= g_level[LEVELS - 1].next[0];
         back_q[1] <= g_level[LEVELS - 1].next[1];
         back_q[2] <= g_level[LEVELS - 1].next[2];
-        neighbours_i <= rotation_result(back_i[0], back_i[1], back_i[2]);
+        neighbours_i <= rotation_sums(back_i[0], back_i[1], back_i[2]);
       end
       if (dsp_phase == 2'd2) begin
-        neighbours_q <= rotation_result(back_q[0], back_q[1], back_q[2]);
+        neighbours_q <= rotation_sums(back_q[0], back_q[1], back_q[2]);
       end
     end
   end
@@ -409,8 +416,8 @@ module cll_cancel (
       neighbours_hold_i <= '0;
       neighbours_hold_q <= '0;
     end else begin
-      neighbours_hold_i <= neighbours_i;
-      neighbours_hold_q <= neighbours_q;
+      neighbours_hold_i <= rotation_limit(neighbours_i);
+      neighbours_hold_q <= rotation_limit(neighbours_q);
     end
   end
 
