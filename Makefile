@@ -24,7 +24,7 @@ TOP_ROUTE_CORES := 12
 # The carrier's views come from its final database; CI, which stops at placement, asks for the placed one.
 CARRIER_VIEW_STAGE ?= 6_final
 
-.PHONY: all model model-study bench bench-carrier mutants ci early signoff signoff-carrier signoff-top probes scan-sim four-state utilization flat-timing clock-skew ir-straps \
+.PHONY: all model model-study bench bench-carrier mutants ci early signoff signoff-carrier signoff-top probes scan-sim four-state utilization flat-timing clock-skew ir-straps sdc-crossings \
         carrier-synth carrier-place carrier-cts carrier-route carrier-eco carrier-final carrier-check carrier-image carrier-abstract \
         top-synth top-place top-cts top-route top-eco top-final top-check top-image clean
 
@@ -170,8 +170,9 @@ early: carrier-place top-synth
 
 # OWN CHECKS
 # What sign-off does not judge: scan shift through every chain, a four-state start from reset,
-# utilization as the specification defines it, flat timing and clock skew across the levels, and
-# the IR drop between the top's straps. The flat checks read both levels' sign-off runs.
+# utilization as the specification defines it, flat timing and clock skew across the levels, the
+# IR drop between the top's straps, and exceptions across the DSP clocks. Flat timing and clock
+# skew read both levels' sign-off runs, and the exception check reads the synthesized netlists.
 scan-sim:
 	python3 scripts/scan_shift_sim.py cll_carrier
 	python3 scripts/scan_shift_sim.py cll_top
@@ -204,7 +205,19 @@ clock-skew:
 ir-straps:
 	openroad -python -no_init -no_splash -exit scripts/ir_straps.py | tee build/ir_straps.log; exit $${PIPESTATUS[0]}
 
-OWN_CHECKS := scan-sim four-state utilization flat-timing clock-skew ir-straps
+# Functional-mode exceptions that can apply between two of clk_dsp, clk_half and clk_qtr, judged
+# on the synthesized netlists of each level and in the flat design that flat-timing opens. Only
+# a log that ends in its PASS line passes.
+sdc-crossings:
+	status=0; for level in cll_carrier cll_top flat; do \
+	    if [ $$level = flat ]; then timer="sta -no_splash"; else timer="openroad -no_init -no_splash"; fi; \
+	    CROSSINGS_LEVEL=$$level $$timer -threads $(NUM_CORES) -exit scripts/sdc_crossings.tcl \
+	        | tee build/sdc_crossings_$$level.log; \
+	    [ $${PIPESTATUS[0]} = 0 ] && tail -n 1 build/sdc_crossings_$$level.log | grep -q "^PASS sdc crossings $$level:" \
+	        || status=1; \
+	done; exit $$status
+
+OWN_CHECKS := scan-sim four-state utilization flat-timing clock-skew ir-straps sdc-crossings
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the command on each level, then the own checks. Each

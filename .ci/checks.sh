@@ -42,7 +42,7 @@ flow_step() {
 }
 
 rtl_line=(model docs design-top design-carrier four-state probes)
-flow_line=(carrier-place carrier-floorplan early-carrier top-synth early-top)
+flow_line=(carrier-place carrier-floorplan early-carrier top-synth sdc-crossings early-top)
 
 (
     step model make model
@@ -58,6 +58,7 @@ flow_step carrier-place make carrier-place
 flow_step carrier-floorplan make carrier-check
 flow_step early-carrier signoff_step early_carrier signoff/cll_carrier.toml --early build/cll_carrier/3_place.odb
 flow_step top-synth make top-synth CARRIER_VIEW_STAGE=3_place
+flow_step sdc-crossings make sdc-crossings
 flow_step early-top signoff_step early_top signoff/cll_top.toml --early build/cll_top/1_synth.v
 
 wait "$rtl_pid"

@@ -1019,6 +1019,19 @@ scan_en is high and D when it is low (the scan cell's function):
   because they run straight into u_carrier0, whose own budget leaves 60%
   outside it, and carry no data while scan_en is low.
 
+``make sdc-crossings`` holds the functional SDC of both levels to the
+single-cycle rule among clk_dsp, clk_half and clk_qtr, and CI runs it after
+the top's synthesis. It reads each level's synthesized netlist, and the flat
+design that ``make flat-timing`` opens with the carrier's exceptions applied
+in every carrier. Each multicycle path, false path, maximum or minimum delay
+and clock group is recorded as the SDC is read, and its clocks are taken from
+the design: the clocks at a register's clock pins, the clock of a port's input
+or output delay, and the fan-in or fan-out of a -through object. An exception
+fails when its two ends can lie on two different clocks of the three. One that
+can't be judged fails too, for example one without -from or -to, or with an
+object that matches nothing. Release 1.0's own model and back rotation groups
+fail the check.
+
 Verification
 ============
 
