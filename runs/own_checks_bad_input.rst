@@ -408,3 +408,140 @@ Not checked: the views rule reads none of its views back into a timer. In one pr
 netlist and slow SPEF from build/views were linked in OpenSTA with the carrier's slow Liberty and
 left 78 drivers unannotated, none of them with a load. The SPEF below its header (line 13 on) is
 byte for byte the one sign-off extracted, at every corner and for both levels.
+
+Exceptions across the DSP clocks
+--------------------------------
+
+scripts/sdc_crossings.tcl (``make sdc-crossings``) judges the functional SDC at three levels:
+the carrier's on its synthesized netlist, the top's on its synthesized netlist with the carrier's
+abstract and slow view, both in openroad, and the flat design that scripts/open_flat.tcl opens
+in sta, on the same two netlists without parasitics. Every set_multicycle_path, set_false_path,
+set_max_delay, set_min_delay and set_clock_groups is recorded where it is called, under the
+current instance that open_flat.tcl sets for each carrier, and then applied unchanged. After
+reading, the clocks of each -from, -to and -through object are taken from the design: a
+register has the clocks that the timer brings to its clock pins, a port those of its input or
+output delays, and any other pin or net those of its fan-in startpoints or fan-out endpoints.
+An exception fails when its launch and capture sides can hold two different clocks among
+clk_dsp, clk_half and clk_qtr, and when it has no -from or -to, an object that matches nothing
+or a startpoint or endpoint without a clock. The check then judges again every exception that
+write_sdc lists, so one set around the recorded commands fails too.
+
+all_registers -clock was tried first for the register clocks. At the top it lists every
+register behind the swallowing gates as a clk_dsp register as well (clk_dsp 3,248 registers
+against 125 with the timer's clock arrivals), while the timer times those registers on clk_half
+or clk_qtr alone, so the check reads the arrivals instead.
+
+The runs used the synthesized netlists of the release build and the unchanged release 1.0
+carrier SDC. For the corrected copy, the four set_multicycle_path lines of the own model and the
+back rotation (lines 104, 105, 116 and 117) were taken out of a scratch copy. The register sets
+stay, because open_flat.tcl fails unless model_registers, back_registers, corrected_registers
+and export_registers match registers in every carrier. The bad copy adds
+``set_false_path -from [get_clocks clk_half] -to [get_clocks clk_dsp]`` at the end of the
+corrected one, inside the block that open_flat.tcl applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier SDC
+     - cll_carrier
+     - cll_top
+     - flat
+   * - release 1.0
+     - FAIL, 4 of 6
+     - PASS, 28
+     - FAIL, 16 of 52
+   * - without the own model and back rotation paths
+     - PASS, 2
+     - not read there
+     - PASS, 36
+   * - the same with the clk_half to clk_dsp false path
+     - FAIL, 1 of 3
+     - not read there
+     - FAIL, 4 of 40
+
+On release 1.0's carrier SDC the carrier level printed::
+
+    FAIL flow/cll_carrier.func.sdc:104 set_multicycle_path 2 -setup -end -from [get_clocks clk_qtr] -to $model_registers
+         from clock clk_qtr (clk_qtr) to 64 registers (clk_dsp): can apply clk_qtr to clk_dsp
+    FAIL flow/cll_carrier.func.sdc:105 set_multicycle_path 1 -hold -end -from [get_clocks clk_qtr] -to $model_registers
+         from clock clk_qtr (clk_qtr) to 64 registers (clk_dsp): can apply clk_qtr to clk_dsp
+    FAIL flow/cll_carrier.func.sdc:116 set_multicycle_path 2 -setup -start -from $back_registers -to $corrected_registers
+         from 176 registers (clk_dsp) to 82 registers (clk_qtr): can apply clk_dsp to clk_qtr
+    FAIL flow/cll_carrier.func.sdc:117 set_multicycle_path 1 -hold -start -from $back_registers -to $corrected_registers
+         from 176 registers (clk_dsp) to 82 registers (clk_qtr): can apply clk_dsp to clk_qtr
+    ok   flow/cll_carrier.func.sdc:127 set_multicycle_path 2 -setup -from $export_registers -to [get_cells -filter "ref_name =~ sg13g2_*df*" u_cancel/cancel_out*]
+         from 177 registers (clk_dsp) to 16 registers (clk_dsp): inside clk_dsp
+    FAIL sdc crossings cll_carrier: 4 of 6 exceptions read and 4 of 6 held by the timer can apply between two of clk_dsp clk_half clk_qtr or could not be judged
+
+The flat level failed on the same four lines in each of u_carrier0 to u_carrier3
+(``FAIL flow/cll_carrier.func.sdc:104 in u_carrier0 set_multicycle_path 2 -setup -end ...``),
+passed the export paths in each carrier and the top's 28 exceptions, and ended with
+``FAIL sdc crossings flat: 16 of 52 exceptions read and 10 of 41 held by the timer ...``. The
+corrected copy gave ``PASS sdc crossings cll_carrier: 2 exceptions read and 2 held by the
+timer, none between two of clk_dsp clk_half clk_qtr`` and ``PASS sdc crossings flat: 36
+exceptions read and 31 held by the timer``. The bad copy gave::
+
+    FAIL build/sdc_crossings_bad/half_to_dsp.sdc:127 set_false_path -from [get_clocks clk_half] -to [get_clocks clk_dsp]
+         from clock clk_half (clk_half) to clock clk_dsp (clk_dsp): can apply clk_half to clk_dsp
+    FAIL sdc crossings cll_carrier: 1 of 3 exceptions read and 1 of 3 held by the timer can apply between two of clk_dsp clk_half clk_qtr or could not be judged
+
+and the same line once in each carrier at the flat level. Every failing run exited with status
+1. At the top, the reset bounds pass inside clk_dsp (rst_dsp_n into u_dsp_sync and
+u_stop_sync) and every other exception has clk_bb or clk_cfg on one side, for example
+``from clock clk_bb (clk_bb) to 32 registers (clk_qtr): only one side on a DSP clock``.
+
+More bad inputs were each added to the corrected copy and run at the carrier level. Each of
+these failed with status 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - added line or change
+     - reason printed
+   * - ``set_false_path -from [get_clocks clk_half]``
+     - no -to, so it reaches every endpoint
+   * - ``set_false_path -from [get_clocks clk_dsp] -to u_cancel/nothing_here*``
+     - -to u_cancel/nothing_here* matches nothing
+   * - ``set_clock_groups -asynchronous -group clk_dsp -group {clk_half clk_qtr}``
+     - clk_dsp and clk_half are in different clock groups
+   * - ``set_max_delay 5 -from [get_ports ref_iq*] -to [get_clocks clk_dsp]``
+     - from 32 ports (clk_qtr) ... can apply clk_qtr to clk_dsp
+   * - ``set_false_path -from clk_half -to u_cancel/model_i*`` (names, no objects)
+     - from clock clk_half ... to 16 registers (clk_dsp): can apply clk_half to clk_dsp
+   * - ``sta::set_false_path -from [get_clocks clk_qtr] -to [get_clocks clk_dsp]``
+     - not recorded, failed as held by the timer (can apply clk_qtr to clk_dsp)
+   * - an unclosed bracket
+     - ``FAIL sdc crossings cll_carrier: .../case_parse.sdc: STA-0341``
+   * - a netlist path that does not exist
+     - ``FAIL sdc crossings cll_carrier: missing input /tmp/none.v``
+
+``set_multicycle_path 2 -from [get_clocks {clk_dsp clk_qtr}] -through [get_pins
+u_cancel/export_i*/Q] -to [get_clocks {clk_dsp clk_qtr}]`` passed, because only clk_dsp
+launches a path through those pins and only clk_dsp captures one. With the top's placed
+database of the release build as its input, the top level also judged the six scan link
+exceptions, which the SDC sets only once scan flops exist, and passed all 34.
+
+``make sdc-crossings`` (4 threads) took 36 s on the netlists that CI builds (carrier-place,
+then top-synth with the placed carrier's views), with the same verdicts as above, and 46 s on
+the release netlists with a load average near 13. The flat level takes 28 to 38 s of that. In
+one timed run, 23.6 s of its 26 s in open_flat.tcl went to reading the top's SDC, whose port
+budgets measure each clock's mean arrival on the flat design.
+
+Not checked:
+
+* CI's top netlist has no scan flops, so the top's scan link exceptions are judged only when a
+  placed database is given (CROSSINGS_TOP_NETLIST).
+* The flat level runs on the synthesized netlists, not on the sign-off layouts that flat timing
+  reads. A name pattern in the carrier's block that matches other registers after placement,
+  resizing or scan insertion is not seen there.
+* A register with more than one clock counts them all. At the top, each carrier is one cell
+  with three clock pins, so an exception to any carrier pin counts all three clocks and fails.
+* A -through object is traced through disabled and constant arcs as well, so it can name
+  clocks that the mode never times through it.
+* Only the functional SDC is judged. The shift SDC, the flow's own bound on scan_en in
+  flow/scripts/open_level.tcl (set_max_delay and set_false_path -hold with no -to, which the
+  check would fail), and set_disable_timing, set_case_analysis or set_clock_sense, which can
+  also remove paths between clocks, are not judged.
+* An exception that a later one overrides is still judged on its own.
+* open_flat.tcl names the four register sets of release 1.0. An SDC that renames them fails
+  flat timing and the flat level of this check until that list follows.
