@@ -518,44 +518,52 @@ edge       beat  registers loaded for loop sample ``T``
 ``T - 2``  2     products ``S_xQ*c``, ``-S_xI*s``, into ``back_q``, the sums of
                  ``NI`` from ``back_i``
 ``T - 1``  3     the sums of ``NQ`` from ``back_q``
-``T``      0     N hold takes ``NI`` and ``NQ`` (clk_qtr), corrected feedback (the
-                 decimator output register) from own hold 2 and the N hold of
-                 sample ``T - 4``
+``T``      0     N hold takes ``NI`` and ``NQ`` and the decimator hold the tap sum
+                 (clk_qtr), corrected feedback (the decimator output register)
+                 from own hold 2 and the residual of sample ``T - 4``, or the
+                 whole residual with the tap sum of sample ``T``
 ========== ===== ================================================================
 
 Every path between registers of two of the three clocks is timed in one
 cycle of the faster clock, and the carrier's SDC has no exception among
-them. The paths from clk_qtr into clk_dsp leave the model register, the
-holds, ``K``, ``L`` and the mode bits and pass a selection at most, as do
-the paths from the sums of ``NI`` and ``NQ`` into the N hold, which pass
-the saturation and the carry's choice. The export's product tree
-starts at the cosine and sine digits of the feedback NCO (clk_half) and
-ends at ``export_i`` in one clk_dsp cycle, as the back rotation's starts at
-the phase holds. The only two-cycle paths run inside clk_dsp, from the
-export words to ``cancel_out``, and the bench probe
+them. Into clk_dsp, the operand registers take ``v`` from the model
+register, the product tree starts at the NCO's digits (clk_half, export) or
+at the phase holds (clk_qtr, back rotation) and ends at the word registers,
+as in release 1.0, and ``cancel_out`` reads the mode bits. Into clk_qtr, the
+N hold takes the back rotation's sums through the saturation and the
+carry's choice, and the corrected feedback and the decimator hold take the
+decimator's tap sum (clk_half). The only two-cycle paths run inside
+clk_dsp, from the export words to ``cancel_out``, and the bench probe
 ``cll_tb_export_window`` (``make probes``) checks in every run that those
 words hold over both cycles.
 
-The corrected feedback of sample ``T`` takes ``N`` of sample ``T - 4``,
-one loop sample late, and the low-pass takes the same ``N``. A back
-rotation result reaches the corrected feedback through its own adder, a
-clk_dsp register and a clk_qtr register, and no single-cycle schedule with
-one rotation pair can deliver ``N`` of the sample itself: the back rotation
-cannot start before ``S_x`` returns at ``T - 4``, ``back_q`` is then loaded at
-``T - 2``, and the residual's add after the decimator's sample and its
-saturation (about 4.7 ns at the slow corner in release 1.0's layout) do
-not fit the clk_dsp to clk_qtr budget of one clk_dsp period less 1.0 ns of
-uncertainty. The late ``N`` leaves a residual of each neighbour's change
-over one loop sample, ``2 pi f 4 / 172.8 MHz`` of its level for an offset
-``f`` from the carrier. The model's checks of the residual split pass with
-it: four alone carriers 200 kHz apart under the Rapp PA read 296.9, 242.5,
-341.6 and 197.2 of 300, 250, 350 and 200 (3% allowed), against 297.0, 244.8,
-344.8 and 197.1 with ``N`` of the sample itself (``make model``).
+The shares and the low-pass take the residual of sample ``T - 4``: ``N``
+from the N hold and ``D'`` from the decimator hold, which keeps the
+decimator's sample for one loop sample. A back rotation result reaches the
+corrected feedback through its own adder, a clk_dsp register and a clk_qtr
+register, and no single-cycle schedule with one rotation pair can deliver
+``N`` of the sample itself: the back rotation cannot start before ``S_x``
+returns at ``T - 4``, ``back_q`` is then loaded at ``T - 2``, and the
+residual's add after the decimator's sample and its saturation (about
+4.7 ns at the slow corner in release 1.0's layout) do not fit the clk_dsp
+to clk_qtr budget of one clk_dsp period less 1.0 ns of uncertainty. The
+residual of the shares is thus release 1.0's residual one loop sample
+later, and the model's checks of the residual split read as before: four
+alone carriers 200 kHz apart under the Rapp PA 297.0, 244.7, 344.7 and 197.1
+of 300, 250, 350 and 200 (3% allowed), against 297.0, 244.8, 344.8 and 197.1
+in release 1.0 (``make model``, which also checks carriers 100 and 150 kHz
+apart and two pairs 3.2 MHz apart). An open or switched-off carrier takes
+the whole residual with the decimator's own sample, so the loop latency and
+the training capture do not change. That residual holds each neighbour's
+change over one loop sample, ``2 pi f 4 / 172.8 MHz`` of its level for an
+offset ``f`` from the carrier. A training beside a closed neighbour one
+channel away writes back a phase 18 LSB from the plant's in the model's
+check (bound 180; +1 LSB with release 1.0's model).
 
 The corrected feedback adds ``v`` from own hold 2, the shifted residual and
 the rounding in the cycle of the decimator output register. Its inputs are
-clk_half registers (one clk_half cycle) and the hold registers (one clk_qtr
-cycle). With ``m = ~N = -N - 1`` the residual is ``R = D' + m + 1`` (``D'``
+clk_half registers (one clk_half cycle, whole residual only) and the hold
+registers (one clk_qtr cycle). With ``m = ~N = -N - 1`` the residual is ``R = D' + m + 1`` (``D'``
 the rounded and saturated tap sum), and each rounded share splits exactly
 into shifted ``D'``, shifted ``m`` and a carry from their low bits, so every
 share comes from one 3:2 row and one 18-bit add ahead of the saturation;

@@ -457,6 +457,94 @@ run record Neighbour cancellation study.
        placed at the band's centre between u_carrier1 and u_carrier2.
      - open until the next top floorplan
 
+Review of the single-cycle cancellation
+---------------------------------------
+
+The retiming of u_cancel for release 1.1 (every crossing among the three DSP
+clocks single-cycle, Late changes) was worked through before its layout, with
+the same columns: the beat schedule at each clk_qtr edge, both clk_half
+phases, reset release, the cancellation switched on and off mid-run, a
+neighbour in reset, and PHASE writes of K and L (L from 0 to 6, 31 to 33 and
+63). The cases were run in a differential simulation of the new carrier
+against release 1.0's carrier with a clk_qtr hold added on N and L below 5
+written as 5 (1.6 million and 0.8 million clk_dsp cycles of random ADC,
+reference, cancel_in and register words, resets at each of the four clk_dsp
+offsets to clk_qtr and mid-run, 0 differences; a copy that took K from the
+register rather than the PHASE write, one without the N delay and one with
+L of 4 sent unclamped each failed it), in four-state simulation after reset,
+and in the model's study. The simulation benches are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With N one loop sample late and the decimator's sample of the loop
+       sample itself, the residual holds each neighbour's change over one
+       sample. Four carriers 100 kHz apart under the Rapp PA (Asat 6000)
+       came out -3.1%, -0.7%, -1.0% and -3.4%, against -0.5% to +1.1% in
+       release 1.0, and 125, 150 and 175 kHz and the pairs 0, 1, 128, 129
+       missed 3% too. make model passed only at 200 kHz, by 0.03 LSB.
+     - serious
+     - The decimator hold keeps the decimator's sample for one loop sample,
+       and the shares and the low-pass take it with N of the same sample.
+       Only the whole residual (open or switched-off carrier) uses the
+       sample itself, so the loop latency stays 33.
+     - make model with carriers 100, 150 and 200 kHz apart and the pairs
+       0, 1, 128, 129 (244.7 of 250 at 200 kHz), model/cancel_study.py, the
+       bench's cancellation vectors
+   * - S2
+     - N's add, saturation and carry select in one clk_dsp cycle after the
+       back rotation's words: the carrier's placement read -1.189 ns before
+       repair and -0.362 ns after, at all 31 failing endpoints.
+     - serious
+     - The N registers take the sums (the low carry and both high words),
+       and the N hold saturates and chooses.
+     - the carrier's placement (-0.043 ns at one endpoint before the tree),
+       the carrier's sign-off
+   * - S3
+     - The specification's figures of the residual split (Carrier spacing)
+       came from release 1.0's model.
+     - minor
+     - The figures are taken again from model/cancel_study.py on this
+       model.
+     - model/cancel_study.py
+   * - S4
+     - An open carrier's whole residual keeps the neighbours' change over
+       one sample. A training on channel 240 beside a closed carrier on 241
+       writes back a phase 18 LSB from the plant's (bound 180; +1 LSB with
+       release 1.0's model).
+     - minor
+     - None. The error is a tenth of the bound and described in the
+       datapath chapter (Schedule).
+     - make model, training beside closed carriers
+   * - S5
+     - The sequencer still clamps L to at least 4, which the carrier now
+       reads as 5. No bench vector uses L of exactly 5, 6 or 31 to 33.
+     - minor
+     - None in the sequencer. The datapath chapter (K and L) and the PHASE
+       register's description say that the carrier reads values below 5 as
+       5.
+     - the differential simulation above (L from 0 to 6, 31 to 33, 63)
+   * - S6
+     - The datapath chapter's list of crossings left out the paths from
+       the phase holds and the NCO digits through the product tree and from
+       the decimator into the corrected feedback, and named K and L among
+       the clk_dsp inputs, which they no longer are.
+     - minor
+     - The chapter lists every crossing of the unit. Each is single-cycle.
+     - make sdc-crossings, the carrier's sign-off
+   * - S7
+     - The README still described release 1.0's deviation.
+     - minor
+     - The README describes release 1.1.
+     - the README
+
 Layout findings
 ---------------
 

@@ -159,6 +159,7 @@ class Carrier:
         self.neighbour = [0, 0]
         self.neighbour_term = [0, 0]
         self.neighbour_line = [(0, 0)]  # N of the loop sample before, for the residual split
+        self.decimated_line = (0, 0)  # D of the loop sample before, aligned with N
         self.cs_hold = [(0, 0), (0, 0)]
 
         # loop filter and transmit path
@@ -257,8 +258,11 @@ class Carrier:
         weight = self.residual_weight if self.residual_enable else 0
         fb = []
         air = []
+        current = tuple(decimate(d, c) for c in range(2))
+        previous, self.decimated_line = self.decimated_line, current
         for c in range(2):
-            residual = decimate(d, c) - term[c]
+            residual = previous[c] - term[c]
+            whole = current[c] - term[c]
             air.append(sat(own[c] + residual, 16))
             shared = residual
 
@@ -269,7 +273,7 @@ class Carrier:
 
             # An open carrier exports nothing and has no trained model, so it takes the whole residual.
             if self.mode == MODE_OPEN:
-                fb.append(sat(residual, 16))
+                fb.append(sat(whole, 16))
             else:
                 fb.append(sat(own[c] + rnd(shared * weight, 8), 16))
         self.trace_air.append(tuple(air))
@@ -1150,7 +1154,8 @@ def residual_weights(channels):
 
 def check_residual_split(checker, bad):
     magnitudes = (2400, 2000, 2800, 1600)
-    for channels, asat in (((0, 1, 2, 3), None), ((0, 1, 2, 3), 6000), ((0, 8, 16, 24), 6000), ((60, 188, 316, 444), 6000)):
+    for channels, asat in (((0, 1, 2, 3), None), ((0, 1, 2, 3), 6000), ((0, 4, 8, 12), 6000), ((0, 6, 12, 18), 6000),
+                            ((0, 8, 16, 24), 6000), ((0, 1, 128, 129), 6000), ((60, 188, 316, 444), 6000)):
         plant = Plant(*WORKLOAD_PLANT) if asat is None else CompressingPlant(asat, *WORKLOAD_PLANT)
         weights = residual_weights(channels)
 

@@ -436,6 +436,23 @@ module cll_cancel (
   assign complement_i = ~18'(neighbours_hold_i);
   assign complement_q = ~18'(neighbours_hold_q);
 
+  // DECIMATOR HOLD
+  // N is one loop sample late, so the shares and the low-pass take the decimator's
+  // sample of that loop sample too. Only an open or switched-off carrier, which takes
+  // the whole residual, uses the sample itself and keeps the loop latency.
+  logic signed [15:0] filtered_hold_i;
+  logic signed [15:0] filtered_hold_q;
+
+  always_ff @(posedge clk_qtr or negedge rst_n) begin
+    if (!rst_n) begin
+      filtered_hold_i <= '0;
+      filtered_hold_q <= '0;
+    end else begin
+      filtered_hold_i <= filtered_i;
+      filtered_hold_q <= filtered_q;
+    end
+  end
+
   // RESIDUAL LOW-PASS
   // One pole near 54 kHz for a carrier with no neighbour within 100 kHz:
   // s' = s + floor((256 r - s) / 128) in 26 bits, kept to 25. As 256 r is a multiple of
@@ -471,8 +488,8 @@ module cll_cancel (
       lowpass_i <= '0;
       lowpass_q <= '0;
     end else if (filtering) begin
-      lowpass_i <= signed'(lowpass_base_i + (25'(filtered_i) << 1));
-      lowpass_q <= signed'(lowpass_base_q + (25'(filtered_q) << 1));
+      lowpass_i <= signed'(lowpass_base_i + (25'(filtered_hold_i) << 1));
+      lowpass_q <= signed'(lowpass_base_q + (25'(filtered_hold_q) << 1));
     end
   end
 
@@ -557,19 +574,26 @@ module cll_cancel (
   logic alone;
   logic [17:0] base_i;
   logic [17:0] base_q;
+  logic [17:0] whole_base_i;
+  logic [17:0] whole_base_q;
 
   assign whole = !exporting;
   assign alone = !cancel_enable;
-  assign base_i = base_part(own_i[1], complement_i, lowpass_i, whole, alone, share);
-  assign base_q = base_part(own_q[1], complement_q, lowpass_q, whole, alone, share);
+  assign base_i = base_part(own_i[1], complement_i, lowpass_i, 1'b0, alone, share);
+  assign base_q = base_part(own_q[1], complement_q, lowpass_q, 1'b0, alone, share);
+  assign whole_base_i = base_part(own_i[1], complement_i, lowpass_i, 1'b1, alone, share);
+  assign whole_base_q = base_part(own_q[1], complement_q, lowpass_q, 1'b1, alone, share);
 
   always_ff @(posedge clk_qtr or negedge rst_n) begin
     if (!rst_n) begin
       feedback_i <= '0;
       feedback_q <= '0;
+    end else if (whole) begin
+      feedback_i <= corrected(whole_base_i, filtered_i, complement_i, 1'b1, alone, share);
+      feedback_q <= corrected(whole_base_q, filtered_q, complement_q, 1'b1, alone, share);
     end else begin
-      feedback_i <= corrected(base_i, filtered_i, complement_i, whole, alone, share);
-      feedback_q <= corrected(base_q, filtered_q, complement_q, whole, alone, share);
+      feedback_i <= corrected(base_i, filtered_hold_i, complement_i, 1'b0, alone, share);
+      feedback_q <= corrected(base_q, filtered_hold_q, complement_q, 1'b0, alone, share);
     end
   end
 
