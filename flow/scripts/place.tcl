@@ -128,9 +128,25 @@ foreach inst $held {
 stitch_scan_chains {[./](meta|stage(\\?\[0\\?\])?)\$}
 
 # PORT BUFFERS AND DESIGN RULES
+# buffer_ports and repair_design pass over every net that case analysis holds constant, and so do
+# the repairs of every later stage, so an input that the SDC holds (test_mode) would reach its loads
+# across the die from the port alone. Such inputs are freed for these two steps and held again
+# before setup repair.
 estimate_parasitics -placement
+set held_inputs {}
+foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+        lappend held_inputs $port $value
+        unset_case_analysis $port
+    }
+}
+puts "inputs freed for buffering: [lmap {port value} $held_inputs {get_full_name $port}]"
 buffer_ports -inputs -outputs
 repair_design
+foreach {port value} $held_inputs {
+    set_case_analysis $value $port
+}
 
 # LEGALIZATION
 detailed_placement
