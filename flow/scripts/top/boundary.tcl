@@ -181,17 +181,13 @@ proc read_round_spef {round} {
 }
 
 # EDGES AT THE BOUNDARY
-# Loads whose edge is over 0.9 of its limit in any scene's electrical report (written by
-# time_corners) that the ECO's repair could not reach: those on a net that a top input port drives
-# itself, and the carriers' input pins, whose views allow 0.45 ns. buffer_ports leaves an input
-# under case analysis unbuffered, and the ECO's repair starts from a driver pin, so on the route of
-# 45980a2 test_mode ran from its port across the die with edges of 2.03 to 2.75 ns at the four
-# carriers' pins and 2.75 ns at the carrier reset cells (limit 2.507 ns); and a buffer that the ECO
-# put beside its driver still left 0.49 ns at u_carrier2/cancel_in[13], at the far end of its wire.
-# Returns a dict: port name -> its net's loads, and "pins" -> the carrier pins to buffer.
+# Carrier input pins whose edge is over 0.9 of the views' 0.45 ns in any scene's electrical report
+# (written by time_corners). A buffer that the ECO put beside its driver still left 0.49 ns at
+# u_carrier2/cancel_in[13], at the far end of its wire. The placement buffers every input port,
+# test_mode included, so a slow load on a net that a port drives itself stops the stage.
 proc edge_misses {round} {
     global dir
-    set misses [dict create pins {}]
+    set pins {}
     foreach scene {func_slow func_fast shift_slow shift_fast} {
         set check ""
         foreach line [read_lines $dir/round${round}_$scene.electrical] {
@@ -201,17 +197,15 @@ proc edge_misses {round} {
             if {$limit <= 0 || $value <= 0.9 * $limit} continue
             set pin [get_pins -quiet $name]
             if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-            set net [get_nets -of_objects $pin]
-            set port [get_ports -quiet -of_objects $net]
+            set port [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
             if {[llength $port] == 1 && [get_property $port direction] eq "input" && ![sta::is_clock $pin]} {
-                dict set misses [get_full_name $port] [get_pins -of_objects $net -filter "direction == input"]
+                error "$name in $scene has an edge of $value ns from port [get_full_name $port], which the placement left unbuffered"
             } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq "cll_carrier" && ![sta::is_clock $pin]} {
-                dict lappend misses pins [get_full_name $pin]
+                lappend pins [get_full_name $pin]
             }
         }
     }
-    dict set misses pins [lsort -unique [dict get $misses pins]]
-    return $misses
+    return [lsort -unique $pins]
 }
 
 # Total setup slack in ns over the given carrier pins, as this session times them. Each pin's paths
@@ -345,9 +339,8 @@ for {set round 0} {1} {incr round} {
         }
     }
     puts $log "round $round: [llength $paths] boundary paths within $margin ns, [dict size $stages] stages on them"
-    set edges [edge_misses $round]
-    set edge_count [expr {[dict size $edges] - 1 + [llength [dict get $edges pins]]}]
-    puts $log "round $round: [expr {[dict size $edges] - 1}] port nets and [llength [dict get $edges pins]] carrier pins over 0.9 of their edge limit"
+    set edge_pins [edge_misses $round]
+    puts $log "round $round: [llength $edge_pins] carrier pins over 0.9 of their edge limit"
     # A round whose views still miss setup goes on as well: on the ECO's database of 5c9c77c flat
     # timing met in round 0 while the views read -0.062 ns; round 0's sizing left -0.039 ns at
     # two endpoints in round 1, where the stage ended on flat timing alone.
@@ -358,7 +351,7 @@ for {set round 0} {1} {incr round} {
             set view_setup_open 1
         }
     }
-    if {($flat_worst >= 0 && ![llength $windows_wide] && !$edge_count && !$view_setup_open && ![dict size $crossings_late])
+    if {($flat_worst >= 0 && ![llength $windows_wide] && ![llength $edge_pins] && !$view_setup_open && ![dict size $crossings_late])
             || $round == $last_round} break
 
     global_route -start_incremental
@@ -465,46 +458,8 @@ for {set round 0} {1} {incr round} {
     }
 
     # EDGES
-    # A port's net gets one sg13g2_buf_8 for each stretch of its loads, sorted by x, no wider than
-    # 400 um, placed 4 um above the stretch's highest load at its mean x, and one sg13g2_buf_16
-    # beside the port that drives them. A carrier pin over its edge gets an sg13g2_buf_8 4 um above
-    # it, which takes over the wire's far end.
-    dict for {port loads} $edges {
-        if {$port eq "pins"} continue
-        set points [lsort -real -index 1 [lmap load $loads {
-            set box [[sta::sta_to_db_pin $load] getBBox]
-            list $load [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
-        }]]
-        set groups {}
-        set group {}
-        foreach point $points {
-            if {[llength $group] && ([lindex $point 1] - [lindex $group 0 1] > 400.0 || [llength $group] >= 8)} {
-                lappend groups $group
-                set group {}
-            }
-            lappend group $point
-        }
-        lappend groups $group
-        foreach group $groups {
-            set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-            set y [expr {[tcl::mathfunc::max {*}[lmap point $group {lindex $point 2}]] + 4.0}]
-            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap point $group {lindex $point 0}] \
-                -location [list $x $y] -buffer_name boundary_port -net_name boundary_port_net]
-            lappend edited [get_full_name $buffer]
-        }
-        set bterm [$block findBTerm $port]
-        set box [$bterm getBBox]
-        set port_point [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-        set die [$block getDieArea]
-        lassign $port_point px py
-        set px [expr {min(max($px, [$die xMin] / double($dbu) + 10.0), [$die xMax] / double($dbu) - 10.0)}]
-        set py [expr {min(max($py, [$die yMin] / double($dbu) + 10.0), [$die yMax] / double($dbu) - 10.0)}]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [[$bterm getNet] getName] -location [list $px $py] \
-            -buffer_name boundary_port_root -net_name boundary_port_root_net]
-        lappend edited [get_full_name $buffer]
-        puts $log [format "round %d: port %s drives %d loads through %d buffers" $round $port [llength $loads] [llength $groups]]
-    }
-    foreach name [dict get $edges pins] {
+    # A carrier pin over its edge gets an sg13g2_buf_8 4 um above it, which takes over the wire's far end.
+    foreach name $edge_pins {
         set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
         set point [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMax]) / $dbu + 4.0}]]
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name] -location $point \
