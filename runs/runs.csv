@@ -93,3 +93,6 @@ cll_top_boundary_2,release boundary round 2 kept and final (3f6ea76; views met i
 cll_top_signoff_6,release sign-off (final stage of 3f6ea76; SIGNOFF OPEN on goals and levels),0.079,0.000,0.051,0,0,760562
 release_1_0,cll_carrier release 1.0 sign-off at 64fb142 (SIGNOFF PASS; --release PASS),0.071,0.000,0.050,0,0,617480
 release_1_0,cll_top release 1.0 sign-off at 64fb142 (SIGNOFF PASS; --release PASS),0.079,0.000,0.051,0,0,760562
+test_mode_buffer,cll_carrier placed and repaired (e75391d and with test_mode freed; same database),-0.107,-0.195,-0.556,not routed,not routed,575061
+test_mode_buffer,cll_top placed and repaired on placed-carrier views (e75391d; test_mode unbuffered),-0.138,-0.286,-0.448,not routed,not routed,689142
+test_mode_buffer,cll_top placed and repaired on placed-carrier views (test_mode buffered at placement),-0.138,-0.286,-0.448,not routed,not routed,689439
