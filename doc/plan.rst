@@ -672,24 +672,29 @@ case                                          residual split              transm
 channels 0 to 3, linear                       within 0.0%                 within 0.2%
 channels 0 to 3, Asat 9000                    within 0.0%                 +2.6% to +3.8%
 channels 0 to 3, Asat 6000                    -0.2% to -0.0%              +24.5% to +50.6%, limited
-four carriers 100 to 800 kHz apart, Asat 6000 -2.1% to +1.1%
+four carriers 100 to 800 kHz apart, Asat 6000 -2.1% to +1.0%
 3.2 MHz, Asat 6000                            within 0.0%
-channels 0, 1, 128, 129, Asat 6000            -0.2% to -0.1%
+channels 0, 1, 128, 129, Asat 6000            -0.3% to -0.2%
 channels 0, 1, 2, 128, Asat 6000              -0.8% to -0.1%
 K +1.6%, +4.7%, +10.2% on all                 within 0.2%                 +5.0%, +16.2%, +39.9%
-K -10.2% on all                               +0.1% to +0.3%
+K -10.2% on all                               +0.2% to +0.3%
 K +10.2% on all, Asat 6000                    -0.4% to -0.1%
 K ±10.2% on all, 3.2 MHz                      within 0.0%
 lag +1, +5, +10 on all                        within 0.0%, settled by 243 +10: limited
-lag +20 on all                                within 0.0%, settled by 594
+lag +20 on all                                within 0.0%, settled by 405
 PHASE ±182 LSB on all                         -0.1% to +0.3%              up to +1.6%
 PHASE ±546 LSB on all                         -0.3% to +0.9%              up to +5.2%
-PHASE ±2000 LSB on all                        up to +3.2%, fails          up to +26.9%, limited
+PHASE ±2000 LSB on all                        up to +3.3%, fails          up to +26.9%, limited
 neighbour held, or open                       within 0.0%                 within 0.1%
 neighbour switches channel                    neighbours 0.0%             to 33% block error, limited
-training beside closed neighbours             phase -6 to +22 LSB         -1 to +29 LSB
+training beside closed neighbours             phase -7 to +19 LSB         -1 to +29 LSB
 training, GAIN 1023, level 4000               neighbours 4%               neighbours to 172%
 ============================================= =========================== ===========================
+
+The residual split's column was taken again from ``python3
+model/cancel_study.py`` on the model of release 1.1, in which the shares and
+the low-pass take the residual one loop sample late (datapath chapter,
+Schedule); the other columns are release 1.0's.
 
 The plain design fails at every spacing from 50 to 800 kHz in this set-up
 with loops in the limit. The residual split meets the bounds there, from 2
