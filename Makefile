@@ -25,8 +25,8 @@ TOP_ROUTE_CORES := 12
 CARRIER_VIEW_STAGE ?= 6_final
 
 .PHONY: all model model-study bench bench-carrier mutants ci early signoff signoff-carrier signoff-top probes scan-sim four-state utilization flat-timing clock-skew ir-straps sdc-crossings \
-        carrier-synth carrier-place carrier-cts carrier-route carrier-eco carrier-final carrier-check carrier-image carrier-abstract \
-        top-synth top-place top-cts top-route top-eco top-final top-check top-image clean
+        carrier-synth carrier-place carrier-cts carrier-route carrier-eco carrier-final carrier-check carrier-image carrier-units carrier-abstract \
+        top-synth top-place top-cts top-route top-eco top-final top-check top-image top-units clean
 
 all: carrier-place top-place
 
@@ -108,6 +108,10 @@ carrier-check: carrier-place
 carrier-image: carrier-place
 	flow/run_stage.sh cll_carrier image 3_place
 
+# Each placed cell in its unit's colour, from the final database; the colours are in the .txt beside it.
+carrier-units: carrier-final
+	openroad -python -no_init -no_splash -threads 1 -exit flow/scripts/unit_image.py $(B)/6_final.odb runs/cll_carrier_units.png 1400
+
 # TOP
 T := build/cll_top
 TOP_SDC := flow/cll_top.func.sdc flow/cll_top.shift.sdc
@@ -162,6 +166,9 @@ top-check: top-place
 
 top-image: top-place
 	flow/run_stage.sh cll_top image 3_place
+
+top-units: top-final
+	openroad -python -no_init -no_splash -threads 1 -exit flow/scripts/unit_image.py $(T)/6_final.odb runs/cll_top_units.png 1000
 
 # SIGN-OFF BEFORE ROUTING
 early: carrier-place top-synth
