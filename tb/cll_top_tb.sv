@@ -3529,6 +3529,258 @@ module cll_top_tb;
     stop_feeding();
   endtask
 
+  // TIMED SWITCH WRITES
+  // A request edge inside the clk_qtr cycle that begins at edge m is seen by the two
+  // synchronizer stages at edges m + 1 and m + 2, and its access edge is m + 3. The request
+  // edge is kept 2 ns clear of the clk_qtr edges on either side.
+  localparam int ACCESS_EDGES = 3;
+
+  // The clk_qtr edges are counted from e5 of the last release made here. Their period is
+  // measured, because the simulator rounds the clk_dsp half period to whole picoseconds.
+  realtime edge_anchor = 0.0;
+  real     edge_period = 23.148;
+
+  task automatic release_and_anchor();
+    realtime first;
+    dsp_reset_at($realtime);
+    @(posedge clk_dsp);
+    first = $realtime;
+    repeat (4) @(posedge clk_dsp);
+    edge_anchor = $realtime;
+    edge_period = $realtime - first;
+  endtask
+
+  function automatic longint qtr_edge_now();
+    return longint'($floor(($realtime - edge_anchor) / edge_period));
+  endfunction
+
+  // Writes with its access edge at clk_qtr edge number access_edge.
+  task automatic write_at_edge(input logic [11:0] address, input logic [31:0] data, input longint access_edge,
+                               input string what);
+    realtime earliest;
+    earliest = edge_anchor + real'(access_edge - ACCESS_EDGES) * edge_period + 2.0;
+    @(posedge clk_cfg);
+    if ($realtime + cfg_period >= earliest + cfg_period) begin
+      fail($sformatf("%s: write of 0x%03h for clk_qtr edge %0d came too late", what, address, access_edge));
+      return;
+    end
+    while ($realtime + cfg_period < earliest) @(posedge clk_cfg);
+    host.write(address, data);
+  endtask
+
+  // SECOND SWITCH AT THE END OF A CAPTURE
+  // Carrier 1 switches twice. The capture of the first switch takes its first word 86
+  // clk_qtr edges after that switch's access edge (READ 11, LOAD 8 and SETTLE 64 edges,
+  // cap_start at the next edge, the carrier's port register at the one after). The second
+  // access edge follows that first word by the delay. With L0 = 10 the first capture ends
+  // as the second switch issues its own cap_start, or one edge before, at delays 437 and
+  // 438. Every trial checks at the ports that the carrier is never queued or searched while
+  // its capture runs, and the trials at 300, 437 and 438 let the search finish and check
+  // the written result.
+  localparam int FIRST_WORD_EDGES = 86;
+  localparam int END_CARRIER = 1;
+  localparam int END_LAG = 10;
+  localparam int END_FIRST_CHANNEL = 330;
+  localparam int END_CHANNEL = 331;
+  localparam int STATE_CAPTURE = 4;
+  localparam int STATE_QUEUED = 5;
+
+  realtime unused_time[2];
+
+  task automatic capture_end_trial(input int delay, input int channel, input bit finish);
+    longint      first_edge;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] entry;
+    logic [15:0] theta;
+    int          lag;
+    int          seen_busy;
+    int          seen_running;
+    realtime     deadline;
+    string       what;
+
+    what = $sformatf("second switch of carrier %0d %0d clk_qtr cycles after the first capture started", END_CARRIER,
+                     delay);
+    reg_read(ADDR_TABLE + 12'(channel), entry);
+    first_edge = qtr_edge_now() + 20;
+    write_at_edge(ADDR_SWITCH + 12'(END_CARRIER), END_FIRST_CHANNEL, first_edge, what);
+    write_at_edge(ADDR_SWITCH + 12'(END_CARRIER), channel, first_edge + FIRST_WORD_EDGES + delay, what);
+
+    // SWITCH before CAR_STATUS, so a state read at or after QUEUED and a capture busy read
+    // after it show a capture that ran while the carrier was queued or searched.
+    seen_busy = 0;
+    seen_running = 0;
+    deadline = $realtime + 40000.0;
+    do begin
+      reg_read(ADDR_SWITCH + 12'(END_CARRIER), data);
+      reg_read(ADDR_CAR_STATUS + 12'(END_CARRIER), status);
+      if (int'(data[12:9]) >= STATE_QUEUED && int'(data[12:9]) <= STATE_SEARCH && status[2]) begin
+        if (seen_busy == 0)
+          fail($sformatf("%s: SWITCH_%0d 0x%04h (state %0d) with CAR_STATUS_%0d 0x%02h, the carrier is queued or searched while its capture runs",
+                         what, END_CARRIER, data, data[12:9], END_CARRIER, status));
+        seen_busy++;
+      end
+      if (int'(data[12:9]) == STATE_CAPTURE && status[2]) seen_running++;
+      if (data[8:0] != 9'(channel))
+        fail($sformatf("%s: SWITCH_%0d reads 0x%04h, channel %0d expected", what, END_CARRIER, data, channel));
+    end while (!(int'(data[12:9]) == STATE_SEARCH && !status[2]) && int'(data[12:9]) <= STATE_SEARCH
+               && $realtime < deadline);
+    $display("%s: %0d reads in CAPTURE and %0d in QUEUED or SEARCH with the capture running", what, seen_running,
+             seen_busy);
+    judge(seen_running > 0, $sformatf("%s: the capture of the second switch was never seen running", what));
+    judge(int'(data[12:9]) >= STATE_SEARCH,
+          $sformatf("%s: SWITCH_%0d 0x%04h, the search expected within 40 us", what, END_CARRIER, data));
+    expect_no_close(END_CARRIER, what);
+    expect_untouched(END_FIRST_CHANNEL, table_entry(256, END_LAG, 5000), what);
+    if (!finish) return;
+
+    wait_state(END_CARRIER, STATE_CLOSED, 500, unused_time[0], unused_time[1]);
+    check_switch_result(END_CARRIER, channel, entry, plant_lag(), theta, lag);
+    judge(phase_distance(entry[15:0] + theta, plant_phase(channel_fcw(channel))) <= PHASE_TOLERANCE,
+          $sformatf("%s: phase %0d written back, the plant gives %0d (%0d LSB allowed)", what, entry[15:0] + theta,
+                    plant_phase(channel_fcw(channel)), PHASE_TOLERANCE));
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  task automatic test_capture_end();
+    int delays[$];
+    int finished;
+
+    plant.enable = 1'b1;
+    plant.gain = 0.25;
+    plant.rotation = 0.9;
+    plant.delay = WORKLOAD_DELAY;
+    training = 1;
+    start_feeding(2);
+    release_and_anchor();
+    setup_channels();
+    for (int ch = END_FIRST_CHANNEL; ch <= END_CHANNEL + 3; ch++)
+      reg_write(ADDR_TABLE + 12'(ch), table_entry(256, END_LAG, 5000 + 7000 * (ch - END_FIRST_CHANNEL)));
+    wait_dsp(8 * SLOT_CYCLES);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+
+    // 437 and 438 hit the end of the first capture. 100 and 300 fall inside it, 524 on the
+    // edge that queues the carrier, 525 on its search start and 700 during its search.
+    delays = '{100, 300};
+    for (int d = 430; d <= 445; d++) delays.push_back(d);
+    delays.push_back(524);
+    delays.push_back(525);
+    delays.push_back(700);
+    finished = 0;
+    foreach (delays[k]) begin
+      bit finish;
+      finish = (delays[k] == 300 || delays[k] == 437 || delays[k] == 438);
+      capture_end_trial(delays[k], finish ? END_CHANNEL + 1 + finished : END_CHANNEL, finish);
+      if (finish) finished++;
+    end
+    stop_feeding();
+  endtask
+
+  // APPLY BEHIND SETUPS
+  // Carrier 3 trains alone once, which gives the time from its access edge W to the end of
+  // its search (state APPLY) with the setup and apply engine free: the search starts at
+  // W + L0 + 601 (cap_start at W + 84, cap_done L0 + 514 edges after the carrier registers
+  // it, then QUEUED and SEARCH on one edge each), and edge A follows the search start by
+  // (RETRAIN + 1) / 2 edges, two edges after the search ends. Each trial then switches
+  // lower carriers with access edges at given offsets from that end and reads carrier 3's
+  // RETRAIN against 32,768/SEARCH_LAGS + 128. A DSP reset between trials clears the lower
+  // carriers' switches, so each trial has the search engine to itself.
+  localparam int APPLY_CARRIER = 3;
+  localparam int APPLY_CHANNEL = 350;
+  localparam int SETUP_CHANNEL = 360;       // carrier c switches to SETUP_CHANNEL + c
+  localparam int SEARCH_START_EDGES = 601;  // plus L0
+
+  task automatic apply_trial(input int carriers[$], input int offsets[$], input longint end_after, input string what,
+                             output int retrain);
+    logic [31:0] entry;
+    logic [31:0] data;
+    logic [15:0] theta;
+    int          lag;
+    longint      switch_edge;
+
+    release_and_anchor();
+    setup_channels();
+    entry = table_entry(256, plant_lag(), 12000);
+    reg_write(ADDR_TABLE + 12'(APPLY_CHANNEL), entry);
+    wait_dsp(8 * SLOT_CYCLES);
+
+    switch_edge = qtr_edge_now() + 20;
+    write_at_edge(ADDR_SWITCH + 12'(APPLY_CARRIER), APPLY_CHANNEL, switch_edge, what);
+    wait_state(APPLY_CARRIER, STATE_SEARCH, 40, unused_time[0], unused_time[1]);
+    foreach (carriers[k])
+      write_at_edge(ADDR_SWITCH + 12'(carriers[k]), SETUP_CHANNEL + carriers[k], switch_edge + end_after + offsets[k],
+                    what);
+    wait_state(APPLY_CARRIER, STATE_CLOSED, 500, unused_time[0], unused_time[1]);
+    reg_read(ADDR_RETRAIN, data);
+    retrain = int'(data[15:0]);
+    check_switch_result(APPLY_CARRIER, APPLY_CHANNEL, entry, plant_lag(), theta, lag);
+    foreach (carriers[k]) wait_state(carriers[k], 3, 20, unused_time[0], unused_time[1]);
+  endtask
+
+  task automatic test_apply_wait();
+    logic [31:0] data;
+    int          lags;
+    int          longest;
+    int          free;
+    int          retrain;
+    int          most;
+    longint      end_after;
+    int          offsets[$];
+    bit          every;
+
+    plant.enable = 1'b1;
+    plant.gain = 0.25;
+    plant.rotation = 0.4;
+    plant.delay = WORKLOAD_DELAY;
+    training = 1;
+    start_feeding(2);
+    for (int c = 0; c < 3; c++) reg_write(ADDR_TABLE + 12'(SETUP_CHANNEL + c), table_entry(256, plant_lag(), 3000 * c));
+    reg_read(ADDR_CAPABILITY, data);
+    lags = int'(data[3:0]);
+    longest = 32768 / lags + 128;
+
+    apply_trial('{}, '{}, 0, "carrier 3 alone", free);
+    $display("carrier 3 alone: RETRAIN %0d clk_half cycles, at most %0d allowed", free, longest);
+    judge(free <= longest, $sformatf("carrier 3 alone: retraining took %0d clk_half cycles, at most %0d allowed", free,
+                                     longest));
+    end_after = plant_lag() + SEARCH_START_EDGES + (free + 1) / 2 - 2;
+
+    // One setup on carrier 0: its access edge on the end of the search (the setup is ready
+    // at the apply's first edge), one edge before it (the setup starts as the search ends),
+    // six before, and eleven before (its LOAD burst begins on the end of the search). With
+    // +every the whole range from 21 edges before to one after.
+    every = $test$plusargs("every");
+    if (every) begin
+      watchdog_us = 12000.0;
+      for (int a = -21; a <= 1; a++) offsets.push_back(a);
+    end else begin
+      offsets = '{0, -1, -6, -11};
+    end
+    most = free;
+    foreach (offsets[k]) begin
+      string what;
+      what = $sformatf("setup of carrier 0 at %0d clk_qtr edges from the end of carrier 3's search", offsets[k]);
+      apply_trial('{0}, '{offsets[k]}, end_after, what, retrain);
+      $display("%s: RETRAIN %0d clk_half cycles, %0d alone", what, retrain, free);
+      judge(retrain <= longest, $sformatf("%s: retraining took %0d clk_half cycles, at most %0d allowed", what, retrain,
+                                          longest));
+      if (retrain > most) most = retrain;
+    end
+
+    // Setups of carriers 0, 1 and 2 written one after another across the end of the search
+    apply_trial('{0, 1, 2}, '{-34, -16, 2}, end_after, "setups of carriers 0, 1 and 2", retrain);
+    $display("setups of carriers 0, 1 and 2 at -34, -16 and 2 clk_qtr edges from the end of carrier 3's search: RETRAIN %0d clk_half cycles",
+             retrain);
+    judge(retrain <= longest,
+          $sformatf("setups of carriers 0, 1 and 2 across the end of carrier 3's search: retraining took %0d clk_half cycles, at most %0d allowed",
+                    retrain, longest));
+    if (retrain > most) most = retrain;
+
+    // A sweep that never delayed the apply would have missed the engine.
+    judge(most > free, $sformatf("no trial delayed carrier 3's apply (RETRAIN %0d at most, %0d alone)", most, free));
+    stop_feeding();
+  endtask
+
   // WORKLOAD
   localparam int WORKLOAD_DELAY = 31;       // plant delay in clk_dsp cycles, 16 loop samples in all
   localparam int WORKLOAD_LAG[4] = '{12, 10, 14, 8};  // L0 in the table, both sides of the true lag
@@ -3698,38 +3950,66 @@ module cll_top_tb;
   endtask
 
   // RUN CONTROL
-  real watchdog_us = 5000.0;
+  // A run may list several tests, separated by commas. Each one after the first starts
+  // from a reset of all three domains and has a watchdog of its own.
+  real     watchdog_us = 5000.0;
+  realtime test_began = 0.0;
+  string   current = "";
 
   initial begin
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: test %s still running after %0.0f us", test, watchdog_us));
-    $finish;
+    forever begin
+      #100000.0;
+      if ($realtime - test_began > watchdog_us * 1000.0) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f us", current, watchdog_us));
+        $finish;
+      end
+    end
   end
 
   initial begin
+    string names[$];
+    int    from;
+
     if (!$value$plusargs("test=%s", test)) test = "workload";
     $timeformat(-9, 1, " ns", 0);
     $display("test %s, clk_dsp period %0.3f ns", test, dsp_period);
+    from = 0;
+    for (int k = 0; k <= test.len(); k++) begin
+      if (k == test.len() || test[k] == ",") begin
+        names.push_back(test.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
 
     // Power-on reset asserts 1 ns in, after any start values are in place.
     #1.0;
-    reset_all();
+    foreach (names[k]) begin
+      current = names[k];
+      test_began = $realtime;
+      if (k > 0) begin
+        $display("test %s", current);
+        phase_upper = '{16'h0, 16'h0, 16'h0, 16'h0};
+      end
+      reset_all();
 
-    case (test)
-      "regs":     test_regs();
-      "modem":    test_modem();
-      "fullscale": test_fullscale();
-      "cfg_reset": test_cfg_reset();
-      "resets":   test_resets();
-      "switch":   test_switch();
-      "adjacent": test_adjacent();
-      "switch_cancel": test_switch_cancel();
-      "workload": test_workload();
-      "envelope_lag": test_envelope_lag();
-      "table_reset": test_table_reset();
-      "silent_switch": test_silent_switch();
-      default:    fail($sformatf("unknown test %s", test));
-    endcase
+      case (current)
+        "regs":     test_regs();
+        "modem":    test_modem();
+        "fullscale": test_fullscale();
+        "cfg_reset": test_cfg_reset();
+        "resets":   test_resets();
+        "switch":   test_switch();
+        "adjacent": test_adjacent();
+        "switch_cancel": test_switch_cancel();
+        "workload": test_workload();
+        "envelope_lag": test_envelope_lag();
+        "table_reset": test_table_reset();
+        "silent_switch": test_silent_switch();
+        "capture_end": test_capture_end();
+        "apply_wait": test_apply_wait();
+        default:    fail($sformatf("unknown test %s", current));
+      endcase
+    end
 
     wait_cfg(2);
     failures += host.failures;
