@@ -606,6 +606,19 @@ that covers it.
        the same dac_data and sum_clip on every cycle from reset (a copy
        with a wrong rounding constant failed it), every bench run of the
        top, loop latency 33 on both clk_half phases (runs/cll_top_cts_5.rst)
+   * - Finding C1 (Collision cases), serious and open at release 1.0: a
+       second SWITCH_c 437 or 438 clk_qtr cycles after the first capture
+       started queued the carrier while its new capture ran, and the
+       search scored stale data (test=capture_end failed on the 1.0 RTL
+       and wrote back lag 0 and a wrong phase).
+     - cll_chan_seq no longer waits for cap_done to fall after cap_start.
+       The capture step counts three edges on the carrier's countdown and
+       reads cap_done from the fourth edge on, when the carrier has
+       registered cap_start, restarted the capture and registered its
+       cleared done. The host rule of Second switch on one carrier is
+       withdrawn.
+     - test=capture_end, test=switch_cancel and every other switch run on
+       both levels (runs/chan_seq_collisions.rst)
 
 
 Collision cases
@@ -614,7 +627,8 @@ Collision cases
 Every case in which two requests meet on one address or resource was worked
 through the RTL at 70d516c, and the outcomes are given in the chapter Ports
 and registers. The cases below give an outcome that is unsafe or breaks a
-stated figure. The RTL has not been changed for them.
+stated figure. The RTL was changed for C1 after release 1.0 (Late changes),
+and C2 to C4 are described as built.
 
 .. list-table::
    :header-rows: 1
@@ -635,15 +649,13 @@ stated figure. The RTL has not been changed for them.
        give a wrong lag and phase that pass the validity test and are
        written back.
      - serious
-     - Open. Waiting three clk_qtr edges after cap_start (the port and
-       capture latency) before watching cap_done would close the window.
-       Until then the host should write SWITCH_c within 300 clk_qtr cycles
-       of reading CAR_STATUS_c[2] as 0 (Ports and registers, Second switch
-       on one carrier).
-     - no testbench run. A directed simulation of cll_chan_seq with one
-       cll_capture (CAP_LAG 10), not kept, queued the carrier during its
-       capture for a second switch 437 or 438 clk_qtr cycles after the
-       first capture started, and for no other delay from 380 to 560
+     - The sequencer reads cap_done only from the fourth clk_qtr edge
+       after cap_start, by which the carrier has restarted the capture
+       (Late changes). The host rule of the 1.0 specification is dropped.
+     - test=capture_end: second switch 100, 300, 430 to 445, 524, 525 and
+       700 clk_qtr cycles after the first capture started (L0 = 10). On
+       the 1.0 RTL it failed at 437 and 438 and at no other delay
+       (runs/chan_seq_collisions.rst)
    * - C2
      - A carrier in APPLY waits for the setup and apply engine behind
        lower-numbered carriers' setups (19 clk_qtr cycles each). One setup

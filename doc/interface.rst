@@ -665,7 +665,8 @@ access edge of the SWITCH_c write.
      - 64
    * - CAPTURE
      - cap_start once the search engine is not reading carrier c, then
-       wait for cap_done
+       wait for cap_done, which is read from the fourth edge after
+       cap_start on
      - about 512 + L0, at most 512 + L0 + 8
    * - QUEUED
      - wait for the search engine
@@ -814,9 +815,8 @@ SRAMs. The outcome by the state of the earlier switch at W:
      - the capture still starts, and the new switch restarts it with its
        own cap_start
    * - CAPTURE, capture running
-     - the capture runs on until the new cap_start restarts it. If it ends
-       at the edge that issues the new cap_start or at the edge after, the
-       sequencer takes that end for the end of the new capture (see below)
+     - the capture runs on until the new cap_start restarts it, and only
+       the end of the new capture queues the carrier (see below)
    * - QUEUED
      - carrier c leaves the queue. If it was due to start the search at W,
        no search starts at W and the next queued carrier starts one edge
@@ -842,18 +842,14 @@ SRAMs. The outcome by the state of the earlier switch at W:
    * - IDLE or CLOSED
      - a new switch, nothing to cancel
 
-A capture that a new switch restarts can end just as the new cap_start is
-issued (edge k) or one edge later. Its cap_done then rises after the
-sequencer has stopped waiting for the old cap_done to fall, and the sequencer
-takes it for the end of the new capture. Carrier c is queued while its new
-capture runs, and the capture blocks the search's reads of its SRAMs (see
-Carrier ports), so the first lags of the search score stale data. This
-happens when W falls in a window of two clk_qtr edges, about 84 cycles plus
-the engine wait before the end of the running capture. The window is an open
-fault of the RTL (design review, Collision cases). The host avoids it by
-writing SWITCH_c no later than 300 clk_qtr cycles (6.9 µs) after reading
-CAR_STATUS_c[2] as 0, because a capture that starts after that read can't
-end inside the window.
+A capture that a new switch restarts can still end at the edge that issues
+the new cap_start or at the edge after, before the carrier has restarted it.
+Its cap_done is then high for one or two of the first three edges after
+cap_start. The sequencer reads cap_done only from the fourth edge after
+cap_start, by which the carrier has registered cap_start, restarted the
+capture and registered its cleared done. Carrier c is therefore queued only
+when its new capture has ended, at whatever edge W falls, and the search
+never reads a running capture (test=capture_end).
 
 Shared resources
 ----------------
@@ -898,8 +894,7 @@ Shared resources
      - the capture owns both SRAMs while it runs, and a search read in that
        time is not performed (see Carrier ports). The sequencer starts a
        capture only when the engine is not reading the carrier, and queues
-       a carrier only after its capture has ended, with the one exception
-       in Second switch on one carrier
+       a carrier only after its capture has ended
      - none in practice. After a cancel the reads stop at the next clk_half
        edge and the read pipeline drains within 8 clk_half cycles, long
        before the new switch reaches CAPTURE

@@ -538,12 +538,11 @@ A second switch on a carrier cancels its capture, its queued search or its
 running search, which then applies and writes back nothing. A capture starts
 only when no search is reading that carrier's SRAMs. A running capture is not
 stopped by the cancel, and the new switch restarts it with its own cap_start
-about 84 clk_qtr cycles later. If the old capture ends just then (at the edge
-that issues the new cap_start or the edge after), the sequencer takes that
-end for the new capture's and queues the carrier while its capture still
-runs. This is an open fault of the RTL (design review, Collision cases). The
-register-level sequence, its collisions and their outcomes are in the
-chapter Ports and registers.
+about 84 clk_qtr cycles later. The old capture may end just then, so the
+sequencer reads cap_done only from the fourth clk_qtr edge after cap_start,
+when it belongs to the new capture, and a carrier is never queued while its
+capture runs. The register-level sequence, its collisions and their outcomes
+are in the chapter Ports and registers.
 
 Carrier spacing
 ===============

@@ -106,7 +106,7 @@ module cll_chan_seq
   logic [31:0]                frequency_fb;
   logic [31:0]                addend;
   logic [3:0]                 count;
-  logic [15:0]                countdown [CARRIERS];  // SETTLE and RETRY
+  logic [15:0]                countdown [CARRIERS];  // SETTLE, RETRY and capture start
   logic [CARRIERS-1:0]        training_valid;
   logic [1:0]                 capture_step [CARRIERS];
   logic [CARRIERS-1:0]        queued;
@@ -431,12 +431,18 @@ module cll_chan_seq
               if (!reading[c]) begin
                 cap_start[c] <= 1'b1;
                 capture_step[c] <= C_STARTED;
+                countdown[c] <= 16'd2;
               end
             end
-            // cap_done of the previous capture stays high until the carrier sees cap_start.
+            // cap_done belongs to the new capture only from the fourth edge after cap_start,
+            // once the carrier has registered cap_start, restarted the capture and registered
+            // its cleared done. Before that it can still show the end of the capture that the
+            // new one restarts, so it is not read.
             C_STARTED: begin
-              if (!cap_done[c]) begin
+              if (countdown[c] == '0) begin
                 capture_step[c] <= C_RUNNING;
+              end else begin
+                countdown[c] <= countdown[c] - 16'd1;
               end
             end
             default: begin
