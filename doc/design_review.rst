@@ -619,6 +619,17 @@ that covers it.
        withdrawn.
      - test=capture_end, test=switch_cancel and every other switch run on
        both levels (runs/chan_seq_collisions.rst)
+   * - Finding C2 (Collision cases), open at release 1.0: an apply waited
+       behind lower carriers' setups, and retraining exceeded
+       32,768/SEARCH_LAGS + 128 clk_half cycles (test=apply_wait read up
+       to 32,917 on the 1.0 RTL against 32,896).
+     - cll_chan_seq's engine takes a carrier in APPLY before any setup or
+       retry, and a setup that has not begun its LOAD burst when an apply
+       falls due is dropped, with its carrier left in READ. An apply then
+       waits at most for the rest of one LOAD burst (8 clk_qtr cycles).
+     - test=apply_wait (32,887 at most, also over every offset from -21 to
+       1 with +every), test=workload (32,871 with the engine free)
+       (runs/chan_seq_collisions.rst)
 
 
 Collision cases
@@ -627,8 +638,8 @@ Collision cases
 Every case in which two requests meet on one address or resource was worked
 through the RTL at 70d516c, and the outcomes are given in the chapter Ports
 and registers. The cases below give an outcome that is unsafe or breaks a
-stated figure. The RTL was changed for C1 after release 1.0 (Late changes),
-and C2 to C4 are described as built.
+stated figure. The RTL was changed for C1 and C2 after release 1.0 (Late
+changes), and C3 and C4 are described as built.
 
 .. list-table::
    :header-rows: 1
@@ -663,12 +674,13 @@ and C2 to C4 are described as built.
        exceeds 32,768/SEARCH_LAGS + 128 (25 cycles of margin at
        SEARCH_LAGS = 1).
      - minor
-     - Open. Giving applies priority over setups, or measuring retraining
-       to the end of the search, would keep the bound.
-     - no testbench run, since test=workload measures retraining without
-       such a wait. A directed simulation of cll_chan_seq, not kept, moved
-       edge A of carrier 1 by up to 18 clk_qtr cycles (36 clk_half cycles)
-       when a switch on carrier 0 reached READ as carrier 1's search ended
+     - Applies go ahead of setups and retries, and a setup that has not
+       begun its LOAD burst gives way to a waiting apply (Late changes).
+       The wait is then at most 16 clk_half cycles.
+     - test=apply_wait: setups of carrier 0 at 0, -1, -6 and -11 clk_qtr
+       edges from the end of carrier 3's search, and of carriers 0 to 2
+       across it. The 1.0 RTL exceeded the bound in four of the five
+       (runs/chan_seq_collisions.rst)
    * - C3
      - RESULT_c[30] and [21:0] are written at the end of every search, also
        an invalid one and one whose end coincides with a cancelling
@@ -679,9 +691,10 @@ and C2 to C4 are described as built.
      - Open. The fields are described as they are built.
      - no run
    * - C4
-     - The setup and apply engine serves the lowest carrier number first.
-       A host that rewrites SWITCH of a lower carrier more often than every
-       19 clk_qtr cycles holds the higher carriers in READ or APPLY.
+     - The setup and apply engine serves setups and retries lowest carrier
+       number first. A host that rewrites SWITCH of a lower carrier more
+       often than every 19 clk_qtr cycles holds the higher carriers in READ
+       or at the end of RETRY. Since the fix of C2 an apply is not held.
      - minor
      - Open. A host rule, given in the chapter Ports and registers (Shared
        resources).

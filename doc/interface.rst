@@ -635,10 +635,9 @@ Channel switch
 
 A write of channel ch to SWITCH_c retunes carrier c and retrains its loop.
 Each carrier has its own state machine on clk_qtr. They share one setup and
-apply engine, which serves one carrier at a time (the lowest carrier number
-first among those waiting in READ, in APPLY or at the end of RETRY), and one
-search engine. W is the
-access edge of the SWITCH_c write.
+apply engine, which serves one carrier at a time (a carrier in APPLY first,
+then the lowest carrier number among those waiting in READ or at the end of
+RETRY), and one search engine. W is the access edge of the SWITCH_c write.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +654,8 @@ access edge of the SWITCH_c write.
      - read CHAN_TABLE[ch] giving φ0, L0 and gain, and form FCW_TX and
        FCW_FB
      - 11 once the engine takes the carrier. Each setup ahead of it adds
-       19 and each apply 3
+       19 and each apply 3. An apply that falls due in the first 10 edges
+       drops the setup, which starts again after the apply
    * - LOAD
      - carrier writes on consecutive edges: MODE = 1, FCW_TX, FCW_FB,
        LOAD = 1, PHASE = φ0, GAIN = gain, LOOP, CAP_LAG = L0
@@ -683,12 +683,12 @@ access edge of the SWITCH_c write.
        {gain, clamp(L0 + j*, 0, 63), (φ0 + θ) mod 2^16}. Edge A + 1:
        MODE = 2, RESULT_c valid ← 1, STATUS busy[c] ← 0, STATUS
        failed[c] ← 0, state CLOSED. IRQ_STATUS[c] is set at edge A + 2
-     - 2 edges once the engine takes the carrier, which can be after up to
-       three jobs of other carriers (57 cycles)
+     - 2 edges once the engine takes the carrier, which is at most 8
+       cycles late (the rest of another carrier's LOAD burst)
    * - APPLY, invalid training
      - edge F: MODE = 2, STATUS failed[c] ← 1, IRQ_STATUS[7] ← 1, state
        RETRY. Nothing else is written
-     - 1 edge once the engine takes the carrier
+     - 1 edge once the engine takes the carrier, as late as above
    * - RETRY
      - loop closed on the values loaded at LOAD, then one carrier write
        MODE = 1 at edge R and on to SETTLE, CAPTURE, QUEUED and SEARCH
@@ -724,13 +724,14 @@ therefore not write them while any SWITCH_c state reads 1 or 2.
 
 Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
-cycles plus at most 128 when the setup and apply engine is free at the end of
-the search. RETRAIN holds this count for the last training applied at an edge A. The bound
-holds for SEARCH_LAGS = 1. A carrier in APPLY waits for the engine like any
-other job, so each setup of another carrier ahead of it adds up to 19
-clk_qtr cycles (38 clk_half cycles), and RETRAIN includes that wait. One
-setup ahead can take a retraining past the bound. With SEARCH_LAGS = 2 the
-score unit ends about 64 cycles beyond it (datapath chapter, Capture and
+cycles plus at most 128. RETRAIN holds this count for the last training
+applied at an edge A. The bound holds for SEARCH_LAGS = 1. With the setup and
+apply engine free at the end of the search, RETRAIN reads 32,871
+(test=workload). The engine takes an apply before any other job, and a setup
+that has not begun its LOAD burst is dropped for it, so an apply waits at most
+for the rest of one LOAD burst, 8 clk_qtr cycles (16 clk_half cycles).
+RETRAIN then reads 32,887 (test=apply_wait). With SEARCH_LAGS = 2 the score
+unit ends about 64 cycles beyond the bound (datapath chapter, Capture and
 search), so the figures for SEARCH_LAGS = 2 below assume a faster unit.
 
 The search engine serves carriers in the order in which their captures end.
@@ -805,7 +806,7 @@ SRAMs. The outcome by the state of the earlier switch at W:
    * - READ, engine on carrier c
      - the setup is dropped. A table read not yet issued is not issued, and
        the data of one already issued is not used. The engine takes the
-       lowest waiting carrier at the next edge
+       next waiting job at the next edge
    * - LOAD
      - the rest of the burst is not written. The writes made before W stay
        in the carrier until the new LOAD burst replaces them
@@ -879,12 +880,14 @@ Shared resources
      - host: 8 clk_qtr cycles (one LOAD burst)
    * - setup and apply engine
      - carriers in READ, APPLY and at the end of RETRY
-     - lowest carrier number first. A job runs to its end unless a SWITCH
-       write of its own carrier cancels it. A host that rewrites SWITCH of a
-       lower carrier more often than every 19 cycles holds the higher
-       carriers off for as long as it does so
-     - 3 setups (57 cycles). An apply takes 3 cycles and an edge F or R
-       2 cycles
+     - a carrier in APPLY first, then the lowest carrier number. A job runs
+       to its end unless a SWITCH write of its own carrier cancels it. A
+       setup that has not begun its LOAD burst when an apply falls due is
+       dropped, and its carrier stays in READ. A host that rewrites SWITCH
+       of a lower carrier more often than every 19 cycles holds the higher
+       carriers in READ and RETRY for as long as it does so
+     - apply: 8 cycles (the rest of a LOAD burst). Setup or retry: 3 setups
+       (57 cycles). An apply takes 3 cycles and an edge F or R 2 cycles
    * - search engine
      - carriers in QUEUED
      - order in which their captures end, carrier order on one edge

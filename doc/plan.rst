@@ -504,11 +504,12 @@ Timing:
   64 × 512 / SEARCH_LAGS = 32,768/SEARCH_LAGS clk_half cycles plus at most
   128 for the CORDIC, the peak and validity tests and the apply. SEARCH_LAGS
   = 1 meets this with 25 cycles to spare (test=workload) when the setup and
-  apply engine is free at the end of the search. The apply waits behind the
-  engine's other jobs like a setup, and one setup of another carrier adds up
-  to 38 clk_half cycles, which the bound does not cover. With
-  SEARCH_LAGS = 2 the score unit would need about 64 cycles more than the
-  bound, so that build value is not available until the unit is faster
+  apply engine is free at the end of the search. The engine takes an apply
+  before its other jobs and drops a setup that has not begun its LOAD burst,
+  so the apply waits at most 16 clk_half cycles for the rest of a burst and
+  keeps 9 cycles to spare (test=apply_wait). With SEARCH_LAGS = 2 the score
+  unit would need about 64 cycles more than the bound, so that build value
+  is not available until the unit is faster
 * one search engine serves the four carriers in the order in which their
   captures end, so with four switches at once the last one waits
   3 × 32,896 clk_half cycles, 1.142 ms at SEARCH_LAGS = 1

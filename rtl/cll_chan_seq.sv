@@ -123,6 +123,7 @@ module cll_chan_seq
   logic                       start_valid;
   logic [1:0]                 start_carrier;
   logic                       job_cancel;
+  logic                       setup_yield;
   logic                       apply_edge;
   logic [PHASE_WIDTH-1:0]     applied_phase;
   logic signed [7:0]          lag_sum;
@@ -170,11 +171,19 @@ module cll_chan_seq
   end
 
   // ENGINE JOB CHOICE
+  // An apply goes ahead of every setup and retry, because its wait counts in the
+  // retraining time.
   always_comb begin
     pick_valid = 1'b0;
     pick = 2'd0;
     for (int c = CARRIERS - 1; c >= 0; c--) begin
-      if (setup_ready[c] || apply_ready[c] || reopen_ready[c]) begin
+      if (setup_ready[c] || reopen_ready[c]) begin
+        pick_valid = 1'b1;
+        pick = 2'(c);
+      end
+    end
+    for (int c = CARRIERS - 1; c >= 0; c--) begin
+      if (apply_ready[c]) begin
         pick_valid = 1'b1;
         pick = 2'(c);
       end
@@ -198,8 +207,11 @@ module cll_chan_seq
   assign model_lag = (entry[21:16] < 6'd4) ? 6'd4 : entry[21:16];
 
   // A new switch on the job's carrier abandons the job, up to and including edge A. On the
-  // edge after A the control port holds such a switch back for one cycle.
-  assign job_cancel = (engine != E_IDLE) & switch_start[job];
+  // edge after A the control port holds such a switch back for one cycle. A setup that has
+  // not begun its LOAD burst is also dropped for a waiting apply, and the carrier stays in
+  // READ to be taken again from its table read.
+  assign setup_yield = (engine == E_SETUP) & (|apply_ready);
+  assign job_cancel = ((engine != E_IDLE) & switch_start[job]) | setup_yield;
   assign apply_edge = (engine == E_APPLY_EDGE) & ~job_cancel;
   assign train_fail_event = (engine == E_FAIL_EDGE) & ~job_cancel;
 
