@@ -705,15 +705,40 @@ that covers it.
        delay line read before the move, with K and L as the PHASE write
        leaves them, so L below 5 acts as 5 and the line has 27 words. N
        goes into clk_dsp registers one cycle after its words and into a
-       clk_qtr hold at the next clk_qtr edge, so the residual of a loop
-       sample uses N of the sample before (datapath chapter, Schedule).
-       The export's two-cycle group inside clk_dsp stays. The model
-       follows both changes.
-     - make model (alone carriers 200 kHz apart under the Rapp PA 242.5 of
+       clk_qtr hold at the next clk_qtr edge, and the shares and the
+       low-pass take the residual of the sample before, with the
+       decimator's sample of that loop sample from a clk_qtr hold
+       (datapath chapter, Schedule). The export's two-cycle group inside
+       clk_dsp stays. The model follows these changes.
+     - make model (alone carriers 200 kHz apart under the Rapp PA 244.7 of
        250, 3% allowed), every bench run on both levels with the
        regenerated cancellation vectors, make probes, make sdc-crossings
        on both levels' functional SDCs; the cases worked through before the
        layout are in Review of the single-cycle cancellation
+   * - Finding C1 (Collision cases), serious and open at release 1.0: a
+       second SWITCH_c 437 or 438 clk_qtr cycles after the first capture
+       started queued the carrier while its new capture ran, and the
+       search scored stale data (test=capture_end failed on the 1.0 RTL
+       and wrote back lag 0 and a wrong phase).
+     - cll_chan_seq no longer waits for cap_done to fall after cap_start.
+       The capture step counts three edges on the carrier's countdown and
+       reads cap_done from the fourth edge on, when the carrier has
+       registered cap_start, restarted the capture and registered its
+       cleared done. The host rule of Second switch on one carrier is
+       withdrawn.
+     - test=capture_end, test=switch_cancel and every other switch run on
+       both levels (runs/chan_seq_collisions.rst)
+   * - Finding C2 (Collision cases), open at release 1.0: an apply waited
+       behind lower carriers' setups, and retraining exceeded
+       32,768/SEARCH_LAGS + 128 clk_half cycles (test=apply_wait read up
+       to 32,917 on the 1.0 RTL against 32,896).
+     - cll_chan_seq's engine takes a carrier in APPLY before any setup or
+       retry, and a setup that has not begun its LOAD burst when an apply
+       falls due is dropped, with its carrier left in READ. An apply then
+       waits at most for the rest of one LOAD burst (8 clk_qtr cycles).
+     - test=apply_wait (32,887 at most, also over every offset from -21 to
+       1 with +every), test=workload (32,871 with the engine free)
+       (runs/chan_seq_collisions.rst)
 
 
 Collision cases
@@ -722,7 +747,8 @@ Collision cases
 Every case in which two requests meet on one address or resource was worked
 through the RTL at 70d516c, and the outcomes are given in the chapter Ports
 and registers. The cases below give an outcome that is unsafe or breaks a
-stated figure. The RTL has not been changed for them.
+stated figure. The RTL was changed for C1 and C2 after release 1.0 (Late
+changes), and C3 and C4 are described as built.
 
 .. list-table::
    :header-rows: 1
@@ -743,15 +769,13 @@ stated figure. The RTL has not been changed for them.
        give a wrong lag and phase that pass the validity test and are
        written back.
      - serious
-     - Open. Waiting three clk_qtr edges after cap_start (the port and
-       capture latency) before watching cap_done would close the window.
-       Until then the host should write SWITCH_c within 300 clk_qtr cycles
-       of reading CAR_STATUS_c[2] as 0 (Ports and registers, Second switch
-       on one carrier).
-     - no testbench run. A directed simulation of cll_chan_seq with one
-       cll_capture (CAP_LAG 10), not kept, queued the carrier during its
-       capture for a second switch 437 or 438 clk_qtr cycles after the
-       first capture started, and for no other delay from 380 to 560
+     - The sequencer reads cap_done only from the fourth clk_qtr edge
+       after cap_start, by which the carrier has restarted the capture
+       (Late changes). The host rule of the 1.0 specification is dropped.
+     - test=capture_end: second switch 100, 300, 430 to 445, 524, 525 and
+       700 clk_qtr cycles after the first capture started (L0 = 10). On
+       the 1.0 RTL it failed at 437 and 438 and at no other delay
+       (runs/chan_seq_collisions.rst)
    * - C2
      - A carrier in APPLY waits for the setup and apply engine behind
        lower-numbered carriers' setups (19 clk_qtr cycles each). One setup
@@ -759,12 +783,13 @@ stated figure. The RTL has not been changed for them.
        exceeds 32,768/SEARCH_LAGS + 128 (25 cycles of margin at
        SEARCH_LAGS = 1).
      - minor
-     - Open. Giving applies priority over setups, or measuring retraining
-       to the end of the search, would keep the bound.
-     - no testbench run, since test=workload measures retraining without
-       such a wait. A directed simulation of cll_chan_seq, not kept, moved
-       edge A of carrier 1 by up to 18 clk_qtr cycles (36 clk_half cycles)
-       when a switch on carrier 0 reached READ as carrier 1's search ended
+     - Applies go ahead of setups and retries, and a setup that has not
+       begun its LOAD burst gives way to a waiting apply (Late changes).
+       The wait is then at most 16 clk_half cycles.
+     - test=apply_wait: setups of carrier 0 at 0, -1, -6 and -11 clk_qtr
+       edges from the end of carrier 3's search, and of carriers 0 to 2
+       across it. The 1.0 RTL exceeded the bound in four of the five
+       (runs/chan_seq_collisions.rst)
    * - C3
      - RESULT_c[30] and [21:0] are written at the end of every search, also
        an invalid one and one whose end coincides with a cancelling
@@ -775,9 +800,10 @@ stated figure. The RTL has not been changed for them.
      - Open. The fields are described as they are built.
      - no run
    * - C4
-     - The setup and apply engine serves the lowest carrier number first.
-       A host that rewrites SWITCH of a lower carrier more often than every
-       19 clk_qtr cycles holds the higher carriers in READ or APPLY.
+     - The setup and apply engine serves setups and retries lowest carrier
+       number first. A host that rewrites SWITCH of a lower carrier more
+       often than every 19 clk_qtr cycles holds the higher carriers in READ
+       or at the end of RETRY. Since the fix of C2 an apply is not held.
      - minor
      - Open. A host rule, given in the chapter Ports and registers (Shared
        resources).

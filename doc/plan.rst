@@ -502,11 +502,12 @@ Timing:
   64 × 512 / SEARCH_LAGS = 32,768/SEARCH_LAGS clk_half cycles plus at most
   128 for the CORDIC, the peak and validity tests and the apply. SEARCH_LAGS
   = 1 meets this with 25 cycles to spare (test=workload) when the setup and
-  apply engine is free at the end of the search. The apply waits behind the
-  engine's other jobs like a setup, and one setup of another carrier adds up
-  to 38 clk_half cycles, which the bound does not cover. With
-  SEARCH_LAGS = 2 the score unit would need about 64 cycles more than the
-  bound, so that build value is not available until the unit is faster
+  apply engine is free at the end of the search. The engine takes an apply
+  before its other jobs and drops a setup that has not begun its LOAD burst,
+  so the apply waits at most 16 clk_half cycles for the rest of a burst and
+  keeps 9 cycles to spare (test=apply_wait). With SEARCH_LAGS = 2 the score
+  unit would need about 64 cycles more than the bound, so that build value
+  is not available until the unit is faster
 * one search engine serves the four carriers in the order in which their
   captures end, so with four switches at once the last one waits
   3 × 32,896 clk_half cycles, 1.142 ms at SEARCH_LAGS = 1
@@ -536,12 +537,11 @@ A second switch on a carrier cancels its capture, its queued search or its
 running search, which then applies and writes back nothing. A capture starts
 only when no search is reading that carrier's SRAMs. A running capture is not
 stopped by the cancel, and the new switch restarts it with its own cap_start
-about 84 clk_qtr cycles later. If the old capture ends just then (at the edge
-that issues the new cap_start or the edge after), the sequencer takes that
-end for the new capture's and queues the carrier while its capture still
-runs. This is an open fault of the RTL (design review, Collision cases). The
-register-level sequence, its collisions and their outcomes are in the
-chapter Ports and registers.
+about 84 clk_qtr cycles later. The old capture may end just then, so the
+sequencer reads cap_done only from the fourth clk_qtr edge after cap_start,
+when it belongs to the new capture, and a carrier is never queued while its
+capture runs. The register-level sequence, its collisions and their outcomes
+are in the chapter Ports and registers.
 
 Carrier spacing
 ===============
