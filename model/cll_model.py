@@ -159,6 +159,7 @@ class Carrier:
         self.neighbour = [0, 0]
         self.neighbour_term = [0, 0]
         self.neighbour_line = [(0, 0)]  # N of the loop sample before, for the residual split
+        self.neighbour_held = False  # a carrier with the cancellation off beside the residual split takes N from the hold too
         self.decimated_line = (0, 0)  # D of the loop sample before, aligned with N
         self.cs_hold = [(0, 0), (0, 0)]
 
@@ -349,13 +350,14 @@ class Carrier:
 
             d = self.decim_line
             term = self.neighbour_term
+            if self.residual_weight is not None or self.neighbour_held:
+                # The back rotation's result reaches the residual through its clk_qtr hold,
+                # one loop sample after its own.
+                term, self.neighbour_line = self.neighbour_line[0], [tuple(term)]
             if self.residual_weight is None:
                 self.decim = tuple(sat(decimate(d, c) - term[c], 16)
                                    for c in range(2))
             else:
-                # The back rotation's result reaches the residual through its clk_qtr hold,
-                # one loop sample after its own.
-                term, self.neighbour_line = self.neighbour_line[0], [tuple(term)]
                 self.decim = self.residual_split(d, term)
             self.trace_neighbour.append(tuple(term))
             self.sum_clip_port = sum_clip_in
@@ -480,6 +482,7 @@ class System:
             enable = all(c.mode != MODE_OPEN for c in self.carriers)
             for carrier in self.carriers:
                 carrier.residual_enable = enable
+                carrier.neighbour_held = True
 
         # CARRIERS
         for index, carrier in enumerate(self.carriers):

@@ -46,6 +46,11 @@ SATURATE_FCW_TX = 0x40000000
 SATURATE_NOISE = 100
 SATURATE_SPACING = 60  # ADC words from one full-scale burst to the next, plus up to 4
 
+# the same ADC words on four closed carriers: PHASE offset, K, L, CANCEL. Carriers 0 and 2 have the
+# cancellation off and take the whole residual, the bursts on their Q and I rails, while carriers 1
+# and 3 export, so that N is not zero when the bursts drive the whole residual past either rail.
+SATURATE_WHOLE_SETTINGS = ((0x4000, 0, 0, 0), (0x2000, 150, 9, 5), (0x0000, 0, 0, 0), (0xE000, 120, 14, 6))
+
 
 def write_words(path, words, digits):
     with open(path, "w") as handle:
@@ -198,6 +203,46 @@ def saturate_case(phases, adc_words):
     return dac_words, saturated
 
 
+def saturate_whole_case(adc_words):
+    """Four closed carriers as SATURATE_WHOLE_SETTINGS on the saturation ADC words. Returns the DAC words
+    from the first non-zero one and, for carriers 0 and 2, the whole residuals beyond the high and the
+    low rail on I and Q before their saturation."""
+    carriers = []
+    for phase, gain_k, lag, code in SATURATE_WHOLE_SETTINGS:
+        carrier = model.Carrier()
+        carrier.load(model.LOAD_EDGE, SATURATE_FCW_TX, 0)
+        carrier.phase_offset = phase
+        carrier.export_gain = gain_k
+        carrier.export_lag = lag
+        cancel_share(carrier, code)
+        carrier.gain = 256
+        carrier.mode = model.MODE_CLOSED
+        carriers.append(carrier)
+    system = model.System(carriers)
+    system.cancel = True
+
+    def adc(t):
+        index = (t - CANCEL_START) // 2
+        return adc_words[index] if 0 <= index < CANCEL_ADC_WORDS else 0
+
+    system.adc_override = adc
+    beyond = {0: [0, 0, 0, 0], 2: [0, 0, 0, 0]}
+    dac_words = []
+    while len(dac_words) < CANCEL_DAC_WORDS:
+        if system.t % 4 == 0:
+            for index, counts in beyond.items():
+                carrier = carriers[index]
+                for rail in range(2):
+                    whole = model.decimate(carrier.decim_line, rail) - carrier.neighbour_line[0][rail]
+                    counts[2 * rail] += whole > 32767
+                    counts[2 * rail + 1] += whole < -32768
+        system.edge()
+        if dac_words or system.dac != 0:
+            assert dac_words or system.t > CANCEL_START
+            dac_words.append(model.to_unsigned(system.dac, 14))
+    return dac_words, beyond
+
+
 def turning_case(offset, adc_words):
     """One closed carrier with the cancellation on and a turning feedback NCO, the first ADC word
     offset edges after its LOAD edge. Returns the DAC words from the first non-zero one."""
@@ -263,6 +308,11 @@ def main():
         saturate_dac, saturated = saturate_case(phases, saturate_adc)
         write_words(os.path.join(args.out, f"model_{name}_dac.hex"), saturate_dac, 4)
         print(f"{name}: saturated decimator outputs by carrier (I high, I low, Q high, Q low) {saturated}")
+
+    saturate_whole_dac, beyond = saturate_whole_case(saturate_adc)
+    write_words(os.path.join(args.out, "model_saturate_whole_dac.hex"), saturate_whole_dac, 4)
+    print(f"saturate_whole: whole residuals beyond the rails by carrier (I high, I low, Q high, Q low) {beyond}")
+    assert beyond[0][3] > 0 and beyond[2][1] > 0
 
     generator = np.random.default_rng(31)
     turning_adc = [int(v) for v in generator.integers(-400, 401, TURNING_ADC_WORDS)]

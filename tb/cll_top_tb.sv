@@ -1289,6 +1289,7 @@ module cll_top_tb;
     clip_run(MODE_CLOSED, 32'h7FFF_8000, 1'b1);
     saturate_exact(1'b0);
     saturate_exact(1'b1);
+    saturate_whole_exact();
     close_without_step(MODE_OPEN);
     close_without_step(MODE_HOLD);
   endtask
@@ -2433,6 +2434,41 @@ module cll_top_tb;
     drive_cancel_words();
     compare_cancel_words(what);
     for (int c = 0; c < 4; c++) carrier_idle(c);
+    plant.override = 1'b0;
+  endtask
+
+  // WHOLE RESIDUAL SATURATION, BIT-EXACT
+  // The saturation words again on four closed carriers. Carriers 1 and 3 export (CANCEL 5 and 6)
+  // beside carriers 0 and 2 with the cancellation off, whose bursts sit on the Q and the I rail,
+  // so N is not zero under the bursts and the whole residual of carriers 0 and 2 passes both rails.
+  task automatic saturate_whole_exact();
+    logic [31:0] phase[4] = '{{6'd0, 10'd0, 16'h4000}, {6'd9, 10'd150, 16'h2000},
+                              {6'd0, 10'd0, 16'h0000}, {6'd14, 10'd120, 16'hE000}};
+    logic [31:0] share[4] = '{32'h0, 32'h5, 32'h0, 32'h6};
+    string       what;
+
+    what = "bit-exact whole residual saturation beside two exporting carriers";
+    $readmemh("tests/cases/model_saturate_adc.hex", model_cancel_adc);
+    $readmemh("tests/cases/model_saturate_whole_dac.hex", model_cancel_dac);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int c = 0; c < 4; c++) begin
+      carrier_load(c, SATURATE_FCW_TX, 32'h0);
+      carrier_write(c, REG_PHASE, phase[c]);
+      carrier_write(c, REG_GAIN, 32'd256);
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, share[c]);
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+    drive_cancel_words();
+    compare_cancel_words(what);
+    for (int c = 0; c < 4; c++) begin
+      carrier_write(c, REG_CANCEL, 32'h0);
+      carrier_idle(c);
+    end
     plant.override = 1'b0;
   endtask
 
