@@ -51,6 +51,18 @@ SATURATE_SPACING = 60  # ADC words from one full-scale burst to the next, plus u
 # and 3 export, so that N is not zero when the bursts drive the whole residual past either rail.
 SATURATE_WHOLE_SETTINGS = ((0x4000, 0, 0, 0), (0x2000, 150, 9, 5), (0x0000, 0, 0, 0), (0xE000, 120, 14, 6))
 
+# two carriers as in the case "cancel", on its ADC words but at the shares 1/2 and 1/4, which leave
+# the low-pass alone, with the PHASE of carrier 0 written again while the DAC words are compared, to
+# a new K and L at the same offset. The vectors are written for every clk_dsp distance, in steps of
+# a clk_qtr cycle, from the first ADC word to the clk_qtr edge that takes the write.
+REWRITE_SETTINGS = ((0x2468, 150, 9, 5, 256), (0x9ABC, 100, 20, 6, 300))
+REWRITE_SETTING = (0x2468, 60, 14)
+REWRITE_OFFSETS = range(1196, 1260, 4)
+REWRITE_DAC_WORDS = 2400
+# The carrier takes K and L into the own model of loop sample T at edge T - 12, and the model reads
+# them at edges T - 9 and T - 8, so a write at edge E reaches the model from edge E + 1.
+REWRITE_MODEL_EDGE = 1
+
 
 def write_words(path, words, digits):
     with open(path, "w") as handle:
@@ -119,13 +131,18 @@ def cancel_share(carrier, code):
         carrier.residual_filter = model.RESIDUAL_FILTER if code & 3 == 0 else None
 
 
+def cancel_words(seed):
+    generator = np.random.default_rng(seed)
+    words = [int(v) for v in generator.integers(-400, 401, CANCEL_ADC_WORDS)]
+    words[0] = 300
+    return words
+
+
 def cancel_case(settings, seed):
     """Two closed carriers with the cancellation on, at zero transmit and feedback frequency, driven by
     random ADC words from a clk_qtr edge on. Returns the ADC words and the DAC words from the first
     non-zero one."""
-    generator = np.random.default_rng(seed)
-    adc_words = [int(v) for v in generator.integers(-400, 401, CANCEL_ADC_WORDS)]
-    adc_words[0] = 300
+    adc_words = cancel_words(seed)
     carriers = []
     for phase, gain_k, lag, code, gain in settings:
         carrier = model.Carrier()
@@ -243,6 +260,40 @@ def saturate_whole_case(adc_words):
     return dac_words, beyond
 
 
+def cancel_rewrite_case(adc_words, offset):
+    """Two carriers as REWRITE_SETTINGS, carrier 0 taking REWRITE_SETTING at the clk_qtr edge offset
+    clk_dsp edges after the first ADC word. Returns REWRITE_DAC_WORDS DAC words from the first non-zero
+    one."""
+    carriers = []
+    for phase, gain_k, lag, code, gain in REWRITE_SETTINGS:
+        carrier = model.Carrier()
+        carrier.load(model.LOAD_EDGE, 0, 0)
+        carrier.phase_offset = phase
+        carrier.export_gain = gain_k
+        carrier.export_lag = lag
+        cancel_share(carrier, code)
+        carrier.gain = gain
+        carrier.mode = model.MODE_CLOSED
+        carriers.append(carrier)
+    system = model.System(carriers)
+    system.cancel = True
+
+    def adc(t):
+        index = (t - CANCEL_START) // 2
+        return adc_words[index] if 0 <= index < CANCEL_ADC_WORDS else 0
+
+    system.adc_override = adc
+    dac_words = []
+    while len(dac_words) < REWRITE_DAC_WORDS:
+        if system.t == CANCEL_START + offset + REWRITE_MODEL_EDGE:
+            carriers[0].phase_offset, carriers[0].export_gain, carriers[0].export_lag = REWRITE_SETTING
+        system.edge()
+        if dac_words or system.dac != 0:
+            assert dac_words or system.t > CANCEL_START
+            dac_words.append(model.to_unsigned(system.dac, 14))
+    return dac_words
+
+
 def turning_case(offset, adc_words):
     """One closed carrier with the cancellation on and a turning feedback NCO, the first ADC word
     offset edges after its LOAD edge. Returns the DAC words from the first non-zero one."""
@@ -313,6 +364,12 @@ def main():
     write_words(os.path.join(args.out, "model_saturate_whole_dac.hex"), saturate_whole_dac, 4)
     print(f"saturate_whole: whole residuals beyond the rails by carrier (I high, I low, Q high, Q low) {beyond}")
     assert beyond[0][3] > 0 and beyond[2][1] > 0
+
+    rewrite_adc = cancel_words(list(CANCEL_CASES).index("cancel") + 29)
+    rewrite_dac = []
+    for offset in REWRITE_OFFSETS:
+        rewrite_dac += cancel_rewrite_case(rewrite_adc, offset)
+    write_words(os.path.join(args.out, "model_cancel_rewrite_dac.hex"), rewrite_dac, 4)
 
     generator = np.random.default_rng(31)
     turning_adc = [int(v) for v in generator.integers(-400, 401, TURNING_ADC_WORDS)]

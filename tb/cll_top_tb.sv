@@ -2335,6 +2335,105 @@ module cll_top_tb;
     plant.override = 1'b0;
   endtask
 
+  // PHASE WRITE INSIDE THE COMPARED WORDS
+  // Carriers 0 and 1 with the settings and ADC words of case 0, but at the shares 1/2 and 1/4,
+  // which don't use the low-pass, since it keeps its state from case 0. The PHASE of carrier 0 is
+  // written to a new K and L at the same offset REWRITE_AT clk_dsp cycles after the first ADC
+  // word, and the own model must take both at the clk_qtr edge of the write. That edge can't be
+  // seen at the ports, so the model gives the DAC words for each edge the write can take, and
+  // exactly one must fit, inside the window of the write.
+  localparam int          REWRITE_AT = 1200;
+  localparam int          REWRITE_FIRST = 1196;      // first edge in the vectors, from the first ADC word
+  localparam int          REWRITE_COUNT = 16;        // edges in the vectors, one clk_qtr cycle apart
+  localparam int          REWRITE_DAC_WORDS = 2400;
+  localparam logic [31:0] REWRITE_PHASE = {6'd14, 10'd60, 16'h2468};
+
+  logic [13:0] model_rewrite_dac[REWRITE_COUNT * REWRITE_DAC_WORDS];
+
+  task automatic cancel_rewrite();
+    longint start;
+    longint write_from;
+    longint write_to;
+    int     next;
+    int     first;
+    int     fits;
+    longint fit;
+    int     longest;
+    string  what;
+
+    what = "bit-exact cancellation path with a PHASE write, carriers 0 and 1";
+    $readmemh("tests/cases/model_cancel_adc.hex", model_cancel_adc);
+    $readmemh("tests/cases/model_cancel_rewrite_dac.hex", model_rewrite_dac);
+    plant.override = 1'b1;
+    plant.override_value = '0;
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    for (int c = 0; c < 2; c++) begin
+      carrier_load(c, 32'h0, 32'h0);
+      carrier_write(c, REG_PHASE, cancel_setting(0, c, REG_PHASE));
+      carrier_write(c, REG_GAIN, cancel_setting(0, c, REG_GAIN));
+      carrier_write(c, REG_LOOP, 32'h21);
+      carrier_write(c, REG_CANCEL, 32'h5 + c);
+      carrier_write(c, REG_MODE, MODE_OPEN);
+      carrier_write(c, REG_MODE, MODE_CLOSED);
+    end
+    wait_dsp(400);
+
+    do @(negedge clk_dsp); while (!(adc_phase && on_clock(dsp_cycle + 1, 4)));
+    start = dsp_cycle + 1;
+    write_from = 0;
+    write_to = 0;
+    fork
+      begin
+        next = 0;
+        for (int k = 0; k < REWRITE_DAC_WORDS + 80; k++) begin
+          if (k > 0) @(negedge clk_dsp);
+          cancel_dac[k] = dac_data;
+          if (adc_phase) begin
+            plant.override_value = (next < CANCEL_ADC_WORDS) ? model_cancel_adc[next] : '0;
+            next++;
+          end
+        end
+        plant.override_value = '0;
+      end
+      begin
+        wait_dsp(REWRITE_AT - 1);
+        write_from = dsp_cycle;
+        carrier_write(0, REG_PHASE, REWRITE_PHASE);
+        write_to = dsp_cycle;
+      end
+    join
+
+    first = -1;
+    for (int k = 0; k < 80 && first < 0; k++) if (cancel_dac[k] != 0) first = k;
+    fits = 0;
+    fit = -1;
+    longest = 0;
+    for (int j = 0; j < REWRITE_COUNT && first >= 0; j++) begin
+      int same;
+      same = 0;
+      while (same < REWRITE_DAC_WORDS && cancel_dac[first + same] === model_rewrite_dac[j * REWRITE_DAC_WORDS + same]) same++;
+      if (same > longest) longest = same;
+      if (same == REWRITE_DAC_WORDS) begin
+        fits++;
+        fit = start + REWRITE_FIRST + 4 * j;
+      end
+    end
+    if (fits != 1)
+      fail($sformatf("%s: %0d of %0d write edges fit the DAC words, exactly one expected (at best the first %0d words; the write ran from %0d to %0d cycles after the first ADC word)",
+                     what, fits, REWRITE_COUNT, longest, write_from - start, write_to - start));
+    else begin
+      $display("%s: %0d DAC words match the model, PHASE taken %0d clk_dsp cycles after the first ADC word, the write ran from %0d to %0d",
+               what, REWRITE_DAC_WORDS, fit - start, write_from - start, write_to - start);
+      judge(fit >= write_from && fit <= write_to + 8,
+            $sformatf("%s: PHASE taken at clk_dsp cycle %0d, outside the write from %0d to %0d", what, fit, write_from, write_to));
+    end
+    for (int c = 0; c < 4; c++) begin
+      carrier_write(c, REG_CANCEL, 32'h0);
+      carrier_idle(c);
+    end
+    plant.override = 1'b0;
+  endtask
+
   // While a carrier is in open loop, cancel_en is low and every closed carrier runs on its
   // own model alone, whatever its share. On zero references the DAC words then stay zero
   // under random ADC words. Carrier 1 is open beside carriers 0, 2 and 3 at shares 1/2,
@@ -3595,6 +3694,7 @@ module cll_top_tb;
     for (int c = 0; c < 4; c++) feedback_exact(c);
     cancel_exact(0);
     cancel_exact(1);
+    cancel_rewrite();
     for (int c = 0; c < 4; c++) cancel_turning(c);
     cancel_alone();
     reg_read(ADDR_CAPABILITY, data);
