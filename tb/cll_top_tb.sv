@@ -171,6 +171,8 @@ module cll_top_tb;
     .adc_data  (adc_data)
   );
 
+  cll_tb_release carrier_release ();
+
   // RESULTS
   int    failures = 0;
   int    checks = 0;
@@ -1877,6 +1879,30 @@ module cll_top_tb;
           $sformatf("%s: dac_data moved by %0d without a LOAD and by %0d after a LOAD of zero words", what, cleared, loaded));
   endtask
 
+  // CARRIER RELEASE PHASE
+  // Two carriers of the bench's own (cll_tb_release) are reset together
+  // mid-run and released on two clk_dsp edges of one clk_qtr cycle: one edge after the clk_qtr
+  // edge, as the top releases its carriers, and each other edge in turn. Their ports must then
+  // agree in every cycle. A release at the clk_qtr edge itself shares the first clk_half edge, and
+  // its ports are driven from the first clk_qtr edge on. Releases two and three edges after it are
+  // driven from eight clk_qtr cycles later, because their dsp_phase is still wrong in the first
+  // clk_dsp cycle after that edge (Design review, Carrier release phase). +release_early drives
+  // them from the first edge too, which fails: a listed miss.
+  task automatic carrier_release_phases();
+    bit early;
+    early = $test$plusargs("release_early");
+    for (int shift = 0; shift < 4; shift++) begin
+      int    differences;
+      string first;
+      if (shift == 1) continue;
+      carrier_release.trial(shift, shift == 0 || early, differences, first);
+      judge(differences == 0, $sformatf("carrier released %0d clk_dsp edges after a clk_qtr edge: %0d cycles differ from one released after 1, first %s",
+                                        shift, differences, first));
+      if (differences == 0)
+        $display("carrier released %0d clk_dsp edges after a clk_qtr edge: every port as with a release after 1", shift);
+    end
+  endtask
+
   task automatic test_resets();
     bank_fill(32'h5EED_0002);
     bb_reset_alone();
@@ -1884,6 +1910,7 @@ module cll_top_tb;
     dsp_reset_alone();
     all_resets_together();
     nco_words_after_reset();
+    carrier_release_phases();
 
   endtask
 
