@@ -782,3 +782,100 @@ stated figure. The RTL has not been changed for them.
      - Open. A host rule, given in the chapter Ports and registers (Shared
        resources).
      - no run
+
+
+Carrier release phase
+---------------------
+
+The top releases every carrier one clk_dsp edge after a clk_qtr edge (e6 in
+the chapter Ports and registers, Release), and the reset values of the
+carrier's phase reference (dsp_phase 1, half_phase 0, the two toggles and their
+samples 0) match that release. For any other release the samples of qtr_toggle
+and half_toggle are meant to correct dsp_phase and half_phase. test=resets
+resets two carriers of the bench's own together, releases one at e6 and the
+other at each other clk_dsp edge of the same clk_qtr cycle, and compares every
+port in every cycle. With Q the clk_qtr edge before the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - release after
+     - first edge
+     - dsp_phase before it is right
+     - ports against the release after Q + 1
+   * - Q
+     - Q + 1
+     - wrong after Q + 1 and Q + 2 (2 and 3). The clk_half edge Q + 2 sets 3
+       at Q + 3, which is right
+     - the same, driven from the first clk_qtr edge Q + 4
+   * - Q + 1 (top)
+     - Q + 2
+     - right from the first edge
+     -
+   * - Q + 2
+     - Q + 3
+     - wrong after Q + 3 and Q + 4 (2 and 3). No clk_half edge comes before
+       Q + 4, so qtr_toggle alone corrects it, at Q + 5
+     - the same when driven from 8 clk_qtr cycles after Q + 4. A reference
+       sample at Q + 4 differs (tx_data, 1 LSB in 17 cycles)
+   * - Q + 3
+     - Q + 4
+     - wrong after Q + 4 (2), corrected at Q + 5
+     - as for Q + 2
+
+A carrier released after the clk_half edge Q + 2 also has one clk_half edge
+less behind its feedback NCO, whose digit registers reset to 0, so its first
+feedback samples differ. That is the later start, not the phase, and the bench
+holds fb_data at 0 until both NCOs have filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A carrier released two or three clk_dsp edges after a clk_qtr edge
+       still has a wrong dsp_phase in the clk_dsp cycle after its first
+       clk_qtr edge, because the correction from qtr_toggle reaches
+       dsp_phase one clk_dsp edge after that edge. The reference
+       interpolator takes tap 0 from the sample port only when dsp_phase is
+       0, so a reference sample at that first clk_qtr edge loses its newest
+       tap in its first interpolated output. half_phase is wrong in the
+       first clk_half cycle after that edge too, where no LOAD or capture
+       can be active yet. The comment of the PHASE REFERENCE block says that
+       any release is corrected by the first clk_qtr edge. It holds from the
+       clk_dsp edge after it.
+     - minor
+     - Open. The top releases only after Q + 1, so no RTL change.
+     - test=resets with +release_early, which fails at the releases after
+       Q + 2 and Q + 3 (a listed miss, not in the sign-off runs)
+
+Two carrier mutants of the sign-off draw act only here. Mutant 106 (half_toggle
+never toggles) loses the correction by half_toggle, which acts only for the
+release after Q, and test=resets catches it there. Mutant 95 (export_i_on
+loaded at the ends of beats 3, 0 and 1 instead of beat 2) has no input sequence
+at the carrier's ports that shows it:
+
+* export_i_on is a clk_dsp register, loaded with exporting (cancel_on and mode
+  not MODE_OPEN), and its only reader is cancel_out at the end of beat 0.
+* cancel_on and mode are clk_qtr registers. They change only at a clk_qtr edge,
+  which ends beat 3, or by rst_n, which clears export_i_on and cancel_out at
+  the same time.
+* With dsp_phase right, the design loads exporting at the end of beat 2 and the
+  mutant last loads it at the end of beat 3 before the read, that is at the
+  clk_qtr edge, where it takes the value from before the edge. Both load it in
+  the same clk_qtr cycle, so cancel_out gets the same value.
+* dsp_phase is right from the clk_dsp edge after the first clk_qtr edge after
+  any release (table above). Until the second clk_qtr edge exporting is 0,
+  because cancel_on and mode reset to 0 and are written only through
+  write_port, a clk_qtr register that also resets to 0. Both values of
+  export_i_on are 0 until then.
+
+This holds for every clock sequence that the interface allows (every clk_qtr
+edge a clk_dsp edge, clk_half on every second and clk_qtr on every fourth). The
+sign-off proof did not decide it, and the mutant is counted as a survivor.
