@@ -91,14 +91,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=switch",
+      "+test=switch,apply_wait",
       "+test=adjacent",
       "+test=regs",
       "+test=resets",
       "+test=cfg_reset",
       "+test=modem",
       "+test=fullscale",
-      "+test=switch_cancel",
+      "+test=switch_cancel,capture_end",
       "+test=envelope_lag",
       "+test=table_reset",
       "+test=silent_switch"
