@@ -9,20 +9,20 @@ cll_carrier,bench_modem_words_per_second_carrier3,2.69996e+06
 cll_carrier,bench_retrain_cycles,32871
 cll_carrier,bench_retrain_cycles_port_bound,32903
 cll_carrier,bench_search_lags,1
-cll_carrier,cell_area_um2,617480
-cll_carrier,core_area_um2,1.29276e+06
-cll_carrier,die_area_um2,1.3203e+06
-cll_carrier,excepted_endpoints,7478
-cll_carrier,exceptions,13
-cll_carrier,hold_slack_ns,0.049536
+cll_carrier,cell_area_um2,629541
+cll_carrier,core_area_um2,1.31682e+06
+cll_carrier,die_area_um2,1.34462e+06
+cll_carrier,excepted_endpoints,7406
+cll_carrier,exceptions,9
+cll_carrier,hold_slack_ns,0.003306
 cll_carrier,max_delays_ns,23.148
 cll_carrier,multicycles,3
 cll_carrier,period_ns,5.787
-cll_carrier,power_mw,44.6978
-cll_carrier,setup_slack_ns,0.071068
-cll_carrier,synth_cells,39935
-cll_carrier,timed_endpoints,18325
-cll_carrier,wire_length_um,1.87582e+06
+cll_carrier,power_mw,45.884
+cll_carrier,setup_slack_ns,0.053012
+cll_carrier,synth_cells,40683
+cll_carrier,timed_endpoints,18875
+cll_carrier,wire_length_um,1.86676e+06
 cll_top,bench_loop_latency_cycles,33
 cll_top,bench_loop_latency_cycles_half0,33
 cll_top,bench_loop_latency_cycles_half1,33
