@@ -208,11 +208,11 @@ module cll_tb_probe_summary;
     else if (cll_tb_probe_count::dividers != 1 || cll_tb_probe_count::cleared_edges == 0)
       $display("BENCH FAIL: divider probe bound %0d times and judged %0d cleared edges, 1 and some expected",
                cll_tb_probe_count::dividers, cll_tb_probe_count::cleared_edges);
-    else if (cll_tb_probe_count::export_windows != 4 || cll_tb_probe_count::export_captures == 0)
-      $display("BENCH FAIL: export window probe bound %0d times and judged %0d captures, 4 and some expected",
+    else if (cll_tb_probe_count::export_windows != 6 || cll_tb_probe_count::export_captures == 0)
+      $display("BENCH FAIL: export window probe bound %0d times and judged %0d captures, 6 (four carriers and the bench's two) and some expected",
                cll_tb_probe_count::export_windows, cll_tb_probe_count::export_captures);
     else begin
-      $display("export window probe: %0d captures judged in 4 carriers", cll_tb_probe_count::export_captures);
+      $display("export window probe: %0d captures judged in the four carriers and the bench's two", cll_tb_probe_count::export_captures);
       $display("divider probe: %0d clk_dsp edges judged after a cleared edge", cll_tb_probe_count::cleared_edges);
       $display("probes: %0d channel-table SRAM, %0d clock gates, %0d timing failures",
                cll_tb_probe_count::tables, cll_tb_probe_count::gates, cll_tb_probe_count::failures);
