@@ -56,6 +56,36 @@ The paths from u_cancel_sum into the carriers' cancel_in keep only 0.05 ns,
 so moving more of the sum behind its register does not help without a
 change there too.
 
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cll_top.toml --record -j 12`` on this build::
+
+    FAIL  slack        35 of 36 items passed, 199 s
+            fail setup/func/slow_1p08V_125C: -0.35186 ns (at least 0), u_dac_sum.sample[18]$_DFF_PN0_/Q to u_dac_sum.dac_data[3]$_DFF_PN0_/D; 16 of 9490 endpoints miss, by 3.627 ns in all
+
+Every other item that had ended when this record was written passes: lock,
+design, size, placement, antenna, grid, structure, crossings, equiv,
+parasitics, electrical, corners, macros, sdc, exceptions, clocks,
+constrained, bench, coverage, gatesim, rtl, power, ir (0.21% static drop,
+VSS) and mutants. drc, lvs and routing had not ended.
+
+============================== ============================ ============================
+mode and corner                setup (views / flat)         hold (views / flat)
+============================== ============================ ============================
+func slow                      -0.352 / -0.352 ns           +0.179 / +0.280 ns (clk_dsp)
+func typ                       +0.818 ns / not run          +0.107 ns / not run
+func fast                      +1.093 / +0.983 ns           +0.055 / +0.017 ns (clk_dsp)
+shift slow                     +3.982 / +3.987 ns           +0.179 / +0.179 ns
+shift fast                     +4.819 / +4.819 ns           +0.055 / +0.055 ns
+============================== ============================ ============================
+
+``make clock-skew``: slow FAIL (insertion 4.550 ns clk_dsp, met; skew within
+clk_dsp 0.634 ns; crossing skew 0.640 ns clk_qtr to clk_dsp and 0.618 ns
+clk_qtr to clk_half, over 0.6 ns; carrier pin windows 0.034 to 0.105 ns),
+fast PASS. ``make scan-sim`` PASS, ``make utilization`` PASS (top band 66.8%
+final).
+
 Not run on this build: the top's detailed timing paths per mode and corner
 beyond the ECO's round figures, and any fix. What the next build needs is
 in the README (Closed and open).
