@@ -73,7 +73,7 @@ VSS) and mutants. drc, lvs and routing had not ended.
 ============================== ============================ ============================
 mode and corner                setup (views / flat)         hold (views / flat)
 ============================== ============================ ============================
-func slow                      -0.352 / -0.352 ns           +0.179 / +0.280 ns (clk_dsp)
+func slow                      -0.352 / -0.352 ns           +0.179 / +0.179 ns          
 func typ                       +0.818 ns / not run          +0.107 ns / not run
 func fast                      +1.093 / +0.983 ns           +0.055 / +0.017 ns (clk_dsp)
 shift slow                     +3.982 / +3.987 ns           +0.179 / +0.179 ns
