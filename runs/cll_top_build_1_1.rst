@@ -64,11 +64,11 @@ Sign-off and own checks
     FAIL  slack        35 of 36 items passed, 199 s
             fail setup/func/slow_1p08V_125C: -0.35186 ns (at least 0), u_dac_sum.sample[18]$_DFF_PN0_/Q to u_dac_sum.dac_data[3]$_DFF_PN0_/D; 16 of 9490 endpoints miss, by 3.627 ns in all
 
-Every other item that had ended when this record was written passes: lock,
-design, size, placement, antenna, grid, structure, crossings, equiv,
-parasitics, electrical, corners, macros, sdc, exceptions, clocks,
-constrained, bench, coverage, gatesim, rtl, power, ir (0.21% static drop,
-VSS) and mutants. drc, lvs and routing had not ended.
+    SIGNOFF FAIL cll_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+Every other item passes, DRC (2,858 s), LVS and routing included; the static
+IR drop is 0.21% (VSS), and ``make ir-straps`` reads 0.303% in all against
+3.0%. --record wrote the top's rows of runs/signoff.csv.
 
 ============================== ============================ ============================
 mode and corner                setup (views / flat)         hold (views / flat)

@@ -26,24 +26,24 @@ cll_carrier,wire_length_um,1.86676e+06
 cll_top,bench_loop_latency_cycles,33
 cll_top,bench_loop_latency_cycles_half0,33
 cll_top,bench_loop_latency_cycles_half1,33
-cll_top,bench_modem_words_per_second_carrier0,2.70035e+06
-cll_top,bench_modem_words_per_second_carrier1,2.7001e+06
-cll_top,bench_modem_words_per_second_carrier2,2.70031e+06
-cll_top,bench_modem_words_per_second_carrier3,2.69996e+06
+cll_top,bench_modem_words_per_second_carrier0,2.70039e+06
+cll_top,bench_modem_words_per_second_carrier1,2.70014e+06
+cll_top,bench_modem_words_per_second_carrier2,2.70035e+06
+cll_top,bench_modem_words_per_second_carrier3,2.70003e+06
 cll_top,bench_retrain_cycles,32871
 cll_top,bench_retrain_cycles_port_bound,32903
 cll_top,bench_search_lags,1
-cll_top,cell_area_um2,760562
-cll_top,core_area_um2,6.61338e+06
-cll_top,die_area_um2,6.68661e+06
+cll_top,cell_area_um2,749015
+cll_top,core_area_um2,6.70714e+06
+cll_top,die_area_um2,6.78092e+06
 cll_top,excepted_endpoints,11454
 cll_top,exceptions,44
-cll_top,hold_slack_ns,0.05131
+cll_top,hold_slack_ns,0.055431
 cll_top,max_delays_ns,58.935
 cll_top,period_ns,5.787
-cll_top,power_mw,230.173
+cll_top,power_mw,233.645
 cll_top,search_cycles_per_lag,511.609
-cll_top,setup_slack_ns,0.078943
-cll_top,synth_cells,39465
+cll_top,setup_slack_ns,-0.351859
+cll_top,synth_cells,39882
 cll_top,timed_endpoints,22400
-cll_top,wire_length_um,3.71773e+06
+cll_top,wire_length_um,3.54784e+06

@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-**Release 1.1 is not made yet.** Its design changes are in: every crossing among clk_dsp, clk_half and clk_qtr is a single-cycle path in the RTL and in both levels' functional SDCs (`make sdc-crossings`), collision findings C1 and C2 are fixed in cll_chan_seq with bench runs that fail on release 1.0, test_mode is buffered at placement, and carrier mutants 14, 20 and 106 are caught. The build of these changes, from empty build folders on this machine, gives **SIGNOFF PASS cll_carrier: 29 passed** (runs/cll_carrier_signoff_1_1.rst), but its top misses setup after the ECO and the boundary stage (runs/cll_top_build_1_1.rst), so the top is not signed off on it; in the top's sign-off on this build **slack fails** (func slow setup -0.352 ns), every other item that ended passes, and drc, lvs and routing had not ended when this was written, so there is no verdict line (runs/cll_top_build_1_1.rst). Not done for release 1.1: `make signoff` as one command from a clean checkout of the release commit, `signoff run --release` on both levels, and the tag v1.1. Release 1.0 (tag v1.0, commit e75391d) stays the signed-off release.
+**Release 1.1 is not made yet.** Its design changes are in: every crossing among clk_dsp, clk_half and clk_qtr is a single-cycle path in the RTL and in both levels' functional SDCs (`make sdc-crossings`), collision findings C1 and C2 are fixed in cll_chan_seq with bench runs that fail on release 1.0, test_mode is buffered at placement, and carrier mutants 14, 20 and 106 are caught. The build of these changes, from empty build folders on this machine, gives **SIGNOFF PASS cll_carrier: 29 passed** (runs/cll_carrier_signoff_1_1.rst), but its top misses setup after the ECO and the boundary stage (runs/cll_top_build_1_1.rst), so the top is not signed off on it; the top's sign-off on this build reads **SIGNOFF FAIL cll_top (not signed off): 29 passed; failed: slack** (func slow setup -0.352 ns; DRC, LVS, routing and every other item pass; runs/cll_top_build_1_1.rst). Not done for release 1.1: `make signoff` as one command from a clean checkout of the release commit, `signoff run --release` on both levels, and the tag v1.1. Release 1.0 (tag v1.0, commit e75391d) stays the signed-off release.
 
 Figures: the carrier's figures are from its sign-off on this build at 685bac6 (RTL of 161cb27 for the carrier); the top's stage figures from the same build (runs/cll_top_build_1_1.rst); the bench figures from the carrier's sign-off and the top's bench in CI's trial on a clean clone of a8d2832; mutants and coverage as each row names. The commits after those change the bench's probe count (7893eda), documents and records.
 
@@ -35,9 +35,9 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since
 | top cells | planned 14,000, bar 1.5 times the limits' 28,000 | 39,887 in synthesis (u_chan_seq 4,111, u_search 18,968) | top synthesis of 685bac6 |
 | top outline | about 2:1, goal at most 6,888,000 um2 | met: by the 52% rule, cells 570,798 um2 and SRAM 79,720 um2 give a band of 332.64 um, die 3,737.28 x 1,814.40 um (2.06:1), 6,780,884 um2, channels 20.16 um | top floorplan stage |
 | top stages, slow corner | 0 or more | not met: placement -0.152 ns; tree stage -0.534 ns before repair, met after, insertion 4.535 ns; global route -1.004 ns after repair, no overflow; detailed route 0 antenna violations, -0.620 ns on the estimate; ECO kept round 1 at -0.253 ns (17 endpoints) with hold and electrical met; final stage (boundary repair) kept round 2 with the carrier pin windows within 0.15 ns and the crossings within 0.6 ns, flat worst setup -0.352 ns | runs/cll_top_build_1_1.rst |
-| top sign-off | SIGNOFF PASS | not met: slack FAIL (func slow setup -0.352 ns); lock, design, size, placement, antenna, grid, structure, crossings, equiv, parasitics, electrical, corners, macros, sdc, exceptions, clocks, constrained, bench, coverage, gatesim, rtl, power, ir and mutants PASS; drc, lvs and routing had not ended when this was written, so no verdict line; func setup -0.352 ns slow (16 endpoints, TNS -3.627 ns, u_dac_sum.sample[18] into dac_data[3]), +0.818 typ, +1.093 fast; func hold +0.179 slow, +0.107 typ, +0.055 fast; shift setup +3.982 slow, hold +0.055 fast | `signoff run signoff/cll_top.toml --record -j 12` on this build (runs/cll_top_build_1_1.rst) |
+| top sign-off | SIGNOFF PASS | not met: SIGNOFF FAIL cll_top (not signed off): 29 passed; failed: slack (DRC on every deck, LVS, routing, antenna, gate-level runs, electrical and the rest pass); func setup -0.352 ns slow (16 endpoints, TNS -3.627 ns, u_dac_sum.sample[18] into dac_data[3]), +0.818 typ, +1.093 fast; func hold +0.179 slow, +0.107 typ, +0.055 fast; shift setup +3.982 slow, hold +0.055 fast | `signoff run signoff/cll_top.toml --record -j 12` on this build (runs/cll_top_build_1_1.rst) |
 | flat timing, insertion, skew, crossing skew, pin windows | 0 or more; 4.6 ns; 0.6 ns; 0.6 ns; 0.15 ns | not met: flat func slow setup -0.352 ns at 13 endpoints (TNS -3.466 ns, the DAC summer and the exports sum), every other mode and corner met (func fast setup +0.983, hold +0.017 ns clk_dsp; shift slow setup +3.987, shift fast hold +0.055 ns); insertion 4.550 ns slow (clk_dsp), met; skew within clk_dsp 0.634 ns slow, over 0.6; crossing skew 0.640 ns (clk_qtr to clk_dsp, u_chan_seq/countdown[8] to u_cancel_sum/high_one[7]) and 0.618 ns (clk_qtr to clk_half), over 0.6, the other four pairs met; carrier pin windows 0.034 to 0.105 ns slow, met; every skew, insertion and window check met at the fast corner | `make flat-timing`, `make clock-skew` on this build |
-| scan chains, utilization, IR between the straps | every chain; 54% and 52%; 1.5% | PASS: every chain flushed through the routed netlists (top chains of 4,831 / 4,831 / 4,831 / 4,798 flops through the carriers, carrier 928 / 928 / 928 / 921); utilization PASS (carrier 54.1% at the floorplan, 59.9% final; top band 66.8% final); IR along the carriers' TopMetal1 pins 0.0035% (worst u_carrier1 VSS), the top's static drop 0.21% (VSS, 2.54 mV) in its sign-off's IR item; make ir-straps on this build read the top at its 1.5% limit because the sign-off's report was not yet written, 1.59% in all against 3.0% (PASS) | `make scan-sim`, `make utilization`, `make ir-straps` |
+| scan chains, utilization, IR between the straps | every chain; 54% and 52%; 1.5% | PASS: every chain flushed through the routed netlists (top chains of 4,831 / 4,831 / 4,831 / 4,798 flops through the carriers, carrier 928 / 928 / 928 / 921); utilization PASS (carrier 54.1% at the floorplan, 59.9% final; top band 66.8% final); IR along the carriers' TopMetal1 pins 0.0035% (worst u_carrier1 VSS), 0.303% in all with the carrier's 0.088% and the top's 0.212%, against 3.0% (PASS) | `make scan-sim`, `make utilization`, `make ir-straps` |
 | top coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 99.69%, branches 99.57%; mutants 29 of 30 and 19 of 20 (survivors 24 and 108, listed below) | CI's trial, design-top, on a clean clone of a8d2832 |
 
 ## Closed and open
