@@ -11,12 +11,16 @@ module cll_dac_sum
   output logic                 sum_clip
 );
 
-  localparam logic signed [18:0] DAC_MAX = 19'sd8191;
-  localparam logic signed [18:0] DAC_MIN = -19'sd8192;
-
   logic signed [TX_WIDTH-1:0] sample [CARRIERS];
-  logic signed [18:0]         total;
-  logic signed [18:0]         scaled;
+  logic [18:0]                word [CARRIERS];
+  logic [18:0]                first_sum, first_carry, second_sum, second_carry;
+  logic [18:0]                round_sum, round_carry;
+  logic                       carry_4;       // the carry out of the total's bits [3:0]
+  logic [5:0]                 block_zero [3];  // bits [8:4], [13:9], [18:14] and their carry out,
+  logic [5:0]                 block_one [3];   // without and with a carry in
+  logic                       carry_9, carry_14;
+  logic [14:0]                scaled;        // total[18:4], the rounded sum
+  logic                       over_zero, over_one, over;
   logic                       clip;
   logic                       clip_window;
 
@@ -35,22 +39,52 @@ module cll_dac_sum
     end
   end
 
-  // SUM, ROUND AND SATURATE
-  assign total = 19'(sample[0]) + 19'(sample[1]) + 19'(sample[2]) + 19'(sample[3]) + 19'sd8;
-  assign scaled = total >>> 4;
+  // SUM AND ROUND
+  // dac_data is the four samples' sum plus 8, shifted right by 4 and saturated to 14
+  // bits. The sum is built for speed, as the exports sum is: two carry-save rows take
+  // the four words to two, a row of half adders adds the rounding constant, and the
+  // last add is a carry select in blocks of five bits, with each block formed for
+  // both carries in. Overflow is taken from each block [18:14] alike, so only the
+  // choice by the carry into bit 14 lies between the add and the saturation.
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      word[c] = 19'(sample[c]);
+    end
+    first_sum    = word[0] ^ word[1] ^ word[2];
+    first_carry  = {(word[0][17:0] & word[1][17:0]) | (word[0][17:0] & word[2][17:0])
+                    | (word[1][17:0] & word[2][17:0]), 1'b0};
+    second_sum   = first_sum ^ first_carry ^ word[3];
+    second_carry = {(first_sum[17:0] & first_carry[17:0]) | (first_sum[17:0] & word[3][17:0])
+                    | (first_carry[17:0] & word[3][17:0]), 1'b0};
+    round_sum    = second_sum ^ second_carry ^ 19'd8;
+    round_carry  = {(second_sum[17:0] & second_carry[17:0]) | (second_sum[17:0] & 18'd8)
+                    | (second_carry[17:0] & 18'd8), 1'b0};
+    carry_4      = 1'((5'(round_sum[3:0]) + 5'(round_carry[3:0])) >> 4);
+    for (int b = 0; b < 3; b++) begin
+      block_zero[b] = 6'(round_sum[4 + 5 * b +: 5]) + 6'(round_carry[4 + 5 * b +: 5]);
+      block_one[b]  = 6'(round_sum[4 + 5 * b +: 5]) + 6'(round_carry[4 + 5 * b +: 5]) + 6'd1;
+    end
+    carry_9      = carry_4 ? block_one[0][5] : block_zero[0][5];
+    carry_14     = carry_9 ? block_one[1][5] : block_zero[1][5];
+    scaled       = {carry_14 ? block_one[2][4:0] : block_zero[2][4:0],
+                    carry_9 ? block_one[1][4:0] : block_zero[1][4:0],
+                    carry_4 ? block_one[0][4:0] : block_zero[0][4:0]};
+    // The 14-bit range holds the rounded sum while total[18] equals total[17].
+    over_zero    = block_zero[2][4] ^ block_zero[2][3];
+    over_one     = block_one[2][4] ^ block_one[2][3];
+    over         = carry_14 ? over_one : over_zero;
+  end
 
+  // SATURATE
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       dac_data <= '0;
       clip <= 1'b0;
-    end else if (scaled > DAC_MAX) begin
-      dac_data <= DAC_MAX[DAC_WIDTH-1:0];
-      clip <= 1'b1;
-    end else if (scaled < DAC_MIN) begin
-      dac_data <= DAC_MIN[DAC_WIDTH-1:0];
+    end else if (over) begin
+      dac_data <= scaled[14] ? 14'h2000 : 14'h1fff;
       clip <= 1'b1;
     end else begin
-      dac_data <= scaled[DAC_WIDTH-1:0];
+      dac_data <= scaled[13:0];
       clip <= 1'b0;
     end
   end
