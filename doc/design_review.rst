@@ -739,6 +739,27 @@ that covers it.
      - test=apply_wait (32,887 at most, also over every offset from -21 to
        1 with +every), test=workload (32,871 with the engine free)
        (runs/chan_seq_collisions.rst)
+   * - The top's sign-off of the first release 1.1 build (e208da9) missed
+       func slow setup by 0.352 ns at 16 endpoints: u_dac_sum's sample
+       registers into dac_data through a sum that synthesis rippled over
+       19 bits, the rounding and the saturation (5.55 ns of logic), and,
+       by 0.089 ns, a carrier's cancel_out into cll_cancel_sum's high
+       words through two carry-save rows and a rippled nine-bit add
+       (runs/cll_top_build_1_1.rst).
+     - cll_dac_sum now takes two carry-save rows, a row of half adders
+       for the rounding constant and a carry select in blocks of five
+       bits, each block formed for both carries in, with the overflow
+       decided per block so that only the choice by the carry into bit 14
+       lies before the saturation. cll_cancel_sum's four adds before its
+       register are carry selects of two blocks, and after the register
+       the saturation is decided for both high words before the carry's
+       choice. dac_data, sum_clip, cancel_in and cancel_en keep their
+       cycles and values.
+     - scripts/unit_equivalence.sh against e208da9: Yosys induction
+       proofs that both units give the same outputs on every cycle from
+       reset (a copy of each with one wrong carry select fails), the top
+       bench (every run passes, loop latency 33 on both clk_half phases,
+       retrain 32,871) (runs/cll_top_build_1_1b.rst)
 
 
 Collision cases

@@ -623,16 +623,27 @@ proc branch_report {label} {
 }
 
 # Targets: all carrier pins at the latest carrier pin, each register branch at that time plus the
-# carrier's mean tree delay for its clock, and the shift branch at the clk_dsp registers' target.
+# carrier's mean tree delay for its clock and the branch's offset below, and the shift branch at
+# the clk_dsp registers' target.
+# The carrier's clk_qtr tree is 0.30 ns shorter than its clk_dsp and clk_half trees (views of the
+# carrier of 161cb27), so with the carrier's means alone the top's clk_qtr registers sat 0.3 ns
+# ahead of its clk_dsp registers. In the sign-off of that build the crossing skew then read
+# 0.640 ns from clk_qtr to clk_dsp and 0.618 ns from clk_qtr to clk_half, and the skew within
+# clk_dsp 0.634 ns, between carrier2's earliest registers (3.916 ns) and the top's latest
+# (4.550 ns), all over the 0.6 ns of the requirements. The offsets bring the top's clk_qtr
+# registers 0.08 ns later and its clk_dsp and clk_half registers 0.05 ns earlier, which leaves
+# the skew within clk_qtr (carrier 3.630 to 4.187 ns, top 3.737 to 4.049 ns) within 0.6 ns.
+set register_offset [dict create dsp -0.05 half -0.05 qtr 0.08]
 proc branch_targets {} {
-    global branch_nets latest carrier_tree dsp_names targets
+    global branch_nets latest carrier_tree dsp_names targets register_offset
     set pin_time [tcl::mathfunc::max {*}[lmap name $dsp_names {
         dict get $latest [[dict get $branch_nets carrier_$name] getName]
     }]]
     set targets [dict create]
     foreach name $dsp_names {
         dict set targets carrier_$name $pin_time
-        dict set targets register_$name [expr {$pin_time + [lindex [dict get $carrier_tree slow clk_$name] 0]}]
+        dict set targets register_$name [expr {$pin_time + [lindex [dict get $carrier_tree slow clk_$name] 0]
+                                               + [dict get $register_offset $name]}]
     }
     dict set targets shift_dsp [dict get $targets register_dsp]
     return $targets
