@@ -297,8 +297,10 @@ Summer
 
 The summer sits at the east end of the top on clk_dsp. The sample registers
 take the four ``tx_data`` ports as they come, because the wires from the
-carriers leave no time for an adder, and on the next edge the DAC register
-loads::
+carriers leave no time for an adder: only the first carry-save row, which
+takes carriers 0, 1 and 2 to a sum word and a carry word, sits in front of
+them, so 48 registers hold carriers 0 to 2 in carry-save form and carrier 3
+as it is. On the next edge the DAC register loads::
 
     dac = sat14(rnd(tx0 + tx1 + tx2 + tx3, 4))
 

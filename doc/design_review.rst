@@ -750,7 +750,10 @@ that covers it.
        for the rounding constant and a carry select in blocks of five
        bits, each block formed for both carries in, with the overflow
        decided per block so that only the choice by the carry into bit 14
-       lies before the saturation. cll_cancel_sum's four adds before its
+       lies before the saturation. The first row (carriers 0 to 2) sits in
+       front of the sample registers, whose cycle had about 1 ns to spare,
+       so 48 registers hold the samples in place of 64 (with both rows
+       after them the sum read -0.525 ns at global route). cll_cancel_sum's four adds before its
        register are carry selects of two blocks, and after the register
        the saturation is decided for both high words before the carry's
        choice. dac_data, sum_clip, cancel_in and cancel_en keep their

@@ -920,8 +920,9 @@ register lies between them and their pins.
 
 The ADC register drives every carrier's fb_data port register directly. The
 carriers' tx_data cross up to about 3.5 mm (from u_carrier0's ports) to the
-sample registers at the east end, and the four-carrier sum and saturation
-take the next clk_dsp cycle into the DAC register.
+sample registers at the east end, with one carry-save row in front of them,
+and the rest of the four-carrier sum and the saturation take the next clk_dsp
+cycle into the DAC register.
 
 Carrier port budgets
 --------------------

@@ -11,8 +11,11 @@ module cll_dac_sum
   output logic                 sum_clip
 );
 
-  logic signed [TX_WIDTH-1:0] sample [CARRIERS];
-  logic [18:0]                word [CARRIERS];
+  logic [TX_WIDTH-1:0]        arrival_sum, arrival_carry;
+  logic [TX_WIDTH-1:0]        three_sum;     // carry-save form of the first three samples:
+  logic [TX_WIDTH-1:0]        three_carry;   // bits [15:0] of the sum and [16:1] of the carry
+  logic [TX_WIDTH-1:0]        fourth;        // carrier 3's sample
+  logic [18:0]                fourth_word;
   logic [18:0]                first_sum, first_carry, second_sum, second_carry;
   logic [18:0]                round_sum, round_carry;
   logic                       carry_4;       // the carry out of the total's bits [3:0]
@@ -26,36 +29,44 @@ module cll_dac_sum
 
   // CARRIER SAMPLES
   // The carriers' tx_data cross up to 3.5 mm of band to the east end, so they are
-  // registered there as they come, and the sum takes the next cycle.
+  // registered there as they come, and the sum takes the next cycle. The first
+  // carry-save row, which takes carriers 0, 1 and 2 to a sum and a carry word, sits
+  // in front of these registers: that cycle holds the wire and a setup, and had about
+  // 1 ns to spare at the slow corner, while the sum's cycle was the one that missed.
+  // Both words are sign-extended from 16 bits (the sum's bits [18:15] and the carry's
+  // bits [18:16] are copies of one bit), so 48 registers hold the four samples.
+  always_comb begin
+    arrival_sum   = tx_data[0] ^ tx_data[1] ^ tx_data[2];
+    arrival_carry = (tx_data[0] & tx_data[1]) | (tx_data[0] & tx_data[2]) | (tx_data[1] & tx_data[2]);
+  end
+
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < CARRIERS; c++) begin
-        sample[c] <= '0;
-      end
+      three_sum   <= '0;
+      three_carry <= '0;
+      fourth      <= '0;
     end else begin
-      for (int c = 0; c < CARRIERS; c++) begin
-        sample[c] <= tx_data[c];
-      end
+      three_sum   <= arrival_sum;
+      three_carry <= arrival_carry;
+      fourth      <= tx_data[3];
     end
   end
 
   // SUM AND ROUND
   // dac_data is the four samples' sum plus 8, shifted right by 4 and saturated to 14
-  // bits. The sum is built for speed, as the exports sum is: two carry-save rows take
-  // the four words to two, a row of half adders adds the rounding constant, and the
+  // bits. The sum is built for speed, as the exports sum is: the second carry-save row
+  // adds carrier 3's sample to the registered pair, a row of half adders adds the
+  // rounding constant, and the
   // last add is a carry select in blocks of five bits, with each block formed for
   // both carries in. Overflow is taken from each block [18:14] alike, so only the
   // choice by the carry into bit 14 lies between the add and the saturation.
   always_comb begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      word[c] = 19'(sample[c]);
-    end
-    first_sum    = word[0] ^ word[1] ^ word[2];
-    first_carry  = {(word[0][17:0] & word[1][17:0]) | (word[0][17:0] & word[2][17:0])
-                    | (word[1][17:0] & word[2][17:0]), 1'b0};
-    second_sum   = first_sum ^ first_carry ^ word[3];
-    second_carry = {(first_sum[17:0] & first_carry[17:0]) | (first_sum[17:0] & word[3][17:0])
-                    | (first_carry[17:0] & word[3][17:0]), 1'b0};
+    first_sum    = 19'(signed'(three_sum));
+    first_carry  = {18'(signed'(three_carry)), 1'b0};
+    fourth_word  = 19'(signed'(fourth));
+    second_sum   = first_sum ^ first_carry ^ fourth_word;
+    second_carry = {(first_sum[17:0] & first_carry[17:0]) | (first_sum[17:0] & fourth_word[17:0])
+                    | (first_carry[17:0] & fourth_word[17:0]), 1'b0};
     round_sum    = second_sum ^ second_carry ^ 19'd8;
     round_carry  = {(second_sum[17:0] & second_carry[17:0]) | (second_sum[17:0] & 18'd8)
                     | (second_carry[17:0] & 18'd8), 1'b0};

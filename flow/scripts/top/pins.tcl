@@ -213,8 +213,10 @@ while {[llength $nets]} {
         }
     }
 }
-if {[llength $sample_registers] != 64} {
-    error "expected 64 sample registers behind the carriers' tx_data, found [llength $sample_registers]"
+# cll_dac_sum registers carriers 0 to 2 as one carry-save pair of 16-bit words and carrier 3 as
+# it comes: 48 registers.
+if {[llength $sample_registers] != 48} {
+    error "expected 48 sample registers behind the carriers' tx_data, found [llength $sample_registers]"
 }
 set dac_y [expr {double([[[lindex [[$block findBTerm dac_data\[0\]] getBPins] 0] getBBox] yCenter]) / $dbu}]
 hold_near [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sample_registers] $core_east $dac_y -1

@@ -16,7 +16,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 Figures: the carrier's figures are from its sign-off on this build at 685bac6 (RTL of 161cb27 for the carrier); the top's stage figures from the same build (runs/cll_top_build_1_1.rst); the bench figures from the carrier's sign-off and the top's bench in CI's trial on a clean clone of a8d2832; mutants and coverage as each row names. The commits after those change the bench's probe count (7893eda), documents and records.
 
-RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst). For release 1.1, from the review of release 1.0: u_cancel's crossings made single-cycle (release 1.0's SDC gave two of them two clk_dsp cycles, against the requirements' Known risks), with the back rotation's sums registered (-0.362 ns at the first placement) and the decimator's sample held to align with N (review finding S1; runs/cll_carrier_cancel_3.rst); cll_chan_seq reads cap_done from the fourth edge after cap_start (finding C1, serious) and serves applies ahead of setups (finding C2; runs/chan_seq_collisions.rst). After the first build of release 1.1: the DAC summer's sum and the exports sum's adds are carry-save rows with carry-select blocks, with no change of cycle or value (the top's sign-off of e208da9 missed func slow setup by 0.352 ns in the DAC summer and by 0.089 ns in the exports sum; proofs by scripts/unit_equivalence.sh; runs/cll_top_build_1_1b.rst).
+RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Late changes since, each with its reason (Design review, Late changes): the search keeps the stored lag when its peak is not distinct (test=envelope_lag), the search's products and score unit are pipelined (the clk_half setup miss of sign-off 1), the DSP reset synchronizer is one two-stage reset synchronizer (crossing entry of scheme other), the neighbour cancellation (test=adjacent), the cancellation's timing for the layout (the carrier's first placement with it read -6.1 ns; runs/cll_carrier_cancel_2.rst), the exports sum split across its register (-1.65 ns at the top's tree stage) and the DAC summer's samples registered at the east end (-0.454 ns at the tree stage; runs/cll_top_cts_5.rst). For release 1.1, from the review of release 1.0: u_cancel's crossings made single-cycle (release 1.0's SDC gave two of them two clk_dsp cycles, against the requirements' Known risks), with the back rotation's sums registered (-0.362 ns at the first placement) and the decimator's sample held to align with N (review finding S1; runs/cll_carrier_cancel_3.rst); cll_chan_seq reads cap_done from the fourth edge after cap_start (finding C1, serious) and serves applies ahead of setups (finding C2; runs/chan_seq_collisions.rst). After the first build of release 1.1: the DAC summer's sum and the exports sum's adds are carry-save rows with carry-select blocks, the DAC summer's first row in front of its sample registers, with no change of cycle or value (the top's sign-off of e208da9 missed func slow setup by 0.352 ns in the DAC summer and by 0.089 ns in the exports sum; proofs by scripts/unit_equivalence.sh; runs/cll_top_build_1_1b.rst).
 
 | target | limit | measured on release 1.1's build | run |
 |---|---|---|---|
