@@ -69,6 +69,7 @@
       "tb/cll_tb_modem.sv",
       "tb/cll_tb_host.sv",
       "tb/cll_tb_release.sv",
+      "tb/cll_tb_sums.sv",
       "tb/cll_top_tb.sv"
     ],
     "inc": [

@@ -16,7 +16,7 @@ We build the block in IHP SG13G2 from SystemVerilog, synthesize it with
 OpenROAD-flow-scripts and lay it out with our own Tcl stages. It closes at
 172.8 MHz at the slow corner (1.08 V, 125 C). The block has two levels and
 nine 512x32 SRAMs (RM_IHPSG13_1P_512x32_c2_bm_bist). The build of release 1.1
-synthesizes to 202,627 cells (four carriers of 40,685 and a top of 39,887),
+synthesizes to 202,890 cells (four carriers of 40,685 and a top of 40,150),
 against the plan's estimate of about 82,000 (Levels).
 
 Everything seen at the ports and in the registers is specified in the chapter
@@ -43,21 +43,21 @@ Levels
      - 2, reference and feedback capture (u_sram_ref, u_sram_fb)
    * - cll_top
      - once
-     - 39,887 (release 1.0: 39,465)
+     - 40,150 (release 1.0: 39,465)
      - 14,000
      - 1, channel table (u_chan_table)
 
 Cells in synthesis are the logic cells of each level's synthesis report in
 the build of release 1.1 (build/cll_carrier/synth_stat.txt of the RTL of
-161cb27 and build/cll_top/synth_stat.txt of 685bac6, SRAM macros and carrier
+161cb27 and build/cll_top/synth_stat.txt of 0113bdb, SRAM macros and carrier
 instances aside). They include the buffers that synthesis leaves; sign-off's
 size check, which sets buffers and ties aside, counts 38,579 for the carrier
-(37,872 in release 1.0). The whole block is 4 × 40,685 + 39,887 = 202,627
+(37,872 in release 1.0). The whole block is 4 × 40,685 + 40,150 = 202,890
 cells in synthesis, 2.5 times the plan's estimate of about 82,000
 (4 × 17,000 + 14,000). The estimate was off most in three places: the
 neighbour cancellation, added after the plan (13,516 cells in each carrier's
-u_cancel, 54,064 in the four, and 2,547 at the top in u_gain_estimate and
-u_cancel_sum); the search (18,968 against
+u_cancel, 54,064 in the four, and 2,594 at the top in u_gain_estimate and
+u_cancel_sum); the search (18,997 against
 4,500, with its products and score unit pipelined for clk_half, Design
 review, Late changes); and the carrier's arithmetic units (loop filter 5,657 against 2,500, up-converter with the transmit NCO
 5,609 against 2,600, reference interpolator 6,049 against 4,000). The unit
@@ -145,7 +145,7 @@ Top:
      - all
      - divider gates, scan clock multiplexers, adc_phase, reset
        synchronizers
-     - in the top's own 934 (planned 150); the carriers' four reset
+     - in the top's own 718 (planned 150); the carriers' four reset
        synchronizers 4 × 6
    * - cll_modem_if, cll_async_fifo
      - clk_bb, clk_qtr
@@ -155,7 +155,7 @@ Top:
    * - cll_ctrl_if
      - clk_cfg, clk_qtr
      - request/acknowledge front end and its crossing
-     - in the top's own 934 (planned 400)
+     - in the top's own 718 (planned 400)
    * - cll_regs
      - clk_qtr
      - register bank, carrier register copies, interrupt, carrier
@@ -164,13 +164,13 @@ Top:
    * - cll_chan_seq, cll_chan_table
      - clk_qtr
      - channel switch sequence, table port
-     - 4,111 (planned 1,000; 3,823 in release 1.0, before the fixes of
-       findings C1 and C2); the table port is in the top's own 934
+     - 4,096 (planned 1,000; 3,823 in release 1.0, before the fixes of
+       findings C1 and C2); the table port is in the top's own 718
    * - cll_search
      - clk_half
      - 64 lags over a 448-term window, SEARCH_LAGS lags in parallel,
        seven-stage read pipeline, sequential score unit
-     - 18,968 (planned 4,500)
+     - 18,997 (planned 4,500)
    * - cll_cordic
      - clk_half
      - iterative vectoring CORDIC, angle and magnitude
@@ -179,18 +179,21 @@ Top:
      - clk_half, clk_dsp
      - ADC register and fan-out, tx_data sample registers, four-carrier
        sum with saturation, DAC register
-     - in the top's own 934 (planned 500)
+     - cll_dac_sum 419, cll_adc_if in the top's own 718 (planned 500
+       together)
    * - cll_gain_estimate, cll_cancel_sum
      - clk_qtr, clk_dsp
      - the cancellation's gain estimate and exports sum
-     - 2,155 and 392 (added with the cancellation, not in the plan)
+     - 2,155 and 439 (added with the cancellation, not in the plan)
 
 Synthesis keeps a unit as a module of its own from 400 cells up (the flow's
-minimum keep size), so cll_clkgen, cll_rstgen, cll_ctrl_if, cll_chan_table,
-cll_adc_if and cll_dac_sum are counted together as the top's own 934 cells
-(planned 1,050 together), beside the channel table wrapper's 2 ties. The top's
-units add up to 39,887 cells against the 14,000 planned and the 12,850 that
-the plan's unit table gave; the search alone is 18,968.
+minimum keep size), so cll_clkgen, cll_rstgen, cll_ctrl_if, cll_chan_table
+and cll_adc_if are counted together as the top's own 718 cells (planned 1,050
+together with cll_dac_sum), beside the channel table wrapper's 2 ties;
+cll_dac_sum, with its sum in carry-save rows and carry-select blocks, is a
+module of its own at 419.
+The top's units add up to 40,150 cells against the 14,000 planned and the
+12,850 that the plan's unit table gave; the search alone is 18,997.
 
 The carrier ports follow the plan with one addition, sum_clip. The summer's
 clip flag has to freeze all four integrators so that they can't wind up while

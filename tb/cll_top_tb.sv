@@ -172,6 +172,7 @@ module cll_top_tb;
   );
 
   cll_tb_release carrier_release ();
+  cll_tb_sums summers ();
 
   // RESULTS
   int    failures = 0;
@@ -1282,7 +1283,26 @@ module cll_top_tb;
     wait_dsp(8 * SLOT_CYCLES);
   endtask
 
+  // SUMMERS AT THEIR LIMITS
+  // The bench's own copies of the exports sum and the DAC summer (cll_tb_sums) take corner and
+  // random words that drive both saturations from either carry of their split adds, and must
+  // give the specification's sums in every cycle.
+  task automatic summers_exact();
+    int    errors;
+    int    high;
+    int    low;
+    string first;
+    summers.trial(errors, first, high, low);
+    judge(errors == 0, $sformatf("bench's own exports sum and DAC summer: %0d cycles differ from the specification's sums, first %s",
+                                 errors, first));
+    judge(high >= 500 && low >= 500, $sformatf("bench's own exports sum: the words reached the high limit %0d times and the low limit %0d times, at least 500 each expected",
+                                               high, low));
+    $display("summers at their limits: %0d errors, exports sum over the high limit %0d times, under the low limit %0d times",
+             errors, high, low);
+  endtask
+
   task automatic test_fullscale();
+    summers_exact();
     for (int c = 0; c < 4; c++) open_loop_vectors(c);
     open_loop_vectors(2, 0);
     corners_together();
