@@ -53,6 +53,8 @@ set slow_edge 0.4
 # added 0.217 ns at the slow corner and 0.120 ns at the fast one (u_carrier1's clk_half, from 0.173
 # to 0.108 ns slow), so a narrower window is left alone.
 set window_target 0.12
+# Hold slack that flat timing must leave at a top register at the fast corner.
+set hold_target 0.02
 # A register of the top that launches into a carrier across DSP clocks (a carrier reset's stage
 # flop) more than 0.5 ns after the carrier's earliest capture at the slow corner (limit 0.6) loses
 # pad buffers that the tree stage put on its own clock branch, about 0.107 ns each at the slow
@@ -419,19 +421,28 @@ for {set round 0} {1} {incr round} {
             set view_setup 1
         }
     }
+    # Buffering is allowed here: a gate with no larger drive can only be helped by a buffer (the
+    # sg13g2_xor2_1 into u_cancel_sum/low_bits[7] took 0.385 ns into 0.022 pF with a 0.314 ns edge,
+    # and the views read -0.005 ns there in every round on the layout of 0113bdb, with nothing
+    # resized). A new buffer and its nets are routed like every other edit.
     if {$view_setup} {
-        repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+        repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal
         set resized 0
+        set added 0
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
-                && $name ni $edited} {
+            if {![dict exists $masters $name]} {
+                if {$name ni $edited} {
+                    lappend edited $name
+                    incr added
+                }
+            } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] && $name ni $edited} {
                 lappend edited $name
                 incr resized
             }
         }
-        puts $log "round $round: setup on the views missed, repair_timing resized $resized more cells"
+        puts $log "round $round: setup on the views missed, repair_timing resized $resized more cells and added $added"
     }
 
     # SLOW STAGES
@@ -455,6 +466,29 @@ for {set round 0} {1} {incr round} {
         puts $log [format "round %d: %s (%s, %.3f ns, edge %.3f ns) gets sg13g2_buf_8 %s at its output" $round $inst_name \
             $cell $delay $slew [get_full_name $buffer]]
         lappend edited $inst_name [get_full_name $buffer]
+    }
+
+    # HOLD AT THE TOP'S REGISTERS
+    # The views meet hold where flat timing does not: on the layout of 0113bdb carrier 3's tx_data
+    # into u_dac_sum/fourth read -0.029 ns at the fast corner, the views +0.000 or better. A top
+    # register whose data pin misses hold in the fast flat session, or keeps less than 0.02 ns, gets
+    # an sg13g2_dlygate4sd1_1 in front of that pin, beside it; its setup is judged on the next round.
+    set hold_pins {}
+    foreach line [read_lines $dir/round${round}_flat_fast.holds] {
+        lassign $line kind name slack
+        if {$kind eq "hold" && $slack < $hold_target} {
+            lappend hold_pins $name
+        }
+    }
+    foreach name [lsort -unique $hold_pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set cell [get_cells -of_objects $pin]
+        set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {expr {double($value) / $dbu}}]
+        set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location $location \
+            -buffer_name boundary_hold -net_name boundary_hold_net]
+        lappend edited [get_full_name $buffer]
+        puts $log "round $round: $name misses hold in flat timing at the fast corner, gets sg13g2_dlygate4sd1_1 [get_full_name $buffer]"
     }
 
     # EDGES

@@ -11,6 +11,7 @@
 #               is launch for the launching register's output, whose delay is given as 0, gate
 #               otherwise)
 #   OUT.crossings  the top's registers that launch into a carrier across DSP clocks (below)
+#   OUT.holds   each hold path within MARGIN that ends on a top register (below)
 #   OUT.summary worst setup and hold slack over all groups
 # The carrier views that the top's own sessions read are timed with ideal input edges and the
 # flow's nominal extraction, and read the boundary paths 0.26 to 0.37 ns better than this session
@@ -172,6 +173,18 @@ dict for {key entry} $launches {
 }
 close $handle
 puts "boundary flat $corner_name: [dict size $launches] launching registers cross into the carriers"
+
+# Hold misses at the top's own registers: each hold path within MARGIN of failing that ends on a
+# data pin of a top register, as a line "hold ENDPOINT SLACK". On the layout of 0113bdb carrier 3's
+# tx_data into u_dac_sum/fourth read -0.029 ns at the fast corner here while the views met hold.
+set handle [open $out.holds w]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set end [$path pin]
+    set end_name [get_full_name $end]
+    if {[regexp {^u_carrier[0-3]/} $end_name] || [get_property $end is_top_level_port]} continue
+    puts $handle [format "hold %s %.4f" $end_name [get_property $path slack]]
+}
+close $handle
 
 # Worst slack over every group, in ns (the timer gives seconds).
 set handle [open $out.summary w]
