@@ -443,6 +443,36 @@ for {set round 0} {1} {incr round} {
             }
         }
         puts $log "round $round: setup on the views missed, repair_timing resized $resized more cells and added $added"
+
+        # repair_timing left that endpoint as it was (nothing resized or added in round 0 of the
+        # layout of 0113bdb), so an endpoint that still misses setup on the views, whose driver is a
+        # gate with no larger drive and leaves an edge over 0.25 ns, gets an sg13g2_buf_4 at that
+        # gate's output, beside it: the gate then drives only the buffer's input, and the register
+        # sees a sharp edge, which also shortens its setup time.
+        foreach scene {func_slow shift_slow} {
+            foreach line [read_lines $dir/round${round}_$scene.setup] {
+                lassign $line name slack
+                if {$slack >= 0} continue
+                set pin [get_pins -quiet $name]
+                if {$pin eq ""} continue
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                if {[llength $driver] != 1} continue
+                set driver_cell [get_cells -of_objects $driver]
+                set driver_name [get_full_name $driver_cell]
+                set ref [get_property $driver_cell ref_name]
+                if {$driver_name in $edited || [string match sg13g2_buf_* $ref] || [string match sg13g2_*df* $ref]
+                    || [llength [drive_options $ref]]} continue
+                set slew [expr {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall])}]
+                if {$slew <= 0.25} continue
+                set inst [sta::sta_to_db_inst $driver_cell]
+                set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+                set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $driver]] \
+                    -location $location -buffer_name boundary_setup -net_name boundary_setup_net]
+                lappend edited $driver_name [get_full_name $buffer]
+                puts $log [format "round %d: %s misses setup on the views (%s %.3f ns); %s (%s, edge %.3f ns) gets sg13g2_buf_4 %s" \
+                    $round $name $scene $slack $driver_name $ref $slew [get_full_name $buffer]]
+            }
+        }
     }
 
     # SLOW STAGES

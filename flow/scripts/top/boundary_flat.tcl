@@ -181,7 +181,7 @@ set handle [open $out.holds w]
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     set end [$path pin]
     set end_name [get_full_name $end]
-    if {[regexp {^u_carrier[0-3]/} $end_name] || [get_property $end is_top_level_port]} continue
+    if {[regexp {^u_carrier[0-3]/} $end_name] || [llength [get_ports -quiet $end_name]]} continue
     puts $handle [format "hold %s %.4f" $end_name [get_property $path slack]]
 }
 close $handle
