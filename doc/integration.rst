@@ -106,7 +106,9 @@ are not used. All three clocks must run during every reset and its release.
 The insertion delay from each clock pin to any flop or SRAM must stay within
 4.6 ns, divided clocks included, so that the block matches its neighbours.
 The latest arrival at any sink of the flat routed design, from
-``make clock-skew`` on the sign-off runs of both levels, is:
+``make clock-skew`` on the sign-off runs of both levels (the carrier of
+release 1.1's build and the top's second build of release 1.1,
+runs/cll_top_build_1_1b.rst), is:
 
 .. list-table::
    :header-rows: 1
@@ -117,25 +119,29 @@ The latest arrival at any sink of the flat routed design, from
      - fast
      - latest sink at the slow corner
    * - clk_dsp
-     - 4.302 ns
-     - 1.915 ns
-     - u_dac_sum.sample[19]
+     - 4.275 ns
+     - 1.931 ns
+     - u_carrier1/u_ref_interp/product_carry[15]
    * - clk_half
-     - 3.949 ns
-     - 1.711 ns
-     - u_search/compare_kind[0]
+     - 4.316 ns
+     - 1.893 ns
+     - u_carrier1/u_sram_ref/u_sram (A_CLK)
    * - clk_qtr
-     - 4.041 ns
-     - 1.783 ns
-     - u_regs/fcw_fb[74]
+     - 4.051 ns
+     - 1.838 ns
+     - u_carrier1/u_ref_interp/interpolated_q[6]
    * - clk_bb
-     - 1.328 ns
-     - 0.555 ns
-     - u_modem_if/g_fifo[0].u_fifo.memory[5][12]
+     - 1.418 ns
+     - 0.620 ns
+     - u_modem_if/g_fifo[3].u_fifo.g_sync[3].u_rd_to_wr.meta
    * - clk_cfg
-     - 0.838 ns
-     - 0.350 ns
-     - u_ctrl_if.u_dsp_alive.stage[1]
+     - 0.840 ns
+     - 0.364 ns
+     - u_ctrl_if.bus_wdata[2]
+
+The skew within clk_qtr is 0.608 ns at the slow corner in that build, over
+the 0.6 ns target (README, Closed and open); every other skew and every
+crossing skew is within 0.6 ns.
 
 Converters and adc_phase
 ------------------------

@@ -33,17 +33,17 @@ cll_top,bench_modem_words_per_second_carrier3,2.70003e+06
 cll_top,bench_retrain_cycles,32871
 cll_top,bench_retrain_cycles_port_bound,32903
 cll_top,bench_search_lags,1
-cll_top,cell_area_um2,749015
+cll_top,cell_area_um2,770367
 cll_top,core_area_um2,6.70714e+06
 cll_top,die_area_um2,6.78092e+06
-cll_top,excepted_endpoints,11454
+cll_top,excepted_endpoints,11422
 cll_top,exceptions,44
-cll_top,hold_slack_ns,0.055431
+cll_top,hold_slack_ns,0.050183
 cll_top,max_delays_ns,58.935
 cll_top,period_ns,5.787
-cll_top,power_mw,233.645
+cll_top,power_mw,232.682
 cll_top,search_cycles_per_lag,511.609
-cll_top,setup_slack_ns,-0.351859
-cll_top,synth_cells,39882
-cll_top,timed_endpoints,22400
-cll_top,wire_length_um,3.54784e+06
+cll_top,setup_slack_ns,0.027975
+cll_top,synth_cells,40150
+cll_top,timed_endpoints,22320
+cll_top,wire_length_um,3.80851e+06
