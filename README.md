@@ -60,6 +60,7 @@ Closed in this build:
 Open:
 
 - Skew within clk_qtr at the slow corner is 0.608 ns in the top's second build (`make clock-skew`), over the 0.6 ns of the requirements by 0.008 ns; every crossing skew (0.538 ns at most) and the skew within clk_dsp (0.547 ns) and clk_half (0.576 ns) are met. The latest sink lies inside u_carrier1, whose clk_qtr pin arrived 0.27 ns after u_carrier2's and u_carrier3's once routed (2.258 against 1.986 and 1.994 ns); the boundary stage narrows the window of each carrier's three pins by delaying the earlier ones, and so moved u_carrier1's clk_dsp and clk_half pins later too, but nothing bounds one clock's spread across the four carriers. The next step is a bound on that spread in the boundary stage, or the route of u_carrier1's clk_qtr branch itself, then a top rebuild from the final stage; nothing is in signoff/pending, since this is the first build that shows it.
+- The top's sign-off of its second build fails the levels item only: the carrier's sign-off record (685bac6) predates the changes to rtl/cll_dac_sum.sv and rtl/cll_cancel_sum.sv, which the carrier's bench compiles with the rest of the top bench. The carrier's layout and views did not change; its sign-off and then the top's are to be run again at the current commit (the release run does both).
 - Release 1.1 is not made: `make signoff` as one command from a clean checkout of the release commit, started early in a session, `signoff run --release` on both levels and the tag v1.1 are left to the next session.
 - Carrier mutant survivors: 6, 9 and 108 (registers never reset, by reasoning only, as in release 1.0), and 95 (the export enable's load beat inverted), which no input sequence at the carrier's ports can show: CANCEL and MODE change only at clk_qtr edges or by rst_n, and once dsp_phase is right both loads sample the same clk_qtr cycle (Design review, Carrier release phase). Top mutant survivors 24 and 108 (release 1.0's 109), by reasoning from the RTL as before, and 22 (cll_cancel_sum's below_one stuck at 0: the low saturation with the low carry set is never reached by the carriers' exports in any run). The bench's own copy of cll_cancel_sum fails with 22 applied to the module by hand, but the sign-off mutates the design's instance, so 22 needs a run in which the four carriers export below -32768 with the low carry set; not written yet.
 - Finding P1 (minor): a carrier released 2 or 3 clk_dsp edges after a clk_qtr edge keeps a wrong dsp_phase for one clk_dsp cycle after the first clk_qtr edge, and a reference sample at that edge loses its newest tap (tx_data 1 LSB off). The top never releases there; the bench's +release_early shows it and stays a listed miss outside the sign-off runs (Design review, Carrier release phase).
