@@ -50,7 +50,7 @@ Closed in this build:
 - test_mode is buffered at placement, and the boundary stage no longer buffers it (runs/test_mode_buffer.rst).
 - Carrier mutants 14, 20 and 106 are caught by new checks in test=fullscale, test=workload and test=resets (runs/carrier_mutants_1_1.rst).
 - The carrier of this build: SIGNOFF PASS cll_carrier, 29 passed (runs/cll_carrier_signoff_1_1.rst).
-- CI has twelve checks now (`make sdc-crossings` added). A trial of .ci/run on a clean clone of 17bdfbc with an empty HOME, on a machine loaded by the top's stages, gave 12 passed and 0 failed in 1,445 s. The commits after it change the DAC summer's registers, the bench (tb/cll_tb_sums.sv), the top's flow scripts and documents; the top bench passes on them (17 of 17 items) but CI's trial was not run again.
+- CI has twelve checks now (`make sdc-crossings` added). A trial of .ci/run on a clean clone of 17bdfbc with an empty HOME, on a machine loaded by the top's stages, gave 12 passed and 0 failed in 1,445 s. A second trial on a clean clone of df2c10f, on an idle machine, gave 12 passed and 0 failed in 1,501 s; the commits after it change README text only.
 - The DAC summer and the exports sum are carry-save rows with carry-select blocks (5af6819, 0113bdb; Design review, Late changes), proven equal to the earlier units on every cycle by `scripts/unit_equivalence.sh` (Yosys induction; a copy with one wrong select fails it). In the top's second build the DAC summer keeps slack at every stage after placement, and the exports sum reads -0.362 ns at global route against release 1.1's first build's -1.004 ns.
 - The top's register branches now aim 0.05 ns earlier for clk_dsp and clk_half and 0.08 ns later for clk_qtr than the carrier's mean tree delays (flow/scripts/top/balance.tcl), for the skew within clk_dsp and the crossing skews of the first build.
 - The boundary stage buffers a failing view endpoint's gate that has no larger drive, and puts a delay cell in front of a top register that flat timing finds short of hold at the fast corner (carrier 3's tx_data into u_dac_sum/fourth, -0.029 ns flat); both are in the stage's log (build/cll_top/reports/boundary_rounds.txt).
