@@ -13,11 +13,12 @@
 # database flat at the slow and fast corners (boundary_flat.tcl) and on the views in each mode and
 # corner as the ECO does (corner_sessions.tcl). On the boundary paths that flat timing finds within
 # the margin it then sizes the top's cells by trial on this session's timing, buffers slow stages,
-# delays the earliest clock pin of a carrier whose pins spread too far, and takes pad buffers off
-# the clock of a top register that launches into a carrier too late after its earliest capture of
+# delays the earliest clock pin of a carrier whose pins spread too far, takes a tree pad off a
+# carrier clock pin that arrives late against the same clock's pins on the other carriers, and
+# takes pad buffers off the clock of a top register that launches into a carrier too late after its earliest capture of
 # another DSP clock; a round whose views miss setup also sizes as the ECO does. Rounds end when
-# flat timing is met at both corners, every window is narrow, no edge or crossing is left to fix
-# and the views meet setup, or after the last; the best round is kept (ranked below).
+# flat timing is met at both corners, every window is narrow, no edge, crossing or late carrier
+# pin is left to fix and the views meet setup, or after the last; the best round is kept (ranked below).
 source [file join [file dirname [info script]] .. open_level.tcl]
 source [file join [file dirname [info script]] .. antennas.tcl]
 source [file join [file dirname [info script]] .. corner_sessions.tcl]
@@ -62,6 +63,16 @@ set hold_target 0.02
 # 5c9c77c), as long as its latest capture stays within 0.5 ns of it.
 set crossing_target 0.5
 set pad_step 0.107
+# A carrier clock pin that arrives more than 0.15 ns after the same clock's earliest pin on the
+# four carriers at the slow corner loses the nearest tree pad on its own branch. Each carrier's
+# clk_qtr registers spread 0.33 ns after its pin, so a carrier pin that is late against the other
+# carriers adds to the skew within that clock one for one: on the layout of 0113bdb, after routing,
+# u_carrier1/clk_qtr read 2.260 ns against 1.986 ns at u_carrier2 (the tree stage had them within
+# 0.075 ns), and skew within clk_qtr read 0.608 ns (limit 0.6), from u_carrier2's earliest register
+# to u_carrier1's latest. The window rule then delayed u_carrier1's other two pins to match, which
+# took skew within clk_dsp and clk_half to 0.547 and 0.576 ns. A pad is a sg13g2_buf_8, about
+# 0.11 ns at the slow corner.
+set spread_target 0.15
 set last_round 4
 
 # The carrier's final layout, extracted once as sign-off extracts it.
@@ -314,12 +325,41 @@ for {set round 0} {1} {incr round} {
             }
         }
     }
+    # Each DSP clock's pins across the four carriers, at the slow corner.
+    set spreads_over 0
+    set spread_late [dict create]
+    foreach clock {clk_dsp clk_half clk_qtr} {
+        set times [dict create]
+        dict for {carrier pins} $clocks(slow) {
+            if {![dict exists $pins $clock]} {
+                error "round $round: no slow arrival for $carrier/$clock"
+            }
+            dict set times $carrier [dict get $pins $clock]
+        }
+        set earliest [tcl::mathfunc::min {*}[dict values $times]]
+        set spread [window [dict values $times]]
+        puts $log [format "round %d flat slow %s pins across the carriers %.3f to %.3f ns, spread %.3f" $round $clock \
+            $earliest [tcl::mathfunc::max {*}[dict values $times]] $spread]
+        if {$spread > $spread_target} {
+            incr spreads_over
+        }
+        dict for {carrier time} $times {
+            if {$time - $earliest <= $spread_target} continue
+            set pads [own_pads $carrier/$clock]
+            puts $log [format "round %d flat slow %s/%s at %.3f ns, %.3f after the earliest carrier: %d pads on its branch" \
+                $round $carrier $clock $time [expr {$time - $earliest}] [llength $pads]]
+            if {[llength $pads]} {
+                dict set spread_late $carrier/$clock [[lindex $pads 0] getName]
+            }
+        }
+    }
     flush $log
-    # Rounds rank by the views first (what sign-off judges), then the clock pin windows and the
-    # crossings over the limit, then the flat worst slack; a later round wins a tie.
-    set score [list $view_open [expr {$windows_open + $crossings_over}] [expr {-$flat_worst}]]
-    puts [format "boundary round %d: views %s, %d clock pin windows over 0.15 ns, %d crossings over 0.6 ns, flat worst slack %.3f ns" \
-        $round [expr {$view_open ? "open" : "clean"}] $windows_open $crossings_over $flat_worst]
+    # Rounds rank by the views first (what sign-off judges), then the clock pin windows, the
+    # crossings over the limit and the clocks whose pins spread over the target across the
+    # carriers, then the flat worst slack; a later round wins a tie.
+    set score [list $view_open [expr {$windows_open + $crossings_over + $spreads_over}] [expr {-$flat_worst}]]
+    puts [format "boundary round %d: views %s, %d clock pin windows over 0.15 ns, %d crossings over 0.6 ns, %d clocks spread over %.2f ns across the carriers, flat worst slack %.3f ns" \
+        $round [expr {$view_open ? "open" : "clean"}] $windows_open $crossings_over $spreads_over $spread_target $flat_worst]
     if {$round == 0 || [lindex $score 0] < [lindex $best_score 0]
             || ([lindex $score 0] == [lindex $best_score 0] && ([lindex $score 1] < [lindex $best_score 1]
                 || ([lindex $score 1] == [lindex $best_score 1] && [lindex $score 2] <= [lindex $best_score 2])))} {
@@ -353,7 +393,8 @@ for {set round 0} {1} {incr round} {
             set view_setup_open 1
         }
     }
-    if {($flat_worst >= 0 && ![llength $windows_wide] && ![llength $edge_pins] && !$view_setup_open && ![dict size $crossings_late])
+    if {($flat_worst >= 0 && ![llength $windows_wide] && ![llength $edge_pins] && !$view_setup_open && ![dict size $crossings_late]
+            && ![dict size $spread_late])
             || $round == $last_round} break
 
     global_route -start_incremental
@@ -533,8 +574,14 @@ for {set round 0} {1} {incr round} {
     }
 
     # CARRIER CLOCK PINS
-    # The earliest pin of a carrier whose pins spread over the target at the slow corner gets one
-    # buffer stage in front of its leaf buffer.
+    # A pin late against the other carriers loses a pad (see spread_target). The earliest pin of a
+    # carrier whose pins spread over the target at the slow corner gets one buffer stage in front
+    # of its leaf buffer, unless that pin loses a pad in this round.
+    dict for {pin name} $spread_late {
+        set pad [$block findInst $name]
+        lappend edited [remove_pad $pad]
+        puts $log "round $round: $pin arrives late against the other carriers, loses pad $name"
+    }
     foreach carrier [lsort -unique $windows_wide] {
         set times [dict get $clocks(slow) $carrier]
         set width [window [dict values $times]]
@@ -545,6 +592,7 @@ for {set round 0} {1} {incr round} {
                 set earliest $clock
             }
         }
+        if {[dict exists $spread_late $carrier/$earliest]} continue
         set count 1
         set net [[[$block findInst $carrier] findITerm $earliest] getNet]
         set leaf NULL
