@@ -238,9 +238,15 @@ signoff-carrier: carrier-final carrier-abstract
 signoff-top: top-final
 	signoff run signoff/cll_top.toml $(SIGNOFF_FLAGS)
 
+# The carrier's sign-off runs beside the top's build, which reads only the carrier's final layout
+# and views; the top's sign-off waits for both, since it reads the carrier's report.
 signoff:
 	status=0; \
-	$(MAKE) signoff-carrier || status=1; \
+	$(MAKE) carrier-final carrier-abstract || status=1; \
+	$(MAKE) signoff-carrier >build/signoff_carrier.log 2>&1 & carrier=$$!; \
+	$(MAKE) top-final || status=1; \
+	wait $$carrier || status=1; \
+	cat build/signoff_carrier.log; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) views || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
