@@ -51,6 +51,10 @@ SATURATE_SPACING = 60  # ADC words from one full-scale burst to the next, plus u
 # and 3 export, so that N is not zero when the bursts drive the whole residual past either rail.
 SATURATE_WHOLE_SETTINGS = ((0x4000, 0, 0, 0), (0x2000, 150, 9, 5), (0x0000, 0, 0, 0), (0xE000, 120, 14, 6))
 
+# the same case at K 1023 on carriers 1 and 3, whose exports then sum past both 16-bit rails, some of
+# the sums below -32768 with the carry out of bits [8:0] of the exports sum set
+SATURATE_SUM_SETTINGS = ((0x4000, 0, 0, 0), (0x2000, 1023, 9, 5), (0x0000, 0, 0, 0), (0xE000, 1023, 14, 6))
+
 # two carriers as in the case "cancel", on its ADC words but at the shares 1/2 and 1/4, which leave
 # the low-pass alone, with the PHASE of carrier 0 written again while the DAC words are compared, to
 # a new K and L at the same offset. The vectors are written for every clk_dsp distance, in steps of
@@ -220,12 +224,24 @@ def saturate_case(phases, adc_words):
     return dac_words, saturated
 
 
-def saturate_whole_case(adc_words):
-    """Four closed carriers as SATURATE_WHOLE_SETTINGS on the saturation ADC words. Returns the DAC words
-    from the first non-zero one and, for carriers 0 and 2, the whole residuals beyond the high and the
-    low rail on I and Q before their saturation."""
+def low_carry(exports):
+    """Carry out of bits [8:0] of the exports sum as cll_cancel_sum adds it, after compressing the four
+    18-bit words to two. It depends on that carry-save form, not on the total alone."""
+    words = [export & 0x3FFFF for export in exports]
+    first_sum = words[0] ^ words[1] ^ words[2]
+    first_carry = (((words[0] & words[1]) | (words[0] & words[2]) | (words[1] & words[2])) & 0x1FFFF) << 1
+    second_sum = first_sum ^ first_carry ^ words[3]
+    second_carry = (((first_sum & first_carry) | (first_sum & words[3]) | (first_carry & words[3])) & 0x1FFFF) << 1
+    return ((second_sum & 0x1FF) + (second_carry & 0x1FF)) >> 9
+
+
+def saturate_whole_case(adc_words, settings):
+    """Four closed carriers as settings on the saturation ADC words. Returns the DAC words from the first
+    non-zero one, for carriers 0 and 2 the whole residuals beyond the high and the low rail on I and Q
+    before their saturation, and the exports sums above and below the 16-bit range, each without and
+    with the low carry."""
     carriers = []
-    for phase, gain_k, lag, code in SATURATE_WHOLE_SETTINGS:
+    for phase, gain_k, lag, code in settings:
         carrier = model.Carrier()
         carrier.load(model.LOAD_EDGE, SATURATE_FCW_TX, 0)
         carrier.phase_offset = phase
@@ -244,6 +260,7 @@ def saturate_whole_case(adc_words):
 
     system.adc_override = adc
     beyond = {0: [0, 0, 0, 0], 2: [0, 0, 0, 0]}
+    outside = [0, 0, 0, 0]
     dac_words = []
     while len(dac_words) < CANCEL_DAC_WORDS:
         if system.t % 4 == 0:
@@ -253,11 +270,15 @@ def saturate_whole_case(adc_words):
                     whole = model.decimate(carrier.decim_line, rail) - carrier.neighbour_line[0][rail]
                     counts[2 * rail] += whole > 32767
                     counts[2 * rail + 1] += whole < -32768
+        exports = [carrier.cancel_out for carrier in carriers]
+        total = sum(exports)
+        if total > 32767 or total < -32768:
+            outside[2 * (total < -32768) + low_carry(exports)] += 1
         system.edge()
         if dac_words or system.dac != 0:
             assert dac_words or system.t > CANCEL_START
             dac_words.append(model.to_unsigned(system.dac, 14))
-    return dac_words, beyond
+    return dac_words, beyond, outside
 
 
 def cancel_rewrite_case(adc_words, offset):
@@ -360,10 +381,16 @@ def main():
         write_words(os.path.join(args.out, f"model_{name}_dac.hex"), saturate_dac, 4)
         print(f"{name}: saturated decimator outputs by carrier (I high, I low, Q high, Q low) {saturated}")
 
-    saturate_whole_dac, beyond = saturate_whole_case(saturate_adc)
+    saturate_whole_dac, beyond, _ = saturate_whole_case(saturate_adc, SATURATE_WHOLE_SETTINGS)
     write_words(os.path.join(args.out, "model_saturate_whole_dac.hex"), saturate_whole_dac, 4)
     print(f"saturate_whole: whole residuals beyond the rails by carrier (I high, I low, Q high, Q low) {beyond}")
     assert beyond[0][3] > 0 and beyond[2][1] > 0
+
+    saturate_sum_dac, _, outside = saturate_whole_case(saturate_adc, SATURATE_SUM_SETTINGS)
+    write_words(os.path.join(args.out, "model_saturate_sum_dac.hex"), saturate_sum_dac, 4)
+    print(f"saturate_sum: exports sums outside the 16-bit range (above, above with the low carry, below, "
+          f"below with the low carry) {outside}")
+    assert all(count > 0 for count in outside)
 
     rewrite_adc = cancel_words(list(CANCEL_CASES).index("cancel") + 29)
     rewrite_dac = []

@@ -1311,7 +1311,8 @@ module cll_top_tb;
     clip_run(MODE_CLOSED, 32'h7FFF_8000, 1'b1);
     saturate_exact(1'b0);
     saturate_exact(1'b1);
-    saturate_whole_exact();
+    saturate_whole_exact(1'b0);
+    saturate_whole_exact(1'b1);
     close_without_step(MODE_OPEN);
     close_without_step(MODE_HOLD);
   endtask
@@ -2587,7 +2588,10 @@ module cll_top_tb;
   // The saturation words again on four closed carriers. Carriers 1 and 3 export (CANCEL 5 and 6)
   // beside carriers 0 and 2 with the cancellation off, whose bursts sit on the Q and the I rail,
   // so N is not zero under the bursts and the whole residual of carriers 0 and 2 passes both rails.
-  task automatic saturate_whole_exact();
+  // At K 1023 on carriers 1 and 3 the exports sum passes its own rails as well. The summer decides
+  // its low saturation apart for either carry out of bits [8:0], and some of the sums below -32768
+  // here come with that carry set.
+  task automatic saturate_whole_exact(input bit full_gain);
     logic [31:0] phase[4] = '{{6'd0, 10'd0, 16'h4000}, {6'd9, 10'd150, 16'h2000},
                               {6'd0, 10'd0, 16'h0000}, {6'd14, 10'd120, 16'hE000}};
     logic [31:0] share[4] = '{32'h0, 32'h5, 32'h0, 32'h6};
@@ -2595,7 +2599,14 @@ module cll_top_tb;
 
     what = "bit-exact whole residual saturation beside two exporting carriers";
     $readmemh("tests/cases/model_saturate_adc.hex", model_cancel_adc);
-    $readmemh("tests/cases/model_saturate_whole_dac.hex", model_cancel_dac);
+    if (full_gain) begin
+      what = {what, " at K 1023"};
+      phase[1][25:16] = 10'd1023;
+      phase[3][25:16] = 10'd1023;
+      $readmemh("tests/cases/model_saturate_sum_dac.hex", model_cancel_dac);
+    end else begin
+      $readmemh("tests/cases/model_saturate_whole_dac.hex", model_cancel_dac);
+    end
     plant.override = 1'b1;
     plant.override_value = '0;
     for (int c = 0; c < 4; c++) carrier_idle(c);
