@@ -346,23 +346,36 @@ for {set round 0} {1} {incr round} {
         dict for {carrier time} $times {
             if {$time - $earliest <= $spread_target} continue
             set pads [own_pads $carrier/$clock]
-            puts $log [format "round %d flat slow %s/%s at %.3f ns, %.3f after the earliest carrier: %d pads on its branch" \
-                $round $carrier $clock $time [expr {$time - $earliest}] [llength $pads]]
-            if {[llength $pads]} {
+            set others [lmap {other other_time} [dict get $clocks(slow) $carrier] {
+                expr {$other eq $clock ? [continue] : $other_time}}]
+            set opened [expr {[tcl::mathfunc::max {*}$others] - ($time - $pad_step)}]
+            puts $log [format "round %d flat slow %s/%s at %.3f ns, %.3f after the earliest carrier: %d pads on its branch, window %.3f without one" \
+                $round $carrier $clock $time [expr {$time - $earliest}] [llength $pads] $opened]
+            # The window is the specification's limit: a pad that the window rule put in front of this
+            # pin stays (u_carrier1/clk_half took one in round 1 and lost its tree pad in round 2 on the
+            # layout of 0113bdb, which opened the window to 0.137 ns again).
+            if {[llength $pads] && $opened <= $window_target} {
                 dict set spread_late $carrier/$clock [[lindex $pads 0] getName]
             }
         }
     }
     flush $log
-    # Rounds rank by the views first (what sign-off judges), then the clock pin windows, the
-    # crossings over the limit and the clocks whose pins spread over the target across the
+    # Rounds rank by the views first (what sign-off judges), then the clock pin windows and the
+    # crossings over the limit, then the clocks whose pins spread over the target across the
     # carriers, then the flat worst slack; a later round wins a tie.
-    set score [list $view_open [expr {$windows_open + $crossings_over + $spreads_over}] [expr {-$flat_worst}]]
+    set score [list $view_open [expr {$windows_open + $crossings_over}] $spreads_over [expr {-$flat_worst}]]
     puts [format "boundary round %d: views %s, %d clock pin windows over 0.15 ns, %d crossings over 0.6 ns, %d clocks spread over %.2f ns across the carriers, flat worst slack %.3f ns" \
         $round [expr {$view_open ? "open" : "clean"}] $windows_open $crossings_over $spreads_over $spread_target $flat_worst]
-    if {$round == 0 || [lindex $score 0] < [lindex $best_score 0]
-            || ([lindex $score 0] == [lindex $best_score 0] && ([lindex $score 1] < [lindex $best_score 1]
-                || ([lindex $score 1] == [lindex $best_score 1] && [lindex $score 2] <= [lindex $best_score 2])))} {
+    set better 1
+    if {$round > 0} {
+        foreach value $score best $best_score {
+            if {$value != $best} {
+                set better [expr {$value < $best}]
+                break
+            }
+        }
+    }
+    if {$better} {
         set best_round $round
         set best_score $score
     }
