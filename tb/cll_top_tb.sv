@@ -1903,7 +1903,7 @@ module cll_top_tb;
   // CARRIER RELEASE PHASE
   // Two carriers of the bench's own (cll_tb_release) are reset together
   // mid-run and released on two clk_dsp edges of one clk_qtr cycle: one edge after the clk_qtr
-  // edge, as the top releases its carriers, and each other edge in turn. Their ports must then
+  // edge, as the top releases its carriers, and each other edge in turn. Their functional ports must then
   // agree in every cycle. A release at the clk_qtr edge itself shares the first clk_half edge, and
   // its ports are driven from the first clk_qtr edge on. Releases two and three edges after it are
   // driven from eight clk_qtr cycles later, because their dsp_phase is still wrong in the first
@@ -1920,7 +1920,7 @@ module cll_top_tb;
       judge(differences == 0, $sformatf("carrier released %0d clk_dsp edges after a clk_qtr edge: %0d cycles differ from one released after 1, first %s",
                                         shift, differences, first));
       if (differences == 0)
-        $display("carrier released %0d clk_dsp edges after a clk_qtr edge: every port as with a release after 1", shift);
+        $display("carrier released %0d clk_dsp edges after a clk_qtr edge: every functional port as with a release after 1", shift);
     end
   endtask
 
