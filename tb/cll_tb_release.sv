@@ -10,12 +10,13 @@ module cll_tb_release;
   logic   clk_half = 1'b0;
   logic   clk_qtr = 1'b0;
   longint edges = 0;                     // clk_dsp edges so far; edge n is a clk_qtr edge for n % 4 == 0
-  bit     running = 1'b0;
 
+  // The sign-off tests every copy of cll_carrier in the bench, and its power check wants each copy's
+  // clocks at the signed-off period in the workload run. These two run in every run, held in reset
+  // outside their trials.
   initial begin
     if (!$value$plusargs("period_ns=%f", period)) period = 5.787;
     forever begin
-      wait (running);
       #(period / 2.0);
       clk_dsp <= 1'b1;
       clk_half <= (edges % 2 == 0);
@@ -31,8 +32,8 @@ module cll_tb_release;
   // CARRIERS
   // One carrier is released as the top releases its carriers, one clk_dsp edge after a clk_qtr
   // edge, and the other at another clk_dsp edge of the same clk_qtr cycle. Both share every input.
-  logic        usual_rst_n = 1'b1;
-  logic        shifted_rst_n = 1'b1;
+  logic        usual_rst_n = 1'b0;
+  logic        shifted_rst_n = 1'b0;
   logic [11:0] fb_data = '0;
   logic        ref_valid = 1'b0;
   logic [31:0] ref_iq = '0;
@@ -162,7 +163,6 @@ module cll_tb_release;
     first = "";
     from = early ? 0 : SETTLE_CYCLES;
     feedback_from = (shift < 2) ? 0 : SETTLE_CYCLES;
-    running = 1'b1;
     @(negedge clk_dsp);
     usual_rst_n = 1'b0;
     shifted_rst_n = 1'b0;
@@ -217,7 +217,9 @@ module cll_tb_release;
         srch_address = srch_rd ? 9'(2 * (step - READ_CYCLE) + (cycle / 2) % 2) : '0;
       end
     end
-    running = 1'b0;
+    @(negedge clk_dsp);
+    usual_rst_n = 1'b0;
+    shifted_rst_n = 1'b0;
   endtask
 
 endmodule
