@@ -14,8 +14,9 @@
 # corner as the ECO does (corner_sessions.tcl). On the boundary paths that flat timing finds within
 # the margin it then sizes the top's cells by trial on this session's timing, buffers slow stages,
 # delays the earliest clock pin of a carrier whose pins spread too far, takes a tree pad off a
-# carrier clock pin that arrives late against the same clock's pins on the other carriers, and
-# takes pad buffers off the clock of a top register that launches into a carrier too late after its earliest capture of
+# carrier clock pin that arrives late against the same clock's pins on the other carriers, and off
+# a top sink that is its clock's latest by too much, and takes pad buffers off the clock of a top
+# register that launches into a carrier too late after its earliest capture of
 # another DSP clock; a round whose views miss setup also sizes as the ECO does. Rounds end when
 # flat timing is met at both corners, every window is narrow, no edge, crossing or late carrier
 # pin is left to fix and the views meet setup, or after the last; the best round is kept (ranked below).
@@ -73,6 +74,11 @@ set pad_step 0.107
 # took skew within clk_dsp and clk_half to 0.547 and 0.576 ns. A pad is a sg13g2_buf_8, about
 # 0.11 ns at the slow corner.
 set spread_target 0.15
+# A top sink that is its DSP clock's latest, more than 0.57 ns after the clock's earliest sink at
+# the slow corner (limit 0.6), loses the nearest pad on its own branch. On the layout of 0113bdb
+# the channel-table SRAM's clk_qtr pin, behind a sink pad of 0.24 ns, read 4.046 ns against
+# 3.443 ns at u_carrier2's earliest register once u_carrier1's pin had lost its tree pad.
+set skew_target 0.57
 set last_round 4
 
 # The carrier's final layout, extracted once as sign-off extracts it.
@@ -359,13 +365,43 @@ for {set round 0} {1} {incr round} {
             }
         }
     }
+    # Each DSP clock's spread over all its sinks.
+    set skews_over 0
+    set sink_late [dict create]
+    set ends [dict create]
+    foreach line [read_lines $dir/round${round}_flat_slow.sinks] {
+        if {[lindex $line 0] ne "sink" || [llength $line] != 5} {
+            error "unparsed line in $dir/round${round}_flat_slow.sinks: $line"
+        }
+        lassign $line - clock kind time pin
+        dict set ends $clock $kind [list $time $pin]
+    }
+    foreach clock {clk_dsp clk_half clk_qtr} {
+        if {![dict exists $ends $clock earliest] || ![dict exists $ends $clock latest]} {
+            error "round $round: no sinks of $clock in $dir/round${round}_flat_slow.sinks"
+        }
+        lassign [dict get $ends $clock earliest] early_time early_pin
+        lassign [dict get $ends $clock latest] late_time late_pin
+        set skew [expr {$late_time - $early_time}]
+        puts $log [format "round %d flat slow %s sinks %.3f (%s) to %.3f ns (%s), skew %.3f" $round $clock \
+            $early_time $early_pin $late_time $late_pin $skew]
+        if {$skew > 0.6} {
+            incr skews_over
+        }
+        if {$skew <= $skew_target || [regexp {^u_carrier[0-3]/} $late_pin]} continue
+        set pads [own_pads $late_pin]
+        puts $log "round $round flat slow $late_pin is the latest $clock sink: [llength $pads] pads on its branch"
+        if {[llength $pads]} {
+            dict set sink_late $late_pin [[lindex $pads 0] getName]
+        }
+    }
     flush $log
-    # Rounds rank by the views first (what sign-off judges), then the clock pin windows and the
-    # crossings over the limit, then the clocks whose pins spread over the target across the
-    # carriers, then the flat worst slack; a later round wins a tie.
-    set score [list $view_open [expr {$windows_open + $crossings_over}] $spreads_over [expr {-$flat_worst}]]
-    puts [format "boundary round %d: views %s, %d clock pin windows over 0.15 ns, %d crossings over 0.6 ns, %d clocks spread over %.2f ns across the carriers, flat worst slack %.3f ns" \
-        $round [expr {$view_open ? "open" : "clean"}] $windows_open $crossings_over $spreads_over $spread_target $flat_worst]
+    # Rounds rank by the views first (what sign-off judges), then the clock pin windows, the
+    # crossings and the clocks' skews over their limits, then the clocks whose pins spread over the
+    # target across the carriers, then the flat worst slack; a later round wins a tie.
+    set score [list $view_open [expr {$windows_open + $crossings_over + $skews_over}] $spreads_over [expr {-$flat_worst}]]
+    puts [format "boundary round %d: views %s, %d clock pin windows over 0.15 ns, %d crossings over 0.6 ns, %d clocks with skew over 0.6 ns, %d clocks spread over %.2f ns across the carriers, flat worst slack %.3f ns" \
+        $round [expr {$view_open ? "open" : "clean"}] $windows_open $crossings_over $skews_over $spreads_over $spread_target $flat_worst]
     set better 1
     if {$round > 0} {
         foreach value $score best $best_score {
@@ -407,7 +443,7 @@ for {set round 0} {1} {incr round} {
         }
     }
     if {($flat_worst >= 0 && ![llength $windows_wide] && ![llength $edge_pins] && !$view_setup_open && ![dict size $crossings_late]
-            && ![dict size $spread_late])
+            && ![dict size $spread_late] && ![dict size $sink_late])
             || $round == $last_round} break
 
     global_route -start_incremental
@@ -589,13 +625,26 @@ for {set round 0} {1} {incr round} {
     # CARRIER CLOCK PINS
     # A pin late against the other carriers loses a pad (see spread_target). The earliest pin of a
     # carrier whose pins spread over the target at the slow corner gets one buffer stage in front
-    # of its leaf buffer, unless that pin loses a pad in this round.
+    # of its leaf buffer, unless that carrier loses a pad in this round. A top sink that is its
+    # clock's latest and too late (see skew_target) loses a pad.
+    set padded_carriers {}
     dict for {pin name} $spread_late {
         set pad [$block findInst $name]
         lappend edited [remove_pad $pad]
+        lappend padded_carriers [lindex [split $pin /] 0]
         puts $log "round $round: $pin arrives late against the other carriers, loses pad $name"
     }
+    dict for {pin name} $sink_late {
+        set pad [$block findInst $name]
+        lappend edited [remove_pad $pad]
+        puts $log "round $round: $pin is its clock's latest sink, loses pad $name"
+    }
+    # A carrier that loses a pad is judged again in the next round: in round 0 of the layout of
+    # 0113bdb u_carrier0/clk_half took a window pad while u_carrier0/clk_qtr lost its tree pad,
+    # which left clk_half 0.056 ns after clk_qtr and the carrier's clk_qtr to clk_half crossing
+    # skew at 0.604 ns.
     foreach carrier [lsort -unique $windows_wide] {
+        if {$carrier in $padded_carriers} continue
         set times [dict get $clocks(slow) $carrier]
         set width [window [dict values $times]]
         if {$width <= $window_target} continue
@@ -605,7 +654,6 @@ for {set round 0} {1} {incr round} {
                 set earliest $clock
             }
         }
-        if {[dict exists $spread_late $carrier/$earliest]} continue
         set count 1
         set net [[[$block findInst $carrier] findITerm $earliest] getNet]
         set leaf NULL

@@ -12,6 +12,7 @@
 #               otherwise)
 #   OUT.crossings  the top's registers that launch into a carrier across DSP clocks (below)
 #   OUT.holds   each hold path within MARGIN that ends on a top register (below)
+#   OUT.sinks   each DSP clock's earliest and latest sink over the whole design (below)
 #   OUT.summary worst setup and hold slack over all groups
 # The carrier views that the top's own sessions read are timed with ideal input edges and the
 # flow's nominal extraction, and read the boundary paths 0.26 to 0.37 ns better than this session
@@ -183,6 +184,26 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
     set end_name [get_full_name $end]
     if {[regexp {^u_carrier[0-3]/} $end_name] || [llength [get_ports -quiet $end_name]]} continue
     puts $handle [format "hold %s %.4f" $end_name [get_property $path slack]]
+}
+close $handle
+
+# Each DSP clock's earliest and latest sink, every register and SRAM clock pin of both levels, as
+# lines "sink CLOCK earliest|latest TIME PIN". After routing the top's clk_qtr tree delivered the
+# channel-table SRAM 0.6 ns after u_carrier2's earliest clk_qtr register on the layout of 0113bdb.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict for {clock time} [dsp_late $pin] {
+        dict lappend sinks $clock [list $time [get_full_name $pin]]
+    }
+}
+set handle [open $out.sinks w]
+foreach clock $dsp_clocks {
+    if {![dict exists $sinks $clock]} {
+        fail "$clock reaches no register"
+    }
+    set sorted [lsort -real -index 0 [dict get $sinks $clock]]
+    puts $handle [format "sink %s earliest %.4f %s" $clock {*}[lindex $sorted 0]]
+    puts $handle [format "sink %s latest %.4f %s" $clock {*}[lindex $sorted end]]
 }
 close $handle
 
