@@ -558,14 +558,15 @@ Figures
 -------
 
 The skew at the crossing flops among clk_dsp, clk_half and clk_qtr was measured
-in func mode by ``make clock-skew`` on the sign-off runs of the clean-checkout
-build (carrier and top stages on the flow of commit 45980a2, the top's final
-stage on that of 3f6ea76; runs/cll_top_signoff_6.rst). The skew is the capture
-clock's arrival less the launch clock's, at the pair of flops with the largest
-difference in each direction, and its limit is 0.6 ns. The skew within each
-clock stands beside it. Every pair is within the limit at both corners; the
-worst is -0.511 ns (clk_dsp to clk_half at the slow corner). The full output
-is in build/clock_skew_slow.log and build/clock_skew_fast.log.
+in func mode by ``make clock-skew`` on the sign-off runs of release 1.1's
+build (the carrier's sign-off at a442b09, the top's at 67fa43f, whose final
+stage aligns each clock's pins across the carriers; runs/cll_top_build_1_1c.rst).
+The skew is the capture clock's arrival less the launch clock's, at the pair
+of flops with the largest difference in each direction, and its limit is
+0.6 ns. The skew within each clock stands beside it. Every pair is within the
+limit at both corners; the worst is -0.538 ns (clk_dsp to clk_qtr at the slow
+corner, inside the top). The full output is in build/clock_skew_slow.log and
+build/clock_skew_fast.log.
 
 .. list-table::
    :header-rows: 1
@@ -580,88 +581,88 @@ is in build/clock_skew_slow.log and build/clock_skew_fast.log.
    * - clk_dsp
      - clk_half
      - slow
-     - -0.511 ns
-     - 0.529 / 0.486 ns
-     - u_rstgen.release_q to u_search/multiplier_b[23]
+     - -0.225 ns
+     - 0.512 / 0.520 ns
+     - u_carrier_reset1/stage to u_carrier1/u_feedback_nco/minus_sine_digits[23]
    * - clk_dsp
      - clk_qtr
      - slow
-     - -0.398 ns
-     - 0.529 / 0.414 ns
-     - u_carrier1/u_cancel/back_q[84] to u_carrier1/u_cancel/lowpass_q[9]
+     - -0.538 ns
+     - 0.512 / 0.514 ns
+     - u_rstgen.release_q to u_modem_if/ref_iq[26]
    * - clk_half
      - clk_dsp
      - slow
-     - +0.504 ns
-     - 0.486 / 0.529 ns
-     - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/back_i[19]
+     - +0.364 ns
+     - 0.520 / 0.512 ns
+     - u_carrier0/u_feedback_nco/minus_sine_digits[23] to u_carrier0/u_cancel/back_q[99]
    * - clk_half
      - clk_qtr
      - slow
-     - +0.265 ns
-     - 0.486 / 0.414 ns
-     - u_search/tag[4] to u_chan_seq/state[15]
+     - -0.461 ns
+     - 0.520 / 0.514 ns
+     - u_carrier3/u_decim2/delay_q[64] to u_carrier3/u_cancel/feedback_q[4]
    * - clk_qtr
      - clk_dsp
      - slow
-     - +0.432 ns
-     - 0.414 / 0.529 ns
-     - u_carrier1/u_cancel/minus_sine_hold[23] to u_carrier1/u_cancel/back_i[19]
+     - +0.473 ns
+     - 0.514 / 0.512 ns
+     - u_carrier0/u_cancel/model_i[14] to u_carrier0/u_cancel/second_operand[14]
    * - clk_qtr
      - clk_half
      - slow
-     - -0.321 ns
-     - 0.414 / 0.486 ns
-     - u_rstgen.control_q to u_search/multiplier_b[23]
+     - +0.536 ns
+     - 0.514 / 0.520 ns
+     - u_carrier3/u_ref_interp/interpolated_q[14] to u_carrier3/u_sram_ref/u_sram
    * - clk_dsp
      - clk_half
      - fast
-     - -0.221 ns
-     - 0.291 / 0.207 ns
-     - u_rstgen.release_q to u_search/multiplier_b[23]
+     - -0.175 ns
+     - 0.331 / 0.291 ns
+     - u_carrier_reset1/stage to u_carrier1/u_feedback_nco/minus_sine_digits[23]
    * - clk_dsp
      - clk_qtr
      - fast
-     - -0.169 ns
-     - 0.291 / 0.197 ns
-     - u_carrier1/u_cancel/back_q[84] to u_carrier1/u_cancel/lowpass_q[9]
+     - -0.226 ns
+     - 0.331 / 0.278 ns
+     - u_rstgen.release_q to u_modem_if/ref_iq[26]
    * - clk_half
      - clk_dsp
      - fast
-     - +0.212 ns
-     - 0.207 / 0.291 ns
-     - u_carrier1/u_feedback_nco/minus_sine_digits[23] to u_carrier1/u_cancel/back_i[19]
+     - +0.182 ns
+     - 0.291 / 0.331 ns
+     - u_carrier0/u_feedback_nco/minus_sine_digits[23] to u_carrier0/u_cancel/back_q[95]
    * - clk_half
      - clk_qtr
      - fast
-     - +0.123 ns
-     - 0.207 / 0.197 ns
-     - u_search/tag[4] to u_chan_seq/state[15]
+     - -0.171 ns
+     - 0.291 / 0.278 ns
+     - u_search/running to u_chan_seq/countdown[52]
    * - clk_qtr
      - clk_dsp
      - fast
-     - +0.180 ns
-     - 0.197 / 0.291 ns
-     - u_carrier1/u_cancel/minus_sine_hold[23] to u_carrier1/u_cancel/back_i[19]
+     - +0.157 ns
+     - 0.278 / 0.331 ns
+     - u_carrier2/u_cancel/model_i[14] to u_carrier2/u_cancel/second_operand[14]
    * - clk_qtr
      - clk_half
      - fast
-     - -0.156 ns
-     - 0.197 / 0.207 ns
-     - u_carrier2/u_cancel/feedback_q[1] to u_carrier2/u_sram_fb/u_sram
+     - +0.213 ns
+     - 0.278 / 0.291 ns
+     - u_carrier3/u_ref_interp/interpolated_q[14] to u_carrier3/u_sram_ref/u_sram
 
-Every pair is within 0.6 ns at both corners. The carrier resets' stage flops
-(u_carrier_reset0 to 3) launch into every register of their carrier through
-rst_n; the tree stage pads their clocks to the carrier's mean clk_dsp delay,
-which put u_carrier_reset1/stage 0.615 ns after u_carrier1's earliest clk_half
-register in the build before (runs/cll_top_signoff_5.rst). The top's final
-stage now measures these crossings flat and takes pad buffers off such a
-flop's own clock branch (runs/cll_top_boundary_2.rst): they now read -0.334
-to -0.431 ns at the slow corner. Each carrier's three clock pins arrive within
-0.040 to 0.094 ns of one another at the slow corner (u_carrier1: clk_dsp
-2.193 ns, clk_half 2.099 ns, clk_qtr 2.139 ns) and within 0.029 to 0.075 ns at
-the fast corner, against the planned 0.15 ns. Insertion is 4.302 ns (clk_dsp),
-3.949 ns (clk_half) and 4.041 ns (clk_qtr) at the slow corner, against 4.6 ns.
+The carrier resets' stage flops (u_carrier_reset0 to 3) launch into every
+register of their carrier through rst_n. The tree stage pads their clocks to
+the carrier's mean clk_dsp delay, and the top's final stage measures these
+crossings flat and takes pad buffers off such a flop's own clock branch
+(runs/cll_top_boundary_2.rst). The final stage also compares each DSP clock's
+pins across the four carriers, because a carrier whose pin is late adds to
+the skew within that clock one for one. Each carrier's three clock pins
+arrive within 0.028 to 0.108 ns of one another at the slow corner (u_carrier1:
+clk_dsp 2.060 ns, clk_half 2.048 ns, clk_qtr 2.156 ns) and within 0.023 to
+0.118 ns at the fast corner, against the planned 0.15 ns. Insertion is
+4.240 ns (clk_dsp), 4.246 ns (clk_half) and 3.957 ns (clk_qtr) at the slow
+corner, against 4.6 ns.
 
 The loop latency is counted from the edge that captures an ADC sample to the
 DAC sample that carries it through the centre tap of every filter, and its
