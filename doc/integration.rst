@@ -408,7 +408,9 @@ Rebuilding the views
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs every step from an empty build/ to the views and the own
-checks. It has not run as one command: on the clean-checkout build of release
+checks. For release 1.1 it ran as one command from a clean checkout of 01cfc46
+with the release bars and took 5 h 19 min on an otherwise idle machine, each
+step's wall time in runs/release_1_1.rst. On the clean-checkout build of release
 1.0 its steps ran as separate targets, and the table gives each step's wall
 time from that build's logs (runs/release_1_0.rst). Each flow stage prints its
 own wall time and thread count into its log; the sign-off runs, the views and

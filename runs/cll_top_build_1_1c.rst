@@ -180,8 +180,10 @@ Open
 * clk_qtr's pins spread 0.170 ns across the carriers, since u_carrier1's
   branch has no pad left; the skew within clk_qtr is met, and the spread is
   no limit of its own.
-* The stage's rules were tuned on this one layout; the release run rebuilds
-  every stage from an empty build and will show whether they hold there.
+* The stage's rules were tuned on this one layout. The release run at
+  01cfc46 rebuilt every stage from an empty build and gave the same routed
+  netlist, byte for byte, with the same kept round (runs/release_1_1.rst); a
+  different layout has not been tried.
 
 
 Bench and the carrier's sign-off
