@@ -66,8 +66,11 @@ rotation.
   half (one edge behind the lower half, with the carry), the phase register
   with ``PHASE`` added, the table outputs, and the signed sine and cosine.
   The sine and cosine after edge ``e`` therefore belong to the accumulator
-  value after edge ``e - 4`` clock periods. The last register holds them as
-  radix-4 Booth digits, because both users only multiply by them.
+  value and the ``PHASE`` value after edge ``e - 4`` clock periods. The
+  offset passes one register of its own before the add, so a new ``PHASE``
+  reaches the sine and cosine four clk_half edges after the ``PHASE``
+  register changes. The last register holds them as radix-4 Booth digits,
+  because both users only multiply by them.
 
 Seen at the carrier ports, the pairing is as follows. The ``tx_data`` sample
 after clk_dsp edge ``t`` is formed with the transmit accumulator value
@@ -445,8 +448,8 @@ quantity                rule                                                    
 ======================= ======================================================== =====
 model                   ``vI = rnd(K * u[T - 4(L - 1)]I, 10)``, same for Q       16
 export                  ``xI = sat16(rnd(vI*c - vQ*s, 15))``,                    16
-                        ``xQ = sat16(rnd(vI*s + vQ*c, 15))``, 0 in open loop
-                        or with CANCEL[2] clear
+                        ``xQ = sat16(rnd(vI*s + vQ*c, 15))``, both 0 when
+                        MODE is 1 or CANCEL[2] is clear after edge ``T - 12``
 exports sum (top)       ``S_x = sat16(sum of the four exports)``                 16
 back rotation           ``NI = sat16(rnd(S_xI*c + S_xQ*s, 15))``,                16
                         ``NQ = sat16(rnd(S_xQ*c - S_xI*s, 15))``, same ``c, s``
@@ -458,8 +461,9 @@ residual low-pass       ``F = rnd(P, 8)`` from the register ``P``, then         
 corrected feedback      ``fb = sat16(v + F)`` for CANCEL share 0,                16
                         ``sat16(v + rnd(R, k))`` for share ``k`` of 1 or 2,
                         with ``cancel_en`` high, ``sat16(v)`` for share 3 or
-                        ``cancel_en`` low, ``sat16(R)`` in open loop or
-                        with CANCEL[2] clear
+                        ``cancel_en`` low, ``sat16(R)`` with CANCEL[2]
+                        clear, and in open loop ``sat16(R)`` of sample
+                        ``T - 4``
 ======================= ======================================================== =====
 
 The corrected feedback replaces the decimator output everywhere: the loop
@@ -506,7 +510,8 @@ edge       beat  registers loaded for loop sample ``T``
                  as the edge leaves them (clk_qtr)
 ``T - 10`` 2     the operands take ``vI`` and ``vQ``, feedback NCO cosine and
                  sine of the centre tap (clk_half)
-``T - 9``  3     products ``vI*c``, ``-vQ*s`` into ``export_i``
+``T - 9``  3     products ``vI*c``, ``-vQ*s`` into ``export_i``, and the export
+                 gate from MODE and CANCEL[2]
 ``T - 8``  0     products ``vQ*c``, ``vI*s`` into ``export_q``, phase hold 1
                  and own hold 1 take the NCO words and ``v`` (clk_qtr)
 ``T - 7``  1     ``cancel_out = xI`` from ``export_i`` (two cycles)
@@ -522,8 +527,10 @@ edge       beat  registers loaded for loop sample ``T``
 ``T - 1``  3     the sums of ``NQ`` from ``back_q``
 ``T``      0     N hold takes ``NI`` and ``NQ`` and the decimator hold the tap sum
                  (clk_qtr), corrected feedback (the decimator output register)
-                 from own hold 2 and the residual of sample ``T - 4``, or the
-                 whole residual with the tap sum of sample ``T``
+                 from own hold 2 and the residual of sample ``T - 4``, the
+                 whole residual of sample ``T - 4`` in open loop, or with
+                 CANCEL[2] clear the whole residual with the tap sum of
+                 sample ``T``
 ========== ===== ================================================================
 
 Every path between registers of two of the three clocks is timed in one
@@ -554,13 +561,17 @@ later, and the model's checks of the residual split read as before: four
 alone carriers 200 kHz apart under the Rapp PA 297.0, 244.7, 344.7 and 197.1
 of 300, 250, 350 and 200 (3% allowed), against 297.0, 244.8, 344.8 and 197.1
 in release 1.0 (``make model``, which also checks carriers 100 and 150 kHz
-apart and two pairs 3.2 MHz apart). An open or switched-off carrier takes
-the whole residual with the decimator's own sample, so the loop latency and
-the training capture do not change. That residual holds each neighbour's
-change over one loop sample, ``2 pi f 4 / 172.8 MHz`` of its level for an
-offset ``f`` from the carrier. A training beside a closed neighbour one
-channel away writes back a phase 18 LSB from the plant's in the model's
-check (bound 180; +1 LSB with release 1.0's model).
+apart and two pairs 3.2 MHz apart).
+
+An open carrier takes its whole residual from the same two holds, so ``D'``
+and ``N`` belong to one loop sample and no neighbour's change over a sample
+stays in its feedback. That feedback runs one loop sample behind the
+decimator output. It feeds only the capture, which starts the feedback
+capture one clk_qtr cycle later to match (Capture and search), so the
+search reports the same lag. A training beside a closed neighbour one
+channel away writes back a phase +1 LSB from the plant's in the model's
+check (bound 180). A closed carrier with CANCEL[2] clear takes the whole
+residual with the decimator's own sample and keeps the loop latency.
 
 The corrected feedback adds ``v`` from own hold 2, the shifted residual and
 the rounding in the cycle of the decimator output register. Its inputs are
@@ -725,9 +736,9 @@ total                                                     33
 
 An ADC sample captured on the other clk_half phase (``t_a + 2``) enters two
 decimator outputs through the two taps of 9/32, one clk_qtr apart. Stage 1
-places its midpoint between them, so its impulse response peaks at the same
-DAC edge, ``t_a + 2 + 31``, and the worst phase is also 33 cycles. The model
-measures both phases (see below). The bound is 40, which leaves 7 cycles.
+places its midpoint between them, so its impulse response peaks at DAC edge
+``t_a + 35``, also 33 cycles after its own capture, and each phase gives 33.
+The model measures both phases (see below). The bound is 40, which leaves 7 cycles.
 
 Filter choices
 --------------
@@ -793,9 +804,10 @@ Capture and search
 Each capture SRAM word is ``{I[15:0], Q[15:0]}``. The reference SRAM takes the
 reference interpolator output and the feedback SRAM takes the decimator
 output, one word per clk_qtr edge (43.2 MS/s), 512 words each. The feedback
-capture starts ``L0`` clk_qtr samples after the reference capture, so word
-``n`` of the feedback SRAM is the feedback sample ``L0 + n`` samples after
-reference word 0.
+capture starts ``L0 + 1`` clk_qtr cycles after the reference capture. In
+open loop the corrected feedback runs one loop sample behind the decimator
+output (Neighbour cancellation, Schedule), so word ``n`` of the feedback SRAM
+carries the decimator sample ``L0 + n`` samples after reference word 0.
 
 For each lag ``j = -32 .. 31`` the search forms::
 
@@ -916,10 +928,13 @@ period has been summed, the unit takes ``S(j)`` in 31 cycles, the comparison
 with the best lag in 31, and, unless the lag became the best, the comparison
 with the lowest lag in 30 more, for each of the ``SEARCH_LAGS`` lags of the
 period, while the next period reads its window. After the last period it
-also runs the validity test and the peak test (30 cycles each). With
-SEARCH_LAGS = 1 the search ends about 97 clk_half cycles after its last lag
-period, inside the 128 of the retraining bound (test=workload reads
-RETRAIN = 32,871). With SEARCH_LAGS = 2 the tail grows to about 192 cycles,
+also runs the validity test and the peak test (30 cycles each). The tail
+depends on the data: it is shorter when a lag of the last period becomes
+the best, and when no lag has feedback energy. With SEARCH_LAGS = 1 the
+search ends at most about 97 clk_half cycles after its last lag period,
+inside the 128 of the retraining bound, and edge A or F can fall anywhere
+within that bound. RETRAIN reports the count of each training
+(test=workload reads 32,871). With SEARCH_LAGS = 2 the tail grows to about 192 cycles,
 which exceeds that bound by about 64 cycles, so SEARCH_LAGS = 2 needs a
 faster score unit before it can be built.
 
@@ -1083,6 +1098,12 @@ model_cancel_quarter_dac.hex  3200    14    as ``model_cancel_dac.hex``, for the
 model_cancel_turning_adc.hex  1000    12    ADC words of the turning-NCO run, as ``model_cancel_adc.hex``
 model_cancel_turning_dac.hex  36800   14    ``dac_data`` of that run from its first non-zero word, 1,600 words
                                             for each LOAD distance of 392 to 480 clk_dsp cycles in steps of 4
+model_cancel_rewrite_dac.hex  38400   14    ``dac_data`` of the first run's ADC words at the shares 1/2 and 1/4
+                                            with carrier 0's PHASE written again, 2,400 words for each write
+                                            edge of 1,196 to 1,256 clk_dsp cycles after the first ADC word in
+                                            steps of 4
+model_cancel_gate_dac.hex     38400   14    as ``model_cancel_rewrite_dac.hex``, with carrier 0's CANCEL
+                                            written to 1 (bit 2 clear) instead of PHASE
 model_saturate_adc.hex        1500    12    ADC words of the saturation runs, as ``model_cancel_adc.hex``
 model_saturate_dac.hex        3200    14    ``dac_data`` of the first saturation run from its first non-zero
                                             word

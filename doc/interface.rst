@@ -66,7 +66,9 @@ Top ports
      - in
      - 1
      -
-     - must run during every reset and its release
+     - must run during every reset and its release. clk_bb and clk_cfg
+       may stop between transfers, and the FIFOs then drain into counted
+       underflows
    * - rst_dsp_n, rst_bb_n, rst_cfg_n
      - in
      - 1
@@ -192,7 +194,11 @@ copy of the read pointer lags by two to three clk_bb cycles.
 
 A reference scheduler on clk_qtr runs a 16-cycle frame and serves carrier c at
 frame count 4c. At its slot, carrier c gets one ref_valid pulse with the oldest
-word of its FIFO, or with zero when the FIFO is empty. Each carrier thus
+word of its FIFO, or with zero when the FIFO is empty. The frame count is 0 at
+the first active clk_qtr edge after the DSP release (e9, see Resets), so that
+edge serves carrier 0, and carrier c is served at e(9 + 16c) and every 64
+clk_dsp edges after. ref_valid and ref_iq load at the edge that reads the
+FIFO, and the carrier's port registers take them at the next clk_qtr edge. Each carrier thus
 receives exactly one sample every 16 clk_qtr cycles (2.7 MS/s). A word written
 into a FIFO can be read from the third clk_qtr edge after the write at the
 earliest. The FIFOs sit ahead of the loop, so their fill never changes the loop
@@ -437,7 +443,9 @@ rst_bb_n clears only the modem counters, and rst_cfg_n clears no register.
      - CAR_STATUS_c
      - RO
      - 0
-     - [7:0] car_status of carrier c
+     - [7:0] car_status of carrier c. The carrier registers car_status one
+       clk_qtr edge after MODE and the flags change, and a read returns it
+       as it was before the access edge
    * - 0x040 + 16c + r
      - carrier c register r
      - RW
@@ -554,8 +562,11 @@ Carrier registers
 
 Each carrier has 16 write-only register addresses on its configuration bus.
 The host reaches them at 0x040 + 16c + r, and the top keeps a copy of each for
-read-back. The copy holds only the fields in the table below, and other bits
-read 0 (PHASE reads [15:0] only). Reset values are 0.
+read-back. The copy holds only the fields in the table below, all three PHASE fields
+included, and other bits read 0. Reset values are 0. A write that the top
+puts on the configuration bus at clk_qtr edge k (the host's access edge, the
+edge that ends its wait for the bus, or a sequencer write edge) takes effect
+in the carrier at edge k + 2 (Carrier ports).
 
 .. list-table::
    :header-rows: 1
@@ -592,8 +603,8 @@ read 0 (PHASE reads [15:0] only). Reset values are 0.
      - [3:0] kp_shift, [7:4] ki_shift
    * - 6
      - CAP_LAG
-     - [5:0] L0, the feedback capture starts L0 clk_qtr samples after the
-       reference capture
+     - [5:0] L0, feedback capture word n carries the decimator sample
+       L0 + n loop samples after reference word 0 (Carrier ports)
    * - 7
      - LOAD
      - [0] 1 loads both pending NCO words and clears both NCO accumulators on
@@ -653,9 +664,10 @@ RETRY), and one search engine. W is the access edge of the SWITCH_c write.
    * - READ
      - read CHAN_TABLE[ch] giving φ0, L0 and gain, and form FCW_TX and
        FCW_FB
-     - 11 once the engine takes the carrier. Each setup ahead of it adds
-       19 and each apply 3. An apply that falls due in the first 10 edges
-       drops the setup, which starts again after the apply
+     - 11 once the engine takes the carrier, which a free engine does at
+       W + 1. Each setup ahead of it adds 19 and each apply 3. An apply
+       that falls due in the first 10 edges drops the setup, which starts
+       again after the apply
    * - LOAD
      - carrier writes on consecutive edges: MODE = 1, FCW_TX, FCW_FB,
        LOAD = 1, PHASE = φ0, GAIN = gain, LOOP, CAP_LAG = L0
@@ -664,12 +676,14 @@ RETRY), and one search engine. W is the access edge of the SWITCH_c write.
      - open loop on the new channel
      - 64
    * - CAPTURE
-     - cap_start once the search engine is not reading carrier c, then
-       wait for cap_done, which is read from the fourth edge after
-       cap_start on
-     - about 512 + L0, at most 512 + L0 + 8
+     - cap_start after the edge that follows the last SETTLE edge, or
+       later once the search engine is not reading carrier c, then wait
+       for cap_done, which is read from the fourth edge after cap_start on
+     - about 513 + L0, at most 513 + L0 + 8
    * - QUEUED
-     - wait for the search engine
+     - wait for the search engine. A free engine starts the search at the
+       edge after the carrier enters QUEUED, and the next queued search
+       starts at the edge after a search ends
      - 0 to 3 searches
    * - SEARCH
      - 64 lags j = -32 to 31, energies, lag choice and CORDIC, giving θ,
@@ -744,7 +758,7 @@ for three searches of at most 32768 + 128 = 32896 clk_half cycles each:
 * queue wait 3 × 32896 × 11.574 ns = 1.142 ms (SEARCH_LAGS = 1), or
   3 × 16512 × 11.574 ns = 0.573 ms (SEARCH_LAGS = 2)
 * SWITCH_c write to loop closed for that carrier, at most
-  11 + 57 + 8 + 64 + 583 + 2 = 725 clk_qtr cycles (16.8 µs) plus four
+  11 + 57 + 8 + 64 + 584 + 2 = 726 clk_qtr cycles (16.8 µs) plus four
   searches (1.523 ms), about 1.54 ms in all with SEARCH_LAGS = 1
 
 While a carrier waits in QUEUED, it stays in open loop on its new channel.
@@ -824,8 +838,9 @@ SRAMs. The outcome by the state of the earlier switch at W:
        later
    * - SEARCH
      - the search stops. It issues its last read at the next clk_half edge,
-       STATUS[4] stays high until its read pipeline has drained (up to 8
-       clk_half cycles), and the next queued carrier starts after that. If the
+       STATUS[4] stays high until its read pipeline has drained, and the
+       next queued carrier starts after that. The drain depends on where the
+       search stopped and can end anywhere within 8 clk_half cycles. If the
        search ends at W, RESULT_c[30] and [21:0] take its result with valid
        at 0
    * - APPLY, waiting for the engine
@@ -873,10 +888,10 @@ Shared resources
        single edges at least three edges apart
    * - carrier configuration bus (one bus, a write strobe per carrier)
      - sequencer, host writes to 0x040 + 16c + r
-     - the sequencer first. While STATUS busy[c] is set (from W to edge
-       A + 1), host writes to carrier c are acknowledged and dropped, and
-       its copy is not changed. A host write to another carrier waits for a
-       cycle without a sequencer write
+     - the sequencer first. Every host write to a carrier waits for a
+       cycle without a sequencer write. While STATUS busy[c] is set (from W
+       to edge A + 1), a host write to carrier c is then acknowledged and
+       dropped, and its copy is not changed
      - host: 8 clk_qtr cycles (one LOAD burst)
    * - setup and apply engine
      - carriers in READ, APPLY and at the end of RETRY
@@ -887,7 +902,8 @@ Shared resources
        of a lower carrier more often than every 19 cycles holds the higher
        carriers in READ and RETRY for as long as it does so
      - apply: 8 cycles (the rest of a LOAD burst). Setup or retry: 3 setups
-       (57 cycles). An apply takes 3 cycles and an edge F or R 2 cycles
+       (57 cycles). An apply takes 3 cycles and an edge F or R 2 cycles,
+       each count with the edge at which the engine takes the job
    * - search engine
      - carriers in QUEUED
      - order in which their captures end, carrier order on one edge
@@ -943,8 +959,11 @@ it. The events are:
 
 * bit c: switch on carrier c reached CLOSED (set at edge A + 2, one edge
   after the state)
-* bit 4: the DAC summer saturated in at least one clk_dsp cycle
-* bit 5: an UNDERFLOW counter counted
+* bit 4: the DAC summer saturated in at least one clk_dsp cycle, set from
+  sum_clip at the clk_qtr edge after the one that raises sum_clip
+* bit 5: a scheduler slot found its FIFO empty after the carrier's stream
+  had started (UNDERFLOW_c). Every such slot sets it, also while the
+  counter holds 65535
 * bit 6: a STALL counter changed, as seen through its Gray-coded copy
 * bit 7: a training on any carrier was invalid (edge F)
 
@@ -1353,14 +1372,16 @@ the cycle.
      - C + 4(n + 1)
    * - feedback word n (n = 0 to 511) is the corrected feedback (datapath
        chapter, Neighbour cancellation) after edge
-     - C + 4(L0 + n + 1)
+     - C + 4(L0 + n + 2)
    * - car_status[2] rises, cap_done is low
      - C + 8
    * - car_status[2] falls, cap_done rises
-     - C + 4(L0 + 514)
+     - C + 4(L0 + 515)
 
-cap_done thus rises L0 + 514 clk_qtr edges after C, and feedback
-word n is the loop sample L0 + n samples after reference word 0.
+cap_done thus rises L0 + 515 clk_qtr edges after C. In open loop the
+corrected feedback runs one loop sample behind the decimator output, so
+feedback word n carries the decimator sample L0 + n samples after reference
+word 0.
 
 sum_clip is high for the clk_qtr cycle after any clk_qtr cycle in which the
 summer saturated in at least one clk_dsp cycle.

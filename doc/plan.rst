@@ -610,7 +610,8 @@ record Neighbour cancellation study) and ``python3 model/cll_model.py
 --study``, with the workload plant, constant references of magnitude 2,400,
 2,000, 2,800 and 1,600, and GAIN 256. A case passes when every carrier's ADC
 tone is within 3% of its target, drifts by less than 1% between two windows
-and no loop reaches the output limit. The compressing PA is a Rapp model
+and no loop reaches the output limit within the two windows. A loop that
+reaches the limit while it settles after the close does not fail the case. The compressing PA is a Rapp model
 (p = 2) on the composite ahead of the plant. Its Asat of 6000 gives about
 0.5 dB compression at the four carriers' peak.
 

@@ -152,6 +152,7 @@ class Carrier:
         self.export_gain = 128  # forward gain K in units of 1/1024
         self.residual_weight = None  # residual split: share of the residual in units of 1/256
         self.residual_enable = True
+        self.cancel_on = True  # CANCEL[2] of a carrier in the residual split; clear, it exports zero and takes the whole residual
         self.residual_filter = None  # shift of the one-pole low-pass on the residual, None for none
         self.residual_state = [0, 0]
         self.own_line = [(0, 0)] * 3
@@ -161,6 +162,7 @@ class Carrier:
         self.neighbour_line = [(0, 0)]  # N of the loop sample before, for the residual split
         self.neighbour_held = False  # a carrier with the cancellation off beside the residual split takes N from the hold too
         self.decimated_line = (0, 0)  # D of the loop sample before, aligned with N
+        self.export_on = False  # gate of both halves of the export, taken with its I words
         self.cs_hold = [(0, 0), (0, 0)]
 
         # loop filter and transmit path
@@ -224,7 +226,7 @@ class Carrier:
         first, second = self.cancel_products
         result = sat(rnd(first + second, 15), 16)
         if self.export_output:
-            exporting = self.residual_weight is None or self.mode != MODE_OPEN
+            exporting = self.cancel_on and (self.residual_weight is None or self.mode != MODE_OPEN)
             lag = min(max(self.export_lag, MODEL_LAG_MIN), MODEL_LAG_MAX)
             lagged = self.trace_u[-(lag - 3)] if len(self.trace_u) >= lag - 3 else (0, 0)
             ref_i, ref_q = (rnd(lagged[0] * self.export_gain, 10), rnd(lagged[1] * self.export_gain, 10))
@@ -233,18 +235,19 @@ class Carrier:
             ref_i, ref_q = self.interp
         other_i, other_q = self.neighbour
         if beat == 3:
+            self.export_on = exporting
             self.neighbour_term[1] = result
             self.neighbour[1] = cancel_in
             cos_value, sin_value = self.cs_fb
             self.cancel_products = (ref_i * cos_value, -(ref_q * sin_value))
         elif beat == 0:
-            self.cancel_out = result if exporting else 0
+            self.cancel_out = result if self.export_on else 0
             cos_value, sin_value = self.cs_fb
             self.cancel_products = (ref_q * cos_value, ref_i * sin_value)
             self.cs_hold = [self.cs_fb, self.cs_hold[0]]
             self.own_line = [(ref_i, ref_q)] + self.own_line[:2]
         elif beat == 1:
-            self.cancel_out = result if exporting else 0
+            self.cancel_out = result if self.export_on else 0
             cos_value, sin_value = self.cs_hold[1]
             self.cancel_products = (other_i * cos_value, other_q * sin_value)
         else:
@@ -263,18 +266,21 @@ class Carrier:
         previous, self.decimated_line = self.decimated_line, current
         for c in range(2):
             residual = previous[c] - term[c]
-            whole = current[c] - term[c]
             air.append(sat(own[c] + residual, 16))
             shared = residual
 
             # The low-pass output is taken from its register, so the filter adds no adder to the feedback path.
             if self.residual_filter is not None:
                 shared = rnd(self.residual_state[c], 8)
-                self.residual_state[c] += ((residual << 8) - self.residual_state[c]) >> self.residual_filter
+                if self.cancel_on:
+                    self.residual_state[c] += ((residual << 8) - self.residual_state[c]) >> self.residual_filter
 
-            # An open carrier exports nothing and has no trained model, so it takes the whole residual.
+            # An open carrier exports nothing and has no trained model, so it takes the whole residual,
+            # with the decimator's sample of the same loop sample as N.
             if self.mode == MODE_OPEN:
-                fb.append(sat(whole, 16))
+                fb.append(sat(residual, 16))
+            elif not self.cancel_on:
+                fb.append(sat(current[c] - term[c], 16))
             else:
                 fb.append(sat(own[c] + rnd(shared * weight, 8), 16))
         self.trace_air.append(tuple(air))
@@ -355,8 +361,10 @@ class Carrier:
                 # one loop sample after its own.
                 term, self.neighbour_line = self.neighbour_line[0], [tuple(term)]
             if self.residual_weight is None:
-                self.decim = tuple(sat(decimate(d, c) - term[c], 16)
-                                   for c in range(2))
+                current = tuple(decimate(d, c) for c in range(2))
+                previous, self.decimated_line = self.decimated_line, current
+                sample = previous if self.mode == MODE_OPEN else current
+                self.decim = tuple(sat(sample[c] - term[c], 16) for c in range(2))
             else:
                 self.decim = self.residual_split(d, term)
             self.trace_neighbour.append(tuple(term))
@@ -687,8 +695,10 @@ def phase_error(measured, expected):
 
 
 def capture(carrier, start, lag):
+    # The open carrier's feedback runs one loop sample behind the decimator output, which the
+    # capture's lag counts.
     ref_words = carrier.trace_ref[start:start + CAPTURE_WORDS]
-    fb_words = carrier.trace_fb[start + lag:start + lag + CAPTURE_WORDS]
+    fb_words = carrier.trace_fb[start + lag + 1:start + lag + 1 + CAPTURE_WORDS]
     return ref_words, fb_words
 
 

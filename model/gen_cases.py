@@ -126,6 +126,12 @@ def search_case():
     return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
             result, scores)
 
+# the two carriers of REWRITE_SETTINGS on the same ADC words, carrier 0 switching its cancellation
+# off (CANCEL 1) while the DAC words are compared; the vectors are written for every clk_dsp
+# distance, in steps of a clk_qtr cycle, from the first ADC word to the clk_qtr edge of the write
+GATE_OFFSETS = range(1196, 1260, 4)
+GATE_MODEL_EDGE = 1
+
 
 def cancel_share(carrier, code):
     """CANCEL[2:0] into the model's residual share: on, then the low-passed whole, 1/2, 1/4 or none."""
@@ -315,6 +321,39 @@ def cancel_rewrite_case(adc_words, offset):
     return dac_words
 
 
+def cancel_gate_case(adc_words, offset):
+    """Two carriers as REWRITE_SETTINGS, carrier 0 clearing CANCEL[2] at the clk_qtr edge offset clk_dsp
+    edges after the first ADC word. Returns REWRITE_DAC_WORDS DAC words from the first non-zero one."""
+    carriers = []
+    for phase, gain_k, lag, code, gain in REWRITE_SETTINGS:
+        carrier = model.Carrier()
+        carrier.load(model.LOAD_EDGE, 0, 0)
+        carrier.phase_offset = phase
+        carrier.export_gain = gain_k
+        carrier.export_lag = lag
+        cancel_share(carrier, code)
+        carrier.gain = gain
+        carrier.mode = model.MODE_CLOSED
+        carriers.append(carrier)
+    system = model.System(carriers)
+    system.cancel = True
+
+    def adc(t):
+        index = (t - CANCEL_START) // 2
+        return adc_words[index] if 0 <= index < CANCEL_ADC_WORDS else 0
+
+    system.adc_override = adc
+    dac_words = []
+    while len(dac_words) < REWRITE_DAC_WORDS:
+        if system.t == CANCEL_START + offset + GATE_MODEL_EDGE:
+            carriers[0].cancel_on = False
+        system.edge()
+        if dac_words or system.dac != 0:
+            assert dac_words or system.t > CANCEL_START
+            dac_words.append(model.to_unsigned(system.dac, 14))
+    return dac_words
+
+
 def turning_case(offset, adc_words):
     """One closed carrier with the cancellation on and a turning feedback NCO, the first ADC word
     offset edges after its LOAD edge. Returns the DAC words from the first non-zero one."""
@@ -397,6 +436,11 @@ def main():
     for offset in REWRITE_OFFSETS:
         rewrite_dac += cancel_rewrite_case(rewrite_adc, offset)
     write_words(os.path.join(args.out, "model_cancel_rewrite_dac.hex"), rewrite_dac, 4)
+
+    gate_dac = []
+    for offset in GATE_OFFSETS:
+        gate_dac += cancel_gate_case(rewrite_adc, offset)
+    write_words(os.path.join(args.out, "model_cancel_gate_dac.hex"), gate_dac, 4)
 
     generator = np.random.default_rng(31)
     turning_adc = [int(v) for v in generator.integers(-400, 401, TURNING_ADC_WORDS)]

@@ -327,13 +327,13 @@ module cll_cancel (
   // cycles later, I at the end of beat 0 and Q at the end of beat 1, each word set with
   // its own adder. The carrier's SDC times these paths over two clk_dsp cycles; the
   // bench probe cll_tb_export_window checks that the words hold over them. An open or
-  // switched-off carrier has no trained model, so it exports zero: I as that was at
-  // its words' load, Q as it is at the capture, which are the clk_qtr cycles the
-  // specification's schedule gives them.
+  // switched-off carrier has no trained model, so it exports zero. Both halves of a
+  // sample follow the gate as it was at the load of the I words, so a sample is
+  // exported whole or not at all.
   logic        exporting;
   logic [33:0] export_i [0:2];
   logic [33:0] export_q [0:2];
-  logic        export_i_on;
+  logic        export_on;
 
   assign exporting = enable && (mode != MODE_OPEN);
 
@@ -342,7 +342,7 @@ module cll_cancel (
       export_i[0] <= 34'd16384;
       export_i[1] <= '0;
       export_i[2] <= '0;
-      export_i_on <= 1'b0;
+      export_on <= 1'b0;
       export_q[0] <= 34'd16384;
       export_q[1] <= '0;
       export_q[2] <= '0;
@@ -351,7 +351,7 @@ module cll_cancel (
         export_i[0] <= g_level[LEVELS - 1].next[0];
         export_i[1] <= g_level[LEVELS - 1].next[1];
         export_i[2] <= g_level[LEVELS - 1].next[2];
-        export_i_on <= exporting;
+        export_on <= exporting;
       end
       if (dsp_phase == 2'd3) begin
         export_q[0] <= g_level[LEVELS - 1].next[0];
@@ -365,9 +365,9 @@ module cll_cancel (
     if (!rst_n) begin
       cancel_out <= '0;
     end else if (dsp_phase == 2'd0) begin
-      cancel_out <= export_i_on ? rotation_result(export_i[0], export_i[1], export_i[2]) : 16'd0;
+      cancel_out <= export_on ? rotation_result(export_i[0], export_i[1], export_i[2]) : 16'd0;
     end else if (dsp_phase == 2'd1) begin
-      cancel_out <= exporting ? rotation_result(export_q[0], export_q[1], export_q[2]) : 16'd0;
+      cancel_out <= export_on ? rotation_result(export_q[0], export_q[1], export_q[2]) : 16'd0;
     end
   end
 
@@ -437,9 +437,11 @@ module cll_cancel (
   assign complement_q = ~18'(neighbours_hold_q);
 
   // DECIMATOR HOLD
-  // N is one loop sample late, so the shares and the low-pass take the decimator's
-  // sample of that loop sample too. Only an open or switched-off carrier, which takes
-  // the whole residual, uses the sample itself and keeps the loop latency.
+  // N is one loop sample late, so the shares, the low-pass and an open carrier's whole
+  // residual take the decimator's sample of that loop sample too. The open carrier's
+  // feedback only feeds the capture, which counts the extra sample in its lag. A closed
+  // carrier with the cancellation switched off takes the whole residual with the sample
+  // itself and keeps the loop latency.
   logic signed [15:0] filtered_hold_i;
   logic signed [15:0] filtered_hold_q;
 
@@ -570,30 +572,41 @@ module cll_cancel (
     return sum[15:0];
   endfunction
 
-  logic whole;
-  logic alone;
-  logic [17:0] base_i;
-  logic [17:0] base_q;
-  logic [17:0] whole_base_i;
-  logic [17:0] whole_base_q;
+  // The decimator's own sample enters only the whole residual of a closed carrier, so its
+  // clk_half path sees no selection of the mode. Every other case, the open carrier's whole
+  // residual included, adds the held sample to a base chosen from registers.
+  logic               whole;
+  logic               alone;
+  logic               opened;
+  logic               direct;
+  logic [17:0]        base_i;
+  logic [17:0]        base_q;
+  logic [17:0]        whole_base_i;
+  logic [17:0]        whole_base_q;
+  logic [17:0]        held_base_i;
+  logic [17:0]        held_base_q;
 
   assign whole = !exporting;
   assign alone = !cancel_enable;
+  assign opened = (mode == MODE_OPEN);
+  assign direct = whole && !opened;
   assign base_i = base_part(own_i[1], complement_i, lowpass_i, 1'b0, alone, share);
   assign base_q = base_part(own_q[1], complement_q, lowpass_q, 1'b0, alone, share);
   assign whole_base_i = base_part(own_i[1], complement_i, lowpass_i, 1'b1, alone, share);
   assign whole_base_q = base_part(own_q[1], complement_q, lowpass_q, 1'b1, alone, share);
+  assign held_base_i = opened ? whole_base_i : base_i;
+  assign held_base_q = opened ? whole_base_q : base_q;
 
   always_ff @(posedge clk_qtr or negedge rst_n) begin
     if (!rst_n) begin
       feedback_i <= '0;
       feedback_q <= '0;
-    end else if (whole) begin
+    end else if (direct) begin
       feedback_i <= corrected(whole_base_i, filtered_i, complement_i, 1'b1, alone, share);
       feedback_q <= corrected(whole_base_q, filtered_q, complement_q, 1'b1, alone, share);
     end else begin
-      feedback_i <= corrected(base_i, filtered_hold_i, complement_i, 1'b0, alone, share);
-      feedback_q <= corrected(base_q, filtered_hold_q, complement_q, 1'b0, alone, share);
+      feedback_i <= corrected(held_base_i, filtered_hold_i, complement_i, opened, alone, share);
+      feedback_q <= corrected(held_base_q, filtered_hold_q, complement_q, opened, alone, share);
     end
   end
 

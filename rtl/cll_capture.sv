@@ -21,14 +21,18 @@ module cll_capture (
 
   // SEQUENCE
   // One counter covers both captures: reference samples are written while it
-  // is below 512, feedback samples from the lag to the lag plus 511.
+  // is below 512, feedback samples from the lag plus one to the lag plus 512.
+  // The open carrier's feedback runs one loop sample behind the decimator
+  // output, and the extra count keeps the lag that the search reports.
   logic [9:0] elapsed;
   logic [5:0] capture_lag;
+  logic [9:0] first;
   logic [9:0] last;
   logic [8:0] feedback_offset;
 
-  assign last = {4'd0, capture_lag} + 10'd511;
-  assign feedback_offset = 9'(elapsed - {4'd0, capture_lag});
+  assign first = {4'd0, capture_lag} + 10'd1;
+  assign last = {4'd0, capture_lag} + 10'd512;
+  assign feedback_offset = 9'(elapsed - first);
 
   always_ff @(posedge clk_qtr or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,7 +62,7 @@ module cll_capture (
 
   assign write_slot = busy && !half_phase;
   assign reference_write = write_slot && !elapsed[9];
-  assign feedback_write = write_slot && (elapsed >= {4'd0, capture_lag});
+  assign feedback_write = write_slot && (elapsed >= first);
   assign read = search_read && !busy;
   assign reference_address = busy ? elapsed[8:0] : search_reference_address;
   assign feedback_address = busy ? feedback_offset : search_feedback_address;

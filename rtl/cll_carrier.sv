@@ -440,8 +440,19 @@ module cll_carrier (
   );
 
   // STATUS
+  // The loop filter's limited flag after a MODE write comes from the sample of the
+  // write's own cycle, which the write clears, so it is skipped once.
   logic limited_seen;
   logic frozen_seen;
+  logic mode_written;
+
+  always_ff @(posedge clk_qtr or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_written <= 1'b0;
+    end else begin
+      mode_written <= mode_write;
+    end
+  end
 
   always_ff @(posedge clk_qtr or negedge rst_n) begin
     if (!rst_n) begin
@@ -451,7 +462,7 @@ module cll_carrier (
       limited_seen <= 1'b0;
       frozen_seen <= 1'b0;
     end else begin
-      limited_seen <= limited_seen || limited;
+      limited_seen <= limited_seen || (limited && !mode_written);
       frozen_seen <= frozen_seen || (sum_clip_port && (mode == MODE_CLOSED));
     end
   end

@@ -1283,6 +1283,36 @@ module cll_top_tb;
     wait_dsp(8 * SLOT_CYCLES);
   endtask
 
+  // MODE WRITE UNDER THE LIMIT
+  // Open loops at GAIN 1023 on a full-scale word keep their outputs limited in every cycle.
+  // A write of MODE 0 or 3, where no limit acts, must clear the limited flag although the
+  // output is limited in the cycle of the write. Carriers 2 and 3 stay open as a reference.
+  task automatic mode_write_under_limit();
+    logic [31:0] data;
+    string       what;
+
+    what = "MODE write while the loop output is limited";
+    plant.enable = 1'b0;
+    for (int c = 0; c < 4; c++) reference_word[c] = 32'h7FFF_8000;
+    training = 0;
+    start_feeding(2);
+    wait_dsp(8 * SLOT_CYCLES);
+    all_open_loop(32'h0001_0000, 1023, MODE_OPEN);
+    wait_dsp(8 * SLOT_CYCLES);
+    for (int c = 0; c < 4; c++) reg_expect(ADDR_CAR_STATUS + 12'(c), 32'h2, $sformatf("%s: carrier %0d before", what, c));
+    carrier_write(0, REG_MODE, MODE_IDLE);
+    carrier_write(1, REG_MODE, MODE_HOLD);
+    carrier_write(2, REG_MODE, MODE_OPEN);
+    wait_dsp(4 * SLOT_CYCLES);
+    reg_expect(ADDR_CAR_STATUS + 12'd0, 32'h0, $sformatf("%s: carrier 0 after MODE 0", what));
+    reg_expect(ADDR_CAR_STATUS + 12'd1, 32'h0, $sformatf("%s: carrier 1 after MODE 3", what));
+    reg_expect(ADDR_CAR_STATUS + 12'd2, 32'h2, $sformatf("%s: carrier 2 after MODE 1, limited again", what));
+    reg_expect(ADDR_CAR_STATUS + 12'd3, 32'h2, $sformatf("%s: carrier 3 without a write", what));
+    stop_feeding();
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    wait_dsp(8 * SLOT_CYCLES);
+  endtask
+
   // SUMMERS AT THEIR LIMITS
   // The bench's own copies of the exports sum and the DAC summer (cll_tb_sums) take corner and
   // random words that drive both saturations from either carry of their split adds, and must
@@ -1309,6 +1339,7 @@ module cll_top_tb;
     clip_run(MODE_OPEN, 32'h7FFF_8000, 1'b1);
     clip_run(MODE_OPEN, 32'h8000_7FFF, 1'b0);
     clip_run(MODE_CLOSED, 32'h7FFF_8000, 1'b1);
+    mode_write_under_limit();
     saturate_exact(1'b0);
     saturate_exact(1'b1);
     saturate_whole_exact(1'b0);
@@ -2383,11 +2414,12 @@ module cll_top_tb;
     plant.override = 1'b0;
   endtask
 
-  // PHASE WRITE INSIDE THE COMPARED WORDS
+  // REGISTER WRITE INSIDE THE COMPARED WORDS
   // Carriers 0 and 1 with the settings and ADC words of case 0, but at the shares 1/2 and 1/4,
-  // which don't use the low-pass, since it keeps its state from case 0. The PHASE of carrier 0 is
-  // written to a new K and L at the same offset REWRITE_AT clk_dsp cycles after the first ADC
-  // word, and the own model must take both at the clk_qtr edge of the write. That edge can't be
+  // which don't use the low-pass, since it keeps its state from case 0. One register of carrier 0
+  // is written at the same offset REWRITE_AT clk_dsp cycles after the first ADC word: the PHASE,
+  // to a new K and L, which the own model must take at the clk_qtr edge of the write, or CANCEL
+  // with bit 2 clear, after which no sample may be exported by halves. The write's edge can't be
   // seen at the ports, so the model gives the DAC words for each edge the write can take, and
   // exactly one must fit, inside the window of the write.
   localparam int          REWRITE_AT = 1200;
@@ -2395,10 +2427,11 @@ module cll_top_tb;
   localparam int          REWRITE_COUNT = 16;        // edges in the vectors, one clk_qtr cycle apart
   localparam int          REWRITE_DAC_WORDS = 2400;
   localparam logic [31:0] REWRITE_PHASE = {6'd14, 10'd60, 16'h2468};
+  localparam logic [31:0] REWRITE_CANCEL_OFF = 32'h1;
 
   logic [13:0] model_rewrite_dac[REWRITE_COUNT * REWRITE_DAC_WORDS];
 
-  task automatic cancel_rewrite();
+  task automatic cancel_rewrite(input int register, input logic [31:0] value, input string vectors);
     longint start;
     longint write_from;
     longint write_to;
@@ -2409,9 +2442,10 @@ module cll_top_tb;
     int     longest;
     string  what;
 
-    what = "bit-exact cancellation path with a PHASE write, carriers 0 and 1";
+    what = $sformatf("bit-exact cancellation path with a write of 0x%08h to carrier 0 register %0d, carriers 0 and 1",
+                     value, register);
     $readmemh("tests/cases/model_cancel_adc.hex", model_cancel_adc);
-    $readmemh("tests/cases/model_cancel_rewrite_dac.hex", model_rewrite_dac);
+    $readmemh(vectors, model_rewrite_dac);
     plant.override = 1'b1;
     plant.override_value = '0;
     for (int c = 0; c < 4; c++) carrier_idle(c);
@@ -2446,7 +2480,7 @@ module cll_top_tb;
       begin
         wait_dsp(REWRITE_AT - 1);
         write_from = dsp_cycle;
-        carrier_write(0, REG_PHASE, REWRITE_PHASE);
+        carrier_write(0, register, value);
         write_to = dsp_cycle;
       end
     join
@@ -2470,10 +2504,10 @@ module cll_top_tb;
       fail($sformatf("%s: %0d of %0d write edges fit the DAC words, exactly one expected (at best the first %0d words; the write ran from %0d to %0d cycles after the first ADC word)",
                      what, fits, REWRITE_COUNT, longest, write_from - start, write_to - start));
     else begin
-      $display("%s: %0d DAC words match the model, PHASE taken %0d clk_dsp cycles after the first ADC word, the write ran from %0d to %0d",
+      $display("%s: %0d DAC words match the model, the write taken %0d clk_dsp cycles after the first ADC word, the write ran from %0d to %0d",
                what, REWRITE_DAC_WORDS, fit - start, write_from - start, write_to - start);
       judge(fit >= write_from && fit <= write_to + 8,
-            $sformatf("%s: PHASE taken at clk_dsp cycle %0d, outside the write from %0d to %0d", what, fit, write_from, write_to));
+            $sformatf("%s: the write taken at clk_dsp cycle %0d, outside the write from %0d to %0d", what, fit, write_from, write_to));
     end
     for (int c = 0; c < 4; c++) begin
       carrier_write(c, REG_CANCEL, 32'h0);
@@ -2733,6 +2767,7 @@ module cll_top_tb;
   localparam int STREAM_CHANNEL  = 1;     // random points at 25 kHz, joined by straight lines
   localparam int STREAM_ENVELOPE = 2;     // constant phase, envelope changing linearly
   localparam int STREAM_NOISE    = 3;     // low-level random words
+  localparam int STREAM_QUIET    = 4;     // training words scaled to 0.3, within 900
   localparam int SYMBOL_WORDS    = 108;   // 2.7 MS/s words per 25 kHz symbol
 
   int          stream_kind[4] = '{STREAM_SHARED, STREAM_SHARED, STREAM_SHARED, STREAM_SHARED};
@@ -2781,12 +2816,23 @@ module cll_top_tb;
     return {i_value[15:0], q_value[15:0]};
   endfunction
 
+  function automatic logic [31:0] quiet_word();
+    logic [31:0] word;
+    int          i_value;
+    int          q_value;
+    word = training_word();
+    i_value = int'($signed(word[31:16])) * 3 / 10;
+    q_value = int'($signed(word[15:0])) * 3 / 10;
+    return {i_value[15:0], q_value[15:0]};
+  endfunction
+
   function automatic logic [31:0] stream_word(input int carrier);
     if (distinct) return next_word();
     case (stream_kind[carrier])
       STREAM_CHANNEL:  return channel_word(carrier);
       STREAM_ENVELOPE: return envelope_word();
       STREAM_NOISE:    return noise_word();
+      STREAM_QUIET:    return quiet_word();
       default:         return training ? training_word() : reference_word[carrier];
     endcase
   endfunction
@@ -3219,11 +3265,61 @@ module cll_top_tb;
           $sformatf("%s: carrier 1 trained to phase %0d, %0d LSB from the plant's %0d (%0d allowed)",
                     what, phase, phase_distance(phase, wanted), wanted, PHASE_TOLERANCE));
     for (int c = 0; c < 4; c++) if (c != 1) check_no_limits(c, what);
-    stop_feeding();
-    for (int c = 0; c < 4; c++) begin
-      stream_kind[c] = STREAM_SHARED;
-      carrier_idle(c);
+  endtask
+
+  // Retrainings of the outer carriers and carrier 1, in turn, beside the other three closed on
+  // their constant references with the plant's phase and model. The trainee gets quiet training
+  // words, so its feedback is small beside its neighbours', and a table entry within 3000 LSB and
+  // 2 samples of the plant's. Every written-back phase must land within PHASE_TOLERANCE, and K
+  // within 3% (check_switch_result). The trainee then gets the plant's values back, so that every
+  // training sees exact neighbours. +trainings=N sets the count, for longer runs outside the
+  // sign-off.
+  localparam int ADJACENT_TRAININGS = 6;
+
+  task automatic adjacent_retraining();
+    int          count;
+    int          carrier;
+    int          worst;
+    int          missed;
+    logic [15:0] wanted;
+    logic [15:0] phase;
+    int          lag;
+    string       what;
+
+    if (!$value$plusargs("trainings=%d", count)) count = ADJACENT_TRAININGS;
+    if (count > ADJACENT_TRAININGS) watchdog_us += 600.0 * (count - ADJACENT_TRAININGS);
+    training = 0;
+    for (int c = 0; c < 4; c++) stream_kind[c] = STREAM_SHARED;
+    carrier_write(1, REG_PHASE, {plant_model(), plant_phase(channel_fcw(ADJACENT_CHANNEL + 1))});
+    wait_dsp(8000);
+    worst = 0;
+    missed = 0;
+    for (int k = 0; k < count; k++) begin
+      int distance;
+      carrier = (k % 3 == 0) ? 0 : (k % 3 == 1) ? 3 : 1;
+      what = $sformatf("retraining %0d of carrier %0d beside three closed carriers on quiet training words", k, carrier);
+      wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL + carrier));
+      stream_kind[carrier] = STREAM_QUIET;
+      run_switch(carrier, ADJACENT_CHANNEL + carrier,
+                 table_entry(256, plant_lag() + random.below(5) - 2, int'(wanted) + random.below(6001) - 3000),
+                 plant_lag(), phase, lag);
+      stream_kind[carrier] = STREAM_SHARED;
+      distance = phase_distance(phase, wanted);
+      if (distance > worst) worst = distance;
+      if (distance > PHASE_TOLERANCE) missed++;
+      $display("%s: written-back phase %0d, %0d LSB from the plant's %0d", what, phase, distance, wanted);
+      judge(distance <= PHASE_TOLERANCE,
+            $sformatf("%s: phase %0d LSB from the plant's (%0d allowed)", what, distance, PHASE_TOLERANCE));
+      carrier_write(carrier, REG_PHASE, {plant_model(), wanted});
+      wait_dsp(8000);
     end
+    $display("retrainings beside three closed carriers: %0d, worst phase %0d LSB, %0d beyond %0d LSB",
+             count, worst, missed, PHASE_TOLERANCE);
+
+    // fresh sticky flags, since a closing transient may leave the limited flag
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
+    wait_dsp(8000);
+    for (int c = 0; c < 4; c++) check_no_limits(c, "after the retrainings beside three closed carriers");
   endtask
 
   task automatic test_adjacent();
@@ -3231,6 +3327,12 @@ module cll_top_tb;
     plant.enable = 1'b1;
     adjacent_closed();
     adjacent_training();
+    adjacent_retraining();
+    stop_feeding();
+    for (int c = 0; c < 4; c++) begin
+      stream_kind[c] = STREAM_SHARED;
+      carrier_idle(c);
+    end
   endtask
 
   // SECOND SWITCH
@@ -4004,7 +4106,8 @@ module cll_top_tb;
     for (int c = 0; c < 4; c++) feedback_exact(c);
     cancel_exact(0);
     cancel_exact(1);
-    cancel_rewrite();
+    cancel_rewrite(REG_PHASE, REWRITE_PHASE, "tests/cases/model_cancel_rewrite_dac.hex");
+    cancel_rewrite(REG_CANCEL, REWRITE_CANCEL_OFF, "tests/cases/model_cancel_gate_dac.hex");
     for (int c = 0; c < 4; c++) cancel_turning(c);
     cancel_alone();
     reg_read(ADDR_CAPABILITY, data);
