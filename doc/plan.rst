@@ -381,10 +381,13 @@ synchronized as well. We use these synchronizers:
   holds the SRAM enable low, and one clk_qtr edge later a second register
   asserts the control reset. The control reset is the OR of that register
   and the release register, and the divider clear is the OR of the same
-  register and the synchronizer output. Each therefore asserts when the synchronized
-  register falls, the other input having fallen already, and is released
-  with the ordinary release, so the whole top leaves reset on the same edge
-  as before.
+  register and the synchronizer output. Each therefore asserts when the
+  synchronized register falls, the other input having fallen already. The
+  second register rises only on the clk_qtr edge after a clk_dsp register
+  of the DSP synchronizer's output has risen, which is e5, so the control
+  reset is released with the release register even when the two
+  synchronizers see the pin one clk_dsp edge apart. The divider clear is
+  released with the synchronizer output at e1.
 * rst_bb_n: two stages on clk_bb. Its input is the pin ANDed with the
   released DSP reset, so a reset on either side resets the FIFO write sides
   and the holding register.

@@ -19,6 +19,7 @@ module cll_rstgen (
 
   logic rst_synced_n;
   logic release_q;
+  logic release_seen;
   logic stop_seen_n;
   logic stop_n;
   logic table_run_q;
@@ -56,9 +57,16 @@ module cll_rstgen (
 
   assign stop_n = test_mode ? rst_dsp_pin_n : stop_seen_n;
 
+  // control_q rises on the clk_qtr edge that follows release_seen, which is e5 with release_q,
+  // whichever clk_dsp edge the two synchronizers see the pin on. release_seen is a register of
+  // the synchronizer output, so control_q never samples that output's asynchronous clear.
+  always_ff @(posedge clk_dsp) begin
+    release_seen <= rst_synced_n;
+  end
+
   always_ff @(posedge clk_qtr) begin
     table_run_q <= stop_n;
-    control_q <= table_run_q;
+    control_q <= control_q ? table_run_q : (stop_n & release_seen);
   end
 
   assign table_run = table_run_q;

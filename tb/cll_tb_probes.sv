@@ -8,6 +8,9 @@ package cll_tb_probe_count;
   int cleared_edges = 0;
   int export_windows = 0;
   int export_captures = 0;
+  int releases = 0;
+  int early_stops = 0;
+  int late_stops = 0;
 endpackage
 
 // SRAM INPUT TIMING
@@ -198,6 +201,62 @@ module cll_tb_export_window (
 
 endmodule
 
+// CONTROL RESET RELEASE
+// Bound to the bench. The two synchronizers of rst_dsp_n in the reset generator may see the
+// pin one clk_dsp edge apart. At every third release the table-stop synchronizer's output is
+// forced high one edge ahead of the DSP reset synchronizer, and at every third one edge behind
+// it. The control reset must then still rise together with release_q, and control_q must be
+// high whenever release_q is, so that release_q's asynchronous fall never reaches the control
+// reset.
+module cll_tb_control_release;
+
+  bit      first_stage = 1'b0;
+  bit      control_was = 1'b0;
+  int      reported = 0;
+
+  task automatic report(input string text);
+    cll_tb_probe_count::failures++;
+    if (reported < 4) $display("BENCH FAIL: %0t %s", $realtime, text);
+    reported++;
+  endtask
+
+  always @(posedge cll_top_tb.dut.u_rstgen.clk_dsp) begin
+    #0.1;
+    if (cll_top_tb.test_mode === 1'b0 && cll_top_tb.dut.u_rstgen.u_dsp_sync.stage[0] === 1'b1 && !first_stage) begin
+      cll_tb_probe_count::releases++;
+      case (cll_tb_probe_count::releases % 3)
+        1: begin
+          cll_tb_probe_count::early_stops++;
+          force cll_top_tb.dut.u_rstgen.u_stop_sync.q = 1'b1;
+          @(negedge cll_top_tb.dut.u_rstgen.clk_dsp);
+          release cll_top_tb.dut.u_rstgen.u_stop_sync.q;
+        end
+        2: begin
+          cll_tb_probe_count::late_stops++;
+          @(posedge cll_top_tb.dut.u_rstgen.clk_dsp);
+          #0.1;
+          force cll_top_tb.dut.u_rstgen.u_stop_sync.q = 1'b0;
+          @(negedge cll_top_tb.dut.u_rstgen.clk_dsp);
+          release cll_top_tb.dut.u_rstgen.u_stop_sync.q;
+        end
+        default: begin
+        end
+      endcase
+    end
+    first_stage = (cll_top_tb.dut.u_rstgen.u_dsp_sync.stage[0] === 1'b1);
+  end
+
+  always @(posedge cll_top_tb.dut.u_rstgen.clk_dsp) begin
+    #0.2;
+    if (cll_top_tb.dut.u_rstgen.release_q === 1'b1 && cll_top_tb.dut.u_rstgen.control_q !== 1'b1)
+      report("control_q low while release_q is high");
+    if (cll_top_tb.dut.u_rstgen.rst_control_n === 1'b1 && !control_was && cll_top_tb.dut.u_rstgen.release_q !== 1'b1)
+      report("control reset released before release_q");
+    control_was = (cll_top_tb.dut.u_rstgen.rst_control_n === 1'b1);
+  end
+
+endmodule
+
 // PROBE SUMMARY
 // A probe that was never bound judges nothing, so the count is checked at the end.
 module cll_tb_probe_summary;
@@ -211,7 +270,11 @@ module cll_tb_probe_summary;
     else if (cll_tb_probe_count::export_windows != 6 || cll_tb_probe_count::export_captures == 0)
       $display("BENCH FAIL: export window probe bound %0d times and judged %0d captures, 6 (four carriers and the bench's two) and some expected",
                cll_tb_probe_count::export_windows, cll_tb_probe_count::export_captures);
+    else if (cll_tb_probe_count::early_stops == 0)
+      $display("BENCH FAIL: control release probe forced no early stop in %0d releases", cll_tb_probe_count::releases);
     else begin
+      $display("control release probe: %0d releases of rst_dsp_n, %0d with the stop forced early and %0d late",
+               cll_tb_probe_count::releases, cll_tb_probe_count::early_stops, cll_tb_probe_count::late_stops);
       $display("export window probe: %0d captures judged in the four carriers and the bench's two", cll_tb_probe_count::export_captures);
       $display("divider probe: %0d clk_dsp edges judged after a cleared edge", cll_tb_probe_count::cleared_edges);
       $display("probes: %0d channel-table SRAM, %0d clock gates, %0d timing failures",
@@ -221,6 +284,10 @@ module cll_tb_probe_summary;
 endmodule
 
 bind cll_top_tb cll_tb_probe_summary u_probe_summary ();
+
+bind cll_top_tb cll_tb_control_release u_control_release ();
+
+
 
 bind RM_IHPSG13_1P_512x32_c2_bm_bist cll_tb_sram_timing u_timing_check (
   .A_CLK  (A_CLK),
