@@ -1034,7 +1034,12 @@ should read back.
 An access pending when rst_dsp_n asserts, or requested while it holds, is
 performed after the DSP logic leaves reset and is then acknowledged. Any
 effect it had before the reset has been cleared by the reset, except a
-channel-table write, which is simply written again.
+channel-table write, which is simply written again. The control port sees
+rst_dsp_n through a synchronizer on clk_cfg, so cfg_ack can still rise at
+the first three clk_cfg edges after the assertion, for an access that the
+clk_qtr side completed before it. cfg_rdata then holds that access's whole
+read word, and the reset clears its effect as for an access acknowledged
+just before the assertion.
 
 A channel-table write in progress when rst_dsp_n asserts is completed with
 its own address and data or not performed at all, and no other entry changes.

@@ -396,11 +396,17 @@ synchronized as well. We use these synchronizers:
   released after it.
 * bb_ready: a two-stage copy of the read side's reset on clk_bb. bb_ready
   stays low until the read side is out of reset.
-* rst_cfg_n: two stages on clk_cfg. A two-stage copy of the released DSP
-  reset on clk_cfg withholds cfg_ack while the DSP logic is in reset.
+* rst_cfg_n: two stages on clk_cfg. A two-stage synchronizer of the
+  released DSP reset on clk_cfg, without asynchronous clear, withholds
+  cfg_ack while the DSP logic is in reset. It falls at the second or third
+  clk_cfg edge after the assertion, so cfg_ack can still rise at the first
+  three edges, for an access that the clk_qtr side completed before the
+  assertion. It then carries the whole read word, and the reset clears the
+  access's effect as it does for one acknowledged just before.
 
 The control front end's stored address, data and write flag have no reset and
-load only while its permit flag is high. The flag is cleared by rst_cfg_n and
+load only while its permit flag is high. The read data on the clk_qtr side
+has no reset either, so it holds while cfg_rdata may load it. The flag is cleared by rst_cfg_n and
 at each request edge, and set when the port sees the acknowledge of its own
 request, or after a reset once the request flag and the synchronized
 acknowledge are both low. The acknowledge synchronizer resets to 1, and the

@@ -210,10 +210,10 @@ set_max_delay $qtr_period -ignore_clock_latency -from $qtr_held -to [get_clocks 
 # no hold check, the data stays still until the request falls
 set_false_path -hold -from $qtr_held -to [get_clocks clk_cfg]
 
-set dsp_alive_sync [register_pins {u_dsp_alive[./]stage} RESET_B]
-# DSP reset into its reset synchronizer on clk_cfg
+set dsp_alive_sync [register_pins {u_dsp_alive[./]meta} D]
+# released DSP reset into its synchronizer on clk_cfg, which changes dsp_alive only on clk_cfg edges
 set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to $dsp_alive_sync
-# no removal check, the synchronizer releases it
+# no hold check into a synchronizer's first stage
 set_false_path -hold -from [get_clocks clk_dsp] -to $dsp_alive_sync
 
 # SCAN LINKS

@@ -47,11 +47,14 @@ module cll_ctrl_if
   );
 
   // DSP RESET SEEN ON CLK_CFG
-  cll_reset_sync u_dsp_alive (
-    .clk       (clk_cfg),
-    .rst_in_n  (rst_dsp_n),
-    .test_mode (test_mode),
-    .rst_out_n (dsp_alive)
+  // A plain synchronizer, because dsp_alive enables cfg_ack and cfg_rdata and must change only
+  // on a clk_cfg edge. cfg_ack can therefore still rise on the first two or three clk_cfg
+  // edges after rst_dsp_n asserts.
+  cll_sync2 u_dsp_alive (
+    .clk   (clk_cfg),
+    .rst_n (rst_cfg_n),
+    .d     (rst_dsp_n),
+    .q     (dsp_alive)
   );
 
   // HELD ACCESS
@@ -128,15 +131,21 @@ module cll_ctrl_if
     if (!rst_control_n) begin
       holding <= 1'b0;
       done <= 1'b0;
-      read_data <= '0;
     end else begin
       holding <= bus_valid & ~bus_done;
       if (bus_valid && bus_done) begin
         done <= 1'b1;
-        read_data <= bus_rdata;
       end else if (!request_seen) begin
         done <= 1'b0;
       end
+    end
+  end
+
+  // No reset here, so the word stays still while cfg_rdata may load it, also when the control
+  // reset clears done under an acknowledge in flight.
+  always_ff @(posedge clk_qtr) begin
+    if (bus_valid && bus_done) begin
+      read_data <= bus_rdata;
     end
   end
 

@@ -8,6 +8,7 @@ package cll_tb_probe_count;
   int cleared_edges = 0;
   int export_windows = 0;
   int export_captures = 0;
+  int ack_ports = 0;
   int releases = 0;
   int early_stops = 0;
   int late_stops = 0;
@@ -201,6 +202,47 @@ module cll_tb_export_window (
 
 endmodule
 
+// ACKNOWLEDGE INPUTS
+// Bound to the control front end. cfg_ack and cfg_rdata load when request, ack_seen and
+// dsp_alive are high, so those two flags may move only in the time step of a clk_cfg edge,
+// also when rst_dsp_n asserts between edges, and read_data must hold while the port may load it.
+module cll_tb_ack_timing (
+  input logic        clk_cfg,
+  input logic        rst_cfg_n,
+  input logic        request,
+  input logic        ack_seen,
+  input logic        dsp_alive,
+  input logic [31:0] read_data
+);
+
+  realtime last_edge = -1.0;
+  int      reported = 0;
+
+  initial cll_tb_probe_count::ack_ports++;
+
+  always @(posedge clk_cfg) last_edge = $realtime;
+
+  always @(ack_seen or dsp_alive) begin
+    if ($realtime > 0.0 && rst_cfg_n === 1'b1 && $realtime != last_edge) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t acknowledge enable moved %0.3f ns after the last clk_cfg edge (ack_seen %b, dsp_alive %b)",
+                 $realtime, $realtime - last_edge, ack_seen, dsp_alive);
+      reported++;
+    end
+  end
+
+  always @(read_data) begin
+    if ($realtime > 0.0 && rst_cfg_n === 1'b1 && request === 1'b1 && ack_seen === 1'b1 && dsp_alive === 1'b1) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t read_data moved to 0x%08h while cfg_rdata may load it", $realtime, read_data);
+      reported++;
+    end
+  end
+
+endmodule
+
 // CONTROL RESET RELEASE
 // Bound to the bench. The two synchronizers of rst_dsp_n in the reset generator may see the
 // pin one clk_dsp edge apart. At every third release the table-stop synchronizer's output is
@@ -270,8 +312,9 @@ module cll_tb_probe_summary;
     else if (cll_tb_probe_count::export_windows != 6 || cll_tb_probe_count::export_captures == 0)
       $display("BENCH FAIL: export window probe bound %0d times and judged %0d captures, 6 (four carriers and the bench's two) and some expected",
                cll_tb_probe_count::export_windows, cll_tb_probe_count::export_captures);
-    else if (cll_tb_probe_count::early_stops == 0)
-      $display("BENCH FAIL: control release probe forced no early stop in %0d releases", cll_tb_probe_count::releases);
+    else if (cll_tb_probe_count::ack_ports != 1 || cll_tb_probe_count::early_stops == 0)
+      $display("BENCH FAIL: acknowledge probe bound %0d times, %0d releases with an early stop, 1 and some expected",
+               cll_tb_probe_count::ack_ports, cll_tb_probe_count::early_stops);
     else begin
       $display("control release probe: %0d releases of rst_dsp_n, %0d with the stop forced early and %0d late",
                cll_tb_probe_count::releases, cll_tb_probe_count::early_stops, cll_tb_probe_count::late_stops);
@@ -287,6 +330,14 @@ bind cll_top_tb cll_tb_probe_summary u_probe_summary ();
 
 bind cll_top_tb cll_tb_control_release u_control_release ();
 
+bind cll_ctrl_if cll_tb_ack_timing u_ack_timing_check (
+  .clk_cfg   (clk_cfg),
+  .rst_cfg_n (rst_cfg_n),
+  .request   (request),
+  .ack_seen  (ack_seen),
+  .dsp_alive (dsp_alive),
+  .read_data (read_data)
+);
 
 
 bind RM_IHPSG13_1P_512x32_c2_bm_bist cll_tb_sram_timing u_timing_check (

@@ -288,8 +288,16 @@ module cll_top_tb;
       rule_fail($sformatf("cfg_ack %b, cfg_rdata 0x%08h, cfg_irq %b while rst_cfg_n is low", cfg_ack, cfg_rdata, cfg_irq));
   end
 
-  // Judged at the rise itself, so an acknowledge that rose just before an assertion passes.
-  always @(posedge cfg_ack) if (!rst_dsp_n) rule_fail("cfg_ack rose while rst_dsp_n is low");
+  // The DSP reset reaches the acknowledge through a synchronizer on clk_cfg, so cfg_ack may
+  // still rise at the first three clk_cfg edges after the assertion.
+  realtime dsp_reset_fell = 0.0;
+
+  always @(negedge rst_dsp_n) dsp_reset_fell = $realtime;
+
+  always @(posedge cfg_ack)
+    if (!rst_dsp_n && $realtime > dsp_reset_fell + 3.0 * cfg_period)
+      rule_fail($sformatf("cfg_ack rose %0.1f ns after rst_dsp_n fell, after the third clk_cfg edge",
+                          $realtime - dsp_reset_fell));
 
   // RESET PULSES
   longint qtr_base = 0;                     // dsp_cycle of a clk_qtr edge after the first release
