@@ -187,8 +187,8 @@ scan-sim:
 four-state:
 	python3 scripts/four_state_sim.py
 
-# Timing probes of the channel-table SRAM inputs and the divider gate enables, kept out of the
-# sign-off bench because they reach inside the design.
+# Timing probes of the channel-table SRAM inputs, the divider gate enables and the registers that
+# sample what a reset clears, kept out of the sign-off bench because they reach inside the design.
 probes:
 	tb/run_probes.sh
 

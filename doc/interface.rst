@@ -957,9 +957,13 @@ Resets
 There is no software reset, and the three pins are the only resets. Each
 reset pin asserts asynchronously in every domain it reaches, including
 the domains that get a synchronized copy, and is released synchronously in
-each of them. The one exception is the control group of rst_dsp_n below,
-whose assertion is synchronized to clk_qtr. No port accepts a transfer while
-the logic behind it is in reset.
+each of them. Where logic that a copy doesn't clear reads what it clears,
+the copy asserts on a clock edge instead: the control group of rst_dsp_n
+(clk_qtr), the FIFO write sides and holding register (clk_bb, two or three
+edges after the assertion, while bb_ready falls at once), the FIFO read
+sides (clk_qtr, two or three edges after the assertion) and the DSP reset
+seen by the control port (clk_cfg, see Control port reset). No port accepts
+a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -986,14 +990,16 @@ the logic behind it is in reset.
 DSP reset
 ~~~~~~~~~
 
-rst_dsp_n reaches the DSP logic in two parts. The carriers, the FIFO read
-sides and reference scheduler, the ADC register, the summer, the DAC register
-and adc_phase are cleared asynchronously as soon as the pin falls. None of
-them sets up a channel-table access, so an assertion between two clock edges
-is harmless there. The control group is the logic that can set up a table
-access: the clk_qtr side of the control port, the register bank, the
-sequencer, the table port, the search and the CORDIC. It is cleared by the
-control reset, which asserts on a clk_qtr edge:
+rst_dsp_n reaches the DSP logic in two parts. The carriers, ref_valid and
+ref_iq, the ADC register, the summer, the DAC register and adc_phase are
+cleared asynchronously as soon as the pin falls. None of them sets up a
+channel-table access, so an assertion between two clock edges is harmless
+there. The FIFOs follow through the modem reset on clk_bb and clk_qtr
+edges, and the reference scheduler with the control group. The control
+group is the logic that can set up a table access: the clk_qtr side of the
+control port, the register bank, the sequencer, the table port, the search
+and the CORDIC. It is cleared by the control reset, which asserts on a
+clk_qtr edge:
 
 1. Two stages on clk_dsp synchronize the pin, which takes two or three
    clk_dsp edges.
@@ -1068,9 +1074,9 @@ later, so a switch can still take steps in between. The outcomes are:
 Minimum length
 ~~~~~~~~~~~~~~
 
-The clearing itself needs no clock edge. The minimum length covers the
-synchronizers that carry a cleared signal into a domain the reset does not
-clear, and the control handshake. We round each length to at least three
+The asynchronous clearing needs no clock edge. The minimum length covers
+the synchronizers that carry a reset or a cleared signal into another
+domain, and the control handshake. We round each length to at least three
 cycles of the slowest clock the reset must clear (two synchronizer stages plus
 one for the asynchronous phase). The testbench uses these lengths.
 
@@ -1091,8 +1097,9 @@ one for the asynchronous phase). The testbench uses these lengths.
        e5, at least 138 ns after the assertion)
      - 12 clk_dsp cycles (69.4 ns)
    * - rst_bb_n
-     - the FIFO read sides on clk_qtr (three clk_qtr periods, 69.4 ns). Their
-       copy asserts asynchronously, so this is margin, not a clocked path
+     - the FIFO read sides' synchronizer on clk_qtr must see it low before
+       the write side is released, so that bb_ready waits for the read
+       sides' release (three clk_qtr periods, 69.4 ns)
      - 7 clk_bb cycles (70 ns)
    * - rst_cfg_n
      - an access whose request reached the clk_qtr synchronizer must be

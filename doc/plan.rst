@@ -363,8 +363,11 @@ Resets
 ======
 
 Each reset asserts asynchronously and is released synchronously in every
-domain it reaches, except the control reset below, whose assertion is
-synchronized as well. We use these synchronizers:
+domain it reaches. Where registers that a reset does not clear sample what
+it clears on their own clock, its assertion is synchronized as well, so what
+they sample changes only on their clock edges. That applies to the control
+reset, the FIFO write and read sides and the DSP reset seen by the control
+port. We use these synchronizers:
 
 * rst_dsp_n: a standard two-stage reset synchronizer on clk_dsp
   (cll_reset_sync), asserted asynchronously by the pin, then a release
@@ -390,10 +393,21 @@ synchronized as well. We use these synchronizers:
   released with the synchronizer output at e1.
 * rst_bb_n: two stages on clk_bb. Its input is the pin ANDed with the
   released DSP reset, so a reset on either side resets the FIFO write sides
-  and the holding register.
-* FIFO read sides: two stages on clk_qtr whose input is the write side's
-  reset. The read side thus follows every reset of the write side, and is
-  released after it.
+  and the holding register. bb_ready falls with it at once. The write sides
+  and the holding register are cleared by a second two-stage synchronizer
+  on clk_bb, without reset, because the FIFO storage samples them. Words
+  offered in the two or three clk_bb cycles before that clear are taken
+  and discarded.
+* FIFO read sides: two stages on clk_qtr without reset, whose input is the
+  write side's reset. The read side thus follows every reset of the write
+  side two or three clk_qtr edges after the assertion, and is released
+  after it. While it is in reset, ref_iq takes zero and the underflow and
+  stall events are held low, and the counters are cleared through their D
+  inputs. The write side is cleared at least one clk_bb period after the
+  assertion, so its pointers' synchronizers can show that clear no earlier
+  than the read side's reset synchronizer shows the assertion. The
+  reference scheduler that serves the read sides is cleared through its D
+  input by the control reset.
 * bb_ready: a two-stage copy of the read side's reset on clk_bb. bb_ready
   stays low until the read side is out of reset.
 * rst_cfg_n: two stages on clk_cfg. A two-stage synchronizer of the
@@ -421,7 +435,7 @@ write, address and data registers have no reset. The table stop flag holds
 the enable low from one clk_qtr edge before the control reset asserts, and
 no logic that sets up table accesses is cleared asynchronously, so the
 macro's inputs never move between clock edges and an entry is written
-completely or not at all. The carriers, the FIFO read sides, the ADC
+completely or not at all. The carriers, ref_valid and ref_iq, the ADC
 register, the summer, the DAC register and adc_phase keep their asynchronous
 assertion. None of them reaches the table within the few cycles before the
 stop, so a reset between two edges is harmless there.

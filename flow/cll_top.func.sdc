@@ -164,10 +164,10 @@ set_max_delay $bb_period -ignore_clock_latency -from $fifo_storage -to [get_cloc
 # no hold check, the word is held while read
 set_false_path -hold -from $fifo_storage -to [get_clocks clk_qtr]
 
-set fifo_read_reset [register_pins {u_rd_reset[./]stage} RESET_B]
-# modem reset into the read side's reset synchronizer
+set fifo_read_reset [register_pins {u_rd_reset[./]meta} D]
+# modem reset into the read side's synchronizer, which asserts and releases the read side on clk_qtr
 set_max_delay $bb_period -ignore_clock_latency -from [get_clocks clk_bb] -to $fifo_read_reset
-# no removal check, the synchronizer releases it
+# no hold check into a synchronizer's first stage
 set_false_path -hold -from [get_clocks clk_bb] -to $fifo_read_reset
 
 set qtr_to_bb [concat [register_pins {u_rd_to_wr[./]meta} D] [register_pins {u_rd_alive[./]meta} D]]

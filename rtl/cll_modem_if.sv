@@ -8,6 +8,7 @@ module cll_modem_if
   input  logic                     test_mode,
   input  logic                     rst_bb_n,  // modem side, also asserted by the DSP reset
   input  logic                     rst_dsp_n,
+  input  logic                     rst_control_n,
   output logic                     clk_bb,
 
   input  logic                     bb_valid,
@@ -29,8 +30,12 @@ module cll_modem_if
   localparam int GRAY_WIDTH = 4;
 
   logic                  wr_rst_n;
+  logic                  wr_reset_seen_n;
+  logic                  wr_clear_n;
+  logic                  rd_reset_seen_n;
   logic                  rd_rst_n;
   logic                  rd_alive;
+  logic                  ready_q;
   logic                  hold_valid;
   logic                  hold_valid_next;
   logic [IQ_WIDTH-1:0]   hold_iq;
@@ -59,41 +64,59 @@ module cll_modem_if
 
   // FIFO RESETS
   // Either reset empties every FIFO from both ends, and the read side is released after the write side.
+  // Both sides are cleared on their own clock edges, because the FIFO storage, ref_iq, the event
+  // outputs and the register bank sample them without being cleared with them. Only bb_ready
+  // falls at once.
   assign wr_rst_n = rst_bb_n;
 
-  cll_reset_sync u_rd_reset (
-    .clk       (clk_qtr),
-    .rst_in_n  (wr_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rd_rst_n)
+  cll_sync2 u_wr_reset (
+    .clk   (clk_bb),
+    .rst_n (1'b1),
+    .d     (wr_rst_n),
+    .q     (wr_reset_seen_n)
   );
+
+  assign wr_clear_n = test_mode ? wr_rst_n : wr_reset_seen_n;
+
+  cll_sync2 u_rd_reset (
+    .clk   (clk_qtr),
+    .rst_n (1'b1),
+    .d     (wr_rst_n),
+    .q     (rd_reset_seen_n)
+  );
+
+  assign rd_rst_n = test_mode ? wr_rst_n : rd_reset_seen_n;
 
   cll_sync2 u_rd_alive (
     .clk   (clk_bb),
-    .rst_n (wr_rst_n),
+    .rst_n (wr_clear_n),
     .d     (rd_rst_n),
     .q     (rd_alive)
   );
 
   // HOLDING REGISTER
-  assign accept = bb_valid & bb_ready;
+  // Words offered in the few clk_bb cycles between the assertion and the clear are taken here
+  // although bb_ready is already low, and the clear discards them.
+  assign accept = bb_valid & ready_q;
   assign push = hold_valid & ~fifo_full[hold_carrier];
   assign stalled = hold_valid & ~push;
   assign hold_valid_next = accept | stalled;
 
-  always_ff @(posedge clk_bb or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  always_ff @(posedge clk_bb or negedge wr_clear_n) begin
+    if (!wr_clear_n) begin
       hold_valid <= 1'b0;
       hold_carrier <= 2'd0;
-      bb_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       hold_valid <= hold_valid_next;
-      bb_ready <= rd_alive & ~hold_valid_next;
+      ready_q <= rd_alive & ~hold_valid_next;
       if (accept) begin
         hold_carrier <= bb_carrier;
       end
     end
   end
+
+  assign bb_ready = ready_q & wr_rst_n;
 
   always_ff @(posedge clk_bb) begin
     if (accept) begin
@@ -108,7 +131,7 @@ module cll_modem_if
       .DEPTH_LOG2 (3)
     ) u_fifo (
       .wr_clk   (clk_bb),
-      .wr_rst_n (wr_rst_n),
+      .wr_rst_n (wr_clear_n),
       .wr_en    (hold_valid & (hold_carrier == 2'(c))),
       .wr_data  (hold_iq),
       .wr_full  (fifo_full[c]),
@@ -122,11 +145,13 @@ module cll_modem_if
 
   // REFERENCE SCHEDULER
   // Carrier c is served at frame count 4c of every 16-cycle frame, one sample per 2.7 MS/s period.
+  // The frame is cleared through D by the control reset, because the read sides and the
+  // underflow event sample it. It holds 0 up to e5 as ref_valid and ref_iq do.
   assign served = frame[3:2];
   assign serve = (frame[1:0] == 2'd0);
 
-  always_ff @(posedge clk_qtr or negedge rst_dsp_n) begin
-    if (!rst_dsp_n) begin
+  always_ff @(posedge clk_qtr) begin
+    if (!rst_control_n) begin
       frame <= 4'd0;
     end else begin
       frame <= frame + 4'd1;
@@ -154,14 +179,16 @@ module cll_modem_if
     end else begin
       ref_valid <= fifo_pop;
       if (serve) begin
-        ref_iq <= fifo_empty[served] ? '0 : fifo_data[served];
+        ref_iq <= (fifo_empty[served] || !rd_rst_n) ? '0 : fifo_data[served];
       end
     end
   end
 
   // UNDERFLOW COUNTERS
+  // The counters are cleared through D, so a count that the register bank reads moves only on
+  // a clock edge.
   for (genvar c = 0; c < CARRIERS; c++) begin : g_underflow
-    always_ff @(posedge clk_qtr or negedge rd_rst_n) begin
+    always_ff @(posedge clk_qtr) begin
       if (!rd_rst_n) begin
         underflow_count[c] <= '0;
       end else if (underflow_clear[c]) begin
@@ -193,8 +220,8 @@ module cll_modem_if
 
     assign gray_next = (binary + GRAY_WIDTH'(1)) ^ ((binary + GRAY_WIDTH'(1)) >> 1);
 
-    always_ff @(posedge clk_bb or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
+    always_ff @(posedge clk_bb or negedge wr_clear_n) begin
+      if (!wr_clear_n) begin
         gray <= '0;
       end else if (stalled && hold_carrier == 2'(c)) begin
         gray <= gray_next;
@@ -228,7 +255,7 @@ module cll_modem_if
     assign delta = seen_binary - seen_last;
     assign stall_seen[c] = (delta != '0);
 
-    always_ff @(posedge clk_qtr or negedge rd_rst_n) begin
+    always_ff @(posedge clk_qtr) begin
       if (!rd_rst_n) begin
         stall_count[c] <= '0;
       end else if (stall_clear[c]) begin
@@ -240,7 +267,7 @@ module cll_modem_if
   end
 
   // EVENTS
-  assign underflow_event = |underflow;
-  assign stall_event = |stall_seen;
+  assign underflow_event = rd_rst_n & (|underflow);
+  assign stall_event = rd_rst_n & (|stall_seen);
 
 endmodule

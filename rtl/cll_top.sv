@@ -203,6 +203,7 @@ module cll_top
     .test_mode       (test_mode),
     .rst_bb_n        (rst_sync_bb_n),
     .rst_dsp_n       (rst_sync_dsp_n),
+    .rst_control_n   (rst_control_n),
     .clk_bb          (bb_clock),
     .bb_valid        (bb_valid),
     .bb_iq           (bb_iq),

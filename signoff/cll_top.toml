@@ -97,8 +97,8 @@ reason = "rst_bb_n: asynchronous assertion, release through the two-stage clk_bb
 
 [[crossing]]
 scheme = "reset"
-from = ["u_modem_if.u_rd_reset.stage[1]", "u_rstgen.release_q", "u_rstgen.u_bb_sync.stage[1]"]
-reason = "a reset on either side of the modem FIFOs and the DSP reset seen by the control port, each released through a synchronizer in the receiving domain"
+from = ["u_modem_if.u_rd_reset.q", "u_rstgen.release_q", "u_rstgen.u_bb_sync.stage[1]"]
+reason = "a reset on either side of the modem FIFOs and the DSP reset seen by the control port, each through a synchronizer in the receiving domain; the FIFO read sides and the control port's copy of the DSP reset assert and release on their own clock"
 
 [[crossing]]
 scheme = "reset"

@@ -9,6 +9,8 @@ package cll_tb_probe_count;
   int export_windows = 0;
   int export_captures = 0;
   int ack_ports = 0;
+  int read_sides = 0;
+  int storages = 0;
   int releases = 0;
   int early_stops = 0;
   int late_stops = 0;
@@ -243,6 +245,67 @@ module cll_tb_ack_timing (
 
 endmodule
 
+// READ SIDE OUTPUTS
+// Bound to the modem interface. ref_iq and the register bank sample the FIFO read sides, the
+// events and the counters on clk_qtr without being cleared with them, so each value they can
+// take (a carrier's word or zero, an event, a count) may move only in the time step of a clk_qtr
+// edge, also when rst_bb_n or rst_dsp_n asserts between edges.
+module cll_tb_read_side_timing (
+  input logic         clk_qtr,
+  input logic [127:0] words,
+  input logic [1:0]   events,
+  input logic [127:0] counts
+);
+
+  realtime last_edge = -1.0;
+  int      reported = 0;
+
+  initial cll_tb_probe_count::read_sides++;
+
+  always @(posedge clk_qtr) last_edge = $realtime;
+
+  always @(words or events or counts) begin
+    if ($realtime > 0.0 && $realtime != last_edge) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t FIFO read side output moved %0.3f ns after the last clk_qtr edge (events %b)",
+                 $realtime, $realtime - last_edge, events);
+      reported++;
+    end
+  end
+
+endmodule
+
+// FIFO STORAGE INPUTS
+// Bound to every modem FIFO. The storage has no reset, so its write enable, address and data
+// may move only in the time step of a clk_bb edge, also when rst_bb_n or rst_dsp_n asserts
+// between edges.
+module cll_tb_storage_timing (
+  input logic        wr_clk,
+  input logic        wr_push,
+  input logic [3:0]  wr_binary,
+  input logic [31:0] wr_data
+);
+
+  realtime last_edge = -1.0;
+  int      reported = 0;
+
+  initial cll_tb_probe_count::storages++;
+
+  always @(posedge wr_clk) last_edge = $realtime;
+
+  always @(wr_push or wr_binary or wr_data) begin
+    if ($realtime > 0.0 && $realtime != last_edge) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t %m: FIFO storage input moved %0.3f ns after the last clk_bb edge (push %b, address %0d)",
+                 $realtime, $realtime - last_edge, wr_push, wr_binary[2:0]);
+      reported++;
+    end
+  end
+
+endmodule
+
 // CONTROL RESET RELEASE
 // Bound to the bench. The two synchronizers of rst_dsp_n in the reset generator may see the
 // pin one clk_dsp edge apart. At every third release the table-stop synchronizer's output is
@@ -312,9 +375,11 @@ module cll_tb_probe_summary;
     else if (cll_tb_probe_count::export_windows != 6 || cll_tb_probe_count::export_captures == 0)
       $display("BENCH FAIL: export window probe bound %0d times and judged %0d captures, 6 (four carriers and the bench's two) and some expected",
                cll_tb_probe_count::export_windows, cll_tb_probe_count::export_captures);
-    else if (cll_tb_probe_count::ack_ports != 1 || cll_tb_probe_count::early_stops == 0)
-      $display("BENCH FAIL: acknowledge probe bound %0d times, %0d releases with an early stop, 1 and some expected",
-               cll_tb_probe_count::ack_ports, cll_tb_probe_count::early_stops);
+    else if (cll_tb_probe_count::ack_ports != 1 || cll_tb_probe_count::read_sides != 1 || cll_tb_probe_count::storages != 4
+             || cll_tb_probe_count::early_stops == 0)
+      $display("BENCH FAIL: acknowledge, read side and FIFO storage probes bound %0d, %0d and %0d times, %0d releases with an early stop, 1, 1, 4 and some expected",
+               cll_tb_probe_count::ack_ports, cll_tb_probe_count::read_sides, cll_tb_probe_count::storages,
+               cll_tb_probe_count::early_stops);
     else begin
       $display("control release probe: %0d releases of rst_dsp_n, %0d with the stop forced early and %0d late",
                cll_tb_probe_count::releases, cll_tb_probe_count::early_stops, cll_tb_probe_count::late_stops);
@@ -339,6 +404,21 @@ bind cll_ctrl_if cll_tb_ack_timing u_ack_timing_check (
   .read_data (read_data)
 );
 
+bind cll_async_fifo cll_tb_storage_timing u_storage_check (
+  .wr_clk    (wr_clk),
+  .wr_push   (wr_push),
+  .wr_binary (wr_binary),
+  .wr_data   (wr_data)
+);
+
+bind cll_modem_if cll_tb_read_side_timing u_read_side_check (
+  .clk_qtr (clk_qtr),
+  .words   ({fifo_empty[0] ? 32'h0 : fifo_data[0], fifo_empty[1] ? 32'h0 : fifo_data[1],
+             fifo_empty[2] ? 32'h0 : fifo_data[2], fifo_empty[3] ? 32'h0 : fifo_data[3]}),
+  .events  ({underflow_event, stall_event}),
+  .counts  ({underflow_count[0], underflow_count[1], underflow_count[2], underflow_count[3],
+             stall_count[0], stall_count[1], stall_count[2], stall_count[3]})
+);
 
 bind RM_IHPSG13_1P_512x32_c2_bm_bist cll_tb_sram_timing u_timing_check (
   .A_CLK  (A_CLK),
