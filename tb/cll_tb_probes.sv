@@ -8,6 +8,12 @@ package cll_tb_probe_count;
   int cleared_edges = 0;
   int export_windows = 0;
   int export_captures = 0;
+  int ack_ports = 0;
+  int read_sides = 0;
+  int storages = 0;
+  int releases = 0;
+  int early_stops = 0;
+  int late_stops = 0;
 endpackage
 
 // SRAM INPUT TIMING
@@ -198,6 +204,164 @@ module cll_tb_export_window (
 
 endmodule
 
+// ACKNOWLEDGE INPUTS
+// Bound to the control front end. cfg_ack and cfg_rdata load when request, ack_seen and
+// dsp_alive are high, so those two flags may move only in the time step of a clk_cfg edge,
+// also when rst_dsp_n asserts between edges, and read_data must hold while the port may load it.
+module cll_tb_ack_timing (
+  input logic        clk_cfg,
+  input logic        rst_cfg_n,
+  input logic        request,
+  input logic        ack_seen,
+  input logic        dsp_alive,
+  input logic [31:0] read_data
+);
+
+  realtime last_edge = -1.0;
+  int      reported = 0;
+
+  initial cll_tb_probe_count::ack_ports++;
+
+  always @(posedge clk_cfg) last_edge = $realtime;
+
+  always @(ack_seen or dsp_alive) begin
+    if ($realtime > 0.0 && rst_cfg_n === 1'b1 && $realtime != last_edge) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t acknowledge enable moved %0.3f ns after the last clk_cfg edge (ack_seen %b, dsp_alive %b)",
+                 $realtime, $realtime - last_edge, ack_seen, dsp_alive);
+      reported++;
+    end
+  end
+
+  always @(read_data) begin
+    if ($realtime > 0.0 && rst_cfg_n === 1'b1 && request === 1'b1 && ack_seen === 1'b1 && dsp_alive === 1'b1) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t read_data moved to 0x%08h while cfg_rdata may load it", $realtime, read_data);
+      reported++;
+    end
+  end
+
+endmodule
+
+// READ SIDE OUTPUTS
+// Bound to the modem interface. ref_iq and the register bank sample the FIFO read sides, the
+// events and the counters on clk_qtr without being cleared with them, so each value they can
+// take (a carrier's word or zero, an event, a count) may move only in the time step of a clk_qtr
+// edge, also when rst_bb_n or rst_dsp_n asserts between edges.
+module cll_tb_read_side_timing (
+  input logic         clk_qtr,
+  input logic [127:0] words,
+  input logic [1:0]   events,
+  input logic [127:0] counts
+);
+
+  realtime last_edge = -1.0;
+  int      reported = 0;
+
+  initial cll_tb_probe_count::read_sides++;
+
+  always @(posedge clk_qtr) last_edge = $realtime;
+
+  always @(words or events or counts) begin
+    if ($realtime > 0.0 && $realtime != last_edge) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t FIFO read side output moved %0.3f ns after the last clk_qtr edge (events %b)",
+                 $realtime, $realtime - last_edge, events);
+      reported++;
+    end
+  end
+
+endmodule
+
+// FIFO STORAGE INPUTS
+// Bound to every modem FIFO. The storage has no reset, so its write enable, address and data
+// may move only in the time step of a clk_bb edge, also when rst_bb_n or rst_dsp_n asserts
+// between edges.
+module cll_tb_storage_timing (
+  input logic        wr_clk,
+  input logic        wr_push,
+  input logic [3:0]  wr_binary,
+  input logic [31:0] wr_data
+);
+
+  realtime last_edge = -1.0;
+  int      reported = 0;
+
+  initial cll_tb_probe_count::storages++;
+
+  always @(posedge wr_clk) last_edge = $realtime;
+
+  always @(wr_push or wr_binary or wr_data) begin
+    if ($realtime > 0.0 && $realtime != last_edge) begin
+      cll_tb_probe_count::failures++;
+      if (reported < 4)
+        $display("BENCH FAIL: %0t %m: FIFO storage input moved %0.3f ns after the last clk_bb edge (push %b, address %0d)",
+                 $realtime, $realtime - last_edge, wr_push, wr_binary[2:0]);
+      reported++;
+    end
+  end
+
+endmodule
+
+// CONTROL RESET RELEASE
+// Bound to the bench. The two synchronizers of rst_dsp_n in the reset generator may see the
+// pin one clk_dsp edge apart. At every third release the table-stop synchronizer's output is
+// forced high one edge ahead of the DSP reset synchronizer, and at every third one edge behind
+// it. The control reset must then still rise together with release_q, and control_q must be
+// high whenever release_q is, so that release_q's asynchronous fall never reaches the control
+// reset.
+module cll_tb_control_release;
+
+  bit      first_stage = 1'b0;
+  bit      control_was = 1'b0;
+  int      reported = 0;
+
+  task automatic report(input string text);
+    cll_tb_probe_count::failures++;
+    if (reported < 4) $display("BENCH FAIL: %0t %s", $realtime, text);
+    reported++;
+  endtask
+
+  always @(posedge cll_top_tb.dut.u_rstgen.clk_dsp) begin
+    #0.1;
+    if (cll_top_tb.test_mode === 1'b0 && cll_top_tb.dut.u_rstgen.u_dsp_sync.stage[0] === 1'b1 && !first_stage) begin
+      cll_tb_probe_count::releases++;
+      case (cll_tb_probe_count::releases % 3)
+        1: begin
+          cll_tb_probe_count::early_stops++;
+          force cll_top_tb.dut.u_rstgen.u_stop_sync.q = 1'b1;
+          @(negedge cll_top_tb.dut.u_rstgen.clk_dsp);
+          release cll_top_tb.dut.u_rstgen.u_stop_sync.q;
+        end
+        2: begin
+          cll_tb_probe_count::late_stops++;
+          @(posedge cll_top_tb.dut.u_rstgen.clk_dsp);
+          #0.1;
+          force cll_top_tb.dut.u_rstgen.u_stop_sync.q = 1'b0;
+          @(negedge cll_top_tb.dut.u_rstgen.clk_dsp);
+          release cll_top_tb.dut.u_rstgen.u_stop_sync.q;
+        end
+        default: begin
+        end
+      endcase
+    end
+    first_stage = (cll_top_tb.dut.u_rstgen.u_dsp_sync.stage[0] === 1'b1);
+  end
+
+  always @(posedge cll_top_tb.dut.u_rstgen.clk_dsp) begin
+    #0.2;
+    if (cll_top_tb.dut.u_rstgen.release_q === 1'b1 && cll_top_tb.dut.u_rstgen.control_q !== 1'b1)
+      report("control_q low while release_q is high");
+    if (cll_top_tb.dut.u_rstgen.rst_control_n === 1'b1 && !control_was && cll_top_tb.dut.u_rstgen.release_q !== 1'b1)
+      report("control reset released before release_q");
+    control_was = (cll_top_tb.dut.u_rstgen.rst_control_n === 1'b1);
+  end
+
+endmodule
+
 // PROBE SUMMARY
 // A probe that was never bound judges nothing, so the count is checked at the end.
 module cll_tb_probe_summary;
@@ -211,7 +375,14 @@ module cll_tb_probe_summary;
     else if (cll_tb_probe_count::export_windows != 6 || cll_tb_probe_count::export_captures == 0)
       $display("BENCH FAIL: export window probe bound %0d times and judged %0d captures, 6 (four carriers and the bench's two) and some expected",
                cll_tb_probe_count::export_windows, cll_tb_probe_count::export_captures);
+    else if (cll_tb_probe_count::ack_ports != 1 || cll_tb_probe_count::read_sides != 1 || cll_tb_probe_count::storages != 4
+             || cll_tb_probe_count::early_stops == 0)
+      $display("BENCH FAIL: acknowledge, read side and FIFO storage probes bound %0d, %0d and %0d times, %0d releases with an early stop, 1, 1, 4 and some expected",
+               cll_tb_probe_count::ack_ports, cll_tb_probe_count::read_sides, cll_tb_probe_count::storages,
+               cll_tb_probe_count::early_stops);
     else begin
+      $display("control release probe: %0d releases of rst_dsp_n, %0d with the stop forced early and %0d late",
+               cll_tb_probe_count::releases, cll_tb_probe_count::early_stops, cll_tb_probe_count::late_stops);
       $display("export window probe: %0d captures judged in the four carriers and the bench's two", cll_tb_probe_count::export_captures);
       $display("divider probe: %0d clk_dsp edges judged after a cleared edge", cll_tb_probe_count::cleared_edges);
       $display("probes: %0d channel-table SRAM, %0d clock gates, %0d timing failures",
@@ -221,6 +392,33 @@ module cll_tb_probe_summary;
 endmodule
 
 bind cll_top_tb cll_tb_probe_summary u_probe_summary ();
+
+bind cll_top_tb cll_tb_control_release u_control_release ();
+
+bind cll_ctrl_if cll_tb_ack_timing u_ack_timing_check (
+  .clk_cfg   (clk_cfg),
+  .rst_cfg_n (rst_cfg_n),
+  .request   (request),
+  .ack_seen  (ack_seen),
+  .dsp_alive (dsp_alive),
+  .read_data (read_data)
+);
+
+bind cll_async_fifo cll_tb_storage_timing u_storage_check (
+  .wr_clk    (wr_clk),
+  .wr_push   (wr_push),
+  .wr_binary (wr_binary),
+  .wr_data   (wr_data)
+);
+
+bind cll_modem_if cll_tb_read_side_timing u_read_side_check (
+  .clk_qtr (clk_qtr),
+  .words   ({fifo_empty[0] ? 32'h0 : fifo_data[0], fifo_empty[1] ? 32'h0 : fifo_data[1],
+             fifo_empty[2] ? 32'h0 : fifo_data[2], fifo_empty[3] ? 32'h0 : fifo_data[3]}),
+  .events  ({underflow_event, stall_event}),
+  .counts  ({underflow_count[0], underflow_count[1], underflow_count[2], underflow_count[3],
+             stall_count[0], stall_count[1], stall_count[2], stall_count[3]})
+);
 
 bind RM_IHPSG13_1P_512x32_c2_bm_bist cll_tb_sram_timing u_timing_check (
   .A_CLK  (A_CLK),
