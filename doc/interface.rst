@@ -207,7 +207,9 @@ delay.
 Each carrier receives the accepted words for it in the order of acceptance,
 each exactly once. A word is never dropped, repeated or delivered to another
 carrier. Zeros are inserted only at underflows. Words still in the holding
-register or a FIFO when a reset asserts are discarded (see Resets).
+register or a FIFO when a reset asserts are discarded (see Resets), except
+that a slot at one of the first two or three clk_qtr edges after rst_bb_n
+asserts can still deliver the oldest word of its FIFO, whole.
 
 The modem may send the carriers' words in any order, but never more than four
 words in a row with the same bb_carrier, and on average one word per carrier
@@ -1064,7 +1066,8 @@ rst_dsp_n through a synchronizer on clk_cfg, so cfg_ack can still rise at
 the first three clk_cfg edges after the assertion, for an access that the
 clk_qtr side completed before it. cfg_rdata then holds that access's whole
 read word, and the reset clears its effect as for an access acknowledged
-just before the assertion.
+just before the assertion. An acknowledge that is already high when rst_dsp_n
+asserts stays high until cfg_req falls.
 
 A channel-table write in progress when rst_dsp_n asserts is completed with
 its own address and data or not performed at all, and no other entry changes.

@@ -291,8 +291,12 @@ after e1. While cleared, the counter loads 1, and a register of the clear
 holds both gate enables high, so both divided clocks pulse on every clk_dsp
 edge up to and including e2. The counter then reads 1 after e1 and 2 after
 e2, as it would if it had started at e0, and the DSP logic is released at e5
-as before. The enables are functions of registers alone, so an assertion of
-rst_dsp_n between two edges can't move them. Before the control reset has
+as before. The enables are functions of registers alone, and once the control
+reset is released the clear changes only on clk_qtr edges, so an assertion of
+rst_dsp_n between two edges can't move them. From e1 to e5 the clear follows
+the synchronizer output, which the pin clears asynchronously, so a pin that
+falls again within about five clk_dsp cycles of e0 can reach the counter
+between edges. Before the control reset has
 asserted, the divider keeps its normal phase, so logic that is still running
 never sees a short clk_qtr cycle. adc_phase is a clk_dsp register loaded with
 the counter's low bit.
