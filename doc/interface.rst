@@ -948,8 +948,10 @@ it. The events are:
 * bit 6: a STALL counter changed, as seen through its Gray-coded copy
 * bit 7: a training on any carrier was invalid (edge F)
 
-The interrupt level is the OR of IRQ_STATUS AND IRQ_ENABLE, registered on
-clk_qtr, and cfg_irq is its synchronized copy.
+The interrupt level is the OR of IRQ_STATUS AND IRQ_ENABLE as each clk_qtr
+edge leaves them. It is a clk_qtr register loaded at that same edge, so it
+rises at the edge that sets an enabled bit and falls at the access edge of a
+write that clears the interrupt. cfg_irq is its synchronized copy.
 
 Resets
 ------

@@ -97,6 +97,8 @@ module cll_regs
   logic [7:0]               irq_status;
   logic [7:0]               irq_enable;
   logic [7:0]               irq_events;
+  logic [7:0]               irq_status_next;
+  logic [7:0]               irq_enable_next;
   logic [31:0]              low_data;
   logic [31:0]              shadow_data;
   logic [31:0]              fcw_tx [CARRIERS];
@@ -185,20 +187,29 @@ module cll_regs
   assign switch_channel = bus_wdata[CHANNEL_WIDTH-1:0];
 
   // INTERRUPTS
-  // An event in the cycle of a clearing write stays set.
+  // An event in the cycle of a clearing write stays set. The level loads from the values that
+  // the same edge writes, so a clearing write lowers it at its access edge, and cfg_irq falls
+  // no later than cfg_ack rises.
   assign irq_events = {train_fail_event, stall_event, underflow_event, sum_clip, switch_done};
+
+  always_comb begin
+    irq_status_next = irq_status | irq_events;
+    irq_enable_next = irq_enable;
+    if (access && bus_write && is_low && low_index == A_IRQ_STATUS[5:0]) begin
+      irq_status_next = (irq_status & ~bus_wdata[7:0]) | irq_events;
+    end
+    if (access && bus_write && is_low && low_index == A_IRQ_ENABLE[5:0]) begin
+      irq_enable_next = bus_wdata[7:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
       irq <= 1'b0;
     end else begin
-      if (access && bus_write && is_low && low_index == A_IRQ_STATUS[5:0]) begin
-        irq_status <= (irq_status & ~bus_wdata[7:0]) | irq_events;
-      end else begin
-        irq_status <= irq_status | irq_events;
-      end
-      irq <= |(irq_status & irq_enable);
+      irq_status <= irq_status_next;
+      irq <= |(irq_status_next & irq_enable_next);
     end
   end
 
