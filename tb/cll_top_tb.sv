@@ -220,6 +220,19 @@ module cll_top_tb;
     expect_equal($sformatf("%s (0x%03h)", what, address), data, wanted);
   endtask
 
+  // cfg_irq at the clk_cfg edge at which cfg_ack last rose, and the time of that edge
+  logic    irq_at_ack = 1'b0;
+  realtime ack_rose_at = 0.0;
+  logic    ack_before = 1'b0;
+
+  always @(negedge clk_cfg) begin
+    if (cfg_ack && !ack_before) begin
+      irq_at_ack = cfg_irq;
+      ack_rose_at = $realtime - cfg_period / 2.0;
+    end
+    ack_before = cfg_ack;
+  end
+
   // The upper half of PHASE ({L, K}) is kept here for the switch checks, because the
   // sequencer carries it over at LOAD and replaces only L at edge A.
   logic [15:0] phase_upper[4] = '{16'h0, 16'h0, 16'h0, 16'h0};
@@ -640,6 +653,96 @@ module cll_top_tb;
     if (cfg_irq !== level) fail($sformatf("cfg_irq is %b %s, %b expected", cfg_irq, when, level));
   endtask
 
+  // INTERRUPT CLEAR AGAINST ITS ACKNOWLEDGE
+  // Whether cfg_irq is low when cfg_ack rises depends only on the lead of the access edge W
+  // on the next clk_cfg edge. Each trial takes the first request edge whose W falls in a
+  // part of the clk_cfg cycle that no earlier trial of its kind has covered. W is the third
+  // clk_qtr edge after an idle request edge, and the time of cfg_ack confirms it.
+  localparam int  CLEAR_BINS = 20;
+  localparam real CLEAR_BIN_NS = 1.0;
+
+  int clear_missed = 0;                   // trials with cfg_irq high at the acknowledge
+
+  task automatic clear_at_phase(input logic [11:0] address, input logic [31:0] data, input string what,
+                                inout bit covered[CLEAR_BINS]);
+    realtime qtr_edge;
+    realtime qtr_period;
+    realtime request_edge;
+    realtime access_edge;
+    real     lead;
+    real     seen_lead;
+    int      bin;
+    int      waited;
+
+    // clk_qtr grid, measured on clk_dsp edges
+    wait_cfg(8);
+    do begin
+      @(posedge clk_dsp);
+      #0.1;
+    end while (!on_clock(dsp_cycle, 4));
+    qtr_edge = $realtime - 0.1;
+    repeat (4) @(posedge clk_dsp);
+    qtr_period = $realtime - qtr_edge;
+    qtr_edge = $realtime;
+
+    // request edge
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      request_edge = $realtime + cfg_period;
+      access_edge = qtr_edge + ($floor((request_edge - qtr_edge) / qtr_period) + 3.0) * qtr_period;
+      lead = cfg_period * $ceil((access_edge - request_edge) / cfg_period) - (access_edge - request_edge);
+      bin = int'($floor(lead / CLEAR_BIN_NS));
+      if (bin >= CLEAR_BINS) bin = CLEAR_BINS - 1;
+      waited++;
+    end while (covered[bin] && waited < 1000);
+    if (covered[bin]) begin
+      fail($sformatf("%s: no request edge in 1000 clk_cfg cycles puts W in a part of the clk_cfg cycle not yet covered",
+                     what));
+      return;
+    end
+
+    host.write(address, data);
+    seen_lead = ack_rose_at - 2.0 * cfg_period - access_edge;
+    judge(seen_lead > lead - 0.5 && seen_lead < lead + 0.5,
+          $sformatf("%s: cfg_ack rose %0.2f ns off the third clk_cfg edge after the access edge that the sweep placed",
+                    what, seen_lead - lead));
+    judge(irq_at_ack === 1'b0,
+          $sformatf("%s, W %0.2f ns before the next clk_cfg edge: cfg_irq %b at the edge at which cfg_ack rose, 0 expected",
+                    what, lead, irq_at_ack));
+    if (irq_at_ack !== 1'b0) clear_missed++;
+    covered[bin] = 1'b1;
+  endtask
+
+  // Each trial sets IRQ_STATUS[5] by one underflow on carrier 1, whose stream rst_bb_n then
+  // ends, and clears the interrupt once by IRQ_ENABLE = 0 and once by IRQ_STATUS.
+  task automatic clear_sweep();
+    bit covered_enable[CLEAR_BINS];
+    bit covered_status[CLEAR_BINS];
+
+    foreach (covered_enable[k]) begin
+      covered_enable[k] = 1'b0;
+      covered_status[k] = 1'b0;
+    end
+    clear_missed = 0;
+    for (int k = 0; k < CLEAR_BINS; k++) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_UNDERFLOW);
+      modem.push(1, next_word());
+      wait_modem_idle(2000);
+      wait_dsp(3 * SLOT_CYCLES);
+      pulse_bb_reset(RESET_BB_CYCLES);
+      expect_irq(1'b1, "after one underflow");
+      clear_at_phase(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE = 0", covered_enable);
+      reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_UNDERFLOW);
+      expect_irq(1'b1, "with the underflow source enabled again");
+      clear_at_phase(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, "IRQ_STATUS write of 1", covered_status);
+    end
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after the clear sweep");
+    $display("interrupt clear sweep: %0d trials of each clearing write, W in every %0.1f ns of the clk_cfg cycle, cfg_irq high at the acknowledge in %0d",
+             CLEAR_BINS, CLEAR_BIN_NS, clear_missed);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_regs();
     logic [31:0] data;
     logic [31:0] patterns[4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
@@ -801,9 +904,10 @@ module cll_top_tb;
     reg_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, "IRQ_STATUS after rst_bb_n");
     wait_dsp(4 * SLOT_CYCLES);
     reg_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW);
-    if (cfg_irq !== 1'b0) fail("cfg_irq still high when the acknowledge of its clearing write rose");
+    if (irq_at_ack !== 1'b0) fail("cfg_irq still high when the acknowledge of its clearing write rose");
     reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a clear with no new underflow");
     reg_expect(ADDR_UNDERFLOW + 12'd1, 32'h0, "UNDERFLOW_1 with no stream after rst_bb_n");
+    clear_sweep();
 
     // STALL COUNTER
     // Twelve words in a row for carrier 2 fill its FIFO, so the held word waits.
