@@ -65,6 +65,30 @@ proc net_signatures {} {
     return $signatures
 }
 
+# The first gate input after the startpoint on the shortest path into an endpoint, or nothing when
+# the startpoint drives the endpoint directly. Only the paths from that startpoint's net pass it.
+proc hold_branch {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return ""
+    }
+    set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq ""} {
+        return ""
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        set point_name [get_full_name $point_pin]
+        if {$point_name eq $start || [get_property $point_pin direction] ne "input"} continue
+        if {$point_name eq $name} {
+            return ""
+        }
+        return $point_name
+    }
+    return ""
+}
+
 # ECO ROUNDS
 # Both levels: the carrier's own extraction read 0.15 ns better than sign-off's at its first
 # cancellation layout (-0.094 against -0.243 ns), so it repairs as the top does.
@@ -384,6 +408,7 @@ if {1} {
         set delays {sg13g2_buf_1 {0.12 0.10 0.03} sg13g2_dlygate4sd1_1 {0.30 0.25 0.07}
             sg13g2_dlygate4sd2_1 {0.45 0.38 0.11} sg13g2_dlygate4sd3_1 {0.65 0.55 0.16}}
         set mends 0
+        set branches_mended {}
         dict for {name slack} $hold_slacks {
             set deficit [expr {$hold_margin - $slack}]
             if {$deficit <= 0} continue
@@ -410,8 +435,46 @@ if {1} {
                     }
                 }
             }
+            # An endpoint without setup to spare takes the cells on the hold path's own branch, in
+            # front of the first gate after the startpoint, if the session's setup slack there
+            # affords them. On the carrier's build of 8a4c3a7 the short paths from the model
+            # registers into the rotation's operand registers missed fast hold by up to 0.10 ns,
+            # while the operands' setup came from cancel_in and left 0.09 to 0.21 ns.
+            set branch ""
+            if {![llength $chosen]} {
+                set branch [hold_branch $name]
+                if {$branch in $branches_mended} {
+                    set branch ""
+                }
+                if {$branch ne ""} {
+                    set branch_setup [get_property [get_pins $branch] slack_max]
+                    for {set count 1} {$count <= 3} {incr count} {
+                        foreach {cell delay} $delays {
+                            set cost [expr {$count * [lindex $delay 0]}]
+                            set cover [expr {$count * [lindex $delay $index]}]
+                            if {$cost + 0.1 > $branch_setup} continue
+                            if {($cover >= $deficit && ($best_cover < $deficit || $cost < $best_cost))
+                                    || ($best_cover < $deficit && $cover > $best_cover)} {
+                                set chosen [lrepeat $count $cell]
+                                set best_cost $cost
+                                set best_cover $cover
+                            }
+                        }
+                    }
+                }
+            }
             if {![llength $chosen]} {
                 puts [format "hold: %s misses by %.3f ns, its setup leaves %.3f, left" $name $deficit $setup]
+                continue
+            }
+            if {$branch ne ""} {
+                puts [format "hold: %s misses by %.3f ns, its setup leaves %.3f, mended on its branch at %s" \
+                    $name $deficit $setup $branch]
+                foreach cell $chosen {
+                    insert_buffer -buffer_cell $cell -load_pins [get_pins $branch] -buffer_name hold_mend -net_name hold_mend_net
+                }
+                lappend branches_mended $branch
+                incr mends
                 continue
             }
             set pin [get_pins -quiet $name]
