@@ -520,9 +520,14 @@ and in the model's study. The simulation benches are not kept.
        writes back a phase 18 LSB from the plant's (bound 180; +1 LSB with
        release 1.0's model).
      - minor
-     - None. The error is a tenth of the bound and described in the
-       datapath chapter (Schedule).
-     - make model, training beside closed carriers
+     - Fixed for release 1.2: an open carrier takes ``D`` from the
+       decimator hold, so its whole residual is that of one loop sample,
+       and the capture counts the extra sample in its lag. The model's
+       training beside a closed carrier writes back +1 LSB, and six
+       retrainings beside three closed carriers on training words within
+       900 read 24 to 60 LSB and K 127 to 128 (178 to 449 LSB and K 123 to
+       137 with release 1.1's RTL, runs/faults_1_2.rst).
+     - make model, test=adjacent
    * - S5
      - The sequencer still clamps L to at least 4, which the carrier now
        reads as 5. No bench vector uses L of exactly 5, 6 or 31 to 33.
@@ -763,6 +768,43 @@ that covers it.
        reset (a copy of each with one wrong carry select fails), the top
        bench (every run passes, loop latency 33 on both clk_half phases,
        retrain 32,871) (runs/cll_top_build_1_1b.rst)
+   * - Release 1.1's open carrier took ``D`` of loop sample ``T`` with
+       ``N`` of ``T - 4`` (finding S4), and a training beside three closed
+       carriers at a training level of 900 scattered by about 2 degrees
+       rms, K 112 to 134.
+     - The open carrier's whole residual takes ``D`` from the decimator
+       hold, and the capture writes its feedback from the lag plus one. A
+       closed carrier with CANCEL[2] clear keeps the decimator's own sample
+       and the loop latency.
+     - test=adjacent (six retrainings), make model, the committed model
+       vectors (unchanged) (runs/faults_1_2.rst)
+   * - Release 1.1 gated the I half of an export by MODE and CANCEL[2]
+       after edge ``T - 12`` and the Q half by those after ``T - 8``, so
+       one sample at each change went out with one half zero.
+     - Both halves take the gate registered with the I words.
+     - test=workload (a CANCEL write inside the compared DAC words)
+   * - A MODE write left car_status[1] set when the output was limited in
+       the cycle of the write.
+     - The limited flag of the sample after a MODE write is skipped.
+     - test=fullscale (MODE 0 and 3 under the limit)
+   * - A write clearing the interrupt lowered the level one clk_qtr edge
+       after its access edge, so cfg_irq could fall a clk_cfg cycle after
+       cfg_ack rose.
+     - The level loads from the values that its edge writes.
+     - test=regs (the access edge swept over the clk_cfg cycle)
+   * - Three registers sampled what an asynchronous reset cleared between
+       their own edges: cfg_ack and cfg_rdata under the DSP reset's copy on
+       clk_cfg, ref_iq, the interrupt events and the counter reads under
+       the FIFO read side's reset, and the control reset's release, which
+       followed the stop synchronizer alone.
+     - The DSP reset reaches the control port through a plain synchronizer
+       and the read word has no reset. Both sides of the FIFOs assert their
+       resets on their own clock edges, ref_iq and the events are held
+       while the read side is in reset, the counters and the scheduler
+       clear through D. control_q rises only after a register of the reset
+       synchronizer's output is high.
+     - make probes (new probes, forced early and late stop synchronizer),
+       test=resets, test=table_reset (runs/faults_1_2.rst)
 
 
 Collision cases

@@ -750,15 +750,19 @@ channels 240 to 243, feedback amplitude       299.9, 249.9, 349.9, 199.9    300,
 same, DAC amplitude                           1199.5, 999.6, 1399.4, 799.4  1200, 1000, 1400, 800 within 5%
 same, drift between two windows               0.0 on all four               1% of the feedback amplitude
 same, limit, freeze and clip                  none                          none
-carrier 1 retrains beside 0, 2 and 3 closed   phase 1 LSB off, lag 16,      546 LSB, lag within 1, K 3%
+carrier 1 retrains beside 0, 2 and 3 closed   phase 3 LSB off, lag 16,      546 LSB, lag within 1, K 3%
                                               K 128
 closed carriers during that training          no limit or freeze            none
+carriers 0, 3 and 1 retrain in turn, six      24 to 60 LSB off, lag 16,     546 LSB, lag within 1, K 3%
+trainings on words within 900                 K 127 and 128
 ============================================= ============================= ==============================
 
 The references are constant phasors of 2,400, 2,000, 2,800 and 1,600 at 20,
 130, 240 and 350 degrees, every carrier has CANCEL 6 (on, 1/4), K 128 and L
 16 from the host, and the training runs on a pseudo-random reference while
-the neighbours carry 25 kHz channel signals. The bench has no PA model, so
+the neighbours carry 25 kHz channel signals. In the retrainings the
+neighbours keep their constant references and the plant's phase and model,
+and each trainee gets those back after its check. The bench has no PA model, so
 the compression cases of the table above rest on the model alone.
 
 Note that the study drives the carriers with constant references at their
