@@ -755,6 +755,8 @@ carrier 1 retrains beside 0, 2 and 3 closed   phase 3 LSB off, lag 16,      546 
 closed carriers during that training          no limit or freeze            none
 carriers 0, 3 and 1 retrain in turn, six      24 to 60 LSB off, lag 16,     546 LSB, lag within 1, K 3%
 trainings on words within 900                 K 127 and 128
+the same, 90 trainings (+trainings=90)        worst 111 LSB, rms 35 to 55   546 LSB, K 3%
+                                              LSB, K 126 to 129
 ============================================= ============================= ==============================
 
 The references are constant phasors of 2,400, 2,000, 2,800 and 1,600 at 20,

@@ -54,6 +54,24 @@ neighbour one channel away
     BENCH FAIL: 451323.0 ns MODE write while the loop output is limited: carrier 0 after MODE 0
       (0x020) read 0x00000002, expected 0x00000000
 
+The bench's own binary of the merged tree (4779dff), run outside the sign-off with
+``+test=adjacent +trainings=90`` (30 retrainings each of carriers 0, 3 and 1):
+
+========= ========== ============ =========== ==================
+carrier   trainings  worst phase  rms phase   K (of 1024)
+========= ========== ============ =========== ==================
+0         30         111 LSB      55 LSB      126 to 129 over
+3         30         74 LSB       35 LSB      all 90, against
+1         30         84 LSB       38 LSB      124 to 131 allowed
+========= ========== ============ =========== ==================
+
+::
+
+    retrainings beside three closed carriers: 90, worst phase 111 LSB, 0 beyond 546 LSB
+    BENCH PASS
+
+Release 1.1's RTL was not run this long. Its six retrainings above read up to 449 LSB.
+
 A first version of the retrainings kept each trained carrier's written-back values. On release
 1.1's RTL and on the mended RTL alike, one training with K off by 9% (117) then spoiled the next
 (j* -28, K 83), and the run ran away. A neighbour whose K is off by one LSB in 128 already leaves
