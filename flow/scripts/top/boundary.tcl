@@ -79,7 +79,10 @@ set spread_target 0.15
 # the channel-table SRAM's clk_qtr pin, behind a sink pad of 0.24 ns, read 4.046 ns against
 # 3.443 ns at u_carrier2's earliest register once u_carrier1's pin had lost its tree pad.
 set skew_target 0.57
-set last_round 4
+# On the layout of d4c3244 round 2 met every target, round 3 read -0.057 ns flat, and round 4's
+# incremental detailed route crashed in the router's pin access (signal 11), which ended the stage
+# without a database. Rounds end after round 3, and the best round is kept as before.
+set last_round 3
 
 # The carrier's final layout, extracted once as sign-off extracts it.
 exec sh -c "ECO_ROLE=extract ECO_DB=$carrier_build/6_final.odb ECO_OUT=$dir/carrier \
