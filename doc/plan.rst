@@ -15,8 +15,8 @@ at 64 lags and sets the rotation of the feedback NCO.
 We build the block in IHP SG13G2 from SystemVerilog, synthesize it with
 OpenROAD-flow-scripts and lay it out with our own Tcl stages. It closes at
 172.8 MHz at the slow corner (1.08 V, 125 C). The block has two levels and
-nine 512x32 SRAMs (RM_IHPSG13_1P_512x32_c2_bm_bist). The build of release 1.1
-synthesizes to 202,890 cells (four carriers of 40,685 and a top of 40,150),
+nine 512x32 SRAMs (RM_IHPSG13_1P_512x32_c2_bm_bist). The build of release 1.2
+synthesizes to 204,281 cells (four carriers of 41,067 and a top of 40,013),
 against the plan's estimate of about 82,000 (Levels).
 
 Everything seen at the ports and in the registers is specified in the chapter
@@ -33,34 +33,34 @@ Levels
 
    * - level
      - placed
-     - cells in synthesis, release 1.1 build
+     - cells in synthesis, release 1.2 build
      - planned cells
      - SRAMs
    * - cll_carrier
      - 4 times, u_carrier0 to u_carrier3
-     - 40,685 (release 1.0: 39,935)
+     - 41,067 (release 1.1: 40,685, release 1.0: 39,935)
      - 17,000
      - 2, reference and feedback capture (u_sram_ref, u_sram_fb)
    * - cll_top
      - once
-     - 40,150 (release 1.0: 39,465)
+     - 40,013 (release 1.1: 40,150, release 1.0: 39,465)
      - 14,000
      - 1, channel table (u_chan_table)
 
 Cells in synthesis are the logic cells of each level's synthesis report in
-the build of release 1.1 (build/cll_carrier/synth_stat.txt of the RTL of
-161cb27 and build/cll_top/synth_stat.txt of 0113bdb, SRAM macros and carrier
+the build of release 1.2 (build/cll_carrier/synth_stat.txt of the RTL of
+8a4c3a7 and build/cll_top/synth_stat.txt of 3954e1d, SRAM macros and carrier
 instances aside). They include the buffers that synthesis leaves; sign-off's
-size check, which sets buffers and ties aside, counts 38,579 for the carrier
-(37,872 in release 1.0). The whole block is 4 × 40,685 + 40,150 = 202,890
+size check, which sets buffers and ties aside, counts 38,911 for the carrier
+(38,579 in release 1.1). The whole block is 4 × 41,067 + 40,013 = 204,281
 cells in synthesis, 2.5 times the plan's estimate of about 82,000
 (4 × 17,000 + 14,000). The estimate was off most in three places: the
-neighbour cancellation, added after the plan (13,516 cells in each carrier's
-u_cancel, 54,064 in the four, and 2,594 at the top in u_gain_estimate and
-u_cancel_sum); the search (18,997 against
+neighbour cancellation, added after the plan (13,935 cells in each carrier's
+u_cancel, 55,740 in the four, and 2,594 at the top in u_gain_estimate and
+u_cancel_sum); the search (18,862 against
 4,500, with its products and score unit pipelined for clk_half, Design
 review, Late changes); and the carrier's arithmetic units (loop filter 5,657 against 2,500, up-converter with the transmit NCO
-5,609 against 2,600, reference interpolator 6,049 against 4,000). The unit
+5,610 against 2,600, reference interpolator 6,049 against 4,000). The unit
 tables below give each unit's figure.
 
 SEARCH_LAGS, the number of lags scored in parallel, is the one sizing
@@ -79,7 +79,7 @@ Carrier, in data-flow order:
    * - unit
      - clock
      - function
-     - cells in synthesis, release 1.1 build
+     - cells in synthesis, release 1.2 build
    * - cll_ref_interp
      - clk_qtr
      - reference I/Q 16+16 bits, 2.7 to 43.2 MS/s, 16-phase polyphase with
@@ -89,11 +89,11 @@ Carrier, in data-flow order:
      - clk_half
      - 32-bit accumulator, phase offset (the adaptive rotation), sine and
        cosine
-     - 2,146 (planned 1,200), with its two sine ROMs (724 and 733)
+     - 2,125 (planned 1,200), with its two sine ROMs (724 and 712)
    * - cll_downconv
      - clk_half
      - 12-bit real feedback times cosine and sine, to I/Q
-     - 2,255 (planned 1,000)
+     - 2,241 (planned 1,000)
    * - cll_decim2
      - clk_half to clk_qtr
      - 7-tap half-band, 86.4 to 43.2 MS/s
@@ -110,26 +110,26 @@ Carrier, in data-flow order:
    * - cll_nco (transmit), cll_upconv
      - clk_dsp
      - I cos minus Q sin to real IF, 16-bit tx_data
-     - 5,609 (planned 2,600): NCO 670 with its ROMs (733 and 733), up-converter 3,473
+     - 5,610 (planned 2,600): NCO 670 with its ROMs (733 and 733), up-converter 3,474
    * - cll_capture
      - clk_qtr, clk_half
      - 512 reference and 512 feedback samples into the two SRAMs, read port
        for the search
-     - 203 (planned 1,200)
+     - 199 (planned 1,200)
    * - cll_cancel
      - clk_dsp, clk_qtr
      - neighbour cancellation: delay line of the loop output, model
        ``K * u(n - L)``, two rotation multipliers shared over the four
        clk_dsp beats with four word registers, residual share and
        low-pass, corrected feedback
-     - 13,516 (added with the cancellation, not in the plan; 12,603 in
-       release 1.0, which timed two crossings over two cycles, and 9,700
+     - 13,935 (added with the cancellation, not in the plan; 13,516 in
+       release 1.1, 12,603 in release 1.0, which timed two crossings over two cycles, and 9,700
        before the changes that timed it for the layout)
    * - cll_carrier's own logic
      - all
      - the port registers (389 flops), the clock phase flags, 64
        multiplexers, buffers and the SRAM wrappers' ties
-     - 1,036 (1,032 and 4 ties; not a unit of the plan)
+     - 1,035 (not a unit of the plan)
 
 Top:
 
@@ -140,37 +140,37 @@ Top:
    * - unit
      - clock
      - function
-     - cells in synthesis, release 1.1 build
+     - cells in synthesis, release 1.2 build
    * - cll_clkgen, cll_rstgen
      - all
      - divider gates, scan clock multiplexers, adc_phase, reset
        synchronizers
-     - in the top's own 718 (planned 150); the carriers' four reset
+     - in the top's own 741 (planned 150); the carriers' four reset
        synchronizers 4 × 6
    * - cll_modem_if, cll_async_fifo
      - clk_bb, clk_qtr
      - registered bb_ready, holding register, four 8-word FIFOs, reference
        scheduler, underflow and stall counters
-     - 6,561 (planned 3,100)
+     - 6,597 (planned 3,100)
    * - cll_ctrl_if
      - clk_cfg, clk_qtr
      - request/acknowledge front end and its crossing
-     - in the top's own 718 (planned 400)
+     - in the top's own 741 (planned 400)
    * - cll_regs
      - clk_qtr
      - register bank, carrier register copies, interrupt, carrier
        configuration bus
-     - 4,560 (planned 2,500)
+     - 4,490 (planned 2,500)
    * - cll_chan_seq, cll_chan_table
      - clk_qtr
      - channel switch sequence, table port
-     - 4,096 (planned 1,000; 3,823 in release 1.0, before the fixes of
-       findings C1 and C2); the table port is in the top's own 718
+     - 4,105 (planned 1,000; 3,823 in release 1.0, before the fixes of
+       findings C1 and C2); the table port is in the top's own 741
    * - cll_search
      - clk_half
      - 64 lags over a 448-term window, SEARCH_LAGS lags in parallel,
        seven-stage read pipeline, sequential score unit
-     - 18,997 (planned 4,500)
+     - 18,862 (planned 4,500)
    * - cll_cordic
      - clk_half
      - iterative vectoring CORDIC, angle and magnitude
@@ -179,7 +179,7 @@ Top:
      - clk_half, clk_dsp
      - ADC register and fan-out, tx_data sample registers, four-carrier
        sum with saturation, DAC register
-     - cll_dac_sum 419, cll_adc_if in the top's own 718 (planned 500
+     - cll_dac_sum 419, cll_adc_if in the top's own 741 (planned 500
        together)
    * - cll_gain_estimate, cll_cancel_sum
      - clk_qtr, clk_dsp
@@ -188,12 +188,12 @@ Top:
 
 Synthesis keeps a unit as a module of its own from 400 cells up (the flow's
 minimum keep size), so cll_clkgen, cll_rstgen, cll_ctrl_if, cll_chan_table
-and cll_adc_if are counted together as the top's own 718 cells (planned 1,050
+and cll_adc_if are counted together as the top's own 741 cells (planned 1,050
 together with cll_dac_sum), beside the channel table wrapper's 2 ties;
 cll_dac_sum, with its sum in carry-save rows and carry-select blocks, is a
 module of its own at 419.
-The top's units add up to 40,150 cells against the 14,000 planned and the
-12,850 that the plan's unit table gave; the search alone is 18,997.
+The top's units add up to 40,013 cells against the 14,000 planned and the
+12,850 that the plan's unit table gave; the search alone is 18,862.
 
 The carrier ports follow the plan with one addition, sum_clip. The summer's
 clip flag has to freeze all four integrators so that they can't wind up while
@@ -796,23 +796,25 @@ figure.
 * die, with margins of 4.80 um (10 sites) east and west and 7.56 um (2 rows)
   north and south, 769.92 × 1,228.50 um (estimate)
 
-The same rule on the synthesized carrier of release 1.1 (the floorplan
-stage's report of the build of runs/cll_carrier_cancel_3.rst):
+The same rule on the synthesized carrier of release 1.2 (the floorplan
+stage's report of the build of runs/cll_carrier_build_1_2.rst):
 
-* cells 551,766 um² after scan insertion, SRAMs 159,440 um²
-* core at 54%, 711,206 / 0.54 = 1,317,048 um²
-* core at 1.6:1, width √(1,317,048 / 1.6) = 907.3 um, so 907.20 um, and
+* cells 553,911 um² after scan insertion, SRAMs 159,440 um²
+* core at 54%, 713,351 / 0.54 = 1,321,020 um²
+* core at 1.6:1, width √(1,321,020 / 1.6) = 908.6 um, so 908.64 um, and
   height 384 rows of 3.78 um = 1,451.52 um
-* die 916.80 × 1,466.64 um = 1,344,615 um², within the outline goal of
+* die 918.24 × 1,466.64 um = 1,346,728 um², within the outline goal of
   1,360,000 um² (release 1.0's 909.60 × 1,451.52 um and 3% for the
-  cancellation's single-cycle retiming)
+  cancellation's single-cycle retiming; release 1.1's die was 916.80 um
+  wide)
 
 The top's rule on its synthesis with that carrier (the top's floorplan stage
 of the same build, on the carrier's views) gives a band of 332.64 um from
-570,798 um² of cells and 79,720 um² of SRAM, a core of 3,727.68 × 1,799.28 um
-and a die of 3,737.28 × 1,814.40 um = 6,780,884 um², 2.06:1, with 20.16 um
+569,678 um² of cells and 79,720 um² of SRAM, a core of 3,733.44 × 1,799.28 um
+and a die of 3,743.04 × 1,814.40 um = 6,791,372 um², 2.06:1, with 20.16 um
 channels between the carriers, within the
-outline goal of 6,888,000 um² (release 1.0's 6,686,612 um² and 3%). Keeping
+outline goal of 6,888,000 um² (release 1.0's 6,686,612 um² and 3%; release
+1.1's die was 6,780,884 um²). Keeping
 2:1 with these carriers would take a band of more than 388 um, 45% full.
 
 The two capture SRAMs stand back to back at the south-west corner in R0 or MX
@@ -899,7 +901,7 @@ north. Its east edge is flush with u_carrier0's (the macro placer puts it at
 u_carrier0 at 309.6 um), and its halo meets the channel's, which leaves no
 strip of rows that the grid can't reach. Its pin edge must face at least
 30 um of rows, so the band must be at least 191.34 + 5 (halo on the pin
-side) + 30 = 226.34 um high; the measured band of release 1.1's build (332.64 um)
+side) + 30 = 226.34 um high; the measured band of release 1.2's build (332.64 um)
 leaves 127.3 um.
 If the band at 52% can't hold the SRAM, we redesign the floorplan and don't
 lower the utilization.
