@@ -226,7 +226,8 @@ given in the chapter Ports and registers, section Resets.
    * - rst_dsp_n
      - 12 clk_dsp cycles (69.4 ns)
      - also clears the modem port through its copy on clk_bb and withholds
-       cfg_ack
+       cfg_ack, except for an access completed before the assertion, which
+       can still be acknowledged in the first three clk_cfg edges
    * - rst_bb_n
      - 7 clk_bb cycles (70 ns)
      -

@@ -45,4 +45,49 @@ Round 4's incremental detailed route crashed in the router's pin access and the 
 database. The rounds now end after round 3 (7ef879f), and the stage keeps its best
 round. Round 2 of release 1.1's build was kept the same way.
 
-RESULTS_PENDING
+The second run repeated rounds 0 to 3 exactly and kept round 2 (``kept round 2`` in
+build/cll_top/reports/boundary_rounds.txt). The final stage then read setup and hold met in
+every mode and corner on the views. Round 2's flat timing and clock figures:
+
+====================================== ===============================================
+figure                                 round 2, flat
+====================================== ===============================================
+func setup / hold, slow                +0.150 / +0.197 ns
+func setup / hold, fast                +1.007 / +0.057 ns
+carrier pin windows, slow              0.009 to 0.133 ns (limit 0.15)
+pins across the carriers, slow         clk_dsp 0.025, clk_half 0.115, clk_qtr 0.134 ns
+                                       (release 1.1: clk_qtr 0.170 ns)
+skew within each clock, slow           clk_dsp 0.446, clk_half 0.433, clk_qtr 0.497 ns
+====================================== ===============================================
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cll_top.toml --record -j 10`` on this build, after the carrier's
+``signoff run signoff/cll_carrier.toml --record -j 4`` (SIGNOFF PASS cll_carrier: 29 passed):
+
+::
+
+    SIGNOFF PASS cll_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+============================ ====================================================
+figure                       value
+============================ ====================================================
+func setup, slow/typ/fast    +0.071 / +0.859 / +1.118 ns
+func hold, slow/typ/fast     +0.197 / +0.115 / +0.057 ns
+shift setup slow, hold fast  +4.042 / +0.057 ns
+power, IR                    226.3 mW, 0.163%
+cells                        36,782 by the size check, 40,013 in synthesis
+mutants, coverage            29 of 30 and 20 of 20 (survivor 24); lines 100%,
+                             branches 99.79%
+flat timing                  PASS in both modes at both corners (func slow setup
+                             +0.150 ns, func fast hold +0.057 ns)
+clock skew                   within clk_dsp / clk_half / clk_qtr 0.446 / 0.433 /
+                             0.497 ns slow; crossing skew at most 0.464 ns
+scan shift, utilization,     PASS (top chains 4,828 / 4,828 / 4,828 / 4,798);
+IR between straps            top 67.1% final; 0.265% in all
+============================ ====================================================
+
+The sign-off took 2,095 s on 10 workers beside the scan shift simulation. Not run on this build:
+the release run from a clean checkout (``--release``), which also compares the figures with
+runs/signoff.csv as written by these two runs.

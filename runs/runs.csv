@@ -96,3 +96,13 @@ release_1_0,cll_top release 1.0 sign-off at 64fb142 (SIGNOFF PASS; --release PAS
 test_mode_buffer,cll_carrier placed and repaired (e75391d and with test_mode freed; same database),-0.107,-0.195,-0.556,not routed,not routed,575061
 test_mode_buffer,cll_top placed and repaired on placed-carrier views (e75391d; test_mode unbuffered),-0.138,-0.286,-0.448,not routed,not routed,689142
 test_mode_buffer,cll_top placed and repaired on placed-carrier views (test_mode buffered at placement),-0.138,-0.286,-0.448,not routed,not routed,689439
+cll_carrier_build_1_2,placed and repaired (RTL of 8a4c3a7),-0.078,-0.230,0.000,not routed,not routed,621252
+cll_carrier_build_1_2,global route after repair,-0.313,-9.113,0.000,0,not routed,624613
+cll_carrier_build_1_2,ECO of 8a4c3a7's flow (round 2; fast hold left at 8 operand registers),0.000,0.000,-0.051,0,0,1144509
+cll_carrier_build_1_2,ECO with the branch hold mend (d4c3244; round 2) and final,0.000,0.000,0.000,0,0,1144509
+cll_carrier_build_1_2,cll_carrier sign-off of d4c3244 (SIGNOFF PASS; not --release),0.043,0.000,0.022,0,0,627158
+cll_top_build_1_2,placed and repaired (RTL of 3954e1d on the carrier views of d4c3244),-0.022,-0.064,-0.258,not routed,not routed,685190
+cll_top_build_1_2,global route after repair,-0.453,-3.044,0.000,0,not routed,753059
+cll_top_build_1_2,ECO round 1 (every mode and corner met),0.000,0.000,0.000,0,0,1113697
+cll_top_build_1_2,final stage of 7ef879f (boundary round 2 kept; the first run crashed in round 4),0.000,0.000,0.000,0,0,753464
+cll_top_build_1_2,cll_top sign-off of d4c3244 and 7ef879f (SIGNOFF PASS; not --release),0.071,0.000,0.057,0,0,753464

@@ -2,48 +2,48 @@ name,figure,value
 cll_carrier,bench_loop_latency_cycles,33
 cll_carrier,bench_loop_latency_cycles_half0,33
 cll_carrier,bench_loop_latency_cycles_half1,33
-cll_carrier,bench_modem_words_per_second_carrier0,2.70039e+06
-cll_carrier,bench_modem_words_per_second_carrier1,2.70014e+06
-cll_carrier,bench_modem_words_per_second_carrier2,2.70035e+06
-cll_carrier,bench_modem_words_per_second_carrier3,2.70003e+06
+cll_carrier,bench_modem_words_per_second_carrier0,2.70035e+06
+cll_carrier,bench_modem_words_per_second_carrier1,2.70007e+06
+cll_carrier,bench_modem_words_per_second_carrier2,2.70034e+06
+cll_carrier,bench_modem_words_per_second_carrier3,2.69996e+06
 cll_carrier,bench_retrain_cycles,32871
-cll_carrier,bench_retrain_cycles_port_bound,32903
+cll_carrier,bench_retrain_cycles_port_bound,32922
 cll_carrier,bench_search_lags,1
-cll_carrier,cell_area_um2,629541
-cll_carrier,core_area_um2,1.31682e+06
-cll_carrier,die_area_um2,1.34462e+06
-cll_carrier,excepted_endpoints,7406
+cll_carrier,cell_area_um2,627158
+cll_carrier,core_area_um2,1.31891e+06
+cll_carrier,die_area_um2,1.34673e+06
+cll_carrier,excepted_endpoints,7408
 cll_carrier,exceptions,9
-cll_carrier,hold_slack_ns,0.003306
+cll_carrier,hold_slack_ns,0.021921
 cll_carrier,max_delays_ns,23.148
 cll_carrier,multicycles,3
 cll_carrier,period_ns,5.787
-cll_carrier,power_mw,45.7104
-cll_carrier,setup_slack_ns,0.053012
-cll_carrier,synth_cells,40683
-cll_carrier,timed_endpoints,18875
-cll_carrier,wire_length_um,1.86676e+06
+cll_carrier,power_mw,44.897
+cll_carrier,setup_slack_ns,0.042573
+cll_carrier,synth_cells,41067
+cll_carrier,timed_endpoints,18880
+cll_carrier,wire_length_um,1.88134e+06
 cll_top,bench_loop_latency_cycles,33
 cll_top,bench_loop_latency_cycles_half0,33
 cll_top,bench_loop_latency_cycles_half1,33
-cll_top,bench_modem_words_per_second_carrier0,2.70039e+06
-cll_top,bench_modem_words_per_second_carrier1,2.70014e+06
-cll_top,bench_modem_words_per_second_carrier2,2.70035e+06
-cll_top,bench_modem_words_per_second_carrier3,2.70003e+06
+cll_top,bench_modem_words_per_second_carrier0,2.70035e+06
+cll_top,bench_modem_words_per_second_carrier1,2.70007e+06
+cll_top,bench_modem_words_per_second_carrier2,2.70034e+06
+cll_top,bench_modem_words_per_second_carrier3,2.69996e+06
 cll_top,bench_retrain_cycles,32871
-cll_top,bench_retrain_cycles_port_bound,32903
+cll_top,bench_retrain_cycles_port_bound,32922
 cll_top,bench_search_lags,1
-cll_top,cell_area_um2,770155
-cll_top,core_area_um2,6.70714e+06
-cll_top,die_area_um2,6.78092e+06
+cll_top,cell_area_um2,753464
+cll_top,core_area_um2,6.7175e+06
+cll_top,die_area_um2,6.79137e+06
 cll_top,excepted_endpoints,11422
 cll_top,exceptions,44
-cll_top,hold_slack_ns,0.050183
+cll_top,hold_slack_ns,0.05672
 cll_top,max_delays_ns,58.935
 cll_top,period_ns,5.787
-cll_top,power_mw,231.894
+cll_top,power_mw,226.254
 cll_top,search_cycles_per_lag,511.609
-cll_top,setup_slack_ns,0.036064
-cll_top,synth_cells,40150
-cll_top,timed_endpoints,22320
-cll_top,wire_length_um,3.80716e+06
+cll_top,setup_slack_ns,0.071497
+cll_top,synth_cells,40013
+cll_top,timed_endpoints,22166
+cll_top,wire_length_um,3.60904e+06
