@@ -106,9 +106,8 @@ are not used. All three clocks must run during every reset and its release.
 The insertion delay from each clock pin to any flop or SRAM must stay within
 4.6 ns, divided clocks included, so that the block matches its neighbours.
 The latest arrival at any sink of the flat routed design, from
-``make clock-skew`` on the sign-off runs of both levels (the carrier of
-release 1.1's build and the top's second build of release 1.1,
-runs/cll_top_build_1_1b.rst), is:
+``make clock-skew`` on the sign-off runs of both levels of release 1.2's build
+(runs/cll_top_build_1_2.rst), is:
 
 .. list-table::
    :header-rows: 1
@@ -119,29 +118,28 @@ runs/cll_top_build_1_1b.rst), is:
      - fast
      - latest sink at the slow corner
    * - clk_dsp
-     - 4.275 ns
-     - 1.931 ns
-     - u_carrier1/u_ref_interp/product_carry[15]
+     - 4.206 ns
+     - 1.892 ns
+     - u_dac_sum/three_sum[2]
    * - clk_half
-     - 4.316 ns
-     - 1.893 ns
-     - u_carrier1/u_sram_ref/u_sram (A_CLK)
+     - 4.163 ns
+     - 1.823 ns
+     - u_search/multiplier_a[3]
    * - clk_qtr
-     - 4.051 ns
-     - 1.838 ns
-     - u_carrier1/u_ref_interp/interpolated_q[6]
+     - 4.036 ns
+     - 1.755 ns
+     - u_regs/shadow_model[48]
    * - clk_bb
-     - 1.418 ns
-     - 0.620 ns
-     - u_modem_if/g_fifo[3].u_fifo.g_sync[3].u_rd_to_wr.meta
+     - 1.378 ns
+     - 0.573 ns
+     - u_modem_if/g_fifo[2].u_fifo.memory[3][2]
    * - clk_cfg
-     - 0.840 ns
-     - 0.364 ns
-     - u_ctrl_if.bus_wdata[2]
+     - 0.828 ns
+     - 0.345 ns
+     - u_ctrl_if.u_ack_sync.meta
 
-The skew within clk_qtr is 0.608 ns at the slow corner in that build, over
-the 0.6 ns target (README, Closed and open); every other skew and every
-crossing skew is within 0.6 ns.
+The skew within clk_dsp, clk_half and clk_qtr is 0.446, 0.433 and 0.497 ns
+at the slow corner, and every crossing skew is within 0.6 ns.
 
 Converters and adc_phase
 ------------------------
@@ -561,14 +559,14 @@ Figures
 -------
 
 The skew at the crossing flops among clk_dsp, clk_half and clk_qtr was measured
-in func mode by ``make clock-skew`` on the sign-off runs of release 1.1's
-build (the carrier's sign-off at a442b09, the top's at 67fa43f, whose final
-stage aligns each clock's pins across the carriers; runs/cll_top_build_1_1c.rst).
+in func mode by ``make clock-skew`` on the sign-off runs of release 1.2's
+build (the carrier of d4c3244, the top with the boundary stage of 7ef879f,
+which aligns each clock's pins across the carriers; runs/cll_top_build_1_2.rst).
 The skew is the capture clock's arrival less the launch clock's, at the pair
 of flops with the largest difference in each direction, and its limit is
 0.6 ns. The skew within each clock stands beside it. Every pair is within the
-limit at both corners; the worst is -0.538 ns (clk_dsp to clk_qtr at the slow
-corner, inside the top). The full output is in build/clock_skew_slow.log and
+limit at both corners; the worst is -0.464 ns (clk_half to clk_qtr at the slow
+corner, inside u_carrier0; release 1.1's build read -0.538 ns). The full output is in build/clock_skew_slow.log and
 build/clock_skew_fast.log.
 
 .. list-table::
@@ -584,75 +582,75 @@ build/clock_skew_fast.log.
    * - clk_dsp
      - clk_half
      - slow
-     - -0.225 ns
-     - 0.512 / 0.520 ns
-     - u_carrier_reset1/stage to u_carrier1/u_feedback_nco/minus_sine_digits[23]
+     - -0.293 ns
+     - 0.446 / 0.433 ns
+     - u_carrier_reset3/stage to u_carrier3/u_downconv/baseband_q[15]
    * - clk_dsp
      - clk_qtr
      - slow
-     - -0.538 ns
-     - 0.512 / 0.514 ns
-     - u_rstgen.release_q to u_modem_if/ref_iq[26]
+     - -0.457 ns
+     - 0.446 / 0.497 ns
+     - u_carrier_reset3/stage to u_carrier3/u_loop_filter/loop_i[6]
    * - clk_half
      - clk_dsp
      - slow
-     - +0.364 ns
-     - 0.520 / 0.512 ns
-     - u_carrier0/u_feedback_nco/minus_sine_digits[23] to u_carrier0/u_cancel/back_q[99]
+     - -0.229 ns
+     - 0.433 / 0.446 ns
+     - u_carrier1/u_feedback_nco/cosine_digits[23] to u_carrier1/u_cancel/export_q[90]
    * - clk_half
      - clk_qtr
      - slow
-     - -0.461 ns
-     - 0.520 / 0.514 ns
-     - u_carrier3/u_decim2/delay_q[64] to u_carrier3/u_cancel/feedback_q[4]
+     - -0.464 ns
+     - 0.433 / 0.497 ns
+     - u_carrier0/u_decim2/delay_i[51] to u_carrier0/u_cancel/feedback_i[1]
    * - clk_qtr
      - clk_dsp
      - slow
-     - +0.473 ns
-     - 0.514 / 0.512 ns
-     - u_carrier0/u_cancel/model_i[14] to u_carrier0/u_cancel/second_operand[14]
+     - +0.458 ns
+     - 0.497 / 0.446 ns
+     - u_carrier0/u_cancel/minus_sine_hold[22] to u_carrier0/u_cancel/back_i[60]
    * - clk_qtr
      - clk_half
      - slow
-     - +0.536 ns
-     - 0.514 / 0.520 ns
-     - u_carrier3/u_ref_interp/interpolated_q[14] to u_carrier3/u_sram_ref/u_sram
+     - +0.387 ns
+     - 0.497 / 0.433 ns
+     - u_carrier0/u_cancel/feedback_i[1] to u_carrier0/u_sram_fb/u_sram
    * - clk_dsp
      - clk_half
      - fast
-     - -0.175 ns
-     - 0.331 / 0.291 ns
-     - u_carrier_reset1/stage to u_carrier1/u_feedback_nco/minus_sine_digits[23]
+     - -0.146 ns
+     - 0.271 / 0.211 ns
+     - u_carrier_reset3/stage to u_carrier3/u_downconv/baseband_i[0]
    * - clk_dsp
      - clk_qtr
      - fast
-     - -0.226 ns
-     - 0.331 / 0.278 ns
-     - u_rstgen.release_q to u_modem_if/ref_iq[26]
+     - -0.208 ns
+     - 0.271 / 0.213 ns
+     - u_carrier_reset3/stage to u_carrier3/u_cancel/model_q[8]
    * - clk_half
      - clk_dsp
      - fast
-     - +0.182 ns
-     - 0.291 / 0.331 ns
-     - u_carrier0/u_feedback_nco/minus_sine_digits[23] to u_carrier0/u_cancel/back_q[95]
+     - -0.141 ns
+     - 0.211 / 0.271 ns
+     - u_carrier1/u_feedback_nco/cosine_digits[23] to u_carrier1/u_cancel/export_q[90]
    * - clk_half
      - clk_qtr
      - fast
-     - -0.171 ns
-     - 0.291 / 0.278 ns
-     - u_search/running to u_chan_seq/countdown[52]
+     - -0.212 ns
+     - 0.211 / 0.213 ns
+     - u_carrier0/u_decim2/delay_i[51] to u_carrier0/u_cancel/feedback_i[1]
    * - clk_qtr
      - clk_dsp
      - fast
-     - +0.157 ns
-     - 0.278 / 0.331 ns
-     - u_carrier2/u_cancel/model_i[14] to u_carrier2/u_cancel/second_operand[14]
+     - +0.180 ns
+     - 0.213 / 0.271 ns
+     - u_carrier0/u_cancel/minus_sine_hold[22] to u_carrier0/u_cancel/back_i[60]
    * - clk_qtr
      - clk_half
      - fast
-     - +0.213 ns
-     - 0.278 / 0.291 ns
-     - u_carrier3/u_ref_interp/interpolated_q[14] to u_carrier3/u_sram_ref/u_sram
+     - +0.161 ns
+     - 0.213 / 0.211 ns
+     - u_carrier0/phase_offset[15] to u_carrier0/u_feedback_nco/offset_delayed[15]
 
 The carrier resets' stage flops (u_carrier_reset0 to 3) launch into every
 register of their carrier through rst_n. The tree stage pads their clocks to
