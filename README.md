@@ -61,7 +61,7 @@ Closed in release 1.1 and still true: single-cycle crossings among the DSP clock
 
 Open:
 
-- Release 1.2 is not made: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS="--release"`, about 5 h 20 min in release 1.1) and the tag are left for the next run of the machine. The integration notes' clock-skew and wall-time tables still give release 1.1's build.
+- Release 1.2 is not made: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS="--release"`, about 5 h 20 min in release 1.1) and the tag are left for the next run of the machine. The integration notes' wall-time table still gives release 1.1's release run.
 - The divider's clear follows the reset synchronizer's output from e1 to e5, so a pin that falls again within about five clk_dsp cycles of its release can reach the divider counter between edges (plan, Divider). Release 1.1 had the same window.
 - Metastable orderings at the new reset synchronizers are argued, not simulated: the FIFO write side's clear against the read side's reset synchronizer, dsp_alive against ack_seen, and late-settling first stages at the interrupt and acknowledge. Only the control release has a probe that forces the early and late outcomes.
 - A closed neighbour whose trained K is off by one step in 128 leaves about 200 LSB of scatter in a training at a level of 900 (178 LSB seen beside a neighbour at K 129), and one with K 9% off spoils the next training. The retrainings therefore restore the plant's values after each training; trainings that follow trained neighbours are not bounded (runs/faults_1_2.rst).
