@@ -16,7 +16,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 Release 1.1 (tag v1.1, commit 01cfc46) is the last release made. It was signed off by `make signoff SIGNOFF_FLAGS="--release -j 11"` from a clean checkout (runs/release_1_1.rst), and release 1.0 (tag v1.0, commit e75391d) is superseded.
 
-Figures: each row names its build. "1.2" rows come from the carrier's sign-off run on the build of d4c3244 (RTL of 8a4c3a7 to 3954e1d), from the bench of that RTL (bench binary of 4779dff for the 90 retrainings) and from the CI trial of 4779dff (top mutants and coverage); the top's rows from the top's sign-off run and the own checks on the same build (d4c3244 with the boundary stage of 7ef879f); "1.1" rows come from the release run at 01cfc46.
+Figures: each row names its build. "1.2" rows come from the carrier's sign-off run on the build of d4c3244 (RTL of 8a4c3a7 to 3954e1d), from the bench of that RTL (bench binary of 4779dff for the 90 retrainings); the top's rows from the top's sign-off run and the own checks on the same build (d4c3244 with the boundary stage of 7ef879f); "1.1" rows come from the release run at 01cfc46.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change is listed with its reason in the design review (Late changes): for release 1.1 the search's kept lag and pipelining, the reset synchronizer, the neighbour cancellation and its timing, the summers' carry-select rows, u_cancel's single-cycle crossings and the collision fixes C1 and C2; for release 1.2 the seven port faults above (runs/faults_1_2.rst).
 
@@ -40,7 +40,7 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS cll_top: 30 passed; not applicable: frozen, rebuilt, faults, record (levels passes on the carrier's report of the same build); func setup +0.071 ns slow, +0.859 typ, +1.118 fast; func hold +0.197 slow, +0.115 typ, +0.057 fast; shift setup +4.042 slow, hold +0.057 fast; TNS 0; DRC on every deck, LVS, routing, antenna, gate-level runs and electrical pass; 226.3 mW; IR 0.163% | 1.2: `signoff run --record -j 10` on the build of d4c3244 and 7ef879f |
 | flat timing, insertion, skew, crossing skew, pin windows | 0 or more; 4.6 ns; 0.6 ns; 0.6 ns; 0.15 ns | met: flat timing PASS in every mode and corner (func slow setup +0.150 ns, hold +0.197 ns; func fast setup +1.007, hold +0.057 ns; shift slow setup +2.498, hold +0.197 ns; shift fast setup +4.843, hold +0.057 ns; TNS 0); insertion 4.206 ns slow (clk_dsp), 1.892 ns fast; skew within clk_dsp 0.446 ns, clk_half 0.433 ns and clk_qtr 0.497 ns slow (0.271 / 0.211 / 0.213 ns fast); crossing skew at most 0.464 ns slow (clk_half to clk_qtr, u_decim2 into u_cancel) and 0.212 ns fast; carrier pin windows 0.009 to 0.133 ns slow, 0.010 to 0.089 ns fast; pins across the carriers spread at most 0.134 ns (clk_qtr) | 1.2: `make flat-timing`, `make clock-skew` on both sign-off runs of this build |
 | scan chains, utilization, IR between the straps | every chain; 54% and 52%; 1.5% | PASS: every chain flushed through the routed netlists (top chains of 4,828 / 4,828 / 4,828 / 4,798 flops through the carriers, carrier 928 / 928 / 928 / 922); utilization PASS (carrier 54.2% at the floorplan, 59.6% final; top band 53.1% at the floorplan, 67.1% final); IR between the straps 0.0034% (worst u_carrier1 VSS), 0.265% in all with the carrier's 0.098% and the top's 0.163%, against 3.0% (PASS); four-state and SDC crossings PASS | 1.2: `make scan-sim`, `make utilization`, `make ir-straps`, `make four-state`, `make sdc-crossings` on this build |
-| top coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 99.79%; mutants 29 of 30 and 20 of 20 (survivor 24); mutant 22 is caught by test=fullscale | 1.2: `signoff --only lock,design,bench,mutants,coverage` in the CI trial of 4779dff |
+| top coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 99.79%; mutants 29 of 30 and 20 of 20 (survivor 24); mutant 22 is caught by test=fullscale | 1.2: top sign-off on this build; the same in the CI trial of 4779dff |
 
 ## Closed and open
 
