@@ -55,7 +55,7 @@ Closed for release 1.2:
 - The specification's false sentences and gaps (PHASE copy, loop latency of the other clk_half phase, the NCO's PHASE delay, the carrier write's edge, the scheduler's phase after the release, the engine's and queue's edges, the search tail and drain, interrupt bits 4 and 5, writes to a busy carrier, CAR_STATUS timing, stopped clk_bb and clk_cfg, the limit in the measured windows, an acknowledge high at a DSP reset) are corrected in the plan and the ports and datapath chapters.
 - Across the carriers each DSP clock's pins spread at most 0.134 ns slow (clk_qtr; release 1.1's build read 0.170 ns), and every carrier pin window is within 0.133 ns.
 - The top's boundary stage ends its rounds after round 3. In its first run on this build round 2 met every target, round 3 read -0.057 ns flat and round 4's incremental route crashed in the router's pin access (signal 11); the second run kept round 2 (runs/cll_top_build_1_2.rst).
-- CI: a trial of .ci/run on a clean clone of 4779dff with an empty HOME gave 12 passed and 0 failed in 1,575 s, on a machine loaded by the carrier's ECO and the top's stages.
+- CI: trials of .ci/run on clean clones with an empty HOME gave 12 passed and 0 failed, at 4779dff in 1,575 s on a machine loaded by the carrier's ECO and the top's stages, and at 129f1f9 (every flow and RTL change of this release included; later commits change documents only) in 1,265 s.
 
 Closed in release 1.1 and still true: single-cycle crossings among the DSP clocks (`make sdc-crossings`), collision findings C1 and C2, test_mode buffered at placement, the summers' carry-select rows with their equivalence proofs (`scripts/unit_equivalence.sh`), the top's boundary stage (pin windows, skew trims, hold pads), the bench's own summers and carriers, and `make signoff` running the carrier's sign-off beside the top's build.
 
