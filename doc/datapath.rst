@@ -393,7 +393,8 @@ LOAD that clears its NCOs needs no action here, because the rotations take
 the NCO words as they are.
 
 A carrier with CANCEL[2] clear is treated as an open one: it exports zero
-and takes the whole residual ``d - N``. CANCEL resets to 0, so after reset
+and takes the whole residual ``d - N``, but with the decimator's own sample
+(Schedule). CANCEL resets to 0, so after reset
 no carrier exports, ``N`` is zero and every carrier's feedback is its
 decimator output, as in the design without cancellation. Every bench run
 but test=adjacent runs in that state.
