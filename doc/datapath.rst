@@ -932,7 +932,7 @@ period, while the next period reads its window. After the last period it
 also runs the validity test and the peak test (30 cycles each). The tail
 depends on the data: it is shorter when a lag of the last period becomes
 the best, and when no lag has feedback energy. With SEARCH_LAGS = 1 the
-search ends at most about 97 clk_half cycles after its last lag period,
+search ends within about 97 clk_half cycles of its last lag period,
 inside the 128 of the retraining bound, and edge A or F can fall anywhere
 within that bound. RETRAIN reports the count of each training
 (test=workload reads 32,871). With SEARCH_LAGS = 2 the tail grows to about 192 cycles,
