@@ -3379,38 +3379,57 @@ module cll_top_tb;
     for (int c = 0; c < 4; c++) if (c != 1) check_no_limits(c, what);
   endtask
 
-  // Retrainings of the outer carriers and carrier 1, in turn, beside the other three closed on
-  // their constant references with the plant's phase and model. The trainee gets quiet training
-  // words, so its feedback is small beside its neighbours', and a table entry within 3000 LSB and
-  // 2 samples of the plant's. Every written-back phase must land within PHASE_TOLERANCE, and K
-  // within 3% (check_switch_result). The trainee then gets the plant's values back, so that every
-  // training sees exact neighbours. +trainings=N sets the count, for longer runs outside the
-  // sign-off.
-  localparam int ADJACENT_TRAININGS = 6;
+  // Retrainings of all four carriers in turn, in a shuffled order, beside the other three closed on
+  // their constant references. Nothing is restored between trainings: every carrier keeps the K, L
+  // and PHASE that its own last training wrote, as in a radio (carrier 1's first from
+  // adjacent_training). The trainee gets quiet training words, so its feedback is small beside its
+  // neighbours', and a table entry within 3000 LSB and 2 samples of the plant's. Every written-back
+  // phase must land within PHASE_TOLERANCE of the plant's, the lag within 1 and K within 3%
+  // (check_switch_result), and the closed carriers must come through each training without limit or
+  // freeze. Afterwards all four must hold their feedback within 3% of their references.
+  // +trainings=N sets the count, for longer runs outside the sign-off.
+  localparam int ADJACENT_TRAININGS = 8;
 
   task automatic adjacent_retraining();
     int          count;
     int          carrier;
     int          worst;
     int          missed;
+    int          order[4];
     logic [15:0] wanted;
     logic [15:0] phase;
     int          lag;
     string       what;
+    real         first_re[4];
+    real         first_im[4];
 
     if (!$value$plusargs("trainings=%d", count)) count = ADJACENT_TRAININGS;
-    if (count > ADJACENT_TRAININGS) watchdog_us += 600.0 * (count - ADJACENT_TRAININGS);
+    watchdog_us += 500.0 + 600.0 * count;
     training = 0;
     for (int c = 0; c < 4; c++) stream_kind[c] = STREAM_SHARED;
-    carrier_write(1, REG_PHASE, {plant_model(), plant_phase(channel_fcw(ADJACENT_CHANNEL + 1))});
     wait_dsp(8000);
     worst = 0;
     missed = 0;
     for (int k = 0; k < count; k++) begin
       int distance;
-      carrier = (k % 3 == 0) ? 0 : (k % 3 == 1) ? 3 : 1;
-      what = $sformatf("retraining %0d of carrier %0d beside three closed carriers on quiet training words", k, carrier);
+      // a new shuffle of the four carriers every four trainings
+      if (k % 4 == 0) begin
+        for (int c = 0; c < 4; c++) order[c] = c;
+        for (int c = 3; c > 0; c--) begin
+          int other;
+          int held;
+          other = random.below(c + 1);
+          held = order[c];
+          order[c] = order[other];
+          order[other] = held;
+        end
+      end
+      carrier = order[k % 4];
+      what = $sformatf("retraining %0d of carrier %0d beside three closed carriers that keep their trained values",
+                       k, carrier);
       wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL + carrier));
+      // fresh sticky flags on the closed carriers, read again once the trainee has closed
+      for (int c = 0; c < 4; c++) if (c != carrier) carrier_write(c, REG_MODE, MODE_CLOSED);
       stream_kind[carrier] = STREAM_QUIET;
       run_switch(carrier, ADJACENT_CHANNEL + carrier,
                  table_entry(256, plant_lag() + random.below(5) - 2, int'(wanted) + random.below(6001) - 3000),
@@ -3422,16 +3441,33 @@ module cll_top_tb;
       $display("%s: written-back phase %0d, %0d LSB from the plant's %0d", what, phase, distance, wanted);
       judge(distance <= PHASE_TOLERANCE,
             $sformatf("%s: phase %0d LSB from the plant's (%0d allowed)", what, distance, PHASE_TOLERANCE));
-      carrier_write(carrier, REG_PHASE, {plant_model(), wanted});
+      for (int c = 0; c < 4; c++) if (c != carrier) check_no_limits(c, what);
       wait_dsp(8000);
     end
-    $display("retrainings beside three closed carriers: %0d, worst phase %0d LSB, %0d beyond %0d LSB",
+    $display("retrainings beside three closed carriers that keep their trained values: %0d, worst phase %0d LSB, %0d beyond %0d LSB",
              count, worst, missed, PHASE_TOLERANCE);
 
-    // fresh sticky flags, since a closing transient may leave the limited flag
-    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
+    // All four on their constant references with the trained values: fresh sticky flags, then
+    // two windows as in adjacent_closed.
+    what = "four carriers closed one channel apart after the retrainings";
     wait_dsp(8000);
-    for (int c = 0; c < 4; c++) check_no_limits(c, "after the retrainings beside three closed carriers");
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
+    measure_carriers(NARROW_LENGTH);
+    for (int c = 0; c < 4; c++) begin
+      first_re[c] = adc_re[c];
+      first_im[c] = adc_im[c];
+    end
+    measure_carriers(NARROW_LENGTH);
+    for (int c = 0; c < 4; c++) begin
+      real drift;
+      real allowed;
+      check_amplitude(c, reference_word[c], what);
+      drift = magnitude(adc_re[c] - first_re[c], adc_im[c] - first_im[c]);
+      allowed = 0.01 * word_magnitude(reference_word[c]) / 8.0;
+      judge(drift <= allowed, $sformatf("%s: carrier %0d feedback moved by %0.1f between two windows, %0.1f allowed",
+                                        what, c, drift, allowed));
+      check_no_limits(c, what);
+    end
   endtask
 
   task automatic test_adjacent();
