@@ -186,6 +186,12 @@ class Carrier:
         self.trace_fb = []
         self.trace_neighbour = []
         self.trace_u = []
+        self.search_filter_on = True  # False only in the self-test, for release 1.2's unfiltered search
+
+    def search_filtered(self):
+        """CANCEL[2] at the search's start selects the search filter; a carrier outside the residual
+        split stands for CANCEL = 0."""
+        return self.residual_weight is not None and self.cancel_on and self.search_filter_on
 
     def load(self, edge, fcw_tx, fcw_fb):
         self.pending_tx = fcw_tx & 0xFFFFFFFF
@@ -525,12 +531,12 @@ class System:
 
 # SEARCH AND CORDIC
 
-def search_lag(ref_words, fb_words, lag):
-    """Return (re, im, feedback energy) of one lag over the 448-term window."""
+def search_lag(ref_words, fb_words, lag, first=TERM_FIRST):
+    """Return (re, im, feedback energy) of one lag over the 448-term window, or from term first on."""
     acc_re = 0
     acc_im = 0
     energy = 0
-    for n in range(TERM_FIRST, TERM_LAST + 1):
+    for n in range(first, TERM_LAST + 1):
         r_i, r_q = ref_words[n]
         f_i, f_q = fb_words[n + lag]
         acc_re += r_i * f_i + r_q * f_q
@@ -539,8 +545,8 @@ def search_lag(ref_words, fb_words, lag):
     return acc_re, acc_im, energy
 
 
-def reference_energy(ref_words):
-    return sum(i * i + q * q for i, q in ref_words[TERM_FIRST:TERM_LAST + 1])
+def reference_energy(ref_words, first=TERM_FIRST):
+    return sum(i * i + q * q for i, q in ref_words[first:TERM_LAST + 1])
 
 
 def score_terms(acc_re, acc_im, energy):
@@ -579,13 +585,53 @@ class SearchResult:
         self.best = lag if best is None else best
 
 
-def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT):
-    """Lag choice by S(j)/F(j) through cross-multiplication, and the validity test."""
+SEARCH_FILTER_POLE_SHIFT = 3  # pole of the search filter at 1 - 2^-3
+SEARCH_FILTER_FRACTION = 4  # fraction bits of its state
+SEARCH_FILTER_SKIP = 32  # reads of each stream that only settle the filter
+
+
+def search_filter(words):
+    """The search filter over one stream of reads (datapath chapter, Search filter): a first-order
+    high-pass y = X - s, s = s + (y >> 3) with X = x << 4, whose state starts at the first word.
+    The sums then take the stream from its read SEARCH_FILTER_SKIP on."""
+    out = []
+    state = None
+    for word in words:
+        values = [v << SEARCH_FILTER_FRACTION for v in word]
+        if state is None:
+            state = list(values)
+        result = []
+        for c in range(2):
+            y = values[c] - state[c]
+            state[c] += y >> SEARCH_FILTER_POLE_SHIFT
+            result.append(sat(rnd(y, SEARCH_FILTER_FRACTION), 16))
+        out.append(tuple(result))
+    return out
+
+
+def filtered_words(ref_words, fb_words, lag):
+    """The window's reference and feedback words of one lag through the search filter, each stream
+    starting at its first read, placed at their SRAM indices so that search_lag reads them."""
+    ref = [(0, 0)] * CAPTURE_WORDS
+    fb = [(0, 0)] * CAPTURE_WORDS
+    ref[TERM_FIRST:TERM_LAST + 1] = search_filter(ref_words[TERM_FIRST:TERM_LAST + 1])
+    fb[TERM_FIRST + lag:TERM_LAST + 1 + lag] = search_filter(fb_words[TERM_FIRST + lag:TERM_LAST + 1 + lag])
+    return ref, fb
+
+
+def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, filtered=False):
+    """Lag choice by S(j)/F(j) through cross-multiplication, and the validity test. With filtered set
+    (CANCEL[2] of the trained carrier) every stream of reads passes the search filter; the reference
+    energy reads run over the window's words in order, so their filtered words are the window's."""
     lags = []
     best = None
     low = None
     for lag in range(LAG_FIRST, LAG_FIRST + LAG_COUNT):
-        acc_re, acc_im, energy = search_lag(ref_words, fb_words, lag)
+        if filtered:
+            acc_re, acc_im, energy = search_lag(*filtered_words(ref_words, fb_words, lag), lag,
+                                                TERM_FIRST + SEARCH_FILTER_SKIP)
+        else:
+            acc_re, acc_im, energy = search_lag(ref_words, fb_words, lag)
         theta, magnitude = cordic(acc_re, acc_im)
         square, scaled = score_terms(acc_re, acc_im, energy)
         lags.append((acc_re, acc_im, energy, theta, magnitude, square, scaled))
@@ -601,7 +647,10 @@ def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT):
             best = lag
         elif square * low_scaled < low_square * scaled:
             low = lag
-    energy_ref = reference_energy(ref_words)
+    if filtered:
+        energy_ref = reference_energy(filtered_words(ref_words, fb_words, 0)[0], TERM_FIRST + SEARCH_FILTER_SKIP)
+    else:
+        energy_ref = reference_energy(ref_words)
     scaled_ref = energy_ref >> SCORE_SHIFT
     if best is None:
         return SearchResult(LAG_FIRST, 0, False, scaled_ref, lags)
@@ -1151,7 +1200,7 @@ def adjacent_training(train_channel, neighbour_channels, cancel=True, gain=DEFAU
     start = len(trainee.trace_ref)
     lag = (33 + WORKLOAD_PLANT[0]) // 4
     system.run(4 * (lag + CAPTURE_WORDS + 2))
-    result = search(*capture(trainee, start, lag))
+    result = search(*capture(trainee, start, lag), filtered=trainee.search_filtered())
     written = (trainee.phase_offset + result.theta) % PHASE_CIRCLE
     return phase_error(written, wanted), result
 
@@ -1198,6 +1247,109 @@ def check_residual_split(checker, bad):
                        f"residual split: carrier on channel {channel} trains "
                        f"{'beside closed carriers on channels ' + ', '.join(str(c) for c in neighbours) if neighbours else 'alone'}: written-back phase {error:+.0f} LSB from the plant's "
                        f"(bound {RESIDUAL_TOLERANCE}), valid {result.valid}, K {estimate}/1024 (plant {nominal:.0f}, 3% allowed)")
+
+
+RETRAINING_TOLERANCE = 546  # the plan's bound for trainings beside closed carriers, 3 degrees
+RETRAINING_COUNT = 8
+RETRAINING_CHANNEL = 240
+
+
+def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500):
+    """Four carriers one channel apart closed on constant references with the plant's values, then
+    retrained in turn in shuffled order on training words within 900, each keeping what its own
+    training wrote. Returns one row per training (carrier, phase error, L, K, valid) and, per
+    carrier, the feedback amplitude and drift on constant references afterwards and the limit flag."""
+    generator = np.random.default_rng(seed)
+    plant = Plant(*WORKLOAD_PLANT)
+    channels = tuple(RETRAINING_CHANNEL + c for c in range(4))
+    system, carriers = adjacent_system(channels, plant, True, DEFAULT_GAIN, 128, residual_weights(channels))
+    for carrier in carriers:
+        carrier.search_filter_on = filtered
+    wanted = [carrier.phase_offset for carrier in carriers]
+    magnitudes = (2400, 2000, 2800, 1600)
+    references = [phasor(m, 20 + 110 * i) for i, m in enumerate(magnitudes)]
+    lag_plant = (33 + WORKLOAD_PLANT[0]) // 4
+    open_samples = 200
+    training_words = 60  # 960 loop samples of training words from the switch
+    period = 4 * (100 + lag_plant + CAPTURE_WORDS + 4 + settle_samples)
+    order = []
+    while len(order) < count:
+        order += [int(c) for c in generator.permutation(4)]
+    order = order[:count]
+    switches = []
+    for k in range(count):
+        edge = 4 * (open_samples + settle_samples) + period * k
+        switches.append(((edge - FIRST_REFERENCE_EDGE) // 64 + 1) * 64 + FIRST_REFERENCE_EDGE)
+    words = (switches[-1] + period + 4 * settle_samples + 2 * ADJACENT_WINDOW) // 64 + 16
+    streams = [[reference] * words for reference in references]
+    for k, carrier in enumerate(order):
+        first = (switches[k] - FIRST_REFERENCE_EDGE) // 64
+        streams[carrier][first:first + training_words] = training_reference(training_words, 900, seed * 100 + k)
+    for index, stream in enumerate(streams):
+        system.set_reference(index, stream, FIRST_REFERENCE_EDGE)
+    system.run(4 * open_samples)
+    for carrier in carriers:
+        carrier.mode = MODE_CLOSED
+    rows = []
+    for k, index in enumerate(order):
+        system.run(switches[k] - system.t)
+        trainee = carriers[index]
+        phase0 = (wanted[index] + int(generator.integers(-3000, 3001))) % PHASE_CIRCLE
+        lag0 = lag_plant + int(generator.integers(-2, 3))
+        for other in carriers:
+            other.limited = False
+        trainee.phase_offset = phase0
+        trainee.mode = MODE_OPEN
+        system.run(4 * 100)
+        start = len(trainee.trace_ref)
+        system.run(4 * (lag0 + CAPTURE_WORDS + 4))
+        result = search(*capture(trainee, start, lag0), filtered=trainee.search_filtered())
+        estimate = gain_estimate(result, DEFAULT_GAIN)
+        written = (phase0 + result.theta) % PHASE_CIRCLE
+        lag = min(max(lag0 + result.lag, 4), 63)
+        if result.valid:
+            trainee.phase_offset = written
+            trainee.export_gain = estimate
+            trainee.export_lag = lag
+        trainee.mode = MODE_CLOSED
+        limited = [other.limited for j, other in enumerate(carriers) if j != index]
+        rows.append((index, phase_error(written, wanted[index]), lag, estimate, result.valid, any(limited)))
+    system.run(4 * settle_samples)
+    for carrier in carriers:
+        carrier.limited = False
+    first = system.t
+    system.run(2 * ADJACENT_WINDOW)
+    closed = []
+    for carrier, magnitude in zip(carriers, magnitudes):
+        amplitudes = [tone_amplitude(system.adc_history, carrier.fcw_tx * 2, start // 2, ADJACENT_WINDOW // 2, 1)
+                      for start in (first, first + ADJACENT_WINDOW)]
+        closed.append((magnitude, amplitudes[1], abs(amplitudes[1] - amplitudes[0]), carrier.limited))
+    return rows, closed, lag_plant
+
+
+def check_retrainings(checker, bad):
+    """Retrainings in turn that keep every trained value: each within the plan's 546 LSB, lag within 1
+    and K within 3%, no closed carrier limited, and the loops within 3% afterwards. The self-test takes
+    the unfiltered search of release 1.2."""
+    nominal = WORKLOAD_PLANT[1] * 512
+    for seed in (1, 2):
+        rows, closed, lag_plant = adjacent_retrainings(RETRAINING_COUNT, seed, filtered=not bad)
+        good = True
+        text = []
+        for index, error, lag, estimate, valid, limited in rows:
+            good = (good and valid and abs(error) <= RETRAINING_TOLERANCE and abs(lag - lag_plant) <= 1
+                    and abs(estimate - nominal) <= 0.03 * nominal and not limited)
+            text.append(f"{index}: {error:+d} L{lag} K{estimate}{'' if valid else ' invalid'}{' limited' if limited else ''}")
+        for magnitude, feedback, drift, limited in closed:
+            good = (good and abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8
+                    and drift <= 0.01 * magnitude / 8 and not limited)
+        checker.expect(good, f"residual split: carriers on channels {RETRAINING_CHANNEL} to {RETRAINING_CHANNEL + 3} "
+                             f"retrain in turn {RETRAINING_COUNT} times keeping their trained values (seed {seed}), "
+                             f"carrier: phase from the plant's (bound {RETRAINING_TOLERANCE}), L (plant {lag_plant}), "
+                             f"K (plant {nominal:.0f}, 3%): " + "; ".join(text)
+                       + "; afterwards ADC tone amplitude/expected "
+                       + "; ".join(f"{f:.1f}/{m / 8:.0f} drift {d:.1f}{' limited' if l else ''}"
+                                   for m, f, d, l in closed))
 
 
 def study_adjacent(checker):
@@ -1296,6 +1448,7 @@ def main():
     check_search(checker, args.selftest_bad)
     check_closed_loop(checker, args.selftest_bad)
     check_residual_split(checker, args.selftest_bad)
+    check_retrainings(checker, args.selftest_bad)
 
     if checker.failures:
         print(f"MODEL CHECK FAILED: {checker.failures} failures")

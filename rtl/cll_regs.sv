@@ -68,7 +68,8 @@ module cll_regs
   output logic [15:0]               shadow_model [CARRIERS],   // PHASE[31:16], K and L
   output logic [GAIN_WIDTH-1:0]     shadow_gain [CARRIERS],
   output logic [LAG_WIDTH-1:0]      shadow_cap_lag [CARRIERS],
-  output logic [CARRIERS-1:0]       open_loop
+  output logic [CARRIERS-1:0]       open_loop,
+  output logic [CARRIERS-1:0]       cancel_on                  // CANCEL[2] of each carrier
 );
 
   // ADDRESSES
@@ -290,6 +291,7 @@ module cll_regs
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_open
     assign open_loop[c] = (mode[c] == 2'd1);
+    assign cancel_on[c] = cancel[c][2];
   end
 
   // READ DATA

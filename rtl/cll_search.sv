@@ -7,6 +7,7 @@ module cll_search
 
   input  logic                                search_run,
   input  logic [1:0]                          search_carrier,
+  input  logic [CARRIERS-1:0]                 search_filter,    // CANCEL[2] of each carrier
   input  logic [15:0]                         energy_min,
   output logic                                search_active,
   output logic                                search_done,
@@ -36,7 +37,9 @@ module cll_search
   localparam int TERMS = TERM_LAST - TERM_FIRST + 1;
   localparam int READS = TERMS + LAGS - 1;
   localparam int CHUNK = TERMS * LAGS / LAG_COUNT;  // reference energy reads per lag period
-  localparam int PIPE = 7;  // output register, three carrier edges, data mux, carry-save sums, products
+  localparam int PIPE = 8;  // output register, three carrier edges, data mux, filter, carry-save sums, products
+  localparam int DATA_STAGE = 4;  // the tag stage of the data mux register
+  localparam int FILTER_SKIP = 32;  // filtered: the first 32 reads of each stream only settle the filter
   localparam int CORDIC_CYCLE = READS + PIPE + 1;
   localparam int CYCLE_WIDTH = LAG_PERIOD_WIDTH;
   localparam logic signed [LAG_WIDTH-1:0] LAG_FIRST = -LAG_WIDTH'(LAG_COUNT / 2);
@@ -55,6 +58,7 @@ module cll_search
   logic                          running;
   logic                          start;
   logic [1:0]                    carrier;
+  logic                          filtered;
   logic [CYCLE_WIDTH-1:0]        cycle;
   logic signed [LAG_WIDTH-1:0]   lag_base;
   logic                          last_period;
@@ -64,6 +68,9 @@ module cll_search
   logic [LAGS-1:0]               term_valid;
   logic [LAGS-1:0]               tag [PIPE];
   logic                          energy_tag [PIPE];
+  logic                          energy_sum;  // an energy read that the reference energy sums
+  logic                          energy_sum_tag [PIPE];
+  logic                          read_tag [PIPE];
   logic                          pipe_busy;
   logic [SEARCH_DATA_WIDTH-1:0]  data_q;
   logic signed [SAMPLE_WIDTH-1:0] fb_i;
@@ -82,10 +89,13 @@ module cll_search
   assign issue = running & (cycle < CYCLE_WIDTH'(READS));
   assign energy_issue = running & (cycle >= CYCLE_WIDTH'(READS)) & (cycle < CYCLE_WIDTH'(READS + CHUNK));
 
-  assign term_valid[0] = issue & (cycle <= CYCLE_WIDTH'(TERMS - 1));
+  assign term_valid[0] = issue & (cycle <= CYCLE_WIDTH'(TERMS - 1)) & (~filtered | (cycle >= CYCLE_WIDTH'(FILTER_SKIP)));
+  assign energy_sum = energy_issue
+                      & (~filtered | (energy_address >= SRAM_ADDR_WIDTH'(TERM_FIRST + FILTER_SKIP)));
 
   for (genvar k = 1; k < LAGS; k++) begin : g_term
-    assign term_valid[k] = issue & (cycle >= CYCLE_WIDTH'(k)) & (cycle <= CYCLE_WIDTH'(TERMS - 1 + k));
+    assign term_valid[k] = issue & (cycle >= CYCLE_WIDTH'(k)) & (cycle <= CYCLE_WIDTH'(TERMS - 1 + k))
+                           & (~filtered | (cycle >= CYCLE_WIDTH'(k + FILTER_SKIP)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,13 +118,19 @@ module cll_search
       for (int s = 0; s < PIPE; s++) begin
         tag[s] <= '0;
         energy_tag[s] <= 1'b0;
+        energy_sum_tag[s] <= 1'b0;
+        read_tag[s] <= 1'b0;
       end
     end else begin
       tag[0] <= term_valid;
       energy_tag[0] <= energy_issue;
+      energy_sum_tag[0] <= energy_sum;
+      read_tag[0] <= issue;
       for (int s = 1; s < PIPE; s++) begin
         tag[s] <= tag[s-1];
         energy_tag[s] <= energy_tag[s-1];
+        energy_sum_tag[s] <= energy_sum_tag[s-1];
+        read_tag[s] <= read_tag[s-1];
       end
     end
   end
@@ -136,10 +152,60 @@ module cll_search
     end
   end
 
-  assign fb_i = data_q[31:16];
-  assign fb_q = data_q[15:0];
-  assign ref_i[0] = data_q[63:48];
-  assign ref_q[0] = data_q[47:32];
+  // SEARCH FILTER
+  // With CANCEL[2] of the searched carrier set at the start, every stream of reads passes a
+  // first-order high-pass filter before the products (datapath chapter, Search filter): the
+  // window's feedback and reference reads of each lag period, and the reference energy reads,
+  // which run over the window's words in order through the whole search. Each stream's state
+  // starts at its first word, so the same filter meets the same words at the trained lag, and the
+  // sums take a stream only from its 33rd read (FILTER_SKIP), when the start has settled. With
+  // CANCEL[2] clear the stage passes the words as they are and every read is summed.
+  logic        window_first;
+  logic        energy_first;
+  logic        energy_started;
+  logic [15:0] filter_fb_i;
+  logic [15:0] filter_fb_q;
+  logic [15:0] filter_ref_i;
+  logic [15:0] filter_ref_q;
+
+  assign window_first = read_tag[DATA_STAGE] & ~read_tag[DATA_STAGE+1];
+  assign energy_first = energy_tag[DATA_STAGE] & ~energy_started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_started <= 1'b0;
+    end else if (start) begin
+      energy_started <= 1'b0;
+    end else if (energy_tag[DATA_STAGE]) begin
+      energy_started <= 1'b1;
+    end
+  end
+
+  cll_search_filter u_filter_fb_i (
+    .clk (clk), .rst_n (rst_n), .sample (data_q[31:16]), .enable (filtered),
+    .window (read_tag[DATA_STAGE]), .window_first (window_first),
+    .energy (1'b0), .energy_first (1'b0), .filtered (filter_fb_i)
+  );
+  cll_search_filter u_filter_fb_q (
+    .clk (clk), .rst_n (rst_n), .sample (data_q[15:0]), .enable (filtered),
+    .window (read_tag[DATA_STAGE]), .window_first (window_first),
+    .energy (1'b0), .energy_first (1'b0), .filtered (filter_fb_q)
+  );
+  cll_search_filter u_filter_ref_i (
+    .clk (clk), .rst_n (rst_n), .sample (data_q[63:48]), .enable (filtered),
+    .window (read_tag[DATA_STAGE]), .window_first (window_first),
+    .energy (energy_tag[DATA_STAGE]), .energy_first (energy_first), .filtered (filter_ref_i)
+  );
+  cll_search_filter u_filter_ref_q (
+    .clk (clk), .rst_n (rst_n), .sample (data_q[47:32]), .enable (filtered),
+    .window (read_tag[DATA_STAGE]), .window_first (window_first),
+    .energy (energy_tag[DATA_STAGE]), .energy_first (energy_first), .filtered (filter_ref_q)
+  );
+
+  assign fb_i = filter_fb_i;
+  assign fb_q = filter_fb_q;
+  assign ref_i[0] = filter_ref_i;
+  assign ref_q[0] = filter_ref_q;
 
   // With two lags the second pairs each feedback word with the previous reference word.
   for (genvar k = 1; k < LAGS; k++) begin : g_ref_delay
@@ -318,7 +384,7 @@ module cll_search
       energy_ref <= '0;
     end else if (running && cycle == '0 && lag_base == LAG_FIRST) begin
       energy_ref <= '0;
-    end else if (energy_tag[PIPE-1]) begin
+    end else if (energy_sum_tag[PIPE-1]) begin
       energy_ref <= energy_ref + ENERGY_WIDTH'(unsigned'(energy_term));
     end
   end
@@ -650,6 +716,7 @@ module cll_search
     if (!rst_n) begin
       running <= 1'b0;
       carrier <= 2'd0;
+      filtered <= 1'b0;
       cycle <= '0;
       lag_base <= LAG_FIRST;
       energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
@@ -662,6 +729,7 @@ module cll_search
       end else if (start) begin
         running <= 1'b1;
         carrier <= search_carrier;
+        filtered <= search_filter[search_carrier];
         cycle <= '0;
         lag_base <= LAG_FIRST;
         energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
