@@ -1254,18 +1254,28 @@ RETRAINING_COUNT = 8
 RETRAINING_CHANNEL = 240
 
 
-def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500):
+def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500, channel=RETRAINING_CHANNEL,
+                         searcher=None, neighbours_off=None):
     """Four carriers one channel apart closed on constant references with the plant's values, then
     retrained in turn in shuffled order on training words within 900, each keeping what its own
     training wrote. Returns one row per training (carrier, phase error, L, K, valid) and, per
-    carrier, the feedback amplitude and drift on constant references afterwards and the limit flag."""
+    carrier, the feedback amplitude and drift on constant references afterwards and the limit flag.
+    For model/search_filter_study.py, searcher replaces the search on the capture words, and
+    neighbours_off = (K steps, PHASE LSB) trains carrier 1 only, beside neighbours set that far off
+    the plant's values with random signs."""
     generator = np.random.default_rng(seed)
     plant = Plant(*WORKLOAD_PLANT)
-    channels = tuple(RETRAINING_CHANNEL + c for c in range(4))
+    channels = tuple(channel + c for c in range(4))
     system, carriers = adjacent_system(channels, plant, True, DEFAULT_GAIN, 128, residual_weights(channels))
     for carrier in carriers:
         carrier.search_filter_on = filtered
     wanted = [carrier.phase_offset for carrier in carriers]
+    if neighbours_off is not None:
+        for index, carrier in enumerate(carriers):
+            if index != 1:
+                carrier.export_gain = 128 + int(generator.choice((-1, 1))) * neighbours_off[0]
+                carrier.phase_offset = (carrier.phase_offset
+                                        + int(generator.choice((-1, 1))) * neighbours_off[1]) % PHASE_CIRCLE
     magnitudes = (2400, 2000, 2800, 1600)
     references = [phasor(m, 20 + 110 * i) for i, m in enumerate(magnitudes)]
     lag_plant = (33 + WORKLOAD_PLANT[0]) // 4
@@ -1275,7 +1285,7 @@ def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500):
     order = []
     while len(order) < count:
         order += [int(c) for c in generator.permutation(4)]
-    order = order[:count]
+    order = order[:count] if neighbours_off is None else [1] * count
     switches = []
     for k in range(count):
         edge = 4 * (open_samples + settle_samples) + period * k
@@ -1303,7 +1313,10 @@ def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500):
         system.run(4 * 100)
         start = len(trainee.trace_ref)
         system.run(4 * (lag0 + CAPTURE_WORDS + 4))
-        result = search(*capture(trainee, start, lag0), filtered=trainee.search_filtered())
+        if searcher is None:
+            result = search(*capture(trainee, start, lag0), filtered=trainee.search_filtered())
+        else:
+            result = searcher(*capture(trainee, start, lag0))
         estimate = gain_estimate(result, DEFAULT_GAIN)
         written = (phase0 + result.theta) % PHASE_CIRCLE
         lag = min(max(lag0 + result.lag, 4), 63)
