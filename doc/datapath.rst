@@ -426,7 +426,7 @@ The estimate (cll_gain_estimate, on clk_half) starts once the last lag has
 been scored, forms ``4 * 39797 * M`` and ``G * GAIN`` by shift and add in 16
 cycles and divides in 12 more, one quotient bit a cycle. It runs beside the
 validity and peak tests (about 60 cycles), so the sequencer finds it ready
-when the search ends and the retraining time is unchanged (32,871 clk_half
+when the search ends and the retraining time is unchanged (32,873 clk_half
 cycles in test=workload). The sequencer still waits for it, so a late
 estimate would delay edge A and never be lost. The 16 valid trainings of
 test=switch, test=switch_cancel, test=silent_switch, test=adjacent and
@@ -833,6 +833,67 @@ search reads the ``7 * SEARCH_LAGS`` reference words
 ``n = 32 + 7 * SEARCH_LAGS * p + i``, and after the last period every ``n``
 of the window has been read once.
 
+Search filter
+~~~~~~~~~~~~~
+
+When CANCEL[2] of the searched carrier is set at the search's start (the
+register bank's copy), every stream of reads passes a first-order high-pass
+filter between the data register and the products (cll_search_filter, one
+for each component). The open carrier's feedback ``d - N`` removes each
+closed neighbour only as accurately as that neighbour's ``K``, ``L`` and
+``PHASE`` match the plant. A closed neighbour's feedback is its reference,
+1,600 to 2,800 in test=adjacent, while an open carrier at GAIN 256 gives one
+eighth of the feedback of a closed carrier with the same reference level. At
+training words within 900, one ``K`` step of a neighbour (1 in 128) thus
+leaves 12 to 22 LSB against a trainee's feedback of about a hundred, and the
+448-sample window (10.4 us) spans only a quarter period of a carrier 25 kHz
+away. The neighbours' residuals lie within their channels, 12.5 to 87.5 kHz
+from the trainee's centre, and the filter takes them out of both streams, so
+the trained angle, lag and ``K`` do not depend on the neighbours' trained
+values.
+
+For each component of a read word ``x``::
+
+    X = x << 4
+    y = X - s                  (21 bits)
+    s = s + (y >>> 3)          (20 bits)
+    word = sat16(rnd(y, 4))
+
+The state ``s`` starts at the first word of its stream (``s = X``, so ``y`` is
+0 there). There are three streams. The window's reference reads of a lag
+period (``n = 32 .. 479``) and its feedback reads (``n + j``) each start
+again at the period's first read, and the reference energy reads form one
+stream over the whole search (``n = 32 .. 479`` in order). The sums take a
+stream from its 33rd read on: ``acc(j)`` and ``E(j)`` sum ``n = 64 .. 479``
+(416 terms), and ``E_ref`` sums the energy reads with ``n >= 64``. The
+energy stream meets the window's words in the same order from the same
+start, so its words are the window's filtered reference words.
+
+The pole at ``1 - 2^-3`` gives a corner near 860 kHz at 43.2 MS/s. From
+the transfer function ``(1 - z^-1) / (1 - (1 - 2^-3) z^-1)`` the power gain
+is 8.5e-4 at 25 kHz, 7.6e-3 at 75 kHz, 0.010 at 87.5 kHz and 1.04 to 1.14
+above 3 MHz, and a flat spectrum to 1.35 MHz, as the pseudo-random training
+reference fills the 2.7 MS/s band, keeps 39% of its energy. At the trained
+lag both streams meet the same filter from the same word, so the
+cross-spectrum keeps its phase and ``|acc| / E_ref`` keeps the plant's
+gain: the lag, the angle and ``K`` are measured as before. The start's
+transient has fallen to ``(7/8)^32``, 1.4%, when the sums begin. The
+filter is exact in this sense only with SEARCH_LAGS = 1, the build value,
+because with two lags the second pairs each feedback word with the
+reference word before it.
+
+The filter's register adds one clk_half cycle to the read pipeline in both
+settings. With CANCEL[2] clear it passes the words as they are and the sums
+take every read, so the search and its model vectors are those of release
+1.2.
+
+The filter removes the content of a narrowband reference as well. With
+CANCEL[2] set, a training on a constant or 25 kHz channel reference keeps
+little of its energy and fails the validity test (``energy_min``), so a
+carrier among closed neighbours trains only on a wideband reference, such
+as the modem's pseudo-random training sequence. Beside closed neighbours a
+narrowband training could not be told apart from their residuals anyway.
+
 If the feedback is the reference rotated by ``alpha``, ``acc`` has the angle
 ``-alpha``. Adding ``alpha`` to ``PHASE`` cancels the rotation, because the
 down-converter multiplies by ``exp(-j*PHASE)``. The CORDIC therefore measures
@@ -935,7 +996,7 @@ the best, and when no lag has feedback energy. With SEARCH_LAGS = 1 the
 search ends within about 97 clk_half cycles of its last lag period,
 inside the 128 of the retraining bound, and edge A or F can fall anywhere
 within that bound. RETRAIN reports the count of each training
-(test=workload reads 32,871). With SEARCH_LAGS = 2 the tail grows to about 192 cycles,
+(test=workload reads 32,873). With SEARCH_LAGS = 2 the tail grows to about 192 cycles,
 which exceeds that bound by about 64 cycles, so SEARCH_LAGS = 2 needs a
 faster score unit before it can be built.
 

@@ -233,10 +233,15 @@ specification and the top's RTL, and the model where the arithmetic changed.
        wrong angle.
      - serious
      - Under the residual split the closed neighbours run on their own
-       models while a carrier is in open loop. The model writes back phases
-       -10 to +3 LSB from the plant's against a bound of 180, and the bench
-       1 LSB beside three closed neighbours against 546.
-     - test=adjacent, the model's residual split trainings
+       models while a carrier is in open loop. That left each neighbour's
+       own model error in the capture, and trainings beside carriers that
+       kept their trained values ran away (release 1.2, run record
+       Trainings beside trained neighbours). Since release 1.3 the search
+       also passes both captures through a high-pass filter that takes out
+       the neighbours' channels (datapath chapter, Search filter). The
+       bench's eight retrainings in turn read 0 to 82 LSB and K 127 to 129
+       against 546 LSB and 3%.
+     - test=adjacent, the model's residual split trainings and retrainings
    * - R3
      - The lag search took the largest unnormalized magnitude. A reference
        whose envelope rises over the capture puts more feedback energy into
@@ -523,10 +528,11 @@ and in the model's study. The simulation benches are not kept.
      - Fixed for release 1.2: an open carrier takes ``D`` from the
        decimator hold, so its whole residual is that of one loop sample,
        and the capture counts the extra sample in its lag. The model's
-       training beside a closed carrier writes back +1 LSB, and six
-       retrainings beside three closed carriers on training words within
-       900 read 24 to 60 LSB and K 127 to 128 (178 to 449 LSB and K 123 to
-       137 with release 1.1's RTL, runs/faults_1_2.rst).
+       training beside a closed carrier writes back +1 LSB (178 to 449 LSB
+       and K 123 to 137 in release 1.2's retrainings with release 1.1's
+       RTL, runs/faults_1_2.rst). Trainings beside carriers that keep their
+       trained values are bounded by the search filter of release 1.3
+       (finding R2).
      - make model, test=adjacent
    * - S5
      - The sequencer still clamps L to at least 4, which the carrier now
@@ -805,6 +811,19 @@ that covers it.
        synchronizer's output is high.
      - make probes (new probes, forced early and late stop synchronizer),
        test=resets, test=table_reset (runs/faults_1_2.rst)
+   * - Release 1.2's trainings beside closed carriers that kept their own
+       trained K, L and PHASE ran away: in test=adjacent's retrainings in
+       turn the third wrote K 118 and a phase 1,361 LSB off, later ones K up
+       to 1,023, phases up to 30,597 LSB off and lags of 0 and 14, and the
+       closed carriers reached the limit.
+     - Release 1.3: with CANCEL[2] of the searched carrier set, the search
+       passes every stream of reads through a first-order high-pass filter
+       (corner near 860 kHz) that starts at the stream's first word, and its
+       sums skip the first 32 reads. A filter on the captures in each
+       carrier was built first and took the carrier over its die-area goal.
+     - test=adjacent (eight retrainings in turn keeping every trained
+       value), make model, model/search_filter_study.py (run record
+       Trainings beside trained neighbours)
 
 
 Collision cases

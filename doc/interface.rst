@@ -614,9 +614,10 @@ in the carrier at edge k + 2 (Carrier ports).
    * - 8
      - CANCEL
      - [2] on: the carrier exports its model and takes its share of the
-       residual. While clear (the reset value) it exports zero and takes
-       the whole residual, as in open loop. [1:0] share of the residual
-       (0: all of it, low-passed, 1: 1/2, 2: 1/4, 3: none)
+       residual, and its trainings pass the search filter. While clear (the
+       reset value) it exports zero and takes the whole residual, as in
+       open loop. [1:0] share of the residual (0: all of it, low-passed,
+       1: 1/2, 2: 1/4, 3: none)
    * - 9 to 15
      - reserved
      - writes ignored, the top's copy reads 0
@@ -730,6 +731,14 @@ and CAPTURE. A narrowband channel signal gives no distinct peak, so the
 search keeps L0, applies and writes back θ measured at L0, and sets lag kept
 in RESULT_c. Such a training can't correct a wrong L0.
 
+With CANCEL[2] set at the start of its search, a carrier's training passes
+the search filter, a high-pass with its corner near 860 kHz that takes the
+closed neighbours' residuals out of the captures (datapath chapter, Search
+filter). The window then sums 416 terms, and E_ref, K and the validity test
+are those of the filtered words. A constant or narrowband channel reference
+keeps little energy there and fails the validity test, so such a carrier
+must get the wideband training reference during SETTLE and CAPTURE.
+
 CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
 LOAD. CHAN_STEP is read at each of the first nine edges of the setup, so a
 write during READ gives an FCW_TX built partly from the old and partly from
@@ -742,7 +751,7 @@ Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
 cycles plus at most 128. RETRAIN holds this count for the last training
 applied at an edge A. The bound holds for SEARCH_LAGS = 1. With the setup and
-apply engine free at the end of the search, RETRAIN reads 32,871
+apply engine free at the end of the search, RETRAIN reads 32,873
 (test=workload). The engine takes an apply before any other job, and a setup
 that has not begun its LOAD burst is dropped for it, so an apply waits at most
 for the rest of one LOAD burst, 8 clk_qtr cycles (16 clk_half cycles).
@@ -772,7 +781,8 @@ A training is valid only if both of these hold at the end of its search:
 
 * the reference energy E_ref of the captured window is at least
   TRAIN.energy_min × 2^16 (with the default 128, E_ref ≥ 2^23, a mean
-  ``|ref[n]|^2`` of about 18,700 or an RMS magnitude of about 137 LSB)
+  ``|ref[n]|^2`` of about 18,700 or an RMS magnitude of about 137 LSB; with
+  the search filter, the filtered words' energy over 416 terms)
 * the best lag's normalized correlation is at least ρ_min = 1/32, that is
   ``|s*|^2 >= E_ref * E_j* / 1024``, and at least one lag has feedback energy
 

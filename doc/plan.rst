@@ -534,7 +534,7 @@ Timing:
 * retraining, from the search start to the new phase applied,
   64 × 512 / SEARCH_LAGS = 32,768/SEARCH_LAGS clk_half cycles plus at most
   128 for the CORDIC, the peak and validity tests and the apply. SEARCH_LAGS
-  = 1 meets this with 25 cycles to spare (test=workload) when the setup and
+  = 1 meets this with 23 cycles to spare (test=workload) when the setup and
   apply engine is free at the end of the search. The engine takes an apply
   before its other jobs and drops a setup that has not begun its LOAD burst,
   so the apply waits at most 16 clk_half cycles for the rest of a burst and
@@ -550,10 +550,21 @@ negated when the feedback spectrum is inverted), and both load on the same
 clk_qtr edge, so the two NCOs never drift apart.
 
 The other three carriers stay live while one carrier captures. Their signals
-reach the same ADC, are uncorrelated with the captured reference and add an
-error to θ that falls as the 448-term window grows. The datapath chapter
-gives the CORDIC's precision. The size of this error has not been measured
-yet, and the model is where it will be measured.
+reach the same ADC and are uncorrelated with the captured reference, but the
+448-sample window (10.4 us) spans only a quarter period of a carrier 25 kHz
+away, so they do not average out. With CANCEL[2] clear nothing removes them,
+and a training beside a closed neighbour one channel up wrote back a phase
+14 to 20 degrees off (Carrier spacing). With CANCEL[2] set the open carrier's
+feedback has the closed carriers' models taken out, and the search passes
+both captures through a first-order high-pass filter with its corner near
+860 kHz, which takes out what the models leave, since the neighbours lie
+within 87.5 kHz of the trainee's centre (datapath chapter, Search filter). The trained angle,
+lag and ``K`` then depend only on the trained carrier's path, also when the
+closed carriers carry the values that their own last trainings wrote
+(Carrier spacing, test=adjacent). The filter also removes a narrowband
+reference, so with CANCEL[2] set a training needs a wideband reference such
+as the modem's pseudo-random training sequence, and a narrowband one fails
+the validity test and is retried.
 
 The lag is found only when the captured reference is wideband. A 25 kHz
 channel signal correlates almost equally at all 64 lags, so its best lag is
@@ -685,7 +696,7 @@ to one, so the residual is corrected once. The share depends on spacing: 1/4
 for three or four carriers within 100 kHz, 1/2 for two, and for a carrier
 alone the whole residual through a low-pass filter with its pole near
 54 kHz. While a carrier is in open loop the closed ones run on their models
-alone.
+alone, and the search takes the open carrier's captures through its filter.
 
 The first version had no filter, and a carrier alone took the whole residual
 as it came. That version met every case below on channels 0 to 3, but at
@@ -737,9 +748,12 @@ to 32 channels apart, with the linear plant, at Asat 9000 and at Asat 6000
 
 The residual split is built, and the datapath chapter gives it bit-exactly.
 ``make model`` checks it on channels 0 to 3 with and without the PA, on
-channels 0, 8, 16 and 24 and at 3.2 MHz with the PA, and in trainings alone
-and beside one and three closed neighbours against a bound of 180 LSB. Its
-self-test with a share of 1 on every carrier fails the PA case. The RTL
+channels 0, 8, 16 and 24 and at 3.2 MHz with the PA, in trainings alone
+and beside one and three closed neighbours against a bound of 180 LSB, and
+in eight retrainings in turn on channels 240 to 243 that keep every trained
+value, against 546 LSB, a lag within 1 and K within 3%. Its self-test with a
+share of 1 on every carrier fails the PA case, and with release 1.2's
+unfiltered search the retrainings. The RTL
 matches the model word for word in the cancellation vectors (test=workload),
 and test=adjacent runs it with the linear plant of the bench:
 
@@ -750,22 +764,28 @@ channels 240 to 243, feedback amplitude       299.9, 249.9, 349.9, 199.9    300,
 same, DAC amplitude                           1199.5, 999.6, 1399.4, 799.4  1200, 1000, 1400, 800 within 5%
 same, drift between two windows               0.0 on all four               1% of the feedback amplitude
 same, limit, freeze and clip                  none                          none
-carrier 1 retrains beside 0, 2 and 3 closed   phase 3 LSB off, lag 16,      546 LSB, lag within 1, K 3%
+carrier 1 retrains beside 0, 2 and 3 closed   phase 10 LSB off, lag 16,     546 LSB, lag within 1, K 3%
                                               K 128
 closed carriers during that training          no limit or freeze            none
-carriers 0, 3 and 1 retrain in turn, six      24 to 60 LSB off, lag 16,     546 LSB, lag within 1, K 3%
-trainings on words within 900                 K 127 and 128
-the same, 90 trainings (+trainings=90)        worst 111 LSB, rms 35 to 55   546 LSB, K 3%
-                                              LSB, K 126 to 129
+all four retrain in turn, eight trainings on  0 to 82 LSB off, lag 16,      546 LSB, lag within 1, K 3%
+words within 900, every trained value kept    K 127 to 129
+closed carriers during those trainings        no limit or freeze            none
+the four afterwards, feedback amplitude       299.6, 250.0, 349.8, 199.9    within 3%
+the same, 200 trainings (+trainings=200)      worst 417 LSB, rms 64 LSB,    546 LSB, lag within 1, K 3%
+                                              lag 16, K 125 to 130
 ============================================= ============================= ==============================
 
 The references are constant phasors of 2,400, 2,000, 2,800 and 1,600 at 20,
 130, 240 and 350 degrees, every carrier has CANCEL 6 (on, 1/4), K 128 and L
 16 from the host, and the training runs on a pseudo-random reference while
 the neighbours carry 25 kHz channel signals. In the retrainings the
-neighbours keep their constant references and the plant's phase and model,
-and each trainee gets those back after its check. The bench has no PA model, so
-the compression cases of the table above rest on the model alone.
+neighbours keep their constant references, and every carrier keeps the K, L
+and PHASE that its own last training wrote, from a table entry within 3000
+LSB and 2 samples of the plant's. With release 1.2's search, which had no
+filter, the third of these trainings wrote K 118 and a phase 1,361 LSB off,
+and later ones ran away to K 1,023 and phases 30,597 LSB off with the closed
+carriers limited (run record Trainings beside trained neighbours). The bench has no PA model, so the
+compression cases of the table above rest on the model alone.
 
 Note that the study drives the carriers with constant references at their
 channel centres and measures the carrier tones. It does not measure the
