@@ -24,7 +24,7 @@ TOP_ROUTE_CORES := 12
 # The carrier's views come from its final database; CI, which stops at placement, asks for the placed one.
 CARRIER_VIEW_STAGE ?= 6_final
 
-.PHONY: all model model-study bench bench-carrier mutants ci early signoff signoff-carrier signoff-top probes scan-sim four-state utilization flat-timing clock-skew ir-straps sdc-crossings \
+.PHONY: all model model-study bench bench-carrier mutants ci early signoff signoff-carrier signoff-top probes search-vectors scan-sim four-state utilization flat-timing clock-skew ir-straps sdc-crossings \
         carrier-synth carrier-place carrier-cts carrier-route carrier-eco carrier-final carrier-check carrier-image carrier-units carrier-abstract \
         top-synth top-place top-cts top-route top-eco top-final top-check top-image top-units clean
 
@@ -187,6 +187,11 @@ scan-sim:
 
 four-state:
 	python3 scripts/four_state_sim.py
+
+# The lag search, its CORDIC and gain estimate against the model's search vectors, unfiltered and
+# with the search filter, word for word.
+search-vectors:
+	scripts/search_vectors.sh
 
 # Timing probes of the channel-table SRAM inputs, the divider gate enables and the registers that
 # sample what a reset clears, kept out of the sign-off bench because they reach inside the design.

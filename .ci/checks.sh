@@ -41,7 +41,7 @@ flow_step() {
     cat "$ci/$1.log"
 }
 
-rtl_line=(model docs design-top design-carrier four-state probes)
+rtl_line=(model docs design-top design-carrier four-state probes search-vectors)
 flow_line=(carrier-place carrier-floorplan early-carrier top-synth sdc-crossings early-top)
 
 (
@@ -51,6 +51,7 @@ flow_line=(carrier-place carrier-floorplan early-carrier top-synth sdc-crossings
     step design-carrier signoff_step design_carrier signoff/cll_carrier.toml --only lock,design,bench,coverage
     step four-state make four-state
     step probes make probes
+    step search-vectors make search-vectors
 ) &
 rtl_pid=$!
 

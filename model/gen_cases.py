@@ -15,6 +15,14 @@ SEARCH_PLANT = model.Plant(delay=11, gain=0.25, rotation=0.4)
 SEARCH_FCW_TX = model.channel_fcw(-1.0125e6)
 SEARCH_PHASE0 = 5000
 SEARCH_LAG0 = 4
+SEARCH_GAIN = 1023
+
+# carrier 1 of four one channel apart trains in open loop at GAIN 256 while the others are closed with
+# the cancellation on, so the search takes its filter; the capture lag is 3 short of the plant's
+FILTERED_CHANNELS = (240, 241, 242, 243)
+FILTERED_TRAINEE = 1
+FILTERED_LAG0 = 13
+FILTERED_SEED = 61
 
 # the two carriers of each cancellation case: PHASE offset, K, L, CANCEL, GAIN
 CANCEL_CASES = {
@@ -121,7 +129,38 @@ def result_words(result):
 def search_case():
     reference = model.training_reference(200, 4000, 11)
     _, _, result, ref_words, fb_words = model.open_loop_training(
-        SEARCH_PLANT, SEARCH_FCW_TX, SEARCH_PHASE0, SEARCH_LAG0, reference)
+        SEARCH_PLANT, SEARCH_FCW_TX, SEARCH_PHASE0, SEARCH_LAG0, reference, SEARCH_GAIN)
+    scores = [(lag[5] << 32) | lag[6] for lag in result.lags]
+    return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
+            result, scores)
+
+
+def search_filtered_case():
+    """The trainee of FILTERED_CHANNELS searched through the search filter on its captures, taken after
+    the closed carriers have settled."""
+    plant = model.Plant(*model.WORKLOAD_PLANT)
+    weights = model.residual_weights(FILTERED_CHANNELS)
+    system, carriers = model.adjacent_system(FILTERED_CHANNELS, plant, True, model.DEFAULT_GAIN, 128, weights)
+    trainee = carriers[FILTERED_TRAINEE]
+    length = 4096
+    for index in range(len(carriers)):
+        if index == FILTERED_TRAINEE:
+            words = model.training_reference(length, 900, FILTERED_SEED)
+        else:
+            words = model.channel_reference(length, 2400, 50 + index)
+        system.set_reference(index, words, model.FIRST_REFERENCE_EDGE)
+    trainee.phase_offset = (trainee.phase_offset + 12000) % model.PHASE_CIRCLE
+    system.run(4 * 200)
+    for carrier in carriers:
+        if carrier is not trainee:
+            carrier.mode = model.MODE_CLOSED
+    system.run(4 * 1000)
+
+    start = len(trainee.trace_ref)
+    system.run(4 * (FILTERED_LAG0 + model.CAPTURE_WORDS + 2))
+    ref_words, fb_words = model.capture(trainee, start, FILTERED_LAG0)
+    assert trainee.search_filtered()
+    result = model.search(ref_words, fb_words, filtered=True)
     scores = [(lag[5] << 32) | lag[6] for lag in result.lags]
     return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
             result, scores)
@@ -402,6 +441,16 @@ def main():
     write_words(os.path.join(args.out, "model_search_fb.hex"), search_fb, 8)
     write_words(os.path.join(args.out, "model_search_lags.hex"), scores, 24)
     write_words(os.path.join(args.out, "model_search_result.hex"), result_words(result), 8)
+    estimate = model.gain_estimate(result, SEARCH_GAIN)
+    write_words(os.path.join(args.out, "model_search_gain.hex"), [SEARCH_GAIN, estimate], 3)
+
+    filtered_ref, filtered_fb, filtered, filtered_scores = search_filtered_case()
+    filtered_estimate = model.gain_estimate(filtered, model.DEFAULT_GAIN)
+    write_words(os.path.join(args.out, "model_search_filtered_ref.hex"), filtered_ref, 8)
+    write_words(os.path.join(args.out, "model_search_filtered_fb.hex"), filtered_fb, 8)
+    write_words(os.path.join(args.out, "model_search_filtered_lags.hex"), filtered_scores, 24)
+    write_words(os.path.join(args.out, "model_search_filtered_result.hex"), result_words(filtered), 8)
+    write_words(os.path.join(args.out, "model_search_filtered_gain.hex"), [model.DEFAULT_GAIN, filtered_estimate], 3)
 
     envelope, _, envelope_ref, envelope_fb = model.envelope_case()
     write_words(os.path.join(args.out, "model_envelope_ref.hex"), [model.pack_iq(i, q) for i, q in envelope_ref], 8)
@@ -455,6 +504,8 @@ def main():
           f"dac {len(dac_words)}")
     print(f"search j* {result.lag:+d} theta {result.theta} valid {result.valid}, "
           f"envelope j* {envelope.lag:+d} theta {envelope.theta} valid {envelope.valid}")
+    print(f"search G {result.scaled_ref} K {estimate}, filtered search j* {filtered.lag:+d} theta {filtered.theta} "
+          f"valid {filtered.valid} G {filtered.scaled_ref} K {filtered_estimate}")
 
 
 if __name__ == "__main__":

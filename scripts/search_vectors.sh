@@ -1,0 +1,72 @@
+#!/bin/sh
+# Exit status 1 is a mismatch, 2 a run that could not start or did not finish.
+# SEARCH_VECTORS_BAD=1 (or filter) searches the filtered vectors with search_filter clear, and
+# SEARCH_VECTORS_BAD=word flips one feedback word of the unfiltered vectors. Either must fail.
+set -u
+cd "$(dirname "$0")/.." || exit 2
+
+out=build/search_vectors
+cases=tests/cases
+
+# TOOLS AND FILES
+for tool in iverilog vvp timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL search vectors: $tool not found"
+    exit 2
+  fi
+done
+
+sources="rtl/cll_pkg.sv rtl/cll_search_filter.sv rtl/cll_search.sv rtl/cll_cordic.sv rtl/cll_gain_estimate.sv
+tb/cll_search_tb.sv"
+for file in $sources; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL search vectors: $file not found"
+    exit 2
+  fi
+done
+for prefix in model_search model_search_filtered; do
+  for part in ref fb lags result gain; do
+    if [ ! -s "$cases/${prefix}_$part.hex" ]; then
+      echo "FAIL search vectors: $cases/${prefix}_$part.hex not found"
+      exit 2
+    fi
+  done
+done
+
+case "${SEARCH_VECTORS_BAD:-0}" in
+  0) mode="" ;;
+  1|filter) mode=+bad_filter ;;
+  word) mode=+bad_word ;;
+  *)
+    echo "FAIL search vectors: SEARCH_VECTORS_BAD '${SEARCH_VECTORS_BAD}' is not 0, 1, filter or word"
+    exit 2
+    ;;
+esac
+
+# BUILD
+rm -rf "$out"
+mkdir -p "$out"
+# shellcheck disable=SC2086
+if ! iverilog -g2012 -Wall -Irtl -s cll_search_tb -o "$out/bench.vvp" $sources > "$out/build.log" 2>&1; then
+  echo "FAIL search vectors: iverilog failed, see $out/build.log"
+  tail -n 20 "$out/build.log"
+  exit 2
+fi
+
+# RUN
+# shellcheck disable=SC2086
+timeout 600 vvp -n "$out/bench.vvp" +cases="$cases" $mode > "$out/run.log" 2>&1
+status=$?
+cat "$out/run.log"
+if [ "$status" -ne 0 ]; then
+  echo "FAIL search vectors: the bench exited with $status"
+  exit 2
+fi
+if grep -q "^SEARCH UNIT FAIL" "$out/run.log"; then
+  exit 1
+fi
+if ! grep -qx "SEARCH UNIT PASS" "$out/run.log"; then
+  echo "FAIL search vectors: no final line in $out/run.log"
+  exit 2
+fi
+exit 0

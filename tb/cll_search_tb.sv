@@ -1,0 +1,343 @@
+`timescale 1ns/1ps
+
+module cll_search_tb;
+  import cll_pkg::*;
+
+  localparam int WORDS = 512;
+  localparam int LAG_FIRST_INDEX = -LAG_COUNT / 2;
+  localparam int CASE_CYCLES = 40000;
+  localparam int READS_EXPECTED = LAG_COUNT / SEARCH_LAGS * (TERM_LAST - TERM_FIRST + SEARCH_LAGS)
+                                  + (TERM_LAST - TERM_FIRST + 1);
+  localparam logic [63:0] IDLE_DATA = 64'h7FFF_8000_7FFF_8000;  // full scale, so a wrong data mux selection shows
+
+  // CLOCK AND RESET
+  logic clk_half = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk_half = !clk_half;
+
+  // DEVICE
+  logic                         search_run = 1'b0;
+  logic [1:0]                   search_carrier = 2'd0;
+  logic [CARRIERS-1:0]          search_filter = '0;
+  logic [15:0]                  energy_min = ENERGY_MIN_RESET;
+  logic [GAIN_WIDTH-1:0]        gain = '0;
+  logic                         search_active;
+  logic                         search_done;
+  logic                         search_valid;
+  logic [PHASE_WIDTH-1:0]       search_theta;
+  logic [LAG_WIDTH-1:0]         search_lag;
+  logic                         search_lag_kept;
+  logic [CARRIERS-1:0]          srch_rd;
+  logic [SRAM_ADDR_WIDTH-1:0]   srch_ref_addr;
+  logic [SRAM_ADDR_WIDTH-1:0]   srch_fb_addr;
+  logic [SEARCH_DATA_WIDTH-1:0] srch_data [CARRIERS];
+  logic                         cordic_start;
+  logic signed [ACC_WIDTH-1:0]  cordic_x;
+  logic signed [ACC_WIDTH-1:0]  cordic_y;
+  logic                         cordic_done;
+  logic [PHASE_WIDTH-1:0]       cordic_theta;
+  logic [31:0]                  cordic_magnitude;
+  logic                         estimate_start;
+  logic [31:0]                  best_magnitude;
+  logic [27:0]                  scaled_reference;
+  logic                         estimate_ready;
+  logic [GAIN_WIDTH-1:0]        model_gain;
+
+  cll_search u_search (
+    .clk              (clk_half),
+    .rst_n            (rst_n),
+    .search_run       (search_run),
+    .search_carrier   (search_carrier),
+    .search_filter    (search_filter),
+    .search_active    (search_active),
+    .energy_min       (energy_min),
+    .search_done      (search_done),
+    .search_valid     (search_valid),
+    .search_theta     (search_theta),
+    .search_lag       (search_lag),
+    .search_lag_kept  (search_lag_kept),
+    .srch_rd          (srch_rd),
+    .srch_ref_addr    (srch_ref_addr),
+    .srch_fb_addr     (srch_fb_addr),
+    .srch_data        (srch_data),
+    .cordic_start     (cordic_start),
+    .cordic_x         (cordic_x),
+    .cordic_y         (cordic_y),
+    .cordic_done      (cordic_done),
+    .cordic_theta     (cordic_theta),
+    .cordic_magnitude (cordic_magnitude),
+    .estimate_start   (estimate_start),
+    .best_magnitude   (best_magnitude),
+    .scaled_reference (scaled_reference)
+  );
+
+  cll_cordic u_cordic (
+    .clk       (clk_half),
+    .rst_n     (rst_n),
+    .start     (cordic_start),
+    .x_in      (cordic_x),
+    .y_in      (cordic_y),
+    .done      (cordic_done),
+    .theta     (cordic_theta),
+    .magnitude (cordic_magnitude)
+  );
+
+  cll_gain_estimate u_gain_estimate (
+    .clk        (clk_half),
+    .rst_n      (rst_n),
+    .start      (estimate_start),
+    .magnitude  (best_magnitude),
+    .scaled_ref (scaled_reference),
+    .gain       (gain),
+    .ready      (estimate_ready),
+    .estimate   (model_gain)
+  );
+
+  // CARRIER READ PATH
+  // The searched carrier's path has the stages of cll_carrier with its capture idle: the port
+  // registers, the SRAM's registered read and the srch_data register loaded a cycle after the read.
+  logic [31:0]                reference_memory [WORDS];
+  logic [31:0]                feedback_memory [WORDS];
+  logic                       read_port;
+  logic [SRAM_ADDR_WIDTH-1:0] reference_port;
+  logic [SRAM_ADDR_WIDTH-1:0] feedback_port;
+  logic [31:0]                reference_word;
+  logic [31:0]                feedback_word;
+  logic                       search_data_due;
+  logic [63:0]                carrier_data;
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      read_port <= 1'b0;
+      reference_port <= '0;
+      feedback_port <= '0;
+    end else begin
+      read_port <= srch_rd[search_carrier];
+      reference_port <= srch_ref_addr;
+      feedback_port <= srch_fb_addr;
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (read_port) begin
+      reference_word <= reference_memory[reference_port];
+      feedback_word <= feedback_memory[feedback_port];
+    end
+  end
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      search_data_due <= 1'b0;
+      carrier_data <= '0;
+    end else begin
+      search_data_due <= read_port;
+      if (search_data_due) begin
+        carrier_data <= {reference_word, feedback_word};
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_data
+    assign srch_data[c] = (search_carrier == 2'(c)) ? carrier_data : IDLE_DATA;
+  end
+
+  // VECTORS
+  // Each file is read into words one bit wider than its digits, preset to that bit alone, so a
+  // short or missing file leaves words with it set in two-state and four-state simulators alike.
+  logic [32:0] reference_file [WORDS];
+  logic [32:0] feedback_file [WORDS];
+  logic [96:0] lags_file [LAG_COUNT];
+  logic [32:0] result_file [2];
+  logic [12:0] gain_file [2];
+  logic [31:0] result_expected [2];
+  logic [11:0] gain_expected [2];
+  logic [95:0] lags_expected [LAG_COUNT];
+
+  // OBSERVED PER LAG
+  // Every snapshot register is written on the edge that samples snap_take, so they are read one
+  // cycle later. The bench drives and samples on the falling edge, clear of the registers' updates.
+  logic [63:0] square_seen [LAG_COUNT];
+  logic [27:0] energy_seen [LAG_COUNT];
+  int          snapshots_seen [LAG_COUNT];
+  logic        snapshot_due = 1'b0;
+  int          snapshots;
+  int          reads;
+  int          stray_reads;
+
+  always @(negedge clk_half) begin
+    if (snapshot_due) begin
+      for (int k = 0; k < SEARCH_LAGS; k++) begin
+        int index;
+        logic [63:0] x;
+        logic [63:0] y;
+        index = int'($signed(u_search.snap_base)) + k - LAG_FIRST_INDEX;
+        x = 64'(u_search.snap_x[k]);
+        y = 64'(u_search.snap_y[k]);
+        if (index >= 0 && index < LAG_COUNT) begin
+          square_seen[index] = x * x + y * y;
+          energy_seen[index] = u_search.snap_energy[k];
+          snapshots_seen[index]++;
+        end
+        snapshots++;
+      end
+    end
+    snapshot_due <= u_search.snap_take;
+    if (srch_rd[search_carrier]) begin
+      reads++;
+    end
+    if ((srch_rd & ~(CARRIERS'(1) << search_carrier)) != '0) begin
+      stray_reads++;
+    end
+  end
+
+  // CHECKS
+  int  mismatches = 0;
+  bit  bad_filter = 1'b0;
+  bit  bad_word = 1'b0;
+  string cases = "tests/cases";
+
+  task automatic expect_value(input string label, input logic [63:0] seen, input logic [63:0] wanted);
+    if (seen === wanted && !$isunknown(seen)) begin
+      $display("%s: %0d, model %0d, match", label, seen, wanted);
+    end else begin
+      $display("%s: %0d, model %0d, MISMATCH", label, seen, wanted);
+      mismatches++;
+    end
+  endtask
+
+  task automatic load(input string prefix);
+    int missing;
+    for (int n = 0; n < WORDS; n++) begin
+      reference_file[n] = 33'h1_0000_0000;
+      feedback_file[n] = 33'h1_0000_0000;
+    end
+    for (int n = 0; n < LAG_COUNT; n++) begin
+      lags_file[n] = {1'b1, 96'd0};
+    end
+    for (int n = 0; n < 2; n++) begin
+      result_file[n] = 33'h1_0000_0000;
+      gain_file[n] = 13'h1000;
+    end
+    $readmemh({cases, "/", prefix, "_ref.hex"}, reference_file);
+    $readmemh({cases, "/", prefix, "_fb.hex"}, feedback_file);
+    $readmemh({cases, "/", prefix, "_lags.hex"}, lags_file);
+    $readmemh({cases, "/", prefix, "_result.hex"}, result_file);
+    $readmemh({cases, "/", prefix, "_gain.hex"}, gain_file);
+
+    missing = 0;
+    for (int n = 0; n < WORDS; n++) begin
+      missing += int'(reference_file[n][32]) + int'(feedback_file[n][32]);
+      reference_memory[n] = reference_file[n][31:0];
+      feedback_memory[n] = feedback_file[n][31:0];
+    end
+    for (int n = 0; n < LAG_COUNT; n++) begin
+      missing += int'(lags_file[n][96]);
+      lags_expected[n] = lags_file[n][95:0];
+    end
+    for (int n = 0; n < 2; n++) begin
+      missing += int'(result_file[n][32]) + int'(gain_file[n][12]);
+      result_expected[n] = result_file[n][31:0];
+      gain_expected[n] = gain_file[n][11:0];
+    end
+    if (missing != 0) begin
+      $display("%s: %0d words missing from the vectors under %s, MISMATCH", prefix, missing, cases);
+      mismatches++;
+    end
+  endtask
+
+  task automatic run_case(input string name, input string prefix, input logic [1:0] carrier, input bit filtered);
+    int cycles;
+    load(prefix);
+    if (bad_word && !filtered) begin
+      feedback_memory[200] = feedback_memory[200] ^ 32'h4000_0000;
+      $display("%s: feedback word 200 flipped to %08h", name, feedback_memory[200]);
+    end
+    for (int n = 0; n < LAG_COUNT; n++) begin
+      square_seen[n] = '0;
+      energy_seen[n] = '0;
+      snapshots_seen[n] = 0;
+    end
+    snapshots = 0;
+    reads = 0;
+    stray_reads = 0;
+
+    // Every other carrier's filter bit is the opposite of the searched one's, so the selection shows.
+    @(negedge clk_half);
+    search_carrier <= carrier;
+    search_filter <= filtered ? (CARRIERS'(1) << carrier) : ~(CARRIERS'(1) << carrier);
+    gain <= gain_expected[0][GAIN_WIDTH-1:0];
+    if (bad_filter && filtered) begin
+      search_filter <= '0;
+      $display("%s: search_filter held clear", name);
+    end
+    @(negedge clk_half);
+    search_run <= 1'b1;
+
+    cycles = 0;
+    do begin
+      @(negedge clk_half);
+      cycles++;
+    end while (!(search_done && estimate_ready) && cycles < CASE_CYCLES);
+
+    $display("%s: carrier %0d, search_filter %b, GAIN %0d, %0d cycles", name, carrier, search_filter, gain, cycles);
+    if (cycles >= CASE_CYCLES) begin
+      $display("%s: no search_done with estimate_ready after %0d cycles, MISMATCH", name, cycles);
+      mismatches++;
+    end
+
+    for (int n = 0; n < LAG_COUNT; n++) begin
+      string label;
+      label = $sformatf("%s lag %0d", name, n + LAG_FIRST_INDEX);
+      expect_value({label, " S"}, square_seen[n], lags_expected[n][95:32]);
+      expect_value({label, " F"}, energy_seen[n], lags_expected[n][31:0]);
+      if (snapshots_seen[n] != 1) begin
+        $display("%s: %0d snapshots, MISMATCH", label, snapshots_seen[n]);
+        mismatches++;
+      end
+    end
+    expect_value({name, " snapshots"}, snapshots, LAG_COUNT);
+    expect_value({name, " reads of the searched carrier"}, reads, READS_EXPECTED);
+    expect_value({name, " reads of other carriers"}, stray_reads, 0);
+    expect_value({name, " search_valid"}, search_valid, result_expected[0][31]);
+    expect_value({name, " search_lag_kept"}, search_lag_kept, result_expected[0][30]);
+    expect_value({name, " search_lag"}, search_lag, result_expected[0][21:16]);
+    expect_value({name, " search_theta"}, search_theta, result_expected[0][15:0]);
+    expect_value({name, " scaled_reference G"}, scaled_reference, result_expected[1]);
+    expect_value({name, " gain estimate K"}, model_gain, gain_expected[1]);
+
+    @(negedge clk_half);
+    search_run <= 1'b0;
+    cycles = 0;
+    do begin
+      @(negedge clk_half);
+      cycles++;
+    end while ((search_active || search_done) && cycles < 100);
+    if (search_active || search_done) begin
+      $display("%s: search still active or done 100 cycles after search_run fell, MISMATCH", name);
+      mismatches++;
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    void'($value$plusargs("cases=%s", cases));
+    bad_filter = $test$plusargs("bad_filter");
+    bad_word = $test$plusargs("bad_word");
+
+    repeat (4) @(negedge clk_half);
+    rst_n <= 1'b1;
+    repeat (4) @(negedge clk_half);
+
+    run_case("unfiltered", "model_search", 2'd0, 1'b0);
+    run_case("filtered", "model_search_filtered", 2'd2, 1'b1);
+
+    if (mismatches == 0) begin
+      $display("SEARCH UNIT PASS");
+    end else begin
+      $display("SEARCH UNIT FAIL: %0d mismatches", mismatches);
+    end
+    $finish;
+  end
+
+endmodule
