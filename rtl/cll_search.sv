@@ -160,16 +160,17 @@ module cll_search
   // starts at its first word, so the same filter meets the same words at the trained lag, and the
   // sums take a stream only from its 33rd read (FILTER_SKIP), when the start has settled. With
   // CANCEL[2] clear the stage passes the words as they are and every read is summed.
-  logic        window_first;
-  logic        energy_first;
+  logic        window_first_next;
+  logic        energy_first_next;
   logic        energy_started;
   logic [15:0] filter_fb_i;
   logic [15:0] filter_fb_q;
   logic [15:0] filter_ref_i;
   logic [15:0] filter_ref_q;
 
-  assign window_first = read_tag[DATA_STAGE] & ~read_tag[DATA_STAGE+1];
-  assign energy_first = energy_tag[DATA_STAGE] & ~energy_started;
+  // The filters register the flags of the word that reaches the data register at the next edge.
+  assign window_first_next = read_tag[DATA_STAGE-1] & ~read_tag[DATA_STAGE];
+  assign energy_first_next = energy_tag[DATA_STAGE-1] & ~energy_tag[DATA_STAGE] & ~energy_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,23 +184,23 @@ module cll_search
 
   cll_search_filter u_filter_fb_i (
     .clk (clk), .rst_n (rst_n), .sample (data_q[31:16]), .enable (filtered),
-    .window (read_tag[DATA_STAGE]), .window_first (window_first),
-    .energy (1'b0), .energy_first (1'b0), .filtered (filter_fb_i)
+    .window_next (read_tag[DATA_STAGE-1]), .window_first_next (window_first_next),
+    .energy_next (1'b0), .energy_first_next (1'b0), .filtered (filter_fb_i)
   );
   cll_search_filter u_filter_fb_q (
     .clk (clk), .rst_n (rst_n), .sample (data_q[15:0]), .enable (filtered),
-    .window (read_tag[DATA_STAGE]), .window_first (window_first),
-    .energy (1'b0), .energy_first (1'b0), .filtered (filter_fb_q)
+    .window_next (read_tag[DATA_STAGE-1]), .window_first_next (window_first_next),
+    .energy_next (1'b0), .energy_first_next (1'b0), .filtered (filter_fb_q)
   );
   cll_search_filter u_filter_ref_i (
     .clk (clk), .rst_n (rst_n), .sample (data_q[63:48]), .enable (filtered),
-    .window (read_tag[DATA_STAGE]), .window_first (window_first),
-    .energy (energy_tag[DATA_STAGE]), .energy_first (energy_first), .filtered (filter_ref_i)
+    .window_next (read_tag[DATA_STAGE-1]), .window_first_next (window_first_next),
+    .energy_next (energy_tag[DATA_STAGE-1]), .energy_first_next (energy_first_next), .filtered (filter_ref_i)
   );
   cll_search_filter u_filter_ref_q (
     .clk (clk), .rst_n (rst_n), .sample (data_q[47:32]), .enable (filtered),
-    .window (read_tag[DATA_STAGE]), .window_first (window_first),
-    .energy (energy_tag[DATA_STAGE]), .energy_first (energy_first), .filtered (filter_ref_q)
+    .window_next (read_tag[DATA_STAGE-1]), .window_first_next (window_first_next),
+    .energy_next (energy_tag[DATA_STAGE-1]), .energy_first_next (energy_first_next), .filtered (filter_ref_q)
   );
 
   assign fb_i = filter_fb_i;
