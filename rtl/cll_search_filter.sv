@@ -37,53 +37,32 @@ module cll_search_filter (
 
   // ARITHMETIC
   // X has four zero low bits, so (X - s) >>> 3 is (X >>> 3) - (s >>> 3), less one when s has
-  // any of its three low bits set. The state's next value is then one carry-save row and a
-  // carry select in blocks of five bits, each block formed for both carries in, because the
-  // state loops back within one clk_half cycle.
+  // any of its three low bits set. Each state has an add of its own straight from its register,
+  // and a stream's first word loads X after the add, so the loop holds one add and a multiplexer.
   logic signed [19:0] window_state;
   logic signed [19:0] energy_state;
   logic signed [19:0] scaled;
-  logic signed [19:0] base;
-  logic [19:0]        step;
-  logic [19:0]        inverse;
-  logic [19:0]        row_sum;
-  logic [19:0]        row_carry;
-  logic [5:0]         block_zero [4];
-  logic [5:0]         block_one [4];
-  logic [3:0]         block_carry;
-  logic [19:0]        next_state;
+  logic signed [19:0] window_next_state;
+  logic signed [19:0] energy_next_state;
+  logic signed [19:0] selected;
   logic signed [21:0] biased;
   logic signed [17:0] rounded;
   logic signed [15:0] output_word;
-  logic               low_bits;
+
+  function automatic logic signed [19:0] advance(input logic signed [19:0] state, input logic signed [19:0] word);
+    return state + (word >>> POLE_SHIFT) + ~(state >>> POLE_SHIFT) + $signed({19'd0, ~|state[POLE_SHIFT-1:0]});
+  endfunction
 
   assign scaled = {sample, 4'd0};
-  assign base = first ? scaled : (energy ? energy_state : window_state);
-  assign low_bits = |base[POLE_SHIFT-1:0];
+  assign window_next_state = first ? scaled : advance(window_state, scaled);
+  assign energy_next_state = first ? scaled : advance(energy_state, scaled);
 
-  always_comb begin
-    step = {{POLE_SHIFT{scaled[19]}}, scaled[19:POLE_SHIFT]};
-    inverse = ~{{POLE_SHIFT{base[19]}}, base[19:POLE_SHIFT]};
-    row_sum = base ^ step ^ inverse;
-    row_carry = {(base[18:0] & step[18:0]) | (base[18:0] & inverse[18:0]) | (step[18:0] & inverse[18:0]),
-                 ~low_bits};
-    for (int b = 0; b < 4; b++) begin
-      block_zero[b] = 6'(row_sum[5 * b +: 5]) + 6'(row_carry[5 * b +: 5]);
-      block_one[b] = 6'(row_sum[5 * b +: 5]) + 6'(row_carry[5 * b +: 5]) + 6'd1;
-    end
-    block_carry[0] = 1'b0;
-    for (int b = 1; b < 4; b++) begin
-      block_carry[b] = block_carry[b-1] ? block_one[b-1][5] : block_zero[b-1][5];
-    end
-    for (int b = 0; b < 4; b++) begin
-      next_state[5 * b +: 5] = block_carry[b] ? block_one[b][4:0] : block_zero[b][4:0];
-    end
-  end
-
-  // y + 8 = X - s + 8, rounded to the word
-  assign biased = {scaled[19], scaled[19], scaled} + {~base[19], ~base[19], ~base} + 22'sd9;
+  // y + 8 = X - s + 8, rounded to the word; y is 0 at a stream's first word
+  assign selected = energy ? energy_state : window_state;
+  assign biased = {scaled[19], scaled[19], scaled} + {~selected[19], ~selected[19], ~selected} + 22'sd9;
   assign rounded = biased[21:4];
-  assign output_word = (rounded > 18'sd32767) ? 16'sh7FFF : (rounded < -18'sd32768) ? 16'sh8000 : rounded[15:0];
+  assign output_word = first ? 16'sd0
+                     : (rounded > 18'sd32767) ? 16'sh7FFF : (rounded < -18'sd32768) ? 16'sh8000 : rounded[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,10 +71,10 @@ module cll_search_filter (
       filtered <= '0;
     end else begin
       if (window && !energy) begin
-        window_state <= signed'(next_state);
+        window_state <= window_next_state;
       end
       if (energy) begin
-        energy_state <= signed'(next_state);
+        energy_state <= energy_next_state;
       end
       filtered <= enable ? output_word : sample;
     end
