@@ -23,6 +23,8 @@ FILTERED_CHANNELS = (240, 241, 242, 243)
 FILTERED_TRAINEE = 1
 FILTERED_LAG0 = 13
 FILTERED_SEED = 61
+SATURATED_SEED = 67
+SATURATED_LAG = 5
 
 # the two carriers of each cancellation case: PHASE offset, K, L, CANCEL, GAIN
 CANCEL_CASES = {
@@ -133,6 +135,22 @@ def search_case():
     scores = [(lag[5] << 32) | lag[6] for lag in result.lags]
     return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
             result, scores)
+
+
+def search_saturated_case():
+    """Full-scale random words through the search filter, whose outputs then saturate; the feedback is
+    the reference turned by 90 degrees five words later."""
+    generator = np.random.default_rng(SATURATED_SEED)
+    signs = generator.choice((-1, 1), size=(model.CAPTURE_WORDS + SATURATED_LAG, 2))
+    words = [(int(i) * 32767, int(q) * 32767) for i, q in signs]
+    ref_words = words[SATURATED_LAG:]
+    fb_words = [(-q, i) for i, q in words[:model.CAPTURE_WORDS]]
+    result = model.search(ref_words, fb_words, filtered=True)
+    saturated = sum(abs(v) == 32767 or v == -32768 for word in
+                    model.search_filter(ref_words[model.TERM_FIRST:model.TERM_LAST + 1]) for v in word)
+    scores = [(lag[5] << 32) | lag[6] for lag in result.lags]
+    return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
+            result, scores, saturated)
 
 
 def search_filtered_case():
@@ -451,6 +469,17 @@ def main():
     write_words(os.path.join(args.out, "model_search_filtered_lags.hex"), filtered_scores, 24)
     write_words(os.path.join(args.out, "model_search_filtered_result.hex"), result_words(filtered), 8)
     write_words(os.path.join(args.out, "model_search_filtered_gain.hex"), [model.DEFAULT_GAIN, filtered_estimate], 3)
+
+    saturated_ref, saturated_fb, saturated, saturated_scores, clipped = search_saturated_case()
+    saturated_estimate = model.gain_estimate(saturated, model.DEFAULT_GAIN)
+    write_words(os.path.join(args.out, "model_search_saturated_ref.hex"), saturated_ref, 8)
+    write_words(os.path.join(args.out, "model_search_saturated_fb.hex"), saturated_fb, 8)
+    write_words(os.path.join(args.out, "model_search_saturated_lags.hex"), saturated_scores, 24)
+    write_words(os.path.join(args.out, "model_search_saturated_result.hex"), result_words(saturated), 8)
+    write_words(os.path.join(args.out, "model_search_saturated_gain.hex"), [model.DEFAULT_GAIN, saturated_estimate], 3)
+    print(f"saturated search j* {saturated.lag:+d} theta {saturated.theta} valid {saturated.valid} "
+          f"G {saturated.scaled_ref} K {saturated_estimate}, {clipped} saturated filter outputs of the reference")
+    assert clipped > 0
 
     envelope, _, envelope_ref, envelope_fb = model.envelope_case()
     write_words(os.path.join(args.out, "model_envelope_ref.hex"), [model.pack_iq(i, q) for i, q in envelope_ref], 8)

@@ -24,7 +24,7 @@ for file in $sources; do
     exit 2
   fi
 done
-for prefix in model_search model_search_filtered; do
+for prefix in model_search model_search_filtered model_search_saturated; do
   for part in ref fb lags result gain; do
     if [ ! -s "$cases/${prefix}_$part.hex" ]; then
       echo "FAIL search vectors: $cases/${prefix}_$part.hex not found"

@@ -331,6 +331,7 @@ module cll_search_tb;
 
     run_case("unfiltered", "model_search", 2'd0, 1'b0);
     run_case("filtered", "model_search_filtered", 2'd2, 1'b1);
+    run_case("saturated", "model_search_saturated", 2'd1, 1'b1);
 
     if (mismatches == 0) begin
       $display("SEARCH UNIT PASS");
