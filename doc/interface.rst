@@ -852,7 +852,7 @@ SRAMs. The outcome by the state of the earlier switch at W:
      - the search stops. It issues its last read at the next clk_half edge,
        STATUS[4] stays high until its read pipeline has drained, and the
        next queued carrier starts after that. The drain depends on where the
-       search stopped and can end anywhere within 8 clk_half cycles. If the
+       search stopped and can end anywhere within 9 clk_half cycles. If the
        search ends at W, RESULT_c[30] and [21:0] take its result with valid
        at 0
    * - APPLY, waiting for the engine
@@ -927,7 +927,7 @@ Shared resources
        capture only when the engine is not reading the carrier, and queues
        a carrier only after its capture has ended
      - none in practice. After a cancel the reads stop at the next clk_half
-       edge and the read pipeline drains within 8 clk_half cycles, long
+       edge and the read pipeline drains within 9 clk_half cycles, long
        before the new switch reaches CAPTURE
    * - IRQ_STATUS bit, modem counter
      - event, host write

@@ -33,33 +33,33 @@ Levels
 
    * - level
      - placed
-     - cells in synthesis, release 1.2 build
+     - cells in synthesis, release 1.3 build
      - planned cells
      - SRAMs
    * - cll_carrier
      - 4 times, u_carrier0 to u_carrier3
-     - 41,067 (release 1.1: 40,685, release 1.0: 39,935)
+     - 41,067, as in release 1.2 (release 1.1: 40,685, release 1.0: 39,935)
      - 17,000
      - 2, reference and feedback capture (u_sram_ref, u_sram_fb)
    * - cll_top
      - once
-     - 40,013 (release 1.1: 40,150, release 1.0: 39,465)
+     - 42,772 (release 1.2: 40,013, release 1.1: 40,150)
      - 14,000
      - 1, channel table (u_chan_table)
 
 Cells in synthesis are the logic cells of each level's synthesis report in
-the build of release 1.2 (build/cll_carrier/synth_stat.txt of the RTL of
-8a4c3a7 and build/cll_top/synth_stat.txt of 3954e1d, SRAM macros and carrier
-instances aside). They include the buffers that synthesis leaves; sign-off's
+the build of release 1.3 (build/cll_carrier/synth_stat.txt of the carrier's
+RTL, unchanged since 8a4c3a7, and build/cll_top/synth_stat.txt of 62599fd,
+SRAM macros and carrier instances aside). They include the buffers that synthesis leaves; sign-off's
 size check, which sets buffers and ties aside, counts 38,911 for the carrier
-(38,579 in release 1.1). The whole block is 4 × 41,067 + 40,013 = 204,281
+(38,579 in release 1.1). The whole block is 4 × 41,067 + 42,772 = 207,040
 cells in synthesis, 2.5 times the plan's estimate of about 82,000
 (4 × 17,000 + 14,000). The estimate was off most in three places: the
 neighbour cancellation, added after the plan (13,935 cells in each carrier's
 u_cancel, 55,740 in the four, and 2,594 at the top in u_gain_estimate and
-u_cancel_sum); the search (18,862 against
-4,500, with its products and score unit pipelined for clk_half, Design
-review, Late changes); and the carrier's arithmetic units (loop filter 5,657 against 2,500, up-converter with the transmit NCO
+u_cancel_sum); the search (21,612 against
+4,500, with its products and score unit pipelined for clk_half and its
+filter, Design review, Late changes); and the carrier's arithmetic units (loop filter 5,657 against 2,500, up-converter with the transmit NCO
 5,610 against 2,600, reference interpolator 6,049 against 4,000). The unit
 tables below give each unit's figure.
 
@@ -79,7 +79,7 @@ Carrier, in data-flow order:
    * - unit
      - clock
      - function
-     - cells in synthesis, release 1.2 build
+     - cells in synthesis, release 1.2 and 1.3 builds
    * - cll_ref_interp
      - clk_qtr
      - reference I/Q 16+16 bits, 2.7 to 43.2 MS/s, 16-phase polyphase with
@@ -140,12 +140,12 @@ Top:
    * - unit
      - clock
      - function
-     - cells in synthesis, release 1.2 build
+     - cells in synthesis, release 1.3 build
    * - cll_clkgen, cll_rstgen
      - all
      - divider gates, scan clock multiplexers, adc_phase, reset
        synchronizers
-     - in the top's own 741 (planned 150); the carriers' four reset
+     - in the top's own 745 (planned 150); the carriers' four reset
        synchronizers 4 × 6
    * - cll_modem_if, cll_async_fifo
      - clk_bb, clk_qtr
@@ -155,22 +155,24 @@ Top:
    * - cll_ctrl_if
      - clk_cfg, clk_qtr
      - request/acknowledge front end and its crossing
-     - in the top's own 741 (planned 400)
+     - in the top's own 745 (planned 400)
    * - cll_regs
      - clk_qtr
      - register bank, carrier register copies, interrupt, carrier
        configuration bus
-     - 4,490 (planned 2,500)
+     - 4,494 (planned 2,500)
    * - cll_chan_seq, cll_chan_table
      - clk_qtr
      - channel switch sequence, table port
      - 4,105 (planned 1,000; 3,823 in release 1.0, before the fixes of
-       findings C1 and C2); the table port is in the top's own 741
+       findings C1 and C2); the table port is in the top's own 745
    * - cll_search
      - clk_half
      - 64 lags over a 448-term window, SEARCH_LAGS lags in parallel,
-       seven-stage read pipeline, sequential score unit
-     - 18,862 (planned 4,500)
+       eight-stage read pipeline with the search filter, sequential score
+       unit
+     - 21,612 with its four filters of 651 to 656 (planned 4,500; 18,862
+       in release 1.2)
    * - cll_cordic
      - clk_half
      - iterative vectoring CORDIC, angle and magnitude
@@ -179,7 +181,7 @@ Top:
      - clk_half, clk_dsp
      - ADC register and fan-out, tx_data sample registers, four-carrier
        sum with saturation, DAC register
-     - cll_dac_sum 419, cll_adc_if in the top's own 741 (planned 500
+     - cll_dac_sum 419, cll_adc_if in the top's own 745 (planned 500
        together)
    * - cll_gain_estimate, cll_cancel_sum
      - clk_qtr, clk_dsp
@@ -188,12 +190,12 @@ Top:
 
 Synthesis keeps a unit as a module of its own from 400 cells up (the flow's
 minimum keep size), so cll_clkgen, cll_rstgen, cll_ctrl_if, cll_chan_table
-and cll_adc_if are counted together as the top's own 741 cells (planned 1,050
+and cll_adc_if are counted together as the top's own 745 cells (planned 1,050
 together with cll_dac_sum), beside the channel table wrapper's 2 ties;
 cll_dac_sum, with its sum in carry-save rows and carry-select blocks, is a
 module of its own at 419.
-The top's units add up to 40,013 cells against the 14,000 planned and the
-12,850 that the plan's unit table gave; the search alone is 18,862.
+The top's units add up to 42,772 cells against the 14,000 planned and the
+12,850 that the plan's unit table gave; the search alone is 21,612.
 
 The carrier ports follow the plan with one addition, sum_clip. The summer's
 clip flag has to freeze all four integrators so that they can't wind up while
@@ -501,13 +503,13 @@ not performed. The sequencer keeps the two apart: a capture starts only when
 the search is not reading that carrier, and a carrier joins the search queue
 only when its capture has ended. The loop itself never reads the SRAMs.
 
-A search read passes seven clk_half registers before it reaches the
+A search read passes eight clk_half registers before it reaches the
 accumulators: the search's strobe and address register, the carrier's port
 register, the SRAM, the carrier's srch_data register, the search's data
-register and the two product stages (the carry-save sums, then the final
-adders). The search counts as busy, and blocks a capture of its carrier and
-the next search, until this pipeline has drained, which takes up to eight
-clk_half cycles after a cancel.
+register, the search filter's register and the two product stages (the
+carry-save sums, then the final adders). The search counts as busy, and
+blocks a capture of its carrier and the next search, until this pipeline has
+drained, which takes up to nine clk_half cycles after a cancel.
 
 The lag score is normalized. An unnormalized score grows with the feedback
 energy in the window, so a reference whose envelope rises over the capture
@@ -829,12 +831,12 @@ stage's report of the build of runs/cll_carrier_build_1_2.rst):
   wide)
 
 The top's rule on its synthesis with that carrier (the top's floorplan stage
-of the same build, on the carrier's views) gives a band of 332.64 um from
-569,678 um² of cells and 79,720 um² of SRAM, a core of 3,733.44 × 1,799.28 um
-and a die of 3,743.04 × 1,814.40 um = 6,791,372 um², 2.06:1, with 20.16 um
-channels between the carriers, within the
-outline goal of 6,888,000 um² (release 1.0's 6,686,612 um² and 3%; release
-1.1's die was 6,780,884 um²). Keeping
+of the release 1.3 build, on the carrier's views) gives a band of 351.54 um
+from 605,583 um² of cells and 79,720 um² of SRAM, a core of 3,733.44 ×
+1,818.18 um and a die of 3,743.04 × 1,833.30 um = 6,862,116 um², 2.04:1,
+with 20.16 um channels between the carriers, within the outline goal of
+6,888,000 um² (release 1.0's 6,686,612 um² and 3%; release 1.2's die was
+6,791,372 um², before the search filter). Keeping
 2:1 with these carriers would take a band of more than 388 um, 45% full.
 
 The two capture SRAMs stand back to back at the south-west corner in R0 or MX
@@ -921,8 +923,8 @@ north. Its east edge is flush with u_carrier0's (the macro placer puts it at
 u_carrier0 at 309.6 um), and its halo meets the channel's, which leaves no
 strip of rows that the grid can't reach. Its pin edge must face at least
 30 um of rows, so the band must be at least 191.34 + 5 (halo on the pin
-side) + 30 = 226.34 um high; the measured band of release 1.2's build (332.64 um)
-leaves 127.3 um.
+side) + 30 = 226.34 um high; the measured band of release 1.3's build (351.54 um)
+leaves 146.2 um.
 If the band at 52% can't hold the SRAM, we redesign the floorplan and don't
 lower the utilization.
 
