@@ -43,21 +43,21 @@ Levels
      - 2, reference and feedback capture (u_sram_ref, u_sram_fb)
    * - cll_top
      - once
-     - 42,772 (release 1.2: 40,013, release 1.1: 40,150)
+     - 44,009 (release 1.2: 40,013, release 1.1: 40,150)
      - 14,000
      - 1, channel table (u_chan_table)
 
 Cells in synthesis are the logic cells of each level's synthesis report in
 the build of release 1.3 (build/cll_carrier/synth_stat.txt of the carrier's
-RTL, unchanged since 8a4c3a7, and build/cll_top/synth_stat.txt of 62599fd,
+RTL, unchanged since 8a4c3a7, and build/cll_top/synth_stat.txt of 48af6ca,
 SRAM macros and carrier instances aside). They include the buffers that synthesis leaves; sign-off's
 size check, which sets buffers and ties aside, counts 38,911 for the carrier
-(38,579 in release 1.1). The whole block is 4 × 41,067 + 42,772 = 207,040
+(38,579 in release 1.1). The whole block is 4 × 41,067 + 44,009 = 208,277
 cells in synthesis, 2.5 times the plan's estimate of about 82,000
 (4 × 17,000 + 14,000). The estimate was off most in three places: the
 neighbour cancellation, added after the plan (13,935 cells in each carrier's
 u_cancel, 55,740 in the four, and 2,594 at the top in u_gain_estimate and
-u_cancel_sum); the search (21,612 against
+u_cancel_sum); the search (22,849 against
 4,500, with its products and score unit pipelined for clk_half and its
 filter, Design review, Late changes); and the carrier's arithmetic units (loop filter 5,657 against 2,500, up-converter with the transmit NCO
 5,610 against 2,600, reference interpolator 6,049 against 4,000). The unit
@@ -171,7 +171,7 @@ Top:
      - 64 lags over a 448-term window, SEARCH_LAGS lags in parallel,
        eight-stage read pipeline with the search filter, sequential score
        unit
-     - 21,612 with its four filters of 651 to 656 (planned 4,500; 18,862
+     - 22,849 with its four filters of 945 to 957 (planned 4,500; 18,862
        in release 1.2)
    * - cll_cordic
      - clk_half
@@ -194,8 +194,8 @@ and cll_adc_if are counted together as the top's own 745 cells (planned 1,050
 together with cll_dac_sum), beside the channel table wrapper's 2 ties;
 cll_dac_sum, with its sum in carry-save rows and carry-select blocks, is a
 module of its own at 419.
-The top's units add up to 42,772 cells against the 14,000 planned and the
-12,850 that the plan's unit table gave; the search alone is 21,612.
+The top's units add up to 44,009 cells against the 14,000 planned and the
+12,850 that the plan's unit table gave; the search alone is 22,849.
 
 The carrier ports follow the plan with one addition, sum_clip. The summer's
 clip flag has to freeze all four integrators so that they can't wind up while
@@ -831,9 +831,9 @@ stage's report of the build of runs/cll_carrier_build_1_2.rst):
   wide)
 
 The top's rule on its synthesis with that carrier (the top's floorplan stage
-of the release 1.3 build, on the carrier's views) gives a band of 351.54 um
-from 605,583 um² of cells and 79,720 um² of SRAM, a core of 3,733.44 ×
-1,818.18 um and a die of 3,743.04 × 1,833.30 um = 6,862,116 um², 2.04:1,
+of the release 1.3 build, on the carrier's views) gives a band of 355.32 um
+from 615,876 um² of cells and 79,720 um² of SRAM, a core of 3,733.44 ×
+1,821.96 um and a die of 3,743.04 × 1,837.08 um = 6,876,262 um², 2.04:1,
 with 20.16 um channels between the carriers, within the outline goal of
 6,888,000 um² (release 1.0's 6,686,612 um² and 3%; release 1.2's die was
 6,791,372 um², before the search filter). Keeping
@@ -923,8 +923,8 @@ north. Its east edge is flush with u_carrier0's (the macro placer puts it at
 u_carrier0 at 309.6 um), and its halo meets the channel's, which leaves no
 strip of rows that the grid can't reach. Its pin edge must face at least
 30 um of rows, so the band must be at least 191.34 + 5 (halo on the pin
-side) + 30 = 226.34 um high; the measured band of release 1.3's build (351.54 um)
-leaves 146.2 um.
+side) + 30 = 226.34 um high; the measured band of release 1.3's build (355.32 um)
+leaves 150.0 um.
 If the band at 52% can't hold the SRAM, we redesign the floorplan and don't
 lower the utilization.
 
