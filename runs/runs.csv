@@ -106,3 +106,9 @@ cll_top_build_1_2,global route after repair,-0.453,-3.044,0.000,0,not routed,753
 cll_top_build_1_2,ECO round 1 (every mode and corner met),0.000,0.000,0.000,0,0,1113697
 cll_top_build_1_2,final stage of 7ef879f (boundary round 2 kept; the first run crashed in round 4),0.000,0.000,0.000,0,0,753464
 cll_top_build_1_2,cll_top sign-off of d4c3244 and 7ef879f (SIGNOFF PASS; not --release),0.071,0.000,0.057,0,0,753464
+cll_carrier_capture_filter,placed and setup repaired (capture filter in each carrier; die 948.00 x 1515.78 um over the area goal; not kept),-0.067,-0.171,-0.334,not routed,not routed,635189
+cll_top_build_1_3,placed (RTL of 62599fd; flags and the filter state in series),-0.419,-2.992,-0.492,not routed,not routed,723338
+cll_top_build_1_3,placed (RTL of 411fbb7; carry-select state update),-1.029,-14.678,-0.456,not routed,not routed,727990
+cll_top_build_1_3,placed and repaired (RTL of 48af6ca),0.000,0.000,-0.249,not routed,not routed,729276
+cll_top_build_1_3,global route after repair,-0.176,-0.305,0.000,0,not routed,799387
+cll_top_build_1_3,ECO round 1 (every mode and corner met),0.000,0.000,0.000,0,0,1198371

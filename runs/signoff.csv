@@ -6,7 +6,7 @@ cll_carrier,bench_modem_words_per_second_carrier0,2.70035e+06
 cll_carrier,bench_modem_words_per_second_carrier1,2.70007e+06
 cll_carrier,bench_modem_words_per_second_carrier2,2.70034e+06
 cll_carrier,bench_modem_words_per_second_carrier3,2.69996e+06
-cll_carrier,bench_retrain_cycles,32871
+cll_carrier,bench_retrain_cycles,32873
 cll_carrier,bench_retrain_cycles_port_bound,32922
 cll_carrier,bench_search_lags,1
 cll_carrier,cell_area_um2,627158
@@ -18,7 +18,7 @@ cll_carrier,hold_slack_ns,0.021921
 cll_carrier,max_delays_ns,23.148
 cll_carrier,multicycles,3
 cll_carrier,period_ns,5.787
-cll_carrier,power_mw,44.897
+cll_carrier,power_mw,44.898
 cll_carrier,setup_slack_ns,0.042573
 cll_carrier,synth_cells,41067
 cll_carrier,timed_endpoints,18880
