@@ -30,20 +30,20 @@ cll_top,bench_modem_words_per_second_carrier0,2.70035e+06
 cll_top,bench_modem_words_per_second_carrier1,2.70007e+06
 cll_top,bench_modem_words_per_second_carrier2,2.70034e+06
 cll_top,bench_modem_words_per_second_carrier3,2.69996e+06
-cll_top,bench_retrain_cycles,32871
+cll_top,bench_retrain_cycles,32873
 cll_top,bench_retrain_cycles_port_bound,32922
 cll_top,bench_search_lags,1
-cll_top,cell_area_um2,753464
-cll_top,core_area_um2,6.7175e+06
-cll_top,die_area_um2,6.79137e+06
-cll_top,excepted_endpoints,11422
+cll_top,cell_area_um2,799680
+cll_top,core_area_um2,6.80218e+06
+cll_top,die_area_um2,6.87626e+06
+cll_top,excepted_endpoints,11924
 cll_top,exceptions,44
-cll_top,hold_slack_ns,0.05672
+cll_top,hold_slack_ns,0.05089
 cll_top,max_delays_ns,58.935
 cll_top,period_ns,5.787
-cll_top,power_mw,226.254
-cll_top,search_cycles_per_lag,511.609
-cll_top,setup_slack_ns,0.071497
-cll_top,synth_cells,40013
-cll_top,timed_endpoints,22166
-cll_top,wire_length_um,3.60904e+06
+cll_top,power_mw,229.25
+cll_top,search_cycles_per_lag,511.641
+cll_top,setup_slack_ns,0.07954
+cll_top,synth_cells,44004
+cll_top,timed_endpoints,23427
+cll_top,wire_length_um,3.6593e+06
