@@ -106,8 +106,8 @@ are not used. All three clocks must run during every reset and its release.
 The insertion delay from each clock pin to any flop or SRAM must stay within
 4.6 ns, divided clocks included, so that the block matches its neighbours.
 The latest arrival at any sink of the flat routed design, from
-``make clock-skew`` on the sign-off runs of both levels of release 1.2's build
-(runs/cll_top_build_1_2.rst), is:
+``make clock-skew`` on the sign-off runs of both levels of release 1.3's build
+(runs/cll_top_build_1_3.rst), is:
 
 .. list-table::
    :header-rows: 1
@@ -118,27 +118,27 @@ The latest arrival at any sink of the flat routed design, from
      - fast
      - latest sink at the slow corner
    * - clk_dsp
-     - 4.206 ns
-     - 1.892 ns
-     - u_dac_sum/three_sum[2]
+     - 4.116 ns
+     - 1.881 ns
+     - u_carrier_reset1/stage
    * - clk_half
-     - 4.163 ns
-     - 1.823 ns
-     - u_search/multiplier_a[3]
+     - 4.137 ns
+     - 1.815 ns
+     - u_search/data_q[59]
    * - clk_qtr
-     - 4.036 ns
-     - 1.755 ns
-     - u_regs/shadow_model[48]
+     - 3.886 ns
+     - 1.735 ns
+     - u_modem_if/stall_count[27]
    * - clk_bb
-     - 1.378 ns
-     - 0.573 ns
-     - u_modem_if/g_fifo[2].u_fifo.memory[3][2]
+     - 1.332 ns
+     - 0.557 ns
+     - u_modem_if/g_stall[2].gray[2]
    * - clk_cfg
-     - 0.828 ns
-     - 0.345 ns
-     - u_ctrl_if.u_ack_sync.meta
+     - 0.854 ns
+     - 0.357 ns
+     - u_ctrl_if.cfg_rdata[17]
 
-The skew within clk_dsp, clk_half and clk_qtr is 0.446, 0.433 and 0.497 ns
+The skew within clk_dsp, clk_half and clk_qtr is 0.411, 0.475 and 0.415 ns
 at the slow corner, and every crossing skew is within 0.6 ns.
 
 Converters and adc_phase
@@ -559,14 +559,15 @@ Figures
 -------
 
 The skew at the crossing flops among clk_dsp, clk_half and clk_qtr was measured
-in func mode by ``make clock-skew`` on the sign-off runs of release 1.2's
-build (the carrier of d4c3244, the top with the boundary stage of 7ef879f,
-which aligns each clock's pins across the carriers; runs/cll_top_build_1_2.rst).
+in func mode by ``make clock-skew`` on the sign-off runs of release 1.3's
+build (the carrier of release 1.2, rebuilt, and the top of 48af6ca with its
+boundary stage, which aligns each clock's pins across the carriers;
+runs/cll_top_build_1_3.rst).
 The skew is the capture clock's arrival less the launch clock's, at the pair
 of flops with the largest difference in each direction, and its limit is
 0.6 ns. The skew within each clock stands beside it. Every pair is within the
-limit at both corners; the worst is -0.464 ns (clk_half to clk_qtr at the slow
-corner, inside u_carrier0; release 1.1's build read -0.538 ns). The full output is in build/clock_skew_slow.log and
+limit at both corners; the worst is -0.495 ns (clk_dsp to clk_qtr at the slow
+corner; release 1.2's build read -0.464 ns). The full output is in build/clock_skew_slow.log and
 build/clock_skew_fast.log.
 
 .. list-table::
@@ -582,75 +583,75 @@ build/clock_skew_fast.log.
    * - clk_dsp
      - clk_half
      - slow
-     - -0.293 ns
-     - 0.446 / 0.433 ns
-     - u_carrier_reset3/stage to u_carrier3/u_downconv/baseband_q[15]
+     - -0.388 ns
+     - 0.411 / 0.475 ns
+     - u_carrier_reset1/stage to u_carrier1/u_downconv/baseband_q[15]
    * - clk_dsp
      - clk_qtr
      - slow
-     - -0.457 ns
-     - 0.446 / 0.497 ns
-     - u_carrier_reset3/stage to u_carrier3/u_loop_filter/loop_i[6]
+     - -0.495 ns
+     - 0.411 / 0.415 ns
+     - u_carrier_reset1/stage to u_carrier1/u_loop_filter/loop_i[6]
    * - clk_half
      - clk_dsp
      - slow
-     - -0.229 ns
-     - 0.433 / 0.446 ns
-     - u_carrier1/u_feedback_nco/cosine_digits[23] to u_carrier1/u_cancel/export_q[90]
+     - -0.204 ns
+     - 0.475 / 0.411 ns
+     - u_carrier0/u_feedback_nco/cosine_digits[23] to u_carrier0/u_cancel/export_q[90]
    * - clk_half
      - clk_qtr
      - slow
-     - -0.464 ns
-     - 0.433 / 0.497 ns
+     - -0.377 ns
+     - 0.475 / 0.415 ns
      - u_carrier0/u_decim2/delay_i[51] to u_carrier0/u_cancel/feedback_i[1]
    * - clk_qtr
      - clk_dsp
      - slow
-     - +0.458 ns
-     - 0.497 / 0.446 ns
-     - u_carrier0/u_cancel/minus_sine_hold[22] to u_carrier0/u_cancel/back_i[60]
+     - +0.466 ns
+     - 0.415 / 0.411 ns
+     - u_carrier2/u_cancel/minus_sine_hold[22] to u_carrier2/u_cancel/back_i[60]
    * - clk_qtr
      - clk_half
      - slow
-     - +0.387 ns
-     - 0.497 / 0.433 ns
-     - u_carrier0/u_cancel/feedback_i[1] to u_carrier0/u_sram_fb/u_sram
+     - +0.310 ns
+     - 0.415 / 0.475 ns
+     - u_rstgen.control_q to u_search/data_q[59]
    * - clk_dsp
      - clk_half
      - fast
-     - -0.146 ns
-     - 0.271 / 0.211 ns
-     - u_carrier_reset3/stage to u_carrier3/u_downconv/baseband_i[0]
+     - -0.211 ns
+     - 0.279 / 0.232 ns
+     - u_carrier_reset1/stage to u_carrier1/u_downconv/baseband_i[0]
    * - clk_dsp
      - clk_qtr
      - fast
-     - -0.208 ns
-     - 0.271 / 0.213 ns
-     - u_carrier_reset3/stage to u_carrier3/u_cancel/model_q[8]
+     - -0.214 ns
+     - 0.279 / 0.214 ns
+     - u_carrier_reset2/stage to u_carrier2/u_cancel/model_q[8]
    * - clk_half
      - clk_dsp
      - fast
-     - -0.141 ns
-     - 0.211 / 0.271 ns
-     - u_carrier1/u_feedback_nco/cosine_digits[23] to u_carrier1/u_cancel/export_q[90]
+     - +0.086 ns
+     - 0.232 / 0.279 ns
+     - u_carrier1/half_toggle to u_carrier1/u_cancel/second_operand[3]
    * - clk_half
      - clk_qtr
      - fast
-     - -0.212 ns
-     - 0.211 / 0.213 ns
-     - u_carrier0/u_decim2/delay_i[51] to u_carrier0/u_cancel/feedback_i[1]
+     - -0.144 ns
+     - 0.232 / 0.214 ns
+     - u_search/tag[2] to u_chan_seq/countdown[47]
    * - clk_qtr
      - clk_dsp
      - fast
-     - +0.180 ns
-     - 0.213 / 0.271 ns
-     - u_carrier0/u_cancel/minus_sine_hold[22] to u_carrier0/u_cancel/back_i[60]
+     - +0.182 ns
+     - 0.214 / 0.279 ns
+     - u_carrier2/u_cancel/minus_sine_hold[22] to u_carrier2/u_cancel/back_i[60]
    * - clk_qtr
      - clk_half
      - fast
-     - +0.161 ns
-     - 0.213 / 0.211 ns
-     - u_carrier0/phase_offset[15] to u_carrier0/u_feedback_nco/offset_delayed[15]
+     - +0.133 ns
+     - 0.214 / 0.232 ns
+     - u_chan_seq/search_run to u_search/best_square[23]
 
 The carrier resets' stage flops (u_carrier_reset0 to 3) launch into every
 register of their carrier through rst_n. The tree stage pads their clocks to
@@ -659,10 +660,10 @@ crossings flat and takes pad buffers off such a flop's own clock branch
 (runs/cll_top_boundary_2.rst). The final stage also compares each DSP clock's
 pins across the four carriers, because a carrier whose pin is late adds to
 the skew within that clock one for one. Each carrier's three clock pins
-arrive within 0.028 to 0.108 ns of one another at the slow corner (u_carrier1:
-clk_dsp 2.060 ns, clk_half 2.048 ns, clk_qtr 2.156 ns) and within 0.023 to
-0.118 ns at the fast corner, against the planned 0.15 ns. Insertion is
-4.240 ns (clk_dsp), 4.246 ns (clk_half) and 3.957 ns (clk_qtr) at the slow
+arrive within 0.011 to 0.109 ns of one another at the slow corner (u_carrier0:
+clk_dsp 2.011 ns, clk_half 2.120 ns, clk_qtr 2.094 ns) and within 0.012 to
+0.073 ns at the fast corner, against the planned 0.15 ns. Insertion is
+4.116 ns (clk_dsp), 4.137 ns (clk_half) and 3.886 ns (clk_qtr) at the slow
 corner, against 4.6 ns.
 
 The loop latency is counted from the edge that captures an ADC sample to the

@@ -74,3 +74,42 @@ func setup / hold, fast                +1.009 / +0.051 ns
 carrier pin windows, slow              0.012 to 0.109 ns (limit 0.15)
 pins across the carriers, slow         clk_dsp 0.050, clk_half 0.125, clk_qtr 0.149 ns
 ====================================== ===============================================
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cll_top.toml --record -j 10`` on this build, after the carrier's
+``signoff run signoff/cll_carrier.toml --record -j 4`` on the same tree (SIGNOFF PASS cll_carrier:
+29 passed):
+
+::
+
+    SIGNOFF PASS cll_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    note: survivor 7 (all): rtl/cll_search_filter.sv:65: bit 8 of a constant inverted in
+      '(rounded < -18'sd32768) ? 16'sh8000 : rounded[15:0]', in the logic of u_search.u_filter_fb_i.output_word
+    note: survivor 105 (control): rtl/cll_search_filter.sv:73: u_search.u_filter_ref_i.window stuck at 1
+      in 'window && !energy', in the logic of u_search.u_filter_ref_i.window_state
+
+====================================== ===============================================
+figure                                 this build
+====================================== ===============================================
+func setup, slow / typ / fast          +0.080 / +0.841 / +1.104 ns
+func hold, slow / typ / fast           +0.244 / +0.126 / +0.051 ns
+shift setup slow, hold fast            +4.016 / +0.051 ns
+cells (size check), synthesis          40,486 (bar 42,000), 44,009
+power, IR                              229.3 mW, 0.164%
+coverage, mutants                      lines 100%, branches 99.59%; 28 of 30, 19 of 20
+flat timing, func slow / fast          +0.144 / +0.244 ns, +1.009 / +0.051 ns
+insertion, slow                        clk_dsp 4.116, clk_half 4.137, clk_qtr 3.886 ns
+skew within each clock, slow           clk_dsp 0.411, clk_half 0.475, clk_qtr 0.415 ns
+crossing skew, slow / fast             at most 0.495 / 0.214 ns
+scan chains                            4,891 / 4,891 / 4,891 / 4,862 flops, PASS
+utilization, top band                  53.2% at the floorplan, 66.3% final
+IR between the straps                  0.0034%, 0.266% in all
+====================================== ===============================================
+
+The search filter's branch that saturates to -32768 is the one new branch that the bench leaves
+untaken, and survivor 7 is its constant: the system bench never drives the filter to its rails.
+``make search-vectors`` does (its saturated case), but sign-off's mutation run uses the system
+bench. Survivor 105 lets the window state move outside its stream; the stream's next first word
+reloads it, so no output changes.

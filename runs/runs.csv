@@ -112,3 +112,5 @@ cll_top_build_1_3,placed (RTL of 411fbb7; carry-select state update),-1.029,-14.
 cll_top_build_1_3,placed and repaired (RTL of 48af6ca),0.000,0.000,-0.249,not routed,not routed,729276
 cll_top_build_1_3,global route after repair,-0.176,-0.305,0.000,0,not routed,799387
 cll_top_build_1_3,ECO round 1 (every mode and corner met),0.000,0.000,0.000,0,0,1198371
+cll_top_build_1_3,final stage (boundary round 3 kept),0.000,0.000,0.000,0,0,799680
+cll_top_build_1_3,cll_top sign-off (SIGNOFF PASS; not --release),0.080,0.000,0.051,0,0,799680

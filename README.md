@@ -12,11 +12,11 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-**Release 1.3 is signed off at both levels on one build and is not yet made.** Its RTL mends one fault of release 1.2: a training beside closed carriers that keep the K, L and PHASE of their own last trainings ran away, because each neighbour's model error stayed in the open carrier's capture (run record Trainings beside trained neighbours, runs/faults_1_3.rst). With CANCEL[2] of the searched carrier set, the search now passes both captures through a first-order high-pass filter that takes out the neighbours' channels (datapath chapter, Search filter). test=adjacent retrains all four carriers in turn and keeps every trained value; release 1.2's RTL fails it (K 118 to 1,023, phases up to 30,597 LSB off, closed carriers limited), this RTL passes it. Only the top's RTL changed. The carrier's layout is release 1.2's, rebuilt byte for byte, and its sign-off ran again on this tree: **SIGNOFF PASS cll_carrier: 29 passed** (`signoff run --record -j 4`, runs/cll_carrier_build_1_2.rst). The top was laid out again on it: **⟨TOPVERDICT⟩** (`signoff run --record -j 10`, runs/cll_top_build_1_3.rst), with the own checks listed in the table. The release run (`make signoff SIGNOFF_FLAGS="--release"` as one command from a clean checkout) and the tag have not been done.
+**Release 1.3 is signed off at both levels on one build and is not yet made.** Its RTL mends one fault of release 1.2: a training beside closed carriers that keep the K, L and PHASE of their own last trainings ran away, because each neighbour's model error stayed in the open carrier's capture (run record Trainings beside trained neighbours, runs/faults_1_3.rst). With CANCEL[2] of the searched carrier set, the search now passes both captures through a first-order high-pass filter that takes out the neighbours' channels (datapath chapter, Search filter). test=adjacent retrains all four carriers in turn and keeps every trained value; release 1.2's RTL fails it (K 118 to 1,023, phases up to 30,597 LSB off, closed carriers limited), this RTL passes it. Only the top's RTL changed. The carrier's layout is release 1.2's, rebuilt byte for byte, and its sign-off ran again on this tree: **SIGNOFF PASS cll_carrier: 29 passed** (`signoff run --record -j 4`, runs/cll_carrier_build_1_2.rst). The top was laid out again on it: **SIGNOFF PASS cll_top: 30 passed** (`signoff run --record -j 10`, runs/cll_top_build_1_3.rst), with the own checks listed in the table. The release run (`make signoff SIGNOFF_FLAGS="--release"` as one command from a clean checkout) and the tag have not been done.
 
 Release 1.2 (314a41b) was signed off at both levels and never made; its port mends are in release 1.3 (runs/faults_1_2.rst). Release 1.1 (tag v1.1, commit 01cfc46) is the last release made. It was signed off by `make signoff SIGNOFF_FLAGS="--release -j 11"` from a clean checkout (runs/release_1_1.rst), and release 1.0 (tag v1.0, commit e75391d) is superseded.
 
-Figures: each row names its build. "1.3" rows come from the sign-off runs of this tree (carrier at c02daf9's files, top at ⟨TOPCOMMIT⟩), from the bench of the RTL of 48af6ca (the same bench as in both sign-offs), from its bench binary for the 200 retrainings, and from the own checks on the same build; "1.1" rows come from the release run at 01cfc46.
+Figures: each row names its build. "1.3" rows come from the sign-off runs of this tree (RTL of 48af6ca; the carrier's run is recorded in c02daf9, the top's in 142ddf8), from the bench of the RTL of 48af6ca (the same bench as in both sign-offs), from its bench binary for the 200 retrainings, and from the own checks on the same build; "1.1" rows come from the release run at 01cfc46.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change is listed with its reason in the design review (Late changes): for release 1.1 the search's kept lag and pipelining, the reset synchronizer, the neighbour cancellation and its timing, the summers' carry-select rows, u_cancel's single-cycle crossings and the collision fixes C1 and C2; for release 1.2 the seven port faults (runs/faults_1_2.rst); for release 1.3 the search filter (runs/faults_1_3.rst).
 
@@ -35,13 +35,13 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change
 | carrier setup / hold slack | 0 or more | func setup +0.043 ns slow, +0.894 typ, +1.175 fast; hold +0.274 slow, +0.138 typ, +0.022 fast; shift setup +2.498 slow, hold +0.053 fast; TNS 0 | 1.3: carrier sign-off of this tree (layout of release 1.2) |
 | carrier DRC, LVS, antenna, routing, IR, slew, capacitance, fanout | clean, 1.5%, Liberty limits | clean: DRC on every deck, LVS, antenna and routing pass; static IR drop 0.098% (1.181 mV); power 44.90 mW at the bench workload; electrical met at every corner | 1.3: the same run |
 | carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 100%; mutants 28 of 30 and 18 of 20 (survivors 6, 9, 97 and 107) | 1.3: the same run |
-| top cells | planned 14,000, bar 1.5 times the limits' 28,000 | ⟨TOPSIZE⟩ by sign-off's size check, 44,009 in synthesis (u_search 22,849 with its filter, u_modem_if 6,597, u_regs 4,494, u_chan_seq 4,105) | 1.3: top sign-off, size; top synthesis of 48af6ca |
+| top cells | planned 14,000, bar 1.5 times the limits' 28,000 | 40,486 by sign-off's size check, 44,009 in synthesis (u_search 22,849 with its filter, u_modem_if 6,597, u_regs 4,494, u_chan_seq 4,105) | 1.3: top sign-off, size; top synthesis of 48af6ca |
 | top outline | about 2:1, goal at most 6,888,000 um2 | met: by the 52% rule, cells 615,876 um2 and SRAM 79,720 um2 give a band of 355.32 um, die 3,743.04 x 1,837.08 um (2.04:1), 6,876,262 um2, channels 20.16 um | 1.3: top floorplan stage; top sign-off, goals |
 | top stages, slow corner | 0 or more | met after the final stage: placement met before repair; tree stage met after repair; global route -0.176 ns after repair, no overflow; detailed route 0 violations; ECO met every mode and corner in round 1; final stage kept boundary round 3 (views met, flat +0.144 ns slow setup, +0.051 ns fast hold, pin windows within 0.109 ns) | 1.3: runs/cll_top_build_1_3.rst |
-| top sign-off | SIGNOFF PASS | ⟨TOPSIGNOFF⟩ | 1.3: `signoff run --record -j 10` on this build |
-| flat timing, insertion, skew, crossing skew, pin windows | 0 or more; 4.6 ns; 0.6 ns; 0.6 ns; 0.15 ns | ⟨FLAT⟩ | 1.3: `make flat-timing`, `make clock-skew` on both sign-off runs of this build |
-| scan chains, utilization, IR between the straps | every chain; 54% and 52%; 1.5% | ⟨SCAN⟩ | 1.3: `make scan-sim`, `make utilization`, `make ir-straps`, `make four-state`, `make sdc-crossings` on this build |
-| top coverage and mutants | 90%; 85% of 30, 70% of 20 | ⟨TOPMUT⟩ | 1.3: top sign-off on this build |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS cll_top: 30 passed; not applicable: frozen, rebuilt, faults, record (levels passes on the carrier's report of this tree); func setup +0.080 ns slow, +0.841 typ, +1.104 fast; func hold +0.244 slow, +0.126 typ, +0.051 fast; shift setup +4.016 slow, hold +0.051 fast; TNS 0; DRC on every deck, LVS, routing, antenna, gate-level runs and electrical pass; 229.3 mW; IR 0.164% | 1.3: `signoff run --record -j 10` on this build |
+| flat timing, insertion, skew, crossing skew, pin windows | 0 or more; 4.6 ns; 0.6 ns; 0.6 ns; 0.15 ns | met: flat timing PASS in every mode and corner (func slow setup +0.144 ns, hold +0.244 ns; func fast setup +1.009, hold +0.051 ns; shift slow setup +2.498, hold +0.244 ns; shift fast setup +4.850, hold +0.051 ns; TNS 0); insertion 4.137 ns slow (clk_half), 1.881 ns fast; skew within clk_dsp 0.411 ns, clk_half 0.475 ns and clk_qtr 0.415 ns slow (0.279 / 0.232 / 0.214 ns fast); crossing skew at most 0.495 ns slow (clk_dsp to clk_qtr, a carrier reset's stage flop into its loop filter) and 0.214 ns fast; carrier pin windows 0.011 to 0.109 ns slow, 0.012 to 0.073 ns fast; pins across the carriers spread at most 0.149 ns (clk_qtr in the boundary stage, 1.975 to 2.125 ns in `make clock-skew`) | 1.3: `make flat-timing`, `make clock-skew` on both sign-off runs of this build |
+| scan chains, utilization, IR between the straps | every chain; 54% and 52%; 1.5% | PASS: every chain flushed through the routed netlists (top chains of 4,891 / 4,891 / 4,891 / 4,862 flops through the carriers, carrier 928 / 928 / 928 / 922); utilization PASS (carrier 54.2% at the floorplan, 59.6% final; top band 53.2% at the floorplan, 66.3% final); IR between the straps 0.0034% (worst u_carrier1 VSS), 0.266% in all with the carrier's 0.098% and the top's 0.164%, against 3.0% (PASS); four-state and SDC crossings PASS | 1.3: `make scan-sim`, `make utilization`, `make ir-straps`, `make four-state`, `make sdc-crossings` on this build |
+| top coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 99.59% (not taken: the search filter's saturation to -32768, an else of u_chan_seq and a branch of u_dac_sum); mutants 28 of 30 and 19 of 20 (survivors 7, 25 and 105) | 1.3: top sign-off on this build |
 
 ## Closed and open
 
@@ -64,7 +64,7 @@ Open:
 - With CANCEL[2] set a training needs a wideband reference: a constant or narrowband one fails the validity test and is retried (Ports and registers). The filter is exact only with SEARCH_LAGS = 1, the build value.
 - The divider's clear follows the reset synchronizer's output from e1 to e5, so a pin that falls again within about five clk_dsp cycles of its release can reach the divider counter between edges (plan, Divider). Release 1.1 had the same window.
 - Metastable orderings at the reset synchronizers of release 1.2 are argued, not simulated: the FIFO write side's clear against the read side's reset synchronizer, dsp_alive against ack_seen, and late-settling first stages at the interrupt and acknowledge. Only the control release has a probe that forces the early and late outcomes.
-- Carrier mutant survivors 6, 9 and 107 (registers never reset) and 97 (cancel_out's Q beat load condition stuck at 1, which changes cancel_out only in the one clk_dsp cycle before the next I beat of a sample whose gate changed, a cycle that the top's exports sum does not take); ⟨TOPSURV⟩, by reasoning from the RTL. No better test in the sign-off bench was written for them.
+- Carrier mutant survivors 6, 9 and 107 (registers never reset) and 97 (cancel_out's Q beat load condition stuck at 1, which changes cancel_out only in the one clk_dsp cycle before the next I beat of a sample whose gate changed, a cycle that the top's exports sum does not take); top survivors 7 (the search filter's saturation constant on the feedback stream, which the system bench never drives to its rails; `make search-vectors` does, but the sign-off's mutation run uses the system bench), 25 (the clk_half gate not held open during the divider's clear) and 105 (a window state updated outside its stream, which the stream's next first word reloads, so no output changes), by reasoning from the RTL. No better test in the sign-off bench was written for them.
 - Finding P1 (minor, the listed miss +release_early), collision findings C3 and C4 (described, no run).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model. No abstract or timing model of cll_top itself is written.
 - The bench's twelve runs take 56 to 61 s in all, over the 40 s that sign-off notes as slow for the gate-level runs and mutants.
