@@ -93,14 +93,14 @@ Results
 -------
 
 ============================================= ============================ ===========================
-check                                         release 1.2's RTL            this RTL (62599fd)
+check                                         release 1.2's RTL            this RTL (62599fd, 48af6ca)
 ============================================= ============================ ===========================
 test=adjacent, eight retrainings in turn      K 118 to 1,023, phases to    0 to 82 LSB, lag 16, K 127
 keeping every trained value                   30,597 LSB, lags 0 and 14,   to 129, no limit; afterwards
                                               closed carriers limited      within 0.1%
-the same, +trainings=200 (bench binary of     not run                      worst 417 LSB, rms 64 LSB,
-62599fd, outside the sign-off)                                             lag 16, K 125 to 130, none
-                                                                           beyond 546; within 0.2%
+the same, +trainings=200 (bench binaries of   not run                      worst 417 LSB, rms 64 LSB,
+62599fd and of the top's sign-off, RTL of                                  lag 16, K 125 to 130, none
+48af6ca, outside the sign-off; both alike)                                 beyond 546; within 0.2%
                                                                            afterwards
 carrier 1 from 12,000 LSB away beside three   3 LSB                        10 LSB
 closed carriers on channel signals
@@ -109,5 +109,6 @@ channels 240 to 243, seeds 1 and 2            unfiltered search) fails     129, 
 retrain_cycles (test=workload)                32,871                       32,873
 ============================================= ============================ ===========================
 
-Not run: the filtered search against the model word for word in the bench (the search vectors are
-unfiltered), trainings with a PA model, and trainings at channels other than 240 to 243 in the bench.
+The filtered search matches the model word for word in ``make search-vectors`` (a case beside three
+closed carriers and a saturating one). Not run: trainings with a PA model, and trainings at channels
+other than 240 to 243 in the bench.
