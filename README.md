@@ -51,7 +51,7 @@ Closed for release 1.3:
 - The search is compared with the model word for word, unfiltered and filtered (`make search-vectors`, a step of `make ci`).
 - A filter on the captures in each carrier was built first and put the carrier's floorplan at 948.00 x 1,515.78 um, over its area goal; it is not kept (runs/faults_1_3.rst, runs.csv).
 - The search filter's state loop holds one add and a multiplexer; two earlier forms missed setup at the top's placement (runs/cll_top_build_1_3.rst).
-- CI: a trial of .ci/run on a clean clone of 262d1ec with an empty HOME gave 13 passed and 0 failed in 1,399 s; ⟨CI⟩.
+- CI: trials of .ci/run on clean clones with an empty HOME gave 13 passed and 0 failed, at 262d1ec in 1,399 s and at 142ddf8 (every RTL, bench and flow change of this release; later commits change documents and run records only) in 1,386 s, on a machine shared with the top's sign-off checks.
 
 Closed for release 1.2 and still true: the interrupt level after a clearing write (test=regs), car_status[1] after a MODE write (test=fullscale), both halves of an export gated together (test=workload), the open carrier's whole residual from one loop sample (finding S4), the reset crossings at the control port, the modem FIFOs and the control release (`make probes`, runs/faults_1_2.rst), the carrier's fast hold on the rotation operands, and the specification's corrections of release 1.2.
 
