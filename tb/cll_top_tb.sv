@@ -2880,6 +2880,7 @@ module cll_top_tb;
   localparam int STREAM_ENVELOPE = 2;     // constant phase, envelope changing linearly
   localparam int STREAM_NOISE    = 3;     // low-level random words
   localparam int STREAM_QUIET    = 4;     // training words scaled to 0.3, within 900
+  localparam int STREAM_TONE     = 5;     // phasor of tone_level turning at tone_hertz
   localparam int SYMBOL_WORDS    = 108;   // 2.7 MS/s words per 25 kHz symbol
 
   int          stream_kind[4] = '{STREAM_SHARED, STREAM_SHARED, STREAM_SHARED, STREAM_SHARED};
@@ -2892,6 +2893,9 @@ module cll_top_tb;
   real         envelope_degrees = 35.0;
   int          envelope_count = 0;
   int          noise_level = 40;
+  real         tone_level = 1500.0;
+  real         tone_hertz = 3100.0;
+  real         tone_degrees = 0.0;
 
   function automatic real random_component(input real level);
     return level * (real'(random.below(20001)) / 10000.0 - 1.0);
@@ -2938,6 +2942,14 @@ module cll_top_tb;
     return {i_value[15:0], q_value[15:0]};
   endfunction
 
+  function automatic logic [31:0] tone_word();
+    logic [31:0] word;
+    word = phasor(tone_level, tone_degrees);
+    tone_degrees += 360.0 * tone_hertz / 2.7e6;
+    if (tone_degrees >= 360.0) tone_degrees -= 360.0;
+    return word;
+  endfunction
+
   function automatic logic [31:0] stream_word(input int carrier);
     if (distinct) return next_word();
     case (stream_kind[carrier])
@@ -2945,6 +2957,7 @@ module cll_top_tb;
       STREAM_ENVELOPE: return envelope_word();
       STREAM_NOISE:    return noise_word();
       STREAM_QUIET:    return quiet_word();
+      STREAM_TONE:     return tone_word();
       default:         return training ? training_word() : reference_word[carrier];
     endcase
   endfunction
@@ -3094,9 +3107,11 @@ module cll_top_tb;
   endfunction
 
   // After a switch has closed: RESULT, the write-back, the state and the carrier
-  // registers that the sequencer wrote. A true lag of -1 skips the lag check.
+  // registers that the sequencer wrote. A true lag of -1 skips the lag check, and lag_kept
+  // expects RESULT's lag-kept bit set.
   task automatic check_switch_result(input int carrier, input int channel, input logic [31:0] entry,
-                                     input int true_lag, output logic [15:0] theta, output int lag);
+                                     input int true_lag, output logic [15:0] theta, output int lag,
+                                     input bit lag_kept = 1'b0);
     logic [31:0] result;
     logic [31:0] fcw_tx;
     int          offset;
@@ -3112,7 +3127,9 @@ module cll_top_tb;
     if (lag > 63) lag = 63;
     phase = entry[15:0] + theta;
     judge(result[31] === 1'b1, $sformatf("%s: RESULT_%0d 0x%08h, valid bit expected", what, carrier, result));
-    judge(result[30:22] == 0, $sformatf("%s: RESULT_%0d 0x%08h, bits 30 to 22 clear expected", what, carrier, result));
+    judge(result[30:22] == {lag_kept, 8'h0},
+          $sformatf("%s: RESULT_%0d 0x%08h, %s expected", what, carrier, result,
+                    pick(lag_kept, "bit 30 set and bits 29 to 22 clear", "bits 30 to 22 clear")));
     reg_expect(ADDR_TABLE + 12'(channel), {entry[31:22], 6'(lag), phase}, $sformatf("%s: table write-back", what));
     reg_expect(ADDR_SWITCH + 12'(carrier), (STATE_CLOSED << 9) | channel, $sformatf("%s: SWITCH_%0d", what, carrier));
 
@@ -3281,6 +3298,21 @@ module cll_top_tb;
   localparam int          NARROW_LENGTH = 27648;     // four periods of 25 kHz, so the neighbours fall on window zeros
   localparam int          NOMINAL_MODEL_GAIN = 128;  // K of the plant at gain 0.25, value/1024
   localparam logic [31:0] CANCEL_QUARTER = 32'h6;    // on, a quarter of the residual: four carriers within 4 channels
+  localparam logic [31:0] CANCEL_ALONE = 32'h4;      // on, the whole residual and the low-pass: no other carrier within 4 channels
+
+  // channel plan of the four closed carriers, set by each test
+  int          plan_channel[4];
+  logic [31:0] plan_cancel;
+  string       plan_name;            // follows "four carriers closed"
+  string       plan_neighbours;      // follows "retraining k of carrier c"
+
+  task automatic use_plan(input int first, input int spacing, input logic [31:0] cancel, input string name,
+                          input string neighbours);
+    for (int c = 0; c < 4; c++) plan_channel[c] = first + spacing * c;
+    plan_cancel = cancel;
+    plan_name = name;
+    plan_neighbours = neighbours;
+  endtask
 
   // {L, K} of the cancellation's model for the workload plant
   function automatic logic [15:0] plant_model();
@@ -3288,13 +3320,13 @@ module cll_top_tb;
   endfunction
 
   // Programs a carrier straight into open loop with the plant's own phase and model.
-  task automatic open_by_host(input int carrier, input int channel);
+  task automatic open_by_host(input int carrier, input int channel, input logic [31:0] cancel);
     carrier_idle(carrier);
     carrier_load(carrier, channel_fcw(channel), channel_fcw(channel) << 1);
     carrier_write(carrier, REG_PHASE, {plant_model(), plant_phase(channel_fcw(channel))});
     carrier_write(carrier, REG_GAIN, 32'd256);
     carrier_write(carrier, REG_LOOP, {24'h0, loop_setting});
-    carrier_write(carrier, REG_CANCEL, CANCEL_QUARTER);
+    carrier_write(carrier, REG_CANCEL, cancel);
     carrier_write(carrier, REG_MODE, MODE_OPEN);
   endtask
 
@@ -3305,36 +3337,12 @@ module cll_top_tb;
           $sformatf("%s: carrier %0d CAR_STATUS 0x%02h, closed without limit or freeze expected", what, carrier, data));
   endtask
 
-  // Four carriers one channel apart, opened by the host with the plant's phase and model,
-  // then closed together on constant references of different size and phase.
-  task automatic adjacent_closed();
-    logic [31:0] data;
-    real         first_re[4];
-    real         first_im[4];
-    string       what;
+  // Two windows on the constant references: every loop within 3% of its reference and
+  // moving by at most 1% between the windows, without limit or freeze.
+  task automatic check_plan_settled(input string what);
+    real first_re[4];
+    real first_im[4];
 
-    what = "four carriers closed one channel apart";
-    for (int c = 0; c < 4; c++) carrier_idle(c);
-    plant.delay = WORKLOAD_DELAY;
-    plant.rotation = 0.7;
-    plant.gain = 0.25;
-    plant.clipped = 0;
-    setup_channels();
-    training = 0;
-    reference_word[0] = phasor(2400.0, 20.0);
-    reference_word[1] = phasor(2000.0, 130.0);
-    reference_word[2] = phasor(2800.0, 240.0);
-    reference_word[3] = phasor(1600.0, 350.0);
-    for (int c = 0; c < 4; c++) measure_fcw[c] = channel_fcw(ADJACENT_CHANNEL + c);
-    start_feeding(2);
-    for (int c = 0; c < 4; c++) open_by_host(c, ADJACENT_CHANNEL + c);
-    wait_dsp(4 * SLOT_CYCLES);
-    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
-    wait_dsp(8000);
-
-    // fresh sticky flags, then two windows to see the loops settled
-    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
-    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
     measure_carriers(NARROW_LENGTH);
     for (int c = 0; c < 4; c++) begin
       first_re[c] = adc_re[c];
@@ -3351,6 +3359,37 @@ module cll_top_tb;
                                         what, c, drift, allowed));
       check_no_limits(c, what);
     end
+  endtask
+
+  // The four carriers of the channel plan, opened by the host with the plant's phase and
+  // model, then closed together on constant references of different size and phase.
+  task automatic adjacent_closed();
+    logic [31:0] data;
+    string       what;
+
+    what = {"four carriers closed ", plan_name};
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+    plant.delay = WORKLOAD_DELAY;
+    plant.rotation = 0.7;
+    plant.gain = 0.25;
+    plant.clipped = 0;
+    setup_channels();
+    training = 0;
+    reference_word[0] = phasor(2400.0, 20.0);
+    reference_word[1] = phasor(2000.0, 130.0);
+    reference_word[2] = phasor(2800.0, 240.0);
+    reference_word[3] = phasor(1600.0, 350.0);
+    for (int c = 0; c < 4; c++) measure_fcw[c] = channel_fcw(plan_channel[c]);
+    start_feeding(2);
+    for (int c = 0; c < 4; c++) open_by_host(c, plan_channel[c], plan_cancel);
+    wait_dsp(4 * SLOT_CYCLES);
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
+    wait_dsp(8000);
+
+    // fresh sticky flags, then two windows to see the loops settled
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    check_plan_settled(what);
     reg_read(ADDR_IRQ_STATUS, data);
     judge(!data[IRQ_CLIP], $sformatf("%s: IRQ_STATUS 0x%02h, DAC clip flag clear expected", what, data));
     judge(plant.clipped == 0, $sformatf("%s: the ADC clipped %0d samples, none expected", what, plant.clipped));
@@ -3366,12 +3405,12 @@ module cll_top_tb;
     string       what;
 
     what = "training of carrier 1 beside three closed carriers";
-    wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL + 1));
+    wanted = plant_phase(channel_fcw(plan_channel[1]));
     for (int c = 0; c < 4; c++) stream_kind[c] = (c == 1) ? STREAM_SHARED : STREAM_CHANNEL;
     training = 1;
     wait_dsp(4000);
     for (int c = 0; c < 4; c++) if (c != 1) carrier_write(c, REG_MODE, MODE_CLOSED);
-    run_switch(1, ADJACENT_CHANNEL + 1, table_entry(256, plant_lag(), int'(wanted) + 12000), plant_lag(), phase, lag);
+    run_switch(1, plan_channel[1], table_entry(256, plant_lag(), int'(wanted) + 12000), plant_lag(), phase, lag);
     $display("%s: written-back phase %0d, the plant gives %0d", what, phase, wanted);
     judge(phase_distance(phase, wanted) <= PHASE_TOLERANCE,
           $sformatf("%s: carrier 1 trained to phase %0d, %0d LSB from the plant's %0d (%0d allowed)",
@@ -3379,29 +3418,49 @@ module cll_top_tb;
     for (int c = 0; c < 4; c++) if (c != 1) check_no_limits(c, what);
   endtask
 
-  // Retrainings of all four carriers in turn, in a shuffled order, beside the other three closed on
-  // their constant references. Nothing is restored between trainings: every carrier keeps the K, L
-  // and PHASE that its own last training wrote, as in a radio (carrier 1's first from
-  // adjacent_training). The trainee gets quiet training words, so its feedback is small beside its
-  // neighbours', and a table entry within 3000 LSB and 2 samples of the plant's. Every written-back
-  // phase must land within PHASE_TOLERANCE of the plant's, the lag within 1 and K within 3%
-  // (check_switch_result), and the closed carriers must come through each training without limit or
-  // freeze. Afterwards all four must hold their feedback within 3% of their references.
+  // One retraining of a carrier on its channel of the plan, beside the other three closed on
+  // their constant references. The trainee gets quiet training words, so its feedback is small
+  // beside its neighbours', and a table entry within 3000 LSB and 2 samples of the plant's. The
+  // written-back phase must land within PHASE_TOLERANCE of the plant's, the lag within 1 and K
+  // within 3% (check_switch_result), and the closed carriers must come through without limit or
+  // freeze. The signed phase error is returned.
+  task automatic retrain(input int carrier, input string what, output int error);
+    logic [15:0] wanted;
+    logic [15:0] phase;
+    int          lag;
+    int          distance;
+
+    wanted = plant_phase(channel_fcw(plan_channel[carrier]));
+    // fresh sticky flags on the closed carriers, read again once the trainee has closed
+    for (int c = 0; c < 4; c++) if (c != carrier) carrier_write(c, REG_MODE, MODE_CLOSED);
+    stream_kind[carrier] = STREAM_QUIET;
+    run_switch(carrier, plan_channel[carrier],
+               table_entry(256, plant_lag() + random.below(5) - 2, int'(wanted) + random.below(6001) - 3000),
+               plant_lag(), phase, lag);
+    stream_kind[carrier] = STREAM_SHARED;
+    error = signed16(phase - wanted);
+    distance = phase_distance(phase, wanted);
+    $display("%s: written-back phase %0d, %0d LSB from the plant's %0d", what, phase, distance, wanted);
+    judge(distance <= PHASE_TOLERANCE,
+          $sformatf("%s: phase %0d LSB from the plant's (%0d allowed)", what, distance, PHASE_TOLERANCE));
+    for (int c = 0; c < 4; c++) if (c != carrier) check_no_limits(c, what);
+    wait_dsp(8000);
+  endtask
+
+  // Retrainings of all four carriers in turn, in a shuffled order. Nothing is restored between
+  // trainings: every carrier keeps the K, L and PHASE that its own last training wrote, as in a
+  // radio (in test=adjacent, carrier 1's first from adjacent_training). Afterwards all four must
+  // hold their feedback within 3% of their references.
   // +trainings=N sets the count, for longer runs outside the sign-off.
   localparam int ADJACENT_TRAININGS = 8;
 
   task automatic adjacent_retraining();
-    int          count;
-    int          carrier;
-    int          worst;
-    int          missed;
-    int          order[4];
-    logic [15:0] wanted;
-    logic [15:0] phase;
-    int          lag;
-    string       what;
-    real         first_re[4];
-    real         first_im[4];
+    int    count;
+    int    carrier;
+    int    worst;
+    int    missed;
+    int    order[4];
+    string what;
 
     if (!$value$plusargs("trainings=%d", count)) count = ADJACENT_TRAININGS;
     watchdog_us += 500.0 + 600.0 * count;
@@ -3411,7 +3470,7 @@ module cll_top_tb;
     worst = 0;
     missed = 0;
     for (int k = 0; k < count; k++) begin
-      int distance;
+      int error;
       // a new shuffle of the four carriers every four trainings
       if (k % 4 == 0) begin
         for (int c = 0; c < 4; c++) order[c] = c;
@@ -3425,54 +3484,26 @@ module cll_top_tb;
         end
       end
       carrier = order[k % 4];
-      what = $sformatf("retraining %0d of carrier %0d beside three closed carriers that keep their trained values",
-                       k, carrier);
-      wanted = plant_phase(channel_fcw(ADJACENT_CHANNEL + carrier));
-      // fresh sticky flags on the closed carriers, read again once the trainee has closed
-      for (int c = 0; c < 4; c++) if (c != carrier) carrier_write(c, REG_MODE, MODE_CLOSED);
-      stream_kind[carrier] = STREAM_QUIET;
-      run_switch(carrier, ADJACENT_CHANNEL + carrier,
-                 table_entry(256, plant_lag() + random.below(5) - 2, int'(wanted) + random.below(6001) - 3000),
-                 plant_lag(), phase, lag);
-      stream_kind[carrier] = STREAM_SHARED;
-      distance = phase_distance(phase, wanted);
-      if (distance > worst) worst = distance;
-      if (distance > PHASE_TOLERANCE) missed++;
-      $display("%s: written-back phase %0d, %0d LSB from the plant's %0d", what, phase, distance, wanted);
-      judge(distance <= PHASE_TOLERANCE,
-            $sformatf("%s: phase %0d LSB from the plant's (%0d allowed)", what, distance, PHASE_TOLERANCE));
-      for (int c = 0; c < 4; c++) if (c != carrier) check_no_limits(c, what);
-      wait_dsp(8000);
+      retrain(carrier, $sformatf("retraining %0d of carrier %0d %s", k, carrier, plan_neighbours), error);
+      if (error < 0) error = -error;
+      if (error > worst) worst = error;
+      if (error > PHASE_TOLERANCE) missed++;
     end
-    $display("retrainings beside three closed carriers that keep their trained values: %0d, worst phase %0d LSB, %0d beyond %0d LSB",
-             count, worst, missed, PHASE_TOLERANCE);
+    $display("retrainings %s: %0d, worst phase %0d LSB, %0d beyond %0d LSB",
+             plan_neighbours, count, worst, missed, PHASE_TOLERANCE);
 
-    // All four on their constant references with the trained values: fresh sticky flags, then
-    // two windows as in adjacent_closed.
-    what = "four carriers closed one channel apart after the retrainings";
+    // all four on their constant references with the trained values, fresh sticky flags
+    what = {"four carriers closed ", plan_name, " after the retrainings"};
     wait_dsp(8000);
     for (int c = 0; c < 4; c++) carrier_write(c, REG_MODE, MODE_CLOSED);
-    measure_carriers(NARROW_LENGTH);
-    for (int c = 0; c < 4; c++) begin
-      first_re[c] = adc_re[c];
-      first_im[c] = adc_im[c];
-    end
-    measure_carriers(NARROW_LENGTH);
-    for (int c = 0; c < 4; c++) begin
-      real drift;
-      real allowed;
-      check_amplitude(c, reference_word[c], what);
-      drift = magnitude(adc_re[c] - first_re[c], adc_im[c] - first_im[c]);
-      allowed = 0.01 * word_magnitude(reference_word[c]) / 8.0;
-      judge(drift <= allowed, $sformatf("%s: carrier %0d feedback moved by %0.1f between two windows, %0.1f allowed",
-                                        what, c, drift, allowed));
-      check_no_limits(c, what);
-    end
+    check_plan_settled(what);
   endtask
 
   task automatic test_adjacent();
     show_checks = 1;
     plant.enable = 1'b1;
+    use_plan(ADJACENT_CHANNEL, 1, CANCEL_QUARTER, "one channel apart",
+             "beside three closed carriers that keep their trained values");
     adjacent_closed();
     adjacent_training();
     adjacent_retraining();
@@ -3778,6 +3809,171 @@ module cll_top_tb;
     silent_switch(STREAM_NOISE, 400, "switch on a weak noise reference");
     stop_feeding();
     reg_write(ADDR_TRAIN, TRAIN_RESET);
+  endtask
+
+  // WIDER SPACINGS
+  // The retrainings of test=adjacent with the carriers 40 channels (1 MHz) and then 8 channels
+  // (200 kHz) apart, each plan from its own reset. No carrier has another within 4 channels, so
+  // every CANCEL is 4.
+  task automatic test_spacing();
+    int spacings[2] = '{40, 8};
+    int firsts[2] = '{274, 204};
+
+    show_checks = 1;
+    plant.enable = 1'b1;
+    foreach (spacings[k]) begin
+      string name;
+      name = $sformatf("%0d channels apart", spacings[k]);
+      if (k > 0) begin
+        stop_feeding();
+        modem.flush_queue();
+        reset_all();
+      end
+      use_plan(firsts[k], spacings[k], CANCEL_ALONE, name,
+               $sformatf("beside three closed carriers %s that keep their trained values", name));
+      adjacent_closed();
+      adjacent_retraining();
+    end
+    stop_feeding();
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+  endtask
+
+  // NARROWBAND TRAINING BESIDE CLOSED CARRIERS
+  // Carrier 1 trains on a 3.1 kHz tone beside three closed carriers 8 channels apart, all with
+  // CANCEL[2] set. The peak is not distinct, so the training must be valid with the lag kept,
+  // the write-back must keep L0, and the phase must land within PHASE_TOLERANCE of the plant's.
+  // The switch must close without a failed training. Its wait is bounded, so a carrier that
+  // keeps retrying fails here instead of running into the watchdog.
+  localparam int NARROW_FIRST = 204;
+  localparam int NARROW_SPACING = 8;
+  localparam int NARROW_LIMIT_US = 1500;    // about four searches of 381 us
+
+  task automatic test_narrow_cancel();
+    logic [31:0] entry;
+    logic [31:0] data;
+    logic [31:0] result;
+    logic [31:0] written;
+    logic [15:0] wanted;
+    logic [15:0] theta;
+    int          channel;
+    int          lag;
+    int          offset;
+    int          state;
+    int          retries;
+    bit          retrying;
+    realtime     started;
+    string       what;
+
+    show_checks = 1;
+    plant.enable = 1'b1;
+    use_plan(NARROW_FIRST, NARROW_SPACING, CANCEL_ALONE, $sformatf("%0d channels apart", NARROW_SPACING),
+             "beside three closed carriers");
+    adjacent_closed();
+    wait_dsp(8000);
+
+    what = $sformatf("training of carrier 1 on a %0.0f Hz tone beside three closed carriers %s", tone_hertz,
+                     plan_name);
+    channel = plan_channel[1];
+    wanted = plant_phase(channel_fcw(channel));
+    // L0 off the plant's lag, so the write-back shows whether the lag was kept
+    offset = random.below(4) - 2;
+    if (offset >= 0) offset++;
+    entry = table_entry(256, plant_lag() + offset, int'(wanted) + random.below(6001) - 3000);
+    reg_write(ADDR_TABLE + 12'(channel), entry);
+    tone_level = 1500.0;
+    tone_degrees = 0.0;
+    stream_kind[1] = STREAM_TONE;
+    for (int c = 0; c < 4; c++) if (c != 1) carrier_write(c, REG_MODE, MODE_CLOSED);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    reg_write(ADDR_SWITCH + 12'd1, channel);
+
+    // poll the state, counting the entries into RETRY
+    started = $realtime;
+    retries = 0;
+    retrying = 0;
+    do begin
+      reg_read(ADDR_SWITCH + 12'd1, data);
+      state = int'(data[12:9]);
+      if (state == STATE_RETRY && !retrying) retries++;
+      retrying = (state == STATE_RETRY);
+    end while (state != STATE_CLOSED && $realtime - started < NARROW_LIMIT_US * 1000.0);
+    stream_kind[1] = STREAM_SHARED;
+
+    reg_read(ADDR_RESULT + 12'd1, result);
+    reg_read(ADDR_STATUS, data);
+    $display("%s: switch state %0d after %0.0f us, %0d entries into RETRY, RESULT_1 0x%08h, STATUS 0x%03h", what,
+             state, ($realtime - started) / 1000.0, retries, result, data);
+    judge(state == STATE_CLOSED, $sformatf("%s: switch state %0d after at most %0d us, %0d expected", what, state,
+                                           NARROW_LIMIT_US, STATE_CLOSED));
+    judge(retries == 0, $sformatf("%s: %0d entries into RETRY, none expected", what, retries));
+    reg_read(ADDR_IRQ_STATUS, data);
+    judge(!data[IRQ_FAILED], $sformatf("%s: IRQ_STATUS 0x%02h, training-failed bit clear expected", what, data));
+    judge(result[31] === 1'b1 && result[30] === 1'b1 && result[21:16] == 6'd0,
+          $sformatf("%s: RESULT_1 0x%08h, valid with the lag kept and j* 0 expected", what, result));
+
+    if (state != STATE_CLOSED) begin
+      fail($sformatf("%s: the switch did not close, so the write-back and the carrier registers are unchecked", what));
+    end else begin
+      check_switch_result(1, channel, entry, -1, theta, lag, 1'b1);
+      reg_read(ADDR_TABLE + 12'(channel), written);
+      $display("%s: lag %0d written back from L0 %0d, phase %0d against the plant's %0d", what, written[21:16],
+               entry[21:16], written[15:0], wanted);
+      judge(written[21:16] == entry[21:16],
+            $sformatf("%s: lag %0d written back, L0 %0d expected", what, written[21:16], entry[21:16]));
+      judge(phase_distance(written[15:0], wanted) <= PHASE_TOLERANCE,
+            $sformatf("%s: phase %0d written back, %0d LSB from the plant's %0d (%0d allowed)", what, written[15:0],
+                      phase_distance(written[15:0], wanted), wanted, PHASE_TOLERANCE));
+    end
+    for (int c = 0; c < 4; c++) if (c != 1) check_no_limits(c, what);
+    stop_feeding();
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+  endtask
+
+  // LOW CHANNELS
+  // The four carriers on channels 0 to 3 with CANCEL 6, and carrier 1 trained again and again,
+  // each time from a new table entry. Only carrier 1 trains, so its neighbours must keep the
+  // plant's PHASE, K and L that the host wrote. The rms and the worst phase error are printed.
+  // +trainings=N sets the count, for longer runs outside the sign-off.
+  localparam int LOW_TRAININGS = 10;
+
+  task automatic test_low_channels();
+    int          count;
+    int          worst;
+    int          missed;
+    real         squares;
+    logic [31:0] data;
+    string       what;
+
+    show_checks = 1;
+    plant.enable = 1'b1;
+    use_plan(0, 1, CANCEL_QUARTER, "on channels 0 to 3", "beside closed carriers on channels 0, 2 and 3");
+    adjacent_closed();
+    if (!$value$plusargs("trainings=%d", count)) count = LOW_TRAININGS;
+    watchdog_us += 500.0 + 600.0 * count;
+    wait_dsp(8000);
+
+    worst = 0;
+    missed = 0;
+    squares = 0.0;
+    for (int k = 0; k < count; k++) begin
+      int error;
+      what = $sformatf("training %0d of carrier 1 %s", k, plan_neighbours);
+      retrain(1, what, error);
+      squares += real'(error) * real'(error);
+      if (error * error > worst * worst) worst = error;
+      if (error > PHASE_TOLERANCE || -error > PHASE_TOLERANCE) missed++;
+      for (int c = 0; c < 4; c++)
+        if (c != 1) begin
+          reg_read(ADDR_CARRIER + 12'(16 * c + REG_PHASE), data);
+          expect_equal($sformatf("%s: carrier %0d PHASE", what, c), data,
+                       {plant_model(), plant_phase(channel_fcw(plan_channel[c]))});
+        end
+    end
+    $display("trainings of carrier 1 %s: %0d, rms phase error %0.1f LSB, worst %0s%0d LSB, %0d beyond %0d LSB",
+             plan_neighbours, count, $sqrt(squares / count), pick(worst > 0, "+", ""), worst, missed,
+             PHASE_TOLERANCE);
+    stop_feeding();
+    for (int c = 0; c < 4; c++) carrier_idle(c);
   endtask
 
   // TABLE WRITE UNDER RESET
@@ -4450,6 +4646,9 @@ module cll_top_tb;
         "envelope_lag": test_envelope_lag();
         "table_reset": test_table_reset();
         "silent_switch": test_silent_switch();
+        "spacing":  test_spacing();
+        "narrow_cancel": test_narrow_cancel();
+        "low_channels": test_low_channels();
         "capture_end": test_capture_end();
         "apply_wait": test_apply_wait();
         default:    fail($sformatf("unknown test %s", current));
