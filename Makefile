@@ -37,7 +37,7 @@ model:
 model-study:
 	python3 model/cll_model.py --study
 	python3 model/cancel_study.py
-	python3 model/search_filter_study.py
+	python3 model/projection_study.py
 
 tables:
 	python3 model/gen_tables.py

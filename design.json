@@ -29,7 +29,7 @@
     "rtl/cll_chan_table.sv",
     "rtl/cll_chan_seq.sv",
     "rtl/cll_cordic.sv",
-    "rtl/cll_search_filter.sv",
+    "rtl/cll_search_solver.sv",
     "rtl/cll_search.sv",
     "rtl/cll_gain_estimate.sv",
     "rtl/cll_adc_if.sv",
@@ -96,11 +96,11 @@
       "+test=workload",
       "+test=switch,apply_wait",
       "+test=adjacent",
-      "+test=regs",
-      "+test=resets",
+      "+test=regs,narrow_cancel",
+      "+test=resets,low_channels",
       "+test=cfg_reset",
       "+test=modem",
-      "+test=fullscale",
+      "+test=fullscale,spacing",
       "+test=switch_cancel,capture_end",
       "+test=envelope_lag",
       "+test=table_reset",

@@ -58,6 +58,7 @@
       "rtl/cll_chan_table.sv",
       "rtl/cll_chan_seq.sv",
       "rtl/cll_cordic.sv",
+      "rtl/cll_search_solver.sv",
       "rtl/cll_search.sv",
       "rtl/cll_gain_estimate.sv",
       "rtl/cll_adc_if.sv",

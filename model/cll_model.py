@@ -186,12 +186,7 @@ class Carrier:
         self.trace_fb = []
         self.trace_neighbour = []
         self.trace_u = []
-        self.search_filter_on = True  # False only in the self-test, for release 1.2's unfiltered search
-
-    def search_filtered(self):
-        """CANCEL[2] at the search's start selects the search filter; a carrier outside the residual
-        split stands for CANCEL = 0."""
-        return self.residual_weight is not None and self.cancel_on and self.search_filter_on
+        self.projection_on = True  # False only in the self-test, for release 1.2's search
 
     def load(self, edge, fcw_tx, fcw_fb):
         self.pending_tx = fcw_tx & 0xFFFFFFFF
@@ -574,8 +569,124 @@ def cordic(acc_re, acc_im):
     return theta, x
 
 
+# NEIGHBOUR PROJECTION
+# One tone for each other carrier, at its offset from the trainee's FCW_TX, on 16 phases of
+# amplitude 8192, centred on the window (datapath chapter, Neighbour projection).
+PROJECTION_PHASES = 16
+PROJECTION_TONES = {16: ((8192, 0), (7568, 3136), (5792, 5792), (3136, 7568)), 8: ((8192, 0), (5792, 5792))}
+PROJECTION_DIAGONAL = 28672  # 448 * 1024 >> 4, each tone's energy over the window
+PROJECTION_RECIPROCAL = 18725  # 2^29 / 28672
+PROJECTION_PIVOT_MIN = 2049  # a smaller pivot drops its tone
+PROJECTION_SCALE = 21  # R and F are the window sums >> 21
+
+
+def projection_increment(fcw_other, fcw_trainee):
+    """Tone phase step per capture word in units of 2^-16 turn: (FCW_TX difference * 4) >> 16."""
+    return (((fcw_other - fcw_trainee) & 0xFFFFFFFF) >> 14) & 0xFFFF
+
+
+def projection_index(increment, n):
+    """Phase index of window word n, increment * (n - 255.5) rounded to PROJECTION_PHASES phases."""
+    phase = (increment * (2 * n - (TERM_FIRST + TERM_LAST))) & 0x1FFFF
+    bits = PROJECTION_PHASES.bit_length() - 1
+    return ((phase + (1 << (16 - bits))) >> (17 - bits)) & (PROJECTION_PHASES - 1)
+
+
+def quarter_turns(c, s, quadrant):
+    for _ in range(quadrant):
+        c, s = -s, c
+    return c, s
+
+
+def projection_tone(increment, n):
+    if increment is None:
+        return 0, 0
+    steps = PROJECTION_PHASES // 4
+    quadrant, step = divmod(projection_index(increment, n), steps)
+    return quarter_turns(*PROJECTION_TONES[PROJECTION_PHASES][step], quadrant)
+
+
+def projection_sum(tone_increment, words, offset):
+    """(re, im) of sum over the window of words[n + offset] * conj(tone[n])."""
+    re = 0
+    im = 0
+    for n in range(TERM_FIRST, TERM_LAST + 1):
+        t_i, t_q = projection_tone(tone_increment, n)
+        w_i, w_q = words[n + offset]
+        re += w_i * t_i + w_q * t_q
+        im += w_q * t_i - w_i * t_q
+    return re, im
+
+
+def projection_pair(first, second):
+    """Gram entry of two tones from their phase difference, in the units of the diagonal."""
+    if first is None or second is None:
+        return 0
+    cosines = [int(round(1024 * math.cos(2 * math.pi * m / PROJECTION_PHASES))) for m in range(PROJECTION_PHASES)]
+    total = sum(cosines[(projection_index(first, n) - projection_index(second, n)) % PROJECTION_PHASES]
+                for n in range(TERM_FIRST, TERM_LAST + 1))
+    return total >> 4
+
+
+def projection_reciprocal(pivot):
+    return 0 if pivot < PROJECTION_PIVOT_MIN else (1 << 26) // pivot
+
+
+def projection_solve(r, g01, g02, g12):
+    """Solves G b = R for the three tones by LDL with the diagonal PROJECTION_DIAGONAL, step for step
+    as the correlation trees do it: 16-bit operands, every product floored on its own, a result
+    saturated once. r holds three complex R words. Returns b and q = sum of Re(w conj(v)), the
+    reference energy that the projection removes in units of 2^-7."""
+    diagonal = PROJECTION_DIAGONAL
+    l1 = sat((g01 * PROJECTION_RECIPROCAL) >> 14, 16)
+    l2 = sat((g02 * PROJECTION_RECIPROCAL) >> 14, 16)
+    r2 = projection_reciprocal(diagonal - ((l1 * g01) >> 15))
+    e = sat(g12 - ((l2 * g01) >> 15), 16)
+    l3 = sat((e * r2) >> 13, 16)  # Q13, as it can pass 1
+    r3 = projection_reciprocal(diagonal - ((l2 * g02) >> 15) - ((l3 * e) >> 13))
+    w = [list(r[0]), [0, 0], [0, 0]]
+    for c in range(2):
+        w[1][c] = sat(r[1][c] - ((l1 * w[0][c]) >> 15), 16)
+        w[2][c] = sat(r[2][c] - ((l2 * w[0][c]) >> 15) - ((l3 * w[1][c]) >> 13), 16)
+    v = [[sat((w[0][c] * PROJECTION_RECIPROCAL) >> 14, 16) for c in range(2)],
+         [sat((w[1][c] * r2) >> 11, 16) for c in range(2)],
+         [sat((w[2][c] * r3) >> 11, 16) for c in range(2)]]
+    q = sum(w[i][0] * v[i][0] + w[i][1] * v[i][1] for i in range(3))
+    b = [[0, 0], [0, 0], list(v[2])]
+    for c in range(2):
+        b[1][c] = sat(v[1][c] - ((l3 * b[2][c]) >> 13), 16)
+        b[0][c] = sat(v[0][c] - ((l1 * b[1][c]) >> 15) - ((l2 * b[2][c]) >> 15), 16)
+    return b, q
+
+
+def projection_rotations(b):
+    """b of each tone turned to each phase of the first quarter, >> 14, as the trees form them once
+    the solve is done: T = b * tone / 2^14 for a tone of amplitude 8192."""
+    return [[((w[0] * c - w[1] * s) >> 14, (w[0] * s + w[1] * c) >> 14) for c, s in PROJECTION_TONES[PROJECTION_PHASES]]
+            for w in b]
+
+
+def projected_reference(ref_words, increments, b):
+    """The window's reference words less the tones' share T = sum of b * tone / 2^14, saturated."""
+    rotations = projection_rotations(b)
+    steps = PROJECTION_PHASES // 4
+    words = list(ref_words)
+    for n in range(TERM_FIRST, TERM_LAST + 1):
+        t_i = 0
+        t_q = 0
+        for tone, turned in zip(increments, rotations):
+            if tone is None:
+                continue
+            quadrant, step = divmod(projection_index(tone, n), steps)
+            c, s = quarter_turns(*turned[step], quadrant)
+            t_i += c
+            t_q += s
+        words[n] = (sat(ref_words[n][0] - t_i, 16), sat(ref_words[n][1] - t_q, 16))
+    return words
+
+
 class SearchResult:
-    def __init__(self, lag, theta, valid, scaled_ref, lags, kept=False, best=None):
+    def __init__(self, lag, theta, valid, scaled_ref, lags, kept=False, best=None, projection=None):
         self.lag = lag
         self.theta = theta
         self.valid = valid
@@ -583,55 +694,45 @@ class SearchResult:
         self.lags = lags  # per lag: (re, im, energy, theta, magnitude, S, F)
         self.kept = kept  # no distinct peak: j* = 0 and theta of lag 0
         self.best = lag if best is None else best
+        self.projection = projection  # (R, pairs, b, q), or None
 
 
-SEARCH_FILTER_POLE_SHIFT = 3  # pole of the search filter at 1 - 2^-3
-SEARCH_FILTER_FRACTION = 4  # fraction bits of its state
-SEARCH_FILTER_SKIP = 32  # reads of each stream that only settle the filter
+def projection_increments(carriers, trainee):
+    """Tone steps of the other carriers, in carrier order, for the trainee's search. CANCEL[2] of the
+    trainee at the search's start selects the projection, and each other carrier with CANCEL[2] set
+    gets a tone; a carrier outside the residual split stands for CANCEL = 0."""
+    def cancelling(carrier):
+        return carrier.residual_weight is not None and carrier.cancel_on
+
+    on = cancelling(trainee) and trainee.projection_on
+    steps = [projection_increment(other.fcw_tx, trainee.fcw_tx) if on and cancelling(other) else None
+             for other in carriers if other is not trainee]
+    return (steps + [None] * 3)[:3]
 
 
-def search_filter(words):
-    """The search filter over one stream of reads (datapath chapter, Search filter): a first-order
-    high-pass y = X - s, s = s + (y >> 3) with X = x << 4, whose state starts at the first word.
-    The sums then take the stream from its read SEARCH_FILTER_SKIP on."""
-    out = []
-    state = None
-    for word in words:
-        values = [v << SEARCH_FILTER_FRACTION for v in word]
-        if state is None:
-            state = list(values)
-        result = []
-        for c in range(2):
-            y = values[c] - state[c]
-            state[c] += y >> SEARCH_FILTER_POLE_SHIFT
-            result.append(sat(rnd(y, SEARCH_FILTER_FRACTION), 16))
-        out.append(tuple(result))
-    return out
-
-
-def filtered_words(ref_words, fb_words, lag):
-    """The window's reference and feedback words of one lag through the search filter, each stream
-    starting at its first read, placed at their SRAM indices so that search_lag reads them."""
-    ref = [(0, 0)] * CAPTURE_WORDS
-    fb = [(0, 0)] * CAPTURE_WORDS
-    ref[TERM_FIRST:TERM_LAST + 1] = search_filter(ref_words[TERM_FIRST:TERM_LAST + 1])
-    fb[TERM_FIRST + lag:TERM_LAST + 1 + lag] = search_filter(fb_words[TERM_FIRST + lag:TERM_LAST + 1 + lag])
-    return ref, fb
-
-
-def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, filtered=False):
-    """Lag choice by S(j)/F(j) through cross-multiplication, and the validity test. With filtered set
-    (CANCEL[2] of the trained carrier) every stream of reads passes the search filter; the reference
-    energy reads run over the window's words in order, so their filtered words are the window's."""
+def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, increments=None):
+    """Lag choice by S(j)/F(j) through cross-multiplication, and the validity test. increments holds
+    the tone step of the three other carriers (None for a carrier whose CANCEL[2] is clear). With any
+    tone the window's reference words are taken less their share of the tones (the neighbour
+    projection), and the reference energy less the share that the projection removes."""
+    tones = list(increments) if increments is not None else [None, None, None]
+    projection = None
+    correlated_ref = ref_words
+    removed = 0
+    if any(tone is not None for tone in tones):
+        r = [tuple(sat(v >> PROJECTION_SCALE, 16) for v in projection_sum(t, ref_words, 0)) for t in tones]
+        g01 = projection_pair(tones[0], tones[1])
+        g12 = projection_pair(tones[1], tones[2])
+        g02 = projection_pair(tones[2], tones[0])
+        b, q = projection_solve(r, g01, g02, g12)
+        correlated_ref = projected_reference(ref_words, tones, b)
+        removed = q << 7
+        projection = (r, (g01, g02, g12), b, q)
     lags = []
     best = None
     low = None
     for lag in range(LAG_FIRST, LAG_FIRST + LAG_COUNT):
-        if filtered:
-            acc_re, acc_im, energy = search_lag(*filtered_words(ref_words, fb_words, lag), lag,
-                                                TERM_FIRST + SEARCH_FILTER_SKIP)
-        else:
-            acc_re, acc_im, energy = search_lag(ref_words, fb_words, lag)
+        acc_re, acc_im, energy = search_lag(correlated_ref, fb_words, lag)
         theta, magnitude = cordic(acc_re, acc_im)
         square, scaled = score_terms(acc_re, acc_im, energy)
         lags.append((acc_re, acc_im, energy, theta, magnitude, square, scaled))
@@ -647,19 +748,16 @@ def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, filtered=False):
             best = lag
         elif square * low_scaled < low_square * scaled:
             low = lag
-    if filtered:
-        energy_ref = reference_energy(filtered_words(ref_words, fb_words, 0)[0], TERM_FIRST + SEARCH_FILTER_SKIP)
-    else:
-        energy_ref = reference_energy(ref_words)
+    energy_ref = max(reference_energy(ref_words) - removed, 0)
     scaled_ref = energy_ref >> SCORE_SHIFT
     if best is None:
-        return SearchResult(LAG_FIRST, 0, False, scaled_ref, lags)
+        return SearchResult(LAG_FIRST, 0, False, scaled_ref, lags, projection=projection)
     best_square, best_scaled = lags[best - LAG_FIRST][5:7]
     low_square, low_scaled = lags[low - LAG_FIRST][5:7]
     valid = (energy_ref >> 16) >= energy_min and (best_square << CORRELATION_SHIFT) >= scaled_ref * best_scaled
     if (best_square >> CONTRAST_SHIFT) * low_scaled > low_square * best_scaled:
-        return SearchResult(best, lags[best - LAG_FIRST][3], valid, scaled_ref, lags)
-    return SearchResult(0, lags[-LAG_FIRST][3], valid, scaled_ref, lags, kept=True, best=best)
+        return SearchResult(best, lags[best - LAG_FIRST][3], valid, scaled_ref, lags, projection=projection)
+    return SearchResult(0, lags[-LAG_FIRST][3], valid, scaled_ref, lags, kept=True, best=best, projection=projection)
 
 
 INVERSE_CORDIC_GAIN = 39797  # 2^16 / 1.64676
@@ -1200,7 +1298,7 @@ def adjacent_training(train_channel, neighbour_channels, cancel=True, gain=DEFAU
     start = len(trainee.trace_ref)
     lag = (33 + WORKLOAD_PLANT[0]) // 4
     system.run(4 * (lag + CAPTURE_WORDS + 2))
-    result = search(*capture(trainee, start, lag), filtered=trainee.search_filtered())
+    result = search(*capture(trainee, start, lag), increments=projection_increments(carriers, trainee))
     written = (trainee.phase_offset + result.theta) % PHASE_CIRCLE
     return phase_error(written, wanted), result
 
@@ -1254,21 +1352,21 @@ RETRAINING_COUNT = 8
 RETRAINING_CHANNEL = 240
 
 
-def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500, channel=RETRAINING_CHANNEL,
-                         searcher=None, neighbours_off=None):
-    """Four carriers one channel apart closed on constant references with the plant's values, then
-    retrained in turn in shuffled order on training words within 900, each keeping what its own
-    training wrote. Returns one row per training (carrier, phase error, L, K, valid) and, per
+def adjacent_retrainings(count, seed, projected=True, settle_samples=1500, channel=RETRAINING_CHANNEL,
+                         searcher=None, neighbours_off=None, spacing=1, narrow=False):
+    """Four carriers spacing channels apart closed on constant references with the plant's values,
+    then retrained in turn in shuffled order on training words within 900, each keeping what its own
+    training wrote. Returns one row per training (carrier, phase error, L, K, valid, limit) and, per
     carrier, the feedback amplitude and drift on constant references afterwards and the limit flag.
-    For model/search_filter_study.py, searcher replaces the search on the capture words, and
-    neighbours_off = (K steps, PHASE LSB) trains carrier 1 only, beside neighbours set that far off
-    the plant's values with random signs."""
+    searcher replaces the search on the capture words (for studies), neighbours_off = (K steps,
+    PHASE LSB) trains carrier 1 only, beside neighbours set that far off the plant's values with
+    random signs, and narrow trains carrier 1 only on a 1,500 phasor turning at 3.1 kHz."""
     generator = np.random.default_rng(seed)
     plant = Plant(*WORKLOAD_PLANT)
-    channels = tuple(channel + c for c in range(4))
+    channels = tuple(channel + spacing * c for c in range(4))
     system, carriers = adjacent_system(channels, plant, True, DEFAULT_GAIN, 128, residual_weights(channels))
     for carrier in carriers:
-        carrier.search_filter_on = filtered
+        carrier.projection_on = projected
     wanted = [carrier.phase_offset for carrier in carriers]
     if neighbours_off is not None:
         for index, carrier in enumerate(carriers):
@@ -1285,7 +1383,7 @@ def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500, channe
     order = []
     while len(order) < count:
         order += [int(c) for c in generator.permutation(4)]
-    order = order[:count] if neighbours_off is None else [1] * count
+    order = order[:count] if neighbours_off is None and not narrow else [1] * count
     switches = []
     for k in range(count):
         edge = 4 * (open_samples + settle_samples) + period * k
@@ -1294,7 +1392,10 @@ def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500, channe
     streams = [[reference] * words for reference in references]
     for k, carrier in enumerate(order):
         first = (switches[k] - FIRST_REFERENCE_EDGE) // 64
-        streams[carrier][first:first + training_words] = training_reference(training_words, 900, seed * 100 + k)
+        if narrow:
+            streams[carrier][first:first + 2 * training_words] = tone_reference(2 * training_words, 1500, 3.1e3, seed + k)
+        else:
+            streams[carrier][first:first + training_words] = training_reference(training_words, 900, seed * 100 + k)
     for index, stream in enumerate(streams):
         system.set_reference(index, stream, FIRST_REFERENCE_EDGE)
     system.run(4 * open_samples)
@@ -1314,9 +1415,9 @@ def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500, channe
         start = len(trainee.trace_ref)
         system.run(4 * (lag0 + CAPTURE_WORDS + 4))
         if searcher is None:
-            result = search(*capture(trainee, start, lag0), filtered=trainee.search_filtered())
+            result = search(*capture(trainee, start, lag0), increments=projection_increments(carriers, trainee))
         else:
-            result = searcher(*capture(trainee, start, lag0))
+            result = searcher(*capture(trainee, start, lag0), projection_increments(carriers, trainee))
         estimate = gain_estimate(result, DEFAULT_GAIN)
         written = (phase0 + result.theta) % PHASE_CIRCLE
         lag = min(max(lag0 + result.lag, 4), 63)
@@ -1326,7 +1427,8 @@ def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500, channe
             trainee.export_lag = lag
         trainee.mode = MODE_CLOSED
         limited = [other.limited for j, other in enumerate(carriers) if j != index]
-        rows.append((index, phase_error(written, wanted[index]), lag, estimate, result.valid, any(limited)))
+        rows.append((index, phase_error(written, wanted[index]), lag, estimate, result.valid, any(limited), result.kept,
+                     lag0))
     system.run(4 * settle_samples)
     for carrier in carriers:
         carrier.limited = False
@@ -1340,29 +1442,56 @@ def adjacent_retrainings(count, seed, filtered=True, settle_samples=1500, channe
     return rows, closed, lag_plant
 
 
-def check_retrainings(checker, bad):
-    """Retrainings in turn that keep every trained value: each within the plan's 546 LSB, lag within 1
-    and K within 3%, no closed carrier limited, and the loops within 3% afterwards. The self-test takes
-    the unfiltered search of release 1.2."""
+def retraining_text(rows, closed):
+    text = "; ".join(f"{index}: {error:+d} L{lag} K{estimate}{'' if valid else ' invalid'}{' kept' if kept else ''}"
+                     f"{' limited' if limited else ''}"
+                     for index, error, lag, estimate, valid, limited, kept, lag0 in rows)
+    return text + "; afterwards ADC tone amplitude/expected " + "; ".join(
+        f"{f:.1f}/{m / 8:.0f} drift {d:.1f}{' limited' if l else ''}" for m, f, d, l in closed)
+
+
+def retrainings_good(rows, closed, lag_plant, narrow=False):
+    """Each training within the plan's 546 LSB, lag within 1 and K within 3%, no closed carrier
+    limited, and the loops within 3% afterwards. A narrowband training must keep its L0."""
     nominal = WORKLOAD_PLANT[1] * 512
-    for seed in (1, 2):
-        rows, closed, lag_plant = adjacent_retrainings(RETRAINING_COUNT, seed, filtered=not bad)
-        good = True
-        text = []
-        for index, error, lag, estimate, valid, limited in rows:
-            good = (good and valid and abs(error) <= RETRAINING_TOLERANCE and abs(lag - lag_plant) <= 1
-                    and abs(estimate - nominal) <= 0.03 * nominal and not limited)
-            text.append(f"{index}: {error:+d} L{lag} K{estimate}{'' if valid else ' invalid'}{' limited' if limited else ''}")
-        for magnitude, feedback, drift, limited in closed:
-            good = (good and abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8
-                    and drift <= 0.01 * magnitude / 8 and not limited)
-        checker.expect(good, f"residual split: carriers on channels {RETRAINING_CHANNEL} to {RETRAINING_CHANNEL + 3} "
-                             f"retrain in turn {RETRAINING_COUNT} times keeping their trained values (seed {seed}), "
-                             f"carrier: phase from the plant's (bound {RETRAINING_TOLERANCE}), L (plant {lag_plant}), "
-                             f"K (plant {nominal:.0f}, 3%): " + "; ".join(text)
-                       + "; afterwards ADC tone amplitude/expected "
-                       + "; ".join(f"{f:.1f}/{m / 8:.0f} drift {d:.1f}{' limited' if l else ''}"
-                                   for m, f, d, l in closed))
+    good = True
+    for index, error, lag, estimate, valid, limited, kept, lag0 in rows:
+        lag_good = (kept and lag == lag0) if narrow else abs(lag - lag_plant) <= 1
+        good = (good and valid and abs(error) <= RETRAINING_TOLERANCE and lag_good
+                and abs(estimate - nominal) <= 0.03 * nominal and not limited)
+    for magnitude, feedback, drift, limited in closed:
+        good = (good and abs(feedback - magnitude / 8) <= 0.03 * magnitude / 8
+                and drift <= 0.01 * magnitude / 8 and not limited)
+    return good
+
+
+RETRAINING_PLANS = (  # (first channel, spacing, seed, what)
+    (RETRAINING_CHANNEL, 1, 1, "one channel"), (RETRAINING_CHANNEL, 1, 2, "one channel"),
+    (274, 40, 1, "1 MHz"), (204, 8, 1, "200 kHz"))
+
+
+def check_retrainings(checker, bad):
+    """Retrainings in turn that keep every trained value, one channel, 200 kHz and 1 MHz apart; a
+    narrowband training beside carriers 200 kHz apart; trainings of carrier 1 on channels 0 to 3. The
+    self-test turns the projection off, which is release 1.2's search."""
+    lag_plant = (33 + WORKLOAD_PLANT[0]) // 4
+    for first, spacing, seed, what in RETRAINING_PLANS:
+        rows, closed, lag_plant = adjacent_retrainings(RETRAINING_COUNT, seed, projected=not bad, channel=first,
+                                                       spacing=spacing)
+        checker.expect(retrainings_good(rows, closed, lag_plant),
+                       f"residual split: carriers {what} apart from channel {first} retrain in turn "
+                       f"{RETRAINING_COUNT} times keeping their trained values (seed {seed}), carrier: phase from "
+                       f"the plant's (bound {RETRAINING_TOLERANCE}), L (plant {lag_plant}), K (plant 128, 3%): "
+                       + retraining_text(rows, closed))
+    rows, closed, lag_plant = adjacent_retrainings(1, 1, projected=not bad, channel=204, spacing=8, narrow=True)
+    checker.expect(retrainings_good(rows, closed, lag_plant, narrow=True),
+                   "residual split: carrier 1 trains on a 3.1 kHz phasor beside carriers 200 kHz apart, valid with "
+                   "L0 kept: " + retraining_text(rows, closed))
+    rows, closed, lag_plant = adjacent_retrainings(RETRAINING_COUNT, 3, projected=not bad, channel=0,
+                                                   neighbours_off=(0, 0))
+    checker.expect(retrainings_good(rows, closed, lag_plant),
+                   f"residual split: carrier 1 on channels 0 to 3 trains {RETRAINING_COUNT} times beside the "
+                   "plant's values: " + retraining_text(rows, closed))
 
 
 def study_adjacent(checker):

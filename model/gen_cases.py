@@ -19,10 +19,14 @@ SEARCH_GAIN = 1023
 
 # carrier 1 of four one channel apart trains in open loop at GAIN 256 while the others are closed with
 # the cancellation on, so the search takes its filter; the capture lag is 3 short of the plant's
-FILTERED_CHANNELS = (240, 241, 242, 243)
-FILTERED_TRAINEE = 1
-FILTERED_LAG0 = 13
-FILTERED_SEED = 61
+# searches with the neighbour projection: (channels, trainee, reference), the trainee's L0 13
+PROJECTED_CASES = {
+    "projected": ((274, 314, 354, 394), 1, "training"),  # 1 MHz apart
+    "narrow": ((204, 212, 220, 228), 1, "tone"),         # 200 kHz apart, a 3.1 kHz phasor
+    "close": ((240, 241, 242, 242), 1, "training"),      # two tones alike, so a pivot drops
+}
+PROJECTED_LAG0 = 13
+PROJECTED_SEED = 61
 SATURATED_SEED = 67
 SATURATED_LAG = 5
 
@@ -138,32 +142,37 @@ def search_case():
 
 
 def search_saturated_case():
-    """Full-scale random words through the search filter, whose outputs then saturate; the feedback is
-    the reference turned by 90 degrees five words later."""
+    """Full-scale random words, the feedback the reference turned by 90 degrees five words later, searched
+    with the tones of the 1 MHz plan: the sums reach the top of their ranges."""
     generator = np.random.default_rng(SATURATED_SEED)
     signs = generator.choice((-1, 1), size=(model.CAPTURE_WORDS + SATURATED_LAG, 2))
     words = [(int(i) * 32767, int(q) * 32767) for i, q in signs]
     ref_words = words[SATURATED_LAG:]
     fb_words = [(-q, i) for i, q in words[:model.CAPTURE_WORDS]]
-    result = model.search(ref_words, fb_words, filtered=True)
-    saturated = sum(abs(v) == 32767 or v == -32768 for word in
-                    model.search_filter(ref_words[model.TERM_FIRST:model.TERM_LAST + 1]) for v in word)
+    fcws = [model.channel_word(channel) for channel in PROJECTED_CASES["projected"][0]]
+    increments = [model.projection_increment(fcw, fcws[0]) for fcw in fcws[1:]]
+    result = model.search(ref_words, fb_words, increments=increments)
+    largest = max(abs(v) for words in (result.projection[0], result.projection[2]) for word in words for v in word)
     scores = [(lag[5] << 32) | lag[6] for lag in result.lags]
     return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
-            result, scores, saturated)
+            result, scores, largest, fcws + [0xF, 0])
 
 
-def search_filtered_case():
-    """The trainee of FILTERED_CHANNELS searched through the search filter on its captures, taken after
-    the closed carriers have settled."""
+def search_projected_case(channels, trainee_index, kind):
+    """A trainee beside three closed carriers on channel-rate references, searched with the
+    neighbour projection on its captures, taken after the closed carriers have settled. Returns the
+    words, the result, the scores and the set-up words (FCW_TX of each carrier, the CANCEL[2] mask
+    and the trainee)."""
     plant = model.Plant(*model.WORKLOAD_PLANT)
-    weights = model.residual_weights(FILTERED_CHANNELS)
-    system, carriers = model.adjacent_system(FILTERED_CHANNELS, plant, True, model.DEFAULT_GAIN, 128, weights)
-    trainee = carriers[FILTERED_TRAINEE]
+    weights = model.residual_weights(channels)
+    system, carriers = model.adjacent_system(channels, plant, True, model.DEFAULT_GAIN, 128, weights)
+    trainee = carriers[trainee_index]
     length = 4096
     for index in range(len(carriers)):
-        if index == FILTERED_TRAINEE:
-            words = model.training_reference(length, 900, FILTERED_SEED)
+        if index == trainee_index and kind == "tone":
+            words = model.tone_reference(length, 1500, 3.1e3)
+        elif index == trainee_index:
+            words = model.training_reference(length, 900, PROJECTED_SEED)
         else:
             words = model.channel_reference(length, 2400, 50 + index)
         system.set_reference(index, words, model.FIRST_REFERENCE_EDGE)
@@ -175,13 +184,15 @@ def search_filtered_case():
     system.run(4 * 1000)
 
     start = len(trainee.trace_ref)
-    system.run(4 * (FILTERED_LAG0 + model.CAPTURE_WORDS + 2))
-    ref_words, fb_words = model.capture(trainee, start, FILTERED_LAG0)
-    assert trainee.search_filtered()
-    result = model.search(ref_words, fb_words, filtered=True)
+    system.run(4 * (PROJECTED_LAG0 + model.CAPTURE_WORDS + 2))
+    ref_words, fb_words = model.capture(trainee, start, PROJECTED_LAG0)
+    increments = model.projection_increments(carriers, trainee)
+    assert None not in increments
+    result = model.search(ref_words, fb_words, increments=increments)
     scores = [(lag[5] << 32) | lag[6] for lag in result.lags]
+    setup = [carrier.fcw_tx for carrier in carriers] + [0xF, trainee_index]
     return ([model.pack_iq(i, q) for i, q in ref_words], [model.pack_iq(i, q) for i, q in fb_words],
-            result, scores)
+            result, scores, setup)
 
 # the two carriers of REWRITE_SETTINGS on the same ADC words, carrier 0 switching its cancellation
 # off (CANCEL 1) while the DAC words are compared; the vectors are written for every clk_dsp
@@ -455,31 +466,26 @@ def main():
     write_words(os.path.join(args.out, "model_dac_open.hex"), dac_words, 4)
 
     search_ref, search_fb, result, scores = search_case()
-    write_words(os.path.join(args.out, "model_search_ref.hex"), search_ref, 8)
-    write_words(os.path.join(args.out, "model_search_fb.hex"), search_fb, 8)
-    write_words(os.path.join(args.out, "model_search_lags.hex"), scores, 24)
-    write_words(os.path.join(args.out, "model_search_result.hex"), result_words(result), 8)
     estimate = model.gain_estimate(result, SEARCH_GAIN)
-    write_words(os.path.join(args.out, "model_search_gain.hex"), [SEARCH_GAIN, estimate], 3)
 
-    filtered_ref, filtered_fb, filtered, filtered_scores = search_filtered_case()
-    filtered_estimate = model.gain_estimate(filtered, model.DEFAULT_GAIN)
-    write_words(os.path.join(args.out, "model_search_filtered_ref.hex"), filtered_ref, 8)
-    write_words(os.path.join(args.out, "model_search_filtered_fb.hex"), filtered_fb, 8)
-    write_words(os.path.join(args.out, "model_search_filtered_lags.hex"), filtered_scores, 24)
-    write_words(os.path.join(args.out, "model_search_filtered_result.hex"), result_words(filtered), 8)
-    write_words(os.path.join(args.out, "model_search_filtered_gain.hex"), [model.DEFAULT_GAIN, filtered_estimate], 3)
-
-    saturated_ref, saturated_fb, saturated, saturated_scores, clipped = search_saturated_case()
-    saturated_estimate = model.gain_estimate(saturated, model.DEFAULT_GAIN)
-    write_words(os.path.join(args.out, "model_search_saturated_ref.hex"), saturated_ref, 8)
-    write_words(os.path.join(args.out, "model_search_saturated_fb.hex"), saturated_fb, 8)
-    write_words(os.path.join(args.out, "model_search_saturated_lags.hex"), saturated_scores, 24)
-    write_words(os.path.join(args.out, "model_search_saturated_result.hex"), result_words(saturated), 8)
-    write_words(os.path.join(args.out, "model_search_saturated_gain.hex"), [model.DEFAULT_GAIN, saturated_estimate], 3)
-    print(f"saturated search j* {saturated.lag:+d} theta {saturated.theta} valid {saturated.valid} "
-          f"G {saturated.scaled_ref} K {saturated_estimate}, {clipped} saturated filter outputs of the reference")
-    assert clipped > 0
+    search_words = {"model_search": (search_ref, search_fb, result, scores,
+                                     [SEARCH_FCW_TX, 0, 0, 0, 0, 0], SEARCH_GAIN)}
+    for name, (channels, trainee_index, kind) in PROJECTED_CASES.items():
+        ref, fb, found, found_scores, setup = search_projected_case(channels, trainee_index, kind)
+        search_words[f"model_search_{name}"] = (ref, fb, found, found_scores, setup, model.DEFAULT_GAIN)
+    ref, fb, found, found_scores, saturated, setup = search_saturated_case()
+    search_words["model_search_saturated"] = (ref, fb, found, found_scores, setup, model.DEFAULT_GAIN)
+    for prefix, (ref, fb, found, found_scores, setup, gain) in search_words.items():
+        found_estimate = model.gain_estimate(found, gain)
+        write_words(os.path.join(args.out, f"{prefix}_ref.hex"), ref, 8)
+        write_words(os.path.join(args.out, f"{prefix}_fb.hex"), fb, 8)
+        write_words(os.path.join(args.out, f"{prefix}_lags.hex"), found_scores, 24)
+        write_words(os.path.join(args.out, f"{prefix}_result.hex"), result_words(found), 8)
+        write_words(os.path.join(args.out, f"{prefix}_gain.hex"), [gain, found_estimate], 3)
+        write_words(os.path.join(args.out, f"{prefix}_setup.hex"), setup, 8)
+        print(f"{prefix}: j* {found.lag:+d} theta {found.theta} valid {found.valid} kept {found.kept} "
+              f"G {found.scaled_ref} K {found_estimate}")
+    print(f"saturated search: largest R or b word {saturated} of 32767")
 
     envelope, _, envelope_ref, envelope_fb = model.envelope_case()
     write_words(os.path.join(args.out, "model_envelope_ref.hex"), [model.pack_iq(i, q) for i, q in envelope_ref], 8)
@@ -533,8 +539,7 @@ def main():
           f"dac {len(dac_words)}")
     print(f"search j* {result.lag:+d} theta {result.theta} valid {result.valid}, "
           f"envelope j* {envelope.lag:+d} theta {envelope.theta} valid {envelope.valid}")
-    print(f"search G {result.scaled_ref} K {estimate}, filtered search j* {filtered.lag:+d} theta {filtered.theta} "
-          f"valid {filtered.valid} G {filtered.scaled_ref} K {filtered_estimate}")
+    print(f"search G {result.scaled_ref} K {estimate}")
 
 
 if __name__ == "__main__":

@@ -69,7 +69,8 @@ module cll_regs
   output logic [GAIN_WIDTH-1:0]     shadow_gain [CARRIERS],
   output logic [LAG_WIDTH-1:0]      shadow_cap_lag [CARRIERS],
   output logic [CARRIERS-1:0]       open_loop,
-  output logic [CARRIERS-1:0]       cancel_on                  // CANCEL[2] of each carrier
+  output logic [CARRIERS-1:0]       cancel_on,                 // CANCEL[2] of each carrier
+  output logic [31:0]               fcw_tx [CARRIERS]
 );
 
   // ADDRESSES
@@ -102,7 +103,6 @@ module cll_regs
   logic [7:0]               irq_enable_next;
   logic [31:0]              low_data;
   logic [31:0]              shadow_data;
-  logic [31:0]              fcw_tx [CARRIERS];
   logic [31:0]              fcw_fb [CARRIERS];
   logic [1:0]               mode [CARRIERS];
   logic [7:0]               loop [CARRIERS];

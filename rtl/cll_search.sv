@@ -7,7 +7,8 @@ module cll_search
 
   input  logic                                search_run,
   input  logic [1:0]                          search_carrier,
-  input  logic [CARRIERS-1:0]                 search_filter,    // CANCEL[2] of each carrier
+  input  logic [CARRIERS-1:0]                 search_cancel,    // CANCEL[2] of each carrier
+  input  logic [31:0]                         fcw_tx [CARRIERS],
   input  logic [15:0]                         energy_min,
   output logic                                search_active,
   output logic                                search_done,
@@ -37,9 +38,8 @@ module cll_search
   localparam int TERMS = TERM_LAST - TERM_FIRST + 1;
   localparam int READS = TERMS + LAGS - 1;
   localparam int CHUNK = TERMS * LAGS / LAG_COUNT;  // reference energy reads per lag period
-  localparam int PIPE = 8;  // output register, three carrier edges, data mux, filter, carry-save sums, products
+  localparam int PIPE = 8;  // output register, three carrier edges, data mux, operands, carry-save sums, products
   localparam int DATA_STAGE = 4;  // the tag stage of the data mux register
-  localparam int FILTER_SKIP = 32;  // filtered: the first 32 reads of each stream only settle the filter
   localparam int CORDIC_CYCLE = READS + PIPE + 1;
   localparam int CYCLE_WIDTH = LAG_PERIOD_WIDTH;
   localparam logic signed [LAG_WIDTH-1:0] LAG_FIRST = -LAG_WIDTH'(LAG_COUNT / 2);
@@ -55,10 +55,17 @@ module cll_search
   localparam int CORRELATION_SHIFT = 10;  // rho_min^2 = 2^-10
   localparam int CONTRAST_SHIFT = 2;  // the peak's score must exceed four times the lowest
 
-  logic                          running;
+  if (SEARCH_LAGS != 1) begin : g_lags
+    $error("the neighbour projection is built for one lag a period");
+  end
+
+  logic                          running;     // lag periods
+  logic                          prologue;    // the projection's three passes
+  logic                          solving;     // the solver has the trees
+  logic                          reading;
+  logic [1:0]                    pass;
   logic                          start;
   logic [1:0]                    carrier;
-  logic                          filtered;
   logic [CYCLE_WIDTH-1:0]        cycle;
   logic signed [LAG_WIDTH-1:0]   lag_base;
   logic                          last_period;
@@ -80,23 +87,19 @@ module cll_search
   logic signed [ACC_WIDTH-1:0]   acc_re [LAGS];
   logic signed [ACC_WIDTH-1:0]   acc_im [LAGS];
   logic [ENERGY_WIDTH-1:0]       energy_lag [LAGS];
-  logic [ENERGY_WIDTH-1:0]       energy_ref;
+  logic signed [ENERGY_WIDTH:0]  energy_ref;
+  logic [ENERGY_WIDTH-1:0]       energy_final;
   logic                          cordic_index;  // one or two lags
 
   // READ ADDRESSES
   // After the window, each lag period reads CHUNK reference words for the reference energy,
   // so the whole window has been read once for it by the end of the search.
-  assign issue = running & (cycle < CYCLE_WIDTH'(READS));
+  assign reading = running | prologue;
+  assign issue = reading & (cycle < CYCLE_WIDTH'(READS));
   assign energy_issue = running & (cycle >= CYCLE_WIDTH'(READS)) & (cycle < CYCLE_WIDTH'(READS + CHUNK));
 
-  assign term_valid[0] = issue & (cycle <= CYCLE_WIDTH'(TERMS - 1)) & (~filtered | (cycle >= CYCLE_WIDTH'(FILTER_SKIP)));
-  assign energy_sum = energy_issue
-                      & (~filtered | (energy_address >= SRAM_ADDR_WIDTH'(TERM_FIRST + FILTER_SKIP)));
-
-  for (genvar k = 1; k < LAGS; k++) begin : g_term
-    assign term_valid[k] = issue & (cycle >= CYCLE_WIDTH'(k)) & (cycle <= CYCLE_WIDTH'(TERMS - 1 + k))
-                           & (~filtered | (cycle >= CYCLE_WIDTH'(k + FILTER_SKIP)));
-  end
+  assign term_valid[0] = issue & (cycle <= CYCLE_WIDTH'(TERMS - 1));
+  assign energy_sum = energy_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,61 +155,145 @@ module cll_search
     end
   end
 
-  // SEARCH FILTER
-  // With CANCEL[2] of the searched carrier set at the start, every stream of reads passes a
-  // first-order high-pass filter before the products (datapath chapter, Search filter): the
-  // window's feedback and reference reads of each lag period, and the reference energy reads,
-  // which run over the window's words in order through the whole search. Each stream's state
-  // starts at its first word, so the same filter meets the same words at the trained lag, and the
-  // sums take a stream only from its 33rd read (FILTER_SKIP), when the start has settled. With
-  // CANCEL[2] clear the stage passes the words as they are and every read is summed.
-  logic        window_first_next;
-  logic        energy_first_next;
-  logic        energy_started;
-  logic [15:0] filter_fb_i;
-  logic [15:0] filter_fb_q;
-  logic [15:0] filter_ref_i;
-  logic [15:0] filter_ref_q;
+  // NEIGHBOUR TONES
+  // Slot s is the s-th other carrier in carrier order. It gets a tone when CANCEL[2] of the trainee
+  // and of that carrier are set at the search's start. The phase step is the FCW_TX difference
+  // times four, in units of 2^-16 turn a capture word, and the phase runs from the window's
+  // centre, so the tones' Gram matrix is symmetric. Each tone has 16 phases of amplitude 8192.
+  logic [15:0]        increment [3];
+  logic [2:0]         used;
+  logic [16:0]        tone_phase [3];
+  logic [3:0]         tone_index [3];
+  logic               window_first_next;
+  logic [1:0]         pass_next;
+  logic signed [19:0] pair_sum;
 
-  // The filters register the flags of the word that reaches the data register at the next edge.
   assign window_first_next = read_tag[DATA_STAGE-1] & ~read_tag[DATA_STAGE];
-  assign energy_first_next = energy_tag[DATA_STAGE-1] & ~energy_tag[DATA_STAGE] & ~energy_started;
+  assign pass_next = (pass == 2'd2) ? 2'd0 : pass + 2'd1;
 
+  function automatic logic [16:0] phase_start(input logic [15:0] step);
+    return 17'((17'(step) << 6) + 17'(step) - (17'(step) << 9));  // -447 steps
+  endfunction
+
+  function automatic logic [31:0] quarter_turns(input logic [31:0] word, input logic [1:0] quadrant);
+    case (quadrant)
+      2'd0: return word;
+      2'd1: return {-word[15:0], word[31:16]};
+      2'd2: return {-word[31:16], -word[15:0]};
+      default: return {word[15:0], -word[31:16]};
+    endcase
+  endfunction
+
+  function automatic logic [31:0] tone_word(input logic [3:0] index);
+    case (index[1:0])
+      2'd0: return quarter_turns({16'sd8192, 16'sd0}, index[3:2]);
+      2'd1: return quarter_turns({16'sd7568, 16'sd3136}, index[3:2]);
+      2'd2: return quarter_turns({16'sd5792, 16'sd5792}, index[3:2]);
+      default: return quarter_turns({16'sd3136, 16'sd7568}, index[3:2]);
+    endcase
+  endfunction
+
+  // 1024 cos(2 pi m / 16) for the phase difference m
+  function automatic logic signed [11:0] cosine_of(input logic [3:0] difference);
+    case (difference)
+      4'd0: return 12'sd1024;
+      4'd1, 4'd15: return 12'sd946;
+      4'd2, 4'd14: return 12'sd724;
+      4'd3, 4'd13: return 12'sd392;
+      4'd5, 4'd11: return -12'sd392;
+      4'd6, 4'd10: return -12'sd724;
+      4'd7, 4'd9: return -12'sd946;
+      4'd8: return -12'sd1024;
+      default: return 12'sd0;
+    endcase
+  endfunction
+
+  // The phases are those of the word that the data register holds.
+  for (genvar t = 0; t < 3; t++) begin : g_tone
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tone_phase[t] <= '0;
+      end else if (window_first_next) begin
+        tone_phase[t] <= phase_start(increment[t]);
+      end else if (read_tag[DATA_STAGE-1]) begin
+        tone_phase[t] <= tone_phase[t] + {increment[t], 1'b0};
+      end
+    end
+
+    assign tone_index[t] = 4'((tone_phase[t] + 17'd4096) >> 13);
+  end
+
+  // Gram entry of the pass's tone and the next one, from their phase difference
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy_started <= 1'b0;
-    end else if (start) begin
-      energy_started <= 1'b0;
-    end else if (energy_tag[DATA_STAGE]) begin
-      energy_started <= 1'b1;
+      pair_sum <= '0;
+    end else if (prologue && cycle == '0) begin
+      pair_sum <= '0;
+    end else if (prologue && read_tag[DATA_STAGE] && used[pass] && used[pass_next]) begin
+      pair_sum <= pair_sum + 20'(cosine_of(tone_index[pass] - tone_index[pass_next]));
     end
   end
 
-  cll_search_filter u_filter_fb_i (
-    .clk (clk), .rst_n (rst_n), .sample (data_q[31:16]), .enable (filtered),
-    .window_next (read_tag[DATA_STAGE-1]), .window_first_next (window_first_next),
-    .energy_next (1'b0), .energy_first_next (1'b0), .filtered (filter_fb_i)
-  );
-  cll_search_filter u_filter_fb_q (
-    .clk (clk), .rst_n (rst_n), .sample (data_q[15:0]), .enable (filtered),
-    .window_next (read_tag[DATA_STAGE-1]), .window_first_next (window_first_next),
-    .energy_next (1'b0), .energy_first_next (1'b0), .filtered (filter_fb_q)
-  );
-  cll_search_filter u_filter_ref_i (
-    .clk (clk), .rst_n (rst_n), .sample (data_q[63:48]), .enable (filtered),
-    .window_next (read_tag[DATA_STAGE-1]), .window_first_next (window_first_next),
-    .energy_next (energy_tag[DATA_STAGE-1]), .energy_first_next (energy_first_next), .filtered (filter_ref_i)
-  );
-  cll_search_filter u_filter_ref_q (
-    .clk (clk), .rst_n (rst_n), .sample (data_q[47:32]), .enable (filtered),
-    .window_next (read_tag[DATA_STAGE-1]), .window_first_next (window_first_next),
-    .energy_next (energy_tag[DATA_STAGE-1]), .energy_first_next (energy_first_next), .filtered (filter_ref_q)
-  );
+  // PROJECTED REFERENCE
+  // In the lag periods each window reference word is taken less the tones' share, the sum of each
+  // used tone's b turned to the word's phase (solver, turned). Energy reads keep the reference as it is.
+  logic [31:0]        turned [3][4];
+  logic signed [16:0] share_i;
+  logic signed [16:0] share_q;
+  logic signed [16:0] projected_i;
+  logic signed [16:0] projected_q;
 
-  assign fb_i = filter_fb_i;
-  assign fb_q = filter_fb_q;
-  assign ref_i[0] = filter_ref_i;
-  assign ref_q[0] = filter_ref_q;
+  always_comb begin
+    share_i = '0;
+    share_q = '0;
+    for (int t = 0; t < 3; t++) begin
+      logic [31:0] word;
+      word = quarter_turns(turned[t][tone_index[t][1:0]], tone_index[t][3:2]);
+      if (used[t]) begin
+        share_i = share_i + 17'(signed'(word[31:16]));
+        share_q = share_q + 17'(signed'(word[15:0]));
+      end
+    end
+    projected_i = 17'(signed'(data_q[63:48])) - share_i;
+    projected_q = 17'(signed'(data_q[47:32])) - share_q;
+  end
+
+  function automatic logic signed [15:0] saturate17(input logic signed [16:0] value);
+    if (value > 17'sd32767) return 16'sd32767;
+    if (value < -17'sd32768) return -16'sd32768;
+    return 16'(value);
+  endfunction
+
+  // OPERANDS
+  // The trees form ref * conj(fb). Between the prologue and the lag periods the solver has them.
+  logic        solver_issue;
+  logic [31:0] solver_a;
+  logic [31:0] solver_b;
+  logic        projecting;
+
+  assign projecting = running & read_tag[DATA_STAGE];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fb_i <= '0;
+      fb_q <= '0;
+      ref_i[0] <= '0;
+      ref_q[0] <= '0;
+    end else if (solver_issue) begin
+      {ref_i[0], ref_q[0]} <= solver_a;
+      {fb_i, fb_q} <= solver_b;
+    end else begin
+      // a prologue pass puts the tone in the reference's place and the reference in fb's, so that
+      // the trees return R = sum of ref * conj(tone) with its imaginary part the right way round
+      {fb_i, fb_q} <= prologue ? data_q[63:32] : data_q[31:0];
+      if (prologue) begin
+        {ref_i[0], ref_q[0]} <= used[pass] ? tone_word(tone_index[pass]) : 32'd0;
+      end else begin
+        ref_i[0] <= projecting ? saturate17(projected_i) : data_q[63:48];
+        ref_q[0] <= projecting ? saturate17(projected_q) : data_q[47:32];
+      end
+    end
+  end
 
   // With two lags the second pairs each feedback word with the previous reference word.
   for (genvar k = 1; k < LAGS; k++) begin : g_ref_delay
@@ -327,6 +414,24 @@ module cll_search
 
   // The trees and the final adders are one stage each, so the read data never meets a
   // carry chain in the cycle it arrives.
+  logic                            solver_init;
+  logic signed [15:0]              init_re;
+  logic signed [15:0]              init_im;
+  logic [2:0]                      solver_mode;
+  logic                            solver_subtract;
+  logic                            solver_energy;
+  logic                            solver_done;
+  logic [2:0]                      op_valid;
+  logic [2:0]                      op_mode [3];
+  logic [2:0]                      op_subtract;
+  logic [2:0]                      op_energy;
+  logic signed [PRODUCT_WIDTH-1:0] first_re;
+  logic signed [PRODUCT_WIDTH-1:0] first_im;
+  logic signed [PRODUCT_WIDTH-1:0] scaled_re;
+  logic signed [PRODUCT_WIDTH-1:0] scaled_im;
+  logic signed [ACC_WIDTH-1:0]     step_re;
+  logic signed [ACC_WIDTH-1:0]     step_im;
+
   for (genvar k = 0; k < LAGS; k++) begin : g_lag
     logic [2 * PRODUCT_WIDTH-1:0]    partial_re;
     logic [2 * PRODUCT_WIDTH-1:0]    partial_im;
@@ -347,22 +452,121 @@ module cll_search
       end
     end
 
+    // The solver's operations share the accumulators' adders.
+    logic signed [ACC_WIDTH-1:0] addend_re;
+    logic signed [ACC_WIDTH-1:0] addend_im;
+
+    always_comb begin
+      addend_re = ACC_WIDTH'(product_re);
+      addend_im = ACC_WIDTH'(product_im);
+      if (!tag[PIPE-1][k]) begin
+        addend_re = step_re;
+        addend_im = step_im;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         acc_re[k] <= '0;
         acc_im[k] <= '0;
         energy_lag[k] <= '0;
-      end else if (running && cycle == '0) begin
+      end else if (reading && cycle == '0) begin
         acc_re[k] <= '0;
         acc_im[k] <= '0;
         energy_lag[k] <= '0;
-      end else if (tag[PIPE-1][k]) begin
-        acc_re[k] <= acc_re[k] + ACC_WIDTH'(product_re);
-        acc_im[k] <= acc_im[k] + ACC_WIDTH'(product_im);
-        energy_lag[k] <= energy_lag[k] + ENERGY_WIDTH'(unsigned'(energy_term));
+      end else if (solver_init) begin
+        acc_re[k] <= ACC_WIDTH'(init_re);
+        acc_im[k] <= ACC_WIDTH'(init_im);
+      end else if (tag[PIPE-1][k] || op_valid[2]) begin
+        acc_re[k] <= acc_re[k] + addend_re;
+        acc_im[k] <= acc_im[k] + addend_im;
+        if (tag[PIPE-1][k]) begin
+          energy_lag[k] <= energy_lag[k] + ENERGY_WIDTH'(unsigned'(energy_term));
+        end
       end
     end
+
+    if (k == 0) begin : g_products
+      assign first_re = product_re;
+      assign first_im = product_im;
+    end
   end
+
+  // SOLVER OPERATIONS
+  // A solver operation reaches the products three cycles after its issue. A vector operation
+  // multiplies a complex word by a real one placed in fb's imaginary half, which returns the
+  // components swapped.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= '0;
+      op_subtract <= '0;
+      op_energy <= '0;
+      for (int k = 0; k < 3; k++) begin
+        op_mode[k] <= '0;
+      end
+    end else begin
+      op_valid <= {op_valid[1:0], solver_issue & ~solver_energy};
+      op_subtract <= {op_subtract[1:0], solver_subtract};
+      op_energy <= {op_energy[1:0], solver_issue & solver_energy};
+      op_mode[0] <= solver_mode;
+      op_mode[1] <= op_mode[0];
+      op_mode[2] <= op_mode[1];
+    end
+  end
+
+  always_comb begin
+    case (op_mode[2][1:0])
+      2'd1: begin scaled_re = first_re >>> 14; scaled_im = first_im >>> 14; end
+      2'd2: begin scaled_re = first_re >>> 11; scaled_im = first_im >>> 11; end
+      2'd3: begin scaled_re = first_re >>> 13; scaled_im = first_im >>> 13; end
+      default: begin scaled_re = first_re >>> 15; scaled_im = first_im >>> 15; end
+    endcase
+    step_re = ACC_WIDTH'(op_mode[2][2] ? scaled_im : scaled_re);
+    step_im = ACC_WIDTH'(scaled_re);
+    if (op_subtract[2]) begin
+      step_re = -step_re;
+      step_im = -step_im;
+    end
+  end
+
+  function automatic logic signed [15:0] saturate16(input logic signed [ACC_WIDTH-1:0] value);
+    if (value > 42'sd32767) return 16'sd32767;
+    if (value < -42'sd32768) return -16'sd32768;
+    return 16'(value);
+  endfunction
+
+  function automatic logic signed [15:0] window_word(input logic signed [ACC_WIDTH-1:0] value);
+    logic signed [ACC_WIDTH-1:0] shifted;
+    shifted = value >>> 21;
+    if (shifted > 42'sd32767) return 16'sd32767;
+    if (shifted < -42'sd32768) return -16'sd32768;
+    return 16'(shifted);
+  endfunction
+
+  cll_search_solver u_solver (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (prologue & (cycle == CYCLE_WIDTH'(CORDIC_CYCLE))),
+    .pass       (pass),
+    .pair       (16'(pair_sum >>> 4)),
+    .sum_re     (window_word(acc_re[0])),
+    .sum_im     (window_word(acc_im[0])),
+    .run        (solving & ~pipe_busy),
+    .issue      (solver_issue),
+    .operand_a  (solver_a),
+    .operand_b  (solver_b),
+    .init       (solver_init),
+    .init_re    (init_re),
+    .init_im    (init_im),
+    .mode       (solver_mode),
+    .subtract   (solver_subtract),
+    .energy     (solver_energy),
+    .result_re  (saturate16(acc_re[0])),
+    .result_im  (saturate16(acc_im[0])),
+    .turned     (turned),
+    .done       (solver_done)
+  );
 
   // ENERGIES
   // One squared-magnitude tree takes the feedback word of every window read and the
@@ -380,15 +584,21 @@ module cll_search
     end
   end
 
+  // The solver takes the projection's share out of the reference energy before the lag periods,
+  // so the sum passes below zero on the way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_ref <= '0;
-    end else if (running && cycle == '0 && lag_base == LAG_FIRST) begin
+    end else if (start) begin
       energy_ref <= '0;
     end else if (energy_sum_tag[PIPE-1]) begin
-      energy_ref <= energy_ref + ENERGY_WIDTH'(unsigned'(energy_term));
+      energy_ref <= energy_ref + (ENERGY_WIDTH + 1)'(unsigned'(energy_term));
+    end else if (op_energy[2]) begin
+      energy_ref <= energy_ref - ((ENERGY_WIDTH + 1)'(first_re) <<< 7);
     end
   end
+
+  assign energy_final = energy_ref[ENERGY_WIDTH] ? '0 : energy_ref[ENERGY_WIDTH-1:0];
 
   // CORDIC HAND-OFF
   assign cordic_x = acc_re[cordic_index];
@@ -501,7 +711,7 @@ module cll_search
   assign lag_y = snap_y[score_index];
   assign lag_energy = snap_energy[score_index];
   assign lag_index = snap_base + LAG_WIDTH'(score_index);
-  assign scaled_ref = energy_ref[ENERGY_WIDTH-1:SCORE_SHIFT];
+  assign scaled_ref = energy_final[ENERGY_WIDTH-1:SCORE_SHIFT];
 
   always_comb begin
     case ({multiplier_a[MAGNITUDE_WIDTH-1], multiplier_b[MAGNITUDE_WIDTH-1]})
@@ -692,7 +902,7 @@ module cll_search
         // Without a distinct peak the stored lag stays, with the angle measured there.
         default: begin
           search_done <= 1'b1;
-          search_valid <= best_valid & (energy_ref[ENERGY_WIDTH-1:16] >= 24'(energy_min)) & correlated;
+          search_valid <= best_valid & (energy_final[ENERGY_WIDTH-1:16] >= 24'(energy_min)) & correlated;
           search_theta <= (distinct || !best_valid) ? best_theta : zero_theta;
           search_lag <= (distinct || !best_valid) ? best_lag : '0;
           search_lag_kept <= best_valid & !distinct;
@@ -709,15 +919,29 @@ module cll_search
   assign scaled_reference = scaled_ref;
 
   // SEQUENCE
+  logic [1:0]  other_carrier [3];
+  logic [31:0] difference [3];
+
+  for (genvar t = 0; t < 3; t++) begin : g_other
+    assign other_carrier[t] = (2'(t) >= search_carrier) ? 2'(t + 1) : 2'(t);
+    assign difference[t] = fcw_tx[other_carrier[t]] - fcw_tx[search_carrier];
+  end
+
   assign last_period = (lag_base == LAG_LAST_BASE);
-  assign search_active = running | pipe_busy | (score_state != M_IDLE);
-  assign start = search_run & ~running & ~search_done & ~pipe_busy & (score_state == M_IDLE);
+  assign search_active = running | prologue | solving | pipe_busy | (score_state != M_IDLE);
+  assign start = search_run & ~running & ~prologue & ~solving & ~search_done & ~pipe_busy & (score_state == M_IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      prologue <= 1'b0;
+      solving <= 1'b0;
+      pass <= '0;
       carrier <= 2'd0;
-      filtered <= 1'b0;
+      used <= '0;
+      for (int t = 0; t < 3; t++) begin
+        increment[t] <= '0;
+      end
       cycle <= '0;
       lag_base <= LAG_FIRST;
       energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
@@ -727,13 +951,35 @@ module cll_search
       cordic_start <= 1'b0;
       if (!search_run) begin
         running <= 1'b0;
+        prologue <= 1'b0;
+        solving <= 1'b0;
       end else if (start) begin
-        running <= 1'b1;
+        prologue <= 1'b1;
+        pass <= '0;
         carrier <= search_carrier;
-        filtered <= search_filter[search_carrier];
+        for (int t = 0; t < 3; t++) begin
+          used[t] <= search_cancel[search_carrier] & search_cancel[other_carrier[t]];
+          increment[t] <= difference[t][29:14];
+        end
         cycle <= '0;
-        lag_base <= LAG_FIRST;
-        energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
+      end else if (prologue) begin
+        cycle <= cycle + CYCLE_WIDTH'(1);
+        if (cycle == CYCLE_WIDTH'(LAG_PERIOD - 1)) begin
+          cycle <= '0;
+          pass <= pass_next;
+          if (pass == 2'd2) begin
+            prologue <= 1'b0;
+            solving <= 1'b1;
+          end
+        end
+      end else if (solving) begin
+        if (solver_done) begin
+          solving <= 1'b0;
+          running <= 1'b1;
+          cycle <= '0;
+          lag_base <= LAG_FIRST;
+          energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
+        end
       end else if (running) begin
         cycle <= cycle + CYCLE_WIDTH'(1);
 
@@ -752,6 +998,7 @@ module cll_search
         end
 
         if (cycle == CYCLE_WIDTH'(LAG_PERIOD - 1)) begin
+          cycle <= '0;
           lag_base <= lag_base + LAG_WIDTH'(LAGS);
           if (last_period) begin
             running <= 1'b0;

@@ -76,6 +76,7 @@ module cll_top
   logic [15:0]                shadow_model [CARRIERS];
   logic [CARRIERS-1:0]        open_loop;
   logic [CARRIERS-1:0]        cancel_on;
+  logic [31:0]                fcw_tx [CARRIERS];
   logic [GAIN_WIDTH-1:0]      shadow_gain [CARRIERS];
   logic [LAG_WIDTH-1:0]       shadow_cap_lag [CARRIERS];
 
@@ -307,7 +308,8 @@ module cll_top
     .shadow_gain      (shadow_gain),
     .shadow_cap_lag   (shadow_cap_lag),
     .open_loop        (open_loop),
-    .cancel_on        (cancel_on)
+    .cancel_on        (cancel_on),
+    .fcw_tx           (fcw_tx)
   );
 
   // CHANNEL SEQUENCER
@@ -404,7 +406,8 @@ module cll_top
     .rst_n            (rst_control_n),
     .search_run       (search_run),
     .search_carrier   (search_carrier),
-    .search_filter    (cancel_on),
+    .search_cancel    (cancel_on),
+    .fcw_tx           (fcw_tx),
     .search_active    (search_active),
     .energy_min       (energy_min),
     .search_done      (search_done),

@@ -2,7 +2,7 @@
 set rtl $::env(SEARCH_RTL)
 set liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-yosys read_slang $rtl/cll_pkg.sv $rtl/cll_search_filter.sv $rtl/cll_search.sv --top cll_search
+yosys read_slang $rtl/cll_pkg.sv $rtl/cll_search_solver.sv $rtl/cll_search.sv --top cll_search
 
 # Kogge-Stone carry trees, as a timing-driven flow would give the wide adders; the stock
 # map leaves ripple chains that ABC keeps when they fit its own delay model.

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Exit status 1 is a mismatch, 2 a run that could not start or did not finish.
-# SEARCH_VECTORS_BAD=1 (or filter) searches the filtered vectors with search_filter clear, and
-# SEARCH_VECTORS_BAD=word flips one feedback word of the unfiltered vectors. Either must fail.
+# SEARCH_VECTORS_BAD=1 (or projection) searches the projected vectors with search_cancel clear, and
+# SEARCH_VECTORS_BAD=word flips one feedback word of the unprojected vectors. Either must fail.
 set -u
 cd "$(dirname "$0")/.." || exit 2
 
@@ -16,7 +16,7 @@ for tool in iverilog vvp timeout; do
   fi
 done
 
-sources="rtl/cll_pkg.sv rtl/cll_search_filter.sv rtl/cll_search.sv rtl/cll_cordic.sv rtl/cll_gain_estimate.sv
+sources="rtl/cll_pkg.sv rtl/cll_search_solver.sv rtl/cll_search.sv rtl/cll_cordic.sv rtl/cll_gain_estimate.sv
 tb/cll_search_tb.sv"
 for file in $sources; do
   if [ ! -f "$file" ]; then
@@ -24,8 +24,8 @@ for file in $sources; do
     exit 2
   fi
 done
-for prefix in model_search model_search_filtered model_search_saturated; do
-  for part in ref fb lags result gain; do
+for prefix in model_search model_search_projected model_search_narrow model_search_close model_search_saturated; do
+  for part in ref fb lags result gain setup; do
     if [ ! -s "$cases/${prefix}_$part.hex" ]; then
       echo "FAIL search vectors: $cases/${prefix}_$part.hex not found"
       exit 2
@@ -35,10 +35,10 @@ done
 
 case "${SEARCH_VECTORS_BAD:-0}" in
   0) mode="" ;;
-  1|filter) mode=+bad_filter ;;
+  1|projection) mode=+bad_projection ;;
   word) mode=+bad_word ;;
   *)
-    echo "FAIL search vectors: SEARCH_VECTORS_BAD '${SEARCH_VECTORS_BAD}' is not 0, 1, filter or word"
+    echo "FAIL search vectors: SEARCH_VECTORS_BAD '${SEARCH_VECTORS_BAD}' is not 0, 1, projection or word"
     exit 2
     ;;
 esac

@@ -6,8 +6,8 @@ module cll_search_tb;
   localparam int WORDS = 512;
   localparam int LAG_FIRST_INDEX = -LAG_COUNT / 2;
   localparam int CASE_CYCLES = 40000;
-  localparam int READS_EXPECTED = LAG_COUNT / SEARCH_LAGS * (TERM_LAST - TERM_FIRST + SEARCH_LAGS)
-                                  + (TERM_LAST - TERM_FIRST + 1);
+  localparam int PASSES = 3;  // the projection's prologue passes
+  localparam int READS_EXPECTED = (LAG_COUNT + 1 + PASSES) * (TERM_LAST - TERM_FIRST + 1);
   localparam logic [63:0] IDLE_DATA = 64'h7FFF_8000_7FFF_8000;  // full scale, so a wrong data mux selection shows
 
   // CLOCK AND RESET
@@ -19,7 +19,8 @@ module cll_search_tb;
   // DEVICE
   logic                         search_run = 1'b0;
   logic [1:0]                   search_carrier = 2'd0;
-  logic [CARRIERS-1:0]          search_filter = '0;
+  logic [CARRIERS-1:0]          search_cancel = '0;
+  logic [31:0]                  fcw_tx [CARRIERS];
   logic [15:0]                  energy_min = ENERGY_MIN_RESET;
   logic [GAIN_WIDTH-1:0]        gain = '0;
   logic                         search_active;
@@ -49,7 +50,8 @@ module cll_search_tb;
     .rst_n            (rst_n),
     .search_run       (search_run),
     .search_carrier   (search_carrier),
-    .search_filter    (search_filter),
+    .search_cancel    (search_cancel),
+    .fcw_tx           (fcw_tx),
     .search_active    (search_active),
     .energy_min       (energy_min),
     .search_done      (search_done),
@@ -150,6 +152,8 @@ module cll_search_tb;
   logic [96:0] lags_file [LAG_COUNT];
   logic [32:0] result_file [2];
   logic [12:0] gain_file [2];
+  logic [32:0] setup_file [6];
+  logic [31:0] setup [6];
   logic [31:0] result_expected [2];
   logic [11:0] gain_expected [2];
   logic [95:0] lags_expected [LAG_COUNT];
@@ -167,20 +171,18 @@ module cll_search_tb;
 
   always @(negedge clk_half) begin
     if (snapshot_due) begin
-      for (int k = 0; k < SEARCH_LAGS; k++) begin
-        int index;
-        logic [63:0] x;
-        logic [63:0] y;
-        index = int'($signed(u_search.snap_base)) + k - LAG_FIRST_INDEX;
-        x = 64'(u_search.snap_x[k]);
-        y = 64'(u_search.snap_y[k]);
-        if (index >= 0 && index < LAG_COUNT) begin
-          square_seen[index] = x * x + y * y;
-          energy_seen[index] = u_search.snap_energy[k];
-          snapshots_seen[index]++;
-        end
-        snapshots++;
+      int index;
+      logic [63:0] x;
+      logic [63:0] y;
+      index = int'($signed(u_search.snap_base)) - LAG_FIRST_INDEX;
+      x = 64'(u_search.snap_x[0]);
+      y = 64'(u_search.snap_y[0]);
+      if (index >= 0 && index < LAG_COUNT) begin
+        square_seen[index] = x * x + y * y;
+        energy_seen[index] = u_search.snap_energy[0];
+        snapshots_seen[index]++;
       end
+      snapshots++;
     end
     snapshot_due <= u_search.snap_take;
     if (srch_rd[search_carrier]) begin
@@ -193,7 +195,7 @@ module cll_search_tb;
 
   // CHECKS
   int  mismatches = 0;
-  bit  bad_filter = 1'b0;
+  bit  bad_projection = 1'b0;
   bit  bad_word = 1'b0;
   string cases = "tests/cases";
 
@@ -219,11 +221,15 @@ module cll_search_tb;
       result_file[n] = 33'h1_0000_0000;
       gain_file[n] = 13'h1000;
     end
+    for (int n = 0; n < 6; n++) begin
+      setup_file[n] = 33'h1_0000_0000;
+    end
     $readmemh({cases, "/", prefix, "_ref.hex"}, reference_file);
     $readmemh({cases, "/", prefix, "_fb.hex"}, feedback_file);
     $readmemh({cases, "/", prefix, "_lags.hex"}, lags_file);
     $readmemh({cases, "/", prefix, "_result.hex"}, result_file);
     $readmemh({cases, "/", prefix, "_gain.hex"}, gain_file);
+    $readmemh({cases, "/", prefix, "_setup.hex"}, setup_file);
 
     missing = 0;
     for (int n = 0; n < WORDS; n++) begin
@@ -240,16 +246,24 @@ module cll_search_tb;
       result_expected[n] = result_file[n][31:0];
       gain_expected[n] = gain_file[n][11:0];
     end
+    for (int n = 0; n < 6; n++) begin
+      missing += int'(setup_file[n][32]);
+      setup[n] = setup_file[n][31:0];
+    end
     if (missing != 0) begin
       $display("%s: %0d words missing from the vectors under %s, MISMATCH", prefix, missing, cases);
       mismatches++;
     end
   endtask
 
-  task automatic run_case(input string name, input string prefix, input logic [1:0] carrier, input bit filtered);
+  task automatic run_case(input string name, input string prefix);
     int cycles;
+    logic [1:0] carrier;
+    bit         projected;
     load(prefix);
-    if (bad_word && !filtered) begin
+    carrier = setup[5][1:0];
+    projected = setup[4][3:0] != '0;
+    if (bad_word && !projected) begin
       feedback_memory[200] = feedback_memory[200] ^ 32'h4000_0000;
       $display("%s: feedback word 200 flipped to %08h", name, feedback_memory[200]);
     end
@@ -262,14 +276,18 @@ module cll_search_tb;
     reads = 0;
     stray_reads = 0;
 
-    // Every other carrier's filter bit is the opposite of the searched one's, so the selection shows.
+    // Without the projection every other carrier's CANCEL[2] is set and the searched one's clear,
+    // so the selection shows.
     @(negedge clk_half);
     search_carrier <= carrier;
-    search_filter <= filtered ? (CARRIERS'(1) << carrier) : ~(CARRIERS'(1) << carrier);
+    search_cancel <= projected ? setup[4][CARRIERS-1:0] : ~(CARRIERS'(1) << carrier);
+    for (int c = 0; c < CARRIERS; c++) begin
+      fcw_tx[c] <= setup[c];
+    end
     gain <= gain_expected[0][GAIN_WIDTH-1:0];
-    if (bad_filter && filtered) begin
-      search_filter <= '0;
-      $display("%s: search_filter held clear", name);
+    if (bad_projection && projected) begin
+      search_cancel <= '0;
+      $display("%s: search_cancel held clear", name);
     end
     @(negedge clk_half);
     search_run <= 1'b1;
@@ -280,7 +298,7 @@ module cll_search_tb;
       cycles++;
     end while (!(search_done && estimate_ready) && cycles < CASE_CYCLES);
 
-    $display("%s: carrier %0d, search_filter %b, GAIN %0d, %0d cycles", name, carrier, search_filter, gain, cycles);
+    $display("%s: carrier %0d, search_cancel %b, GAIN %0d, %0d cycles", name, carrier, search_cancel, gain, cycles);
     if (cycles >= CASE_CYCLES) begin
       $display("%s: no search_done with estimate_ready after %0d cycles, MISMATCH", name, cycles);
       mismatches++;
@@ -322,16 +340,21 @@ module cll_search_tb;
   // SEQUENCE
   initial begin
     void'($value$plusargs("cases=%s", cases));
-    bad_filter = $test$plusargs("bad_filter");
+    bad_projection = $test$plusargs("bad_projection");
     bad_word = $test$plusargs("bad_word");
 
+    for (int c = 0; c < CARRIERS; c++) begin
+      fcw_tx[c] = '0;
+    end
     repeat (4) @(negedge clk_half);
     rst_n <= 1'b1;
     repeat (4) @(negedge clk_half);
 
-    run_case("unfiltered", "model_search", 2'd0, 1'b0);
-    run_case("filtered", "model_search_filtered", 2'd2, 1'b1);
-    run_case("saturated", "model_search_saturated", 2'd1, 1'b1);
+    run_case("unprojected", "model_search");
+    run_case("projected", "model_search_projected");
+    run_case("narrow", "model_search_narrow");
+    run_case("close", "model_search_close");
+    run_case("saturated", "model_search_saturated");
 
     if (mismatches == 0) begin
       $display("SEARCH UNIT PASS");

@@ -9,7 +9,7 @@ export NUM_CORES = 4
 
 export TOP_RTL = cll_pkg cll_clock_gate cll_clock_mux cll_sync2 cll_reset_sync cll_sram_512x32 cll_clkgen \
                  cll_rstgen cll_async_fifo cll_modem_if cll_ctrl_if cll_regs cll_chan_table cll_chan_seq \
-                 cll_cordic cll_search_filter cll_search cll_gain_estimate cll_adc_if cll_dac_sum cll_cancel_sum cll_top
+                 cll_cordic cll_search_solver cll_search cll_gain_estimate cll_adc_if cll_dac_sum cll_cancel_sum cll_top
 export VERILOG_FILES = $(foreach unit,$(TOP_RTL),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SDC_FILE = $(PROJECT_DIR)/flow/cll_top.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 5787

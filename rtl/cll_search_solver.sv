@@ -1,0 +1,267 @@
+// Register file and step sequence of the neighbour projection's solve, which runs on the search's trees.
+module cll_search_solver
+  import cll_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               load,          // prologue pass end
+  input  logic [1:0]         pass,
+  input  logic signed [15:0] pair,          // Gram entry of the pass's tone and the next one
+  input  logic signed [15:0] sum_re,        // R of the pass's tone
+  input  logic signed [15:0] sum_im,
+  input  logic               run,           // trees and accumulators free
+
+  output logic               issue,         // operands below go to the trees this cycle
+  output logic [31:0]        operand_a,     // {i, q}
+  output logic [31:0]        operand_b,
+  output logic               init,          // the accumulators take init_re and init_im this cycle
+  output logic signed [15:0] init_re,
+  output logic signed [15:0] init_im,
+  output logic [2:0]         mode,          // {vector, shift select}, with issue
+  output logic               subtract,      // with issue
+  output logic               energy,        // with issue: the product's real part is reference energy
+  input  logic signed [15:0] result_re,     // the accumulators, saturated
+  input  logic signed [15:0] result_im,
+
+  output logic [31:0]        turned [3][4],  // b of each tone turned to each phase of the first quarter, >> 14
+  output logic               done
+);
+
+  localparam logic signed [15:0] RECIPROCAL = 16'sd18725;  // 2^29 / 28672
+  localparam logic signed [15:0] DIAGONAL = 16'sd28672;
+  localparam logic signed [15:0] PIVOT_MIN = 16'sd2049;
+
+  localparam logic [2:0] SHIFT_15 = 3'd0;
+  localparam logic [2:0] SHIFT_14 = 3'd1;
+  localparam logic [2:0] SHIFT_11 = 3'd2;
+  localparam logic [2:0] SHIFT_13 = 3'd3;  // l3, in Q13 as it can pass 1
+  localparam logic [2:0] VECTOR = 3'd4;
+
+  // REGISTERS
+  logic signed [15:0] g01;                  // l3 once step 4 has run
+  logic signed [15:0] g02;
+  logic signed [15:0] g12;                  // e once step 3 has run
+  logic signed [15:0] l1;
+  logic signed [15:0] l2;
+  logic signed [15:0] r2;
+  logic signed [15:0] r3;
+  logic signed [15:0] slot_re [3];
+  logic signed [15:0] slot_im [3];
+  logic [31:0]        rotation [3][3];      // phases 1 to 3
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      turned[t][0] = {slot_re[t] >>> 1, slot_im[t] >>> 1};
+      for (int m = 1; m < 4; m++) begin
+        turned[t][m] = rotation[t][m-1];
+      end
+    end
+  end
+
+  // STEPS
+  // One tree operation every five cycles: issue, two tree stages, the accumulators, the write.
+  // Steps 0 to 6 factor the Gram matrix, 7 to 18 run on both components at once, and 19 to 27
+  // turn each tone's b by 22.5, 45 and 67.5 degrees (b in the real half of the product, the
+  // phase's sine and cosine in b's place, which returns the components swapped).
+  typedef enum logic [2:0] {S_IDLE, S_OPERATE, S_DIVIDE, S_DONE} state_t;
+
+  state_t             state;
+  logic [4:0]         step;
+  logic [2:0]         beat;
+  logic [16:0]        remainder;
+  logic [14:0]        quotient;
+  logic [3:0]         count;
+  logic signed [15:0] pivot;
+
+  logic [1:0]         turn_tone;
+  logic [1:0]         turn_step;
+  logic [31:0]        turn_phase;           // {sine, cosine}
+  logic               first;                // the step's first operation loads init
+  logic               last;                 // the step's result is written
+  logic               divide;               // the result is a pivot
+  logic               take_energy;
+
+  always_comb begin
+    turn_tone = (step >= 5'd25) ? 2'd2 : (step >= 5'd22) ? 2'd1 : 2'd0;
+    turn_step = 2'(step - 5'd19 - 5'(3 * turn_tone));
+    case (turn_step)
+      2'd0: turn_phase = {16'sd3136, 16'sd7568};
+      2'd1: turn_phase = {16'sd5792, 16'sd5792};
+      default: turn_phase = {16'sd7568, 16'sd3136};
+    endcase
+  end
+
+  always_comb begin
+    operand_a = '0;
+    operand_b = '0;
+    init_re = '0;
+    init_im = '0;
+    mode = SHIFT_15;
+    subtract = 1'b1;
+    first = 1'b1;
+    last = 1'b1;
+    divide = 1'b0;
+    take_energy = 1'b0;
+    case (step)
+      5'd0: begin operand_a = {g01, 16'd0}; operand_b = {RECIPROCAL, 16'd0}; mode = SHIFT_14; subtract = 1'b0; end
+      5'd1: begin operand_a = {g02, 16'd0}; operand_b = {RECIPROCAL, 16'd0}; mode = SHIFT_14; subtract = 1'b0; end
+      5'd2: begin operand_a = {l1, 16'd0}; operand_b = {g01, 16'd0}; init_re = DIAGONAL; divide = 1'b1; end
+      5'd3: begin operand_a = {l2, 16'd0}; operand_b = {g01, 16'd0}; init_re = g12; end
+      5'd4: begin operand_a = {g12, 16'd0}; operand_b = {r2, 16'd0}; mode = SHIFT_13; subtract = 1'b0; end
+      5'd5: begin operand_a = {l2, 16'd0}; operand_b = {g02, 16'd0}; init_re = DIAGONAL; last = 1'b0; end
+      5'd6: begin operand_a = {g01, 16'd0}; operand_b = {g12, 16'd0}; mode = SHIFT_13; first = 1'b0; divide = 1'b1; end
+      5'd7: begin operand_a = {slot_re[0], slot_im[0]}; operand_b = {16'd0, l1}; mode = VECTOR;
+                  init_re = slot_re[1]; init_im = slot_im[1]; end
+      5'd8: begin operand_a = {slot_re[0], slot_im[0]}; operand_b = {16'd0, l2}; mode = VECTOR;
+                  init_re = slot_re[2]; init_im = slot_im[2]; last = 1'b0; end
+      5'd9: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {16'd0, g01}; mode = VECTOR | SHIFT_13; first = 1'b0; end
+      5'd10: begin operand_a = {slot_re[0], slot_im[0]}; operand_b = {16'd0, RECIPROCAL};
+                   mode = VECTOR | SHIFT_14; subtract = 1'b0; end
+      5'd11: begin operand_a = {slot_re[0], slot_im[0]}; operand_b = {result_re, result_im}; take_energy = 1'b1; end
+      5'd12: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {16'd0, r2}; mode = VECTOR | SHIFT_11; subtract = 1'b0; end
+      5'd13: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {result_re, result_im}; take_energy = 1'b1; end
+      5'd14: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, r3}; mode = VECTOR | SHIFT_11; subtract = 1'b0; end
+      5'd15: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {result_re, result_im}; take_energy = 1'b1; end
+      5'd16: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, g01}; mode = VECTOR | SHIFT_13;
+                   init_re = slot_re[1]; init_im = slot_im[1]; end
+      5'd17: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {16'd0, l1}; mode = VECTOR;
+                   init_re = slot_re[0]; init_im = slot_im[0]; last = 1'b0; end
+      5'd18: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, l2}; mode = VECTOR; first = 1'b0; end
+      default: begin
+        operand_a = {slot_re[turn_tone], slot_im[turn_tone]};
+        operand_b = turn_phase;
+        mode = VECTOR | SHIFT_14;
+        subtract = 1'b0;
+      end
+    endcase
+  end
+
+  assign issue = (state == S_OPERATE) & (beat == 3'd0);
+  assign init = issue & first & !take_energy;
+  assign energy = take_energy;
+
+  // DIVIDER
+  // 2^26 / pivot, one quotient bit a cycle; below PIVOT_MIN the pivot drops its tone.
+  logic [16:0] remainder_shifted;
+  logic        fits;
+
+  assign remainder_shifted = {remainder[15:0], 1'b0};
+  assign fits = (remainder_shifted >= 17'(pivot));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      step <= '0;
+      beat <= '0;
+      remainder <= '0;
+      quotient <= '0;
+      count <= '0;
+      pivot <= '0;
+      g01 <= '0;
+      g02 <= '0;
+      g12 <= '0;
+      l1 <= '0;
+      l2 <= '0;
+      r2 <= '0;
+      r3 <= '0;
+      for (int t = 0; t < 3; t++) begin
+        slot_re[t] <= '0;
+        slot_im[t] <= '0;
+        for (int m = 0; m < 3; m++) begin
+          rotation[t][m] <= '0;
+        end
+      end
+    end else begin
+      if (load && pass == 2'd0) begin
+        for (int t = 0; t < 3; t++) begin
+          for (int m = 0; m < 3; m++) begin
+            rotation[t][m] <= '0;
+          end
+        end
+      end
+      if (load) begin
+        slot_re[pass] <= sum_re;
+        slot_im[pass] <= sum_im;
+        case (pass)
+          2'd0: g01 <= pair;
+          2'd1: g12 <= pair;
+          default: g02 <= pair;
+        endcase
+        state <= S_IDLE;
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (run && !load) begin
+            step <= '0;
+            beat <= '0;
+            state <= S_OPERATE;
+          end
+        end
+        S_OPERATE: begin
+          beat <= (beat == 3'd4) ? 3'd0 : beat + 3'd1;
+          // A step that takes energy writes the v word that it read from the accumulators.
+          if (issue && take_energy) begin
+            case (step)
+              5'd11: begin slot_re[0] <= result_re; slot_im[0] <= result_im; end
+              5'd13: begin slot_re[1] <= result_re; slot_im[1] <= result_im; end
+              default: begin slot_re[2] <= result_re; slot_im[2] <= result_im; end
+            endcase
+          end
+          if (beat == 3'd4) begin
+            step <= step + 5'd1;
+            if (last && !take_energy) begin
+              case (step)
+                5'd0: l1 <= result_re;
+                5'd1: l2 <= result_re;
+                5'd3: g12 <= result_re;
+                5'd4: g01 <= result_re;
+                5'd7, 5'd16: begin slot_re[1] <= result_re; slot_im[1] <= result_im; end
+                5'd9: begin slot_re[2] <= result_re; slot_im[2] <= result_im; end
+                5'd18: begin slot_re[0] <= result_re; slot_im[0] <= result_im; end
+                default: begin
+                  if (step >= 5'd19) begin
+                    rotation[turn_tone][turn_step] <= {result_re, result_im};
+                  end
+                end
+              endcase
+            end
+            if (divide) begin
+              pivot <= result_re;
+              remainder <= 17'd2048;
+              quotient <= '0;
+              count <= '0;
+              state <= S_DIVIDE;
+            end
+            if (step == 5'd27) begin
+              state <= S_DONE;
+            end
+          end
+        end
+        S_DIVIDE: begin
+          remainder <= fits ? remainder_shifted - 17'(pivot) : remainder_shifted;
+          quotient <= {quotient[13:0], fits};
+          count <= count + 4'd1;
+          if (count == 4'd14) begin
+            if (step == 5'd3) begin
+              r2 <= (pivot < PIVOT_MIN) ? '0 : 16'({quotient[13:0], fits});
+            end else begin
+              r3 <= (pivot < PIVOT_MIN) ? '0 : 16'({quotient[13:0], fits});
+            end
+            beat <= '0;
+            state <= S_OPERATE;
+          end
+        end
+        default: begin
+          if (!run) begin
+            state <= S_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign done = (state == S_DONE);
+
+endmodule
