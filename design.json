@@ -97,8 +97,8 @@
       "+test=switch,apply_wait",
       "+test=adjacent",
       "+test=regs,narrow_cancel",
-      "+test=resets,low_channels",
-      "+test=cfg_reset",
+      "+test=resets",
+      "+test=cfg_reset,low_channels",
       "+test=modem",
       "+test=fullscale,spacing",
       "+test=switch_cancel,capture_end",

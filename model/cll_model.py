@@ -581,8 +581,9 @@ PROJECTION_SCALE = 21  # R and F are the window sums >> 21
 
 
 def projection_increment(fcw_other, fcw_trainee):
-    """Tone phase step per capture word in units of 2^-16 turn: (FCW_TX difference * 4) >> 16."""
-    return (((fcw_other - fcw_trainee) & 0xFFFFFFFF) >> 14) & 0xFFFF
+    """Tone phase step per capture word in units of 2^-16 turn: the difference of the FCW_TX fields
+    [29:14], which is (FCW_TX difference * 4) >> 16 but for the borrow of the bits below."""
+    return (((fcw_other >> 14) - (fcw_trainee >> 14)) & 0xFFFF)
 
 
 def projection_index(increment, n):

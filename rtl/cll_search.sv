@@ -171,8 +171,9 @@ module cll_search
   assign window_first_next = read_tag[DATA_STAGE-1] & ~read_tag[DATA_STAGE];
   assign pass_next = (pass == 2'd2) ? 2'd0 : pass + 2'd1;
 
+  // -447 steps, and half a phase step so that the index is the top four bits
   function automatic logic [16:0] phase_start(input logic [15:0] step);
-    return 17'((17'(step) << 6) + 17'(step) - (17'(step) << 9));  // -447 steps
+    return 17'((17'(step) << 6) + 17'(step) - (17'(step) << 9) + 17'd4096);
   endfunction
 
   function automatic logic [31:0] quarter_turns(input logic [31:0] word, input logic [1:0] quadrant);
@@ -220,7 +221,7 @@ module cll_search
       end
     end
 
-    assign tone_index[t] = 4'((tone_phase[t] + 17'd4096) >> 13);
+    assign tone_index[t] = tone_phase[t][16:13];
   end
 
   // Gram entry of the pass's tone and the next one, from their phase difference
@@ -243,19 +244,34 @@ module cll_search
   logic signed [16:0] projected_i;
   logic signed [16:0] projected_q;
 
+  // A quarter turn swaps the halves and negates; ref - x is formed as ref + ~x + 1, so the
+  // negations cost no adders of their own.
   always_comb begin
+    logic [1:0] ones_i;
+    logic [1:0] ones_q;
     share_i = '0;
     share_q = '0;
+    ones_i = '0;
+    ones_q = '0;
     for (int t = 0; t < 3; t++) begin
-      logic [31:0] word;
-      word = quarter_turns(turned[t][tone_index[t][1:0]], tone_index[t][3:2]);
+      logic [31:0]        word;
+      logic [1:0]         quadrant;
+      logic signed [16:0] first;
+      logic signed [16:0] second;
+      word = turned[t][tone_index[t][1:0]];
+      quadrant = tone_index[t][3:2];
+      first = 17'(signed'(quadrant[0] ? word[15:0] : word[31:16]));
+      second = 17'(signed'(quadrant[0] ? word[31:16] : word[15:0]));
       if (used[t]) begin
-        share_i = share_i + 17'(signed'(word[31:16]));
-        share_q = share_q + 17'(signed'(word[15:0]));
+        // the I half adds x or y when the quarter turn negates it, else subtracts it
+        share_i = share_i + ((quadrant[0] ^ quadrant[1]) ? first : ~first);
+        share_q = share_q + (quadrant[1] ? second : ~second);
+        ones_i = ones_i + 2'(!(quadrant[0] ^ quadrant[1]));
+        ones_q = ones_q + 2'(!quadrant[1]);
       end
     end
-    projected_i = 17'(signed'(data_q[63:48])) - share_i;
-    projected_q = 17'(signed'(data_q[47:32])) - share_q;
+    projected_i = 17'(signed'(data_q[63:48])) + share_i + 17'(ones_i);
+    projected_q = 17'(signed'(data_q[47:32])) + share_q + 17'(ones_q);
   end
 
   function automatic logic signed [15:0] saturate17(input logic signed [16:0] value);
@@ -920,11 +936,11 @@ module cll_search
 
   // SEQUENCE
   logic [1:0]  other_carrier [3];
-  logic [31:0] difference [3];
+  logic [15:0] difference [3];  // FCW_TX fields, without the borrow of the bits below
 
   for (genvar t = 0; t < 3; t++) begin : g_other
     assign other_carrier[t] = (2'(t) >= search_carrier) ? 2'(t + 1) : 2'(t);
-    assign difference[t] = fcw_tx[other_carrier[t]] - fcw_tx[search_carrier];
+    assign difference[t] = fcw_tx[other_carrier[t]][29:14] - fcw_tx[search_carrier][29:14];
   end
 
   assign last_period = (lag_base == LAG_LAST_BASE);
@@ -959,7 +975,7 @@ module cll_search
         carrier <= search_carrier;
         for (int t = 0; t < 3; t++) begin
           used[t] <= search_cancel[search_carrier] & search_cancel[other_carrier[t]];
-          increment[t] <= difference[t][29:14];
+          increment[t] <= difference[t];
         end
         cycle <= '0;
       end else if (prologue) begin
