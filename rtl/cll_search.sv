@@ -239,40 +239,40 @@ module cll_search
   // In the lag periods each window reference word is taken less the tones' share, the sum of each
   // used tone's b turned to the word's phase (solver, turned). Energy reads keep the reference as it is.
   logic [31:0]        turned [3][4];
-  logic signed [16:0] share_i;
-  logic signed [16:0] share_q;
   logic signed [16:0] projected_i;
   logic signed [16:0] projected_q;
 
   // A quarter turn swaps the halves and negates; ref - x is formed as ref + ~x + 1, so the
   // negations cost no adders of their own.
-  always_comb begin
-    logic [1:0] ones_i;
-    logic [1:0] ones_q;
-    share_i = '0;
-    share_q = '0;
-    ones_i = '0;
-    ones_q = '0;
-    for (int t = 0; t < 3; t++) begin
-      logic [31:0]        word;
-      logic [1:0]         quadrant;
-      logic signed [16:0] first;
-      logic signed [16:0] second;
-      word = turned[t][tone_index[t][1:0]];
-      quadrant = tone_index[t][3:2];
-      first = 17'(signed'(quadrant[0] ? word[15:0] : word[31:16]));
-      second = 17'(signed'(quadrant[0] ? word[31:16] : word[15:0]));
-      if (used[t]) begin
-        // the I half adds x or y when the quarter turn negates it, else subtracts it
-        share_i = share_i + ((quadrant[0] ^ quadrant[1]) ? first : ~first);
-        share_q = share_q + (quadrant[1] ? second : ~second);
-        ones_i = ones_i + 2'(!(quadrant[0] ^ quadrant[1]));
-        ones_q = ones_q + 2'(!quadrant[1]);
-      end
-    end
-    projected_i = 17'(signed'(data_q[63:48])) + share_i + 17'(ones_i);
-    projected_q = 17'(signed'(data_q[47:32])) + share_q + 17'(ones_q);
+  logic signed [16:0] term_i [3];
+  logic signed [16:0] term_q [3];
+  logic [1:0]         ones_i;
+  logic [1:0]         ones_q;
+
+  for (genvar t = 0; t < 3; t++) begin : g_share
+    logic [31:0] word;
+    logic [1:0]  quadrant;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic        negate_i;
+    logic        negate_q;
+
+    assign word = turned[t][tone_index[t][1:0]];
+    assign quadrant = tone_index[t][3:2];
+    assign first = quadrant[0] ? word[15:0] : word[31:16];
+    assign second = quadrant[0] ? word[31:16] : word[15:0];
+    assign negate_i = quadrant[0] ^ quadrant[1];
+    assign negate_q = quadrant[1];
+    // the I half adds x or y when the quarter turn negates it, else subtracts it
+    assign term_i[t] = used[t] ? (negate_i ? 17'(signed'(first)) : ~17'(signed'(first))) : '0;
+    assign term_q[t] = used[t] ? (negate_q ? 17'(signed'(second)) : ~17'(signed'(second))) : '0;
   end
+
+  assign ones_i = 2'(used[0] & !(tone_index[0][2] ^ tone_index[0][3])) + 2'(used[1] & !(tone_index[1][2] ^ tone_index[1][3]))
+                  + 2'(used[2] & !(tone_index[2][2] ^ tone_index[2][3]));
+  assign ones_q = 2'(used[0] & !tone_index[0][3]) + 2'(used[1] & !tone_index[1][3]) + 2'(used[2] & !tone_index[2][3]);
+  assign projected_i = 17'(signed'(data_q[63:48])) + term_i[0] + term_i[1] + term_i[2] + 17'(ones_i);
+  assign projected_q = 17'(signed'(data_q[47:32])) + term_q[0] + term_q[1] + term_q[2] + 17'(ones_q);
 
   function automatic logic signed [15:0] saturate17(input logic signed [16:0] value);
     if (value > 17'sd32767) return 16'sd32767;
