@@ -426,7 +426,7 @@ The estimate (cll_gain_estimate, on clk_half) starts once the last lag has
 been scored, forms ``4 * 39797 * M`` and ``G * GAIN`` by shift and add in 16
 cycles and divides in 12 more, one quotient bit a cycle. It runs beside the
 validity and peak tests (about 60 cycles), so the sequencer finds it ready
-when the search ends and the retraining time is unchanged (32,873 clk_half
+when the search ends and the retraining time is unchanged (32,469 clk_half
 cycles in test=workload). The sequencer still waits for it, so a late
 estimate would delay edge A and never be lost. The 16 valid trainings of
 test=switch, test=switch_cancel, test=silent_switch, test=adjacent and
@@ -833,66 +833,99 @@ search reads the ``7 * SEARCH_LAGS`` reference words
 ``n = 32 + 7 * SEARCH_LAGS * p + i``, and after the last period every ``n``
 of the window has been read once.
 
-Search filter
-~~~~~~~~~~~~~
+Neighbour projection
+~~~~~~~~~~~~~~~~~~~~
 
-When CANCEL[2] of the searched carrier is set at the search's start (the
-register bank's copy), every stream of reads passes a first-order high-pass
-filter between the data register and the products (cll_search_filter, one
-for each component). The open carrier's feedback ``d - N`` removes each
-closed neighbour only as accurately as that neighbour's ``K``, ``L`` and
-``PHASE`` match the plant. A closed neighbour's feedback is its reference,
-1,600 to 2,800 in test=adjacent, while an open carrier at GAIN 256 gives one
-eighth of the feedback of a closed carrier with the same reference level. At
-training words within 900, one ``K`` step of a neighbour (1 in 128) thus
-leaves 12 to 22 LSB against a trainee's feedback of about a hundred, and the
-448-sample window (10.4 us) spans only a quarter period of a carrier 25 kHz
-away. The neighbours' residuals lie within their channels, 12.5 to 87.5 kHz
-from the trainee's centre, and the filter takes them out of both streams, so
-the trained angle, lag and ``K`` do not depend on the neighbours' trained
-values.
+The open carrier's feedback ``d - N`` removes each closed neighbour only as
+accurately as that neighbour's ``K``, ``L`` and ``PHASE`` match the plant. A
+closed neighbour's feedback is its reference, 1,600 to 2,800 in test=adjacent,
+while an open carrier at GAIN 256 gives one eighth of the feedback of a closed
+carrier with the same reference level. One ``K`` step of a neighbour (1 in 128)
+thus leaves 12 to 22 LSB against a trainee's feedback of about a hundred. The
+448-word window holds only about 28 independent samples of a training
+reference (2.7 MS/s), so the reference correlates with such a residual by
+chance wherever the residual lies in its band, and each training hands part of
+its neighbours' model errors on to its own. Retrained in turn, the carriers'
+errors then grow (release 1.2, and release 1.3 at 200 kHz to 1 MHz spacing).
 
-For each component of a read word ``x``::
+A closed neighbour's residual is its channel signal scaled by its model error,
+so over the 10.4 us window it is close to a tone at the neighbour's offset from
+the trainee. When CANCEL[2] of the searched carrier is set at the search's
+start (the register bank's copy), the search takes out of the window's
+reference words their least-squares fit to one tone for each other carrier
+with CANCEL[2] set, and correlates the rest against the feedback. Whatever
+each neighbour's trained values, its residual then meets a reference with
+no content at its frequency. The trainee's own signal is untouched apart from
+that content (three of about 28 degrees of freedom), so a narrowband training
+keeps its energy unless a neighbour lies within about 100 kHz.
 
-    X = x << 4
-    y = X - s                  (21 bits)
-    s = s + (y >>> 3)          (20 bits)
-    word = sat16(rnd(y, 4))
+For a projected reference ``ref' = ref - T``, with ``T`` in the span of the tones
+and ``ref'`` orthogonal to them, ``sum ref'[n] * conj(ref[n])`` equals
+``|ref'|^2``. At the trained lag the sums therefore keep the plant's angle,
+and ``|acc(b)| / E_ref'`` keeps its gain: angle, lag and ``K`` are measured as
+before, on the energy ``E_ref' = E_ref - Q`` that the fit leaves.
 
-The state ``s`` starts at the first word of its stream (``s = X``, so ``y`` is
-0 there). There are three streams. The window's reference reads of a lag
-period (``n = 32 .. 479``) and its feedback reads (``n + j``) each start
-again at the period's first read, and the reference energy reads form one
-stream over the whole search (``n = 32 .. 479`` in order). The sums take a
-stream from its 33rd read on: ``acc(j)`` and ``E(j)`` sum ``n = 64 .. 479``
-(416 terms), and ``E_ref`` sums the energy reads with ``n >= 64``. The
-energy stream meets the window's words in the same order from the same
-start, so its words are the window's filtered reference words.
+The tones:
 
-The pole at ``1 - 2^-3`` gives a corner near 860 kHz at 43.2 MS/s. From
-the transfer function ``(1 - z^-1) / (1 - (1 - 2^-3) z^-1)`` the power gain
-is 8.5e-4 at 25 kHz, 7.6e-3 at 75 kHz, 0.010 at 87.5 kHz and 1.04 to 1.14
-above 3 MHz, and a flat spectrum to 1.35 MHz, as the pseudo-random training
-reference fills the 2.7 MS/s band, keeps 39% of its energy. At the trained
-lag both streams meet the same filter from the same word, so the
-cross-spectrum keeps its phase and ``|acc| / E_ref`` keeps the plant's
-gain: the lag, the angle and ``K`` are measured as before. The start's
-transient has fallen to ``(7/8)^32``, 1.4%, when the sums begin. The
-filter is exact in this sense only with SEARCH_LAGS = 1, the build value,
-because with two lags the second pairs each feedback word with the
-reference word before it.
+- Slot ``s`` is the ``s``-th other carrier in carrier order. Its phase step is
+  ``(FCW_TX of that carrier - FCW_TX of the trainee) * 4 >> 16`` turns per
+  capture word (bits 29 to 14 of the difference), both taken at the start.
+- The phase of window word ``n`` is ``step * (n - 255.5)``, from the window's
+  centre, formed as ``step * (2n - 511)`` in 17 bits, and rounded to 16 phases.
+  The tone word is ``(8192, 0)``, ``(7568, 3136)``, ``(5792, 5792)`` or
+  ``(3136, 7568)`` turned by the quadrant. Centred tones have a real,
+  symmetric Gram matrix.
 
-The filter's register adds one clk_half cycle to the read pipeline in both
-settings. With CANCEL[2] clear it passes the words as they are and the sums
-take every read, so the search and its model vectors are those of release
-1.2.
+The search runs three prologue passes before its lag periods, each of the
+``LAG_PERIOD`` length. Pass ``s`` reads the reference window and forms, on the
+correlation trees,
 
-The filter removes the content of a narrowband reference as well. With
-CANCEL[2] set, a training on a constant or 25 kHz channel reference keeps
-little of its energy and fails the validity test (``energy_min``), so a
-carrier among closed neighbours trains only on a wideband reference, such
-as the modem's pseudo-random training sequence. Beside closed neighbours a
-narrowband training could not be told apart from their residuals anyway.
+    ``R(s) = sat16((sum over n = 32..479 of ref[n] * conj(tone_s[n])) >> 21)``
+
+and from the tones' phase indices the Gram entry of tones ``s`` and ``s + 1``
+as the sum of ``round(1024 cos(2 pi m / 16))`` over the window, ``>> 4``, with
+``m`` their index difference. A tone's own entry is 448 x 1024 >> 4 = 28,672.
+An unused slot has zero tone, ``R`` and entries.
+
+The solver then factors the Gram matrix (LDL with the diagonal 28,672) and
+solves for ``b``, with 16-bit operands on the correlation trees, one product
+every five clk_half cycles, and a restoring divider for the two pivots'
+reciprocals ``2^26 / d``. A pivot below 2,049 (a tone that two others nearly
+span, or two carriers on one channel) drops its tone. Each product is
+floored on its own, ``l3`` is kept in Q13, the others in Q15, and every
+result saturates to 16 bits; ``model/cll_model.py`` (``projection_solve``)
+gives the steps exactly. The solver also subtracts
+``Q = sum over the tones of Re(w * conj(v)) << 7`` from the reference energy,
+and turns each ``b`` by 22.5, 45 and 67.5 degrees (``>> 14``). The prologue and the solve take
+about 1,650 clk_half cycles.
+
+In the lag periods each window reference word becomes
+
+    ``ref'[n] = sat16(ref[n] - sum over the used tones of turn(b_s, phase_s[n]))``
+
+where ``turn`` takes the stored turn of the phase's step and applies the
+quarter turns. The energy reads keep the reference as it is, and the
+reference energy less ``Q`` gives ``E_ref'``. The rest of the search (scores,
+peak test, CORDIC, validity, ``K``) is that of release 1.2 on these words. With
+CANCEL[2] of the searched carrier clear, no tone is used, ``T`` and ``Q`` are
+zero and the search is release 1.2's, except that each lag period now takes
+480 clk_half cycles.
+
+The search has 64 lag periods of 480 cycles after the prologue and the solve,
+so retraining still fits ``32,768 + 128`` clk_half cycles with one lag scored
+per period.
+
+In the model's study (``make model-study``, run record Trainings beside
+trained neighbours at any spacing) the fit holds
+trainings within 546 LSB, a lag within 1 and ``K`` within 3% at every spacing
+from one channel to 1 MHz. A 3.1 kHz phasor trains valid with its lag kept
+beside closed carriers 100 kHz or more away; one channel away the fit also
+removes most of the trainee's own narrowband energy, and 2 of 4 such trainings
+landed beyond 546 LSB (worst +714; release 1.2: within 26 LSB with exact
+neighbours). The tones
+fit a residual that holds still over the window; a neighbour whose channel
+signal moves within the window leaves the part of its residual that the tone
+does not fit.
 
 If the feedback is the reference rotated by ``alpha``, ``acc`` has the angle
 ``-alpha``. Adding ``alpha`` to ``PHASE`` cancels the rotation, because the
@@ -996,9 +1029,9 @@ the best, and when no lag has feedback energy. With SEARCH_LAGS = 1 the
 search ends within about 97 clk_half cycles of its last lag period,
 inside the 128 of the retraining bound, and edge A or F can fall anywhere
 within that bound. RETRAIN reports the count of each training
-(test=workload reads 32,873). With SEARCH_LAGS = 2 the tail grows to about 192 cycles,
-which exceeds that bound by about 64 cycles, so SEARCH_LAGS = 2 needs a
-faster score unit before it can be built.
+(test=workload reads 32,469). The search is built for SEARCH_LAGS = 1 only:
+the neighbour projection's prologue and solver use the one lag's trees, and
+with two lags the score unit's tail would also pass the bound.
 
 The sequencer writes ``PHASE = phi0 + theta`` and ``L0 + j*`` (clamped to 0
 to 63) only after a valid training.
@@ -1038,12 +1071,15 @@ envelope rises over the capture, where the unnormalized magnitude would pick
 ``j = 31``), the kept lag and its angle for narrowband and constant-phase
 references, the validity test on a silent and on an unrelated reference, and
 the closed loop over the plant delays and gains above, the residual
-split on carriers 25 kHz, 200 kHz and 3.2 MHz apart, and the gain estimate
+split on carriers 25 kHz, 200 kHz and 3.2 MHz apart, the gain estimate
 ``K`` of every search and residual-split training against the plant's 128
-(3%). It prints one PASS or FAIL line per
-check and exits non-zero on any failure. ``--selftest-bad`` applies
-``theta`` with the wrong sign, expects a latency of 32 and gives every
-carrier of the residual split a share of 1, so it must end in failure.
+(3%), and with the neighbour projection retrainings in turn one channel,
+200 kHz and 1 MHz apart that keep every trained value, a 3.1 kHz phasor
+beside carriers 200 kHz apart, and eight trainings on channels 0 to 3. It
+prints one PASS or FAIL line per check and exits non-zero on any failure.
+``--selftest-bad`` applies ``theta`` with the wrong sign, expects a latency of
+32, gives every carrier of the residual split a share of 1 and turns the
+neighbour projection off, so it must end in failure.
 
 ``--study`` runs the earlier schemes' adjacent cases against the same
 bounds and prints MEETS or MISSES for each. It is a record, not a check, and

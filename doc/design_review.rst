@@ -236,12 +236,17 @@ specification and the top's RTL, and the model where the arithmetic changed.
        models while a carrier is in open loop. That left each neighbour's
        own model error in the capture, and trainings beside carriers that
        kept their trained values ran away (release 1.2, run record
-       Trainings beside trained neighbours). Since release 1.3 the search
-       also passes both captures through a high-pass filter that takes out
-       the neighbours' channels (datapath chapter, Search filter). The
-       bench's eight retrainings in turn read 0 to 82 LSB and K 127 to 129
-       against 546 LSB and 3%.
-     - test=adjacent, the model's residual split trainings and retrainings
+       Trainings beside trained neighbours). Release 1.3's search filter
+       bounded that one channel apart only (run record Trainings beside
+       trained neighbours at any spacing). The current RTL fits a tone at
+       each neighbour's offset to the reference window and correlates what
+       is left (datapath chapter, Neighbour projection): the bench's eight
+       retrainings in turn read 8 to 133 LSB one channel apart, at most 95
+       LSB 200 kHz apart and 115 LSB 1 MHz apart, lag 16, K 126 to 128,
+       against 546 LSB, a lag within 1 and 3%. That RTL is not laid out: it
+       is 2,653 cells over the top's bar.
+     - test=adjacent, test=spacing, test=low_channels, the model's residual
+       split trainings and retrainings
    * - R3
      - The lag search took the largest unnormalized magnitude. A reference
        whose envelope rises over the capture puts more feedback energy into
@@ -531,8 +536,7 @@ and in the model's study. The simulation benches are not kept.
        training beside a closed carrier writes back +1 LSB (178 to 449 LSB
        and K 123 to 137 in release 1.2's retrainings with release 1.1's
        RTL, runs/faults_1_2.rst). Trainings beside carriers that keep their
-       trained values are bounded by the search filter of release 1.3
-       (finding R2).
+       trained values are bounded by the neighbour projection (finding R2).
      - make model, test=adjacent
    * - S5
      - The sequencer still clamps L to at least 4, which the carrier now
@@ -817,13 +821,24 @@ that covers it.
        to 1,023, phases up to 30,597 LSB off and lags of 0 and 14, and the
        closed carriers reached the limit.
      - Release 1.3: with CANCEL[2] of the searched carrier set, the search
-       passes every stream of reads through a first-order high-pass filter
-       (corner near 860 kHz) that starts at the stream's first word, and its
-       sums skip the first 32 reads. A filter on the captures in each
-       carrier was built first and took the carrier over its die-area goal.
+       passed every stream of reads through a first-order high-pass filter
+       (corner near 860 kHz). A filter on the captures in each carrier was
+       built first and took the carrier over its die-area goal.
      - test=adjacent (eight retrainings in turn keeping every trained
-       value), make model, model/search_filter_study.py (run record
-       Trainings beside trained neighbours)
+       value), make model (run record Trainings beside trained neighbours)
+   * - Release 1.3's search filter left retrainings in turn 200 kHz to 1 MHz
+       apart running away (phases up to 29,401 LSB off, K 1,023, closed
+       carriers limited), failed every narrowband training with CANCEL[2]
+       set (three retries, the switch never finished) and scattered trainings
+       on channels 0 to 3 (4 of 160 beyond 546 LSB).
+     - Current RTL, not laid out: the neighbour projection replaces the
+       filter. Three prologue passes, a solver on the correlation trees and
+       a projected reference in 480-cycle lag periods; RETRAIN 32,469. It
+       takes 44,653 top cells against the bar of 42,000.
+     - test=spacing, test=narrow_cancel, test=low_channels
+       (``+trainings=160``), make model, make search-vectors,
+       model/projection_study.py (run record Trainings beside trained
+       neighbours at any spacing)
 
 
 Collision cases

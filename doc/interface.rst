@@ -614,10 +614,10 @@ in the carrier at edge k + 2 (Carrier ports).
    * - 8
      - CANCEL
      - [2] on: the carrier exports its model and takes its share of the
-       residual, and its trainings pass the search filter. While clear (the
-       reset value) it exports zero and takes the whole residual, as in
-       open loop. [1:0] share of the residual (0: all of it, low-passed,
-       1: 1/2, 2: 1/4, 3: none)
+       residual, and its trainings use the neighbour projection against the
+       other carriers with [2] set. While clear (the reset value) it exports
+       zero and takes the whole residual, as in open loop. [1:0] share of
+       the residual (0: all of it, low-passed, 1: 1/2, 2: 1/4, 3: none)
    * - 9 to 15
      - reserved
      - writes ignored, the top's copy reads 0
@@ -731,13 +731,14 @@ and CAPTURE. A narrowband channel signal gives no distinct peak, so the
 search keeps L0, applies and writes back θ measured at L0, and sets lag kept
 in RESULT_c. Such a training can't correct a wrong L0.
 
-With CANCEL[2] set at the start of its search, a carrier's training passes
-the search filter, a high-pass with its corner near 860 kHz that takes the
-closed neighbours' residuals out of the captures (datapath chapter, Search
-filter). The window then sums 416 terms, and E_ref, K and the validity test
-are those of the filtered words. A constant or narrowband channel reference
-keeps little energy there and fails the validity test, so such a carrier
-must get the wideband training reference during SETTLE and CAPTURE.
+With CANCEL[2] set at the start of its search, a carrier's training takes out
+of its reference window the part that fits a tone at each other carrier with
+CANCEL[2] set, at that carrier's FCW_TX offset, so that the closed
+neighbours' residuals don't steer the training (datapath chapter, Neighbour
+projection). E_ref, K and the validity test are those of the projected
+words. A narrowband channel signal keeps its energy unless a carrier with
+CANCEL[2] set lies within about 100 kHz; one channel away the projection
+takes most of it, and the angle is then less exact.
 
 CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
 LOAD. CHAN_STEP is read at each of the first nine edges of the setup, so a
@@ -751,13 +752,13 @@ Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
 cycles plus at most 128. RETRAIN holds this count for the last training
 applied at an edge A. The bound holds for SEARCH_LAGS = 1. With the setup and
-apply engine free at the end of the search, RETRAIN reads 32,873
+apply engine free at the end of the search, RETRAIN reads 32,469
 (test=workload). The engine takes an apply before any other job, and a setup
 that has not begun its LOAD burst is dropped for it, so an apply waits at most
 for the rest of one LOAD burst, 8 clk_qtr cycles (16 clk_half cycles).
-RETRAIN then reads 32,887 (test=apply_wait). With SEARCH_LAGS = 2 the score
-unit ends about 64 cycles beyond the bound (datapath chapter, Capture and
-search), so the figures for SEARCH_LAGS = 2 below assume a faster unit.
+RETRAIN then reads 32,483 (test=apply_wait). The search is built for
+SEARCH_LAGS = 1 only (datapath chapter, Neighbour projection); the figures
+for SEARCH_LAGS = 2 below are those of the requirements' alternative.
 
 The search engine serves carriers in the order in which their captures end.
 Captures that end on the same clk_qtr edge are served in carrier order. Each
@@ -782,7 +783,7 @@ A training is valid only if both of these hold at the end of its search:
 * the reference energy E_ref of the captured window is at least
   TRAIN.energy_min × 2^16 (with the default 128, E_ref ≥ 2^23, a mean
   ``|ref[n]|^2`` of about 18,700 or an RMS magnitude of about 137 LSB; with
-  the search filter, the filtered words' energy over 416 terms)
+  the neighbour projection, the energy that the projection leaves)
 * the best lag's normalized correlation is at least ρ_min = 1/32, that is
   ``|s*|^2 >= E_ref * E_j* / 1024``, and at least one lag has feedback energy
 

@@ -12,46 +12,53 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-**Release 1.3 is signed off at both levels on one build and is not yet made.** Its RTL mends one fault of release 1.2: a training beside closed carriers that keep the K, L and PHASE of their own last trainings ran away, because each neighbour's model error stayed in the open carrier's capture (run record Trainings beside trained neighbours, runs/faults_1_3.rst). With CANCEL[2] of the searched carrier set, the search now passes both captures through a first-order high-pass filter that takes out the neighbours' channels (datapath chapter, Search filter). test=adjacent retrains all four carriers in turn and keeps every trained value; release 1.2's RTL fails it (K 118 to 1,023, phases up to 30,597 LSB off, closed carriers limited), this RTL passes it. Only the top's RTL changed. The carrier's layout is release 1.2's, rebuilt byte for byte, and its sign-off ran again on this tree: **SIGNOFF PASS cll_carrier: 29 passed** (`signoff run --record -j 4`, runs/cll_carrier_build_1_2.rst). The top was laid out again on it: **SIGNOFF PASS cll_top: 30 passed** (`signoff run --record -j 10`, runs/cll_top_build_1_3.rst), with the own checks listed in the table. The release run (`make signoff SIGNOFF_FLAGS="--release"` as one command from a clean checkout) and the tag have not been done.
+**The RTL of this tree is past release 1.3 and is not laid out.** Release 1.3's search filter bounded trainings beside closed carriers that keep their own trained K, L and PHASE only one channel apart: 200 kHz and 1 MHz apart the retrainings in turn still ran away, every narrowband training with CANCEL[2] set failed, and trainings on channels 0 to 3 scattered (run record Trainings beside trained neighbours at any spacing, runs/faults_1_4.rst). The search now fits a tone at each other carrier's offset to its reference window and correlates what is left (datapath chapter, Neighbour projection). The bench's new runs test=spacing, test=narrow_cancel and test=low_channels fail on release 1.3's RTL and pass on this one, and the search matches the model word for word. The projection is too large: the top's synthesis of this tree has 44,653 cells against the bar of 42,000 (`signoff run --only size`), so the top has not been laid out and neither level has been signed off on this RTL. The carrier's RTL is unchanged.
+
+**Release 1.3 is signed off at both levels on one build and is not made.** Its RTL (48af6ca) is the search filter's: **SIGNOFF PASS cll_carrier: 29 passed** (`signoff run --record -j 4`, runs/cll_carrier_build_1_2.rst) and **SIGNOFF PASS cll_top: 30 passed** (`signoff run --record -j 10`, runs/cll_top_build_1_3.rst). It keeps the faults above.
 
 Release 1.2 (314a41b) was signed off at both levels and never made; its port mends are in release 1.3 (runs/faults_1_2.rst). Release 1.1 (tag v1.1, commit 01cfc46) is the last release made. It was signed off by `make signoff SIGNOFF_FLAGS="--release -j 11"` from a clean checkout (runs/release_1_1.rst), and release 1.0 (tag v1.0, commit e75391d) is superseded.
 
-Figures: each row names its build. "1.3" rows come from the sign-off runs of this tree (RTL of 48af6ca; the carrier's run is recorded in c02daf9, the top's in 142ddf8), from the bench of the RTL of 48af6ca (the same bench as in both sign-offs), from its bench binary for the 200 retrainings, and from the own checks on the same build; "1.1" rows come from the release run at 01cfc46.
+Figures: each row names its build. "1.3" rows come from release 1.3's sign-off runs (RTL of 48af6ca; the carrier's run is recorded in c02daf9, the top's in 142ddf8), from the bench of that RTL, from its bench binary for the 200 retrainings, and from the own checks on the same build. "RTL" rows come from this tree's RTL without a layout: the sign-off's Verilator bench of its twelve runs, `make search-vectors`, `make model-study` and the top's synthesis with `signoff run --only size`. "1.1" rows come from the release run at 01cfc46.
 
-RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change is listed with its reason in the design review (Late changes): for release 1.1 the search's kept lag and pipelining, the reset synchronizer, the neighbour cancellation and its timing, the summers' carry-select rows, u_cancel's single-cycle crossings and the collision fixes C1 and C2; for release 1.2 the seven port faults (runs/faults_1_2.rst); for release 1.3 the search filter (runs/faults_1_3.rst).
+RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change is listed with its reason in the design review (Late changes): for release 1.1 the search's kept lag and pipelining, the reset synchronizer, the neighbour cancellation and its timing, the summers' carry-select rows, u_cancel's single-cycle crossings and the collision fixes C1 and C2; for release 1.2 the seven port faults (runs/faults_1_2.rst); for release 1.3 the search filter (runs/faults_1_3.rst); after it the neighbour projection (runs/faults_1_4.rst).
 
 | target | limit | measured | build and run |
 |---|---|---|---|
 | crossings among clk_dsp, clk_half and clk_qtr | single-cycle, no false path or multicycle (requirements, Known risks; specification, Clocks) | met: no functional SDC of either level has an exception between two of the three clocks; the one two-cycle group is inside clk_dsp (u_cancel's export words into cancel_out, with its bench probe); release 1.0's SDC fails the check (4 of 6 exceptions) | 1.3: `make sdc-crossings` on this build; carrier sign-off, exceptions (9 exceptions) |
 | loop latency, ADC capture to DAC launch, impulse-response peak, worst phase | at most 40 clk_dsp cycles | 33, and 33 on each clk_half phase | 1.3: bench run test=workload in the carrier's sign-off of this tree |
-| retraining, search time per lag (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles, retraining at most 32,768/SEARCH_LAGS + 128 = 32,896 | 511.6 (retrain_cycles 32,873 with the engine free, two more than release 1.2 for the search filter's register); at most 32,887 with a lower carrier's setup meeting the apply | 1.3: test=workload in the same run; test=apply_wait |
+| retraining, search time per lag (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles, retraining at most 32,768/SEARCH_LAGS + 128 = 32,896 | 511.6 (retrain_cycles 32,873 with the engine free); at most 32,887 with a lower carrier's setup meeting the apply. RTL: 505.3 (retrain_cycles 32,469: three prologue passes, the solve and 64 lag periods of 480 cycles); at most 32,483 | 1.3: test=workload in the same run; test=apply_wait. RTL: the same runs |
 | second switch at the end of a running capture (finding C1) | never searched while capturing | every delay from the directed case's 437 and 438 clk_qtr cycles and around passes | 1.3: bench run test=capture_end in the same run |
 | four carriers one channel apart, closed | feedback within 3%, DAC within 5%, 1% drift, no limit | 299.9, 249.9, 349.9, 199.9 of 300, 250, 350, 200; DAC within 0.1%; drift 0.0; no limit | 1.3: bench run test=adjacent in the same run |
 | trainings beside three closed carriers one channel apart | 546 LSB, lag within 1, K within 3%, closed carriers without limit, loops within 3% afterwards | carrier 1 from 12,000 LSB away: 10 LSB (61,300 against the plant's 61,290), lag 16, K 128; all four retrained in turn, eight trainings on words within 900 keeping every trained value: 0 to 82 LSB, lag 16, K 127 to 129, no limit, afterwards 299.6, 250.0, 349.8, 199.9 (release 1.2's RTL: K 118 to 1,023, phases up to 30,597 LSB off, lags 0 and 14, closed carriers limited); 200 such retrainings: worst 417 LSB, rms 64 LSB, lag 16, K 125 to 130 | 1.3: test=adjacent in the same run; the 200 from the bench binary of 48af6ca with +trainings=200 (runs/faults_1_3.rst) |
-| search against the model | word for word | valid, lag kept, lag, theta, G, K and every lag's S and F match on three cases: unfiltered, filtered beside three closed carriers, filtered and saturating; fails with one feedback bit flipped or the filter held off | 1.3: `make search-vectors` at 48af6ca and a3ef5e4 |
+| trainings beside closed carriers 200 kHz and 1 MHz apart, narrowband, channels 0 to 3 | as above; a narrowband training valid with L0 kept | RTL: eight retrainings in turn 1 MHz apart at most 115 LSB off, 200 kHz apart 95 LSB, lag 16, K 126 to 128, no limit, loops within 0.6% afterwards; one channel apart (test=adjacent) 8 to 133 LSB; a 3.1 kHz phasor 200 kHz from its neighbours valid, L0 kept, 1 LSB off; ten trainings on channels 0 to 3 rms 193 LSB, worst 331 LSB. Release 1.3's RTL: up to 29,401 LSB off, K 1,023, limited; the narrowband switch never finished; 160 trainings on channels 0 to 3: 4 beyond 546 LSB | RTL: test=spacing, test=narrow_cancel, test=low_channels (runs/faults_1_4.rst) |
+| search against the model | word for word | valid, lag kept, lag, theta, G, K and every lag's S and F match on five cases: unprojected, projected 1 MHz apart, a narrowband trainee, two alike tones (a pivot dropped), full-scale words; fails with search_cancel held clear (266 mismatches) or one feedback word flipped (130) | RTL: `make search-vectors` |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | 1.3: bench run test=workload |
 | carrier cells | planned 17,000, bar 1.5 times the limits' 34,000 | 38,911 by sign-off's size check (buffers and ties aside), 41,067 in synthesis | 1.3: carrier sign-off, size |
 | carrier outline | about 1.6:1, goal at most 1,360,000 um2 | met: 918.24 x 1,466.64 um (1.60:1), 1,346,728 um2, by the 54% rule | 1.3: carrier sign-off, goals; floorplan stage |
 | carrier setup / hold slack | 0 or more | func setup +0.043 ns slow, +0.894 typ, +1.175 fast; hold +0.274 slow, +0.138 typ, +0.022 fast; shift setup +2.498 slow, hold +0.053 fast; TNS 0 | 1.3: carrier sign-off of this tree (layout of release 1.2) |
 | carrier DRC, LVS, antenna, routing, IR, slew, capacitance, fanout | clean, 1.5%, Liberty limits | clean: DRC on every deck, LVS, antenna and routing pass; static IR drop 0.098% (1.181 mV); power 44.90 mW at the bench workload; electrical met at every corner | 1.3: the same run |
 | carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 100%; mutants 28 of 30 and 18 of 20 (survivors 6, 9, 97 and 107) | 1.3: the same run |
-| top cells | planned 14,000, bar 1.5 times the limits' 28,000 | 40,486 by sign-off's size check, 44,009 in synthesis (u_search 22,849 with its filter, u_modem_if 6,597, u_regs 4,494, u_chan_seq 4,105) | 1.3: top sign-off, size; top synthesis of 48af6ca |
+| top cells | planned 14,000, bar 1.5 times the limits' 28,000 | 40,486 by sign-off's size check, 44,009 in synthesis (u_search 22,849 with its filter, u_modem_if 6,597, u_regs 4,494, u_chan_seq 4,105). RTL: **44,653 (fails the bar)**, 48,734 in synthesis (u_search 24,083 and its solver 3,349) | 1.3: top sign-off, size; top synthesis of 48af6ca. RTL: `make top-synth`, `signoff run --only size` |
 | top outline | about 2:1, goal at most 6,888,000 um2 | met: by the 52% rule, cells 615,876 um2 and SRAM 79,720 um2 give a band of 355.32 um, die 3,743.04 x 1,837.08 um (2.04:1), 6,876,262 um2, channels 20.16 um | 1.3: top floorplan stage; top sign-off, goals |
 | top stages, slow corner | 0 or more | met after the final stage: placement met before repair; tree stage met after repair; global route -0.176 ns after repair, no overflow; detailed route 0 violations; ECO met every mode and corner in round 1; final stage kept boundary round 3 (views met, flat +0.144 ns slow setup, +0.051 ns fast hold, pin windows within 0.109 ns) | 1.3: runs/cll_top_build_1_3.rst |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS cll_top: 30 passed; not applicable: frozen, rebuilt, faults, record (levels passes on the carrier's report of this tree); func setup +0.080 ns slow, +0.841 typ, +1.104 fast; func hold +0.244 slow, +0.126 typ, +0.051 fast; shift setup +4.016 slow, hold +0.051 fast; TNS 0; DRC on every deck, LVS, routing, antenna, gate-level runs and electrical pass; 229.3 mW; IR 0.164% | 1.3: `signoff run --record -j 10` on this build |
 | flat timing, insertion, skew, crossing skew, pin windows | 0 or more; 4.6 ns; 0.6 ns; 0.6 ns; 0.15 ns | met: flat timing PASS in every mode and corner (func slow setup +0.144 ns, hold +0.244 ns; func fast setup +1.009, hold +0.051 ns; shift slow setup +2.498, hold +0.244 ns; shift fast setup +4.850, hold +0.051 ns; TNS 0); insertion 4.137 ns slow (clk_half), 1.881 ns fast; skew within clk_dsp 0.411 ns, clk_half 0.475 ns and clk_qtr 0.415 ns slow (0.279 / 0.232 / 0.214 ns fast); crossing skew at most 0.495 ns slow (clk_dsp to clk_qtr, a carrier reset's stage flop into its loop filter) and 0.214 ns fast; carrier pin windows 0.011 to 0.109 ns slow, 0.012 to 0.073 ns fast; pins across the carriers spread at most 0.149 ns (clk_qtr in the boundary stage, 1.975 to 2.125 ns in `make clock-skew`) | 1.3: `make flat-timing`, `make clock-skew` on both sign-off runs of this build |
 | scan chains, utilization, IR between the straps | every chain; 54% and 52%; 1.5% | PASS: every chain flushed through the routed netlists (top chains of 4,891 / 4,891 / 4,891 / 4,862 flops through the carriers, carrier 928 / 928 / 928 / 922); utilization PASS (carrier 54.2% at the floorplan, 59.6% final; top band 53.2% at the floorplan, 66.3% final); IR between the straps 0.0034% (worst u_carrier1 VSS), 0.266% in all with the carrier's 0.098% and the top's 0.164%, against 3.0% (PASS); four-state and SDC crossings PASS | 1.3: `make scan-sim`, `make utilization`, `make ir-straps`, `make four-state`, `make sdc-crossings` on this build |
-| top coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 99.59% (not taken: the search filter's saturation to -32768, an else of u_chan_seq and a branch of u_dac_sum); mutants 28 of 30 and 19 of 20 (survivors 7, 25 and 105) | 1.3: top sign-off on this build |
+| top coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 99.59% (not taken: the search filter's saturation to -32768, an else of u_chan_seq and a branch of u_dac_sum); mutants 28 of 30 and 19 of 20 (survivors 7, 25 and 105). RTL: lines 100%, branches 99.63% (not taken: the solver's two dropped pivots, which only the search vectors reach, the same else of u_chan_seq and branch of u_dac_sum); mutants 29 of 30 and 20 of 20 (survivor 25) | 1.3: top sign-off on this build. RTL: `signoff run --only lock,design,bench,mutants,coverage` on 7206260 |
 
 ## Closed and open
 
-Closed for release 1.3:
+Closed in this tree's RTL, which has no layout yet:
 
-- Trainings beside closed carriers that keep their own trained K, L and PHASE stay within 546 LSB, a lag within 1 and K within 3%, and the closed carriers keep their limit flags clear and their 3% afterwards: the search filters both captures when the searched carrier's CANCEL[2] is set (datapath chapter, Search filter). test=adjacent's eight retrainings in turn fail on release 1.2's RTL and pass now; 200 retrainings on the bench binary read at most 417 LSB; `make model` adds eight retrainings in turn on channels 240 to 243, whose self-test with the unfiltered search fails; `python3 model/search_filter_study.py` compares the filter's starts (runs/faults_1_3.rst).
-- The search is compared with the model word for word, unfiltered and filtered (`make search-vectors`, a step of `make ci`).
+- Retrainings in turn that keep every trained value stay within 546 LSB, a lag within 1 and K within 3% one channel, 200 kHz and 1 MHz apart, with the closed carriers unlimited and within 3% afterwards (test=adjacent, test=spacing); a narrowband training with CANCEL[2] set trains valid with L0 kept (test=narrow_cancel); ten trainings on channels 0 to 3 stay within the bounds (test=low_channels). test=spacing and test=narrow_cancel fail on release 1.3's RTL; test=low_channels fails there only with `+trainings=160` (runs/faults_1_4.rst).
+- The neighbour projection replaces the search filter (datapath chapter, Neighbour projection). `make model` checks retrainings in turn at the three spacings, the narrowband training and channels 0 to 3, and fails them with the projection off; `make model-study` (model/projection_study.py) compares the projection with release 1.2's search over four seeds of each case.
+- The search is compared with the model word for word on five cases (`make search-vectors`, a step of `make ci`).
+
+Closed for release 1.3 (its build, RTL of 48af6ca):
+
+- Trainings beside closed carriers one channel apart that keep their own trained K, L and PHASE stay within 546 LSB, a lag within 1 and K within 3% (test=adjacent; runs/faults_1_3.rst). The search filter did not bound them at wider spacing.
 - A filter on the captures in each carrier was built first and put the carrier's floorplan at 948.00 x 1,515.78 um, over its area goal; it is not kept (runs/faults_1_3.rst, runs.csv).
-- The search filter's state loop holds one add and a multiplexer; two earlier forms missed setup at the top's placement (runs/cll_top_build_1_3.rst).
-- CI: trials of .ci/run on clean clones with an empty HOME gave 13 passed and 0 failed, at 262d1ec in 1,399 s and at 142ddf8 (every RTL, bench and flow change of this release; later commits change documents and run records only) in 1,386 s, on a machine shared with the top's sign-off checks.
+- CI: trials of .ci/run on clean clones with an empty HOME gave 13 passed and 0 failed, at 262d1ec in 1,399 s and at 142ddf8 in 1,386 s.
 
 Closed for release 1.2 and still true: the interrupt level after a clearing write (test=regs), car_status[1] after a MODE write (test=fullscale), both halves of an export gated together (test=workload), the open carrier's whole residual from one loop sample (finding S4), the reset crossings at the control port, the modem FIFOs and the control release (`make probes`, runs/faults_1_2.rst), the carrier's fast hold on the rotation operands, and the specification's corrections of release 1.2.
 
@@ -59,15 +66,17 @@ Closed in release 1.1 and still true: single-cycle crossings among the DSP clock
 
 Open:
 
-- Release 1.3 is not made: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS="--release"`, about 5 h 20 min in release 1.1) and the tag are left for the next run of the machine. The integration notes' wall-time table still gives release 1.1's release run.
-- At channels 0 to 3 (15.2 MHz, where the neighbours' mixing image falls at 12.8 MHz) the filtered search scatters K more than release 1.2's did beside exact neighbours: in the model's search filter study 1 of 32 retrainings in turn wrote K 133 (3.9% off), and with the neighbours' values written back after each training (a copy of the model's loop, not kept) K read 126 to 133 against 126 to 130 with release 1.2's search. The bench trains only on channels 240 to 243 (runs/faults_1_3.rst).
-- With CANCEL[2] set a training needs a wideband reference: a constant or narrowband one fails the validity test and is retried (Ports and registers). The filter is exact only with SEARCH_LAGS = 1, the build value.
+- The neighbour projection is 2,653 cells over the top's bar (44,653 of 42,000 in this tree's synthesis). Without buffers the projected reference takes about 1,640 cells (688 of them the selection of the turned weights), the tone generators about 1,240, the turned weights' registers 890 and the rest of the solver about 2,000 (runs/faults_1_4.rst). The top's layout, the sign-off of both levels on this RTL and the next release wait for a smaller form. The top band's floorplan rule (52%) would also grow the die past its goal with the projection's area as it stands.
+- Longer runs outside the sign-off still miss now and then, listed misses: on channels 0 to 3, 160 trainings (`test=low_channels +trainings=160`) all stayed within 546 LSB (rms 157.3, worst +542) but one wrote a lag 2 off and one K 132; one channel apart, 200 retrainings in turn (`test=adjacent +trainings=200`) stayed within 393 LSB but four wrote K 124 or 132 (3.1% off). 32 retrainings per plan of test=spacing passed. The model's 32 trainings on channels 0 to 3 stayed within the bounds.
+- A narrowband training one channel from a carrier with CANCEL[2] set loses most of its energy to the fit: 2 of 4 model runs landed beyond 546 LSB (worst +714) and 2 wrote K more than 3% off (release 1.2: within 26 LSB beside exact neighbours). The tones fit a residual that holds still over the window; a neighbour whose channel signal moves within 10.4 us leaves what its tone does not fit, and no run here gives the neighbours moving references.
+- The search is built for SEARCH_LAGS = 1 only.
+- Release 1.3 is signed off and not made; it keeps the faults above. The integration notes' wall-time table gives release 1.1's release run.
 - The divider's clear follows the reset synchronizer's output from e1 to e5, so a pin that falls again within about five clk_dsp cycles of its release can reach the divider counter between edges (plan, Divider). Release 1.1 had the same window.
 - Metastable orderings at the reset synchronizers of release 1.2 are argued, not simulated: the FIFO write side's clear against the read side's reset synchronizer, dsp_alive against ack_seen, and late-settling first stages at the interrupt and acknowledge. Only the control release has a probe that forces the early and late outcomes.
-- Carrier mutant survivors 6, 9 and 107 (registers never reset) and 97 (cancel_out's Q beat load condition stuck at 1, which changes cancel_out only in the one clk_dsp cycle before the next I beat of a sample whose gate changed, a cycle that the top's exports sum does not take); top survivors 7 (the search filter's saturation constant on the feedback stream, which the system bench never drives to its rails; `make search-vectors` does, but the sign-off's mutation run uses the system bench), 25 (the clk_half gate not held open during the divider's clear) and 105 (a window state updated outside its stream, which the stream's next first word reloads, so no output changes), by reasoning from the RTL. No better test in the sign-off bench was written for them.
+- Carrier mutant survivors 6, 9 and 107 (registers never reset) and 97 (cancel_out's Q beat load condition stuck at 1, which changes cancel_out only in the one clk_dsp cycle before the next I beat of a sample whose gate changed, a cycle that the top's exports sum does not take), by reasoning from the RTL. On this tree's RTL the top's mutation run leaves survivor 25 only (the clk_half gate not held open during the divider's clear); release 1.3 also left 7 and 105, both in the search filter.
 - Finding P1 (minor, the listed miss +release_early), collision findings C3 and C4 (described, no run).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model. No abstract or timing model of cll_top itself is written.
-- The bench's twelve runs take 56 to 61 s in all, over the 40 s that sign-off notes as slow for the gate-level runs and mutants.
+- The bench's twelve runs take about 30 s each at most (test=fullscale,spacing the longest) on this RTL; release 1.3's took 56 to 61 s in all, over the 40 s that sign-off notes as slow for the gate-level runs and mutants.
 
 ## Tools
 
@@ -83,10 +92,10 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD, Open
 | `make carrier-abstract` | LEF and Liberty views of the carrier, one corner per session (from the final database; CI asks for the placed one), with antenna areas added to the LEF's pins |
 | `make views` | hand-off views of both levels in build/views (GDS, netlists, SPEF per corner, carrier LEF and Liberty, SDC per mode, carrier pin order) with a manifest |
 | `make model`, `make tables` | bit-exact model self-check, the residual split's adjacent-carrier cases included; regenerates the ROM tables and `tests/cases/model_*` |
-| `make model-study` | the earlier cancellation schemes against the adjacent-carrier bounds (`--study`, reports only), the neighbour cancellation study and the search filter study |
-| `make search-vectors` | the lag search, its CORDIC and gain estimate against the model's search vectors in Icarus, unfiltered, filtered and saturating |
+| `make model-study` | the earlier cancellation schemes against the adjacent-carrier bounds (`--study`, reports only), the neighbour cancellation study and the neighbour projection study |
+| `make search-vectors` | the lag search, its CORDIC and gain estimate against the model's search vectors in Icarus, five cases with and without the neighbour projection |
 | `make sdc-crossings`, `make probes`, `make four-state`, `make scan-sim`, `make utilization`, `make flat-timing`, `make clock-skew`, `make ir-straps` | the own checks, one at a time |
 
-The bench's test=adjacent takes `+trainings=N` for a longer run of its retrainings outside the sign-off, which runs eight (runs/faults_1_3.rst ran 200 on the bench's own binary).
+The bench's test=adjacent, test=spacing and test=low_channels take `+trainings=N` for longer runs outside the sign-off, which runs eight, eight per plan and ten.
 
 `build/` holds every result and is not committed. Flow stages run on 4 threads; the carrier's route and ECO run on 8 and the top's route, ECO and final stage on 12, each pinned so that runs repeat.
