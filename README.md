@@ -12,13 +12,13 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-**The RTL of this tree is past release 1.3 and is not laid out.** Release 1.3's search filter bounded trainings beside closed carriers that keep their own trained K, L and PHASE only one channel apart: 200 kHz and 1 MHz apart the retrainings in turn still ran away, every narrowband training with CANCEL[2] set failed, and trainings on channels 0 to 3 scattered (run record Trainings beside trained neighbours at any spacing, runs/faults_1_4.rst). The search now fits a tone at each other carrier's offset to its reference window and correlates what is left (datapath chapter, Neighbour projection). The bench's new runs test=spacing, test=narrow_cancel and test=low_channels fail on release 1.3's RTL and pass on this one, and the search matches the model word for word. The projection is too large: the top's synthesis of this tree has 44,653 cells against the bar of 42,000 (`signoff run --only size`), so the top has not been laid out and neither level has been signed off on this RTL. The carrier's RTL is unchanged.
+**The RTL of this tree is past release 1.3 and is not laid out.** Release 1.3's search filter bounded trainings beside closed carriers that keep their own trained K, L and PHASE only one channel apart: 200 kHz and 1 MHz apart the retrainings in turn still ran away, every narrowband training with CANCEL[2] set failed, and trainings on channels 0 to 3 scattered (run record Trainings beside trained neighbours at any spacing, runs/faults_1_4.rst). The search now fits a tone at each other carrier's offset to its reference window and correlates what is left (datapath chapter, Neighbour projection). The bench's new runs test=spacing and test=narrow_cancel fail on release 1.3's RTL and test=low_channels fails there in its 160-training form; all three pass on this one at their sign-off length (longer runs still miss now and then, listed under Open), and the search matches the model word for word. The projection is too large: the top's synthesis of this tree has 44,653 cells against the bar of 42,000 (`signoff run --only size`), so the top has not been laid out and neither level has been signed off on this RTL. The carrier's RTL is unchanged.
 
 **Release 1.3 is signed off at both levels on one build and is not made.** Its RTL (48af6ca) is the search filter's: **SIGNOFF PASS cll_carrier: 29 passed** (`signoff run --record -j 4`, runs/cll_carrier_build_1_2.rst) and **SIGNOFF PASS cll_top: 30 passed** (`signoff run --record -j 10`, runs/cll_top_build_1_3.rst). It keeps the faults above.
 
 Release 1.2 (314a41b) was signed off at both levels and never made; its port mends are in release 1.3 (runs/faults_1_2.rst). Release 1.1 (tag v1.1, commit 01cfc46) is the last release made. It was signed off by `make signoff SIGNOFF_FLAGS="--release -j 11"` from a clean checkout (runs/release_1_1.rst), and release 1.0 (tag v1.0, commit e75391d) is superseded.
 
-Figures: each row names its build. "1.3" rows come from release 1.3's sign-off runs (RTL of 48af6ca; the carrier's run is recorded in c02daf9, the top's in 142ddf8), from the bench of that RTL, from its bench binary for the 200 retrainings, and from the own checks on the same build. "RTL" rows come from this tree's RTL without a layout: the sign-off's Verilator bench of its twelve runs, `make search-vectors`, `make model-study` and the top's synthesis with `signoff run --only size`. "1.1" rows come from the release run at 01cfc46.
+Figures: each row names its build. "1.3" rows come from release 1.3's sign-off runs (RTL of 48af6ca; the carrier's run is recorded in c02daf9, the top's in 142ddf8), from the bench of that RTL, from its bench binary for the 200 retrainings, and from the own checks on the same build. "RTL" rows come from this tree's RTL without a layout (61d6519; the mutation and coverage run on 7206260, whose search differs only in how the projected reference is summed): the sign-off's Verilator bench of its twelve runs, `make search-vectors`, `make model-study` and the top's synthesis with `signoff run --only size`. "1.1" rows come from the release run at 01cfc46.
 
 RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change is listed with its reason in the design review (Late changes): for release 1.1 the search's kept lag and pipelining, the reset synchronizer, the neighbour cancellation and its timing, the summers' carry-select rows, u_cancel's single-cycle crossings and the collision fixes C1 and C2; for release 1.2 the seven port faults (runs/faults_1_2.rst); for release 1.3 the search filter (runs/faults_1_3.rst); after it the neighbour projection (runs/faults_1_4.rst).
 
