@@ -534,19 +534,21 @@ new switch cancels it.
 
 Timing:
 
-* one lag per 512 clk_half cycles, 448 of them reading the window, 7
-  reading reference words for the reference energy (all 448 over the 64
-  lags), and the rest for the pipeline and the lag's magnitude
-* retraining, from the search start to the new phase applied,
-  64 × 512 / SEARCH_LAGS = 32,768/SEARCH_LAGS clk_half cycles plus at most
-  128 for the CORDIC, the peak and validity tests and the apply. SEARCH_LAGS
-  = 1 meets this with 23 cycles to spare (test=workload) when the setup and
-  apply engine is free at the end of the search. The engine takes an apply
+* three prologue passes of 480 clk_half cycles each and the solver (about
+  1,650 cycles in all) for the neighbour projection, then one lag per 480
+  clk_half cycles, 448 of them reading the window, 7 reading reference
+  words for the reference energy (all 448 over the 64 lags), and the rest for
+  the pipeline and the lag's magnitude
+* retraining, from the search start to the new phase applied, within
+  32,768/SEARCH_LAGS clk_half cycles plus 128: the prologue, the solve, the
+  64 lag periods, the CORDIC, the peak and validity tests and the apply take
+  32,469 (test=workload) when the setup and apply engine is free at the end
+  of the search, 427 cycles inside the bound. The engine takes an apply
   before its other jobs and drops a setup that has not begun its LOAD burst,
-  so the apply waits at most 16 clk_half cycles for the rest of a burst and
-  keeps 9 cycles to spare (test=apply_wait). With SEARCH_LAGS = 2 the score
-  unit would need about 64 cycles more than the bound, so that build value
-  is not available until the unit is faster
+  so the apply waits at most 16 clk_half cycles for the rest of a burst
+  (32,483, test=apply_wait). The search is built for SEARCH_LAGS = 1: the
+  projection uses the one lag's trees, and with SEARCH_LAGS = 2 the score
+  unit would also need about 64 cycles more than the bound
 * one search engine serves the four carriers in the order in which their
   captures end, so with four switches at once the last one waits
   3 × 32,896 clk_half cycles, 1.142 ms at SEARCH_LAGS = 1
