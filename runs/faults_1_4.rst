@@ -165,15 +165,95 @@ without the borrow of the bits below, the tone phase carries the index's half st
 projected reference is one five-operand sum with the negations' ones. The top has not been laid out
 with this RTL, and neither level has been signed off on it. The carrier's RTL is unchanged.
 
+Write-back form (not taken)
+---------------------------
+
+A smaller form writes the projected reference back into the carrier's reference SRAM once the solve
+is done, so that the lag periods and the reference energy read projected words and no lag period
+forms ref - T. It is kept outside the build as ``runs/search_writeback.patch`` (against 229d42e;
+``make tables`` then rewrites the search vectors).
+
+- Three beats a window word put a tone in the reference's place and its b, conjugated by the
+  feedback digits, in fb's; the accumulators sum b * tone, and sat(ref - T >>> 14) goes back on the
+  third beat through two new carrier ports, srch_wr and srch_wdata (clk_half port registers, and the
+  capture's reference write while the capture is idle). The write-back takes 1,353 clk_half cycles,
+  so the lag periods drop to 464.
+- The turned weights, the projected-reference sum and the solver's energy steps go; one subtractor
+  forms the three FCW_TX steps and start phases in the prologue's first three cycles; the share is
+  summed in 19 bits, since three saturated weights reach 3 x 23,170.
+- The carrier's pins, 272 with the 33 new ones, end at x 312.00 um with the search group at two
+  tracks as the register and cancellation groups are.
+
+Measured on a scratch tree of that patch:
+
+============================================== ============================================
+check                                          result
+============================================== ============================================
+``make search-vectors``                        five cases match word for word; fails with
+                                               search_cancel held clear (265) and one word
+                                               flipped (130)
+``make model``                                 passes (E_ref from the written words)
+top synthesis (carrier views of make           ``signoff run --only size`` passes: 41,990
+carrier-place of the same tree)                cells, buffers and ties aside, of 42,000
+                                               (u_search 20,555 and its solver 1,876)
+carrier synthesis and ``make carrier-check``   38,861 cells; die 919.68 x 1,470.42 um at 54%;
+                                               check passes
+bench, twelve runs                             eleven pass; test=switch_cancel fails, K 133 at
+                                               the switch of carrier 0 to channel 140
+spacing                                        worst 96 LSB 1 MHz apart, 76 LSB 200 kHz apart,
+                                               K 127 to 128
+narrow_cancel                                  valid, L0 kept, 3 LSB off
+low_channels                                   rms 81.9 LSB, worst +171 LSB
+adjacent                                       worst 153 LSB
+RETRAIN                                        32,705 clk_half cycles; apply_wait at most 32,719
+adjacent +trainings=200                        worst 308 LSB, lag 15 to 17, K 126 to 130, no
+                                               check failed
+low_channels +trainings=160                    rms 148.5 LSB, worst +514 LSB; lags 18 and 14 and
+                                               one K 132 failed
+spacing +trainings=32                          worst 183 and 112 LSB, no check failed
+============================================== ============================================
+
+The form is not taken: its bench fails test=switch_cancel (below), and it leaves 10 cells under the
+bar, so any later change to the top's RTL is likely to cross it. Its mutation and coverage runs,
+the probes, the four-state and scan simulations and both layouts were not run.
+
+K in test=switch_cancel
+-----------------------
+
+test=switch_cancel trains carrier 0 on channels 20 to 180 while carrier 1 runs closed on channel
+400, 260 channels (6.5 MHz) away, every carrier on training words and CANCEL clear. Carrier 0's
+feedback capture of the switch to channel 140 holds carrier 1's signal at 0.14 to 0.16 cycle a word
+(the capture runs at 43.2 MS/s): 96% of the feedback words' energy, about 35 times the trainee's own,
+while the reference lies within 0.05 cycle a word. By reasoning, the 448-word rectangular window
+passes about 1/(pi x 44.8) of that signal's amplitude into S at 0.1 cycle a word apart, which moves
+K by a few percent, so the check of K within 3% passes or fails with the capture's timing. A scratch copy of the bench that delays the switch by 0 to 1,050 clk_dsp cycles (eight
+windows, not kept) gave at channel 140:
+
+================================= ========================================
+RTL                               K (the plant's 128)
+================================= ========================================
+release 1.3 (48af6ca)             130, 131, 132, 131, 132, 131, 132, 132
+this tree (61d6519)               128, 129, 132, 131, 132, 131, 129, 131
+write-back form                   133, 135, 131, 131, 130, 130, 130, 132
+================================= ========================================
+
+and on this tree's RTL at channels 20, 60, 100 and 180 (four windows each) K 125 to 132. 132 is
+3.1% off and fails. Without the delay the windows are the sign-off bench's: 128 on this tree and
+130 on release 1.3's RTL, which pass, and 133 on the write-back form. The write-back form's row
+was run before its 19-bit sum, which a search without tones does not reach. The leak is not the projection's: with CANCEL clear the
+search has no tones and correlates the reference as release 1.2 did. The captures were read from
+the bench's SRAM models by a scratch probe and fitted offline.
+
 Open
 ----
 
-- The projection is 2,653 cells over the top's bar; the layout, both sign-offs and the release
-  wait for a smaller form. The projected reference and the turned weights' registers take about
-  2,530 cells. A form that writes the projected reference back into the carrier's reference SRAM
-  in three passes after the solve (the trees form b * tone, the search writes ref - T) would need
-  neither, at the cost of a write path into the carrier's SRAM and so a new carrier layout; it
-  has not been written or estimated beyond that count.
+- The projection of this tree is 2,653 cells over the top's bar; the layout, both sign-offs and
+  the release wait for a smaller form. The write-back form fits by 10 cells and fails
+  test=switch_cancel's K check at its capture window.
+- K in test=switch_cancel depends on the capture window on each RTL measured (release 1.3's,
+  this tree's and the write-back form's), through carrier 1's uncancelled signal 6.5 MHz away in
+  carrier 0's capture. A form of the search that any timing change can pass needs the leak bounded (a tapered
+  window or a narrower capture band); none was written.
 - A narrowband training one channel from a closed carrier loses most of its energy to the fit:
   2 of 4 model runs landed beyond 546 LSB (worst +714) and 2 wrote K more than 3% off (release
   1.2: within 26 LSB beside exact neighbours).

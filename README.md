@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-**The RTL of this tree is past release 1.3 and is not laid out.** Release 1.3's search filter bounded trainings beside closed carriers that keep their own trained K, L and PHASE only one channel apart: 200 kHz and 1 MHz apart the retrainings in turn still ran away, every narrowband training with CANCEL[2] set failed, and trainings on channels 0 to 3 scattered (run record Trainings beside trained neighbours at any spacing, runs/faults_1_4.rst). The search now fits a tone at each other carrier's offset to its reference window and correlates what is left (datapath chapter, Neighbour projection). The bench's new runs test=spacing and test=narrow_cancel fail on release 1.3's RTL and test=low_channels fails there in its 160-training form; all three pass on this one at their sign-off length (longer runs still miss now and then, listed under Open), and the search matches the model word for word. The projection is too large: the top's synthesis of this tree has 44,653 cells against the bar of 42,000 (`signoff run --only size`), so the top has not been laid out and neither level has been signed off on this RTL. The carrier's RTL is unchanged.
+**The RTL of this tree is past release 1.3 and is not laid out.** Release 1.3's search filter bounded trainings beside closed carriers that keep their own trained K, L and PHASE only one channel apart: 200 kHz and 1 MHz apart the retrainings in turn still ran away, every narrowband training with CANCEL[2] set failed, and trainings on channels 0 to 3 scattered (run record Trainings beside trained neighbours at any spacing, runs/faults_1_4.rst). The search now fits a tone at each other carrier's offset to its reference window and correlates what is left (datapath chapter, Neighbour projection). The bench's new runs test=spacing and test=narrow_cancel fail on release 1.3's RTL and test=low_channels fails there in its 160-training form; all three pass on this one at their sign-off length (longer runs still miss now and then, listed under Open), and the search matches the model word for word. The projection is too large: the top's synthesis of this tree has 44,653 cells against the bar of 42,000 (`signoff run --only size`), so the top has not been laid out and neither level has been signed off on this RTL. The carrier's RTL is unchanged. A smaller form that writes the projected reference back into the carrier's reference SRAM (runs/search_writeback.patch, outside the build) fits the bar by 10 cells and passes eleven of the twelve bench runs; it is not taken, because test=switch_cancel's K check fails at its capture window (K 133 against 128), a check that passes or fails with the capture's timing on every RTL measured, release 1.3's included (run record, K in test=switch_cancel).
 
 **Release 1.3 is signed off at both levels on one build and is not made.** Its RTL (48af6ca) is the search filter's: **SIGNOFF PASS cll_carrier: 29 passed** (`signoff run --record -j 4`, runs/cll_carrier_build_1_2.rst) and **SIGNOFF PASS cll_top: 30 passed** (`signoff run --record -j 10`, runs/cll_top_build_1_3.rst). It keeps the faults above.
 
@@ -66,7 +66,8 @@ Closed in release 1.1 and still true: single-cycle crossings among the DSP clock
 
 Open:
 
-- The neighbour projection is 2,653 cells over the top's bar (44,653 of 42,000 in this tree's synthesis). Without buffers the projected reference takes about 1,640 cells (688 of them the selection of the turned weights), the tone generators about 1,240, the turned weights' registers 890 and the rest of the solver about 2,000 (runs/faults_1_4.rst). The top's layout, the sign-off of both levels on this RTL and the next release wait for a smaller form. The top band's floorplan rule (52%) would also grow the die past its goal with the projection's area as it stands.
+- The neighbour projection is 2,653 cells over the top's bar (44,653 of 42,000 in this tree's synthesis). The write-back form of runs/search_writeback.patch measures 41,990 with `signoff run --only size` on a scratch tree of the patch, and its bench fails test=switch_cancel (below); its mutation, coverage, probe and layout runs were not made. Without buffers the projected reference takes about 1,640 cells (688 of them the selection of the turned weights), the tone generators about 1,240, the turned weights' registers 890 and the rest of the solver about 2,000 (runs/faults_1_4.rst). The top's layout, the sign-off of both levels on this RTL and the next release wait for a smaller form. The top band's floorplan rule (52%) would also grow the die past its goal with the projection's area as it stands.
+- test=switch_cancel's K check (within 3%) passes or fails with the capture window. Carrier 1 runs closed 6.5 MHz from carrier 0 with CANCEL clear, and its signal holds 96% of carrier 0's feedback capture, about 35 times the trainee's own. Delaying the switch to channel 140 by 0 to 1,050 clk_dsp cycles in a scratch copy of the bench gave K 130 to 132 on release 1.3's RTL (4 of 8 windows at 132, which fails), 128 to 132 on this tree's and 130 to 135 on the write-back form's; the sign-off windows give 130, 128 and 133. A search that holds K here for any capture timing needs the leak of such a neighbour through the correlation window bounded; none was written.
 - Longer runs outside the sign-off still miss now and then, listed misses: on channels 0 to 3, 160 trainings (`test=low_channels +trainings=160`) all stayed within 546 LSB (rms 157.3, worst +542) but one wrote a lag 2 off and one K 132; one channel apart, 200 retrainings in turn (`test=adjacent +trainings=200`) stayed within 393 LSB but four wrote K 124 or 132 (3.1% off). 32 retrainings per plan of test=spacing passed. The model's 32 trainings on channels 0 to 3 stayed within the bounds.
 - A narrowband training one channel from a carrier with CANCEL[2] set loses most of its energy to the fit: 2 of 4 model runs landed beyond 546 LSB (worst +714) and 2 wrote K more than 3% off (release 1.2: within 26 LSB beside exact neighbours). The tones fit a residual that holds still over the window; a neighbour whose channel signal moves within 10.4 us leaves what its tone does not fit, and no run here gives the neighbours moving references.
 - The search is built for SEARCH_LAGS = 1 only.
