@@ -244,6 +244,12 @@ was run before its 19-bit sum, which a search without tones does not reach. The 
 search has no tones and correlates the reference as release 1.2 did. The captures were read from
 the bench's SRAM models by a scratch probe and fitted offline.
 
+On twelve such captures of this tree's RTL (three windows, four captures of carrier 0 each) an
+offline correlation in floating point gives K 125.9 to 132.6 with the search's rectangular window
+(128.5 and 132.4 where the RTL wrote 128 and 132), 127.0 to 130.6 with a Hann taper, and 127.5 to
+130.6 with the feedback band-limited to 0.06 cycle a word before the correlation. Neither form is
+in the RTL or the model.
+
 Open
 ----
 
