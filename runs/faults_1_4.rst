@@ -193,6 +193,10 @@ check                                          result
                                                search_cancel held clear (265) and one word
                                                flipped (130)
 ``make model``                                 passes (E_ref from the written words)
+``make model-study``                           as this tree's: every case within the bounds
+                                               (rms 41 to 136 LSB) except the narrowband
+                                               trainee one channel apart, 3 of 4 beyond 546
+                                               LSB (worst +765) and 2 with K over 3%
 top synthesis (carrier views of make           ``signoff run --only size`` passes: 41,990
 carrier-place of the same tree)                cells, buffers and ties aside, of 42,000
                                                (u_search 20,555 and its solver 1,876)
