@@ -194,7 +194,7 @@ check                                          result
                                                flipped (130)
 ``make model``                                 passes (E_ref from the written words)
 ``make model-study``                           as this tree's: every case within the bounds
-                                               (rms 41 to 136 LSB) except the narrowband
+                                               (rms 9 to 136 LSB) except the narrowband
                                                trainee one channel apart, 3 of 4 beyond 546
                                                LSB (worst +765) and 2 with K over 3%
 top synthesis (carrier views of make           ``signoff run --only size`` passes: 41,990
