@@ -202,6 +202,7 @@ carrier-place of the same tree)                cells, buffers and ties aside, of
                                                (u_search 20,555 and its solver 1,876)
 carrier synthesis and ``make carrier-check``   38,861 cells; die 919.68 x 1,470.42 um at 54%;
                                                check passes
+``make four-state``, ``make probes``           pass
 bench, twelve runs                             eleven pass; test=switch_cancel fails, K 133 at
                                                the switch of carrier 0 to channel 140
 spacing                                        worst 96 LSB 1 MHz apart, 76 LSB 200 kHz apart,
@@ -219,7 +220,7 @@ spacing +trainings=32                          worst 183 and 112 LSB, no check f
 
 The form is not taken: its bench fails test=switch_cancel (below), and it leaves 10 cells under the
 bar, so any later change to the top's RTL is likely to cross it. Its mutation and coverage runs,
-the probes, the four-state and scan simulations and both layouts were not run.
+the scan simulation and both layouts were not run.
 
 K in test=switch_cancel
 -----------------------

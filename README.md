@@ -66,7 +66,7 @@ Closed in release 1.1 and still true: single-cycle crossings among the DSP clock
 
 Open:
 
-- The neighbour projection is 2,653 cells over the top's bar (44,653 of 42,000 in this tree's synthesis). The write-back form of runs/search_writeback.patch measures 41,990 with `signoff run --only size` on a scratch tree of the patch, and its bench fails test=switch_cancel (below); its mutation, coverage, probe and layout runs were not made. Without buffers the projected reference takes about 1,640 cells (688 of them the selection of the turned weights), the tone generators about 1,240, the turned weights' registers 890 and the rest of the solver about 2,000 (runs/faults_1_4.rst). The top's layout, the sign-off of both levels on this RTL and the next release wait for a smaller form. The top band's floorplan rule (52%) would also grow the die past its goal with the projection's area as it stands.
+- The neighbour projection is 2,653 cells over the top's bar (44,653 of 42,000 in this tree's synthesis). The write-back form of runs/search_writeback.patch measures 41,990 with `signoff run --only size` on a scratch tree of the patch, and its bench fails test=switch_cancel (below); `make four-state` and `make probes` pass on it, and its mutation, coverage and layout runs were not made. Without buffers the projected reference takes about 1,640 cells (688 of them the selection of the turned weights), the tone generators about 1,240, the turned weights' registers 890 and the rest of the solver about 2,000 (runs/faults_1_4.rst). The top's layout, the sign-off of both levels on this RTL and the next release wait for a smaller form. The top band's floorplan rule (52%) would also grow the die past its goal with the projection's area as it stands.
 - test=switch_cancel's K check (within 3%) passes or fails with the capture window. Carrier 1 runs closed 6.5 MHz from carrier 0 with CANCEL clear, and its signal holds 96% of carrier 0's feedback capture, about 35 times the trainee's own. Delaying the switch to channel 140 by 0 to 1,050 clk_dsp cycles in a scratch copy of the bench gave K 130 to 132 on release 1.3's RTL (4 of 8 windows at 132, which fails), 128 to 132 on this tree's and 130 to 135 on the write-back form's; the sign-off windows give 130, 128 and 133. A search that holds K here for any capture timing needs the leak of such a neighbour through the correlation window bounded; none was written.
 - Longer runs outside the sign-off still miss now and then, listed misses: on channels 0 to 3, 160 trainings (`test=low_channels +trainings=160`) all stayed within 546 LSB (rms 157.3, worst +542) but one wrote a lag 2 off and one K 132; one channel apart, 200 retrainings in turn (`test=adjacent +trainings=200`) stayed within 393 LSB but four wrote K 124 or 132 (3.1% off). 32 retrainings per plan of test=spacing passed. The model's 32 trainings on channels 0 to 3 stayed within the bounds.
 - A narrowband training one channel from a carrier with CANCEL[2] set loses most of its energy to the fit: 2 of 4 model runs landed beyond 546 LSB (worst +714) and 2 wrote K more than 3% off (release 1.2: within 26 LSB beside exact neighbours). The tones fit a residual that holds still over the window; a neighbour whose channel signal moves within 10.4 us leaves what its tone does not fit, and no run here gives the neighbours moving references.
