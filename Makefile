@@ -38,6 +38,7 @@ model-study:
 	python3 model/cll_model.py --study
 	python3 model/cancel_study.py
 	python3 model/projection_study.py
+	python3 model/narrowband_study.py
 
 tables:
 	python3 model/gen_tables.py
@@ -188,8 +189,8 @@ scan-sim:
 four-state:
 	python3 scripts/four_state_sim.py
 
-# The lag search, its CORDIC and gain estimate against the model's search vectors, unfiltered and
-# with the search filter, word for word.
+# The lag search, its CORDIC and gain estimate against the model's search vectors word for word, with
+# and without the projection, and after another carrier's search cancelled at each of its steps.
 search-vectors:
 	scripts/search_vectors.sh
 

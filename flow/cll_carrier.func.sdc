@@ -73,7 +73,7 @@ set_input_delay {*}$dsp -max [expr {0.6 * $dsp_period}] [get_ports {cancel_in[*]
 set_input_delay {*}$dsp -min 0.0 [get_ports {cancel_in[*]}]
 
 # feedback and search
-set half_inputs [get_ports {fb_data[*] srch_rd srch_ref_addr[*] srch_fb_addr[*]}]
+set half_inputs [get_ports {fb_data[*] srch_rd srch_wr srch_wdata[*] srch_ref_addr[*] srch_fb_addr[*]}]
 set_input_delay {*}$half -max [expr {0.6 * $half_period}] $half_inputs
 set_input_delay {*}$half -min 0.0 $half_inputs
 set_output_delay {*}$half -max [expr {0.7 * $half_period}] [get_ports {srch_data[*]}]

@@ -61,7 +61,7 @@ set_output_delay {*}$dsp -min 0.0 [get_ports {cancel_out[*]}]
 set_input_delay {*}$dsp -max $in_max [get_ports {cancel_in[*]}]
 set_input_delay {*}$dsp -min 0.0 [get_ports {cancel_in[*]}]
 
-set half_inputs [get_ports {fb_data[*] srch_rd srch_ref_addr[*] srch_fb_addr[*]}]
+set half_inputs [get_ports {fb_data[*] srch_rd srch_wr srch_wdata[*] srch_ref_addr[*] srch_fb_addr[*]}]
 set_input_delay {*}$half -max $in_max $half_inputs
 set_input_delay {*}$half -min 0.0 $half_inputs
 set_output_delay {*}$half -max $out_max [get_ports {srch_data[*]}]

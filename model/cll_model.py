@@ -577,7 +577,7 @@ PROJECTION_TONES = {16: ((8192, 0), (7568, 3136), (5792, 5792), (3136, 7568)), 8
 PROJECTION_DIAGONAL = 28672  # 448 * 1024 >> 4, each tone's energy over the window
 PROJECTION_RECIPROCAL = 18725  # 2^29 / 28672
 PROJECTION_PIVOT_MIN = 2049  # a smaller pivot drops its tone
-PROJECTION_SCALE = 21  # R and F are the window sums >> 21
+PROJECTION_SCALE = 20  # R and F are the window sums >> 20
 
 
 def projection_increment(fcw_other, fcw_trainee):
@@ -636,8 +636,7 @@ def projection_reciprocal(pivot):
 def projection_solve(r, g01, g02, g12):
     """Solves G b = R for the three tones by LDL with the diagonal PROJECTION_DIAGONAL, step for step
     as the correlation trees do it: 16-bit operands, every product floored on its own, a result
-    saturated once. r holds three complex R words. Returns b and q = sum of Re(w conj(v)), the
-    reference energy that the projection removes in units of 2^-7."""
+    saturated once. r holds three complex R words. Returns b."""
     diagonal = PROJECTION_DIAGONAL
     l1 = sat((g01 * PROJECTION_RECIPROCAL) >> 14, 16)
     l2 = sat((g02 * PROJECTION_RECIPROCAL) >> 14, 16)
@@ -652,37 +651,28 @@ def projection_solve(r, g01, g02, g12):
     v = [[sat((w[0][c] * PROJECTION_RECIPROCAL) >> 14, 16) for c in range(2)],
          [sat((w[1][c] * r2) >> 11, 16) for c in range(2)],
          [sat((w[2][c] * r3) >> 11, 16) for c in range(2)]]
-    q = sum(w[i][0] * v[i][0] + w[i][1] * v[i][1] for i in range(3))
     b = [[0, 0], [0, 0], list(v[2])]
     for c in range(2):
         b[1][c] = sat(v[1][c] - ((l3 * b[2][c]) >> 13), 16)
         b[0][c] = sat(v[0][c] - ((l1 * b[1][c]) >> 15) - ((l2 * b[2][c]) >> 15), 16)
-    return b, q
-
-
-def projection_rotations(b):
-    """b of each tone turned to each phase of the first quarter, >> 14, as the trees form them once
-    the solve is done: T = b * tone / 2^14 for a tone of amplitude 8192."""
-    return [[((w[0] * c - w[1] * s) >> 14, (w[0] * s + w[1] * c) >> 14) for c, s in PROJECTION_TONES[PROJECTION_PHASES]]
-            for w in b]
+    return b
 
 
 def projected_reference(ref_words, increments, b):
-    """The window's reference words less the tones' share T = sum of b * tone / 2^14, saturated."""
-    rotations = projection_rotations(b)
-    steps = PROJECTION_PHASES // 4
+    """The window's reference words less the tones' share, as the search writes them back: T is the
+    sum over the tones of b * tone >> 15, the real part floored as it is and the imaginary part as
+    its negation (the trees return the negated imaginary sum), then saturated."""
     words = list(ref_words)
     for n in range(TERM_FIRST, TERM_LAST + 1):
-        t_i = 0
-        t_q = 0
-        for tone, turned in zip(increments, rotations):
+        real = 0
+        negated = 0
+        for tone, weight in zip(increments, b):
             if tone is None:
                 continue
-            quadrant, step = divmod(projection_index(tone, n), steps)
-            c, s = quarter_turns(*turned[step], quadrant)
-            t_i += c
-            t_q += s
-        words[n] = (sat(ref_words[n][0] - t_i, 16), sat(ref_words[n][1] - t_q, 16))
+            c, s = projection_tone(tone, n)
+            real += weight[0] * c - weight[1] * s
+            negated -= weight[0] * s + weight[1] * c
+        words[n] = (sat(ref_words[n][0] - (real >> 15), 16), sat(ref_words[n][1] + (negated >> 15), 16))
     return words
 
 
@@ -695,7 +685,7 @@ class SearchResult:
         self.lags = lags  # per lag: (re, im, energy, theta, magnitude, S, F)
         self.kept = kept  # no distinct peak: j* = 0 and theta of lag 0
         self.best = lag if best is None else best
-        self.projection = projection  # (R, pairs, b, q), or None
+        self.projection = projection  # (R, pairs, b), or None
 
 
 def projection_increments(carriers, trainee):
@@ -715,20 +705,18 @@ def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, increments=None):
     """Lag choice by S(j)/F(j) through cross-multiplication, and the validity test. increments holds
     the tone step of the three other carriers (None for a carrier whose CANCEL[2] is clear). With any
     tone the window's reference words are taken less their share of the tones (the neighbour
-    projection), and the reference energy less the share that the projection removes."""
+    projection), as the search writes them back before its lag periods."""
     tones = list(increments) if increments is not None else [None, None, None]
     projection = None
     correlated_ref = ref_words
-    removed = 0
     if any(tone is not None for tone in tones):
         r = [tuple(sat(v >> PROJECTION_SCALE, 16) for v in projection_sum(t, ref_words, 0)) for t in tones]
         g01 = projection_pair(tones[0], tones[1])
         g12 = projection_pair(tones[1], tones[2])
         g02 = projection_pair(tones[2], tones[0])
-        b, q = projection_solve(r, g01, g02, g12)
+        b = projection_solve(r, g01, g02, g12)
         correlated_ref = projected_reference(ref_words, tones, b)
-        removed = q << 7
-        projection = (r, (g01, g02, g12), b, q)
+        projection = (r, (g01, g02, g12), b)
     lags = []
     best = None
     low = None
@@ -749,7 +737,7 @@ def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, increments=None):
             best = lag
         elif square * low_scaled < low_square * scaled:
             low = lag
-    energy_ref = max(reference_energy(ref_words) - removed, 0)
+    energy_ref = reference_energy(correlated_ref)
     scaled_ref = energy_ref >> SCORE_SHIFT
     if best is None:
         return SearchResult(LAG_FIRST, 0, False, scaled_ref, lags, projection=projection)

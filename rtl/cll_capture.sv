@@ -6,6 +6,7 @@ module cll_capture (
   input  logic        start,
   input  logic [5:0]  lag,
   input  logic        search_read,
+  input  logic        search_write,             // the search's projected reference word
   input  logic [8:0]  search_reference_address,
   input  logic [8:0]  search_feedback_address,
   output logic        busy,
@@ -16,7 +17,8 @@ module cll_capture (
   output logic        feedback_enable,
   output logic        feedback_write,
   output logic [8:0]  feedback_address,
-  output logic        read
+  output logic        read,
+  output logic        write
 );
 
   // SEQUENCE
@@ -61,9 +63,10 @@ module cll_capture (
   logic write_slot;
 
   assign write_slot = busy && !half_phase;
-  assign reference_write = write_slot && !elapsed[9];
+  assign reference_write = (write_slot && !elapsed[9]) || write;
   assign feedback_write = write_slot && (elapsed >= first);
   assign read = search_read && !busy;
+  assign write = search_write && !busy;
   assign reference_address = busy ? elapsed[8:0] : search_reference_address;
   assign feedback_address = busy ? feedback_offset : search_feedback_address;
 

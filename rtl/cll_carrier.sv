@@ -19,6 +19,8 @@ module cll_carrier (
   input  logic        cap_start,
   output logic        cap_done,
   input  logic        srch_rd,
+  input  logic        srch_wr,
+  input  logic [31:0] srch_wdata,
   input  logic [8:0]  srch_ref_addr,
   input  logic [8:0]  srch_fb_addr,
   output logic [63:0] srch_data,
@@ -43,6 +45,8 @@ module cll_carrier (
   logic               capture_start_port;
   logic               cancel_enable_port;
   logic               search_read_port;
+  logic               search_write_port;
+  logic [31:0]        search_data_port;
   logic [8:0]         search_reference_port;
   logic [8:0]         search_feedback_port;
 
@@ -50,11 +54,15 @@ module cll_carrier (
     if (!rst_n) begin
       feedback_port <= '0;
       search_read_port <= 1'b0;
+      search_write_port <= 1'b0;
+      search_data_port <= '0;
       search_reference_port <= '0;
       search_feedback_port <= '0;
     end else begin
       feedback_port <= fb_data;
       search_read_port <= srch_rd;
+      search_write_port <= srch_wr;
+      search_data_port <= srch_wdata;
       search_reference_port <= srch_ref_addr;
       search_feedback_port <= srch_fb_addr;
     end
@@ -396,6 +404,7 @@ module cll_carrier (
   logic        feedback_write;
   logic [8:0]  feedback_address;
   logic        search_read;
+  logic        search_write;
   logic [31:0] reference_word;
   logic [31:0] feedback_word;
 
@@ -406,6 +415,7 @@ module cll_carrier (
     .start                    (capture_start_port),
     .lag                      (capture_lag),
     .search_read              (search_read_port),
+    .search_write             (search_write_port),
     .search_reference_address (search_reference_port),
     .search_feedback_address  (search_feedback_port),
     .busy                     (capture_busy),
@@ -416,7 +426,8 @@ module cll_carrier (
     .feedback_enable          (feedback_enable),
     .feedback_write           (feedback_write),
     .feedback_address         (feedback_address),
-    .read                     (search_read)
+    .read                     (search_read),
+    .write                    (search_write)
   );
 
   cll_sram_512x32 u_sram_ref (
@@ -425,7 +436,7 @@ module cll_carrier (
     .write      (reference_write),
     .read       (search_read),
     .address    (reference_address),
-    .write_data ({reference_i, reference_q}),
+    .write_data (search_write ? search_data_port : {reference_i, reference_q}),
     .read_data  (reference_word)
   );
 

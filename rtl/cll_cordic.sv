@@ -26,6 +26,7 @@ module cll_cordic
   logic signed [31:0]            x_shifted;
   logic signed [31:0]            y_shifted;
   logic        [ANGLE_WIDTH-1:0] arctangent;
+  logic                          y_negative;
 
   // INPUT SCALING
   assign x_scaled = 32'(x_in >>> INPUT_SHIFT);
@@ -54,8 +55,10 @@ module cll_cordic
   end
 
   // ITERATIONS
+  // One adder for each register, subtracting through the inverted operand and the carry in.
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
+  assign y_negative = y[31];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,15 +84,9 @@ module cll_cordic
           z <= '0;
         end
       end else if (busy) begin
-        if (y >= 0) begin
-          x <= x + y_shifted;
-          y <= y - x_shifted;
-          z <= z + arctangent;
-        end else begin
-          x <= x - y_shifted;
-          y <= y + x_shifted;
-          z <= z - arctangent;
-        end
+        x <= x + (y_shifted ^ {32{y_negative}}) + 32'(y_negative);
+        y <= y + (x_shifted ^ {32{!y_negative}}) + 32'(!y_negative);
+        z <= z + (arctangent ^ {ANGLE_WIDTH{y_negative}}) + ANGLE_WIDTH'(y_negative);
         step <= step + 4'd1;
         if (step == 4'(ITERATIONS - 1)) begin
           busy <= 1'b0;

@@ -26,9 +26,18 @@ module cll_gain_estimate (
   logic [49:0]     remainder;
   logic [47:0]     divisor;
   logic [10:0]     quotient;
+  logic            dividing;
+  logic [50:0]     augend;
+  logic [50:0]     addend;
   logic [50:0]     trial;
+  logic [37:0]     divisor_step;  // G x GAIN stays below 2^38
 
-  assign trial = {1'b0, remainder} - {3'd0, divisor};
+  // One adder takes the dividend's steps and then the trial subtractions.
+  assign dividing = (state == G_DIVIDE);
+  assign augend = dividing ? {1'b0, remainder} : {1'b0, remainder[48:0], 1'b0};
+  assign addend = dividing ? ~{3'd0, divisor} : INVERSE_GAIN[step] ? {19'd0, magnitude} : 51'd0;
+  assign trial = augend + addend + 51'(dividing);
+  assign divisor_step = {divisor[36:0], 1'b0} + (gain[step] ? {10'd0, scaled_ref} : 38'd0);
 
   // Both products are formed by shift and add, MSB first, the dividend over the 16 bits
   // of the constant and the divisor over GAIN's bits in the last 10 of those steps. The
@@ -51,9 +60,9 @@ module cll_gain_estimate (
     end else begin
       case (state)
         G_MULTIPLY: begin
-          remainder <= {remainder[48:0], 1'b0} + (INVERSE_GAIN[step] ? {18'd0, magnitude} : 50'd0);
+          remainder <= trial[49:0];
           if (step < 4'd10) begin
-            divisor <= {divisor[46:0], 1'b0} + (gain[step] ? {20'd0, scaled_ref} : 48'd0);
+            divisor <= {10'd0, divisor_step};
           end
           step <= step - 4'd1;
           if (step == '0) begin

@@ -4,7 +4,7 @@ package cll_pkg;
   // SEARCH SIZING
   localparam int SEARCH_LAGS = 1;  // lags scored in parallel; the search is built for 1
   localparam int LAG_COUNT = 64;
-  localparam int LAG_PERIOD = 480;  // clk_half cycles per lag step and per prologue pass
+  localparam int LAG_PERIOD = 464;  // clk_half cycles per lag step and per prologue pass
   localparam int LAG_PERIOD_WIDTH = 9;
   localparam int TERM_FIRST = 32;
   localparam int TERM_LAST = 479;

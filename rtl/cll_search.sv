@@ -18,6 +18,8 @@ module cll_search
   output logic                                search_lag_kept,
 
   output logic [CARRIERS-1:0]                 srch_rd,
+  output logic [CARRIERS-1:0]                 srch_wr,          // write srch_wdata at srch_ref_addr
+  output logic [31:0]                         srch_wdata,
   output logic [SRAM_ADDR_WIDTH-1:0]          srch_ref_addr,
   output logic [SRAM_ADDR_WIDTH-1:0]          srch_fb_addr,
   input  logic [SEARCH_DATA_WIDTH-1:0]        srch_data [CARRIERS],
@@ -53,15 +55,26 @@ module cll_search
   localparam int SCALED_WIDTH = 28;  // energy >> 12
   localparam int WORK_WIDTH = 86;  // S(j) F(b) - S(b) F(j) lies within plus and minus 2^85
   localparam int CORRELATION_SHIFT = 10;  // rho_min^2 = 2^-10
+  localparam int VALIDITY_WIDTH = 56;  // G F(best) is below 2^56
   localparam int CONTRAST_SHIFT = 2;  // the peak's score must exceed four times the lowest
 
   if (SEARCH_LAGS != 1) begin : g_lags
     $error("the neighbour projection is built for one lag a period");
   end
 
+  if (TERM_FIRST != LAG_COUNT / 2) begin : g_window
+    $error("the feedback address adds the lag offset from LAG_FIRST as a 6-bit word");
+  end
+
   logic                          running;     // lag periods
   logic                          prologue;    // the projection's three passes
   logic                          solving;     // the solver has the trees
+  logic                          writing;     // the projected reference goes back into the SRAM
+  logic [1:0]                    beat;        // its tone
+  logic [3:0]                    drain;
+  logic                          write_read;
+  logic                          fb_conjugate;  // fb's imaginary half enters the trees negated
+  logic                          solver_done;
   logic                          reading;
   logic [1:0]                    pass;
   logic                          start;
@@ -87,8 +100,7 @@ module cll_search
   logic signed [ACC_WIDTH-1:0]   acc_re [LAGS];
   logic signed [ACC_WIDTH-1:0]   acc_im [LAGS];
   logic [ENERGY_WIDTH-1:0]       energy_lag [LAGS];
-  logic signed [ENERGY_WIDTH:0]  energy_ref;
-  logic [ENERGY_WIDTH-1:0]       energy_final;
+  logic [ENERGY_WIDTH-1:0]       energy_ref;
   logic                          cordic_index;  // one or two lags
 
   // READ ADDRESSES
@@ -108,10 +120,11 @@ module cll_search
       srch_fb_addr <= '0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        srch_rd[c] <= (issue | energy_issue) & (carrier == 2'(c));
+        srch_rd[c] <= (issue | energy_issue | write_read) & (carrier == 2'(c));
       end
-      srch_ref_addr <= issue ? SRAM_ADDR_WIDTH'(TERM_FIRST) + SRAM_ADDR_WIDTH'(cycle) : energy_address;
-      srch_fb_addr <= SRAM_ADDR_WIDTH'(TERM_FIRST) + SRAM_ADDR_WIDTH'(cycle) + SRAM_ADDR_WIDTH'(lag_base);
+      // the write-back counts its words in cycle and its writes in energy_address
+      srch_ref_addr <= (issue | write_read) ? SRAM_ADDR_WIDTH'(TERM_FIRST) + SRAM_ADDR_WIDTH'(cycle) : energy_address;
+      srch_fb_addr <= SRAM_ADDR_WIDTH'(cycle) + SRAM_ADDR_WIDTH'(unsigned'(lag_base - LAG_FIRST));
     end
   end
 
@@ -128,7 +141,7 @@ module cll_search
       tag[0] <= term_valid;
       energy_tag[0] <= energy_issue;
       energy_sum_tag[0] <= energy_sum;
-      read_tag[0] <= issue;
+      read_tag[0] <= issue | write_read;
       for (int s = 1; s < PIPE; s++) begin
         tag[s] <= tag[s-1];
         energy_tag[s] <= energy_tag[s-1];
@@ -162,14 +175,17 @@ module cll_search
   // centre, so the tones' Gram matrix is symmetric. Each tone has 16 phases of amplitude 8192.
   logic [15:0]        increment [3];
   logic [2:0]         used;
+  logic [16:0]        start_phase [3];
   logic [16:0]        tone_phase [3];
   logic [3:0]         tone_index [3];
   logic               window_first_next;
   logic [1:0]         pass_next;
+  logic [1:0]         tone_select;
   logic signed [19:0] pair_sum;
 
   assign window_first_next = read_tag[DATA_STAGE-1] & ~read_tag[DATA_STAGE];
   assign pass_next = (pass == 2'd2) ? 2'd0 : pass + 2'd1;
+  assign tone_select = writing ? beat : pass;
 
   // -447 steps, and half a phase step so that the index is the top four bits
   function automatic logic [16:0] phase_start(input logic [15:0] step);
@@ -210,12 +226,36 @@ module cll_search
   endfunction
 
   // The phases are those of the word that the data register holds.
+  // The prologue's first three cycles take one slot's step and start phase each, from one
+  // subtractor, before the first word reaches the data register.
+  logic [1:0]  setup_slot;
+  logic [1:0]  setup_carrier;
+  logic [15:0] setup_step;     // FCW_TX fields, without the borrow of the bits below
+
+  assign setup_slot = 2'(cycle);
+  assign setup_carrier = (setup_slot >= carrier) ? setup_slot + 2'd1 : setup_slot;
+  assign setup_step = fcw_tx[setup_carrier][29:14] - fcw_tx[carrier][29:14];
+
   for (genvar t = 0; t < 3; t++) begin : g_tone
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        increment[t] <= '0;
+        start_phase[t] <= '0;
+      end else if (prologue && pass == 2'd0 && cycle == CYCLE_WIDTH'(t)) begin
+        increment[t] <= setup_step;
+        start_phase[t] <= phase_start(setup_step);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         tone_phase[t] <= '0;
+      end else if (solving && solver_done) begin
+        tone_phase[t] <= start_phase[t];
+      end else if (writing && beat == 2'd2) begin
+        tone_phase[t] <= tone_phase[t] + {increment[t], 1'b0};
       end else if (window_first_next) begin
-        tone_phase[t] <= phase_start(increment[t]);
+        tone_phase[t] <= start_phase[t];
       end else if (read_tag[DATA_STAGE-1]) begin
         tone_phase[t] <= tone_phase[t] + {increment[t], 1'b0};
       end
@@ -235,48 +275,21 @@ module cll_search
     end
   end
 
-  // PROJECTED REFERENCE
-  // In the lag periods each window reference word is taken less the tones' share, the sum of each
-  // used tone's b turned to the word's phase (solver, turned). Energy reads keep the reference as it is.
-  logic [31:0]        turned [3][4];
-  logic signed [16:0] projected_i;
-  logic signed [16:0] projected_q;
+  // WRITE-BACK WORDS
+  // After the solve the search writes each window reference word back less the tones' share
+  // T = (sum of b * tone) >>> 15, one tone a cycle on the trees, so the lag periods read the
+  // projected reference from the SRAM.
+  logic [31:0]        weight [3];
+  logic [2:0]         write_first;
+  logic [2:0]         write_more;
+  logic               write_valid;
+  logic signed [15:0] write_i;
+  logic signed [15:0] write_q;
 
-  // A quarter turn swaps the halves and negates; ref - x is formed as ref + ~x + 1, so the
-  // negations cost no adders of their own.
-  logic signed [16:0] term_i [3];
-  logic signed [16:0] term_q [3];
-  logic [1:0]         ones_i;
-  logic [1:0]         ones_q;
-
-  for (genvar t = 0; t < 3; t++) begin : g_share
-    logic [31:0] word;
-    logic [1:0]  quadrant;
-    logic [15:0] first;
-    logic [15:0] second;
-    logic        negate_i;
-    logic        negate_q;
-
-    assign word = turned[t][tone_index[t][1:0]];
-    assign quadrant = tone_index[t][3:2];
-    assign first = quadrant[0] ? word[15:0] : word[31:16];
-    assign second = quadrant[0] ? word[31:16] : word[15:0];
-    assign negate_i = quadrant[0] ^ quadrant[1];
-    assign negate_q = quadrant[1];
-    // the I half adds x or y when the quarter turn negates it, else subtracts it
-    assign term_i[t] = used[t] ? (negate_i ? 17'(signed'(first)) : ~17'(signed'(first))) : '0;
-    assign term_q[t] = used[t] ? (negate_q ? 17'(signed'(second)) : ~17'(signed'(second))) : '0;
-  end
-
-  assign ones_i = 2'(used[0] & !(tone_index[0][2] ^ tone_index[0][3])) + 2'(used[1] & !(tone_index[1][2] ^ tone_index[1][3]))
-                  + 2'(used[2] & !(tone_index[2][2] ^ tone_index[2][3]));
-  assign ones_q = 2'(used[0] & !tone_index[0][3]) + 2'(used[1] & !tone_index[1][3]) + 2'(used[2] & !tone_index[2][3]);
-  assign projected_i = 17'(signed'(data_q[63:48])) + term_i[0] + term_i[1] + term_i[2] + 17'(ones_i);
-  assign projected_q = 17'(signed'(data_q[47:32])) + term_q[0] + term_q[1] + term_q[2] + 17'(ones_q);
-
-  function automatic logic signed [15:0] saturate17(input logic signed [16:0] value);
-    if (value > 17'sd32767) return 16'sd32767;
-    if (value < -17'sd32768) return -16'sd32768;
+  // The tones' share reaches 3 x 11585 when every b saturates, so the difference takes 19 bits.
+  function automatic logic signed [15:0] saturate19(input logic signed [18:0] value);
+    if (value > 19'sd32767) return 16'sd32767;
+    if (value < -19'sd32768) return -16'sd32768;
     return 16'(value);
   endfunction
 
@@ -285,9 +298,6 @@ module cll_search
   logic        solver_issue;
   logic [31:0] solver_a;
   logic [31:0] solver_b;
-  logic        projecting;
-
-  assign projecting = running & read_tag[DATA_STAGE];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,15 +309,24 @@ module cll_search
       {ref_i[0], ref_q[0]} <= solver_a;
       {fb_i, fb_q} <= solver_b;
     end else begin
-      // a prologue pass puts the tone in the reference's place and the reference in fb's, so that
-      // the trees return R = sum of ref * conj(tone) with its imaginary part the right way round
-      {fb_i, fb_q} <= prologue ? data_q[63:32] : data_q[31:0];
-      if (prologue) begin
-        {ref_i[0], ref_q[0]} <= used[pass] ? tone_word(tone_index[pass]) : 32'd0;
+      // A prologue pass puts the tone in the reference's place and the reference in fb's, so that
+      // the trees return R = sum of ref * conj(tone) with its imaginary part the right way round.
+      // The write-back puts the tone there and b, conjugated by its digits, in fb's place.
+      {fb_i, fb_q} <= writing ? weight[beat] : prologue ? data_q[63:32] : data_q[31:0];
+      if (prologue || writing) begin
+        {ref_i[0], ref_q[0]} <= used[tone_select] ? tone_word(tone_index[tone_select]) : 32'd0;
       end else begin
-        ref_i[0] <= projecting ? saturate17(projected_i) : data_q[63:48];
-        ref_q[0] <= projecting ? saturate17(projected_q) : data_q[47:32];
+        ref_i[0] <= data_q[63:48];
+        ref_q[0] <= data_q[47:32];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fb_conjugate <= 1'b0;
+    end else begin
+      fb_conjugate <= writing;
     end
   end
 
@@ -332,6 +351,8 @@ module cll_search
   // is the CORDIC's input without another adder. Each row's sign bit is
   // inverted, and the offsets that this costs sit in the first negate row.
   localparam int PRODUCT_WIDTH = 34;
+  localparam int SUM_WIDTH = 33;  // two products of at most 2^30 each
+  localparam int ENERGY_TERM_WIDTH = 32;  // i^2 + q^2 is at most 2^31
   localparam logic [PRODUCT_WIDTH-1:0] SIGN_OFFSETS = PRODUCT_WIDTH'((64'd1 << PRODUCT_WIDTH) - (64'h5555 << 18));
 
   function automatic logic [23:0] digits(input logic signed [SAMPLE_WIDTH-1:0] value, input logic negative);
@@ -418,14 +439,14 @@ module cll_search
   logic signed [SAMPLE_WIDTH-1:0]  energy_i;
   logic signed [SAMPLE_WIDTH-1:0]  energy_q;
   logic [2 * PRODUCT_WIDTH-1:0]    energy_partial;
-  logic signed [PRODUCT_WIDTH-1:0] energy_term;
+  logic [ENERGY_TERM_WIDTH-1:0]    energy_term;
 
   logic [23:0] fb_i_code;
   logic [23:0] fb_q_code;
   logic [23:0] fb_i_negated_code;
 
   assign fb_i_code = digits(fb_i, 1'b0);
-  assign fb_q_code = digits(fb_q, 1'b0);
+  assign fb_q_code = digits(fb_q, fb_conjugate);
   assign fb_i_negated_code = digits(fb_i, 1'b1);
 
   // The trees and the final adders are one stage each, so the read data never meets a
@@ -435,24 +456,21 @@ module cll_search
   logic signed [15:0]              init_im;
   logic [2:0]                      solver_mode;
   logic                            solver_subtract;
-  logic                            solver_energy;
-  logic                            solver_done;
   logic [2:0]                      op_valid;
   logic [2:0]                      op_mode [3];
   logic [2:0]                      op_subtract;
-  logic [2:0]                      op_energy;
-  logic signed [PRODUCT_WIDTH-1:0] first_re;
-  logic signed [PRODUCT_WIDTH-1:0] first_im;
-  logic signed [PRODUCT_WIDTH-1:0] scaled_re;
-  logic signed [PRODUCT_WIDTH-1:0] scaled_im;
+  logic signed [SUM_WIDTH-1:0]     first_re;
+  logic signed [SUM_WIDTH-1:0]     first_im;
+  logic signed [SUM_WIDTH-1:0]     scaled_re;
+  logic signed [SUM_WIDTH-1:0]     scaled_im;
   logic signed [ACC_WIDTH-1:0]     step_re;
   logic signed [ACC_WIDTH-1:0]     step_im;
 
   for (genvar k = 0; k < LAGS; k++) begin : g_lag
     logic [2 * PRODUCT_WIDTH-1:0]    partial_re;
     logic [2 * PRODUCT_WIDTH-1:0]    partial_im;
-    logic signed [PRODUCT_WIDTH-1:0] product_re;
-    logic signed [PRODUCT_WIDTH-1:0] product_im;
+    logic signed [SUM_WIDTH-1:0]     product_re;
+    logic signed [SUM_WIDTH-1:0]     product_im;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -463,23 +481,27 @@ module cll_search
       end else begin
         partial_re <= dot(ref_i[k], fb_i_code, ref_q[k], fb_q_code);
         partial_im <= dot(ref_i[k], fb_q_code, ref_q[k], fb_i_negated_code);
-        product_re <= partial_re[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + partial_re[PRODUCT_WIDTH-1:0];
-        product_im <= partial_im[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + partial_im[PRODUCT_WIDTH-1:0];
+        product_re <= SUM_WIDTH'(partial_re[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + partial_re[PRODUCT_WIDTH-1:0]);
+        product_im <= SUM_WIDTH'(partial_im[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + partial_im[PRODUCT_WIDTH-1:0]);
       end
     end
 
     // The solver's operations share the accumulators' adders.
+    // A subtracting step adds its inverted value and a carry in.
     logic signed [ACC_WIDTH-1:0] addend_re;
     logic signed [ACC_WIDTH-1:0] addend_im;
+    logic                        addend_carry;
 
     always_comb begin
       addend_re = ACC_WIDTH'(product_re);
       addend_im = ACC_WIDTH'(product_im);
-      if (!tag[PIPE-1][k]) begin
+      if (!tag[PIPE-1][k] && !write_more[2]) begin
         addend_re = step_re;
         addend_im = step_im;
       end
     end
+
+    assign addend_carry = op_subtract[2] & !tag[PIPE-1][k] & !write_more[2];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -493,11 +515,14 @@ module cll_search
       end else if (solver_init) begin
         acc_re[k] <= ACC_WIDTH'(init_re);
         acc_im[k] <= ACC_WIDTH'(init_im);
-      end else if (tag[PIPE-1][k] || op_valid[2]) begin
-        acc_re[k] <= acc_re[k] + addend_re;
-        acc_im[k] <= acc_im[k] + addend_im;
+      end else if (write_first[2]) begin
+        acc_re[k] <= ACC_WIDTH'(product_re);
+        acc_im[k] <= ACC_WIDTH'(product_im);
+      end else if (tag[PIPE-1][k] || op_valid[2] || write_more[2]) begin
+        acc_re[k] <= acc_re[k] + addend_re + ACC_WIDTH'(addend_carry);
+        acc_im[k] <= acc_im[k] + addend_im + ACC_WIDTH'(addend_carry);
         if (tag[PIPE-1][k]) begin
-          energy_lag[k] <= energy_lag[k] + ENERGY_WIDTH'(unsigned'(energy_term));
+          energy_lag[k] <= energy_lag[k] + ENERGY_WIDTH'(energy_term);
         end
       end
     end
@@ -517,14 +542,12 @@ module cll_search
     if (!rst_n) begin
       op_valid <= '0;
       op_subtract <= '0;
-      op_energy <= '0;
       for (int k = 0; k < 3; k++) begin
         op_mode[k] <= '0;
       end
     end else begin
-      op_valid <= {op_valid[1:0], solver_issue & ~solver_energy};
+      op_valid <= {op_valid[1:0], solver_issue};
       op_subtract <= {op_subtract[1:0], solver_subtract};
-      op_energy <= {op_energy[1:0], solver_issue & solver_energy};
       op_mode[0] <= solver_mode;
       op_mode[1] <= op_mode[0];
       op_mode[2] <= op_mode[1];
@@ -541,8 +564,8 @@ module cll_search
     step_re = ACC_WIDTH'(op_mode[2][2] ? scaled_im : scaled_re);
     step_im = ACC_WIDTH'(scaled_re);
     if (op_subtract[2]) begin
-      step_re = -step_re;
-      step_im = -step_im;
+      step_re = ~step_re;
+      step_im = ~step_im;
     end
   end
 
@@ -554,7 +577,7 @@ module cll_search
 
   function automatic logic signed [15:0] window_word(input logic signed [ACC_WIDTH-1:0] value);
     logic signed [ACC_WIDTH-1:0] shifted;
-    shifted = value >>> 21;
+    shifted = value >>> 20;
     if (shifted > 42'sd32767) return 16'sd32767;
     if (shifted < -42'sd32768) return -16'sd32768;
     return 16'(shifted);
@@ -577,10 +600,9 @@ module cll_search
     .init_im    (init_im),
     .mode       (solver_mode),
     .subtract   (solver_subtract),
-    .energy     (solver_energy),
     .result_re  (saturate16(acc_re[0])),
     .result_im  (saturate16(acc_im[0])),
-    .turned     (turned),
+    .weight     (weight),
     .done       (solver_done)
   );
 
@@ -596,25 +618,20 @@ module cll_search
       energy_term <= '0;
     end else begin
       energy_partial <= dot(energy_i, digits(energy_i, 1'b0), energy_q, digits(energy_q, 1'b0));
-      energy_term <= energy_partial[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + energy_partial[PRODUCT_WIDTH-1:0];
+      energy_term <= ENERGY_TERM_WIDTH'(energy_partial[2 * PRODUCT_WIDTH-1:PRODUCT_WIDTH] + energy_partial[PRODUCT_WIDTH-1:0]);
     end
   end
 
-  // The solver takes the projection's share out of the reference energy before the lag periods,
-  // so the sum passes below zero on the way.
+  // The energy reads take the projected words. Their 448 terms stay below 2^40.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_ref <= '0;
     end else if (start) begin
       energy_ref <= '0;
     end else if (energy_sum_tag[PIPE-1]) begin
-      energy_ref <= energy_ref + (ENERGY_WIDTH + 1)'(unsigned'(energy_term));
-    end else if (op_energy[2]) begin
-      energy_ref <= energy_ref - ((ENERGY_WIDTH + 1)'(first_re) <<< 7);
+      energy_ref <= energy_ref + ENERGY_WIDTH'(energy_term);
     end
   end
-
-  assign energy_final = energy_ref[ENERGY_WIDTH] ? '0 : energy_ref[ENERGY_WIDTH-1:0];
 
   // CORDIC HAND-OFF
   assign cordic_x = acc_re[cordic_index];
@@ -722,12 +739,16 @@ module cll_search
   logic signed [SQUARE_WIDTH+1:0] term_a;
   logic signed [SQUARE_WIDTH+1:0] term_b;
   logic [SCALED_WIDTH-1:0]       scaled_ref;
+  logic [SQUARE_WIDTH-1:0]       minuend;
+  logic [SQUARE_WIDTH-1:0]       subtrahend;
+  logic signed [SQUARE_WIDTH+1:0] difference;
+  logic signed [SQUARE_WIDTH+1:0] negated;
 
   assign lag_x = snap_x[score_index];
   assign lag_y = snap_y[score_index];
   assign lag_energy = snap_energy[score_index];
   assign lag_index = snap_base + LAG_WIDTH'(score_index);
-  assign scaled_ref = energy_final[ENERGY_WIDTH-1:SCORE_SHIFT];
+  assign scaled_ref = energy_ref[ENERGY_WIDTH-1:SCORE_SHIFT];
 
   always_comb begin
     case ({multiplier_a[MAGNITUDE_WIDTH-1], multiplier_b[MAGNITUDE_WIDTH-1]})
@@ -737,6 +758,12 @@ module cll_search
       default: selected = '0;
     endcase
   end
+
+  // One subtractor and one negator serve the three comparisons.
+  assign minuend = (score_state == M_CORRELATED) ? best_square >> CONTRAST_SHIFT : square;
+  assign subtrahend = (score_state == M_PREPARE) ? best_square : low_square;
+  assign difference = (SQUARE_WIDTH + 2)'(minuend) - (SQUARE_WIDTH + 2)'(subtrahend);
+  assign negated = -(SQUARE_WIDTH + 2)'(subtrahend);
 
   assign work_next = (work <<< 1) + WORK_WIDTH'(addend);
   assign distinct = best_valid & (work > 0);
@@ -815,8 +842,8 @@ module cll_search
           multiplier_a <= {best_energy, 1'b0};
           multiplier_b <= {lag_energy, 1'b0};
           term_a <= (SQUARE_WIDTH + 2)'(square);
-          term_b <= -(SQUARE_WIDTH + 2)'(best_square);
-          operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(best_square);
+          term_b <= negated;
+          operand <= difference;
           work <= '0;
           step <= 5'(SCALED_WIDTH);
           compare_kind <= K_BEST;
@@ -864,8 +891,8 @@ module cll_search
             multiplier_a <= {low_energy, 1'b0};
             multiplier_b <= {lag_energy, 1'b0};
             term_a <= (SQUARE_WIDTH + 2)'(square);
-            term_b <= -(SQUARE_WIDTH + 2)'(low_square);
-            operand <= (SQUARE_WIDTH + 2)'(square) - (SQUARE_WIDTH + 2)'(low_square);
+            term_b <= negated;
+            operand <= difference;
             work <= '0;
             step <= 5'(SCALED_WIDTH);
             compare_kind <= K_LOW;
@@ -904,12 +931,13 @@ module cll_search
           end
         end
         M_CORRELATED: begin
-          correlated <= (WORK_WIDTH'(best_square) << CORRELATION_SHIFT >= work);
+          correlated <= ((SQUARE_WIDTH + CORRELATION_SHIFT)'(best_square) << CORRELATION_SHIFT)
+                        >= (SQUARE_WIDTH + CORRELATION_SHIFT)'(work[VALIDITY_WIDTH-1:0]);
           multiplier_a <= {low_energy, 1'b0};
           multiplier_b <= {best_energy, 1'b0};
           term_a <= (SQUARE_WIDTH + 2)'(best_square >> CONTRAST_SHIFT);
-          term_b <= -(SQUARE_WIDTH + 2)'(low_square);
-          operand <= (SQUARE_WIDTH + 2)'(best_square >> CONTRAST_SHIFT) - (SQUARE_WIDTH + 2)'(low_square);
+          term_b <= negated;
+          operand <= difference;
           work <= '0;
           step <= 5'(SCALED_WIDTH);
           compare_kind <= K_CONTRAST;
@@ -918,7 +946,7 @@ module cll_search
         // Without a distinct peak the stored lag stays, with the angle measured there.
         default: begin
           search_done <= 1'b1;
-          search_valid <= best_valid & (energy_final[ENERGY_WIDTH-1:16] >= 24'(energy_min)) & correlated;
+          search_valid <= best_valid & (energy_ref[ENERGY_WIDTH-1:16] >= 24'(energy_min)) & correlated;
           search_theta <= (distinct || !best_valid) ? best_theta : zero_theta;
           search_lag <= (distinct || !best_valid) ? best_lag : '0;
           search_lag_kept <= best_valid & !distinct;
@@ -934,30 +962,64 @@ module cll_search
   assign estimate_start = search_run & (score_state == M_DECIDE) & !(LAGS > 1 && !score_index) & snap_last;
   assign scaled_reference = scaled_ref;
 
+  // WRITE-BACK
+  // The three products of window word n reach the accumulators three to five cycles after its
+  // first tone's issue, and its reference word the data register six cycles after it (the read is
+  // issued on the second beat). The word goes back on a third beat, between the reads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_first <= '0;
+      write_more <= '0;
+      write_valid <= 1'b0;
+      write_i <= '0;
+      write_q <= '0;
+      srch_wr <= '0;
+    end else begin
+      write_first <= {write_first[1:0], writing & (beat == 2'd0)};
+      write_more <= {write_more[1:0], writing & (beat != 2'd0)};
+      if (start) begin
+        write_valid <= 1'b0;
+      end else if (read_tag[DATA_STAGE] && (writing || drain != '0)) begin
+        write_valid <= 1'b1;
+        write_i <= saturate19(19'(signed'(data_q[63:48])) - 19'(acc_re[0] >>> 15));
+        write_q <= saturate19(19'(signed'(data_q[47:32])) + 19'(acc_im[0] >>> 15));
+      end
+      for (int c = 0; c < CARRIERS; c++) begin
+        srch_wr[c] <= write_valid & (writing || drain != '0) & (beat == 2'd2) & (carrier == 2'(c));
+      end
+    end
+  end
+
+  assign srch_wdata = {write_i, write_q};
+
   // SEQUENCE
   logic [1:0]  other_carrier [3];
-  logic [15:0] difference [3];  // FCW_TX fields, without the borrow of the bits below
+  logic        tree_busy;
 
   for (genvar t = 0; t < 3; t++) begin : g_other
     assign other_carrier[t] = (2'(t) >= search_carrier) ? 2'(t + 1) : 2'(t);
-    assign difference[t] = fcw_tx[other_carrier[t]][29:14] - fcw_tx[search_carrier][29:14];
   end
 
   assign last_period = (lag_base == LAG_LAST_BASE);
-  assign search_active = running | prologue | solving | pipe_busy | (score_state != M_IDLE);
-  assign start = search_run & ~running & ~prologue & ~solving & ~search_done & ~pipe_busy & (score_state == M_IDLE);
+  assign write_read = writing & (beat == 2'd1);
+  // Solver and write-back operations still in the trees after a cancel keep the engine busy.
+  assign tree_busy = (op_valid != '0) | (write_first != '0) | (write_more != '0);
+  assign search_active = running | prologue | solving | writing | (drain != '0) | pipe_busy | tree_busy
+                         | (score_state != M_IDLE);
+  assign start = search_run & ~running & ~prologue & ~solving & ~writing & (drain == '0) & ~search_done & ~pipe_busy
+                 & ~tree_busy & (score_state == M_IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       prologue <= 1'b0;
       solving <= 1'b0;
+      writing <= 1'b0;
+      beat <= '0;
+      drain <= '0;
       pass <= '0;
       carrier <= 2'd0;
       used <= '0;
-      for (int t = 0; t < 3; t++) begin
-        increment[t] <= '0;
-      end
       cycle <= '0;
       lag_base <= LAG_FIRST;
       energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
@@ -969,13 +1031,14 @@ module cll_search
         running <= 1'b0;
         prologue <= 1'b0;
         solving <= 1'b0;
+        writing <= 1'b0;
+        drain <= '0;
       end else if (start) begin
         prologue <= 1'b1;
         pass <= '0;
         carrier <= search_carrier;
         for (int t = 0; t < 3; t++) begin
           used[t] <= search_cancel[search_carrier] & search_cancel[other_carrier[t]];
-          increment[t] <= difference[t];
         end
         cycle <= '0;
       end else if (prologue) begin
@@ -991,6 +1054,25 @@ module cll_search
       end else if (solving) begin
         if (solver_done) begin
           solving <= 1'b0;
+          writing <= 1'b1;
+          cycle <= '0;
+          energy_address <= SRAM_ADDR_WIDTH'(TERM_FIRST);
+          beat <= '0;
+        end
+      end else if (writing || drain != '0) begin
+        beat <= (beat == 2'd2) ? 2'd0 : beat + 2'd1;
+        if (beat == 2'd2) begin
+          cycle <= cycle + CYCLE_WIDTH'(1);
+        end
+        if (write_valid && beat == 2'd2) begin
+          energy_address <= energy_address + SRAM_ADDR_WIDTH'(1);
+        end
+        if (writing && beat == 2'd2 && cycle == CYCLE_WIDTH'(TERMS - 1)) begin
+          writing <= 1'b0;
+          drain <= 4'd9;
+        end
+        if (drain != '0) drain <= drain - 4'd1;
+        if (drain == 4'd1) begin
           running <= 1'b1;
           cycle <= '0;
           lag_base <= LAG_FIRST;

@@ -20,11 +20,10 @@ module cll_search_solver
   output logic signed [15:0] init_im,
   output logic [2:0]         mode,          // {vector, shift select}, with issue
   output logic               subtract,      // with issue
-  output logic               energy,        // with issue: the product's real part is reference energy
   input  logic signed [15:0] result_re,     // the accumulators, saturated
   input  logic signed [15:0] result_im,
 
-  output logic [31:0]        turned [3][4],  // b of each tone turned to each phase of the first quarter, >> 14
+  output logic [31:0]        weight [3],     // b of each tone
   output logic               done
 );
 
@@ -48,22 +47,15 @@ module cll_search_solver
   logic signed [15:0] r3;
   logic signed [15:0] slot_re [3];
   logic signed [15:0] slot_im [3];
-  logic [31:0]        rotation [3][3];      // phases 1 to 3
-
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      turned[t][0] = {slot_re[t] >>> 1, slot_im[t] >>> 1};
-      for (int m = 1; m < 4; m++) begin
-        turned[t][m] = rotation[t][m-1];
-      end
+      weight[t] = {slot_re[t], slot_im[t]};
     end
   end
 
   // STEPS
   // One tree operation every five cycles: issue, two tree stages, the accumulators, the write.
-  // Steps 0 to 6 factor the Gram matrix, 7 to 18 run on both components at once, and 19 to 27
-  // turn each tone's b by 22.5, 45 and 67.5 degrees (b in the real half of the product, the
-  // phase's sine and cosine in b's place, which returns the components swapped).
+  // Steps 0 to 6 factor the Gram matrix, and 7 to 15 run on both components at once.
   typedef enum logic [2:0] {S_IDLE, S_OPERATE, S_DIVIDE, S_DONE} state_t;
 
   state_t             state;
@@ -74,23 +66,9 @@ module cll_search_solver
   logic [3:0]         count;
   logic signed [15:0] pivot;
 
-  logic [1:0]         turn_tone;
-  logic [1:0]         turn_step;
-  logic [31:0]        turn_phase;           // {sine, cosine}
   logic               first;                // the step's first operation loads init
   logic               last;                 // the step's result is written
   logic               divide;               // the result is a pivot
-  logic               take_energy;
-
-  always_comb begin
-    turn_tone = (step >= 5'd25) ? 2'd2 : (step >= 5'd22) ? 2'd1 : 2'd0;
-    turn_step = 2'(step - 5'd19 - 5'(3 * turn_tone));
-    case (turn_step)
-      2'd0: turn_phase = {16'sd3136, 16'sd7568};
-      2'd1: turn_phase = {16'sd5792, 16'sd5792};
-      default: turn_phase = {16'sd7568, 16'sd3136};
-    endcase
-  end
 
   always_comb begin
     operand_a = '0;
@@ -102,7 +80,6 @@ module cll_search_solver
     first = 1'b1;
     last = 1'b1;
     divide = 1'b0;
-    take_energy = 1'b0;
     case (step)
       5'd0: begin operand_a = {g01, 16'd0}; operand_b = {RECIPROCAL, 16'd0}; mode = SHIFT_14; subtract = 1'b0; end
       5'd1: begin operand_a = {g02, 16'd0}; operand_b = {RECIPROCAL, 16'd0}; mode = SHIFT_14; subtract = 1'b0; end
@@ -118,28 +95,18 @@ module cll_search_solver
       5'd9: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {16'd0, g01}; mode = VECTOR | SHIFT_13; first = 1'b0; end
       5'd10: begin operand_a = {slot_re[0], slot_im[0]}; operand_b = {16'd0, RECIPROCAL};
                    mode = VECTOR | SHIFT_14; subtract = 1'b0; end
-      5'd11: begin operand_a = {slot_re[0], slot_im[0]}; operand_b = {result_re, result_im}; take_energy = 1'b1; end
-      5'd12: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {16'd0, r2}; mode = VECTOR | SHIFT_11; subtract = 1'b0; end
-      5'd13: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {result_re, result_im}; take_energy = 1'b1; end
-      5'd14: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, r3}; mode = VECTOR | SHIFT_11; subtract = 1'b0; end
-      5'd15: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {result_re, result_im}; take_energy = 1'b1; end
-      5'd16: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, g01}; mode = VECTOR | SHIFT_13;
+      5'd11: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {16'd0, r2}; mode = VECTOR | SHIFT_11; subtract = 1'b0; end
+      5'd12: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, r3}; mode = VECTOR | SHIFT_11; subtract = 1'b0; end
+      5'd13: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, g01}; mode = VECTOR | SHIFT_13;
                    init_re = slot_re[1]; init_im = slot_im[1]; end
-      5'd17: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {16'd0, l1}; mode = VECTOR;
+      5'd14: begin operand_a = {slot_re[1], slot_im[1]}; operand_b = {16'd0, l1}; mode = VECTOR;
                    init_re = slot_re[0]; init_im = slot_im[0]; last = 1'b0; end
-      5'd18: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, l2}; mode = VECTOR; first = 1'b0; end
-      default: begin
-        operand_a = {slot_re[turn_tone], slot_im[turn_tone]};
-        operand_b = turn_phase;
-        mode = VECTOR | SHIFT_14;
-        subtract = 1'b0;
-      end
+      default: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, l2}; mode = VECTOR; first = 1'b0; end
     endcase
   end
 
   assign issue = (state == S_OPERATE) & (beat == 3'd0);
-  assign init = issue & first & !take_energy;
-  assign energy = take_energy;
+  assign init = issue & first;
 
   // DIVIDER
   // 2^26 / pivot, one quotient bit a cycle; below PIVOT_MIN the pivot drops its tone.
@@ -168,18 +135,8 @@ module cll_search_solver
       for (int t = 0; t < 3; t++) begin
         slot_re[t] <= '0;
         slot_im[t] <= '0;
-        for (int m = 0; m < 3; m++) begin
-          rotation[t][m] <= '0;
-        end
       end
     end else begin
-      if (load && pass == 2'd0) begin
-        for (int t = 0; t < 3; t++) begin
-          for (int m = 0; m < 3; m++) begin
-            rotation[t][m] <= '0;
-          end
-        end
-      end
       if (load) begin
         slot_re[pass] <= sum_re;
         slot_im[pass] <= sum_im;
@@ -201,29 +158,18 @@ module cll_search_solver
         end
         S_OPERATE: begin
           beat <= (beat == 3'd4) ? 3'd0 : beat + 3'd1;
-          // A step that takes energy writes the v word that it read from the accumulators.
-          if (issue && take_energy) begin
-            case (step)
-              5'd11: begin slot_re[0] <= result_re; slot_im[0] <= result_im; end
-              5'd13: begin slot_re[1] <= result_re; slot_im[1] <= result_im; end
-              default: begin slot_re[2] <= result_re; slot_im[2] <= result_im; end
-            endcase
-          end
           if (beat == 3'd4) begin
             step <= step + 5'd1;
-            if (last && !take_energy) begin
+            if (last) begin
               case (step)
                 5'd0: l1 <= result_re;
                 5'd1: l2 <= result_re;
                 5'd3: g12 <= result_re;
                 5'd4: g01 <= result_re;
-                5'd7, 5'd16: begin slot_re[1] <= result_re; slot_im[1] <= result_im; end
-                5'd9: begin slot_re[2] <= result_re; slot_im[2] <= result_im; end
-                5'd18: begin slot_re[0] <= result_re; slot_im[0] <= result_im; end
+                5'd7, 5'd11, 5'd13: begin slot_re[1] <= result_re; slot_im[1] <= result_im; end
+                5'd9, 5'd12: begin slot_re[2] <= result_re; slot_im[2] <= result_im; end
+                5'd10, 5'd15: begin slot_re[0] <= result_re; slot_im[0] <= result_im; end
                 default: begin
-                  if (step >= 5'd19) begin
-                    rotation[turn_tone][turn_step] <= {result_re, result_im};
-                  end
                 end
               endcase
             end
@@ -234,7 +180,7 @@ module cll_search_solver
               count <= '0;
               state <= S_DIVIDE;
             end
-            if (step == 5'd27) begin
+            if (step == 5'd15) begin
               state <= S_DONE;
             end
           end
@@ -254,11 +200,12 @@ module cll_search_solver
           end
         end
         default: begin
-          if (!run) begin
-            state <= S_IDLE;
-          end
         end
       endcase
+      // A cancelled search takes the trees back at any step.
+      if (!run) begin
+        state <= S_IDLE;
+      end
     end
   end
 

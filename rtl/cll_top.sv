@@ -136,6 +136,8 @@ module cll_top
   logic [LAG_WIDTH-1:0]       search_lag;
   logic                       search_lag_kept;
   logic [CARRIERS-1:0]        srch_rd;
+  logic [CARRIERS-1:0]        srch_wr;
+  logic [31:0]                srch_wdata;
   logic [SRAM_ADDR_WIDTH-1:0] srch_ref_addr;
   logic [SRAM_ADDR_WIDTH-1:0] srch_fb_addr;
   logic [SEARCH_DATA_WIDTH-1:0] srch_data [CARRIERS];
@@ -416,6 +418,8 @@ module cll_top
     .search_lag       (search_lag),
     .search_lag_kept  (search_lag_kept),
     .srch_rd          (srch_rd),
+    .srch_wr          (srch_wr),
+    .srch_wdata       (srch_wdata),
     .srch_ref_addr    (srch_ref_addr),
     .srch_fb_addr     (srch_fb_addr),
     .srch_data        (srch_data),
@@ -513,6 +517,8 @@ module cll_top
     .cap_start     (cap_start[0]),
     .cap_done      (cap_done[0]),
     .srch_rd       (srch_rd[0]),
+    .srch_wr       (srch_wr[0]),
+    .srch_wdata    (srch_wdata),
     .srch_ref_addr (srch_ref_addr),
     .srch_fb_addr  (srch_fb_addr),
     .srch_data     (srch_data[0]),
@@ -551,6 +557,8 @@ module cll_top
     .cap_start     (cap_start[1]),
     .cap_done      (cap_done[1]),
     .srch_rd       (srch_rd[1]),
+    .srch_wr       (srch_wr[1]),
+    .srch_wdata    (srch_wdata),
     .srch_ref_addr (srch_ref_addr),
     .srch_fb_addr  (srch_fb_addr),
     .srch_data     (srch_data[1]),
@@ -589,6 +597,8 @@ module cll_top
     .cap_start     (cap_start[2]),
     .cap_done      (cap_done[2]),
     .srch_rd       (srch_rd[2]),
+    .srch_wr       (srch_wr[2]),
+    .srch_wdata    (srch_wdata),
     .srch_ref_addr (srch_ref_addr),
     .srch_fb_addr  (srch_fb_addr),
     .srch_data     (srch_data[2]),
@@ -627,6 +637,8 @@ module cll_top
     .cap_start     (cap_start[3]),
     .cap_done      (cap_done[3]),
     .srch_rd       (srch_rd[3]),
+    .srch_wr       (srch_wr[3]),
+    .srch_wdata    (srch_wdata),
     .srch_ref_addr (srch_ref_addr),
     .srch_fb_addr  (srch_fb_addr),
     .srch_data     (srch_data[3]),

@@ -63,6 +63,8 @@ module scan_shift_sim;
     .cap_done      (),
     .car_status    (),
     .srch_rd       (1'b0),
+    .srch_wr       (1'b0),
+    .srch_wdata    (32'd0),
     .srch_ref_addr (9'd0),
     .srch_fb_addr  (9'd0),
     .srch_data     (),

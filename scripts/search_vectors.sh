@@ -54,19 +54,36 @@ if ! iverilog -g2012 -Wall -Irtl -s cll_search_tb -o "$out/bench.vvp" $sources >
 fi
 
 # RUN
+# The five cases in one run, and the cancelled searches in four runs beside it.
+pids=""
 # shellcheck disable=SC2086
-timeout 600 vvp -n "$out/bench.vvp" +cases="$cases" $mode > "$out/run.log" 2>&1
-status=$?
-cat "$out/run.log"
+timeout 900 vvp -n "$out/bench.vvp" +cases="$cases" $mode > "$out/run.log" 2>&1 &
+pids="$pids $!"
+if [ "$mode" = "" ]; then
+  for group in 0 1 2 3; do
+    timeout 900 vvp -n "$out/bench.vvp" +cases="$cases" +cancel_group=$group > "$out/cancel_$group.log" 2>&1 &
+    pids="$pids $!"
+  done
+fi
+status=0
+for pid in $pids; do
+  wait "$pid" || status=$?
+done
+logs="$out/run.log"
+[ "$mode" = "" ] && logs="$logs $out/cancel_0.log $out/cancel_1.log $out/cancel_2.log $out/cancel_3.log"
+# shellcheck disable=SC2086
+cat $logs
 if [ "$status" -ne 0 ]; then
-  echo "FAIL search vectors: the bench exited with $status"
+  echo "FAIL search vectors: a bench run exited with $status"
   exit 2
 fi
-if grep -q "^SEARCH UNIT FAIL" "$out/run.log"; then
-  exit 1
-fi
-if ! grep -qx "SEARCH UNIT PASS" "$out/run.log"; then
-  echo "FAIL search vectors: no final line in $out/run.log"
-  exit 2
-fi
+for log in $logs; do
+  if grep -q "^SEARCH UNIT FAIL" "$log"; then
+    exit 1
+  fi
+  if ! grep -qx "SEARCH UNIT PASS" "$log"; then
+    echo "FAIL search vectors: no final line in $log"
+    exit 2
+  fi
+done
 exit 0

@@ -29,7 +29,7 @@ name = ["clk_dsp", "clk_half", "clk_qtr", "test_mode", "scan_en"]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["fb_data*", "srch_rd", "srch_ref_addr*", "srch_fb_addr*"]
+name = ["fb_data*", "srch_rd", "srch_wr", "srch_wdata*", "srch_ref_addr*", "srch_fb_addr*"]
 modes = ["func"]
 input_ns = [0.0, 6.944]
 driver = "sg13g2_buf_4"

@@ -6,7 +6,7 @@ module cll_search_tb;
   localparam int WORDS = 512;
   localparam int LAG_FIRST_INDEX = -LAG_COUNT / 2;
   localparam int CASE_CYCLES = 40000;
-  localparam int PASSES = 3;  // the projection's prologue passes
+  localparam int PASSES = 4;  // the projection's prologue passes and its write-back
   localparam int READS_EXPECTED = (LAG_COUNT + 1 + PASSES) * (TERM_LAST - TERM_FIRST + 1);
   localparam logic [63:0] IDLE_DATA = 64'h7FFF_8000_7FFF_8000;  // full scale, so a wrong data mux selection shows
 
@@ -30,6 +30,8 @@ module cll_search_tb;
   logic [LAG_WIDTH-1:0]         search_lag;
   logic                         search_lag_kept;
   logic [CARRIERS-1:0]          srch_rd;
+  logic [CARRIERS-1:0]          srch_wr;
+  logic [31:0]                  srch_wdata;
   logic [SRAM_ADDR_WIDTH-1:0]   srch_ref_addr;
   logic [SRAM_ADDR_WIDTH-1:0]   srch_fb_addr;
   logic [SEARCH_DATA_WIDTH-1:0] srch_data [CARRIERS];
@@ -60,6 +62,8 @@ module cll_search_tb;
     .search_lag       (search_lag),
     .search_lag_kept  (search_lag_kept),
     .srch_rd          (srch_rd),
+    .srch_wr          (srch_wr),
+    .srch_wdata       (srch_wdata),
     .srch_ref_addr    (srch_ref_addr),
     .srch_fb_addr     (srch_fb_addr),
     .srch_data        (srch_data),
@@ -102,6 +106,8 @@ module cll_search_tb;
   logic [31:0]                reference_memory [WORDS];
   logic [31:0]                feedback_memory [WORDS];
   logic                       read_port;
+  logic                       write_port;
+  logic [31:0]                write_data_port;
   logic [SRAM_ADDR_WIDTH-1:0] reference_port;
   logic [SRAM_ADDR_WIDTH-1:0] feedback_port;
   logic [31:0]                reference_word;
@@ -112,10 +118,14 @@ module cll_search_tb;
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
       read_port <= 1'b0;
+      write_port <= 1'b0;
+      write_data_port <= '0;
       reference_port <= '0;
       feedback_port <= '0;
     end else begin
       read_port <= srch_rd[search_carrier];
+      write_port <= srch_wr[search_carrier];
+      write_data_port <= srch_wdata;
       reference_port <= srch_ref_addr;
       feedback_port <= srch_fb_addr;
     end
@@ -125,6 +135,8 @@ module cll_search_tb;
     if (read_port) begin
       reference_word <= reference_memory[reference_port];
       feedback_word <= feedback_memory[feedback_port];
+    end else if (write_port) begin
+      reference_memory[reference_port] <= write_data_port;
     end
   end
 
@@ -168,6 +180,7 @@ module cll_search_tb;
   int          snapshots;
   int          reads;
   int          stray_reads;
+  int          stray_writes;
 
   always @(negedge clk_half) begin
     if (snapshot_due) begin
@@ -191,6 +204,9 @@ module cll_search_tb;
     if ((srch_rd & ~(CARRIERS'(1) << search_carrier)) != '0) begin
       stray_reads++;
     end
+    if ((srch_wr & ~(CARRIERS'(1) << search_carrier)) != '0) begin
+      stray_writes++;
+    end
   end
 
   // CHECKS
@@ -198,6 +214,25 @@ module cll_search_tb;
   bit  bad_projection = 1'b0;
   bit  bad_word = 1'b0;
   string cases = "tests/cases";
+  int    cancel_group = -1;
+  localparam int CANCEL_POINT_COUNT = 12;
+
+  function automatic string cancel_point_name(input int k);
+    case (k)
+      0: return "prologue pass 0";
+      1: return "prologue pass 1";
+      2: return "prologue pass 2";
+      3: return "solve, an operation";
+      4: return "solve, a division";
+      5: return "solve, a vector step";
+      6: return "write-back";
+      7: return "write-back drain";
+      8: return "lag period -32";
+      9: return "lag period 0";
+      10: return "lag period 31";
+      default: return "score tail";
+    endcase
+  endfunction
 
   task automatic expect_value(input string label, input logic [63:0] seen, input logic [63:0] wanted);
     if (seen === wanted && !$isunknown(seen)) begin
@@ -256,10 +291,75 @@ module cll_search_tb;
     end
   endtask
 
-  task automatic run_case(input string name, input string prefix);
+  // CANCELLED SEARCHES
+  // A search of another carrier, cancelled at one step, goes ahead of the case, as the sequencer
+  // runs a queued carrier once the engine is free (search_run, search_active and search_done low).
+  // The case must then match its vectors as if it ran alone. Each step is named by the search's own
+  // state, so the points follow the schedule.
+  function automatic bit cancel_point(input int point);
+    case (point)
+      0: return u_search.prologue && u_search.pass == 2'd0 && u_search.cycle == 200;
+      1: return u_search.prologue && u_search.pass == 2'd1 && u_search.cycle == 20;
+      2: return u_search.prologue && u_search.pass == 2'd2 && u_search.cycle == 455;
+      3: return u_search.solving && u_search.u_solver.state == 3'd1 && u_search.u_solver.step == 5'd1
+                && u_search.u_solver.beat == 3'd2;
+      4: return u_search.solving && u_search.u_solver.state == 3'd2 && u_search.u_solver.count == 4'd6;
+      5: return u_search.solving && u_search.u_solver.state == 3'd1 && u_search.u_solver.step == 5'd12
+                && u_search.u_solver.beat == 3'd3;
+      6: return u_search.writing && u_search.cycle == 100 && u_search.beat == 2'd2;
+      7: return u_search.drain == 4'd4;
+      8: return u_search.running && u_search.lag_base == -6'sd32 && u_search.cycle == 240;
+      9: return u_search.running && u_search.lag_base == 6'sd0 && u_search.cycle == 452;
+      10: return u_search.running && u_search.lag_base == 6'sd31 && u_search.cycle == 300;
+      default: return !u_search.running && u_search.score_state == 4'd7;
+    endcase
+  endfunction
+
+  task automatic run_cancelled(input int point, input string decoy);
+    string where;
+    int cycles;
+    logic [1:0] carrier;
+    where = cancel_point_name(point);
+    load(decoy);
+    carrier = setup[5][1:0] ^ 2'd1;
+    @(negedge clk_half);
+    search_carrier <= carrier;
+    search_cancel <= '1;
+    for (int c = 0; c < CARRIERS; c++) begin
+      fcw_tx[c] <= setup[c];
+    end
+    @(negedge clk_half);
+    search_run <= 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge clk_half);
+      cycles++;
+    end while (!cancel_point(point) && !search_done && cycles < CASE_CYCLES);
+    if (!cancel_point(point)) begin
+      $display("cancelled %s: the search of carrier %0d never reached the step, MISMATCH", where, carrier);
+      mismatches++;
+    end
+    $display("cancelled %s: search of carrier %0d cancelled %0d cycles after its start", where, carrier, cycles);
+    search_run <= 1'b0;
+    cycles = 0;
+    do begin
+      @(negedge clk_half);
+      cycles++;
+    end while ((search_active || search_done) && cycles < 100);
+    if (search_active || search_done) begin
+      $display("cancelled %s: search still active or done 100 cycles after the cancel, MISMATCH", where);
+      mismatches++;
+    end
+  endtask
+
+  task automatic run_case(input string name, input string prefix, input int cancelled = -1,
+                          input string decoy = "model_search_projected");
     int cycles;
     logic [1:0] carrier;
     bit         projected;
+    if (cancelled >= 0) begin
+      run_cancelled(cancelled, decoy);
+    end
     load(prefix);
     carrier = setup[5][1:0];
     projected = setup[4][3:0] != '0;
@@ -275,10 +375,13 @@ module cll_search_tb;
     snapshots = 0;
     reads = 0;
     stray_reads = 0;
+    stray_writes = 0;
 
     // Without the projection every other carrier's CANCEL[2] is set and the searched one's clear,
     // so the selection shows.
-    @(negedge clk_half);
+    if (cancelled < 0) begin
+      @(negedge clk_half);
+    end
     search_carrier <= carrier;
     search_cancel <= projected ? setup[4][CARRIERS-1:0] : ~(CARRIERS'(1) << carrier);
     for (int c = 0; c < CARRIERS; c++) begin
@@ -289,7 +392,9 @@ module cll_search_tb;
       search_cancel <= '0;
       $display("%s: search_cancel held clear", name);
     end
-    @(negedge clk_half);
+    if (cancelled < 0) begin
+      @(negedge clk_half);
+    end
     search_run <= 1'b1;
 
     cycles = 0;
@@ -317,6 +422,7 @@ module cll_search_tb;
     expect_value({name, " snapshots"}, snapshots, LAG_COUNT);
     expect_value({name, " reads of the searched carrier"}, reads, READS_EXPECTED);
     expect_value({name, " reads of other carriers"}, stray_reads, 0);
+    expect_value({name, " writes to other carriers"}, stray_writes, 0);
     expect_value({name, " search_valid"}, search_valid, result_expected[0][31]);
     expect_value({name, " search_lag_kept"}, search_lag_kept, result_expected[0][30]);
     expect_value({name, " search_lag"}, search_lag, result_expected[0][21:16]);
@@ -342,6 +448,7 @@ module cll_search_tb;
     void'($value$plusargs("cases=%s", cases));
     bad_projection = $test$plusargs("bad_projection");
     bad_word = $test$plusargs("bad_word");
+    if (!$value$plusargs("cancel_group=%d", cancel_group)) cancel_group = -1;
 
     for (int c = 0; c < CARRIERS; c++) begin
       fcw_tx[c] = '0;
@@ -350,11 +457,18 @@ module cll_search_tb;
     rst_n <= 1'b1;
     repeat (4) @(negedge clk_half);
 
-    run_case("unprojected", "model_search");
-    run_case("projected", "model_search_projected");
-    run_case("narrow", "model_search_narrow");
-    run_case("close", "model_search_close");
-    run_case("saturated", "model_search_saturated");
+    if (cancel_group < 0) begin
+      run_case("unprojected", "model_search");
+      run_case("projected", "model_search_projected");
+      run_case("narrow", "model_search_narrow");
+      run_case("close", "model_search_close");
+      run_case("saturated", "model_search_saturated");
+    end else begin
+      // +cancel_group=G runs every fourth point from G, so that four runs side by side take them all.
+      for (int k = cancel_group; k < CANCEL_POINT_COUNT; k += 4) begin
+        run_case($sformatf("projected after a search cancelled in %s", cancel_point_name(k)), "model_search_projected", k);
+      end
+    end
 
     if (mismatches == 0) begin
       $display("SEARCH UNIT PASS");

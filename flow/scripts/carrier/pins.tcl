@@ -29,8 +29,8 @@ if {[llength $names] != $ports} {
 # NORTH EDGE
 # Every port sits within 330 um of the west corner, alternating Metal2 and Metal4. Pins stand three
 # tracks (1.44 um) apart, so that pins on one layer are 2.88 um apart, except inside the register
-# group (reg_*) and the cancellation group (cancel_*), where they stand two tracks (0.96 um) apart and
-# 1.92 um on one layer: 239 pins at three tracks would span 342.7 um.
+# group (reg_*), the search group (srch_*) and the cancellation group (cancel_*), where they stand two
+# tracks (0.96 um) apart and 1.92 um on one layer: 272 pins at three tracks would reach 399.8 um.
 set track 0.48
 set first_x [expr {20 * $track}]
 set index 0
@@ -40,7 +40,7 @@ foreach name $names {
     set group $name
     regexp {^([a-z]+)_} $name -> group
     if {$index > 0} {
-        set tight [expr {$group eq $previous && $group in {reg cancel}}]
+        set tight [expr {$group eq $previous && $group in {reg srch cancel}}]
         set x [expr {$x + ($tight ? 2 : 3) * $track}]
     }
     set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
