@@ -97,14 +97,15 @@
       "+test=switch,apply_wait",
       "+test=adjacent",
       "+test=regs,narrow_cancel",
-      "+test=resets",
-      "+test=cfg_reset,low_channels",
+      "+test=resets,low_channels",
+      "+test=cfg_reset",
       "+test=modem",
       "+test=fullscale,spacing",
       "+test=switch_cancel,capture_end",
       "+test=envelope_lag",
       "+test=table_reset",
-      "+test=silent_switch"
+      "+test=silent_switch",
+      "+test=cancel_steps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3374,6 +3374,9 @@ module cll_top_tb;
     plant.gain = 0.25;
     plant.clipped = 0;
     setup_channels();
+    // The reset and modem tests leave distinct set, which would feed every carrier the decoder's
+    // large random words in place of these references.
+    distinct = 0;
     training = 0;
     reference_word[0] = phasor(2400.0, 20.0);
     reference_word[1] = phasor(2000.0, 130.0);
@@ -3542,6 +3545,8 @@ module cll_top_tb;
     string       what;
 
     setup_channels();
+    // CANCEL[2] on both carriers, as the host keeps it beside a closed carrier
+    for (int c = 0; c < 2; c++) carrier_write(c, REG_CANCEL, 32'h4);
     plant.enable = 1'b1;
     plant.gain = 0.25;
     plant.rotation = 0.5;
@@ -3651,6 +3656,100 @@ module cll_top_tb;
     wait_state(0, STATE_CLOSED, 500, unused_early, unused_late);
     check_switch_result(0, 20, entry[20], -1, theta, lag);
     stop_feeding();
+    for (int c = 0; c < 2; c++) carrier_write(c, REG_CANCEL, 32'h0);
+  endtask
+
+  // CANCEL AT EACH STEP
+  // Carrier 0's projected search is cancelled by a second SWITCH_0 at one step while carrier 1
+  // waits in QUEUED. Carrier 1's search must then train as if it ran alone, and carrier 0's
+  // repeated switch after it.
+  localparam int CANCEL_STEPS = 9;
+
+  // clk_half cycles from the search's start at which the host starts its write, from the schedule
+  // of the search unit's cancel cases; the write takes effect 30 to 70 cycles later
+  int    cancel_cycle[CANCEL_STEPS] = '{200, 700, 1150, 1365, 1430, 2000, 3100, 17900, 32300};
+  string cancel_step[CANCEL_STEPS] = '{"prologue pass 0", "prologue pass 1", "prologue pass 2",
+                                       "the solve's first steps", "the solve's last steps", "the write-back",
+                                       "lag period -32", "lag period 0", "lag period 31"};
+
+  task automatic check_trained_phase(input int carrier, input int channel, input string what);
+    logic [31:0] data;
+    logic [15:0] wanted;
+    int          distance;
+    reg_read(ADDR_CARRIER + 12'(16 * carrier + REG_PHASE), data);
+    wanted = plant_phase(channel_fcw(channel));
+    distance = phase_distance(data[15:0], wanted);
+    $display("%s: phase %0d, %0d LSB from the plant's %0d", what, data[15:0], distance, wanted);
+    judge(distance <= PHASE_TOLERANCE,
+          $sformatf("%s: phase %0d LSB from the plant's (%0d allowed)", what, distance, PHASE_TOLERANCE));
+  endtask
+
+  task automatic test_cancel_steps();
+    logic [31:0] entry_cancelled;
+    logic [31:0] entry_queued;
+    logic [31:0] data;
+    logic [15:0] theta;
+    int          lag;
+    realtime     start_early;
+    realtime     start_late;
+    realtime     unused_early;
+    realtime     unused_late;
+    realtime     cancel_at;
+    string       what;
+
+    show_checks = 1;
+    setup_channels();
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_CANCEL, 32'h4);
+    plant.enable = 1'b1;
+    plant.gain = 0.25;
+    plant.rotation = 0.7;
+    plant.delay = 31;
+    // Carrier 0's words stay quiet, since its wideband signal 200 channels away would otherwise
+    // leak through carrier 1's correlation window by as much as the bounds allow.
+    training = 1;
+    stream_kind[0] = STREAM_QUIET;
+    stream_kind[1] = STREAM_NOISE;
+    noise_level = 800;
+    watchdog_us += 1000.0 * CANCEL_STEPS;
+    start_feeding(2);
+    wait_dsp(8 * SLOT_CYCLES);
+
+    for (int k = 0; k < CANCEL_STEPS; k++) begin
+      what = $sformatf("carrier 0's search cancelled in %s", cancel_step[k]);
+      entry_cancelled = table_entry(256, plant_lag(), int'(plant_phase(channel_fcw(100))) + random.below(6001) - 3000);
+      entry_queued = table_entry(256, plant_lag(), int'(plant_phase(channel_fcw(300))) + random.below(6001) - 3000);
+      reg_write(ADDR_TABLE + 12'd100, entry_cancelled);
+      reg_write(ADDR_TABLE + 12'd300, entry_queued);
+
+      // carrier 1's capture ends while carrier 0 searches
+      reg_write(ADDR_SWITCH, 32'd100);
+      wait_dsp(200 + 150 * k);
+      reg_write(ADDR_SWITCH + 12'd1, 32'd300);
+      wait_state(0, STATE_SEARCH, 60, start_early, start_late);
+      wait_state(1, 5, 60, unused_early, unused_late);
+      cancel_at = start_late + cancel_cycle[k] * 2.0 * dsp_period;
+      judge($realtime < cancel_at, $sformatf("%s: carrier 1 queued only %0.0f ns after the step", what,
+                                             $realtime - cancel_at));
+      while ($realtime < cancel_at - cfg_period) @(negedge clk_cfg);
+      reg_read(ADDR_SWITCH + 12'd1, data);
+      judge(int'(data[12:9]) == 5, $sformatf("%s: SWITCH_1 0x%04h at the cancel, QUEUED expected", what, data));
+      reg_write(ADDR_SWITCH, 32'd100);
+      $display("%s: cancel written %0.0f to %0.0f clk_half cycles after the search's start", what,
+               ($realtime - start_late) / (2.0 * dsp_period), ($realtime - start_early) / (2.0 * dsp_period));
+
+      wait_state(1, STATE_CLOSED, 500, unused_early, unused_late);
+      check_switch_result(1, 300, entry_queued, plant_lag(), theta, lag);
+      check_trained_phase(1, 300, {what, ", carrier 1"});
+      wait_state(0, STATE_CLOSED, 500, unused_early, unused_late);
+      check_switch_result(0, 100, entry_cancelled, plant_lag(), theta, lag);
+      check_trained_phase(0, 100, {what, ", carrier 0 again"});
+    end
+
+    stop_feeding();
+    stream_kind[0] = STREAM_SHARED;
+    stream_kind[1] = STREAM_SHARED;
+    noise_level = 40;
+    for (int c = 0; c < 4; c++) carrier_write(c, REG_CANCEL, 32'h0);
   endtask
 
   // NARROWBAND LAG SEARCH
@@ -3839,16 +3938,19 @@ module cll_top_tb;
   endtask
 
   // NARROWBAND TRAINING BESIDE CLOSED CARRIERS
-  // Carrier 1 trains on a 3.1 kHz tone beside three closed carriers 8 channels apart, all with
-  // CANCEL[2] set. The peak is not distinct, so the training must be valid with the lag kept,
-  // the write-back must keep L0, and the phase must land within PHASE_TOLERANCE of the plant's.
-  // The switch must close without a failed training. Its wait is bounded, so a carrier that
-  // keeps retrying fails here instead of running into the watchdog.
+  // A carrier trains on a 3.1 kHz tone beside three closed carriers, all with CANCEL[2] set: carrier
+  // 1 beside carriers 8 channels apart (test=narrow_cancel), or each of four carriers on adjacent
+  // channels in turn, twice (test=narrow_adjacent). The peak is not distinct, so every training must
+  // be valid with the lag kept, the write-back must keep L0, and the phase must land within
+  // PHASE_TOLERANCE of the plant's. Each switch must close without a failed training. Its wait is
+  // bounded, so a carrier that keeps retrying fails here instead of running into the watchdog.
   localparam int NARROW_FIRST = 204;
   localparam int NARROW_SPACING = 8;
+  localparam int NARROW_ADJACENT_FIRST = 207;
+  localparam int NARROW_ROUNDS = 2;
   localparam int NARROW_LIMIT_US = 1500;    // about four searches of 381 us
 
-  task automatic test_narrow_cancel();
+  task automatic narrow_training(input int carrier);
     logic [31:0] entry;
     logic [31:0] data;
     logic [31:0] result;
@@ -3864,16 +3966,9 @@ module cll_top_tb;
     realtime     started;
     string       what;
 
-    show_checks = 1;
-    plant.enable = 1'b1;
-    use_plan(NARROW_FIRST, NARROW_SPACING, CANCEL_ALONE, $sformatf("%0d channels apart", NARROW_SPACING),
-             "beside three closed carriers");
-    adjacent_closed();
-    wait_dsp(8000);
-
-    what = $sformatf("training of carrier 1 on a %0.0f Hz tone beside three closed carriers %s", tone_hertz,
-                     plan_name);
-    channel = plan_channel[1];
+    what = $sformatf("training of carrier %0d on a %0.0f Hz tone beside three closed carriers %s", carrier,
+                     tone_hertz, plan_name);
+    channel = plan_channel[carrier];
     wanted = plant_phase(channel_fcw(channel));
     // L0 off the plant's lag, so the write-back shows whether the lag was kept
     offset = random.below(4) - 2;
@@ -3882,39 +3977,39 @@ module cll_top_tb;
     reg_write(ADDR_TABLE + 12'(channel), entry);
     tone_level = 1500.0;
     tone_degrees = 0.0;
-    stream_kind[1] = STREAM_TONE;
-    for (int c = 0; c < 4; c++) if (c != 1) carrier_write(c, REG_MODE, MODE_CLOSED);
+    stream_kind[carrier] = STREAM_TONE;
+    for (int c = 0; c < 4; c++) if (c != carrier) carrier_write(c, REG_MODE, MODE_CLOSED);
     reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
-    reg_write(ADDR_SWITCH + 12'd1, channel);
+    reg_write(ADDR_SWITCH + 12'(carrier), channel);
 
     // poll the state, counting the entries into RETRY
     started = $realtime;
     retries = 0;
     retrying = 0;
     do begin
-      reg_read(ADDR_SWITCH + 12'd1, data);
+      reg_read(ADDR_SWITCH + 12'(carrier), data);
       state = int'(data[12:9]);
       if (state == STATE_RETRY && !retrying) retries++;
       retrying = (state == STATE_RETRY);
     end while (state != STATE_CLOSED && $realtime - started < NARROW_LIMIT_US * 1000.0);
-    stream_kind[1] = STREAM_SHARED;
+    stream_kind[carrier] = STREAM_SHARED;
 
-    reg_read(ADDR_RESULT + 12'd1, result);
+    reg_read(ADDR_RESULT + 12'(carrier), result);
     reg_read(ADDR_STATUS, data);
-    $display("%s: switch state %0d after %0.0f us, %0d entries into RETRY, RESULT_1 0x%08h, STATUS 0x%03h", what,
-             state, ($realtime - started) / 1000.0, retries, result, data);
+    $display("%s: switch state %0d after %0.0f us, %0d entries into RETRY, RESULT_%0d 0x%08h, STATUS 0x%03h", what,
+             state, ($realtime - started) / 1000.0, retries, carrier, result, data);
     judge(state == STATE_CLOSED, $sformatf("%s: switch state %0d after at most %0d us, %0d expected", what, state,
                                            NARROW_LIMIT_US, STATE_CLOSED));
     judge(retries == 0, $sformatf("%s: %0d entries into RETRY, none expected", what, retries));
     reg_read(ADDR_IRQ_STATUS, data);
     judge(!data[IRQ_FAILED], $sformatf("%s: IRQ_STATUS 0x%02h, training-failed bit clear expected", what, data));
     judge(result[31] === 1'b1 && result[30] === 1'b1 && result[21:16] == 6'd0,
-          $sformatf("%s: RESULT_1 0x%08h, valid with the lag kept and j* 0 expected", what, result));
+          $sformatf("%s: RESULT_%0d 0x%08h, valid with the lag kept and j* 0 expected", what, carrier, result));
 
     if (state != STATE_CLOSED) begin
       fail($sformatf("%s: the switch did not close, so the write-back and the carrier registers are unchecked", what));
     end else begin
-      check_switch_result(1, channel, entry, -1, theta, lag, 1'b1);
+      check_switch_result(carrier, channel, entry, -1, theta, lag, 1'b1);
       reg_read(ADDR_TABLE + 12'(channel), written);
       $display("%s: lag %0d written back from L0 %0d, phase %0d against the plant's %0d", what, written[21:16],
                entry[21:16], written[15:0], wanted);
@@ -3923,8 +4018,33 @@ module cll_top_tb;
       judge(phase_distance(written[15:0], wanted) <= PHASE_TOLERANCE,
             $sformatf("%s: phase %0d written back, %0d LSB from the plant's %0d (%0d allowed)", what, written[15:0],
                       phase_distance(written[15:0], wanted), wanted, PHASE_TOLERANCE));
+      // back to the plant's values, so the next trainee's neighbours keep them
+      carrier_write(carrier, REG_PHASE, {plant_model(), wanted});
     end
-    for (int c = 0; c < 4; c++) if (c != 1) check_no_limits(c, what);
+    for (int c = 0; c < 4; c++) if (c != carrier) check_no_limits(c, what);
+    wait_dsp(8000);
+  endtask
+
+  task automatic test_narrow_cancel();
+    show_checks = 1;
+    plant.enable = 1'b1;
+    use_plan(NARROW_FIRST, NARROW_SPACING, CANCEL_ALONE, $sformatf("%0d channels apart", NARROW_SPACING),
+             "beside three closed carriers");
+    adjacent_closed();
+    wait_dsp(8000);
+    narrow_training(1);
+    stop_feeding();
+    for (int c = 0; c < 4; c++) carrier_idle(c);
+  endtask
+
+  task automatic test_narrow_adjacent();
+    show_checks = 1;
+    plant.enable = 1'b1;
+    use_plan(NARROW_ADJACENT_FIRST, 1, CANCEL_QUARTER, "one channel apart", "beside three closed carriers");
+    adjacent_closed();
+    wait_dsp(8000);
+    for (int round = 0; round < NARROW_ROUNDS; round++)
+      for (int c = 0; c < 4; c++) narrow_training(c);
     stop_feeding();
     for (int c = 0; c < 4; c++) carrier_idle(c);
   endtask
@@ -4649,6 +4769,8 @@ module cll_top_tb;
         "spacing":  test_spacing();
         "narrow_cancel": test_narrow_cancel();
         "low_channels": test_low_channels();
+        "cancel_steps": test_cancel_steps();
+        "narrow_adjacent": test_narrow_adjacent();
         "capture_end": test_capture_end();
         "apply_wait": test_apply_wait();
         default:    fail($sformatf("unknown test %s", current));
