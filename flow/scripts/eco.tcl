@@ -167,9 +167,10 @@ if {1} {
     }
 
     set log [open $build_dir/reports/eco_rounds.txt w]
-    # The top gets five rounds of repair: on the route of 728a60c each round of sizing took about
-    # half of the remaining setup miss (-3.025 ns, then -1.602 ns). The carrier met in its second.
-    set last_round [expr {$level eq "cll_top" ? 5 : 3}]
+    # Each level gets five rounds of repair: on the route of 728a60c each round of sizing took about
+    # half of the top's remaining setup miss (-3.025 ns, then -1.602 ns). The carrier's reference
+    # SRAM data inputs, behind the search's write mux, moved between slew and hold repair for three.
+    set last_round 5
     for {set round 0} {1} {incr round} {
         write_db $eco_dir/round$round.odb
         set figures [time_corners $eco_dir/round$round.odb $eco_dir/round$round]
