@@ -426,7 +426,7 @@ The estimate (cll_gain_estimate, on clk_half) starts once the last lag has
 been scored, forms ``4 * 39797 * M`` and ``G * GAIN`` by shift and add in 16
 cycles and divides in 12 more, one quotient bit a cycle. It runs beside the
 validity and peak tests (about 60 cycles), so the sequencer finds it ready
-when the search ends and the retraining time is unchanged (32,469 clk_half
+when the search ends and the retraining time is unchanged (32,705 clk_half
 cycles in test=workload). The sequencer still waits for it, so a late
 estimate would delay edge A and never be lost. The 16 valid trainings of
 test=switch, test=switch_cancel, test=silent_switch, test=adjacent and
@@ -863,7 +863,7 @@ For a projected reference ``ref' = ref - T``, with ``T`` in the span of the tone
 and ``ref'`` orthogonal to them, ``sum ref'[n] * conj(ref[n])`` equals
 ``|ref'|^2``. At the trained lag the sums therefore keep the plant's angle,
 and ``|acc(b)| / E_ref'`` keeps its gain: angle, lag and ``K`` are measured as
-before, on the energy ``E_ref' = E_ref - Q`` that the fit leaves.
+before, on the energy ``E_ref'`` of the projected words.
 
 The tones:
 
@@ -880,7 +880,7 @@ The search runs three prologue passes before its lag periods, each of the
 ``LAG_PERIOD`` length. Pass ``s`` reads the reference window and forms, on the
 correlation trees,
 
-    ``R(s) = sat16((sum over n = 32..479 of ref[n] * conj(tone_s[n])) >> 21)``
+    ``R(s) = sat16((sum over n = 32..479 of ref[n] * conj(tone_s[n])) >> 20)``
 
 and from the tones' phase indices the Gram entry of tones ``s`` and ``s + 1``
 as the sum of ``round(1024 cos(2 pi m / 16))`` over the window, ``>> 4``, with
@@ -894,35 +894,41 @@ reciprocals ``2^26 / d``. A pivot below 2,049 (a tone that two others nearly
 span, or two carriers on one channel) drops its tone. Each product is
 floored on its own, ``l3`` is kept in Q13, the others in Q15, and every
 result saturates to 16 bits; ``model/cll_model.py`` (``projection_solve``)
-gives the steps exactly. The solver also subtracts
-``Q = sum over the tones of Re(w * conj(v)) << 7`` from the reference energy,
-and turns each ``b`` by 22.5, 45 and 67.5 degrees (``>> 14``). The prologue and the solve take
-about 1,650 clk_half cycles.
+gives the steps exactly.
 
-In the lag periods each window reference word becomes
+After the solve the search writes the projected reference back into the
+carrier's reference SRAM, over the window words ``n = 32..479`` in order
+(srch_wr and srch_wdata, interface chapter, Carrier ports). Each word takes
+three clk_half cycles, one for each tone on the correlation trees, and
 
-    ``ref'[n] = sat16(ref[n] - sum over the used tones of turn(b_s, phase_s[n]))``
+    ``T[n] = sum over the used tones of b_s * tone_s[n]``
+    ``ref'[n] = (sat16(refI[n] - (Re T[n] >> 15)), sat16(refQ[n] + (-Im T[n] >> 15)))``
 
-where ``turn`` takes the stored turn of the phase's step and applies the
-quarter turns. The energy reads keep the reference as it is, and the
-reference energy less ``Q`` gives ``E_ref'``. The rest of the search (scores,
-peak test, CORDIC, validity, ``K``) is that of release 1.2 on these words. With
-CANCEL[2] of the searched carrier clear, no tone is used, ``T`` and ``Q`` are
-zero and the search is release 1.2's, except that each lag period now takes
-480 clk_half cycles.
+with both shifts floored (``projected_reference`` in the model). The lag
+periods then read ``ref'`` from the SRAM for the window reads and the energy
+reads alike, so ``E_ref'`` is the energy of the written words, and the rest of
+the search (scores, peak test, CORDIC, validity, ``K``) is that of release 1.2
+on these words. The prologue, the solve and the write-back take about 2,860
+clk_half cycles. With CANCEL[2] of the searched carrier clear, no tone is used,
+``T`` is zero, the words are written back unchanged, and the search is release
+1.2's on the same words.
 
-The search has 64 lag periods of 480 cycles after the prologue and the solve,
-so retraining still fits ``32,768 + 128`` clk_half cycles with one lag scored
-per period.
+The search has 64 lag periods of 464 cycles after the write-back, so
+retraining fits ``32,768 + 128`` clk_half cycles with one lag scored per
+period. A SWITCH write cancels the search at any of these steps, and the engine
+stays busy until the reads, the solver's operations and the write-back's
+products in the trees have drained (at most nine clk_half cycles), so that the
+next search starts from a clear pipeline.
 
-In the model's study (``make model-study``, run record Trainings beside
-trained neighbours at any spacing) the fit holds
+In the model's study (``make model-study``, run records Trainings beside
+trained neighbours at any spacing and Build of release 1.4) the fit holds
 trainings within 546 LSB, a lag within 1 and ``K`` within 3% at every spacing
-from one channel to 1 MHz. A 3.1 kHz phasor trains valid with its lag kept
-beside closed carriers 100 kHz or more away; one channel away the fit also
-removes most of the trainee's own narrowband energy, and 2 of 4 such trainings
-landed beyond 546 LSB (worst +714; release 1.2: within 26 LSB with exact
-neighbours). The tones
+from one channel to 1 MHz (rms 40 to 82 LSB over 32 retrainings in turn a
+spacing). A 3.1 kHz phasor trains valid with its lag kept beside closed
+carriers 100 kHz or more away. One channel away the fit also removes about 99%
+of a middle carrier's narrowband energy: of 4 such trainings of carrier 1, 1
+landed beyond 546 LSB (worst +602) and 2 wrote K more than 3% off (release
+1.2: within 26 LSB with exact neighbours). The tones
 fit a residual that holds still over the window; a neighbour whose channel
 signal moves within the window leaves the part of its residual that the tone
 does not fit.
@@ -1029,8 +1035,8 @@ the best, and when no lag has feedback energy. With SEARCH_LAGS = 1 the
 search ends within about 97 clk_half cycles of its last lag period,
 inside the 128 of the retraining bound, and edge A or F can fall anywhere
 within that bound. RETRAIN reports the count of each training
-(test=workload reads 32,469). The search is built for SEARCH_LAGS = 1 only:
-the neighbour projection's prologue and solver use the one lag's trees, and
+(test=workload reads 32,705). The search is built for SEARCH_LAGS = 1 only:
+the neighbour projection's prologue, solver and write-back use the one lag's trees, and
 with two lags the score unit's tail would also pass the bound.
 
 The sequencer writes ``PHASE = phi0 + theta`` and ``L0 + j*`` (clamped to 0

@@ -831,14 +831,48 @@ that covers it.
        carriers limited), failed every narrowband training with CANCEL[2]
        set (three retries, the switch never finished) and scattered trainings
        on channels 0 to 3 (4 of 160 beyond 546 LSB).
-     - Current RTL, not laid out: the neighbour projection replaces the
-       filter. Three prologue passes, a solver on the correlation trees and
-       a projected reference in 480-cycle lag periods; RETRAIN 32,469. It
-       takes 44,653 top cells against the bar of 42,000.
+     - Release 1.4: the neighbour projection replaces the filter. Three
+       prologue passes and a solver on the correlation trees fit the tones,
+       the search writes the projected reference back into the carrier's
+       reference SRAM (srch_wr, srch_wdata), and 64 lag periods of 464
+       cycles correlate it; RETRAIN 32,705. The top takes 40,927 cells
+       against the bar of 42,000 (the first form, which formed the
+       projected reference in every lag period, took 44,653).
      - test=spacing, test=narrow_cancel, test=low_channels
        (``+trainings=160``), make model, make search-vectors,
-       model/projection_study.py (run record Trainings beside trained
-       neighbours at any spacing)
+       model/projection_study.py (run records Trainings beside trained
+       neighbours at any spacing, Build of release 1.4)
+   * - A SWITCH write in the projection's solve left the solver issuing
+       into the next search's first prologue pass, and solver or
+       write-back products still in the trees could land in its
+       accumulators: the next queued carrier's search left the documented
+       computation.
+     - The solver returns to idle whenever its run input falls, and those
+       products keep the engine busy until they have drained.
+     - make search-vectors (a projected search cancelled at twelve steps
+       with another carrier's search behind it, word for word), test=
+       cancel_steps (run record Build of release 1.4)
+   * - test=switch_cancel trained carrier 0 with CANCEL clear beside a
+       closed carrier 6.5 MHz away, so its K check passed or failed with
+       the capture's timing.
+     - The host keeps CANCEL[2] set beside closed carriers at any spacing
+       (interface, Channel switch), and the test does so.
+     - test=switch_cancel
+   * - A narrowband training between two closed carriers one channel away
+       keeps its lag but misses the phase or the K bound now and then: the
+       fit takes about 99% of its energy, and K comes from the best of 64
+       nearly equal lags.
+     - Open. R and T take one more bit of the fit (>> 20 and >> 15), which
+       halves the phase misses in the model; the rest is listed in the
+       README.
+     - test=narrow_adjacent, outside the sign-off;
+       model/narrowband_study.py (run record Build of release 1.4)
+   * - test=low_channels failed after test=resets or test=modem in one
+       run: both leave the bench's distinct flag set, which feeds every
+       carrier random words.
+     - The bench clears the flag where it sets up the closed carriers'
+       streams. The design was not at fault.
+     - test=resets followed by test=low_channels in the sign-off
 
 
 Collision cases

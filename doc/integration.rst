@@ -285,10 +285,10 @@ Every carrier pin lies on the carrier's north edge, in the order of the pin
 file flow/cll_carrier.pins (one port or bus a line, buses from the MSB). The
 pin stage reads that file and places the pins from x 9.60 um, alternating
 Metal2 and Metal4, one every 1.44 um (three Metal2 tracks), so pins on one
-layer stand 2.88 um apart, except inside the register group (reg_*) and the
-cancellation group (cancel_*), where they stand 0.96 um apart (1.92 um on one
-layer). Each pin is 0.26 × 0.80 um at the edge. The 239 pins end at
-x 319.68 um, within 330 um of the west corner. u_carrier2 and u_carrier3 are
+layer stand 2.88 um apart, except inside the register group (reg_*), the
+search group (srch_*) and the cancellation group (cancel_*), where they stand
+0.96 um apart (1.92 um on one layer). Each pin is 0.26 × 0.80 um at the edge.
+The 272 pins end at x 312.00 um, within 330 um of the west corner. u_carrier2 and u_carrier3 are
 mirrored (MY), so their pins run from the east corner instead.
 
 .. list-table::
@@ -328,25 +328,26 @@ mirrored (MY), so their pins run from the east corner instead.
      - 3
      - 119.04 to 121.92 um
    * - search
-     - srch_rd, srch_ref_addr[8:0], srch_fb_addr[8:0], srch_data[63:0]
-     - 83
-     - 123.36 to 241.44 um
+     - srch_rd, srch_wr, srch_wdata[31:0], srch_ref_addr[8:0],
+       srch_fb_addr[8:0], srch_data[63:0]
+     - 116
+     - 123.36 to 233.76 um
    * - feedback
      - fb_data[11:0]
      - 12
-     - 242.88 to 258.72 um
+     - 235.20 to 251.04 um
    * - transmit
      - tx_data[15:0]
      - 16
-     - 260.16 to 281.76 um
+     - 252.48 to 274.08 um
    * - neighbour cancellation
      - cancel_out[15:0], cancel_in[15:0], cancel_en
      - 33
-     - 283.20 to 313.92 um
+     - 275.52 to 306.24 um
    * - scan out
      - scan_out[3:0]
      - 4
-     - 315.36 to 319.68 um
+     - 307.68 to 312.00 um
 
 These positions are those of the pin script at this commit; the carrier
 layout of the build described in the README places them so.

@@ -692,7 +692,7 @@ RETRY), and one search engine. W is the access edge of the SWITCH_c write.
      - 64 lags j = -32 to 31, energies, lag choice and CORDIC, giving θ,
        j*, lag kept and whether the training is valid. At its last edge
        RESULT_c[30] and [21:0] take the new result, valid or not
-     - 32768/SEARCH_LAGS clk_half cycles plus the score unit's tail
+     - with the apply, at most 32768/SEARCH_LAGS + 128 clk_half cycles
    * - APPLY, valid training
      - edge A: PHASE = {clamp(L0 + j*, 4, 63), K, (φ0 + θ) mod 2^16}
        with K the gain estimate of the best lag (datapath chapter,
@@ -721,7 +721,11 @@ and lag that the last search found. The gain is written back unchanged.
 Carriers closer than 128 channels (3.2 MHz) settle only with the neighbour
 cancellation on, because each loop otherwise sees the other carriers in its
 own feedback. The host sets CANCEL on every carrier from its channel plan
-before the switches (see the cancellation interface below). The sequencer
+before the switches (see the cancellation interface below). It keeps
+CANCEL[2] set on every carrier at any spacing whenever a carrier may train
+beside a closed one; with CANCEL[2] clear, a training also measures the
+closed carriers and their loops' answer to it, and is not held to 546 LSB, a
+lag within 1 or K within 3%. The sequencer
 keeps K and L at LOAD and writes both at edge A of a valid training.
 
 The search finds the lag only from a wideband reference. The modem should
@@ -737,8 +741,10 @@ CANCEL[2] set, at that carrier's FCW_TX offset, so that the closed
 neighbours' residuals don't steer the training (datapath chapter, Neighbour
 projection). E_ref, K and the validity test are those of the projected
 words. A narrowband channel signal keeps its energy unless a carrier with
-CANCEL[2] set lies within about 100 kHz; one channel away the projection
-takes most of it, and the angle is then less exact.
+CANCEL[2] set lies within about 100 kHz. One channel away the projection
+takes most of it, and a narrowband training between two such carriers then
+keeps its lag but misses the 546 LSB or the 3% bound on K now and then, an
+open fault (README, Closed and open).
 
 CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
 LOAD. CHAN_STEP is read at each of the first nine edges of the setup, so a
@@ -749,14 +755,14 @@ or the new value depending on which side of that edge it falls. The host must
 therefore not write them while any SWITCH_c state reads 1 or 2.
 
 Retraining runs from the clk_half edge at which the search engine starts on the
-carrier to the PHASE write at edge A, and takes 32768/SEARCH_LAGS clk_half
-cycles plus at most 128. RETRAIN holds this count for the last training
+carrier to the PHASE write at edge A, and takes at most 32768/SEARCH_LAGS +
+128 clk_half cycles. RETRAIN holds this count for the last training
 applied at an edge A. The bound holds for SEARCH_LAGS = 1. With the setup and
-apply engine free at the end of the search, RETRAIN reads 32,469
+apply engine free at the end of the search, RETRAIN reads 32,705
 (test=workload). The engine takes an apply before any other job, and a setup
 that has not begun its LOAD burst is dropped for it, so an apply waits at most
 for the rest of one LOAD burst, 8 clk_qtr cycles (16 clk_half cycles).
-RETRAIN then reads 32,483 (test=apply_wait). The search is built for
+RETRAIN then reads 32,719 (test=apply_wait). The search is built for
 SEARCH_LAGS = 1 only (datapath chapter, Neighbour projection); the figures
 for SEARCH_LAGS = 2 below are those of the requirements' alternative.
 
@@ -1319,6 +1325,17 @@ lie on the carrier's north edge.
      - 1
      - clk_half
      - search read strobe
+   * - srch_wr
+     - in
+     - 1
+     - clk_half
+     - search write strobe, writes srch_wdata into the reference SRAM at
+       srch_ref_addr
+   * - srch_wdata
+     - in
+     - 32
+     - clk_half
+     - projected reference word {I[15:0], Q[15:0]}
    * - srch_ref_addr, srch_fb_addr
      - in
      - 9 each
@@ -1359,11 +1376,12 @@ top-level status, because the sum can saturate only with K above 363/1024.
 
 The ports keep to the north edge and form one group after tx_data, in the
 order cancel_out[15:0], cancel_in[15:0], cancel_en, followed by scan_out
-(the pin order file). With them the carrier has 239 ports, which at one port
-every 1.44 um would span 342.7 um from the first pin to the last against the
-330 um of the floorplan. The cancellation group (33 ports) and the register
-group (reg_wr, reg_addr, reg_wdata, 37 ports) therefore stand at two tracks
-(0.96 um), and the pins end at x 319.68 um. cancel_out carries xI from beat 1
+(the pin order file). With them the carrier has 272 ports, which at one port
+every 1.44 um would reach 399.8 um against the 330 um of the floorplan. The
+cancellation group (33 ports), the register group (reg_wr, reg_addr,
+reg_wdata, 37 ports) and the search group (srch_rd, srch_wr, srch_wdata,
+srch_ref_addr, srch_fb_addr, srch_data, 116 ports) therefore stand at two
+tracks (0.96 um), and the pins end at x 312.00 um. cancel_out carries xI from beat 1
 and xQ from beat 2 to the next beat 1; the top's register gives cancel_in
 S_xI from beat 2 and S_xQ from beat 3, and the carrier takes them at beats 3
 and 0.
@@ -1380,8 +1398,10 @@ A carrier register write driven on reg_wr, reg_addr and reg_wdata before
 clk_qtr edge k is registered at edge k and takes effect at edge k + 1. A
 search read driven before clk_half edge k is registered at edge k, reads the
 SRAMs at edge k + 1, and its data is on srch_data after edge k + 2.
-srch_data holds its value while srch_rd is low. The top never reads a carrier
-whose capture is running.
+srch_data holds its value while srch_rd is low. A search write driven before
+clk_half edge k is registered at edge k and writes the reference SRAM at edge
+k + 1. The top never reads or writes a carrier whose capture is running, and
+the capture drops a search write that meets it.
 
 A capture starts with the cap_start pulse and restarts on every new one. Below,
 C is the clk_dsp edge, numbered as in the datapath chapter, of the clk_qtr edge

@@ -504,16 +504,19 @@ runs, it owns both SRAMs and writes each once per clk_qtr cycle, on the
 clk_half edge halfway through the cycle, and a search read in that time is
 not performed. The sequencer keeps the two apart: a capture starts only when
 the search is not reading that carrier, and a carrier joins the search queue
-only when its capture has ended. The loop itself never reads the SRAMs.
+only when its capture has ended. The loop itself never reads the SRAMs. The
+search also writes the reference SRAM, when it puts the projected reference
+back before its lag periods (srch_wr), and the same rule keeps a capture away
+from those writes.
 
 A search read passes eight clk_half registers before it reaches the
 accumulators: the search's strobe and address register, the carrier's port
 register, the SRAM, the carrier's srch_data register, the search's data
-register, the operand register (which takes the projected reference) and
-the two product stages (the
-carry-save sums, then the final adders). The search counts as busy, and
-blocks a capture of its carrier and the next search, until this pipeline has
-drained, which takes up to nine clk_half cycles after a cancel.
+register, the operand register and the two product stages (the carry-save
+sums, then the final adders). The search counts as busy, and blocks a capture
+of its carrier and the next search, until this pipeline, the solver's
+operations and the write-back's products have drained, which takes up to nine
+clk_half cycles after a cancel.
 
 The lag score is normalized. An unnormalized score grows with the feedback
 energy in the window, so a reference whose envelope rises over the capture
@@ -534,21 +537,23 @@ new switch cancels it.
 
 Timing:
 
-* three prologue passes of 480 clk_half cycles each and the solver (about
-  1,650 cycles in all) for the neighbour projection, then one lag per 480
-  clk_half cycles, 448 of them reading the window, 7 reading reference
-  words for the reference energy (all 448 over the 64 lags), and the rest for
-  the pipeline and the lag's magnitude
+* three prologue passes of 464 clk_half cycles each, the solver and the
+  write-back of the projected reference (about 2,860 cycles in all) for the
+  neighbour projection, then one lag per 464 clk_half cycles, 448 of them
+  reading the window, 7 reading reference words for the reference energy
+  (all 448 over the 64 lags), and the rest for the pipeline and the lag's
+  magnitude
 * retraining, from the search start to the new phase applied, within
   32,768/SEARCH_LAGS clk_half cycles plus 128: the prologue, the solve, the
-  64 lag periods, the CORDIC, the peak and validity tests and the apply take
-  32,469 (test=workload) when the setup and apply engine is free at the end
-  of the search, 427 cycles inside the bound. The engine takes an apply
-  before its other jobs and drops a setup that has not begun its LOAD burst,
-  so the apply waits at most 16 clk_half cycles for the rest of a burst
-  (32,483, test=apply_wait). The search is built for SEARCH_LAGS = 1: the
-  projection uses the one lag's trees, and with SEARCH_LAGS = 2 the score
-  unit would also need about 64 cycles more than the bound
+  write-back, the 64 lag periods, the CORDIC, the peak and validity tests and
+  the apply take 32,705 (test=workload) when the setup and apply engine is
+  free at the end of the search, 191 cycles inside the bound. The engine
+  takes an apply before its other jobs and drops a setup that has not begun
+  its LOAD burst, so the apply waits at most 16 clk_half cycles for the rest
+  of a burst (32,719, test=apply_wait). The search is built for
+  SEARCH_LAGS = 1: the projection uses the one lag's trees, and with
+  SEARCH_LAGS = 2 the score unit would also need about 64 cycles more than
+  the bound
 * one search engine serves the four carriers in the order in which their
   captures end, so with four switches at once the last one waits
   3 × 32,896 clk_half cycles, 1.142 ms at SEARCH_LAGS = 1
@@ -562,7 +567,10 @@ reach the same ADC and are uncorrelated with the captured reference, but the
 448-sample window (10.4 us) spans only a quarter period of a carrier 25 kHz
 away, so they do not average out. With CANCEL[2] clear nothing removes them,
 and a training beside a closed neighbour one channel up wrote back a phase
-14 to 20 degrees off (Carrier spacing). With CANCEL[2] set the open carrier's
+14 to 20 degrees off (Carrier spacing). At any spacing a training with
+CANCEL[2] clear also measures the closed carriers and their loops' answer to
+it, so the host keeps CANCEL[2] set on every carrier whenever a carrier may
+train beside a closed one (interface, Channel switch). With CANCEL[2] set the open carrier's
 feedback has the closed carriers' models taken out, and what the models leave
 lies close to a tone at each neighbour's offset. The search fits those tones
 to its reference window and correlates what is left against the feedback
@@ -644,7 +652,8 @@ channel apart, with both loops in the limit, and a carrier trained beside a
 closed neighbour one channel up wrote back a phase about 14 to 20 degrees
 from the plant's. With the residual split below the run passes. The
 workload run keeps its carriers 128 channels (3.2 MHz) apart with the
-cancellation off.
+cancellation off and switches all four together, so that none trains beside
+a closed one.
 
 A channel filter in the feedback path cannot serve, because a filter narrow
 enough to reject a carrier 25 kHz away adds far more than the 7 clk_dsp cycles
@@ -873,13 +882,13 @@ and is 416.64 + 10 = 426.6 um wide, which leaves 333.7 um of rows east of it
 and about 765 um of full-width rows above it.
 
 The ports lie on the north edge within 330 um of the west corner (in R0), on
-Metal2 and Metal4 alternately. There are 239 of them with the neighbour
-cancellation. At one pin every three tracks (1.44 um) they would span
-238 × 1.44 = 342.7 um, from 9.6 um to 352.3 um, which is too long. The
-register group (37 ports) and the cancellation group (33 ports) therefore go
-at two tracks (0.96 um), which gives 170 × 1.44 + 68 × 0.96 = 310.1 um,
-from 9.6 um to 319.7 um, with pins on one layer 1.92 um apart inside those
-groups. The pin script places them so, and the carrier's detailed route
+Metal2 and Metal4 alternately. There are 272 of them with the neighbour
+cancellation and the search's write-back. At one pin every three tracks
+(1.44 um) they would span 271 × 1.44 = 390.2 um, from 9.6 um to 399.8 um,
+which is too long. The register group (37 ports), the search group (116
+ports) and the cancellation group (33 ports) therefore go at two tracks
+(0.96 um), which gives 88 × 1.44 + 183 × 0.96 = 302.4 um, from 9.6 um to
+312.0 um, with pins on one layer 1.92 um apart inside those groups. The pin script places them so, and the carrier's detailed route
 reaches every pin. The pin order is kept in one file,
 flow/cll_carrier.pins, which the carrier's pin script reads and the top uses
 for its routing plan.
@@ -1126,8 +1135,9 @@ self-checking top-level testbench is written from these chapters, drives the
 four carriers through a plant model that closes the loops, and runs as
 named tests (workload, switch, regs, resets, cfg_reset, modem, fullscale,
 switch_cancel, envelope_lag, table_reset, adjacent, silent_switch, spacing,
-narrow_cancel, low_channels), grouped into twelve runs. test=low_channels
-fails when it follows test=resets or test=modem in one run, so it runs
-after test=cfg_reset. The workload run drives all four carriers at
+narrow_cancel, low_channels, capture_end, apply_wait, cancel_steps), grouped
+into thirteen runs. test=narrow_adjacent and the longer forms of
+test=adjacent, test=spacing and test=low_channels (``+trainings=N``) run
+outside the sign-off. The workload run drives all four carriers at
 2.7 MS/s and reports loop_latency_cycles, retrain_cycles and search_lags. The
 carrier's sign-off uses the same testbench, observed at u_carrier0.

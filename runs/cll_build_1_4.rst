@@ -1,0 +1,136 @@
+Build of release 1.4: the write-back search
+===========================================
+
+This build lays out the neighbour projection in its write-back form at both levels. The search of
+the full form (run record Trainings beside trained neighbours at any spacing) took 44,653 top cells
+against the bar of 42,000; this one takes 40,927. Four faults were mended or measured on the way,
+each with a bench test.
+
+Write-back form
+---------------
+
+After the solve the search writes ``sat16(ref - T)`` back into the carrier's reference SRAM, three
+clk_half cycles a window word, and the lag periods (464 cycles) read the projected words for the
+window and the reference energy alike (datapath chapter, Neighbour projection). The carrier gains
+two ports, srch_wr and srch_wdata, a clk_half port register for each, and a write mux in front of
+the reference SRAM's data inputs; its 272 pins end at x 312.00 um. The form was kept outside the
+build at release 1.3 (``runs/search_writeback.patch``, which applies to 229d42e and is not part of
+the build or CI) and is now the RTL of this tree.
+
+Cell savings that change no result were made in the same change. The search vectors match before
+and after, and each module's own count fell (top synthesis on the placed carrier's views,
+``signoff run --only size`` for the top):
+
+================================ ======== ========
+module                           before   after
+================================ ======== ========
+u_search without its solver      20,539   20,004
+u_cordic                         2,083    1,987
+u_gain_estimate                  2,007    1,724
+top, sign-off count              41,939   40,927
+================================ ======== ========
+
+The CORDIC forms each update with one adder and a carry in; the gain estimate's multiply and
+divide steps share one adder; one subtractor and one negator serve the score unit's three
+comparisons; the solver's subtraction goes into the accumulators' carry in; E_ref is 40 bits (448
+terms below 2^31 each), the product sums 33 bits (two products of at most 2^30), the validity
+comparison 68 bits (G F(best) below 2^56), and the feedback address takes one 9-bit adder. Other
+modules moved by up to 135 cells between runs with unchanged RTL.
+
+A cancel in the solve (fault 1)
+-------------------------------
+
+A SWITCH write cancels its carrier's search at once, and the engine starts the next queued search
+when it is free. The solver left S_OPERATE and S_DIVIDE only by finishing its steps, so a search
+cancelled in the solve kept issuing operations into the next search's first prologue pass, and
+solver or write-back products still in the trees (up to three cycles) could land in the next
+search's accumulators. The solver now returns to idle whenever run falls, and those products keep
+the engine busy (search_active) until they have drained.
+
+The search unit's bench (``make search-vectors``) now also cancels a projected search of another
+carrier at twelve steps and runs the projected case behind it, comparing every lag's S and F and
+the result with the model word for word:
+
+================================== =========================== =====================
+cancel point                       without the mend            with it
+================================== =========================== =====================
+prologue passes 0, 1 and 2         match                       match
+solve: step 1, a division, step 12 66, 66 and 65 mismatches    match
+write-back (word 100)              31 mismatches               match
+write-back drain                   match                       match
+lag periods -32, 0 and 31          match                       match
+score tail (validity test)         match                       match
+================================== =========================== =====================
+
+test=cancel_steps in the top bench does the same through the ports: carrier 0 trains on channel
+100, carrier 1 on channel 300 is queued behind it, and a second SWITCH_0 lands in one of nine
+steps; carrier 1 and then carrier 0 must train within the bounds.
+
+K in test=switch_cancel
+-----------------------
+
+The test trained carrier 0 with CANCEL clear beside carrier 1, closed 6.5 MHz away, and its K check
+passed or failed with the capture's timing (run record Trainings beside trained neighbours at any
+spacing, K in test=switch_cancel). The host rule now keeps CANCEL[2] set on every carrier whenever a
+carrier may train beside a closed one (interface, Channel switch), and the test sets CANCEL 4 on
+both carriers. Carrier 1's signal then meets a reference with no content at its frequency. On this
+RTL its trainings read K 127 to 129.
+
+Narrowband trainings one channel apart (fault 3, open)
+------------------------------------------------------
+
+A 3.1 kHz phasor trained beside three closed carriers on adjacent channels keeps its lag and writes
+back L0, but on the middle carriers its phase and K often miss. Measured in the model
+(``model/narrowband_study.py``, the capture words of 24 seeds for each carrier of 240 to 243):
+
+- The tones at 25 kHz on both sides nearly span a phasor that turns by 0.03 cycle over the window,
+  so the written words keep 1.1% (carrier 1) and 0.9% (carrier 2) of the reference energy, against
+  6.8% and 10.4% for the edge carriers. The Gram pivots of carrier 1 are 18,961 and 3,418.
+- The fit's error correlates with the whole reference, not with what is left, so every floor of
+  the fixed-point fit is amplified about a hundred times. Carrier 1's rms phase error over 12 seeds
+  was 105 LSB with an exact fit, 196 with floored R, 265 with the fixed-point solver and 431 with
+  the floored write-back as first built.
+- With the lag kept every lag has about the same magnitude, and K comes from the best-scoring lag,
+  the largest of 64 noisy magnitudes, so it reads high. With an exact fit carrier 1 still missed K
+  in 7 and carrier 2 in 14 of 24 seeds; K taken at lag 0 left 2 and 4.
+
+R now takes the window sum >> 20 and T the tone sum >> 15 (were 21 and 14), which halves the floors'
+share at no cost in cells. On the same captures:
+
+=============================== ============= ============= ============ ============
+form                            carrier 1     carrier 2     phase > 546  K range
+                                beyond bounds beyond bounds of 48
+=============================== ============= ============= ============ ============
+>> 21, >> 14 (first build)      19 of 24      17 of 24      9            123 to 145
+>> 20, >> 15 (this build)       15 of 24      12 of 24      3            126 to 143
+=============================== ============= ============= ============ ============
+
+The edge carriers stayed within the bounds in all 48. Rounding the write-back took every phase
+within 546 LSB but left the K bias; diagonal loading and scaled weights broke the orthogonality of
+the written words and biased K by up to five times; a pivot floor of 6,400 pushed a wideband
+retraining one channel apart out of the K bound. None is in the RTL. Taking K at lag 0 when the
+lag is kept and rounding the write-back would cost a 32-bit register and two carry-ins, and the
+model's exact fit still leaves 6 of 48 beyond the K bound, so the fault stays open.
+
+test=narrow_adjacent trains each of four carriers on 207 to 210 (CANCEL 6) on the phasor, twice,
+with the closed carriers restored to the plant's values after each training. It runs outside the
+sign-off as a listed miss. On this RTL all eight trainings ended valid with the lag kept and L0
+written back; carrier 1 wrote K 135 twice, carrier 2 K 135 and 141 and once a phase 650 LSB off,
+and the edge carriers met every check (5 checks failed).
+
+Low channels after the reset and modem tests (fault 4)
+------------------------------------------------------
+
+test=low_channels failed when it followed test=resets or test=modem in one run. Both tests set the
+bench's ``distinct`` flag, which makes every carrier's stream the decoder's large random words, and
+only test=adjacent's closing step cleared it; test=cfg_reset never set it. adjacent_closed, which
+sets up every stream for the closed-carrier plans, now clears it. The sign-off runs test=resets
+followed by test=low_channels, and test=cfg_reset alone. On this RTL:
+
+::
+
+    resets,low_channels: 10 trainings, rms phase error 128.6 LSB, worst +363 LSB, 0 beyond 546 LSB
+    modem,low_channels:  10 trainings, rms phase error 179.0 LSB, worst -411 LSB, 0 beyond 546 LSB
+
+The bench's random state is shared across the tests of a run, so the trainings differ with the
+order.

@@ -29,8 +29,8 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change
 | retraining, search time per lag (retrain_cycles - 128) x SEARCH_LAGS / 64 | at most 512 clk_half cycles, retraining at most 32,768/SEARCH_LAGS + 128 = 32,896 | 511.6 (retrain_cycles 32,873 with the engine free); at most 32,887 with a lower carrier's setup meeting the apply. RTL: 505.3 (retrain_cycles 32,469: three prologue passes, the solve and 64 lag periods of 480 cycles); at most 32,483 | 1.3: test=workload in the same run; test=apply_wait. RTL: the same runs |
 | second switch at the end of a running capture (finding C1) | never searched while capturing | every delay from the directed case's 437 and 438 clk_qtr cycles and around passes | 1.3: bench run test=capture_end in the same run |
 | four carriers one channel apart, closed | feedback within 3%, DAC within 5%, 1% drift, no limit | 299.9, 249.9, 349.9, 199.9 of 300, 250, 350, 200; DAC within 0.1%; drift 0.0; no limit | 1.3: bench run test=adjacent in the same run |
-| trainings beside three closed carriers one channel apart | 546 LSB, lag within 1, K within 3%, closed carriers without limit, loops within 3% afterwards | carrier 1 from 12,000 LSB away: 10 LSB (61,300 against the plant's 61,290), lag 16, K 128; all four retrained in turn, eight trainings on words within 900 keeping every trained value: 0 to 82 LSB, lag 16, K 127 to 129, no limit, afterwards 299.6, 250.0, 349.8, 199.9 (release 1.2's RTL: K 118 to 1,023, phases up to 30,597 LSB off, lags 0 and 14, closed carriers limited); 200 such retrainings: worst 417 LSB, rms 64 LSB, lag 16, K 125 to 130 | 1.3: test=adjacent in the same run; the 200 from the bench binary of 48af6ca with +trainings=200 (runs/faults_1_3.rst) |
-| trainings beside closed carriers 200 kHz and 1 MHz apart, narrowband, channels 0 to 3 | as above; a narrowband training valid with L0 kept | RTL: eight retrainings in turn 1 MHz apart at most 115 LSB off, 200 kHz apart 95 LSB, lag 16, K 126 to 128, no limit, loops within 0.6% afterwards; one channel apart (test=adjacent) 8 to 133 LSB; a 3.1 kHz phasor 200 kHz from its neighbours valid, L0 kept, 1 LSB off; ten trainings on channels 0 to 3 rms 193 LSB, worst 331 LSB. Release 1.3's RTL: up to 29,401 LSB off, K 1,023, limited; the narrowband switch never finished; 160 trainings on channels 0 to 3: 4 beyond 546 LSB | RTL: test=spacing, test=narrow_cancel, test=low_channels (runs/faults_1_4.rst) |
+| trainings beside three closed carriers one channel apart | with CANCEL[2] set on every carrier (with it clear a training is not held to them, at any spacing): 546 LSB, lag within 1, K within 3%, closed carriers without limit, loops within 3% afterwards | carrier 1 from 12,000 LSB away: 10 LSB (61,300 against the plant's 61,290), lag 16, K 128; all four retrained in turn, eight trainings on words within 900 keeping every trained value: 0 to 82 LSB, lag 16, K 127 to 129, no limit, afterwards 299.6, 250.0, 349.8, 199.9 (release 1.2's RTL: K 118 to 1,023, phases up to 30,597 LSB off, lags 0 and 14, closed carriers limited); 200 such retrainings: worst 417 LSB, rms 64 LSB, lag 16, K 125 to 130 | 1.3: test=adjacent in the same run; the 200 from the bench binary of 48af6ca with +trainings=200 (runs/faults_1_3.rst) |
+| trainings beside closed carriers 200 kHz and 1 MHz apart, narrowband, channels 0 to 3 | as above, CANCEL[2] set on every carrier; a narrowband training valid with L0 kept | RTL: eight retrainings in turn 1 MHz apart at most 115 LSB off, 200 kHz apart 95 LSB, lag 16, K 126 to 128, no limit, loops within 0.6% afterwards; one channel apart (test=adjacent) 8 to 133 LSB; a 3.1 kHz phasor 200 kHz from its neighbours valid, L0 kept, 1 LSB off; ten trainings on channels 0 to 3 rms 193 LSB, worst 331 LSB. Release 1.3's RTL: up to 29,401 LSB off, K 1,023, limited; the narrowband switch never finished; 160 trainings on channels 0 to 3: 4 beyond 546 LSB | RTL: test=spacing, test=narrow_cancel, test=low_channels (runs/faults_1_4.rst) |
 | search against the model | word for word | valid, lag kept, lag, theta, G, K and every lag's S and F match on five cases: unprojected, projected 1 MHz apart, a narrowband trainee, two alike tones (a pivot dropped), full-scale words; fails with search_cancel held clear (266 mismatches) or one feedback word flipped (130) | RTL: `make search-vectors` |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | 1.3: bench run test=workload |
 | carrier cells | planned 17,000, bar 1.5 times the limits' 34,000 | 38,911 by sign-off's size check (buffers and ties aside), 41,067 in synthesis | 1.3: carrier sign-off, size |
