@@ -99,13 +99,12 @@
       "+test=regs,narrow_cancel",
       "+test=resets,low_channels",
       "+test=cfg_reset",
-      "+test=modem",
+      "+test=modem,cancel_steps",
       "+test=fullscale,spacing",
       "+test=switch_cancel,capture_end",
       "+test=envelope_lag",
       "+test=table_reset",
-      "+test=silent_switch",
-      "+test=cancel_steps"
+      "+test=silent_switch"
     ]
   },
   "spec": "doc/plan.rst",

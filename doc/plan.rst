@@ -1136,7 +1136,7 @@ four carriers through a plant model that closes the loops, and runs as
 named tests (workload, switch, regs, resets, cfg_reset, modem, fullscale,
 switch_cancel, envelope_lag, table_reset, adjacent, silent_switch, spacing,
 narrow_cancel, low_channels, capture_end, apply_wait, cancel_steps), grouped
-into thirteen runs. test=narrow_adjacent and the longer forms of
+into twelve runs. test=narrow_adjacent and the longer forms of
 test=adjacent, test=spacing and test=low_channels (``+trainings=N``) run
 outside the sign-off. The workload run drives all four carriers at
 2.7 MS/s and reports loop_latency_cycles, retrain_cycles and search_lags. The
