@@ -74,8 +74,8 @@ load_ff = 55
 # control port sections of the interface).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_modem_if.g_fifo[*].u_fifo.wr_gray", "u_modem_if.g_fifo[*].u_fifo.wr_binary", "u_modem_if.g_fifo[*].u_fifo.rd_gray", "u_modem_if.g_fifo[*].u_fifo.rd_binary", "u_modem_if.g_stall[*].gray", "u_ctrl_if.request", "u_ctrl_if.done", "u_regs.irq"]
-reason = "Gray-coded FIFO and stall-count pointers, each bit through two registers (FIFO (computing and electronics), sections Gray code encoding and Address synchronization); synthesis merges the Gray pointer's top bit with the binary count's, so that bit carries the binary register's name. The control port's request and done flags and the interrupt line through two registers each."
+from = ["u_modem_if.g_fifo[*].u_fifo.wr_gray", "u_modem_if.g_fifo[*].u_fifo.wr_binary", "u_modem_if.g_fifo[*].u_fifo.rd_gray", "u_modem_if.g_fifo[*].u_fifo.rd_binary", "u_modem_if.g_stall[*].gray", "u_modem_if.g_stall[*].g_sync[*].u_sync.d", "u_ctrl_if.request", "u_ctrl_if.done", "u_regs.irq"]
+reason = "Gray-coded FIFO and stall-count pointers, each bit through two registers (FIFO (computing and electronics), sections Gray code encoding and Address synchronization); synthesis merges the Gray pointer's top bit with the binary count's, so that bit carries the binary register's name, and in this RTL's synthesis bits 1 to 3 of each stall counter's Gray register keep only the name of their output net, the synchronizer's input d. The control port's request and done flags and the interrupt line through two registers each."
 
 [[crossing]]
 scheme = "reset"

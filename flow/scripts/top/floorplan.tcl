@@ -33,9 +33,11 @@ set carrier_height [expr {double([$carrier_master getHeight]) / $dbu}]
 
 # CORE SIZE
 # The carriers stand in a row with 20.16 um channels (42 sites, so every carrier keeps the site grid).
-# The band above them holds the top's cells and the channel table at 52%, counted over the core
-# less the carriers and channels, which is the band itself.
-set utilization 0.52
+# The band above them holds the top's cells and the channel table at 55%, counted over the core
+# less the carriers and channels, which is the band itself. The specification's 52% is the least
+# utilization; the die-area goal of 6,888,000 um2 binds above it: at 52% this RTL's 716,340 um2 of
+# cells and SRAM take a band of 97 rows and a die of 6,943,547 um2, at 55% 92 rows and 6,872,697 um2.
+set utilization 0.55
 set channel [expr {42 * $site_width}]
 set core_width [expr {4 * $carrier_width + 3 * $channel}]
 set band [expr {$row_height * floor(($cell_area + $sram_area) / $utilization / $core_width / $row_height)}]
