@@ -134,3 +134,57 @@ followed by test=low_channels, and test=cfg_reset alone. On this RTL:
 
 The bench's random state is shared across the tests of a run, so the trainings differ with the
 order.
+
+Layout of this build (unfinished)
+---------------------------------
+
+Both levels were laid out from the RTL of 604dc1c with the flow of 8cfa7d1 (the top band at 55%).
+``make signoff`` on 2d5e4c2 had put the top's die at 3,748.80 x 1,852.20 um = 6,943,547 um2, over
+the goal of 6,888,000 um2: the carrier is 919.68 x 1,470.42 um with the write-back ports, and at
+52% the top's 636,620 um2 of cells and 79,720 um2 of SRAM took a band of 97 rows. At 55% the band
+has 92 rows (347.76 um), the die 3,748.80 x 1,833.30 um = 6,872,697 um2, and the channel table's
+pins face 142.4 um of rows.
+
+The same run found 12 synchronizer crossings without an entry: in this RTL's synthesis bits 1 to 3
+of each stall counter's Gray register keep only the name of their output net,
+``u_modem_if.g_stall[c].g_sync[i].u_sync.d``, not ``g_stall[c].gray``. The synchroniser entry
+lists that name too. ``signoff run`` of the top's configuration with the tree stage's database in
+place of the final one, ``--only crossings`` (a scratch copy of the configuration, not kept)::
+
+    PASS  crossings    12 of 12 items passed, 58 s
+
+The final database was not reached in this session, so the crossings on the final netlist, the die
+goal in the sign-off and the top's record were not judged again.
+
+Carrier (``make carrier-final carrier-abstract``, 4 threads, route and ECO on 8):
+
+====================== ====================================================================
+stage                  slow corner
+====================== ====================================================================
+floorplan              cells 556,404 um2, SRAMs 159,440 um2, die 919.68 x 1,470.42 um
+placement              -1.625 ns before repair, -0.007 ns after
+tree stage             -0.238 ns before repair, -0.016 ns after
+global route           -1.150 ns before repair, -0.247 ns after (clk_qtr, u_cancel/feedback_i
+                       into u_interp4's first stage)
+detailed route         -0.280 ns in the stage's own report (rst_n recovery into u_ref_interp)
+ECO                    round 0 func slow setup -0.150 ns, fast hold -0.143 ns (14 endpoints);
+                       rounds 1 to 4 one or two hold endpoints each (-0.159 to -0.016 ns);
+                       round 5 met every mode and corner
+====================== ====================================================================
+
+Top (``make top-final``, 4 threads, route, ECO and final stage on 12):
+
+====================== ====================================================================
+stage                  slow corner
+====================== ====================================================================
+floorplan              band 347.76 um (92 rows), die 3,748.80 x 1,833.30 um = 6,872,697 um2
+placement              -0.250 ns before repair, -0.021 ns after (hold -0.468 ns before the
+                       tree)
+tree stage             -0.472 ns before repair, -0.127 ns after (u_carrier3/cancel_out[8] into
+                       u_cancel_sum's high_one register)
+global route           no overflow (Metal2 56.1%, Metal3 61.8%); -0.989 ns before repair,
+                       -0.453 ns after: 253 recovery endpoints of the control release
+                       (u_rstgen.release_q into the search's registers' resets, group
+                       asynchronous) and 15 clk_dsp endpoints from the carriers' cancel_out
+                       into u_cancel_sum (-0.447 ns)
+====================== ====================================================================

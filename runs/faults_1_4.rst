@@ -165,8 +165,8 @@ without the borrow of the bits below, the tone phase carries the index's half st
 projected reference is one five-operand sum with the negations' ones. The top has not been laid out
 with this RTL, and neither level has been signed off on it. The carrier's RTL is unchanged.
 
-Write-back form (not taken)
----------------------------
+Write-back form
+---------------
 
 A smaller form writes the projected reference back into the carrier's reference SRAM once the solve
 is done, so that the lag periods and the reference energy read projected words and no lag period
@@ -218,9 +218,10 @@ low_channels +trainings=160                    rms 148.5 LSB, worst +514 LSB; la
 spacing +trainings=32                          worst 183 and 112 LSB, no check failed
 ============================================== ============================================
 
-The form is not taken: its bench fails test=switch_cancel (below), and it leaves 10 cells under the
-bar, so any later change to the top's RTL is likely to cross it. Its mutation and coverage runs,
-the scan simulation and both layouts were not run.
+The form was not taken at first: its bench failed test=switch_cancel (below), and it left 10 cells
+under the bar. It became the RTL of release 1.4 once test=switch_cancel ran with CANCEL[2] set as
+the host rule keeps it and cell savings elsewhere in the search gave the top room (run record Build
+of release 1.4).
 
 K in test=switch_cancel
 -----------------------
@@ -258,16 +259,6 @@ in the RTL or the model.
 Open
 ----
 
-- The projection of this tree is 2,653 cells over the top's bar; the layout, both sign-offs and
-  the release wait for a smaller form. The write-back form fits by 10 cells and fails
-  test=switch_cancel's K check at its capture window.
-- K in test=switch_cancel depends on the capture window on each RTL measured (release 1.3's,
-  this tree's and the write-back form's), through carrier 1's uncancelled signal 6.5 MHz away in
-  carrier 0's capture. A form of the search that any timing change can pass needs the leak bounded (a tapered
-  window or a narrower capture band); none was written.
-- A narrowband training one channel from a closed carrier loses most of its energy to the fit:
-  2 of 4 model runs landed beyond 546 LSB (worst +714) and 2 wrote K more than 3% off (release
-  1.2: within 26 LSB beside exact neighbours).
-- The tones fit a residual that holds still over the window; a neighbour whose channel signal
-  moves within 10.4 us leaves the part that its tone does not fit. Every run here gives the
-  neighbours constant references.
+This record's open items moved to the run record Build of release 1.4, which takes the write-back
+form, runs test=switch_cancel with CANCEL[2] set and measures the narrowband trainings one channel
+apart.

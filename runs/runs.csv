@@ -114,3 +114,10 @@ cll_top_build_1_3,global route after repair,-0.176,-0.305,0.000,0,not routed,799
 cll_top_build_1_3,ECO round 1 (every mode and corner met),0.000,0.000,0.000,0,0,1198371
 cll_top_build_1_3,final stage (boundary round 3 kept),0.000,0.000,0.000,0,0,799680
 cll_top_build_1_3,cll_top sign-off (SIGNOFF PASS; not --release),0.080,0.000,0.051,0,0,799680
+cll_carrier_build_1_4,placed and repaired (RTL of 604dc1c),-0.007,-0.023,-0.520,not routed,not routed,592202
+cll_carrier_build_1_4,tree stage after repair,-0.016,-0.016,0.000,not routed,not routed,626434
+cll_carrier_build_1_4,global route after repair,-0.247,-6.269,0.000,0,not routed,631279
+cll_carrier_build_1_4,ECO round 5 (every mode and corner met),0.000,0.000,0.000,0,0,not read
+cll_top_build_1_4,placed and repaired (band at 55%),-0.021,-0.021,-0.468,not routed,not routed,760791
+cll_top_build_1_4,tree stage after repair,-0.127,-0.689,0.000,not routed,not routed,828217
+cll_top_build_1_4,global route after repair,-0.453,-42.324,0.000,0,not routed,836718
