@@ -861,15 +861,17 @@ stage's report of the build of runs/cll_carrier_build_1_2.rst):
   cancellation's single-cycle retiming; release 1.1's die was 916.80 um
   wide)
 
-The top's rule on its synthesis with that carrier (the top's floorplan stage
-of the release 1.3 build, on the carrier's views) gives a band of 355.32 um
-from 615,876 um² of cells and 79,720 um² of SRAM, a core of 3,733.44 ×
-1,821.96 um and a die of 3,743.04 × 1,837.08 um = 6,876,262 um², 2.04:1,
-with 20.16 um channels between the carriers, within the outline goal of
-6,888,000 um² (release 1.0's 6,686,612 um² and 3%; release 1.2's die was
-6,791,372 um², before the search filter; the current RTL's neighbour
-projection is larger than the filter, see Units and levels). Keeping
-2:1 with these carriers would take a band of more than 388 um, 45% full.
+The top's band holds its cells and SRAM at 55%. The specification's 52% is
+the least utilization; the outline goal binds above it. On release 1.4's
+synthesis and carrier (the floorplan stage of runs/cll_build_1_4.rst) the
+rule gives a band of 92 rows, 347.76 um, from 636,620 um² of cells and
+79,720 um² of SRAM, a core of 3,739.20 × 1,818.18 um and a die of
+3,748.80 × 1,833.30 um = 6,872,697 um², 2.04:1, with 20.16 um channels
+between the carriers, within the outline goal of 6,888,000 um² (release
+1.0's 6,686,612 um² and 3%). At 52% the same cells take 97 rows and a die
+of 6,943,547 um², over the goal; release 1.3's die was 6,876,262 um² at
+52%. Keeping
+2:1 with these carriers would take a band of about 389 um, 49% full.
 
 The two capture SRAMs stand back to back at the south-west corner in R0 or MX
 only, because their signal pins lie along one long edge on Metal2. u_sram_ref
@@ -955,8 +957,8 @@ north. Its east edge is flush with u_carrier0's (the macro placer puts it at
 u_carrier0 at 309.6 um), and its halo meets the channel's, which leaves no
 strip of rows that the grid can't reach. Its pin edge must face at least
 30 um of rows, so the band must be at least 191.34 + 5 (halo on the pin
-side) + 30 = 226.34 um high; the measured band of release 1.3's build (355.32 um)
-leaves 150.0 um.
+side) + 30 = 226.34 um high; the band of release 1.4's floorplan (347.76 um)
+leaves 142.4 um.
 If the band at 52% can't hold the SRAM, we redesign the floorplan and don't
 lower the utilization.
 
