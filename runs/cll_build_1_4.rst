@@ -187,4 +187,41 @@ global route           no overflow (Metal2 56.1%, Metal3 61.8%); -0.989 ns befor
                        (u_rstgen.release_q into the search's registers' resets, group
                        asynchronous) and 15 clk_dsp endpoints from the carriers' cancel_out
                        into u_cancel_sum (-0.447 ns)
+detailed route         12 threads; violations by iteration 40,840, 12,980, 12,185, 1,044,
+                       534, 360, 206, 155, 136, 100, 73, 56, 56, ..., 15 and 15 (iterations
+                       14 and 15, Metal2 spacing and shorts most of them), 1 h 50 min in;
+                       not finished when this session's runs ended
 ====================== ====================================================================
+
+The top's detailed route converges more slowly than release 1.3's (1,920 s to 0 violations at a
+band of 355.32 um); its Metal2 took 56.1% at global route. The top's ECO, final stage, sign-off
+and own checks on this RTL are not run, and ``make signoff`` fails at the top's record until they
+are.
+
+Carrier sign-off
+----------------
+
+``signoff run signoff/cll_carrier.toml --record -j 4`` on this build (3 h 10 min, beside the top's
+flow)::
+
+    SIGNOFF PASS cll_carrier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    note: survivor 6 (all): rtl/cll_nco.sv:23: u_transmit_nco.clear_high is never reset
+    note: survivor 9 (all): rtl/cll_decim2.sv:15: u_decim2.delay_i is never reset
+    note: survivor 98 (control): rtl/cll_cancel.sv:370: 'dsp_phase == 2'd1' stuck at 1 as the
+      condition of 'cancel_out <= export_on ? rotation_result(...) : 16'd0;'
+    note: survivor 108 (control): rtl/cll_carrier.sv:71: write_port is never reset
+
+====================================== ===============================================
+figure                                 this build
+====================================== ===============================================
+func setup, slow / typ / fast          +0.035 / +0.952 / +1.382 ns
+func hold, slow / typ / fast           +0.149 / +0.088 / +0.048 ns
+shift setup slow, hold fast            +1.742 / +0.048 ns
+cells (size check), synthesis          38,859 (bar 51,000), 40,998
+die                                    919.68 x 1,470.42 um, 1,352,327 um2
+power, IR                              45.61 mW, 0.104%
+coverage, mutants                      lines 100%, branches 100%; 28 of 30, 18 of 20
+====================================== ===============================================
+
+The run wrote its 24 figures to runs/signoff.csv; they equal those of an earlier sign-off run of
+the same carrier build, byte for byte.

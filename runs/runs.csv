@@ -121,3 +121,5 @@ cll_carrier_build_1_4,ECO round 5 (every mode and corner met),0.000,0.000,0.000,
 cll_top_build_1_4,placed and repaired (band at 55%),-0.021,-0.021,-0.468,not routed,not routed,760791
 cll_top_build_1_4,tree stage after repair,-0.127,-0.689,0.000,not routed,not routed,828217
 cll_top_build_1_4,global route after repair,-0.453,-42.324,0.000,0,not routed,836718
+cll_carrier_build_1_4,cll_carrier sign-off (SIGNOFF PASS; not --release),0.035,0.000,0.048,0,0,633195
+cll_top_build_1_4,detailed route iteration 15 (not finished),not read,not read,not read,0,15,not read

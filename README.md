@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-**The RTL of this tree is release 1.4's; its layout is unfinished, and release 1.3's build is the last finished one.** `make signoff` on this tree fails at the top's record (runs/signoff.csv holds release 1.3's top figures) until the top of this RTL is laid out and signed off with `--record`; the carrier and the top were laid out as far as the top's detailed route (runs/cll_build_1_4.rst, Layout of this build). Release 1.3's search filter bounded trainings beside closed carriers that keep their own trained K, L and PHASE only one channel apart. This RTL replaces it by the neighbour projection in its write-back form: the search fits a tone at each other carrier's offset to its reference window, writes what is left back into the carrier's reference SRAM and correlates that (datapath chapter, Neighbour projection). Retrainings in turn one channel, 200 kHz and 1 MHz apart stay within the bounds, a narrowband training 200 kHz from its neighbours trains valid with L0 kept, trainings on channels 0 to 3 pass, a search cancelled at any step leaves the next one exact, and the top takes 40,927 cells of its bar of 42,000 (runs/cll_build_1_4.rst). A narrowband training between two closed carriers one channel away still misses the phase or K bound now and then (Open).
+**The RTL of this tree is release 1.4's; its layout is unfinished, and release 1.3's build is the last finished one.** `make signoff` on this tree fails at the top's record (runs/signoff.csv holds release 1.3's top figures) until the top of this RTL is laid out and signed off with `--record`; the carrier is laid out and signs off (**SIGNOFF PASS cll_carrier: 29 passed**), and the top was laid out as far as its detailed route, which had not finished (runs/cll_build_1_4.rst, Layout of this build). Release 1.3's search filter bounded trainings beside closed carriers that keep their own trained K, L and PHASE only one channel apart. This RTL replaces it by the neighbour projection in its write-back form: the search fits a tone at each other carrier's offset to its reference window, writes what is left back into the carrier's reference SRAM and correlates that (datapath chapter, Neighbour projection). Retrainings in turn one channel, 200 kHz and 1 MHz apart stay within the bounds, a narrowband training 200 kHz from its neighbours trains valid with L0 kept, trainings on channels 0 to 3 pass, a search cancelled at any step leaves the next one exact, and the top takes 40,927 cells of its bar of 42,000 (runs/cll_build_1_4.rst). A narrowband training between two closed carriers one channel away still misses the phase or K bound now and then (Open).
 
 **Release 1.3 is signed off at both levels on one build and is not made.** Its RTL (48af6ca) is the search filter's: **SIGNOFF PASS cll_carrier: 29 passed** (`signoff run --record -j 4`, runs/cll_carrier_build_1_2.rst) and **SIGNOFF PASS cll_top: 30 passed** (`signoff run --record -j 10`, runs/cll_top_build_1_3.rst). It keeps the faults above.
 
@@ -33,11 +33,11 @@ RTL freeze: the RTL of commit d2f4f72 (2026-12-24) is frozen. Every later change
 | trainings beside closed carriers 200 kHz and 1 MHz apart, narrowband, channels 0 to 3 | as above, CANCEL[2] set on every carrier; a narrowband training valid with L0 kept | RTL: eight retrainings in turn 1 MHz apart at most 70 LSB off, 200 kHz apart 76 LSB, K 126 to 128, no limit, loops within 0.1% afterwards; one channel apart (test=adjacent) at most 118 LSB; a 3.1 kHz phasor 200 kHz from its neighbours valid, L0 kept, 2 LSB off; ten trainings on channels 0 to 3 after test=resets rms 128.6 LSB, worst +363 (after test=modem rms 179.0, worst -411). Narrowband one channel apart (test=narrow_adjacent, outside the sign-off): all 8 valid with L0 kept, the middle carriers K 135 three times and 141, one phase 650 LSB off (**open**). Release 1.3's RTL: up to 29,401 LSB off, K 1,023, limited; the narrowband switch never finished | RTL: test=spacing, test=adjacent, test=narrow_cancel, test=low_channels, test=narrow_adjacent (runs/cll_build_1_4.rst) |
 | search against the model | word for word | valid, lag kept, lag, theta, G, K and every lag's S and F match on five cases: unprojected, projected 1 MHz apart, a narrowband trainee, two alike tones (a pivot dropped), full-scale words; and behind another carrier's projected search cancelled at twelve steps (without the solver's mend four of them mismatch); fails with search_cancel held clear or one feedback word flipped | RTL: `make search-vectors` |
 | modem throughput per carrier | 2.7 MS/s | 2.700 MS/s on each carrier | 1.3: bench run test=workload |
-| carrier cells | planned 17,000, bar 1.5 times the limits' 34,000 | 38,911 by sign-off's size check (buffers and ties aside), 41,067 in synthesis | 1.3: carrier sign-off, size |
+| carrier cells | planned 17,000, bar 1.5 times the limits' 34,000 | 38,911 by sign-off's size check (buffers and ties aside), 41,067 in synthesis. 1.4: 38,859 by the size check, 40,998 in synthesis | 1.3: carrier sign-off, size. 1.4: carrier sign-off of this tree, size |
 | carrier outline | about 1.6:1, goal at most 1,360,000 um2 | met: 918.24 x 1,466.64 um (1.60:1), 1,346,728 um2, by the 54% rule. 1.4: 919.68 x 1,470.42 um (1.60:1), 1,352,327 um2 | 1.3: carrier sign-off, goals; floorplan stage. 1.4: floorplan stage |
-| carrier setup / hold slack | 0 or more | func setup +0.043 ns slow, +0.894 typ, +1.175 fast; hold +0.274 slow, +0.138 typ, +0.022 fast; shift setup +2.498 slow, hold +0.053 fast; TNS 0 | 1.3: carrier sign-off of this tree (layout of release 1.2) |
-| carrier DRC, LVS, antenna, routing, IR, slew, capacitance, fanout | clean, 1.5%, Liberty limits | clean: DRC on every deck, LVS, antenna and routing pass; static IR drop 0.098% (1.181 mV); power 44.90 mW at the bench workload; electrical met at every corner | 1.3: the same run |
-| carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 100%; mutants 28 of 30 and 18 of 20 (survivors 6, 9, 97 and 107) | 1.3: the same run |
+| carrier setup / hold slack | 0 or more | func setup +0.043 ns slow, +0.894 typ, +1.175 fast; hold +0.274 slow, +0.138 typ, +0.022 fast; shift setup +2.498 slow, hold +0.053 fast; TNS 0. 1.4: func setup +0.035 slow, +0.952 typ, +1.382 fast; hold +0.149 slow, +0.088 typ, +0.048 fast; shift setup +1.742 slow, hold +0.048 fast | 1.3: carrier sign-off of this tree (layout of release 1.2). 1.4: `signoff run signoff/cll_carrier.toml --record -j 4` on this tree (SIGNOFF PASS cll_carrier: 29 passed) |
+| carrier DRC, LVS, antenna, routing, IR, slew, capacitance, fanout | clean, 1.5%, Liberty limits | clean: DRC on every deck, LVS, antenna and routing pass; static IR drop 0.098% (1.181 mV); power 44.90 mW at the bench workload; electrical met at every corner. 1.4: clean and met; IR 0.104%; 45.61 mW | 1.3: the same run. 1.4: the same run |
+| carrier coverage and mutants | 90%; 85% of 30, 70% of 20 | lines 100%, branches 100%; mutants 28 of 30 and 18 of 20 (survivors 6, 9, 97 and 107). 1.4: lines and branches 100%; mutants 28 of 30 and 18 of 20 (survivors 6, 9, 98 and 108, the same four sites) | 1.3: the same run. 1.4: the same run |
 | top cells | planned 14,000, bar 1.5 times the limits' 28,000 | 40,486 by sign-off's size check, 44,009 in synthesis (u_search 22,849 with its filter, u_modem_if 6,597, u_regs 4,494, u_chan_seq 4,105). RTL (release 1.4): 40,927 by sign-off's size check, 44,515 in synthesis (u_modem_if 6,629, u_regs 4,494, u_chan_seq 4,079); the first projection's RTL took 44,653 and failed the bar | 1.3: top sign-off, size; top synthesis of 48af6ca. RTL: `signoff run --only size` on 604dc1c; synthesis of this build (1.4) |
 | top outline | about 2:1, goal at most 6,888,000 um2 | met: by the 52% rule, cells 615,876 um2 and SRAM 79,720 um2 give a band of 355.32 um, die 3,743.04 x 1,837.08 um (2.04:1), 6,876,262 um2, channels 20.16 um 1.4: by the 55% rule (52% stays the least), cells 636,620 um2 and SRAM 79,720 um2 give a band of 347.76 um (92 rows), die 3,748.80 x 1,833.30 um (2.04:1), 6,872,697 um2; the 52% rule gave 97 rows and 6,943,547 um2, over the goal; the sign-off's goals check has not run on this build | 1.3: top floorplan stage; top sign-off, goals. 1.4: top floorplan stage |
 | top stages, slow corner | 0 or more | met after the final stage: placement met before repair; tree stage met after repair; global route -0.176 ns after repair, no overflow; detailed route 0 violations; ECO met every mode and corner in round 1; final stage kept boundary round 3 (views met, flat +0.144 ns slow setup, +0.051 ns fast hold, pin windows within 0.109 ns) | 1.3: runs/cll_top_build_1_3.rst |
@@ -74,7 +74,7 @@ Open:
 - Longer runs of release 1.3's and the first projection's RTL missed now and then (runs/faults_1_4.rst); on this RTL the longer runs (`+trainings=N` of test=adjacent, test=spacing and test=low_channels) were not repeated.
 - The tones fit a residual that holds still over the window; a neighbour whose channel signal moves within 10.4 us leaves what its tone does not fit, and no run here gives the neighbours moving references.
 - The search is built for SEARCH_LAGS = 1 only.
-- Release 1.4's layout is unfinished: the carrier reached its final database and views (ECO met every mode and corner in round 5), the top its detailed route (global route -0.453 ns after repair, no overflow); the top's ECO, final stage, both sign-offs with `--record` and the own checks on this build are not run, so `make signoff` fails at the top's record (runs/cll_build_1_4.rst). With the new entry for the stall counters' Gray bits the crossing check passes on the top's tree-stage database (12 of 12); it has not run on a final netlist of this RTL.
+- Release 1.4's layout is unfinished: the carrier reached its final database and views (ECO met every mode and corner in round 5) and signs off (**SIGNOFF PASS cll_carrier: 29 passed**, recorded in runs/signoff.csv), the top reached its detailed route (global route -0.453 ns after repair, no overflow; detailed route at 15 violations, mostly Metal2, in its 15th iteration when the runs ended, where release 1.3's band of 355.32 um routed clean in 1,920 s); the top's ECO, final stage, both sign-offs with `--record` and the own checks on this build are not run, so `make signoff` fails at the top's record (runs/cll_build_1_4.rst). With the new entry for the stall counters' Gray bits the crossing check passes on the top's tree-stage database (12 of 12); it has not run on a final netlist of this RTL.
 - Release 1.3 is signed off and not made; it keeps the faults above. The integration notes' wall-time table gives release 1.1's release run.
 - The divider's clear follows the reset synchronizer's output from e1 to e5, so a pin that falls again within about five clk_dsp cycles of its release can reach the divider counter between edges (plan, Divider). Release 1.1 had the same window.
 - Metastable orderings at the reset synchronizers of release 1.2 are argued, not simulated: the FIFO write side's clear against the read side's reset synchronizer, dsp_alive against ack_seen, and late-settling first stages at the interrupt and acknowledge. Only the control release has a probe that forces the early and late outcomes.
