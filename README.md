@@ -78,7 +78,7 @@ Open:
 - Release 1.3 is signed off and not made; it keeps the faults above. The integration notes' wall-time table gives release 1.1's release run.
 - The divider's clear follows the reset synchronizer's output from e1 to e5, so a pin that falls again within about five clk_dsp cycles of its release can reach the divider counter between edges (plan, Divider). Release 1.1 had the same window.
 - Metastable orderings at the reset synchronizers of release 1.2 are argued, not simulated: the FIFO write side's clear against the read side's reset synchronizer, dsp_alive against ack_seen, and late-settling first stages at the interrupt and acknowledge. Only the control release has a probe that forces the early and late outcomes.
-- Carrier mutant survivors 6, 9 and 107 (registers never reset) and 97 (cancel_out's Q beat load condition stuck at 1, which changes cancel_out only in the one clk_dsp cycle before the next I beat of a sample whose gate changed, a cycle that the top's exports sum does not take), by reasoning from the RTL. On this tree's RTL the top's mutation run leaves survivor 25 only (the clk_half gate not held open during the divider's clear); release 1.3 also left 7 and 105, both in the search filter.
+- Carrier mutant survivors 6, 9 and 108 (registers never reset) and 98 (numbers of release 1.4's carrier sign-off; cancel_out's Q beat load condition stuck at 1, which changes cancel_out only in the one clk_dsp cycle before the next I beat of a sample whose gate changed, a cycle that the top's exports sum does not take), by reasoning from the RTL. On this tree's RTL the top's mutation run leaves survivor 25 only (the clk_half gate not held open during the divider's clear); release 1.3 also left 7 and 105, both in the search filter.
 - Finding P1 (minor, the listed miss +release_early), collision findings C3 and C4 (described, no run).
 - The cancellation's in-band error on modulated carriers under the PA was not measured; the bench has no PA model. No abstract or timing model of cll_top itself is written.
 - The top bench's twelve runs were not timed on this RTL; on the first projection's RTL (61d6519) they took about 30 s each at most (test=fullscale,spacing the longest); release 1.3's took 56 to 61 s in all, over the 40 s that sign-off notes as slow for the gate-level runs and mutants.
