@@ -197,7 +197,7 @@ loop's own signals.
 
 The decimator's zero at 43.2 MHz is of fourth order. The mixing image of an IF
 near 21.6 MHz (a quarter of the ADC rate) falls close to it: an IF 2 MHz away
-from 21.6 MHz leaves the image at -81 dB, 6.4 MHz away at -41 dB. Carrier
+from 21.6 MHz leaves the image at -58 dB, 6.4 MHz away at -19.5 dB. Carrier
 frequencies should therefore be planned around 21.6 MHz.
 
 Loop filter
