@@ -578,6 +578,7 @@ PROJECTION_DIAGONAL = 28672  # 448 * 1024 >> 4, each tone's energy over the wind
 PROJECTION_RECIPROCAL = 18725  # 2^29 / 28672
 PROJECTION_PIVOT_MIN = 2049  # a smaller pivot drops its tone
 PROJECTION_SCALE = 20  # R and F are the window sums >> 20
+NARROWBAND_SHIFT = 6  # (P << 6) >= E_raw: the tones' single fits take 4/7 of the window's energy
 
 
 def projection_increment(fcw_other, fcw_trainee):
@@ -658,21 +659,60 @@ def projection_solve(r, g01, g02, g12):
     return b
 
 
-def projected_reference(ref_words, increments, b):
-    """The window's reference words less the tones' share, as the search writes them back: T is the
-    sum over the tones of b * tone >> 15, the real part floored as it is and the imaginary part as
-    its negation (the trees return the negated imaginary sum), then saturated."""
+def narrowband_reference(ref_words, r):
+    """A reference that the tones' single fits nearly span: each tone alone takes |R|^2 * 256 / 7
+    of the window's energy. The search then drops every tone, as the projection would leave it
+    little more than noise to correlate."""
+    power = sum(re * re + im * im for re, im in r)
+    return (power << NARROWBAND_SHIFT) >= reference_energy(ref_words)
+
+
+def projected_reference(ref_words, increments, b, margin=0):
+    """The window's reference words less the tones' share: T is the sum over the tones of b * tone
+    >> 15, the real part floored as it is and the imaginary part as its negation (the trees return
+    the negated imaginary sum), then saturated. margin extends the words taken on both sides of the
+    window, as the write-back reads one word more at each end for its low-pass; word 31 takes the
+    tones of word 32."""
     words = list(ref_words)
-    for n in range(TERM_FIRST, TERM_LAST + 1):
+    for n in range(TERM_FIRST - margin, TERM_LAST + margin + 1):
         real = 0
         negated = 0
         for tone, weight in zip(increments, b):
             if tone is None:
                 continue
-            c, s = projection_tone(tone, n)
+            c, s = projection_tone(tone, max(n, TERM_FIRST))
             real += weight[0] * c - weight[1] * s
             negated -= weight[0] * s + weight[1] * c
         words[n] = (sat(ref_words[n][0] - (real >> 15), 16), sat(ref_words[n][1] + (negated >> 15), 16))
+    return words
+
+
+# SEARCH LOW-PASS
+# On the lowest and highest channels the down-converter's mixing image reaches the capture near
+# 12.8 MHz only 19.5 dB down, stronger than an open carrier's own feedback, and the window's edges
+# leak it into every lag's sum. The search takes both streams through [1, 0, 1]/2, which has its
+# zero at 10.8 MHz, is 11 dB down at 12.8 MHz and passes 1 MHz at -0.09 dB: the write-back filters
+# the projected reference and the lag periods filter the feedback, so at the trained lag both meet
+# the same filter and K keeps its scale.
+def lowpass_word(words, n):
+    """rnd(w[n - 1] + w[n + 1], 1), I and Q alike; it never needs saturating."""
+    return tuple(rnd(words[n - 1][c] + words[n + 1][c], 1) for c in range(2))
+
+
+def reference_lowpass(projected_words):
+    """Window words 32 to 479 filtered from the projected words 31 to 480, as written back."""
+    words = list(projected_words)
+    for n in range(TERM_FIRST, TERM_LAST + 1):
+        words[n] = lowpass_word(projected_words, n)
+    return words
+
+
+def feedback_lowpass(fb_words):
+    """Feedback words 1 to 510 filtered. Word 0 lacks a neighbour and reads as zero, which drops the
+    first term of lag -32; word 511 is only ever a neighbour."""
+    words = [(0, 0)] * len(fb_words)
+    for n in range(1, len(fb_words) - 1):
+        words[n] = lowpass_word(fb_words, n)
     return words
 
 
@@ -701,11 +741,13 @@ def projection_increments(carriers, trainee):
     return (steps + [None] * 3)[:3]
 
 
-def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, increments=None):
+def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, increments=None, narrowband_drop=True, lowpass=True):
     """Lag choice by S(j)/F(j) through cross-multiplication, and the validity test. increments holds
     the tone step of the three other carriers (None for a carrier whose CANCEL[2] is clear). With any
     tone the window's reference words are taken less their share of the tones (the neighbour
-    projection), as the search writes them back before its lag periods."""
+    projection), as the search writes them back before its lag periods. A narrowband reference
+    within the tones' reach keeps its words (b = 0) unless narrowband_drop is cleared. Both streams
+    pass the search's low-pass unless lowpass is cleared, which gives release 1.4's search."""
     tones = list(increments) if increments is not None else [None, None, None]
     projection = None
     correlated_ref = ref_words
@@ -715,13 +757,19 @@ def search(ref_words, fb_words, energy_min=ENERGY_MIN_DEFAULT, increments=None):
         g12 = projection_pair(tones[1], tones[2])
         g02 = projection_pair(tones[2], tones[0])
         b = projection_solve(r, g01, g02, g12)
-        correlated_ref = projected_reference(ref_words, tones, b)
+        if narrowband_drop and narrowband_reference(ref_words, r):
+            b = [[0, 0], [0, 0], [0, 0]]
+        correlated_ref = projected_reference(ref_words, tones, b, margin=1 if lowpass else 0)
         projection = (r, (g01, g02, g12), b)
+    correlated_fb = fb_words
+    if lowpass:
+        correlated_ref = reference_lowpass(correlated_ref)
+        correlated_fb = feedback_lowpass(fb_words)
     lags = []
     best = None
     low = None
     for lag in range(LAG_FIRST, LAG_FIRST + LAG_COUNT):
-        acc_re, acc_im, energy = search_lag(correlated_ref, fb_words, lag)
+        acc_re, acc_im, energy = search_lag(correlated_ref, correlated_fb, lag)
         theta, magnitude = cordic(acc_re, acc_im)
         square, scaled = score_terms(acc_re, acc_im, energy)
         lags.append((acc_re, acc_im, energy, theta, magnitude, square, scaled))
@@ -1342,14 +1390,14 @@ RETRAINING_CHANNEL = 240
 
 
 def adjacent_retrainings(count, seed, projected=True, settle_samples=1500, channel=RETRAINING_CHANNEL,
-                         searcher=None, neighbours_off=None, spacing=1, narrow=False):
+                         searcher=None, neighbours_off=None, spacing=1, narrow=False, trainee=1):
     """Four carriers spacing channels apart closed on constant references with the plant's values,
     then retrained in turn in shuffled order on training words within 900, each keeping what its own
     training wrote. Returns one row per training (carrier, phase error, L, K, valid, limit) and, per
     carrier, the feedback amplitude and drift on constant references afterwards and the limit flag.
     searcher replaces the search on the capture words (for studies), neighbours_off = (K steps,
-    PHASE LSB) trains carrier 1 only, beside neighbours set that far off the plant's values with
-    random signs, and narrow trains carrier 1 only on a 1,500 phasor turning at 3.1 kHz."""
+    PHASE LSB) trains the trainee only, beside neighbours set that far off the plant's values with
+    random signs, and narrow trains the trainee only on a 1,500 phasor turning at 3.1 kHz."""
     generator = np.random.default_rng(seed)
     plant = Plant(*WORKLOAD_PLANT)
     channels = tuple(channel + spacing * c for c in range(4))
@@ -1359,7 +1407,7 @@ def adjacent_retrainings(count, seed, projected=True, settle_samples=1500, chann
     wanted = [carrier.phase_offset for carrier in carriers]
     if neighbours_off is not None:
         for index, carrier in enumerate(carriers):
-            if index != 1:
+            if index != trainee:
                 carrier.export_gain = 128 + int(generator.choice((-1, 1))) * neighbours_off[0]
                 carrier.phase_offset = (carrier.phase_offset
                                         + int(generator.choice((-1, 1))) * neighbours_off[1]) % PHASE_CIRCLE
@@ -1372,7 +1420,7 @@ def adjacent_retrainings(count, seed, projected=True, settle_samples=1500, chann
     order = []
     while len(order) < count:
         order += [int(c) for c in generator.permutation(4)]
-    order = order[:count] if neighbours_off is None and not narrow else [1] * count
+    order = order[:count] if neighbours_off is None and not narrow else [trainee] * count
     switches = []
     for k in range(count):
         edge = 4 * (open_samples + settle_samples) + period * k
@@ -1454,6 +1502,9 @@ def retrainings_good(rows, closed, lag_plant, narrow=False):
     return good
 
 
+IMAGE_TRAININGS = 10
+IMAGE_SEED = 11
+
 RETRAINING_PLANS = (  # (first channel, spacing, seed, what)
     (RETRAINING_CHANNEL, 1, 1, "one channel"), (RETRAINING_CHANNEL, 1, 2, "one channel"),
     (274, 40, 1, "1 MHz"), (204, 8, 1, "200 kHz"))
@@ -1462,7 +1513,8 @@ RETRAINING_PLANS = (  # (first channel, spacing, seed, what)
 def check_retrainings(checker, bad):
     """Retrainings in turn that keep every trained value, one channel, 200 kHz and 1 MHz apart; a
     narrowband training beside carriers 200 kHz apart; trainings of carrier 1 on channels 0 to 3. The
-    self-test turns the projection off, which is release 1.2's search."""
+    self-test turns the projection off, which is release 1.2's search, and for the ten trainings on
+    channels 0 to 3 the search's low-pass instead."""
     lag_plant = (33 + WORKLOAD_PLANT[0]) // 4
     for first, spacing, seed, what in RETRAINING_PLANS:
         rows, closed, lag_plant = adjacent_retrainings(RETRAINING_COUNT, seed, projected=not bad, channel=first,
@@ -1481,6 +1533,38 @@ def check_retrainings(checker, bad):
     checker.expect(retrainings_good(rows, closed, lag_plant),
                    f"residual split: carrier 1 on channels 0 to 3 trains {RETRAINING_COUNT} times beside the "
                    "plant's values: " + retraining_text(rows, closed))
+
+    # Without the low-pass the second training of this seed takes lag 18 from L0 17.
+    unfiltered = None
+    if bad:
+        def unfiltered(ref_words, fb_words, increments):
+            return search(ref_words, fb_words, increments=increments, lowpass=False)
+    rows, closed, lag_plant = adjacent_retrainings(IMAGE_TRAININGS, IMAGE_SEED, channel=0, neighbours_off=(0, 0),
+                                                   searcher=unfiltered)
+    checker.expect(retrainings_good(rows, closed, lag_plant),
+                   f"residual split: carrier 1 on channels 0 to 3 trains {IMAGE_TRAININGS} times beside the plant's "
+                   f"values (seed {IMAGE_SEED}) with the mixing image in its capture, search low-pass "
+                   f"{'off' if bad else 'on'}: " + retraining_text(rows, closed))
+
+
+NARROWBAND_PLANS = ((0, 254, 1), (1, 240, 1), (2, 217, 1), (3, 263, 1),  # (trainee, first channel, seed)
+                    (0, 212, 2), (1, 289, 2), (2, 271, 2), (3, 230, 2))
+
+
+def check_narrowband_trainings(checker, drop):
+    """A narrowband training of each carrier between closed carriers one channel apart, beside the
+    plant's values. Without the narrowband drop the middle carriers' K runs high."""
+    def searcher(ref_words, fb_words, increments):
+        return search(ref_words, fb_words, increments=increments, narrowband_drop=drop)
+
+    for trainee, first, seed in NARROWBAND_PLANS:
+        rows, closed, lag_plant = adjacent_retrainings(1, seed, channel=first, narrow=True, trainee=trainee,
+                                                       searcher=searcher)
+        checker.expect(retrainings_good(rows, closed, lag_plant, narrow=True),
+                       f"residual split: carrier {trainee} trains on a 3.1 kHz phasor beside carriers one channel "
+                       f"apart from channel {first} (seed {seed}), valid with L0 kept, phase (bound "
+                       f"{RETRAINING_TOLERANCE}) and K (plant 128, 3%), narrowband drop {'on' if drop else 'off'}: "
+                       + retraining_text(rows, closed))
 
 
 def study_adjacent(checker):
@@ -1559,10 +1643,12 @@ def main():
                         help="earlier cancellation schemes against the adjacent-carrier bounds; reports, checks nothing")
     parser.add_argument("--selftest-bad", action="store_true",
                         help="apply theta with the wrong sign and expect a latency of 32; the check must fail")
+    parser.add_argument("--no-narrowband-drop", action="store_true",
+                        help="search narrowband trainings with every tone; the narrowband check must fail")
     args = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-    if not (args.check or args.study or args.selftest_bad):
+    if not (args.check or args.study or args.selftest_bad or args.no_narrowband_drop):
         parser.print_help()
         return 2
 
@@ -1580,6 +1666,7 @@ def main():
     check_closed_loop(checker, args.selftest_bad)
     check_residual_split(checker, args.selftest_bad)
     check_retrainings(checker, args.selftest_bad)
+    check_narrowband_trainings(checker, not (args.selftest_bad or args.no_narrowband_drop))
 
     if checker.failures:
         print(f"MODEL CHECK FAILED: {checker.failures} failures")

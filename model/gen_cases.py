@@ -24,6 +24,7 @@ PROJECTED_CASES = {
     "projected": ((274, 314, 354, 394), 1, "training"),  # 1 MHz apart
     "narrow": ((204, 212, 220, 228), 1, "tone"),         # 200 kHz apart, a 3.1 kHz phasor
     "close": ((240, 241, 242, 242), 1, "training"),      # two tones alike, so a pivot drops
+    "adjacent_narrow": ((240, 241, 242, 243), 1, "tone"),  # one channel apart, the tones dropped
 }
 PROJECTED_LAG0 = 13
 PROJECTED_SEED = 61

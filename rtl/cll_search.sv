@@ -39,10 +39,11 @@ module cll_search
   localparam int LAGS = SEARCH_LAGS;
   localparam int TERMS = TERM_LAST - TERM_FIRST + 1;
   localparam int READS = TERMS + LAGS - 1;
+  localparam int WINDOW_READS = READS + 2;  // the feedback low-pass reads a word beyond each end
   localparam int CHUNK = TERMS * LAGS / LAG_COUNT;  // reference energy reads per lag period
   localparam int PIPE = 8;  // output register, three carrier edges, data mux, operands, carry-save sums, products
   localparam int DATA_STAGE = 4;  // the tag stage of the data mux register
-  localparam int CORDIC_CYCLE = READS + PIPE + 1;
+  localparam int CORDIC_CYCLE = WINDOW_READS + PIPE + 1;
   localparam int CYCLE_WIDTH = LAG_PERIOD_WIDTH;
   localparam logic signed [LAG_WIDTH-1:0] LAG_FIRST = -LAG_WIDTH'(LAG_COUNT / 2);
   localparam logic signed [LAG_WIDTH-1:0] LAG_LAST_BASE = LAG_WIDTH'(LAG_COUNT / 2 - LAGS);
@@ -75,6 +76,7 @@ module cll_search
   logic                          write_read;
   logic                          fb_conjugate;  // fb's imaginary half enters the trees negated
   logic                          solver_done;
+  logic                          solver_measured;
   logic                          reading;
   logic [1:0]                    pass;
   logic                          start;
@@ -89,6 +91,8 @@ module cll_search
   logic [LAGS-1:0]               tag [PIPE];
   logic                          energy_tag [PIPE];
   logic                          energy_sum;  // an energy read that the reference energy sums
+  logic                          edge_term;   // lag -32's first term, whose feedback word 0 has no neighbour
+  logic                          edge_tag [PIPE];
   logic                          energy_sum_tag [PIPE];
   logic                          read_tag [PIPE];
   logic                          pipe_busy;
@@ -107,11 +111,20 @@ module cll_search
   // After the window, each lag period reads CHUNK reference words for the reference energy,
   // so the whole window has been read once for it by the end of the search.
   assign reading = running | prologue;
-  assign issue = reading & (cycle < CYCLE_WIDTH'(READS));
-  assign energy_issue = running & (cycle >= CYCLE_WIDTH'(READS)) & (cycle < CYCLE_WIDTH'(READS + CHUNK));
+  assign issue = reading & (cycle < (running ? CYCLE_WIDTH'(WINDOW_READS) : CYCLE_WIDTH'(READS)));
+  assign energy_issue = running & (cycle >= CYCLE_WIDTH'(WINDOW_READS)) & (cycle < CYCLE_WIDTH'(WINDOW_READS + CHUNK));
 
-  assign term_valid[0] = issue & (cycle <= CYCLE_WIDTH'(TERMS - 1));
+  // A lag period's term k pairs reference word 32 + k, read at cycle k + 2, with the filtered
+  // feedback word centred on the read before.
+  assign term_valid[0] = issue & (running ? (cycle >= CYCLE_WIDTH'(2)) : (cycle <= CYCLE_WIDTH'(TERMS - 1)));
+  assign edge_term = issue & running & (cycle == CYCLE_WIDTH'(2)) & (lag_base == LAG_FIRST);
   assign energy_sum = energy_issue;
+
+  // A lag period reads reference words 30 to 479 and the write-back words 31 to 480.
+  logic [SRAM_ADDR_WIDTH-1:0] ref_offset;
+
+  assign ref_offset = running ? SRAM_ADDR_WIDTH'(TERM_FIRST - 2)
+                    : writing ? SRAM_ADDR_WIDTH'(TERM_FIRST - 1) : SRAM_ADDR_WIDTH'(TERM_FIRST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,8 +136,8 @@ module cll_search
         srch_rd[c] <= (issue | energy_issue | write_read) & (carrier == 2'(c));
       end
       // the write-back counts its words in cycle and its writes in energy_address
-      srch_ref_addr <= (issue | write_read) ? SRAM_ADDR_WIDTH'(TERM_FIRST) + SRAM_ADDR_WIDTH'(cycle) : energy_address;
-      srch_fb_addr <= SRAM_ADDR_WIDTH'(cycle) + SRAM_ADDR_WIDTH'(unsigned'(lag_base - LAG_FIRST));
+      srch_ref_addr <= (issue | write_read) ? ref_offset + SRAM_ADDR_WIDTH'(cycle) : energy_address;
+      srch_fb_addr <= SRAM_ADDR_WIDTH'(cycle) + SRAM_ADDR_WIDTH'(unsigned'(lag_base - LAG_FIRST)) - SRAM_ADDR_WIDTH'(1);
     end
   end
 
@@ -136,17 +149,20 @@ module cll_search
         energy_tag[s] <= 1'b0;
         energy_sum_tag[s] <= 1'b0;
         read_tag[s] <= 1'b0;
+        edge_tag[s] <= 1'b0;
       end
     end else begin
       tag[0] <= term_valid;
       energy_tag[0] <= energy_issue;
       energy_sum_tag[0] <= energy_sum;
       read_tag[0] <= issue | write_read;
+      edge_tag[0] <= edge_term;
       for (int s = 1; s < PIPE; s++) begin
         tag[s] <= tag[s-1];
         energy_tag[s] <= energy_tag[s-1];
         energy_sum_tag[s] <= energy_sum_tag[s-1];
         read_tag[s] <= read_tag[s-1];
+        edge_tag[s] <= edge_tag[s-1];
       end
     end
   end
@@ -252,7 +268,7 @@ module cll_search
         tone_phase[t] <= '0;
       end else if (solving && solver_done) begin
         tone_phase[t] <= start_phase[t];
-      end else if (writing && beat == 2'd2) begin
+      end else if (writing && beat == 2'd2 && cycle != '0) begin
         tone_phase[t] <= tone_phase[t] + {increment[t], 1'b0};
       end else if (window_first_next) begin
         tone_phase[t] <= start_phase[t];
@@ -282,9 +298,12 @@ module cll_search
   logic [31:0]        weight [3];
   logic [2:0]         write_first;
   logic [2:0]         write_more;
-  logic               write_valid;
   logic signed [15:0] write_i;
   logic signed [15:0] write_q;
+  logic               write_new;      // write_i and write_q took a word last cycle
+  logic [1:0]         write_count;    // projected words so far, up to three
+  logic [31:0]        write_word;     // filtered, centred on the delay line's last word
+  logic               write_valid;
 
   // The tones' share reaches 3 x 11585 when every b saturates, so the difference takes 19 bits.
   function automatic logic signed [15:0] saturate19(input logic signed [18:0] value);
@@ -292,6 +311,34 @@ module cll_search
     if (value < -19'sd32768) return -16'sd32768;
     return 16'(value);
   endfunction
+
+  // LOW-PASS
+  // (a + c + 1) / 2 of the words either side, on I and Q. Its zero at 10.8 MHz takes the
+  // down-converter's mixing image near 12.8 MHz, which on the lowest and highest channels outweighs
+  // an open carrier's own feedback, 11 dB down. The write-back passes the projected reference
+  // through it and the lag periods the feedback, one word a cycle, so K keeps its scale. Both share
+  // the delay line and the adders.
+  logic [31:0] line_last;
+  logic [31:0] line_older;
+  logic [31:0] line_newer;
+  logic [31:0] line_filtered;
+  logic        line_shift;
+  logic signed [16:0] outer_i;
+  logic signed [16:0] outer_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_last <= '0;
+      line_older <= '0;
+    end else if (line_shift) begin
+      line_last <= line_newer;
+      line_older <= line_last;
+    end
+  end
+
+  assign outer_i = 17'(signed'(line_older[31:16])) + 17'(signed'(line_newer[31:16])) + 17'sd1;
+  assign outer_q = 17'(signed'(line_older[15:0])) + 17'(signed'(line_newer[15:0])) + 17'sd1;
+  assign line_filtered = {16'(outer_i >>> 1), 16'(outer_q >>> 1)};
 
   // OPERANDS
   // The trees form ref * conj(fb). Between the prologue and the lag periods the solver has them.
@@ -312,7 +359,7 @@ module cll_search
       // A prologue pass puts the tone in the reference's place and the reference in fb's, so that
       // the trees return R = sum of ref * conj(tone) with its imaginary part the right way round.
       // The write-back puts the tone there and b, conjugated by its digits, in fb's place.
-      {fb_i, fb_q} <= writing ? weight[beat] : prologue ? data_q[63:32] : data_q[31:0];
+      {fb_i, fb_q} <= writing ? weight[beat] : prologue ? data_q[63:32] : edge_tag[DATA_STAGE] ? 32'd0 : line_filtered;
       if (prologue || writing) begin
         {ref_i[0], ref_q[0]} <= used[tone_select] ? tone_word(tone_index[tone_select]) : 32'd0;
       end else begin
@@ -454,10 +501,10 @@ module cll_search
   logic                            solver_init;
   logic signed [15:0]              init_re;
   logic signed [15:0]              init_im;
-  logic [2:0]                      solver_mode;
+  logic [3:0]                      solver_mode;
   logic                            solver_subtract;
   logic [2:0]                      op_valid;
-  logic [2:0]                      op_mode [3];
+  logic [3:0]                      op_mode [3];
   logic [2:0]                      op_subtract;
   logic signed [SUM_WIDTH-1:0]     first_re;
   logic signed [SUM_WIDTH-1:0]     first_im;
@@ -555,13 +602,14 @@ module cll_search
   end
 
   always_comb begin
-    case (op_mode[2][1:0])
-      2'd1: begin scaled_re = first_re >>> 14; scaled_im = first_im >>> 14; end
-      2'd2: begin scaled_re = first_re >>> 11; scaled_im = first_im >>> 11; end
-      2'd3: begin scaled_re = first_re >>> 13; scaled_im = first_im >>> 13; end
+    case (op_mode[2][2:0])
+      3'd1: begin scaled_re = first_re >>> 14; scaled_im = first_im >>> 14; end
+      3'd2: begin scaled_re = first_re >>> 11; scaled_im = first_im >>> 11; end
+      3'd3: begin scaled_re = first_re >>> 13; scaled_im = first_im >>> 13; end
+      3'd4: begin scaled_re = first_re; scaled_im = first_im; end
       default: begin scaled_re = first_re >>> 15; scaled_im = first_im >>> 15; end
     endcase
-    step_re = ACC_WIDTH'(op_mode[2][2] ? scaled_im : scaled_re);
+    step_re = ACC_WIDTH'(op_mode[2][3] ? scaled_im : scaled_re);
     step_im = ACC_WIDTH'(scaled_re);
     if (op_subtract[2]) begin
       step_re = ~step_re;
@@ -603,8 +651,17 @@ module cll_search
     .result_re  (saturate16(acc_re[0])),
     .result_im  (saturate16(acc_im[0])),
     .weight     (weight),
+    .measured   (solver_measured),
     .done       (solver_done)
   );
+
+  // NARROWBAND TEST
+  // A reference that the neighbour tones nearly span would leave only noise once projected. When
+  // the tones' single fits, sum |R|^2 * 256 / 7, take 4/7 of the window's energy, no tone is used
+  // and the words go back filtered only. The prologue's last pass left that energy in the lag energy.
+  logic narrowband;
+
+  assign narrowband = {acc_re[0][33:0], 6'd0} >= energy_lag[0];
 
   // ENERGIES
   // One squared-magnitude tree takes the feedback word of every window read and the
@@ -963,26 +1020,39 @@ module cll_search
   assign scaled_reference = scaled_ref;
 
   // WRITE-BACK
-  // The three products of window word n reach the accumulators three to five cycles after its
-  // first tone's issue, and its reference word the data register six cycles after it (the read is
-  // issued on the second beat). The word goes back on a third beat, between the reads.
+  // The three products of word n reach the accumulators three to five cycles after its first
+  // tone's issue, and its reference word the data register six cycles after it (the read is issued
+  // on the second beat). Words 31 to 480 are projected, and each window word goes back through the
+  // low-pass once its next word is projected, on a third beat, between the reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_first <= '0;
       write_more <= '0;
-      write_valid <= 1'b0;
       write_i <= '0;
       write_q <= '0;
+      write_new <= 1'b0;
+      write_count <= '0;
+      write_word <= '0;
+      write_valid <= 1'b0;
       srch_wr <= '0;
     end else begin
       write_first <= {write_first[1:0], writing & (beat == 2'd0)};
       write_more <= {write_more[1:0], writing & (beat != 2'd0)};
+      write_new <= 1'b0;
       if (start) begin
+        write_count <= '0;
         write_valid <= 1'b0;
       end else if (read_tag[DATA_STAGE] && (writing || drain != '0)) begin
-        write_valid <= 1'b1;
         write_i <= saturate19(19'(signed'(data_q[63:48])) - 19'(acc_re[0] >>> 15));
         write_q <= saturate19(19'(signed'(data_q[47:32])) + 19'(acc_im[0] >>> 15));
+        write_new <= 1'b1;
+        if (write_count != 2'd3) begin
+          write_count <= write_count + 2'd1;
+        end
+      end
+      if (write_new) begin
+        write_word <= line_filtered;
+        write_valid <= (write_count == 2'd3);
       end
       for (int c = 0; c < CARRIERS; c++) begin
         srch_wr[c] <= write_valid & (writing || drain != '0) & (beat == 2'd2) & (carrier == 2'(c));
@@ -990,7 +1060,12 @@ module cll_search
     end
   end
 
-  assign srch_wdata = {write_i, write_q};
+  assign srch_wdata = write_word;
+
+  // The delay line takes each projected word as the next one arrives, and each feedback word in the
+  // lag periods.
+  assign line_newer = running ? data_q[31:0] : {write_i, write_q};
+  assign line_shift = running | (read_tag[DATA_STAGE] & (writing | (drain != '0)));
 
   // SEQUENCE
   logic [1:0]  other_carrier [3];
@@ -1052,6 +1127,9 @@ module cll_search
           end
         end
       end else if (solving) begin
+        if (solver_measured && narrowband) begin
+          used <= '0;
+        end
         if (solver_done) begin
           solving <= 1'b0;
           writing <= 1'b1;
@@ -1067,7 +1145,7 @@ module cll_search
         if (write_valid && beat == 2'd2) begin
           energy_address <= energy_address + SRAM_ADDR_WIDTH'(1);
         end
-        if (writing && beat == 2'd2 && cycle == CYCLE_WIDTH'(TERMS - 1)) begin
+        if (writing && beat == 2'd2 && cycle == CYCLE_WIDTH'(TERMS + 1)) begin
           writing <= 1'b0;
           drain <= 4'd9;
         end

@@ -18,12 +18,13 @@ module cll_search_solver
   output logic               init,          // the accumulators take init_re and init_im this cycle
   output logic signed [15:0] init_re,
   output logic signed [15:0] init_im,
-  output logic [2:0]         mode,          // {vector, shift select}, with issue
+  output logic [3:0]         mode,          // {vector, shift select}, with issue
   output logic               subtract,      // with issue
   input  logic signed [15:0] result_re,     // the accumulators, saturated
   input  logic signed [15:0] result_im,
 
   output logic [31:0]        weight [3],     // b of each tone
+  output logic               measured,      // result_wide holds the sum of |R|^2 this cycle
   output logic               done
 );
 
@@ -31,11 +32,12 @@ module cll_search_solver
   localparam logic signed [15:0] DIAGONAL = 16'sd28672;
   localparam logic signed [15:0] PIVOT_MIN = 16'sd2049;
 
-  localparam logic [2:0] SHIFT_15 = 3'd0;
-  localparam logic [2:0] SHIFT_14 = 3'd1;
-  localparam logic [2:0] SHIFT_11 = 3'd2;
-  localparam logic [2:0] SHIFT_13 = 3'd3;  // l3, in Q13 as it can pass 1
-  localparam logic [2:0] VECTOR = 3'd4;
+  localparam logic [3:0] SHIFT_15 = 4'd0;
+  localparam logic [3:0] SHIFT_14 = 4'd1;
+  localparam logic [3:0] SHIFT_11 = 4'd2;
+  localparam logic [3:0] SHIFT_13 = 4'd3;  // l3, in Q13 as it can pass 1
+  localparam logic [3:0] SHIFT_0 = 4'd4;
+  localparam logic [3:0] VECTOR = 4'd8;
 
   // REGISTERS
   logic signed [15:0] g01;                  // l3 once step 4 has run
@@ -55,8 +57,9 @@ module cll_search_solver
 
   // STEPS
   // One tree operation every five cycles: issue, two tree stages, the accumulators, the write.
-  // Steps 0 to 6 factor the Gram matrix, and 7 to 15 run on both components at once.
-  typedef enum logic [2:0] {S_IDLE, S_OPERATE, S_DIVIDE, S_DONE} state_t;
+  // Three measuring operations sum |R|^2 of the slots first. Steps 0 to 6 then factor the Gram
+  // matrix, and 7 to 15 run on both components at once.
+  typedef enum logic [2:0] {S_IDLE, S_OPERATE, S_DIVIDE, S_DONE, S_MEASURE} state_t;
 
   state_t             state;
   logic [4:0]         step;
@@ -65,6 +68,7 @@ module cll_search_solver
   logic [14:0]        quotient;
   logic [3:0]         count;
   logic signed [15:0] pivot;
+  logic [1:0]         slot;                 // measured slot
 
   logic               first;                // the step's first operation loads init
   logic               last;                 // the step's result is written
@@ -103,9 +107,20 @@ module cll_search_solver
                    init_re = slot_re[0]; init_im = slot_im[0]; last = 1'b0; end
       default: begin operand_a = {slot_re[2], slot_im[2]}; operand_b = {16'd0, l2}; mode = VECTOR; first = 1'b0; end
     endcase
+    if (state == S_MEASURE) begin
+      operand_a = {slot_re[slot], slot_im[slot]};
+      operand_b = {slot_re[slot], slot_im[slot]};
+      init_re = '0;
+      init_im = '0;
+      mode = SHIFT_0;
+      subtract = 1'b0;
+      first = (slot == 2'd0);
+      last = 1'b0;
+      divide = 1'b0;
+    end
   end
 
-  assign issue = (state == S_OPERATE) & (beat == 3'd0);
+  assign issue = (state == S_OPERATE || state == S_MEASURE) & (beat == 3'd0);
   assign init = issue & first;
 
   // DIVIDER
@@ -125,6 +140,7 @@ module cll_search_solver
       quotient <= '0;
       count <= '0;
       pivot <= '0;
+      slot <= '0;
       g01 <= '0;
       g02 <= '0;
       g12 <= '0;
@@ -153,7 +169,17 @@ module cll_search_solver
           if (run && !load) begin
             step <= '0;
             beat <= '0;
-            state <= S_OPERATE;
+            slot <= '0;
+            state <= S_MEASURE;
+          end
+        end
+        S_MEASURE: begin
+          beat <= (beat == 3'd4) ? 3'd0 : beat + 3'd1;
+          if (beat == 3'd4) begin
+            slot <= slot + 2'd1;
+            if (slot == 2'd2) begin
+              state <= S_OPERATE;
+            end
           end
         end
         S_OPERATE: begin
@@ -209,6 +235,7 @@ module cll_search_solver
     end
   end
 
+  assign measured = (state == S_MEASURE) & (slot == 2'd2) & (beat == 3'd4);
   assign done = (state == S_DONE);
 
 endmodule

@@ -24,7 +24,8 @@ for file in $sources; do
     exit 2
   fi
 done
-for prefix in model_search model_search_projected model_search_narrow model_search_close model_search_saturated; do
+for prefix in model_search model_search_projected model_search_narrow model_search_close model_search_adjacent_narrow \
+    model_search_saturated; do
   for part in ref fb lags result gain setup; do
     if [ ! -s "$cases/${prefix}_$part.hex" ]; then
       echo "FAIL search vectors: $cases/${prefix}_$part.hex not found"
@@ -54,7 +55,7 @@ if ! iverilog -g2012 -Wall -Irtl -s cll_search_tb -o "$out/bench.vvp" $sources >
 fi
 
 # RUN
-# The five cases in one run, and the cancelled searches in four runs beside it.
+# The six cases in one run, and the cancelled searches in four runs beside it.
 pids=""
 # shellcheck disable=SC2086
 timeout 900 vvp -n "$out/bench.vvp" +cases="$cases" $mode > "$out/run.log" 2>&1 &

@@ -6,8 +6,10 @@ module cll_search_tb;
   localparam int WORDS = 512;
   localparam int LAG_FIRST_INDEX = -LAG_COUNT / 2;
   localparam int CASE_CYCLES = 40000;
-  localparam int PASSES = 4;  // the projection's prologue passes and its write-back
-  localparam int READS_EXPECTED = (LAG_COUNT + 1 + PASSES) * (TERM_LAST - TERM_FIRST + 1);
+  localparam int TERMS = TERM_LAST - TERM_FIRST + 1;
+  localparam int PASSES = 3;  // the projection's prologue passes
+  // Each lag period and the write-back read one word beyond each end of the window for the low-pass.
+  localparam int READS_EXPECTED = (LAG_COUNT + 1) * (TERMS + 2) + (PASSES + 1) * TERMS;
   localparam logic [63:0] IDLE_DATA = 64'h7FFF_8000_7FFF_8000;  // full scale, so a wrong data mux selection shows
 
   // CLOCK AND RESET
@@ -462,6 +464,7 @@ module cll_search_tb;
       run_case("projected", "model_search_projected");
       run_case("narrow", "model_search_narrow");
       run_case("close", "model_search_close");
+      run_case("narrow one channel apart", "model_search_adjacent_narrow");
       run_case("saturated", "model_search_saturated");
     end else begin
       // +cancel_group=G runs every fourth point from G, so that four runs side by side take them all.
