@@ -96,7 +96,7 @@
       "+test=workload",
       "+test=switch,apply_wait",
       "+test=adjacent",
-      "+test=regs,narrow_cancel",
+      "+test=regs,narrow_cancel,narrow_adjacent",
       "+test=resets,low_channels",
       "+test=cfg_reset",
       "+test=modem,cancel_steps",

@@ -426,7 +426,7 @@ The estimate (cll_gain_estimate, on clk_half) starts once the last lag has
 been scored, forms ``4 * 39797 * M`` and ``G * GAIN`` by shift and add in 16
 cycles and divides in 12 more, one quotient bit a cycle. It runs beside the
 validity and peak tests (about 60 cycles), so the sequencer finds it ready
-when the search ends and the retraining time is unchanged (32,705 clk_half
+when the search ends and the retraining time is unchanged (32,729 clk_half
 cycles in test=workload). The sequencer still waits for it, so a late
 estimate would delay edge A and never be lost. The 16 valid trainings of
 test=switch, test=switch_cancel, test=silent_switch, test=adjacent and
@@ -816,8 +816,10 @@ For each lag ``j = -32 .. 31`` the search forms::
     re += refI*fbI + refQ*fbQ
     im += refQ*fbI - refI*fbQ
 
-Each product is exact, and the 42-bit accumulators can't overflow
-(448 times 2 times ``2^30`` is below ``2^41``).
+where ``ref`` is the reference SRAM as the write-back left it (Neighbour
+projection) and ``fb`` the feedback SRAM through the search's low-pass
+(Search low-pass). Each product is exact, and the 42-bit accumulators can't
+overflow (448 times 2 times ``2^30`` is below ``2^41``).
 
 The same window gives the feedback energy of each lag and the reference
 energy, both exact and unsigned::
@@ -896,22 +898,60 @@ floored on its own, ``l3`` is kept in Q13, the others in Q15, and every
 result saturates to 16 bits; ``model/cll_model.py`` (``projection_solve``)
 gives the steps exactly.
 
-After the solve the search writes the projected reference back into the
-carrier's reference SRAM, over the window words ``n = 32..479`` in order
-(srch_wr and srch_wdata, interface chapter, Carrier ports). Each word takes
-three clk_half cycles, one for each tone on the correlation trees, and
+After the solve the search projects the reference words ``n = 31..480`` in
+order, one word beyond each end of the window (word 31 takes the tones of word
+32), and writes the window words
+``n = 32..479`` back into the carrier's reference SRAM through the search's
+low-pass (srch_wr and srch_wdata, interface chapter, Carrier ports). Each word
+takes three clk_half cycles, one for each tone on the correlation trees, and
 
     ``T[n] = sum over the used tones of b_s * tone_s[n]``
     ``ref'[n] = (sat16(refI[n] - (Re T[n] >> 15)), sat16(refQ[n] + (-Im T[n] >> 15)))``
+    ``written[n] = lowpass(ref'[n - 1], ref'[n + 1])``
 
-with both shifts floored (``projected_reference`` in the model). The lag
-periods then read ``ref'`` from the SRAM for the window reads and the energy
-reads alike, so ``E_ref'`` is the energy of the written words, and the rest of
-the search (scores, peak test, CORDIC, validity, ``K``) is that of release 1.2
-on these words. The prologue, the solve and the write-back take about 2,860
-clk_half cycles. With CANCEL[2] of the searched carrier clear, no tone is used,
-``T`` is zero, the words are written back unchanged, and the search is release
-1.2's on the same words.
+with both shifts floored (``projected_reference`` and ``reference_lowpass``
+in the model). The lag periods then read the written words for the window
+reads and the energy reads alike, so ``E_ref`` is the energy of the written
+words, and the rest of the search (scores, peak test, CORDIC, validity, ``K``)
+is that of release 1.2 on these words and the filtered feedback. The
+prologue, the solve and the write-back take about 2,880 clk_half cycles. With
+CANCEL[2] of the searched carrier clear, no tone is used, ``T`` is zero, and
+the words are written back filtered only.
+
+Narrowband test
+~~~~~~~~~~~~~~~
+
+A reference whose band lies within about 60 kHz of the tones is nearly in
+their span, and its projection would leave little more than the rounding of
+the fit: one channel apart the fit takes about 99% of a 3.1 kHz phasor, and
+``K``, taken at the best of 64 nearly equal lags, came out up to 15% high. The
+search therefore compares the tones' single fits with the window's energy
+before it solves. Each tone alone would take ``|R_s|^2 * 256 / 7`` of the
+energy (tone energy ``448 * 8192^2``, ``R`` scaled by ``2^-20``), so with
+
+    ``P = sum over the used tones of (Re R_s)^2 + (Im R_s)^2``
+    ``E_raw = sum over n = 32..479 of refI[n]^2 + refQ[n]^2`` (raw words)
+
+the search uses no tone when ``(P << 6) >= E_raw``, that is when the single
+fits take 4/7 of the window's energy or more. ``P`` is formed on the
+correlation trees by three operations ahead of the solve (15 clk_half
+cycles), and ``E_raw`` is the lag energy of the last prologue pass, whose
+feedback operand is the reference word. The solve then runs as before, but
+every tone word is zero, so ``T`` is zero and the words go back filtered
+only (``narrowband_reference`` in the model).
+
+In the model's study (``python3 model/narrowband_study.py --spread``, 24
+trainings a carrier, channels 200 to 300) the ratio ``(P << 6) / E_raw`` is
+1.9 to 3.5 for a 3.1 kHz phasor one channel from its neighbours, where all 96
+trainings then stay within 59 LSB with K 127 to 128 (without the test 64 of
+96 miss, K up to 151), and 0.003 to 0.010 eight channels apart. For training
+words within 900 one channel apart (``--wideband --seeds 100``) its median is
+0.18 to 0.19 a carrier and it reaches 1 in 1 of 400 trainings (1.09), which
+then trains unprojected. A narrowband training so close to its neighbours
+rests on their cancellation as in release 1.2: it meets the bounds beside
+neighbours that keep the plant's values, and it can't tell a neighbour's
+residual from its own signal when the neighbours carry errors of their own
+(README, Closed and open).
 
 The search has 64 lag periods of 464 cycles after the write-back, so
 retraining fits ``32,768 + 128`` clk_half cycles with one lag scored per
@@ -925,13 +965,40 @@ trained neighbours at any spacing and Build of release 1.4) the fit holds
 trainings within 546 LSB, a lag within 1 and ``K`` within 3% at every spacing
 from one channel to 1 MHz (rms 40 to 82 LSB over 32 retrainings in turn a
 spacing). A 3.1 kHz phasor trains valid with its lag kept beside closed
-carriers 100 kHz or more away. One channel away the fit also removes about 99%
-of a middle carrier's narrowband energy: of 4 such trainings of carrier 1, 1
-landed beyond 546 LSB (worst +602) and 2 wrote K more than 3% off (release
-1.2: within 26 LSB with exact neighbours). The tones
-fit a residual that holds still over the window; a neighbour whose channel
-signal moves within the window leaves the part of its residual that the tone
-does not fit.
+carriers 100 kHz or more away with the projection, and one channel away
+without it (Narrowband test). The tones fit a residual that holds still over
+the window; a neighbour whose channel signal moves within the window leaves
+the part of its residual that the tone does not fit.
+
+Search low-pass
+~~~~~~~~~~~~~~~
+
+The down-converter's mixing image lies at twice the IF, and on the lowest and
+highest channels it passes the decimator only 19.5 dB down (Decimator). It
+then aliases to about 12.8 MHz in the capture, and on channels 0 to 3 the
+three closed carriers' images hold 92% to 98% of an open carrier's captured
+feedback. The reference holds almost nothing there, but the window's edges
+leak the image into every lag's sum: in the model it put a ripple of 2% to 3%
+on ``|acc(j)|`` with a period of 3.4 lags, and 6 of 600 trainings of carrier 1
+on channels 0 to 3 applied a lag 2 off.
+
+Both streams therefore pass
+
+    ``lowpass(a, c) = rnd(a + c, 1)``
+
+of the words either side, on I and Q alike. It has its zero at 10.8 MHz, is
+11 dB down at 12.8 MHz, passes 1 MHz at -0.09 dB and never needs
+saturating. The write-back filters the projected reference (above), and
+each lag period reads the feedback words ``31 + j .. 480 + j`` and correlates reference word
+``n`` with the filtered feedback word ``n + j``. Feedback word 0 lacks a
+neighbour and its filtered word is zero, which drops the first term of lag
+-32. The energies ``E(j)`` are those of the filtered feedback. At the trained
+lag both streams meet the same filter, so ``K`` keeps its scale: over 600
+model captures of trainings on channels 0 to 3, ``K`` read 0.90% low on
+average with the feedback alone filtered and 0.21% low with both (run record
+Build of release 1.4). A lag period reads 450 window words and the same 7
+energy words within its 464 cycles, and the write-back and the lag periods
+share the filter's delay line and adders.
 
 If the feedback is the reference rotated by ``alpha``, ``acc`` has the angle
 ``-alpha``. Adding ``alpha`` to ``PHASE`` cancels the rotation, because the
@@ -983,7 +1050,7 @@ The peak is distinct when
 
 that is, when the best score exceeds four times the lowest. A reference that
 fills a good part of its band gives a ratio of 100 or more in the model, and a
-narrowband one gives 1.002 or less (below), so the factor of four lies far
+narrowband one gives about 1.002 (below), so the factor of four lies far
 from both. The result is:
 
 - distinct peak: ``j* = b`` and ``theta`` is the CORDIC angle of lag ``b``
@@ -1035,7 +1102,7 @@ the best, and when no lag has feedback energy. With SEARCH_LAGS = 1 the
 search ends within about 97 clk_half cycles of its last lag period,
 inside the 128 of the retraining bound, and edge A or F can fall anywhere
 within that bound. RETRAIN reports the count of each training
-(test=workload reads 32,705). The search is built for SEARCH_LAGS = 1 only:
+(test=workload reads 32,729). The search is built for SEARCH_LAGS = 1 only:
 the neighbour projection's prologue, solver and write-back use the one lag's trees, and
 with two lags the score unit's tail would also pass the bound.
 
@@ -1045,12 +1112,11 @@ to 63) only after a valid training.
 The normalization removes the drift towards the last lag, but it can't
 resolve a lag that the signal does not carry. For a constant-phase reference
 whose envelope changes by 10% over the capture, the normalized scores of all
-64 lags differ by 1.4e-4 to 2.0e-4 of their value in ``make model``, which
-is the feedback's quantization. The best score then lands on an arbitrary lag
-(+6, +10, -8 and +20 for four such captures whose true relative lag is 0,
-where the unnormalized magnitude gives +31 or -32). The peak test finds no
-distinct peak in all four, so the lag is kept and the angle at lag 0 is
-within 4 LSB of the plant's.
+64 lags differ by 2.1e-3 to 2.6e-3 of their value in ``make model``. The
+best score then lands on an arbitrary lag (-5, -20, -31 and +29 for four such
+captures whose true relative lag is 0, where the unnormalized magnitude gives
++31 or -32). The peak test finds no distinct peak in all four, so the lag is
+kept and the angle at lag 0 is within 14 LSB of the plant's.
 
 The same holds for any narrowband reference. A 25 kHz channel signal has a
 correlation that changes by less than one part in a million over the 64

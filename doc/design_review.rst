@@ -835,9 +835,9 @@ that covers it.
        prologue passes and a solver on the correlation trees fit the tones,
        the search writes the projected reference back into the carrier's
        reference SRAM (srch_wr, srch_wdata), and 64 lag periods of 464
-       cycles correlate it; RETRAIN 32,705. The top takes 40,927 cells
-       against the bar of 42,000 (the first form, which formed the
-       projected reference in every lag period, took 44,653).
+       cycles correlate it. The first form, which formed the projected
+       reference in every lag period, took 44,653 top cells against the
+       bar of 42,000.
      - test=spacing, test=narrow_cancel, test=low_channels
        (``+trainings=160``), make model, make search-vectors,
        model/projection_study.py (run records Trainings beside trained
@@ -859,14 +859,28 @@ that covers it.
        (interface, Channel switch), and the test does so.
      - test=switch_cancel
    * - A narrowband training between two closed carriers one channel away
-       keeps its lag but misses the phase or the K bound now and then: the
-       fit takes about 99% of its energy, and K comes from the best of 64
-       nearly equal lags.
-     - Open. R and T take one more bit of the fit (>> 20 and >> 15), which
-       halves the phase misses in the model; the rest is listed in the
-       README.
-     - test=narrow_adjacent, outside the sign-off;
-       model/narrowband_study.py (run record Build of release 1.4)
+       wrote K up to 15% high and now and then a wrong lag: the tones span
+       about 99% of such a reference, and the scores rest on the fit's
+       rounding.
+     - Release 1.4: the search compares the tones' single fits with the
+       window's energy before it solves and uses no tone when they take
+       4/7 of it (datapath chapter, Narrowband test). Such a training then
+       rests on the closed carriers' cancellation, which holds the bounds
+       only while they keep the plant's values (README, Closed and open).
+     - test=narrow_adjacent in the sign-off, make model (a narrowband
+       training one channel apart on each carrier), make search-vectors
+       (a narrowband trainee one channel apart), model/narrowband_study.py
+       (run record Build of release 1.4)
+   * - On channels 0 to 3 a training now and then applied a lag 2 off: the
+       down-converter's mixing image holds most of an open carrier's
+       captured feedback there, and the window's edges leak it into every
+       lag's sum.
+     - Release 1.4: the write-back passes the projected reference and the
+       lag periods the feedback through ``rnd(a + c, 1)`` of the words
+       either side (datapath chapter, Search low-pass); RETRAIN 32,729.
+     - test=low_channels (lag within 1 and K within 3% in every training),
+       make model (ten trainings on channels 0 to 3), make search-vectors
+       (run record Build of release 1.4)
    * - test=low_channels failed after test=resets or test=modem in one
        run: both leave the bench's distinct flag set, which feeds every
        carrier random words.

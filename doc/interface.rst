@@ -741,10 +741,13 @@ CANCEL[2] set, at that carrier's FCW_TX offset, so that the closed
 neighbours' residuals don't steer the training (datapath chapter, Neighbour
 projection). E_ref, K and the validity test are those of the projected
 words. A narrowband channel signal keeps its energy unless a carrier with
-CANCEL[2] set lies within about 100 kHz. One channel away the projection
-takes most of it, and a narrowband training between two such carriers then
-keeps its lag but misses the 546 LSB or the 3% bound on K now and then, an
-open fault (README, Closed and open).
+CANCEL[2] set lies within about 100 kHz. Where the tones would take most of
+it (within about 60 kHz), the search uses no tone, and the training rests on
+the closed carriers' cancellation, so it is held to 546 LSB and K within 3%
+only while those carriers keep K, L and PHASE close to the plant (datapath
+chapter, Narrowband test). Both the reference window and the feedback pass a
+short low-pass in the search, which keeps the down-converter's mixing image
+out of the lag choice on the lowest and highest channels.
 
 CHAN_BASE, CHAN_STEP, CONTROL and LOOP are read while a switch is in READ and
 LOAD. CHAN_STEP is read at each of the first nine edges of the setup, so a
@@ -758,11 +761,11 @@ Retraining runs from the clk_half edge at which the search engine starts on the
 carrier to the PHASE write at edge A, and takes at most 32768/SEARCH_LAGS +
 128 clk_half cycles. RETRAIN holds this count for the last training
 applied at an edge A. The bound holds for SEARCH_LAGS = 1. With the setup and
-apply engine free at the end of the search, RETRAIN reads 32,705
+apply engine free at the end of the search, RETRAIN reads 32,729
 (test=workload). The engine takes an apply before any other job, and a setup
 that has not begun its LOAD burst is dropped for it, so an apply waits at most
 for the rest of one LOAD burst, 8 clk_qtr cycles (16 clk_half cycles).
-RETRAIN then reads 32,719 (test=apply_wait). The search is built for
+RETRAIN then reads 32,743 (test=apply_wait). The search is built for
 SEARCH_LAGS = 1 only (datapath chapter, Neighbour projection); the figures
 for SEARCH_LAGS = 2 below are those of the requirements' alternative.
 

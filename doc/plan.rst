@@ -537,20 +537,20 @@ new switch cancels it.
 
 Timing:
 
-* three prologue passes of 464 clk_half cycles each, the solver and the
-  write-back of the projected reference (about 2,860 cycles in all) for the
-  neighbour projection, then one lag per 464 clk_half cycles, 448 of them
-  reading the window, 7 reading reference words for the reference energy
-  (all 448 over the 64 lags), and the rest for the pipeline and the lag's
-  magnitude
+* three prologue passes of 464 clk_half cycles each, the narrowband test,
+  the solver and the write-back of the projected reference (about 2,880
+  cycles in all) for the neighbour projection, then one lag per 464 clk_half
+  cycles, 450 of them reading the window and a word beyond each end for the
+  low-pass, 7 reading reference words for the reference energy (all 448 over
+  the 64 lags), and the rest for the pipeline and the lag's magnitude
 * retraining, from the search start to the new phase applied, within
   32,768/SEARCH_LAGS clk_half cycles plus 128: the prologue, the solve, the
   write-back, the 64 lag periods, the CORDIC, the peak and validity tests and
-  the apply take 32,705 (test=workload) when the setup and apply engine is
-  free at the end of the search, 191 cycles inside the bound. The engine
+  the apply take 32,729 (test=workload) when the setup and apply engine is
+  free at the end of the search, 167 cycles inside the bound. The engine
   takes an apply before its other jobs and drops a setup that has not begun
   its LOAD burst, so the apply waits at most 16 clk_half cycles for the rest
-  of a burst (32,719, test=apply_wait). The search is built for
+  of a burst (32,743, test=apply_wait). The search is built for
   SEARCH_LAGS = 1: the projection uses the one lag's trees, and with
   SEARCH_LAGS = 2 the score unit would also need about 64 cycles more than
   the bound
@@ -579,7 +579,12 @@ then depend only on the trained carrier's path at any spacing, also when
 the closed carriers carry the values that their own last trainings wrote
 (Carrier spacing, test=adjacent and test=spacing). A narrowband reference
 keeps its energy unless a carrier with CANCEL[2] set lies within about
-100 kHz, so it trains valid with the lag kept (test=narrow_cancel).
+100 kHz, so it trains valid with the lag kept (test=narrow_cancel). Within
+about 60 kHz the tones would take most of it, and the search then uses no
+tone (datapath chapter, Narrowband test; test=narrow_adjacent). Both streams
+pass a short low-pass in the search, which keeps the down-converter's mixing
+image out of the lag choice on the lowest and highest channels (datapath
+chapter, Search low-pass; test=low_channels).
 
 The lag is found only when the captured reference is wideband. A 25 kHz
 channel signal correlates almost equally at all 64 lags, so its best lag is
@@ -768,10 +773,12 @@ channels 0, 8, 16 and 24 and at 3.2 MHz with the PA, in trainings alone
 and beside one and three closed neighbours against a bound of 180 LSB, and
 in eight retrainings in turn that keep every trained value one channel,
 200 kHz and 1 MHz apart, in a narrowband training 200 kHz from its
-neighbours and in trainings on channels 0 to 3, against 546 LSB, a lag within
-1 and K within 3%. Its self-test with a share of 1 on every carrier fails the
-PA case, and with the neighbour projection off (release 1.2's search) the
-retrainings. The RTL
+neighbours and one channel from them on each carrier, and in trainings on
+channels 0 to 3, against 546 LSB, a lag within 1 and K within 3%. Its
+self-test with a share of 1 on every carrier fails the PA case, with the
+neighbour projection off (release 1.2's search) the retrainings, without the
+narrowband test the narrowband trainings one channel apart, and without the
+search's low-pass ten trainings on channels 0 to 3. The RTL
 matches the model word for word in the cancellation vectors (test=workload),
 and test=adjacent runs it with the linear plant of the bench:
 
@@ -782,25 +789,30 @@ channels 240 to 243, feedback amplitude       299.9, 249.9, 349.9, 199.9    300,
 same, DAC amplitude                           1199.5, 999.6, 1399.5, 799.4  1200, 1000, 1400, 800 within 5%
 same, drift between two windows               0.0 on all four               1% of the feedback amplitude
 same, limit, freeze and clip                  none                          none
-carrier 1 retrains beside 0, 2 and 3 closed   phase 3 LSB off, lag 16,      546 LSB, lag within 1, K 3%
+carrier 1 retrains beside 0, 2 and 3 closed   phase 1 LSB off, lag 16,      546 LSB, lag within 1, K 3%
                                               K 128
 closed carriers during that training          no limit or freeze            none
-all four retrain in turn, eight trainings on  8 to 133 LSB off, lag 16,     546 LSB, lag within 1, K 3%
-words within 900, every trained value kept    K 126 to 128
+all four retrain in turn, eight trainings on  9 to 160 LSB off, lag 16,     546 LSB, lag within 1, K 3%
+words within 900, every trained value kept    K 127 to 128
 closed carriers during those trainings        no limit or freeze            none
-the four afterwards, feedback amplitude       300.0, 249.8, 350.0, 200.0    within 3%
-the same 40 channels apart (test=spacing)     worst 115 LSB, lag 16, K 126  546 LSB, lag within 1, K 3%
+the four afterwards, feedback amplitude       299.1, 249.8, 349.8, 199.9    within 3%
+the same 40 channels apart (test=spacing)     worst 58 LSB, lag 16, K 126   546 LSB, lag within 1, K 3%
                                               to 128, no limit
-the same 8 channels apart (test=spacing)      worst 95 LSB, lag 16, no      546 LSB, lag within 1, K 3%
+the same 8 channels apart (test=spacing)      worst 101 LSB, lag 16, no     546 LSB, lag within 1, K 3%
                                               limit
-3.1 kHz phasor, 8 channels apart              valid, lag kept, 1 LSB off    valid, L0 kept, 546 LSB
+3.1 kHz phasor, 8 channels apart              valid, lag kept, 20 LSB off   valid, L0 kept, 546 LSB
 (test=narrow_cancel)
-carrier 1 on channels 0 to 3, ten trainings   rms 193 LSB, worst 331 LSB    546 LSB, lag within 1, K 3%
-(test=low_channels)
-200 retrainings one channel apart             worst 393 LSB, lag 15 to 17,  546 LSB, lag within 1, K 3%
-(+trainings=200, outside the sign-off)        K 124 to 132 (4 beyond 3%)
-160 trainings on channels 0 to 3              worst 542 LSB, one lag 18 and 546 LSB, lag within 1, K 3%
-(+trainings=160, outside the sign-off)        one K 132
+3.1 kHz phasor one channel apart, each        valid, L0 kept, 1 to 46 LSB   valid, L0 kept, 546 LSB, K 3%
+carrier, two plans (test=narrow_adjacent)     off, K 127 to 129
+carrier 1 on channels 0 to 3, ten trainings   rms 25 LSB, worst 47 LSB,     546 LSB, lag within 1, K 3%
+(test=low_channels, seed 17)                  lag 16, K 127 to 129
+200 retrainings one channel apart             worst 657 LSB (1 beyond),     546 LSB, lag within 1, K 3%
+(+trainings=200, outside the sign-off)        lag 15 to 17, K 122 to 136
+                                              (5 beyond 3%)
+160 trainings on channels 0 to 3              worst 375 LSB, lags 14 to 17  546 LSB, lag within 1, K 3%
+(+trainings=160, outside the sign-off)        (one 2 off), K 127 to 129
+64 retrainings a plan 40 and 8 channels       worst 132 and 144 LSB, lag    546 LSB, lag within 1, K 3%
+apart (+trainings=64, outside the sign-off)   16, K 126 to 130
 ============================================= ============================= ==============================
 
 The references are constant phasors of 2,400, 2,000, 2,800 and 1,600 at 20,
@@ -815,8 +827,9 @@ to K 1,023 and phases 30,597 LSB off with the closed carriers limited (run
 record Trainings beside trained neighbours); with release 1.3's search
 filter test=spacing ran away in the same way 200 kHz and 1 MHz apart and
 test=narrow_cancel never finished its switch (run record Trainings beside
-trained neighbours at any spacing). The figures above are the RTL's bench
-with the neighbour projection, which has not been laid out. The bench has no
+trained neighbours at any spacing). The figures above are the sign-off
+bench of this tree's RTL and, for the runs outside the sign-off, the same
+bench binary (run record Build of release 1.4). The bench has no
 PA model, so the compression cases of the table above rest on the model
 alone.
 
@@ -1137,9 +1150,16 @@ self-checking top-level testbench is written from these chapters, drives the
 four carriers through a plant model that closes the loops, and runs as
 named tests (workload, switch, regs, resets, cfg_reset, modem, fullscale,
 switch_cancel, envelope_lag, table_reset, adjacent, silent_switch, spacing,
-narrow_cancel, low_channels, capture_end, apply_wait, cancel_steps), grouped
-into twelve runs. test=narrow_adjacent and the longer forms of
-test=adjacent, test=spacing and test=low_channels (``+trainings=N``) run
-outside the sign-off. The workload run drives all four carriers at
-2.7 MS/s and reports loop_latency_cycles, retrain_cycles and search_lags. The
-carrier's sign-off uses the same testbench, observed at u_carrier0.
+narrow_cancel, narrow_adjacent, low_channels, capture_end, apply_wait,
+cancel_steps), grouped into twelve runs. test=narrow_adjacent trains each of
+four carriers one channel apart on a 3.1 kHz phasor, on channels 207 to 210
+and 254 to 257, and holds every training to valid, L0 kept, 546 LSB and K
+within 3%. test=low_channels trains carrier 1 on channels 0 to 3 ten times
+against 546 LSB, a lag within 1 and K within 3%; it starts from a fresh reset
+at a fixed phase of the three clocks with a fixed seed, so it repeats one
+sequence whatever test ran before it in the same run. The longer
+forms of test=adjacent, test=spacing and test=low_channels
+(``+trainings=N``) run outside the sign-off. The workload run drives all
+four carriers at 2.7 MS/s and reports loop_latency_cycles, retrain_cycles
+and search_lags. The carrier's sign-off uses the same testbench, observed at
+u_carrier0.

@@ -76,8 +76,8 @@ carrier may train beside a closed one (interface, Channel switch), and the test 
 both carriers. Carrier 1's signal then meets a reference with no content at its frequency. On this
 RTL its trainings read K 127 to 129.
 
-Narrowband trainings one channel apart (fault 3, open)
-------------------------------------------------------
+Narrowband trainings one channel apart (fault 3)
+------------------------------------------------
 
 A 3.1 kHz phasor trained beside three closed carriers on adjacent channels keeps its lag and writes
 back L0, but on the middle carriers its phase and K often miss. Measured in the model
@@ -134,6 +134,123 @@ followed by test=low_channels, and test=cfg_reset alone. On this RTL:
 
 The bench's random state is shared across the tests of a run, so the trainings differ with the
 order.
+
+Narrowband test (fault 5, fault 3 mended)
+-----------------------------------------
+
+The customer's report on the RTL of 604dc1c trained a 3.1 kHz phasor of 1,500 on one carrier of
+four adjacent ones (channels n to n + 3, n within 200 to 300, CANCEL 6, the others closed with
+the plant's values): 31 of 42 runs missed, every miss valid with K 132 to 184, four with a lag
+applied 9 to 13 off. The tones at 25 to 75 kHz span about 99% of such a reference, so the scores
+rest on the fit's rounding and K is taken at the best of 64 nearly equal lags. No change of the
+fit's arithmetic met the bounds (fault 3 above), so the search now tests for the case before it
+solves: three operations on the correlation trees form ``P``, the sum of ``|R_s|^2``, and when
+``(P << 6) >= E_raw`` (the single fits take 4/7 of the window's energy; ``E_raw`` is the lag
+energy of the last prologue pass) no tone is used (datapath chapter, Narrowband test). Such a
+training then rests on the closed carriers' cancellation.
+
+``python3 model/narrowband_study.py --seeds 24 --jobs 3 --spread`` on the model of d2f8b53 (24
+trainings a carrier, first channel drawn from 200 to 300; the same study with ``--spacing 8`` and
+with ``--wideband --seeds 100``):
+
+=============================== ===================== ===================== ==================
+case                            without the test      with it               (P << 6) / E_raw
+=============================== ===================== ===================== ==================
+phasor, one channel apart       64 of 96 beyond the   0 of 96, worst 59     1.92 to 3.48
+                                bounds, K 129 to 151  LSB, K 127 to 128
+phasor, 8 channels apart        0 of 96               the same trainings    0.003 to 0.010
+words within 900, one channel   0 of 400              0 of 400              median 0.18 to
+apart                                                                       0.19, 1 of 400 at
+                                                                            1.09 (unprojected)
+=============================== ===================== ===================== ==================
+
+With a first threshold of ``(P << 9) >= 7 E_raw`` (before the low-pass below) 2 of the 400
+wideband trainings crossed it (1.07 and 1.24) and both still met the bounds; the one-term compare
+moved it to 8/7 of that. A probe outside the repository, on the model with the first threshold
+and without the low-pass, set the three neighbours one K step and 60 LSB off the plant's values,
+with random signs: 22 of 24 narrowband trainings one channel apart then missed with the test and
+18 of 24 without it (worst +2,049 LSB, K 105 to 138). Over 10.4 us a
+neighbour's residual 25 kHz away can't be told from a narrowband reference, so the bounds hold only
+beside neighbours that keep the plant's values; this is listed in the README.
+
+test=narrow_adjacent now runs in the sign-off (with test=regs and test=narrow_cancel): two plans,
+207 to 210 and 254 to 257, each from its own reset, each carrier trained once a plan on the phasor
+from 200 clk_dsp cycles before its SWITCH write, against valid, lag kept, L0 written back, 546 LSB
+and K 125 to 131. On the RTL of fc604f4 it fails (``signoff run --only lock,design,bench``)::
+
+    switch of carrier 1 to channel 208: K 137/1024 against the plant's 128.0 (3% allowed)
+    switch of carrier 2 to channel 209: K 140/1024 against the plant's 128.0 (3% allowed)
+    training of carrier 2 ... on channels 207 to 210: phase 6888 written back, 818 LSB from the plant's 6070
+    switch of carrier 0 to channel 254: K 132/1024 against the plant's 128.0 (3% allowed)
+    narrowband trainings one channel apart: 8, K 129 to 140, 5 with a failed check
+
+On the mended RTL (d2f8b53 with this bench) the run passes::
+
+    narrowband trainings one channel apart: 8, K 127 to 129, 0 with a failed check
+
+with every training valid, L0 kept and written back, and its phase 1 to 46 LSB from the plant's.
+test=narrow_cancel in the same run: 20 LSB, K 128. The twelve runs took 249 s in all (25.961 s for
+this one).
+
+Search low-pass (fault 6)
+-------------------------
+
+The customer's report: on channels 0 to 3 (channel 0 at 15.2 MHz) a training now and then applied
+a lag 2 off, 6 of 60 runs of ten. In the model (captures of 600 trainings of carrier 1 on channels
+0 to 3, 60 seeds, and 300 on channels 200 to 300), 92% to 98% of a failing capture's feedback lies
+above 5 MHz, peaking at 12.69 to 12.75 MHz: the three closed carriers' mixing images (about 250,
+300 and 170 LSB against the trainee's 90 rms), which the decimator passes 19.5 dB down at this IF.
+The reference window holds 0.13% to 0.38% of its energy there (the interpolator passes 12.8 MHz
+at -63 dB), but its plain window leaks -22 to -30 dB of its energy onto the image frequency
+(-44 to -53 dB under a Hann window), and the image put a ripple of 2% to 3% on ``|acc(j)|`` every
+3.4 lags. Taking the image out of the sums alone put all six failing trainings within 1.
+
+Re-scoring the same 600 captures (scripts outside the repository, the model's search with a filter
+in place; "both" filters the written-back reference and the feedback alike):
+
+=================== ============= ================ =================== =====================
+filter              lags 2 off    phase rms, worst K mean              lags 15 / 16 / 17
+=================== ============= ================ =================== =====================
+none                6             154, 601 LSB     128.37              139 / 282 / 173 (*)
+[1, 0, 1]/2, fb     0             81, 454          126.84 (-0.90%)     54 / 495 / 51
+[1, 0, 1]/2, both   0             75, 382          127.73 (-0.21%)     43 / 510 / 47
+[3, 2, 3]/8, fb     0             41, 365          127.03 (-0.76%)     9 / 585 / 6
+[3, 2, 3]/8, both   0             38, 331          127.71 (-0.23%)     10 / 587 / 3
+=================== ============= ================ =================== =====================
+
+(*) and three each at 14 and 18. The reference alone filtered did not help (7 to 9 lags off): it
+leaves the window's leakage as it is. [3, 2, 3]/8 on both streams with their own adders took the
+search from 260,060 to 289,935 um2 in ``scripts/search_synth.tcl`` and the top's band to 95 rows,
+over the die goal; [1, 0, 1]/2 with one delay line and one adder a rail, shared by the write-back
+and the lag periods, took it to 273,432 um2 (top synthesis 45,392 cells, band 93 rows).
+
+test=low_channels now checks the lag within 1 and K in every training and starts from a reset at a
+fixed phase of the three clocks with seed 17, so it repeats one sequence whatever runs before it.
+On the RTL of fc604f4::
+
+    switch of carrier 1 to channel 1: trained lag 18, the plant gives 16 (1 allowed)
+    trainings of carrier 1 ...: lags 15 to 18, 1 more than 1 from the plant's 16
+
+On the mended RTL the run passes::
+
+    trainings of carrier 1 ... from seed 17: 10, rms phase error 24.6 LSB, worst -47 LSB, 0 beyond 546 LSB
+    trainings of carrier 1 ...: lags 16 to 16, 0 more than 1 from the plant's 16
+
+Longer runs of the mended RTL (the sign-off's bench binary of d2f8b53, ``+trainings=N``):
+
+::
+
+    resets,low_channels +trainings=160: 160 trainings, rms 80.4 LSB, worst -375 LSB, 0 beyond 546 LSB;
+        lags 14 (1), 15 (14), 16 (135), 17 (10); K 127 to 129; one check failed:
+        switch of carrier 1 to channel 1: trained lag 14, the plant gives 16 (1 allowed)
+    adjacent +trainings=200: worst phase 657 LSB, 1 beyond 546 LSB; lags 15 to 17; K 122 to 136,
+        5 beyond 3% (122, 124, 124, 133, 136); 6 checks failed
+    spacing +trainings=64: 64 a plan, worst 132 LSB (40 channels apart) and 144 LSB (8 apart),
+        lag 16, K 126 to 130, 0 checks failed
+
+One training in 160 on channels 0 to 3 still applies a lag 2 off, and retrainings in turn one
+channel apart drift out of the K bound now and then over 200 trainings (release 1.3's RTL: K 125 to
+130 over 200); both are listed in the README.
 
 Layout of this build (unfinished)
 ---------------------------------

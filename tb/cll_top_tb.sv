@@ -3940,15 +3940,19 @@ module cll_top_tb;
   // NARROWBAND TRAINING BESIDE CLOSED CARRIERS
   // A carrier trains on a 3.1 kHz tone beside three closed carriers, all with CANCEL[2] set: carrier
   // 1 beside carriers 8 channels apart (test=narrow_cancel), or each of four carriers on adjacent
-  // channels in turn, twice (test=narrow_adjacent). The peak is not distinct, so every training must
-  // be valid with the lag kept, the write-back must keep L0, and the phase must land within
-  // PHASE_TOLERANCE of the plant's. Each switch must close without a failed training. Its wait is
-  // bounded, so a carrier that keeps retrying fails here instead of running into the watchdog.
+  // channels in turn, on two channel plans (test=narrow_adjacent). The peak is not distinct, so every
+  // training must be valid with the lag kept, the write-back must keep L0, the phase must land within
+  // PHASE_TOLERANCE of the plant's and K within 3% of it. Each switch must close without a failed
+  // training. Its wait is bounded, so a carrier that keeps retrying fails here instead of running
+  // into the watchdog.
   localparam int NARROW_FIRST = 204;
   localparam int NARROW_SPACING = 8;
-  localparam int NARROW_ADJACENT_FIRST = 207;
-  localparam int NARROW_ROUNDS = 2;
+  localparam int NARROW_LEAD = 200;         // clk_dsp cycles of tone before the switch
   localparam int NARROW_LIMIT_US = 1500;    // about four searches of 381 us
+
+  int narrow_gain_low = 1023;               // K range over the trainings of a test
+  int narrow_gain_high = 0;
+  int narrow_missed = 0;                    // trainings with a failed check
 
   task automatic narrow_training(input int carrier);
     logic [31:0] entry;
@@ -3962,6 +3966,7 @@ module cll_top_tb;
     int          offset;
     int          state;
     int          retries;
+    int          failures_before;
     bit          retrying;
     realtime     started;
     string       what;
@@ -3975,11 +3980,13 @@ module cll_top_tb;
     if (offset >= 0) offset++;
     entry = table_entry(256, plant_lag() + offset, int'(wanted) + random.below(6001) - 3000);
     reg_write(ADDR_TABLE + 12'(channel), entry);
+    for (int c = 0; c < 4; c++) if (c != carrier) carrier_write(c, REG_MODE, MODE_CLOSED);
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    failures_before = failures;
     tone_level = 1500.0;
     tone_degrees = 0.0;
     stream_kind[carrier] = STREAM_TONE;
-    for (int c = 0; c < 4; c++) if (c != carrier) carrier_write(c, REG_MODE, MODE_CLOSED);
-    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    wait_dsp(NARROW_LEAD);
     reg_write(ADDR_SWITCH + 12'(carrier), channel);
 
     // poll the state, counting the entries into RETRY
@@ -4010,6 +4017,8 @@ module cll_top_tb;
       fail($sformatf("%s: the switch did not close, so the write-back and the carrier registers are unchecked", what));
     end else begin
       check_switch_result(carrier, channel, entry, -1, theta, lag, 1'b1);
+      if (int'(phase_upper[carrier][9:0]) < narrow_gain_low) narrow_gain_low = int'(phase_upper[carrier][9:0]);
+      if (int'(phase_upper[carrier][9:0]) > narrow_gain_high) narrow_gain_high = int'(phase_upper[carrier][9:0]);
       reg_read(ADDR_TABLE + 12'(channel), written);
       $display("%s: lag %0d written back from L0 %0d, phase %0d against the plant's %0d", what, written[21:16],
                entry[21:16], written[15:0], wanted);
@@ -4022,6 +4031,7 @@ module cll_top_tb;
       carrier_write(carrier, REG_PHASE, {plant_model(), wanted});
     end
     for (int c = 0; c < 4; c++) if (c != carrier) check_no_limits(c, what);
+    if (failures > failures_before) narrow_missed++;
     wait_dsp(8000);
   endtask
 
@@ -4037,14 +4047,33 @@ module cll_top_tb;
     for (int c = 0; c < 4; c++) carrier_idle(c);
   endtask
 
+  // Two plans of four adjacent carriers within channels 200 to 300, each from its own reset, and
+  // every carrier trained once on each. +narrow_first=N trains one plan from channel N instead.
   task automatic test_narrow_adjacent();
+    int firsts[$] = {207, 254};
+    int first;
+
     show_checks = 1;
     plant.enable = 1'b1;
-    use_plan(NARROW_ADJACENT_FIRST, 1, CANCEL_QUARTER, "one channel apart", "beside three closed carriers");
-    adjacent_closed();
-    wait_dsp(8000);
-    for (int round = 0; round < NARROW_ROUNDS; round++)
+    narrow_gain_low = 1023;
+    narrow_gain_high = 0;
+    narrow_missed = 0;
+    if ($value$plusargs("narrow_first=%d", first)) firsts = {first};
+    watchdog_us += 2500.0 * firsts.size();
+    foreach (firsts[k]) begin
+      if (k > 0) begin
+        stop_feeding();
+        modem.flush_queue();
+        reset_all();
+      end
+      use_plan(firsts[k], 1, CANCEL_QUARTER, $sformatf("on channels %0d to %0d", firsts[k], firsts[k] + 3),
+               "beside three closed carriers");
+      adjacent_closed();
+      wait_dsp(8000);
       for (int c = 0; c < 4; c++) narrow_training(c);
+    end
+    $display("narrowband trainings one channel apart: %0d, K %0d to %0d, %0d with a failed check",
+             4 * firsts.size(), narrow_gain_low, narrow_gain_high, narrow_missed);
     stop_feeding();
     for (int c = 0; c < 4; c++) carrier_idle(c);
   endtask
@@ -4052,17 +4081,80 @@ module cll_top_tb;
   // LOW CHANNELS
   // The four carriers on channels 0 to 3 with CANCEL 6, and carrier 1 trained again and again,
   // each time from a new table entry. Only carrier 1 trains, so its neighbours must keep the
-  // plant's PHASE, K and L that the host wrote. The rms and the worst phase error are printed.
-  // +trainings=N sets the count, for longer runs outside the sign-off.
-  localparam int LOW_TRAININGS = 10;
+  // plant's PHASE, K and L that the host wrote. Every training must land within PHASE_TOLERANCE,
+  // a lag within 1 and K within 3% (retrain). The rms and the worst phase error and the lags are
+  // printed. +trainings=N sets the count, for longer runs outside the sign-off.
+  localparam int          LOW_TRAININGS = 10;
+  localparam logic [31:0] LOW_SEED = 32'd17;
+
+  realtime dsp_first_edge = 0.0;
+
+  initial begin
+    @(posedge clk_dsp);
+    dsp_first_edge = $realtime;
+  end
+
+  function automatic longint common_multiple(input longint a, input longint b);
+    longint x;
+    longint y;
+    longint rest;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      rest = x % y;
+      x = y;
+      y = rest;
+    end
+    return a / x * b;
+  endfunction
+
+  // Waits for a rising clk_dsp edge that lies a whole common period of the three clocks after
+  // the first one, so that what follows meets the same clock phases whatever ran before.
+  task automatic align_clocks();
+    longint period;
+    longint common;
+    longint edges;
+    realtime previous;
+
+    @(posedge clk_dsp);
+    previous = $realtime;
+    @(posedge clk_dsp);
+    period = longint'(($realtime - previous) * 1000.0);
+    common = common_multiple(common_multiple(period, longint'(cfg_period * 1000.0)),
+                             longint'(bb_period * 1000.0));
+    edges = 0;
+    while (longint'(($realtime - dsp_first_edge) * 1000.0) % common != 0 && edges <= common / period) begin
+      @(posedge clk_dsp);
+      edges++;
+    end
+    judge(edges <= common / period, $sformatf("clk_dsp edge at a whole common period of %0d ps", common));
+  endtask
 
   task automatic test_low_channels();
     int          count;
     int          worst;
     int          missed;
+    int          lag_low;
+    int          lag_high;
+    int          lag_missed;
+    logic [31:0] seed;
     real         squares;
     logic [31:0] data;
     string       what;
+
+    // A lag 2 off comes in about one training of a hundred here, so ten trainings of an arbitrary
+    // sequence seldom show one. The test repeats one sequence that does on release 1.4's RTL
+    // (training 3, lag 18 from L0 15): a fresh reset at a fixed phase of the three clocks and the
+    // bench's generator seeded with LOW_SEED, so that an earlier test in the same run changes
+    // nothing. +seed=N gives another sequence.
+    if (!$value$plusargs("seed=%d", seed)) seed = LOW_SEED;
+    stop_feeding();
+    modem.flush_queue();
+    plant.override = 1'b0;
+    for (int c = 0; c < 4; c++) stream_kind[c] = STREAM_SHARED;
+    align_clocks();
+    reset_all();
+    random = new(seed);
 
     show_checks = 1;
     plant.enable = 1'b1;
@@ -4074,14 +4166,23 @@ module cll_top_tb;
 
     worst = 0;
     missed = 0;
+    lag_low = 63;
+    lag_high = 0;
+    lag_missed = 0;
     squares = 0.0;
     for (int k = 0; k < count; k++) begin
       int error;
+      int lag;
       what = $sformatf("training %0d of carrier 1 %s", k, plan_neighbours);
       retrain(1, what, error);
       squares += real'(error) * real'(error);
       if (error * error > worst * worst) worst = error;
       if (error > PHASE_TOLERANCE || -error > PHASE_TOLERANCE) missed++;
+      reg_read(ADDR_TABLE + 12'(plan_channel[1]), data);
+      lag = int'(data[21:16]);
+      if (lag < lag_low) lag_low = lag;
+      if (lag > lag_high) lag_high = lag;
+      if (lag > plant_lag() + 1 || lag < plant_lag() - 1) lag_missed++;
       for (int c = 0; c < 4; c++)
         if (c != 1) begin
           reg_read(ADDR_CARRIER + 12'(16 * c + REG_PHASE), data);
@@ -4089,9 +4190,11 @@ module cll_top_tb;
                        {plant_model(), plant_phase(channel_fcw(plan_channel[c]))});
         end
     end
-    $display("trainings of carrier 1 %s: %0d, rms phase error %0.1f LSB, worst %0s%0d LSB, %0d beyond %0d LSB",
-             plan_neighbours, count, $sqrt(squares / count), pick(worst > 0, "+", ""), worst, missed,
+    $display("trainings of carrier 1 %s from seed %0d: %0d, rms phase error %0.1f LSB, worst %0s%0d LSB, %0d beyond %0d LSB",
+             plan_neighbours, seed, count, $sqrt(squares / count), pick(worst > 0, "+", ""), worst, missed,
              PHASE_TOLERANCE);
+    $display("trainings of carrier 1 %s: lags %0d to %0d, %0d more than 1 from the plant's %0d", plan_neighbours,
+             lag_low, lag_high, lag_missed, plant_lag());
     stop_feeding();
     for (int c = 0; c < 4; c++) carrier_idle(c);
   endtask
