@@ -315,6 +315,46 @@ band of 355.32 um); its Metal2 took 56.1% at global route. The top's ECO, final 
 and own checks on this RTL are not run, and ``make signoff`` fails at the top's record until they
 are.
 
+Layout of the mended RTL
+------------------------
+
+The search mends of d2f8b53 change the top only; the carrier's RTL, layout, views and sign-off are
+those of 604dc1c below. ``make top-final`` from the floorplan on (4 threads, route, ECO and final
+stage on 12), flow of 8cfa7d1:
+
+====================== ====================================================================
+stage                  slow corner
+====================== ====================================================================
+synthesis              45,392 cells (u_search 22,208); ``signoff run --only size`` 41,686 of a
+                       bar of 42,000
+floorplan              cells 649,933 um2, SRAM 79,720 um2, band 351.54 um (93 rows), die
+                       3,748.80 x 1,837.08 um = 6,886,866 um2 (goal 6,888,000)
+placement              -0.658 ns before repair, -0.226 ns after (u_carrier2/cancel_out into
+                       u_cancel_sum); hold -0.437 ns before the tree
+tree stage             -0.550 ns before repair, -0.660 ns after (u_carrier3/cancel_out[11]
+                       into u_cancel_sum's high_one register)
+global route           no overflow (Metal2 56.4%, Metal3 61.9%); -1.205 ns before repair,
+                       -0.700 ns after (u_carrier0/cancel_out into u_cancel_sum, 22 clk_dsp
+                       endpoints)
+detailed route         violations by iteration 42,723, 13,467, 12,558, 605, 95, 10, 1, 1, 0
+                       (iteration 8); routed antenna repair found 22 nets, and the incremental
+                       route went 1,551, 517, 443, 8, 0; 4,479 s in all on 12 threads
+ECO                    extracted, func slow setup by round: -0.354, -0.493, -0.280, -0.276,
+                       -0.286, -0.286 ns (10 to 16 endpoints, all carriers' cancel_out into
+                       u_cancel_sum); fast corner and shift met in every round; round 3 kept
+final stage            first run stopped in the boundary repair: repair_timing with buffering
+                       on the routed database, RSZ-0074 (a global route of u_cancel_sum's
+                       nets missing a pin); boundary.tcl now sizes only when buffering stops
+                       (as the ECO does), and the second run passed round 0 with it; it had
+                       not finished when this session's runs ended
+====================== ====================================================================
+
+The failing paths start at a carrier's cancel_out (3.45 ns clock to output in the carrier's slow
+view), cross about 0.35 pF of wire from the carrier's edge into the band and pass u_cancel_sum's
+carry-select rows (about 3 ns). Release 1.3's build met them after its ECO; here the band has one
+row more and repair_timing found no further move after round 2. The detailed route converged in
+iteration 8, where the 92-row band of the earlier RTL stood at 15 violations after 15 iterations.
+
 Carrier sign-off
 ----------------
 

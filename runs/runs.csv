@@ -123,3 +123,8 @@ cll_top_build_1_4,tree stage after repair,-0.127,-0.689,0.000,not routed,not rou
 cll_top_build_1_4,global route after repair,-0.453,-42.324,0.000,0,not routed,836718
 cll_carrier_build_1_4,cll_carrier sign-off (SIGNOFF PASS; not --release),0.035,0.000,0.048,0,0,633195
 cll_top_build_1_4,detailed route iteration 15 (not finished),not read,not read,not read,0,15,not read
+cll_top_build_1_4_mended,placed and repaired (RTL of d2f8b53; band 93 rows),-0.226,-0.584,-0.437,not routed,not routed,776169
+cll_top_build_1_4_mended,tree stage after repair,-0.660,-6.079,0.000,not routed,not routed,849275
+cll_top_build_1_4_mended,global route after repair,-0.700,-8.075,0.000,0,not routed,857358
+cll_top_build_1_4_mended,detailed route (4479 s on 12 threads),not read,not read,not read,0,0,not read
+cll_top_build_1_4_mended,ECO kept round 3 of 0 to 5 (extracted; func slow),-0.276,-1.960,0.000,0,not read,not read

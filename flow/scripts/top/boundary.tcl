@@ -518,9 +518,15 @@ for {set round 0} {1} {incr round} {
     # sg13g2_xor2_1 into u_cancel_sum/low_bits[7] took 0.385 ns into 0.022 pF with a 0.314 ns edge,
     # and the views read -0.005 ns there in every round on the layout of 0113bdb, with nothing
     # resized). A new buffer and its nets are routed like every other edit.
+    # Buffering on the routed database can stop with RSZ-0074 where a net's global route misses a
+    # pin (u_cancel_sum on the layout of d2f8b53); that round then sizes only, as the ECO does.
     if {$view_setup} {
-        repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-            -skip_buffer_removal
+        if {[catch {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+                -skip_buffer_removal} message]} {
+            puts $log "round $round: repair_timing with buffering stopped ($message), sizing only"
+            repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffering \
+                -skip_gate_cloning -skip_buffer_removal
+        }
         set resized 0
         set added 0
         foreach inst [$block getInsts] {
